@@ -7,9 +7,12 @@ run=$out/seed$seed
 rm -rf "$run"
 mkdir -p "$run"
 
+# The post-route script lists every routed clock crossing for the report.
+CROSSING_PATHS=$run/crossings.json CROSSING_NETLIST=$out/me_top.json \
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$out/me_top.json" --lpf constraints/me_top.lpf \
   --placer "${PLACER:-static}" --seed "$seed" --threads 1 \
+  --post-route tools/crossing_paths.py \
   --report "$run/report.json" --placed-svg "$run/placed.svg" \
   --textcfg "$run/me_top.config" --write "$run/routed.json" --log "$run/pnr.log" > /dev/null 2>&1
 pnr_status=$?
@@ -17,10 +20,12 @@ pnr_status=$?
 # Summarize even a failed run when nextpnr got as far as its report.
 report_status=1
 if [ -f "$run/report.json" ]; then
-  python3 tools/pnr_report.py --log "$run/pnr.log" --report "$run/report.json" > "$run/summary.txt"
+  python3 tools/pnr_report.py --log "$run/pnr.log" --report "$run/report.json" \
+    --crossings "$run/crossings.json" --crossing-list flow/crossings.tsv > "$run/summary.txt"
   report_status=$?
 else
   grep -E '^ERROR' "$run/pnr.log" > "$run/summary.txt"
+  [ -f "$run/crossings.json" ] && grep -o '"error": "[^"]*"' "$run/crossings.json" >> "$run/summary.txt"
 fi
 if [ -f "$run/routed.json" ]; then
   python3 tools/placement_png.py "$run/routed.json" "$run/units.png" > "$run/units_legend.txt"

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -u
 cd "$(dirname "$0")/.."
-out=build/infra/selftest
+out=${SELFTEST_OUT:-build/infra/selftest}
 rm -rf "$out"
 mkdir -p "$out"
 passed=0
@@ -51,6 +51,52 @@ expect fail pack-io-registers  '76 I/O logic cells used'          tools/pnr_repo
 # UNIT TABLE AND OUT-OF-CONTEXT RUN
 expect fail units-missing      'me_engine_missing: module not in rtl' tools/unit_resources.py --units $cases/flow_units_missing.json --build "$out/units"
 expect fail ooc-no-module      'does not elaborate'               flow/ooc.sh me_no_such_unit 100 rtl/lib/me_sync.v
+
+# ROUTED CLOCK CROSSINGS
+# route_crossing variant [yosys defines]: the two-clock case through yosys and nextpnr
+route_crossing() {
+  local variant=$1
+  shift
+  yosys -q -p "read_verilog $* rtl/lib/me_sync.v $cases/crossing_top.v;
+               synth_ecp5 -top crossing_top -json $out/crossing_$variant.json" &&
+  CROSSING_PATHS=$out/crossing_$variant.paths.json CROSSING_NETLIST=$out/crossing_$variant.json \
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/crossing_$variant.json" \
+    --lpf $cases/crossing_top.lpf --seed 1 --threads 1 --post-route tools/crossing_paths.py \
+    --report "$out/crossing_$variant.report.json" --log "$out/crossing_$variant.pnr.log"
+}
+test_clocks="--clock clk_a=74.25 --clock clk_b=60"
+list=$cases/crossing_list.tsv
+expect pass crossing-route-sync   '-'                             route_crossing sync
+expect pass crossing-sync         '-'                             tools/crossings.py --paths "$out/crossing_sync.paths.json" --list $list $test_clocks
+expect pass crossing-report       '-'                             tools/pnr_report.py --log "$out/crossing_sync.pnr.log" --report "$out/crossing_sync.report.json" $test_clocks --crossings "$out/crossing_sync.paths.json" --crossing-list $list
+expect pass crossing-route-raw    '-'                             route_crossing raw -DUNSYNCHRONIZED
+expect fail crossing-unlisted     'unlisted crossing data toggle (clk_a) -> raw (clk_b)' tools/crossings.py --paths "$out/crossing_raw.paths.json" --list $list $test_clocks
+expect fail crossing-report-raw   'unlisted crossing'             tools/pnr_report.py --log "$out/crossing_raw.pnr.log" --report "$out/crossing_raw.report.json" $test_clocks --crossings "$out/crossing_raw.paths.json" --crossing-list $list
+expect pass crossing-route-lut    '-'                             route_crossing lut -DLUT_RAM
+expect pass crossing-lut-ram      '-'                             tools/crossings.py --paths "$out/crossing_lut.paths.json" --list $list $test_clocks
+grep -v '^LUT RAM' $list > "$out/crossing_no_ram.tsv"
+expect fail crossing-lut-unlisted 'unlisted crossing ram memory'  tools/crossings.py --paths "$out/crossing_lut.paths.json" --list "$out/crossing_no_ram.tsv" $test_clocks
+python3 -c 'import json, sys
+data = json.load(open(sys.argv[1]))
+data["crossings"] = [item for item in data["crossings"] if item["from"] != "clk_a"]
+json.dump(data, open(sys.argv[2], "w"))' "$out/crossing_sync.paths.json" "$out/crossing_missed.paths.json"
+expect fail crossing-missed-pair  'nextpnr times clk_a -> clk_b'  tools/pnr_report.py --log "$out/crossing_sync.pnr.log" --report "$out/crossing_sync.report.json" $test_clocks --crossings "$out/crossing_missed.paths.json" --crossing-list $list
+python3 -c 'import json, sys
+data = json.load(open(sys.argv[1]))
+for item in data["crossings"]:
+    item["delay_ns"] = item["delay_ns"] / 4
+json.dump(data, open(sys.argv[2], "w"))' "$out/crossing_sync.paths.json" "$out/crossing_short.paths.json"
+expect fail crossing-short-pair   'longer than the largest extracted' tools/pnr_report.py --log "$out/crossing_sync.pnr.log" --report "$out/crossing_sync.report.json" $test_clocks --crossings "$out/crossing_short.paths.json" --crossing-list $list
+{ cat $list; printf 'u_lost\tu_lost.meta*\t*\tclk_a\tclk_b\tdata\tme_sync\t1T\trequired\tno such cell\n'; } > "$out/crossing_stale.tsv"
+expect fail crossing-stale        'stale row u_lost'              tools/crossings.py --paths "$out/crossing_sync.paths.json" --list "$out/crossing_stale.tsv" $test_clocks
+sed 's/\tme_sync\t1T\t/\tme_sync\t0.2\t/' $list > "$out/crossing_bound.tsv"
+expect fail crossing-bound        'over its bound of 0.20 ns'     tools/crossings.py --paths "$out/crossing_sync.paths.json" --list "$out/crossing_bound.tsv" $test_clocks
+expect fail crossing-no-period    'needs the period of clk_b'     tools/crossings.py --paths "$out/crossing_sync.paths.json" --list $list --clock clk_a=74.25
+sed 's/\tdata\tme_sync/\tme_sync/' $list > "$out/crossing_columns.tsv"
+expect fail crossing-bad-list     '9 columns, 10 expected'        tools/crossings.py --paths "$out/crossing_sync.paths.json" --list "$out/crossing_columns.tsv" $test_clocks
+expect fail crossing-no-paths     'No such file'                  tools/crossings.py --paths "$out/crossing_missing.json" --list $list $test_clocks
+expect fail crossing-no-netlist   'CROSSING_NETLIST'              env CROSSING_PATHS="$out/crossing_error.json" nextpnr-ecp5 --85k --package CABGA554 --json "$out/crossing_sync.json" --lpf $cases/crossing_top.lpf --post-route tools/crossing_paths.py --log "$out/crossing_error.pnr.log"
+expect fail crossing-error-json   'extraction failed'             tools/crossings.py --paths "$out/crossing_error.json" --list $list $test_clocks
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

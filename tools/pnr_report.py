@@ -5,6 +5,8 @@ import re
 import sys
 from pathlib import Path
 
+import crossings
+
 # Clocks of me_top and their constraints in MHz. A clock must appear in the
 # routed report with this constraint, or be reported as having no paths.
 CLOCKS = {
@@ -17,6 +19,9 @@ CLOCKS = {
 # Registered pins: 20 video, 1 SDRAM clock DDR, 23 SDRAM command and address,
 # 32 SDRAM data, 8 USB data, 2 USB status, 4 USB control and 8 LEDs.
 IO_REGISTER_CELLS = 98
+
+# Largest delay of a clock pair in nextpnr against the extracted crossings.
+PAIR_MARGIN = 0.5
 
 RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D",
              "EHXPLLL", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA"]
@@ -123,8 +128,36 @@ def parse_crossings(lines):
     latest = {}
     for row in rows:
         latest[(row[3], row[4])] = row
-    return [f"  {source:<22} -> {sink:<22} {delay:6.2f} ns"
-            for source, sink, delay, _, _ in (latest[key] for key in sorted(latest))]
+    return [latest[key][:3] for key in sorted(latest)]
+
+
+def compare_crossings(pairs, paths):
+    # Every clock pair that nextpnr times must show up in the extracted
+    # crossings with about the same largest delay, or the extraction has
+    # missed a cell or a pin. The margin covers the recovery time of an
+    # asynchronous reset, which nextpnr adds and the extraction leaves out.
+    # Pairs with a pin or the PLL lock on either side may be missing, because
+    # the extraction does not follow the I/O register inputs.
+    found = {}
+    for item in paths["crossings"]:
+        if item["delay_ns"] is not None:
+            key = (item["from"], item["to"])
+            found[key] = max(found.get(key, 0.0), item["delay_ns"])
+    rows = []
+    failures = []
+    for source, sink, delay in pairs:
+        extracted = found.get((source.replace("<async>", "async"), sink))
+        text = f"  {source:<22} -> {sink:<22} {delay:6.2f} ns"
+        if extracted is not None:
+            text += f"  extracted {extracted:6.2f} ns"
+            if delay > extracted + PAIR_MARGIN:
+                failures.append(f"nextpnr times {source} -> {sink} at {delay:.2f} ns, more than "
+                                f"{PAIR_MARGIN} ns longer than the largest extracted crossing")
+        elif "<async>" not in (source, sink):
+            failures.append(f"nextpnr times {source} -> {sink}, the crossing extraction finds no such path")
+            text += "  not extracted"
+        rows.append(text)
+    return rows, failures
 
 
 def parse_resources(utilization, io_check=True):
@@ -171,6 +204,9 @@ def main():
     parser.add_argument("--log", type=Path, help="nextpnr log of a full run")
     parser.add_argument("--report", type=Path, help="nextpnr JSON report of the same run")
     parser.add_argument("--pack", type=Path, help="nextpnr log of a --pack-only run")
+    parser.add_argument("--crossings", type=Path, help="routed crossings written by tools/crossing_paths.py")
+    parser.add_argument("--crossing-list", type=Path, default=Path("flow/crossings.tsv"),
+                        help="allowed crossings, checked against --crossings")
     parser.add_argument("--clock", action="append", default=[],
                         help="name=MHz, the clocks of an out-of-context run instead of those of me_top")
     arguments = parser.parse_args()
@@ -202,20 +238,30 @@ def main():
             report = json.loads(arguments.report.read_text())
             setup_rows, setup_failures = parse_setup(report, lines)
             hold_rows, hold_failures = parse_hold(lines)
-            crossing_rows = parse_crossings(lines)
+            pairs = parse_crossings(lines)
+            crossing_rows = [f"  {source:<22} -> {sink:<22} {delay:6.2f} ns" for source, sink, delay in pairs]
             if "utilization" not in report:
                 raise ReportError("report has no utilization section")
             resource_rows, resource_failures = parse_resources(report["utilization"], io_check)
             failures = setup_failures + hold_failures + resource_failures
+            if arguments.crossings:
+                listed_rows, listed_failures, paths = crossings.check(arguments.crossings,
+                                                                      arguments.crossing_list, CLOCKS)
+                failures += listed_failures
+                crossing_rows, pair_failures = compare_crossings(pairs, paths)
+                failures += pair_failures
             print("SETUP")
             print("\n".join(setup_rows))
             print("HOLD")
             print("\n".join(hold_rows))
             print("CROSS-DOMAIN PATHS (not timed, largest routed delay)")
             print("\n".join(crossing_rows))
+            if arguments.crossings:
+                print(f"CLOCK CROSSINGS ({paths['delay_model']}, {paths['seconds']:.0f} s to extract)")
+                print("\n".join(listed_rows))
             print("RESOURCES")
             print("\n".join(resource_rows))
-    except (OSError, ValueError, ReportError) as error:
+    except (OSError, ValueError, KeyError, ReportError, crossings.CrossingError) as error:
         print(f"FAIL: {error}")
         return 1
 
