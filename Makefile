@@ -29,9 +29,4 @@ include flow/flow.mk
 
 # RELEASE RUNS (outside CI, from committed files)
 release:
-	$(MAKE) test
-	$(MAKE) model
-	$(MAKE) -C model accuracy
-	$(MAKE) -C sim/tb full
-	$(MAKE) seeds
-	$(MAKE) -C sim/gate fourstate smoke coverage
+	tools/release.sh
