@@ -142,7 +142,7 @@ ordering note and a broken variant that `make model` must still fail on.
      - high
      - After a core reset, the done report of the last command before the reset carries the tag of the next command, so the core takes it for the done of a command whose refill has not restarted.
      - A one-bit command tag echoed in the done report, an empty command after a core reset, and every done report before it dropped.
-     - broken variant messages-command-tag; open in the RTL (known issue)
+     - broken variant messages-command-tag; top-level scenarios tb_ordering_core_reset_stale_done and tb_ordering_core_reset_flush
    * - OM-4
      - high
      - After an SDRAM reset, a field already broken further down keeps its broken line, and row 0 waits for lines that the restarted refill never writes.
@@ -153,3 +153,100 @@ ordering note and a broken variant that `make model` must still fail on.
      - Without the field-change handshake, row 0 of the new field starts on the previous field's line counters.
      - The holds and the done report of the specification's line window protocol.
      - broken variants pipeline-m32-no-handshake and pipeline-m34-no-handshake
+
+Review of the trace unit
+------------------------
+
+The trace unit at its full scope changes the architecture, so its plan
+was reviewed before RTL by a reviewer who had not designed it and had
+only the requirements and the plan. The rows below are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - TR-1
+     - high
+     - A USB reset in mid-dump empties the dump FIFO while the trace unit stalls on it, and after the reset the rest of the entry is framed as new packets, so every later packet is shifted.
+     - The trace unit sees rst_usb and ends the dump at once, and after any reset the host bridge drops dump words up to the next header.
+     - tb_trace_dump_resets (USB reset in mid-dump, the next dump starts at entry 0); trace unit bench, trace_usb_reset
+   * - TR-2
+     - high
+     - A dump request carried as a toggle flips on a USB or core reset, so a reset gives a dump that was never asked for, and a request written while the core is in reset is answered as done.
+     - The request crosses through a one-bit me_handshake, and a dump start while the core is in reset is answered with status 1.
+     - tb_trace_dump_resets (core and USB resets while armed give no dump, a start in core reset gets status 1)
+   * - TR-3
+     - medium
+     - Two toggles of one event kind inside one clk_core period cancel before the synchronizer samples them, so an event can be lost entirely (about 63% of such pairs in a trial).
+     - me_pulse_sync stretches each event at the source to four destination periods high and as long low and merges events that come closer, so none is lost.
+     - trace unit bench, pulse_sync_video and pulse_sync_sdram sweeps (bursts on consecutive source cycles, eight phases, three ratios)
+   * - TR-4
+     - medium
+     - A source reset clears a toggle at 1, and the core records an event that did not happen.
+     - Events cross as stretched pulses and the core takes rising edges only.
+     - trace unit bench, pulse_sync sweeps with a source reset while a pulse is high
+   * - TR-5
+     - medium
+     - An event trigger on a cycle without a sample (clock loss while the estimator is idle) waits for a sample that never comes, so POST never ends.
+     - A masked event always stores an entry, an event-only entry with zero data when the group has no sample in that cycle.
+     - trace unit bench, trace_events and trace_changes_event_only; tb_trace_event_only
+   * - TR-6
+     - medium
+     - A 512-word dump FIFO takes a 151st block RAM and buys nothing, because the trace unit writes far faster than the USB link reads.
+     - A 16-word dump FIFO in distributed RAM.
+     - routed crossing table (u_dump_fifo storage in LUT RAM) and the block RAM count of the full place and route
+   * - TR-7
+     - medium
+     - With no pipeline, a tap at the far side of the die, the group mux, the 224-bit match and the hit count fall into one 20 ns cycle.
+     - Core groups are registered at the source and gated by their select bit, ORed in a registered stage, registered at the trace input, and the match is registered before the hit is counted.
+     - trace unit timed alone (runs/ooc-trace.md) and the full place and route; trace unit bench checks data, events and stamps of one cycle together
+   * - TR-8
+     - medium
+     - A core reset between two packets of a dump ends it without a packet carrying bit 31, so the host waits for ever.
+     - The host bridge keeps a dump-open flag and closes an ended dump with a one-word packet with bits 31 and 30 set.
+     - tb_trace_dump_resets (core reset between packets and inside a packet)
+   * - TR-9
+     - low
+     - How hits are counted against PRE and COUNT is ambiguous, so two designs would place different trigger entries.
+     - Hits are counted per stored entry, from entry index PRE on, and an entry that matches and carries the event counts once.
+     - trace unit bench, trace_pre_event, trace_count_entries and trace_match_or_event
+   * - TR-10
+     - low
+     - Level events (clock lost, FIFO level) are not said to be edges, and a combinational compare before a synchronizer can glitch.
+     - Rising edges are recorded, and every source is registered before its synchronizer.
+     - trace unit bench, trace_events; routed crossing table (each event row is a register-to-register path)
+   * - TR-11
+     - low
+     - A trace gate open only while armed or dumping leaves the registers unreachable while idle.
+     - The gate is also open for two cycles after any register access.
+     - trace unit bench, trace_registers
+   * - TR-12
+     - low
+     - The layouts of groups 2 to 10 were not given, and whether unmatched blocks give group 0 samples was open.
+     - Layout tables for every group, and groups 0 and 1 give a sample for every block.
+     - tb_trace_model_immediate and tb_trace_block_match against the model; tb_trace_groups and tb_trace_host_bridge against the layouts
+   * - TR-13
+     - low
+     - The block result was given as 175 bits.
+     - It is 130 bits, 162 with the vector word.
+     - the specification's trace unit section
+   * - TR-14
+     - low
+     - A stalled dump cannot be aborted, and a stop during a dump is undefined.
+     - A stop or an arm during a dump ends it after the packet in progress with a closing packet.
+     - tb_trace_dump_concurrency; trace unit bench, trace_dump_stop and trace_dump_arm
+   * - TR-15
+     - low
+     - Whether the time stamp wraps or saturates is not stated.
+     - It wraps modulo 2^32.
+     - the specification's trace entry table
+   * - TR-16
+     - low
+     - Register writes that meet an arm, a stop or a hit are left open.
+     - Settings are latched at the arm, stop wins over arm, and a hit in the cycle of a stop is not marked.
+     - trace unit bench, trace_latched, trace_arm_stop and trace_stop_hit; interface note, concurrent requests

@@ -100,7 +100,7 @@ Clocks
      - 133.33 MHz
      - CLKOP, divide by 6, PLL feedback
    * - clk_sdram_out
-     - 133.33 MHz, 2.97 ns after clk_sdram
+     - 133.33 MHz, 2.97 ns after clk_sdram at configuration, stepped at run time
      - CLKOS, divide by 6
    * - clk_core
      - 50 MHz
@@ -120,7 +120,62 @@ places the PLL at EHXPLL_UR, next to its input pin.
 The phase of an output is CPHASE + FPHASE / 8 VCO periods from the common
 start. CLKOP has CPHASE 2, and CLKOS has CPHASE 4 and FPHASE 3, so it lags
 by 19 steps of 156.25 ps, 2.97 ns or 142.5 degrees. The SDRAM budget below
-sets this value. One fine step is 7.5 degrees of clk_sdram.
+sets this value. One fine step is 7.5 degrees of clk_sdram, and 48 steps
+make one clk_sdram period.
+
+The phase of clk_sdram_out can also be moved at run time, through the
+dynamic phase port of the PLL, so that a board whose pin figures differ
+from the budget needs no new bitstream. The host writes SDRAM_PHASE
+(interface note, host bridge registers), and me_phase_step on clk_usb
+drives the port. PHASESEL is tied to 00, which selects CLKOS, so clk_sdram
+and clk_core never move and the PLL feedback (CLKOP) is never stepped.
+For each step the stepper sets PHASEDIR, raises PHASESTEP two clk_usb
+cycles later, holds it high for two cycles and then waits 64 cycles before
+the next step, so one step takes 68 clk_usb cycles (1.13 us). The offset
+that SDRAM_PHASE reads is counted on the falling edge of PHASESTEP.
+PHASELOADREG is tied low. nextpnr does not time the paths from the stepper
+to the PLL port. The 5 ns that the port needs are met by the spacing in
+whole clk_usb cycles (33 ns), which the stepper test checks against the
+PLL model.
+
+The stepper sits on clk_usb in me_top, beside the PLL, so it can be used
+while the core and SDRAM domains are in reset. Its registers start from
+their configuration values and take no asynchronous reset, because the
+PLL keeps its phase through a reset of the USB domain. rst_usb_n only
+drops the steps not yet begun, and a pulse in flight finishes and is
+counted.
+
+We had no Lattice document on the port (the ECP5 and ECP5-5G sysCLOCK
+PLL/DLL Design and Usage Guide was not available to us), so its behaviour
+is taken from the PLL module that the Project Trellis ECP5 PLL
+configuration calculator (ecppll, version 1.4) writes with its --dynamic
+option. Its port comments give the select, direction, edge, step size and
+pulse widths, and the other rows of the table are our own assumptions.
+Every row is marked [A].
+
+.. list-table:: Dynamic phase port as assumed
+   :header-rows: 1
+
+   * - Item
+     - Assumed behaviour
+   * - PHASESEL
+     - 00 CLKOS, 01 CLKOS2, 10 CLKOS3, 11 CLKOP [A]
+   * - PHASEDIR
+     - 0 later (lagging), 1 earlier (leading) [A]
+   * - PHASESTEP
+     - one step on the falling edge, after at least 5 ns high, with PHASESEL and PHASEDIR steady 5 ns before that edge [A]
+   * - step size
+     - one eighth of a VCO period, 156.25 ps at 800 MHz, 45 degrees of the VCO [A]
+   * - wrap
+     - the phase is taken modulo one output period, so 48 steps return to the same edge [A]
+   * - settling
+     - the output is at its new phase within 1 us of the step, and the feedback loop is not disturbed [A]
+   * - static setting
+     - CPHASE and FPHASE still set the phase at configuration and after a PLL reset [A]
+   * - loss of lock
+     - a step taken before a loss of lock is kept after relock, since RST stays low [A]
+   * - PHASELOADREG
+     - a falling edge after 10 ns high returns the selected output to its static phase [A], not used
 
 The four clock domains are asynchronous to each other. nextpnr reports the
 paths between them but does not time them, so every crossing goes through a
@@ -351,6 +406,125 @@ inputs, VREF) to the clocks. Every pin is LVCMOS33.
      - 1
      - C18, D18
 
+Floorplan
+---------
+
+The pins fix the ends of every interface, and no placement constraint is
+used. Video enters on banks 6 and 7 of the left side (column 0, rows 35 to
+71), the SDRAM pins take banks 2 and 3 on the right (column 126, rows 11
+to 89), and the USB FIFO, the button and the LEDs sit along the top (row
+0). The PLL is placed at EHXPLL_UR (125,4), beside the oscillator pin. The
+LFE5U-85F has its block RAMs in rows 22, 46, 70 and 82 and its multipliers
+in rows 10, 34 and 58, each running across the die, so the line window and
+the engines are spread along those rows rather than placed as blocks.
+
+The table gives the placement of the committed seed (seed 2) of the final
+RTL, from tools/placement_png.py --boxes on the routed netlist. Columns
+and rows are tile coordinates, and the box holds every cell of the unit.
+
+.. list-table:: Units on the committed seed
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Columns
+     - Rows
+     - Centre
+   * - line window
+     - 14,551
+     - 17 to 111
+     - 21 to 83
+     - (52,54)
+   * - engines
+     - 19,389
+     - 23 to 119
+     - 10 to 83
+     - (70,53)
+   * - candidate generator, vector store
+     - 1,745
+     - 4 to 120
+     - 15 to 46
+     - (78,22)
+   * - core control, selection
+     - 4,900
+     - 52 to 123
+     - 13 to 73
+     - (103,41)
+   * - field memory
+     - 3,810
+     - 64 to 124
+     - 18 to 80
+     - (117,52)
+   * - capture, with its FIFO
+     - 1,150
+     - 29 to 115
+     - 14 to 57
+     - (100,51)
+   * - host bridge
+     - 744
+     - 83 to 103
+     - 2 to 26
+     - (96,17)
+   * - register bus, trace
+     - 616
+     - 55 to 115
+     - 21 to 52
+     - (104,35)
+
+.. list-table:: Block RAM and multiplier rows on the committed seed
+   :header-rows: 1
+
+   * - Unit
+     - Block RAMs (row: count)
+     - Multipliers (row: count)
+   * - line window
+     - 22: 13, 46: 25, 70: 27, 82: 31
+     -
+   * - engines
+     - 46: 4 (coefficients)
+     - 10: 20, 34: 40, 58: 36
+   * - candidate generator, vector store
+     - 22: 29, 46: 3
+     -
+   * - capture FIFO
+     - 46: 4 (columns 107 to 114)
+     -
+   * - field memory
+     - 46: 2 (columns 116 and 120), 22: 1 (column 64)
+     -
+   * - trace, readout and vector FIFOs
+     - 22: 9, 46: 2
+     -
+
+Most of the design follows its pins and its block rows:
+
+- The field memory sits against the SDRAM pins. Its controller spans
+  columns 105 to 124 and its writer columns 108 to 121.
+- The capture FIFO and its read stage are placed on the clk_sdram side
+  (columns 86 to 115), so the slower clk_video carries the distance from
+  the video pins across the die. The video capture logic itself spans
+  columns 29 to 111, because its input registers sit in the I/O logic of
+  the left pins and its outputs go to the FIFO.
+- The host bridge and the readout FIFO sit below the USB pins at the top.
+- The line window's 96 RAMs fill the four RAM rows from column 17 to
+  111, and the engines' multipliers lie in the rows between them. The
+  write port of the line RAMs is on clk_sdram, so the RAMs at the left
+  end are about 100 columns from the field memory. The write port
+  register of each group of eight RAMs carries that distance.
+
+The placement moves between seeds more than the table suggests. On seed 1
+of the release run the capture FIFO's block RAMs went to columns 55 to 60,
+at the left end of the RAM rows that the candidate generator filled, and
+the field writer spread over columns 65 to 119. We shortened the logic
+behind that spread instead of constraining it (clk_sdram closure run
+record). A region that kept the field memory and the capture FIFO in
+columns 88 to 126 and rows 20 to 91 was tried with nextpnr's pre-place
+script on one seed of an intermediate netlist. It met clk_sdram at
+138.99 MHz, against 146.18 MHz on the same netlist and seed without it,
+so it was not adopted. The worst clk_sdram path of seeds 1 to 3 is now
+the line window's write port into the line RAMs (0.91 ns logic, 6.0 to
+6.5 ns routing).
+
 External interface budgets
 --------------------------
 
@@ -429,11 +603,57 @@ nearest its middle.
      - 0.27 ns
 
 No input delay is needed, because the window falls on an edge of clk_sdram
-as it is. The read margins are small and rest on assumed figures. At
-bring-up the phase can be swept in fine steps of 7.5 degrees with a memory
-test at each step, and the middle of the passing range taken. If the
-measured window falls between two edges instead, a fixed DELAYG on the data
-inputs moves it.
+as it is. The read margins are small and rest on assumed figures, so the
+phase is set at bring-up from a memory test at each step (SDRAM phase
+bring-up below).
+
+With an SDRAM_PHASE offset of k steps, D = (19 + k) x 156.25 ps [A]. One
+step is 0.156 ns, 39% of the 0.4 ns read window, so on the assumed figures
+exactly two offsets lie inside the window and the next one on each side
+fails. Commands and write data pass from k = -3 (D = 2.50 ns) to k = +18
+(D = 5.78 ns), so the read window sets the passing range.
+
+.. list-table:: Margins by offset
+   :header-rows: 1
+
+   * - Offset k
+     - D
+     - Read setup
+     - Read hold
+     - Command setup
+     - Command hold
+   * - -2
+     - 2.66 ns
+     - 0.44 ns
+     - -0.04 ns
+     - 0.26 ns
+     - 3.14 ns
+   * - -1
+     - 2.81 ns
+     - 0.29 ns
+     - 0.11 ns
+     - 0.41 ns
+     - 2.99 ns
+   * - 0
+     - 2.97 ns
+     - 0.13 ns
+     - 0.27 ns
+     - 0.57 ns
+     - 2.83 ns
+   * - +1
+     - 3.13 ns
+     - -0.03 ns
+     - 0.43 ns
+     - 0.73 ns
+     - 2.68 ns
+
+A step moves one rising edge of sdram_clk, so one SDRAM clock period is
+0.156 ns longer (later) or shorter (earlier) than 7.5 ns. The short period
+of 7.34 ns is within tCK at CAS latency 3 for a part rated at 143 MHz or
+faster [A]. Reads within the settling time of a step may return wrong
+data, and the controller's own timing does not change, because clk_sdram
+is not stepped. Should the measured read window lie outside the command
+window, a fixed DELAYG on the data inputs moves it back.
 
 READ_LATENCY is 5. The field memory presents READ to the output registers
 in cycle n, the output registers launch it at edge n + 1, the input
@@ -474,8 +694,115 @@ T is 16.67 ns. CLKOUT and the data take matched traces from the bridge.
   4.6 ns.
 
 The write setup margin is the smallest of the USB paths and depends on the
-real clock insertion delay. Should it turn out negative, the outputs would
-have to leave earlier than the rising edge, which is not planned.
+real clock insertion delay. An output may change at the bridge anywhere
+from just after one CLKOUT edge (hold 0 ns) to 8.0 ns before the next, an
+opening of 16.67 - 8.0 = 8.67 ns, and the outputs take 3.8 ns of it (4.6 to
+8.4 ns). Centring them needs a launch about 2.2 ns earlier, which gives
+about 2.4 ns on each side. We did not change the design for it, for these
+reasons:
+
+- A launch on the falling edge moves the outputs by half a period
+  (8.33 ns), too far. The outputs would then change 3.7 ns before to
+  0.07 ns after the CLKOUT edge that takes the previous byte, so the hold
+  margin would be -3.7 ns.
+- A fraction of a period needs a second PLL on usb_clk with an advanced
+  output, or one whose feedback cancels the insertion delay. Full
+  cancelling gives outputs at the bridge 2.1 to 4.4 ns after CLKOUT, so
+  4.27 ns of setup margin and 2.1 ns of hold margin on the assumed
+  figures. usb_clk enters on PCLKT1_0,
+  which reaches a PLL only through the primary clock network, and we have
+  no figure for what such a loop leaves of t_ins. That PLL also stops or
+  drifts whenever the bridge holds usb_clk in reset, so the USB domain
+  would have to wait for its LOCK as well as for the clock monitor, which
+  would then watch the pin and LOCK together to still see a lost usb_clk.
+- The banks at the top have no edge clocks, so t_ins cannot be cut by
+  another clock route.
+
+The margin therefore stays at 0.27 ns on assumed figures. It is checked at
+bring-up with the register and memory traffic of the procedure below, and
+a bridge that takes a wrong byte shows as a bad request in STREAM_STATUS.
+If the margin turns out negative on the board, the PLL on usb_clk is the
+fix, with its own LOCK added to the USB clock-loss detection.
+
+SDRAM phase bring-up
+--------------------
+
+The phase of clk_sdram_out is set once per board from a memory test at
+every step of one clk_sdram period, through the host memory access
+(MEM_ADDR and MEM_DATA). The procedure needs only the host bridge and the
+SDRAM domain, and the estimator can stay enabled, since the test region
+is outside both rings.
+
+Test region and data:
+
+- 256 words, columns 0 to 63 of row 4,095 in each of the four banks (word
+  addresses 0x1FFE00 + 0x200000 x bank + column). The field and vector
+  rings end at row 1,223, so no field is touched.
+- The even words hold a pseudo-random sequence and each odd word the
+  complement of the word before, so every DQ bit is read at both levels,
+  and the seed changes from step to step so that a stale word never
+  passes.
+
+The sweep is done as follows:
+
+1. Write SDRAM_PHASE with 24 steps earlier (0x018) and wait until bit 16
+   reads 0. The offset is now -24.
+2. Write SOFT_RESET bit 1 and wait until RESET_STATUS bit 1 reads 0. The
+   controller then initializes the SDRAM again, so a mode register or
+   power-down state garbled by a command taken at a bad phase is cleared.
+3. Write MEM_ADDR and the 256 words through MEM_DATA, then write MEM_ADDR
+   again and read the 256 words back. MEM_DATA accesses wait out the
+   100 us initialization in the controller. The step passes when every
+   response has status 0 and every word reads back equal.
+4. Record the offset and the result, write SDRAM_PHASE with one step later
+   (0x101), wait for bit 16 to read 0, and repeat from step 2 until the
+   offset +23 has been tested. That is 48 offsets, one whole period.
+5. Take the longest run of passing offsets, counted round the period
+   (offset +23 is next to -24), and its middle step. For a run of even
+   length take the earlier of the two middle steps.
+6. Step from +23 to the chosen offset with one or two SDRAM_PHASE writes
+   of up to 31 steps earlier, reset the SDRAM domain as in step 2 and run
+   the test of step 3 once more as a check.
+
+The chosen offset is kept by the board's host software and written after
+every configuration, since the bitstream setting comes back with it.
+
+On the assumed figures the run is two offsets long (-1 and 0). A run of
+fewer than three offsets leaves less than one step of margin on a side,
+and the board figures should then be looked at before the board is used.
+A run that wraps round the period, or more than one run, points to a
+command window problem instead of a read window one.
+
+One offset costs about 520 register accesses (two SDRAM_PHASE, about two
+RESET_STATUS, one SOFT_RESET, two MEM_ADDR and 512 MEM_DATA), each 8 bytes
+each way, so about 8.3 kB of link traffic. The table gives the time for
+the sweep of 48 offsets. The access time inside the design is an estimate
+from the crossing latencies (about 1 us from the request to the response
+for MEM_DATA) and has not been measured.
+
+.. list-table:: Sweep time
+   :header-rows: 1
+
+   * - Limit
+     - Per offset
+     - 48 offsets
+   * - FIFO bytes at 60 MB/s, 16 bytes an access
+     - 0.14 ms
+     - 7 ms
+   * - MEM_DATA round trip in the design, about 1 us, requests sent in one batch per phase
+     - 0.52 ms
+     - 25 ms
+   * - SDRAM initialization after the soft reset
+     - 0.1 ms
+     - 5 ms
+   * - host waiting for a response four times an offset, about 1 ms a USB round trip [A]
+     - 4 ms
+     - 192 ms
+
+With the requests of each phase sent as one batch the sweep takes about
+a quarter of a second, set by the host's USB round trips. A host that
+waits for every response before it sends the next request needs about
+0.5 s per offset and 25 s in all.
 
 Primitive models
 ----------------
@@ -496,7 +823,7 @@ modes we use. Each model reports an unsupported setting at time zero.
    * - ODDRX1F
      - D0 and D1 taken on the rising edge, D0 sent in the high phase and D1 in the low phase
    * - EHXPLLL
-     - CLKOP feedback, static phase, four outputs, LOCK after 64 stable reference periods, loss of lock on RST, on a period change over 1% and on a stopped reference
+     - CLKOP feedback, static phase, dynamic phase steps and phase load on CLKOS, CLKOS2 and CLKOS3 with the port behaviour assumed in the clock section, four outputs, LOCK after 64 stable reference periods, loss of lock on RST, on a period change over 1% and on a stopped reference
    * - DP16KD
      - equal port widths of 1, 2, 4, 9 or 18 bits, byte enables at 18 bits, NORMAL, WRITETHROUGH and READBEFOREWRITE, NOREG and OUTREG, synchronous reset
    * - PDPW16KD
@@ -507,7 +834,10 @@ modes we use. Each model reports an unsupported setting at time zero.
 The block RAM models keep their own bit layout across widths, so mixed
 port widths and non-zero INITVAL are not checked against the device. The
 PLL model starts its outputs at lock and does not follow a reference that
-drifts within 1%.
+drifts within 1%. A dynamic step moves the next rising edge of its output.
+The model reports a step of CLKOP, a second step on one output within one
+output period, and a pulse or select change shorter than the port needs,
+and counts them in timing_errors.
 
 The PLL model uses delays, so the top-level testbench needs Icarus, or
 Verilator with --timing, and a 1 ns / 1 ps time scale. Verilator resolves
@@ -516,7 +846,16 @@ an undriven net to 0, so a released BB reads 0 there instead of z.
 Each test in sim/prims/tests checks one model, or one FPGA cell view on the
 models, and runs a second time with a define (ME_FAULT_name) that breaks
 the model. The second run must fail. The clock and reset test runs the
-second time with a reset hold of 4 cycles instead of 64.
+second time with a reset hold of 4 cycles instead of 64. The PLL test runs
+three further times, with a model that steps the wrong way
+(ME_FAULT_EHXPLLL_DIRECTION), one that steps the wrong output
+(ME_FAULT_EHXPLLL_SELECT) and one that steps on the rising edge of
+PHASESTEP (ME_FAULT_EHXPLLL_EDGE). The stepper test drives the PLL model
+through me_phase_step. It checks the offset against the steps the PLL
+took, the phase of every output, a write while stepping, a USB reset in
+the middle of a pulse, and that the PLL saw no pulse or set-up shorter
+than 5 ns, which covers the two-cycle paths from PHASEDIR to PHASESTEP. Its
+second run connects PHASEDIR inverted.
 
 FPGA cell views
 ---------------
@@ -549,8 +888,8 @@ latency stays one cycle. Note that its clock-to-output is 4.26 ns at grade
    * - 1,024 x 36 readout FIFO
      - 1,024 x 18
      - 2
-   * - 1,024 x 144 trace buffer
-     - 1,024 x 18
+   * - 512 x 288 trace buffer
+     - 512 x 36
      - 8
    * - 128 x 10 coefficient RAM
      - 512 x 36

@@ -209,7 +209,7 @@ escape decoding.
      - type, 0x00, word count N (2 bytes, header included), N words of 4 bytes
    * - 0xD3
      - trace packet
-     - type, 0x00, word count N (2 bytes), N words of 4 bytes
+     - type, 0x00, word count N (2 bytes, 10, or 1 for an empty dump), N words of 4 bytes
 
 .. list-table:: Response status
    :header-rows: 1
@@ -297,6 +297,52 @@ A packet cut by a reset of the SDRAM or core domain is completed by the
 host bridge with zero words to its announced length. The next packet
 starts with a header.
 
+Trace packets
+~~~~~~~~~~~~~
+
+A trace dump gives one trace packet per stored entry, oldest first. The
+entry layout, the tap groups and the events are in the trace unit
+section of the specification.
+
+.. list-table:: Trace packet words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 9:0
+     - entry index, 0 for the oldest entry of the dump
+   * - 0
+     - 25:16
+     - entries in the dump, 0 to 512
+   * - 0
+     - 30
+     - the dump ended early (stop, arm or reset); set only with bit 31 in a closing packet of one word
+   * - 0
+     - 31
+     - last packet of the dump
+   * - 1
+     - 31:0
+     - time stamp, clk_core cycles since the arm
+   * - 2
+     - 15:0, 19:16, 20
+     - events, tap group, trigger entry
+   * - 3 to 9
+     - 31:0
+     - group data bits 31:0 to 223:192
+
+A dump with no entry stored is one packet of one word, with bit 31 set
+and zero entries. Between two trace packets the host bridge may send a
+register response or a vector packet, so a dump does not hold up other
+traffic for longer than one packet. A dump always ends with a packet
+whose bit 31 is set. A stop or an arm written during a dump ends it
+after the packet in progress, and a core reset at once. A packet cut by
+a core reset is completed with zero words to its announced length and
+counted as a cut packet, and the dump is then closed by a packet of one
+header word with bits 31 and 30 set. A USB reset drops the packet in
+progress with the rest of the link state.
+
 Registers
 ---------
 
@@ -336,7 +382,7 @@ Host-bridge registers answer whenever clk_usb runs.
      - reset state and sticky events
    * - 0x000C
      - STREAM_CTRL
-     - 0 vector stream enable (RW), 1 trace dump start (SC)
+     - 0 vector stream enable (RW), 1 trace dump start (SC); a write with bit 1 set while the core domain is in reset is answered with status 1 and starts no dump
      - RW
      - 0
      - device packet sources
@@ -346,6 +392,12 @@ Host-bridge registers answer whenever clk_usb runs.
      - RO
      - 0
      - counters, cleared on read
+   * - 0x0014
+     - SDRAM_PHASE
+     - write: 4:0 steps to take, 8 direction (1 later, 0 earlier); read: 7:0 phase offset from the bitstream setting in steps, two's complement, 16 stepping
+     - RW
+     - 0
+     - run-time phase of clk_sdram_out; a write while stepping is ignored
 
 .. list-table:: Core registers (clk_core register bus)
    :header-rows: 1
@@ -454,28 +506,46 @@ Host-bridge registers answer whenever clk_usb runs.
      - latency margin
    * - 0x1080
      - TRACE_CTRL
-     - 0 arm (SC), 3:1 trigger source, 4 stop after trigger, 15:8 post-trigger depth in 8-entry units
+     - 0 arm (SC), 1 stop (SC), 3:2 trigger mode (0 immediate, 1 match, 2 event, 3 match or event), 4 changes only, 11:8 tap group
      - RW
      - 0
-     - trace control
+     - trace control; bits 0 and 1 read zero
    * - 0x1084
-     - TRACE_MATCH
-     - 31:0
-     - RW
-     - 0
-     - trigger value (block address or cost threshold)
-   * - 0x1088
      - TRACE_STATUS
-     - 0 armed, 1 triggered, 2 full, 25:16 write pointer
+     - 0 armed, 1 triggered, 2 stopped after POST entries, 3 dump running, 12:4 trigger entry index in dump order (0 until a trigger), 25:16 entries stored
      - RO
      - 0
      - trace state
+   * - 0x1088
+     - TRACE_POSITION
+     - 8:0 PRE, entries kept before the trigger; 24:16 POST, entries stored after it
+     - RW
+     - 0
+     - trigger position
    * - 0x108C
-     - TRACE_DATA
-     - 31:0
-     - RO
-     - 
-     - next word of the trace buffer, five words per entry
+     - TRACE_COUNT
+     - 15:0 occurrence count, 0 and 1 both take the first counted hit
+     - RW
+     - 0
+     - trigger occurrence
+   * - 0x1090
+     - TRACE_EVENTS
+     - 15:0 event mask
+     - RW
+     - 0
+     - event trigger
+   * - 0x10A0 to 0x10B8
+     - TRACE_MASK0 to TRACE_MASK6
+     - 31:0 mask of data bits 32i+31 to 32i
+     - RW
+     - 0
+     - match trigger mask
+   * - 0x10C0 to 0x10D8
+     - TRACE_VALUE0 to TRACE_VALUE6
+     - 31:0 value of data bits 32i+31 to 32i
+     - RW
+     - 0
+     - match trigger value
    * - 0x2000
      - MEM_ADDR
      - 22:0 SDRAM word address
@@ -490,10 +560,10 @@ Host-bridge registers answer whenever clk_usb runs.
      - read: fetches the word at MEM_ADDR; write: stores it; MEM_ADDR then increments
    * - 0x2008
      - RING_STATUS
-     - 7:0 vector rows lost, 15:8 capture FIFO high water in units of 16 words, 31:16 SDRAM refreshes late
+     - 7:0 vector rows lost, 15:8 capture FIFO high water in units of 16 words (at most 128), 31:16 SDRAM refreshes late; a write is answered with status 0 and has no effect
      - RO
      - 0
-     - field memory counters since the last SDRAM reset, saturating
+     - field memory counters, saturating, cleared on read and by an SDRAM reset
 
 The commit swaps the shadow and active copies, so after a commit the
 shadow holds the table that was active before, and the host writes the
@@ -521,8 +591,24 @@ Concurrent requests
      - Served one after the other in the arbiter's fixed priority: refresh, capture, window refill, vector write, vector readout, host access. A burst once started is never cut.
    * - Host reading a vector ring row that the estimator is writing
      - Cannot occur. The readout only starts a row after its last word has been written, and the writer counts a row as lost instead of overwriting one that is being read.
-   * - TRACE_DATA read during capture
-     - Returns the entry at the read pointer as it is at that moment. The order of the capture write and the host read is free, so the host reads only when TRACE_STATUS shows the trace stopped.
+   * - Trace dump requested while the trace is armed
+     - Capture stops first, and the dump sends the entries stored up to then.
+   * - Trace dump requested while a dump runs
+     - Ignored. The running dump goes on to its last packet.
+   * - Arm or stop written while a dump runs
+     - The dump ends after the packet in progress with a closing packet (bits 31 and 30), and an arm then takes effect.
+   * - Trace register write while armed
+     - Taken into the register and applied at the next arm. The running capture keeps the settings latched at its arm.
+   * - Arm and stop in one TRACE_CTRL write
+     - Stop wins, and the trace is left disarmed.
+   * - Register requests during a trace dump
+     - Parsed and executed as usual. Host-bridge registers (SOFT_RESET, RESET_STATUS, STREAM_STATUS, SDRAM_PHASE) are answered within one packet time, core registers after their round trip.
+   * - MEM_DATA response arriving after its access was answered with status 1 or 3
+     - Dropped by its tag. The next access waits for its own response.
+   * - RING_STATUS read while a counter counts
+     - The read returns the counters and restarts them in one clk_sdram cycle with that cycle's event, and the high water restarts at the current level, so every event is counted in exactly one read. LED 5 is not cleared by the read.
+   * - SDRAM_PHASE step while the SDRAM is read
+     - Allowed. Reads within the step's settling time may return wrong data. The controller's own timing does not change, because clk_sdram is not stepped.
    * - Raster register write in mid-field
      - Has no effect on capture until SETTINGS_APPLY, and then only from the next field start, which carries the new generation.
    * - SETTINGS_APPLY twice before a field start

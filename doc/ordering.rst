@@ -197,6 +197,209 @@ Vector path
     reset are not counted. The host sees a core reset by SEQ restarting
     and an sdram reset by the cut-packet count in STREAM_STATUS.
 
+Rules in the RTL
+----------------
+
+We checked the RTL against each rule by reading it, and wrote each case
+description as a test in the unit bench that can reach it. The seven
+cases that need the whole design are top-level scenarios. A knob is a
+Verilog define that rebuilds the RTL without the mechanism of a rule.
+``make -C sim/fieldmem knobs``, ``make -C sim/window knobs`` and
+``make -C sim/core knobs`` rebuild the benches with each knob and pass
+only if the test fails. They run outside CI.
+
+The benches are the field memory bench (sim/fieldmem), the window bench
+(sim/window, field memory with its crossings against a core emulator)
+and the core bench (sim/core, me_core against a field memory emulator).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - RTL
+     - Test
+     - Knob
+   * - 1
+     - Gray registers ``gray`` in me_window_refill and ``needed_gray`` in
+       me_core. Lines written moves one line per clk_sdram cycle toward
+       ``target``, which moves once per line. Not met after a restart:
+       the count then steps from 0 to 16 - V in consecutive clk_sdram
+       cycles, faster than one clk_core period. These values lie below
+       line 0, far under the row 0 thresholds.
+     - window bench ordering_gray_counters_m32 and _m34 (listed misses),
+       lines written step in every window case, Gray step check of the
+       field memory bench
+     - none
+   * - 2
+     - me_core moves ``target_cur`` and ``target_ref`` at the first issue
+       of row k+1, at least 36 clk_core cycles after the last block of
+       row k was issued, whose reads end within 30 cycles of its issue. The
+       counters then step one line per cycle. They reach the row k+1
+       values after row k+1 starts, which only delays the refill.
+     - core bench, release check in every scenario
+     - ME_KNOB_EARLY_RELEASE fails
+   * - 3
+     - ``eligible`` in me_window_refill compares ``next_line`` with the
+       registered ``lowest`` + M of the synchronized bus.
+     - window bench refill rule and line in use checks,
+       ordering_refill_gate_m32 and _m34, field memory bench window test
+     - none
+   * - 4
+     - V and M parameters of me_core and me_fieldmem. Not met as the
+       case asks: neither module stops elaboration below M = 2V + 18.
+     - window bench window_depth.sh (listed misses at M = 2V + 17),
+       ordering_window_depth_small_m23 (deadlock at row 0), every window
+       case at M = 32 and 34
+     - none
+   * - 5
+     - me_core stays in ``S_DONE`` until ``done_match``.
+     - core bench field-change and m34-field-change, window bench done
+       sees zero
+     - ME_KNOB_NO_DONE_WAIT fails
+   * - 6
+     - me_window_refill keeps a command ``pending`` and applies it only
+       with no request or burst in flight and no report pending. It
+       restarts ``count`` at 0 and ``next_line`` at -V-1, and sets
+       ``enabled`` after ``done_taken``.
+     - window bench restart hold, lines written step and event order
+       checks, field memory bench window test
+     - ME_KNOB_NO_WRITTEN_HOLD fails on the restart hold
+   * - 7
+     - ``S_HOLD`` in me_core (nine cycles, eight settled), ``holding``
+       for HOLD = 16 in me_window_refill.
+     - core bench hold checks in every scenario, window bench
+       ordering_lowest_hold_late_m32, ordering_done_same_cycle_m32 and
+       _m34, ordering_written_hold_m32 and ordering_written_hold_late_m32
+     - ME_KNOB_NO_LOWEST_HOLD fails. ME_KNOB_NO_WRITTEN_HOLD fails on the
+       restart hold, while done sees zero still passes.
+   * - 8
+     - ``command_tag`` and ``done_match`` in me_core, ``done_tag`` from
+       bit 7 of the command in me_window_refill, bit 26 of the done
+       event in me_fieldmem.
+     - top level, tb_ordering_core_reset_stale_done.txt
+     - ME_KNOB_NO_COMMAND_TAG, top level
+   * - 9
+     - ``flush_send`` and ``flush_wait`` in me_core hold back
+       ``take_start`` until the done of the empty command.
+     - top level, tb_ordering_core_reset_flush.txt
+     - ME_KNOB_NO_FLUSH_COMMAND, top level
+   * - 10
+     - me_field_writer passes the start on after the slot scan
+       (``W_PICK``), which skips ``ring_in_use`` and the two fields
+       written last. It never waits before the first commit. Skipping
+       the slot replaces the wait of the rule, and with eight slots a
+       free slot always exists.
+     - field memory bench guard (the core names the next two slots as
+       references), ring guard and field start checks in every test.
+       The three-slot ring of the case needs a ring size parameter that
+       me_fieldmem does not have.
+     - ME_KNOB_NO_RING_GUARD fails guard and passes the window test
+   * - 11
+     - me_field_writer clears ``committed_lines`` when ``W_PICK``
+       assigns the slot.
+     - field memory bench reuse
+     - ME_KNOB_LATE_COMMIT_CLEAR fails
+   * - 12
+     - ``follow`` and ``commits`` in me_window_refill use
+       ``previous_slot`` and ``previous_lines`` once the writer has left
+       the field.
+     - field memory bench follow
+     - ME_KNOB_NO_FOLLOW_COMMITS fails
+   * - 13
+     - me_core applies a break or end to the table entry of the ring
+       slot in the event word, which is the last start taken.
+     - core bench event-order
+     - none
+   * - 14
+     - ``row_ready`` in me_core includes ``row_hit``, and every row is
+       issued before the verdict.
+     - top level, tb_ordering_broken_rows.txt, core bench broken
+     - none
+   * - 15
+     - ``lines_in`` in me_core always includes the current slot.
+     - core bench scenarios with a first field without references
+       (model compare), not checked apart
+     - none
+   * - 16
+     - me_core holds two queued starts (``queue0``, ``queue1``), and a
+       third replaces the newer one, as the specification states.
+     - not checked in the unit benches
+     - none
+   * - 17
+     - On ``sdram_loss`` me_core sets ``window_lost`` (rows not started
+       go out at once, unmatched), ``t_cleared`` and clears the queued
+       references, and ``S_DONE`` gives up on ``window_lost``. Not met
+       as written: the BROKEN bit of those rows follows ``row_hit`` only,
+       a queued field is not broken from line 0, and me_core does not
+       drop an event that arrives during the reset.
+     - core bench sdram-loss and sdram-idle, top level,
+       tb_ordering_sdram_reset_mid_field.txt
+     - none
+   * - 18
+     - me_field_writer drops every word but a field start while no field
+       is open, and ``recent0`` resets to 7, so slot 0 comes first.
+     - field memory bench reset, top level,
+       tb_ordering_sdram_reset_mid_field.txt
+     - none
+   * - 19
+     - ``video_reset_seen`` in me_field_writer closes the field with a
+       break at ``committed_lines`` and an invalid end.
+     - field memory bench video, core bench video-loss
+     - none
+   * - 20
+     - ``discarding`` in me_vector_ring is set by the reset.
+     - field memory bench vector, top level,
+       tb_ordering_vector_reset_framing.txt
+     - none
+   * - 21
+     - A header in ``V_FILL`` with a partial packet sets ``lose``.
+     - field memory bench vector, top level,
+       tb_ordering_vector_reset_framing.txt
+     - none
+   * - 22
+     - ``slot_end`` in me_vector_ring moves on ``wr_done``, and the
+       reader reads only below ``read_end``.
+     - field memory bench publish, ring check in every test
+     - none
+   * - 23
+     - ``open_lost`` in me_vector_ring drops a packet while the ring is
+       full.
+     - field memory bench vector, ring check in every test, top level,
+       tb_ordering_vector_ring_full.txt
+     - none
+   * - 24
+     - ``cut_now`` in me_host sends zero words to the announced length
+       and counts ``cut_packets``.
+     - top level, tb_ordering_vector_cut_packet.txt
+     - none
+   * - 25
+     - ``lost`` and ``lost_total`` in me_vector_ring count writer drops
+       only, ``seq`` in me_core restarts at its reset, ``cut_packets`` in
+       me_host.
+     - field memory bench vector, top level,
+       tb_ordering_vector_ring_full.txt and
+       tb_ordering_vector_cut_packet.txt
+     - none
+
+The reading and the tests give these findings:
+
+- Rule 1: after a restart lines written steps from 0 to 16 - V in
+  consecutive clk_sdram cycles, and the window bench sees values that the
+  field memory never held. A mix of the ramp changes only the four low
+  bits and stays below line 0, so no row can start on it. The two gray
+  counter cases are listed misses.
+- Rule 4: neither me_core nor me_fieldmem stops elaboration at
+  M = 2V + 17. The two elaboration rows are listed misses.
+- Rule 7: without the lines written hold the core still sees zero when
+  it takes the done report in every window case, as the pipeline model
+  found, and the knob is caught only by the restart hold check.
+- Rule 10: the field writer skips a referenced slot instead of waiting
+  for it. With the references of a real core and eight slots the guard
+  never engages, so only the guard test, whose core names the next two
+  slots as references, fails without it.
+- Rule 17: found by reading only. The deviations in the table are left
+  to the top-level scenario.
+
 What the models leave out
 -------------------------
 

@@ -502,7 +502,7 @@ and a crossing cell accepts nothing while either side is in reset.
    * - rst_video
      - Capture stops and the capture FIFO is emptied. The field writer ends the field being captured as broken at its next line. Every stored field loses its reference status. The register file sends the settings again, and capture starts at the first field start after they arrive, marking that field as the first after a video reset. The core keeps its parity and sequence number, and the fields already queued are estimated as usual.
    * - rst_sdram
-     - The controller initializes the SDRAM again. The capture, vector and readout FIFOs are emptied. The field being captured is broken, every stored field loses its reference status, and the rows of the field being estimated that are not finished are written invalid. The vector ring restarts empty, so packets not yet read are lost, and the ring writer discards words up to the next header. The host bridge completes a cut packet with zero words.
+     - The controller initializes the SDRAM again. The capture, vector and readout FIFOs are emptied. The field being captured is broken, every stored field loses its reference status, and the rows of the field being estimated that are not finished are written invalid, with VALID clear and BROKEN clear, because no raster violation hit their lines. The vector ring restarts empty, so packets not yet read are lost, and the ring writer discards words up to the next header. The host bridge completes a cut packet with zero words.
    * - rst_core
      - The estimator returns to its power-up state: sequence number 0, no stored vectors, no reference field, register reset values. The register file then sends its settings to capture again, so the host must apply a reduced raster again. The field in progress gives no further packets, and the ring writer discards the rest of a cut packet. A register access in flight is answered with status 3.
    * - rst_usb
@@ -537,7 +537,7 @@ clk_sdram.
      - register bus and register file, settings and memory-access forwarding
    * - me_trace
      - clk_core
-     - tap pipeline, trigger and trace buffer
+     - tap group select, trigger, time stamp, trace buffer and dump
    * - me_host
      - clk_usb
      - FIFO port, request parser, responses, packet framing
@@ -610,11 +610,43 @@ other side has taken it.
    * - core
      - sdram
      - host memory requests
-     - me_handshake, 56 bits held
+     - me_handshake, 61 bits held
    * - sdram
      - core
-     - host memory responses and RING_STATUS
+     - host memory responses
+     - me_handshake, 36 bits held
+   * - sdram
+     - core
+     - ring status for the LED
      - me_handshake, 32 bits held
+   * - video
+     - core
+     - capture tap group
+     - me_handshake, 96 bits held, free running
+   * - sdram
+     - core
+     - field memory tap group
+     - me_handshake, 160 bits held, free running
+   * - usb
+     - core
+     - host bridge tap group
+     - me_handshake, 96 bits held, free running
+   * - video
+     - core
+     - raster violation trace event
+     - pulse stretched at the source, me_sync
+   * - sdram
+     - core
+     - capture FIFO level and row drop trace events
+     - pulses stretched at the source, me_sync
+   * - usb
+     - core
+     - trace dump request
+     - me_handshake, 1 bit held
+   * - core
+     - usb
+     - trace dump words
+     - me_async_fifo 33 x 16, distributed RAM
    * - core
      - video, sdram
      - ring freeze
@@ -623,13 +655,32 @@ other side has taken it.
      - any
      - reset state, PLL lock, clock presence
      - me_sync
+   * - usb
+     - core, sdram, video
+     - SOFT_RESET bits
+     - me_sync
+   * - video, usb
+     - core
+     - clock monitor toggles (clock / 32)
+     - me_sync
+   * - reset pin, PLL lock, lost clock
+     - core, sdram, video, usb
+     - reset assertion (in me_top)
+     - asynchronous reset of me_reset_sync, released through three flops
 
 A Gray-coded bus is only safe while the skew between its bits stays below
-one period of the receiving clock. The largest routed delay between any
-two clock domains must therefore stay below 7.5 ns (clk_sdram), and the
-place-and-route record gives it for every run. Held words are safe by
+one period of the receiving clock, so the largest routed delay of a Gray
+bus must stay below 7.5 ns (clk_sdram). Held words are safe by
 construction, because the receiver samples them only after it has seen
-the request, at least two of its own cycles after the word was loaded.
+the request, at least two of its own cycles after the word was loaded,
+so their bound is two destination periods. A single synchronized bit is
+bounded by one destination period, so that the first flop keeps its
+settling time. The flow extracts every routed crossing after routing,
+matches it against the committed list of crossings (the crossing list of
+the flow, one row per cell and kind) and fails on a crossing that the
+list does not hold, on one over its bound, and on a list row that
+matches nothing. The place-and-route record gives the table for each
+run.
 
 Settings word
 ~~~~~~~~~~~~~
@@ -708,7 +759,7 @@ of the capture FIFO. The core queues field starts until its field change.
    * - 31:29
      - kind: 1 field start, 2 field broken, 3 field end, 4 window command done
    * - 28:26
-     - ring slot of the field
+     - ring slot of the field; in a window command done report, bit 26 is the command tag
    * - 25
      - parity
    * - 24:21
@@ -754,9 +805,19 @@ clk_sdram cycles and only then reports the command done. The core
 ignores the lines written counters from its command until that report,
 so a counter caught in mid-change is never used.
 
+Every window command carries a one-bit tag (bit 7), inverted from one
+command to the next, and the done report returns it in bit 26 of the
+event word. The core takes a done report only when its tag matches the
+last command sent and drops any other. After a core reset the core first
+sends a command with no slot filled, waits for its done report, and only
+then takes a field start into the window. Done reports that arrive
+before that command is sent are dropped, so a report of a command from
+before the reset can never start row 0 on the wrong lines, and the
+refill never keeps serving a command that the core has forgotten.
+
 The ordering note gives the further rules that the ordering models
-settled, for resets, ring slot reuse and the vector ring. Where a rule
-there is not yet met by the RTL, the known issues of the README say so.
+settled, for resets, ring slot reuse and the vector ring, and the test
+that covers each in the RTL.
 
 .. list-table:: Window command
    :header-rows: 1
@@ -765,6 +826,8 @@ there is not yet met by the RTL, the known issues of the README say so.
      - Field
    * - 2:0, 10:8, 18:16
      - ring slot of window slot 0, 1, 2
+   * - 7
+     - command tag
    * - 3, 11, 19
      - the slot holds the current field, whose lines follow the capture commits
    * - 4, 12, 20
@@ -792,38 +855,529 @@ address, bits 31:0 data) through a handshake to the register bus and gets
 a response word back (bits 33:32 status, bits 31:0 data), with the
 status codes of the interface note. Memory access to 0x2000 to 0x20FF is
 forwarded by the register bus to the field memory through a second pair
-of handshakes (bit 55 write, bits 54:32 word address, bits 31:0 data).
+of handshakes. The request word has bit 60 set for a RING_STATUS read,
+bits 59:56 tag, bit 55 write, bits 54:32 word address and bits 31:0
+data, and the response word bits 35:32 tag and bits 31:0 data. The
+register bus advances the tag with every request and takes only a
+response whose tag matches its pending request, so a response that
+arrives after its access was given up is dropped, however late. The tag
+register has no reset and keeps counting through a core reset, so a
+response from before the reset cannot match either. The field memory
+serves one request and keeps one more waiting, and a newer request
+replaces a waiting one, whose access the register bus has already given
+up. The
+field memory answers a RING_STATUS read with its counters and clears
+them in the same cycle, so no event falls between the read and the
+clear.
 
-Trace tap
-~~~~~~~~~
+Trace unit
+~~~~~~~~~~
 
-The core presents one 144-bit tap per block when its winner is chosen.
+The trace unit records internal state from every unit of the die into a
+buffer of 512 entries when a trigger condition is met, for the host to
+dump over the USB link. It runs on clk_core behind its own clock gate. A
+register selects one tap group, and every entry holds one sample of that
+group with a time stamp and the events seen since the entry before.
 
-.. list-table::
+The buffer is eight 512 x 36 RAMs, so an entry is 288 bits. The plan
+gave 1,024 entries of 144 bits in the same eight RAMs. We changed the
+shape because the block result alone (eight costs, the winner and the
+block address) is 130 bits, 162 with the vector word, and with a 32-bit
+time stamp and the events it would not fit 144 bits. 512 entries hold
+two block rows of per-block samples or 10.24 us of per-cycle samples.
+
+.. list-table:: Trace entry
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31:0
+     - time stamp, clk_core cycles since the trace was armed, modulo 2^32
+   * - 1
+     - 15:0
+     - events seen since the entry before, this cycle included
+   * - 1
+     - 19:16
+     - tap group
+   * - 1
+     - 20
+     - trigger entry
+   * - 1
+     - 21
+     - event-only entry, data zero
+   * - 1
+     - 31:22
+     - zero
+   * - 2 to 8
+     - 31:0
+     - group data, bits 32(w-2)+31 to 32(w-2) of the 224-bit sample
+
+Each group gives samples with a valid strobe. A group of the core
+samples once per block or on every clk_core cycle, as the table says.
+Groups 0 and 1 give one sample for every block, matched or not. The
+groups of the other three clock domains are sampled in their own domain
+and carried to clk_core as held words through one four-phase handshake
+per domain, which runs freely, so a new sample arrives every 6 to 10
+clk_core cycles. Such an entry is stamped with the cycle in which it
+reached the trace unit, and the source state between two samples is not
+seen. Data bits that a group does not define read zero.
+
+The taps run across the die, so they are pipelined. Every group of the
+core is registered at its source and gated there by its own select bit
+from the trace unit, the core ORs its gated groups into one 224-bit bus in a
+registered stage, and the trace unit registers the bus again on entry
+and registers the match compare before a hit is counted. The valid
+strobe and the events take the same number of stages, so an entry's
+data, events and time stamp belong to one clk_core cycle at the trace
+unit's input. The time stamp is that of the input stage.
+
+.. list-table:: Tap groups
+   :header-rows: 1
+
+   * - Group
+     - Unit
+     - Clock and sample rate
+     - Contents
+   * - 0
+     - selection and output
+     - clk_core, one sample per block when the winner is chosen
+     - costs, winner, block address and the vector word (table below)
+   * - 1
+     - candidate generator
+     - clk_core, one sample per block when its candidates are formed
+     - the eight clamped candidates and the block address (table below)
+   * - 2 to 5
+     - engine 0 to 3
+     - clk_core, every cycle while the engine's clock gate is open
+     - candidate slot and vector, interpolation phase, coefficient bank, running SAD, four predicted and four current pixels
+   * - 6
+     - line window, fetch and field control
+     - clk_core, every cycle
+     - lines written and lowest needed of the three slots, fetch line and word address, shifter selects, window roles, command tag, field state, block row and column
+   * - 8
+     - capture
+     - clk_video, snapshot
+     - raster state, field line, active line and sample counters, F, V, H and TRS flags, violation flags, queue count, capture FIFO level, settings generation (96 bits at most)
+   * - 9
+     - field memory
+     - clk_sdram, snapshot
+     - arbiter requests and grants, client FIFO levels, SDRAM controller state and last command with its bank and address, field writer state, slot and line, refill state, slot and line, vector ring write and read rows (160 bits at most)
+   * - 10
+     - host bridge
+     - clk_usb, snapshot
+     - request parser and framer state, last opcode and address, requests and responses counted, words left in the packet, readout and dump FIFO levels, FIFO pins (96 bits at most)
+
+Groups 7 and 11 to 15 have no tap and never store a sample, though an
+event-only entry can still be stored while one of them is selected.
+The bit layouts of groups 2 to 6 and 9 are given in the tap tables after
+group 1, and those of groups 8 and 10 below.
+
+.. list-table:: Group 0, selection and output
    :header-rows: 1
 
    * - Bits
      - Field
-   * - 143:136
-     - field sequence
-   * - 135:129
-     - block row
-   * - 128:121
-     - block column
-   * - 120
-     - block valid
-   * - 119
-     - single reference
-   * - 118:116
-     - winning slot
-   * - 115:112
-     - update counter, low four bits
    * - 111:0
      - costs of slots 0 to 7, 14 bits each, slot 0 at bit 0
+   * - 114:112
+     - winning slot
+   * - 115
+     - block matched
+   * - 116
+     - single reference
+   * - 120:117
+     - update counter, low four bits
+   * - 128:121
+     - block column
+   * - 135:129
+     - block row
+   * - 143:136
+     - field sequence
+   * - 175:144
+     - vector word as sent
 
-The trace events are single-cycle strobes: bit 0 field change, bit 1
-field broken, bit 2 row not matched, bit 3 window wait longer than one
-block period, bits 7:4 zero.
+.. list-table:: Group 1, candidate generator
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 119:0
+     - candidates of slots 0 to 7, 15 bits each, slot s at bit 15s: vx in bits 7:0 and vy in bits 14:8, two's complement
+   * - 127:120
+     - block column
+   * - 134:128
+     - block row
+   * - 142:135
+     - field sequence
+   * - 146:143
+     - update counter, low four bits
+   * - 147
+     - field n-1 is a valid reference
+   * - 148
+     - field n-2 is a valid reference
+
+.. list-table:: Group 2 to 5, engine
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - predicted pixels 0 to 3, 8 bits each, pixel 0 at bit 0
+   * - 63:32
+     - current pixels 0 to 3, in the same order
+   * - 78:64
+     - running SAD plus penalty, up to the pixels of three samples before
+   * - 82:79
+     - match cycle of the pixels, 0 to 15
+   * - 83
+     - the pixels belong to a match cycle
+   * - 84
+     - first match cycle of a candidate, five samples after its load
+   * - 85
+     - candidate load
+   * - 88:86
+     - slot of the candidate loaded last
+   * - 103:89
+     - vector of that candidate, vx in bits 96:89 and vy in bits 103:97, two's complement
+   * - 106:104
+     - interpolation phase of that candidate
+   * - 107
+     - coefficient bank, 1 for single reference
+   * - 108
+     - coefficient copy in use
+   * - 109
+     - no coefficient table committed since the core reset, coefficients zero
+   * - 117:110
+     - penalty of that candidate
+
+.. list-table:: Group 6, line window, fetch and field control
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 32:0
+     - lines written of slots 0, 1 and 2, 11 bits each, slot 0 at bit 0
+   * - 43:33
+     - lowest needed line of slot 0
+   * - 54:44
+     - lowest needed line of slots 1 and 2, which share one counter
+   * - 81:55
+     - read word address of slots 0, 1 and 2, 9 bits each, slot 0 at bit 55
+   * - 99:82
+     - line RAM of the first line read in slots 0, 1 and 2, 6 bits each, slot 0 at bit 82
+   * - 117:100
+     - line shifter selects of slots 0, 1 and 2, 6 bits each, slot 0 at bit 100
+   * - 121:118
+     - pixel offset of the aligner for fields n-1 (bits 119:118) and n-2
+   * - 122
+     - patch written to the engines
+   * - 123
+     - candidate fetch started
+   * - 124
+     - current block fetch started
+   * - 125
+     - window and engine clock gates open
+   * - 134:126
+     - ring slots of fields n, n-1 and n-2, 3 bits each, field n at bit 126
+   * - 135
+     - window of field n-1 in use
+   * - 136
+     - window of field n-2 in use
+   * - 137
+     - tag of the last window command sent
+   * - 138
+     - window command valid
+   * - 139
+     - window command ready
+   * - 140
+     - empty window command waiting to be sent after the core reset
+   * - 141
+     - waiting for the done report of the empty command
+   * - 144:142
+     - field control state: 0 idle, 1 field change, 2 hold, 3 command, 4 done wait, 5 rows, 6 drain, 7 verdict
+   * - 146:145
+     - field starts queued
+   * - 147
+     - window lost by an SDRAM reset
+   * - 155:148
+     - field sequence
+   * - 163:156
+     - block column of the next issue
+   * - 170:164
+     - block row of the next issue
+   * - 171
+     - lines of the block row are ready
+   * - 172
+     - block issued
+   * - 173
+     - candidates ready
+   * - 175:174
+     - blocks in flight
+   * - 179:176
+     - entries in the output queue
+   * - 180
+     - SDRAM domain in reset, as synchronized
+   * - 181
+     - video domain in reset, as synchronized
+
+.. list-table:: Group 9, field memory
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - requests of clients 0 to 4: field writer, window refill, ring writer, ring reader, host
+   * - 9:5
+     - client of the burst granted last, one bit per client
+   * - 13:10
+     - SDRAM controller state: 0 to 3 initialization, 4 idle, 5 refresh, 6 load, 7 activate, 8 column, 9 precharge
+   * - 17:14
+     - last command issued, CS#, RAS#, CAS# and WE# from bit 17 down, three cycles ahead of the pins
+   * - 19:18
+     - bank of the last command
+   * - 31:20
+     - address of the last command
+   * - 41:32
+     - words left in the burst
+   * - 42
+     - refresh due
+   * - 54:43
+     - capture FIFO read-side level
+   * - 55
+     - capture FIFO empty, after the skid stage
+   * - 56
+     - vector FIFO empty
+   * - 57
+     - readout FIFO full
+   * - 61:58
+     - events queued toward the core
+   * - 64:62
+     - field writer state: 0 run, 1 slot choice, 2 event, 3 burst, 4 close
+   * - 67:65
+     - ring slot being written
+   * - 68
+     - field open
+   * - 78:69
+     - line being written
+   * - 79
+     - inside a line
+   * - 89:80
+     - words of the line in the line buffer
+   * - 99:90
+     - lines committed in the field
+   * - 100
+     - refill choosing a slot
+   * - 102:101
+     - line reads in flight
+   * - 104:103
+     - window slot of the last refill request
+   * - 107:105
+     - ring slot of the last refill request
+   * - 117:108
+     - field line of the last refill request
+   * - 120:118
+     - ring writer state: 0 fill, 1 place, 2 slot, 3 open, 4 request, 5 burst
+   * - 123:121
+     - ring reader state: 0 idle, 1 wait, 2 data, 3 count, 4 fetch, 5 hold, 6 send
+   * - 127:124
+     - ring writer field, slot in bits 126:124 and lap bit
+   * - 134:128
+     - packet position being written
+   * - 138:135
+     - ring reader field, slot in bits 137:135 and lap bit
+   * - 145:139
+     - packet being read
+   * - 155:146
+     - words in the ring writer's buffer
+
+.. list-table:: Group 8, capture
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - line of the current field, 0 at the F edge
+   * - 20:11
+     - active line of the current line
+   * - 32:21
+     - samples since the last EAV, saturating
+   * - 33
+     - F of the current line
+   * - 34
+     - V of the current line
+   * - 35
+     - the current line is an active line being captured
+   * - 36
+     - inside a field
+   * - 37
+     - the current field is broken
+   * - 38
+     - no field start seen since the video reset
+   * - 39
+     - the last timing reference had bad protection bits
+   * - 43:40
+     - settings generation in use
+   * - 55:44
+     - capture FIFO write-side level
+   * - 71:56
+     - raster violations since the video reset, saturating
+
+.. list-table:: Group 10, host bridge
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - requests taken since the USB reset, modulo 2^16
+   * - 31:16
+     - responses sent since the USB reset, modulo 2^16
+   * - 47:32
+     - address of the last request
+   * - 55:48
+     - opcode of the last request
+   * - 71:56
+     - words left in the packet being sent
+   * - 74:72
+     - packet being sent: 0 none, 1 response, 2 vector, 3 trace
+   * - 75
+     - a trace dump is open
+   * - 76
+     - usb_rxf_n as sampled
+   * - 77
+     - usb_txe_n as sampled
+
+Events are single-cycle strobes in clk_core. An event of another domain
+is registered at its source and stretched there to a pulse of at least
+four clk_core periods, followed by as long a gap, and the core takes the
+rising edge of the pulse after me_sync. Events of one kind that come
+closer together are merged into one pulse, never lost. The level events
+(bits 4 and 6) are recorded on their rising edge.
+
+.. list-table:: Trace events
+   :header-rows: 1
+
+   * - Bit
+     - Event
+     - Source
+   * - 0
+     - field start taken from the field writer
+     - core
+   * - 1
+     - estimator field change
+     - core
+   * - 2
+     - raster violation detected by capture
+     - clk_video, toggle
+   * - 3
+     - field broken event taken from the field writer
+     - core
+   * - 4
+     - video clock lost
+     - clock monitor, level
+   * - 5
+     - reset release of rst_video, rst_sdram or rst_usb
+     - me_sync of each reset
+   * - 6
+     - capture FIFO holds 1,024 words or more
+     - clk_sdram, level
+   * - 7
+     - block row written with VALID clear
+     - core
+   * - 8
+     - window wait longer than one block period
+     - core
+   * - 9
+     - block row not matched
+     - core
+   * - 10
+     - vector row dropped by the ring writer
+     - clk_sdram, toggle
+   * - 15:11
+     - zero
+     -
+
+Capture and trigger
+^^^^^^^^^^^^^^^^^^^
+
+Arming latches the group, the mode, PRE, POST, COUNT, the event mask,
+the match mask and value, clears the buffer and restarts the time stamp
+at zero. Register writes while armed apply to the next arm. After the group
+changes, an arm with a new group included, the trace takes no sample for
+four cycles while the core bus settles, so the first time stamps of such
+a capture start at about 6. Events are collected only while the trace
+is armed. While armed,
+every valid sample of the selected group is stored, or with changes-only
+set, only a sample whose data differ from the entry stored before. A
+cycle in which (events AND event mask) is not zero always stores an
+entry, with event mode or not: the sample of that cycle if there is one,
+else an event-only entry (word 1 bit 21, data zero). The buffer wraps, so
+it keeps the last 512 entries.
+
+Hits are counted per stored entry. By the trigger mode, an entry is a hit
+when:
+
+- immediate: always,
+- match: ((data XOR value) AND mask) = 0 over the 224 data bits, for an
+  entry that holds a sample,
+- event: its events AND the event mask are not zero,
+- match or event: either of the two, counted once.
+
+A hit counts only when its entry index since the arm (0 for the first
+entry) is at least PRE. The COUNT-th counted hit (COUNT 0 counts as 1)
+marks its entry as the trigger entry, and capture stops once POST
+further entries are stored. After a trigger the trace keeps exactly PRE
+entries before the trigger entry and those stored after it, so the dump
+and TRACE_STATUS then give PRE + 1 + POST entries with the trigger entry
+at index PRE, even when more entries were stored before it (COUNT above
+1). Without a trigger every stored entry is kept. With PRE + POST above
+511 the oldest of the PRE entries are overwritten, and the dump gives
+the 512 entries in the buffer. A stop command, a dump
+request or a core reset also stops capture. Stop wins over arm when
+both are written at once, and a hit in the cycle of a stop is not
+marked.
+
+The trace clock gate is open while the trace is armed, while a dump
+runs, and for two cycles after any register access, so the registers
+can always be read and written.
+
+Dump
+^^^^
+
+A dump sends every stored entry, oldest first, as one trace packet per
+entry: a header word (bits 9:0 entry index, 0 for the oldest, bits 25:16
+entries in the dump, bit 31 last entry) and the nine entry words. With no
+entry stored, the dump is one packet with the header word only and bit
+31 set. The dump request crosses from the host bridge through a
+handshake. The trace unit writes the words into the dump FIFO (33 bits,
+16 words in distributed RAM, bit 32 on each header) toward clk_usb, and
+the host bridge frames each packet. A dump can be repeated, and the
+buffer is kept until the next arm.
+
+A dump that cannot finish is always closed for the host. A stop or an
+arm written during a dump ends it after the packet in progress, and the
+trace unit then writes a closing packet of one header word with bits 31
+and 30 set. An arm then takes effect at once. A reset of the core or USB
+side ends a dump at once, and the trace unit sees rst_usb through
+me_sync. The host bridge keeps a dump-open flag from the request to the
+packet with bit 31. When a core reset ends the dump, the host bridge
+completes a packet cut inside with zero words and then sends the closing
+packet itself. After any reset the host bridge drops dump FIFO words up
+to the next header. A header word with bit 30 set always starts a packet
+of one word.
+
+.. list-table:: Trace unit and resets
+   :header-rows: 1
+
+   * - Reset
+     - Effect on the trace
+   * - rst_core
+     - The trace unit returns to its reset state, the buffer is empty and disarmed, and a dump in progress is closed by the host bridge as above.
+   * - rst_usb
+     - A dump in progress ends at once and the dump FIFO is emptied. Capture goes on. The host bridge restarts with no dump open. Group 10 samples stop until the reset ends.
+   * - rst_sdram, rst_video
+     - Samples of group 9 or 8 stop until the reset ends, and its release gives event bit 5. Capture and dumps go on.
 
 SDRAM map
 ~~~~~~~~~

@@ -17,9 +17,15 @@ module me_capture (
   output wire [35:0]  capture_data,
   input  wire         capture_full,
 
+  input  wire [11:0]  capture_wr_level, // write-side level of the capture FIFO
+
   // STATUS (clk_video)
   output reg          settings_loaded,
-  output reg          raster_error     // pulse per violation
+  output reg          raster_error,    // pulse per violation
+
+  // TRACE TAP (clk_video)
+  output reg  [95:0]  trace_capture,   // group 8
+  output wire         trace_violation
 );
 
   localparam KIND_PIXELS = 4'd0;
@@ -198,6 +204,31 @@ module me_capture (
   wire [1:0] queue_slot = queue_next[1:0];
 
   integer index;
+
+  // TRACE TAP
+  // Registers that sample existing state only, so the raster checks gain no
+  // logic depth.
+  reg [15:0] violations;              // since the video reset, saturating
+  reg        protection_bad;          // last timing reference
+
+  wire [11:0] samples_seen = since_eav[12] ? 12'hFFF : since_eav[11:0];
+
+  always @(posedge clk_video or negedge rst_video_n)
+    if (!rst_video_n) begin
+      violations     <= 16'd0;
+      protection_bad <= 1'b0;
+      trace_capture  <= 96'd0;
+    end else begin
+      if (raster_error && violations != 16'hFFFF)
+        violations <= violations + 16'd1;
+      if (trs)
+        protection_bad <= y0[5:2] != protection;
+      trace_capture <= {24'd0, violations, capture_wr_level, generation, protection_bad, after_reset,
+                        field_broken, in_field, line_active, line_v, line_f, samples_seen,
+                        line_number, field_line};
+    end
+
+  assign trace_violation = raster_error;
 
   always @(posedge clk_video or negedge rst_video_n)
     if (!rst_video_n) begin

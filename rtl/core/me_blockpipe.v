@@ -53,7 +53,13 @@ module me_blockpipe #(
   output reg  [13:0]     win_cost,
   output reg  [2:0]      win_slot,
   output reg  [111:0]    costs,
-  output reg  [TAGW-1:0] result_tag
+  output reg  [TAGW-1:0] result_tag,
+
+  // TRACE TAP SOURCES
+  output wire            trace_formed,     // the block's eight candidates are in place
+  output wire [127:0]    trace_candidates, // slots 0-7, vx in 15:8 and vy in 7:0
+  output wire [TAGW-1:0] trace_tag,
+  output wire [71:0]     trace_engines     // per engine: vy, vx, slot of the candidate loaded last
 );
 
   // TIMETABLE
@@ -194,6 +200,34 @@ module me_blockpipe #(
                    loading[2] ? penalties_a[23:16] : loading[3] ? penalties_a[31:24] :
                    loading[4] ? penalties_a[39:32] : loading[5] ? penalties_a[47:40] :
                    loading[6] ? penalties_a[55:48] : penalties_a[63:56];
+
+  // TRACE TAP SOURCES
+  // Registers and one 2:1 select per engine behind them, so the slot 6 and 7
+  // loop gains a load but no logic.
+  wire [127:0] all_candidates = {cand7, cand6, cand_a};
+
+  assign trace_formed     = at(timeline, CLAMP + 1);
+  assign trace_candidates = all_candidates;
+  assign trace_tag        = tag_a;
+
+  genvar e;
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : g_engine_candidate
+      localparam [2:0] LOW  = e;
+      localparam [2:0] HIGH = e + 4;
+      wire [15:0] low_vector  = all_candidates[16*e +: 16];
+      wire [15:0] high_vector = all_candidates[16*(e+4) +: 16];
+      reg  [17:0] loaded;
+
+      always @(posedge clk)
+        if (loading[e + 4])
+          loaded <= {high_vector[6:0], high_vector[15:8], HIGH};
+        else if (loading[e])
+          loaded <= {low_vector[6:0], low_vector[15:8], LOW};
+
+      assign trace_engines[18*e +: 18] = loaded;
+    end
+  endgenerate
 
   // RESULT CONTEXT
   reg [95:0]     cand_b;

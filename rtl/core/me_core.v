@@ -56,9 +56,10 @@ module me_core #(
   output wire [7:0]   led_state,
 
   // TRACE TAP (clk_core)
-  output wire         trace_valid,
-  output wire [143:0] trace_tap,
-  output wire [7:0]   trace_events     // field start, violation, row invalid, ...
+  input  wire [3:0]   trace_group,     // registered in the trace unit
+  output reg          trace_core_valid,
+  output reg  [223:0] trace_core_data,
+  output reg  [15:0]  trace_core_events
 );
 
   localparam SB = clog2(M);
@@ -108,6 +109,7 @@ module me_core #(
   wire       event_break = event_valid && event_kind == 3'd2;
   wire       event_end   = event_valid && event_kind == 3'd3;
   wire       event_done  = event_valid && event_kind == 3'd4;
+  wire       event_tag   = event_word[26];
   wire [3:0] event_gen   = event_word[24:21];
 
   reg  video_reset_q, sdram_reset_q;
@@ -283,6 +285,8 @@ module me_core #(
   reg        bank;
   reg        window_lost;
   reg        coef_copy, coef_loaded, coef_pending;
+  reg        command_tag;              // tag of the last window command sent
+  reg        flush_send, flush_wait;   // empty command after the core reset
 
   wire [QW-1:0] head = queue0;
   wire [9:0]    row_count = (head[28:19] + 10'd7) >> 3;
@@ -292,7 +296,18 @@ module me_core #(
   reg  [1:0]    inflight;
   reg           word_pending;
 
-  assign take_start = state == S_CHANGE || (state == S_IDLE && queued != 2'd0 && !estimate_enable);
+  wire          flushing = flush_send || flush_wait;
+
+  // A done report counts only with the tag of the last command sent. Reports
+  // of commands from before a core reset are dropped this way, and so is the
+  // second report of the empty command when an older one had its tag.
+`ifdef ME_KNOB_NO_COMMAND_TAG
+  wire          done_match = event_done;
+`else
+  wire          done_match = event_done && event_tag == command_tag;
+`endif
+
+  assign take_start = state == S_CHANGE || (state == S_IDLE && queued != 2'd0 && !estimate_enable && !flushing);
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -321,16 +336,36 @@ module me_core #(
       coef_copy    <= 1'b0;
       coef_loaded  <= 1'b0;
       coef_pending <= 1'b0;
+      command_tag  <= 1'b0;
+`ifdef ME_KNOB_NO_FLUSH_COMMAND
+      flush_send   <= 1'b0;
+`else
+      flush_send   <= 1'b1;
+`endif
+      flush_wait   <= 1'b0;
     end else begin
       if (coef_commit)
         coef_pending <= 1'b1;
+
+      if (window_cmd_valid && window_cmd_ready)
+        command_tag <= ~command_tag;
+
+      // An SDRAM reset empties the refill and drops a command or report in
+      // flight, so the wait ends there. The command itself waits for the
+      // handshake, which takes nothing while the field memory is in reset.
+      if (flush_send && window_cmd_ready) begin
+        flush_send <= 1'b0;
+        flush_wait <= 1'b1;
+      end
+      if (sdram_in_reset || (flush_wait && done_match))
+        flush_wait <= 1'b0;
 
       if (sdram_loss && field_open && state != S_VERDICT)
         window_lost <= 1'b1;
 
       case (state)
         S_IDLE:
-          if (queued != 2'd0)
+          if (queued != 2'd0 && !flushing)
             state <= estimate_enable ? S_CHANGE : S_IDLE;
 
         S_CHANGE: begin
@@ -360,7 +395,11 @@ module me_core #(
             coef_pending <= 1'b0;
           end
           hold  <= 4'd9;
+`ifdef ME_KNOB_NO_LOWEST_HOLD
+          state <= S_COMMAND;
+`else
           state <= S_HOLD;
+`endif
         end
 
         // The lowest-needed counters jump to row 0. Their Gray register shows
@@ -376,9 +415,14 @@ module me_core #(
           if (window_cmd_ready)
             state <= S_DONE;
 
+`ifdef ME_KNOB_NO_DONE_WAIT
         S_DONE:
-          if (event_done || window_lost)
+          state <= S_ROWS;
+`else
+        S_DONE:
+          if (done_match || window_lost)
             state <= S_ROWS;
+`endif
 
         S_ROWS:
           if (all_issued)
@@ -397,11 +441,13 @@ module me_core #(
   wire filled1 = ref1_ok;
   wire filled2 = use_ref2;
 
-  assign window_cmd_valid = state == S_COMMAND;
-  assign window_cmd = {19'd0, cur_samples, cur_lines,
+  // The empty command is sent from S_IDLE, which never overlaps S_COMMAND.
+  assign window_cmd_valid = state == S_COMMAND || flush_send;
+  assign window_cmd = flush_send ? {56'd0, ~command_tag, 7'd0} :
+                      {19'd0, cur_samples, cur_lines,
                        3'd0, filled2, 1'b0, ref2_slot,
                        3'd0, filled1, 1'b0, ref1_slot,
-                       3'd0, 1'b1, 1'b1, cur_slot};
+                       ~command_tag, 2'd0, 1'b1, 1'b1, cur_slot};
 
   // WINDOW COUNTERS
   wire [32:0] written;
@@ -527,8 +573,13 @@ module me_core #(
           row_single  <= matched_now && !use_ref2;
           row_broken  <= row_hit;
           row_noref   <= !ref1_ok;
+`ifdef ME_KNOB_EARLY_RELEASE
+          target_cur  <= need_cur;
+          target_ref  <= need_ref - REF_STEP[10:0] + 11'd8;
+`else
           target_cur  <= need_cur - 11'd8;
           target_ref  <= need_ref - REF_STEP[10:0];
+`endif
         end
 
         update_count <= update_count + 4'd1;
@@ -615,6 +666,10 @@ module me_core #(
   wire [4:0]    coef_base;
   wire [7:0]    penalty;
   wire [59:0]   sad;
+  wire          trace_formed;
+  wire [127:0]  trace_candidates;
+  wire [39:0]   trace_tag;
+  wire [71:0]   trace_engines;
 
   me_blockpipe #(.V(V), .M(M), .SB(SB), .TAGW(40)) u_pipe (
     .clk         (clk),
@@ -657,12 +712,17 @@ module me_core #(
     .win_cost    (win_cost),
     .win_slot    (win_slot),
     .costs       (costs),
-    .result_tag  (result_tag)
+    .result_tag  (result_tag),
+    .trace_formed    (trace_formed),
+    .trace_candidates(trace_candidates),
+    .trace_tag       (trace_tag),
+    .trace_engines   (trace_engines)
   );
 
   // LINE WINDOW
   wire [1279:0] patch;
   wire [511:0]  cur_block;
+  wire [67:0]   trace_window;
 
   me_window #(.V(V), .M(M), .SB(SB)) u_window (
     .clk      (clk),
@@ -687,10 +747,14 @@ module me_core #(
     .cur_word (cur_word),
     .cur_line (cur_line_out),
     .patch    (patch),
-    .cur      (cur_block)
+    .cur      (cur_block),
+    .trace_window(trace_window)
   );
 
   // MATCHER ENGINES
+  reg  [6:0]   trace_select;           // one-hot group select
+  wire [471:0] engine_taps;
+
   genvar n;
   generate
     for (n = 0; n < 4; n = n + 1) begin : g_engine
@@ -708,7 +772,10 @@ module me_core #(
         .patch       (patch),
         .cur         (cur_block),
         .penalty     (penalty),
-        .sad         (sad[n*15 +: 15])
+        .sad         (sad[n*15 +: 15]),
+        .trace_select   (trace_select[2 + n]),
+        .trace_candidate(trace_engines[n*18 +: 18]),
+        .trace_tap      (engine_taps[n*118 +: 118])
       );
     end
   endgenerate
@@ -779,6 +846,9 @@ module me_core #(
   reg         resend_header;
   reg  [7:0]  sent_words, zero_left;
   reg  [31:0] last_header;
+`ifdef ME_KNOB_RESET_FIELD_INVALID
+  reg         invalid_next;            // the field after the one being written invalid
+`endif
 
   wire        have_entry = queue_count != 4'd0;
   wire        start_resend = resync && have_entry && !head_entry[32] && !resend_header && zero_left == 8'd0;
@@ -802,12 +872,21 @@ module me_core #(
       sent_words    <= 8'd0;
       zero_left     <= 8'd0;
       last_header   <= 32'd0;
+`ifdef ME_KNOB_RESET_FIELD_INVALID
+      invalid_next  <= 1'b0;
+`endif
     end else begin
       if (sdram_loss) begin
         resync <= 1'b1;
         if (field_open || have_entry)
           lost_out <= 1'b1;
       end
+`ifdef ME_KNOB_RESET_FIELD_INVALID
+      if ((sdram_loss || video_loss) && have_field) begin
+        lost_out     <= 1'b1;
+        invalid_next <= 1'b1;
+      end
+`endif
 
       if (start_resend && vector_full)
         resend_header <= 1'b1;
@@ -822,9 +901,13 @@ module me_core #(
         if (head_entry[32]) begin
           resync     <= 1'b0;
           sent_words <= 8'd0;
-          if (head_is_verdict)
+          if (head_is_verdict) begin
+`ifdef ME_KNOB_RESET_FIELD_INVALID
+            invalid_next <= 1'b0;
+            if (!invalid_next)
+`endif
             lost_out <= 1'b0;
-          else
+          end else
             last_header <= head_word;
         end else
           sent_words <= sent_words + 8'd1;
@@ -932,27 +1015,75 @@ module me_core #(
   assign led_state     = {fields[6], 2'b00, field_open && ref1_ok && !use_ref2,
                           field_open && ref1_ok && use_ref2, last_verdict_valid, 2'b00};
 
-  // TRACE
-  reg         trace_valid_q;
-  reg [143:0] trace_tap_q;
-  reg [7:0]   trace_events_q;
+  // TRACE TAPS
+  // Every group is registered at its source with its select bit, and the
+  // selected group reaches the trace unit through one OR stage. Valid and
+  // events take the same two stages.
+  reg  [6:0]   group_valid;
+  reg  [175:0] group0;
+  reg  [148:0] group1;
+  reg  [181:0] group6;
+  reg  [15:0]  core_events;
+
+  wire [119:0] candidates_packed;
+
+  genvar c;
+  generate
+    for (c = 0; c < 8; c = c + 1) begin : g_packed
+      assign candidates_packed[15*c +: 15] = {trace_candidates[16*c +: 7], trace_candidates[16*c + 8 +: 8]};
+    end
+  endgenerate
+
+  // A header written with VALID clear, including one cleared after an SDRAM reset
+  wire row_written_invalid = vector_wr_en && vector_wr_data[33:32] == 2'b01 && !vector_wr_data[11];
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      trace_valid_q  <= 1'b0;
-      trace_tap_q    <= 144'd0;
-      trace_events_q <= 8'd0;
+      trace_select      <= 7'd0;
+      group_valid       <= 7'd0;
+      core_events       <= 16'd0;
+      trace_core_valid  <= 1'b0;
+      trace_core_events <= 16'd0;
     end else begin
-      trace_valid_q <= result_valid;
-      if (result_valid)
-        trace_tap_q <= {seq, r_by, r_bx, r_valid, r_valid && r_single, win_slot, r_count, costs};
-      trace_events_q <= {4'd0, wait_event, issue && bx == 8'd0 && !matched_now, event_break,
-                         state == S_CHANGE};
+      trace_select      <= (trace_group < 4'd7) ? 7'd1 << trace_group : 7'd0;
+      group_valid       <= trace_select & {1'b1, {4{pipe_busy}}, trace_formed, result_valid};
+      core_events       <= {6'd0, issue && bx == 8'd0 && !matched_now, wait_event, row_written_invalid,
+                            3'd0, event_break, 1'b0, state == S_CHANGE, event_start};
+      trace_core_valid  <= group_valid != 7'd0;
+      trace_core_events <= core_events;
     end
 
-  assign trace_valid  = trace_valid_q;
-  assign trace_tap    = trace_tap_q;
-  assign trace_events = trace_events_q;
+  // SELECTION AND OUTPUT, ONE SAMPLE PER BLOCK
+  always @(posedge clk)
+    if (trace_select[0])
+      group0 <= {r_word, seq, r_by, r_bx, r_count, r_valid && r_single, r_valid, win_slot, costs};
+    else
+      group0 <= 176'd0;
+
+  // CANDIDATE GENERATOR, ONE SAMPLE PER BLOCK
+  always @(posedge clk)
+    if (trace_select[1])
+      group1 <= {ref2_ok, ref1_ok, trace_tag[10:7], seq, trace_tag[31:25], trace_tag[39:32], candidates_packed};
+    else
+      group1 <= 149'd0;
+
+  // LINE WINDOW, FETCH AND FIELD CONTROL, EVERY CYCLE
+  always @(posedge clk)
+    if (trace_select[6])
+      group6 <= {video_in_reset, sdram_in_reset, queue_count, inflight, cand_ready, issue, row_ready,
+                 by, bx, seq, window_lost, queued, state,
+                 flush_wait, flush_send, window_cmd_ready, window_cmd_valid, command_tag,
+                 filled2, filled1, ref2_slot, ref1_slot, cur_slot,
+                 pipe_busy, cur_go, fetch_go, trace_window,
+                 needed_ref, needed_cur, written2, written1, written0};
+    else
+      group6 <= 182'd0;
+
+  // OR STAGE
+  always @(posedge clk)
+    trace_core_data <= {48'd0, group0} | {75'd0, group1} | {42'd0, group6} |
+                       {106'd0, engine_taps[0 +: 118]}   | {106'd0, engine_taps[118 +: 118]} |
+                       {106'd0, engine_taps[236 +: 118]} | {106'd0, engine_taps[354 +: 118]};
 
   // Line RAM index eight lines on, modulo M
   function [SB-1:0] next_line;

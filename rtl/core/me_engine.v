@@ -20,7 +20,12 @@ module me_engine (
   input  wire [511:0]  cur,            // current block lines 0-7
   input  wire [7:0]    penalty,
 
-  output reg  [14:0]   sad             // SAD plus penalty, valid 23 cycles after load
+  output reg  [14:0]   sad,            // SAD plus penalty, valid 23 cycles after load
+
+  // TRACE TAP (ungated clock)
+  input  wire          trace_select,
+  input  wire [17:0]   trace_candidate, // slot and vector of the candidate loaded last
+  output reg  [117:0]  trace_tap
 );
 
   wire gclk;
@@ -184,6 +189,8 @@ module me_engine (
         current_half = block[q*32 +: 32];
   end
   wire [31:0] difference;
+  wire [31:0] predicted_tap;
+  wire [31:0] current_tap;
 
   generate
     for (p = 0; p < 4; p = p + 1) begin : g_sum
@@ -205,6 +212,8 @@ module me_engine (
         end
 
       assign difference[8*p +: 8] = distance;
+      assign predicted_tap[8*p +: 8] = predicted;
+      assign current_tap[8*p +: 8]   = current;
     end
   endgenerate
 
@@ -216,6 +225,28 @@ module me_engine (
   always @(posedge gclk)
     if (gce && run_pipe[5])
       sad <= (first_pipe[5] ? penalty_q : sad) + {5'd0, difference_sum};
+
+  // TRACE TAP
+  // The coefficient base stays in the upper read address bits until the
+  // next coefficient read, which starts after the load.
+  reg [3:0] half3;                     // match cycle of the pixels at the predicted stage
+  reg [4:0] base_loaded;               // copy, bank, phase
+
+  always @(posedge gclk)
+    if (gce) begin
+      half3 <= half2;
+      if (load)
+        base_loaded <= coef_raddr[7:3];
+    end
+
+  // The select clears the tap rather than a reset, so it maps onto the
+  // flip-flops' synchronous reset and costs no LUT.
+  always @(posedge clk)
+    if (trace_select)
+      trace_tap <= {penalty_q[7:0], coef_zero, base_loaded, trace_candidate, load && gce,
+                    first_pipe[3], run_pipe[3], half3, sad, current_tap, predicted_tap};
+    else
+      trace_tap <= 118'd0;
 
   // Round to nearest with +128, arithmetic shift by 8, clip to 0..255
   function [7:0] clip;

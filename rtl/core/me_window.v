@@ -33,7 +33,10 @@ module me_window #(
   input  wire [SB-1:0] cur_line,
 
   output reg  [1279:0] patch,          // valid 8 cycles after fetch_go
-  output reg  [511:0]  cur             // valid 6 cycles after cur_go
+  output reg  [511:0]  cur,            // valid 6 cycles after cur_go
+
+  // TRACE TAP SOURCE, registers only
+  output wire [67:0]   trace_window
 );
 
   wire gclk;
@@ -251,6 +254,20 @@ module me_window #(
       end
     end
   endgenerate
+
+  // TRACE TAP SOURCE
+  assign trace_window = {fetch_last_pipe[3], offset2_e, offset1_e,
+                         widen(line2_b), widen(line1_b), widen(line0_b),
+                         widen(line2_a), widen(line1_a), widen(line0_a),
+                         addr2, addr1, addr0};
+
+  function [5:0] widen;
+    input [SB-1:0] line;
+    begin
+      widen         = 6'd0;
+      widen[SB-1:0] = line;
+    end
+  endfunction
 
   function integer clog2;
     input integer value;

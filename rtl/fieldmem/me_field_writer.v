@@ -22,6 +22,9 @@ module me_field_writer (
   output reg          write_open,
   output reg  [2:0]   write_slot,
   output reg  [9:0]   committed_lines,
+  output reg          previous_valid,  // the field written before this one
+  output reg  [2:0]   previous_slot,
+  output reg  [9:0]   previous_lines,
 
   // SDRAM CLIENT
   output reg          req,
@@ -32,7 +35,13 @@ module me_field_writer (
   input  wire         write_done,
   input  wire         fetch_en,
   input  wire [8:0]   fetch_col,
-  output reg  [31:0]  wdata
+  output reg  [31:0]  wdata,
+
+  // TRACE TAP SOURCES, registers only
+  output wire [2:0]   trace_state,
+  output wire [9:0]   trace_line,
+  output wire         trace_in_line,
+  output wire [9:0]   trace_words
 );
 
   localparam [2:0] K_PIXELS = 3'd0;
@@ -74,6 +83,9 @@ module me_field_writer (
   reg        reset_flag;
   reg        close_end;        // second half of a close: the field end event
   reg        video_reset_seen;
+`ifdef ME_KNOB_LATE_COMMIT_CLEAR
+  reg        first_commit;     // commit count still from the field before
+`endif
   reg [2:0]  recent0;
   reg [2:0]  recent1;
   reg [1:0]  recent_valid;
@@ -107,11 +119,17 @@ module me_field_writer (
   always @(posedge clk)
     candidate_hit <= excluded[candidate];
 
+`ifdef ME_KNOB_NO_RING_GUARD
+  wire [7:0] guarded = 8'd0;
+`else
+  wire [7:0] guarded = ring_in_use;
+`endif
+
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       excluded <= 8'd0;
     else
-      excluded <= ring_in_use |
+      excluded <= guarded |
                   (recent_valid[0] ? (8'd1 << recent0) : 8'd0) |
                   (recent_valid[1] ? (8'd1 << recent1) : 8'd0);
 
@@ -184,6 +202,12 @@ module me_field_writer (
       write_open         <= 1'b0;
       write_slot         <= 3'd0;
       committed_lines    <= 10'd0;
+      previous_valid     <= 1'b0;
+      previous_slot      <= 3'd0;
+      previous_lines     <= 10'd0;
+`ifdef ME_KNOB_LATE_COMMIT_CLEAR
+      first_commit       <= 1'b0;
+`endif
       event_push         <= 1'b0;
       event_push_word    <= 32'd0;
       req                <= 1'b0;
@@ -311,7 +335,14 @@ module me_field_writer (
           end else begin
             write_open      <= 1'b1;
             write_slot      <= candidate;
+            previous_valid  <= recent_valid[0];
+            previous_slot   <= write_slot;
+            previous_lines  <= committed_lines;
+`ifdef ME_KNOB_LATE_COMMIT_CLEAR
+            first_commit    <= 1'b1;
+`else
             committed_lines <= 10'd0;
+`endif
             in_line         <= 1'b0;
             field_good      <= 1'b1;
             recent0         <= candidate;
@@ -334,6 +365,12 @@ module me_field_writer (
           if (grant)
             req <= 1'b0;
           if (write_done) begin
+`ifdef ME_KNOB_LATE_COMMIT_CLEAR
+            first_commit <= 1'b0;
+            if (first_commit)
+              committed_lines <= (line == 10'd0) ? 10'd1 : 10'd0;
+            else
+`endif
             if (line == committed_lines)
               committed_lines <= committed_lines + 1'b1;
             else
@@ -364,5 +401,11 @@ module me_field_writer (
           state <= W_RUN;
       endcase
     end
+
+  // TRACE TAP SOURCES
+  assign trace_state   = state;
+  assign trace_line    = line;
+  assign trace_in_line = in_line;
+  assign trace_words   = words;
 
 endmodule

@@ -37,6 +37,7 @@ module me_fieldmem #(
   input  wire [35:0]  capture_data,
   input  wire         capture_empty,
   output wire         capture_rd_en,
+  input  wire [11:0]  capture_level,   // read-side fill level of the capture FIFO
   input  wire         video_in_reset,  // synchronized to clk_sdram
 
   // LINE RAM WRITE PORT
@@ -74,11 +75,16 @@ module me_fieldmem #(
 
   // HOST MEMORY ACCESS (me_handshake destination and source sides)
   input  wire         mem_req_valid,
-  input  wire [55:0]  mem_req,         // 55 write, 54:32 word address, 31:0 data
+  input  wire [60:0]  mem_req,         // 60 RING_STATUS read, 59:56 tag, 55 write, 54:32 word address, 31:0 data
   output wire         mem_rsp_valid,
-  output wire [31:0]  mem_rsp,
+  output wire [35:0]  mem_rsp,         // 35:32 tag, 31:0 data
   input  wire         mem_rsp_ready,
-  output wire [31:0]  ring_status      // RING_STATUS layout, held for the register read
+  output wire [31:0]  ring_status,     // 7:0 rows lost since the SDRAM reset, for the LED
+
+  // TRACE TAP (clk_sdram)
+  output reg  [159:0] trace_fieldmem,  // group 9
+  output reg          trace_fifo_high,
+  output reg          trace_row_dropped
 );
 
   // CLIENTS
@@ -109,6 +115,11 @@ module me_fieldmem #(
   wire [31:0]           ret_data;
   wire                  sdram_ready;
   wire                  refresh_late;
+  wire [3:0]            ctrl_state;
+  wire [CLIENTS-1:0]    burst_client;
+  wire [9:0]            burst_left;
+  wire                  refresh_due;
+  wire [17:0]           stage_command;
 
   me_sdram_ctrl #(
     .CLIENTS        (CLIENTS),
@@ -158,7 +169,12 @@ module me_fieldmem #(
     .sd_dqm      (sd_dqm),
     .sd_dq_out   (sd_dq_out),
     .sd_dq_oe    (sd_dq_oe),
-    .sd_dq_in    (sd_dq_in)
+    .sd_dq_in    (sd_dq_in),
+    .trace_state      (ctrl_state),
+    .trace_client     (burst_client),
+    .trace_left       (burst_left),
+    .trace_refresh_due(refresh_due),
+    .trace_command    (stage_command)
   );
 
   // EVENT QUEUE
@@ -193,9 +209,11 @@ module me_fieldmem #(
       event_count <= event_count + (done_taken || writer_taken) - event_pop;
     end
 
+  wire done_tag;
+
   always @(posedge clk_sdram)
     if (done_taken)
-      event_queue[event_tail] <= {3'd4, 29'd0};
+      event_queue[event_tail] <= {3'd4, 2'd0, done_tag, 26'd0};
     else if (writer_taken)
       event_queue[event_tail] <= writer_word;
 
@@ -204,6 +222,13 @@ module me_fieldmem #(
   wire       write_open;
   wire [2:0] write_slot;
   wire [9:0] committed_lines;
+  wire       previous_valid;
+  wire [2:0] previous_slot;
+  wire [9:0] previous_lines;
+  wire [2:0] writer_state;
+  wire [9:0] writer_line;
+  wire       writer_in_line;
+  wire [9:0] writer_words;
 
   me_field_writer u_writer (
     .clk            (clk_sdram),
@@ -220,6 +245,9 @@ module me_fieldmem #(
     .write_open     (write_open),
     .write_slot     (write_slot),
     .committed_lines(committed_lines),
+    .previous_valid (previous_valid),
+    .previous_slot  (previous_slot),
+    .previous_lines (previous_lines),
     .req            (req[CAPTURE]),
     .req_bank       (req_bank[2*CAPTURE +: 2]),
     .req_row        (req_row[12*CAPTURE +: 12]),
@@ -228,7 +256,11 @@ module me_fieldmem #(
     .write_done     (write_done[CAPTURE]),
     .fetch_en       (fetch_en[CAPTURE]),
     .fetch_col      (fetch_col),
-    .wdata          (wdata[32*CAPTURE +: 32])
+    .wdata          (wdata[32*CAPTURE +: 32]),
+    .trace_state    (writer_state),
+    .trace_line     (writer_line),
+    .trace_in_line  (writer_in_line),
+    .trace_words    (writer_words)
   );
 
   assign req_write[CAPTURE]          = 1'b1;
@@ -238,6 +270,9 @@ module me_fieldmem #(
 
   // WINDOW REFILL
   wire [6:0] block_rows;
+  wire [4:0] refill_control;
+  wire [2:0] refill_ring;
+  wire [9:0] refill_line;
 
   me_window_refill #(.V(V), .M(M)) u_refill (
     .clk               (clk_sdram),
@@ -245,6 +280,7 @@ module me_fieldmem #(
     .window_cmd_valid  (window_cmd_valid),
     .window_cmd        (window_cmd),
     .done_push         (done_push),
+    .done_tag          (done_tag),
     .done_taken        (done_taken),
     .ring_in_use       (ring_in_use),
     .block_rows        (block_rows),
@@ -253,6 +289,9 @@ module me_fieldmem #(
     .write_open        (write_open),
     .write_slot        (write_slot),
     .committed_lines   (committed_lines),
+    .previous_valid    (previous_valid),
+    .previous_slot     (previous_slot),
+    .previous_lines    (previous_lines),
     .req               (req[REFILL]),
     .req_bank          (req_bank[2*REFILL +: 2]),
     .req_row           (req_row[12*REFILL +: 12]),
@@ -267,7 +306,10 @@ module me_fieldmem #(
     .lw_en             (lw_en),
     .lw_ram            (lw_ram),
     .lw_addr           (lw_addr),
-    .lw_data           (lw_data)
+    .lw_data           (lw_data),
+    .trace_control     (refill_control),
+    .trace_ring        (refill_ring),
+    .trace_line        (refill_line)
   );
 
   assign req_write[REFILL]          = 1'b0;
@@ -277,6 +319,8 @@ module me_fieldmem #(
 
   // VECTOR RING
   wire [7:0] rows_lost;
+  wire       row_lost;
+  wire [37:0] ring_rows;
 
   me_vector_ring #(.MAX_WORDS(VECTOR_WORDS)) u_ring (
     .clk          (clk_sdram),
@@ -290,6 +334,7 @@ module me_fieldmem #(
     .usb_in_reset (usb_in_reset),
     .block_rows   (block_rows),
     .lost_total   (rows_lost),
+    .row_lost     (row_lost),
     .wr_req       (req[VEC_WR]),
     .wr_bank      (req_bank[2*VEC_WR +: 2]),
     .wr_row       (req_row[12*VEC_WR +: 12]),
@@ -306,7 +351,8 @@ module me_fieldmem #(
     .ret_valid    (ret_valid[VEC_RD]),
     .ret_col      (ret_col),
     .ret_last     (ret_last),
-    .ret_data     (ret_data)
+    .ret_data     (ret_data),
+    .trace_rows   (ring_rows)
   );
 
   assign req_write[VEC_WR]          = 1'b1;
@@ -320,45 +366,104 @@ module me_fieldmem #(
   assign req_tag[2*VEC_RD +: 2]     = 2'd0;
   assign wdata[32*VEC_RD +: 32]     = 32'd0;
 
+  // RING STATUS
+  // The counters run from the SDRAM reset and saturate. A RING_STATUS read
+  // returns them and restarts them in the same cycle, so an event of that
+  // cycle is counted by the next read and none is lost.
+  reg  [15:0] late_refreshes;
+  reg  [7:0]  lost_rows;
+  reg  [7:0]  high_water;              // capture FIFO level in units of 16 words
+  reg  [7:0]  level_now;
+  wire        status_read;
+
+  always @(posedge clk_sdram or negedge rst_sdram_n)
+    if (!rst_sdram_n) begin
+      late_refreshes <= 16'd0;
+      lost_rows      <= 8'd0;
+      high_water     <= 8'd0;
+      level_now      <= 8'd0;
+    end else begin
+      level_now <= capture_level[11:4];  // at most 128 for 2,048 words
+
+      if (status_read) begin
+        late_refreshes <= {15'd0, refresh_late};
+        lost_rows      <= {7'd0, row_lost};
+        high_water     <= level_now;
+      end else begin
+        if (refresh_late && late_refreshes != 16'hffff)
+          late_refreshes <= late_refreshes + 1'b1;
+        if (row_lost && lost_rows != 8'hff)
+          lost_rows <= lost_rows + 1'b1;
+        if (level_now > high_water)
+          high_water <= level_now;
+      end
+    end
+
+  assign ring_status = {24'd0, rows_lost};
+
   // HOST MEMORY ACCESS
+  // One access at a time. A request that arrives while one is served waits
+  // in next_request, and a later one replaces it, because the register bus
+  // only sends a new request once it has given up the one before. Every
+  // response carries the tag of its request.
+  reg        next_valid;
+  reg [60:0] next_request;
   reg        host_busy;
   reg        host_req;
   reg        host_write;
   reg [22:0] host_address;
   reg [31:0] host_data;
+  reg [3:0]  host_tag;
   reg        host_rsp_valid;
-  reg [31:0] host_rsp;
+  reg [35:0] host_rsp;
 
+  wire host_start = next_valid && !host_busy;
+
+  assign status_read   = host_start && next_request[60];
   assign mem_rsp_valid = host_rsp_valid;
   assign mem_rsp       = host_rsp;
 
   always @(posedge clk_sdram or negedge rst_sdram_n)
     if (!rst_sdram_n) begin
+      next_valid     <= 1'b0;
+      next_request   <= 61'd0;
       host_busy      <= 1'b0;
       host_req       <= 1'b0;
       host_write     <= 1'b0;
       host_address   <= 23'd0;
       host_data      <= 32'd0;
+      host_tag       <= 4'd0;
       host_rsp_valid <= 1'b0;
-      host_rsp       <= 32'd0;
+      host_rsp       <= 36'd0;
     end else begin
-      // one access at a time; the register bus waits for each response
-      if (mem_req_valid && !host_busy) begin
+      if (host_start)
+        next_valid <= 1'b0;
+      if (mem_req_valid) begin
+        next_valid   <= 1'b1;
+        next_request <= mem_req;
+      end
+
+      if (host_start) begin
         host_busy    <= 1'b1;
-        host_req     <= 1'b1;
-        host_write   <= mem_req[55];
-        host_address <= mem_req[54:32];
-        host_data    <= mem_req[31:0];
+        host_tag     <= next_request[59:56];
+        host_write   <= next_request[55];
+        host_address <= next_request[54:32];
+        host_data    <= next_request[31:0];
+        if (next_request[60]) begin
+          host_rsp_valid <= 1'b1;
+          host_rsp       <= {next_request[59:56], late_refreshes, high_water, lost_rows};
+        end else
+          host_req <= 1'b1;
       end
       if (grant[HOST])
         host_req <= 1'b0;
       if (write_done[HOST]) begin
         host_rsp_valid <= 1'b1;
-        host_rsp       <= 32'd0;
+        host_rsp       <= {host_tag, 32'd0};
       end
       if (ret_valid[HOST]) begin
         host_rsp_valid <= 1'b1;
-        host_rsp       <= ret_data;
+        host_rsp       <= {host_tag, ret_data};
       end
       if (host_rsp_valid && mem_rsp_ready) begin
         host_rsp_valid <= 1'b0;
@@ -376,17 +481,30 @@ module me_fieldmem #(
   assign req_tag[2*HOST +: 2]     = 2'd0;
   assign wdata[32*HOST +: 32]     = host_data;
 
-  // RING STATUS
-  // Counters run from the SDRAM reset and saturate. The capture FIFO high
-  // water is not visible from the read side and reads zero.
-  reg [15:0] late_refreshes;
+  // TRACE TAP
+  // Registers that sample existing state, so the field writer's control
+  // paths gain a load at most. The last command is held from stage 0 of the
+  // controller and reaches the pins three cycles later.
+  reg [17:0] last_command;
+
+  wire command_issued = !stage_command[17] && stage_command[17:14] != 4'b0111;
 
   always @(posedge clk_sdram or negedge rst_sdram_n)
-    if (!rst_sdram_n)
-      late_refreshes <= 16'd0;
-    else if (refresh_late && late_refreshes != 16'hffff)
-      late_refreshes <= late_refreshes + 1'b1;
-
-  assign ring_status = {late_refreshes, 8'd0, rows_lost};
+    if (!rst_sdram_n) begin
+      last_command      <= {4'b1111, 14'd0};
+      trace_fieldmem    <= 160'd0;
+      trace_fifo_high   <= 1'b0;
+      trace_row_dropped <= 1'b0;
+    end else begin
+      if (command_issued)
+        last_command <= stage_command;
+      trace_fieldmem    <= {4'd0, ring_rows, refill_line, refill_ring, refill_control,
+                            committed_lines, writer_words, writer_in_line, writer_line, write_open, write_slot,
+                            writer_state, event_count, readout_full, vector_empty, capture_empty, capture_level,
+                            refresh_due, burst_left, last_command[11:0], last_command[13:12], last_command[17:14],
+                            ctrl_state, burst_client, req};
+      trace_fifo_high   <= capture_level >= 12'd1024;
+      trace_row_dropped <= row_lost;
+    end
 
 endmodule

@@ -57,7 +57,14 @@ module me_sdram_ctrl #(
   output reg  [3:0]            sd_dqm,
   output reg  [31:0]           sd_dq_out,
   output reg                   sd_dq_oe,
-  input  wire [31:0]           sd_dq_in
+  input  wire [31:0]           sd_dq_in,
+
+  // TRACE TAP SOURCES, registers only
+  output wire [3:0]            trace_state,
+  output wire [CLIENTS-1:0]    trace_client,    // client of the burst granted last
+  output wire [9:0]            trace_left,      // words left in the burst
+  output wire                  trace_refresh_due,
+  output wire [17:0]           trace_command    // command, bank and address of stage 0
 );
 
   // COMMANDS {cs_n, ras_n, cas_n, we_n}
@@ -442,5 +449,12 @@ module me_sdram_ctrl #(
       ret_tag   <= ret_tag_pipe[RETURN_DEPTH-1];
       ret_data  <= sd_dq_in;
     end
+
+  // TRACE TAP SOURCES
+  assign trace_state       = state;
+  assign trace_client      = burst_client;
+  assign trace_left        = burst_left;
+  assign trace_refresh_due = refresh_due;
+  assign trace_command     = {cmd0, ba0, a0};
 
 endmodule

@@ -18,6 +18,7 @@ module me_vector_ring #(
 
   input  wire [6:0]   block_rows,       // verdict position of a field seen without rows
   output reg  [7:0]   lost_total,
+  output wire         row_lost,         // one cycle per row lost
 
   // WRITE CLIENT
   output reg          wr_req,
@@ -38,7 +39,10 @@ module me_vector_ring #(
   input  wire         ret_valid,
   input  wire [8:0]   ret_col,
   input  wire         ret_last,
-  input  wire [31:0]  ret_data
+  input  wire [31:0]  ret_data,
+
+  // TRACE TAP SOURCES, registers only
+  output wire [37:0]  trace_rows       // buffer length, read packet and field, write packet and field, states
 );
 
   localparam [6:0] VERDICT_ROW = 7'd127;
@@ -89,6 +93,8 @@ module me_vector_ring #(
   reg [31:0] header;
   reg [7:0]  lost;            // since the last stored header
   reg        lose;
+
+  assign row_lost = lose;
   reg [7:0]  header_lost;
   reg        field_known;
   reg        field_open;
@@ -460,5 +466,8 @@ module me_vector_ring #(
           rstate <= R_IDLE;
       endcase
     end
+
+  // TRACE TAP SOURCES
+  assign trace_rows = {length, read_packet, read_field, packet, write_field, rstate, vstate};
 
 endmodule

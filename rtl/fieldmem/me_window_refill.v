@@ -11,6 +11,7 @@ module me_window_refill #(
   input  wire         window_cmd_valid,
   input  wire [63:0]  window_cmd,
   output reg          done_push,
+  output reg          done_tag,        // tag of the command reported done
   input  wire         done_taken,
   output wire [7:0]   ring_in_use,
   output reg  [6:0]   block_rows,      // R of the last command
@@ -23,6 +24,9 @@ module me_window_refill #(
   input  wire         write_open,
   input  wire [2:0]   write_slot,
   input  wire [9:0]   committed_lines,
+  input  wire         previous_valid,  // the field written before, its slot and commits
+  input  wire [2:0]   previous_slot,
+  input  wire [9:0]   previous_lines,
 
   // SDRAM CLIENT
   output reg          req,
@@ -41,7 +45,12 @@ module me_window_refill #(
   output reg          lw_en,
   output reg  [6:0]   lw_ram,
   output reg  [8:0]   lw_addr,
-  output reg  [31:0]  lw_data
+  output reg  [31:0]  lw_data,
+
+  // TRACE TAP SOURCES
+  output wire [4:0]   trace_control,   // tag, inflight, choosing
+  output reg  [2:0]   trace_ring,      // ring slot of the last request
+  output reg  [9:0]   trace_line       // field line of the last request
 );
 
   // Lines are held as L + 16, so the first line -V-1 is 15 - V.
@@ -113,6 +122,8 @@ module me_window_refill #(
   reg        above     [0:2];
   reg [9:0]  offset    [0:2];
   reg [9:0]  source    [0:2];   // clamp(L, 0, H-1)
+  reg        follow    [0:2];   // the slot waits for capture commits
+  reg [9:0]  commits   [0:2];
   reg [2:0]  eligible;
 
   assign lines_written_gray = {gray[2], gray[1], gray[0]};
@@ -161,6 +172,8 @@ module me_window_refill #(
         above[e]    <= 1'b0;
         offset[e]   <= 10'd0;
         source[e]   <= 10'd0;
+        follow[e]   <= 1'b0;
+        commits[e]  <= 10'd0;
         eligible[e] <= 1'b0;
       end
     end else
@@ -173,10 +186,19 @@ module me_window_refill #(
         offset[e] <= next_line[e][9:0] - 10'd16;
         source[e] <= below[e] ? 10'd0 : above[e] ? height_last : offset[e];
 
+        // The current slot follows the commit count of its field, also once
+        // the writer has gone on to the next field, so a broken field stops
+        // at its broken line.
+`ifdef ME_KNOB_NO_FOLLOW_COMMITS
+        follow[e]  <= current[e] && write_open && write_slot == ring[e];
+`else
+        follow[e]  <= current[e] && (write_slot == ring[e] || (previous_valid && previous_slot == ring[e]));
+`endif
+        commits[e] <= (write_slot == ring[e]) ? committed_lines : previous_lines;
+
         eligible[e] <= enabled && filled[e] && next_line[e] <= last_line &&
                        {1'b0, next_line[e]} < limit[e] &&
-                       (!current[e] || !write_open || write_slot != ring[e] ||
-                        source[e] < committed_lines);
+                       (!follow[e] || source[e] < commits[e]);
       end
 
   // REFILL
@@ -217,6 +239,7 @@ module me_window_refill #(
       hold_count   <= 5'd0;
       holding      <= 1'b0;
       done_push    <= 1'b0;
+      done_tag     <= 1'b0;
       height_edge  <= 11'd17;
       height_last  <= 10'd0;
       line_words   <= 9'd0;
@@ -264,15 +287,23 @@ module me_window_refill #(
       end
 
       // restart every slot once no burst of the old window is left
+      // A command with no slot filled only releases the slots of the one
+      // before, so it keeps the row count of the last field.
       if (apply && !window_cmd_valid) begin
         pending      <= 1'b0;
+`ifdef ME_KNOB_NO_WRITTEN_HOLD
+        done_push    <= 1'b1;
+`else
         holding      <= 1'b1;
+`endif
         hold_count   <= HOLD - 1;
+        done_tag     <= pending_cmd[7];
         height_edge  <= (pending_cmd[33:24] == 10'd0) ? 11'd17 : {1'b0, pending_cmd[33:24]} + 11'd16;
         height_last  <= (pending_cmd[33:24] == 10'd0) ? 10'd0 : pending_cmd[33:24] - 1'b1;
         line_words   <= pending_cmd[44:36];
         last_line    <= {1'b0, pending_cmd[33:27] + (pending_cmd[26:24] != 3'd0), 3'b000} + V + 16;
-        block_rows   <= pending_cmd[33:27] + (pending_cmd[26:24] != 3'd0);
+        if (slot_mask(pending_cmd) != 8'd0)
+          block_rows <= pending_cmd[33:27] + (pending_cmd[26:24] != 3'd0);
         applied_mask <= slot_mask(pending_cmd);
         for (s = 0; s < 3; s = s + 1) begin
           ring[s]      <= pending_cmd[8*s +: 3];
@@ -356,5 +387,17 @@ module me_window_refill #(
           gray[s]        <= count_ahead[s] ^ (count_ahead[s] >> 1);
         end
     end
+
+  // TRACE TAP SOURCES
+  // The request's slot and line select, sampled into registers of their own.
+  // The command flags (pending, holding, enabled, done_push) stay out of the
+  // tap, because a load on them pushed the apply path below 178 MHz.
+  always @(posedge clk)
+    if (choosing) begin
+      trace_ring <= ring[chosen];
+      trace_line <= source[chosen];
+    end
+
+  assign trace_control = {req_tag, inflight, choosing};
 
 endmodule

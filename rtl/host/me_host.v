@@ -5,7 +5,6 @@ module me_host #(
   // strobe was out. It is 2 with one register each way, and also with an extra
   // output register and the inputs taken on the falling edge.
   parameter LOOP        = 2,
-  parameter TRACE_WORDS = 5120,
   parameter SOFT_CYCLES = 64
 ) (
   input  wire         clk_usb,
@@ -30,6 +29,13 @@ module me_host #(
   input  wire         video_clock_present,
   output wire [2:0]   soft_reset,      // core, sdram, video; held 64 cycles
 
+  // SDRAM CLOCK PHASE STEPPER
+  output reg          phase_start,
+  output reg  [4:0]   phase_steps,
+  output reg          phase_later,
+  input  wire         phase_stepping,
+  input  wire [7:0]   phase_offset,
+
   // REGISTER REQUESTS TO THE CORE (me_handshake source side)
   output reg          reg_req_valid,
   output reg  [48:0]  reg_req,         // 48 write, 47:32 address, 31:0 data
@@ -42,7 +48,17 @@ module me_host #(
   // READOUT FIFO READ SIDE
   input  wire [35:0]  readout_data,
   input  wire         readout_empty,
-  output wire         readout_rd_en
+  output wire         readout_rd_en,
+
+  // TRACE DUMP (me_handshake source side, dump FIFO read side)
+  output reg          dump_request_valid,
+  input  wire         dump_request_ready,
+  input  wire [32:0]  dump_data,       // show-ahead, 32 marks a header word
+  input  wire         dump_empty,
+  output wire         dump_take,
+
+  // TAP GROUP 10
+  output reg  [95:0]  trace_host
 );
 
   localparam DONE     = 2'd0;
@@ -51,7 +67,6 @@ module me_host #(
   localparam ABORTED  = 2'd3;
 
   localparam FENCE       = 16'h10FC;
-  localparam TRACE_DATA  = 16'h108C;
   localparam ID_VALUE    = 32'h4D450001;
 
   assign usb_siwu_n = 1'b1;
@@ -383,26 +398,17 @@ module me_host #(
   reg [2:0] frame;
 
   // REQUEST PROCESSOR
-  localparam PROC_IDLE        = 3'd0;
-  localparam PROC_REMOTE      = 3'd1;
-  localparam PROC_TRACE_ISSUE = 3'd2;
-  localparam PROC_TRACE_WAIT  = 3'd3;
-  localparam PROC_TRACE_GIVE  = 3'd4;
+  localparam PROC_IDLE   = 1'b0;
+  localparam PROC_REMOTE = 1'b1;
 
-  reg  [2:0]  proc;
+  reg         proc;
   reg         response_pending;
   reg  [7:0]  response_tag;
   reg  [1:0]  response_status;
   reg  [31:0] response_data;
   reg         response_taken;
   reg         stream_enable;
-  reg         dump_request;
-  reg         trace_active;
-  reg  [12:0] trace_left;
-  reg         trace_word_valid;
-  reg  [31:0] trace_word;
-  reg         trace_cut;
-  reg         trace_word_taken;
+  reg         dump_open;
   reg  [3:0]  reset_seen;
   reg         pll_locked_last;
   reg         video_present_last;
@@ -415,8 +421,9 @@ module me_host #(
   reg         cut_done;
 
   wire local_space  = (address < 16'h1000) || (address == FENCE) || (address > 16'h20FF);
+  wire phase_busy   = phase_stepping || phase_start;
   wire memory_space = (address >= 16'h2000);
-  wire idle_to_take = (proc == PROC_IDLE) && !response_pending && !dump_request && !trace_active;
+  wire idle_to_take = (proc == PROC_IDLE) && !response_pending;
 
   reg  [31:0] local_read;
   reg  [1:0]  local_status;
@@ -428,8 +435,13 @@ module me_host #(
       16'h0004: local_read = {29'd0, soft_reset};
       16'h0008: local_read = {20'd0, reset_seen, 3'd0, video_clock_present, pll_locked,
                               video_in_reset, sdram_in_reset, core_in_reset};
-      16'h000C: local_read = {30'd0, dump_request || trace_active, stream_enable};
+      16'h000C: begin
+                local_read = {30'd0, dump_open, stream_enable};
+                if (opcode_write && write_data[1] && core_down)
+                  local_status = IN_RESET;
+                end
       16'h0010: local_read = {cut_packets, bad_requests, vector_packets};
+      16'h0014: local_read = {15'd0, phase_busy, 8'd0, phase_offset};
       default: begin
                 local_read   = 32'd0;
                 local_status = NO_REG;
@@ -450,11 +462,6 @@ module me_host #(
       response_status    <= DONE;
       response_data      <= 32'd0;
       stream_enable      <= 1'b0;
-      dump_request       <= 1'b0;
-      trace_left         <= 13'd0;
-      trace_word_valid   <= 1'b0;
-      trace_word         <= 32'd0;
-      trace_cut          <= 1'b0;
       reset_seen         <= 4'd0;
       pll_locked_last    <= 1'b1;
       video_present_last <= 1'b1;
@@ -466,9 +473,13 @@ module me_host #(
       soft_start         <= 3'd0;
       path_start         <= 1'b0;
       path_request       <= 49'd0;
+      phase_start        <= 1'b0;
+      phase_steps        <= 5'd0;
+      phase_later        <= 1'b0;
     end else begin
       soft_start <= 3'd0;
       path_start <= 1'b0;
+      phase_start <= 1'b0;
 
       if (response_taken)
         response_pending <= 1'b0;
@@ -496,9 +507,7 @@ module me_host #(
 
       case (proc)
         PROC_IDLE:
-          if (trace_active && trace_left != 13'd0)
-            proc <= PROC_TRACE_ISSUE;
-          else if (request_take) begin
+          if (request_take) begin
             if (!opcode_ok) begin
               if (bad_requests != 8'hFF)
                 bad_requests <= bad_requests + 8'd1;
@@ -511,10 +520,12 @@ module me_host #(
                 if (opcode_write)
                   case (address)
                     16'h0004: soft_start <= write_data[2:0];
-                    16'h000C: begin
-                              stream_enable <= write_data[0];
-                              if (write_data[1])
-                                dump_request <= 1'b1;
+                    16'h000C: if (local_status == DONE)
+                                stream_enable <= write_data[0];
+                    16'h0014: if (!phase_busy && write_data[4:0] != 5'd0) begin
+                                phase_start <= 1'b1;
+                                phase_steps <= write_data[4:0];
+                                phase_later <= write_data[8];
                               end
                     default: ;
                   endcase
@@ -537,51 +548,11 @@ module me_host #(
             response_data    <= path_data;
             proc             <= PROC_IDLE;
           end
-
-        // TRACE DUMP
-        PROC_TRACE_ISSUE:
-          if (core_down) begin
-            trace_word_valid <= 1'b1;
-            trace_word       <= 32'd0;
-            trace_cut        <= 1'b1;
-            proc             <= PROC_TRACE_GIVE;
-          end else begin
-            path_start   <= 1'b1;
-            path_request <= {1'b0, TRACE_DATA, 32'd0};
-            proc         <= PROC_TRACE_WAIT;
-          end
-
-        PROC_TRACE_WAIT:
-          if (path_done) begin
-            trace_word_valid <= 1'b1;
-            trace_word       <= (path_status == DONE) ? path_data : 32'd0;
-            if (path_status != DONE)
-              trace_cut <= 1'b1;
-            proc <= PROC_TRACE_GIVE;
-          end
-
-        PROC_TRACE_GIVE:
-          if (trace_word_taken) begin
-            trace_word_valid <= 1'b0;
-            trace_left       <= trace_left - 13'd1;
-            proc             <= PROC_IDLE;
-          end
-
-        default:
-          proc <= PROC_IDLE;
       endcase
-
-      // the framer starts the dump packet
-      if (dump_request && frame == FRAME_IDLE && !response_pending && proc == PROC_IDLE &&
-          !trace_active) begin
-        dump_request <= 1'b0;
-        trace_left   <= TRACE_WORDS;
-        trace_cut    <= 1'b0;
-      end
     end
 
   always @(*)
-    request_take = request_ready && idle_to_take && !(trace_active && trace_left != 13'd0);
+    request_take = request_ready && idle_to_take;
 
   // FRAMER
   reg  [15:0] words_left;
@@ -589,10 +560,51 @@ module me_host #(
   reg  [31:0] word;
   reg         word_loaded;
   reg         vector_cut;
+  reg         vector_last;         // the last packet started was a vector packet
+  reg         trace_cut;
+  reg         trace_last;          // header with bit 31
+  reg         trace_closing;
+  reg         dump_abort;
 
   wire vector_length = !readout_empty && (readout_data[35:34] == 2'b01);
   wire vector_data   = !readout_empty && (readout_data[35:34] == 2'b00);
-  wire start_trace   = dump_request && !response_pending && proc == PROC_IDLE && !trace_active;
+  wire vector_ready  = vector_length && stream_enable;
+
+  // Between packets a waiting response goes first, and trace and vector
+  // packets take turns when both wait. A request that is answered at once
+  // also goes first, so a second queued host-bridge read does not wait a
+  // packet longer than the first. The flag is registered to keep it off
+  // the FIFO read paths, so a request completed in the very cycle the
+  // framer goes idle can still see one packet go ahead of it.
+  reg answer_due;
+
+  always @(posedge clk_usb or negedge rst_usb_n)
+    if (!rst_usb_n)
+      answer_due <= 1'b0;
+    else
+      answer_due <= request_ready && (proc == PROC_IDLE) && opcode_ok &&
+                    (local_space || core_down || (memory_space && sdram_down));
+
+  wire dump_header  = !dump_empty && dump_data[32];
+  wire trace_ready  = dump_abort || (dump_open && dump_header);
+  wire pick_trace   = trace_ready && !answer_due && (!vector_ready || vector_last);
+  wire pick_vector  = vector_ready && !answer_due && !pick_trace;
+  wire in_trace     = (frame == FRAME_TRACE_HEAD) || (frame == FRAME_TRACE_WORD);
+
+  // An empty dump and a closing header are sent as one word. Bit 30 is
+  // tested as well as the entry count, so a closing header that carries
+  // the count is not taken for an entry.
+  wire [15:0] trace_length = (dump_data[31] && (dump_data[30] || dump_data[25:16] == 10'd0)) ?
+                             16'd1 : 16'd10;
+
+  // Outside a trace packet only a header of an open dump is kept, so after
+  // any reset the words up to the next header are dropped.
+  wire dump_drop = !dump_open || dump_abort || (!in_trace && !dump_data[32]);
+
+  assign dump_take = !dump_empty &&
+                     (dump_drop ||
+                      (frame == FRAME_IDLE && !response_pending && pick_trace) ||
+                      (frame == FRAME_TRACE_WORD && !word_loaded && !trace_cut && !dump_data[32]));
 
   reg readout_take;
   assign readout_rd_en = readout_take;
@@ -601,10 +613,16 @@ module me_host #(
   // in mid-packet. Its remaining words go out as zero.
   wire cut_now = sdram_down || vector_length;
 
+  // The cut is latched as soon as it is seen. A reset shorter than one word
+  // would otherwise pass while the loaded word is sent, and the framer would
+  // then wait for words that the reset emptied.
+  wire vector_words_due = (frame == FRAME_VECTOR_HEAD) ||
+                          ((frame == FRAME_VECTOR_WORD) && (!word_loaded || words_left != 16'd1));
+
   always @(*) begin
     readout_take = 1'b0;
-    if (frame == FRAME_IDLE && !response_pending && !start_trace) begin
-      if (vector_length && stream_enable)
+    if (frame == FRAME_IDLE && !response_pending) begin
+      if (pick_vector)
         readout_take = 1'b1;
       else if (!readout_empty && !vector_length)
         readout_take = 1'b1;
@@ -617,7 +635,6 @@ module me_host #(
     tx_push          = 1'b0;
     tx_byte          = 8'd0;
     response_taken   = 1'b0;
-    trace_word_taken = 1'b0;
     case (frame)
       FRAME_RESPONSE: begin
         tx_push = tx_space;
@@ -656,9 +673,6 @@ module me_host #(
 
       default: ;
     endcase
-
-    if (frame == FRAME_TRACE_WORD && !word_loaded && trace_word_valid)
-      trace_word_taken = 1'b1;
   end
 
   always @(posedge clk_usb or negedge rst_usb_n)
@@ -669,7 +683,10 @@ module me_host #(
       word               <= 32'd0;
       word_loaded        <= 1'b0;
       vector_cut         <= 1'b0;
-      trace_active       <= 1'b0;
+      vector_last        <= 1'b0;
+      trace_cut          <= 1'b0;
+      trace_last         <= 1'b0;
+      trace_closing      <= 1'b0;
       vector_packet_done <= 1'b0;
       cut_done           <= 1'b0;
     end else begin
@@ -682,14 +699,19 @@ module me_host #(
           if (response_pending) begin
             words_left <= 16'd0;
             frame      <= FRAME_RESPONSE;
-          end else if (start_trace) begin
-            words_left   <= TRACE_WORDS;
-            trace_active <= 1'b1;
-            frame        <= FRAME_TRACE_HEAD;
-          end else if (vector_length && stream_enable) begin
-            words_left <= readout_data[15:0];
-            vector_cut <= 1'b0;
-            frame      <= FRAME_VECTOR_HEAD;
+          end else if (pick_trace) begin
+            words_left    <= dump_abort ? 16'd1 : trace_length;
+            word          <= dump_abort ? 32'hC0000000 : dump_data[31:0];
+            trace_last    <= dump_abort || dump_data[31];
+            trace_closing <= dump_abort;
+            trace_cut     <= 1'b0;
+            vector_last   <= 1'b0;
+            frame         <= FRAME_TRACE_HEAD;
+          end else if (pick_vector) begin
+            words_left  <= readout_data[15:0];
+            vector_cut  <= 1'b0;
+            vector_last <= 1'b1;
+            frame       <= FRAME_VECTOR_HEAD;
           end
         end
 
@@ -705,13 +727,11 @@ module me_host #(
           if (tx_space) begin
             byte_index <= byte_index + 2'd1;
             if (byte_index == 2'd3) begin
-              word_loaded <= 1'b0;
+              // a trace packet starts with its header already loaded
+              word_loaded <= (frame == FRAME_TRACE_HEAD);
               if (words_left == 16'd0) begin
-                if (frame == FRAME_VECTOR_HEAD)
-                  vector_packet_done <= 1'b1;
-                else
-                  trace_active <= 1'b0;
-                frame <= FRAME_IDLE;
+                vector_packet_done <= 1'b1;
+                frame              <= FRAME_IDLE;
               end else
                 frame <= (frame == FRAME_VECTOR_HEAD) ? FRAME_VECTOR_WORD : FRAME_TRACE_WORD;
             end
@@ -720,8 +740,12 @@ module me_host #(
         FRAME_VECTOR_WORD, FRAME_TRACE_WORD: begin
           if (!word_loaded) begin
             if (frame == FRAME_TRACE_WORD) begin
-              if (trace_word_valid) begin
-                word        <= trace_word;
+              if (trace_cut || dump_abort || dump_header) begin
+                trace_cut   <= 1'b1;
+                word        <= 32'd0;
+                word_loaded <= 1'b1;
+              end else if (!dump_empty) begin
+                word        <= dump_data[31:0];
                 word_loaded <= 1'b1;
               end
             end else if (vector_cut || cut_now) begin
@@ -742,10 +766,8 @@ module me_host #(
                 if (frame == FRAME_VECTOR_WORD) begin
                   vector_packet_done <= 1'b1;
                   cut_done           <= vector_cut;
-                end else begin
-                  trace_active <= 1'b0;
-                  cut_done     <= trace_cut;
-                end
+                end else
+                  cut_done <= trace_cut;
               end
             end
           end
@@ -754,6 +776,78 @@ module me_host #(
         default:
           frame <= FRAME_IDLE;
       endcase
+
+      if (vector_words_due && cut_now)
+        vector_cut <= 1'b1;
+    end
+
+  // DUMP CONTROL
+  // A core reset while a dump is open withdraws a request not yet taken,
+  // cuts the packet in progress and owes the host a closing packet. A last
+  // packet already loaded whole still ends the dump.
+  wire dump_start = request_take && opcode_write && (address == 16'h000C) && write_data[1] &&
+                    !core_down && !dump_open;
+  wire trace_end  = (frame == FRAME_TRACE_WORD) && word_loaded && tx_space &&
+                    (byte_index == 2'd3) && (words_left == 16'd1);
+  wire dump_end   = trace_end && (trace_closing || (trace_last && !(trace_cut && dump_abort)));
+
+  always @(posedge clk_usb or negedge rst_usb_n)
+    if (!rst_usb_n) begin
+      dump_open          <= 1'b0;
+      dump_abort         <= 1'b0;
+      dump_request_valid <= 1'b0;
+    end else begin
+      if (dump_request_valid && dump_request_ready)
+        dump_request_valid <= 1'b0;
+
+      if (dump_start) begin
+        dump_open          <= 1'b1;
+        dump_request_valid <= 1'b1;
+      end else if (dump_end) begin
+        dump_open  <= 1'b0;
+        dump_abort <= 1'b0;
+      end else if (dump_open && core_down) begin
+        dump_abort         <= 1'b1;
+        dump_request_valid <= 1'b0;
+      end
+    end
+
+  // TAP GROUP 10
+  reg  [15:0] requests_taken;
+  reg  [15:0] responses_sent;
+  reg  [15:0] last_address;
+  reg  [7:0]  last_opcode;
+  reg  [2:0]  packet_kind;
+
+  always @(*)
+    case (frame)
+      FRAME_RESPONSE:                       packet_kind = 3'd1;
+      FRAME_VECTOR_HEAD, FRAME_VECTOR_WORD: packet_kind = 3'd2;
+      FRAME_TRACE_HEAD, FRAME_TRACE_WORD:   packet_kind = 3'd3;
+      default:                              packet_kind = 3'd0;
+    endcase
+
+  // words_left counts bytes while a response is sent
+  wire [15:0] packet_words = packet_kind[1] ? words_left : 16'd0;
+
+  always @(posedge clk_usb or negedge rst_usb_n)
+    if (!rst_usb_n) begin
+      requests_taken <= 16'd0;
+      responses_sent <= 16'd0;
+      last_address   <= 16'd0;
+      last_opcode    <= 8'd0;
+      trace_host     <= 96'd0;
+    end else begin
+      if (request_take) begin
+        requests_taken <= requests_taken + 16'd1;
+        last_address   <= address;
+        last_opcode    <= opcode;
+      end
+      if (response_taken)
+        responses_sent <= responses_sent + 16'd1;
+
+      trace_host <= {18'd0, usb_txe_n, usb_rxf_n, dump_open, packet_kind, packet_words,
+                     last_opcode, last_address, responses_sent, requests_taken};
     end
 
 endmodule

@@ -1,7 +1,8 @@
 // Asynchronous FIFO with Gray pointers on a two-port SRAM macro.
 module me_async_fifo #(
-  parameter WIDTH = 36,
-  parameter ADDR  = 9
+  parameter WIDTH       = 36,
+  parameter ADDR        = 9,
+  parameter DISTRIBUTED = 0      // 1: storage in LUT RAM instead of the SRAM macro
 ) (
   // WRITE SIDE
   input  wire             wclk,
@@ -16,7 +17,8 @@ module me_async_fifo #(
   input  wire             rrst_n,
   input  wire             rd_en,       // takes rd_data when !empty
   output wire [WIDTH-1:0] rd_data,     // show-ahead
-  output wire             empty
+  output wire             empty,
+  output reg  [ADDR:0]    rd_level     // words not yet fetched, as seen on the read side
 );
 
   // Either side's reset empties the FIFO. Each side sees the other's reset
@@ -73,18 +75,29 @@ module me_async_fifo #(
   wire          rd_take   = rd_en && out_valid;
   wire          fetch     = !mem_empty && (!out_valid || rd_take);
 
+  wire [ADDR:0] wr_bin_r;
+
   me_sync #(.WIDTH(ADDR+1)) u_wr_ptr (.clk(rclk), .rst_n(rrst_n), .d(wr_gray), .q(wr_gray_r));
+
+  generate
+    for (i = 0; i <= ADDR; i = i + 1) begin : g_wr_bin
+      assign wr_bin_r[i] = ^wr_gray_r[ADDR:i];
+    end
+  endgenerate
 
   always @(posedge rclk or negedge rrst_n)
     if (!rrst_n) begin
       rd_bin    <= {(ADDR+1){1'b0}};
       rd_gray   <= {(ADDR+1){1'b0}};
       out_valid <= 1'b0;
+      rd_level  <= {(ADDR+1){1'b0}};
     end else if (!wrst_seen_n) begin
       rd_bin    <= {(ADDR+1){1'b0}};
       rd_gray   <= {(ADDR+1){1'b0}};
       out_valid <= 1'b0;
+      rd_level  <= {(ADDR+1){1'b0}};
     end else begin
+      rd_level <= wr_bin_r - rd_bin;
       if (fetch) begin
         rd_bin  <= rd_bin + 1'b1;
         rd_gray <= (rd_bin + 1'b1) ^ ((rd_bin + 1'b1) >> 1);
@@ -98,15 +111,33 @@ module me_async_fifo #(
   assign empty = !out_valid;
 
   // STORAGE
-  me_sram_2p #(.WORDS(1 << ADDR), .BITS(WIDTH), .ADDR(ADDR)) u_ram (
-    .wclk (wclk),
-    .wen  (wr_take),
-    .waddr(wr_bin[ADDR-1:0]),
-    .wdata(wr_data),
-    .rclk (rclk),
-    .ren  (fetch),
-    .raddr(rd_bin[ADDR-1:0]),
-    .rdata(rd_data)
-  );
+  // Both views read one rclk cycle after fetch, as the macro does.
+  generate
+    if (DISTRIBUTED != 0) begin : g_lut_ram
+      reg [WIDTH-1:0] mem [0:(1 << ADDR)-1];
+      reg [WIDTH-1:0] read_word;
+
+      always @(posedge wclk)
+        if (wr_take)
+          mem[wr_bin[ADDR-1:0]] <= wr_data;
+
+      always @(posedge rclk)
+        if (fetch)
+          read_word <= mem[rd_bin[ADDR-1:0]];
+
+      assign rd_data = read_word;
+    end else begin : g_macro
+      me_sram_2p #(.WORDS(1 << ADDR), .BITS(WIDTH), .ADDR(ADDR)) u_ram (
+        .wclk (wclk),
+        .wen  (wr_take),
+        .waddr(wr_bin[ADDR-1:0]),
+        .wdata(wr_data),
+        .rclk (rclk),
+        .ren  (fetch),
+        .raddr(rd_bin[ADDR-1:0]),
+        .rdata(rd_data)
+      );
+    end
+  endgenerate
 
 endmodule

@@ -1,7 +1,5 @@
 // Register bus and core register file on the divided core clock.
-module me_regbus #(
-  parameter FLUSH_CYCLES = 1024       // register-bus cycles that late field memory responses are dropped for
-) (
+module me_regbus (
   // DIVIDED CLOCK (me_clock_div2: clk_core and its phase enable)
   input  wire         clk_core,
   input  wire         regbus_ce,
@@ -49,18 +47,16 @@ module me_regbus #(
   // TRACE REGISTERS (me_trace, clk_core)
   output wire         trace_access,    // one clk_core cycle
   output reg          trace_write,
-  output reg  [1:0]   trace_register,  // 0 TRACE_CTRL, 1 TRACE_MATCH, 2 TRACE_STATUS, 3 TRACE_DATA
+  output reg  [5:0]   trace_register,  // (address - 0x1080) / 4
   output reg  [31:0]  trace_wdata,
   input  wire [31:0]  trace_rdata,     // registered by me_trace on trace_access
 
   // FIELD MEMORY ACCESS (me_handshake source and destination sides, clk_core)
   output reg          mem_req_valid,
-  output reg  [55:0]  mem_req,         // 55 write, 54:32 word address, 31:0 data
+  output reg  [60:0]  mem_req,         // 60 RING_STATUS read, 59:56 tag, 55 write, 54:32 word address, 31:0 data
   input  wire         mem_req_ready,
   input  wire         mem_rsp_valid,
-  input  wire [31:0]  mem_rsp,
-  input  wire [31:0]  ring_status,     // RING_STATUS, held in clk_core by the SoC block
-  output wire         ring_status_read // one clk_core cycle per RING_STATUS read
+  input  wire [35:0]  mem_rsp          // 35:32 tag, 31:0 data
 );
 
   localparam DONE     = 2'd0;
@@ -93,16 +89,13 @@ module me_regbus #(
   wire [31:0] data    = request[31:0];
 
   // FIELD MEMORY RESPONSE CAPTURE
-  // After an aborted access or a core reset, a response from before can still
-  // arrive. MEM_DATA then waits until the field memory has been out of reset
-  // and idle for FLUSH_CYCLES, and responses are only taken in MEM_WAIT.
+  // After an aborted access or a core reset the response of the access
+  // before can still arrive, however late. Only a response with the tag of
+  // the request in flight is taken.
   reg        mem_rsp_pending;
   reg [31:0] mem_rsp_data;
-  reg        mem_flush;
-  reg [10:0] flush_count;
 
-  wire        wait_flush = (address == 16'h2004) && mem_flush && !sdram_in_reset;
-  wire        start      = ce && (state == IDLE) && request_pending && !reg_rsp_valid && !wait_flush;
+  wire        start      = ce && (state == IDLE) && request_pending && !reg_rsp_valid;
 
   always @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
@@ -169,17 +162,16 @@ module me_regbus #(
       16'h1064: read_data = raster_errors;
       16'h1068: read_data = block_cycles;
       16'h106C: read_data = {8'd0, field_margin};
-      16'h1080, 16'h1084, 16'h1088, 16'h108C:
+      16'h1080, 16'h1084, 16'h1088, 16'h108C, 16'h1090,
+      16'h10A0, 16'h10A4, 16'h10A8, 16'h10AC, 16'h10B0, 16'h10B4, 16'h10B8,
+      16'h10C0, 16'h10C4, 16'h10C8, 16'h10CC, 16'h10D0, 16'h10D4, 16'h10D8:
                 space = SPACE_TRACE;
       16'h2000: begin
                 space     = SPACE_MEM;
                 read_data = {9'd0, mem_addr};
                 end
-      16'h2004: space = SPACE_MEM;
-      16'h2008: begin
-                space     = SPACE_MEM;
-                read_data = ring_status;
-                end
+      16'h2004, 16'h2008:
+                space = SPACE_MEM;
       default: begin
                 space = SPACE_NONE;
                 known = 1'b0;
@@ -193,43 +185,42 @@ module me_regbus #(
   reg coef_wr_pulse;
   reg coef_commit_pulse;
   reg trace_pulse;
-  reg ring_read_pulse;
 
   assign coef_wr_en       = coef_wr_pulse && ce;
   assign coef_commit      = coef_commit_pulse && ce;
   assign trace_access     = trace_pulse && ce;
-  assign ring_status_read = ring_read_pulse && ce;
+
+  // MEMORY TAG
+  // The tag has no reset and goes on counting through a core reset, so the
+  // first request after the reset never carries the tag of a request that
+  // the field memory may still answer. The initial value is for simulation
+  // and the FPGA image, since any start value works.
+  reg  [3:0] mem_tag;
+
+  initial mem_tag = 4'd0;
+
+  wire mem_issue = start && !sdram_in_reset && (address == 16'h2004 || (address == 16'h2008 && !write));
+
+  always @(posedge clk_core)
+    if (mem_issue)
+      mem_tag <= mem_tag + 4'd1;
 
   wire mem_expected = (state == MEM_WAIT) || ((state == MEM_ISSUE) && !mem_req_valid);
-  wire mem_abort    = ce && sdram_in_reset && ((state == MEM_WAIT) || (state == MEM_ISSUE));
+`ifdef ME_KNOB_NO_MEM_TAG
+  wire mem_match    = 1'b1;
+`else
+  wire mem_match    = mem_rsp[35:32] == mem_req[59:56];
+`endif
 
   always @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
       mem_rsp_pending <= 1'b0;
       mem_rsp_data    <= 32'd0;
-    end else if (mem_rsp_valid && mem_expected && !mem_flush) begin
+    end else if (mem_rsp_valid && mem_expected && mem_match) begin
       mem_rsp_pending <= 1'b1;
-      mem_rsp_data    <= mem_rsp;
+      mem_rsp_data    <= mem_rsp[31:0];
     end else if (ce && (!mem_expected || (state == MEM_WAIT)))
       mem_rsp_pending <= 1'b0;
-
-  always @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
-      mem_flush   <= 1'b1;
-      flush_count <= 11'd0;
-    end else if (ce) begin
-      if (mem_abort) begin
-        mem_flush   <= 1'b1;
-        flush_count <= 11'd0;
-      end else if (mem_flush) begin
-        if (sdram_in_reset || !mem_req_ready)
-          flush_count <= 11'd0;
-        else if (flush_count == FLUSH_CYCLES - 1)
-          mem_flush <= 1'b0;
-        else
-          flush_count <= flush_count + 11'd1;
-      end
-    end
 
   // SETTINGS
   // The applied word is sent after every SETTINGS_APPLY, after the core
@@ -281,12 +272,11 @@ module me_regbus #(
       coef_wr_pulse         <= 1'b0;
       coef_commit_pulse     <= 1'b0;
       trace_pulse           <= 1'b0;
-      ring_read_pulse       <= 1'b0;
       trace_write           <= 1'b0;
-      trace_register        <= 2'd0;
+      trace_register        <= 6'd0;
       trace_wdata           <= 32'd0;
       mem_req_valid         <= 1'b0;
-      mem_req               <= 56'd0;
+      mem_req               <= 61'd0;
       reg_rsp_valid         <= 1'b0;
       reg_rsp               <= 34'd0;
       apply                 <= 1'b0;
@@ -301,7 +291,6 @@ module me_regbus #(
         coef_wr_pulse     <= 1'b0;
         coef_commit_pulse <= 1'b0;
         trace_pulse       <= 1'b0;
-        ring_read_pulse   <= 1'b0;
         apply             <= 1'b0;
 
         case (state)
@@ -310,7 +299,7 @@ module me_regbus #(
               if (space == SPACE_TRACE) begin
                 trace_pulse    <= 1'b1;
                 trace_write    <= write;
-                trace_register <= address[3:2];
+                trace_register <= {1'b0, address[6:2]};
                 trace_wdata    <= data;
                 state          <= TRACE_ISSUE;
               end else if (space == SPACE_MEM && sdram_in_reset) begin
@@ -318,7 +307,11 @@ module me_regbus #(
                 reg_rsp       <= {IN_RESET, 32'd0};
               end else if (address == 16'h2004) begin
                 mem_req_valid <= 1'b1;
-                mem_req       <= {write, mem_addr, data};
+                mem_req       <= {1'b0, mem_tag, write, mem_addr, data};
+                state         <= MEM_ISSUE;
+              end else if (address == 16'h2008 && !write) begin
+                mem_req_valid <= 1'b1;
+                mem_req       <= {1'b1, mem_tag, 1'b0, 23'd0, 32'd0};
                 state         <= MEM_ISSUE;
               end else begin
                 reg_rsp_valid <= 1'b1;
@@ -355,8 +348,6 @@ module me_regbus #(
                     16'h2000: mem_addr <= data[22:0];
                     default: ;
                   endcase
-                else if (address == 16'h2008)
-                  ring_read_pulse <= 1'b1;
               end
             end
 
@@ -382,7 +373,8 @@ module me_regbus #(
             if (mem_rsp_pending) begin
               reg_rsp_valid <= 1'b1;
               reg_rsp       <= {DONE, mem_req[55] ? 32'd0 : mem_rsp_data};
-              mem_addr      <= mem_addr + 23'd1;
+              if (!mem_req[60])
+                mem_addr <= mem_addr + 23'd1;
               state         <= IDLE;
             end else if (sdram_in_reset) begin
               reg_rsp_valid <= 1'b1;

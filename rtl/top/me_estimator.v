@@ -45,6 +45,13 @@ module me_estimator #(
   input  wire         pll_locked,
   input  wire         video_clock_present,
   output wire [2:0]   soft_reset,      // clk_usb: core, sdram, video
+
+  // SDRAM CLOCK PHASE STEPPER (clk_usb)
+  output wire         phase_start,
+  output wire [4:0]   phase_steps,
+  output wire         phase_later,
+  input  wire         phase_stepping,
+  input  wire [7:0]   phase_offset,
   output wire [7:0]   led              // clk_core
 );
 
@@ -58,6 +65,8 @@ module me_estimator #(
   wire sdram_in_reset_usb;
   wire core_in_reset_usb;
   wire usb_in_reset_sdram;
+  wire usb_in_reset_core;
+  wire video_clock_present_core;
 
   me_sync #(.RESET(1)) u_video_rst_core  (.clk(clk_core),  .rst_n(rst_core_n),  .d(~rst_video_n), .q(video_in_reset_core));
   me_sync #(.RESET(1)) u_video_rst_sdram (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(~rst_video_n), .q(video_in_reset_sync));
@@ -65,6 +74,7 @@ module me_estimator #(
   me_sync #(.RESET(1)) u_sdram_rst_core  (.clk(clk_core),  .rst_n(rst_core_n),  .d(~rst_sdram_n), .q(sdram_in_reset_core));
   me_sync #(.RESET(1)) u_sdram_rst_usb   (.clk(clk_usb),   .rst_n(rst_usb_n),   .d(~rst_sdram_n), .q(sdram_in_reset_usb));
   me_sync #(.RESET(1)) u_core_rst_usb    (.clk(clk_usb),   .rst_n(rst_usb_n),   .d(~rst_core_n),  .q(core_in_reset_usb));
+  me_sync #(.RESET(1)) u_usb_rst_core    (.clk(clk_core),  .rst_n(rst_core_n),  .d(~rst_usb_n),   .q(usb_in_reset_core));
   me_sync #(.RESET(1)) u_usb_rst_sdram   (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(~rst_usb_n),   .q(usb_in_reset_sdram));
 
   // STATUS TO THE HOST BRIDGE
@@ -130,6 +140,11 @@ module me_estimator #(
   assign ring_freeze_sdram    = ring_freeze_late;
   assign video_in_reset_sdram = video_in_reset_late;
 
+  wire [95:0] trace_capture_video;
+  wire        trace_violation_video;
+
+  wire [11:0] capture_wr_level;
+
   me_capture u_capture (
     .clk_video      (clk_video),
     .rst_video_n    (rst_video_n),
@@ -142,12 +157,16 @@ module me_estimator #(
     .capture_data   (capture_wr_data),
     .capture_full   (capture_full),
     .settings_loaded(settings_loaded),
-    .raster_error   (raster_error)
+    .raster_error   (raster_error),
+    .capture_wr_level(capture_wr_level),
+    .trace_capture  (trace_capture_video),
+    .trace_violation(trace_violation_video)
   );
 
   wire [35:0] capture_fifo_data;
   wire        capture_fifo_empty;
   wire        capture_fifo_rd_en;
+  wire [11:0] capture_level;
 
   me_async_fifo #(.WIDTH(36), .ADDR(11)) u_capture_fifo (
     .wclk    (clk_video),
@@ -155,12 +174,13 @@ module me_estimator #(
     .wr_en   (capture_wr_en),
     .wr_data (capture_wr_data),
     .full    (capture_full),
-    .wr_level(),
+    .wr_level(capture_wr_level),
     .rclk    (clk_sdram),
     .rrst_n  (rst_sdram_n),
     .rd_en   (capture_fifo_rd_en),
     .rd_data (capture_fifo_data),
-    .empty   (capture_fifo_empty)
+    .empty   (capture_fifo_empty),
+    .rd_level(capture_level)
   );
 
   // A video reset flushes the stage together with the field writer's view
@@ -265,7 +285,8 @@ module me_estimator #(
     .rrst_n  (rst_sdram_n),
     .rd_en   (vector_fifo_rd_en),
     .rd_data (vector_fifo_data),
-    .empty   (vector_fifo_empty)
+    .empty   (vector_fifo_empty),
+    .rd_level()
   );
 
   me_skid #(.WIDTH(34)) u_vector_skid (
@@ -309,7 +330,8 @@ module me_estimator #(
     .rrst_n  (rst_usb_n),
     .rd_en   (readout_rd_en),
     .rd_data (readout_rd_data),
-    .empty   (readout_empty)
+    .empty   (readout_empty),
+    .rd_level()
   );
 
   // REGISTER PATH
@@ -349,17 +371,17 @@ module me_estimator #(
   );
 
   wire        mem_req_core_valid;
-  wire [55:0] mem_req_core;
+  wire [60:0] mem_req_core;
   wire        mem_req_core_ready;
   wire        mem_req_sdram_valid;
-  wire [55:0] mem_req_sdram;
+  wire [60:0] mem_req_sdram;
   wire        mem_rsp_sdram_valid;
-  wire [31:0] mem_rsp_sdram;
+  wire [35:0] mem_rsp_sdram;
   wire        mem_rsp_sdram_ready;
   wire        mem_rsp_core_valid;
-  wire [31:0] mem_rsp_core;
+  wire [35:0] mem_rsp_core;
 
-  me_handshake #(.WIDTH(56)) u_mem_req_cross (
+  me_handshake #(.WIDTH(61)) u_mem_req_cross (
     .src_clk  (clk_core),
     .src_rst_n(rst_core_n),
     .src_valid(mem_req_core_valid),
@@ -371,7 +393,7 @@ module me_estimator #(
     .dst_data (mem_req_sdram)
   );
 
-  me_handshake #(.WIDTH(32)) u_mem_rsp_cross (
+  me_handshake #(.WIDTH(36)) u_mem_rsp_cross (
     .src_clk  (clk_sdram),
     .src_rst_n(rst_sdram_n),
     .src_valid(mem_rsp_sdram_valid),
@@ -383,8 +405,8 @@ module me_estimator #(
     .dst_data (mem_rsp_core)
   );
 
-  // The ring counters are sampled continuously. Each transfer replaces the
-  // copy that the register bus reads.
+  // The rows lost since the SDRAM reset are sampled continuously for the
+  // LED. RING_STATUS itself is read through the memory access path.
   wire [31:0] ring_status_sdram;
   wire        ring_status_ready;
   wire        ring_status_core_valid;
@@ -410,6 +432,10 @@ module me_estimator #(
       ring_status_core <= ring_status_core_word;
 
   // FIELD MEMORY
+  wire [159:0] trace_fieldmem_sdram;
+  wire         trace_fifo_high_sdram;
+  wire         trace_row_dropped_sdram;
+
   me_fieldmem #(.V(V), .M(M)) u_fieldmem (
     .clk_sdram         (clk_sdram),
     .rst_sdram_n       (rst_sdram_n),
@@ -427,6 +453,7 @@ module me_estimator #(
     .capture_data      (capture_rd_data),
     .capture_empty     (capture_empty),
     .capture_rd_en     (capture_rd_en),
+    .capture_level     (capture_level),
     .video_in_reset    (video_in_reset_sdram),
     .lw_en             (lw_en),
     .lw_ram            (lw_ram),
@@ -452,7 +479,10 @@ module me_estimator #(
     .mem_rsp_valid     (mem_rsp_sdram_valid),
     .mem_rsp           (mem_rsp_sdram),
     .mem_rsp_ready     (mem_rsp_sdram_ready),
-    .ring_status       (ring_status_sdram)
+    .ring_status       (ring_status_sdram),
+    .trace_fieldmem    (trace_fieldmem_sdram),
+    .trace_fifo_high   (trace_fifo_high_sdram),
+    .trace_row_dropped (trace_row_dropped_sdram)
   );
 
   // CORE
@@ -472,9 +502,10 @@ module me_estimator #(
   wire [31:0]  raster_errors;
   wire [31:0]  block_cycles;
   wire [23:0]  field_margin;
-  wire         trace_valid;
-  wire [143:0] trace_tap;
-  wire [7:0]   trace_events;
+  wire [3:0]   trace_group;
+  wire         trace_core_valid;
+  wire [223:0] trace_core_data;
+  wire [15:0]  trace_core_events;
   wire [7:0]   led_state;
 
   me_core #(.V(V), .M(M)) u_core (
@@ -515,15 +546,16 @@ module me_estimator #(
     .block_cycles       (block_cycles),
     .field_margin       (field_margin),
     .led_state          (led_state),
-    .trace_valid        (trace_valid),
-    .trace_tap          (trace_tap),
-    .trace_events       (trace_events)
+    .trace_group        (trace_group),
+    .trace_core_valid   (trace_core_valid),
+    .trace_core_data    (trace_core_data),
+    .trace_core_events  (trace_core_events)
   );
 
   // REGISTER BUS
   wire        trace_access;
   wire        trace_write;
-  wire [1:0]  trace_register;
+  wire [5:0]  trace_register;
   wire [31:0] trace_wdata;
   wire [31:0] trace_rdata;
   wire        trace_triggered;
@@ -568,25 +600,178 @@ module me_estimator #(
     .mem_req            (mem_req_core),
     .mem_req_ready      (mem_req_core_ready),
     .mem_rsp_valid      (mem_rsp_core_valid),
-    .mem_rsp            (mem_rsp_core),
-    .ring_status        (ring_status_core),
-    .ring_status_read   ()
+    .mem_rsp            (mem_rsp_core)
+  );
+
+  // TRACE SNAPSHOTS
+  // The tap groups of the other domains cross as held words through
+  // handshakes that run freely, one sample every 6 to 10 clk_core cycles.
+  wire         capture_snapshot_valid;
+  wire [95:0]  capture_snapshot;
+  wire         fieldmem_snapshot_valid;
+  wire [159:0] fieldmem_snapshot;
+  wire         host_snapshot_valid;
+  wire [95:0]  host_snapshot;
+  wire [95:0]  trace_host_usb;
+
+  me_handshake #(.WIDTH(96)) u_capture_snapshot (
+    .src_clk  (clk_video),
+    .src_rst_n(rst_video_n),
+    .src_valid(1'b1),
+    .src_data (trace_capture_video),
+    .src_ready(),
+    .dst_clk  (clk_core),
+    .dst_rst_n(rst_core_n),
+    .dst_valid(capture_snapshot_valid),
+    .dst_data (capture_snapshot)
+  );
+
+  me_handshake #(.WIDTH(160)) u_fieldmem_snapshot (
+    .src_clk  (clk_sdram),
+    .src_rst_n(rst_sdram_n),
+    .src_valid(1'b1),
+    .src_data (trace_fieldmem_sdram),
+    .src_ready(),
+    .dst_clk  (clk_core),
+    .dst_rst_n(rst_core_n),
+    .dst_valid(fieldmem_snapshot_valid),
+    .dst_data (fieldmem_snapshot)
+  );
+
+  me_handshake #(.WIDTH(96)) u_host_snapshot (
+    .src_clk  (clk_usb),
+    .src_rst_n(rst_usb_n),
+    .src_valid(1'b1),
+    .src_data (trace_host_usb),
+    .src_ready(),
+    .dst_clk  (clk_core),
+    .dst_rst_n(rst_core_n),
+    .dst_valid(host_snapshot_valid),
+    .dst_data (host_snapshot)
+  );
+
+  // TRACE EVENTS
+  // Pulses are stretched at the source to at least four clk_core periods
+  // high and low (STRETCH source cycles at 74.25 and 133.33 MHz, one spare).
+  wire violation_core;
+  wire fifo_high_core;
+  wire row_dropped_core;
+
+  me_pulse_sync #(.STRETCH(7)) u_violation_event (
+    .src_clk  (clk_video),
+    .src_rst_n(rst_video_n),
+    .src_event(trace_violation_video),
+    .dst_clk  (clk_core),
+    .dst_rst_n(rst_core_n),
+    .dst_pulse(violation_core)
+  );
+
+  me_pulse_sync #(.STRETCH(12)) u_fifo_high_event (
+    .src_clk  (clk_sdram),
+    .src_rst_n(rst_sdram_n),
+    .src_event(trace_fifo_high_sdram),
+    .dst_clk  (clk_core),
+    .dst_rst_n(rst_core_n),
+    .dst_pulse(fifo_high_core)
+  );
+
+  me_pulse_sync #(.STRETCH(12)) u_row_dropped_event (
+    .src_clk  (clk_sdram),
+    .src_rst_n(rst_sdram_n),
+    .src_event(trace_row_dropped_sdram),
+    .dst_clk  (clk_core),
+    .dst_rst_n(rst_core_n),
+    .dst_pulse(row_dropped_core)
+  );
+
+  // Clock loss and reset releases are edges of levels already in clk_core.
+  reg        clock_present_before;
+  reg  [2:0] in_reset_before;
+  reg        clock_lost_core;
+  reg        reset_release_core;
+  wire [2:0] in_reset_core = {usb_in_reset_core, sdram_in_reset_core, video_in_reset_core};
+
+  always @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      clock_present_before <= 1'b0;
+      in_reset_before      <= 3'b111;
+      clock_lost_core      <= 1'b0;
+      reset_release_core   <= 1'b0;
+    end else begin
+      clock_present_before <= video_clock_present_core;
+      in_reset_before      <= in_reset_core;
+      clock_lost_core      <= clock_present_before && !video_clock_present_core;
+      reset_release_core   <= (in_reset_before & ~in_reset_core) != 3'b000;
+    end
+
+  wire [15:0] trace_async_events = {5'd0, row_dropped_core, 3'd0, fifo_high_core, reset_release_core,
+                                    clock_lost_core, 1'b0, violation_core, 2'd0};
+
+  // TRACE DUMP CROSSINGS
+  wire        dump_request_valid;
+  wire        dump_request_ready;
+  wire        dump_start_core;
+  wire        dump_wr_en;
+  wire [32:0] dump_wr_data;
+  wire        dump_full;
+  wire [32:0] dump_data;
+  wire        dump_empty;
+  wire        dump_take;
+
+  me_handshake #(.WIDTH(1)) u_dump_request_cross (
+    .src_clk  (clk_usb),
+    .src_rst_n(rst_usb_n),
+    .src_valid(dump_request_valid),
+    .src_data (1'b1),
+    .src_ready(dump_request_ready),
+    .dst_clk  (clk_core),
+    .dst_rst_n(rst_core_n),
+    .dst_valid(dump_start_core),
+    .dst_data ()
+  );
+
+  me_async_fifo #(.WIDTH(33), .ADDR(4), .DISTRIBUTED(1)) u_dump_fifo (
+    .wclk    (clk_core),
+    .wrst_n  (rst_core_n),
+    .wr_en   (dump_wr_en),
+    .wr_data (dump_wr_data),
+    .full    (dump_full),
+    .wr_level(),
+    .rclk    (clk_usb),
+    .rrst_n  (rst_usb_n),
+    .rd_en   (dump_take),
+    .rd_data (dump_data),
+    .empty   (dump_empty),
+    .rd_level()
   );
 
   // TRACE
   me_trace u_trace (
-    .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
-    .test_enable    (1'b0),
-    .trace_valid    (trace_valid),
-    .trace_tap      (trace_tap),
-    .trace_events   (trace_events),
-    .trace_access   (trace_access),
-    .trace_write    (trace_write),
-    .trace_register (trace_register),
-    .trace_wdata    (trace_wdata),
-    .trace_rdata    (trace_rdata),
-    .trace_triggered(trace_triggered)
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .test_enable      (1'b0),
+    .trace_group      (trace_group),
+    .trace_core_valid (trace_core_valid),
+    .trace_core_data  (trace_core_data),
+    .trace_core_events(trace_core_events),
+    .capture_valid    (capture_snapshot_valid),
+    .capture_data     (capture_snapshot),
+    .fieldmem_valid   (fieldmem_snapshot_valid),
+    .fieldmem_data    (fieldmem_snapshot),
+    .host_valid       (host_snapshot_valid),
+    .host_data        (host_snapshot),
+    .async_events     (trace_async_events),
+    .dump_start       (dump_start_core),
+    .usb_in_reset     (usb_in_reset_core),
+    .dump_wr_en       (dump_wr_en),
+    .dump_wr_data     (dump_wr_data),
+    .dump_full        (dump_full),
+    .trace_access     (trace_access),
+    .trace_write      (trace_write),
+    .trace_register   (trace_register),
+    .trace_wdata      (trace_wdata),
+    .trace_rdata      (trace_rdata),
+    .trace_triggered  (trace_triggered)
   );
 
   // HOST BRIDGE
@@ -608,6 +793,11 @@ module me_estimator #(
     .pll_locked         (pll_locked_usb),
     .video_clock_present(video_clock_present_usb),
     .soft_reset         (soft_reset),
+    .phase_start        (phase_start),
+    .phase_steps        (phase_steps),
+    .phase_later        (phase_later),
+    .phase_stepping     (phase_stepping),
+    .phase_offset       (phase_offset),
     .reg_req_valid      (reg_req_usb_valid),
     .reg_req            (reg_req_usb),
     .reg_req_ready      (reg_req_usb_ready),
@@ -615,12 +805,17 @@ module me_estimator #(
     .reg_rsp            (reg_rsp_usb),
     .readout_data       (readout_rd_data),
     .readout_empty      (readout_empty),
-    .readout_rd_en      (readout_rd_en)
+    .readout_rd_en      (readout_rd_en),
+    .trace_host         (trace_host_usb),
+    .dump_request_valid (dump_request_valid),
+    .dump_request_ready (dump_request_ready),
+    .dump_data          (dump_data),
+    .dump_empty         (dump_empty),
+    .dump_take          (dump_take)
   );
 
   // STATUS LIGHTS
   wire pll_locked_core;
-  wire video_clock_present_core;
 
   me_sync u_locked_core  (.clk(clk_core), .rst_n(rst_core_n), .d(pll_locked),          .q(pll_locked_core));
   me_sync u_present_core (.clk(clk_core), .rst_n(rst_core_n), .d(video_clock_present), .q(video_clock_present_core));

@@ -53,17 +53,20 @@ module me_top #(
   // VCO 800 MHz from 25 MHz / 3 x 16 in the CLKOP feedback loop. CLKOP and
   // CLKOS divide by 6 (133.33 MHz), CLKOS2 by 16 (50 MHz). CLKOS lags CLKOP by
   // 2 coarse and 3 fine VCO steps, 19 x 156.25 ps = 2.97 ns (142.5 degrees),
-  // the phase chosen in the SDRAM budget.
+  // the phase chosen in the SDRAM budget. The dynamic phase port moves CLKOS
+  // alone (PHASESEL 00) by one fine step per PHASESTEP pulse.
   wire clk_sdram;
   wire clk_sdram_out;
   wire clk_core;
   wire pll_locked;
+  wire phase_direction;
+  wire phase_step;
 
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"),
     .INTFB_WAKE("DISABLED"),
     .STDBY_ENABLE("DISABLED"),
-    .DPHASE_SOURCE("DISABLED"),
+    .DPHASE_SOURCE("ENABLED"),
     .OUTDIVIDER_MUXA("DIVA"),
     .OUTDIVIDER_MUXB("DIVB"),
     .OUTDIVIDER_MUXC("DIVC"),
@@ -89,8 +92,8 @@ module me_top #(
     .CLKFB       (clk_sdram),
     .PHASESEL1   (1'b0),
     .PHASESEL0   (1'b0),
-    .PHASEDIR    (1'b0),
-    .PHASESTEP   (1'b0),
+    .PHASEDIR    (phase_direction),
+    .PHASESTEP   (phase_step),
     .PHASELOADREG(1'b0),
     .STDBY       (1'b0),
     .PLLWAKESYNC (1'b0),
@@ -131,6 +134,25 @@ module me_top #(
     .rst_usb_n          (rst_usb_n),
     .video_clock_present(video_clock_present),
     .usb_clock_present  ()
+  );
+
+  // SDRAM CLOCK PHASE STEPPER
+  wire       phase_start;
+  wire [4:0] phase_steps;
+  wire       phase_later;
+  wire       phase_stepping;
+  wire [7:0] phase_offset;
+
+  me_phase_step u_phase_step (
+    .clk_usb        (clk_usb),
+    .rst_usb_n      (rst_usb_n),
+    .start          (phase_start),
+    .steps          (phase_steps),
+    .later          (phase_later),
+    .stepping       (phase_stepping),
+    .offset         (phase_offset),
+    .phase_direction(phase_direction),
+    .phase_step     (phase_step)
   );
 
   // SOC BLOCK
@@ -195,6 +217,11 @@ module me_top #(
     .pll_locked         (pll_locked),
     .video_clock_present(video_clock_present),
     .soft_reset         (soft_reset),
+    .phase_start        (phase_start),
+    .phase_steps        (phase_steps),
+    .phase_later        (phase_later),
+    .phase_stepping     (phase_stepping),
+    .phase_offset       (phase_offset),
     .led                (led_state)
   );
 

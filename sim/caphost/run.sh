@@ -2,10 +2,11 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-out=$root/build/caphost
+out=${BUILD:-$root/build/caphost}
 mode=${1:-test}
 mkdir -p "$out"
 cd "$out"
+out=$(pwd)
 
 passed=0
 failed=0
@@ -31,7 +32,8 @@ cells="$root/rtl/cells/fpga/me_clock_div2.v $root/rtl/cells/fpga/me_clock_gate.v
 
 capture_rtl() { echo "$1/capture/me_capture.v"; }
 regbus_rtl()  { echo "$1/regbus/me_regbus.v $1/trace/me_trace.v $cells"; }
-host_rtl()    { echo "$1/host/me_host.v $1/regbus/me_regbus.v $1/trace/me_trace.v $lib $cells"; }
+regbus_memtag_rtl() { echo "$1/regbus/me_regbus.v $cells"; }
+host_rtl()    { echo "$1/host/me_host.v $1/regbus/me_regbus.v $lib $cells"; }
 
 # run_icarus name bench rtl-dir [plusargs]
 run_icarus() {
@@ -92,11 +94,17 @@ capture-long-field~capture/me_capture.v~capture~+short~s/wire field_long      = 
 capture-protection~capture/me_capture.v~capture~+short~s/code_f ^ code_v ^ code_h};/code_f ^ code_v};/
 regbus-coef-address~regbus/me_regbus.v~regbus~~s/coef_addr     <= coef_addr + 7'd1;/coef_addr     <= coef_addr;/
 regbus-video-resend~regbus/me_regbus.v~regbus~~s/end else if (video_in_reset)/end else if (1'b0)/
-trace-post-depth~trace/me_trace.v~regbus~~s/remaining == 11'd1))/remaining == 11'd2))/
 host-status-3~host/me_host.v~host~~s/path_status   <= ABORTED;/path_status   <= DONE;/
 host-txe-ignored~host/me_host.v~host~~s/assign tx_accept  = write_result \&\& !usb_txe_n;/assign tx_accept  = write_result;/
 host-no-fence~host/me_host.v~host~~s/            resync        <= 1'b1;/            resync        <= 1'b0;/
 host-cut-packet~host/me_host.v~host~~s/wire cut_now = sdram_down || vector_length;/wire cut_now = 1'b0;/
+host-trace-length~host/me_host.v~host~~s/16'd1 : 16'd10;/16'd10 : 16'd10;/
+host-dump-in-reset~host/me_host.v~host~~s/if (opcode_write \&\& write_data\[1\] \&\& core_down)/if (1'b0)/
+host-dump-header-kept~host/me_host.v~host~~s/(frame == FRAME_IDLE \&\& !response_pending \&\& pick_trace) ||/1'b0 ||/
+host-dump-start~host/me_host.v~host~~s/        dump_request_valid <= 1'b1;/        dump_request_valid <= 1'b0;/
+host-trace-first~host/me_host.v~host~~s/wire pick_trace   = trace_ready \&\& !answer_due \&\& (!vector_ready || vector_last);/wire pick_trace   = trace_ready \&\& !answer_due;/
+host-answer-first~host/me_host.v~host~~s/      answer_due <= request_ready \&\& (proc == PROC_IDLE) \&\& opcode_ok \&\&/      answer_due <= 1'b0 \&\&/
+host-tap-order~host/me_host.v~host~~s/last_opcode, last_address, responses_sent/last_address, last_opcode, responses_sent/
 LIST
 }
 
@@ -119,6 +127,7 @@ case $mode in
     result icarus-capture "$(run_icarus icarus-capture capture "$root/rtl" +short)"
     result icarus-regbus  "$(run_icarus icarus-regbus regbus "$root/rtl")"
     result icarus-host    "$(run_icarus icarus-host host "$root/rtl")"
+    result icarus-regbus-memtag "$(run_icarus icarus-regbus-memtag regbus_memtag "$root/rtl")"
     result verilator-capture "$(run_verilator verilator-capture capture "$root/rtl")"
     result verilator-regbus  "$(run_verilator verilator-regbus regbus "$root/rtl")"
     result verilator-host    "$(run_verilator verilator-host host "$root/rtl")"
@@ -142,6 +151,15 @@ case $mode in
         result "selftest-$name" fail
       fi
     done < <(mutants)
+    # memory tag check removed by its knob: a stale response must be taken
+    if iverilog -g2005 -DME_KNOB_NO_MEM_TAG -o "$out/selftest-memtag.vvp" "$here/tb_regbus_memtag.v" \
+         $(regbus_memtag_rtl "$root/rtl") >"$out/selftest-memtag.log" 2>&1 &&
+       timeout 900 vvp -n "$out/selftest-memtag.vvp" >>"$out/selftest-memtag.log" 2>&1 &&
+       grep -q "^FAIL tb_regbus_memtag" "$out/selftest-memtag.log"; then
+      result selftest-memtag pass
+    else
+      result selftest-memtag fail
+    fi
     # lint on a copy with a width mismatch
     make_mutant lint-width regbus/me_regbus.v "s/coef_addr     <= coef_addr + 7'd1;/coef_addr     <= coef_addr + 8'd1;/" \
       2>"$out/selftest-lint-width.log"

@@ -14,6 +14,9 @@ module tb_capture;
   wire [35:0] capture_data;
   wire        settings_loaded;
   wire        raster_error;
+  wire [95:0] trace_capture;
+  wire        trace_violation;
+  reg  [11:0] capture_wr_level = 12'd0;
 
   always #5 clk = ~clk;
 
@@ -28,8 +31,11 @@ module tb_capture;
     .capture_wr_en  (capture_wr_en),
     .capture_data   (capture_data),
     .capture_full   (capture_full),
+    .capture_wr_level(capture_wr_level),
     .settings_loaded(settings_loaded),
-    .raster_error   (raster_error)
+    .raster_error   (raster_error),
+    .trace_capture  (trace_capture),
+    .trace_violation(trace_violation)
   );
 
   // SCOREBOARD
@@ -52,6 +58,33 @@ module tb_capture;
   always @(posedge clk)
     if (rst_n && raster_error)
       raster_errors = raster_errors + 1;
+
+  // TRACE TAP
+  // The level input is a free-running count, so the group 8 word must show
+  // it two samples later. Violations are counted since the video reset.
+  integer violation_total = 0;
+  reg [11:0] level_before = 12'd0;
+  reg        level_known = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      violation_total = 0;
+    else if (raster_error)
+      violation_total = violation_total + 1;
+    if (trace_violation !== raster_error) begin
+      errors = errors + 1;
+      if (errors < 10)
+        $display("%t trace_violation %b, raster_error %b", $time, trace_violation, raster_error);
+    end
+    if (rst_n && level_known && trace_capture[55:44] !== level_before) begin
+      errors = errors + 1;
+      if (errors < 10)
+        $display("%t group 8 level %h, expected %h", $time, trace_capture[55:44], level_before);
+    end
+    level_before <= capture_wr_level;
+    level_known  <= rst_n;
+    capture_wr_level <= capture_wr_level + 12'd3;
+  end
 
   always @(posedge clk)
     if (capture_wr_en && !capture_full) begin
@@ -106,6 +139,15 @@ module tb_capture;
       if (raster_errors != check_count) begin
         errors = errors + 1;
         $display("%0s: %0d raster errors, expected %0d", check_name, raster_errors, check_count);
+      end
+      if (trace_capture[71:56] !== violation_total) begin
+        errors = errors + 1;
+        $display("%0s: group 8 counts %0d violations, expected %0d", check_name, trace_capture[71:56],
+                 violation_total);
+      end
+      if (trace_capture[95:72] !== 24'd0) begin
+        errors = errors + 1;
+        $display("%0s: group 8 bits 95:72 not zero", check_name);
       end
       raster_errors = 0;
     end

@@ -1,5 +1,5 @@
 `timescale 1ns / 1ps
-// Host bridge testbench: FT232H pin model, register path through the handshakes, packets, resets.
+// Host bridge testbench: FT232H pin model, register path through the handshakes, packets, dumps, resets.
 module tb_host;
 
   // CLOCKS
@@ -59,6 +59,18 @@ module tb_host;
   wire [35:0] readout_data;
   wire        readout_empty;
   wire        readout_rd_en;
+  reg         late_valid = 1'b0;     // a late core answer put on the response port
+  wire        dump_request_valid;
+  wire        dump_request_ready;
+  wire [32:0] dump_data;
+  wire        dump_empty;
+  wire        dump_take;
+  wire [95:0] trace_host;
+  wire        phase_start;
+  wire [4:0]  phase_steps;
+  wire        phase_later;
+  reg         phase_stepping = 1'b0;
+  reg  [7:0]  phase_offset = 8'd0;
 
   me_host #(.LOOP(2)) dut (
     .clk_usb            (clk_usb),
@@ -78,15 +90,36 @@ module tb_host;
     .pll_locked         (1'b1),
     .video_clock_present(1'b1),
     .soft_reset         (soft_reset),
+    .phase_start        (phase_start),
+    .phase_steps        (phase_steps),
+    .phase_later        (phase_later),
+    .phase_stepping     (phase_stepping),
+    .phase_offset       (phase_offset),
     .reg_req_valid      (reg_req_valid),
     .reg_req            (reg_req),
     .reg_req_ready      (reg_req_ready),
-    .reg_rsp_valid      (reg_rsp_valid),
-    .reg_rsp            (reg_rsp),
+    .reg_rsp_valid      (reg_rsp_valid || late_valid),
+    .reg_rsp            (late_valid ? {2'd0, 32'hBADCAFE0} : reg_rsp),
     .readout_data       (readout_data),
     .readout_empty      (readout_empty),
-    .readout_rd_en      (readout_rd_en)
+    .readout_rd_en      (readout_rd_en),
+    .dump_request_valid (dump_request_valid),
+    .dump_request_ready (dump_request_ready),
+    .dump_data          (dump_data),
+    .dump_empty         (dump_empty),
+    .dump_take          (dump_take),
+    .trace_host         (trace_host)
   );
+
+  // PHASE STEPPER STAND-IN
+  // Takes every start at once, so the offset reads back in the next access.
+  integer phase_starts = 0;
+
+  always @(posedge clk_usb)
+    if (phase_start) begin
+      phase_starts = phase_starts + 1;
+      phase_offset <= phase_later ? phase_offset + phase_steps : phase_offset - phase_steps;
+    end
 
   // REGISTER PATH
   wire        core_req_valid;
@@ -111,19 +144,17 @@ module tb_host;
   wire        ce;
   wire        trace_access;
   wire        trace_write;
-  wire [1:0]  trace_register;
+  wire [5:0]  trace_register;
   wire [31:0] trace_wdata;
-  wire [31:0] trace_rdata;
+  reg  [31:0] trace_rdata = 32'd0;
   wire        mem_req_valid;
-  wire [55:0] mem_req;
+  wire [60:0] mem_req;
   reg         mem_rsp_valid = 1'b0;
-  reg  [31:0] mem_rsp = 32'd0;
-  reg         trace_valid = 1'b0;
-  reg [143:0] trace_tap = 144'd0;
+  reg  [35:0] mem_rsp = 36'd0;
 
   me_clock_div2 u_div (.clk(clk_core), .rst_n(rst_core_n), .dclk(dclk), .dce(ce));
 
-  me_regbus #(.FLUSH_CYCLES(16)) u_regbus (
+  me_regbus u_regbus (
     .clk_core(dclk), .regbus_ce(ce), .rst_core_n(rst_core_n),
     .reg_req_valid(core_req_valid), .reg_req(core_req),
     .reg_rsp_valid(core_rsp_valid), .reg_rsp(core_rsp), .reg_rsp_ready(core_rsp_ready),
@@ -137,22 +168,19 @@ module tb_host;
     .trace_access(trace_access), .trace_write(trace_write), .trace_register(trace_register),
     .trace_wdata(trace_wdata), .trace_rdata(trace_rdata),
     .mem_req_valid(mem_req_valid), .mem_req(mem_req), .mem_req_ready(1'b1),
-    .mem_rsp_valid(mem_rsp_valid), .mem_rsp(mem_rsp),
-    .ring_status(32'd0), .ring_status_read()
+    .mem_rsp_valid(mem_rsp_valid), .mem_rsp(mem_rsp)
   );
 
-  me_trace u_trace (
-    .clk_core(clk_core), .rst_core_n(rst_core_n), .test_enable(1'b0),
-    .trace_valid(trace_valid), .trace_tap(trace_tap), .trace_events(8'd0),
-    .trace_access(trace_access), .trace_write(trace_write), .trace_register(trace_register),
-    .trace_wdata(trace_wdata), .trace_rdata(trace_rdata), .trace_triggered()
-  );
+  // Trace registers stand-in: the dump path below replaces the trace unit
+  always @(posedge clk_core)
+    if (trace_access)
+      trace_rdata <= {26'd0, trace_register};
 
   // Field memory access model: answers after mem_delay core cycles
   reg [31:0] memory [0:255];
   integer    mem_delay = 10;
   integer    mem_count = -1;
-  reg [55:0] mem_held;
+  reg [60:0] mem_held;
   integer    word_index;
 
   initial
@@ -169,27 +197,85 @@ module tb_host;
     end else if (mem_count == 0) begin
       mem_count = -1;
       mem_rsp_valid <= 1'b1;
-      if (mem_held[55]) begin
+      if (mem_held[60])
+        mem_rsp <= {mem_held[59:56], 32'd0};
+      else if (mem_held[55]) begin
         memory[mem_held[39:32]] = mem_held[31:0];
-        mem_rsp <= 32'd0;
+        mem_rsp <= {mem_held[59:56], 32'd0};
       end else
-        mem_rsp <= memory[mem_held[39:32]];
+        mem_rsp <= {mem_held[59:56], memory[mem_held[39:32]]};
     end else if (mem_count > 0)
       mem_count = mem_count - 1;
   end
 
-  // Trace taps on random cycles: tap n carries n in every 16-bit lane
-  reg [15:0] tap_number = 16'd0;
-  reg        taps_on = 1'b0;
+  // TRACE DUMP SOURCE (clk_core)
+  // Answers each dump request with dump_entries packets: a header and nine
+  // words tagged with the dump number, or a lone header for an empty dump.
+  wire        dump_start_core;
+  reg         dump_write = 1'b0;
+  reg  [32:0] dump_word = 33'd0;
+  wire        dump_full;
+  integer     dump_entries = 0;
+  integer     dumps_started = 0;
 
-  always @(posedge clk_core) begin
-    trace_valid <= 1'b0;
-    if (taps_on && ($random & 3) == 0) begin
-      trace_valid <= 1'b1;
-      trace_tap   <= {9{tap_number}};
-      tap_number  <= tap_number + 16'd1;
+  me_handshake #(.WIDTH(1)) u_dump_request (
+    .src_clk(clk_usb), .src_rst_n(rst_usb_n), .src_valid(dump_request_valid), .src_data(1'b1),
+    .src_ready(dump_request_ready),
+    .dst_clk(clk_core), .dst_rst_n(rst_core_n), .dst_valid(dump_start_core), .dst_data()
+  );
+
+  me_async_fifo #(.WIDTH(33), .ADDR(4)) u_dump (
+    .wclk(clk_core), .wrst_n(rst_core_n), .wr_en(dump_write), .wr_data(dump_word), .full(dump_full),
+    .wr_level(),
+    .rclk(clk_usb), .rrst_n(rst_usb_n), .rd_en(dump_take), .rd_data(dump_data),
+    .empty(dump_empty), .rd_level()
+  );
+
+  function [31:0] entry_word;
+    input integer dump;
+    input integer entry;
+    input integer index;
+    entry_word = {dump[7:0], entry[11:0], index[11:0]};
+  endfunction
+
+  // A core reset ends the dump, as it does in the trace unit
+  reg dump_cut = 1'b0;
+
+  always @(negedge rst_core_n)
+    dump_cut = 1'b1;
+
+  task put_dump_word;
+    input [32:0] value;
+    begin
+      @(negedge clk_core);
+      while (dump_full && !dump_cut)
+        @(negedge clk_core);
+      if (!dump_cut) begin
+        dump_write = 1'b1;
+        dump_word  = value;
+        @(negedge clk_core);
+        dump_write = 1'b0;
+      end
     end
-  end
+  endtask
+
+  integer dump_entry;
+  integer dump_index;
+
+  always @(posedge clk_core)
+    if (dump_start_core) begin
+      dump_cut      = 1'b0;
+      dumps_started = dumps_started + 1;
+      if (dump_entries == 0)
+        put_dump_word({1'b1, 32'h80000000});
+      else
+        for (dump_entry = 0; dump_entry < dump_entries && !dump_cut; dump_entry = dump_entry + 1) begin
+          put_dump_word({1'b1, dump_entry == dump_entries - 1, 5'd0, dump_entries[9:0], 6'd0,
+                         dump_entry[9:0]});
+          for (dump_index = 1; dump_index < 10; dump_index = dump_index + 1)
+            put_dump_word({1'b0, entry_word(dumps_started, dump_entry, dump_index)});
+        end
+    end
 
   // READOUT FIFO
   reg        gen_write = 1'b0;
@@ -200,7 +286,7 @@ module tb_host;
     .wclk(clk_sdram), .wrst_n(rst_sdram_n), .wr_en(gen_write), .wr_data(gen_data), .full(gen_full),
     .wr_level(),
     .rclk(clk_usb), .rrst_n(rst_usb_n), .rd_en(readout_rd_en), .rd_data(readout_data),
-    .empty(readout_empty)
+    .empty(readout_empty), .rd_level()
   );
 
   // CHECKING
@@ -296,6 +382,7 @@ module tb_host;
   // PACKET PARSER
   // Responses go to a queue; vector and trace packets are stored by kind.
   reg [7:0]  rsp_tag [0:1023];
+  integer    rsp_trace [0:1023];       // trace packets parsed before the response
   reg [1:0]  rsp_status [0:1023];
   reg [31:0] rsp_data [0:1023];
   integer    rsp_in = 0;
@@ -308,8 +395,10 @@ module tb_host;
   integer    vec_word_in = 0;
 
   reg [31:0] trace_words [0:8191];
+  integer    trace_start [0:255];
+  integer    trace_length [0:255];
   integer    trace_packets = 0;
-  integer    trace_length = 0;
+  integer    trace_word_in = 0;
   integer    packet_errors = 0;
   reg        parser_idle = 1'b1;
 
@@ -346,6 +435,7 @@ module tb_host;
           end
           next_byte(b0); next_byte(b1); next_byte(b2); next_byte(b3);
           rsp_data[rsp_in % 1024] = {b3, b2, b1, b0};
+          rsp_trace[rsp_in % 1024] = trace_packets;
           rsp_in = rsp_in + 1;
         end
         8'hD2, 8'hD3: begin
@@ -359,21 +449,24 @@ module tb_host;
           if (kind == 8'hD2) begin
             vec_start[vec_packets % 256]  = vec_word_in;
             vec_length[vec_packets % 256] = n;
+          end else begin
+            trace_start[trace_packets % 256]  = trace_word_in;
+            trace_length[trace_packets % 256] = n;
           end
           for (k = 0; k < n; k = k + 1) begin
             next_byte(b0); next_byte(b1); next_byte(b2); next_byte(b3);
             if (kind == 8'hD2) begin
               vec_words[vec_word_in % 65536] = {b3, b2, b1, b0};
               vec_word_in = vec_word_in + 1;
-            end else
-              trace_words[k % 8192] = {b3, b2, b1, b0};
+            end else begin
+              trace_words[trace_word_in % 8192] = {b3, b2, b1, b0};
+              trace_word_in = trace_word_in + 1;
+            end
           end
           if (kind == 8'hD2)
             vec_packets = vec_packets + 1;
-          else begin
-            trace_length  = n;
+          else
             trace_packets = trace_packets + 1;
-          end
         end
         default: begin
           packet_errors = packet_errors + 1;
@@ -538,6 +631,48 @@ module tb_host;
     end
   endtask
 
+  // Compares trace packets first to first + entries - 1 with a dump of
+  // that many entries sent as dump number dump
+  task check_dump;
+    input [8*56-1:0] name;
+    input integer    first;
+    input integer    entries;
+    input integer    dump;
+    integer entry;
+    integer index;
+    integer start;
+    reg     ok;
+    begin
+      ok = 1'b1;
+      for (entry = 0; entry < entries; entry = entry + 1) begin
+        start = trace_start[(first + entry) % 256];
+        if (trace_length[(first + entry) % 256] != 10 ||
+            trace_words[start % 8192] !== {entry == entries - 1, 5'd0, entries[9:0], 6'd0, entry[9:0]})
+          ok = 1'b0;
+        for (index = 1; index < 10; index = index + 1)
+          if (trace_words[(start + index) % 8192] !== entry_word(dump, entry, index))
+            ok = 1'b0;
+      end
+      check(name, ok);
+    end
+  endtask
+
+  // A missing or misframed packet fails here instead of at the time-out
+  task wait_trace_packets;
+    input integer count;
+    integer cycles;
+    begin
+      cycles = 0;
+      while (!(trace_packets >= count && parser_idle) && cycles < 100000) begin
+        @(posedge clk_usb);
+        cycles = cycles + 1;
+      end
+      check("trace packets arrive", trace_packets == count);
+      if (trace_packets != count)
+        $display("    %0d trace packets, expected %0d", trace_packets, count);
+    end
+  endtask
+
   // SCENARIOS
   integer index;
   integer count;
@@ -560,13 +695,28 @@ module tb_host;
     // HOST BRIDGE REGISTERS
     expect_read("ID", 16'h0000, 2'd0, 32'h4D450001);
     expect_read("STREAM_CTRL reset", 16'h000C, 2'd0, 32'd0);
-    expect_read("unmapped host address", 16'h0014, 2'd2, 32'd0);
+    expect_read("unmapped host address", 16'h0018, 2'd2, 32'd0);
     expect_read("address above the map", 16'h3000, 2'd2, 32'd0);
     expect_write("fence address from the host", 16'h10FC, 32'hFE4C0000, 2'd2);
     check("fence from the host answered locally", value == 32'd0);
     expect_read("RESET_STATUS after power-up", 16'h0008, 2'd0, 32'h00000C18);
     expect_write("RESET_STATUS clear", 16'h0008, 32'h00000F00, 2'd0);
     expect_read("RESET_STATUS cleared", 16'h0008, 2'd0, 32'h00000018);
+
+    // SDRAM_PHASE
+    expect_read("SDRAM_PHASE reset", 16'h0014, 2'd0, 32'd0);
+    expect_write("SDRAM_PHASE 5 later", 16'h0014, 32'h00000105, 2'd0);
+    check("SDRAM_PHASE start with 5 steps later", phase_starts == 1 && phase_steps == 5'd5 && phase_later);
+    expect_read("SDRAM_PHASE after 5 later", 16'h0014, 2'd0, 32'h00000005);
+    phase_stepping = 1'b1;
+    expect_write("SDRAM_PHASE while stepping", 16'h0014, 32'h00000003, 2'd0);
+    expect_read("SDRAM_PHASE stepping", 16'h0014, 2'd0, 32'h00010005);
+    check("SDRAM_PHASE write while stepping ignored", phase_starts == 1);
+    phase_stepping = 1'b0;
+    expect_write("SDRAM_PHASE 7 earlier", 16'h0014, 32'h00000007, 2'd0);
+    expect_read("SDRAM_PHASE after 7 earlier", 16'h0014, 2'd0, 32'h000000FE);
+    expect_write("SDRAM_PHASE no steps", 16'h0014, 32'h00000100, 2'd0);
+    check("SDRAM_PHASE start counts", phase_starts == 2);
 
     // bad opcodes are dropped with their 7 bytes and counted
     send_request(8'h00, 8'd200, 16'h0000, 32'd0);
@@ -747,43 +897,98 @@ module tb_host;
     expect_read("cut packet counted", 16'h0010, 2'd0, 32'h01000003);
 
     // TRACE DUMP
-    // fill the whole buffer from taps, stop it, then dump
-    taps_on = 1'b1;
-    expect_write("trace arm, no trigger", 16'h1080, {16'd0, 8'd0, 3'd0, 1'b0, 3'd7, 1'b1}, 2'd0);
-    repeat (5000) @(posedge clk_core);
-    expect_write("trace stop", 16'h1080, {16'd0, 8'd0, 3'd0, 1'b0, 3'd7, 1'b0}, 2'd0);
-    transact(1'b0, 16'h1088, 32'd0, status, value);
-    check("trace stopped full", status == 2'd0 && value[2:0] == 3'b100);
-    taps_on = 1'b0;
+    // six entries with the host stalling TXE#, register reads and vector
+    // packets on the way; every response lands between two packets
+    dump_entries = 6;
+    stall_rate = 40;
     expect_write("trace dump", 16'h000C, 32'h3, 2'd0);
-    wait (trace_packets == 1 && parser_idle);
-    check("trace packet length", trace_length == 5120);
-    ordered = 1'b1;
-    for (index = 0; index < 1024; index = index + 1) begin
-      if (trace_words[5*index] !== {2{trace_words[0][15:0] + index[15:0]}} ||
-          trace_words[5*index + 1] !== trace_words[5*index] ||
-          trace_words[5*index + 3] !== trace_words[5*index] ||
-          trace_words[5*index + 4] !== {16'd0, trace_words[5*index][15:0]})
-        ordered = 1'b0;
-    end
-    check("trace dump holds 1024 entries oldest first", ordered);
-    expect_read("STREAM_CTRL after dump", 16'h000C, 2'd0, 32'h1);
-    expect_read("no cut packet", 16'h0010, 2'd0, 32'h00000000);
+    expect_read("STREAM_CTRL during a dump", 16'h000C, 2'd0, 32'h3);
+    fork
+      begin
+        first = trace_packets;
+        put_packet(30, 30, 9);
+        wait (vec_packets == 9);
+        count = trace_packets - first;
+      end
+      for (index = 0; index < 4; index = index + 1) begin
+        // two host-bridge reads sent together are answered in one gap
+        send_request(8'h52, next_tag, 16'h0000, 32'd0);
+        send_request(8'h52, next_tag + 8'd1, 16'h0000, 32'd0);
+        take_response(next_tag, status, value);
+        check("ID during a dump", status == 2'd0 && value == 32'h4D450001);
+        take_response(next_tag + 8'd1, status, value);
+        check("second ID during a dump", status == 2'd0 && value == 32'h4D450001);
+        check("queued host reads answered in one gap",
+              rsp_trace[(rsp_out - 1) % 1024] == rsp_trace[(rsp_out - 2) % 1024]);
+        next_tag = next_tag + 8'd2;
+        expect_read("core register during a dump", 16'h1030, 2'd0, 32'h04080800);
+      end
+    join
+    wait_trace_packets(6);
+    wait (vec_packets == 9 && parser_idle);
+    stall_rate = 0;
+    check_dump("dump of six entries", 0, 6, 1);
+    check_packet(8, 1'b0);
+    check("vector packet sent between trace packets", count <= 2);
+    check("one dump request reached the core", dumps_started == 1);
+    expect_read("STREAM_CTRL after the dump", 16'h000C, 2'd0, 32'h1);
+    expect_read("no cut packet after the dump", 16'h0010, 2'd0, 32'h00000001);
 
-    // core reset during a dump: zero words from there and counted as cut
-    expect_write("trace dump", 16'h000C, 32'h3, 2'd0);
-    repeat (20000) @(posedge clk_usb);
+    // an empty dump is one header word with bit 31 set
+    dump_entries = 0;
+    expect_write("empty trace dump", 16'h000C, 32'h3, 2'd0);
+    wait_trace_packets(7);
+    check("empty dump is one word", trace_length[6] == 1 && trace_words[trace_start[6] % 8192] === 32'h80000000);
+    expect_read("dump closed after the empty dump", 16'h000C, 2'd0, 32'h1);
+
+    // no dump while the core is in reset
+    dump_entries = 2;
     core_reset = 1'b1;
-    repeat (200) @(posedge clk_usb);
+    wait (core_in_reset == 1'b1);
+    expect_write("dump start in core reset", 16'h000C, 32'h2, 2'd1);
+    expect_read("stream enable kept by the refused write", 16'h000C, 2'd0, 32'h1);
     core_reset = 1'b0;
-    wait (trace_packets == 2 && parser_idle);
-    check("cut trace packet length", trace_length == 5120);
-    count = 0;
-    for (index = 0; index < 5120; index = index + 1)
-      if (trace_words[index] === 32'd0)
-        count = count + 1;
-    check("cut trace packet has zero words", count > 0);
-    expect_read("cut trace packet counted", 16'h0010, 2'd0, 32'h01000000);
+    wait (core_in_reset == 1'b0);
+    repeat (200) @(posedge clk_usb);
+    check("no dump from a write in core reset", trace_packets == 7 && dumps_started == 2);
+    expect_write("trace dump after the core reset", 16'h000C, 32'h3, 2'd0);
+    wait_trace_packets(9);
+    check_dump("dump of two entries", 7, 2, 3);
+
+    // TAP GROUP 10
+    // bytes since the USB reset give the requests taken, every response
+    // the host parsed was sent
+    repeat (20) @(posedge clk_usb);
+    check("tap requests taken", trace_host[15:0] == host_in / 8);
+    check("tap responses sent", trace_host[31:16] == rsp_in);
+    check("tap last request", trace_host[47:32] == 16'h000C && trace_host[55:48] == 8'h57);
+    check("tap idle framer, no dump open", trace_host[75:56] == 20'd0 && trace_host[95:78] == 18'd0);
+    check("tap FIFO pins", trace_host[77:76] == {usb_txe_n, usb_rxf_n});
+
+    // A late answer to an aborted access, as the core can give once it
+    // leaves reset, is put on the response port. The fence must keep it
+    // from being taken for the next access.
+    mem_delay = 400;
+    send_request(8'h52, next_tag, 16'h2004, 32'd0);
+    tag_hold = next_tag;
+    next_tag = next_tag + 8'd1;
+    repeat (150) @(posedge clk_usb);
+    core_reset = 1'b1;
+    take_response(tag_hold, status, value);
+    check("second reset in flight gives status 3", status == 2'd3);
+    repeat (20) @(posedge clk_usb);
+    core_reset = 1'b0;
+    mem_delay = 10;
+    wait (core_in_reset == 1'b0);
+    send_request(8'h52, next_tag, 16'h1034, 32'd0);
+    wait (dut.path == 3'd2 || dut.path == 3'd4);
+    @(negedge clk_usb);
+    late_valid = 1'b1;
+    @(negedge clk_usb);
+    late_valid = 1'b0;
+    take_response(next_tag, status, value);
+    next_tag = next_tag + 8'd1;
+    check("late answer not taken for the next access", status == 2'd0 && value == 32'h18001804);
 
     // USB RESET
     // everything in the bridge restarts and the next access is served

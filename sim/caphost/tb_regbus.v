@@ -1,5 +1,5 @@
 `timescale 1ns / 1ps
-// Register bus and trace testbench: register file, pulses, settings, memory forwarding, resets, trace triggers.
+// Register bus testbench: register file, pulses, settings, memory forwarding, resets, trace register access.
 module tb_regbus;
 
   reg clk = 1'b0;
@@ -38,22 +38,18 @@ module tb_regbus;
   reg         coef_commit_pending = 1'b0;
   wire        trace_access;
   wire        trace_write;
-  wire [1:0]  trace_register;
+  wire [5:0]  trace_register;
   wire [31:0] trace_wdata;
   wire [31:0] trace_rdata;
   wire        mem_req_valid;
-  wire [55:0] mem_req;
+  wire [60:0] mem_req;
   reg         mem_req_ready = 1'b1;
   reg         mem_rsp_valid = 1'b0;
-  reg  [31:0] mem_rsp = 32'd0;
-  wire        ring_status_read;
+  reg  [35:0] mem_rsp = 36'd0;
   wire        trace_triggered;
 
-  reg         trace_valid = 1'b0;
-  reg [143:0] trace_tap = 144'd0;
-  reg  [7:0]  trace_events = 8'd0;
 
-  me_regbus #(.FLUSH_CYCLES(16)) dut (
+  me_regbus dut (
     .clk_core           (dclk),
     .regbus_ce          (ce),
     .rst_core_n         (rst_n),
@@ -93,24 +89,35 @@ module tb_regbus;
     .mem_req            (mem_req),
     .mem_req_ready      (mem_req_ready),
     .mem_rsp_valid      (mem_rsp_valid),
-    .mem_rsp            (mem_rsp),
-    .ring_status        (32'h00C30207),
-    .ring_status_read   (ring_status_read)
+    .mem_rsp            (mem_rsp)
   );
 
   me_trace u_trace (
     .clk_core       (clk),
     .rst_core_n     (rst_n),
     .test_enable    (1'b0),
-    .trace_valid    (trace_valid),
-    .trace_tap      (trace_tap),
-    .trace_events   (trace_events),
-    .trace_access   (trace_access),
-    .trace_write    (trace_write),
-    .trace_register (trace_register),
-    .trace_wdata    (trace_wdata),
-    .trace_rdata    (trace_rdata),
-    .trace_triggered(trace_triggered)
+    .trace_group      (),
+    .trace_core_valid (1'b0),
+    .trace_core_data  (224'd0),
+    .trace_core_events(16'd0),
+    .capture_valid    (1'b0),
+    .capture_data     (96'd0),
+    .fieldmem_valid   (1'b0),
+    .fieldmem_data    (160'd0),
+    .host_valid       (1'b0),
+    .host_data        (96'd0),
+    .async_events     (16'd0),
+    .dump_start       (1'b0),
+    .usb_in_reset     (1'b0),
+    .dump_wr_en       (),
+    .dump_wr_data     (),
+    .dump_full        (1'b0),
+    .trace_access     (trace_access),
+    .trace_write      (trace_write),
+    .trace_register   (trace_register),
+    .trace_wdata      (trace_wdata),
+    .trace_rdata      (trace_rdata),
+    .trace_triggered  (trace_triggered)
   );
 
   // CHECKING
@@ -157,8 +164,6 @@ module tb_regbus;
     end
     if (coef_commit)
       commits = commits + 1;
-    if (ring_status_read)
-      ring_reads = ring_reads + 1;
     if (settings_valid && settings_ready) begin
       settings_sent = settings_sent + 1;
       last_settings = settings;
@@ -176,7 +181,7 @@ module tb_regbus;
   // FIELD MEMORY MODEL
   reg  [31:0] memory [0:255];
   reg         mem_busy = 1'b0;
-  reg  [55:0] mem_held;
+  reg  [60:0] mem_held;
   integer     mem_delay;
   integer     mem_accepted = 0;
   reg         mem_drop = 1'b0;          // requests are lost as in an SDRAM reset
@@ -188,6 +193,8 @@ module tb_regbus;
       mem_held     <= mem_req;
       mem_delay     = 6 + ($random & 7);
       mem_accepted  = mem_accepted + 1;
+      if (mem_req[60])
+        ring_reads = ring_reads + 1;
     end else if (mem_busy) begin
       if (mem_drop)
         mem_busy <= 1'b0;
@@ -196,11 +203,13 @@ module tb_regbus;
       else begin
         mem_busy      <= 1'b0;
         mem_rsp_valid <= 1'b1;
-        if (mem_held[55]) begin
+        if (mem_held[60])
+          mem_rsp <= {mem_held[59:56], 32'h00C30207};
+        else if (mem_held[55]) begin
           memory[mem_held[39:32]] = mem_held[31:0];
-          mem_rsp <= 32'd0;
+          mem_rsp <= {mem_held[59:56], 32'd0};
         end else
-          mem_rsp <= memory[mem_held[39:32]];
+          mem_rsp <= {mem_held[59:56], memory[mem_held[39:32]]};
       end
     end
   end
@@ -274,85 +283,9 @@ module tb_regbus;
     end
   endtask
 
-  // TRACE TAPS
-  // One tap every third cycle: row and column count through a 4 x 6 field,
-  // costs follow from the tap number.
-  reg         taps_on = 1'b0;
-  integer     tap_number = 0;
-  reg [143:0] tap_log [0:6143];  // tap number modulo 6144, the range of tap_of
-
-  function [143:0] make_tap;
-    input integer number;
-    integer slot;
-    reg [143:0] value;
-    begin
-      value = 144'd0;
-      for (slot = 0; slot < 8; slot = slot + 1)
-        value[14*slot +: 14] = ((number * 40503 + slot * 977) % 65536) >> 2;
-      value[115:112] = number[3:0];
-      value[118:116] = number % 8;
-      value[119]     = number[4];
-      value[120]     = (number % 5) != 0;
-      value[128:121] = number % 6;
-      value[135:129] = (number / 6) % 4;
-      value[143:136] = number / 24;
-      make_tap = value;
-    end
-  endfunction
-
-  integer tap_phase = 0;
-
-  always @(posedge clk) begin
-    trace_valid  <= 1'b0;
-    trace_events <= 8'd0;
-    if (taps_on) begin
-      tap_phase = tap_phase + 1;
-      if (tap_phase == 3) begin
-        tap_phase = 0;
-        trace_valid <= 1'b1;
-        trace_tap   <= make_tap(tap_number);
-        tap_log[tap_number % 6144] = make_tap(tap_number);
-        // field change with the first block of every field, broken at block 40 of every fourth
-        trace_events <= {6'd0, (tap_number % 96) == 40, (tap_number % 24) == 0};
-        tap_number = tap_number + 1;
-      end
-    end
-  end
-
-  // Reads one entry through TRACE_DATA and compares it with tap n
-  task expect_entry;
-    input integer number;
-    reg [143:0] got;
-    integer word;
-    begin
-      for (word = 0; word < 5; word = word + 1) begin
-        access(1'b0, 16'h108C, 32'd0, status, value);
-        if (word < 4)
-          got[32*word +: 32] = value;
-        else
-          got[143:128] = value[15:0];
-        if (word == 4 && value[31:16] !== 16'd0)
-          got = 144'd0;
-      end
-      check("trace entry", got === tap_log[number % 6144]);
-      if (got !== tap_log[number % 6144])
-        $display("    entry of tap %0d: %h, expected %h", number, got, tap_log[number % 6144]);
-    end
-  endtask
-
-  // Finds the tap number of the oldest entry from its own fields
-  function integer tap_of;
-    input [143:0] value;
-    tap_of = value[143:136] * 24 + value[135:129] * 6 + value[128:121];
-  endfunction
-
   // SCENARIOS
   integer index;
-  integer first_tap;
-  integer arm_tap;
-  integer trigger_tap;
   integer count;
-  reg [143:0] entry;
 
   initial begin
     if ($test$plusargs("vcd")) begin
@@ -386,8 +319,8 @@ module tb_regbus;
     expect_read("BLOCK_CYCLES", 16'h1068, 2'd0, 32'h0A000028);
     expect_read("FIELD_MARGIN", 16'h106C, 2'd0, 32'h00123456);
     expect_read("TRACE_CTRL reset", 16'h1080, 2'd0, 32'd0);
-    expect_read("TRACE_MATCH reset", 16'h1084, 2'd0, 32'd0);
-    expect_read("TRACE_STATUS reset", 16'h1088, 2'd0, 32'd0);
+    expect_read("TRACE_STATUS reset", 16'h1084, 2'd0, 32'd0);
+    expect_read("TRACE_POSITION reset", 16'h1088, 2'd0, 32'd0);
     expect_read("MEM_ADDR reset", 16'h2000, 2'd0, 32'd0);
     expect_read("unmapped core address", 16'h1050, 2'd2, 32'd0);
     expect_read("unaligned address", 16'h1002, 2'd2, 32'd0);
@@ -502,10 +435,9 @@ module tb_regbus;
     check("reset in flight gives status 3", status == 2'd3 && value == 32'd0);
     mem_drop = 1'b0;
 
-    // a late response after the abort is dropped, the next access waits for
-    // the flush and then works
+    // a late response after the abort is dropped and the next access works
     @(negedge clk);
-    mem_rsp       = 32'hDEAD0000;
+    mem_rsp       = 36'hDEAD0000;
     mem_rsp_valid = 1'b1;
     @(negedge clk);
     mem_rsp_valid = 1'b0;
@@ -522,149 +454,6 @@ module tb_regbus;
     expect_read("first access after core reset", 16'h1014, 2'd0, 32'd540);
     expect_read("CORE_CTRL after core reset", 16'h1000, 2'd0, 32'h1);
     check("generation after core reset", generation == 4'd0);
-
-    // TRACE: IMMEDIATE, STOP AFTER 16 ENTRIES
-    taps_on = 1'b1;
-    repeat (10) @(negedge clk);
-    arm_tap = tap_number;
-    expect_write("TRACE_CTRL arm immediate", 16'h1080, {16'd0, 8'd2, 3'd0, 1'b1, 3'd0, 1'b1}, 2'd0);
-    repeat (120) @(negedge clk);
-    access(1'b0, 16'h1088, 32'd0, status, value);
-    check("immediate trace stopped with 16 entries", value == {6'd0, 10'd16, 13'd0, 3'b010});
-    check("trace triggered output", trace_triggered);
-    expect_read("TRACE_CTRL read back", 16'h1080, 2'd0, {16'd0, 8'd2, 3'd0, 1'b1, 3'd0, 1'b0});
-    // the first entry belongs to a tap within two of the arm
-    access(1'b0, 16'h108C, 32'd0, status, value);
-    entry[31:0] = value;
-    for (index = 1; index < 5; index = index + 1) begin
-      access(1'b0, 16'h108C, 32'd0, status, value);
-      if (index < 4)
-        entry[32*index +: 32] = value;
-      else
-        entry[143:128] = value[15:0];
-    end
-    first_tap = tap_of(entry);
-    check("first immediate entry", entry === tap_log[first_tap % 6144] && first_tap >= arm_tap &&
-          first_tap <= arm_tap + 4);
-    if (entry !== tap_log[first_tap % 6144])
-      $display("    first entry %h, tap %0d is %h", entry, first_tap, tap_log[first_tap % 6144]);
-    for (index = 1; index < 16; index = index + 1)
-      expect_entry(first_tap + index);
-
-    // TRACE: BLOCK ADDRESS MATCH, 8 ENTRIES AFTER
-    expect_write("TRACE_MATCH row 2 column 5", 16'h1084, {17'd0, 7'd2, 8'd5}, 2'd0);
-    expect_read("TRACE_MATCH read back", 16'h1084, 2'd0, {17'd0, 7'd2, 8'd5});
-    expect_write("TRACE_CTRL arm address", 16'h1080, {16'd0, 8'd1, 3'd0, 1'b1, 3'd1, 1'b1}, 2'd0);
-    repeat (200) @(negedge clk);
-    access(1'b0, 16'h1088, 32'd0, status, value);
-    check("address trigger stopped", value[2:0] == 3'b010);
-    count = value[25:16];
-    check("address trigger depth", count >= 9 && count <= 32);
-    // the trigger entry is the ninth from the end
-    for (index = 0; index < count; index = index + 1) begin
-      entry = 144'd0;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[31:0]    = value;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[63:32]   = value;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[95:64]   = value;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[127:96]  = value;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[143:128] = value[15:0];
-      if (index == count - 9)
-        check("address trigger entry", entry[135:129] == 7'd2 && entry[128:121] == 8'd5 &&
-              entry === tap_log[tap_of(entry) % 6144]);
-      if (index == count - 9)
-        trigger_tap = tap_of(entry);
-      if (index == count - 1)
-        check("last entry 8 after the trigger", tap_of(entry) == (trigger_tap + 8) % 6144);
-    end
-
-    // TRACE: COST THRESHOLD, STOP AT THE TRIGGER
-    expect_write("TRACE_MATCH cost", 16'h1084, 32'd16000, 2'd0);
-    expect_write("TRACE_CTRL arm cost", 16'h1080, {16'd0, 8'd0, 3'd0, 1'b1, 3'd2, 1'b1}, 2'd0);
-    repeat (1500) @(negedge clk);
-    access(1'b0, 16'h1088, 32'd0, status, value);
-    check("cost trigger stopped", value[2:0] == 3'b010);
-    count = value[25:16];
-    for (index = 0; index < count; index = index + 1) begin
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[31:0]    = value;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[63:32]   = value;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[95:64]   = value;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[127:96]  = value;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[143:128] = value[15:0];
-      if (index < count - 1)
-        check("entries before the cost trigger are below it",
-              !entry[120] || entry[14*entry[118:116] +: 14] < 14'd16000);
-      else
-        check("cost trigger entry", entry[120] && entry[14*entry[118:116] +: 14] >= 14'd16000);
-    end
-
-    // TRACE: FIELD CHANGE EVENT, STOP AT ONCE, NOTHING AFTER IT
-    expect_write("TRACE_CTRL arm field change", 16'h1080, {16'd0, 8'd0, 3'd0, 1'b1, 3'd3, 1'b1}, 2'd0);
-    repeat (200) @(negedge clk);
-    access(1'b0, 16'h1088, 32'd0, status, value);
-    check("field change trigger stopped", value[2:0] == 3'b010);
-    count = value[25:16];
-    for (index = 0; index < count; index = index + 1) begin
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[31:0]    = value;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[63:32]   = value;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[95:64]   = value;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[127:96]  = value;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[143:128] = value[15:0];
-    end
-    // the event comes with the first block of a field, which is the last entry
-    if ((tap_of(entry) % 24) != 0)
-      $display("    field change: %0d entries, last tap %0d", count, tap_of(entry));
-    check("field change: last entry starts a field", count != 0 && (tap_of(entry) % 24) == 0 &&
-          entry === tap_log[tap_of(entry) % 6144]);
-
-    // TRACE: FIELD BROKEN EVENT, 16 ENTRIES AFTER
-    expect_write("TRACE_CTRL arm broken", 16'h1080, {16'd0, 8'd2, 3'd0, 1'b1, 3'd4, 1'b1}, 2'd0);
-    repeat (3 * 200) @(negedge clk);
-    access(1'b0, 16'h1088, 32'd0, status, value);
-    check("broken trigger stopped", value[2:0] == 3'b010);
-    count = value[25:16];
-    check("broken trigger depth", count >= 17);
-    for (index = 0; index < count; index = index + 1) begin
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[31:0]    = value;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[63:32]   = value;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[95:64]   = value;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[127:96]  = value;
-      access(1'b0, 16'h108C, 32'd0, status, value); entry[143:128] = value[15:0];
-      if (index == count - 17) begin
-        check("broken trigger entry", (tap_of(entry) % 96) == 40);
-        if ((tap_of(entry) % 96) != 40)
-          $display("    broken: %0d entries, trigger entry tap %0d", count, tap_of(entry));
-      end
-    end
-
-    // TRACE: WRAP WITHOUT A TRIGGER, STOPPED BY A WRITE WITH THE ARM BIT CLEAR
-    expect_write("TRACE_CTRL arm, no source", 16'h1080, {16'd0, 8'd0, 3'd0, 1'b0, 3'd7, 1'b1}, 2'd0);
-    repeat (3 * 1100) @(negedge clk);
-    access(1'b0, 16'h1088, 32'd0, status, value);
-    check("running and full", value[2:0] == 3'b101);
-    expect_write("TRACE_CTRL stop", 16'h1080, {16'd0, 8'd0, 3'd0, 1'b0, 3'd7, 1'b0}, 2'd0);
-    access(1'b0, 16'h1088, 32'd0, status, value);
-    check("stopped full", value[2:0] == 3'b100);
-    // oldest first: four consecutive taps, then the whole buffer wraps back
-    access(1'b0, 16'h108C, 32'd0, status, value); entry[31:0]    = value;
-    access(1'b0, 16'h108C, 32'd0, status, value); entry[63:32]   = value;
-    access(1'b0, 16'h108C, 32'd0, status, value); entry[95:64]   = value;
-    access(1'b0, 16'h108C, 32'd0, status, value); entry[127:96]  = value;
-    access(1'b0, 16'h108C, 32'd0, status, value); entry[143:128] = value[15:0];
-    first_tap = tap_of(entry);
-    if (entry !== tap_log[first_tap % 6144] || (tap_number - first_tap) % 6144 < 1024)
-      $display("    oldest %h tap %0d of %0d: %h", entry, first_tap, tap_number, tap_log[first_tap % 6144]);
-    check("oldest entry after wrap", entry === tap_log[first_tap % 6144] &&
-          (tap_number - first_tap) % 6144 >= 1024);
-    for (index = 1; index < 4; index = index + 1)
-      expect_entry(first_tap + index);
-
-    // TRACE: DISARM BY A WRITE WITH THE ARM BIT CLEAR
-    expect_write("TRACE_CTRL arm unmatched", 16'h1080, {16'd0, 8'd0, 3'd0, 1'b1, 3'd5, 1'b1}, 2'd0);
-    repeat (50) @(negedge clk);
-    expect_write("TRACE_CTRL disarm", 16'h1080, {16'd0, 8'd0, 3'd0, 1'b1, 3'd5, 1'b0}, 2'd0);
-    access(1'b0, 16'h1088, 32'd0, status, value);
-    check("disarmed, not triggered", value[1:0] == 2'b00);
-    taps_on = 1'b0;
 
     $display("regbus: %0d checks, %0d errors", checks, errors);
     if (errors == 0)

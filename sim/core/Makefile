@@ -7,7 +7,7 @@ RTL   := $(sort $(wildcard $(ROOT)/rtl/core/*.v)) $(ROOT)/rtl/cells/asic/me_sram
 JOBS ?= 3
 VERILATOR_FLAGS := --cc --exe --build -j $(JOBS) -O3 --top-module me_core -Wno-fatal --x-assign unique --x-initial unique
 
-.PHONY: all test fpga-views selftest wide lint ooc units xcheck xcheck-selftest clean
+.PHONY: all test fpga-views selftest knobs wide lint ooc units xcheck xcheck-selftest clean
 
 all: $(BUILD)/m32/tb_core $(BUILD)/m34/tb_core
 
@@ -58,6 +58,19 @@ $(BUILD)/mutant/tb_core: tb_core.cpp $(RTL) $(MODEL)
 	verilator $(VERILATOR_FLAGS) -GV=7 -GM=32 --Mdir $(BUILD)/mutant -o tb_core \
 	  -CFLAGS "-O2 -std=c++17 -DCORE_V=7 -DCORE_M=32 -I$(ROOT)/model" -LDFLAGS "$(MODEL)" \
 	  tb_core.cpp $(MUTANT_RTL) > $(BUILD)/mutant.log 2>&1 || { tail -30 $(BUILD)/mutant.log; exit 1; }
+
+# Builds with one ordering knob each, every one must fail its scenario (outside CI)
+CORE_KNOBS := ME_KNOB_NO_DONE_WAIT ME_KNOB_NO_LOWEST_HOLD ME_KNOB_EARLY_RELEASE
+
+knobs: $(foreach knob,$(CORE_KNOBS),$(BUILD)/knobs/$(knob)/tb_core)
+	./run_tests.sh $(BUILD) knobs
+
+$(BUILD)/knobs/%/tb_core: tb_core.cpp $(RTL) $(MODEL)
+	mkdir -p $(BUILD)/knobs
+	grep -rq "$*" $(ROOT)/rtl/core
+	verilator $(VERILATOR_FLAGS) +define+$* -GV=7 -GM=32 --Mdir $(BUILD)/knobs/$* -o tb_core \
+	  -CFLAGS "-O2 -std=c++17 -DCORE_V=7 -DCORE_M=32 -I$(ROOT)/model" -LDFLAGS "$(MODEL)" \
+	  tb_core.cpp $(RTL) > $(BUILD)/knobs/$*.log 2>&1 || { tail -30 $(BUILD)/knobs/$*.log; exit 1; }
 
 # Full-width rows for the block period (outside CI)
 wide: all

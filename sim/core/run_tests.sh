@@ -59,12 +59,24 @@ case $mode in
     run m34-small    $m34 --scenario small --fields 5
     run m34-vertical $m34 --scenario vertical --fields 5
     run wide-row     $m32 --scenario wide --width 1920 --height 8 --fields 3
+    run event-order  $m32 --scenario event-order --fields 6
+    run field-change $m32 --scenario field-change --fields 5
+    run m34-field-change $m34 --scenario field-change --fields 5
     ;;
   selftest)
     expect_fail inject-pixel 'mismatch: packet [0-9]+ word'    $m32 --scenario small --inject pixel
     expect_fail inject-drop  'mismatch: packet [0-9]+: 8 words' $m32 --scenario small --inject drop
     expect_fail tight-budget 'outside the budget of 30'        $m32 --scenario small --budget 30
     expect_fail short-hold   'window command [0-9] cycles'     $build/mutant/tb_core --scenario small
+    expect_fail stale-line   'row 0 reads RAM [0-9]+ .* written before' $m32 --scenario field-change --fields 5 --inject stale-line
+    expect_fail late-read    'released while row [0-9]+ is still read' $m32 --scenario small --inject late-read
+    expect_fail late-break   'did not reach the core while it estimated' $m32 --scenario broken --queued-break 2
+    ;;
+  knobs)
+    # each build carries one knob of me_core that breaks an ordering rule
+    expect_fail ME_KNOB_NO_DONE_WAIT   'row 0 issued before the done report' $build/knobs/ME_KNOB_NO_DONE_WAIT/tb_core --scenario field-change --fields 5
+    expect_fail ME_KNOB_NO_LOWEST_HOLD 'before lowest needed held row 0' $build/knobs/ME_KNOB_NO_LOWEST_HOLD/tb_core --scenario small
+    expect_fail ME_KNOB_EARLY_RELEASE  'released while row [0-9]+ is still read' $build/knobs/ME_KNOB_EARLY_RELEASE/tb_core --scenario small
     ;;
   fpga)
     fpga=$build/fpga/tb_core

@@ -13,6 +13,7 @@
 #include <vector>
 
 #include "Vme_core.h"
+#include "Vme_core___024root.h"
 #include "me_model.h"
 
 #ifndef CORE_V
@@ -46,8 +47,11 @@ struct Options {
   bool force_single = false;
   unsigned seed = 1;
   int budget = 44;                 // largest clk_core cycles per block
-  std::string inject;              // pixel, drop
+  std::string inject;              // pixel, drop, stale-line, late-read
   bool verbose = false;
+  int restart_delay = 0;           // core cycles the old lines written stay visible after a command
+  int refill_hold = 16;            // sdram cycles from a command to the first refill word
+  int queued_break = -1;           // field whose break must reach the core before its field change
 };
 
 // Moving texture on a frame grid, sampled on the field's own lines
@@ -161,6 +165,7 @@ class Bench {
   int refill_count_ = 0;
   int refill_hold_ = 0;            // sdram cycles before the next field's refill may run
   int done_countdown_ = -1;
+  uint32_t done_tag_ = 0;          // tag of the last window command, bit 7
   bool sdram_reset_ = false;
   bool video_reset_ = false;
   uint32_t needed_[3] = {0, 0, 0};
@@ -175,16 +180,32 @@ class Bench {
   int lw_addr_ = 0;
   uint32_t lw_data_ = 0;
 
+  // ordering checks
+  void check_ordering();
+  int stale_ = 0;                  // core cycles the old lines written stay shown
+  int commands_ = 0;
+  int filled_commands_ = 0;
+  bool done_since_command_ = false;
+  bool reset_since_command_ = false;
+  std::vector<int> ram_epoch_ = std::vector<int>(3 * CORE_M, -1);   // command of the last write
+  int last_bx_ = 0;
+  int last_by_ = 0;
+  int issued_row_ = -1;            // row of the block whose reads are in flight
+  int fetches_ = 0;
+  int reads_left_ = 0;             // cycles until the last read of that block
+  int row0_checks_ = 0;
+  int release_checks_ = 0;
+  bool queued_break_seen_ = false;
+
   // output
   std::vector<std::vector<uint32_t>> packets_;
   std::vector<uint32_t> open_packet_;
   bool in_packet_ = false;
   bool drop_after_reset_ = false;
   bool injected_ = false;
-  int traces_ = 0;
   std::vector<std::vector<me::BlockTrace>> model_traces_;
   std::vector<uint32_t> model_seq_;
-  std::map<uint32_t, std::vector<uint64_t>> trace_seen_;
+  std::map<uint32_t, std::vector<uint64_t>> trace_seen_;  // group, seq, row, column
 };
 
 void Bench::fail(const char* format, ...) {
@@ -209,8 +230,14 @@ void Bench::accept_command(uint64_t word) {
   }
   window_height_ = static_cast<int>((word >> 24) & 0x3FF);
   window_width_ = static_cast<int>((word >> 34) & 0x7FF);
-  refill_hold_ = 16;
-  done_countdown_ = 12;
+  refill_hold_ = options_.refill_hold;
+  done_countdown_ = 12 + options_.restart_delay;
+  stale_ = options_.restart_delay;
+  ++commands_;
+  if ((word & 0x101010u) != 0) ++filled_commands_;
+  done_since_command_ = false;
+  reset_since_command_ = false;
+  done_tag_ = static_cast<uint32_t>((word >> 7) & 1);
 }
 
 // One clk_sdram cycle of the refill: one word of one line into the line RAMs
@@ -250,6 +277,7 @@ void Bench::refill_word() {
     }
     lw_en_ = true;
     lw_ram_ = slot * CORE_M + ((line % CORE_M) + CORE_M) % CORE_M;
+    if (!(options_.inject == "stale-line" && filled_commands_ == 2 && line == 2)) ram_epoch_[lw_ram_] = commands_;
     lw_addr_ = word;
     lw_data_ = data;
 
@@ -312,6 +340,14 @@ void Bench::core_cycle() {
   if (event_gap_ == 0 && !events_.empty()) {
     dut_->event_valid = 1;
     dut_->event_word = events_.front();
+    const uint32_t kind = events_.front() >> 29;
+    if (kind == 4) done_since_command_ = true;
+    // A break of the queued field must arrive while the field before is estimated.
+    if (kind == 2 && options_.queued_break >= 0 && ((events_.front() >> 26) & 7) == uint32_t(options_.queued_break % 8)) {
+      const uint32_t status = dut_->core_status;
+      queued_break_seen_ = ((status >> 22) & 1) && (status & 0xFF) == uint32_t(options_.queued_break - 1);
+      if (options_.verbose) std::printf("  break of field %d reaches the core in seq %u\n", options_.queued_break, status & 0xFF);
+    }
     events_.pop_front();
     event_gap_ = 6;
   }
@@ -325,13 +361,24 @@ void Bench::core_cycle() {
   const bool command = dut_->window_cmd_valid && dut_->window_cmd_ready;
   const uint64_t command_word = dut_->window_cmd;
   const uint64_t needed = dut_->lowest_needed_gray;
-  if (dut_->trace_valid) {
-    ++traces_;
-    std::vector<uint64_t> tap(5);
-    for (int k = 0; k < 5; ++k) tap[k] = dut_->trace_tap[k];
-    uint32_t key = static_cast<uint32_t>(traces_);
+  // Groups 0 and 1 take turns by field. The group only changes at the field
+  // change, when no block sample is under way.
+  const int group = dut_->trace_group;
+  if (dut_->trace_core_valid && group < 2) {
+    std::vector<uint64_t> tap(7);
+    for (int k = 0; k < 7; ++k) tap[k] = dut_->trace_core_data[k];
+    auto bits = [&](int low, int width) {
+      uint32_t value = 0;
+      for (int b = 0; b < width; ++b) value |= static_cast<uint32_t>((tap[(low + b) / 32] >> ((low + b) % 32)) & 1u) << b;
+      return value;
+    };
+    const uint32_t place = group == 0 ? (bits(136, 8) << 16) | (bits(129, 7) << 8) | bits(121, 8)
+                                      : (bits(135, 8) << 16) | (bits(128, 7) << 8) | bits(120, 8);
+    const uint32_t key = (static_cast<uint32_t>(group) << 24) | place;
+    if (trace_seen_.count(key)) fail("group %d sample for block %06x twice", group, place);
     trace_seen_[key] = tap;
   }
+  dut_->trace_group = (dut_->field_count & 1) ? 0 : 1;
 
   // edge
   dut_->clk_core = 1;
@@ -341,8 +388,10 @@ void Bench::core_cycle() {
   // field memory side, as seen through the synchronizers a little later
   for (int slot = 0; slot < 3; ++slot) {
     needed_[slot] = from_gray(static_cast<uint32_t>((needed >> (11 * slot)) & 0x7FF));
-    written_shown_[slot] = written_[slot];
+    if (stale_ == 0) written_shown_[slot] = written_[slot];
   }
+  if (stale_ > 0) --stale_;
+  check_ordering();
   // Each Gray counter moves one bit at a time, except the jump to row 0
   // before a window command, which must then hold for 8 cycles.
   if (needed != needed_last_) {
@@ -359,14 +408,77 @@ void Bench::core_cycle() {
     ++needed_stable_;
   }
   needed_last_ = needed;
-  if (command && needed_jumped_ && needed_stable_ < 8)
+  // The empty command after a core reset fills no slot, so it needs no hold.
+  const bool fills = (command_word & 0x101010u) != 0;
+  if (command && fills && needed_jumped_ && needed_stable_ < 8)
     fail("window command %d cycles after the lowest needed jump", needed_stable_);
-  if (command) needed_jumped_ = false;
+  // The command must also find the row 0 values already on the port.
+  if (command && fills &&
+      (from_gray(static_cast<uint32_t>(needed & 0x7FF)) != 16u ||
+       from_gray(static_cast<uint32_t>((needed >> 11) & 0x7FF)) != static_cast<uint32_t>(15 - CORE_V) ||
+       from_gray(static_cast<uint32_t>((needed >> 22) & 0x7FF)) != static_cast<uint32_t>(15 - CORE_V) ||
+       needed_stable_ < 8))
+    fail("window command sent before lowest needed held row 0 for 8 cycles");
+  if (command && fills) needed_jumped_ = false;
   if (command) accept_command(command_word);
   if (done_countdown_ > 0 && --done_countdown_ == 0) {
-    events_.push_back(4u << 29);
+    events_.push_back((4u << 29) | (done_tag_ << 26));
     done_countdown_ = -1;
   }
+}
+
+// Row 0 of a field starts only after the done report of its window command,
+// on line RAMs written after that command. Lowest needed keeps the value of a
+// row while a read of that row is still to come: a block's reads end three
+// cycles after its eighth fetch.
+void Bench::check_ordering() {
+  auto* root = dut_->rootp;
+  const int bx = root->me_core__DOT__bx;
+  const int by = root->me_core__DOT__by;
+  const bool issued = (bx == last_bx_ + 1 && by == last_by_) || (bx == 0 && by == last_by_ + 1);
+  if (issued) {
+    issued_row_ = last_by_;
+    fetches_ = 0;
+    reads_left_ = -1;
+    // A row hit by a violation goes out without its lines, and an unmatched
+    // row reads only the current field.
+    const bool broken = root->me_core__DOT__row_broken;
+    const bool matched = root->me_core__DOT__row_matched;
+    if (last_bx_ == 0 && last_by_ == 0 && !reset_since_command_) {
+      ++row0_checks_;
+      if (options_.verbose)
+        std::printf("  row 0 of command %d issued at cycle %llu, %s\n", commands_, static_cast<unsigned long long>(cycle_),
+                    done_since_command_ ? "after its done report" : "without a done report");
+      if (!done_since_command_) fail("row 0 issued before the done report of window command %d", commands_);
+      for (int slot = 0; slot < 3; ++slot) {
+        if (!window_[slot].filled || broken || (!matched && !window_[slot].current)) continue;
+        const int first = window_[slot].current ? 0 : -CORE_V - 1;
+        const int last = window_[slot].current ? 7 : 8 + CORE_V;
+        for (int line = first; line <= last; ++line) {
+          const int ram = slot * CORE_M + ((line % CORE_M) + CORE_M) % CORE_M;
+          if (ram_epoch_[ram] != commands_) {
+            fail("row 0 reads RAM %d (slot %d line %d) written before window command %d", ram, slot, line,
+                 commands_);
+            break;
+          }
+        }
+      }
+    }
+  }
+  last_bx_ = bx;
+  last_by_ = by;
+
+  if (root->me_core__DOT__fetch_go && issued_row_ >= 0 && reads_left_ < 0 && ++fetches_ == 8) reads_left_ = 4;
+  const bool reading = issued_row_ >= 0 && reads_left_ != 0;
+  if (reads_left_ > 0) --reads_left_;
+  if (!reading) return;
+  ++release_checks_;
+  const int row = options_.inject == "late-read" ? std::max(issued_row_ - 1, 0) : issued_row_;
+  const uint32_t current_limit = 8 * row + 16;
+  const uint32_t reference_limit = 8 * row + 15 - CORE_V;
+  if (needed_[0] > current_limit || needed_[1] > reference_limit || needed_[2] > reference_limit)
+    fail("lowest needed %u %u %u released while row %d is still read", needed_[0], needed_[1], needed_[2],
+         issued_row_);
 }
 
 void Bench::sdram_cycle() {
@@ -462,6 +574,7 @@ bool Bench::run() {
     }
     if (plan.sdram_reset_before) {
       sdram_reset_ = true;
+      reset_since_command_ = true;
       for (int k = 0; k < 40; ++k) step_until_core_edge();
       sdram_reset_ = false;
       for (int slot_k = 0; slot_k < 3; ++slot_k) written_[slot_k] = 0;
@@ -495,6 +608,7 @@ bool Bench::run() {
       }
       if (plan.sdram_reset_at_line == line) {
         sdram_reset_ = true;
+        reset_since_command_ = true;
         for (int k = 0; k < 40; ++k) step_until_core_edge();
         sdram_reset_ = false;
         for (int slot_k = 0; slot_k < 3; ++slot_k) written_[slot_k] = 0;
@@ -528,6 +642,10 @@ bool Bench::run() {
     std::printf("  stopped: core status %08x, lines written %u %u %u, lowest needed %u %u %u, refill lines %d %d %d\n",
                 dut_->core_status, written_[0], written_[1], written_[2], needed_[0], needed_[1], needed_[2],
                 refill_line_[0], refill_line_[1], refill_line_[2]);
+
+  if (row0_checks_ == 0 || release_checks_ == 0) fail("ordering checks never evaluated");
+  if (options_.queued_break >= 0 && !queued_break_seen_)
+    fail("the break of field %d did not reach the core while it estimated the field before", options_.queued_break);
 
   // COMPARE
   // After an SDRAM reset in a field, each row is either as in the model or
@@ -578,39 +696,64 @@ bool Bench::run() {
                   packets_[p].size() > 1 ? packets_[p][1] : 0);
 
   // TRACE TAPS AGAINST THE MODEL'S BLOCK RECORDS
-  size_t tap_index = 0;
+  // Group 0 in fields with an odd count, group 1 in the others.
   for (size_t f = 0; f < plan_.size(); ++f) {
-    for (const me::BlockTrace& record : model_traces_[f]) {
-      ++tap_index;
-      if (plan_[f].window_loss) continue;
-      auto found = trace_seen_.find(static_cast<uint32_t>(tap_index));
-      if (found == trace_seen_.end()) {
-        fail("field %zu: trace tap %zu missing", f, tap_index);
-        break;
-      }
-      const auto& tap = found->second;
-      auto bits = [&](int low, int width) {
-        uint64_t value = 0;
-        for (int b = 0; b < width; ++b) value |= ((tap[(low + b) / 32] >> ((low + b) % 32)) & 1ull) << b;
-        return value;
-      };
-      if (bits(120, 1) != record.valid) {
-        fail("field %zu tap %zu: valid %d model %d", f, tap_index, static_cast<int>(bits(120, 1)), record.valid);
-        continue;
-      }
-      if (static_cast<int>(bits(112, 4)) != (record.counter & 15))
-        fail("field %zu tap %zu: update counter %d model %d", f, tap_index, static_cast<int>(bits(112, 4)),
-             record.counter & 15);
-      if (!record.valid) continue;
-      if (static_cast<int>(bits(116, 3)) != record.slot)
-        fail("field %zu tap %zu: slot %d model %d", f, tap_index, static_cast<int>(bits(116, 3)), record.slot);
-      for (int slot = 0; slot < 8; ++slot)
-        if (static_cast<int>(bits(14 * slot, 14)) != record.cost[slot]) {
-          fail("field %zu tap %zu: cost of slot %d is %d, model %d", f, tap_index, slot,
-               static_cast<int>(bits(14 * slot, 14)), record.cost[slot]);
-          break;
+    if (plan_[f].window_loss) continue;
+    const auto& records = model_traces_[f];
+    const int columns = plan_[f].field.width / 8;
+    int seen[2] = {0, 0};
+    for (size_t index = 0; index < records.size(); ++index) {
+      const me::BlockTrace& record = records[index];
+      const uint32_t place = ((model_seq_[f] & 0xFF) << 16) | ((index / columns) << 8) | (index % columns);
+      for (int group = 0; group < 2; ++group) {
+        auto found = trace_seen_.find((static_cast<uint32_t>(group) << 24) | place);
+        if (found == trace_seen_.end()) continue;
+        ++seen[group];
+        const auto& tap = found->second;
+        auto bits = [&](int low, int width) {
+          uint64_t value = 0;
+          for (int b = 0; b < width; ++b) value |= ((tap[(low + b) / 32] >> ((low + b) % 32)) & 1ull) << b;
+          return value;
+        };
+        auto value = [&](int low, int width) {
+          const int64_t raw = static_cast<int64_t>(bits(low, width));
+          return static_cast<int>(raw >= (1ll << (width - 1)) ? raw - (1ll << width) : raw);
+        };
+        const int counter = static_cast<int>(bits(group == 0 ? 117 : 143, 4));
+        if (counter != (record.counter & 15))
+          fail("field %zu block %zu group %d: update counter %d model %d", f, index, group, counter,
+               record.counter & 15);
+        if (group == 0) {
+          if (bits(115, 1) != record.valid || bits(175, 1) != record.valid) {
+            fail("field %zu block %zu: matched %d, word VALID %d, model %d", f, index,
+                 static_cast<int>(bits(115, 1)), static_cast<int>(bits(175, 1)), record.valid);
+            continue;
+          }
+          if (!record.valid) continue;
+          if (static_cast<int>(bits(112, 3)) != record.slot || bits(116, 1) != record.single)
+            fail("field %zu block %zu: slot %d single %d, model %d %d", f, index, static_cast<int>(bits(112, 3)),
+                 static_cast<int>(bits(116, 1)), record.slot, record.single);
+          for (int slot = 0; slot < 8; ++slot)
+            if (static_cast<int>(bits(14 * slot, 14)) != record.cost[slot]) {
+              fail("field %zu block %zu: cost of slot %d is %d, model %d", f, index, slot,
+                   static_cast<int>(bits(14 * slot, 14)), record.cost[slot]);
+              break;
+            }
+        } else {
+          if (!record.valid) continue;
+          if (bits(147, 1) != 1) fail("field %zu block %zu: field n-1 not shown valid", f, index);
+          for (int slot = 0; slot < 8; ++slot)
+            if (value(15 * slot, 8) != record.candidate[slot].vx || value(15 * slot + 8, 7) != record.candidate[slot].vy) {
+              fail("field %zu block %zu: candidate %d is (%d, %d), model (%d, %d)", f, index, slot,
+                   value(15 * slot, 8), value(15 * slot + 8, 7), record.candidate[slot].vx, record.candidate[slot].vy);
+              break;
+            }
         }
+      }
     }
+    const int group = (f & 1) ? 1 : 0;
+    if (seen[group] != static_cast<int>(records.size()) || seen[1 - group] != 0)
+      fail("field %zu: %d group 0 and %d group 1 samples for %zu blocks", f, seen[0], seen[1], records.size());
   }
   return failures_ == 0;
 }
@@ -643,6 +786,9 @@ int main(int argc, char** argv) {
     else if (arg == "--budget") options.budget = std::stoi(value());
     else if (arg == "--inject") options.inject = value();
     else if (arg == "--verbose") options.verbose = true;
+    else if (arg == "--restart-delay") options.restart_delay = std::stoi(value());
+    else if (arg == "--refill-hold") options.refill_hold = std::stoi(value());
+    else if (arg == "--queued-break") options.queued_break = std::stoi(value());
     else if (arg[0] == '+') continue;
     else {
       std::fprintf(stderr, "unknown option %s\n", arg.c_str());
@@ -682,6 +828,13 @@ int main(int argc, char** argv) {
                                  3, 1, options.seed);
       plan[k].field.generation = 1;
     }
+  } else if (name == "event-order") {
+    plan[3].field.first_bad_line = 3;
+    plan[3].field.raster_valid = false;
+    options.queued_break = 3;
+  } else if (name == "field-change") {
+    options.restart_delay = std::max(options.restart_delay, 40);
+    options.refill_hold = std::max(options.refill_hold, 300);
   } else if (name == "uncommitted") {
     plan[2].field.committed = false;
   } else if (name == "video-loss") {

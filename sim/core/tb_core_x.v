@@ -31,9 +31,10 @@ module tb_core_x;
   wire         coef_commit_pending;
   wire [31:0]  core_status, field_count, raster_errors, block_cycles;
   wire [23:0]  field_margin;
-  wire [7:0]   led_state, trace_events;
-  wire         trace_valid;
-  wire [143:0] trace_tap;
+  wire [7:0]   led_state;
+  wire         trace_core_valid;
+  wire [223:0] trace_core_data;
+  wire [15:0]  trace_core_events;
 
   me_core #(.V(V), .M(M)) dut (
     .clk_core(clk_core), .rst_core_n(rst_core_n),
@@ -48,7 +49,8 @@ module tb_core_x;
     .coef_commit(coef_commit), .coef_commit_pending(coef_commit_pending),
     .core_status(core_status), .field_count(field_count), .raster_errors(raster_errors),
     .block_cycles(block_cycles), .field_margin(field_margin), .led_state(led_state),
-    .trace_valid(trace_valid), .trace_tap(trace_tap), .trace_events(trace_events)
+    .trace_group(4'd0), .trace_core_valid(trace_core_valid), .trace_core_data(trace_core_data),
+    .trace_core_events(trace_core_events)
   );
 
   always #10 clk_core = ~clk_core;
@@ -62,8 +64,8 @@ module tb_core_x;
 
   always @(posedge clk_core)
     if (rst_core_n) begin
-      if (^{vector_wr_en, window_cmd_valid, trace_valid, coef_commit_pending, core_status,
-            lowest_needed_gray, led_state, trace_events, field_count, block_cycles} === 1'bx) begin
+      if (^{vector_wr_en, window_cmd_valid, trace_core_valid, coef_commit_pending, core_status,
+            lowest_needed_gray, led_state, trace_core_events, field_count, block_cycles} === 1'bx) begin
         errors = errors + 1;
         if (errors < 5) $display("unknown control output at %0t", $time);
       end

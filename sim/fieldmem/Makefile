@@ -4,7 +4,7 @@ ROOT    := ../..
 BUILD   := $(ROOT)/build/fieldmem/sim
 RTL     := $(wildcard $(ROOT)/rtl/fieldmem/*.v) $(ROOT)/rtl/cells/asic/me_sram_2p.v
 BENCH   := tb_fieldmem.v sdram_model.v
-TESTS   := capture window vector host video reset traffic
+TESTS   := capture window vector host video reset traffic reuse follow publish guard
 IVERILOG := iverilog -g2005 -Wall -Wno-timescale -I. -s tb_fieldmem
 
 # Each fault must make its test fail: name, test, then compile options and plusargs.
@@ -21,22 +21,26 @@ FAULTS := \
   read_latency:window:-Ptb_fieldmem.DUT_READ_LATENCY=4: \
   capture_rate:capture::+fault=11 \
   refill_rate:traffic::+fault=12 \
-  bridge_reset:vector::+fault=13
+  bridge_reset:vector::+fault=13 \
+  ring_publish:vector::+fault=14 \
+  ring_guard:window::+fault=15 \
+  start_held:capture::+fault=16
 
-.PHONY: test test-m34 test-verilator selftest lint ooc clean
+.PHONY: test test-m34 test-verilator selftest knobs lint ooc clean
 
 # PARAMS and TAG select another window, as in test-m34.
 PARAMS ?=
 TAG    ?=
 
+# The tests run four at a time and are reported in list order.
 test:
 	@mkdir -p $(BUILD)
 	@$(IVERILOG) $(PARAMS) -o $(BUILD)/tb$(TAG).vvp $(BENCH) $(RTL)
+	@echo $(TESTS) | tr ' ' '\n' | xargs -P 4 -I{} sh -c 'vvp -n $(BUILD)/tb$(TAG).vvp +test={} > $(BUILD)/{}$(TAG).log 2>&1'
 	@passed=0; failed=0; \
 	for t in $(TESTS); do \
-	  vvp -n $(BUILD)/tb$(TAG).vvp +test=$$t > $(BUILD)/$$t$(TAG).log 2>&1; \
-	  if grep -q "^PASS $$t" $(BUILD)/$$t$(TAG).log; then passed=$$((passed+1)); echo "PASS $$t"; \
-	  else failed=$$((failed+1)); echo "FAIL $$t"; grep -E "ERROR|FAIL" $(BUILD)/$$t$(TAG).log | head -n 12 | sed 's/^/    /'; fi; \
+	  if grep -q "^PASS $$t" $(BUILD)/$${t}$(TAG).log; then passed=$$((passed+1)); echo "PASS $$t"; \
+	  else failed=$$((failed+1)); echo "FAIL $$t"; grep -E "ERROR|FAIL" $(BUILD)/$${t}$(TAG).log | head -n 12 | sed 's/^/    /'; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
@@ -71,6 +75,27 @@ selftest:
 	  if grep -q "^FAIL $$t" $(BUILD)/fault_$$name.log; then passed=$$((passed+1)); echo "PASS $$name caught"; \
 	  else failed=$$((failed+1)); echo "FAIL $$name not caught"; fi; \
 	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Every knob that breaks an ordering rule must make its test fail (outside CI).
+# A row marked finding records a knob that its test cannot catch, and must
+# go on passing until the table is changed.
+KNOBS := $(ROOT)/tests/cases/fieldmem_knobs.txt
+
+knobs:
+	@mkdir -p $(BUILD)/knobs
+	@passed=0; failed=0; \
+	while IFS='|' read -r knob t expect; do \
+	  knob=$$(echo $$knob); t=$$(echo $$t); expect=$$(echo $$expect); [ -z "$$knob" ] && continue; \
+	  if ! grep -rq "$$knob" $(ROOT)/rtl; then failed=$$((failed+1)); echo "FAIL $$knob: the RTL has no such knob"; continue; fi; \
+	  $(IVERILOG) -D$$knob -o $(BUILD)/knobs/$$knob.vvp $(BENCH) $(RTL) || { failed=$$((failed+1)); echo "FAIL $$knob (build)"; continue; }; \
+	  vvp -n $(BUILD)/knobs/$$knob.vvp +test=$$t > $(BUILD)/knobs/$$knob-$$t.log 2>&1; \
+	  if grep -q "^FAIL $$t" $(BUILD)/knobs/$$knob-$$t.log; then \
+	    if [ "$$expect" = finding ]; then failed=$$((failed+1)); echo "FAIL $$knob now fails $$t, update the table"; \
+	    else passed=$$((passed+1)); echo "PASS $$knob fails $$t: $$(grep -m1 ERROR $(BUILD)/knobs/$$knob-$$t.log)"; fi; \
+	  elif [ "$$expect" = finding ]; then passed=$$((passed+1)); echo "FINDING $$knob: $$t still passes"; \
+	  else failed=$$((failed+1)); echo "FAIL $$knob: $$t still passes"; fi; \
+	done < $(KNOBS); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 lint:

@@ -37,6 +37,7 @@ module tb_fieldmem;
   wire [31:0] sd_dq_out, sd_dq_in;
 
   reg  [35:0] capture_data;
+  reg  [11:0] capture_level = 12'd0;
   reg         capture_empty = 1'b1;
   wire        capture_rd_en;
   reg         video_in_reset = 1'b0;
@@ -66,11 +67,14 @@ module tb_fieldmem;
   reg         ring_freeze = 1'b0;
 
   reg         mem_req_valid = 1'b0;
-  reg  [55:0] mem_req = 56'd0;
+  reg  [60:0] mem_req = 61'd0;
   wire        mem_rsp_valid;
-  wire [31:0] mem_rsp;
+  wire [35:0] mem_rsp;
   reg         mem_rsp_ready = 1'b0;
   wire [31:0] ring_status;
+  wire [159:0] trace_fieldmem;
+  wire        trace_fifo_high;
+  wire        trace_row_dropped;
 
   me_fieldmem #(
     .V(V), .M(DUT_M), .INIT_CYCLES(INIT_CYCLES), .T_RCD(T_RCD),
@@ -81,6 +85,7 @@ module tb_fieldmem;
     .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_a(sd_a), .sd_dqm(sd_dqm),
     .sd_dq_out(sd_dq_out), .sd_dq_oe(sd_dq_oe), .sd_dq_in(sd_dq_in),
     .capture_data(capture_data), .capture_empty(capture_empty), .capture_rd_en(capture_rd_en),
+    .capture_level(capture_level),
     .video_in_reset(video_in_reset),
     .lw_en(lw_en), .lw_ram(lw_ram), .lw_addr(lw_addr), .lw_data(lw_data),
     .lines_written_gray(lines_written_gray), .lowest_needed_gray(lowest_needed_gray),
@@ -90,7 +95,8 @@ module tb_fieldmem;
     .readout_wr_en(readout_wr_en), .readout_data(readout_data), .readout_full(readout_full),
     .usb_in_reset(usb_in_reset), .ring_freeze(ring_freeze),
     .mem_req_valid(mem_req_valid), .mem_req(mem_req), .mem_rsp_valid(mem_rsp_valid),
-    .mem_rsp(mem_rsp), .mem_rsp_ready(mem_rsp_ready), .ring_status(ring_status)
+    .mem_rsp(mem_rsp), .mem_rsp_ready(mem_rsp_ready), .ring_status(ring_status),
+    .trace_fieldmem(trace_fieldmem), .trace_fifo_high(trace_fifo_high), .trace_row_dropped(trace_row_dropped)
   );
 
   sdram_model #(.READ_LATENCY(READ_LATENCY), .INIT_MIN(INIT_CYCLES), .CORRUPT_AT(CORRUPT_AT)) sdram (
@@ -106,6 +112,28 @@ module tb_fieldmem;
         $display("ERROR cycle %0d: %0s", cycle, text);
     end
   endtask
+
+  // TRACE TAP
+  // Group 9 holds the last command one cycle ahead of the pins, and the FIFO
+  // flag follows the level by one cycle.
+  reg [159:0] trace_before = 160'd0;
+  reg [17:0]  pins_last = {14'd0, 4'b1111};
+  reg [11:0]  level_before = 12'd0;
+  reg [1:0]   tap_known = 2'b00;      // two cycles out of reset
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      pins_last = {14'd0, 4'b1111};
+    else if (!sd_cs_n && {sd_ras_n, sd_cas_n, sd_we_n} != 3'b111)
+      pins_last = {sd_a, sd_ba, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n};
+    if (rst_n && tap_known[1] && trace_before[31:14] !== pins_last)
+      fail("group 9 last command differs from the pins");
+    if (rst_n && tap_known[1] && trace_fifo_high !== (level_before >= 12'd1024))
+      fail("trace_fifo_high differs from the capture FIFO level");
+    trace_before <= trace_fieldmem;
+    level_before <= capture_level;
+    tap_known    <= rst_n ? {tap_known[0], 1'b1} : 2'b00;
+  end
 
   // PIXEL CONTENT
   function [31:0] pixel_word;
@@ -139,6 +167,7 @@ module tb_fieldmem;
     end
     capture_empty <= (capture_head == capture_tail);
     capture_data  <= capture_queue[capture_head[15:0]];
+    capture_level <= capture_tail - capture_head;
     if (capture_tail - capture_head > capture_high)
       capture_high = capture_tail - capture_head;
     if (capture_tail - capture_head > CAPTURE_DEPTH)
@@ -691,7 +720,7 @@ module tb_fieldmem;
     output [31:0] result;
     integer t;
     begin
-      mem_req       <= {write, address, data};
+      mem_req       <= {5'd0, write, address, data};
       mem_req_valid <= 1'b1;
       @(posedge clk);
       mem_req_valid <= 1'b0;
@@ -702,7 +731,7 @@ module tb_fieldmem;
       end
       if (!mem_rsp_valid)
         fail("no memory response");
-      result = mem_rsp;
+      result = mem_rsp[31:0];
       mem_rsp_ready <= 1'b1;
       @(posedge clk);
       mem_rsp_ready <= 1'b0;
@@ -776,6 +805,7 @@ module tb_fieldmem;
     end
   endtask
 
+  `include "tb_ordering.vh"
   `include "tb_tests.vh"
 
   // MAIN

@@ -420,6 +420,10 @@
       else if (test_name == "video")   test_video;
       else if (test_name == "reset")   test_reset;
       else if (test_name == "traffic") test_traffic;
+      else if (test_name == "reuse")   test_reuse;
+      else if (test_name == "follow")  test_follow;
+      else if (test_name == "publish") test_publish;
+      else if (test_name == "guard")   test_guard;
       else fail("unknown test");
     end
   endtask

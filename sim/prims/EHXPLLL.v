@@ -1,4 +1,4 @@
-// PLL with four outputs, behavioural model of the static modes with CLKOP feedback.
+// PLL with four outputs, behavioural model of the static and dynamic phase modes with CLKOP feedback.
 /* verilator lint_off BLKSEQ */
 /* verilator lint_off ZERODLY */
 module EHXPLLL #(
@@ -68,8 +68,8 @@ module EHXPLLL #(
   initial begin
     if (FEEDBK_PATH != "CLKOP")
       $display("ERROR: EHXPLLL model supports FEEDBK_PATH CLKOP only, got %0s", FEEDBK_PATH);
-    if (DPHASE_SOURCE != "DISABLED")
-      $display("ERROR: EHXPLLL model supports static phase only");
+    if (DPHASE_SOURCE != "DISABLED" && DPHASE_SOURCE != "ENABLED")
+      $display("ERROR: EHXPLLL DPHASE_SOURCE must be ENABLED or DISABLED, got %0s", DPHASE_SOURCE);
   end
 
   // REFERENCE WATCH
@@ -135,7 +135,8 @@ module EHXPLLL #(
   // With CLKOP feedback, CLKOP = CLKI x CLKFB_DIV / CLKI_DIV and the VCO runs
   // at CLKOP x CLKOP_DIV. Every output starts CPHASE + FPHASE / 8 VCO periods
   // after the common start, so the phase of an output against CLKOP is the
-  // difference of those counts.
+  // difference of those counts. Outputs are numbered 0 CLKOP, 1 CLKOS,
+  // 2 CLKOS2 and 3 CLKOS3 below.
   real vco_period;
 
   always @(*)
@@ -155,6 +156,160 @@ module EHXPLLL #(
     end
   endfunction
 
+  function integer divider;
+    input integer index;
+    begin
+      case (index)
+        0:       divider = CLKOP_DIV;
+        1:       divider = CLKOS_DIV;
+        2:       divider = CLKOS2_DIV;
+        default: divider = CLKOS3_DIV;
+      endcase
+    end
+  endfunction
+
+  // value brought into [0, one period of the output)
+  function real wrapped;
+    input real    value;
+    input integer index;
+    real period;
+    begin
+      period  = vco_period * divider(index);
+      wrapped = value - period * $floor(value / period);
+    end
+  endfunction
+
+  // DYNAMIC PHASE
+  // Taken from the PLL module that the Trellis ecppll tool writes with
+  // --dynamic. PHASESEL 00, 01, 10 and 11 select CLKOS, CLKOS2, CLKOS3 and
+  // CLKOP. A falling edge of PHASESTEP moves the selected output by one
+  // eighth of a VCO period, later with PHASEDIR low and earlier with it high.
+  // PHASESTEP must be high for 5 ns and PHASESEL and PHASEDIR steady for 5 ns
+  // before that edge. A falling edge of PHASELOADREG after 10 ns high is
+  // assumed to put the selected output back to its CPHASE and FPHASE. The
+  // model moves the next rising edge of the output, keeps the steps through
+  // a loss of lock, and refuses a step of CLKOP, which would move the
+  // feedback, and a second step before the first has reached the output.
+  localparam DYNAMIC = (DPHASE_SOURCE == "ENABLED");
+
+  integer dynamic_steps [0:3];         // fine steps away from CPHASE and FPHASE
+  real    pending_shift [0:3];         // ns added to the next low phase
+  reg     [3:0] running;
+  integer timing_errors;               // dynamic-port timing violations and refused steps
+  real    select_change;
+  real    step_rise;
+  real    load_rise;
+  integer target;
+
+  initial begin
+    for (target = 0; target < 4; target = target + 1) begin
+      dynamic_steps[target] = 0;
+      pending_shift[target] = 0.0;
+    end
+    running       = 4'd0;
+    timing_errors = 0;
+    select_change = 0.0;
+    step_rise     = -1.0;
+    load_rise     = -1.0;
+  end
+
+  function integer selected;
+    input [1:0] select;
+    begin
+`ifdef ME_FAULT_EHXPLLL_SELECT
+      selected = (select == 2'b11) ? 0 : select + 2;
+`else
+      selected = (select == 2'b11) ? 0 : select + 1;
+`endif
+    end
+  endfunction
+
+  task dynamic_error;
+    input [8*48-1:0] text;
+    begin
+      timing_errors = timing_errors + 1;
+      $display("ERROR: EHXPLLL %0s at %0.3f ns", text, $realtime);
+    end
+  endtask
+
+  task take_step;
+    integer direction;
+    begin
+      if ($realtime - step_rise < 5.0)
+        dynamic_error("PHASESTEP high for less than 5 ns");
+      if ($realtime - select_change < 5.0)
+        dynamic_error("PHASESEL or PHASEDIR changed within 5 ns");
+      target = selected({PHASESEL1, PHASESEL0});
+`ifdef ME_FAULT_EHXPLLL_DIRECTION
+      direction = PHASEDIR ? 1 : -1;
+`else
+      direction = PHASEDIR ? -1 : 1;
+`endif
+      if (target == 0)
+        dynamic_error("dynamic step of the feedback output");
+      else if (pending_shift[target] != 0.0)
+        dynamic_error("second step before the first took effect");
+      else begin
+        dynamic_steps[target] = dynamic_steps[target] + direction;
+        if (running[target])
+          pending_shift[target] = direction * vco_period / FINE_STEPS;
+      end
+    end
+  endtask
+
+  always @(PHASESEL1 or PHASESEL0 or PHASEDIR)
+    select_change = $realtime;
+
+`ifdef ME_FAULT_EHXPLLL_EDGE
+  always @(posedge PHASESTEP)
+    if (DYNAMIC) begin
+      step_rise = $realtime - 5.0;
+      take_step;
+    end
+`else
+  always @(posedge PHASESTEP)
+    step_rise = $realtime;
+
+  always @(negedge PHASESTEP)
+    if (DYNAMIC && step_rise >= 0.0) begin
+      take_step;
+      step_rise = -1.0;
+    end
+`endif
+
+  always @(posedge PHASELOADREG)
+    load_rise = $realtime;
+
+  always @(negedge PHASELOADREG)
+    if (DYNAMIC && load_rise >= 0.0) begin
+      if ($realtime - load_rise < 10.0)
+        dynamic_error("PHASELOADREG high for less than 10 ns");
+      target = selected({PHASESEL1, PHASESEL0});
+      if (target == 0)
+        dynamic_error("phase load of the feedback output");
+      else if (pending_shift[target] != 0.0)
+        dynamic_error("phase load before the last step took effect");
+      else begin
+        if (running[target])
+          pending_shift[target] = wrapped(-dynamic_steps[target] * vco_period / FINE_STEPS, target);
+        dynamic_steps[target] = 0;
+      end
+      load_rise = -1.0;
+    end
+
+  function real start_delay;
+    input integer coarse;
+    input integer fine;
+    input integer index;
+    begin
+      start_delay = wrapped(offset(coarse, fine) + dynamic_steps[index] * vco_period / FINE_STEPS, index);
+    end
+  endfunction
+
+  // OUTPUTS
+  // A step is taken into the low phase that begins after it. Each rising
+  // edge is timed from the first one, so the rounding of the delays to the
+  // time precision does not add up over many steps.
   initial begin
     CLKOP  = 1'b0;
     CLKOS  = 1'b0;
@@ -162,62 +317,91 @@ module EHXPLLL #(
     CLKOS3 = 1'b0;
   end
 
+  real rise_op;
+  real rise_os;
+  real rise_os2;
+  real rise_os3;
+
   always begin
-    CLKOP = 1'b0;
+    CLKOP      = 1'b0;
+    running[0] = 1'b0;
     if (!locked || CLKOP_ENABLE != "ENABLED")
       @(posedge ref_toggle or negedge ref_toggle);
     else begin
-      #(offset(CLKOP_CPHASE, CLKOP_FPHASE));
+      pending_shift[0] = 0.0;
+      running[0]       = 1'b1;
+      #(start_delay(CLKOP_CPHASE, CLKOP_FPHASE, 0));
+      rise_op = $realtime;
       while (locked) begin
         CLKOP = 1'b1;
         #(vco_period * CLKOP_DIV / 2.0);
-        CLKOP = 1'b0;
-        #(vco_period * CLKOP_DIV / 2.0);
+        CLKOP            = 1'b0;
+        rise_op          = rise_op + vco_period * CLKOP_DIV + pending_shift[0];
+        pending_shift[0] = 0.0;
+        #(rise_op - $realtime);
       end
     end
   end
 
   always begin
-    CLKOS = 1'b0;
+    CLKOS      = 1'b0;
+    running[1] = 1'b0;
     if (!locked || CLKOS_ENABLE != "ENABLED")
       @(posedge ref_toggle or negedge ref_toggle);
     else begin
-      #(offset(CLKOS_CPHASE, CLKOS_FPHASE));
+      pending_shift[1] = 0.0;
+      running[1]       = 1'b1;
+      #(start_delay(CLKOS_CPHASE, CLKOS_FPHASE, 1));
+      rise_os = $realtime;
       while (locked) begin
         CLKOS = 1'b1;
         #(vco_period * CLKOS_DIV / 2.0);
-        CLKOS = 1'b0;
-        #(vco_period * CLKOS_DIV / 2.0);
+        CLKOS            = 1'b0;
+        rise_os          = rise_os + vco_period * CLKOS_DIV + pending_shift[1];
+        pending_shift[1] = 0.0;
+        #(rise_os - $realtime);
       end
     end
   end
 
   always begin
-    CLKOS2 = 1'b0;
+    CLKOS2     = 1'b0;
+    running[2] = 1'b0;
     if (!locked || CLKOS2_ENABLE != "ENABLED")
       @(posedge ref_toggle or negedge ref_toggle);
     else begin
-      #(offset(CLKOS2_CPHASE, CLKOS2_FPHASE));
+      pending_shift[2] = 0.0;
+      running[2]       = 1'b1;
+      #(start_delay(CLKOS2_CPHASE, CLKOS2_FPHASE, 2));
+      rise_os2 = $realtime;
       while (locked) begin
         CLKOS2 = 1'b1;
         #(vco_period * CLKOS2_DIV / 2.0);
-        CLKOS2 = 1'b0;
-        #(vco_period * CLKOS2_DIV / 2.0);
+        CLKOS2           = 1'b0;
+        rise_os2         = rise_os2 + vco_period * CLKOS2_DIV + pending_shift[2];
+        pending_shift[2] = 0.0;
+        #(rise_os2 - $realtime);
       end
     end
   end
 
   always begin
-    CLKOS3 = 1'b0;
+    CLKOS3     = 1'b0;
+    running[3] = 1'b0;
     if (!locked || CLKOS3_ENABLE != "ENABLED")
       @(posedge ref_toggle or negedge ref_toggle);
     else begin
-      #(offset(CLKOS3_CPHASE, CLKOS3_FPHASE));
+      pending_shift[3] = 0.0;
+      running[3]       = 1'b1;
+      #(start_delay(CLKOS3_CPHASE, CLKOS3_FPHASE, 3));
+      rise_os3 = $realtime;
       while (locked) begin
         CLKOS3 = 1'b1;
         #(vco_period * CLKOS3_DIV / 2.0);
-        CLKOS3 = 1'b0;
-        #(vco_period * CLKOS3_DIV / 2.0);
+        CLKOS3           = 1'b0;
+        rise_os3         = rise_os3 + vco_period * CLKOS3_DIV + pending_shift[3];
+        pending_shift[3] = 0.0;
+        #(rise_os3 - $realtime);
       end
     end
   end

@@ -9,7 +9,7 @@ CXX := g++
 CXXFLAGS := -O2 -std=c++17 -Wall -Wextra -I. -I$(MODEL_DIR)
 JOBS := 3
 
-COMMON_SOURCES := sdram_model.cpp usb_host.cpp video_source.cpp pattern.cpp checker.cpp scenario.cpp
+COMMON_SOURCES := sdram_model.cpp usb_host.cpp video_source.cpp pattern.cpp checker.cpp scenario.cpp trace_check.cpp
 TB_SOURCES := tb_main.cpp testbench.cpp $(COMMON_SOURCES)
 HEADERS := $(wildcard *.h)
 
@@ -20,6 +20,11 @@ OBJ := $(BUILD)/obj_standin
 else
 RTL_FILES = $(shell find $(ROOT)/rtl -name '*.v' -not -path '*/cells/asic/*' | sort) $(sort $(wildcard $(ROOT)/sim/prims/*.v))
 OBJ := $(BUILD)/obj
+endif
+# DEFINES=NAME builds a variant with +define+NAME in its own folder
+ifneq ($(DEFINES),)
+OBJ := $(OBJ)_$(subst +,_,$(DEFINES))
+DEFINE_FLAGS := $(addprefix +define+,$(subst +, ,$(DEFINES)))
 endif
 # TRACE=1 adds FST waveforms (tb --trace FILE FROM_US TO_US)
 ifeq ($(TRACE),1)
@@ -35,7 +40,7 @@ export TB_FLAGS
 CI_CASES = $(filter-out $(CASES)/tb_full%,$(sort $(wildcard $(CASES)/tb_*.txt)))
 FULL_CASE := $(CASES)/tb_full1080i.txt
 
-.PHONY: all tb test selftest full clean
+.PHONY: all tb test selftest full knobs clean
 
 all: tb $(BUILD)/selftest
 
@@ -48,7 +53,7 @@ $(MODEL_LIB): $(wildcard $(MODEL_DIR)/*.cpp) $(MODEL_DIR)/me_model.h
 $(TB): tb_harness.sv $(TB_SOURCES) $(HEADERS) $(RTL_FILES) $(MODEL_LIB)
 	@test -n "$(RTL_FILES)" || { echo "no RTL for the top level"; exit 1; }
 	mkdir -p $(OBJ)
-	verilator --cc --exe --build --timing -j $(JOBS) -O3 --x-assign unique --x-initial unique $(TRACE_FLAGS) \
+	verilator --cc --exe --build --timing -j $(JOBS) -O3 --x-assign unique --x-initial unique $(TRACE_FLAGS) $(DEFINE_FLAGS) \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
 	  --timescale 1ns/1ps --top-module tb_harness -Mdir $(OBJ) -o tb \
 	  -CFLAGS "-O2 -I$(abspath .) -I$(abspath $(MODEL_DIR))" \
@@ -68,9 +73,9 @@ $(BUILD)/pan.seq: $(BUILD)/selftest
 test: $(TB) $(BUILD)/pan.seq
 	@./run_scenarios.sh $(TB) $(BUILD)/runs $(JOBS) $(CI_CASES)
 
-# Every check fails on a broken input: SDRAM rules, framing and the vector
-# checker in isolation, then the top level against a corrupted expected word
-# and against read data that miss the capture edge
+# Every check fails on a broken input: SDRAM rules, framing, the vector and
+# trace checkers in isolation, then the top level against a corrupted expected
+# word, read data that miss the capture edge and a wrong trigger entry
 selftest: $(BUILD)/selftest $(TB)
 	$(BUILD)/selftest
 	@mkdir -p $(BUILD)/runs
@@ -87,6 +92,52 @@ selftest: $(BUILD)/selftest $(TB)
 	else \
 	  echo "FAIL top level: a read round trip of 2.0 ns was not caught"; tail -n 3 $(BUILD)/runs/read_outside.log; exit 1; \
 	fi
+	@sed '0,/^trace_expect trigger 0$$/s//trace_expect trigger 1/' $(CASES)/tb_trace_model_immediate.txt > $(BUILD)/runs/tb_trace_wrong_trigger.txt
+	@$(TB) $(BUILD)/runs/tb_trace_wrong_trigger.txt $(TB_FLAGS) > $(BUILD)/runs/trace_wrong_trigger.log 2>&1; \
+	if grep -q "^FAIL tb_trace_wrong_trigger (1 errors)" $(BUILD)/runs/trace_wrong_trigger.log && grep -q "trace_expect trigger 1 failed" $(BUILD)/runs/trace_wrong_trigger.log; then \
+	  echo "ok   top level: a wrong expected trigger entry fails tb_trace_model_immediate"; \
+	else \
+	  echo "FAIL top level: a wrong expected trigger entry was not caught"; tail -n 3 $(BUILD)/runs/trace_wrong_trigger.log; exit 1; \
+	fi
+	@$(MAKE) --no-print-directory DEFINES=ME_KNOB_RESET_FIELD_INVALID tb > $(BUILD)/runs/knob_reset_build.log 2>&1 \
+	  || { echo "FAIL top level: the ME_KNOB_RESET_FIELD_INVALID variant did not build"; tail -n 5 $(BUILD)/runs/knob_reset_build.log; exit 1; }
+	@$(OBJ)_ME_KNOB_RESET_FIELD_INVALID/tb $(CASES)/tb_clock_loss_vblank.txt $(TB_FLAGS) > $(BUILD)/runs/knob_reset.log 2>&1; \
+	if grep -q "^FAIL tb_clock_loss_vblank (" $(BUILD)/runs/knob_reset.log && grep -q "vector check:" $(BUILD)/runs/knob_reset.log; then \
+	  echo "ok   top level: invalid rows after a reset (ME_KNOB_RESET_FIELD_INVALID) fail tb_clock_loss_vblank"; \
+	else \
+	  echo "FAIL top level: ME_KNOB_RESET_FIELD_INVALID passed tb_clock_loss_vblank"; tail -n 3 $(BUILD)/runs/knob_reset.log; exit 1; \
+	fi
+
+# BROKEN VARIANTS (outside CI)
+# Each knob builds the design with one ordering rule broken and runs the
+# scenario that should catch it; a knob whose scenario passes is reported.
+KNOBS := ME_KNOB_RESET_FIELD_INVALID:tb_reset_sdram_midtraffic \
+  ME_KNOB_NO_COMMAND_TAG:tb_ordering_core_reset_stale_done \
+  ME_KNOB_NO_FLUSH_COMMAND:tb_ordering_core_reset_flush \
+  ME_KNOB_NO_DONE_WAIT:tb_ordering_core_reset_stale_done \
+  ME_KNOB_NO_LOWEST_HOLD:tb_ordering_core_reset_stale_done \
+  ME_KNOB_NO_WRITTEN_HOLD:tb_ordering_core_reset_stale_done \
+  ME_KNOB_NO_RING_GUARD:tb_ordering_vector_ring_full \
+  ME_KNOB_LATE_COMMIT_CLEAR:tb_ordering_sdram_reset_mid_field \
+  ME_KNOB_NO_FOLLOW_COMMITS:tb_ordering_broken_rows \
+  ME_KNOB_EARLY_RELEASE:tb_ordering_broken_rows \
+  ME_FAULT_EHXPLLL_DIRECTION:tb_sdram_phase_step
+
+knobs:
+	@mkdir -p $(BUILD)/runs; caught=0; missed=0; \
+	for entry in $(KNOBS); do \
+	  knob=$${entry%%:*}; scenario=$${entry##*:}; \
+	  if ! $(MAKE) --no-print-directory DEFINES=$$knob tb > $(BUILD)/runs/knob_$$knob.build.log 2>&1; then \
+	    echo "FAIL $$knob: variant did not build"; missed=$$((missed + 1)); continue; \
+	  fi; \
+	  $(OBJ)_$$knob/tb $(CASES)/$$scenario.txt $(TB_FLAGS) > $(BUILD)/runs/knob_$$knob.log 2>&1; \
+	  if grep -q "^FAIL $$scenario (" $(BUILD)/runs/knob_$$knob.log; then \
+	    echo "ok   $$knob fails $$scenario"; caught=$$((caught + 1)); \
+	  else \
+	    echo "MISS $$knob passes $$scenario"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "$$caught caught, $$missed missed"; [ $$missed -eq 0 ]
 
 # FULL-SIZE RUN (outside CI)
 full: $(TB)

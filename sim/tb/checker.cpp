@@ -24,7 +24,10 @@ struct Expected {
   int row = 0;
   bool drop_ok = false;
   bool invalid_ok = false;
+  bool cut_ok = false;
+  bool gone = false;
   bool tail = false;
+  std::string rule;
 };
 
 std::string hex(uint32_t value) {
@@ -72,7 +75,7 @@ std::vector<Variant> variants_of(const FieldPlan& plan) {
 }
 
 std::vector<Expected> expected_packets(const std::vector<FieldPlan>& plans, const std::vector<Variant>& choice,
-                                       std::vector<int>& first_packet) {
+                                       std::vector<int>& first_packet, std::vector<ModelField>* records = nullptr) {
   std::vector<Expected> out;
   first_packet.assign(plans.size(), -1);
   if (plans.empty())
@@ -97,6 +100,20 @@ std::vector<Expected> expected_packets(const std::vector<FieldPlan>& plans, cons
     estimator.set_config(plan.config);
     std::vector<me::Packet> packets = estimator.push_field(field);
     first_packet[i] = static_cast<int>(out.size());
+    if (records) {
+      ModelField record;
+      record.plan = static_cast<int>(i);
+      record.seq = packets.empty() || packets[0].words.empty() ? 0 : packets[0].words[0] >> 24;
+      record.columns = field.width / 8;
+      record.rows = (field.height + 7) / 8;
+      record.reference1 = estimator.reference1_valid();
+      record.reference2 = estimator.reference2_valid();
+      record.blocks = estimator.trace();
+      for (size_t k = 0; k + 1 < packets.size(); ++k)
+        record.words.insert(record.words.end(), packets[k].words.begin() + 1, packets[k].words.end());
+      record.start = plan.start;
+      records->push_back(std::move(record));
+    }
     for (const auto& packet : packets) {
       Expected expected;
       expected.words = packet.words;
@@ -104,7 +121,17 @@ std::vector<Expected> expected_packets(const std::vector<FieldPlan>& plans, cons
       expected.row = (packet.words.empty() ? 0 : (packet.words[0] >> 16) & 0x7F);
       expected.drop_ok = plan.drop_ok;
       expected.invalid_ok = plan.invalid_ok;
+      expected.cut_ok = plan.drop_ok;
       expected.tail = plan.tail;
+      int p = expected.row == 127 ? static_cast<int>(plan.rows.size()) - 1 : expected.row;
+      if (p >= 0 && p < static_cast<int>(plan.rows.size())) {
+        const FieldPlan::RowRule& rule = plan.rows[p];
+        expected.drop_ok |= rule.drop_ok;
+        expected.invalid_ok |= rule.invalid_ok;
+        expected.cut_ok |= rule.cut_ok;
+        expected.gone = rule.gone;
+        expected.rule = rule.rule;
+      }
       out.push_back(expected);
     }
   }
@@ -177,18 +204,21 @@ CheckResult align(const std::vector<FieldPlan>& plans, const std::vector<Expecte
 
   // RING RESETS
   constexpr uint64_t kRingMargin = 2 * kUs;
-  auto in_flight = [&options](const DevicePacket& packet) {
-    for (const auto& r : options.ring_resets)
+  std::vector<RingReset> resets = options.ring_resets;
+  resets.insert(resets.end(), options.readout_resets.begin(), options.readout_resets.end());
+  auto in_flight = [&resets](const DevicePacket& packet) {
+    for (const auto& r : resets)
       if (packet.first_byte <= r.end + kRingMargin && packet.last_byte + kRingMargin >= r.begin)
         return true;
     return false;
   };
-  auto lost_in_ring = [&options, &plans, &expected](size_t k, uint64_t read_before, uint64_t read_after) {
-    for (const auto& r : options.ring_resets)
+  auto lost_in_ring = [&resets, &plans, &expected](size_t k, uint64_t read_before, uint64_t read_after) {
+    for (const auto& r : resets)
       if (read_before <= r.end + kRingMargin && r.begin <= read_after && plans[expected[k].plan].start <= r.end)
         return true;
     return false;
   };
+  auto excuse = [](const Expected& e) { return e.rule.empty() ? std::string() : " (open by " + e.rule + ")"; };
 
   size_t e = 0;
   int index = -1;
@@ -204,7 +234,7 @@ CheckResult align(const std::vector<FieldPlan>& plans, const std::vector<Expecte
     previous_end = packet.last_byte;
 
     if (all_zero(words, 0)) {
-      if (e < expected.size() && (expected[e].drop_ok || in_flight(packet)) &&
+      if (e < expected.size() && (expected[e].cut_ok || in_flight(packet)) &&
           expected[e].words.size() == words.size()) {
         ++result.packets_cut;
         ++e;
@@ -219,6 +249,23 @@ CheckResult align(const std::vector<FieldPlan>& plans, const std::vector<Expecte
     size_t j = e;
     while (j < expected.size() && j < e + kSearchWindow && identity(expected[j].words[0]) != id)
       ++j;
+    // After several core resets a field that may or must be missing can share
+    // SEQ and ROW with a later one, so the later field takes a packet that
+    // differs from the earlier one but fits its own
+    if (j < expected.size() && j < e + kSearchWindow && (expected[j].gone || expected[j].drop_ok)) {
+      std::string ignored;
+      if (compare(expected[j], words, header_mask, expected[j].cut_ok || in_flight(packet), ignored) == Outcome::kMismatch) {
+        for (size_t later = j + 1; later < expected.size() && later < e + kSearchWindow; ++later) {
+          if (expected[later].gone || identity(expected[later].words[0]) != id)
+            continue;
+          if (compare(expected[later], words, header_mask, expected[later].cut_ok || in_flight(packet), ignored) !=
+              Outcome::kMismatch) {
+            j = later;
+            break;
+          }
+        }
+      }
+    }
     if (j >= expected.size() || j >= e + kSearchWindow) {
       note(received_at + ": unexpected packet, header " + hex(words[0]) + " [" + describe_header(words[0]) + "]" +
            (e < expected.size() ? "; next due " + where(expected[e]) + " header " + hex(expected[e].words[0])
@@ -228,13 +275,13 @@ CheckResult align(const std::vector<FieldPlan>& plans, const std::vector<Expecte
     int skipped = 0;
     for (size_t k = e; k < j; ++k) {
       ++skipped;
-      if (expected[k].drop_ok || lost_in_ring(k, read_before, packet.first_byte))
+      if (expected[k].drop_ok || expected[k].gone || lost_in_ring(k, read_before, packet.first_byte))
         ++result.packets_missing_allowed;
       else
         note(received_at + ": " + where(expected[k]) + " is missing (header " + hex(expected[k].words[0]) + ")");
     }
     std::string detail;
-    Outcome outcome = compare(expected[j], words, header_mask, expected[j].drop_ok || in_flight(packet), detail);
+    Outcome outcome = compare(expected[j], words, header_mask, expected[j].cut_ok || in_flight(packet), detail);
     switch (outcome) {
       case Outcome::kExact:
         ++result.packets_exact;
@@ -242,8 +289,11 @@ CheckResult align(const std::vector<FieldPlan>& plans, const std::vector<Expecte
         break;
       case Outcome::kInvalid: ++result.packets_invalid_variant; break;
       case Outcome::kCut: ++result.packets_cut; break;
-      case Outcome::kMismatch: note(received_at + ", " + where(expected[j]) + ": " + detail); break;
+      case Outcome::kMismatch: note(received_at + ", " + where(expected[j]) + ": " + detail + excuse(expected[j])); break;
     }
+    if (expected[j].gone)
+      note(received_at + ", " + where(expected[j]) + ": arrived after a core reset of its field" + excuse(expected[j]));
+    result.matches.push_back(PacketMatch{expected[j].plan, expected[j].row, index, outcome == Outcome::kExact});
     if (options.check_lost) {
       int lost = static_cast<int>(words[0] & 0xFF);
       int want = skipped > 255 ? 255 : skipped;
@@ -260,7 +310,7 @@ CheckResult align(const std::vector<FieldPlan>& plans, const std::vector<Expecte
     e = j + 1;
   }
   for (size_t k = e; k < expected.size(); ++k) {
-    if (expected[k].drop_ok || expected[k].tail || lost_in_ring(k, previous_end, kNever))
+    if (expected[k].drop_ok || expected[k].gone || expected[k].tail || lost_in_ring(k, previous_end, kNever))
       ++result.packets_missing_allowed;
     else
       note("end of run: " + where(expected[k]) + " never arrived (header " + hex(expected[k].words[0]) + ")");
@@ -328,7 +378,8 @@ CheckResult check_vectors(const std::vector<FieldPlan>& plans, const std::vector
     for (size_t i = 0; i < plans.size(); ++i)
       choice[i] = choices[i][digit[i]];
     std::vector<int> first_packet;
-    std::vector<Expected> expected = expected_packets(plans, choice, first_packet);
+    std::vector<ModelField> records;
+    std::vector<Expected> expected = expected_packets(plans, choice, first_packet, &records);
     if (options.corrupt_expected >= 0) {
       long flat = options.corrupt_expected;
       for (auto& packet : expected) {
@@ -374,6 +425,7 @@ CheckResult check_vectors(const std::vector<FieldPlan>& plans, const std::vector
       if (choice[i].present)
         ++result.fields_compared;
     if (!have_best || result.errors < best.errors) {
+      result.model_fields = std::move(records);
       best = result;
       have_best = true;
       if (!options.dump_expected.empty()) {

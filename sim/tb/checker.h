@@ -6,6 +6,7 @@
 
 #include "clock.h"
 #include "me_model.h"
+#include "trace_check.h"
 #include "usb_host.h"
 
 namespace tb {
@@ -25,9 +26,20 @@ struct FieldPlan {
   std::vector<int> bad_lines;     // other first_bad_line values the timing allows
   bool clears_flexible = false;   // SDRAM reset around the field start before: clears_before either way
 
-  bool drop_ok = false;           // its packets may be missing or cut short
-  bool invalid_ok = false;        // its rows may be all-invalid instead of equal
+  bool drop_ok = false;           // every packet may be missing or cut short (USB side only)
+  bool invalid_ok = false;        // every row may be all-invalid instead of equal
   bool tail = false;              // too late in the run to be complete
+
+  // Block rows then the verdict. Only rows whose timing straddles a reset get any freedom.
+  struct RowRule {
+    bool drop_ok = false;         // may be missing
+    bool invalid_ok = false;      // may be all-invalid
+    bool cut_ok = false;          // may be completed with zeros
+    bool gone = false;            // must be missing: the field in progress at a core reset
+    std::string rule;
+  };
+  std::vector<RowRule> rows;
+  std::vector<uint64_t> row_ready;  // last line of the row complete at the input, kNever if never
 };
 
 // CAPTURE RESTART AFTER THE VIDEO CLOCK STARTS
@@ -63,14 +75,23 @@ struct RingReset {
 struct CheckOptions {
   bool check_lost = false;
   std::vector<RingReset> ring_resets;
+  std::vector<RingReset> readout_resets;  // USB clock stops: the readout FIFO is emptied
   int corrupt_expected = -1;      // self-test: flip a bit of this expected word (flat index)
   bool corrupt_first_exact = false;  // self-test: flip a bit of the first packet that compared equal
   size_t max_combinations = 4096;
   std::string dump_expected;      // packet file of the chosen outcome, for a diff against the received stream
 };
 
+struct PacketMatch {
+  int plan = 0;
+  int row = 0;                    // 127 for the verdict
+  int packet = 0;                 // index among the received device packets
+  bool exact = false;
+};
+
 struct CheckResult {
   int errors = 0;
+  std::vector<PacketMatch> matches;
   std::vector<std::string> messages;
   std::string variant;            // chosen outcome of the flexible fields
   int packets_expected = 0;
@@ -83,6 +104,7 @@ struct CheckResult {
   int fields_compared = 0;
   int valid_words = 0;
   int single_words = 0;
+  std::vector<ModelField> model_fields;  // per-block records of the chosen outcome, for the trace checks
 };
 
 CheckResult check_vectors(const std::vector<FieldPlan>& plans, const std::vector<DevicePacket>& received,

@@ -8,6 +8,7 @@
 #include "me_model.h"
 #include "pattern.h"
 #include "sdram_model.h"
+#include "trace_check.h"
 #include "usb_host.h"
 #include "video_source.h"
 
@@ -579,6 +580,158 @@ void source_tests() {
          "source: injected faults are logged at their lines");
 }
 
+// TRACE DUMPS
+DevicePacket trace_packet(std::vector<uint32_t> words) {
+  DevicePacket packet;
+  packet.type = 0xD3;
+  packet.words = std::move(words);
+  return packet;
+}
+
+// One group 0 entry of block row 1, column 3 of sequence 2, as the model gives it
+std::vector<uint32_t> group0_entry(int index, int entries, uint32_t time, bool trigger, const me::BlockTrace& block,
+                                   uint32_t word) {
+  std::vector<uint32_t> data(7, 0);
+  auto put = [&data](int low, int high, uint32_t value) {
+    for (int bit = low; bit <= high; ++bit)
+      if ((value >> (bit - low)) & 1)
+        data[bit / 32] |= 1u << (bit % 32);
+  };
+  for (int s = 0; s < me::kSlots; ++s)
+    put(14 * s, 14 * s + 13, block.cost[s]);
+  put(112, 114, block.slot);
+  put(115, 115, block.valid);
+  put(116, 116, block.single);
+  put(117, 120, block.counter & 0xF);
+  put(121, 128, 3);
+  put(129, 135, 1);
+  put(136, 143, 2);
+  put(144, 175, word);
+  uint32_t header = index | entries << 16 | (index == entries - 1 ? 0x80000000u : 0u);
+  std::vector<uint32_t> words = {header, time, trigger ? 0x100000u : 0u};
+  words.insert(words.end(), data.begin(), data.end());
+  return words;
+}
+
+void trace_tests() {
+  me::BlockTrace block;
+  block.valid = true;
+  block.slot = 5;
+  block.counter = 11;
+  for (int s = 0; s < me::kSlots; ++s)
+    block.cost[s] = 100 + 7 * s;
+  ModelField model;
+  model.seq = 2;
+  model.columns = 8;
+  model.rows = 3;
+  model.blocks.assign(24, me::BlockTrace());
+  model.words.assign(24, 0);
+  model.blocks[11] = block;
+  model.words[11] = 0x80000000u | 135;
+  std::vector<ModelField> models = {model};
+
+  auto dump_of = [](const std::vector<std::vector<uint32_t>>& packets) {
+    TraceAssembler assembler;
+    for (size_t i = 0; i < packets.size(); ++i)
+      assembler.packet(trace_packet(packets[i]), i);
+    return assembler;
+  };
+  std::vector<std::vector<uint32_t>> good = {group0_entry(0, 1, 10, true, block, model.words[11])};
+  TraceArm arm;
+  arm.mode = kMatch;
+  arm.mask[3] = 0xFE000000u;      // block column, bits 128:121
+  arm.mask[4] = 0x1u;
+  arm.value[3] = 3u << 25;
+  auto content_errors = [&models, &arm](const TraceAssembler& assembler) {
+    TraceCheckInput input;
+    input.dump = &assembler.dumps.front();
+    input.arm = arm;
+    input.model = &models;
+    input.raster.active = 64;
+    input.raster.lines = 24;
+    return check_trace_dump(input);
+  };
+  {
+    TraceAssembler assembler = dump_of(good);
+    auto errors = content_errors(assembler);
+    expect(assembler.errors() == 0 && assembler.dumps.size() == 1 && assembler.dumps[0].complete && errors.empty(),
+           "trace: a good dump parses and meets the model", errors.empty() ? "" : errors.front());
+  }
+  {
+    TraceAssembler assembler = dump_of({{0x80000000u}});
+    expect(assembler.errors() == 0 && assembler.dumps[0].complete && assembler.dumps[0].entries_announced == 0,
+           "trace: an empty dump is one packet of one word");
+  }
+  {
+    auto two = good;
+    two[0] = group0_entry(0, 2, 10, true, block, model.words[11]);
+    two.push_back(group0_entry(1, 2, 20, false, block, model.words[11]));
+    std::swap(two[0], two[1]);
+    expect(dump_of(two).errors() > 0, "trace: entries out of order are caught");
+  }
+  {
+    auto open = good;
+    open[0][0] &= 0x7FFFFFFFu;
+    open.push_back({0x80000000u});
+    expect(dump_of(open).errors() > 0, "trace: a last entry without bit 31 is caught");
+  }
+  {
+    auto closed = good;
+    closed[0] = group0_entry(0, 2, 10, true, block, model.words[11]);
+    closed.push_back({0x40000000u});
+    expect(dump_of(closed).errors() > 0, "trace: a closing packet without bit 31 is caught");
+  }
+  {
+    auto corrupted = good;
+    corrupted[0][3] ^= 1u;        // cost of slot 0
+    TraceAssembler assembler = dump_of(corrupted);
+    expect(!content_errors(assembler).empty(), "trace: a group 0 cost differing from the model is caught");
+  }
+  {
+    auto corrupted = good;
+    corrupted[0][2] |= 1u << 16;  // group 1 in an entry armed for group 0
+    TraceAssembler assembler = dump_of(corrupted);
+    expect(!content_errors(assembler).empty(), "trace: an entry of another group is caught");
+  }
+  {
+    auto two = good;
+    two[0] = group0_entry(0, 2, 10, true, block, model.words[11]);
+    two.push_back(group0_entry(1, 2, 10, false, block, model.words[11]));
+    TraceAssembler assembler = dump_of(two);
+    expect(!content_errors(assembler).empty(), "trace: time stamps that do not increase are caught");
+  }
+  {
+    // changes only: the second entry repeats the data of the first
+    auto two = good;
+    two[0] = group0_entry(0, 2, 10, true, block, model.words[11]);
+    two.push_back(group0_entry(1, 2, 20, false, block, model.words[11]));
+    TraceArm saved = arm;
+    arm.mode = kImmediate;
+    TraceAssembler assembler = dump_of(two);
+    bool passes_without = content_errors(assembler).size() == 1;  // only the repeated block order
+    arm.changes = true;
+    bool caught = content_errors(assembler).size() > 1;
+    arm = saved;
+    expect(passes_without && caught, "trace: a repeated sample in changes-only capture is caught");
+  }
+  {
+    auto event_only = good;
+    event_only[0][2] |= 0x200001u;  // event-only entry with event bit 0, data left in place
+    TraceAssembler assembler = dump_of(event_only);
+    TraceArm saved = arm;
+    arm.mode = kImmediate;
+    bool caught = !content_errors(assembler).empty();
+    arm = saved;
+    expect(caught, "trace: an event-only entry with data is caught");
+  }
+  {
+    arm.value[3] = 4u << 25;
+    TraceAssembler assembler = dump_of(good);
+    expect(!content_errors(assembler).empty(), "trace: a trigger entry that fails the match is caught");
+    arm.value[3] = 3u << 25;
+  }
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -593,6 +746,7 @@ int main(int argc, char** argv) {
   ring_reset_tests();
   restart_tests();
   source_tests();
+  trace_tests();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;
 }

@@ -11,6 +11,7 @@ namespace {
 void usage() {
   std::fprintf(stderr,
                "usage: tb SCENARIO [--coef FILE] [--report FILE] [--corrupt-expected N | --corrupt-first-exact]\n"
+               "          [--corrupt-trace WORD BIT]   (flips a bit of the middle entry of every dump)\n"
                "          [--verbose]\n"
                "          [--dump PREFIX]   (PREFIX.expected and PREFIX.received packet files)\n"
                "          [--trace FILE FROM_US TO_US]   (build with TRACE=1)\n");
@@ -30,6 +31,10 @@ int main(int argc, char** argv) {
       options.corrupt_expected = std::atoi(argv[++i]);
     else if (arg == "--corrupt-first-exact")
       options.corrupt_first_exact = true;
+    else if (arg == "--corrupt-trace" && i + 2 < argc) {
+      options.corrupt_trace_word = std::atoi(argv[++i]);
+      options.corrupt_trace_bit = std::atoi(argv[++i]);
+    }
     else if (arg == "--trace" && i + 3 < argc) {
       options.trace = argv[++i];
       options.trace_from = static_cast<uint64_t>(std::atof(argv[++i]) * 1e6);

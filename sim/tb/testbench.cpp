@@ -3,6 +3,7 @@
 #include <algorithm>
 #include <cstdio>
 #include <fstream>
+#include <map>
 #include <set>
 #include <sstream>
 #include <stdexcept>
@@ -39,7 +40,13 @@ constexpr uint32_t kFieldCount = 0x1060;
 constexpr uint32_t kRasterErrors = 0x1064;
 constexpr uint32_t kBlockCycles = 0x1068;
 constexpr uint32_t kFieldMargin = 0x106C;
-constexpr uint32_t kTraceMatch = 0x1084;
+constexpr uint32_t kTraceCtrl = 0x1080;
+constexpr uint32_t kTraceStatus = 0x1084;
+constexpr uint32_t kTracePosition = 0x1088;
+constexpr uint32_t kTraceCount = 0x108C;
+constexpr uint32_t kTraceEvents = 0x1090;
+constexpr uint32_t kTraceMask = 0x10A0;
+constexpr uint32_t kTraceValue = 0x10C0;
 constexpr uint32_t kMemAddr = 0x2000;
 constexpr uint32_t kRingStatus = 0x2008;
 
@@ -50,6 +57,15 @@ constexpr uint64_t kVideoRecover = 20 * kUs;
 constexpr int kCutSamples = 32;
 constexpr uint64_t kMargin = 2 * kUs;
 constexpr uint64_t kSoftResetLength = 64 * 1000000000000ull / 60000000ull;
+
+// Bounds of a block row's estimation, from the arrival of its last line. A row
+// cannot start before that line is in, and it must have left the core within
+// one block row period plus kRowLead for capture, commit and refill, because
+// the core keeps up with the rows. The log prints the latency measured at the
+// port. kVectorTransit covers the vector FIFO to the ring.
+constexpr uint64_t kRowLead = 10 * kUs;
+constexpr uint64_t kVectorTransit = 2 * kUs;
+constexpr int kCaptureSlackLines = 2;
 
 std::string at(uint64_t t) {
   char text[48];
@@ -73,9 +89,11 @@ Domain domain_of(uint32_t address) {
 
 bool mapped(uint32_t address) {
   static const std::set<uint32_t> registers = {
-      0x0000, 0x0004, 0x0008, 0x000C, 0x0010, 0x1000, 0x1004, 0x1010, 0x1014, 0x1018, 0x101C,
+      0x0000, 0x0004, 0x0008, 0x000C, 0x0010, 0x0014, 0x1000, 0x1004, 0x1010, 0x1014, 0x1018, 0x101C,
       0x1020, 0x1030, 0x1034, 0x1040, 0x1044, 0x1048, 0x1060, 0x1064, 0x1068, 0x106C, 0x1080,
-      0x1084, 0x1088, 0x108C, 0x2000, 0x2004, 0x2008};
+      0x1084, 0x1088, 0x108C, 0x1090, 0x2000, 0x2004, 0x2008};
+  if (address >= kTraceMask && address <= kTraceValue + 24 && address % 4 == 0 && (address & 0x1F) <= 24)
+    return true;
   return registers.count(address) != 0;
 }
 
@@ -270,7 +288,7 @@ void Testbench::process_responses(uint64_t t) {
       allowed.insert(r.expect_status);
     else
       allowed.insert(mapped(r.address) ? 0 : 2);
-    if (near)
+    if (near && !r.strict_status)
       allowed.insert({0, 1, 3});
     std::string name = std::string(r.write ? "write " : "read ") + hex(r.address) + (r.note.empty() ? "" : " (" + r.note + ")");
     if (!allowed.count(r.status))
@@ -280,6 +298,25 @@ void Testbench::process_responses(uint64_t t) {
     if (r.status == 0 && r.check_data && !near && (r.read_data & r.mask) != (r.expect_data & r.mask))
       error(t, name + " returned " + hex(r.read_data) + ", expected " + hex(r.expect_data) + " under mask " +
                    hex(r.mask));
+    if (r.check_differs && (r.status != 0 || (r.read_data & r.mask) == (r.differs_data & r.mask)))
+      error(t, name + " returned " + hex(r.read_data) + " with status " + std::to_string(r.status) +
+                   ", expected a status 0 answer other than " + hex(r.differs_data) + " under mask " + hex(r.mask));
+    if (r.check_range && (r.status != 0 || (r.read_data & r.mask) < r.range_low || (r.read_data & r.mask) > r.range_high))
+      error(t, name + " returned " + hex(r.read_data) + " with status " + std::to_string(r.status) + ", expected " +
+                   hex(r.range_low) + " to " + hex(r.range_high) + " under mask " + hex(r.mask));
+    if (r.within && (r.taken_at == kNever || t > r.taken_at + r.within)) {
+      int vector = 0, trace = 0, answers = 0;
+      for (const auto& p : usb_.parser.packets)
+        if (p.last_byte > r.taken_at && p.first_byte < t)
+          ++(p.type == 0xD2 ? vector : trace);
+      for (const auto& q : usb_.parser.responses)
+        if (q.time > r.taken_at && q.time < t)
+          ++answers;
+      error(t, name + " answered " + std::to_string((t - std::min(t, r.taken_at)) / kNs) + " ns after its last byte, " +
+                   "more than the " + std::to_string(r.within / kNs) + " ns allowed, with " + std::to_string(vector) +
+                   " vector packets, " + std::to_string(trace) + " trace packets and " + std::to_string(answers) +
+                   " responses sent in between");
+    }
     if (r.on_answer)
       r.on_answer(r);
     if (!r.write && r.address == kStreamStatus && r.status == 0) {
@@ -355,6 +392,7 @@ void Testbench::queue_configuration(bool stream_enable) {
   read_expect(kCoreCtrl, control, 0x7, "CORE_CTRL");
   read_expect(kCoefAddr, (64 + 7 * 8 + me::kTaps) & 0x7F, 0x7F, "COEF_ADDR after the table");
   if (stream_enable) {
+    stream_enable_ = true;
     request(true, kStreamCtrl, 1, "STREAM_CTRL");
     read_expect(kStreamCtrl, 1, 0x1, "STREAM_CTRL");
   }
@@ -515,6 +553,8 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
   }
   if (op == "check_lost")
     return instant([this] { check_lost_ = true; });
+  if (op == "check_latency")
+    return instant([this] { check_latency_ = true; });
   if (op == "no_matches")
     return instant([this] { expect_matches_ = false; });
   if (op == "timeout") {
@@ -589,8 +629,9 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
         read_expect(kStreamCtrl, 0, 0x1, "STREAM_CTRL reset value");
         read_expect(kFieldCount, 0, 0xFFFFFFFF, "FIELD_COUNT reset value");
         read_expect(kMemAddr, 0, 0x7FFFFF, "MEM_ADDR reset value");
-        request(true, kTraceMatch, 0xA5A55A5A, "TRACE_MATCH");
-        read_expect(kTraceMatch, 0xA5A55A5A, 0xFFFFFFFF, "TRACE_MATCH");
+        request(true, kTraceMask, 0xA5A55A5A, "TRACE_MASK0");
+        read_expect(kTraceMask, 0xA5A55A5A, 0xFFFFFFFF, "TRACE_MASK0");
+        request(true, kTraceMask, 0, "TRACE_MASK0");
         request(true, kId, 0x12345678, "write to read-only ID");
         read_expect(kId, kDesignId, 0xFFFFFFFF, "ID after a write");
         for (uint32_t address : {0x0FF0u, 0x10F0u, 0x3000u}) {
@@ -750,6 +791,7 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
     uint64_t length = static_cast<uint64_t>(c.real(1) * kUs);
     return instant([this, length] {
       usb_.pause_receive(now_ + length);
+      pauses_.push_back({now_, now_ + length});
       note("host paused for " + std::to_string(length / kUs) + " us from " + at(now_));
     });
   }
@@ -791,25 +833,73 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
     bool check = false;
     uint32_t value = 0, mask = 0xFFFFFFFFu;
     int status = -1;
+    bool strict = false;
+    uint64_t within = 0;
+    bool differs = false, range = false;
+    uint32_t differs_value = 0, low = 0, high = 0xFFFFFFFFu;
     for (size_t i = write ? 3 : 2; i < c.size(); i += 2) {
       if (c.words[i] == "expect") {
         check = true;
         value = static_cast<uint32_t>(c.number(i + 1));
+      } else if (c.words[i] == "differs") {
+        differs = true;
+        differs_value = static_cast<uint32_t>(c.number(i + 1));
+      } else if (c.words[i] == "range") {
+        range = true;
+        low = static_cast<uint32_t>(c.number(i + 1));
+        high = static_cast<uint32_t>(c.number(i + 2));
+        ++i;
       } else if (c.words[i] == "mask") {
         mask = static_cast<uint32_t>(c.number(i + 1));
       } else if (c.words[i] == "status") {
         status = static_cast<int>(c.number(i + 1));
+      } else if (c.words[i] == "status_only") {
+        status = static_cast<int>(c.number(i + 1));
+        strict = true;
+      } else if (c.words[i] == "within") {
+        within = static_cast<uint64_t>(c.real(i + 1) * kUs);
       } else {
         throw std::runtime_error("line " + std::to_string(c.line) + ": unknown key '" + c.words[i] + "'");
       }
     }
-    return instant([this, write, address, data, check, value, mask, status] {
+    return instant([this, write, address, data, check, value, mask, status, strict, within, differs, differs_value,
+                    range, low, high] {
+      if (write && address == kStreamCtrl)
+        stream_enable_ = data & 1;
       int index = request(write, address, data);
+      requests_[index].strict_status = strict;
+      requests_[index].within = within;
       requests_[index].check_data = check;
       requests_[index].expect_data = value;
       requests_[index].mask = mask;
       requests_[index].expect_status = status;
+      requests_[index].check_differs = differs;
+      requests_[index].differs_data = differs_value;
+      requests_[index].check_range = range;
+      requests_[index].range_low = low;
+      requests_[index].range_high = high;
     });
+  }
+  if (op == "poll") {
+    uint32_t address = static_cast<uint32_t>(c.number(1));
+    uint32_t mask = static_cast<uint32_t>(c.number(2)), value = static_cast<uint32_t>(c.number(3));
+    uint64_t limit = static_cast<uint64_t>((c.size() > 4 ? c.real(4) : 1000.0) * kUs);
+    auto poll = std::make_shared<int>(-1);
+    auto start = std::make_shared<uint64_t>(kNever);
+    return [this, address, mask, value, limit, poll, start](uint64_t t) {
+      if (*start == kNever)
+        *start = t;
+      if (*poll >= 0 && !requests_[*poll].answered)
+        return false;
+      if (*poll >= 0 && requests_[*poll].status == 0 && (requests_[*poll].read_data & mask) == value)
+        return true;
+      if (t - *start > limit) {
+        error(t, step_text_ + ": register never reached the value");
+        return true;
+      }
+      *poll = request(false, address, 0, "poll");
+      return false;
+    };
   }
   if (op == "sync") {
     auto start = std::make_shared<uint64_t>(kNever);
@@ -829,7 +919,7 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
     Burst burst;
     if (which == "core") {
       burst.domain = kCoreDomain;
-      burst.address = kTraceMatch;
+      burst.address = kTraceMask;
     } else if (which == "sdram") {
       burst.domain = kSdramDomain;
       burst.address = kMemAddr;
@@ -916,7 +1006,325 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
       return true;
     };
   }
+  if (op.rfind("trace_", 0) == 0 || op == "wait_trace_packet")
+    return make_trace_step(c);
   throw std::runtime_error("line " + std::to_string(c.line) + ": unknown command '" + op + "'");
+}
+
+// TRACE UNIT
+void Testbench::take_trace_packets(uint64_t t) {
+  const auto& packets = usb_.parser.packets;
+  for (; packets_seen_ < packets.size(); ++packets_seen_)
+    dumps_.packet(packets[packets_seen_], packets_seen_);
+  for (; requests_taken_ < requests_.size() && usb_.bytes_taken() >= requests_[requests_taken_].byte_end;
+       ++requests_taken_)
+    requests_[requests_taken_].taken_at = t;
+}
+
+std::function<bool(uint64_t)> Testbench::make_trace_step(const Command& c) {
+  const std::string& op = c.op();
+  auto bad = [&c](const std::string& text) {
+    return std::runtime_error("line " + std::to_string(c.line) + ": " + text);
+  };
+  auto instant = [](std::function<void()> action) {
+    return [action](uint64_t) {
+      action();
+      return true;
+    };
+  };
+
+  // TRIGGER SET-UP AND ARM
+  if (op == "trace_match") {
+    int low = static_cast<int>(c.number(1)), high = static_cast<int>(c.number(2));
+    uint32_t value = static_cast<uint32_t>(c.number(3));
+    if (low < 0 || high < low || high >= 32 * kTraceDataWords || high - low > 31)
+      throw bad("trace_match needs bits LOW to HIGH within 223:0, at most 32 wide");
+    return instant([this, low, high, value] {
+      for (int bit = low; bit <= high; ++bit) {
+        uint32_t one = 1u << (bit % 32);
+        staged_arm_.mask[bit / 32] |= one;
+        if ((value >> (bit - low)) & 1)
+          staged_arm_.value[bit / 32] |= one;
+        else
+          staged_arm_.value[bit / 32] &= ~one;
+      }
+    });
+  }
+  if (op == "trace_arm") {
+    static const std::map<std::string, int> modes = {
+        {"immediate", kImmediate}, {"match", kMatch}, {"event", kEvent}, {"either", kMatchOrEvent}};
+    TraceArm arm;
+    arm.group = static_cast<int>(c.number(1));
+    auto mode = modes.find(c.words.at(2));
+    if (mode == modes.end())
+      throw bad("trace mode '" + c.words.at(2) + "', expected immediate, match, event or either");
+    arm.mode = mode->second;
+    arm.pre = static_cast<int>(c.number(3));
+    arm.post = static_cast<int>(c.number(4));
+    arm.count = static_cast<int>(c.number(5));
+    arm.events = static_cast<uint32_t>(c.number(6));
+    arm.changes = c.size() > 7 && c.words[7] == "changes";
+    if (c.size() > 7 && !arm.changes)
+      throw bad("unknown trace_arm option '" + c.words[7] + "'");
+    return instant([this, arm] {
+      TraceArm a = arm;
+      a.mask = staged_arm_.mask;
+      a.value = staged_arm_.value;
+      staged_arm_ = TraceArm();
+      request(true, kTracePosition, (a.pre & 0x1FF) | (a.post & 0x1FF) << 16, "TRACE_POSITION");
+      request(true, kTraceCount, a.count & 0xFFFF, "TRACE_COUNT");
+      request(true, kTraceEvents, a.events & 0xFFFF, "TRACE_EVENTS");
+      for (int w = 0; w < kTraceDataWords; ++w) {
+        request(true, kTraceMask + 4 * w, a.mask[w], "TRACE_MASK" + std::to_string(w));
+        request(true, kTraceValue + 4 * w, a.value[w], "TRACE_VALUE" + std::to_string(w));
+      }
+      uint32_t control = 1u | a.mode << 2 | (a.changes ? 0x10u : 0u) | (a.group & 0xF) << 8;
+      a.queued = now_;
+      a.request = request(true, kTraceCtrl, control, "TRACE_CTRL arm");
+      arms_.push_back(a);
+    });
+  }
+  if (op == "trace_stop") {
+    return instant([this] {
+      uint32_t control = 2u;
+      if (!arms_.empty())
+        control |= arms_.back().mode << 2 | (arms_.back().changes ? 0x10u : 0u) | (arms_.back().group & 0xF) << 8;
+      request(true, kTraceCtrl, control, "TRACE_CTRL stop");
+    });
+  }
+
+  // DUMPS
+  if (op == "trace_dump") {
+    int status = -1;
+    if (c.size() > 1) {
+      if (c.size() != 3 || c.words[1] != "status")
+        throw bad("trace_dump takes only 'status S'");
+      status = static_cast<int>(c.number(2));
+    }
+    return instant([this, status] {
+      dumps_at_request_ = dumps_.dumps.size();
+      int index = request(true, kStreamCtrl, (stream_enable_ ? 1u : 0u) | 2u, "STREAM_CTRL dump start");
+      if (status >= 0) {
+        requests_[index].expect_status = status;
+        requests_[index].strict_status = true;
+      }
+    });
+  }
+  if (op == "trace_wait") {
+    uint64_t limit = static_cast<uint64_t>((c.size() > 1 ? c.real(1) : 2000.0) * kUs);
+    auto start = std::make_shared<uint64_t>(kNever);
+    return [this, limit, start](uint64_t t) {
+      if (*start == kNever)
+        *start = t;
+      if (!dumps_.open() && dumps_.dumps.size() > dumps_at_request_)
+        return true;
+      if (t - *start > limit) {
+        error(t, step_text_ + ": no dump ended");
+        return true;
+      }
+      return false;
+    };
+  }
+  if (op == "wait_trace_packet") {
+    size_t bytes = c.size() > 1 ? static_cast<size_t>(c.number(1)) : 8;
+    auto start = std::make_shared<uint64_t>(kNever);
+    return [this, bytes, start](uint64_t t) {
+      if (*start == kNever)
+        *start = t;
+      if (usb_.parser.inside_packet(0xD3, bytes))
+        return true;
+      if (t - *start > 2000 * kUs) {
+        error(t, step_text_ + ": no trace packet came");
+        return true;
+      }
+      return false;
+    };
+  }
+  if (op == "trace_wait_gap") {
+    auto start = std::make_shared<uint64_t>(kNever);
+    return [this, start](uint64_t t) {
+      if (*start == kNever)
+        *start = t;
+      const auto& packets = usb_.parser.packets;
+      if (usb_.parser.idle() && dumps_.open() && !packets.empty() && packets.back().type == 0xD3)
+        return true;
+      if (t - *start > 2000 * kUs) {
+        error(t, step_text_ + ": no gap between trace packets came");
+        return true;
+      }
+      return false;
+    };
+  }
+  if (op == "trace_mark")
+    return instant([this] { trace_mark_ = static_cast<long>(dumps_.dumps.size() + (usb_.parser.inside_item(0xD3) ? 1 : 0)); });
+  if (op == "trace_none") {
+    uint64_t length = static_cast<uint64_t>(c.real(1) * kUs);
+    auto until = std::make_shared<uint64_t>(kNever);
+    auto before = std::make_shared<size_t>(0);
+    return [this, length, until, before](uint64_t t) {
+      size_t seen = dumps_.dumps.size() + (usb_.parser.inside_item(0xD3) ? 1 : 0);
+      if (*until == kNever) {
+        *until = t + length;
+        *before = trace_mark_ >= 0 ? static_cast<size_t>(trace_mark_) : seen;
+        trace_mark_ = -1;
+      }
+      if (seen != *before) {
+        error(t, step_text_ + ": a trace packet came");
+        return true;
+      }
+      return t >= *until;
+    };
+  }
+  if (op == "trace_expect") {
+    if (c.size() < 2)
+      throw bad("trace_expect needs a key");
+    static const std::map<std::string, size_t> keys = {
+        {"entries", 1}, {"trigger", 1}, {"complete", 0}, {"early", 0}, {"dropped", 0}, {"event", 1},
+        {"event_only", 0}, {"seq", 1}, {"block", 2}, {"same_as", 1}, {"group", 1}};
+    auto key = keys.find(c.words[1]);
+    if (key == keys.end())
+      throw bad("unknown trace_expect key '" + c.words[1] + "'");
+    if (c.size() != 2 + key->second)
+      throw bad("trace_expect " + c.words[1] + " takes " + std::to_string(key->second) + " value(s)");
+    for (size_t i = 2; i < c.size(); ++i)
+      c.number(i);
+    TraceExpectation expectation;
+    expectation.line = c.line;
+    expectation.words.assign(c.words.begin() + 1, c.words.end());
+    return instant([this, expectation] {
+      TraceExpectation e = expectation;
+      e.dump = static_cast<int>(dumps_.dumps.size()) - 1;
+      trace_expectations_.push_back(e);
+    });
+  }
+  throw bad("unknown command '" + op + "'");
+}
+
+void Testbench::check_traces(const CheckResult& result) {
+  const auto& dumps = dumps_.dumps;
+
+  // HOST HISTORY SINCE THE LAST USB RESET BEFORE A TIME
+  auto history = [this](const TraceArm& arm) {
+    HostHistory host;
+    uint64_t epoch = 0;
+    for (uint64_t reset : link_resets_)
+      if (reset < arm.queued)
+        epoch = reset;
+    for (const auto& r : requests_) {
+      if (r.taken_at == kNever || r.taken_at < epoch)
+        continue;
+      host.taken.push_back(r.taken_at);
+      host.address.push_back(r.address & 0xFFFF);
+      host.opcode.push_back(r.bad_opcode ? 0x41 : r.write ? 0x57 : 0x52);
+    }
+    for (const auto& response : usb_.parser.responses)
+      if (response.time >= epoch)
+        host.responses.push_back(response.time);
+    if (arm.request >= 0 && requests_[arm.request].answered && requests_[arm.request].taken_at != kNever) {
+      host.arm_low = requests_[arm.request].taken_at;
+      host.arm_high = requests_[arm.request].answered_at;
+      host.valid = true;
+    }
+    return host;
+  };
+
+  int checked = 0, entries = 0;
+  for (size_t d = 0; d < dumps.size(); ++d) {
+    TraceDump dump = dumps[d];
+    int word = options_.corrupt_trace_word;
+    if (word >= 1 && word <= 9 && !dump.entries.empty()) {
+      TraceEntry& middle = dump.entries[dump.entries.size() / 2];
+      uint32_t flip = 1u << (options_.corrupt_trace_bit & 31);
+      (word == 1 ? middle.time : word == 2 ? middle.word1 : middle.data[word - 3]) ^= flip;
+      note("self-test: flipped bit " + std::to_string(options_.corrupt_trace_bit & 31) + " of word " +
+           std::to_string(word) + " of entry " + std::to_string(middle.index) + " of dump " + std::to_string(d));
+    }
+    TraceCheckInput input;
+    input.dump = &dump;
+    for (const auto& arm : arms_)
+      if (arm.queued < dump.first_byte)
+        input.arm = arm;
+    input.model = &result.model_fields;
+    HostHistory host = history(input.arm);
+    input.host = &host;
+    input.raster.samples = reference_.samples;
+    input.raster.active = reference_.active;
+    input.raster.lines = reference_.lines;
+    for (int f = 0; f < 2; ++f) {
+      input.raster.field_lines[f] = reference_.field_lines[f];
+      input.raster.field_blank[f] = reference_.field_blank[f];
+    }
+    input.raster.generation = generation_;
+    me::Config loaded = config_at(input.arm.queued);
+    input.penalties = &config_.penalty;
+    input.coefficients_committed = configs_.size() > 1 && loaded.coef == config_.coef;
+    if (dump.dropped)
+      continue;
+    ++checked;
+    entries += static_cast<int>(dump.entries.size());
+    for (const auto& text : check_trace_dump(input))
+      error(dump.last_byte, "trace dump " + std::to_string(d) + ": " + text);
+  }
+
+  for (const auto& e : trace_expectations_) {
+    std::string where = "line " + std::to_string(e.line) + " trace_expect " + e.words[0];
+    if (e.dump < 0 || e.dump >= static_cast<int>(dumps.size())) {
+      error(now_, where + ": no dump had arrived");
+      continue;
+    }
+    const TraceDump& dump = dumps[e.dump];
+    auto value = [&e](size_t i) { return std::stol(e.words.at(i), nullptr, 0); };
+    int trigger = dump.trigger_index();
+    const TraceEntry* entry = trigger >= 0 ? &dump.entries[trigger] : nullptr;
+    const std::string& key = e.words[0];
+    std::string got;
+    bool ok = true;
+    if (key == "entries") {
+      ok = dump.entries_announced == value(1) &&
+           (dump.ended_early || dump.entries.size() == static_cast<size_t>(value(1)));
+      got = std::to_string(dump.entries_announced) + " announced, " + std::to_string(dump.entries.size()) + " received";
+    } else if (key == "trigger") {
+      ok = trigger == value(1);
+      got = "trigger entry " + std::to_string(trigger);
+    } else if (key == "complete" || key == "early" || key == "dropped") {
+      bool complete = dump.complete && !dump.ended_early && !dump.dropped;
+      ok = key == "complete" ? complete : key == "early" ? dump.ended_early && dump.complete : dump.dropped;
+      got = std::string(dump.dropped ? "dropped" : dump.ended_early ? "ended early" : dump.complete ? "complete" : "open") +
+            " after " + std::to_string(dump.entries.size()) + " entries";
+    } else if (key == "event") {
+      ok = entry && ((entry->events() >> value(1)) & 1);
+      got = entry ? describe_entry(*entry) : "no trigger entry";
+    } else if (key == "event_only") {
+      ok = entry && entry->event_only();
+      got = entry ? describe_entry(*entry) : "no trigger entry";
+    } else if (key == "group") {
+      ok = !dump.entries.empty() && dump.entries.front().group() == value(1);
+      got = dump.entries.empty() ? "no entry" : "group " + std::to_string(dump.entries.front().group());
+    } else if (key == "seq" || key == "block") {
+      int group = entry ? entry->group() : -1;
+      int seq = -1, row = -1, column = -1;
+      if (entry && group == 0)
+        seq = entry->field(136, 143), row = entry->field(129, 135), column = entry->field(121, 128);
+      if (entry && group == 1)
+        seq = entry->field(135, 142), row = entry->field(128, 134), column = entry->field(120, 127);
+      ok = key == "seq" ? seq == value(1) : row == value(1) && column == value(2);
+      got = "sequence " + std::to_string(seq) + " row " + std::to_string(row) + " column " + std::to_string(column);
+    } else if (key == "same_as") {
+      int other = e.dump - static_cast<int>(value(1));
+      ok = other >= 0 && dumps[other].entries_announced == dump.entries_announced;
+      for (size_t i = 0; ok && other >= 0 && i < std::min(dump.entries.size(), dumps[other].entries.size()); ++i)
+        ok = dump.entries[i].time == dumps[other].entries[i].time && dump.entries[i].word1 == dumps[other].entries[i].word1 &&
+             dump.entries[i].data == dumps[other].entries[i].data;
+      got = other >= 0 ? "differs from dump " + std::to_string(other) : "no earlier dump";
+    }
+    if (!ok)
+      error(dump.last_byte, where + " " + (e.words.size() > 1 ? e.words[1] : std::string()) +
+                                (e.words.size() > 2 ? " " + e.words[2] : std::string()) + " failed on dump " +
+                                std::to_string(e.dump) + ": " + got);
+  }
+  if (!dumps.empty() || !arms_.empty())
+    note("trace: " + std::to_string(dumps.size()) + " dumps, " + std::to_string(checked) + " checked with " +
+         std::to_string(entries) + " entries, " + std::to_string(trace_expectations_.size()) + " expectations");
 }
 
 // EXPECTED FIELDS
@@ -943,6 +1351,33 @@ std::vector<FieldPlan> Testbench::build_plans() {
   uint64_t field_period = static_cast<uint64_t>(line_ps * (ref.field_lines[0] + ref.field_lines[1]) / 2);
   const auto& fields = source_->fields;
   const auto& loads = sdram_->mode_register_loads();
+  int rows = (ref.lines + 7) / 8;
+  row_latency_ = static_cast<uint64_t>(8 * line_ps) + kRowLead;
+  uint64_t kRowLatency = row_latency_;
+
+  // LINE ARRIVALS
+  // line_start[i][l]: start of line l of source field i, so line l is complete at line_start[i][l + 1]
+  std::vector<std::vector<uint64_t>> line_start(fields.size());
+  for (const auto& entry : source_->line_log) {
+    if (entry.field < 0)
+      continue;
+    size_t i = 0;
+    while (i < fields.size() && fields[i].index != entry.field)
+      ++i;
+    if (i == fields.size())
+      continue;
+    auto& starts = line_start[i];
+    if (static_cast<int>(starts.size()) <= entry.line)
+      starts.resize(entry.line + 1, kNever);
+    starts[entry.line] = std::min(starts[entry.line], entry.time);
+  }
+  auto line_time = [&line_start, &fields](size_t i, int line) {
+    if (line < static_cast<int>(line_start[i].size()) && line_start[i][line] != kNever)
+      return line_start[i][line];
+    if (fields[i].ended && line >= fields[i].lines)
+      return fields[i].end;
+    return kNever;
+  };
 
   for (size_t i = 0; i < fields.size(); ++i) {
     const SourceField& f = fields[i];
@@ -978,6 +1413,28 @@ std::vector<FieldPlan> Testbench::build_plans() {
 
     uint64_t previous = i > 0 ? fields[i - 1].start : 0;
     uint64_t end = f.ended ? f.end : now_;
+
+    // ROW TIMING
+    plan.rows.assign(rows + 1, FieldPlan::RowRule());
+    plan.row_ready.assign(rows + 1, kNever);
+    for (int k = 0; k < rows; ++k) {
+      int last = std::min(8 * k + 7, ref.lines - 1);
+      plan.row_ready[k] = line_time(i, ref.field_blank[f.parity] + last + 1);
+    }
+    plan.row_ready[rows] = plan.row_ready[rows - 1];
+    auto row_overlaps = [&plan, kRowLatency](int k, uint64_t from, uint64_t to) {
+      uint64_t ready = plan.row_ready[k];
+      return ready != kNever && ready <= to && ready + kRowLatency + kVectorTransit >= from;
+    };
+
+    // A row written while the host pauses may find its ring row unread and be
+    // dropped; check_lost then holds the count in LOST.
+    for (const auto& pause : pauses_)
+      for (int k = 0; k <= rows; ++k)
+        if (row_overlaps(k, pause.first, pause.second)) {
+          plan.rows[k].drop_ok = true;
+          plan.rows[k].rule = "vector ring full during a host pause";
+        }
     for (const auto& w : windows_) {
       uint64_t w_end = w.end == kNever ? now_ : w.end;
       bool begins_between = w.begin > previous && w.begin <= f.start;
@@ -1039,8 +1496,23 @@ std::vector<FieldPlan> Testbench::build_plans() {
             plan.core_reset_before = true;
           if (f.start + kMargin >= w.begin && f.start <= w_end + kMargin)
             plan.may_be_absent = true;
-          if (f.start + 2 * field_period >= w.begin && f.start <= w_end + kMargin)
-            plan.drop_ok = plan.invalid_ok = true;
+          // A field started before the reset keeps the rows that left the core
+          // before it. The row in progress may be discarded by the ring writer,
+          // and the field in progress gives no further packets.
+          if (f.start + kMargin < w.begin)
+            for (int k = 0; k <= rows; ++k) {
+              auto& rule = plan.rows[k];
+              uint64_t ready = plan.row_ready[k];
+              if (ready != kNever && ready + kRowLatency + kVectorTransit < w.begin)
+                continue;
+              if (ready == kNever || ready > w_end + kMargin) {
+                rule.gone = true;
+                rule.rule = "rst_core, the field in progress gives no further packets";
+              } else {
+                rule.drop_ok = true;
+                rule.rule = "rst_core, the ring writer discards a cut packet";
+              }
+            }
           break;
         case kSdramDomain: {
           uint64_t recovered = w_end;
@@ -1054,13 +1526,63 @@ std::vector<FieldPlan> Testbench::build_plans() {
             plan.may_be_absent = true;
           if (f.start <= recovered && end >= w.begin)
             plan.commit_flexible = true;
-          if (f.start + 2 * field_period >= w.begin && f.start <= recovered)
-            plan.drop_ok = plan.invalid_ok = true;
+
+          // A reset just after the field start may reach the core before or
+          // after its field change, so the references may or may not count.
+          if (w.begin > f.start && w.begin <= f.start + kMargin)
+            plan.clears_flexible = true;
+
+          // The field being captured is broken. Its rows whose lines were not
+          // all committed before the reset are written invalid, which leaves
+          // BROKEN open because an SDRAM reset is neither a raster violation
+          // nor a clock loss. A reset in the blanking after the last active
+          // line may or may not end the field before its field end word.
+          uint64_t slack = static_cast<uint64_t>(kCaptureSlackLines * line_ps);
+          if (f.start + kMargin < w.begin && end > w.begin) {
+            uint64_t last_line = plan.row_ready[rows - 1];
+            if (last_line != kNever && last_line + slack < w.begin) {
+              plan.commit_flexible = true;
+            } else {
+              field.committed = false;
+              plan.commit_flexible = false;
+            }
+            for (int k = 0; k <= rows; ++k) {
+              uint64_t ready = plan.row_ready[k];
+              if (k < rows && ready != kNever && ready + slack < w.begin)
+                continue;
+              if (k == rows && plan.commit_flexible)
+                continue;
+              auto& rule = plan.rows[k];
+              rule.invalid_ok = true;
+              rule.rule = "rst_sdram, the field being captured is broken";
+            }
+          }
+
+          // A field that starts around the reset may already be the one being
+          // estimated, and then none of its rows is finished.
+          if (f.start + kMargin >= w.begin && f.start <= w_end + kMargin)
+            for (int k = 0; k <= rows; ++k) {
+              auto& rule = plan.rows[k];
+              rule.invalid_ok = true;
+              rule.rule = "rst_sdram, the field being estimated has its rows written invalid";
+            }
+
+          // Rows not finished at the reset are written invalid, and a field
+          // that starts while the controller initializes may lose lines until
+          // it is back.
+          for (int k = 0; k <= rows; ++k) {
+            bool straddles = f.start + kMargin < w.begin ? row_overlaps(k, w.begin, w_end + kMargin)
+                                                         : f.start <= recovered && row_overlaps(k, w.begin, recovered + slack);
+            if (!straddles)
+              continue;
+            auto& rule = plan.rows[k];
+            rule.drop_ok = rule.invalid_ok = rule.cut_ok = true;
+            rule.rule = "rst_sdram, rows not finished are written invalid";
+          }
           break;
         }
         case kUsbDomain:
-          if (f.start + 3 * field_period >= w.begin && f.start <= w_end + kMargin)
-            plan.drop_ok = true;
+          // the readout FIFO is emptied; checked against the host's read times
           break;
       }
     }
@@ -1143,6 +1665,70 @@ void Testbench::check_memory_map(const std::vector<FieldPlan>& plans) {
        " recent fields and " + std::to_string(found_packets) + " recent packets found where the map puts them");
 }
 
+// LATENCY AT THE PORT
+// The last byte of a field's verdict leaves on a rising usb_clk edge with
+// usb_wr_n and usb_txe_n low; it must do so before field n+2 starts at the input.
+void Testbench::report_latency(const std::vector<FieldPlan>& plans, const CheckResult& result) {
+  const auto& packets = usb_.parser.packets;
+  const auto& fields = source_->fields;
+  double row_max = 0, row_sum = 0;
+  int row_count = 0;
+  std::vector<int> verdict(plans.size(), -1);
+  for (const auto& m : result.matches) {
+    if (m.row == 127)
+      verdict[m.plan] = m.packet;
+    const FieldPlan& plan = plans[m.plan];
+    int k = m.row == 127 ? static_cast<int>(plan.row_ready.size()) - 1 : m.row;
+    if (!m.exact || k < 0 || k >= static_cast<int>(plan.row_ready.size()) || plan.row_ready[k] == kNever)
+      continue;
+    double latency = (static_cast<double>(packets[m.packet].first_byte) - static_cast<double>(plan.row_ready[k])) / kUs;
+    row_max = std::max(row_max, latency);
+    row_sum += latency;
+    ++row_count;
+  }
+  if (row_count) {
+    char text[200];
+    std::snprintf(text, sizeof text, "row latency, last line in to first byte out: mean %.1f us, max %.1f us over %d packets (bound for reset tolerances %.0f us)",
+                  row_sum / row_count, row_max, row_count, row_latency_ / 1e6);
+    note(text);
+  }
+
+  double smallest = 1e30;
+  int counted = 0;
+  for (size_t i = 0; i + 2 < fields.size() && i < plans.size(); ++i) {
+    const FieldPlan& plan = plans[i];
+    if (plan.absent || plan.may_be_absent || plan.tail)
+      continue;
+    uint64_t limit = fields[i + 2].start;
+    if (verdict[i] < 0) {
+      if (check_latency_)
+        error(limit, "verdict of source field " + std::to_string(plan.source_index) + " not out when field " +
+                         std::to_string(fields[i + 2].index) + " started");
+      continue;
+    }
+    uint64_t out = packets[verdict[i]].last_byte;
+    double margin = (static_cast<double>(limit) - static_cast<double>(out)) / kUs;
+    smallest = std::min(smallest, margin);
+    ++counted;
+    if (check_latency_) {
+      char text[200];
+      std::snprintf(text, sizeof text, "source field %d: verdict last byte at %.3f us, field %d starts at %.3f us, margin %.3f us",
+                    plan.source_index, out / 1e6, fields[i + 2].index, limit / 1e6, margin);
+      note(text);
+    }
+    if (check_latency_ && out >= limit)
+      error(out, "verdict of source field " + std::to_string(plan.source_index) + " left the port after field " +
+                     std::to_string(fields[i + 2].index) + " started");
+  }
+  if (check_latency_ && counted == 0)
+    error(now_, "no field's verdict could be timed against the start of field n+2");
+  if (counted) {
+    char text[160];
+    std::snprintf(text, sizeof text, "verdict out before field n+2 starts: minimum margin %.3f us over %d fields", smallest, counted);
+    note(text);
+  }
+}
+
 // MAIN LOOP
 int Testbench::run() {
   top_->clk_osc = 0;
@@ -1186,6 +1772,9 @@ int Testbench::run() {
 
     bool osc_rise = false, usb_rise = false, drive_changed = false;
     if (usb_restart_ == t) {
+      take_trace_packets(t);
+      dumps_.link_reset(t, usb_.parser.inside_item(0xD3));
+      link_resets_.push_back(t);
       uint64_t taken = usb_.bytes_taken();
       usb_.link_reset(t);
       for (auto& r : requests_)
@@ -1262,8 +1851,10 @@ int Testbench::run() {
 
     // USB pins
     usb_.check_bus(t, after.oe_n, after.usb_d);
-    if (usb_rise)
+    if (usb_rise) {
+      take_trace_packets(t);
       process_responses(t);
+    }
 
     if (osc_rise) {
       if (!button_) {
@@ -1334,9 +1925,12 @@ int Testbench::finish() {
     check_memory_map(plans);
   CheckOptions check_options;
   check_options.check_lost = check_lost_;
-  for (const auto& w : windows_)
+  for (const auto& w : windows_) {
     if (w.domain == kSdramDomain && w.what != "power-up")
       check_options.ring_resets.push_back(RingReset{w.begin, w.end == kNever ? now_ : w.end});
+    if (w.domain == kUsbDomain && w.what != "power-up")
+      check_options.readout_resets.push_back(RingReset{w.begin, w.end == kNever ? now_ : w.end});
+  }
   check_options.corrupt_expected = options_.corrupt_expected;
   check_options.corrupt_first_exact = options_.corrupt_first_exact;
   if (!options_.dump.empty()) {
@@ -1358,8 +1952,10 @@ int Testbench::finish() {
     ++result.errors, result.messages.push_back("no vector packet was compared equal, so the check did not run");
   if (expect_matches_ && result.valid_words == 0)
     ++result.errors, result.messages.push_back("no matched block came back, so the matching was never checked");
+  report_latency(plans, result);
+  check_traces(result);
 
-  int total = errors_ + sdram_->errors() + usb_.errors() + result.errors;
+  int total = errors_ + sdram_->errors() + usb_.errors() + result.errors + dumps_.errors();
   std::ostringstream out;
   out << "scenario " << scenario_.name << " at " << at(now_) << "\n";
   out << "  source: " << source_->fields.size() << " fields started, " << source_->samples_sent() << " samples\n";
@@ -1391,6 +1987,7 @@ int Testbench::finish() {
   if (usb_.parser.errors())
     for (const auto& line : usb_.parser.messages())
       out << "    " << line << "\n";
+  list("trace framing", dumps_.errors(), dumps_.messages);
   list("vector check", result.errors, result.messages);
   out << (total == 0 ? "PASS " : "FAIL ") << scenario_.name;
   if (total)

@@ -12,6 +12,7 @@
 #include "pattern.h"
 #include "scenario.h"
 #include "sdram_model.h"
+#include "trace_check.h"
 #include "usb_host.h"
 #include "video_source.h"
 
@@ -29,6 +30,8 @@ struct Options {
   std::string report;
   int corrupt_expected = -1;
   bool corrupt_first_exact = false;
+  int corrupt_trace_word = -1;    // self-test: flip this bit of this word of the middle entry of every dump
+  int corrupt_trace_bit = 0;
   bool verbose = false;
   std::string dump;               // prefix of packet files: PREFIX.expected and PREFIX.received
   std::string trace;              // FST file, for a build with TRACE=1
@@ -53,6 +56,13 @@ struct Request {
   uint32_t expect_data = 0;
   uint32_t mask = 0xFFFFFFFFu;
   int expect_status = -1;         // -1: 0, or 0/1/3 near a reset of its domain
+  bool strict_status = false;     // expect_status alone, also near a reset
+  uint64_t within = 0;            // answer due this long after the last byte was taken, 0 for no limit
+  uint64_t taken_at = kNever;     // last byte read by the device
+  bool check_differs = false;     // the masked data must differ from differs_data
+  uint32_t differs_data = 0;
+  bool check_range = false;       // the masked data must lie in [range_low, range_high]
+  uint32_t range_low = 0, range_high = 0xFFFFFFFFu;
   bool may_be_lost = false;
   int burst = -1;
   std::string note;
@@ -107,9 +117,15 @@ class Testbench {
   bool resets_seen() const;
   void check_bursts();
 
+  // trace unit
+  std::function<bool(uint64_t)> make_trace_step(const Command& command);
+  void take_trace_packets(uint64_t t);
+  void check_traces(const CheckResult& result);
+
   // results
   std::vector<FieldPlan> build_plans();
   void check_memory_map(const std::vector<FieldPlan>& plans);
+  void report_latency(const std::vector<FieldPlan>& plans, const CheckResult& result);
   me::Config config_at(uint64_t t) const;
   int generation_at(uint64_t t) const;
   void error(uint64_t t, const std::string& text);
@@ -134,6 +150,9 @@ class Testbench {
   me::Config config_;             // full configuration the host loads
   me::Config register_config_;    // as the registers hold it now
   bool check_lost_ = false;
+  bool check_latency_ = false;
+  uint64_t row_latency_ = 0;
+  std::vector<std::pair<uint64_t, uint64_t>> pauses_;
   bool check_map_ = false;
   bool expect_matches_ = true;
   uint64_t time_limit_ = 5000 * kUs;
@@ -170,6 +189,23 @@ class Testbench {
   bool link_reset_seen_ = false;
   uint64_t last_status_packets_ = 0;
   std::vector<std::pair<std::string, uint32_t>> statistics_;
+
+  // trace dumps and what each scenario expects of them
+  struct TraceExpectation {
+    int dump = -1;
+    int line = 0;
+    std::vector<std::string> words;
+  };
+  TraceAssembler dumps_;
+  size_t packets_seen_ = 0;
+  size_t requests_taken_ = 0;
+  TraceArm staged_arm_;
+  std::vector<TraceArm> arms_;
+  std::vector<TraceExpectation> trace_expectations_;
+  std::vector<uint64_t> link_resets_;
+  size_t dumps_at_request_ = 0;
+  long trace_mark_ = -1;          // dumps seen at trace_mark, checked by the next trace_none
+  bool stream_enable_ = false;
 
   int errors_ = 0;
   std::vector<std::string> messages_;

@@ -32,6 +32,8 @@ class StreamParser {
   void resynchronize(uint64_t t);
   bool idle() const { return state_ == kType; }
   bool inside_packet(size_t bytes) const { return state_ == kPacketBody && item_.size() >= bytes; }
+  bool inside_packet(int type, size_t bytes) const { return inside_packet(bytes) && type_ == type; }
+  bool inside_item(int type) const { return state_ != kType && type_ == type; }
 
   std::vector<Response> responses;
   std::vector<DevicePacket> packets;

@@ -21,22 +21,29 @@ endef
 
 $(eval $(call model,32,7))
 $(eval $(call model,34,8))
+$(eval $(call model,23,7))
 
-MODELS := $(BUILD)/m32/tb_window $(BUILD)/m34/tb_window
+MODELS := $(BUILD)/m32/tb_window $(BUILD)/m34/tb_window $(BUILD)/m23/tb_window
 
-.PHONY: all test selftest clean
+.PHONY: all test selftest knobs clean
 
 all: $(MODELS)
 
-# A model that does not build is removed, so its cases fail rather than run stale
+# A model that does not build is removed, so its cases fail rather than run stale.
+# Cases listed in the known misses must fail and every other must pass.
 test:
 	@for model in $(MODELS); do $(MAKE) --no-print-directory $$model || rm -f $$model; done
-	./run_cases.sh $(BUILD) ../../tests/cases/window_cases.txt
+	../../tools/expect_misses.sh window bash -c '$(CURDIR)/run_cases.sh $(abspath $(BUILD)) \
+	  $(abspath ../../tests/cases/window_cases.txt); $(CURDIR)/window_depth.sh'
 
 # Every check must fail on its planted fault
 selftest:
 	@for model in $(MODELS); do $(MAKE) --no-print-directory $$model || rm -f $$model; done
 	./selftest.sh $(BUILD) ../../tests/cases/window_selftest.txt
+
+# Every knob that breaks an ordering rule must make its case fail (outside CI)
+knobs:
+	./run_knobs.sh $(abspath $(BUILD))/knobs ../../tests/cases/window_knobs.txt ../../tests/cases/window_cases.txt
 
 clean:
 	rm -rf $(BUILD)

@@ -35,12 +35,14 @@ constexpr uint64_t kStallLimit = 40000;    // clk_core cycles without progress
 const std::vector<std::string> kCheckNames = {
     "core read",      "ram write",    "unfilled slot", "refill rule",    "line in use",
     "lines written step", "lines written early", "restart hold", "event order", "field commit",
-    "sdram map",      "sdram protocol", "capture fifo", "deadlock",       "finish"};
+    "sdram map",      "sdram protocol", "capture fifo", "deadlock",       "finish",
+    "done sees zero", "values seen",    "lowest hold",  "refill gate",  "lines written rate"};
 
 const std::vector<std::string> kBugs = {
     "read-ram-off", "early-start",   "corrupt-write", "release-ahead", "lines-jump",
     "counter-ahead", "restart-glitch", "drop-event",   "drop-last-word", "bank-swap",
-    "skip-active",  "unfill-claim",  "small-fifo",    "short-limit",   "hold-release"};
+    "skip-active",  "unfill-claim",  "small-fifo",    "short-limit",   "hold-release",
+    "written-late", "lowest-double-step", "lowest-late", "gate-low", "fast-count"};
 
 int floor_div(int value, int divisor) { return value >= 0 ? value / divisor : -((-value + divisor - 1) / divisor); }
 
@@ -61,6 +63,14 @@ struct Options {
   std::string bug;
   uint64_t limit = 0;           // clk_sdram cycles, derived when zero
   bool verbose = false;
+  bool core_sweep = false;      // clk_core period swept from 2.0 to 3.0 clk_sdram periods
+  int written_delay = 0;        // extra clk_core cycles on the lines written crossing
+  int lowest_delay = 0;         // extra clk_sdram cycles on the lowest needed crossing
+  bool skew = false;            // changed bits of both crossings may land one edge late
+  int hold_row0 = 0;            // clk_core cycles row 0 is held, zero for the reader's own time
+  bool check_rate = false;      // lines written changes at most once per clk_core period
+  std::string expect_fail;      // check that must fail, every other must pass
+  std::string allow_fail;       // check whose failure follows from the expected one
 };
 
 void usage() {
@@ -68,7 +78,10 @@ void usage() {
       "tb_window [--fields N] [--width W] [--height H] [--blank-lines N] [--line-period CYCLES]\n"
       "          [--seed S] [--reader normal|slow|fast|mixed] [--release line|row] [--ready line|row]\n"
       "          [--roles rotate|keep] [--read-latency N] [--expect-deadlock-row K]\n"
-      "          [--limit CYCLES] [--bug NAME] [--verbose] [--list-checks] [--list-bugs]\n");
+      "          [--limit CYCLES] [--bug NAME] [--verbose] [--list-checks] [--list-bugs]\n"
+      "          [--core-sweep] [--written-delay N] [--lowest-delay N] [--skew] [--hold-row0 CYCLES]\n"
+      "          [--check-rate]\n"
+      "          [--expect-fail CHECK] [--allow-fail CHECK]\n");
 }
 
 bool parse(int argc, char** argv, Options& options) {
@@ -96,6 +109,14 @@ bool parse(int argc, char** argv, Options& options) {
     else if (option == "--limit") options.limit = std::stoull(value());
     else if (option == "--bug") options.bug = value();
     else if (option == "--verbose") options.verbose = true;
+    else if (option == "--core-sweep") options.core_sweep = true;
+    else if (option == "--written-delay") options.written_delay = std::stoi(value());
+    else if (option == "--lowest-delay") options.lowest_delay = std::stoi(value());
+    else if (option == "--skew") options.skew = true;
+    else if (option == "--hold-row0") options.hold_row0 = std::stoi(value());
+    else if (option == "--check-rate") options.check_rate = true;
+    else if (option == "--expect-fail") options.expect_fail = value();
+    else if (option == "--allow-fail") options.allow_fail = value();
     else if (option == "--list-checks") {
       for (const auto& name : kCheckNames) std::printf("%s\n", name.c_str());
       std::exit(0);
@@ -111,6 +132,22 @@ bool parse(int argc, char** argv, Options& options) {
     std::fprintf(stderr, "unknown bug %s\n", options.bug.c_str());
     return false;
   }
+  if (options.written_delay < 0 || options.written_delay > 31 || options.lowest_delay < 0 ||
+      options.lowest_delay > 31) {
+    std::fprintf(stderr, "crossing delays run from 0 to 31 cycles\n");
+    return false;
+  }
+  // faults that work through the crossing options
+  if (options.bug == "written-late") options.written_delay = 10;
+  if (options.bug == "lowest-late") options.lowest_delay = 30;
+  if (options.bug == "lowest-double-step") options.skew = true;
+  if (options.bug == "fast-count") options.check_rate = true;
+
+  for (const std::string& name : {options.expect_fail, options.allow_fail})
+    if (!name.empty() && std::find(kCheckNames.begin(), kCheckNames.end(), name) == kCheckNames.end()) {
+      std::fprintf(stderr, "unknown check %s\n", name.c_str());
+      return false;
+    }
   if (options.reader != "normal" && options.reader != "slow" && options.reader != "fast" && options.reader != "mixed") {
     std::fprintf(stderr, "unknown reader %s\n", options.reader.c_str());
     return false;
@@ -122,6 +159,37 @@ bool parse(int argc, char** argv, Options& options) {
   }
   return true;
 }
+
+std::vector<std::string> enabled_checks(const Options& options) {
+  std::vector<std::string> names;
+  for (const auto& name : kCheckNames)
+    if ((name != "refill gate" || options.hold_row0 > 0) && (name != "lines written rate" || options.check_rate))
+      names.push_back(name);
+  return names;
+}
+
+// Values a counter bus held, with the time each one appeared
+class BusHistory {
+ public:
+  void record(uint64_t time, uint64_t bus) {
+    if (!changes_.empty() && changes_.back().second == bus) return;
+    changes_.push_back({time, bus});
+    while (changes_.size() > 2 && changes_[1].first + kKeep < time) changes_.pop_front();
+  }
+
+  // true when the slot's field held value at some time from since on
+  bool held(int slot, uint32_t value, uint64_t since) const {
+    for (size_t k = 0; k < changes_.size(); k++) {
+      uint64_t end = k + 1 < changes_.size() ? changes_[k + 1].first : UINT64_MAX;
+      if (end > since && counter_field(changes_[k].second, slot) == value) return true;
+    }
+    return false;
+  }
+
+ private:
+  static constexpr uint64_t kKeep = 4000000;   // ps
+  std::deque<std::pair<uint64_t, uint64_t>> changes_;
+};
 
 // TESTBENCH
 class Testbench {
@@ -170,6 +238,7 @@ class Testbench {
   int lowest_for(int slot, int row) const;
   bool row_ready(int row, std::string& missing) const;
   void read_row(int row, const char* when);
+  void check_gate();
   uint64_t window_command_word() const;
   std::string window_state() const;
   void deadlock(const std::string& reason);
@@ -247,13 +316,23 @@ class Testbench {
   uint64_t this_wait_ = 0;
   int rows_done_ = 0;
   bool deadlocked_ = false;
+  bool lowest_jump_ = false;       // row 0 jump made, command not yet at the field memory
   int deadlock_row_ = -1;
   int deadlock_field_ = -1;
+
+  // crossings
+  BusHistory written_history_;
+  BusHistory lowest_history_;
+  uint64_t core_period_ = kCorePeriod;
+  uint64_t written_bits_ = 0;      // late-bit masks for the next edge
+  uint64_t lowest_bits_ = 0;
+  uint64_t last_change_[kSlots] = {0, 0, 0};   // ps
+  void check_seen(const BusHistory& history, uint64_t bus, uint64_t window, const char* name);
 };
 
 Testbench::Testbench(const Options& options)
     : options_(options),
-      checks_(kCheckNames),
+      checks_(enabled_checks(options)),
       sdram_(checks_, options.fields, options.width, options.height, options.read_latency),
       top_(new Vtb_window_top{&context_}),
       random_(options.seed) {
@@ -334,6 +413,18 @@ void Testbench::window_command_edge() {
   if (restart_) checks_.fail("event order", sdram_cycle_, "window command before the last one was reported done");
 
   commands_++;
+  lowest_jump_ = false;
+  for (int slot = 0; slot < kSlots; slot++) {
+    uint32_t seen = from_gray(counter_field(top_->lowest_needed_port, slot));
+    if (seen != lowest_[slot]) {
+      char text[160];
+      std::snprintf(text, sizeof text, "window command %d arrives with lowest needed %u in slot %d, row 0 value %u",
+                    commands_, seen, slot, lowest_[slot]);
+      checks_.fail("lowest hold", sdram_cycle_, text);
+    } else {
+      checks_.pass("lowest hold");
+    }
+  }
   bool claimed = false;
   for (int slot = 0; slot < kSlots; slot++) {
     previous_[slot] = assignment_[slot];
@@ -477,6 +568,7 @@ void Testbench::lines_written_edge() {
     if (options_.bug == "lines-jump" && !restart_ && gray != last_gray_[slot] && ++counter_changes_ == 60)
       gray = to_gray(from_gray(gray) + 1);
     all_zero = all_zero && gray == 0;
+    if (restart_) last_change_[slot] = 0;
     uint32_t before = from_gray(last_gray_[slot]);
     uint32_t after = from_gray(gray);
 
@@ -490,6 +582,21 @@ void Testbench::lines_written_edge() {
         checks_.fail("lines written step", sdram_cycle_, text);
       } else {
         checks_.pass("lines written step");
+      }
+
+      // Two steps within one clk_core period can reach the core as a value never held.
+      if (options_.check_rate) {
+        uint64_t now = context_.time();
+        uint64_t apart = now - last_change_[slot];
+        if (options_.bug == "fast-count" && after == 40) apart = kSdramPeriod;
+        if (last_change_[slot] && apart < core_period_) {
+          std::snprintf(text, sizeof text, "slot %d lines written went to %u only %llu ps after its last step", slot,
+                        after, (unsigned long long)apart);
+          checks_.fail("lines written rate", sdram_cycle_, text);
+        } else {
+          checks_.pass("lines written rate");
+        }
+        last_change_[slot] = now;
       }
 
       // Every line up to the one counted must be in the RAMs now
@@ -517,6 +624,28 @@ void Testbench::lines_written_edge() {
   uint64_t needed = top_->lowest_needed_port;
   for (int slot = 0; slot < kSlots; slot++)
     rule_limit_[slot] = std::max(rule_limit_[slot], from_gray(counter_field(needed, slot)));
+
+  // The jump to row 0 may be caught in mid-change until the command arrives.
+  if (!lowest_jump_ && core_cycle_ > 20)
+    check_seen(lowest_history_, needed, (options_.lowest_delay + 6) * kSdramPeriod + 2 * core_period_,
+               "lowest needed at the field memory");
+}
+
+// A value on a synchronized bus must be one that its source held a moment ago.
+void Testbench::check_seen(const BusHistory& history, uint64_t bus, uint64_t window, const char* name) {
+  uint64_t now = context_.time();
+  uint64_t since = now > window ? now - window : 0;
+  for (int slot = 0; slot < kSlots; slot++) {
+    uint32_t value = counter_field(bus, slot);
+    if (history.held(slot, value, since)) {
+      checks_.pass("values seen");
+      continue;
+    }
+    char text[200];
+    std::snprintf(text, sizeof text, "%s of slot %d shows %u (Gray %03x), a value its source never held", name, slot,
+                  from_gray(value), value);
+    checks_.fail("values seen", sdram_cycle_, text);
+  }
 }
 
 // EVENTS AT THE FIELD MEMORY PORT
@@ -637,8 +766,11 @@ void Testbench::sdram_edge() {
 
   top_->clk_sdram = 1;
   top_->eval();
+  written_history_.record(context_.time(), top_->lines_written_gray);
 
   top_->rst_sdram_n = sdram_cycle_ > 20;
+  top_->lowest_late_bits = options_.skew ? (uint64_t(random_()) << 1 ^ uint64_t(random_()) << 20) & 0x1FFFFFFFFull : 0;
+  top_->lowest_delay = options_.lowest_delay;
   fifo_presented_ = !fifo_.empty() && fifo_.front().second <= sdram_cycle_;
   top_->capture_empty = !fifo_presented_;
   top_->capture_data = fifo_presented_ ? fifo_.front().first : 0;
@@ -719,6 +851,26 @@ void Testbench::read_row(int row, const char* when) {
   checks_.pass("core read");
 }
 
+// With row 0 held, each filled slot stops exactly at the last line the gate
+// allows, line lowest needed + M - 17.
+void Testbench::check_gate() {
+  for (int slot = 0; slot < kSlots; slot++) {
+    if (!slot_filled_[slot]) continue;
+    uint32_t lowest = lowest_[slot];
+    if (options_.bug == "gate-low" && slot != role_slot_[Current]) lowest--;
+    int expected = std::min(int(lowest) + M, last_line_ + 17);
+    int have = int(core_lines_written(slot));
+    char text[200];
+    if (have != expected) {
+      std::snprintf(text, sizeof text, "field %d slot %d stops at line %d while row 0 is held, the gate is at line %d",
+                    field_, slot, have - 17, expected - 17);
+      checks_.fail("refill gate", sdram_cycle_, text);
+    } else {
+      checks_.pass("refill gate");
+    }
+  }
+}
+
 uint64_t Testbench::window_command_word() const {
   uint64_t word = (uint64_t(options_.height) << 24) | (uint64_t(options_.width) << 34);
   for (int slot = 0; slot < kSlots; slot++) {
@@ -759,11 +911,24 @@ void Testbench::core_event(uint32_t word) {
     core_ring_.push_back((word >> 26) & 7);
   } else if (kind == 4) {
     done_seen_ = true;
+    uint64_t bus = top_->lines_written_core;
+    if (bus != 0) {
+      char text[200];
+      std::snprintf(text, sizeof text, "done event taken while the core sees lines written %u %u %u",
+                    from_gray(counter_field(bus, 0)), from_gray(counter_field(bus, 1)),
+                    from_gray(counter_field(bus, 2)));
+      checks_.fail("done sees zero", sdram_cycle_, text);
+    } else {
+      checks_.pass("done sees zero");
+    }
   }
 }
 
 void Testbench::core_step() {
   bool progress = false;
+  if (state_ == State::WaitRow || state_ == State::Match || state_ == State::Advance)
+    check_seen(written_history_, top_->lines_written_core,
+               (options_.written_delay + 6) * core_period_ + 2 * kSdramPeriod, "lines written at the core");
   if (top_->core_event_valid) {
     core_event(top_->core_event_word);
     progress = true;
@@ -789,6 +954,7 @@ void Testbench::core_step() {
         lowest_[slot] = lowest_for(slot, 0);
       }
       countdown_ = 8;
+      lowest_jump_ = true;
       state_ = State::Change;
       if (options_.verbose)
         std::printf("core %llu: field %d, current slot %d\n", (unsigned long long)core_cycle_, field_,
@@ -836,6 +1002,7 @@ void Testbench::core_step() {
       read_row(row_, "row start");
       std::uniform_int_distribution<int> cycles(shortest_match_, longest_match_);
       countdown_ = cycles(random_);
+      if (row_ == 0 && options_.hold_row0 > 0) countdown_ = options_.hold_row0;
       state_ = State::Match;
       break;
     }
@@ -843,6 +1010,7 @@ void Testbench::core_step() {
     case State::Match:
       progress = true;
       if (--countdown_ > 0) break;
+      if (row_ == 0 && options_.hold_row0 > 0) check_gate();
       read_row(row_, "row end");
       rows_done_++;
       if (row_ == block_rows_ - 1) {
@@ -858,6 +1026,7 @@ void Testbench::core_step() {
       bool settled = true;
       for (int slot = 0; slot < kSlots; slot++) {
         if (lowest_[slot] < target_[slot]) lowest_[slot]++;
+        if (options_.bug == "lowest-double-step" && lowest_[slot] < target_[slot]) lowest_[slot]++;
         settled = settled && lowest_[slot] == target_[slot];
       }
       if (settled) {
@@ -896,6 +1065,9 @@ void Testbench::core_edge() {
   uint64_t needed = 0;
   for (int slot = 0; slot < kSlots; slot++) needed |= uint64_t(to_gray(lowest_[slot])) << (11 * slot);
   top_->lowest_needed_core = needed;
+  lowest_history_.record(context_.time(), needed);
+  top_->written_late_bits = options_.skew ? (uint64_t(random_()) << 1 ^ uint64_t(random_()) << 20) & 0x1FFFFFFFFull : 0;
+  top_->written_delay = options_.written_delay;
   top_->cmd_valid = command_valid_;
   top_->cmd = command_word_;
   top_->eval();
@@ -924,7 +1096,13 @@ bool Testbench::run() {
       sdram_rise += kSdramPeriod;
     } else if (now == core_rise) {
       core_edge();
-      core_rise += kCorePeriod;
+      if (options_.core_sweep) {
+        // 2.0 to 3.0 clk_sdram periods in steps of 0.1, one step per 500 clk_core cycles
+        int step = int(core_cycle_ / 500 % 20);
+        core_period_ = kSdramPeriod * (20 + (step <= 10 ? step : 20 - step)) / 10;
+      }
+      core_fall = core_rise + core_period_ / 2;
+      core_rise += core_period_;
     } else if (now == sdram_fall) {
       top_->clk_sdram = 0;
       top_->eval();
@@ -932,7 +1110,7 @@ bool Testbench::run() {
     } else {
       top_->clk_core = 0;
       top_->eval();
-      core_fall += kCorePeriod;
+      core_fall = UINT64_MAX;
     }
 
     // Run on after the last row until every capture event is in
@@ -960,6 +1138,13 @@ bool Testbench::run() {
       checks_.fail("event order", sdram_cycle_, text);
     }
     if (restart_) checks_.fail("event order", sdram_cycle_, "last window command never reported done");
+  }
+
+  if (!options_.expect_fail.empty()) {
+    bool failed = checks_.failed(options_.expect_fail);
+    checks_.settle(options_.expect_fail, failed, failed ? "failed as expected" : "expected to fail but passed");
+    if (failed && !options_.allow_fail.empty() && checks_.failed(options_.allow_fail))
+      checks_.settle(options_.allow_fail, true, "failure allowed after the expected one");
   }
 
   if (options_.expect_deadlock_row >= 0) {

@@ -38,6 +38,10 @@ module tb_window_top #(
   input  wire [32:0]  lowest_needed_core,   // core register
   output wire [32:0]  lowest_needed_port,   // synchronized to clk_sdram
   input  wire [10:0]  lowest_needed_skew,   // added at the field memory input, zero except in the selftest
+  input  wire [32:0]  written_late_bits,    // bits taken one edge late at the core side
+  input  wire [32:0]  lowest_late_bits,     // bits taken one edge late at the field memory side
+  input  wire [4:0]   written_delay,        // extra clk_core cycles on lines written
+  input  wire [4:0]   lowest_delay,         // extra clk_sdram cycles on lowest needed
 
   // WINDOW COMMAND
   input  wire         cmd_valid,
@@ -55,11 +59,42 @@ module tb_window_top #(
 );
 
   // COUNTER CROSSINGS
+  wire [32:0] written_synced;
+  wire [32:0] lowest_synced;
+
   me_sync #(.WIDTH(33)) u_lines_written_sync (
-    .clk(clk_core), .rst_n(rst_core_n), .d(lines_written_gray), .q(lines_written_core));
+    .clk(clk_core), .rst_n(rst_core_n), .d(lines_written_gray), .q(written_synced));
 
   me_sync #(.WIDTH(33)) u_lowest_needed_sync (
-    .clk(clk_sdram), .rst_n(rst_sdram_n), .d(lowest_needed_core), .q(lowest_needed_port));
+    .clk(clk_sdram), .rst_n(rst_sdram_n), .d(lowest_needed_core), .q(lowest_synced));
+
+  // SKEW AND DELAY OF THE CROSSINGS
+  // A changed bit named in the late mask keeps its old value for one more
+  // edge, as a synchronizer that resolves one bit a cycle late would show.
+  reg [32:0] written_before, lowest_before;
+  reg [32:0] written_line [0:31];
+  reg [32:0] lowest_line  [0:31];
+  integer    tap;
+
+  wire [32:0] written_skewed = written_synced ^ ((written_synced ^ written_before) & written_late_bits);
+  wire [32:0] lowest_skewed  = lowest_synced ^ ((lowest_synced ^ lowest_before) & lowest_late_bits);
+
+  always @(posedge clk_core) begin
+    written_before <= written_synced;
+    written_line[0] <= written_skewed;
+    for (tap = 1; tap < 32; tap = tap + 1)
+      written_line[tap] <= written_line[tap - 1];
+  end
+
+  always @(posedge clk_sdram) begin
+    lowest_before <= lowest_synced;
+    lowest_line[0] <= lowest_skewed;
+    for (tap = 1; tap < 32; tap = tap + 1)
+      lowest_line[tap] <= lowest_line[tap - 1];
+  end
+
+  assign lines_written_core = (written_delay == 5'd0) ? written_skewed : written_line[written_delay - 5'd1];
+  assign lowest_needed_port = (lowest_delay == 5'd0) ? lowest_skewed : lowest_line[lowest_delay - 5'd1];
 
   function [10:0] gray_add;
     input [10:0] gray;
@@ -97,7 +132,7 @@ module tb_window_top #(
   wire        readout_wr_en;
   wire [35:0] readout_data;
   wire        mem_rsp_valid;
-  wire [31:0] mem_rsp;
+  wire [35:0] mem_rsp;
   wire [31:0] ring_status;
 
   me_fieldmem #(.V(V), .M(M)) u_dut (
@@ -117,6 +152,7 @@ module tb_window_top #(
     .capture_data       (capture_data),
     .capture_empty      (capture_empty),
     .capture_rd_en      (capture_rd_en),
+    .capture_level      (12'd0),
     .video_in_reset     (1'b0),
     .lw_en              (lw_en),
     .lw_ram             (lw_ram),
@@ -138,7 +174,7 @@ module tb_window_top #(
     .usb_in_reset       (1'b0),
     .ring_freeze        (1'b0),
     .mem_req_valid      (1'b0),
-    .mem_req            (56'd0),
+    .mem_req            (61'd0),
     .mem_rsp_valid      (mem_rsp_valid),
     .mem_rsp            (mem_rsp),
     .mem_rsp_ready      (1'b1),

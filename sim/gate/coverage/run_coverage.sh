@@ -17,7 +17,7 @@ tb=$root/sim/tb
 model=$root/model
 rtl=$(find "$root/rtl" -name '*.v' -not -path '*/cells/asic/*' | sort)
 prims=$(ls "$root"/sim/prims/*.v)
-common="sdram_model.cpp usb_host.cpp video_source.cpp pattern.cpp checker.cpp scenario.cpp"
+common="sdram_model.cpp usb_host.cpp video_source.cpp pattern.cpp checker.cpp scenario.cpp trace_check.cpp"
 model_sources="$model/me_model.cpp $model/me_coef.cpp $model/me_io.cpp"
 
 # BUILD

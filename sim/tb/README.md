@@ -122,20 +122,31 @@ configuration in force at each field start and aligns the expected packets
 with the received ones by SEQ and ROW. Every word must be equal, with LOST
 masked unless the scenario checks it.
 
-A reset leaves some outcomes open, so some fields are flexible:
+A reset leaves some outcomes open, but only for the block rows whose timing
+straddles it. A row is ready when its last line has arrived at the input (the
+EAV that ends line min(8k+7, H-1)); it cannot be estimated earlier, and it has
+left the core one block row period plus 10 us later at the latest, because
+the core keeps up with the rows. The verdict shares the last row's times. A
+soft reset lasts from the moment the host queues the SOFT_RESET write to 64
+clk_usb cycles plus 2 us after its response. Every other row must be equal:
 
-| Event | Fields | Allowed |
+| Event | Rows | Allowed |
 |---|---|---|
-| SDRAM domain reset | from two fields before it up to the first field after the controller loaded its mode register again | packets missing, cut short and completed with zeros, or all-invalid (same identity, VALID and SINGLE clear, zero words), lines committed or not |
+| SDRAM domain reset | rows of a field started before it whose estimation window overlaps the reset | missing, cut short and completed with zeros, or all-invalid (same identity, VALID and SINGLE clear, zero words) |
+| SDRAM domain reset | rows of the field being captured that were not ready 2 lines before the reset, and its verdict | all-invalid (BROKEN open), verdict not committed; a reset in the blanking after the last active line leaves the verdict committed or not |
+| SDRAM domain reset | every row of a field that starts from 2 us before the reset to 2 us after it ends | all-invalid, because its field change may precede the reset; the field may also be absent |
+| SDRAM domain reset | rows of a field started while the controller initializes that are ready before it is back | as the first line |
 | SDRAM domain reset | packets of fields started before the reset ended that the host had not read when it began | missing, because the ring restarts empty; the packet in flight may be completed with zeros |
-| SDRAM domain reset within 2 us of a field start, or still asserted at it | the field after that one | the stored fields' reference status kept or cleared |
-| Core domain reset | from two fields before it to its end | as above; a field starting during the reset may be absent |
+| SDRAM domain reset within 2 us of a field start, or still asserted at it | that field and the next | the stored fields' reference status kept or cleared |
+| Core domain reset | rows of a field started before it whose estimation window overlaps the reset | missing (the ring writer discards a cut packet) |
+| Core domain reset | later rows of such a field | must be missing (the field in progress gives no further packets) |
+| Core domain reset | a field starting within 2 us of the reset | absent, or equal as the first field after it |
 | Video clock start or restart | starting before the capture restart window | absent |
 | Video clock start or restart | starting inside the window | present or absent |
 | Video clock stop | the field it cuts, when the clock stopped within the first 32 samples of a line | the line before may count as cut too |
 | Video soft reset | starting within 20 us after it | present or absent |
 | Video soft reset | the field it cuts | first bad line at any line during the reset, or the next one |
-| USB clock stop | from three fields before it to its end | packets missing or cut |
+| USB clock stop | packets not read when it began, up to its end | missing or cut, because the readout FIFO is emptied |
 | End of run | fields whose next-but-one field had not started 0.5 field before the end | missing at the end |
 
 The capture restart window follows from the clock monitor of the
@@ -149,6 +160,9 @@ takes the first field start after that, so a field whose F edge comes earlier
 is never estimated. At 74.25 MHz the window is 220.4 to 224.6 us after the
 clock starts. Every scenario keeps its F edges at least 12 us outside it, and
 the log names the distance.
+
+Video resets and clock losses give no row freedom beyond the first bad line
+above. An error on a row that had freedom names the rule that gave it.
 
 The checker tries every combination of the open outcomes and reports the one
 with fewest errors, so exact equality is required from the first field after
@@ -173,7 +187,7 @@ Set-up commands act when they are reached and take no time.
 | `pattern pan DX DY [SEED]`, `pattern zoom RATE [SEED]`, `pattern noise [SEED]`, `pattern file PATH` | luma |
 | `drift video\|usb\|osc PPM PERIOD_US [OFFSET_PPM]` | sinusoidal clock drift |
 | `penalties P0 .. P7`, `force_single 0\|1` | configuration loaded by `configure` |
-| `usb_stalls EVERY CYCLES`, `check_lost`, `timeout US`, `sdram_board_delay NS` | run options |
+| `usb_stalls EVERY CYCLES`, `check_lost`, `check_latency`, `timeout US`, `sdram_board_delay NS` | run options |
 | `power_up` | reset button, then wait for the PLL lock and the core and SDRAM domains |
 | `register_test` | reset values, read-only and unmapped registers, a bad opcode |
 | `configure`, `reconfigure` | raster, SETTINGS_APPLY, penalties, CORE_CTRL, coefficients, COEF_COMMIT, read-back, stream enable |
@@ -182,8 +196,15 @@ Set-up commands act when they are reached and take no time.
 | `wait_field K [L]`, `wait_us T`, `wait_packet [BYTES]` | waits, the last one until a vector packet is that far into its words |
 | `host_pause US`, `usb_stop US` | host stops reading, USB clock stops |
 | `soft_reset core\|sdram\|video`, `burst core\|sdram\|usb N` | domain reset, back-to-back accesses across it |
-| `write A D`, `read A [expect D] [mask M] [status S]`, `sync`, `expect_seen BITS` | register access |
+| `write A D`, `read A [expect D] [differs D] [range LOW HIGH] [mask M] [status S] [status_only S] [within US]`, `sync`, `expect_seen BITS` | register access; `differs` and `range` apply to the masked data and need status 0; `status_only` accepts no other status, also near a reset; `within` bounds the time from the request's last byte to its response |
+| `poll A MASK VALUE [US]` | reads A until the masked data equal VALUE, 1 ms by default |
 | `sdram_expect BANK ROW COLUMN VALUE`, `memory_map`, `stats`, `finish [DRAIN_US]` | end checks |
+| `trace_match LOW HIGH VALUE` | data bits LOW to HIGH of the match mask and value for the next arm |
+| `trace_arm GROUP MODE PRE POST COUNT EVENTS [changes]` | writes TRACE_POSITION, TRACE_COUNT, TRACE_EVENTS, the masks and values, then arms; MODE is `immediate`, `match`, `event` or `either` |
+| `trace_stop`, `trace_dump [status S]` | TRACE_CTRL stop; STREAM_CTRL dump start, keeping the stream enable, with `status` accepting that status only |
+| `trace_wait [US]`, `trace_wait_gap`, `wait_trace_packet BYTES` | waits for the end of the dump requested last, for a gap between two of its packets, or for a trace packet that far into its words |
+| `trace_mark`, `trace_none US` | `trace_none` waits US and fails if a trace packet arrived since `trace_mark`, or since its own start without a mark |
+| `trace_expect KEY [VALUES]` | check on the last dump: `entries N`, `trigger I` (-1 for none), `complete`, `early`, `dropped`, `event BIT` and `event_only` of the trigger entry, `seq S` and `block ROW COLUMN` of a group 0 or 1 trigger entry, `group G`, `same_as K` (equal to the dump K before it) |
 
 Most CI scenarios use a 64 x 24 raster of 400 samples per line with fields
 of 30 and 31 lines, about 165 us a field. The long horizontal blanking keeps
@@ -210,24 +231,86 @@ ten fields runs in a few seconds.
 | `tb_reduced_full_lines` | a 64 x 24 field on 1080i line timing, and the top-level self-test |
 | `tb_sdram_read_early`, `tb_sdram_read_late` | read data round trips of 2.9 and 5.9 ns, the ends of the SDRAM budget |
 
+| `tb_sdram_phase_step` | SDRAM_PHASE read-back, twenty steps later make MEM_DATA reads wrong, twenty back make them right |
+| `tb_ring_status` | RING_STATUS high water after capture, clear on read, clear by an SDRAM domain reset |
+| `tb_ordering_broken_rows`, `tb_ordering_core_reset_flush`, `tb_ordering_core_reset_stale_done`, `tb_ordering_sdram_reset_mid_field`, `tb_ordering_vector_cut_packet`, `tb_ordering_vector_reset_framing`, `tb_ordering_vector_ring_full` | the ordering cases of the same names that can be reached from the pins |
+| `tb_trace_block_match` | group 0 on a block address, COUNT 3 from the arm before video and COUNT 1 on a later field sequence, every entry against the model, TRACE_STATUS, a repeated dump |
+| `tb_trace_candidates` | group 1 against the model's clamped candidates, triggered by the field change event, then by match or field start |
+| `tb_trace_capture_violation` | group 8, changes only, triggered by injected bad protection bits; the capture fields against the raster |
+| `tb_trace_host_bridge` | group 10 counters, last address and opcode against the host's own requests and responses |
+| `tb_trace_groups` | groups 9, 2 and 6 in immediate mode, group 6 with PRE + POST above 511 and changes only, event-only entries of group 7 |
+| `tb_trace_event_only` | group 0 triggered by the video clock loss in the vertical blanking, an event-only trigger entry |
+| `tb_trace_dump_concurrency` | register reads answered within one packet time and vector packets during a dump, a dump request during a dump, a dump while armed, a stop and an arm during a dump |
+| `tb_trace_dump_resets` | a USB reset and core resets during a dump, a dump start while the core is in reset, resets while armed |
+| `tb_trace_dump_register_pair` | two host-bridge reads queued together during a dump, each within the bound of a lone read |
+| `tb_trace_model_immediate` | groups 0 and 1 in immediate mode against the model, and the top-level self-test of the trace checks |
+
+`tb_sdram_phase_step` steps clk_sdram_out by 20 x 0.156 ns (one eighth of
+the 1.25 ns VCO period) later. That moves the read window of 2.6 ns before to
+2.0 ns after the capture edge past the edge, while commands keep 1.4 ns of
+hold at the SDRAM.
+
 `tb_full1080i` runs six full 1080i fields outside CI and reads BLOCK_CYCLES
-and FIELD_MARGIN. Its record is in `runs/tb-full1080i.md`.
+and FIELD_MARGIN. With `check_latency` it also times the last byte of every
+field's verdict at the port (a rising usb_clk edge with usb_wr_n and
+usb_txe_n low) against the F edge that starts field n+2, and fails if it is
+late. The host takes a byte on every edge, 60 MB/s, with no stalls. Its record
+is in `runs/tb-full1080i.md`.
 
 ## Running
 
 ```
 make -C sim/tb test       # CI scenarios, ends with "N passed, N failed"
-make -C sim/tb selftest   # every check fails on a bad input, then a corrupted expected word at top level
+make -C sim/tb selftest   # every check fails on a bad input, then a corrupted expected word and a wrong trigger entry at top level
 make -C sim/tb full       # full-size 1080i run
+make -C sim/tb knobs      # broken RTL variants, each against its scenario (outside CI)
 ```
 
+`DEFINES=NAME` builds the testbench with `+define+NAME` in its own object
+folder. The self-test builds the ME_KNOB_RESET_FIELD_INVALID variant and
+expects `tb_clock_loss_vblank` to fail on it. `make knobs` does the same
+for every knob and its scenario and ends with the count caught.
+
 Each scenario writes its log to `build/tb/runs/NAME.log`. The testbench itself
-is `build/tb/obj/tb SCENARIO [--coef FILE]`, and `--dump PREFIX` writes the
+is `build/tb/obj/tb SCENARIO [--coef FILE]`, `--corrupt-trace WORD BIT` flips
+one bit of the middle entry of every dump before the trace checks, and `--dump PREFIX` writes the
 received packets and those of the chosen model outcome as packet files
 (`PREFIX.received`, `PREFIX.expected`) for a diff. `make TRACE=1 tb` builds a
 copy that writes FST waveforms with `--trace FILE FROM_US TO_US`. The model library
 comes from `make -C model`. The testbench builds with Verilator `--timing`
 because the PLL model uses delays.
+
+### Trace dumps
+
+The host groups the trace packets (`D3`) into dumps as they arrive between
+responses and vector packets. Every packet holds 10 words or 1. The entries
+of a dump must come in index order from 0 with one entry count, bit 31 on
+the last, bit 30 only on a one-word closing packet with bit 31, and an empty
+dump is one word with bit 31 and zero entries. A USB reset abandons the dump
+in progress. Every dump is then checked against the arm that preceded it:
+
+- every entry carries the armed group, zero in word 1 bits 31:22 and events bits 15:11, and increasing time stamps,
+- an event-only entry has zero data, and groups 7 and 11 to 15 give no other entries,
+- there is at most one trigger entry, and it meets the armed match or event condition,
+- with changes only, an entry stored without a masked event differs from the entry before it,
+- data bits above a group's layout read zero (groups 0, 1, 8 and 10),
+- group 0 gives one entry for every block in raster order, and each is equal to the model's record of the field with that sequence number: vector word as sent, matched flag and update counter, and for matched blocks the eight costs, winning slot and single flag,
+- group 1 entries are equal to the model's update counter and reference flags, and for matched blocks to its eight clamped candidates,
+- group 8 entries keep the line counter within the longest field, the active line within the active lines while capturing, and the samples since EAV within two lines (an EAV with bad protection bits is not taken), V and the capturing flag where the configured raster puts them (away from the line ends), the settings generation the host applied, and a violation count that never falls and rises across a violation trigger,
+- engine entries (groups 2 to 5) hold a candidate within the search range, the penalty the host loaded for the candidate's slot, and bit 109 clear once a table is committed,
+- group 6 keeps lines written and lowest needed lines within the padded field plus the 32-line window, and the next issue within the block raster,
+- group 9 grants at most one client, keeps the controller, field writer and ring states within their codes, and the line, word and packet counters within the field,
+- group 10 counters lie between the host's own request and response counts at the ends of the entry's time window (the arm write's last byte to its response, plus the time stamp at 50 MHz, plus 1 us either side and 2 us more for responses), and the last address and opcode are those of the request that the counter names.
+
+Host-bridge reads during a dump are checked with `within 2.5`. A trace
+packet is 44 bytes, 0.73 us at 60 MB/s, and an answer may wait for the
+packet in progress and for one more that started before the answer was
+ready, then take its own 8 bytes. The remaining 0.9 us covers the request's
+transfer, parsing and the I/O registers. Core registers get 10 us for their
+round trip.
+
+The last entry before a closing packet may be a packet cut by a core reset
+and completed with zeros, so it is excluded from the content checks.
 
 ## Interpretations
 
@@ -254,13 +337,36 @@ checker depends on them.
 - After a core reset the host loads the core registers again; the coefficient
   table takes effect from the first field that starts after COEF_COMMIT is
   answered.
+- A trace capture stopped after POST entries holds PRE entries before the
+  trigger entry, or 511 - POST when PRE + POST exceeds 511, so a dump then has
+  min(PRE, 511 - POST) + 1 + POST entries whatever the trigger's index since
+  the arm.
+- The costs, winning slot and single flag of group 0, and the candidates of
+  group 1, are compared for matched blocks only, because the specification
+  does not give them for a block that is not matched.
 
 ## Known weaknesses
 
 - The FPGA input register has no setup or hold check in simulation, so the
   read data window is checked against the capture edge only.
+- The row estimation window is a bound from the specification's latency
+  argument, not a measured figure; the log prints the latency measured at the
+  port for comparison.
+- The SOFT_RESET window begins when the host queues the write, which is
+  earlier than the reset at the pins, so a row just before it may get freedom
+  it does not need.
+- LOST is not checked across a core reset, because rows the core never wrote
+  are not counted by the ring writer.
 - The STREAM_STATUS packet count is compared only in runs without resets, and
   allows one packet in flight. The cut-packet count is read but not checked.
-- The trace dump is not exercised; trace packets are parsed and skipped.
+- Trace groups 2 to 6 and 9 are checked for plausibility only (zero bits above
+  the layout, states and counters within their ranges, the engine penalty
+  against its slot), not against a model of their state.
+- The group 10 window is a bound from the arm write's round trip, not the
+  exact sampling time, so a counter that is off by one request within the
+  window passes.
+- A packet cut by a core reset is recognized by its position before the
+  closing packet, not by its zero words, and the cut count in STREAM_STATUS
+  is checked only where a scenario reads it.
 - Contention on DQ or `usb_d` is found only where the two drivers differ,
   because the wrapper resolves the buses in two-state logic.

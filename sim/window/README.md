@@ -45,8 +45,19 @@ The option --release row moves lowest needed of the references only at block-row
 | capture fifo | the capture FIFO overflows |
 | deadlock | the core emulator makes no progress for 40,000 clk_core cycles |
 | finish | not every block row of every field is finished within the cycle limit |
+| done sees zero | the core emulator takes a command done event while the synchronized lines written of any slot is not zero |
+| values seen | a synchronized counter shows a value that its source did not hold within the last few destination cycles (lines written only while the core uses it, lowest needed except between the jump to row 0 and the command) |
+| lowest hold | a window command reaches the field memory while lowest needed at its input is not the row 0 value of the emulator |
+| refill gate | with --hold-row0, a filled slot does not stop exactly at line lowest needed + M - 17 while row 0 is held |
+| lines written rate | with --check-rate, a lines written counter steps twice within one clk_core period |
 
 A check that was never evaluated in a run fails that run.
+
+## Crossings and ordering cases
+
+The wrapper can delay either counter crossing by up to 31 destination cycles (--written-delay, --lowest-delay) and, with --skew, takes every changed bit one edge late at random, as a synchronizer flop that resolves late would. --core-sweep moves the clk_core period from 2.0 to 3.0 clk_sdram periods and back in steps of 0.1, one step per 500 clk_core cycles. --expect-fail names a check that must fail for the run to pass, and --allow-fail a check whose failure follows from it.
+
+The ordering cases of tests/cases/window_cases.txt use these options. window_depth.sh elaborates me_core and me_fieldmem at both depths and at M = 2V + 17, which must stop with an error. Cases listed in tests/known_misses.txt must fail. `make knobs` rebuilds the field memory with each knob of tests/cases/window_knobs.txt and passes when the named case fails.
 
 ## Decisions on the specification
 
