@@ -47,6 +47,7 @@ expect fail report-no-crossing 'no cross-domain'                  tools/pnr_repo
 expect fail report-no-file     'No such file'                     tools/pnr_report.py --log $cases/missing.log --report $cases/flow_report_good.json
 expect pass pack-good          '-'                                tools/pnr_report.py --pack $cases/flow_pack_good.log
 expect fail pack-io-registers  '76 I/O logic cells used'          tools/pnr_report.py --pack $cases/flow_pack_missing_ioreg.log
+expect fail pack-wrong-device  'not the 83640 of the LFE5U-85F'    tools/pnr_report.py --pack $cases/flow_pack_wrong_device.log
 
 # UNIT TABLE AND OUT-OF-CONTEXT RUN
 expect fail units-missing      'me_engine_missing: module not in rtl' tools/unit_resources.py --units $cases/flow_units_missing.json --build "$out/units"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Draws planted faults into a table and runs the checks on each faulted copy."""
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -21,6 +22,8 @@ OPERATORS = {
     "constant-plus-one": (re.compile(r"\b(\d+)'d(\d+)\b"), None),
     "frequency-change": (re.compile(r"(FREQUENCY (?:PORT|NET) \"?[\w\[\]\.]+\"? )([\d.]+)( MHZ)"), None),
     "io-type-change": (re.compile(r"IO_TYPE=LVCMOS33"), "IO_TYPE=LVCMOS25"),
+    "package-change": (re.compile(r"--package CABGA554"), "--package CABGA381"),
+    "device-change": (re.compile(r"--85k\b"), "--45k"),
 }
 
 
@@ -130,44 +133,60 @@ def run(args):
     # BASELINE
     # Each check must pass on an unfaulted copy, so a failure on a faulted
     # copy is the fault's doing and not the copy's.
-    baseline = {}
+    checks = []
     for row in rows:
-        if row["check"] in baseline or row["id"] in equivalent:
-            continue
-        root = os.path.join(args.work, "baseline%d" % len(baseline))
+        if row["check"] not in checks and row["id"] not in equivalent:
+            checks.append(row["check"])
+
+    def check_copy(check, root, row=None):
         make_copy(root)
-        result = subprocess.run(row["check"], shell=True, cwd=root, stdout=subprocess.PIPE,
-                                stderr=subprocess.STDOUT, timeout=args.timeout)
-        baseline[row["check"]] = result.returncode == 0
-        if result.returncode != 0:
-            print("FAIL baseline: '%s' fails on an unfaulted copy" % row["check"])
-            print(result.stdout.decode(errors="replace")[-2000:])
-    if not all(baseline.values()):
+        if row is not None:
+            apply(row, root)
+        try:
+            result = subprocess.run(check, shell=True, cwd=root, stdout=subprocess.PIPE,
+                                    stderr=subprocess.STDOUT, timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            return None, "time-out after %d s" % args.timeout
+        return result.returncode, result.stdout.decode(errors="replace")[-2000:]
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(check_copy, check, os.path.join(args.work, "baseline%d" % index))
+                   for index, check in enumerate(checks)]
+        baseline_ok = True
+        for check, future in zip(checks, futures):
+            status, output = future.result()
+            if status != 0:
+                baseline_ok = False
+                print("FAIL baseline: '%s' fails on an unfaulted copy" % check)
+                print(output)
+    if not baseline_ok:
         print("0 passed, %d failed" % len(rows))
         return 1
 
     caught = 0
     counted = 0
+    faulted = [row for row in rows if row["id"] not in equivalent]
     for row in rows:
         if row["id"] in equivalent:
             print("equivalent %s (%s, %s), listed: %s" % (row["id"], row["path"], row["operator"],
                                                          equivalent[row["id"]]))
-            continue
-        counted += 1
-        root = os.path.join(args.work, row["id"])
-        make_copy(root)
-        try:
-            apply(row, root)
-        except RuntimeError as error:
-            print("FAIL %s: %s" % (row["id"], error))
-            continue
-        result = subprocess.run(row["check"], shell=True, cwd=root, stdout=subprocess.PIPE,
-                                stderr=subprocess.STDOUT, timeout=args.timeout)
-        if result.returncode != 0:
-            caught += 1
-            print("caught %s (%s, %s)" % (row["id"], row["path"], row["operator"]))
-        else:
-            print("MISSED %s (%s, %s): check passed on the faulted copy" % (row["id"], row["path"], row["operator"]))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(check_copy, row["check"], os.path.join(args.work, row["id"]), row)
+                   for row in faulted]
+        for row, future in zip(faulted, futures):
+            counted += 1
+            try:
+                status, output = future.result()
+            except RuntimeError as error:
+                print("FAIL %s: %s" % (row["id"], error))
+                continue
+            if status is None:
+                print("FAIL %s: %s" % (row["id"], output))
+            elif status != 0:
+                caught += 1
+                print("caught %s (%s, %s)" % (row["id"], row["path"], row["operator"]))
+            else:
+                print("MISSED %s (%s, %s): check passed on the faulted copy" % (row["id"], row["path"], row["operator"]))
     print("%d passed, %d failed" % (caught, counted - caught))
     if counted < 3:
         print("fewer than three planted faults that can change an output")
@@ -187,6 +206,7 @@ def main():
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--work", default="build/mutants")
     run_parser.add_argument("--timeout", type=int, default=900)
+    run_parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     if args.command == "draw":
         args.sources = [(path, operators.split(","), check) for path, operators, check in args.sources]

@@ -16,6 +16,9 @@ CLOCKS = {
     "clk_usb": 60.0,
 }
 
+# The LFE5U-85F has 83,640 LUT4 sites, so a run on another device shows.
+DEVICE_LUTS = 83640
+
 # Registered pins: 20 video, 1 SDRAM clock DDR, 23 SDRAM command and address,
 # 32 SDRAM data, 8 USB data, 2 USB status, 4 USB control and 8 LEDs.
 IO_REGISTER_CELLS = 98
@@ -169,6 +172,9 @@ def parse_resources(utilization, io_check=True):
         used = utilization[name]["used"]
         available = utilization[name]["available"]
         rows.append(f"  {name:<13} {used:6d} / {available:6d}  {100.0 * used / available:5.1f} %")
+    if utilization["TRELLIS_COMB"]["available"] != DEVICE_LUTS:
+        failures.append(f"device has {utilization['TRELLIS_COMB']['available']} LUT4 sites, "
+                        f"not the {DEVICE_LUTS} of the LFE5U-85F")
     registers = utilization["IOLOGIC"]["used"] + utilization["SIOLOGIC"]["used"]
     if not io_check:
         return rows, failures
