@@ -519,11 +519,11 @@ the field writer spread over columns 65 to 119. We shortened the logic
 behind that spread instead of constraining it (clk_sdram closure run
 record). A region that kept the field memory and the capture FIFO in
 columns 88 to 126 and rows 20 to 91 was tried with nextpnr's pre-place
-script on one seed of an intermediate netlist. It met clk_sdram at
-138.99 MHz, against 146.18 MHz on the same netlist and seed without it,
-so it was not adopted. The worst clk_sdram path of seeds 1 to 3 is now
-the line window's write port into the line RAMs (0.91 ns logic, 6.0 to
-6.5 ns routing).
+script on the final netlist. It lowered clk_sdram Fmax on seeds 1, 3 and
+4 and failed seed 3 at 130.60 MHz, each time on the line window's write
+port, so it was not adopted. Without the region that write port is also
+the worst clk_sdram path of seeds 1 to 3 (0.91 ns logic, 6.0 to 6.5 ns
+routing).
 
 External interface budgets
 --------------------------

@@ -165,12 +165,15 @@ Events and broken fields
 Resets
 ~~~~~~
 
-17. When the core sees rst_sdram it breaks every row of the current field
-    that has not started, whatever line an earlier violation gave, breaks
-    a queued field from line 0, gives up a wait for done, clears the
-    reference status of every stored field and drops an event that arrives
-    while it sees the reset (messages-sdram-abort). Keeping the earlier
-    broken line left a row waiting for lines that no refill would write.
+17. When the core sees rst_sdram it gives every row of the current field
+    that has not started out at once, unmatched, whatever line an earlier
+    violation gave. It does the same for every row of a queued field,
+    gives up a wait for done, clears the reference status of every stored
+    field, forgets the last two fields captured, and drops an event that
+    arrives while it sees the reset (messages-sdram-abort). The BROKEN
+    flag of these rows follows raster violations only. Keeping the
+    earlier broken line left a row waiting for lines that no refill would
+    write.
 18. After rst_sdram the field writer drops capture words up to the next
     field start and restarts its ring at slot 0. It may then overwrite the
     references of the field in progress, whose remaining rows are already
@@ -221,14 +224,13 @@ and the core bench (sim/core, me_core against a field memory emulator).
      - Knob
    * - 1
      - Gray registers ``gray`` in me_window_refill and ``needed_gray`` in
-       me_core. Lines written moves one line per clk_sdram cycle toward
-       ``target``, which moves once per line. Not met after a restart:
-       the count then steps from 0 to 16 - V in consecutive clk_sdram
-       cycles, faster than one clk_core period. These values lie below
-       line 0, far under the row 0 thresholds.
-     - window bench ordering_gray_counters_m32 and _m34 (listed misses),
-       lines written step in every window case, Gray step check of the
-       field memory bench
+       me_core. Lines written moves one line at a time toward ``target``,
+       at most once every three clk_sdram cycles (``pace``), which is
+       22.5 ns against the 20 ns clk_core period. The limit binds only on
+       the ramp from 0 to 16 - V after a restart.
+     - window bench ordering_gray_counters_m32 and _m34, which fail on a
+       refill without ``pace``; lines written step check in every window
+       case and the Gray step check of the field memory bench
      - none
    * - 2
      - me_core moves ``target_cur`` and ``target_ref`` at the first issue
@@ -245,12 +247,14 @@ and the core bench (sim/core, me_core against a field memory emulator).
        ordering_refill_gate_m32 and _m34, field memory bench window test
      - none
    * - 4
-     - V and M parameters of me_core and me_fieldmem. Not met as the
-       case asks: neither module stops elaboration below M = 2V + 18.
-     - window bench window_depth.sh (listed misses at M = 2V + 17),
-       ordering_window_depth_small_m23 (deadlock at row 0), every window
-       case at M = 32 and 34
-     - none
+     - me_core and me_fieldmem instantiate the missing module
+       ``error_window_depth_below_2v_plus_18`` when M < 2V + 18, which
+       stops Verilator, Icarus and yosys. me_estimator passes V and M to
+       both.
+     - window bench window_depth.sh (M = 2V + 17 stops both modules),
+       ordering_window_depth_small_m23 built without the check (deadlock
+       at row 0), every window case at M = 32 and 34
+     - ME_KNOB_NO_DEPTH_CHECK removes the check for the M = 23 model
    * - 5
      - me_core stays in ``S_DONE`` until ``done_match``.
      - core bench field-change and m34-field-change, window bench done
@@ -326,14 +330,18 @@ and the core bench (sim/core, me_core against a field memory emulator).
      - not checked in the unit benches
      - none
    * - 17
-     - On ``sdram_loss`` me_core sets ``window_lost`` (rows not started
-       go out at once, unmatched), ``t_cleared`` and clears the queued
-       references, and ``S_DONE`` gives up on ``window_lost``. Not met
-       as written: the BROKEN bit of those rows follows ``row_hit`` only,
-       a queued field is not broken from line 0, and me_core does not
-       drop an event that arrives during the reset.
-     - core bench sdram-loss and sdram-idle, top level,
-       tb_ordering_sdram_reset_mid_field.txt
+     - On ``sdram_loss`` me_core sets ``window_lost``, marks the queued
+       starts ``queue0_lost`` and ``queue1_lost`` (giving ``field_lost``
+       at their field change), and clears ``t_cleared``, the queued
+       references, ``prev1_valid`` and ``prev2_valid``. ``S_DONE`` gives
+       up on ``window_lost``. ``event_taken`` drops events while
+       ``sdram_in_reset`` is seen, and the parity of a dropped start is
+       still kept.
+     - core bench sdram-loss, sdram-stall and sdram-idle; top level
+       tb_ordering_sdram_reset_mid_field.txt, tb_reset_sdram_midtraffic,
+       tb_sdram_reset_field_start and tb_sdram_reset_mid_packet. A queued
+       field on ring slot 0 and an event inside the reset window are not
+       reached by any test.
      - none
    * - 18
      - me_field_writer drops every word but a field start while no field
@@ -383,13 +391,12 @@ and the core bench (sim/core, me_core against a field memory emulator).
 
 The reading and the tests give these findings:
 
-- Rule 1: after a restart lines written steps from 0 to 16 - V in
-  consecutive clk_sdram cycles, and the window bench sees values that the
-  field memory never held. A mix of the ramp changes only the four low
-  bits and stays below line 0, so no row can start on it. The two gray
-  counter cases are listed misses.
-- Rule 4: neither me_core nor me_fieldmem stops elaboration at
-  M = 2V + 17. The two elaboration rows are listed misses.
+- Rule 1: after a restart lines written stepped from 0 to 16 - V in
+  consecutive clk_sdram cycles, and the window bench saw values that the
+  field memory never held. The refill now paces every step to three
+  clk_sdram cycles.
+- Rule 4: neither me_core nor me_fieldmem stopped elaboration at
+  M = 2V + 17. Both now stop it.
 - Rule 7: without the lines written hold the core still sees zero when
   it takes the done report in every window case, as the pipeline model
   found, and the knob is caught only by the restart hold check.
@@ -397,8 +404,12 @@ The reading and the tests give these findings:
   for it. With the references of a real core and eight slots the guard
   never engages, so only the guard test, whose core names the next two
   slots as references, fails without it.
-- Rule 17: found by reading only. The deviations in the table are left
-  to the top-level scenario.
+- Rule 17: found by reading. Without the lost mark, a queued field on
+  ring slot 0 waited at row 0 for a field start that might never come.
+  Without the event drop and the pointer clear, the first field after the
+  reset could take a slot that a pointer from before the reset still
+  named, and the field after it was matched with one field as both
+  references. Both are fixed, and no test reaches either case.
 
 What the models leave out
 -------------------------

@@ -344,10 +344,14 @@ them as below.
 - Events. Field events and the window-command-done event share an
   8-entry queue in front of the event handshake. The field writer stops
   taking capture words while the queue is full.
-- RING_STATUS. The lost-packet and late-refresh counts run from the SDRAM
-  reset and saturate. The ports of the unit carry no read strobe, so
-  they are not cleared on read. The capture FIFO high water (bits 15:8)
-  is not visible from the read side of the FIFO and reads zero.
+- RING_STATUS. A read arrives as a memory request with bit 60 set. The
+  unit answers at once with the lost-packet count, the capture FIFO high
+  water and the late-refresh count, and in the same cycle restarts both
+  counts with that cycle's event and the high water at the current
+  read-side level of the capture FIFO. Both counts saturate, and an SDRAM
+  reset clears all three. In normal operation the field writer drains
+  the FIFO as words arrive, so the high water stays below one unit of 16
+  words and reads zero.
 - SDRAM reset. Every port is held idle during the reset (no FIFO read or
   write, no event, no line RAM write, no memory response), the window
   has no filled slot until the next window command, and the vector ring

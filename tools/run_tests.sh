@@ -33,6 +33,8 @@ stage prims       make -C sim/prims test
 stage flow-self   tools/flow_selftest.sh
 stage pinplan     tools/pinplan.py --check constraints/me_top.lpf
 stage caphost     make -C sim/caphost test
+stage trace       make -C sim/trace test
+stage trace-self  make -C sim/trace selftest
 stage fieldmem    make -C sim/fieldmem test
 stage window      make -C sim/window test
 stage window-self make -C sim/window selftest

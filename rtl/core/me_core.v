@@ -73,6 +73,18 @@ module me_core #(
   localparam [SB:0]  DEPTH     = M[SB:0];
   localparam QUEUE = 8;
 
+  // WINDOW DEPTH CHECK
+  // M below 2V + 18 cannot hold a row and the next row's lines, and below
+  // 2V + 10 row 0 deadlocks. The missing module stops elaboration in every
+  // tool, which $error inside a generate does not do in Verilator.
+`ifndef ME_KNOB_NO_DEPTH_CHECK
+  generate
+    if (M < 2 * V + 18) begin : g_window_too_shallow
+      error_window_depth_below_2v_plus_18 u_error ();
+    end
+  endgenerate
+`endif
+
   wire clk   = clk_core;
   wire rst_n = rst_core_n;
 
@@ -105,10 +117,15 @@ module me_core #(
   // EVENTS
   wire [2:0] event_kind  = event_word[31:29];
   wire [2:0] event_slot  = event_word[28:26];
-  wire       event_start = event_valid && event_kind == 3'd1;
-  wire       event_break = event_valid && event_kind == 3'd2;
-  wire       event_end   = event_valid && event_kind == 3'd3;
-  wire       event_done  = event_valid && event_kind == 3'd4;
+  // An event that arrives while the core sees an SDRAM reset was sent just
+  // before it and is dropped. The field writer has forgotten that field, so
+  // a start taken now would wait for lines and an end that never come.
+  wire       event_taken = event_valid && !sdram_in_reset;
+  wire       event_start = event_taken && event_kind == 3'd1;
+  wire       event_break = event_taken && event_kind == 3'd2;
+  wire       event_end   = event_taken && event_kind == 3'd3;
+  wire       event_done  = event_taken && event_kind == 3'd4;
+  wire       start_seen  = event_valid && event_kind == 3'd1;   // parity follows dropped starts too
   wire       event_tag   = event_word[26];
   wire [3:0] event_gen   = event_word[24:21];
 
@@ -174,6 +191,18 @@ module me_core #(
       if (video_loss)
         t_cut <= 8'hFF;
 
+      // The field writer restarts its ring at slot 0 after an SDRAM reset, so
+      // a slot named here may soon hold a new field that clears its entry.
+      if (sdram_loss) begin
+        prev1_valid <= 1'b0;
+        prev2_valid <= 1'b0;
+      end
+
+      if (start_seen) begin
+        last_valid  <= 1'b1;
+        last_parity <= new_parity;
+      end
+
       if (event_start) begin
         t_started[event_slot]     <= 1'b1;
         t_parity[event_slot]      <= new_parity;
@@ -185,8 +214,6 @@ module me_core #(
         t_cleared[event_slot]     <= 1'b0;
         t_cut[event_slot]         <= 1'b0;
         t_gen[event_slot*4 +: 4]  <= event_gen;
-        last_valid  <= 1'b1;
-        last_parity <= new_parity;
         prev1_slot  <= event_slot;
         prev1_valid <= 1'b1;
         prev2_slot  <= prev1_slot;
@@ -224,43 +251,56 @@ module me_core #(
                              prev1_slot, new_lines, new_samples, event_gen, new_parity, event_slot};
 
   reg [QW-1:0] queue0, queue1;
+  reg          queue0_lost, queue1_lost;   // start taken before an SDRAM reset
   reg [1:0]    queued;
   wire         take_start;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      queued <= 2'd0;
-      queue0 <= {QW{1'b0}};
-      queue1 <= {QW{1'b0}};
+      queued      <= 2'd0;
+      queue0      <= {QW{1'b0}};
+      queue1      <= {QW{1'b0}};
+      queue0_lost <= 1'b0;
+      queue1_lost <= 1'b0;
     end else begin
       // A third start while two wait replaces the newer one.
       case ({take_start, event_start})
         2'b10: begin
-          queue0 <= queue1;
-          queued <= queued - 2'd1;
+          queue0      <= queue1;
+          queue0_lost <= queue1_lost;
+          queued      <= queued - 2'd1;
         end
         2'b01: begin
-          if (queued == 2'd0)
-            queue0 <= new_entry;
-          else
-            queue1 <= new_entry;
+          if (queued == 2'd0) begin
+            queue0      <= new_entry;
+            queue0_lost <= 1'b0;
+          end else begin
+            queue1      <= new_entry;
+            queue1_lost <= 1'b0;
+          end
           if (queued != 2'd2)
             queued <= queued + 2'd1;
         end
         2'b11:
-          if (queued == 2'd1)
-            queue0 <= new_entry;
-          else begin
-            queue0 <= queue1;
-            queue1 <= new_entry;
+          if (queued == 2'd1) begin
+            queue0      <= new_entry;
+            queue0_lost <= 1'b0;
+          end else begin
+            queue0      <= queue1;
+            queue0_lost <= queue1_lost;
+            queue1      <= new_entry;
+            queue1_lost <= 1'b0;
           end
         default: ;
       endcase
 
-      // An SDRAM reset loses the fields a queued start would refer to.
+      // An SDRAM reset loses the fields a queued start would refer to, and
+      // the lines of the queued fields themselves.
       if (sdram_loss) begin
         queue0[QW-5 -: 2] <= 2'b00;
         queue1[QW-5 -: 2] <= 2'b00;
+        queue0_lost       <= 1'b1;
+        queue1_lost       <= 1'b1;
       end
     end
 
@@ -284,6 +324,7 @@ module me_core #(
   reg        ref1_ok, ref2_ok, use_ref2;
   reg        bank;
   reg        window_lost;
+  reg        field_lost;               // started before an SDRAM reset, rows go out at once
   reg        coef_copy, coef_loaded, coef_pending;
   reg        command_tag;              // tag of the last window command sent
   reg        flush_send, flush_wait;   // empty command after the core reset
@@ -333,6 +374,7 @@ module me_core #(
       use_ref2     <= 1'b0;
       bank         <= 1'b0;
       window_lost  <= 1'b0;
+      field_lost   <= 1'b0;
       coef_copy    <= 1'b0;
       coef_loaded  <= 1'b0;
       coef_pending <= 1'b0;
@@ -389,6 +431,7 @@ module me_core #(
           fields       <= fields + 32'd1;
           bank         <= ~bank;
           window_lost  <= sdram_in_reset;
+          field_lost   <= queue0_lost;
           if (coef_pending && !coef_commit) begin
             coef_copy    <= ~coef_copy;
             coef_loaded  <= 1'b1;
@@ -523,7 +566,7 @@ module me_core #(
   wire row_hit     = t_broken[cur_slot] && hit_line <= row_end;
   wire lines_in    = written0 >= need_cur &&
                      (!ref1_ok || (written1 >= need_ref && (!use_ref2 || written2 >= need_ref)));
-  wire row_ready   = window_lost || row_hit || lines_in;
+  wire row_ready   = window_lost || field_lost || row_hit || lines_in;
   wire room        = {1'b0, queue_count} + {2'b00, inflight, 1'b0} + {4'd0, word_pending} <= QUEUE - 2;
   wire issue       = state == S_ROWS && !all_issued_q && cand_ready && can_issue && room &&
                      (bx != 8'd0 || row_ready);

@@ -99,12 +99,14 @@ module me_window #(
   // eight RAMs, which keeps each copy near its RAMs and the fan-out of the
   // field memory's registers at one load per group. The field memory's line
   // counters are delayed by the same cycle before they cross.
+  // The copies are kept, because yosys otherwise merges them back into one
+  // register and shares the RAM index decode across the die.
   localparam integer WRITE_GROUPS = (3*M + 7) / 8;
 
-  (* keep *) reg [WRITE_GROUPS-1:0] lw_en_q;
-  (* keep *) reg [6:0]        lw_ram_q  [0:WRITE_GROUPS-1];
-  (* keep *) reg [8:0]        lw_addr_q [0:WRITE_GROUPS-1];
-  (* keep *) reg [31:0]       lw_data_q [0:WRITE_GROUPS-1];
+  reg [WRITE_GROUPS-1:0] lw_en_q;
+  reg [2:0]              lw_ram_q  [0:WRITE_GROUPS-1];   // RAM within the group
+  reg [8:0]              lw_addr_q [0:WRITE_GROUPS-1];
+  reg [31:0]             lw_data_q [0:WRITE_GROUPS-1];
 
   genvar g;
   generate
@@ -113,10 +115,11 @@ module me_window #(
         if (!rst_sdram_n)
           lw_en_q[g] <= 1'b0;
         else
-          lw_en_q[g] <= lw_en && (lw_ram >> 3) == g;
+          lw_en_q[g] <= lw_en && lw_ram[6:3] == g;
 
+      (* keep *)
       always @(posedge clk_sdram) begin
-        lw_ram_q[g]  <= lw_ram;
+        lw_ram_q[g]  <= lw_ram[2:0];
         lw_addr_q[g] <= lw_addr;
         lw_data_q[g] <= lw_data;
       end
@@ -136,7 +139,7 @@ module me_window #(
 
         me_sram_2p #(.WORDS(512), .BITS(36), .ADDR(9)) u_line (
           .wclk (clk_sdram),
-          .wen  (lw_en_q[GROUP] && lw_ram_q[GROUP] == INDEX[6:0]),
+          .wen  (lw_en_q[GROUP] && lw_ram_q[GROUP] == INDEX[2:0]),
           .waddr(lw_addr_q[GROUP]),
           .wdata({4'd0, lw_data_q[GROUP]}),
           .rclk (gclk),

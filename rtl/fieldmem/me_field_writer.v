@@ -62,14 +62,24 @@ module me_field_writer (
   localparam [2:0] W_CLOSE  = 3'd4;
 
   reg [2:0]  state;
+  reg        running;         // state == W_RUN
+  reg        picking;         // state == W_PICK
   reg [2:0]  after_event;     // state after the event is taken
 
   // WORD REGISTER
   reg        word_valid;
   reg [35:0] word;
 
-  wire [2:0] kind = word[34:32];
-  wire       known_kind = (word[35] == 1'b0) && (word[34:32] <= K_FIELD);
+  // The kind of the word is decoded as it is loaded, so that the take and
+  // read enables start from registers and stay within two or three LUTs.
+  reg        word_pixels;
+  reg        word_start;
+  reg        word_line;
+  reg        word_end;
+  reg        word_broken;
+  reg        word_field;
+  reg        word_streams;    // pixels or an unknown kind, taken without a stall
+  reg        word_line_match; // word[9:0] == line
 
   // FIELD STATE
   reg        in_line;
@@ -81,6 +91,8 @@ module me_field_writer (
   reg [3:0]  generation;
   reg        pending_reset_flag;
   reg        reset_flag;
+  reg        line_empty;       // words == 0
+  reg        line_is_next;     // line == committed_lines, taken as the burst starts
   reg        close_end;        // second half of a close: the field end event
   reg        video_reset_seen;
 `ifdef ME_KNOB_LATE_COMMIT_CLEAR
@@ -91,8 +103,8 @@ module me_field_writer (
   reg [1:0]  recent_valid;
 
   // Control words wait in the word register until the writer can take them.
-  wire take = word_valid && state == W_RUN && !video_in_reset && !video_reset_seen &&
-              !(write_open && known_kind && kind == K_START);
+  wire take = word_valid && running && !video_in_reset && !video_reset_seen &&
+              !(write_open && word_start);
 
   // Nothing is taken from the FIFO while this side is in reset.
   reg        awake;
@@ -103,8 +115,36 @@ module me_field_writer (
     else
       awake <= 1'b1;
 
+  // A streaming word is never a field start, so take reduces to the run test.
   assign capture_rd_en = awake && !capture_empty && !video_in_reset &&
-                         (!word_valid || (take && (kind == K_PIXELS || !known_kind)));
+                         (!word_valid || (word_streams && running && !video_reset_seen));
+
+  // KIND DECODE
+  wire [3:0] load_kind  = capture_data[35:32];
+  wire       load_known = load_kind <= {1'b0, K_FIELD};
+
+  // The line cannot change between the load of a word and its take, because
+  // only a line word changes it and the next word is loaded after that take.
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      word_pixels     <= 1'b1;
+      word_start      <= 1'b0;
+      word_line       <= 1'b0;
+      word_end        <= 1'b0;
+      word_broken     <= 1'b0;
+      word_field      <= 1'b0;
+      word_streams    <= 1'b1;
+      word_line_match <= 1'b1;
+    end else if (capture_rd_en) begin
+      word_pixels     <= load_kind == {1'b0, K_PIXELS};
+      word_start      <= load_kind == {1'b0, K_START};
+      word_line       <= load_kind == {1'b0, K_LINE};
+      word_end        <= load_kind == {1'b0, K_END};
+      word_broken     <= load_kind == {1'b0, K_BROKEN};
+      word_field      <= load_kind == {1'b0, K_FIELD};
+      word_streams    <= load_kind == {1'b0, K_PIXELS} || !load_known;
+      word_line_match <= capture_data[9:0] == line;
+    end
 
   // RING SLOT CHOICE
   // The new field never takes a slot named by the window, nor one of the two
@@ -115,6 +155,8 @@ module me_field_writer (
   reg  [3:0] tries;
   reg        candidate_hit;    // excluded[candidate], one cycle behind
   reg        pick_settled;     // candidate_hit belongs to the current candidate
+  reg        pick_ready;       // picking, tries != 0 and pick_settled
+  reg        tries_last;       // tries == 9
 
   always @(posedge clk)
     candidate_hit <= excluded[candidate];
@@ -177,12 +219,16 @@ module me_field_writer (
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state              <= W_RUN;
+      running            <= 1'b1;
+      picking            <= 1'b0;
       after_event        <= W_RUN;
       word_valid         <= 1'b0;
       word               <= 36'd0;
       in_line            <= 1'b0;
       line               <= 10'd0;
       words              <= 10'd0;
+      line_empty         <= 1'b1;
+      line_is_next       <= 1'b0;
       overflow           <= 1'b0;
       field_good         <= 1'b0;
       parity             <= 1'b0;
@@ -196,6 +242,8 @@ module me_field_writer (
       candidate          <= 3'd0;
       tries              <= 4'd0;
       pick_settled       <= 1'b0;
+      pick_ready         <= 1'b0;
+      tries_last         <= 1'b0;
       recent0            <= 3'd7;
       recent1            <= 3'd6;
       recent_valid       <= 2'b00;
@@ -237,128 +285,149 @@ module me_field_writer (
       if (video_in_reset)
         word_valid <= 1'b0;
 
-      case (state)
-        W_RUN:
-          if ((video_in_reset || video_reset_seen) && write_open) begin
-            close_end <= 1'b0;
-            state     <= W_CLOSE;
-          end else if (take) begin
-            if (!known_kind) begin
-              // unknown kinds are dropped
-            end else if (!write_open) begin
-              if (kind == K_START) begin
-                if (ring_freeze)
-                  pending_reset_flag <= 1'b1;
-                else begin
-                  parity     <= word[10];
-                  generation <= word[14:11];
-                  reset_flag <= pending_reset_flag | word[15];
-                  candidate  <= recent0 + 3'd1;
-                  tries      <= 4'd0;
-                  state      <= W_PICK;
-                end
-              end
-            end else
-              case (kind)
-                K_PIXELS:
-                  if (in_line) begin
-                    if (words == 10'd512)
-                      overflow <= 1'b1;
-                    else begin
-                      buffer_wen   <= 1'b1;
-                      buffer_waddr <= words[8:0];
-                      buffer_wdata <= word[31:0];
-                      words        <= words + 1'b1;
-                    end
-                  end
-
-                K_LINE: begin
-                  if (in_line)
-                    field_good <= 1'b0;
-                  in_line  <= 1'b1;
-                  line     <= word[9:0];
-                  words    <= 10'd0;
-                  overflow <= 1'b0;
-                end
-
-                K_END: begin
-                  in_line <= 1'b0;
-                  if (!in_line || word[9:0] != line || overflow || words == 10'd0)
-                    field_good <= 1'b0;
-                  else begin
-                    req       <= 1'b1;
-                    req_bank  <= line[1:0];
-                    req_row   <= field_row(write_slot, line);
-                    req_count <= words;
-                    state     <= W_BURST;
-                  end
-                end
-
-                K_BROKEN: begin
-                  event_push      <= 1'b1;
-                  event_push_word <= {E_BROKEN, write_slot, parity, generation, 11'd0, word[9:0]};
-                  after_event     <= W_RUN;
-                  state           <= W_EVENT;
-                end
-
-                K_FIELD: begin
-                  event_push      <= 1'b1;
-                  event_push_word <= {E_END, write_slot, parity, generation, 1'b0,
-                                      word[0], field_good && !in_line, 18'd0};
-                  write_open      <= 1'b0;
-                  in_line         <= 1'b0;
-                  after_event     <= W_RUN;
-                  state           <= W_EVENT;
-                end
-
-                default: ;   // a field start in an open field waits for the close
-              endcase
-          end else if (word_valid && write_open && known_kind && kind == K_START) begin
-            close_end <= 1'b0;
-            state     <= W_CLOSE;
+      // WORD TAKEN
+      // Take implies the run state, so these actions sit outside the state
+      // case and their enables do not decode the state register.
+      if (take) begin
+        if (!write_open) begin
+          if (word_start) begin
+            if (ring_freeze)
+              pending_reset_flag <= 1'b1;
+            else begin
+              parity     <= word[10];
+              generation <= word[14:11];
+              reset_flag <= pending_reset_flag | word[15];
+              candidate  <= recent0 + 3'd1;
+              tries      <= 4'd0;
+              tries_last <= 1'b0;
+              state      <= W_PICK;
+              running    <= 1'b0;
+              picking    <= 1'b1;
+            end
+          end
+        end else begin
+          if (word_pixels && in_line) begin
+            if (words[9])
+              overflow <= 1'b1;
+            else begin
+              buffer_wen   <= 1'b1;
+              buffer_waddr <= words[8:0];
+              buffer_wdata <= word[31:0];
+              words        <= words + 1'b1;
+              line_empty   <= 1'b0;
+            end
           end
 
-        // The mask is two cycles behind a window command, so the first try
-        // waits. Each try then takes two cycles, so that the slot test is a
-        // register and the writer's wide enables do not hang on the mask
-        // multiplexer.
-        W_PICK:
-          if (tries == 4'd0) begin
-            tries        <= 4'd1;
-            pick_settled <= 1'b0;
-          end else if (!pick_settled)
-            pick_settled <= 1'b1;
-          else if (candidate_hit && tries != 4'd9) begin
-            candidate    <= candidate + 3'd1;
-            tries        <= tries + 1'b1;
-            pick_settled <= 1'b0;
-          end else begin
-            write_open      <= 1'b1;
-            write_slot      <= candidate;
-            previous_valid  <= recent_valid[0];
-            previous_slot   <= write_slot;
-            previous_lines  <= committed_lines;
-`ifdef ME_KNOB_LATE_COMMIT_CLEAR
-            first_commit    <= 1'b1;
-`else
-            committed_lines <= 10'd0;
-`endif
-            in_line         <= 1'b0;
-            field_good      <= 1'b1;
-            recent0         <= candidate;
-            recent1         <= recent0;
-            recent_valid    <= {recent_valid[0], 1'b1};
+          if (word_line) begin
+            if (in_line)
+              field_good <= 1'b0;
+            in_line    <= 1'b1;
+            line       <= word[9:0];
+            words      <= 10'd0;
+            line_empty <= 1'b1;
+            overflow   <= 1'b0;
+          end
+
+          if (word_end) begin
+            in_line <= 1'b0;
+            if (!in_line || !word_line_match || overflow || line_empty)
+              field_good <= 1'b0;
+            else begin
+              req       <= 1'b1;
+              req_bank  <= line[1:0];
+              req_row   <= field_row(write_slot, line);
+              req_count <= words;
+              state     <= W_BURST;
+              running   <= 1'b0;
+              line_is_next <= line == committed_lines;
+            end
+          end
+
+          if (word_broken) begin
             event_push      <= 1'b1;
-            event_push_word <= {E_START, candidate, parity, generation, reset_flag, 20'd0};
-            pending_reset_flag <= ring_freeze;
+            event_push_word <= {E_BROKEN, write_slot, parity, generation, 11'd0, word[9:0]};
             after_event     <= W_RUN;
             state           <= W_EVENT;
+            running         <= 1'b0;
           end
+
+          if (word_field) begin
+            event_push      <= 1'b1;
+            event_push_word <= {E_END, write_slot, parity, generation, 1'b0,
+                                word[0], field_good && !in_line, 18'd0};
+            write_open      <= 1'b0;
+            in_line         <= 1'b0;
+            after_event     <= W_RUN;
+            state           <= W_EVENT;
+            running         <= 1'b0;
+          end
+        end
+      end
+
+      // RING SLOT SCAN
+      // The mask is two cycles behind a window command, so the first try
+      // waits. Each try then takes two cycles, so that the slot test is a
+      // register and the writer's wide enables do not hang on the mask
+      // multiplexer. The try itself decides on pick_ready and tries_last,
+      // which follow the scan registers, so the decision is one LUT.
+      if (pick_ready) begin
+        if (candidate_hit && !tries_last) begin
+          candidate    <= candidate + 3'd1;
+          tries        <= tries + 1'b1;
+          tries_last   <= tries == 4'd8;
+          pick_settled <= 1'b0;
+          pick_ready   <= 1'b0;
+        end else begin
+          write_open      <= 1'b1;
+          write_slot      <= candidate;
+          previous_valid  <= recent_valid[0];
+          previous_slot   <= write_slot;
+          previous_lines  <= committed_lines;
+`ifdef ME_KNOB_LATE_COMMIT_CLEAR
+          first_commit    <= 1'b1;
+`else
+          committed_lines <= 10'd0;
+`endif
+          in_line         <= 1'b0;
+          field_good      <= 1'b1;
+          recent0         <= candidate;
+          recent1         <= recent0;
+          recent_valid    <= {recent_valid[0], 1'b1};
+          event_push      <= 1'b1;
+          event_push_word <= {E_START, candidate, parity, generation, reset_flag, 20'd0};
+          pending_reset_flag <= ring_freeze;
+          after_event     <= W_RUN;
+          state           <= W_EVENT;
+          picking         <= 1'b0;
+          pick_ready      <= 1'b0;
+        end
+      end else if (picking) begin
+        if (tries == 4'd0) begin
+          tries        <= 4'd1;
+          pick_settled <= 1'b0;
+        end else begin
+          pick_settled <= 1'b1;
+          pick_ready   <= 1'b1;
+        end
+      end
+
+      // A field start in an open field waits for the close, and so does any
+      // word after a video reset. Neither case can take the word.
+      case (state)
+        W_RUN:
+          if (write_open && (video_in_reset || video_reset_seen || (word_valid && word_start))) begin
+            close_end <= 1'b0;
+            state     <= W_CLOSE;
+            running   <= 1'b0;
+          end
+
+        W_PICK: ;
 
         W_EVENT:
           if (event_taken) begin
             event_push <= 1'b0;
             state      <= after_event;
+            running    <= after_event == W_RUN;
           end
 
         W_BURST: begin
@@ -371,11 +440,12 @@ module me_field_writer (
               committed_lines <= (line == 10'd0) ? 10'd1 : 10'd0;
             else
 `endif
-            if (line == committed_lines)
+            if (line_is_next)
               committed_lines <= committed_lines + 1'b1;
             else
               field_good <= 1'b0;
-            state <= W_RUN;
+            state   <= W_RUN;
+            running <= 1'b1;
           end
         end
 
@@ -397,8 +467,10 @@ module me_field_writer (
           state       <= W_EVENT;
         end
 
-        default:
-          state <= W_RUN;
+        default: begin
+          state   <= W_RUN;
+          running <= 1'b1;
+        end
       endcase
     end
 

@@ -87,6 +87,18 @@ module me_fieldmem #(
   output reg          trace_row_dropped
 );
 
+  // WINDOW DEPTH CHECK
+  // M below 2V + 18 cannot hold a row and the next row's lines, and below
+  // 2V + 10 row 0 deadlocks. The missing module stops elaboration in every
+  // tool, which $error inside a generate does not do in Verilator.
+`ifndef ME_KNOB_NO_DEPTH_CHECK
+  generate
+    if (M < 2 * V + 18) begin : g_window_too_shallow
+      error_window_depth_below_2v_plus_18 u_error ();
+    end
+  endgenerate
+`endif
+
   // CLIENTS
   localparam CLIENTS  = 5;
   localparam CAPTURE  = 0;

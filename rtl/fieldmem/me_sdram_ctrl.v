@@ -141,6 +141,8 @@ module me_sdram_ctrl #(
   reg [9:0]         pick_count;
   reg               pick_tail;
   reg [1:0]         pick_tag;
+  reg               pick_single;    // pick_count == 1
+  reg               pick_double;    // pick_count == 2
   integer           i;
 
   always @(*) begin
@@ -151,6 +153,8 @@ module me_sdram_ctrl #(
     pick_count = 10'd0;
     pick_tail  = 1'b0;
     pick_tag   = 2'd0;
+    pick_single = 1'b0;
+    pick_double = 1'b0;
     for (i = 0; i < CLIENTS; i = i + 1)
       if (choice[i]) begin
         pick_write = pick_write | req_write[i];
@@ -160,6 +164,8 @@ module me_sdram_ctrl #(
         pick_count = pick_count | req_count[10*i +: 10];
         pick_tail  = pick_tail  | req_tail[i];
         pick_tag   = pick_tag   | req_tag[2*i +: 2];
+        pick_single = pick_single | (req_count[10*i +: 10] == 10'd1);
+        pick_double = pick_double | (req_count[10*i +: 10] == 10'd2);
       end
   end
 
@@ -290,10 +296,10 @@ module me_sdram_ctrl #(
           burst_write       <= pick_write;
           burst_bank        <= pick_bank;
           burst_row         <= pick_row;
-          burst_col         <= (pick_tail && pick_count == 10'd1) ? 9'd511 : pick_col;
+          burst_col         <= (pick_tail && pick_single) ? 9'd511 : pick_col;
           burst_left        <= pick_count;
-          burst_final       <= (pick_count == 10'd1);
-          burst_penultimate <= (pick_count == 10'd2);
+          burst_final       <= pick_single;
+          burst_penultimate <= pick_double;
           burst_tail        <= pick_tail;
           burst_tag         <= pick_tag;
           state             <= S_ACTIVATE;

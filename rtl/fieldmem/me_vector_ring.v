@@ -102,7 +102,9 @@ module me_vector_ring #(
   reg [7:0]  field_seq;
   reg [6:0]  next_packet;
   reg [6:0]  packet;
-  reg        packet_over;     // beyond the 69 positions of a slot
+  reg        ring_full;
+  reg        open_lost;       // drop the packet in V_OPEN
+  reg        open_slot;       // start the next slot in V_OPEN
   reg        same_field;
   reg        verdict;
   reg        over_next, over_row, over_rows;
@@ -113,8 +115,7 @@ module me_vector_ring #(
   wire [6:0] header_row = header[22:16];
   wire       is_verdict = (header_row == VERDICT_ROW);
   wire [3:0] open_distance = write_field + 4'd1 - read_field;
-  // The distance is at most 7 before a slot opens, so bit 3 marks a full ring.
-  wire       open_lost = packet_over || (!field_open && open_distance[3]);
+  wire       slot_over = same_field ? (verdict ? over_next : over_row) : (verdict ? over_rows : over_row);
 
   reg        awake;
 
@@ -178,7 +179,9 @@ module me_vector_ring #(
       field_seq    <= 8'd0;
       next_packet  <= 7'd0;
       packet       <= 7'd0;
-      packet_over  <= 1'b0;
+      ring_full    <= 1'b0;
+      open_lost    <= 1'b0;
+      open_slot    <= 1'b0;
       same_field   <= 1'b0;
       verdict      <= 1'b0;
       over_next    <= 1'b0;
@@ -199,6 +202,15 @@ module me_vector_ring #(
     end else begin
       buffer_wen <= 1'b0;
       lose       <= 1'b0;
+
+      // RING FULL TEST
+      // The distance is at most 7 before a slot opens, so bit 3 marks a full
+      // ring. The test is registered here and folded into open_lost in
+      // V_SLOT, so V_OPEN acts on the read_field of V_PLACE. read_field only
+      // moves forward and write_field moves only in V_OPEN, so the late view
+      // can drop a row that a slot freed meanwhile could have taken, but
+      // never opens a slot that the reader has not finished.
+      ring_full <= open_distance[3];
 
       // LOST COUNTS, SATURATING
       if (lose) begin
@@ -256,14 +268,14 @@ module me_vector_ring #(
         end
 
         V_SLOT: begin
-          if (same_field) begin
-            packet      <= verdict ? next_packet : header_row;
-            packet_over <= verdict ? over_next : over_row;
-          end else begin
-            field_open  <= 1'b0;
-            packet      <= verdict ? block_rows : header_row;
-            packet_over <= verdict ? over_rows : over_row;
+          if (same_field)
+            packet <= verdict ? next_packet : header_row;
+          else begin
+            field_open <= 1'b0;
+            packet     <= verdict ? block_rows : header_row;
           end
+          open_lost    <= slot_over || (!(same_field && field_open) && ring_full);
+          open_slot    <= !slot_over && !(same_field && field_open) && !ring_full;
           field_known  <= 1'b1;
           field_seq    <= header[31:24];
           verdict_seen <= verdict;
@@ -274,16 +286,16 @@ module me_vector_ring #(
         V_OPEN: begin
           next_packet <= packet + 1'b1;
           discarding  <= 1'b1;
+          if (open_slot) begin
+            field_open                          <= 1'b1;
+            write_field                         <= write_field + 1'b1;
+            slot_start[write_field[2:0] + 3'd1] <= packet;
+            slot_end[write_field[2:0] + 3'd1]   <= packet;
+          end
           if (open_lost) begin
             lose   <= 1'b1;
             vstate <= V_FILL;
           end else begin
-            if (!field_open) begin
-              field_open                    <= 1'b1;
-              write_field                   <= write_field + 1'b1;
-              slot_start[write_field[2:0] + 3'd1] <= packet;
-              slot_end[write_field[2:0] + 3'd1]   <= packet;
-            end
             header_lost <= lost;
             lost        <= 8'd0;
             vstate      <= V_REQ;
@@ -327,6 +339,9 @@ module me_vector_ring #(
   reg        out_valid;
   reg [8:0]  send_words;
   reg [8:0]  send_index;
+  reg        count_seen;      // the packet's length word has arrived
+  reg        count_bad;       // it cannot be a packet length
+  reg [8:0]  count_low;
   reg        read_wen;
   reg [8:0]  read_waddr;
   reg [31:0] read_wdata;
@@ -371,6 +386,9 @@ module me_vector_ring #(
       send_word    <= 32'd0;
       send_words   <= 9'd0;
       send_index   <= 9'd0;
+      count_seen   <= 1'b0;
+      count_bad    <= 1'b0;
+      count_low    <= 9'd0;
       send_cut     <= 1'b0;
       read_wen     <= 1'b0;
       read_waddr   <= 9'd0;
@@ -414,18 +432,22 @@ module me_vector_ring #(
               read_waddr <= ret_col;
               read_wdata <= ret_data;
             end else begin
-              // A count that cannot be a packet is sent as one header word.
-              if (ret_data == 32'd0 || ret_data > MAX_WORDS)
-                send_words <= 9'd1;
-              else
-                send_words <= ret_data[8:0];
+              count_seen <= 1'b1;
+              count_bad  <= ret_data == 32'd0 || ret_data > MAX_WORDS;
+              count_low  <= ret_data[8:0];
             end
             if (ret_last)
               rstate <= R_COUNT;
           end
 
         // LENGTH ENTRY, THEN THE WORDS
+        // The length test is registered beside the read data, because the
+        // length register sits by the readout stage at the far end of the die.
+        // A count that cannot be a packet is sent as one header word.
         R_COUNT: begin
+          if (count_seen)
+            send_words <= count_bad ? 9'd1 : count_low;
+          count_seen   <= 1'b0;
           out_valid    <= 1'b1;
           send_length  <= 1'b1;
           send_index   <= 9'd0;

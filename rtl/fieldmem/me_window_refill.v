@@ -115,6 +115,7 @@ module me_window_refill #(
   reg [10:0] target    [0:2];
   reg [10:0] count     [0:2];
   reg [10:0] count_ahead [0:2]; // count + 1
+  reg [1:0]  pace      [0:2];   // cycles until lines written may step again
   reg [10:0] gray      [0:2];
   reg [10:0] lowest    [0:2];
   reg [11:0] limit     [0:2];
@@ -274,6 +275,7 @@ module me_window_refill #(
         count[s]     <= 11'd0;
         count_ahead[s] <= 11'd1;
         gray[s]      <= 11'd0;
+        pace[s]      <= 2'd0;
       end
     end else begin
       if (settle != 0)
@@ -378,13 +380,19 @@ module me_window_refill #(
         default: ;
       endcase
 
-      // lines written moves one line per cycle toward its target, which
+      // lines written moves one line at a time toward its target, which
       // it never passes, so a test for equality is enough
+      // Steps are kept three clk_sdram cycles apart (22.5 ns), longer than
+      // one clk_core period, so the core never samples two steps in flight.
+      // Only the ramp from 0 to 16 - V after a restart runs into this limit.
       for (s = 0; s < 3; s = s + 1)
-        if (!(apply && !window_cmd_valid) && count[s] != target[s]) begin
+        if (pace[s] != 2'd0)
+          pace[s] <= pace[s] - 1'b1;
+        else if (!(apply && !window_cmd_valid) && count[s] != target[s]) begin
           count[s]       <= count_ahead[s];
           count_ahead[s] <= count_ahead[s] + 1'b1;
           gray[s]        <= count_ahead[s] ^ (count_ahead[s] >> 1);
+          pace[s]        <= 2'd2;
         end
     end
 

@@ -183,15 +183,40 @@ module me_estimator #(
     .rd_level(capture_level)
   );
 
-  // A video reset flushes the stage together with the field writer's view
-  // of the reset, so no word from before it is taken after.
+  // CAPTURE READ REGISTER
+  // The FIFO's block RAM output feeds this one register, which the placer
+  // can keep next to the RAM. The skid words can land far away, and the RAM
+  // clock-to-out leaves about 3 ns for that net at 133 MHz.
+  reg  [35:0] capture_read_data;
+  reg         capture_read_valid;
+  wire        capture_read_take;
+
+  assign capture_fifo_rd_en = !capture_fifo_empty && (!capture_read_valid || capture_read_take);
+
+  always @(posedge clk_sdram or negedge rst_sdram_n)
+    if (!rst_sdram_n)
+      capture_read_valid <= 1'b0;
+    else if (video_in_reset_sdram)
+      capture_read_valid <= 1'b0;
+    else if (capture_fifo_rd_en)
+      capture_read_valid <= 1'b1;
+    else if (capture_read_take)
+      capture_read_valid <= 1'b0;
+
+  always @(posedge clk_sdram)
+    if (capture_fifo_rd_en)
+      capture_read_data <= capture_fifo_data;
+
+  // A video reset flushes the register and the stage together with the
+  // field writer's view of the reset, so no word from before it is taken
+  // after.
   me_skid #(.WIDTH(36)) u_capture_skid (
     .clk      (clk_sdram),
     .rst_n    (rst_sdram_n),
     .flush    (video_in_reset_sdram),
-    .in_data  (capture_fifo_data),
-    .in_empty (capture_fifo_empty),
-    .in_rd_en (capture_fifo_rd_en),
+    .in_data  (capture_read_data),
+    .in_empty (!capture_read_valid),
+    .in_rd_en (capture_read_take),
     .out_data (capture_rd_data),
     .out_empty(capture_empty),
     .out_rd_en(capture_rd_en)

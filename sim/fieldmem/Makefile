@@ -4,7 +4,7 @@ ROOT    := ../..
 BUILD   := $(ROOT)/build/fieldmem/sim
 RTL     := $(wildcard $(ROOT)/rtl/fieldmem/*.v) $(ROOT)/rtl/cells/asic/me_sram_2p.v
 BENCH   := tb_fieldmem.v sdram_model.v
-TESTS   := capture window vector host video reset traffic reuse follow publish guard
+TESTS   := capture window vector host video reset traffic reuse follow publish guard status
 IVERILOG := iverilog -g2005 -Wall -Wno-timescale -I. -s tb_fieldmem
 
 # Each fault must make its test fail: name, test, then compile options and plusargs.
@@ -25,6 +25,9 @@ FAULTS := \
   ring_publish:vector::+fault=14 \
   ring_guard:window::+fault=15 \
   start_held:capture::+fault=16
+
+# Faults planted in a copy of the RTL: name, test, file and a sed edit.
+RTL_FAULTS := rtl_faults.txt
 
 .PHONY: test test-m34 test-verilator selftest knobs lint ooc clean
 
@@ -75,6 +78,17 @@ selftest:
 	  if grep -q "^FAIL $$t" $(BUILD)/fault_$$name.log; then passed=$$((passed+1)); echo "PASS $$name caught"; \
 	  else failed=$$((failed+1)); echo "FAIL $$name not caught"; fi; \
 	done; \
+	while IFS='|' read -r name t file edit; do \
+	  name=$$(echo $$name); t=$$(echo $$t); file=$$(echo $$file); edit=$$(echo "$$edit" | sed 's/^ *//;s/ *$$//'); \
+	  [ -z "$$name" ] && continue; \
+	  rm -rf $(BUILD)/rtl_$$name; mkdir -p $(BUILD)/rtl_$$name; cp $(RTL) $(BUILD)/rtl_$$name/; \
+	  sed -e "$$edit" $(ROOT)/rtl/fieldmem/$$file > $(BUILD)/rtl_$$name/$$file; \
+	  if cmp -s $(ROOT)/rtl/fieldmem/$$file $(BUILD)/rtl_$$name/$$file; then failed=$$((failed+1)); echo "FAIL $$name (the edit matches no line of $$file)"; continue; fi; \
+	  $(IVERILOG) -o $(BUILD)/fault_$$name.vvp $(BENCH) $(BUILD)/rtl_$$name/*.v || { failed=$$((failed+1)); echo "FAIL $$name (build)"; continue; }; \
+	  vvp -n $(BUILD)/fault_$$name.vvp +test=$$t > $(BUILD)/fault_$$name.log 2>&1; \
+	  if grep -q "^FAIL $$t" $(BUILD)/fault_$$name.log; then passed=$$((passed+1)); echo "PASS $$name caught"; \
+	  else failed=$$((failed+1)); echo "FAIL $$name not caught"; fi; \
+	done < $(RTL_FAULTS); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Every knob that breaks an ordering rule must make its test fail (outside CI).

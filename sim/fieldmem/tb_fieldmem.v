@@ -806,6 +806,7 @@ module tb_fieldmem;
   endtask
 
   `include "tb_ordering.vh"
+  `include "tb_ring_status.vh"
   `include "tb_tests.vh"
 
   // MAIN

@@ -424,6 +424,7 @@
       else if (test_name == "follow")  test_follow;
       else if (test_name == "publish") test_publish;
       else if (test_name == "guard")   test_guard;
+      else if (test_name == "status")  test_status;
       else fail("unknown test");
     end
   endtask

@@ -1,5 +1,6 @@
 ROOT := ../..
 BUILD := $(ROOT)/build/tb
+export TB_BUILD = $(abspath $(BUILD))
 MODEL_DIR := $(ROOT)/model
 MODEL_LIB := $(ROOT)/build/model/libme_model.a
 CASES := $(ROOT)/tests/cases
@@ -110,34 +111,45 @@ selftest: $(BUILD)/selftest $(TB)
 
 # BROKEN VARIANTS (outside CI)
 # Each knob builds the design with one ordering rule broken and runs the
-# scenario that should catch it; a knob whose scenario passes is reported.
-KNOBS := ME_KNOB_RESET_FIELD_INVALID:tb_reset_sdram_midtraffic \
-  ME_KNOB_NO_COMMAND_TAG:tb_ordering_core_reset_stale_done \
-  ME_KNOB_NO_FLUSH_COMMAND:tb_ordering_core_reset_flush \
+# scenario that should catch it. A knob marked finding is known to pass its
+# scenario (see Known weaknesses in the README) and must go on passing until
+# the list is changed.
+KNOBS := ME_KNOB_RESET_FIELD_INVALID:tb_clock_loss_vblank \
+  ME_KNOB_RESET_FIELD_INVALID:tb_reset_sdram_midtraffic:finding \
+  ME_KNOB_NO_COMMAND_TAG:tb_ordering_core_reset_stale_done:finding \
+  ME_KNOB_NO_FLUSH_COMMAND:tb_ordering_core_reset_flush:finding \
   ME_KNOB_NO_DONE_WAIT:tb_ordering_core_reset_stale_done \
-  ME_KNOB_NO_LOWEST_HOLD:tb_ordering_core_reset_stale_done \
-  ME_KNOB_NO_WRITTEN_HOLD:tb_ordering_core_reset_stale_done \
-  ME_KNOB_NO_RING_GUARD:tb_ordering_vector_ring_full \
+  ME_KNOB_NO_LOWEST_HOLD:tb_ordering_core_reset_stale_done:finding \
+  ME_KNOB_NO_WRITTEN_HOLD:tb_ordering_core_reset_stale_done:finding \
+  ME_KNOB_NO_RING_GUARD:tb_ordering_vector_ring_full:finding \
   ME_KNOB_LATE_COMMIT_CLEAR:tb_ordering_sdram_reset_mid_field \
-  ME_KNOB_NO_FOLLOW_COMMITS:tb_ordering_broken_rows \
+  ME_KNOB_NO_FOLLOW_COMMITS:tb_ordering_broken_rows:finding \
   ME_KNOB_EARLY_RELEASE:tb_ordering_broken_rows \
   ME_FAULT_EHXPLLL_DIRECTION:tb_sdram_phase_step
 
 knobs:
-	@mkdir -p $(BUILD)/runs; caught=0; missed=0; \
+	@mkdir -p $(BUILD)/runs; caught=0; known=0; missed=0; \
 	for entry in $(KNOBS); do \
-	  knob=$${entry%%:*}; scenario=$${entry##*:}; \
+	  IFS=: read -r knob scenario expect <<< "$$entry"; \
+	  if ! grep -rq "$$knob" $(ROOT)/rtl $(ROOT)/sim/prims; then \
+	    echo "FAIL $$knob: the RTL has no such knob"; missed=$$((missed + 1)); continue; \
+	  fi; \
 	  if ! $(MAKE) --no-print-directory DEFINES=$$knob tb > $(BUILD)/runs/knob_$$knob.build.log 2>&1; then \
 	    echo "FAIL $$knob: variant did not build"; missed=$$((missed + 1)); continue; \
 	  fi; \
-	  $(OBJ)_$$knob/tb $(CASES)/$$scenario.txt $(TB_FLAGS) > $(BUILD)/runs/knob_$$knob.log 2>&1; \
-	  if grep -q "^FAIL $$scenario (" $(BUILD)/runs/knob_$$knob.log; then \
-	    echo "ok   $$knob fails $$scenario"; caught=$$((caught + 1)); \
+	  log=$(BUILD)/runs/knob_$$knob.$$scenario.log; \
+	  $(OBJ)_$$knob/tb $(CASES)/$$scenario.txt $(TB_FLAGS) > $$log 2>&1; \
+	  if grep -q "^FAIL $$scenario (" $$log; then \
+	    if [ "$$expect" = finding ]; then echo "FAIL $$knob now fails $$scenario, update the list"; missed=$$((missed + 1)); \
+	    else echo "ok   $$knob fails $$scenario"; caught=$$((caught + 1)); fi; \
+	  elif grep -q "^PASS $$scenario$$" $$log; then \
+	    if [ "$$expect" = finding ]; then echo "FINDING $$knob passes $$scenario"; known=$$((known + 1)); \
+	    else echo "MISS $$knob passes $$scenario"; missed=$$((missed + 1)); fi; \
 	  else \
-	    echo "MISS $$knob passes $$scenario"; missed=$$((missed + 1)); \
+	    echo "FAIL $$knob: $$scenario gave no verdict"; missed=$$((missed + 1)); \
 	  fi; \
 	done; \
-	echo "$$caught caught, $$missed missed"; [ $$missed -eq 0 ]
+	echo "$$caught caught, $$known findings, $$missed missed"; [ $$missed -eq 0 ]
 
 # FULL-SIZE RUN (outside CI)
 full: $(TB)

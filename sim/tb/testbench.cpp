@@ -1,6 +1,7 @@
 #include "testbench.h"
 
 #include <algorithm>
+#include <cstdlib>
 #include <cstdio>
 #include <fstream>
 #include <map>
@@ -515,7 +516,12 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
       pattern_.reset(new MovingTexture(MovingTexture::kNoise, 0, 0, c.size() > 2 ? static_cast<uint32_t>(c.number(2)) : 1u));
     } else if (kind == "file") {
       std::string path = c.words.at(2);
-      if (path[0] != '/') {
+      if (path.rfind("$BUILD/", 0) == 0) {
+        const char* build = std::getenv("TB_BUILD");
+        if (!build)
+          throw std::runtime_error("line " + std::to_string(c.line) + ": $BUILD used but TB_BUILD is not set");
+        path = std::string(build) + path.substr(6);
+      } else if (path[0] != '/') {
         size_t slash = scenario_.path.find_last_of('/');
         if (slash != std::string::npos)
           path = scenario_.path.substr(0, slash + 1) + path;

@@ -32,9 +32,10 @@ mkdir -p "$obj"
   tb_harness.sv $rtl $prims testbench.cpp $common "$here/coverage_main.cpp" $model_sources) \
   > "$obj/build.log" 2>&1 || { tail -n 30 "$obj/build.log"; fail "the coverage testbench does not build"; }
 
-# The drifting-clock case reads ../../build/tb/pan.seq from its working
-# folder. Runs start two levels below $out, so that file is written here.
+# The drifting-clock case reads $BUILD/pan.seq, with TB_BUILD naming
+# the folder.
 mkdir -p "$out/work/run" "$out/build/tb"
+export TB_BUILD=$out/build/tb
 g++ -O2 -std=c++17 -I"$tb" -I"$model" -o "$out/selftest" "$tb/selftest.cpp" \
   $(for file in $common; do echo "$tb/$file"; done) $model_sources > "$out/selftest.log" 2>&1 &&
   "$out/selftest" --write-seq "$out/build/tb/pan.seq" 2 1 64 24 8 >> "$out/selftest.log" 2>&1 ||

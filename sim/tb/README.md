@@ -232,7 +232,7 @@ ten fields runs in a few seconds.
 | `tb_sdram_read_early`, `tb_sdram_read_late` | read data round trips of 2.9 and 5.9 ns, the ends of the SDRAM budget |
 
 | `tb_sdram_phase_step` | SDRAM_PHASE read-back, twenty steps later make MEM_DATA reads wrong, twenty back make them right |
-| `tb_ring_status` | RING_STATUS high water after capture, clear on read, clear by an SDRAM domain reset |
+| `tb_ring_status` | RING_STATUS rows lost after host pauses, clear on read, no effect of a write, clear by an SDRAM domain reset, the high water within its bound |
 | `tb_ordering_broken_rows`, `tb_ordering_core_reset_flush`, `tb_ordering_core_reset_stale_done`, `tb_ordering_sdram_reset_mid_field`, `tb_ordering_vector_cut_packet`, `tb_ordering_vector_reset_framing`, `tb_ordering_vector_ring_full` | the ordering cases of the same names that can be reached from the pins |
 | `tb_trace_block_match` | group 0 on a block address, COUNT 3 from the arm before video and COUNT 1 on a later field sequence, every entry against the model, TRACE_STATUS, a repeated dump |
 | `tb_trace_candidates` | group 1 against the model's clamped candidates, triggered by the field change event, then by match or field start |
@@ -269,7 +269,9 @@ make -C sim/tb knobs      # broken RTL variants, each against its scenario (outs
 `DEFINES=NAME` builds the testbench with `+define+NAME` in its own object
 folder. The self-test builds the ME_KNOB_RESET_FIELD_INVALID variant and
 expects `tb_clock_loss_vblank` to fail on it. `make knobs` does the same
-for every knob and its scenario and ends with the count caught.
+for every knob and its scenario and ends with the counts caught, known
+findings and missed. A knob listed as a finding passes its scenario, and
+the reasons are under Known weaknesses.
 
 Each scenario writes its log to `build/tb/runs/NAME.log`. The testbench itself
 is `build/tb/obj/tb SCENARIO [--coef FILE]`, `--corrupt-trace WORD BIT` flips
@@ -370,3 +372,26 @@ checker depends on them.
   is checked only where a scenario reads it.
 - Contention on DQ or `usb_d` is found only where the two drivers differ,
   because the wrapper resolves the buses in two-state logic.
+- `tb_ring_status` checks the capture FIFO high water (RING_STATUS bits
+  15:8) against its bound only. The field writer drains the FIFO as words
+  arrive, so the level stays under one unit of 16 words and the field reads
+  0 in every run. The field memory bench drives the level itself and checks
+  the field exactly.
+- ME_KNOB_NO_COMMAND_TAG passes `tb_ordering_core_reset_stale_done`. The
+  resets queued 0.3 and 0.35 us after a field start land between the window
+  command and its done report, and that done report arrives just after the
+  empty command is sent, so without the tag it ends the flush wait early.
+  The next field start is a field period away, though, and the real done
+  report of the empty command has arrived long before, so no window command
+  ever takes a stale report at the pins.
+- ME_KNOB_NO_FLUSH_COMMAND passes `tb_ordering_core_reset_flush`. Without
+  the empty command, the case in the ordering note is a field writer waiting
+  for ever on a slot that the old command reads. The field writer skips such
+  a slot instead of waiting, so that case cannot arise.
+- ME_KNOB_RESET_FIELD_INVALID passes `tb_reset_sdram_midtraffic` and fails
+  `tb_clock_loss_vblank`. We have not traced why. The rows it writes invalid
+  may all lie within the freedom that an SDRAM domain reset gives.
+- ME_KNOB_NO_LOWEST_HOLD, ME_KNOB_NO_WRITTEN_HOLD, ME_KNOB_NO_RING_GUARD and
+  ME_KNOB_NO_FOLLOW_COMMITS pass their top-level scenarios. No scenario
+  reaches their cases from the pins. The unit benches named in the ordering
+  note are meant to catch them, and `make knobs` here does not run those.
