@@ -280,13 +280,23 @@ and the core bench (sim/core, me_core against a field memory emulator).
      - ``command_tag`` and ``done_match`` in me_core, ``done_tag`` from
        bit 7 of the command in me_window_refill, bit 26 of the done
        event in me_fieldmem.
-     - top level, tb_ordering_core_reset_stale_done.txt
-     - ME_KNOB_NO_COMMAND_TAG, top level
+     - core bench core-reset-stale, with the stale done report before
+       the empty command is taken, after it, after its done report and
+       after the first filled command. Top level,
+       tb_ordering_core_reset_stale_done.txt.
+     - ME_KNOB_NO_COMMAND_TAG fails reset-after-empty, reset-duplicate
+       and reset-after-command. The top-level scenario passes with the
+       knob, because from the pins the stale report arrives long before
+       the next field start and never meets a later command.
    * - 9
      - ``flush_send`` and ``flush_wait`` in me_core hold back
        ``take_start`` until the done of the empty command.
-     - top level, tb_ordering_core_reset_flush.txt
-     - ME_KNOB_NO_FLUSH_COMMAND, top level
+     - core bench core-reset-flush (reset-flush and reset-flush-held)
+       and the empty command check after every core reset. Top level,
+       tb_ordering_core_reset_flush.txt.
+     - ME_KNOB_NO_FLUSH_COMMAND fails both. The top-level scenario passes
+       with the knob, because the field writer skips a referenced ring
+       slot rather than waiting for it.
    * - 10
      - me_field_writer passes the start on after the slot scan
        (``W_PICK``), which skips ``ring_in_use`` and the two fields

@@ -60,7 +60,8 @@ $(BUILD)/mutant/tb_core: tb_core.cpp $(RTL) $(MODEL)
 	  tb_core.cpp $(MUTANT_RTL) > $(BUILD)/mutant.log 2>&1 || { tail -30 $(BUILD)/mutant.log; exit 1; }
 
 # Builds with one ordering knob each, every one must fail its scenario (outside CI)
-CORE_KNOBS := ME_KNOB_NO_DONE_WAIT ME_KNOB_NO_LOWEST_HOLD ME_KNOB_EARLY_RELEASE
+CORE_KNOBS := ME_KNOB_NO_DONE_WAIT ME_KNOB_NO_LOWEST_HOLD ME_KNOB_EARLY_RELEASE ME_KNOB_NO_COMMAND_TAG \
+              ME_KNOB_NO_FLUSH_COMMAND
 
 knobs: $(foreach knob,$(CORE_KNOBS),$(BUILD)/knobs/$(knob)/tb_core)
 	./run_tests.sh $(BUILD) knobs

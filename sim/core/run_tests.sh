@@ -62,6 +62,16 @@ case $mode in
     run event-order  $m32 --scenario event-order --fields 6
     run field-change $m32 --scenario field-change --fields 5
     run m34-field-change $m34 --scenario field-change --fields 5
+    # done report of the command from before a core reset, at each point after the reset
+    stale="--scenario core-reset-stale --fields 4"
+    run reset-before-empty     $m32 $stale --prologue 1 --stale-done before-empty --command-block 200
+    run reset-after-empty      $m32 $stale --prologue 1 --stale-done after-empty
+    run reset-duplicate        $m32 $stale --prologue 2 --stale-done after-empty
+    run reset-after-empty-done $m32 $stale --prologue 2 --stale-done after-empty-done
+    run reset-after-command    $m32 $stale --prologue 2 --stale-done after-command
+    run m34-reset-after-command $m34 $stale --prologue 2 --stale-done after-command
+    run reset-flush            $m32 --scenario core-reset-flush --fields 4
+    run reset-flush-held       $m32 --scenario core-reset-flush --fields 4 --command-block 300
     ;;
   selftest)
     expect_fail inject-pixel 'mismatch: packet [0-9]+ word'    $m32 --scenario small --inject pixel
@@ -71,12 +81,25 @@ case $mode in
     expect_fail stale-line   'row 0 reads RAM [0-9]+ .* written before' $m32 --scenario field-change --fields 5 --inject stale-line
     expect_fail late-read    'released while row [0-9]+ is still read' $m32 --scenario small --inject late-read
     expect_fail late-break   'did not reach the core while it estimated' $m32 --scenario broken --queued-break 2
+    expect_fail repeated-tag 'carries the tag of the command before it' $m32 --scenario small --inject tag
+    expect_fail late-stale   'arrived after-empty, not before-empty' $m32 --scenario core-reset-stale --fields 4 --stale-done before-empty --command-block 40 --inject late-stale
+    expect_fail lost-stale   'never delivered' $m32 --scenario core-reset-stale --fields 4 --inject lost-stale
+    expect_fail no-old-words 'served no word of the command from before' $m32 --scenario core-reset-flush --fields 4 --inject old-words
+    expect_fail no-outstanding '0 window commands outstanding' $m32 --scenario core-reset-flush --fields 4 --stale-done after-empty
     ;;
   knobs)
     # each build carries one knob of me_core that breaks an ordering rule
     expect_fail ME_KNOB_NO_DONE_WAIT   'row 0 issued before the done report' $build/knobs/ME_KNOB_NO_DONE_WAIT/tb_core --scenario field-change --fields 5
     expect_fail ME_KNOB_NO_LOWEST_HOLD 'before lowest needed held row 0' $build/knobs/ME_KNOB_NO_LOWEST_HOLD/tb_core --scenario small
     expect_fail ME_KNOB_EARLY_RELEASE  'released while row [0-9]+ is still read' $build/knobs/ME_KNOB_EARLY_RELEASE/tb_core --scenario small
+    tag=$build/knobs/ME_KNOB_NO_COMMAND_TAG/tb_core
+    stale="--scenario core-reset-stale --fields 4"
+    expect_fail ME_KNOB_NO_COMMAND_TAG-after-empty   'took the done report of an earlier command' $tag $stale --prologue 1 --stale-done after-empty
+    expect_fail ME_KNOB_NO_COMMAND_TAG-duplicate     'took the done report of an earlier command' $tag $stale --prologue 2 --stale-done after-empty
+    expect_fail ME_KNOB_NO_COMMAND_TAG-after-command 'took the done report of the command from before the core reset' $tag $stale --prologue 2 --stale-done after-command
+    flush=$build/knobs/ME_KNOB_NO_FLUSH_COMMAND/tb_core
+    expect_fail ME_KNOB_NO_FLUSH_COMMAND      'the first after core reset 1, fills a slot' $flush --scenario core-reset-flush --fields 4
+    expect_fail ME_KNOB_NO_FLUSH_COMMAND-held 'before the done report of the empty command after core reset 1' $flush --scenario core-reset-flush --fields 4 --command-block 300
     ;;
   fpga)
     fpga=$build/fpga/tb_core

@@ -7,6 +7,7 @@
 #include <cstdlib>
 #include <cstring>
 #include <deque>
+#include <iterator>
 #include <map>
 #include <random>
 #include <string>
@@ -47,11 +48,16 @@ struct Options {
   bool force_single = false;
   unsigned seed = 1;
   int budget = 44;                 // largest clk_core cycles per block
-  std::string inject;              // pixel, drop, stale-line, late-read
+  std::string inject;              // pixel, drop, stale-line, late-read, tag, late-stale, lost-stale, old-words
   bool verbose = false;
   int restart_delay = 0;           // core cycles the old lines written stay visible after a command
   int refill_hold = 16;            // sdram cycles from a command to the first refill word
   int queued_break = -1;           // field whose break must reach the core before its field change
+  int done_delay = 12;             // core cycles from a command to its done report
+  int prologue = 0;                // fields estimated before the core reset, 0 for none
+  int reset_row = -1;              // reset once the last prologue field issues this row, -1 at its command
+  std::string stale_done;          // where the done report from before the reset arrives
+  int command_block = 0;           // core cycles the field memory takes no command after the reset
 };
 
 // Moving texture on a frame grid, sampled on the field's own lines
@@ -145,7 +151,13 @@ class Bench {
     int committed = 0;
   };
   Ring ring_[8];
-  std::deque<uint32_t> events_;
+  struct Event {
+    uint32_t word;
+    int command;                   // command of a done report, -1 for other events
+  };
+  std::deque<Event> events_;
+  void push_event(uint32_t word, int command = -1) { events_.push_back({word, command}); }
+  void push_stale();
   int event_gap_ = 0;
 
   // window
@@ -164,8 +176,12 @@ class Bench {
   int refill_slot_ = 0;
   int refill_count_ = 0;
   int refill_hold_ = 0;            // sdram cycles before the next field's refill may run
-  int done_countdown_ = -1;
-  uint32_t done_tag_ = 0;          // tag of the last window command, bit 7
+  struct Done {
+    uint64_t cycle;
+    uint32_t word;
+    int command;
+  };
+  std::deque<Done> dones_;         // done reports not yet sent, in command order
   bool sdram_reset_ = false;
   bool video_reset_ = false;
   uint32_t needed_[3] = {0, 0, 0};
@@ -196,6 +212,33 @@ class Bench {
   int row0_checks_ = 0;
   int release_checks_ = 0;
   bool queued_break_seen_ = false;
+  int last_state_ = 0;
+  bool delivered_done_ = false;    // done report delivered in this cycle
+  int delivered_command_ = -1;
+  uint32_t delivered_tag_ = 0;
+
+  // core reset
+  void capture_field(const FieldPlan& plan, int slot);
+  void load_coefficients();
+  void start_core_reset();
+  void check_core_reset(bool command, uint64_t command_word);
+  std::vector<FieldPlan> prologue_;
+  bool core_in_reset_ = false;
+  int core_reset_left_ = 0;
+  int command_block_left_ = 0;
+  int reset_command_ = -1;         // commands sent before the core reset is due
+  bool reset_due_ = false;
+  bool after_reset_ = false;
+  int flush_state_ = 1;            // 1 after reset, 2 empty command sent, 3 its done delivered
+  uint32_t empty_tag_ = 0;
+  int last_tag_ = -1;
+  int first_filled_ = -1;          // first filled command after the core reset
+  uint32_t stale_word_ = 0;
+  bool stale_held_ = false;
+  bool stale_delivered_ = false;
+  int old_words_ = 0;              // refill words of the command from before the reset
+  bool early_start_seen_ = false;
+  int core_resets_ = 0;            // core resets after the one at power-up
 
   // output
   std::vector<std::vector<uint32_t>> packets_;
@@ -231,19 +274,20 @@ void Bench::accept_command(uint64_t word) {
   window_height_ = static_cast<int>((word >> 24) & 0x3FF);
   window_width_ = static_cast<int>((word >> 34) & 0x7FF);
   refill_hold_ = options_.refill_hold;
-  done_countdown_ = 12 + options_.restart_delay;
+  const uint32_t tag = static_cast<uint32_t>((word >> 7) & 1);
+  dones_.push_back({cycle_ + static_cast<uint64_t>(options_.done_delay + options_.restart_delay) - 1, (4u << 29) | (tag << 26),
+                    commands_ + 1});
   stale_ = options_.restart_delay;
   ++commands_;
   if ((word & 0x101010u) != 0) ++filled_commands_;
   done_since_command_ = false;
   reset_since_command_ = false;
-  done_tag_ = static_cast<uint32_t>((word >> 7) & 1);
 }
 
 // One clk_sdram cycle of the refill: one word of one line into the line RAMs
 void Bench::refill_word() {
   lw_en_ = false;
-  if (sdram_reset_ || refill_hold_ > 0) {
+  if (sdram_reset_ || refill_hold_ > 0 || (options_.inject == "old-words" && after_reset_ && flush_state_ == 1)) {
     if (refill_hold_ > 0) --refill_hold_;
     return;
   }
@@ -276,6 +320,7 @@ void Bench::refill_word() {
       injected_ = true;
     }
     lw_en_ = true;
+    if (after_reset_ && flush_state_ == 1) ++old_words_;
     lw_ram_ = slot * CORE_M + ((line % CORE_M) + CORE_M) % CORE_M;
     if (!(options_.inject == "stale-line" && filled_commands_ == 2 && line == 2)) ram_epoch_[lw_ram_] = commands_;
     lw_addr_ = word;
@@ -323,11 +368,23 @@ void Bench::collect(uint64_t data) {
 }
 
 void Bench::core_cycle() {
+  // core reset and its release
+  if (reset_due_) start_core_reset();
+  if (core_reset_left_ > 0 && --core_reset_left_ == 0) {
+    core_in_reset_ = false;
+    command_block_left_ = options_.command_block;
+    if (stale_held_ && options_.stale_done == "before-empty") push_stale();
+  } else if (!core_in_reset_ && command_block_left_ > 0) {
+    --command_block_left_;
+  }
+
   // inputs for this cycle
   dut_->clk_core = 0;
+  dut_->rst_core_n = !core_in_reset_;
   dut_->sdram_in_reset = sdram_reset_;
   dut_->video_in_reset = video_reset_;
-  dut_->window_cmd_ready = !sdram_reset_;
+  // The handshake takes no command while the core is in reset.
+  dut_->window_cmd_ready = !sdram_reset_ && !core_in_reset_ && command_block_left_ == 0;
   dut_->vector_full = sdram_reset_ || (options_.stall_percent > 0 &&
                                        static_cast<int>(random_() % 100) < options_.stall_percent);
 
@@ -336,14 +393,37 @@ void Bench::core_cycle() {
   dut_->lines_written_gray = shown;
 
   dut_->event_valid = 0;
+  delivered_done_ = false;
   if (event_gap_ > 0) --event_gap_;
-  if (event_gap_ == 0 && !events_.empty()) {
+  if (event_gap_ == 0 && !events_.empty() && !core_in_reset_) {
     dut_->event_valid = 1;
-    dut_->event_word = events_.front();
-    const uint32_t kind = events_.front() >> 29;
-    if (kind == 4) done_since_command_ = true;
+    const Event event = events_.front();
+    dut_->event_word = event.word;
+    const uint32_t kind = event.word >> 29;
+    if (kind == 4) {
+      delivered_done_ = true;
+      delivered_command_ = event.command;
+      delivered_tag_ = (event.word >> 26) & 1;
+      if (event.command == commands_) done_since_command_ = true;
+      if (event.command == -2) {
+        stale_delivered_ = true;
+        const char* point = flush_state_ == 1   ? "before-empty"
+                            : flush_state_ == 2 ? "after-empty"
+                            : first_filled_ < 0 ? "after-empty-done"
+                            : first_filled_ == commands_ && !done_since_command_ ? "after-command"
+                                                                                  : "later";
+        if (options_.verbose) std::printf("  stale done report, tag %u, delivered at cycle %llu (%s)\n", delivered_tag_,
+                                          static_cast<unsigned long long>(cycle_), point);
+        if (options_.stale_done != point)
+          fail("the done report from before the core reset arrived %s, not %s", point, options_.stale_done.c_str());
+      }
+      if (flush_state_ == 2 && delivered_tag_ == empty_tag_) {
+        flush_state_ = 3;
+        if (stale_held_ && options_.stale_done == "after-empty-done") push_stale();
+      }
+    }
     // A break of the queued field must arrive while the field before is estimated.
-    if (kind == 2 && options_.queued_break >= 0 && ((events_.front() >> 26) & 7) == uint32_t(options_.queued_break % 8)) {
+    if (kind == 2 && options_.queued_break >= 0 && ((event.word >> 26) & 7) == uint32_t(options_.queued_break % 8)) {
       const uint32_t status = dut_->core_status;
       queued_break_seen_ = ((status >> 22) & 1) && (status & 0xFF) == uint32_t(options_.queued_break - 1);
       if (options_.verbose) std::printf("  break of field %d reaches the core in seq %u\n", options_.queued_break, status & 0xFF);
@@ -420,11 +500,105 @@ void Bench::core_cycle() {
        needed_stable_ < 8))
     fail("window command sent before lowest needed held row 0 for 8 cycles");
   if (command && fills) needed_jumped_ = false;
+  check_core_reset(command, command_word);
   if (command) accept_command(command_word);
-  if (done_countdown_ > 0 && --done_countdown_ == 0) {
-    events_.push_back((4u << 29) | (done_tag_ << 26));
-    done_countdown_ = -1;
+  if (command && reset_command_ > 0 && options_.reset_row < 0 && commands_ >= reset_command_) reset_due_ = true;
+  while (!dones_.empty() && dones_.front().cycle <= cycle_) {
+    push_event(dones_.front().word, dones_.front().command);
+    dones_.pop_front();
   }
+}
+
+// After a core reset the first command fills no slot, so the refill serves the
+// command from before the reset until then, and no field start is taken until
+// a done report with the tag of that empty command. The core leaves S_DONE only
+// on the done report of its own command.
+void Bench::check_core_reset(bool command, uint64_t command_word) {
+  constexpr int kChange = 1, kDone = 4, kRows = 5;   // S_CHANGE, S_DONE, S_ROWS of me_core
+  auto* root = dut_->rootp;
+  const int state = root->me_core__DOT__state;
+  if (last_state_ == kDone && state == kRows && !reset_since_command_) {
+    if (!delivered_done_)
+      fail("the core left S_DONE of window command %d without a done report", commands_);
+    else if (delivered_command_ != commands_)
+      fail("the core took the done report of %s, tag %u, for window command %d",
+           delivered_command_ == -2 ? "the command from before the core reset" : "an earlier command", delivered_tag_,
+           commands_);
+  }
+  last_state_ = state;
+  if (!core_in_reset_ && flush_state_ < 3 && state == kChange && !early_start_seen_) {
+    early_start_seen_ = true;
+    fail("field start taken into the window before the done report of the empty command after core reset %d",
+         core_resets_);
+  }
+  if (!command) return;
+
+  uint32_t tag = static_cast<uint32_t>((command_word >> 7) & 1);
+  if (options_.inject == "tag" && commands_ == 2) tag ^= 1;
+  if (last_tag_ >= 0 && static_cast<int>(tag) == last_tag_)
+    fail("window command %d carries the tag of the command before it", commands_ + 1);
+  last_tag_ = static_cast<int>(tag);
+  const bool fills = (command_word & 0x101010u) != 0;
+  if (flush_state_ == 1) {
+    if (options_.verbose && after_reset_)
+      std::printf("  refill left the command from before the core reset after %d words, at command %d\n", old_words_,
+                  commands_ + 1);
+    if (fills) {
+      fail("window command %d, the first after core reset %d, fills a slot", commands_ + 1, core_resets_);
+      flush_state_ = 3;
+    } else {
+      flush_state_ = 2;
+      empty_tag_ = tag;
+      if (stale_held_ && options_.stale_done == "after-empty") push_stale();
+    }
+  }
+  if (fills && after_reset_ && first_filled_ < 0) {
+    first_filled_ = commands_ + 1;
+    if (stale_held_ && options_.stale_done == "after-command") push_stale();
+  }
+}
+
+void Bench::push_stale() {
+  stale_held_ = false;
+  if (options_.inject == "lost-stale") return;
+  push_event(stale_word_, -2);
+  if (options_.inject == "late-stale") event_gap_ = 100;
+}
+
+// The core reset drops the packets and trace samples of the prologue. A done
+// report still due is held back and delivered at the point under test.
+void Bench::start_core_reset() {
+  reset_due_ = false;
+  reset_command_ = -1;
+  core_in_reset_ = true;
+  core_reset_left_ = 64;
+  if (!options_.stale_done.empty()) {
+    if (dones_.size() != 1) {
+      fail("%zu window commands outstanding at the core reset, not one", dones_.size());
+    } else {
+      stale_word_ = dones_.front().word;
+      stale_held_ = true;
+      dones_.clear();
+    }
+  }
+  if (options_.verbose)
+    std::printf("  core reset at cycle %llu, window command %d %s\n", static_cast<unsigned long long>(cycle_), commands_,
+                stale_held_ ? "outstanding" : "done");
+  after_reset_ = true;
+  ++core_resets_;
+  flush_state_ = 1;
+  last_tag_ = -1;
+  first_filled_ = -1;
+  old_words_ = 0;
+  early_start_seen_ = false;
+  packets_.clear();
+  open_packet_.clear();
+  in_packet_ = false;
+  drop_after_reset_ = false;
+  trace_seen_.clear();
+  issued_row_ = -1;
+  reads_left_ = 0;
+  fetches_ = 0;
 }
 
 // Row 0 of a field starts only after the done report of its window command,
@@ -444,6 +618,8 @@ void Bench::check_ordering() {
     // row reads only the current field.
     const bool broken = root->me_core__DOT__row_broken;
     const bool matched = root->me_core__DOT__row_matched;
+    if (reset_command_ > 0 && options_.reset_row >= 0 && commands_ >= reset_command_ && last_by_ >= options_.reset_row)
+      reset_due_ = true;
     if (last_bx_ == 0 && last_by_ == 0 && !reset_since_command_) {
       ++row0_checks_;
       if (options_.verbose)
@@ -504,10 +680,98 @@ void Bench::step_until_core_edge() {
   next_core_ += 20000;
 }
 
+// Coefficients through the shadow copy
+void Bench::load_coefficients() {
+  for (int bank = 0; bank < 2; ++bank)
+    for (int phase = 0; phase < 8; ++phase)
+      for (int tap = 0; tap < 6; ++tap) {
+        dut_->coef_wr_en = 1;
+        dut_->coef_wr_addr = bank * 64 + phase * 8 + tap;
+        dut_->coef_wr_data = static_cast<uint32_t>(config_.coef[bank][phase][tap]) & 0x3FF;
+        step_until_core_edge();
+      }
+  dut_->coef_wr_en = 0;
+  dut_->coef_commit = 1;
+  step_until_core_edge();
+  dut_->coef_commit = 0;
+  step_until_core_edge();
+  if (!dut_->coef_commit_pending) fail("commit not pending");
+}
+
+// One field of capture: start, line commits, break and end events
+void Bench::capture_field(const FieldPlan& plan, int slot) {
+  const me::Field& field = plan.field;
+
+  // idle gap and resets between fields
+  for (int k = 0; k < plan.gap_before; ++k) step_until_core_edge();
+  if (plan.video_reset_before) {
+    video_reset_ = true;
+    for (int k = 0; k < 40; ++k) step_until_core_edge();
+    video_reset_ = false;
+    for (int k = 0; k < 10; ++k) step_until_core_edge();
+  }
+  if (plan.sdram_reset_before) {
+    sdram_reset_ = true;
+    reset_since_command_ = true;
+    for (int k = 0; k < 40; ++k) step_until_core_edge();
+    sdram_reset_ = false;
+    for (int slot_k = 0; slot_k < 3; ++slot_k) written_[slot_k] = 0;
+    window_[0].filled = window_[1].filled = window_[2].filled = false;
+    drop_after_reset_ = in_packet_;
+    in_packet_ = false;
+    if (options_.verbose) std::printf("  SDRAM reset between fields\n");
+    for (int k = 0; k < 10; ++k) step_until_core_edge();
+  }
+  dut_->active_samples = field.width;
+  dut_->active_lines = field.height;
+  dut_->generation = field.generation;
+
+  ring_[slot].field = &field;
+  ring_[slot].committed = 0;
+  uint32_t start = (1u << 29) | (static_cast<uint32_t>(slot) << 26) | (static_cast<uint32_t>(field.parity) << 25) |
+                   (static_cast<uint32_t>(field.generation) << 21) | (field.after_video_reset ? 1u << 20 : 0);
+  push_event(start);
+
+  for (int k = 0; k < 20; ++k) step_until_core_edge();
+  const bool broken = field.first_bad_line >= 0 && field.first_bad_line < field.height;
+  for (int line = 0; line < field.height; ++line) {
+    if (broken && line == field.first_bad_line)
+      push_event((2u << 29) | (static_cast<uint32_t>(slot) << 26) | static_cast<uint32_t>(line));
+    if (plan.video_loss_at_line == line) {
+      push_event((2u << 29) | (static_cast<uint32_t>(slot) << 26) | static_cast<uint32_t>(line));
+      video_reset_ = true;
+      for (int k = 0; k < 40; ++k) step_until_core_edge();
+      video_reset_ = false;
+      break;
+    }
+    if (plan.sdram_reset_at_line == line) {
+      sdram_reset_ = true;
+      reset_since_command_ = true;
+      for (int k = 0; k < 40; ++k) step_until_core_edge();
+      sdram_reset_ = false;
+      for (int slot_k = 0; slot_k < 3; ++slot_k) written_[slot_k] = 0;
+      window_[0].filled = window_[1].filled = window_[2].filled = false;
+      if (options_.verbose)
+        std::printf("  SDRAM reset at line %d, %s\n", line, in_packet_ ? "packet in progress dropped" : "between packets");
+      drop_after_reset_ = in_packet_;
+      in_packet_ = false;
+    }
+    for (int k = 0; k < plan.line_cycles; ++k) step_until_core_edge();
+    ring_[slot].committed = line + 1;
+  }
+  for (int k = 0; k < 2 * plan.line_cycles; ++k) step_until_core_edge();
+  if (plan.video_loss_at_line >= 0) return;
+  if (!broken && !field.raster_valid)
+    push_event((2u << 29) | (static_cast<uint32_t>(slot) << 26) | static_cast<uint32_t>(field.height));
+  push_event((3u << 29) | (static_cast<uint32_t>(slot) << 26) | (field.raster_valid ? 1u << 19 : 0) |
+             (field.committed ? 1u << 18 : 0));
+}
+
 bool Bench::run() {
   Verilated::randReset(2);
   dut_->clk_core = 0;
   dut_->clk_sdram = 0;
+  core_in_reset_ = true;
   dut_->rst_core_n = 0;
   dut_->rst_sdram_n = 0;
   dut_->lw_en = 0;
@@ -529,25 +793,43 @@ bool Bench::run() {
   dut_->generation = plan_.front().field.generation;
   dut_->eval();
   for (int k = 0; k < 4; ++k) step_until_core_edge();
-  dut_->rst_core_n = 1;
+  core_in_reset_ = false;
   dut_->rst_sdram_n = 1;
   needed_last_ = dut_->lowest_needed_gray;
 
-  // COEFFICIENTS THROUGH THE SHADOW COPY
-  for (int bank = 0; bank < 2; ++bank)
-    for (int phase = 0; phase < 8; ++phase)
-      for (int tap = 0; tap < 6; ++tap) {
-        dut_->coef_wr_en = 1;
-        dut_->coef_wr_addr = bank * 64 + phase * 8 + tap;
-        dut_->coef_wr_data = static_cast<uint32_t>(config_.coef[bank][phase][tap]) & 0x3FF;
-        step_until_core_edge();
+  load_coefficients();
+
+  // CORE RESET AFTER A PROLOGUE
+  // The prologue fields take ring slots from 8 - prologue up, above the fields of the plan.
+  if (options_.prologue > 0) {
+    const int first_slot = 8 - options_.prologue;
+    for (int index = 0; index < options_.prologue; ++index) {
+      FieldPlan plan;
+      plan.field = make_field(options_.width, options_.height, index & 1, 20 + index, 3, 1, options_.seed);
+      plan.line_cycles = plan_.front().line_cycles;
+      prologue_.push_back(plan);
+    }
+    reset_command_ = commands_ + options_.prologue;
+    for (int index = 0; index < options_.prologue; ++index) {
+      const bool last = index == options_.prologue - 1;
+      if (!last || options_.reset_row >= 0) {
+        capture_field(prologue_[index], first_slot + index);
+        continue;
       }
-  dut_->coef_wr_en = 0;
-  dut_->coef_commit = 1;
-  step_until_core_edge();
-  dut_->coef_commit = 0;
-  step_until_core_edge();
-  if (!dut_->coef_commit_pending) fail("commit not pending");
+      const me::Field& field = prologue_[index].field;
+      ring_[first_slot + index].field = &field;
+      ring_[first_slot + index].committed = 0;
+      push_event((1u << 29) | (static_cast<uint32_t>(first_slot + index) << 26) |
+                 (static_cast<uint32_t>(field.parity) << 25));
+    }
+    const uint64_t limit = cycle_ + 20000ull * options_.prologue;
+    while ((reset_command_ > 0 || core_in_reset_) && cycle_ < limit) step_until_core_edge();
+    if (reset_command_ > 0 || core_in_reset_) {
+      fail("core reset not reached after %d window commands", commands_);
+      return false;
+    }
+    load_coefficients();
+  }
 
   // MODEL
   me::Estimator model(config_);
@@ -559,79 +841,11 @@ bool Bench::run() {
   }
 
   // CAPTURE TIMELINE
-  for (size_t index = 0; index < plan_.size(); ++index) {
-    const FieldPlan& plan = plan_[index];
-    const me::Field& field = plan.field;
-    const int slot = static_cast<int>(index % 8);
-
-    // idle gap and resets between fields
-    for (int k = 0; k < plan.gap_before; ++k) step_until_core_edge();
-    if (plan.video_reset_before) {
-      video_reset_ = true;
-      for (int k = 0; k < 40; ++k) step_until_core_edge();
-      video_reset_ = false;
-      for (int k = 0; k < 10; ++k) step_until_core_edge();
-    }
-    if (plan.sdram_reset_before) {
-      sdram_reset_ = true;
-      reset_since_command_ = true;
-      for (int k = 0; k < 40; ++k) step_until_core_edge();
-      sdram_reset_ = false;
-      for (int slot_k = 0; slot_k < 3; ++slot_k) written_[slot_k] = 0;
-      window_[0].filled = window_[1].filled = window_[2].filled = false;
-      drop_after_reset_ = in_packet_;
-      in_packet_ = false;
-      if (options_.verbose) std::printf("  SDRAM reset between fields\n");
-      for (int k = 0; k < 10; ++k) step_until_core_edge();
-    }
-    dut_->active_samples = field.width;
-    dut_->active_lines = field.height;
-    dut_->generation = field.generation;
-
-    ring_[slot].field = &field;
-    ring_[slot].committed = 0;
-    uint32_t start = (1u << 29) | (static_cast<uint32_t>(slot) << 26) | (static_cast<uint32_t>(field.parity) << 25) |
-                     (static_cast<uint32_t>(field.generation) << 21) | (field.after_video_reset ? 1u << 20 : 0);
-    events_.push_back(start);
-
-    for (int k = 0; k < 20; ++k) step_until_core_edge();
-    const bool broken = field.first_bad_line >= 0 && field.first_bad_line < field.height;
-    for (int line = 0; line < field.height; ++line) {
-      if (broken && line == field.first_bad_line)
-        events_.push_back((2u << 29) | (static_cast<uint32_t>(slot) << 26) | static_cast<uint32_t>(line));
-      if (plan.video_loss_at_line == line) {
-        events_.push_back((2u << 29) | (static_cast<uint32_t>(slot) << 26) | static_cast<uint32_t>(line));
-        video_reset_ = true;
-        for (int k = 0; k < 40; ++k) step_until_core_edge();
-        video_reset_ = false;
-        break;
-      }
-      if (plan.sdram_reset_at_line == line) {
-        sdram_reset_ = true;
-        reset_since_command_ = true;
-        for (int k = 0; k < 40; ++k) step_until_core_edge();
-        sdram_reset_ = false;
-        for (int slot_k = 0; slot_k < 3; ++slot_k) written_[slot_k] = 0;
-        window_[0].filled = window_[1].filled = window_[2].filled = false;
-        if (options_.verbose)
-          std::printf("  SDRAM reset at line %d, %s\n", line, in_packet_ ? "packet in progress dropped" : "between packets");
-        drop_after_reset_ = in_packet_;
-        in_packet_ = false;
-      }
-      for (int k = 0; k < plan.line_cycles; ++k) step_until_core_edge();
-      ring_[slot].committed = line + 1;
-    }
-    for (int k = 0; k < 2 * plan.line_cycles; ++k) step_until_core_edge();
-    if (plan.video_loss_at_line >= 0) continue;
-    if (!broken && !field.raster_valid)
-      events_.push_back((2u << 29) | (static_cast<uint32_t>(slot) << 26) | static_cast<uint32_t>(field.height));
-    events_.push_back((3u << 29) | (static_cast<uint32_t>(slot) << 26) | (field.raster_valid ? 1u << 19 : 0) |
-                      (field.committed ? 1u << 18 : 0));
-  }
+  for (size_t index = 0; index < plan_.size(); ++index) capture_field(plan_[index], static_cast<int>(index % 8));
 
   // The last field is closed by the start of a field that never gets lines.
   for (int k = 0; k < 20; ++k) step_until_core_edge();
-  events_.push_back((1u << 29) | (static_cast<uint32_t>(plan_.size() % 8) << 26));
+  push_event((1u << 29) | (static_cast<uint32_t>(plan_.size() % 8) << 26));
   const uint64_t limit = cycle_ + 200000 + 20000ull * plan_.size();
   size_t wanted = 0;
   for (const auto& field : expected) wanted += field.size();
@@ -646,6 +860,11 @@ bool Bench::run() {
   if (row0_checks_ == 0 || release_checks_ == 0) fail("ordering checks never evaluated");
   if (options_.queued_break >= 0 && !queued_break_seen_)
     fail("the break of field %d did not reach the core while it estimated the field before", options_.queued_break);
+  if (!options_.stale_done.empty() && !stale_delivered_)
+    fail("the done report from before the core reset was never delivered");
+  // The refill must have gone on with the old command through the reset.
+  if (options_.prologue > 0 && options_.reset_row >= 0 && old_words_ == 0)
+    fail("the refill served no word of the command from before the core reset");
 
   // COMPARE
   // After an SDRAM reset in a field, each row is either as in the model or
@@ -789,6 +1008,10 @@ int main(int argc, char** argv) {
     else if (arg == "--restart-delay") options.restart_delay = std::stoi(value());
     else if (arg == "--refill-hold") options.refill_hold = std::stoi(value());
     else if (arg == "--queued-break") options.queued_break = std::stoi(value());
+    else if (arg == "--done-delay") options.done_delay = std::stoi(value());
+    else if (arg == "--prologue") options.prologue = std::stoi(value());
+    else if (arg == "--stale-done") options.stale_done = value();
+    else if (arg == "--command-block") options.command_block = std::stoi(value());
     else if (arg[0] == '+') continue;
     else {
       std::fprintf(stderr, "unknown option %s\n", arg.c_str());
@@ -835,6 +1058,19 @@ int main(int argc, char** argv) {
   } else if (name == "field-change") {
     options.restart_delay = std::max(options.restart_delay, 40);
     options.refill_hold = std::max(options.refill_hold, 300);
+  } else if (name == "core-reset-stale") {
+    // Reset while the command of the last prologue field waits for its done
+    // report. One prologue field leaves a stale tag of 0, two leave 1.
+    options.prologue = std::max(options.prologue, 1);
+    options.reset_row = -1;
+    // Every done report lags its command by more than the row 0 lines take,
+    // so a done report taken for the wrong command shows in the row 0 check.
+    options.done_delay = std::max(options.done_delay, 600);
+    if (options.stale_done.empty()) options.stale_done = "after-empty";
+  } else if (name == "core-reset-flush") {
+    // Reset while the third prologue field, with both references, is at row 1.
+    options.prologue = std::max(options.prologue, 3);
+    options.reset_row = 1;
   } else if (name == "uncommitted") {
     plan[2].field.committed = false;
   } else if (name == "video-loss") {
@@ -852,6 +1088,20 @@ int main(int argc, char** argv) {
     plan[4].field.clears_before = true;
   } else {
     std::fprintf(stderr, "unknown scenario %s\n", name.c_str());
+    return 2;
+  }
+
+  const char* points[] = {"", "before-empty", "after-empty", "after-empty-done", "after-command"};
+  if (std::find(std::begin(points), std::end(points), options.stale_done) == std::end(points)) {
+    std::fprintf(stderr, "unknown stale done point %s\n", options.stale_done.c_str());
+    return 2;
+  }
+  if (options.prologue > 0 && options.fields + options.prologue > 7) {
+    std::fprintf(stderr, "%d fields and %d prologue fields do not fit the ring\n", options.fields, options.prologue);
+    return 2;
+  }
+  if (options.stale_done == "before-empty" && options.command_block < 20) {
+    std::fprintf(stderr, "before-empty needs --command-block of 20 or more\n");
     return 2;
   }
 

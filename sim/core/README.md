@@ -4,7 +4,8 @@ The harness drives me_core alone in Verilator and compares every vector packet a
 
 - Capture commits one line of the current field every few dozen clk_core cycles and sends the field start, field broken and field end events in capture order. The next field starts while the last block row of the field before is still being matched, so the core must queue the start.
 - The refill writes lines -V-1 to 8R+V of every filled window slot through the lw_* port on clk_sdram (7.5 ns against 20 ns for clk_core). It takes a current-field line only after capture committed it, and writes line L only while L + 16 < lowest needed + M. Edge copies are ordinary lines.
-- A window command restarts every lines-written counter at 0, and the command-done event follows 12 clk_core cycles later.
+- A window command restarts every lines-written counter at 0, and its done event follows 12 clk_core cycles later (`--done-delay`). Every command gets its own done event, in command order, carrying the tag of bit 7.
+- The refill keeps serving the last command it took, through a core reset, until the next command arrives. The handshake takes no command while the core is in reset.
 - vector_full can be asserted at random, and the refill can be slowed to one word every n clk_sdram cycles.
 
 The textures are generated in the harness: a hashed pattern on the frame grid, moved by a fixed vector per field and sampled on each field's own lines.
@@ -43,6 +44,10 @@ The build folder is `build/core`. The model library is built by `make -C model` 
 | wide-row | three 1920 x 8 fields, block period at full width |
 | event-order | field 3 breaks at line 3, and the break must reach the core while it still estimates field 2 |
 | field-change, m34-field-change | the old lines written stay visible for 40 clk_core cycles after each command and the refill waits 300 clk_sdram cycles |
+| reset-before-empty, reset-after-empty, reset-duplicate, reset-after-empty-done, reset-after-command, m34-reset-after-command | core-reset-stale: core reset while the command of a prologue field waits for its done report, which is then delivered at the point in the name |
+| reset-flush, reset-flush-held | core-reset-flush: core reset at row 1 of a field with both references, the second with no command taken for 300 clk_core cycles after the reset |
+
+The two core reset scenarios run one to three prologue fields in ring slots 5 to 7, reset the core for 64 clk_core cycles, load the coefficients again and then run the fields of the plan, which are compared with the model from the first. Packets and trace samples from before the reset are dropped. The tag resets with the core, so the empty command after a reset carries tag 1 and the first filled command tag 0. One prologue field leaves a stale done report with tag 0, which the core must drop wherever it arrives. Two leave tag 1, which the core may take in place of the done report of the empty command, and must then drop that report as the duplicate. In the stale scenarios every done report comes 600 clk_core cycles after its command, later than the lines of row 0, so a done report taken for the wrong command also shows in the row 0 check.
 
 After an SDRAM reset inside a field the model has no timing to follow, so that field is checked by rule. Each row must match the model or be written invalid (header VALID and SINGLE clear, zero words). Every row after an invalid one must be invalid, and the verdict must not be valid. The trace taps of that field are not compared. The fields after it are compared with the model as usual.
 
@@ -50,10 +55,16 @@ The selftest plants these faults: one refill word with a flipped bit, one vector
 
 Besides the packets and taps, the harness checks the window protocol. Each lowest-needed counter moves one Gray bit at a time, except for the jump to row 0, and that jump must stand for 8 cycles before the window command. The core must never write while vector_full is high, and the largest block period (BLOCK_CYCLES) must be within 44 cycles.
 
-Three ordering checks read me_core's bx, by, fetch_go, row_matched and row_broken through the Verilator root, so they follow those names. Row 0 must be issued after the done report of its command, and a matched row 0 must read only line RAMs written after that command. Lowest needed must stay at the value of a row while a read of that row is still to come, which is from the block's issue until three cycles after its eighth fetch. Each window command must find lowest needed at the row 0 values, held for 8 cycles. The selftest also plants a stale line RAM, a late read and a late break for these checks. `make knobs` builds me_core with ME_KNOB_NO_DONE_WAIT, ME_KNOB_NO_LOWEST_HOLD and ME_KNOB_EARLY_RELEASE, and each must fail its scenario.
+Three ordering checks read me_core's bx, by, fetch_go, row_matched and row_broken through the Verilator root, so they follow those names. Row 0 must be issued after the done report of its command, and a matched row 0 must read only line RAMs written after that command. Lowest needed must stay at the value of a row while a read of that row is still to come, which is from the block's issue until three cycles after its eighth fetch. Each window command must find lowest needed at the row 0 values, held for 8 cycles. The selftest also plants a stale line RAM, a late read and a late break for these checks.
+
+The window command checks read me_core's state through the root as well. The core must leave S_DONE only in the cycle after the done report of its own command, not on a report of an earlier command or one from before a core reset. Each command must carry the opposite tag of the command before it. After every core reset, power-up included, the first command must fill no slot, and the core must not take a field start (S_CHANGE) before a done report with the tag of that empty command. The core reset scenarios also check that the stale done report arrived at the point asked for and that the refill served words of the old command after the reset. The selftest plants a repeated tag, a stale report delivered late, a stale report never delivered, a refill stopped at the reset and a stale point with no command outstanding.
+
+`make knobs` builds me_core with ME_KNOB_NO_DONE_WAIT, ME_KNOB_NO_LOWEST_HOLD, ME_KNOB_EARLY_RELEASE, ME_KNOB_NO_COMMAND_TAG and ME_KNOB_NO_FLUSH_COMMAND, and each must fail its scenarios. ME_KNOB_NO_COMMAND_TAG fails reset-after-empty, reset-duplicate and reset-after-command. It passes reset-before-empty and reset-after-empty-done, where the stale report reaches a core that waits for no done report. ME_KNOB_NO_FLUSH_COMMAND fails reset-flush and reset-flush-held, and every other scenario at power-up.
 
 ## Not covered
 
 - The coefficient commit at a later field change. The model takes one table for the whole run, so every scenario loads and commits the table before the first field.
 - CORE_CTRL estimate enable cleared, and the field margin and trace event outputs, which are only observed, not checked.
 - A field start queue overflow (three starts while one field is estimated).
+- A stale done report with tag 0 after the first filled command of a reset core. The one-bit tag cannot tell it from the done report of that command. The field memory reports in command order, so the stale report always comes before the done report of the empty command, but the bench does not model that order for the stale report.
+- The field writer and its ring guard. The core reset scenarios check the empty command and the wait for its done report, not the deadlock that a field writer waiting on a referenced slot would show.
