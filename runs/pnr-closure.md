@@ -177,3 +177,105 @@ constraint was added.
   leaves 3.24 ns for one net. Round C failed seed 1 that way (3.28 ns)
   and passed seed 3 by 0.11 ns (3.12 ns). Round D did not show it, but
   nothing in the RTL or the flow prevents it.
+
+## Round with the full trace unit
+
+With the trace unit at full scope (8bb9b03 and the field memory changes
+above), seed 4 missed clk_sdram at 131.82 MHz. Seeds 1 and 2 ended on
+the same path and passed it with less margin, and seed 3 passed by
+0.03 ns on the vector FIFO's empty test.
+
+### Cause
+
+The path runs inside the vector ring, from the reader's read_field
+through the ring full test (write_field + 1 - read_field), the writer's
+lose decision in V_OPEN and the state decode, to the clock enables of
+write_field and the slot table entries:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_estimator.u_fieldmem.u_ring.read_field_TRELLIS_FF_Q_2.Q
+Info:    routing  0.69  1.08 Net u_estimator.u_fieldmem.ring_rows[19] (118,29) -> (118,30)
+Info:      setup  0.00  7.59 Source u_estimator.u_fieldmem.u_ring.write_field_..._TRELLIS_FF_CE_6_Q_TRELLIS_FF_Q.CE
+Info: 1.84 ns logic, 5.75 ns routing
+ERROR: Max frequency for clock '$glbnet$clk_sdram': 131.82 MHz (FAIL at 133.33 MHz)
+```
+
+In the synthesized netlist of the whole design (synth_ecp5 -nowidelut)
+these enables were eight LUT levels deep (7 inputs at eight, 124 at six
+or seven). The out-of-context netlist of me_fieldmem maps the same logic
+in four, which is why runs/ooc-fieldmem.md did not show it.
+
+### Fix
+
+- Vector ring. The ring full test is registered every cycle as
+  ring_full, and V_SLOT folds it with the slot overflow and the field
+  test into two flags, open_lost (drop the packet) and open_slot (start
+  the next slot). V_OPEN acts on registers only. The ring now sees the
+  read_field of V_PLACE, two cycles old. read_field only moves forward
+  and write_field moves only in V_OPEN, so the old view can drop a row
+  that a slot freed in those two cycles could have kept, but it never
+  opens a slot that the reader has not finished (ordering rule 23).
+- Capture FIFO read port. me_estimator puts one register (with its valid
+  flag) between the FIFO and the capture skid stage, so the block RAM
+  output drives a single register that can be placed beside the RAM. The
+  register is flushed with the skid stage by the video reset. The
+  capture path is one clk_sdram cycle longer and keeps one word per
+  cycle. me_async_fifo is unchanged.
+
+The deepest ring input in the whole-design netlist went from eight LUT
+levels to five (7 inputs at five, none deeper).
+
+### Before and after
+
+All four seeds from one snapshot of the working tree (flow/seeds.sh,
+static placer, one thread each, 19 minutes).
+
+| Seed | Before Fmax | Before slack | Before logic / routing | After Fmax | After slack | After logic / routing |
+|---|---|---|---|---|---|---|
+| 1 | 143.55 MHz | +0.534 ns | 1.84 / 5.13 ns | 138.75 MHz | +0.293 ns | 2.02 / 5.19 ns |
+| 2 | 137.85 MHz | +0.246 ns | 1.84 / 5.42 ns | 135.35 MHz | +0.112 ns | 2.47 / 4.92 ns |
+| 3 | 133.92 MHz | +0.033 ns | 1.84 / 5.63 ns | 136.84 MHz | +0.192 ns | 1.29 / 6.01 ns |
+| 4 | 131.82 MHz | -0.086 ns | 1.84 / 5.75 ns | 142.43 MHz | +0.479 ns | 1.84 / 5.19 ns |
+
+Worst clk_sdram path before: seeds 1, 2 and 4 the ring's enables, seed 3
+the vector FIFO's empty test (wr_gray_r against rd_gray into fetch, six
+LUT levels). After: seed 1 the field writer's take cone from
+video_in_reset_late (eight LUT levels), seed 2 the capture FIFO's
+rd_level subtract, seeds 3 and 4 the refill's gray counter update. The
+ring is not the worst path on any seed. Every seed met every clock
+(clk_core 78.27 to 80.50 MHz, clk_video 76.38 to 79.42 MHz, clk_usb 78.22
+to 96.05 MHz), no hold violation was reported, every crossing met its
+bound and every bitstream packed.
+
+Out of context at 178 MHz (runs/ooc-fieldmem.md, seeds 1 to 3),
+me_fieldmem gave 181.65, 180.21 and 178.79 MHz. Every seed ends on a
+block RAM read port into a register (the ring's write buffer on seeds 1
+and 2, the writer's line buffer on seed 3).
+
+### Checks
+
+- make -C sim/fieldmem test: 12 passed. selftest: 21 of 21 faults
+  caught. make -C sim/window test: 30 and 6 passed. make -C sim/tb test:
+  40 passed. The Verilator command of tools/lint.sh gives no warning in
+  rtl/.
+- A copy of the ring with ring_full held low fails the field memory
+  bench's vector test ("vector ring row written again before it was
+  read", 1,882 errors).
+- yosys k-induction (sat -tempinduct, block RAMs replaced by a stub)
+  proves on a copy of the ring that write_field - read_field never
+  exceeds 7 and that V_OPEN never opens a slot at a distance of 8. It
+  succeeds at length 3. The copy with ring_full held low is not proven
+  within 20 steps.
+
+### Not run or not checked
+
+- The whole CI (make test) was not run.
+- The snapshot held the line window changes in rtl/core as they were at
+  the time.
+- The stale view can drop a row that the previous RTL kept. The benches
+  check that no unread row is overwritten but do not reach that case on
+  purpose.
+- The vector FIFO's empty test and the field writer's take cone are still
+  six and eight LUT levels deep. Neither failed here.
+- The capture register's routed net from the block RAM was not measured
+  on every seed.
