@@ -75,9 +75,22 @@ printf 'SF:%s\nDA:1,4\nDA:2,0\nDA:3,7\nDA:4,0\nend_of_record\n' "$(cd "$root" &&
   > "$out/half.info"
 echo "constructed: half of four points" > "$out/runs.txt"
 expect_failure "coverage: 50% against 90%" "$out/coverage.log" '^FAIL line coverage 50.0%' \
-  coverage/coverage_table.py "$out/half.info" "$root" "$out/coverage.md" --runs "$out/runs.txt"
+  coverage/coverage_table.py "$out/half.info" "$root" "$out/coverage.md" --runs "$out/runs.txt" \
+  --reasons coverage/reasons.tsv
 expect_failure "coverage: no RTL in the data" "$out/coverage_empty.log" '^FAIL no RTL line' \
-  coverage/coverage_table.py /dev/null "$root" "$out/coverage_empty.md" --runs "$out/runs.txt"
+  coverage/coverage_table.py /dev/null "$root" "$out/coverage_empty.md" --runs "$out/runs.txt" \
+  --reasons coverage/reasons.tsv
+
+# COVERAGE TABLE WITH ONE FILE BELOW THE TARGET AND NO REASON
+printf 'SF:%s\nDA:1,1\nDA:2,0\nend_of_record\n' "$(cd "$root" && pwd)/rtl/top/me_top.v" > "$out/one_low.info"
+for line in $(seq 1 40); do printf 'DA:%d,1\n' "$line"; done |
+  sed "1i SF:$(cd "$root" && pwd)/rtl/top/me_estimator.v" >> "$out/one_low.info"
+echo end_of_record >> "$out/one_low.info"
+: > "$out/no_reasons.tsv"
+expect_failure "coverage: a file below the target with no reason" "$out/coverage_low.log" \
+  'below 90% with no reason' \
+  coverage/coverage_table.py "$out/one_low.info" "$root" "$out/coverage_low.md" --runs "$out/runs.txt" \
+  --reasons "$out/no_reasons.tsv"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

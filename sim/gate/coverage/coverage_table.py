@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: coverage_table.py MERGED.info ROOT OUT.md --runs RESULTS.txt [--target 90]
+# usage: coverage_table.py MERGED.info ROOT OUT.md --runs RESULTS.txt --reasons REASONS.tsv [--target 90]
 
 import argparse
 import collections
@@ -29,8 +29,20 @@ def main():
     parser.add_argument("root", type=pathlib.Path)
     parser.add_argument("out", type=pathlib.Path)
     parser.add_argument("--runs", type=pathlib.Path, required=True)
+    parser.add_argument("--reasons", type=pathlib.Path, required=True)
     parser.add_argument("--target", type=float, default=90.0)
     args = parser.parse_args()
+
+    # A file may stay below the target only with a written reason.
+    reasons = {}
+    for text in args.reasons.read_text().splitlines():
+        if not text.strip() or text.startswith("#"):
+            continue
+        name, separator, reason = text.partition("\t")
+        if not separator or not reason.strip():
+            print(f"FAIL reason line not parsed: {text}")
+            return 1
+        reasons[name] = reason.strip()
 
     root = args.root.resolve()
     lines = read_info(args.info, root)
@@ -51,7 +63,10 @@ def main():
         if 100.0 * hit < args.target * found:
             below.append(f"{name} ({100.0 * hit / found:.1f}%)")
     overall = 100.0 * total_hit / total_found
-    met = overall >= args.target
+    below_names = [item.split(" (")[0] for item in below]
+    unexplained = [item for item in below if item.split(" (")[0] not in reasons]
+    stale = [name for name in reasons if name not in below_names]
+    met = overall >= args.target and not unexplained and not stale
 
     runs = args.runs.read_text().splitlines()
     text = [
@@ -70,6 +85,10 @@ def main():
         "",
         "Files below the target on their own: " + (", ".join(below) if below else "none") + ".",
         "",
+        *[f"- {name}: {reasons[name]}" for name in below_names if name in reasons],
+        *[f"- {item}: no reason given, so the target is not met" for item in unexplained],
+        *[f"- {name}: a reason is listed but the file is not below the target" for name in stale],
+        "",
         "| File | Points | Covered | % |",
         "|---|---|---|---|",
         *rows,
@@ -84,6 +103,10 @@ def main():
     ]
     args.out.write_text("\n".join(text))
     print(f"line coverage of rtl/: {total_hit} of {total_found} points, {overall:.1f}%")
+    for item in unexplained:
+        print(f"FAIL {item} below {args.target:.0f}% with no reason")
+    for name in stale:
+        print(f"FAIL reason listed for {name}, which is not below the target")
     print(f"{'PASS' if met else 'FAIL'} line coverage {overall:.1f}% against {args.target:.0f}%")
     return 0 if met else 1
 

@@ -78,7 +78,8 @@ cat "$out/runs.txt"
 if ls "$out"/data/*.dat > /dev/null 2>&1 &&
    verilator_coverage --write "$out/merged.dat" "$out"/data/*.dat > "$out/merge.log" 2>&1 &&
    verilator_coverage --write-info "$out/merged.info" "$out/merged.dat" >> "$out/merge.log" 2>&1 &&
-   python3 "$here/coverage_table.py" "$out/merged.info" "$root" "$record" --runs "$out/runs.txt"; then
+   python3 "$here/coverage_table.py" "$out/merged.info" "$root" "$record" --runs "$out/runs.txt" \
+     --reasons "$here/reasons.tsv"; then
   passed=$((passed + 1))
 else
   failed=$((failed + 1))
