@@ -50,8 +50,13 @@ module me_skid #(
         read_pointer <= ~read_pointer;
     end
 
-  always @(posedge clk)
-    if (put) begin
+  // The words are reset so that the reader's decode of an empty stage is
+  // never unknown.
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      word0 <= {WIDTH{1'b0}};
+      word1 <= {WIDTH{1'b0}};
+    end else if (put) begin
       if (write_pointer)
         word1 <= in_data;
       else

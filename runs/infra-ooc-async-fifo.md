@@ -17,3 +17,59 @@ SETUP
 The read-side path runs from `rd_gray` through the empty compare and the fetch decision into the clock enable of the read pointer and of the block RAM (8 LUT levels, 5.68 ns). The write side ends in `wr_level`. At 133.33 MHz (7.5 ns) both have more than 1.3 ns of slack, so the FIFO works in the design, but it does not reach the 4/3 margin. The finding goes to the owner of rtl/lib. We changed nothing there.
 
 The harness feeds the inputs of both sides from registers on wclk, so paths from the harness to the read side cross domains and are not timed. The figures cover the paths inside the FIFO only.
+
+## Capture FIFO and dump FIFO, three seeds
+
+On commit be63a0f (2026-12-21) we timed the two settings that the design now
+uses at 178 MHz on both clocks, three seeds each, with the same script and
+harness (run from a copy that writes into another build folder):
+
+```
+PARAMS='WIDTH=36 ADDR=11' SEED=n flow/ooc.sh me_async_fifo 178 rtl/lib/me_async_fifo.v rtl/lib/me_sync.v rtl/cells/fpga/me_sram_2p.v
+PARAMS='WIDTH=33 ADDR=4 DISTRIBUTED=1' SEED=n flow/ooc.sh me_async_fifo 178 ...
+```
+
+| FIFO | Clock | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| first run, 36 x 512 | wclk | 170.42 (fail) | not run | not run |
+| first run, 36 x 512 | rclk | 175.93 (fail) | not run | not run |
+| capture, 36 x 2,048 | wclk | 179.95 | 169.18 (fail) | 189.47 |
+| capture, 36 x 2,048 | rclk | 174.79 (fail) | 181.23 | 182.92 |
+| dump, 33 x 16 in LUT RAM | wclk | 213.49 | 195.54 | 199.48 |
+| dump, 33 x 16 in LUT RAM | rclk | 199.64 | 216.59 | 219.49 |
+
+The dump FIFO passes on every seed with at least 0.5 ns of slack. The capture
+FIFO still misses 178 MHz on seeds 1 and 2, one clock each:
+
+```
+  wclk         178.03 MHz  Fmax   169.18 MHz  setup slack  -0.294 ns  FAIL      (seed 2)
+  rclk         178.03 MHz  Fmax   174.79 MHz  setup slack  -0.104 ns  FAIL      (seed 1)
+Info: 1.99 ns logic, 3.92 ns routing
+```
+
+The read pointer's enable path of the first run no longer shows. Both failing
+paths now end in a level output. On the write side the synchronized read
+pointer goes through its Gray-to-binary decode (an XOR over up to 12 bits)
+and the three-term sum into `wr_level`. On the read side the synchronized
+write pointer goes the same way into `rd_level` (14 cells on seed 1).
+Registering the decoded remote pointer one cycle before the subtract would
+take the decode out of these paths. The field writer and capture read these
+levels, but only the remote pointer would be one cycle older, so the read
+side would see fewer words and the write side more, both on the safe side.
+
+The same path limits the full device. One full-device run on the RTL of
+commit 9b563d9 (`flow/pnr.sh 2`, the committed seed) met every clock, and its
+worst clk_sdram path was this one, with 0.11 ns of slack at 133.33 MHz:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_estimator.u_capture_fifo.u_wr_ptr.stable_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  7.39 Source u_estimator.u_capture_fifo.rd_level_TRELLIS_FF_Q_9.DI
+Info: 2.47 ns logic, 4.92 ns routing
+```
+
+The miss at 178 MHz stays a known issue of rtl/lib, where nothing was changed
+in this round.
+
+Hold was not reported as violated in any of the six runs. Paths from the
+harness into the read side are still cross-domain and not timed, and the
+dump FIFO was not timed at its real clock pair (clk_core to clk_usb).

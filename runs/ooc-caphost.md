@@ -38,3 +38,51 @@ Info: 	              DP16KD:       8/    208     3%                         (me_
 - Hold timing and I/O timing, which need the placed ports of the full design.
 - Paths through the handshake cells and the FIFOs, which belong to the SoC block.
 - The regbus was timed as a single clk_core domain with its phase enable as an ordinary signal, so the two-cycle paths of the divided clock are timed at the full clk_core period, as intended.
+
+## Round of the full-scope trace unit
+
+We ran capture, the host bridge and the register bus again on commit be63a0f
+(2026-12-21), which changed all three, with the same synthesis and nextpnr
+options plus `--threads 1`. The trace unit was rewritten in the same commit
+and now has a record of its own, with the pulse synchronizer and the dump
+FIFO.
+
+| Unit | Target (MHz) | Before, seeds 1, 2, 3 | After, seeds 1, 2, 3 |
+|---|---|---|---|
+| me_capture | 99 | 108.51, 108.92, 108.26 | 107.52, 109.39, 104.46 |
+| me_host | 80 | 181.75, 186.50, 185.36 | 183.49, 185.67, 189.50 |
+| me_regbus | 67 | 166.89, 160.77, 170.79 | 153.16, 157.38, 162.84 |
+
+All nine runs pass.
+
+```
+Info: Max frequency for clock 'clk_video': 104.46 MHz (PASS at 99.00 MHz)    (me_capture, seed 3)
+Info: 2.92 ns logic, 6.65 ns routing
+Info: Max frequency for clock 'clk_usb': 183.49 MHz (PASS at 80.00 MHz)      (me_host, seed 1)
+Info: Max frequency for clock 'clk_core': 153.16 MHz (PASS at 67.00 MHz)     (me_regbus, seed 1)
+```
+
+Capture is still the tightest unit. Its worst path on seed 3 (12 cells) runs
+from the field line counter through the closing-line compare into the select
+of the control word in `capture_data`. Seed 3 leaves 5.5% over 99 MHz, down
+from about 10%. The register bus is about 10 MHz slower than before, with its
+worst path from a register through the read multiplexer into `reg_rsp`, and
+still has more than twice its target.
+
+Synthesis counts after this round:
+
+| Unit | LUT4 | CCU2C | PFUMX | L6MUX21 | FF | LUT RAM (DPR16X4) |
+|---|---|---|---|---|---|---|
+| me_capture | 921 | 83 | 233 | 111 | 573 | 0 |
+| me_host | 804 | 93 | 130 | 15 | 644 | 4 |
+| me_regbus | 1,236 | 16 | 452 | 219 | 507 | 0 |
+
+The PLL phase stepper on clk_usb (me_phase_step, new in be63a0f) was timed
+for the first time, at 80 MHz through `flow/ooc.sh` with its register
+harness. It reaches 323.31, 311.82 and 298.60 MHz on seeds 1 to 3, with no
+hold violation reported. Synthesis gives 52 LUT4, 15 CCU2C and 43
+flip-flops, of which 19 belong to the harness.
+
+Not run in this round: a fourth seed, hold of capture, the host bridge and
+the register bus (not printed by this method), and the I/O timing, which
+needs the placed ports of the full design.

@@ -78,3 +78,84 @@ Round 2 registered one enable per gate. With those registers in the netlist, the
 - Hold is not reported by nextpnr for this device.
 - The later window (M = 34, V = 8) passes the unit harness but has not been placed and routed.
 - The FPGA views of me_sram_2p and me_mult were not used in this synthesis. The harness runs them with the primitive models (`make -C sim/core fpga-views`) and gets the same vectors.
+
+## Round of the window write-port copies (2026-12-21)
+
+Since the write port of the line RAMs is registered inside me_window, the
+core has clk_sdram paths of its own, from the copies to the 96 RAMs. With
+me_window.v of commit be63a0f they missed 178 MHz on all three seeds. The
+commands were those of `make -C sim/core ooc`, with the yosys script's paths
+pointed at another build folder.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_window.lw_ram_q[11]_TRELLIS_FF_Q_6.Q
+Info:    routing  0.70  1.10 Net u_window.lw_ram_q[0][6] (81,42) -> (81,43)
+Info:    routing  4.42  5.70 Net u_window.g_slot[1].g_ram[8].u_line.wen_LUT4_Z_C[0] (81,43) -> (10,69)
+ERROR: Max frequency for clock 'clk_sdram': 148.54 MHz (FAIL at 178.03 MHz)
+```
+
+The net `lw_ram_q[0]` driven by the flip-flop of `lw_ram_q[11]` shows the
+cause. Yosys had merged the twelve copies of the RAM index, address and data
+back into one register each, because they have the same inputs, and the
+`keep` attribute on the register array did not stop it. The write-enable
+decode was then shared over all 96 RAMs. Its first LUT sat near the single
+copy, and 4.4 ns of routing carried its output across the die to the second
+LUT beside each RAM. The netlist held 9 address and 32 data flip-flops in
+place of 108 and 384.
+
+The fix puts the `keep` attribute on the always block of each copy, which
+yosys does honour, and keeps only the low three bits of the RAM index in each
+copy, since the group's enable already decodes the rest. Each RAM enable is
+now one LUT of four inputs from its own group's registers. The write path
+keeps its single clk_sdram register. The refill scheduler steps the
+lines-written counter on the same clk_sdram edge as the last RAM write of a
+line or later, and the core sees the step only through its synchronizer, so
+the order of write and counter is unchanged. Synthesis has 480 more
+flip-flops (21,198) and 39 fewer LUT4 (20,054). The first run of the fix was
+on the working tree before commit, with the rest of the core at be63a0f.
+
+| Seed | clk_sdram before (MHz) | clk_sdram after (MHz) | clk_core before (MHz) | clk_core after (MHz) |
+|---|---|---|---|---|
+| 1 | 166.75 (fail) | 197.12 | 87.50 | 84.76 |
+| 2 | 148.54 (fail) | 220.80 | 79.52 | 81.54 |
+| 3 | 172.68 (fail) | 246.12 | 82.83 | 85.42 |
+
+The fix went into commit 9b563d9, which also changed me_core.v for the
+ordering rules, so we ran the three seeds again on that commit:
+
+| Seed | clk_sdram, 9b563d9 (MHz) | clk_core, 9b563d9 (MHz) |
+|---|---|---|
+| 1 | 213.54 | 81.63 |
+| 2 | 210.57 | 80.97 |
+| 3 | 250.56 | 81.08 |
+
+Every seed meets both clocks in both runs. On 9b563d9 the worst clk_sdram
+path runs from a group's enable or index register through the enable LUT of
+one RAM (0.78 ns of logic, 3.2 to 4.0 ns of routing). In the first run of the fix, the worst on seeds 1
+and 2 was a single net from a copy to one RAM of its group, with no logic:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_window.lw_addr_q[6]_TRELLIS_FF_Q_5.Q
+Info:    routing  4.48  4.87 Net u_window.lw_addr_q[6][5] (36,49) -> (71,46)
+Info:      setup  0.20  5.07 Source u_window.g_slot[1].g_ram[20].u_line.mem.0.0.ADA10
+Info: Max frequency for clock 'clk_sdram': 197.12 MHz (PASS at 178.03 MHz)
+```
+
+The RAMs are placed for their read side, so the route from a copy to the
+farthest RAM of its group spans 28 to 48 columns on these seeds. That route,
+not logic, is the remaining limit. Smaller groups would shorten it at the
+cost of more copies. The worst clk_core paths end in the candidate generator
+(the vector store read into `word3` on seed 2 of the first run, and the reset
+of the candidate registers in the five others) and do not pass through the
+window.
+
+The paths from the field memory into the copies are timed only in the full
+device. One full-device run on the RTL of 9b563d9, taken from the working
+tree just before that commit (`flow/pnr.sh 2`, the committed seed), met every
+clock, with clk_sdram at 135.35 MHz against 133.33 MHz. The static placer
+legalized the block RAMs (`RAM=14.3%`, then `RAM=0.0%`), and the worst
+clk_sdram path was in the capture FIFO, not in the window.
+
+Not run in this round: hold out of context, a fourth seed, the other three
+full-device seeds, and the later window (M = 34, V = 8), where the last of 13
+groups has six RAMs. The M = 34 window passes the unit harness.

@@ -105,3 +105,57 @@ seed 2 result shows how little margin the unpipelined paths had.
 - The numbers hold for the behavioural RAM view. An FPGA view of
   `me_sram_2p` that uses the DP16KD output register would add a cycle of
   read latency, which the field writer and vector ring do not expect.
+
+## Round of the field writer rework (2026-12-21)
+
+The field writer was reworked for the full-device miss on clk_sdram, with
+smaller changes in the SDRAM controller, the vector ring, the refill
+scheduler and the unit's top level. We ran the unit again with the same yosys
+script and nextpnr options plus `--threads 1`, on two states of the RTL of
+2026-12-21. State A is the working tree before commit, on top of commit
+8bb9b03. State B is commit 9b563d9, which differs from state A only in the
+vector ring, where the ring-full test and the slot-open decision are
+registered before they are used.
+
+| Seed | Run 9 (MHz) | State A (MHz) | State B (MHz) | Critical path of state B |
+|---|---|---|---|---|
+| 1 | 184.26 | 176.21 (fail) | 181.65 | u_ring.u_write_buffer DOB to `buffer_word` |
+| 2 | 181.32 | 180.86 | 180.21 | u_ring.u_write_buffer DOA to `buffer_word` |
+| 3 | 183.05 | 181.52 | 178.79 | u_writer.u_line_buffer DOB to write data register |
+
+State B meets 178 MHz on every seed. Seed 3 has 0.02 ns of slack:
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_writer.u_line_buffer.mem.0.0.DOB8
+Info:    routing  1.12  5.38 Net u_writer.u_line_buffer.mem.0.0_DOB17[26] (60,46) -> (60,47)
+Info: Max frequency for clock 'clk_sdram': 178.79 MHz (PASS at 178.00 MHz)
+```
+
+State A failed on seed 1 by 0.06 ns, on the read buffer of the ring:
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_ring.u_read_buffer.mem.0.0.DOB4
+Info:    routing  1.11  5.38 Net u_ring.u_read_buffer.mem.0.0_DOB17[22] (62,46) -> (62,44)
+ERROR: Max frequency for clock 'clk_sdram': 176.21 MHz (FAIL at 178.00 MHz)
+```
+
+In both states every seed ends on a block RAM read port through the
+read-during-write bypass LUT into a register, the floor of the unit described
+above. None of the reworked writer paths is the worst path on any seed, and
+the change between the two states only moved placement. Whether a seed
+passes now depends on 0.1 to 0.2 ns of routing on the RAM output net (0.94
+to 1.12 ns here). The fix named above, an FPGA view of `me_sram_2p` whose
+array is marked `no_rw_check`, would remove the LUT from these paths. It was
+not made in this round.
+
+Resources after packing (seed 1):
+
+| Resource | Run 9 | State B |
+|---|---|---|
+| TRELLIS_COMB | 2,763 | 2,835 |
+| TRELLIS_FF | 2,008 | 2,363 |
+| DP16KD | 3 | 3 |
+| TRELLIS_RAMW | 8 | 8 |
+
+Not run in this round: a fourth seed, hold, and the I/O paths toward the
+SDRAM pins.
