@@ -51,21 +51,29 @@ module me_async_fifo #(
   assign full = !rrst_seen_n ||
                 (wr_gray == {~rd_gray_w[ADDR:ADDR-1], rd_gray_w[ADDR-2:0]});
 
+  // Each level is the exact level of one cycle before. Taking the decoded
+  // remote pointer and the own pointer from the same earlier cycle keeps the
+  // Gray decode out of the subtract and never gives a negative level.
+  reg [ADDR:0] rd_bin_late;
+
   always @(posedge wclk or negedge wrst_n)
     if (!wrst_n) begin
-      wr_bin   <= {(ADDR+1){1'b0}};
-      wr_gray  <= {(ADDR+1){1'b0}};
-      wr_level <= {(ADDR+1){1'b0}};
+      wr_bin      <= {(ADDR+1){1'b0}};
+      wr_gray     <= {(ADDR+1){1'b0}};
+      wr_level    <= {(ADDR+1){1'b0}};
+      rd_bin_late <= {(ADDR+1){1'b0}};
     end else if (!rrst_seen_n) begin
-      wr_bin   <= {(ADDR+1){1'b0}};
-      wr_gray  <= {(ADDR+1){1'b0}};
-      wr_level <= {(ADDR+1){1'b0}};
+      wr_bin      <= {(ADDR+1){1'b0}};
+      wr_gray     <= {(ADDR+1){1'b0}};
+      wr_level    <= {(ADDR+1){1'b0}};
+      rd_bin_late <= {(ADDR+1){1'b0}};
     end else begin
       if (wr_take) begin
         wr_bin  <= wr_bin + 1'b1;
         wr_gray <= (wr_bin + 1'b1) ^ ((wr_bin + 1'b1) >> 1);
       end
-      wr_level <= wr_bin + wr_take - rd_bin_w;
+      rd_bin_late <= rd_bin_w;
+      wr_level    <= wr_bin - rd_bin_late;
     end
 
   // READ POINTER
@@ -85,19 +93,28 @@ module me_async_fifo #(
     end
   endgenerate
 
+  reg [ADDR:0] wr_bin_late;
+  reg [ADDR:0] rd_bin_before;
+
   always @(posedge rclk or negedge rrst_n)
     if (!rrst_n) begin
-      rd_bin    <= {(ADDR+1){1'b0}};
-      rd_gray   <= {(ADDR+1){1'b0}};
-      out_valid <= 1'b0;
-      rd_level  <= {(ADDR+1){1'b0}};
+      rd_bin      <= {(ADDR+1){1'b0}};
+      rd_gray     <= {(ADDR+1){1'b0}};
+      out_valid   <= 1'b0;
+      rd_level      <= {(ADDR+1){1'b0}};
+      wr_bin_late   <= {(ADDR+1){1'b0}};
+      rd_bin_before <= {(ADDR+1){1'b0}};
     end else if (!wrst_seen_n) begin
-      rd_bin    <= {(ADDR+1){1'b0}};
-      rd_gray   <= {(ADDR+1){1'b0}};
-      out_valid <= 1'b0;
-      rd_level  <= {(ADDR+1){1'b0}};
+      rd_bin      <= {(ADDR+1){1'b0}};
+      rd_gray     <= {(ADDR+1){1'b0}};
+      out_valid   <= 1'b0;
+      rd_level      <= {(ADDR+1){1'b0}};
+      wr_bin_late   <= {(ADDR+1){1'b0}};
+      rd_bin_before <= {(ADDR+1){1'b0}};
     end else begin
-      rd_level <= wr_bin_r - rd_bin;
+      wr_bin_late   <= wr_bin_r;
+      rd_bin_before <= rd_bin;
+      rd_level      <= wr_bin_late - rd_bin_before;
       if (fetch) begin
         rd_bin  <= rd_bin + 1'b1;
         rd_gray <= (rd_bin + 1'b1) ^ ((rd_bin + 1'b1) >> 1);

@@ -67,8 +67,31 @@ Info:      setup  0.00  7.39 Source u_estimator.u_capture_fifo.rd_level_TRELLIS_
 Info: 2.47 ns logic, 4.92 ns routing
 ```
 
-The miss at 178 MHz stays a known issue of rtl/lib, where nothing was changed
-in this round.
+## Levels from one cycle before
+
+Both levels are now computed from the decoded remote pointer and the own
+pointer of the same earlier cycle, each taken into a register first, so the
+Gray decode and the subtract sit in different cycles. Each level is then the
+exact level of one cycle before and can never come out negative, which a
+late remote pointer alone would allow on the read side. The flags do not use
+the levels. The same harness on the 36 x 2,048 capture FIFO, working tree of
+21 December after commit dbb1519:
+
+| Seed | wclk before | wclk after | rclk before | rclk after |
+|---|---|---|---|---|
+| 1 | see above | 232.94 MHz | 174.79 MHz, fail | 226.76 MHz |
+| 2 | 169.18 MHz, fail | 236.91 MHz | see above | 243.31 MHz |
+| 3 | pass | 227.58 MHz | pass | 246.85 MHz |
+
+```
+  wclk         178.03 MHz  Fmax   232.94 MHz  setup slack   1.324 ns  PASS
+  rclk         178.03 MHz  Fmax   226.76 MHz  setup slack   1.207 ns  PASS
+```
+
+The top-level testbench (40 scenarios) and the field memory bench (12 tests)
+pass on this RTL. No bench compares a level with a reference cycle by cycle
+at the FIFO itself; the field memory bench drives the level input of the
+field memory directly.
 
 Hold was not reported as violated in any of the six runs. Paths from the
 harness into the read side are still cross-domain and not timed, and the
