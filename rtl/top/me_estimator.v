@@ -314,13 +314,34 @@ module me_estimator #(
     .rd_level()
   );
 
+  // VECTOR READ REGISTER
+  // As on the capture side, one register next to the block RAM takes the
+  // read data before it crosses the die to the ring writer.
+  reg  [33:0] vector_read_data;
+  reg         vector_read_valid;
+  wire        vector_read_take;
+
+  assign vector_fifo_rd_en = !vector_fifo_empty && (!vector_read_valid || vector_read_take);
+
+  always @(posedge clk_sdram or negedge rst_sdram_n)
+    if (!rst_sdram_n)
+      vector_read_valid <= 1'b0;
+    else if (vector_fifo_rd_en)
+      vector_read_valid <= 1'b1;
+    else if (vector_read_take)
+      vector_read_valid <= 1'b0;
+
+  always @(posedge clk_sdram)
+    if (vector_fifo_rd_en)
+      vector_read_data <= vector_fifo_data;
+
   me_skid #(.WIDTH(34)) u_vector_skid (
     .clk      (clk_sdram),
     .rst_n    (rst_sdram_n),
     .flush    (1'b0),
-    .in_data  (vector_fifo_data),
-    .in_empty (vector_fifo_empty),
-    .in_rd_en (vector_fifo_rd_en),
+    .in_data  (vector_read_data),
+    .in_empty (!vector_read_valid),
+    .in_rd_en (vector_read_take),
     .out_data (vector_rd_data),
     .out_empty(vector_empty),
     .out_rd_en(vector_rd_en)
