@@ -19,13 +19,15 @@ stage() {
 
 # STAGES
 # The CI set and the full 1080i run share build/tb, so they run in turn.
-# Every other stage has its own build folder.
+# Every other stage has its own build folder, and the wide stage builds its
+# testbench in build/tb-wide because the CI set runs the same target.
 started=$SECONDS
 stage ci make test && stage full make -C sim/tb full &
 stage model make model &
 stage accuracy make -C model accuracy &
 stage seeds make seeds &
 stage gate make -C sim/gate fourstate smoke coverage &
+stage wide bash -c 'make seeds-wide; pnr=$?; make -C sim/tb wide BUILD=../../build/tb-wide && [ $pnr -eq 0 ]' &
 wait
 
 # SUMMARY
@@ -34,7 +36,7 @@ failed=0
 {
   echo "| Stage | Result | Wall time |"
   echo "|---|---|---|"
-  for name in ci full model accuracy seeds gate; do
+  for name in ci full model accuracy seeds gate wide; do
     if [ -f "$out/$name.result" ]; then
       read -r verdict _ seconds < "$out/$name.result"
     else

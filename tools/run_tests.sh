@@ -41,6 +41,7 @@ stage window-self make -C sim/window selftest
 stage core        make -C sim/core test
 stage tb          tools/expect_misses.sh tb make -C sim/tb test
 stage tb-self     make -C sim/tb selftest
+stage tb-wide     make -C sim/tb wide
 stage gate        make -C sim/gate cells probe fourstate
 stage gate-self   make -C sim/gate selftest
 stage synth-pack  bash -c 'flow/synth.sh build/ci-synth && flow/pack.sh build/ci-synth'

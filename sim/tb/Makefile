@@ -22,6 +22,11 @@ else
 RTL_FILES = $(shell find $(ROOT)/rtl -name '*.v' -not -path '*/cells/asic/*' | sort) $(sort $(wildcard $(ROOT)/sim/prims/*.v))
 OBJ := $(BUILD)/obj
 endif
+# WIDE=1 builds the wider vertical search of the later change in its own folder
+ifeq ($(WIDE),1)
+PARAMETER_FLAGS := -GV=8 -GM=34
+OBJ := $(OBJ)_wide
+endif
 # DEFINES=NAME builds a variant with +define+NAME in its own folder
 ifneq ($(DEFINES),)
 OBJ := $(OBJ)_$(subst +,_,$(DEFINES))
@@ -41,7 +46,7 @@ export TB_FLAGS
 CI_CASES = $(filter-out $(CASES)/tb_full%,$(sort $(wildcard $(CASES)/tb_*.txt)))
 FULL_CASE := $(CASES)/tb_full1080i.txt
 
-.PHONY: all tb test selftest full knobs clean
+.PHONY: all tb test selftest full knobs wide clean
 
 all: tb $(BUILD)/selftest
 
@@ -54,7 +59,7 @@ $(MODEL_LIB): $(wildcard $(MODEL_DIR)/*.cpp) $(MODEL_DIR)/me_model.h
 $(TB): tb_harness.sv $(TB_SOURCES) $(HEADERS) $(RTL_FILES) $(MODEL_LIB)
 	@test -n "$(RTL_FILES)" || { echo "no RTL for the top level"; exit 1; }
 	mkdir -p $(OBJ)
-	verilator --cc --exe --build --timing -j $(JOBS) -O3 --x-assign unique --x-initial unique $(TRACE_FLAGS) $(DEFINE_FLAGS) \
+	verilator --cc --exe --build --timing -j $(JOBS) -O3 --x-assign unique --x-initial unique $(TRACE_FLAGS) $(DEFINE_FLAGS) $(PARAMETER_FLAGS) \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
 	  --timescale 1ns/1ps --top-module tb_harness -Mdir $(OBJ) -o tb \
 	  -CFLAGS "-O2 -I$(abspath .) -I$(abspath $(MODEL_DIR))" \
@@ -107,6 +112,24 @@ selftest: $(BUILD)/selftest $(TB)
 	  echo "ok   top level: invalid rows after a reset (ME_KNOB_RESET_FIELD_INVALID) fail tb_clock_loss_vblank"; \
 	else \
 	  echo "FAIL top level: ME_KNOB_RESET_FIELD_INVALID passed tb_clock_loss_vblank"; tail -n 3 $(BUILD)/runs/knob_reset.log; exit 1; \
+	fi
+
+# WIDER VERTICAL SEARCH (V = 8, M = 34)
+# The model takes V from the build. The last check runs wide_pan against a
+# model held at V = 7 and must fail, which shows that the pan reaches beyond
+# the old range.
+WIDE_CASES := tb_basic_power_up wide_old_limit wide_pan wide_vertical tb_reduced_full_lines tb_clock_loss_vblank tb_reset_core_midtraffic
+
+wide:
+	@$(MAKE) --no-print-directory WIDE=1 tb
+	@./run_scenarios.sh $(OBJ)_wide/tb $(BUILD)/runs-wide $(JOBS) $(addprefix $(CASES)/,$(addsuffix .txt,$(WIDE_CASES)))
+	@sed 's/^power_up$$/model_search_lines 7\npower_up/' $(CASES)/wide_pan.txt > $(BUILD)/runs-wide/wide_pan_model7.txt
+	@$(OBJ)_wide/tb $(BUILD)/runs-wide/wide_pan_model7.txt $(TB_FLAGS) > $(BUILD)/runs-wide/wide_pan_model7.log 2>&1; \
+	if grep -q "^FAIL wide_pan_model7 (" $(BUILD)/runs-wide/wide_pan_model7.log && grep -q "vector check:" $(BUILD)/runs-wide/wide_pan_model7.log; then \
+	  echo "ok   wide_pan fails against a model held at V = 7"; \
+	else \
+	  echo "FAIL wide_pan passes against a model held at V = 7, so it never leaves the old range"; \
+	  tail -n 3 $(BUILD)/runs-wide/wide_pan_model7.log; exit 1; \
 	fi
 
 # BROKEN VARIANTS (outside CI)

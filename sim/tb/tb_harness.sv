@@ -1,7 +1,10 @@
 // Testbench wrapper that resolves the bidirectional pins of me_top for the C++ models.
 `timescale 1ns / 1ps
 
-module tb_harness (
+module tb_harness #(
+  parameter V = 7,
+  parameter M = 32
+) (
   // OSCILLATOR AND BOARD
   input  wire        clk_osc,
   input  wire        rst_button_n,
@@ -36,7 +39,10 @@ module tb_harness (
   output wire        usb_wr_n,
   output wire        usb_oe_n,
   output wire        usb_siwu_n,
-  output wire        usb_reset_n
+  output wire        usb_reset_n,
+
+  // BUILD
+  output wire [3:0]  search_lines    // V of this build, for the reference model
 );
 
   wire [31:0] sdram_dq;
@@ -48,7 +54,9 @@ module tb_harness (
   assign usb_d        = !usb_oe_n ? usb_d_drive : 8'bz;
   assign usb_d_bus    = usb_d;
 
-  me_top u_top (
+  assign search_lines = V;
+
+  me_top #(.V(V), .M(M)) u_top (
     .clk_osc      (clk_osc),
     .rst_button_n (rst_button_n),
     .vid_clk      (vid_clk),

@@ -549,6 +549,13 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
       penalty[slot] = static_cast<int>(c.number(1 + slot));
     return instant([this, penalty] { config_.penalty = penalty; });
   }
+  if (op == "model_search_lines") {
+    int lines = static_cast<int>(c.number(1));
+    return instant([this, lines] {
+      config_.search_lines = lines;
+      note("model search range V = " + std::to_string(lines) + " set by the scenario, not by the RTL build");
+    });
+  }
   if (op == "force_single") {
     bool on = c.number(1) != 0;
     return instant([this, on] { config_.force_single = on; });
@@ -1339,6 +1346,7 @@ me::Config Testbench::config_at(uint64_t t) const {
   for (const auto& point : configs_)
     if (point.time <= t)
       config = point.config;
+  config.search_lines = config_.search_lines;
   return config;
 }
 
@@ -1750,6 +1758,10 @@ int Testbench::run() {
   top_->sdram_dq_drive = 0;
   sdram_.reset(new SdramModel(sdram_timing_));
   top_->eval();
+
+  // The vertical search range is a build parameter of the RTL, so the model takes it from the harness.
+  config_.search_lines = top_->search_lines;
+  note("model search range V = " + std::to_string(config_.search_lines) + " from the RTL build");
 
   uint64_t button_low_since = 0;
   bool usb_reset_reported = false;

@@ -187,6 +187,7 @@ Set-up commands act when they are reached and take no time.
 | `pattern pan DX DY [SEED]`, `pattern zoom RATE [SEED]`, `pattern noise [SEED]`, `pattern file PATH` | luma |
 | `drift video\|usb\|osc PPM PERIOD_US [OFFSET_PPM]` | sinusoidal clock drift |
 | `penalties P0 .. P7`, `force_single 0\|1` | configuration loaded by `configure` |
+| `model_search_lines V` | the model's search range instead of the build's, for the self-test of `make wide` |
 | `usb_stalls EVERY CYCLES`, `check_lost`, `check_latency`, `timeout US`, `sdram_board_delay NS` | run options |
 | `power_up` | reset button, then wait for the PLL lock and the core and SDRAM domains |
 | `register_test` | reset values, read-only and unmapped registers, a bad opcode |
@@ -264,7 +265,18 @@ make -C sim/tb test       # CI scenarios, ends with "N passed, N failed"
 make -C sim/tb selftest   # every check fails on a bad input, then a corrupted expected word and a wrong trigger entry at top level
 make -C sim/tb full       # full-size 1080i run
 make -C sim/tb knobs      # broken RTL variants, each against its scenario (outside CI)
+make -C sim/tb wide       # wider vertical search, V = 8 and M = 34
 ```
+
+The reference model takes the search range V from the build through the
+harness output `search_lines`. `WIDE=1` builds the wider search of the
+later change (`-GV=8 -GM=34`) in `build/tb/obj_wide`. `make wide` runs
+power-up, the reduced full-line raster, a clock loss, a core reset and three
+pans with vy of 28, 30 and -34 (clamped to -32) against that build, with
+logs in `build/tb/runs-wide`. It then runs `wide_pan` once more with the
+scenario command `model_search_lines 7`, which holds the model at the old
+range, and fails unless that run fails the vector check. Its record is in
+`runs/tb-wide.md`.
 
 `DEFINES=NAME` builds the testbench with `+define+NAME` in its own object
 folder. The self-test builds the ME_KNOB_RESET_FIELD_INVALID variant and
