@@ -22,8 +22,10 @@ UNITS = [
     ("Candidate generator, vector store", 1, 2500, 32, 0, ["me_candgen"]),
     ("Interpolator and matcher", 4, 8000, 1, 24, ["me_engine"]),
     ("Vector selection, output", 1, 1500, 0, 0, ["me_blockpipe"]),
-    ("Clock, reset, gate wrappers, register bus", 1, 1200, 0, 0, ["me_clock_reset", "me_regbus"]),
-    ("Trace capture, trigger", 1, 2500, 8, 0, ["me_trace"]),
+    ("Clock, reset, gate wrappers, register bus", 1, 1200, 0, 0,
+     ["me_clock_reset", "me_phase_step", "me_regbus"]),
+    ("Trace capture, trigger", 1, 2500, 8, 0,
+     ["me_trace", "me_async_fifo:WIDTH=33,ADDR=4,DISTRIBUTED=1", "me_pulse_sync"]),
     ("Host bridge, readout", 1, 1500, 2, 0, ["me_host", "me_async_fifo:WIDTH=36,ADDR=10"]),
 ]
 

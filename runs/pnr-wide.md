@@ -46,7 +46,8 @@ its output register, the 7.5 ns period leaves 3.24 ns for the route, and
 this one took 3.65 ns. Two fixes are possible in the RTL: the output
 register of the FIFO RAM (REGMODE_B "OUTREG", one more clk_sdram cycle of
 read latency), or a register stage beside the RAM ahead of the skid.
-Neither is made yet, so the wider search is not closed on two seeds.
+Commit 2575c01, which came after these runs, registers the vector FIFO
+read data next to its RAM. It has not been placed and routed at V = 8.
 
 On the runs that pass, the worst clk_sdram path starts at the window
 refill's control state (V = 8 seed 2, 1.12 ns logic and 6.26 ns routing),
@@ -62,21 +63,27 @@ of three others.
 
 | Clock | Seed 1 | Seed 4 |
 |---|---|---|
-| clk_core | SEED1_CORE | 78.72 MHz |
-| clk_sdram | SEED1_SDRAM | 127.49 MHz (-0.344 ns) |
-| clk_video | SEED1_VIDEO | 86.58 MHz |
-| clk_usb | SEED1_USB | 86.06 MHz |
-| Hold | SEED1_HOLD | no violation reported |
-| Result | SEED1_RESULT | fail |
+| clk_core | 76.07 MHz | 78.72 MHz |
+| clk_sdram | 125.91 MHz (-0.442 ns) | 127.49 MHz (-0.344 ns) |
+| clk_video | 78.62 MHz | 86.58 MHz |
+| clk_usb | 96.29 MHz | 86.06 MHz |
+| Hold | no violation reported | no violation reported |
+| Result | fail | fail |
 
-Seed 4 misses clk_sdram on the window refill, from its return-valid logic
-through nine LUT levels into the first slot's line count register
-(`u_refill.gray[0]`, 2.02 ns logic and 5.83 ns routing). That is the same
-endpoint as the worst path of seed 2, which passes with 0.12 ns. Neither V = 7
-run ended its worst path there, but two runs per depth are too few to say
-that the wider window caused it.
-Its FIFO RAM sat next to the skid (X118/Y46), and all 50 crossing rows
-passed.
+Both miss clk_sdram on the window refill's line count registers
+(`u_refill.gray`). Seed 4 runs from the refill's return-valid logic through
+nine logic stages into `gray[0]` (2.02 ns logic, 5.83 ns routing). Seed 1
+runs from the window command crossing's `dst_valid` into `gray[1]`
+(1.29 ns logic, 6.65 ns routing). Seed 2 has its worst path on the same
+register and passes with 0.12 ns. Neither V = 7 run ended its worst path
+there, but two runs at V = 7 are too few to say that the wider window
+caused it. In both runs the vector FIFO RAM sat next to the skid and all
+50 crossing rows passed.
+
+So at V = 8 only the committed seed meets every clock, and the sign-off
+rule (the committed seed and one of the three others) is not met. The
+refill's line count update needs a shorter path before the wider search
+can be called closed.
 
 ## Resources
 
@@ -108,9 +115,11 @@ were 5.04 ns and 4.84 ns.
 
 ## Not run
 
-- Seeds 1 and 4 at V = 8 were not run, so the sign-off rule of the
-  committed seed plus one of three others is not tried at this depth.
+- Seeds 1 and 4 at V = 8 were run by hand with `flow/pnr.sh`, not through
+  a make target, and seeds 1 and 4 at V = 7 were not run on this RTL.
 - No round with a fix for the seed 3 path was run.
 - nextpnr reports hold only as violations, so no hold slack exists.
-- The run used a copy of the working tree, not a clean checkout, and the
-  release stage `wide` was not run as a whole.
+- The runs used a copy of the working tree, not a clean checkout, and the
+  release stage `wide` was not run as a whole. The later commits 7b24813, dbb1519
+  and 2575c01 (FIFO levels, skid reset, vector FIFO read register) were
+  not run at either depth.
