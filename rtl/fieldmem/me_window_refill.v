@@ -91,7 +91,8 @@ module me_window_refill #(
   reg [2:0]  settle;
   reg [7:0]  applied_mask;
 
-  wire apply = pending && !choosing && !req && inflight == 2'd0 && !holding && !done_push;
+  wire apply   = pending && !choosing && !req && inflight == 2'd0 && !holding && !done_push;
+  wire restart = apply && !window_cmd_valid;
 
   function [7:0] slot_mask;
     input [63:0] cmd;
@@ -116,7 +117,9 @@ module me_window_refill #(
   reg [10:0] count     [0:2];
   reg [10:0] count_ahead [0:2]; // count + 1
   reg [1:0]  pace      [0:2];   // cycles until lines written may step again
+  reg        differs   [0:2];   // count != target, one cycle late
   reg [10:0] gray      [0:2];
+  reg [10:0] gray_ahead [0:2];  // Gray code of count_ahead, one cycle late
   reg [10:0] lowest    [0:2];
   reg [11:0] limit     [0:2];
   reg        below     [0:2];
@@ -275,6 +278,8 @@ module me_window_refill #(
         count[s]     <= 11'd0;
         count_ahead[s] <= 11'd1;
         gray[s]      <= 11'd0;
+        gray_ahead[s] <= 11'd1;
+        differs[s]   <= 1'b0;
         pace[s]      <= 2'd0;
       end
     end else begin
@@ -291,7 +296,7 @@ module me_window_refill #(
       // restart every slot once no burst of the old window is left
       // A command with no slot filled only releases the slots of the one
       // before, so it keeps the row count of the last field.
-      if (apply && !window_cmd_valid) begin
+      if (restart) begin
         pending      <= 1'b0;
 `ifdef ME_KNOB_NO_WRITTEN_HOLD
         done_push    <= 1'b1;
@@ -385,15 +390,23 @@ module me_window_refill #(
       // Steps are kept three clk_sdram cycles apart (22.5 ns), longer than
       // one clk_core period, so the core never samples two steps in flight.
       // Only the ramp from 0 to 16 - V after a restart runs into this limit.
-      for (s = 0; s < 3; s = s + 1)
-        if (pace[s] != 2'd0)
+      // The compare and the Gray code are registered one cycle late. Both
+      // settle while pace masks the two cycles after a step or a restart, so
+      // a new target is only taken one cycle later, and lines written lags.
+      for (s = 0; s < 3; s = s + 1) begin
+        differs[s]    <= count[s] != target[s];
+        gray_ahead[s] <= count_ahead[s] ^ (count_ahead[s] >> 1);
+        if (restart)
+          pace[s] <= 2'd2;
+        else if (pace[s] != 2'd0)
           pace[s] <= pace[s] - 1'b1;
-        else if (!(apply && !window_cmd_valid) && count[s] != target[s]) begin
+        else if (differs[s]) begin
           count[s]       <= count_ahead[s];
           count_ahead[s] <= count_ahead[s] + 1'b1;
-          gray[s]        <= count_ahead[s] ^ (count_ahead[s] >> 1);
+          gray[s]        <= gray_ahead[s];
           pace[s]        <= 2'd2;
         end
+      end
     end
 
   // TRACE TAP SOURCES
