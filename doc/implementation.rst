@@ -418,9 +418,11 @@ LFE5U-85F has its block RAMs in rows 22, 46, 70 and 82 and its multipliers
 in rows 10, 34 and 58, each running across the die, so the line window and
 the engines are spread along those rows rather than placed as blocks.
 
-The table gives the placement of the committed seed (seed 2) of the final
-RTL, from tools/placement_png.py --boxes on the routed netlist. Columns
-and rows are tile coordinates, and the box holds every cell of the unit.
+The table gives the placement of the committed seed (seed 2) of release
+1.0, commit dbb7cbd, from tools/placement_png.py --boxes on the routed
+netlist. Columns and rows are tile coordinates, and the box holds every
+cell of the unit. The trace row groups the trace unit with its snapshot
+handshakes, event crossings and dump FIFO.
 
 .. list-table:: Units on the committed seed
    :header-rows: 1
@@ -431,45 +433,45 @@ and rows are tile coordinates, and the box holds every cell of the unit.
      - Rows
      - Centre
    * - line window
-     - 14,551
-     - 17 to 111
-     - 21 to 83
-     - (52,54)
+     - 14,987
+     - 8 to 102
+     - 13 to 85
+     - (52,60)
    * - engines
-     - 19,389
-     - 23 to 119
-     - 10 to 83
-     - (70,53)
+     - 20,140
+     - 8 to 105
+     - 10 to 86
+     - (57,47)
    * - candidate generator, vector store
-     - 1,745
-     - 4 to 120
-     - 15 to 46
-     - (78,22)
+     - 1,795
+     - 4 to 118
+     - 11 to 50
+     - (79,19)
    * - core control, selection
-     - 4,900
-     - 52 to 123
-     - 13 to 73
-     - (103,41)
+     - 5,700
+     - 41 to 122
+     - 9 to 64
+     - (90,36)
    * - field memory
-     - 3,810
-     - 64 to 124
-     - 18 to 80
-     - (117,52)
+     - 4,769
+     - 44 to 124
+     - 11 to 60
+     - (112,44)
    * - capture, with its FIFO
-     - 1,150
-     - 29 to 115
-     - 14 to 57
-     - (100,51)
+     - 1,746
+     - 49 to 118
+     - 6 to 70
+     - (102,50)
    * - host bridge
-     - 744
-     - 83 to 103
-     - 2 to 26
-     - (96,17)
-   * - register bus, trace
-     - 616
-     - 55 to 115
-     - 21 to 52
-     - (104,35)
+     - 1,155
+     - 83 to 107
+     - 2 to 36
+     - (94,15)
+   * - trace and its crossings
+     - 5,178
+     - 33 to 124
+     - 4 to 56
+     - (109,22)
 
 .. list-table:: Block RAM and multiplier rows on the committed seed
    :header-rows: 1
@@ -478,52 +480,57 @@ and rows are tile coordinates, and the box holds every cell of the unit.
      - Block RAMs (row: count)
      - Multipliers (row: count)
    * - line window
-     - 22: 13, 46: 25, 70: 27, 82: 31
+     - 22: 23, 46: 12, 70: 42, 82: 19
      -
    * - engines
      - 46: 4 (coefficients)
-     - 10: 20, 34: 40, 58: 36
+     - 10: 12, 34: 42, 58: 42
    * - candidate generator, vector store
-     - 22: 29, 46: 3
+     - 22: 18, 46: 14
      -
    * - capture FIFO
-     - 46: 4 (columns 107 to 114)
+     - 46: 1, 70: 3 (columns 107 to 111)
      -
    * - field memory
-     - 46: 2 (columns 116 and 120), 22: 1 (column 64)
+     - 22: 1, 46: 2 (columns 114 to 120)
      -
-   * - trace, readout and vector FIFOs
-     - 22: 9, 46: 2
+   * - trace buffer
+     - 22: 8 (columns 58 to 114)
+     -
+   * - readout and vector FIFOs
+     - 22: 2, 46: 1
      -
 
 Most of the design follows its pins and its block rows:
 
-- The field memory sits against the SDRAM pins. Its controller spans
-  columns 105 to 124 and its writer columns 108 to 121.
-- The capture FIFO and its read stage are placed on the clk_sdram side
-  (columns 86 to 115), so the slower clk_video carries the distance from
-  the video pins across the die. The video capture logic itself spans
-  columns 29 to 111, because its input registers sit in the I/O logic of
+- The field memory sits against the SDRAM pins on the right, centred at
+  column 112.
+- The capture FIFO and its read register are placed on the clk_sdram
+  side (columns 107 to 111), so the slower clk_video carries the distance
+  from the video pins across the die. The video capture logic spans
+  columns 49 to 118, because its input registers sit in the I/O logic of
   the left pins and its outputs go to the FIFO.
 - The host bridge and the readout FIFO sit below the USB pins at the top.
-- The line window's 96 RAMs fill the four RAM rows from column 17 to
-  111, and the engines' multipliers lie in the rows between them. The
-  write port of the line RAMs is on clk_sdram, so the RAMs at the left
-  end are about 100 columns from the field memory. The write port
-  register of each group of eight RAMs carries that distance.
+- The line window's 96 RAMs fill the four RAM rows from column 8 to 102,
+  and the engines' multipliers lie in the rows between them. The write
+  port of the line RAMs is on clk_sdram, so the RAMs at the left end are
+  about 100 columns from the field memory. A write port register per
+  group of eight RAMs, kept apart in synthesis, carries that distance.
+- The trace unit and its buffer sit in the top RAM row near the core
+  control and the host bridge. Its taps come from every unit, and each
+  tap is registered at its source, so the long routes are register to
+  register.
 
 The placement moves between seeds more than the table suggests. On seed 1
-of the release run the capture FIFO's block RAMs went to columns 55 to 60,
-at the left end of the RAM rows that the candidate generator filled, and
-the field writer spread over columns 65 to 119. We shortened the logic
-behind that spread instead of constraining it (clk_sdram closure run
-record). A region that kept the field memory and the capture FIFO in
+of an earlier release run the capture FIFO's block RAMs went to columns
+55 to 60, at the left end of the RAM rows that the candidate generator
+filled, and the field writer spread over columns 65 to 119. We shortened
+the logic behind that spread instead of constraining it (clk_sdram closure
+run record). A region that kept the field memory and the capture FIFO in
 columns 88 to 126 and rows 20 to 91 was tried with nextpnr's pre-place
-script on the final netlist. It lowered clk_sdram Fmax on seeds 1, 3 and
-4 and failed seed 3 at 130.60 MHz, each time on the line window's write
-port, so it was not adopted. Without the region that write port is also
-the worst clk_sdram path of seeds 1 to 3 (0.91 ns logic, 6.0 to 6.5 ns
-routing).
+script. It lowered clk_sdram Fmax on seeds 1, 3 and 4 and failed seed 3 at
+130.60 MHz, each time on the line window's write port, so no placement
+constraint is used.
 
 External interface budgets
 --------------------------

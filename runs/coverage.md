@@ -8,40 +8,44 @@ A line counts as covered when any run reaches it at least once. Coverage points 
 ones Verilator places for line coverage, one per statement block, so a file's count is
 the number of such points rather than its source lines.
 
-Overall: 2497 of 2721 points, 91.8%, against a target of 90%, so the target is met.
+Overall: 3078 of 3220 points, 95.6%, against a target of 90%, so the target is met.
 
-Files below the target on their own: rtl/cells/fpga/me_sram_2p.v (32.4%), rtl/host/me_host.v (81.3%), rtl/trace/me_trace.v (52.9%).
+Files below the target on their own: rtl/cells/fpga/me_sram_2p.v (32.4%).
+
+- rtl/cells/fpga/me_sram_2p.v: every uncovered point is in the constant functions that choose the block shape, which run at elaboration and never in simulation; every point outside them is covered
 
 | File | Points | Covered | % |
 |---|---|---|---|
-| rtl/capture/me_capture.v | 153 | 144 | 94.1 |
+| rtl/capture/me_capture.v | 167 | 158 | 94.6 |
 | rtl/cells/fpga/me_clock_div2.v | 4 | 4 | 100.0 |
 | rtl/cells/fpga/me_sram_2p.v | 34 | 11 | 32.4 |
-| rtl/core/me_blockpipe.v | 101 | 101 | 100.0 |
+| rtl/core/me_blockpipe.v | 106 | 106 | 100.0 |
 | rtl/core/me_candgen.v | 79 | 79 | 100.0 |
 | rtl/core/me_clamp.v | 4 | 4 | 100.0 |
-| rtl/core/me_core.v | 420 | 405 | 96.4 |
-| rtl/core/me_engine.v | 86 | 86 | 100.0 |
+| rtl/core/me_core.v | 475 | 455 | 95.8 |
+| rtl/core/me_engine.v | 96 | 96 | 100.0 |
 | rtl/core/me_rotate.v | 8 | 8 | 100.0 |
-| rtl/core/me_window.v | 85 | 79 | 92.9 |
-| rtl/fieldmem/me_field_writer.v | 186 | 171 | 91.9 |
-| rtl/fieldmem/me_fieldmem.v | 48 | 47 | 97.9 |
-| rtl/fieldmem/me_sdram_ctrl.v | 233 | 231 | 99.1 |
-| rtl/fieldmem/me_vector_ring.v | 236 | 217 | 91.9 |
-| rtl/fieldmem/me_window_refill.v | 180 | 179 | 99.4 |
-| rtl/host/me_host.v | 411 | 334 | 81.3 |
-| rtl/lib/me_async_fifo.v | 31 | 31 | 100.0 |
+| rtl/core/me_window.v | 89 | 83 | 93.3 |
+| rtl/fieldmem/me_field_writer.v | 231 | 217 | 93.9 |
+| rtl/fieldmem/me_fieldmem.v | 90 | 88 | 97.8 |
+| rtl/fieldmem/me_sdram_ctrl.v | 237 | 235 | 99.2 |
+| rtl/fieldmem/me_vector_ring.v | 246 | 233 | 94.7 |
+| rtl/fieldmem/me_window_refill.v | 201 | 200 | 99.5 |
+| rtl/host/me_host.v | 438 | 406 | 92.7 |
+| rtl/lib/me_async_fifo.v | 49 | 49 | 100.0 |
 | rtl/lib/me_handshake.v | 26 | 26 | 100.0 |
+| rtl/lib/me_pulse_sync.v | 32 | 31 | 96.9 |
 | rtl/lib/me_reset_sync.v | 4 | 4 | 100.0 |
-| rtl/lib/me_skid.v | 21 | 21 | 100.0 |
+| rtl/lib/me_skid.v | 24 | 24 | 100.0 |
 | rtl/lib/me_skid_write.v | 21 | 21 | 100.0 |
 | rtl/lib/me_sync.v | 7 | 7 | 100.0 |
-| rtl/regbus/me_regbus.v | 197 | 181 | 91.9 |
+| rtl/regbus/me_regbus.v | 186 | 173 | 93.0 |
 | rtl/top/me_clock_reset.v | 32 | 32 | 100.0 |
-| rtl/top/me_estimator.v | 16 | 16 | 100.0 |
+| rtl/top/me_estimator.v | 49 | 49 | 100.0 |
+| rtl/top/me_phase_step.v | 41 | 37 | 90.2 |
 | rtl/top/me_top.v | 13 | 13 | 100.0 |
-| rtl/trace/me_trace.v | 85 | 45 | 52.9 |
-| all of rtl/ | 2721 | 2497 | 91.8 |
+| rtl/trace/me_trace.v | 231 | 229 | 99.1 |
+| all of rtl/ | 3220 | 3078 | 95.6 |
 
 ## Runs
 
@@ -56,6 +60,13 @@ The coverage is taken whatever each scenario's own verdict, which is listed here
 - tb_f_edge_last_row: coverage written, scenario PASS
 - tb_force_single_penalties: coverage written, scenario PASS
 - tb_host_stalls: coverage written, scenario PASS
+- tb_ordering_broken_rows: coverage written, scenario PASS
+- tb_ordering_core_reset_flush: coverage written, scenario PASS
+- tb_ordering_core_reset_stale_done: coverage written, scenario PASS
+- tb_ordering_sdram_reset_mid_field: coverage written, scenario PASS
+- tb_ordering_vector_cut_packet: coverage written, scenario PASS
+- tb_ordering_vector_reset_framing: coverage written, scenario PASS
+- tb_ordering_vector_ring_full: coverage written, scenario PASS
 - tb_progressive_midfield: coverage written, scenario PASS
 - tb_raster_50hz: coverage written, scenario PASS
 - tb_raster_progressive: coverage written, scenario PASS
@@ -64,7 +75,19 @@ The coverage is taken whatever each scenario's own verdict, which is listed here
 - tb_reset_sdram_midtraffic: coverage written, scenario PASS
 - tb_reset_usb_midtraffic: coverage written, scenario PASS
 - tb_reset_video_midtraffic: coverage written, scenario PASS
+- tb_ring_status: coverage written, scenario PASS
+- tb_sdram_phase_step: coverage written, scenario PASS
 - tb_sdram_read_early: coverage written, scenario PASS
 - tb_sdram_read_late: coverage written, scenario PASS
 - tb_sdram_reset_field_start: coverage written, scenario PASS
 - tb_sdram_reset_mid_packet: coverage written, scenario PASS
+- tb_trace_block_match: coverage written, scenario PASS
+- tb_trace_candidates: coverage written, scenario PASS
+- tb_trace_capture_violation: coverage written, scenario PASS
+- tb_trace_dump_concurrency: coverage written, scenario PASS
+- tb_trace_dump_register_pair: coverage written, scenario PASS
+- tb_trace_dump_resets: coverage written, scenario PASS
+- tb_trace_event_only: coverage written, scenario PASS
+- tb_trace_groups: coverage written, scenario PASS
+- tb_trace_host_bridge: coverage written, scenario PASS
+- tb_trace_model_immediate: coverage written, scenario PASS

@@ -77,3 +77,11 @@ low from 1 ps.
   nothing.
 - No host request is made, so the request and response paths are checked
   only in their idle state.
+
+## Release 1.0
+
+On a clean clone of commit dbb7cbd (runs/release-1.0.md) the run watched
+1,810 signals, with 0 unknown in the window from 276.9 us to 476.9 us and 0
+still unknown at the end. An earlier CI run of the same week found two
+unknown signals, the field writer's decode of the word at the capture skid
+output while the skid was still empty. The skid words are now reset.

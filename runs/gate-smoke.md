@@ -88,3 +88,10 @@ the testbench shortens it.
 - The flip-flops start at their configuration values, as on the device,
   so the netlist run cannot show a missing reset. That is the job of the
   four-state run on the RTL.
+
+## Release 1.0
+
+On a clean clone of commit dbb7cbd (runs/release-1.0.md) the smoke test on
+the synthesized netlist passed 8 of 8 checks, among them the ID read, the
+PENALTY_LO reset value read back, the LED with the PLL locked, every output
+known at the end and the FIFO protocol.

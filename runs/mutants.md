@@ -13,6 +13,8 @@ first pass on an unfaulted copy.
 | M03 | constraints/me_top.lpf | io-type-change | pin plan check | caught |
 | M04 | rtl/capture/me_capture.v | invert-if | capture and host benches | caught |
 | M05 | rtl/core/me_candgen.v | less-to-less-equal (generate bound) | core bench | caught since the bench lints first |
+| M06 | rtl/trace/me_trace.v | and-to-or (`store && triggered` in the post count) | trace unit bench | caught |
+| M07 | flow/pack.sh | package-change (CABGA554 to CABGA381) | synthesis and pack check | caught |
 
 M01 compares the horizontal sum with the low clamp limit. When the two
 are equal, both sides of the compare select the same value, so no output
@@ -25,8 +27,11 @@ can change. M05 was drawn in its place.
 | 1 | working tree, no baseline | 4 caught | Not trusted: the faulted copies lacked the window bench's build folder, so at least that check failed for the copy and not for the fault. The runner now checks every check on an unfaulted copy first, and the window bench creates its folders. |
 | 2 | clean clone of 6887bac in CI | M02 to M04 caught, M05 missed | M05 raises the bound of the vector-store generate loop to 17 RAMs. The extra instance drives the read-data slice of the other bank's first RAM a second time. Verilator resolved the double driver to the right RAM, so the core bench passed. The core lint flags it (SELRANGE, and the double driver), so `make -C sim/core test` now lints the core first. |
 | 3 | working tree of 6887bac with the lint step | 4 of 4 caught, M01 equivalent | |
+| 4 | working tree of 8bb9b03, rows M06 and M07 drawn and committed before it | 6 of 6 caught, M01 equivalent, 3 min 15 s with four copies at a time | The runner now runs copies side by side. The pack check also fails on a device with another LUT count, so a device change in the flow scripts is caught as well. |
+| 5 | clean clone of dbb7cbd (release 1.0, CI stage) | 6 of 6 caught, M01 equivalent, 205 s | |
 
 ## Not checked
 
-- A fault in the flow scripts themselves (as opposed to the constraint
-  file) has not been drawn.
+- M07 is the only row in the flow scripts, and its operator list holds a
+  package and a device change. A speed grade change would not be caught,
+  because the pack run reports no timing.

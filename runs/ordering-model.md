@@ -141,3 +141,10 @@ What each cut leaves out is listed in the ordering note.
 - The second reference slot in the pipeline model.
 - A clk_usb reset, the ring freeze, capture FIFO overflow, parity and settings generation.
 - The rules are not yet checked against RTL. The scenarios in `tests/cases/ordering_*.txt` are written for the testbench and have not been run.
+
+## Release 1.0
+
+`make model` ran again in the release run on a clean clone of commit
+dbb7cbd (runs/release-1.0.md) and passed in 16 min 38 s: 41 runs, the 13
+passing variants and the 28 broken variants with their expected
+counterexample. The models did not change.

@@ -122,3 +122,11 @@ magenta, register bus and trace olive, crossings and top level grey. The
 field memory sits by the SDRAM banks on the right and the host bridge by
 the USB banks at the top. Capture logic was placed near the field memory,
 away from its video pins on the left, with the capture FIFO between them.
+
+## Release 1.0
+
+The full trace unit and the closure rounds of runs/pnr-closure.md followed
+the release run above. Release 1.0 (commit dbb7cbd) is recorded in
+runs/release-1.0.md: seeds 2, 1 and 3 meet every clock, seed 4 misses
+clk_sdram at 120.39 MHz. runs/pnr-release-seed2-units.png now shows the
+placement of seed 2 of release 1.0.

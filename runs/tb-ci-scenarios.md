@@ -119,3 +119,15 @@ at 2.0 ns and expects it to fail.
   ring held them.
 - The flexible outcomes around resets are still judged per field, so a design
   that gave all-invalid rows for a whole field next to a reset would pass.
+
+## Release 1.0
+
+On a clean clone of commit dbb7cbd the CI set has 40 scenarios, all passing
+in 78 s with three jobs (runs/release-1.0.md): the 21 earlier ones, the seven
+ordering cases that the pins can reach (tb_ordering_*), ten trace scenarios
+(tb_trace_*), tb_sdram_phase_step and tb_ring_status. The reset and clock-loss
+scenarios now bound each flexible outcome to the block rows whose timing
+straddles the reset and demand bit-exact words elsewhere. The self-test
+shows this check failing on ME_KNOB_RESET_FIELD_INVALID, a build that writes
+every remaining row of the field in progress and of the next field invalid
+at any reset, on tb_clock_loss_vblank. tests/known_misses.txt lists no miss.

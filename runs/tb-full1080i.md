@@ -75,3 +75,34 @@ as in the previous record to within one cycle.
 passed with the same figures: 427 of 427 received packets equal, BLOCK_CYCLES
 0x21D60024 (36 cycles per block, 8,662 per block row) and FIELD_MARGIN
 0x000C97CF (825,295 clk_core cycles, 16.51 ms).
+
+## Release 1.0 and the latency at the port
+
+The release run (commit dbb7cbd, runs/release-1.0.md) repeated the full run
+with the trace unit in the design and with a new check of the time at which
+each field's last byte leaves the USB port. The host model takes one byte on
+every rising usb_clk edge (60 MB/s) with no pause. For each field n the check
+takes the rising usb_clk edge that writes the last byte of the verdict packet
+(usb_wr_n low with usb_txe_n low) and the EAV where F changes at the start of
+field n+2, and fails if the first comes after the second.
+
+| Source field | Last verdict byte | Field n+2 starts | Margin |
+|---|---|---|---|
+| 0 | 19,154.736 us | 35,506.392 us | 16,351.656 us |
+| 1 | 35,953.570 us | 52,187.874 us | 16,234.304 us |
+| 2 | 52,605.436 us | 68,839.725 us | 16,234.289 us |
+| 3 | 69,286.920 us | 85,521.207 us | 16,234.287 us |
+
+```
+  vectors: 7 fields estimated by the model, 483 packets expected, 427 received, 427 equal, 0 all-invalid, 0 cut, 56 missing where allowed; 84720 valid words (16320 single-reference)
+  BLOCK_CYCLES = 0x21D60024
+  FIELD_MARGIN = 0x000C97CE
+  note: verdict out before field n+2 starts: minimum margin 16234.287 us over 4 fields
+PASS tb_full1080i
+```
+
+The margin at the port (16.23 ms) is 0.27 ms below the core's own
+FIELD_MARGIN (825,294 cycles, 16.51 ms), which counts to the last vector word
+leaving the core. The difference is the ring write, the readout and the USB
+transfer of the field's packets. Fields 4 to 6 have no field n+2 inside the
+run. A host that pauses was not run at full size.
