@@ -158,8 +158,8 @@ Review of the trace unit
 ------------------------
 
 The trace unit at its full scope changes the architecture, so its plan
-was reviewed before RTL by a reviewer who had not designed it and had
-only the requirements and the plan. The rows below are its findings.
+was reviewed before RTL in the same way, independently of its design and
+with only the requirements and the plan. The rows below are the findings.
 
 .. list-table::
    :header-rows: 1
