@@ -102,34 +102,22 @@ module me_field_writer (
   reg [2:0]  recent1;
   reg [1:0]  recent_valid;
 
-  // RESET AND FREEZE VIEW
-  // The inputs arrive one cycle ahead of the capture stage flush, and the
-  // writer acts on its own registered copies, which are in step with it.
-  // take_hold covers the reset cycles, the cycle after and a reset seen in a
-  // field. It is a register, so the take and read enables stay shallow, and
-  // it only ever holds a take longer than the terms it stands for. Its reset
-  // value also keeps the FIFO unread while this side is in reset.
-  reg        video_reset;
-  reg        freeze;
-  reg        take_hold;
+  // Control words wait in the word register until the writer can take them.
+  wire take = word_valid && running && !video_in_reset && !video_reset_seen &&
+              !(write_open && word_start);
+
+  // Nothing is taken from the FIFO while this side is in reset.
+  reg        awake;
 
   always @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      video_reset <= 1'b1;
-      freeze      <= 1'b0;
-      take_hold   <= 1'b1;
-    end else begin
-      video_reset <= video_in_reset;
-      freeze      <= ring_freeze;
-      take_hold   <= video_in_reset || video_reset || video_reset_seen;
-    end
-
-  // Control words wait in the word register until the writer can take them.
-  wire take = word_valid && running && !take_hold && !(write_open && word_start);
+    if (!rst_n)
+      awake <= 1'b0;
+    else
+      awake <= 1'b1;
 
   // A streaming word is never a field start, so take reduces to the run test.
-  assign capture_rd_en = !capture_empty && !take_hold &&
-                         (!word_valid || (word_streams && running));
+  assign capture_rd_en = awake && !capture_empty && !video_in_reset &&
+                         (!word_valid || (word_streams && running && !video_reset_seen));
 
   // KIND DECODE
   wire [3:0] load_kind  = capture_data[35:32];
@@ -280,11 +268,11 @@ module me_field_writer (
     end else begin
       buffer_wen <= 1'b0;
 
-      if (freeze)
+      if (ring_freeze)
         pending_reset_flag <= 1'b1;
 
       // A video reset may come and go while a burst is waiting.
-      if (video_reset && write_open)
+      if (video_in_reset && write_open)
         video_reset_seen <= 1'b1;
 
       if (capture_rd_en) begin
@@ -294,7 +282,7 @@ module me_field_writer (
         word_valid <= 1'b0;
 
       // A video reset empties the FIFO, so a word already taken is stale.
-      if (video_reset)
+      if (video_in_reset)
         word_valid <= 1'b0;
 
       // WORD TAKEN
@@ -303,7 +291,7 @@ module me_field_writer (
       if (take) begin
         if (!write_open) begin
           if (word_start) begin
-            if (freeze)
+            if (ring_freeze)
               pending_reset_flag <= 1'b1;
             else begin
               parity     <= word[10];
@@ -407,7 +395,7 @@ module me_field_writer (
           recent_valid    <= {recent_valid[0], 1'b1};
           event_push      <= 1'b1;
           event_push_word <= {E_START, candidate, parity, generation, reset_flag, 20'd0};
-          pending_reset_flag <= freeze;
+          pending_reset_flag <= ring_freeze;
           after_event     <= W_RUN;
           state           <= W_EVENT;
           picking         <= 1'b0;
@@ -427,7 +415,7 @@ module me_field_writer (
       // word after a video reset. Neither case can take the word.
       case (state)
         W_RUN:
-          if (write_open && (video_reset || video_reset_seen || (word_valid && word_start))) begin
+          if (write_open && (video_in_reset || video_reset_seen || (word_valid && word_start))) begin
             close_end <= 1'b0;
             state     <= W_CLOSE;
             running   <= 1'b0;

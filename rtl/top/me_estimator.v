@@ -123,19 +123,21 @@ module me_estimator #(
   me_sync u_freeze_video (.clk(clk_video), .rst_n(rst_video_n), .d(ring_freeze_core), .q(ring_freeze_video));
   me_sync u_freeze_sdram (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(ring_freeze_core), .q(ring_freeze_sync));
 
-  // The field writer takes both synchronizer outputs directly and registers
-  // them itself, so that its take can be held off a cycle ahead. The capture
-  // stage flush gets a matching register stage and stays in step with the
-  // writer's copy.
+  // The field writer's control inputs get one more register stage, placed
+  // by the writer, because the synchronizer outputs feed deep enable logic.
+  reg  ring_freeze_late;
   reg  video_in_reset_late;
 
   always @(posedge clk_sdram or negedge rst_sdram_n)
-    if (!rst_sdram_n)
+    if (!rst_sdram_n) begin
+      ring_freeze_late    <= 1'b0;
       video_in_reset_late <= 1'b1;
-    else
+    end else begin
+      ring_freeze_late    <= ring_freeze_sync;
       video_in_reset_late <= video_in_reset_sync;
+    end
 
-  assign ring_freeze_sdram    = ring_freeze_sync;
+  assign ring_freeze_sdram    = ring_freeze_late;
   assign video_in_reset_sdram = video_in_reset_late;
 
   wire [95:0] trace_capture_video;
@@ -498,7 +500,7 @@ module me_estimator #(
     .capture_empty     (capture_empty),
     .capture_rd_en     (capture_rd_en),
     .capture_level     (capture_level),
-    .video_in_reset    (video_in_reset_sync),
+    .video_in_reset    (video_in_reset_sdram),
     .lw_en             (lw_en),
     .lw_ram            (lw_ram),
     .lw_addr           (lw_addr),
