@@ -55,7 +55,8 @@ Outside CI:
 Release 1.0 is commit dbb7cbd. `make release` on a clean clone of it passed
 all seven stages in 27 min 55 s (runs/release-1.0.md). Every figure below
 comes from that run unless another run is named. Later commits change only
-documents and run records.
+documents and run records, apart from a trial of the field writer that was
+returned to the release form.
 
 ## Documents
 
@@ -90,7 +91,7 @@ documents and run records.
 | Bitstream packs | seeds 1, 2, 3 and both wide seeds packed with ecppack | yes | dbb7cbd, runs/release-1.0.md |
 | Planted faults caught by CI | 6 of 6, one more shown equivalent | yes | dbb7cbd, runs/mutants.md |
 | Ordering models at M = 32 and M = 34 | 13 runs pass, 28 broken variants give their counterexample | yes | dbb7cbd, runs/release-1.0.md, runs/ordering-model.md |
-| Ordering rules in the RTL | every rule of the ordering note met, each with its test; 8 of 9 knobs caught in the unit benches and the core bench | yes | doc/ordering.rst |
+| Ordering rules in the RTL | every rule of the ordering note met, each with its test; each of the nine ordering knobs fails its unit-bench or core-bench test | yes | doc/ordering.rst |
 | Vector accuracy from the model, 1080i | 96.8% (pan), 100% (vertical, critical velocities), 99.6% (vertical with noise), 83.8% (zoom and cut) of blocks within 0.5 pixel and 0.5 frame line | recorded | dbb7cbd (model unchanged since 6783400), runs/accuracy.md |
 
 ## Resources
@@ -113,7 +114,7 @@ Nothing was added or removed to reach the customer's figures.
 
 ## Known issues
 
-- clk_sdram misses on seed 4 of release 1.0 (120.39 MHz, -0.806 ns), while the committed seed and seeds 1 and 3 meet it. The path runs from the synchronized video reset through the field writer's take decision and the ring freeze into the capture skid's read enable, eleven LUT levels with 6.12 ns of routing (runs/release-1.0.md). Earlier rounds removed the field writer's word decode, the vector ring's full test and the refill counter from the worst paths (runs/pnr-closure.md); this cone is the next one.
+- clk_sdram misses on seed 4 of release 1.0 (120.39 MHz, -0.806 ns), while the committed seed and seeds 1 and 3 meet it. The path runs from the synchronized video reset through the field writer's take decision and the ring freeze into the capture skid's read enable, eleven LUT levels with 6.12 ns of routing (runs/release-1.0.md). Earlier rounds removed the field writer's word decode, the vector ring's full test and the refill counter from the worst paths (runs/pnr-closure.md). A later trial that registered this cone moved the miss to seed 3 (132.40 MHz, the vector ring's read buffer port into the readout skid) and missed the wider window's seed 3 by 0.009 ns, so it was returned (runs/release-1.0.md). The aim of all four seeds is not met; the best run met three of four in each try.
 - The wider window (V = 8, M = 34) was placed and routed on seeds 2 and 3 only in release 1.0, and both met every clock. On the RTL before the refill counter change, seeds 1, 3 and 4 had missed by 0.34 to 0.44 ns (runs/pnr-wide.md). The four-state run, the smoke test and coverage were run at V = 7 only.
 - Hold has no slack figure, because nextpnr reports hold only as violations. None was reported on any routed seed.
 - nextpnr does not time the pins. The external interfaces rest on the budgets of the implementation note, on assumed part and board figures. The SDRAM read window is now found at bring-up by stepping clk_sdram_out (SDRAM_PHASE), but the USB write setup margin stays at 0.27 ns on assumed figures; the note gives the arithmetic and the fix (a PLL on usb_clk with its lock in the clock-loss detection), which is not built.

@@ -60,6 +60,31 @@ steps from registered terms (three LUT levels instead of five), and release
 | first | 779ac56 | all four met (135.74 to 145.41 MHz clk_sdram) | seed 2 133.05 MHz (fail), seed 3 161.37 MHz |
 | release 1.0 | dbb7cbd | seeds 1 to 3 met, seed 4 120.39 MHz | 148.85 and 145.86 MHz |
 
+## The run after
+
+A third run, on commit 275ac77, registered the video reset and freeze
+terms inside the field writer, which cut the seed 4 cone above to two LUT
+levels in synthesis. Every stage passed except the wider window, whose seed
+3 missed clk_sdram at 133.17 MHz (-0.009 ns). At V = 7 seeds 1, 2 and 4 met
+every clock (158.25, 149.50 and 152.81 MHz clk_sdram) and seed 3 missed at
+132.40 MHz (-0.053 ns) on another path, from the vector ring's read buffer
+block RAM to the readout skid's data register:
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_estimator.u_fieldmem.u_ring.u_read_buffer.g_row[0].g_column[0].g_wide.u_ebr.DOB16
+Info:      setup  0.00  7.55 Source u_estimator.u_readout_skid.in_data_LUT4_Z_29_C_TRELLIS_FF_Q.M
+Info: 4.26 ns logic, 3.29 ns routing
+```
+
+Since that run failed a stage, commit a0829b5 returned the field writer to
+the form of dbb7cbd, and release 1.0 stays dbb7cbd.
+
+| Run | Commit | V = 7, clk_sdram seeds 2, 1, 3, 4 (MHz) | V = 8, seeds 2, 3 (MHz) | Stages passed |
+|---|---|---|---|---|
+| first | 779ac56 | 145.41, 135.74, pass, pass | 133.05 (fail), 161.37 | 6 of 7 |
+| release 1.0 | dbb7cbd | 141.92, 154.37, 135.35, 120.39 (fail) | 148.85, 145.86 | 7 of 7 |
+| third | 275ac77 | 149.50, 158.25, 132.40 (fail), 152.81 | 149.86, 133.17 (fail) | 6 of 7 |
+
 ## Not checked
 
 - nextpnr reports hold only as violations, so no hold slack figure exists.
