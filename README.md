@@ -20,8 +20,9 @@ make test
 It runs every CI check in turn and ends with a line `N passed, N failed`.
 `.ci/run` installs the Debian packages it needs, checks that the machine's
 yosys, nextpnr-ecp5, ecppack, Verilator and Icarus are present, and calls
-it. In the release run on a clean clone of dbb7cbd with an empty HOME,
-`make test` ended with 22 passed, 0 failed in 13 min 29 s
+it. A run of `.ci/run` on a clean clone of dcae7c2, with an empty HOME and no
+build folder, ended with 22 passed, 0 failed in 15 min 53 s, and the CI stage
+of the release run on dbb7cbd with 22 passed, 0 failed in 13 min 29 s
 (runs/release-1.0.md).
 
 The CI stages are: Verilator lint of all RTL and its self-test; the model
