@@ -1,7 +1,7 @@
 // Block timetable: fetch and engine schedule, the slot 6 and 7 loop and winner selection.
 module me_blockpipe #(
-  parameter V    = 7,
-  parameter M    = 32,
+  parameter V    = 8,
+  parameter M    = 34,
   parameter SB   = 5,
   parameter TAGW = 40
 ) (

@@ -1,6 +1,6 @@
 // Candidate generator and the two vector store banks.
 module me_candgen #(
-  parameter V = 7
+  parameter V = 8
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -1,6 +1,6 @@
 // Candidate clamp to the search range and to the horizontal limits of the block.
 module me_clamp #(
-  parameter V = 7
+  parameter V = 8
 ) (
   input  wire [7:0] base_vx,
   input  wire [7:0] base_vy,

@@ -1,7 +1,7 @@
 // Estimator core: line window, fetch, candidates, matcher engines and vector selection.
 module me_core #(
-  parameter V = 7,                     // search range in field lines
-  parameter M = 32                     // line RAMs per window slot
+  parameter V = 8,                     // search range in field lines
+  parameter M = 34                     // line RAMs per window slot
 ) (
   input  wire         clk_core,
   input  wire         rst_core_n,

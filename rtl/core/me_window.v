@@ -1,7 +1,7 @@
 // Line window: three slots of line RAMs, line order, alignment and broadcast to the engines.
 module me_window #(
-  parameter V  = 7,
-  parameter M  = 32,
+  parameter V  = 8,
+  parameter M  = 34,
   parameter SB = 5                     // bits of a line index, 2**SB >= M
 ) (
   input  wire          clk,

@@ -1,7 +1,7 @@
 // Field memory: SDRAM controller, arbiter, field writer, window refill and vector ring.
 module me_fieldmem #(
-  parameter V = 7,
-  parameter M = 32,
+  parameter V = 8,
+  parameter M = 34,
   parameter INIT_CYCLES     = 13334,   // 100 us at 133.33 MHz
   parameter T_RCD           = 2,
   parameter T_RP            = 2,

@@ -1,7 +1,7 @@
 // Window refill: copies field lines from SDRAM into the line RAMs ahead of the core.
 module me_window_refill #(
-  parameter V    = 7,
-  parameter M    = 32,
+  parameter V    = 8,
+  parameter M    = 34,
   parameter HOLD = 16
 ) (
   input  wire         clk,

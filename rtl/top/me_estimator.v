@@ -1,7 +1,7 @@
 // Motion estimator SoC block: units and the clock crossings between them.
 module me_estimator #(
-  parameter V = 7,
-  parameter M = 32
+  parameter V = 8,
+  parameter M = 34
 ) (
   // CLOCKS AND RESETS (each reset asserted asynchronously, released on its own clock)
   input  wire         clk_core,

@@ -1,7 +1,7 @@
 // FPGA top level: PLL, resets, I/O cells and the motion estimator SoC block.
 module me_top #(
-  parameter V = 7,
-  parameter M = 32
+  parameter V = 8,
+  parameter M = 34
 ) (
   // BOARD
   input  wire        clk_osc,
