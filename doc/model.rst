@@ -91,6 +91,11 @@ A field with a raster violation clears the status of every older stored
 field once it has been estimated, so the violation only affects later
 fields.
 
+``Config::search_lines`` is the search range V. It is 8 by default, as
+in the release 1.1 image, so vy is clamped to [-32, +32]. V = 7 gives the
+release 1.0 clamp of [-28, +28] and stays supported. The top-level
+testbench takes V from the RTL build.
+
 ``core_reset()`` restarts the sequence number at zero and drops the
 stored fields, the reference status and both vector banks. It keeps the
 ``Config``. After a device core reset the testbench must therefore pass
@@ -138,13 +143,13 @@ Command-line run
 
 .. code-block:: text
 
-   build/model/me_run [--events FILE] [--force-single] [--fields N] SEQUENCE COEFFICIENTS PACKETS
+   build/model/me_run [--events FILE] [--force-single] [--fields N] [--search-lines V] SEQUENCE COEFFICIENTS PACKETS
 
 ``me_run`` reads a sequence file and a coefficient table, estimates every
 field as a clean capture (parity alternating, generation 0, all flags
-good) and writes the packet file. The optional events file changes the
-Field record of single fields, one change per line, as
-``<field> <key> <value>``. The keys are the Field members above (parity,
+good) at V = 8 or the given V and writes the packet file. The optional
+events file changes the Field record of single fields, one change per
+line, as ``<field> <key> <value>``. The keys are the Field members above (parity,
 generation, first_bad_line, raster_valid, committed, after_video_reset,
 clears_before) plus ``core_reset`` (reset the estimator before this
 field) and ``force_single`` (CORE_CTRL bit 1 from this field on). An
@@ -212,13 +217,15 @@ Checks
    * - Command
      - What it checks
    * - ``make -C model check``
-     - coef_table.txt equals the Python generator's output (``coefgen.py --check``), the C++ generator equals coef_table.txt, and the smoke test passes
+     - coef_table.txt equals the Python generator's output (``coefgen.py --check``), the C++ generator equals coef_table.txt, the smoke test passes, and the edge check passes
    * - ``make -C model check-fail``
-     - each of those checks fails on a broken input: a changed coefficient, a table cut short, a wrong expected pan, a packet file with one extra word, a truncated sequence file and a truth file with one block missing
+     - each of those checks fails on a broken input: a changed coefficient, a table cut short, a wrong expected pan, a packet file with one extra word, a truncated sequence file, a truth file with one block missing, and the edge sequence at V = 7 and over two fields only
+   * - ``make -C model edge``
+     - renders the edge sequence and runs the edge check
    * - ``make -C model table``
      - regenerates coef_table.txt
    * - ``make -C model accuracy``
-     - the full-size accuracy runs, outside CI (about 15 s)
+     - the edge check, then the full-size accuracy runs at V = 8 and V = 7, outside CI (about 25 s)
 
 The smoke test renders ``tests/cases/seq_smoke.txt``, checks that
 ``me_run`` writes the same packets as the library, checks the packet
@@ -233,16 +240,39 @@ Accuracy tool
 
 .. code-block:: text
 
-   build/model/accuracy [--coef TABLE] [--force-single] [--dump FILE] SEQUENCE TRUTH
+   build/model/accuracy [--coef TABLE] [--force-single] [--search-lines V] [--reach VY FIELDS]
+                        [--by-vy] [--dump FILE] SEQUENCE TRUTH
 
 The tool runs the model over the sequence with the generated table (or
-the given one) and prints a Markdown table with one row per field, a row
-for all fields and a row for textured blocks only. A block counts when
+the given one) at V = 8 (or the given V) and prints a Markdown table
+with one row per field, a row for all fields and a row for textured
+blocks only. A block counts when
 its field is the third or later, the model marked it valid, and its truth
 class is 1 or 2. The excluded blocks are counted by reason. The errors
-are |vx - true vx| in pixels and |vy - true vy| / 4 in frame lines. The
+are ``|vx - true vx|`` in pixels and ``|vy - true vy| / 4`` in frame lines. The
 95th percentile is the nearest-rank value, and a block is within 0.5 when
 its error is at most 0.5. The tool fails when the truth does not match
 the sequence or no block can be compared. ``--dump`` writes one line per
 block (field, bx, by, valid, vx, vy, true vx, true vy, class) for further
-breakdowns.
+breakdowns. ``--by-vy`` adds a table of the used blocks grouped by their
+true vy, which gives one row per strip of the vertical cases.
+
+The truth class 3 (outside the clamp) is fixed when the truth file is
+written, at V = 8 unless ``seqgen --search-lines`` says otherwise. The
+accuracy target judges both depths against the same V = 8 truth, so
+motion that V = 7 cannot reach counts as error at V = 7.
+
+Edge check
+----------
+
+``--reach VY FIELDS`` counts the valid blocks with vy = +VY and -VY on the
+first and last block rows over fields 0 to FIELDS-1, for each parity, and
+prints the counts as a table. The tool fails when any of the eight counts
+is zero. ``make -C model edge`` runs it as ``--reach 32 4`` on the edge
+sequence (``tests/cases/seq_edge.txt``, see the sequence note), so both
+clamp limits of V = 8 must occur on rows 0 and 67 of a 1080i field in
+both parities within four fields. These are the vectors at which the
+line window reads its edge copies (lines -9 and 552). The check runs in
+``make -C model check``, and ``check-fail`` runs it at V = 7, where vy
+never passes 28, and over fields 0 and 1 only, which hold one parity.
+Both must fail with the check's own message.

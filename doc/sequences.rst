@@ -101,8 +101,10 @@ horizontally and frame lines vertically, and velocities are per field.
 
 Objects are drawn over strips and strips over the background. The
 option ``--size W H`` renders a case at a reduced size, scaling the
-positions but not the velocities, and ``--fields N`` changes the field
-count. The random numbers come from a SplitMix64 generator of our own,
+positions but not the velocities, ``--fields N`` changes the field
+count, and ``--search-lines V`` sets the clamp behind truth class 3
+(V = 8 by default). The random numbers come from a SplitMix64 generator
+of our own,
 so a case gives the same scene with any C++ library. Results may still
 differ in the last bit of a pixel between math libraries.
 
@@ -146,7 +148,7 @@ row is centred on its real lines only.
    * - 2
      - flat, the block centre lies where the texture weight is below one half
    * - 3
-     - the true vector rounded to the vector grid lies outside the clamp of its block
+     - the true vector rounded to the vector grid lies outside the clamp of its block at seqgen's V
 
 Cases
 -----
@@ -172,3 +174,30 @@ Cases
    * - seq_zoom_cut.txt
      - 1920 x 540, 10 fields
      - zoom by 1.004 per field with a flat patch and a cut at field 5
+   * - seq_vertical_fast.txt
+     - 1920 x 540, 10 fields
+     - eight strips moving vertically at 7.0, 7.5, 8.0, 7.75, -7.0, -7.5, -8.0 and -7.25 frame lines per field, at the edge of V = 7 and inside V = 8
+   * - seq_vertical_fast_noise.txt
+     - 1920 x 540, 10 fields
+     - the same velocities plus 1.5 pixels horizontally, half the contrast, an upper frequency limit of 0.2 and noise of 3 codes
+   * - seq_edge.txt
+     - 1920 x 540, 8 fields
+     - the left half moving down and the right half moving up by 8 frame lines per field (vy = +32 and -32), for the edge check and the full 1080i testbench run
+
+Edge sequence
+-------------
+
+The edge sequence drives the vectors to both clamp limits of V = 8 on the
+first and last block rows, where the line window reads its edge copies.
+Its texture stops at 0.1 cycles per pixel and frame line, because with the
+usual 0.3 the recursion often failed to reach the limits on row 0 within
+four fields. Its contrast of 24 keeps every sample between 19 and 243, and
+the testbench would otherwise move 0 and 255 to 1 and 254.
+
+It is rendered by ``make -C model edge`` into ``build/seq/edge.seq`` and
+``build/seq/edge.truth``, which then runs the edge check of the model
+note. The first field has F = 0, which a testbench run gets by starting
+the source in field 1 (``video_start 1 ...``), and the testbench repeats
+the sequence after 8 fields, which acts as a cut. On the row where a
+strip's content enters the picture the truth is undefined (class 0), so
+those blocks do not enter the accuracy figures.

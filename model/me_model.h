@@ -28,7 +28,7 @@ struct Vector {
 };
 
 struct Config {
-  int search_lines = 7;                                   // V
+  int search_lines = 8;                                   // V
   std::array<int, kSlots> penalty = {0, 8, 8, 4, 4, 24, 0, 24};
   bool force_single = false;                              // CORE_CTRL bit 1
   CoefTable coef{};                                       // all zero until loaded

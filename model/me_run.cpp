@@ -63,7 +63,8 @@ void apply_event(const Event& event, me::Field& field, me::Estimator& estimator)
 
 int usage() {
   std::fprintf(stderr,
-               "usage: me_run [--events FILE] [--force-single] [--fields N] SEQUENCE COEFFICIENTS PACKETS\n");
+               "usage: me_run [--events FILE] [--force-single] [--fields N] [--search-lines V] SEQUENCE COEFFICIENTS "
+               "PACKETS\n");
   return 2;
 }
 
@@ -73,6 +74,7 @@ int main(int argc, char** argv) {
   std::string events_path;
   bool force_single = false;
   int field_limit = -1;
+  int search_lines = me::Config{}.search_lines;
   std::vector<std::string> positional;
 
   for (int i = 1; i < argc; ++i) {
@@ -80,16 +82,18 @@ int main(int argc, char** argv) {
     if (argument == "--events" && i + 1 < argc) events_path = argv[++i];
     else if (argument == "--force-single") force_single = true;
     else if (argument == "--fields" && i + 1 < argc) field_limit = std::atoi(argv[++i]);
+    else if (argument == "--search-lines" && i + 1 < argc) search_lines = std::atoi(argv[++i]);
     else if (!argument.empty() && argument[0] == '-') return usage();
     else positional.push_back(argument);
   }
-  if (positional.size() != 3) return usage();
+  if (positional.size() != 3 || search_lines < 1 || search_lines > 31) return usage();
 
   try {
     const me::Sequence sequence = me::read_sequence(positional[0]);
     me::Config config;
     config.coef = me::read_coefficients(positional[1]);
     config.force_single = force_single;
+    config.search_lines = search_lines;
     me::Estimator estimator(config);
 
     std::vector<Event> events;

@@ -5,6 +5,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <fstream>
+#include <map>
 #include <sstream>
 #include <stdexcept>
 #include <string>
@@ -121,8 +122,55 @@ void print_row(const std::string& label, const Statistics& s, bool counts = true
               within_both(s, 0.5));
 }
 
+// Errors grouped by the true vy in hundredths of a frame line, for strip sequences
+struct ByVy {
+  std::map<long, Statistics> group;
+
+  void add(double true_vy, double error_x, double error_y) {
+    Statistics& s = group[std::lround(25.0 * true_vy)];
+    s.error_x.push_back(error_x);
+    s.error_y.push_back(error_y);
+  }
+
+  void report() const {
+    std::printf("\n| True vy (lines) | Blocks | vy mean (lines) | vy within 0.5 (%%) | both (%%) |\n|---|---|---|---|---|\n");
+    for (const auto& [key, s] : group)
+      std::printf("| %.2f | %zu | %.3f | %.1f | %.1f |\n", key / 100.0, s.error_y.size(), mean(s.error_y),
+                  within(s.error_y, 0.5), within_both(s, 0.5));
+  }
+};
+
+// Blocks of the first and last block rows at +vy and -vy, by parity, over the first fields
+struct Reach {
+  int vy = 0;
+  int fields = 0;
+  int count[2][2][2] = {};  // parity, first or last row, +vy or -vy
+
+  void add(int parity, int row, int rows, const me::Vector& v) {
+    for (int edge = 0; edge < 2; ++edge) {
+      if (row != (edge ? rows - 1 : 0)) continue;
+      if (v.vy == vy) ++count[parity][edge][0];
+      if (v.vy == -vy) ++count[parity][edge][1];
+    }
+  }
+
+  bool report(int rows) const {
+    bool met = true;
+    std::printf("\n| Parity | Row | vy = %+d | vy = %+d |\n|---|---|---|---|\n", vy, -vy);
+    for (int parity = 0; parity < 2; ++parity)
+      for (int edge = 0; edge < 2; ++edge) {
+        std::printf("| %d | %d | %d | %d |\n", parity, edge ? rows - 1 : 0, count[parity][edge][0],
+                    count[parity][edge][1]);
+        met = met && count[parity][edge][0] > 0 && count[parity][edge][1] > 0;
+      }
+    return met;
+  }
+};
+
 int usage() {
-  std::fprintf(stderr, "usage: accuracy [--coef TABLE] [--force-single] [--dump FILE] SEQUENCE TRUTH\n");
+  std::fprintf(stderr,
+               "usage: accuracy [--coef TABLE] [--force-single] [--search-lines V] [--reach VY FIELDS] "
+               "[--by-vy] [--dump FILE] SEQUENCE TRUTH\n");
   return 2;
 }
 
@@ -132,16 +180,34 @@ int main(int argc, char** argv) {
   std::string coef_path;
   std::string dump_path;
   bool force_single = false;
+  int search_lines = me::Config{}.search_lines;
+  Reach reach;
+  bool by_vy = false;
   std::vector<std::string> positional;
   for (int i = 1; i < argc; ++i) {
     const std::string argument = argv[i];
     if (argument == "--coef" && i + 1 < argc) coef_path = argv[++i];
     else if (argument == "--dump" && i + 1 < argc) dump_path = argv[++i];
     else if (argument == "--force-single") force_single = true;
+    else if (argument == "--by-vy") by_vy = true;
+    else if (argument == "--search-lines" && i + 1 < argc) search_lines = std::atoi(argv[++i]);
+    else if (argument == "--reach" && i + 2 < argc) {
+      reach.vy = std::atoi(argv[++i]);
+      reach.fields = std::atoi(argv[++i]);
+    }
     else if (!argument.empty() && argument[0] == '-') return usage();
     else positional.push_back(argument);
   }
   if (positional.size() != 2) return usage();
+  if (search_lines < 1 || search_lines > 31) {
+    std::fprintf(stderr, "accuracy: --search-lines must be 1 to 31\n");
+    return 2;
+  }
+  const bool check_reach = reach.vy != 0 || reach.fields != 0;
+  if (check_reach && (reach.vy < 1 || reach.vy > 124 || reach.fields < 1)) {
+    std::fprintf(stderr, "accuracy: --reach needs a vy of 1 to 124 and at least one field\n");
+    return 2;
+  }
 
   try {
     const me::Sequence sequence = me::read_sequence(positional[0]);
@@ -150,7 +216,11 @@ int main(int argc, char** argv) {
     me::Config config;
     config.coef = coef_path.empty() ? me::generate_coefficients() : me::read_coefficients(coef_path);
     config.force_single = force_single;
+    config.search_lines = search_lines;
     me::Estimator estimator(config);
+    if (check_reach && reach.fields > sequence.fields)
+      throw std::runtime_error("--reach asks for " + std::to_string(reach.fields) + " fields, the sequence has " +
+                               std::to_string(sequence.fields));
 
     const int columns = sequence.width / 8;
     const int rows = (sequence.height + 7) / 8;
@@ -168,6 +238,7 @@ int main(int argc, char** argv) {
     }
 
     Statistics overall, textured;
+    ByVy groups;
     double seconds = 0;
     for (int n = 0; n < sequence.fields; ++n) {
       const auto start = std::chrono::steady_clock::now();
@@ -181,6 +252,9 @@ int main(int argc, char** argv) {
           std::fprintf(dump, "%d %zu %zu %d %d %d %.4f %.4f %d\n", n, i % columns, i / columns,
                        static_cast<int>(estimator.winner_valid()[i]), estimator.winners()[i].vx,
                        estimator.winners()[i].vy, expected.vx, expected.vy, expected.kind);
+        if (check_reach && n < reach.fields && estimator.winner_valid()[i])
+          reach.add(sequence.first_parity ^ (n & 1), static_cast<int>(i / columns), rows,
+                    estimator.winners()[i]);
         if (n < kWarmupFields) ++field.warmup;
         else if (!estimator.winner_valid()[i]) ++field.invalid;
         else if (expected.kind == 0) ++field.undefined;
@@ -189,6 +263,7 @@ int main(int argc, char** argv) {
           const me::Vector& found = estimator.winners()[i];
           field.error_x.push_back(std::fabs(found.vx - expected.vx));
           field.error_y.push_back(std::fabs(found.vy - expected.vy) / 4.0);
+          groups.add(expected.vy, field.error_x.back(), field.error_y.back());
           if (expected.kind == 1) {
             textured.error_x.push_back(field.error_x.back());
             textured.error_y.push_back(field.error_y.back());
@@ -203,11 +278,17 @@ int main(int argc, char** argv) {
 
     print_row("all", overall);
     print_row("textured", textured, false);
-    std::fprintf(stderr, "accuracy: %d fields of %dx%d, model time %.2f s\n", sequence.fields, sequence.width,
-                 sequence.height, seconds);
+    if (by_vy) groups.report();
+    std::fprintf(stderr, "accuracy: %d fields of %dx%d at V = %d, model time %.2f s\n", sequence.fields,
+                 sequence.width, sequence.height, search_lines, seconds);
 
     if (overall.error_x.empty()) {
       std::fprintf(stderr, "accuracy: no block could be compared with the truth\n");
+      return 1;
+    }
+    if (check_reach && !reach.report(rows)) {
+      std::fprintf(stderr, "accuracy: vy = %+d and %+d do not both occur on the first and last block rows of each parity in fields 0 to %d\n",
+                   reach.vy, -reach.vy, reach.fields - 1);
       return 1;
     }
   } catch (const std::exception& error) {

@@ -50,6 +50,8 @@ void test_clamp() {
                         expected);
   }
 
+  check::equal("clamp default search range", me::Config{}.search_lines, 8);
+
   // Update table
   std::vector<long long> table;
   for (int index = 0; index < 16; ++index) {

@@ -159,7 +159,8 @@ void test_cost() {
     int bx = random() % blocks;
     int by = random() % ((height + 7) / 8);
     reference::Vec v = reference::clamp(static_cast<int>(random() % 161) - 80,
-                                        static_cast<int>(random() % 61) - 30, bx, blocks, 7);
+                                        static_cast<int>(random() % 73) - 36, bx, blocks,
+                                        7 + (trial / 2) % 2);
     int bank = random() % 2;
     int penalty = random() % 256;
     actual.push_back(me::prediction_cost(config, bank, cur, ref1, ref2, bx, by, {v.vx, v.vy},

@@ -103,10 +103,18 @@ Scenario wide() {
   return scenario;
 }
 
+// Motion at the release 1.0 limit of 7 frame lines a field, so updates reach past it
+Scenario narrow() {
+  Scenario scenario{"release 1.0 window", me::Config{}, moving(64, 48, 6, 1, 28, 2)};
+  scenario.config.coef = reference::coefficients();
+  scenario.config.search_lines = 7;
+  return scenario;
+}
+
 }  // namespace
 
 void test_random() {
-  for (const Scenario& scenario : {texture(), noise(), events(), single(), wide()}) {
+  for (const Scenario& scenario : {texture(), noise(), events(), single(), wide(), narrow()}) {
     Result model = run_model(scenario);
     Result expected = run_reference(scenario);
     check::equal_words("random " + scenario.name + " packets against the independent estimator",
@@ -116,6 +124,12 @@ void test_random() {
     check::equal_values("random " + scenario.name + " reference status",
                         model.status, expected.status);
   }
+
+  // The clamp at V = 7 must bind on the release 1.0 scenario
+  Scenario deeper = narrow();
+  deeper.config.search_lines = 8;
+  check::equal("random release 1.0 window differs from V = 8",
+               run_reference(narrow()).trace != run_reference(deeper).trace, 1);
 
   // The texture scenario must tell each of these rules from its mutation
   Scenario scenario = texture();
