@@ -250,3 +250,84 @@ with only the requirements and the plan. The rows below are the findings.
      - Register writes that meet an arm, a stop or a hit are left open.
      - Settings are latched at the arm, stop wins over arm, and a hit in the cycle of a stop is not marked.
      - trace unit bench, trace_latched, trace_arm_stop and trace_stop_hit; interface note, concurrent requests
+
+Review of the wider vertical search
+-----------------------------------
+
+Making the wider search (V = 8, M = 34) the product changes the
+architecture, so it was reviewed in the same way. One reviewer who had
+only the requirements, the plan and the specification worked through the
+first and last block rows of a 1080i field (R = 68) at vy = +32 and -32
+in both parities, a reset of each domain and a clock loss with every line
+RAM of the window in use, the SDRAM traffic and its efficiency, the
+refill per block row, the cycle budget of 40 aimed and 44 allowed cycles
+per block, the latency to field n+2 and the block RAM count. The window
+depth, the RAM indexing and the counter thresholds at M = 34 held, and so
+did every budget. LC-1 to LC-5 are the findings of the earlier review of
+the plan's release 1.1 amendment, and the rows from LC-6 on are this
+review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - LC-1
+     - high
+     - At vy = +32 row 0 of a 1080i field reads line -9 of field n-2, and at vy = -32 row 67 reads line 552. Edge copies sized for V = 7 (lines -8 to -1 and 540 to 551) leave row 67 waiting for ever and let row 0 read the previous tenant of RAM 25.
+     - The edge copies follow V. The refill writes lines -V-1 to 8R+V of every slot, line L in RAM L mod M, as the specification's line window protocol states.
+     - window refill testbench at M = 34 (sim/window, every line from 8k-V-1 to 8k+8+V of every row checked in RAM L mod M). Planned: a full 1080i run at V = 8 whose rows 0 and 67 settle on vy = +32 and -32 in both parities, bit-exact against the model.
+   * - LC-2
+     - high
+     - A block RAM read port without its output register leaves 3.2 ns of the 7.5 ns clk_sdram period, so a path of four or five LUT levels behind it fails by up to 1 ns, and one level fails at 178 MHz. The capture FIFO tags drive the field writer's take from such a port.
+     - Every clk_sdram block RAM read port uses its output register, and a FIFO that must present its next word at once keeps it in a look-ahead register, so that decisions start at a flop. The extra cycle is counted in the burst timing and the ordering rules.
+     - planned: the field memory alone at 178 MHz, place and route at V = 8 on all four seeds, ordering tests of the ports that gain the register
+   * - LC-3
+     - medium
+     - A consumer's registered copy of a synchronized reset asserts one cycle late, so the arbiter can grant capture in the cycle after the capture read side went into reset.
+     - The local copy asserts with the reset and delays only its release.
+     - planned: per-domain reset scenarios with an access in the first and in the last cycle around each reset
+   * - LC-4
+     - low
+     - The amendment gave vy in quarter field lines, which would double the reach and need M = 50.
+     - vy is in quarter frame lines, as in the specification.
+     - none needed
+   * - LC-5
+     - low
+     - The amendment quoted 36 cycles as the budget, and the plan's totals still read 150 block RAMs.
+     - 40 cycles aimed and 44 allowed, 36 measured. 156 of 208 block RAMs and about 36,000 placed cells at V = 8.
+     - planned: the release 1.1 place and route and full 1080i run at V = 8
+   * - LC-6
+     - high
+     - The RTL defaults to V = 8 and M = 34 from commit e25e354 on, but the top-level harness and the model still default to V = 7. On that commit ``make -C sim/tb full`` reports "model search range V = 7 from the RTL build", the CI scenarios outside the wide set run at V = 7, and me_run clamps a sequence of strips moving 8 frame lines a field to vy = +28 and -28. Release figures taken from the default build would not be those of the image.
+     - The harness parameters and the model's search range default to V = 8 and M = 34, and V = 7 is built only on request.
+     - planned: ``make -C sim/tb full`` and ``make release`` reporting V = 8 from the default build
+   * - LC-7
+     - medium
+     - The specification still sets V = 7 and derives M = 32 and 96 line RAMs with V = 8 as a later change, and the interface note gives VY as -28 to +28. In wide_pan (7.5 frame lines a field) the product returns vy = +32 on blocks that a checker built from the specification clamps to +28.
+     - The specification and the interface note give V = 8, vy in [-32, +32], M = 34 and 102 line RAMs as the product, with V = 7 as a parameter.
+     - planned: the specification's sizes restated at V = 8 and read against me_clamp and the model's default
+   * - LC-8
+     - low
+     - The amendment puts the edge reads in row 0 at vy = -32 and in row 67 at vy = +32. Row 0 at vy = -32 reads lines 3 to 16 only, and row 67 at vy = +32 lines 527 to 541, so a test built from that wording never reads line -9 or any line past 543.
+     - The specification names the end reads. Line -V-1 is read by row 0 at vy = +4V and line 8R+V by row R-1 at vy = -4V, both in field n-2. An edge test pans down for the top edge and up for the bottom edge.
+     - the specification's line window protocol. Planned: as LC-1.
+   * - LC-9
+     - low
+     - The specification put the start of field n+1 at least 23 lines (0.68 ms) after the last active line of field n, which gives about 17.1 ms to the start of field n+2. A field starts at its F edge, 2 or 3 lines after the last active line, and FIELD_MARGIN reads 825,294 cycles (16.51 ms).
+     - Corrected in the specification's latency section. The bound of 16 ms still holds.
+     - ``make -C sim/tb full`` (FIELD_MARGIN)
+   * - LC-10
+     - low
+     - The specification let row k start once both reference slots showed 8k + 25 + V lines written. In field g+1 after a clock loss field n-2 is not valid, its slot is not filled and never written, and its lines written stays at 0, so a core that waits as written never starts row 0 and field g+1 gives no single-reference vectors.
+     - Row k waits only for the filled reference slots, as me_core does. Corrected in the specification's line window protocol.
+     - testbench scenarios tb_clock_loss_vblank and tb_clock_loss_same_parity (field g+1 single reference), core bench scenario single
+   * - LC-11
+     - low
+     - The specification held lowest needed at 8k + 15 - V while row k is matched. me_core moves its target at the first block of row k and steps one line per cycle, so at the first block of row 1 at V = 8 the references still show 7 (line -9) and reach 15 (line -1) eight cycles later. A check that expects the held value from the row start fails, though the late value only delays the refill.
+     - The specification bounds lowest needed from above until the last read of the row and states the step.
+     - core bench release check in every scenario at M = 32 and M = 34 (sim/core)

@@ -9,7 +9,7 @@ Top-level ports
 ---------------
 
 Every port is LVCMOS33. Pin numbers and banks are in the pin plan of the
-specification and in the constraint file.
+implementation note and in the constraint file.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ word per block, left to right. The verdict packet holds its header only.
      - horizontal motion in pixels per field, two's complement, -64 to +63
    * - 21:14
      - VY
-     - vertical motion in quarter frame lines per field, two's complement, -28 to +28 (-32 to +32 with the wider window)
+     - vertical motion in quarter frame lines per field, two's complement, -32 to +32 (-28 to +28 on a build with the parameter's other setting, V = 7, which is not released)
    * - 13:0
      - COST
      - winning SAD plus penalty, saturated at 16,383
@@ -342,6 +342,63 @@ a core reset is completed with zero words to its announced length and
 counted as a cut packet, and the dump is then closed by a packet of one
 header word with bits 31 and 30 set. A USB reset drops the packet in
 progress with the rest of the link state.
+
+Trace field ranges
+~~~~~~~~~~~~~~~~~~
+
+The tap fields that follow the search range and the window depth take
+the ranges below on a 1080i field (H = 540, R = 68) in the image (V = 8,
+M = 34). The line counters carry the offsets of the specification's line
+window protocol, so lines written is L + 17 once line L is in and lowest
+needed is L + 16. Line RAMs are numbered within their slot, 0 to M-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Bits
+     - Field
+     - Range
+   * - 0
+     - 165:158
+     - VY of the vector word
+     - -32 to +32
+   * - 1
+     - 15s+14 to 15s+8
+     - vy of the candidate of slot s
+     - -32 to +32
+   * - 2 to 5
+     - 103:97
+     - vy of the candidate loaded last
+     - -32 to +32
+   * - 6
+     - 32:0
+     - lines written of each slot
+     - 0 to 569 (line 552)
+   * - 6
+     - 43:33
+     - lowest needed of slot 0 (field n)
+     - 16 to 552 (lines 0 to 536)
+   * - 6
+     - 54:44
+     - lowest needed of slots 1 and 2 (fields n-1 and n-2)
+     - 7 to 543 (lines -9 to 527)
+   * - 6
+     - 87:82 and 105:100
+     - line RAM of the first line read and shifter select of slot 0
+     - even values 0 to 32
+   * - 6
+     - 99:88 and 117:106
+     - line RAM of the first line read and shifter select of slots 1 and 2
+     - 0 to 33
+   * - 9
+     - 117:108
+     - field line of the last refill request, the SDRAM line clamp(L, 0, H-1)
+     - 0 to 539, also for an edge copy
+
+At the parameter's other setting (V = 7, M = 32) lines written reaches 568
+(line 551), the lowest needed of slots 1 and 2 runs from 8 to 544, slot 0
+reads from RAMs 0, 8, 16 and 24 only, and no line RAM field exceeds 31.
 
 Registers
 ---------

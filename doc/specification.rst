@@ -12,7 +12,8 @@ every vector word and packet that the RTL produces.
 
 The ports, packets and registers are given in the interface note. This
 note gives the algorithm, the sizes and margins behind the design, the
-clocks, resets and recovery rules, and the pin plan.
+clocks, resets and recovery rules, the internal interfaces and the trace
+unit. The pin plan is in the implementation note.
 
 Algorithm
 ---------
@@ -40,9 +41,11 @@ Vectors
 ~~~~~~~
 
 A vector (vx, vy) is the motion from one field to the next. vx is in
-pixels and vy in quarter frame lines. The search range is V field lines
-(V = 7), so every candidate is clamped to vy in [-4V, +4V], and to vx in
-[-64, +63].
+pixels and vy in quarter frame lines. The search range is V field lines,
+so every candidate is clamped to vy in [-4V, +4V], and to vx in
+[-64, +63]. The image is built with V = 8, which gives vy in [-32, +32].
+V is a parameter of the RTL and the model. Its other setting, V = 7 with
+vy in [-28, +28], is simulated in CI and is not released.
 
 Prediction
 ~~~~~~~~~~
@@ -332,6 +335,14 @@ covers the wait for the current field's lines and the start of each row.
 The core clock is 50 MHz rather than the 60 MHz limit because 40 cycles
 at 50 MHz already meet the row period and every path gains 3.3 ns.
 
+The full 1080i run at V = 8 read 36 cycles per block and 8,662 per block
+row (BLOCK_CYCLES 0x21D60024) on the edge sequence, whose first and last
+block rows reach vy = +32 and -32 in both parities. That run used the
+working tree after e25e354 (runs/tb-full1080i-v8.md). Release 1.0 read the
+same value at V = 7 (runs/tb-full1080i.md). The figure does not depend on
+V, because a fetch reads ten lines of each reference field at either
+setting.
+
 Latency
 ~~~~~~~
 
@@ -340,21 +351,109 @@ Each row's lines arrive 237.0 us apart and the core needs at most 211 us
 per row, so it keeps up, and the last row ends about 0.3 ms after the
 last active line (capture, SDRAM commit and refill, then one row of
 matching). Field n+2 starts one field period (16.68 ms at 59.94 Hz)
-after field n+1 starts, which is itself at least 23 lines (0.68 ms) after
+after field n+1 starts, which is itself 2 or 3 lines (59 or 89 us) after
 the last active line of field n. The margin to the limit is therefore
-above 16 ms and is measured in FIELD_MARGIN.
+above 16 ms and is measured in FIELD_MARGIN. The bound does not depend
+on V, because the reference lines that row k needs beyond line 8k+7
+belong to fields committed one and two field periods earlier. The full
+1080i run at V = 8 read FIELD_MARGIN 825,294 cycles (16.51 ms), as at
+V = 7, and the last verdict byte of a field left the USB port at least
+16.22 ms before field n+2 started, 15 us less than at V = 7
+(runs/tb-full1080i-v8.md).
 
 Window depth
 ~~~~~~~~~~~~
 
 Block row k reads lines 8k-V-1 to 8k+8+V of each reference field, 10 + 2V
-lines. With three taps per field and a vertical reach of V field lines,
-24 lines serve V = 7. Eight more lines let the refill bring in the next
-row's lines while row k is matched, so M = 24 + 8 = 32 RAMs per slot and
-96 in all. The wider window of the later change (V = 8) needs 26 + 8, so
-M = 34 and 102 RAMs. At M = 34 every RAM is in use at a row boundary, and
-only the line counters (not row counters) avoid the deadlock of a row
-that waits for a line whose RAM still holds a line of the row before.
+lines. The three taps of field n-2 sit around line y + a2, and a2 runs
+from -V at vy = +4V to +V at vy = -4V, so at V = 8 a row reads the 26
+lines 8k-9 to 8k+16. Eight more lines let the refill bring in row k+1's
+new lines while row k is matched, so a slot holds M = 10 + 2V + 8 = 34
+line RAMs and the window 3 x 34 = 102.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - V = 8 (image)
+     - V = 7
+   * - vy range
+     - -32 to +32
+     - -28 to +28
+   * - lines read per row and reference field
+     - 26
+     - 24
+   * - refill lines
+     - 8
+     - 8
+   * - M, line RAMs per slot
+     - 34
+     - 32
+   * - line RAMs of the window
+     - 102
+     - 96
+   * - lines refilled per slot on 1080i
+     - -9 to 552
+     - -8 to 551
+
+While row k is matched, the lowest line that a reference still needs is
+8k-V-1, so the refill may write up to line 8k-V-2+M = 8(k+1)+8+V, which
+is exactly the last line of row k+1. The depth therefore leaves no spare
+line, and at a row boundary every RAM of a reference slot holds a line in
+use. Because 34 is not a multiple of eight, a row's lines do not fall on
+whole groups of RAMs, and only counters in units of lines (not rows)
+avoid the deadlock of a row that waits for a line whose RAM still holds
+a line of the row before.
+
+Block RAMs and logic
+~~~~~~~~~~~~~~~~~~~~
+
+The image needs 156 of the 208 DP16KD (75%), six more than the 150 of
+V = 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Shape
+     - Block RAMs
+   * - line window
+     - 3 x 34 line RAMs of 512 x 36
+     - 102
+   * - vector store
+     - 2 banks of 16 RAMs of 1,024 x 18
+     - 32
+   * - engine coefficients
+     - 4 RAMs of 256 x 10
+     - 4
+   * - capture FIFO
+     - 2,048 x 36
+     - 4
+   * - field writer line buffer, vector ring write and read buffers
+     - 3 RAMs of 512 x 32
+     - 3
+   * - vector FIFO
+     - 512 x 34
+     - 1
+   * - readout FIFO
+     - 1,024 x 36
+     - 2
+   * - trace buffer
+     - 8 RAMs of 512 x 36
+     - 8
+   * - total
+     -
+     - 156
+
+The trace dump FIFO (16 x 33) is in distributed RAM. The place and route
+on the RTL of 9b563d9 used 156 DP16KD and 36,199 TRELLIS_COMB cells
+(43% of 83,640) at V = 8, against 150 and 31,618 (38%) at V = 7
+(runs/pnr-wide.md). Most of the 4,581 added cells are expected in the line
+order. At M = 34 a row's first line moves by 8 modulo 34, so the current
+field needs a rotator over all 34 RAMs instead of a choice of four groups
+of eight, and every rotator takes a six-bit shift instead of five. The
+units were not synthesized alone at V = 8, so this split is not
+measured.
 
 SDRAM bandwidth
 ~~~~~~~~~~~~~~~
@@ -384,8 +483,12 @@ The SDRAM moves at most 133.33 MHz x 4 bytes = 533 MB/s, and we assume
      - 257
      - 268
 
-The edge copies add 16 lines per field and slot, 3% of the refill, which
-fits in the difference between 268 and 373 MB/s.
+The refill also reads the edge copies, lines -V-1 to -1 and 8R to 8R+V,
+which at V = 8 are 18 lines per field and slot beyond the 8R lines of the
+block rows. With the four padding lines of the last row, a slot reads 562
+lines of a 1080i field where the table counts 540. The 22 lines add 4.1%
+to the refill, about 7.6 MB/s on average, which fits in the difference
+between 268 and 373 MB/s.
 
 Every field line is one SDRAM row (480 of 512 columns) and moves in one
 burst. A field takes 135 rows of each bank, the eight-field ring 1,080
@@ -777,9 +880,12 @@ Line window protocol
 ~~~~~~~~~~~~~~~~~~~~
 
 The window has three slots of M line RAMs. Line L of the field in slot s
-is kept in RAM s x M + (L mod M), word w of the line at address w. The
-refill writes lines -V-1 to 8R+V of every slot, taking line
-clamp(L, 0, H-1) from SDRAM, so the edge copies are ordinary lines.
+is kept in RAM s x M + (L mod M), word w of the line at address w, with
+L mod M taken in 0 to M-1. The refill writes lines -V-1 to 8R+V of every
+slot (-9 to 552 of a 1080i field, line -9 in RAM 25 of its slot), taking
+line clamp(L, 0, H-1) from SDRAM, so the edge copies are ordinary lines.
+The two end lines are read by field n-2 only, line -V-1 by row 0 at
+vy = +4V and line 8R+V by row R-1 at vy = -4V.
 
 Each slot has two 11-bit counters, both in units of lines with an offset
 of 16:
@@ -792,9 +898,10 @@ of 16:
 The refill writes line L into slot s only when L + 16 < lowest needed
 + M, so it never overwrites a line that is still read. Block row k starts
 when the current field's slot has lines written of at least 8k + 24 and
-both reference slots at least 8k + 25 + V. While row k is matched, the
-core holds lowest needed at 8k + 16 for the current field and
-8k + 15 - V for the references.
+each filled reference slot at least 8k + 25 + V. Until the last line read
+of row k, lowest needed never exceeds 8k + 16 for the current field and
+8k + 15 - V for the references. It steps to these values one line per
+clk_core cycle from the first block of row k.
 
 Both counters move by one line at a time in Gray code, except when a
 slot is given a new field. At an estimator field change the core first
@@ -861,8 +968,10 @@ data, and the response word bits 35:32 tag and bits 31:0 data. The
 register bus advances the tag with every request and takes only a
 response whose tag matches its pending request, so a response that
 arrives after its access was given up is dropped, however late. The tag
-register has no reset and keeps counting through a core reset, so a
-response from before the reset cannot match either. The field memory
+register is reset to 0 with the core and wraps from 15 to 1, so only the
+first request after a core reset carries tag 0. A response from before a
+core reset therefore cannot match either, unless that reset cut the
+first access after an earlier core reset. The field memory
 serves one request and keeps one more waiting, and a newer request
 replaces a waiting one, whose access the register bus has already given
 up. The
