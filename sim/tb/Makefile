@@ -22,10 +22,14 @@ else
 RTL_FILES = $(shell find $(ROOT)/rtl -name '*.v' -not -path '*/cells/asic/*' | sort) $(sort $(wildcard $(ROOT)/sim/prims/*.v))
 OBJ := $(BUILD)/obj
 endif
-# WIDE=1 builds the wider vertical search of the later change in its own folder
-ifeq ($(WIDE),1)
-PARAMETER_FLAGS := -GV=8 -GM=34
-OBJ := $(OBJ)_wide
+# The product build takes V and M from the defaults of me_top
+PRODUCT_V := $(shell sed -nE 's/^ *parameter V *= *([0-9]+).*/\1/p' $(ROOT)/rtl/top/me_top.v)
+PRODUCT_M := $(shell sed -nE 's/^ *parameter M *= *([0-9]+).*/\1/p' $(ROOT)/rtl/top/me_top.v)
+PARAMETER_FLAGS := -GV=$(PRODUCT_V) -GM=$(PRODUCT_M)
+# V7=1 builds the release 1.0 search range (V = 7, M = 32) in its own folder
+ifeq ($(V7),1)
+PARAMETER_FLAGS := -GV=7 -GM=32
+OBJ := $(OBJ)_v7
 endif
 # DEFINES=NAME builds a variant with +define+NAME in its own folder
 ifneq ($(DEFINES),)
@@ -43,21 +47,21 @@ COEF_TABLE := $(MODEL_DIR)/coef_table.txt
 TB_FLAGS := $(if $(wildcard $(COEF_TABLE)),--coef $(COEF_TABLE))
 export TB_FLAGS
 
-CI_CASES = $(filter-out $(CASES)/tb_full%,$(sort $(wildcard $(CASES)/tb_*.txt)))
-FULL_CASE := $(CASES)/tb_full1080i.txt
+CI_CASES = $(filter-out $(CASES)/tb_full%,$(sort $(wildcard $(CASES)/tb_*.txt))) $(sort $(wildcard $(CASES)/wide_*.txt))
 
-.PHONY: all tb test selftest full knobs wide clean
+.PHONY: all tb test selftest full knobs v7 clean
 
 all: tb $(BUILD)/selftest
 
 tb: $(TB)
 
 $(MODEL_LIB): $(wildcard $(MODEL_DIR)/*.cpp) $(MODEL_DIR)/me_model.h
-	$(MAKE) -C $(MODEL_DIR) ../build/model/libme_model.a
+	$(MAKE) -C $(MODEL_DIR) BUILD=$(abspath $(dir $(MODEL_LIB))) $(abspath $(MODEL_LIB))
 
 # TESTBENCH
 $(TB): tb_harness.sv $(TB_SOURCES) $(HEADERS) $(RTL_FILES) $(MODEL_LIB)
 	@test -n "$(RTL_FILES)" || { echo "no RTL for the top level"; exit 1; }
+	@test -n "$(PRODUCT_V)" && test -n "$(PRODUCT_M)" || { echo "no V and M defaults found in rtl/top/me_top.v"; exit 1; }
 	mkdir -p $(OBJ)
 	verilator --cc --exe --build --timing -j $(JOBS) -O3 --x-assign unique --x-initial unique $(TRACE_FLAGS) $(DEFINE_FLAGS) $(PARAMETER_FLAGS) \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
@@ -113,23 +117,33 @@ selftest: $(BUILD)/selftest $(TB)
 	else \
 	  echo "FAIL top level: ME_KNOB_RESET_FIELD_INVALID passed tb_clock_loss_vblank"; tail -n 3 $(BUILD)/runs/knob_reset.log; exit 1; \
 	fi
-
-# WIDER VERTICAL SEARCH (V = 8, M = 34)
-# The model takes V from the build. The last check runs wide_pan against a
-# model held at V = 7 and must fail, which shows that the pan reaches beyond
-# the old range.
-WIDE_CASES := tb_basic_power_up wide_old_limit wide_pan wide_vertical tb_reduced_full_lines tb_clock_loss_vblank tb_reset_core_midtraffic
-
-wide:
-	@$(MAKE) --no-print-directory WIDE=1 tb
-	@./run_scenarios.sh $(OBJ)_wide/tb $(BUILD)/runs-wide $(JOBS) $(addprefix $(CASES)/,$(addsuffix .txt,$(WIDE_CASES)))
-	@sed 's/^power_up$$/model_search_lines 7\npower_up/' $(CASES)/wide_pan.txt > $(BUILD)/runs-wide/wide_pan_model7.txt
-	@$(OBJ)_wide/tb $(BUILD)/runs-wide/wide_pan_model7.txt $(TB_FLAGS) > $(BUILD)/runs-wide/wide_pan_model7.log 2>&1; \
-	if grep -q "^FAIL wide_pan_model7 (" $(BUILD)/runs-wide/wide_pan_model7.log && grep -q "vector check:" $(BUILD)/runs-wide/wide_pan_model7.log; then \
-	  echo "ok   wide_pan fails against a model held at V = 7"; \
+	@sed 's/^power_up$$/model_search_lines 7\npower_up/' $(CASES)/wide_pan.txt > $(BUILD)/runs/wide_pan_model7.txt
+	@$(TB) $(BUILD)/runs/wide_pan_model7.txt $(TB_FLAGS) > $(BUILD)/runs/wide_pan_model7.log 2>&1; \
+	if grep -q "^FAIL wide_pan_model7 (" $(BUILD)/runs/wide_pan_model7.log && grep -q "vector check:" $(BUILD)/runs/wide_pan_model7.log; then \
+	  echo "ok   top level: wide_pan fails against a model held at V = 7"; \
 	else \
-	  echo "FAIL wide_pan passes against a model held at V = 7, so it never leaves the old range"; \
-	  tail -n 3 $(BUILD)/runs-wide/wide_pan_model7.log; exit 1; \
+	  echo "FAIL top level: wide_pan passes against a model held at V = 7, so it never leaves the old range"; \
+	  tail -n 3 $(BUILD)/runs/wide_pan_model7.log; exit 1; \
+	fi
+
+# RELEASE 1.0 SEARCH RANGE (V = 7, M = 32)
+# The model takes V from the build. The last check runs tb_edge_rows_down on
+# this build, where the vectors stop at vy = 28, and needs exactly its four
+# expect_vy errors with the vectors themselves equal, which shows that the
+# reach check fails when the limits are never reached.
+V7_CASES := tb_basic_power_up tb_reduced_full_lines tb_edges_zoom wide_old_limit tb_clock_loss_vblank \
+  tb_reset_core_midtraffic tb_reset_sdram_midtraffic
+
+v7:
+	@$(MAKE) --no-print-directory V7=1 tb
+	@./run_scenarios.sh $(OBJ)_v7/tb $(BUILD)/runs-v7 $(JOBS) $(addprefix $(CASES)/,$(addsuffix .txt,$(V7_CASES)))
+	@$(OBJ)_v7/tb $(CASES)/tb_edge_rows_down.txt $(TB_FLAGS) > $(BUILD)/runs-v7/tb_edge_rows_down.log 2>&1; \
+	log=$(BUILD)/runs-v7/tb_edge_rows_down.log; \
+	if grep -q "^FAIL tb_edge_rows_down (4 errors)" $$log && [ $$(grep -c "never reached in a parity" $$log) -eq 4 ] \
+	  && grep -q "model search range V = 7 from the RTL build" $$log && ! grep -q "vector check:" $$log; then \
+	  echo "ok   tb_edge_rows_down fails its reach check at V = 7 with every vector equal"; \
+	else \
+	  echo "FAIL tb_edge_rows_down at V = 7 did not fail on its reach check alone"; tail -n 6 $$log; exit 1; \
 	fi
 
 # BROKEN VARIANTS (outside CI)
@@ -174,11 +188,21 @@ knobs:
 	done; \
 	echo "$$caught caught, $$known findings, $$missed missed"; [ $$missed -eq 0 ]
 
-# FULL-SIZE RUN (outside CI)
-full: $(TB)
-	@mkdir -p $(BUILD)/runs
-	set -o pipefail; $(TB) $(FULL_CASE) $(TB_FLAGS) --report $(BUILD)/runs/tb_full1080i.report --verbose \
-	  | tee $(BUILD)/runs/tb_full1080i.log
+# FULL-SIZE RUNS (outside CI)
+# The pan of release 1.0, then the edge sequence of the model's generator,
+# whose first and last block rows reach vy = +32 and -32. FULL_CASES picks one.
+FULL_CASES := tb_full1080i tb_full1080i_edges
+
+$(BUILD)/edge.seq: $(CASES)/seq_edge.txt $(MODEL_LIB)
+	$(MAKE) -C $(MODEL_DIR) BUILD=$(abspath $(dir $(MODEL_LIB))) SEQ=$(abspath $(BUILD)) $(abspath $(BUILD))/edge.seq
+
+full: $(TB) $(if $(filter tb_full1080i_edges,$(FULL_CASES)),$(BUILD)/edge.seq)
+	@mkdir -p $(BUILD)/runs; failed=0; \
+	for name in $(FULL_CASES); do \
+	  set -o pipefail; $(TB) $(CASES)/$$name.txt $(TB_FLAGS) --report $(BUILD)/runs/$$name.report --verbose \
+	    | tee $(BUILD)/runs/$$name.log || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)

@@ -730,6 +730,39 @@ void trace_tests() {
     expect(!content_errors(assembler).empty(), "trace: a trigger entry that fails the match is caught");
     arm.value[3] = 3u << 25;
   }
+
+  // RANGES THAT FOLLOW V
+  auto single_entry = [](int group, int low, int high, uint32_t value) {
+    std::vector<uint32_t> data(7, 0);
+    for (int bit = low; bit <= high; ++bit)
+      if ((value >> (bit - low)) & 1)
+        data[bit / 32] |= 1u << (bit % 32);
+    std::vector<uint32_t> words = {0x80010000u, 10, static_cast<uint32_t>(group) << 16};
+    words.insert(words.end(), data.begin(), data.end());
+    return words;
+  };
+  auto range_errors = [&models, &dump_of](const std::vector<uint32_t>& words, int group, int search_lines) {
+    TraceAssembler assembler = dump_of({words});
+    TraceCheckInput input;
+    input.dump = &assembler.dumps.front();
+    input.arm.group = group;
+    input.arm.mode = kImmediate;
+    input.model = &models;
+    input.raster.active = 64;
+    input.raster.lines = 24;
+    input.search_lines = search_lines;
+    return check_trace_dump(input).size();
+  };
+  {
+    auto engine = single_entry(2, 97, 103, 0x60);  // candidate vy = -32
+    expect(range_errors(engine, 2, 8) == 0 && range_errors(engine, 2, 7) > 0,
+           "trace: an engine candidate at vy = -32 passes at V = 8 and is caught at V = 7");
+  }
+  {
+    auto window = single_entry(6, 0, 10, 8 * 3 + 8 + 17);  // lines written after line 8R + 8
+    expect(range_errors(window, 6, 8) == 0 && range_errors(window, 6, 7) > 0,
+           "trace: lines written past line 8R + V pass at V = 8 and are caught at V = 7");
+  }
 }
 
 }  // namespace

@@ -2,8 +2,8 @@
 `timescale 1ns / 1ps
 
 module tb_harness #(
-  parameter V = 7,
-  parameter M = 32
+  parameter V = 8,
+  parameter M = 34
 ) (
   // OSCILLATOR AND BOARD
   input  wire        clk_osc,

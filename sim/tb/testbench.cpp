@@ -568,6 +568,14 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
     return instant([this] { check_lost_ = true; });
   if (op == "check_latency")
     return instant([this] { check_latency_ = true; });
+  if (op == "expect_vy") {
+    const std::string& which = c.words.at(1);
+    int row = which == "first" ? 0 : which == "last" ? -1 : static_cast<int>(c.number(1));
+    int vy = static_cast<int>(c.number(2));
+    if (row < -1 || vy < -128 || vy > 127)
+      throw std::runtime_error("line " + std::to_string(c.line) + ": expect_vy needs first, last or a row, then vy");
+    return instant([this, row, vy, which] { reach_.push_back(Reach{row, vy, which}); });
+  }
   if (op == "no_matches")
     return instant([this] { expect_matches_ = false; });
   if (op == "timeout") {
@@ -1270,6 +1278,7 @@ void Testbench::check_traces(const CheckResult& result) {
     input.raster.generation = generation_;
     me::Config loaded = config_at(input.arm.queued);
     input.penalties = &config_.penalty;
+    input.search_lines = config_.search_lines;
     input.coefficients_committed = configs_.size() > 1 && loaded.coef == config_.coef;
     if (dump.dropped)
       continue;
@@ -1679,6 +1688,34 @@ void Testbench::check_memory_map(const std::vector<FieldPlan>& plans) {
        " recent fields and " + std::to_string(found_packets) + " recent packets found where the map puts them");
 }
 
+// VECTOR REACH
+// Each expect_vy needs a valid word with that vy on that block row in fields of
+// both parities, counted on packets that compared equal with the model.
+void Testbench::check_reach(const std::vector<FieldPlan>& plans, const CheckResult& result) {
+  const auto& packets = usb_.parser.packets;
+  int rows = (reference_.lines + 7) / 8;
+  for (const auto& reach : reach_) {
+    int row = reach.row < 0 ? rows - 1 : reach.row;
+    int count[2] = {0, 0};
+    for (const auto& m : result.matches) {
+      if (!m.exact || m.row != row)
+        continue;
+      int parity = plans[m.plan].field.parity & 1;
+      const auto& words = packets[m.packet].words;
+      for (size_t w = 1; w < words.size(); ++w)
+        if ((words[w] >> 31) && static_cast<int8_t>((words[w] >> 14) & 0xFF) == reach.vy)
+          ++count[parity];
+    }
+    std::string what = "vy " + std::to_string(reach.vy) + " on block row " + std::to_string(row) + " (" +
+                       reach.text + ")";
+    note(what + ": " + std::to_string(count[0]) + " words in parity 0 fields, " + std::to_string(count[1]) +
+         " in parity 1");
+    for (int parity = 0; parity < 2; ++parity)
+      if (count[parity] == 0)
+        error(now_, what + " never reached in a parity " + std::to_string(parity) + " field");
+  }
+}
+
 // LATENCY AT THE PORT
 // The last byte of a field's verdict leaves on a rising usb_clk edge with
 // usb_wr_n and usb_txe_n low; it must do so before field n+2 starts at the input.
@@ -1971,6 +2008,7 @@ int Testbench::finish() {
   if (expect_matches_ && result.valid_words == 0)
     ++result.errors, result.messages.push_back("no matched block came back, so the matching was never checked");
   report_latency(plans, result);
+  check_reach(plans, result);
   check_traces(result);
 
   int total = errors_ + sdram_->errors() + usb_.errors() + result.errors + dumps_.errors();

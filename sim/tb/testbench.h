@@ -126,6 +126,7 @@ class Testbench {
   std::vector<FieldPlan> build_plans();
   void check_memory_map(const std::vector<FieldPlan>& plans);
   void report_latency(const std::vector<FieldPlan>& plans, const CheckResult& result);
+  void check_reach(const std::vector<FieldPlan>& plans, const CheckResult& result);
   me::Config config_at(uint64_t t) const;
   int generation_at(uint64_t t) const;
   void error(uint64_t t, const std::string& text);
@@ -151,6 +152,12 @@ class Testbench {
   me::Config register_config_;    // as the registers hold it now
   bool check_lost_ = false;
   bool check_latency_ = false;
+  struct Reach {
+    int row;                      // -1 for the last block row
+    int vy;
+    std::string text;
+  };
+  std::vector<Reach> reach_;
   uint64_t row_latency_ = 0;
   std::vector<std::pair<uint64_t, uint64_t>> pauses_;
   bool check_map_ = false;

@@ -419,7 +419,7 @@ std::vector<std::string> check_trace_dump(const TraceCheckInput& input) {
         fail(&e, "engine group bits 223:118 not zero");
       int slot = e.field(86, 88), vx = signed_field(e.field(89, 96), 8), vy = signed_field(e.field(97, 103), 7);
       int penalty = e.field(110, 117);
-      if (vx < -64 || vx > 63 || vy < -32 || vy > 32)
+      if (vx < -64 || vx > 63 || vy < -4 * input.search_lines || vy > 4 * input.search_lines)
         fail(&e, "candidate vector (" + std::to_string(vx) + ", " + std::to_string(vy) + ") outside the search range");
       if (input.penalties && penalty != (*input.penalties)[slot])
         fail(&e, "penalty " + std::to_string(penalty) + " for slot " + std::to_string(slot) + ", the host loaded " +
@@ -437,14 +437,15 @@ std::vector<std::string> check_trace_dump(const TraceCheckInput& input) {
         continue;
       if (!data_zero(e.data, 182))
         fail(&e, "group 6 bits 223:182 not zero");
-      // the window also holds the padding lines below the field, at most its own 32 lines
-      int limit = 8 * rows + 32;
+      // The refill ends at line 8R + V, which the counters give as 8R + V + 17 (offset 16,
+      // one past the line), and lowest needed cannot pass the line after it.
+      int limit = 8 * rows + input.search_lines + 17;
       for (int slot = 0; slot < 3; ++slot)
         if (static_cast<int>(e.field(11 * slot, 11 * slot + 10)) > limit)
           fail(&e, "slot " + std::to_string(slot) + " has " + std::to_string(e.field(11 * slot, 11 * slot + 10)) +
-                       " lines written, more than the padded field and a window of 32 lines");
+                       " lines written, beyond the last edge copy (" + std::to_string(limit) + ")");
       if (static_cast<int>(e.field(33, 43)) > limit || static_cast<int>(e.field(44, 54)) > limit)
-        fail(&e, "lowest needed line beyond the padded field and a window of 32 lines");
+        fail(&e, "lowest needed line beyond the last edge copy (" + std::to_string(limit) + ")");
       if (static_cast<int>(e.field(156, 163)) > columns || static_cast<int>(e.field(164, 170)) > rows)
         fail(&e, "next issue at block row " + std::to_string(e.field(164, 170)) + " column " +
                      std::to_string(e.field(156, 163)) + ", outside the raster");

@@ -120,6 +120,7 @@ struct TraceCheckInput {
   TraceRaster raster;
   const std::array<int, me::kSlots>* penalties = nullptr;  // as loaded by the host, for the engine groups
   bool coefficients_committed = false;
+  int search_lines = 8;           // V, so candidates lie within 4V quarter frame lines
   double core_hz = 50e6;
 };
 

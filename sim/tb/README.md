@@ -187,7 +187,8 @@ Set-up commands act when they are reached and take no time.
 | `pattern pan DX DY [SEED]`, `pattern zoom RATE [SEED]`, `pattern noise [SEED]`, `pattern file PATH` | luma |
 | `drift video\|usb\|osc PPM PERIOD_US [OFFSET_PPM]` | sinusoidal clock drift |
 | `penalties P0 .. P7`, `force_single 0\|1` | configuration loaded by `configure` |
-| `model_search_lines V` | the model's search range instead of the build's, for the self-test of `make wide` |
+| `model_search_lines V` | the model's search range instead of the build's, for the self-test |
+| `expect_vy first\|last\|ROW VY` | end check: a valid word with that vy on that block row in fields of both parities, among packets equal to the model |
 | `usb_stalls EVERY CYCLES`, `check_lost`, `check_latency`, `timeout US`, `sdram_board_delay NS` | run options |
 | `power_up` | reset button, then wait for the PLL lock and the core and SDRAM domains |
 | `register_test` | reset values, read-only and unmapped registers, a bad opcode |
@@ -230,8 +231,10 @@ ten fields runs in a few seconds.
 | `tb_drifting_clocks` | video and USB clocks drifting by 1000 ppm, luma from a sequence file |
 | `tb_force_single_penalties` | CORE_CTRL bit 1 and penalties other than the reset values |
 | `tb_reduced_full_lines` | a 64 x 24 field on 1080i line timing, and the top-level self-test |
+| `tb_line_rate_1920` | 1,920-sample active lines on 1080i line timing, 24 lines a field, so capture, refill and matching run at the full-size rate during active lines |
 | `tb_sdram_read_early`, `tb_sdram_read_late` | read data round trips of 2.9 and 5.9 ns, the ends of the SDRAM budget |
-
+| `tb_edge_rows_down`, `tb_edge_rows_up` | vertical pans of 8 frame lines a field down and up, so that the first and last block rows reach vy = +32 and -32 in both parities; row 0 at +32 reads reference line -9 and row 2 at -32 line 8R + 8 = 32, which only the edge copies hold |
+| `wide_old_limit`, `wide_pan`, `wide_vertical` | pans with vy of 28, 30 and -34 (clamped to -32) |
 | `tb_sdram_phase_step` | SDRAM_PHASE read-back, twenty steps later make MEM_DATA reads wrong, twenty back make them right |
 | `tb_ring_status` | RING_STATUS rows lost after host pauses, clear on read, no effect of a write, clear by an SDRAM domain reset, the high water within its bound |
 | `tb_ordering_broken_rows`, `tb_ordering_core_reset_flush`, `tb_ordering_core_reset_stale_done`, `tb_ordering_sdram_reset_mid_field`, `tb_ordering_vector_cut_packet`, `tb_ordering_vector_reset_framing`, `tb_ordering_vector_ring_full` | the ordering cases of the same names that can be reached from the pins |
@@ -251,32 +254,53 @@ the 1.25 ns VCO period) later. That moves the read window of 2.6 ns before to
 2.0 ns after the capture edge past the edge, while commands keep 1.4 ns of
 hold at the SDRAM.
 
-`tb_full1080i` runs six full 1080i fields outside CI and reads BLOCK_CYCLES
-and FIELD_MARGIN. With `check_latency` it also times the last byte of every
-field's verdict at the port (a rising usb_clk edge with usb_wr_n and
-usb_txe_n low) against the F edge that starts field n+2, and fails if it is
-late. The host takes a byte on every edge, 60 MB/s, with no stalls. Its record
-is in `runs/tb-full1080i.md`.
+Two full 1080i cases run outside CI. `tb_full1080i` is the pan of 3
+pixels and 1 frame line a field over six fields. `tb_full1080i_edges` runs
+the edge sequence that the model's sequence generator writes from
+`tests/cases/seq_edge.txt` into the build folder. Its left half moves down
+and its right half up by 8 frame lines a field, and the case needs
+vy = +32 and -32 on rows 0 and 67 in both parities. The file holds 8 fields
+and wraps after them, so the run stops early in field 7. Both read
+BLOCK_CYCLES and FIELD_MARGIN. With `check_latency` they also time the last
+byte of every field's verdict at the port (a rising usb_clk edge with
+usb_wr_n and usb_txe_n low) against the F edge that starts field n+2, and
+fail if it is late. The host takes a byte on every edge, 60 MB/s, with no
+stalls. The records are `runs/tb-full1080i.md` (release 1.0, V = 7) and
+`runs/tb-full1080i-v8.md`.
 
 ## Running
 
 ```
 make -C sim/tb test       # CI scenarios, ends with "N passed, N failed"
 make -C sim/tb selftest   # every check fails on a bad input, then a corrupted expected word and a wrong trigger entry at top level
-make -C sim/tb full       # full-size 1080i run
+make -C sim/tb v7         # seven scenarios at V = 7 and M = 32, and the reach check failing there
+make -C sim/tb full       # full-size 1080i runs, FULL_CASES=NAME for one of them
 make -C sim/tb knobs      # broken RTL variants, each against its scenario (outside CI)
-make -C sim/tb wide       # wider vertical search, V = 8 and M = 34
 ```
 
-The reference model takes the search range V from the build through the
-harness output `search_lines`. `WIDE=1` builds the wider search of the
-later change (`-GV=8 -GM=34`) in `build/tb/obj_wide`. `make wide` runs
-power-up, the reduced full-line raster, a clock loss, a core reset and three
-pans with vy of 28, 30 and -34 (clamped to -32) against that build, with
-logs in `build/tb/runs-wide`. It then runs `wide_pan` once more with the
-scenario command `model_search_lines 7`, which holds the model at the old
-range, and fails unless that run fails the vector check. Its record is in
-`runs/tb-wide.md`.
+The Makefile reads V and M from the parameter defaults of `me_top`
+(V = 8 and M = 34) and passes them to the harness, and the build stops if
+it cannot find them. The reference model takes V from the build through
+the harness output `search_lines`, and every log names it (`note: model
+search range V = 8 from the RTL build`). The checks that depend on the
+range follow V. An engine candidate in the trace must lie within 4V
+quarter frame lines. The refill writes lines -V-1 to 8R+V of every slot and
+the window counters hold a line as L + 16, so lines written and lowest
+needed in group 6 stay at or below 8R + V + 17. VY is eight bits wide at
+the port, so +32 and -32 need no change there.
+
+`V7=1` builds the release 1.0 range (`-GV=7 -GM=32`) in `build/tb/obj_v7`.
+`make v7` runs seven scenarios on it (power-up, the reduced full-line
+raster, the zoom toward every edge, the pan at vy = 28, a clock loss in
+vertical blanking and the core and SDRAM domain resets in mid-traffic),
+with logs in `build/tb/runs-v7`. It then runs `tb_edge_rows_down` on the
+same build, where the vectors stop at vy = 28, and passes only if that run
+fails with exactly its four `expect_vy` errors and no vector error. This is
+the self-test of the reach check. The main self-test runs `wide_pan` with
+`model_search_lines 7` on the default build and expects the vector check to
+fail, which guards against a model narrower than the RTL. The release 1.0
+runs of the wider window are in `runs/tb-wide.md` and those of the V = 7
+subset in `runs/tb-v7.md`.
 
 `DEFINES=NAME` builds the testbench with `+define+NAME` in its own object
 folder. The self-test builds the ME_KNOB_RESET_FIELD_INVALID variant and
@@ -312,7 +336,7 @@ in progress. Every dump is then checked against the arm that preceded it:
 - group 1 entries are equal to the model's update counter and reference flags, and for matched blocks to its eight clamped candidates,
 - group 8 entries keep the line counter within the longest field, the active line within the active lines while capturing, and the samples since EAV within two lines (an EAV with bad protection bits is not taken), V and the capturing flag where the configured raster puts them (away from the line ends), the settings generation the host applied, and a violation count that never falls and rises across a violation trigger,
 - engine entries (groups 2 to 5) hold a candidate within the search range, the penalty the host loaded for the candidate's slot, and bit 109 clear once a table is committed,
-- group 6 keeps lines written and lowest needed lines within the padded field plus the 32-line window, and the next issue within the block raster,
+- group 6 keeps lines written and lowest needed lines at or below 8R + V + 17, and the next issue within the block raster,
 - group 9 grants at most one client, keeps the controller, field writer and ring states within their codes, and the line, word and packet counters within the field,
 - group 10 counters lie between the host's own request and response counts at the ends of the entry's time window (the arm write's last byte to its response, plus the time stamp at 50 MHz, plus 1 us either side and 2 us more for responses), and the last address and opcode are those of the request that the counter names.
 
@@ -407,3 +431,15 @@ checker depends on them.
   ME_KNOB_NO_FOLLOW_COMMITS pass their top-level scenarios. No scenario
   reaches their cases from the pins. The unit benches named in the ordering
   note are meant to catch them, and `make knobs` here does not run those.
+- `expect_vy` counts words at a vy on a row. It does not show that each of
+  those blocks read the edge lines with a tap of nonzero weight. A scratch
+  RTL whose refill started at line -8 failed `tb_edge_rows_down`, but no
+  scenario was tried against a bottom edge copy with wrong content, only
+  against a refill that stops one line short, which hangs the last row.
+- The reduced-raster edge scenarios run 22 fields because the row that
+  reads outside the field converges last. `tb_edge_rows_up` has 9 and 18
+  words at -32 on row 2, so a change of the candidate order or the update
+  table can take it to none and fail the reach check without a fault in
+  the window.
+- The `v7` target runs seven scenarios. The trace, ordering, USB and video
+  reset, raster change and drift scenarios run at V = 8 only.
