@@ -120,7 +120,11 @@ module me_core #(
   // An event that arrives while the core sees an SDRAM reset was sent just
   // before it and is dropped. The field writer has forgotten that field, so
   // a start taken now would wait for lines and an end that never come.
+`ifdef ME_KNOB_NO_RESET_EVENT_DROP
+  wire       event_taken = event_valid;
+`else
   wire       event_taken = event_valid && !sdram_in_reset;
+`endif
   wire       event_start = event_taken && event_kind == 3'd1;
   wire       event_break = event_taken && event_kind == 3'd2;
   wire       event_end   = event_taken && event_kind == 3'd3;
@@ -299,8 +303,10 @@ module me_core #(
       if (sdram_loss) begin
         queue0[QW-5 -: 2] <= 2'b00;
         queue1[QW-5 -: 2] <= 2'b00;
+`ifndef ME_KNOB_NO_QUEUE_LOST
         queue0_lost       <= 1'b1;
         queue1_lost       <= 1'b1;
+`endif
       end
     end
 
@@ -328,6 +334,7 @@ module me_core #(
   reg        coef_copy, coef_loaded, coef_pending;
   reg        command_tag;              // tag of the last window command sent
   reg        flush_send, flush_wait;   // empty command after the core reset
+  reg        released;                 // first cycle after the core reset on
 
   wire [QW-1:0] head = queue0;
   wire [9:0]    row_count = (head[28:19] + 10'd7) >> 3;
@@ -385,7 +392,10 @@ module me_core #(
       flush_send   <= 1'b1;
 `endif
       flush_wait   <= 1'b0;
+      released     <= 1'b0;
     end else begin
+      released <= 1'b1;
+
       if (coef_commit)
         coef_pending <= 1'b1;
 
@@ -395,7 +405,7 @@ module me_core #(
       // An SDRAM reset empties the refill and drops a command or report in
       // flight, so the wait ends there. The command itself waits for the
       // handshake, which takes nothing while the field memory is in reset.
-      if (flush_send && window_cmd_ready) begin
+      if (flush_send && released && window_cmd_ready) begin
         flush_send <= 1'b0;
         flush_wait <= 1'b1;
       end
@@ -485,7 +495,9 @@ module me_core #(
   wire filled2 = use_ref2;
 
   // The empty command is sent from S_IDLE, which never overlaps S_COMMAND.
-  assign window_cmd_valid = state == S_COMMAND || flush_send;
+  // Valid stays low while the reset is asserted, so the empty command goes
+  // out one cycle after the release.
+  assign window_cmd_valid = released && (state == S_COMMAND || flush_send);
   assign window_cmd = flush_send ? {56'd0, ~command_tag, 7'd0} :
                       {19'd0, cur_samples, cur_lines,
                        3'd0, filled2, 1'b0, ref2_slot,

@@ -191,19 +191,19 @@ module me_regbus (
   assign trace_access     = trace_pulse && ce;
 
   // MEMORY TAG
-  // The tag has no reset and goes on counting through a core reset, so the
-  // first request after the reset never carries the tag of a request that
-  // the field memory may still answer. The initial value is for simulation
-  // and the FPGA image, since any start value works.
+  // Only the first request after a core reset carries tag 0, and the count
+  // then wraps from 15 to 1. A response left over from before the reset
+  // therefore matches only when that reset cut the first access after an
+  // earlier one.
   reg  [3:0] mem_tag;
-
-  initial mem_tag = 4'd0;
 
   wire mem_issue = start && !sdram_in_reset && (address == 16'h2004 || (address == 16'h2008 && !write));
 
-  always @(posedge clk_core)
-    if (mem_issue)
-      mem_tag <= mem_tag + 4'd1;
+  always @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n)
+      mem_tag <= 4'd0;
+    else if (mem_issue)
+      mem_tag <= (mem_tag == 4'd15) ? 4'd1 : mem_tag + 4'd1;
 
   wire mem_expected = (state == MEM_WAIT) || ((state == MEM_ISSUE) && !mem_req_valid);
 `ifdef ME_KNOB_NO_MEM_TAG

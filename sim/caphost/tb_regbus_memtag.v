@@ -166,6 +166,7 @@ module tb_regbus_memtag;
 
   integer    count;
   integer    before;
+  integer    wraps;
   reg [3:0]  stale_tag;
   reg [3:0]  new_tag;
 
@@ -258,6 +259,7 @@ module tb_regbus_memtag;
     send(1'b0, 16'h2004, 32'd0);
     wait_request(before);
     new_tag = taken[59:56];
+    check("core reset: the first request after it carries tag 0", new_tag === 4'd0);
     check("core reset: the next request carries another tag", new_tag != stale_tag);
     respond(stale_tag, 32'hDEAD0003);
     repeat (30) @(negedge clk);
@@ -276,6 +278,41 @@ module tb_regbus_memtag;
     respond(new_tag, 32'h55AA33CC);
     wait_response(count);
     check("back to back: the own response wins", last_rsp === {2'd0, 32'h55AA33CC});
+
+    // CORE RESET AFTER THE TAG WRAPS
+    wraps = 0;
+    while (taken[59:56] != 4'd15 && wraps < 20) begin
+      count = responses;
+      before = requests;
+      send(1'b0, 16'h2004, 32'd0);
+      wait_request(before);
+      respond(taken[59:56], 32'h00000100 + wraps);
+      wait_response(count);
+      wraps = wraps + 1;
+    end
+    check("tag wrap: tag 15 reached", taken[59:56] === 4'd15);
+    before = requests;
+    send(1'b0, 16'h2004, 32'd0);
+    wait_request(before);
+    stale_tag = taken[59:56];
+    check("tag wrap: the request after tag 15 does not carry tag 0", stale_tag !== 4'd0);
+    repeat (6) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (6) @(negedge clk);
+    count = responses;
+    before = requests;
+    send(1'b0, 16'h2004, 32'd0);
+    wait_request(before);
+    new_tag = taken[59:56];
+    check("tag wrap: the request after the reset has another tag", new_tag != stale_tag);
+    respond(stale_tag, 32'hDEAD0005);
+    repeat (30) @(negedge clk);
+    check("tag wrap: a stale response is not taken as the answer", responses == count);
+    respond(new_tag, 32'h600DCAFE);
+    wait_response(count);
+    check("tag wrap: the next read returns its own word", last_rsp === {2'd0, 32'h600DCAFE});
 
     repeat (10) @(negedge clk);
     if (errors == 0)

@@ -61,7 +61,7 @@ $(BUILD)/mutant/tb_core: tb_core.cpp $(RTL) $(MODEL)
 
 # Builds with one ordering knob each, every one must fail its scenario (outside CI)
 CORE_KNOBS := ME_KNOB_NO_DONE_WAIT ME_KNOB_NO_LOWEST_HOLD ME_KNOB_EARLY_RELEASE ME_KNOB_NO_COMMAND_TAG \
-              ME_KNOB_NO_FLUSH_COMMAND
+              ME_KNOB_NO_FLUSH_COMMAND ME_KNOB_NO_QUEUE_LOST ME_KNOB_NO_RESET_EVENT_DROP
 
 knobs: $(foreach knob,$(CORE_KNOBS),$(BUILD)/knobs/$(knob)/tb_core)
 	./run_tests.sh $(BUILD) knobs

@@ -56,6 +56,10 @@ case $mode in
     run video-loss   $m32 --scenario video-loss --fields 6
     run sdram-loss   $m32 --scenario sdram-loss --fields 6
     run sdram-stall  $m32 --scenario sdram-loss --fields 6 --stall 50 --seed 3
+    run sdram-queued     $m32 --scenario sdram-queued --fields 6
+    run m34-sdram-queued $m34 --scenario sdram-queued --fields 6
+    run sdram-event      $m32 --scenario sdram-event --fields 6
+    run m34-sdram-event  $m34 --scenario sdram-event --fields 6
     run m34-small    $m34 --scenario small --fields 5
     run m34-vertical $m34 --scenario vertical --fields 5
     run wide-row     $m32 --scenario wide --width 1920 --height 8 --fields 3
@@ -86,6 +90,8 @@ case $mode in
     expect_fail lost-stale   'never delivered' $m32 --scenario core-reset-stale --fields 4 --inject lost-stale
     expect_fail no-old-words 'served no word of the command from before' $m32 --scenario core-reset-flush --fields 4 --inject old-words
     expect_fail no-outstanding '0 window commands outstanding' $m32 --scenario core-reset-flush --fields 4 --stale-done after-empty
+    expect_fail early-reset  'found no field start of ring slot 0 queued' $m32 --scenario sdram-queued --fields 6 --inject early-reset
+    expect_fail early-start  'no field start reached the core after the first cycle' $m32 --scenario sdram-event --fields 6 --inject early-start
     ;;
   knobs)
     # each build carries one knob of me_core that breaks an ordering rule
@@ -100,6 +106,8 @@ case $mode in
     flush=$build/knobs/ME_KNOB_NO_FLUSH_COMMAND/tb_core
     expect_fail ME_KNOB_NO_FLUSH_COMMAND      'the first after core reset 1, fills a slot' $flush --scenario core-reset-flush --fields 4
     expect_fail ME_KNOB_NO_FLUSH_COMMAND-held 'before the done report of the empty command after core reset 1' $flush --scenario core-reset-flush --fields 4 --command-block 300
+    expect_fail ME_KNOB_NO_QUEUE_LOST 'rows of the field queued at the SDRAM reset waited' $build/knobs/ME_KNOB_NO_QUEUE_LOST/tb_core --scenario sdram-queued --fields 6
+    expect_fail ME_KNOB_NO_RESET_EVENT_DROP 'ring slot 0 as both references' $build/knobs/ME_KNOB_NO_RESET_EVENT_DROP/tb_core --scenario sdram-event --fields 6
     ;;
   fpga)
     fpga=$build/fpga/tb_core

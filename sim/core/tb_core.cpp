@@ -36,6 +36,9 @@ struct FieldPlan {
   int video_loss_at_line = -1;     // clock loss: field cut, no field end
   bool window_loss = false;        // rows from the SDRAM reset on are written invalid
   int gap_before = 0;              // idle core cycles before the field start
+  int ring_slot = -1;              // -1 for the field index mod 8
+  bool sdram_reset_queued = false; // SDRAM reset while the start of this field waits in the queue
+  bool start_in_sdram_reset = false;  // start seen by the core inside an SDRAM reset, no packets
 };
 
 struct Options {
@@ -48,7 +51,8 @@ struct Options {
   bool force_single = false;
   unsigned seed = 1;
   int budget = 44;                 // largest clk_core cycles per block
-  std::string inject;              // pixel, drop, stale-line, late-read, tag, late-stale, lost-stale, old-words
+  std::string inject;              // pixel, drop, stale-line, late-read, tag, late-stale, lost-stale, old-words,
+                                   // early-reset, early-start
   bool verbose = false;
   int restart_delay = 0;           // core cycles the old lines written stay visible after a command
   int refill_hold = 16;            // sdram cycles from a command to the first refill word
@@ -239,6 +243,16 @@ class Bench {
   int old_words_ = 0;              // refill words of the command from before the reset
   bool early_start_seen_ = false;
   int core_resets_ = 0;            // core resets after the one at power-up
+  bool valid_in_reset_ = false;
+
+  // SDRAM reset cases of the field start queue
+  void end_sdram_reset();
+  void check_lost_rows();
+  int sdram_reset_cycles_ = 0;     // core cycles the SDRAM reset has been seen
+  int starts_in_reset_ = 0;        // field starts delivered after the first cycle of a reset
+  int queued_reset_slot_ = -1;     // ring slot of the start queued at the reset
+  long lost_rows_due_ = -1;        // packets due before the next field start
+  std::vector<size_t> packets_through_;
 
   // output
   std::vector<std::vector<uint32_t>> packets_;
@@ -382,6 +396,7 @@ void Bench::core_cycle() {
   dut_->clk_core = 0;
   dut_->rst_core_n = !core_in_reset_;
   dut_->sdram_in_reset = sdram_reset_;
+  sdram_reset_cycles_ = sdram_reset_ ? sdram_reset_cycles_ + 1 : 0;
   dut_->video_in_reset = video_reset_;
   // The handshake takes no command while the core is in reset.
   dut_->window_cmd_ready = !sdram_reset_ && !core_in_reset_ && command_block_left_ == 0;
@@ -428,6 +443,12 @@ void Bench::core_cycle() {
       queued_break_seen_ = ((status >> 22) & 1) && (status & 0xFF) == uint32_t(options_.queued_break - 1);
       if (options_.verbose) std::printf("  break of field %d reaches the core in seq %u\n", options_.queued_break, status & 0xFF);
     }
+    if (kind == 1 && sdram_reset_cycles_ > 1) {
+      ++starts_in_reset_;
+      if (options_.verbose)
+        std::printf("  field start of ring slot %u delivered in cycle %d of the SDRAM reset\n", (event.word >> 26) & 7,
+                    sdram_reset_cycles_);
+    }
     events_.pop_front();
     event_gap_ = 6;
   }
@@ -437,6 +458,10 @@ void Bench::core_cycle() {
   if (dut_->vector_wr_en) {
     if (dut_->vector_full) fail("vector write while the FIFO is full");
     else collect(dut_->vector_wr_data);
+  }
+  if (core_in_reset_ && dut_->window_cmd_valid && !valid_in_reset_) {
+    valid_in_reset_ = true;
+    fail("window command valid while the core reset is asserted, core reset %d", core_resets_);
   }
   const bool command = dut_->window_cmd_valid && dut_->window_cmd_ready;
   const uint64_t command_word = dut_->window_cmd;
@@ -517,6 +542,11 @@ void Bench::check_core_reset(bool command, uint64_t command_word) {
   constexpr int kChange = 1, kDone = 4, kRows = 5;   // S_CHANGE, S_DONE, S_ROWS of me_core
   auto* root = dut_->rootp;
   const int state = root->me_core__DOT__state;
+  // A field matched against two references must name two ring slots.
+  if (last_state_ == kChange && state != kChange && root->me_core__DOT__use_ref2 &&
+      root->me_core__DOT__ref1_slot == root->me_core__DOT__ref2_slot)
+    fail("field %u matched with ring slot %d as both references", root->me_core__DOT__seq,
+         static_cast<int>(root->me_core__DOT__ref1_slot));
   if (last_state_ == kDone && state == kRows && !reset_since_command_) {
     if (!delivered_done_)
       fail("the core left S_DONE of window command %d without a done report", commands_);
@@ -618,6 +648,7 @@ void Bench::check_ordering() {
     // row reads only the current field.
     const bool broken = root->me_core__DOT__row_broken;
     const bool matched = root->me_core__DOT__row_matched;
+    const bool lost = root->me_core__DOT__field_lost || root->me_core__DOT__window_lost;
     if (reset_command_ > 0 && options_.reset_row >= 0 && commands_ >= reset_command_ && last_by_ >= options_.reset_row)
       reset_due_ = true;
     if (last_bx_ == 0 && last_by_ == 0 && !reset_since_command_) {
@@ -627,7 +658,7 @@ void Bench::check_ordering() {
                     done_since_command_ ? "after its done report" : "without a done report");
       if (!done_since_command_) fail("row 0 issued before the done report of window command %d", commands_);
       for (int slot = 0; slot < 3; ++slot) {
-        if (!window_[slot].filled || broken || (!matched && !window_[slot].current)) continue;
+        if (!window_[slot].filled || broken || lost || (!matched && !window_[slot].current)) continue;
         const int first = window_[slot].current ? 0 : -CORE_V - 1;
         const int last = window_[slot].current ? 7 : 8 + CORE_V;
         for (int line = first; line <= last; ++line) {
@@ -730,7 +761,52 @@ void Bench::capture_field(const FieldPlan& plan, int slot) {
   ring_[slot].committed = 0;
   uint32_t start = (1u << 29) | (static_cast<uint32_t>(slot) << 26) | (static_cast<uint32_t>(field.parity) << 25) |
                    (static_cast<uint32_t>(field.generation) << 21) | (field.after_video_reset ? 1u << 20 : 0);
+
+  // START INSIDE AN SDRAM RESET
+  // The field writer sends the start just before its reset and then forgets
+  // the field, so the core must drop the start.
+  if (plan.start_in_sdram_reset) {
+    const bool early = options_.inject == "early-start";
+    if (early) {
+      push_event(start);
+      for (int k = 0; k < 20; ++k) step_until_core_edge();
+    }
+    sdram_reset_ = true;
+    reset_since_command_ = true;
+    for (int k = 0; k < 3; ++k) step_until_core_edge();
+    if (!early) push_event(start);
+    for (int k = 3; k < 40; ++k) step_until_core_edge();
+    end_sdram_reset();
+    ring_[slot] = Ring{};
+    for (int k = 0; k < 10; ++k) step_until_core_edge();
+    return;
+  }
+
+  check_lost_rows();
   push_event(start);
+
+  // SDRAM RESET WITH THIS START QUEUED
+  // The reset comes while the start waits behind the field being estimated.
+  // The field writer drops the field and restarts its ring at slot 0.
+  if (plan.sdram_reset_queued) {
+    auto* root = dut_->rootp;
+    auto waiting = [&]() {
+      return root->me_core__DOT__queued != 0 && static_cast<int>(root->me_core__DOT__queue0 & 7) == slot &&
+             root->me_core__DOT__state > 1;
+    };
+    const uint64_t limit = cycle_ + 4000;
+    while (options_.inject != "early-reset" && !waiting() && cycle_ < limit) step_until_core_edge();
+    if (waiting()) queued_reset_slot_ = slot;
+    if (options_.verbose)
+      std::printf("  SDRAM reset with the start of ring slot %d %s\n", slot, waiting() ? "queued" : "not queued");
+    sdram_reset_ = true;
+    reset_since_command_ = true;
+    for (int k = 0; k < 40; ++k) step_until_core_edge();
+    end_sdram_reset();
+    ring_[slot] = Ring{};
+    for (int k = 0; k < 10; ++k) step_until_core_edge();
+    return;
+  }
 
   for (int k = 0; k < 20; ++k) step_until_core_edge();
   const bool broken = field.first_bad_line >= 0 && field.first_bad_line < field.height;
@@ -765,6 +841,23 @@ void Bench::capture_field(const FieldPlan& plan, int slot) {
     push_event((2u << 29) | (static_cast<uint32_t>(slot) << 26) | static_cast<uint32_t>(field.height));
   push_event((3u << 29) | (static_cast<uint32_t>(slot) << 26) | (field.raster_valid ? 1u << 19 : 0) |
              (field.committed ? 1u << 18 : 0));
+}
+
+void Bench::end_sdram_reset() {
+  sdram_reset_ = false;
+  for (int slot = 0; slot < 3; ++slot) written_[slot] = 0;
+  window_[0].filled = window_[1].filled = window_[2].filled = false;
+  drop_after_reset_ = in_packet_;
+  in_packet_ = false;
+}
+
+// Rows of a field lost with the queue go out at once, not at the next start.
+void Bench::check_lost_rows() {
+  if (lost_rows_due_ < 0) return;
+  if (static_cast<long>(packets_.size()) < lost_rows_due_)
+    fail("%zu of %ld packets out at the next field start, the rows of the field queued at the SDRAM reset waited for it",
+         packets_.size(), lost_rows_due_);
+  lost_rows_due_ = -1;
 }
 
 bool Bench::run() {
@@ -834,18 +927,46 @@ bool Bench::run() {
   // MODEL
   me::Estimator model(config_);
   std::vector<std::vector<me::Packet>> expected;
+  int dropped_parity = -1;
   for (const FieldPlan& plan : plan_) {
-    expected.push_back(model.push_field(plan.field));
+    if (plan.start_in_sdram_reset) {
+      expected.emplace_back();
+      model_traces_.emplace_back();
+      model_seq_.push_back(0);
+      dropped_parity = plan.field.parity;
+      continue;
+    }
+    // The model never sees a dropped start, whose parity the core keeps. For
+    // a field of the other parity after the reset, skipping the model's
+    // parity test gives the same outcome.
+    me::Field field = plan.field;
+    if (dropped_parity >= 0) {
+      if (field.parity == dropped_parity || !field.clears_before) {
+        fail("the field after a dropped start must have the other parity and clears_before");
+        return false;
+      }
+      field.after_video_reset = true;
+      dropped_parity = -1;
+    }
+    expected.push_back(model.push_field(field));
     model_traces_.push_back(model.trace());
     model_seq_.push_back(static_cast<uint32_t>(model.sequence() - 1));
   }
+  size_t through = 0;
+  for (const auto& field : expected) packets_through_.push_back(through += field.size());
 
   // CAPTURE TIMELINE
-  for (size_t index = 0; index < plan_.size(); ++index) capture_field(plan_[index], static_cast<int>(index % 8));
+  int slot = 7;
+  for (size_t index = 0; index < plan_.size(); ++index) {
+    slot = plan_[index].ring_slot >= 0 ? plan_[index].ring_slot : static_cast<int>(index % 8);
+    capture_field(plan_[index], slot);
+    if (plan_[index].sdram_reset_queued) lost_rows_due_ = static_cast<long>(packets_through_[index]) - 1;
+  }
 
   // The last field is closed by the start of a field that never gets lines.
   for (int k = 0; k < 20; ++k) step_until_core_edge();
-  push_event((1u << 29) | (static_cast<uint32_t>(plan_.size() % 8) << 26));
+  check_lost_rows();
+  push_event((1u << 29) | (static_cast<uint32_t>((slot + 1) % 8) << 26));
   const uint64_t limit = cycle_ + 200000 + 20000ull * plan_.size();
   size_t wanted = 0;
   for (const auto& field : expected) wanted += field.size();
@@ -865,6 +986,13 @@ bool Bench::run() {
   // The refill must have gone on with the old command through the reset.
   if (options_.prologue > 0 && options_.reset_row >= 0 && old_words_ == 0)
     fail("the refill served no word of the command from before the core reset");
+  // The SDRAM reset cases must have been reached as planned.
+  for (const FieldPlan& plan : plan_) {
+    if (plan.sdram_reset_queued && queued_reset_slot_ != 0)
+      fail("the SDRAM reset found no field start of ring slot 0 queued behind the field being estimated");
+    if (plan.start_in_sdram_reset && starts_in_reset_ == 0)
+      fail("no field start reached the core after the first cycle of the SDRAM reset");
+  }
 
   // COMPARE
   // After an SDRAM reset in a field, each row is either as in the model or
@@ -916,7 +1044,10 @@ bool Bench::run() {
 
   // TRACE TAPS AGAINST THE MODEL'S BLOCK RECORDS
   // Group 0 in fields with an odd count, group 1 in the others.
+  int estimated = -1;
   for (size_t f = 0; f < plan_.size(); ++f) {
+    if (plan_[f].start_in_sdram_reset) continue;
+    ++estimated;
     if (plan_[f].window_loss) continue;
     const auto& records = model_traces_[f];
     const int columns = plan_[f].field.width / 8;
@@ -970,7 +1101,7 @@ bool Bench::run() {
         }
       }
     }
-    const int group = (f & 1) ? 1 : 0;
+    const int group = (estimated & 1) ? 1 : 0;
     if (seen[group] != static_cast<int>(records.size()) || seen[1 - group] != 0)
       fail("field %zu: %d group 0 and %d group 1 samples for %zu blocks", f, seen[0], seen[1], records.size());
   }
@@ -1082,6 +1213,29 @@ int main(int argc, char** argv) {
     plan[4].gap_before = 300;
     plan[4].field.after_video_reset = true;
     plan[4].field.clears_before = true;
+  } else if (name == "sdram-queued" || name == "sdram-event") {
+    // Fields 0 to 2 on ring slots 5 to 7 and field 3 on slot 0. After the
+    // SDRAM reset the ring restarts at slot 0 with field 4.
+    if (options.fields < 6) {
+      std::fprintf(stderr, "%s needs 6 fields or more\n", name.c_str());
+      return 2;
+    }
+    for (size_t k = 0; k < plan.size(); ++k)
+      plan[k].ring_slot = static_cast<int>(k < 4 ? (5 + k) % 8 : (k - 4) % 8);
+    if (name == "sdram-queued") {
+      // The reset comes while field 2 is estimated and field 3 is queued. The
+      // field start after a gap shows whether field 3 waited for it.
+      plan[2].window_loss = true;
+      plan[3].sdram_reset_queued = true;
+      plan[3].field.clears_before = true;
+      plan[3].field.committed = false;
+      plan[4].gap_before = 3000;
+    } else {
+      // Field 2 is done when field 3 sends its start into the reset.
+      plan[3].gap_before = 1500;
+      plan[3].start_in_sdram_reset = true;
+      plan[4].field.clears_before = true;
+    }
   } else if (name == "sdram-loss") {
     plan[3].sdram_reset_at_line = 13;
     plan[3].window_loss = true;

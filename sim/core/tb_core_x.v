@@ -106,6 +106,13 @@ module tb_core_x;
     gray = value ^ (value >> 1);
   endfunction
 
+  // Each done report returns the tag of the last window command sent.
+  reg command_tag = 1'b0;
+
+  always @(posedge clk_core)
+    if (rst_core_n && window_cmd_valid)
+      command_tag <= window_cmd[7];
+
   integer ram, word, field, tap;
 
   initial begin
@@ -142,13 +149,16 @@ module tb_core_x;
     @(negedge clk_core);
     coef_commit = 1'b0;
 
+    // done of the empty command after the reset
+    send_event({3'd4, 2'd0, command_tag, 26'd0});
+
     // three fields; every line is reported written at once
     lines_written_gray = {gray(11'd600), gray(11'd600), gray(11'd600)};
     for (field = 0; field < 3; field = field + 1) begin
       send_event({3'd1, field[2:0], field[0], 4'd0, 1'b0, 20'd0});
       wait (window_cmd_valid);
       core_cycles(20);
-      send_event({3'd4, 29'd0});
+      send_event({3'd4, 2'd0, command_tag, 26'd0});
       core_cycles(1500);
       send_event({3'd3, field[2:0], 6'd0, 1'b1, 1'b1, 18'd0});
     end

@@ -38,6 +38,8 @@ The build folder is `build/core`. The model library is built by `make -C model` 
 | video-loss | clock loss at line 10 of field 3, no field end, recovery over the next two fields |
 | sdram-idle | SDRAM reset between fields |
 | sdram-loss, sdram-stall | SDRAM reset at line 13 of field 3, packet in progress dropped by the ring writer |
+| sdram-queued, m34-sdram-queued | SDRAM reset while field 2 is estimated and the start of field 3, on ring slot 0, waits in the queue |
+| sdram-event, m34-sdram-event | the start of field 3, on ring slot 0, reaches the core in the fourth cycle of an SDRAM reset |
 | generation | settings generation and field size change at field 3 |
 | uncommitted | field end without every line committed |
 | m34-small, m34-vertical | the later window, M = 34 and V = 8 |
@@ -49,17 +51,21 @@ The build folder is `build/core`. The model library is built by `make -C model` 
 
 The two core reset scenarios run one to three prologue fields in ring slots 5 to 7, reset the core for 64 clk_core cycles, load the coefficients again and then run the fields of the plan, which are compared with the model from the first. Packets and trace samples from before the reset are dropped. The tag resets with the core, so the empty command after a reset carries tag 1 and the first filled command tag 0. One prologue field leaves a stale done report with tag 0, which the core must drop wherever it arrives. Two leave tag 1, which the core may take in place of the done report of the empty command, and must then drop that report as the duplicate. In the stale scenarios every done report comes 600 clk_core cycles after its command, later than the lines of row 0, so a done report taken for the wrong command also shows in the row 0 check.
 
+The two queue scenarios put fields 0 to 2 on ring slots 5 to 7 and field 3 on slot 0, and restart the ring at slot 0 after the reset, as the field writer does. In sdram-queued the field writer drops field 3 at the reset, so it gets no lines and no field end, and the model sees it as uncommitted and after a reset. Every row of field 3 must be out before the start of field 4, which follows 3,000 cycles later. In sdram-event field 3 gives no packets and the model never sees it. The core keeps the parity of the dropped start, so the model gets field 4 with its parity test skipped, which is the same outcome for a field of the other parity. Each scenario fails unless its case was reached: a start of ring slot 0 queued behind the field being estimated at the reset, or a field start delivered after the first cycle of the reset.
+
 After an SDRAM reset inside a field the model has no timing to follow, so that field is checked by rule. Each row must match the model or be written invalid (header VALID and SINGLE clear, zero words). Every row after an invalid one must be invalid, and the verdict must not be valid. The trace taps of that field are not compared. The fields after it are compared with the model as usual.
 
-The selftest plants these faults: one refill word with a flipped bit, one vector word dropped from the stream, a block budget of 30 cycles, and a copy of me_core that holds the lowest-needed counters for 6 cycles instead of 8 before the window command. Each must fail with its own message. The four-state check fails on purpose when the line RAMs are never written.
+The selftest plants these faults: one refill word with a flipped bit, one vector word dropped from the stream, a block budget of 30 cycles, and a copy of me_core that holds the lowest-needed counters for 6 cycles instead of 8 before the window command. Each must fail with its own message. The four-state check answers every window command, the empty one after the reset included, with a done report that carries its tag, and fails on purpose when the line RAMs are never written.
 
 Besides the packets and taps, the harness checks the window protocol. Each lowest-needed counter moves one Gray bit at a time, except for the jump to row 0, and that jump must stand for 8 cycles before the window command. The core must never write while vector_full is high, and the largest block period (BLOCK_CYCLES) must be within 44 cycles.
 
-Three ordering checks read me_core's bx, by, fetch_go, row_matched and row_broken through the Verilator root, so they follow those names. Row 0 must be issued after the done report of its command, and a matched row 0 must read only line RAMs written after that command. Lowest needed must stay at the value of a row while a read of that row is still to come, which is from the block's issue until three cycles after its eighth fetch. Each window command must find lowest needed at the row 0 values, held for 8 cycles. The selftest also plants a stale line RAM, a late read and a late break for these checks.
+Three ordering checks read me_core's bx, by, fetch_go, row_matched, row_broken, field_lost and window_lost through the Verilator root, so they follow those names. Row 0 must be issued after the done report of its command, and a matched row 0 must read only line RAMs written after that command. A row given out unmatched after an SDRAM reset is exempt from the line check, because it reads no lines of its own. Lowest needed must stay at the value of a row while a read of that row is still to come, which is from the block's issue until three cycles after its eighth fetch. Each window command must find lowest needed at the row 0 values, held for 8 cycles. The selftest also plants a stale line RAM, a late read and a late break for these checks.
 
-The window command checks read me_core's state through the root as well. The core must leave S_DONE only in the cycle after the done report of its own command, not on a report of an earlier command or one from before a core reset. Each command must carry the opposite tag of the command before it. After every core reset, power-up included, the first command must fill no slot, and the core must not take a field start (S_CHANGE) before a done report with the tag of that empty command. The core reset scenarios also check that the stale done report arrived at the point asked for and that the refill served words of the old command after the reset. The selftest plants a repeated tag, a stale report delivered late, a stale report never delivered, a refill stopped at the reset and a stale point with no command outstanding.
+The window command checks read me_core's state through the root as well. The core must leave S_DONE only in the cycle after the done report of its own command, not on a report of an earlier command or one from before a core reset. Each command must carry the opposite tag of the command before it, and window command valid must be low in every cycle with the core reset asserted. After every core reset, power-up included, the first command must fill no slot, and the core must not take a field start (S_CHANGE) before a done report with the tag of that empty command. The core reset scenarios also check that the stale done report arrived at the point asked for and that the refill served words of the old command after the reset. The selftest plants a repeated tag, a stale report delivered late, a stale report never delivered, a refill stopped at the reset and a stale point with no command outstanding.
 
-`make knobs` builds me_core with ME_KNOB_NO_DONE_WAIT, ME_KNOB_NO_LOWEST_HOLD, ME_KNOB_EARLY_RELEASE, ME_KNOB_NO_COMMAND_TAG and ME_KNOB_NO_FLUSH_COMMAND, and each must fail its scenarios. ME_KNOB_NO_COMMAND_TAG fails reset-after-empty, reset-duplicate and reset-after-command. It passes reset-before-empty and reset-after-empty-done, where the stale report reaches a core that waits for no done report. ME_KNOB_NO_FLUSH_COMMAND fails reset-flush and reset-flush-held, and every other scenario at power-up.
+The field start queue checks read queued, queue0, state, use_ref2, ref1_slot, ref2_slot and seq through the root. A field matched with both references must name two ring slots. The selftest plants an SDRAM reset before the start of sdram-queued is queued (early-reset) and a start of sdram-event sent before the reset (early-start).
+
+`make knobs` builds me_core at M = 32 with ME_KNOB_NO_DONE_WAIT, ME_KNOB_NO_LOWEST_HOLD, ME_KNOB_EARLY_RELEASE, ME_KNOB_NO_COMMAND_TAG, ME_KNOB_NO_FLUSH_COMMAND, ME_KNOB_NO_QUEUE_LOST and ME_KNOB_NO_RESET_EVENT_DROP, and each must fail its scenarios. ME_KNOB_NO_COMMAND_TAG fails reset-after-empty, reset-duplicate and reset-after-command. It passes reset-before-empty and reset-after-empty-done, where the stale report reaches a core that waits for no done report. ME_KNOB_NO_FLUSH_COMMAND fails reset-flush and reset-flush-held, and every other scenario at power-up. ME_KNOB_NO_QUEUE_LOST fails sdram-queued, whose field 3 then waits for the lines of field 4 and takes its verdict from field 4's entry. ME_KNOB_NO_RESET_EVENT_DROP fails sdram-event, whose dropped start is then estimated and whose field 5 is matched with ring slot 0 as both references.
 
 ## Not covered
 
@@ -67,4 +73,5 @@ The window command checks read me_core's state through the root as well. The cor
 - CORE_CTRL estimate enable cleared, and the field margin and trace event outputs, which are only observed, not checked.
 - A field start queue overflow (three starts while one field is estimated).
 - A stale done report with tag 0 after the first filled command of a reset core. The one-bit tag cannot tell it from the done report of that command. The field memory reports in command order, so the stale report always comes before the done report of the empty command, but the bench does not model that order for the stale report.
+- A field broken, field end or done report inside the SDRAM reset window. Only a field start is sent there.
 - The field writer and its ring guard. The core reset scenarios check the empty command and the wait for its done report, not the deadlock that a field writer waiting on a referenced slot would show.
