@@ -99,5 +99,43 @@ expect fail crossing-no-paths     'No such file'                  tools/crossing
 expect fail crossing-no-netlist   'CROSSING_NETLIST'              env CROSSING_PATHS="$out/crossing_error.json" nextpnr-ecp5 --85k --package CABGA554 --json "$out/crossing_sync.json" --lpf $cases/crossing_top.lpf --post-route tools/crossing_paths.py --log "$out/crossing_error.pnr.log"
 expect fail crossing-error-json   'extraction failed'             tools/crossings.py --paths "$out/crossing_error.json" --list $list $test_clocks
 
+# LUT LEVELS
+# cell_netlist name: a case of hand-placed ECP5 cells, written by yosys without synthesis
+cell_netlist() {
+  yosys -q -p "read_verilog -lib -specify +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v;
+               read_verilog $cases/$1.v; hierarchy -top $1; write_json -selected $out/$1.json"
+}
+levels=tools/lut_levels.py
+expect pass levels-synth          '-'                             yosys -q -p "read_verilog $cases/lut_levels_depths.v; synth_ecp5 -top lut_levels_depths -nowidelut -json $out/lut_levels_depths.json"
+expect pass levels-cells-netlist  '-'                             cell_netlist lut_levels_cells
+expect pass levels-loop-netlist   '-'                             cell_netlist lut_levels_loop
+expect pass levels-clk            '-'                             $levels "$out/lut_levels_depths.json" clk --expect $cases/lut_levels_depths.txt
+expect pass levels-second-clock   '-'                             $levels "$out/lut_levels_depths.json" clk_b --expect $cases/lut_levels_depths.txt
+expect pass levels-pll-port       '-'                             $levels "$out/lut_levels_cells.json" u_pll.CLKOP --expect $cases/lut_levels_cells.txt
+expect pass levels-pll-bare-port  '-'                             $levels "$out/lut_levels_cells.json" CLKOS --expect $cases/lut_levels_cells.txt
+expect pass levels-buffered-clock '-'                             $levels "$out/lut_levels_cells.json" clk_b --expect $cases/lut_levels_cells.txt
+expect pass levels-max-met        '-'                             $levels "$out/lut_levels_cells.json" u_pll.CLKOP --max 6
+expect fail levels-max            'cones deeper than 5 levels'    $levels "$out/lut_levels_cells.json" u_pll.CLKOP --max 5
+sed 's/^u_pll.CLKOP 6 DI deep6/u_pll.CLKOP 5 DI deep6/' $cases/lut_levels_cells.txt > "$out/lut_levels_wrong.txt"
+expect fail levels-wrong-depth    'found 6 levels'                $levels "$out/lut_levels_cells.json" u_pll.CLKOP --expect "$out/lut_levels_wrong.txt"
+sed 's/^clk 2 DI parity16/clk 2 DI parity17/' $cases/lut_levels_depths.txt > "$out/lut_levels_missing.txt"
+expect fail levels-missing-cone   'parity17 source\[: no such'    $levels "$out/lut_levels_depths.json" clk --expect "$out/lut_levels_missing.txt"
+expect fail levels-unknown-clock  'unknown clock clk_none'        $levels "$out/lut_levels_cells.json" clk_none
+expect fail levels-no-flops       'no flip-flop is clocked by rst' $levels "$out/lut_levels_cells.json" rst
+expect fail levels-loop           'combinational loop'            $levels "$out/lut_levels_loop.json" clk
+head -c 3000 "$out/lut_levels_cells.json" > "$out/lut_levels_truncated.json"
+expect fail levels-truncated      'is not a yosys JSON netlist'   $levels "$out/lut_levels_truncated.json" clk_b
+yosys -q -p "read_verilog $cases/lut_levels_depths.v; hierarchy -top lut_levels_depths; proc; write_json $out/lut_levels_unmapped.json" > "$out/lut_levels_unmapped.log" 2>&1
+expect fail levels-unmapped       'the netlist is not synthesized' $levels "$out/lut_levels_unmapped.json" clk
+expect fail levels-no-file        'cannot read'                   $levels "$out/lut_levels_missing.json" clk
+
+# CRITICAL PATH SPLIT
+split="python3 tools/path_split.py"
+expect pass split-good           '-'                              $split $cases/path_split_good.log --clock clk_sdram
+expect fail split-cut            'is cut off'                     $split $cases/path_split_cut.log --clock clk_sdram
+expect fail split-no-clock       'no critical path for clk_core'  $split $cases/path_split_good.log --clock clk_core
+$split $cases/path_split_good.log --clock clk_sdram > "$out/split_levels.txt" 2>&1
+expect pass split-levels         '-'                              grep -q 'levels 10 logic 2.19 ns routing 6.11 ns' "$out/split_levels.txt"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
