@@ -1,7 +1,7 @@
 # FPGA flow targets, included from the top-level Makefile
 FLOW_BUILD ?= build/pnr
 
-.PHONY: synth pack pnr seeds seeds-wide pinplan pinplan-check units ooc prims-test flow-selftest
+.PHONY: synth pack pnr seeds seeds-v7 pinplan pinplan-check units ooc prims-test flow-selftest
 
 synth:
 	flow/synth.sh $(FLOW_BUILD)
@@ -13,31 +13,19 @@ pack: synth
 pnr: synth
 	flow/pnr.sh 2 $(FLOW_BUILD)
 
-# Committed seed and three others, three at a time
+# Committed seed and three others, four at a time, at the RTL defaults of
+# me_top (V = 8, M = 34). TOP_PARAMS is cleared so that the product run
+# never takes a setting left in the environment.
 seeds:
-	flow/seeds.sh $(FLOW_BUILD)
+	TOP_PARAMS= flow/seeds.sh $(FLOW_BUILD)
 
-# Wider vertical search (V = 8, M = 34), committed seed and seed 3 side by side.
-# Both must pass, as only one of the other seeds is run.
-WIDE_BUILD ?= build/pnr-wide
-WIDE_PARAMS ?= V=8 M=34
-WIDE_SEEDS ?= 2 3
+# The same four seeds at the release 1.0 depth, for comparison only. Its
+# own build folder lets it run beside make seeds.
+SEEDS_V7_BUILD ?= build/pnr-v7
+SEEDS_V7_PARAMS ?= V=7 M=32
 
-seeds-wide:
-	TOP_PARAMS="$(WIDE_PARAMS)" flow/synth.sh $(WIDE_BUILD)
-	rm -f $(WIDE_BUILD)/seed*.rc
-	for seed in $(WIDE_SEEDS); do \
-	  (flow/pnr.sh $$seed $(WIDE_BUILD) > $(WIDE_BUILD)/seed$$seed.out 2>&1; \
-	   echo $$? > $(WIDE_BUILD)/seed$$seed.rc) & \
-	done; \
-	wait; \
-	failed=0; \
-	for seed in $(WIDE_SEEDS); do \
-	  status=$$(cat $(WIDE_BUILD)/seed$$seed.rc 2>/dev/null || echo 1); \
-	  [ "$$status" -eq 0 ] && echo "SEED $$seed: PASS" || { echo "SEED $$seed: FAIL"; failed=$$((failed + 1)); }; \
-	  sed 's/^/  /' $(WIDE_BUILD)/seed$$seed/summary.txt 2>/dev/null || echo "  no summary"; \
-	done; \
-	[ "$$failed" -eq 0 ]
+seeds-v7:
+	TOP_PARAMS="$(SEEDS_V7_PARAMS)" flow/seeds.sh $(SEEDS_V7_BUILD)
 
 pinplan:
 	tools/pinplan.py --write constraints/me_top.lpf

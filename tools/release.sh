@@ -2,52 +2,226 @@
 # Runs the release stages side by side and ends with one summary line.
 set -u
 cd "$(dirname "$0")/.."
-out=build/release
-rm -rf "$out"
-mkdir -p "$out"
+root=$PWD
+out=${RELEASE_BUILD:-build/release}
+names="ci full gate-coverage accuracy model seeds seeds-v7 gate-fourstate gate-smoke"
 
+# TOOLS
+# A missing Debian package is installed as .ci/run does. The EDA tools come
+# with the machine image and are only checked.
+updated=0
+missing=0
+need() {
+  local tool=$1 package=${2:-}
+  command -v "$tool" > /dev/null && return
+  if [ -n "$package" ] && command -v apt-get > /dev/null; then
+    if [ "$updated" -eq 0 ]; then
+      DEBIAN_FRONTEND=noninteractive apt-get update -qq
+      updated=1
+    fi
+    echo "installing $package for $tool"
+    DEBIAN_FRONTEND=noninteractive apt-get install -y -qq "$package" > /dev/null
+  fi
+  command -v "$tool" > /dev/null && return
+  echo "missing tool: $tool${package:+ (Debian package $package)}"
+  missing=$((missing + 1))
+}
+
+# --summary skips the tools and the stages and rewrites the table from the
+# logs of the last run.
+if [ "${1:-}" != --summary ]; then
+  need make make
+  need g++ g++
+  need cc gcc
+  need python3 python3
+  need git git
+  need timeout coreutils
+  need realpath coreutils
+  need sha256sum coreutils
+  need xargs findutils
+  need rumur rumur
+  need rsvg-convert librsvg2-bin
+  need convert imagemagick
+  for tool in yosys nextpnr-ecp5 ecppack verilator verilator_coverage iverilog vvp; do
+    need "$tool"
+  done
+  if [ "$missing" -gt 0 ]; then
+    echo "$missing tools missing, no stage run"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+fi
+
+# FIGURES
+# Each stage passes only when its command succeeds and its figure is found
+# in the log, so a stage that stops early cannot pass on its exit code.
+product_v=$(sed -nE 's/^ *parameter V *= *([0-9]+).*/\1/p' rtl/top/me_top.v)
+
+figure_ci() {
+  grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -n 1
+}
+
+figure_full() {
+  awk -v product="$product_v" '
+    function hex(text,  value, i) {
+      for (i = 1; i <= length(text); i++) value = value * 16 + index("0123456789ABCDEF", substr(text, i, 1)) - 1
+      return value
+    }
+    /^scenario tb_full[a-z0-9_]* at t=/ {name = $2; order = order " " name}
+    name != "" && /[0-9]+ received, [0-9]+ equal/ {
+      match($0, /[0-9]+ received, [0-9]+ equal/); packets[name] = substr($0, RSTART, RLENGTH)}
+    name != "" && /^  BLOCK_CYCLES = 0x[0-9A-F]+$/ {cycles[name] = substr($3, length($3) - 3)}
+    name != "" && /minimum margin [0-9.]+ us over [0-9]+ fields/ {
+      match($0, /minimum margin [0-9.]+ us over [0-9]+ fields/); margin[name] = substr($0, RSTART, RLENGTH)}
+    name != "" && /^  note: model search range V = [0-9]+ from the RTL build$/ {depth[name] = $7}
+    /^PASS tb_full[a-z0-9_]*$/ {passed[$2] = 1}
+    END {
+      count = split(order, names, " ")
+      if (count == 0) exit 1
+      for (i = 1; i <= count; i++) {
+        n = names[i]
+        if (!passed[n] || depth[n] != product || packets[n] == "" || cycles[n] == "" || margin[n] == "") exit 1
+      }
+      for (i = 1; i <= count; i++) {
+        n = names[i]
+        printf "%s%s: %s packets, %d cycles per block, %s", (i > 1) ? "; " : "", n, packets[n],
+               hex(cycles[n]), margin[n]
+      }
+      printf " (V = %s)\n", product
+    }' "$1"
+}
+
+figure_gate-coverage() {
+  grep -E '^line coverage of rtl/: ' "$1" | tail -n 1 | sed 's/^line coverage of rtl\/: //'
+}
+
+figure_accuracy() {
+  awk -F'|' '
+    /^[a-z_]+ at V = [0-9]+$/ {name = $0; sub(/ at V = .*/, "", name); depth = $0; sub(/.* = /, "", depth); next}
+    name != "" && $2 ~ /^ *all *$/ {
+      both = $(NF - 1); gsub(/ /, "", both)
+      if (depth in line) line[depth] = line[depth] ", " name " " both
+      else {line[depth] = name " " both; order = order " " depth}
+      name = ""
+    }
+    END {
+      count = split(order, depths, " ")
+      if (count == 0) exit 1
+      printf "blocks within 0.5 pixel and 0.5 line (%%)"
+      for (i = 1; i <= count; i++) printf "%s V = %s: %s", (i > 1) ? ";" : "", depths[i], line[depths[i]]
+      printf "\n"
+    }' "$1"
+}
+
+figure_model() {
+  local passed failed
+  passed=$(grep -cE '^PASS [a-z0-9-]+: ' "$1")
+  failed=$(grep -cE '^FAIL [a-z0-9-]+: ' "$1")
+  [ "$passed" -gt 0 ] && echo "$passed of $((passed + failed)) runs as expected"
+}
+
+figure_seeds() {
+  awk '/^SEED [0-9]+: / {seed = $2; sub(":", "", seed); verdict[seed] = $3; order = order " " seed}
+       /^  +clk_sdram +[0-9.]+ MHz +Fmax/ && seed != "" && !(seed in fmax) {fmax[seed] = $5}
+       /^[0-9]+ passed, [0-9]+ failed$/ {total = $0}
+       END {
+         if (total == "" || order == "") exit 1
+         count = split(order, seeds, " ")
+         printf "clk_sdram"
+         for (i = 1; i <= count; i++)
+           printf "%s seed %s %s MHz %s", (i > 1) ? "," : "", seeds[i],
+                  (seeds[i] in fmax) ? fmax[seeds[i]] : "no", verdict[seeds[i]]
+         printf "; %s\n", total
+       }' "$1"
+}
+
+figure_seeds-v7() {
+  figure_seeds "$1"
+}
+
+figure_gate-fourstate() {
+  local watched known
+  watched=$(grep -E '^[0-9]+ signals watched, [0-9]+ unknown in the window' "$1" | tail -n 1 | cut -d, -f1-2)
+  known=$(grep -cE '^known .* from the core reset release' "$1")
+  [ -n "$watched" ] && [ "$known" -gt 0 ] && echo "$watched, $known signals known from the core reset release"
+}
+
+figure_gate-smoke() {
+  grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -n 1
+}
+
+# STAGES
 stage() {
   local name=$1
   shift
   local start=$SECONDS
-  if "$@" > "$out/$name.log" 2>&1; then
-    echo "PASS $name $((SECONDS - start))" > "$out/$name.result"
-  else
-    echo "FAIL $name $((SECONDS - start))" > "$out/$name.result"
-  fi
+  "$@" > "$out/$name.log" 2>&1
+  echo "$? $((SECONDS - start))" > "$out/$name.result"
 }
 
-# STAGES
-# The CI set and the full 1080i run share build/tb, so they run in turn.
-# Every other stage has its own build folder, and the wide stage builds its
-# testbench in build/tb-wide because the CI set runs the same target.
 started=$SECONDS
-stage ci make test && stage full make -C sim/tb full &
-stage model make model &
-stage accuracy make -C model accuracy &
-stage seeds make seeds &
-stage gate make -C sim/gate fourstate smoke coverage &
-stage wide bash -c 'make seeds-wide; pnr=$?; make -C sim/tb wide BUILD=../../build/tb-wide && [ $pnr -eq 0 ]' &
-wait
+if [ "${1:-}" != --summary ]; then
+  rm -rf "$out" build/release-gate build/release-accuracy
+  mkdir -p "$out"
+
+  # The coverage stage rewrites runs/coverage.md, so the state of the
+  # checkout is taken before any stage starts.
+  state="a clean checkout"
+  [ -n "$(git status --porcelain 2>/dev/null)" ] && state="a working tree with uncommitted changes, so not a release run"
+  echo "Commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown) on $state." > "$out/source.txt"
+  gate="BUILD=$root/build/release-gate"
+
+  # The CI set and the full run share build/tb, so they run in turn, and
+  # coverage follows them to keep the machine within its 15 cores. The gate
+  # stages have their own build folder because make test also runs the
+  # four-state check, and accuracy has its own because make test builds the
+  # model library.
+  { stage ci make test
+    stage full make -C sim/tb full
+    stage gate-coverage make -C sim/gate coverage "$gate"; } &
+  { stage accuracy make -C model accuracy BUILD="$root/build/release-accuracy" SEQ="$root/build/release-accuracy/seq"
+    stage model make model; } &
+  stage seeds make seeds &
+  stage seeds-v7 make seeds-v7 &
+  { stage gate-fourstate make -C sim/gate fourstate "$gate"
+    stage gate-smoke make -C sim/gate smoke "$gate"; } &
+  wait
+fi
 
 # SUMMARY
+[ -d "$out" ] || { echo "no release run in $out"; echo "0 passed, 1 failed"; exit 1; }
+# The table is written in this shell, not in a pipeline, so that the
+# counts below are the ones of the table.
 passed=0
 failed=0
+summary=$out/summary.md
 {
-  echo "| Stage | Result | Wall time |"
-  echo "|---|---|---|"
-  for name in ci full model accuracy seeds gate wide; do
-    if [ -f "$out/$name.result" ]; then
-      read -r verdict _ seconds < "$out/$name.result"
-    else
-      verdict=FAIL
-      seconds=0
-    fi
-    [ "$verdict" = PASS ] && passed=$((passed + 1)) || failed=$((failed + 1))
-    printf '| %s | %s | %d min %02d s |\n' "$name" "$verdict" $((seconds / 60)) $((seconds % 60))
-  done
+  echo "| Stage | Result | Wall time | Figure |"
+  echo "|---|---|---|---|"
+} > "$summary"
+for name in $names; do
+  status=1
+  seconds=0
+  figure=
+  [ -f "$out/$name.result" ] && read -r status seconds < "$out/$name.result"
+  [ -f "$out/$name.log" ] && figure=$("figure_$name" "$out/$name.log")
+  if [ "$status" -eq 0 ] && [ -n "$figure" ]; then
+    verdict=PASS
+    passed=$((passed + 1))
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+    [ -f "$out/$name.log" ] || figure="no log"
+    [ "$status" -ne 0 ] && figure="exit $status${figure:+, $figure}"
+    [ -z "$figure" ] && figure="no figure in $out/$name.log"
+  fi
+  printf '| %s | %s | %d min %02d s | %s |\n' "$name" "$verdict" $((seconds / 60)) $((seconds % 60)) "$figure" >> "$summary"
+done
+{
   echo
-  echo "Commit $(git rev-parse --short HEAD), total wall time $(((SECONDS - started) / 60)) min"
-} | tee "$out/summary.md"
+  cat "$out/source.txt" 2>/dev/null || echo "Commit and state of the checkout not recorded."
+  [ "${1:-}" != --summary ] && echo "Total wall time $(((SECONDS - started) / 60)) min $(((SECONDS - started) % 60)) s."
+} >> "$summary"
+cat "$summary"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -26,6 +26,9 @@ sources="$here/tb_fourstate.v $here/video_source.v $here/sdram_dq.v $rtl"
 compile="iverilog -g2012 -c $out/cmd -Wno-timescale -Wno-portbind -y $root/sim/prims -s tb_fourstate"
 
 # SIGNAL LIST FROM THE ELABORATED DESIGN
+# The read row selects of me_sram_2p follow the last read address and
+# have no reset, like the macro they stand for. They only steer read data,
+# so they are left out as data.
 $compile -o "$out/list.vvp" $sources > "$out/compile.log" 2>&1 ||
   { tail -20 "$out/compile.log"; fail "the design does not compile in Icarus"; }
 
@@ -33,7 +36,11 @@ python3 "$here/watchlist.py" "$out/list.vvp" "$out/watch.vh" --list "$out/watche
   --root tb_fourstate.u_top --models "$root/sim/prims" "$here/cells" \
   --outputs sdram_clk sdram_cke sdram_cs_n sdram_ras_n sdram_cas_n sdram_we_n sdram_ba sdram_a \
             sdram_dqm usb_rd_n usb_wr_n usb_oe_n usb_siwu_n usb_reset_n led \
-  --extra 'tb_fourstate\.u_top\.g_(dq|usb_data)\[\d+\]\.hold_reg' ||
+  --extra 'tb_fourstate\.u_top\.g_(dq|usb_data)\[\d+\]\.hold_reg' \
+  --core 'tb_fourstate\.u_top\.u_estimator\.u_regbus\.mem_tag' \
+         'tb_fourstate\.u_top\.u_estimator\.u_core\.window_cmd_valid' \
+  --unset 'tb_fourstate\.u_top\.u_estimator\.u_regbus\.mem_tag' \
+  --data '.*\.read_row_(late|out)' ||
   fail "no watch list"
 
 # RUN

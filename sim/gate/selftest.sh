@@ -59,6 +59,21 @@ else
     '^FAIL .*stream_enable' ./run_fourstate.sh "$mutant/run" "$mutant/me_host.v"
 fi
 
+# FOUR-STATE RUN WITH THE MEMORY TAG ON ITS INITIAL VALUE ALONE
+# The copy of the register bus loses the reset of mem_tag and gets an
+# initial value instead. The run makes mem_tag unknown again before the
+# first edge, so it must still report it from the core reset release.
+mutant=$out/fourstate_memtag
+mkdir -p "$mutant"
+sed -e "s/^\( *\)mem_tag <= 4'd0;/\1;/" -e "s/^\( *\)reg  *\[3:0\] mem_tag;/&\n\1initial mem_tag = 4'd0;/" \
+  "$root/rtl/regbus/me_regbus.v" > "$mutant/me_regbus.v"
+if [ "$(diff "$root/rtl/regbus/me_regbus.v" "$mutant/me_regbus.v" | grep -c '^[<>]')" -ne 3 ]; then
+  failed=$((failed + 1)); echo "FAIL fourstate: the reset and declaration of mem_tag were not found in me_regbus.v"
+else
+  expect_failure "fourstate: me_regbus with an initial mem_tag and no reset" "$mutant/run.log" \
+    '^FAIL .*u_regbus\.mem_tag \(core\) unknown' ./run_fourstate.sh "$mutant/run" "$mutant/me_regbus.v"
+fi
+
 # SMOKE TEST ON A DESIGN WITH A WRONG ID
 mutant=$out/smoke_mutant
 mkdir -p "$mutant"

@@ -85,9 +85,20 @@ module tb_fourstate;
   integer report;
   reg [8*256-1:0] report_name;
 
+  // A few core signals are watched from the release of the core reset,
+  // well before the window, which waits for the USB domain.
+  reg  watching_core = 1'b0;
+  real core_start;
+  wire core_released = u_top.pll_locked && u_top.rst_core_n;
+
 `ifdef WATCH_LIST
   `include "watch.vh"
 `else
+  task check_core_now;
+    begin
+    end
+  endtask
+
   task check_all_now;
     begin
     end
@@ -98,6 +109,16 @@ module tb_fourstate;
     end
   endtask
 `endif
+
+  initial begin
+    #0.001;
+    while (core_released !== 1'b1 && $realtime < limit)
+      #10;
+    core_start = $realtime;
+    watching_core = 1'b1;
+    #0.001;
+    check_core_now;
+  end
 
   initial begin
     if ($value$plusargs("window=%f", window)) ;

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # usage: watchlist.py DESIGN.vvp OUT.vh --root tb.u_top --models DIR... [--outputs NAME...] [--extra REGEX...]
+#        [--core REGEX...] [--unset REGEX...] [--data REGEX...]
 
 import argparse
 import pathlib
@@ -46,7 +47,7 @@ def parse(vvp):
             raise SystemExit(f"unparsed scope line: {line}")
         signal = SIGNAL.match(line)
         if signal and current:
-            signals.append((current, signal.group(2), int(signal.group(3)), int(signal.group(4))))
+            signals.append((current, signal.group(2), int(signal.group(3)), int(signal.group(4)), signal.group(1)))
     return scopes, signals
 
 
@@ -58,6 +59,9 @@ def main():
     parser.add_argument("--models", type=pathlib.Path, nargs="+", required=True)
     parser.add_argument("--outputs", nargs="*", default=[])
     parser.add_argument("--extra", nargs="*", default=[])
+    parser.add_argument("--core", nargs="*", default=[])
+    parser.add_argument("--unset", nargs="*", default=[])
+    parser.add_argument("--data", nargs="*", default=[])
     parser.add_argument("--list", type=pathlib.Path)
     args = parser.parse_args()
 
@@ -92,7 +96,13 @@ def main():
     top = None
     watched = []
     extras = [re.compile(pattern) for pattern in args.extra]
-    for label, name, msb, lsb in signals:
+    cores = [re.compile(pattern) for pattern in args.core]
+    unsets = [re.compile(pattern) for pattern in args.unset]
+    datas = [re.compile(pattern) for pattern in args.data]
+    core_found = {pattern.pattern: 0 for pattern in cores}
+    data_found = {pattern.pattern: 0 for pattern in datas}
+    unset = []
+    for label, name, msb, lsb, kind in signals:
         path = path_of(label)
         if path is None:
             continue
@@ -106,12 +116,35 @@ def main():
             top = label
         full = f"{path}.{name}"
         narrow = abs(msb - lsb) < CONTROL_BITS
-        if (control_name(name) and narrow) or any(pattern.fullmatch(full) for pattern in extras):
+        core = [pattern for pattern in cores if pattern.fullmatch(full)]
+        for pattern in core:
+            core_found[pattern.pattern] += 1
+        if any(pattern.fullmatch(full) for pattern in unsets):
+            if kind != "var" or not core:
+                print(f"FAIL {full} can be unset only as a register watched from the core reset")
+                return 1
+            unset.append(full)
+        data = [pattern for pattern in datas if pattern.fullmatch(full)]
+        for pattern in data:
+            data_found[pattern.pattern] += 1
+        if core:
+            watched.append((full, "core"))
+        elif data:
+            continue
+        elif (control_name(name) and narrow) or any(pattern.fullmatch(full) for pattern in extras):
             watched.append((full, "control"))
 
     missing = set(args.outputs) - {full.rsplit(".", 1)[1] for full, kind in watched if kind == "output"}
     if top is None or missing:
         print(f"FAIL root {args.root} not found or outputs missing: {sorted(missing)}")
+        return 1
+    absent = [pattern for pattern, count in {**core_found, **data_found}.items() if count == 0]
+    if absent:
+        print(f"FAIL no signal of the design matches {', '.join(absent)}")
+        return 1
+    unset_absent = [pattern.pattern for pattern in unsets if not any(pattern.fullmatch(full) for full in unset)]
+    if unset_absent:
+        print(f"FAIL no register of the design matches {', '.join(unset_absent)}")
         return 1
 
     watched = sorted(set(watched))
@@ -119,11 +152,19 @@ def main():
     count = len(watched)
     lines += [f"localparam WATCHED = {count};", f"reg  [WATCHED-1:0] unknown_seen = {{WATCHED{{1'b0}}}};",
               "real unknown_first [0:WATCHED-1];", ""]
+
+    # The initial value in the RTL would hide a missing reset, so these
+    # registers are made unknown again before the first clock edge.
+    for full in unset:
+        lines += [f"initial #0.001 {full.split('.', 1)[1]} = 'bx;"]
+    lines += [""]
+
     for index, (full, kind) in enumerate(watched):
         local = full.split(".", 1)[1] if "." in full else full
+        flag = "watching_core" if kind == "core" else "watching"
         lines += [
             f"always @({local})",
-            f"  if (watching && ^({local}) === 1'bx) begin",
+            f"  if ({flag} && ^({local}) === 1'bx) begin",
             "    #0.001;",
             f"    if (^({local}) === 1'bx && !unknown_seen[{index}]) begin",
             f"      unknown_seen[{index}] = 1'b1;",
@@ -132,6 +173,14 @@ def main():
             "  end",
             "",
         ]
+    lines += ["task check_core_now;", "  begin"]
+    for index, (full, kind) in enumerate(watched):
+        if kind != "core":
+            continue
+        local = full.split(".", 1)[1]
+        lines += [f"    if (^({local}) === 1'bx && !unknown_seen[{index}]) begin "
+                  f"unknown_seen[{index}] = 1'b1; unknown_first[{index}] = $realtime; end"]
+    lines += ["  end", "endtask", ""]
     lines += ["task check_all_now;", "  begin"]
     for index, (full, kind) in enumerate(watched):
         local = full.split(".", 1)[1] if "." in full else full
@@ -149,12 +198,18 @@ def main():
             f'                (^({local}) === 1\'bx) ? "still unknown at the end" : "known at the end");',
             "    end",
         ]
+        if kind == "core":
+            lines += [
+                "    else",
+                f'      $fdisplay(report, "known {full} from the core reset release at %0.1f ns", core_start);',
+            ]
     lines += ["  end", "endtask", ""]
     args.out.write_text("\n".join(lines))
 
     if args.list:
         args.list.write_text("".join(f"{kind:<8} {full}\n" for full, kind in watched))
-    print(f"{count} signals watched ({sum(kind == 'output' for _, kind in watched)} outputs)")
+    print(f"{count} signals watched ({sum(kind == 'output' for _, kind in watched)} outputs, "
+          f"{sum(kind == 'core' for _, kind in watched)} from the core reset release, {len(unset)} unset)")
     return 0
 
 

@@ -20,6 +20,18 @@ prims=$(ls "$root"/sim/prims/*.v)
 common="sdram_model.cpp usb_host.cpp video_source.cpp pattern.cpp checker.cpp scenario.cpp trace_check.cpp"
 model_sources="$model/me_model.cpp $model/me_coef.cpp $model/me_io.cpp"
 
+# PARAMETERS AND SCENARIOS
+# The testbench is built at the RTL defaults of me_top, the product, and
+# runs the CI set that sim/tb/Makefile names in CI_CASES.
+V=$(sed -nE 's/^ *parameter V *= *([0-9]+).*/\1/p' "$root/rtl/top/me_top.v")
+M=$(sed -nE 's/^ *parameter M *= *([0-9]+).*/\1/p' "$root/rtl/top/me_top.v")
+[ -n "$V" ] && [ -n "$M" ] || fail "no default V and M in rtl/top/me_top.v"
+listed=$(make -s --no-print-directory -C "$tb" -f Makefile -f "$here/ci_set.mk" print-ci-cases) ||
+  fail "the CI set of sim/tb/Makefile could not be read"
+[ -n "$listed" ] || fail "no scenarios in the CI set of sim/tb/Makefile"
+cases=$(cd "$tb" && realpath -e $listed) || fail "a scenario of the CI set is missing"
+echo "V = $V, M = $M, $(echo $cases | wc -w) scenarios of the sim/tb CI set"
+
 # BUILD
 # The sources and flags of the top-level testbench, with line coverage and
 # a main of our own that writes the coverage data.
@@ -27,7 +39,7 @@ obj=$out/obj
 mkdir -p "$obj"
 (cd "$tb" && verilator --cc --exe --build --timing -j "$jobs" -O3 --x-assign unique --x-initial unique \
   --coverage-line -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
-  --timescale 1ns/1ps --top-module tb_harness -Mdir "$obj" -o coverage_tb \
+  --timescale 1ns/1ps --top-module tb_harness -GV="$V" -GM="$M" -Mdir "$obj" -o coverage_tb \
   -CFLAGS "-O2 -I$tb -I$model" \
   tb_harness.sv $rtl $prims testbench.cpp $common "$here/coverage_main.cpp" $model_sources) \
   > "$obj/build.log" 2>&1 || { tail -n 30 "$obj/build.log"; fail "the coverage testbench does not build"; }
@@ -42,8 +54,6 @@ g++ -O2 -std=c++17 -I"$tb" -I"$model" -o "$out/selftest" "$tb/selftest.cpp" \
   fail "sequence file for the drifting-clock case not written, see $out/selftest.log"
 
 # RUNS
-cases=$(ls "$root"/tests/cases/tb_*.txt | grep -v '/tb_full')
-[ -n "$cases" ] || fail "no scenarios"
 mkdir -p "$out/data" "$out/logs"
 rm -f "$out"/data/*.dat
 
@@ -64,9 +74,13 @@ failed=0
 for scenario in $cases; do
   name=$(basename "$scenario" .txt)
   verdict=$(tail -n 1 "$out/logs/$name.log" | grep -E "^(PASS|FAIL) $name" | cut -c1-4)
-  if [ -f "$out/data/$name.dat" ]; then
+  depth=$(sed -n 's/^  note: model search range V = \([0-9]*\) from the RTL build$/\1/p' "$out/logs/$name.log")
+  if [ -f "$out/data/$name.dat" ] && [ "$depth" = "$V" ]; then
     passed=$((passed + 1))
     echo "$name: coverage written, scenario ${verdict:-gave no verdict}" >> "$out/runs.txt"
+  elif [ -f "$out/data/$name.dat" ]; then
+    failed=$((failed + 1))
+    echo "$name: coverage written, but the build reported V = ${depth:-nothing} instead of $V" >> "$out/runs.txt"
   else
     failed=$((failed + 1))
     echo "$name: no coverage data, scenario ${verdict:-gave no verdict}" >> "$out/runs.txt"
@@ -79,7 +93,7 @@ if ls "$out"/data/*.dat > /dev/null 2>&1 &&
    verilator_coverage --write "$out/merged.dat" "$out"/data/*.dat > "$out/merge.log" 2>&1 &&
    verilator_coverage --write-info "$out/merged.info" "$out/merged.dat" >> "$out/merge.log" 2>&1 &&
    python3 "$here/coverage_table.py" "$out/merged.info" "$root" "$record" --runs "$out/runs.txt" \
-     --reasons "$here/reasons.tsv"; then
+     --reasons "$here/reasons.tsv" --parameters "V = $V, M = $M"; then
   passed=$((passed + 1))
 else
   failed=$((failed + 1))

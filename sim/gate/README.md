@@ -15,11 +15,11 @@ build/gate.
 |---|---|---|
 | `make -C sim/gate cells` | seconds | every cell test against its reference |
 | `make -C sim/gate probe` | seconds | a small design against its own netlist, with and without wide muxes |
-| `make -C sim/gate fourstate` | under 1 min | no watched signal unknown in the window, and every domain reset released |
-| `make -C sim/gate smoke` | 3 min synthesis, about 14 min compile and simulation | four register responses, LED 0, known outputs and a clean FIFO protocol on the netlist |
+| `make -C sim/gate fourstate` | under 1 min | no watched signal unknown in the window or, for the named core signals, from the core reset release, and every domain reset released |
+| `make -C sim/gate smoke` | about 15 min with synthesis | four register responses, LED 0, known outputs and a clean FIFO protocol on the netlist |
 | `make -C sim/gate smoke-rtl` | under 1 min | the same test on the RTL |
 | `make -C sim/gate coverage` | about 5 min on 3 cores | 90% of the RTL's line coverage points, written to runs/coverage.md |
-| `make -C sim/gate selftest` | about 2 min | every check above fails on its broken input |
+| `make -C sim/gate selftest` | about 3 min | every check above fails on its broken input |
 
 ## Board models
 
@@ -55,7 +55,21 @@ cell or primitive model, and keeps:
 - every signal under me_top, me_estimator and the units whose name
   contains a control word (valid, ready, enable, en, we, ce, rst, req,
   ack, full, empty, busy, state and others in the script) and no data word
-  (data, address, word, count, pointer and others), at most 8 bits wide.
+  (data, address, word, count, pointer and others), at most 8 bits wide,
+- the register bus's memory tag (u_regbus.mem_tag) and me_core's window
+  command valid (u_core.window_cmd_valid), which are watched from the
+  release of the core reset instead of from the window.
+
+The read row selects of me_sram_2p (read_row_late and read_row_out) are
+left out as data. Like read_row_held, which the data word in its name
+already leaves out, they have no reset, stay unknown until the first read
+and steer only read data.
+
+Each name given for the core reset release or left out as data must be
+found in the design, or the run fails. The memory tag is also made
+unknown again 1 ps after time 0, because an initial value in the RTL
+would otherwise hide a missing reset. The report has one line
+`known ... from the core reset release at T ns` for each of the two.
 
 The window opens when the PLL is locked and the four domain resets are
 released (about 277 us, set by the USB clock monitor) and lasts 200 us.
@@ -124,12 +138,16 @@ not compared there.
 
 coverage/run_coverage.sh builds the sources and Verilator flags of
 sim/tb with `--coverage-line` and its own main, coverage_main.cpp, which
-writes the coverage data after each run. It runs every scenario of
-tests/cases except the full-size one, merges the data with
-verilator_coverage and writes runs/coverage.md. The count is of
-Verilator's line coverage points, about one per statement block, and a
-point counts as covered if any run reaches it, whatever that run's own
-verdict.
+writes the coverage data after each run. The build takes V and M from the
+defaults of rtl/top/me_top.v, which are the product, and the scenarios are
+the CI set that sim/tb/Makefile names in CI_CASES (read through
+coverage/ci_set.mk). A run whose log does not report the same V from the
+RTL build fails. The V = 7 subset of sim/tb is not part of the count.
+The data of all runs are merged with verilator_coverage
+and written to runs/coverage.md, which keeps its section `Earlier runs`
+from one run to the next. The count is of Verilator's line coverage
+points, about one per statement block, and a point counts as covered if
+any run reaches it, whatever that run's own verdict.
 
 ## Self-test
 
@@ -139,6 +157,7 @@ verdict.
 | probe netlists | LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4, PFUMX, L6MUX21 faults | mismatch against the RTL |
 | celltypes.py | the probe netlist with one LUT4 renamed LUT5 | no model for LUT5 |
 | four-state run | a copy of me_host.v without the reset of stream_enable | stream_enable reported unknown |
+| four-state run | a copy of me_regbus.v with an initial value for mem_tag and no reset | mem_tag reported unknown from the core reset release |
 | smoke test | a copy of me_host.v with ID 0x4D450002, on the RTL | FAIL read ID |
 | coverage table | a constructed 50% data file, and an empty one | below target, no RTL line |
 
