@@ -878,7 +878,10 @@ follows the row of the last read, so rdata holds while ren is low as in the
 ASIC view. The output latch of the block is the read register, so the read
 latency stays one cycle. Note that its clock-to-output is 4.26 ns at grade
 8 in the routed stand-in, which leaves about 3 ns for logic after rdata at
-133 MHz.
+133 MHz. With OUTREG = 1 the cell sets REGMODE OUTREG on every block and
+delays the row select of the output mux by one cycle, and the ASIC view adds
+a register stage on rdata, so both views give the word two cycles after ren
+and hold it while ren is low.
 
 .. list-table:: Shapes of the design
    :header-rows: 1
@@ -906,6 +909,212 @@ me_mult maps to one MULT18X18D with signed operands and the output register
 on CLK0 and CE0, so p changes one cycle after a, b and ce, as in the ASIC
 view. The unused clock, enable and reset pins of the multiplier are left
 open, because nextpnr cannot route a constant to them.
+
+clk_sdram design rules
+----------------------
+
+clk_sdram has the least margin on the die. The paths that missed it on
+release 1.0 and the trials after it fall into three groups:
+
+- a synchronized reset or control term entering a deep decision cone, such
+  as the video reset through the field writer's take into the capture
+  skid's read enable (eleven LUT levels, 6.12 ns of routing on seed 4)
+- logic or a long route after a block RAM read port without its output
+  register, whose 4.26 ns clock-to-output leaves 3.2 ns of the 7.5 ns
+  period (the vector ring's read buffer into the readout skid, the vector
+  FIFO into its skid)
+- counters and selects whose next value passes a tag mux, an adder and a
+  priority chain in one cycle (the refill's lines-written and line-done
+  counters, the request row, the sequencer's counter tests)
+
+We therefore keep three rules for the logic on clk_sdram.
+
+1. Every block RAM read port on clk_sdram uses its output register
+   (me_sram_2p with OUTREG = 1). A FIFO that must present its next word at
+   once keeps it in a look-ahead buffer in the fabric, so that empty, tag
+   and take decisions start at a flop.
+2. A synchronized reset or control term that feeds a decision cone reaches
+   its consumer through a held copy. The copy is a flop fed by the OR of
+   the synchronizer's two stages (me_sync_held), so it rises on the same
+   edge as the synchronizer output and falls one edge after it. No port
+   then accepts a transfer in the cycle after its logic went into reset. A
+   copy that only registers the synchronizer output asserts one cycle late
+   and must not be used.
+3. A decision path (grant, take, freeze, skid read enable, lines-written
+   count, in-flight count) is at most about four LUT levels in synthesis,
+   as tools/lut_levels.py counts them.
+
+Block RAM read ports
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Read latency (clk_sdram)
+     - Fabric side
+   * - u_capture_fifo read side
+     - 2, then 1 in the look-ahead buffer
+     - me_async_fifo with OUTREG = 1, then u_capture_skid
+   * - u_vector_fifo read side
+     - 2, then 1 in the look-ahead buffer
+     - me_async_fifo with OUTREG = 1, then u_vector_skid
+   * - u_writer.u_line_buffer
+     - 2
+     - the output register replaces the write data register
+   * - u_ring.u_write_buffer
+     - 2
+     - the output register replaces the buffer word register, and the
+       column 0 and 511 patch follows it
+   * - u_ring.u_read_buffer
+     - 2
+     - the reader waits one cycle in ``R_ALIGN`` before it takes the word
+
+The readout FIFO is written on clk_sdram and read on clk_usb, and the line
+RAMs are read on clk_core, so no other block RAM read port runs on
+clk_sdram.
+
+The look-ahead buffer of me_async_fifo holds four words. A word fetched in
+cycle t leaves the RAM output register in cycle t + 2 and is shown from
+the buffer in cycle t + 3. Credits count the words in flight and held,
+and four credits keep one word per cycle, which the capture side needs
+while the field writer streams a line. The fetch decision reads two flops
+that tell whether one or two words were readable in the cycle before,
+and discounts the fetch of that cycle. Because the write pointer only
+grows outside reset, this late view can delay a fetch but never fetch a
+word that is not there.
+
+Held copies
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Synchronizer
+     - Copies and consumers
+   * - video_in_reset
+     - u_video_rst_sdram
+     - field writer, capture skid flush
+   * - usb_in_reset
+     - u_usb_rst_sdram
+     - vector ring, readout skid flush
+   * - ring_freeze
+     - u_freeze_sdram
+     - field writer
+
+Each consumer has its own copy flop, so that the placer can put it next
+to that consumer. Synthesis merges flops with equal inputs, so the second
+copy takes meta and the first copy instead of the two stages. It rises on
+the same edge and releases one cycle after the first copy. The skids take
+the second copy, and no word can reach them in that cycle after a reset,
+because the FIFO and the vector ring need at least two cycles to offer
+one. me_sync_held keeps the stage names meta and stable, so the reset
+state and ring freeze rows of flow/crossings.tsv match it unchanged.
+
+The FIFOs apply the same rule at their own ports. The empty flag follows
+the read side's view of the write reset in the cycle it arrives, and the
+full flag follows the write side's view of the read reset. The full flag
+is also decided on flops. The fill is taken against the read pointer of
+one cycle before and the write of the last cycle is discounted, so the
+FIFO still fills to its depth.
+
+The window command valid of u_window_cmd_cross gets no copy. It is a
+one-cycle pulse of the handshake, and a held copy would give it twice.
+
+Decision paths
+~~~~~~~~~~~~~~
+
+These changes bring the decision paths toward rule 3:
+
+- the sequencer's counter tests (``wait_zero``, ``act_zero``,
+  ``ras_zero``, ``turn_zero``) are flops loaded with each count
+- the count tests of each client's request are registered, so the burst
+  load is a mux on the registered choice
+- the refill registers the slot mask of a pending command, advances a
+  slot on a grant or line end of its own tag bit, registers the request
+  row per slot, splits the eligibility compares from ``eligible`` and
+  registers its restart conditions one cycle ahead (``restart_ready``)
+- the event queue keeps its full and non-empty flags in flops
+- the ring reader registers its packet test (``read_waiting``)
+- the skids show their head word and its valid flag from flops
+
+We counted the levels with tools/lut_levels.py on the netlist of
+flow/synth.sh and on the out-of-context netlist of me_fieldmem (the FPGA
+view, as in runs/ooc-fieldmem.md), each from a copy of the working tree of
+22 December before commit, against the same runs on a copy taken before
+the change, whose clk_sdram files are those of commit e25e354.
+
+.. list-table:: clk_sdram cones above four levels, count and deepest
+   :header-rows: 1
+
+   * - Unit
+     - Whole design, e25e354
+     - Whole design, after
+     - me_fieldmem alone, e25e354
+     - me_fieldmem alone, after
+   * - me_field_writer
+     - 52, 8
+     - 75, 8
+     - 42, 5
+     - 2, 5
+   * - me_sdram_ctrl
+     - 64, 7
+     - 53, 7
+     - 62, 6
+     - 0
+   * - me_window_refill
+     - 142, 8
+     - 17, 6
+     - 142, 6
+     - 12, 5
+   * - me_vector_ring
+     - 14, 6
+     - 3, 6
+     - 10, 5
+     - 1, 5
+   * - me_fieldmem event queue
+     - 4, 7
+     - 1, 5
+     - 2, 5
+     - 0
+   * - me_async_fifo (capture, vector, readout)
+     - 73, 7
+     - 5, 7
+     - not in the unit
+     - not in the unit
+   * - me_skid_write
+     - 3, 6
+     - 0
+     - not in the unit
+     - not in the unit
+   * - total
+     - 352, 8
+     - 154, 8
+     - 258, 6
+     - 15, 5
+
+Rule 3 is not met yet. Alone, the field memory keeps 15 cones of five
+levels. In the whole design abc maps the same RTL deeper, and the counts
+move by about 50 between synthesis runs of small changes elsewhere. The
+cones that stay are:
+
+- the field writer's take and its actions (``state``, ``req``, ``words``,
+  ``line``, the line buffer write), five to eight levels from the kind
+  flags of the word register. The writer decides on a word and acts on it
+  in one cycle, and its state register collects the actions as a
+  priority chain. Splitting the take from the actions costs a pipeline
+  stage in the writer and was not done.
+- the sequencer's command registers (``cmd0``, ``a0``, ``ba0``,
+  ``state``), five to seven levels from ``state``. Every command state
+  loads them under its own counter flags, and a one-hot state would
+  flatten that chain.
+- the refill's ``lowest`` and range terms, five to six levels of Gray
+  decode and compare into registered terms that the choice reads one
+  cycle later
+- the look-ahead buffer's held count through the skid's read enable, the
+  ring writer's ``lose`` and the ring reader's send flags, and the
+  readout FIFO's write pointer, five to seven levels
 
 Flow
 ----

@@ -262,9 +262,12 @@ and the core bench (sim/core, me_core against a field memory emulator).
      - ME_KNOB_NO_DONE_WAIT fails
    * - 6
      - me_window_refill keeps a command ``pending`` and applies it only
-       with no request or burst in flight and no report pending. It
-       restarts ``count`` at 0 and ``next_line`` at -V-1, and sets
-       ``enabled`` after ``done_taken``.
+       with no request or burst in flight and no report pending. The
+       conditions are registered one cycle ahead (``restart_ready``), so
+       the command is applied one cycle after they hold, and a command
+       that arrives in that cycle defers it. It restarts ``count`` at 0
+       and ``next_line`` at -V-1, and sets ``enabled`` after
+       ``done_taken``.
      - window bench restart hold, lines written step and event order
        checks, field memory bench window test
      - ME_KNOB_NO_WRITTEN_HOLD fails on the restart hold
@@ -347,12 +350,19 @@ and the core bench (sim/core, me_core against a field memory emulator).
        up on ``window_lost``. ``event_taken`` drops events while
        ``sdram_in_reset`` is seen, and the parity of a dropped start is
        still kept.
-     - core bench sdram-loss, sdram-stall and sdram-idle; top level
-       tb_ordering_sdram_reset_mid_field.txt, tb_reset_sdram_midtraffic,
-       tb_sdram_reset_field_start and tb_sdram_reset_mid_packet. A queued
-       field on ring slot 0 and an event inside the reset window are not
-       reached by any test.
-     - none
+     - core bench sdram-loss, sdram-stall and sdram-idle. Core bench
+       sdram-queued and m34-sdram-queued (the start of ring slot 0 waits
+       in the queue at the reset, and every row of that field must be out
+       before the next field start) and sdram-event and m34-sdram-event
+       (a start of ring slot 0 arrives in the fourth cycle of the reset,
+       and the ring restarts at slot 0). Both assert that their case was
+       reached. Top level tb_ordering_sdram_reset_mid_field.txt,
+       tb_reset_sdram_midtraffic, tb_sdram_reset_field_start and
+       tb_sdram_reset_mid_packet.
+     - ME_KNOB_NO_QUEUE_LOST fails sdram-queued, whose lost field waits
+       for the lines of the next field. ME_KNOB_NO_RESET_EVENT_DROP fails
+       sdram-event, where the field two after the reset is matched with
+       ring slot 0 as both references.
    * - 18
      - me_field_writer drops every word but a field start while no field
        is open, and ``recent0`` resets to 7, so slot 0 comes first.
@@ -361,7 +371,10 @@ and the core bench (sim/core, me_core against a field memory emulator).
      - none
    * - 19
      - ``video_reset_seen`` in me_field_writer closes the field with a
-       break at ``committed_lines`` and an invalid end.
+       break at ``committed_lines`` and an invalid end. The writer and the
+       capture skid see the video reset through held copies that rise on
+       the edge of the synchronizer output, so no capture word is taken in
+       the cycle after it.
      - field memory bench video, core bench video-loss
      - none
    * - 20
@@ -376,7 +389,11 @@ and the core bench (sim/core, me_core against a field memory emulator).
      - none
    * - 22
      - ``slot_end`` in me_vector_ring moves on ``wr_done``, and the
-       reader reads only below ``read_end``.
+       reader reads only below ``read_end``. The reader's test
+       (``read_waiting``) is registered, two cycles behind ``slot_end``,
+       and ``R_HOLD`` lasts two cycles so that it has settled after every
+       move. From ``wr_done`` the writer needs at least four cycles to
+       open the next slot, so the late test never skips a stored row.
      - field memory bench publish, ring check in every test
      - none
    * - 23
@@ -399,6 +416,12 @@ and the core bench (sim/core, me_core against a field memory emulator).
        tb_ordering_vector_cut_packet.txt
      - none
 
+The capture and vector FIFOs give a word three clk_sdram cycles after
+its fetch (the block RAM, its output register and the look-ahead buffer),
+and the ring's read buffer two. No rule depends on these latencies,
+because the field writer and the ring writer act on the content of a
+word and not on its arrival time, and the reader acts on ``read_end``.
+
 The reading and the tests give these findings:
 
 - Rule 1: after a restart lines written stepped from 0 to 16 - V in
@@ -419,7 +442,13 @@ The reading and the tests give these findings:
   Without the event drop and the pointer clear, the first field after the
   reset could take a slot that a pointer from before the reset still
   named, and the field after it was matched with one field as both
-  references. Both are fixed, and no test reaches either case.
+  references. Both are fixed. The core bench scenarios sdram-queued and
+  sdram-event reach each case at both window depths, and ``make -C
+  sim/core knobs`` builds their knobs at M = 32. The model has no input
+  for a dropped start, so the bench gives it the first field after the
+  reset with its parity test skipped. For a field of the other parity
+  this is the outcome of the kept parity. Only a dropped field start is
+  tested, not a break, end or done report inside the reset window.
 
 What the models leave out
 -------------------------

@@ -101,11 +101,35 @@ cycle after that, so bursts follow each other with no other gap.
 
 A read burst therefore holds the bus N+5 cycles and a write burst N+6.
 The commands leave me_fieldmem from registers, three cycles after the
-sequencer decides them. The two stages in between give the clients a
-registered block RAM read and a registered data word, so write data go
-out with their WRITE in the same cycle. Read data come back on sd_dq_in
-READ_LATENCY cycles after the READ leaves, and a tag pipeline of the
-same length tells each returned word's client, column and last flag.
+sequencer decides them. The two stages in between cover the client's
+block RAM read with its output register. The client's buffer is read
+with fetch_en and fetch_col while the WRITE is in stage 0, the word
+leaves the RAM output register while the WRITE is in stage 2, and the pin
+register takes both, so write data go out with their WRITE in the same
+cycle. The output register takes the place of the data register that the
+clients kept after a read without it, so the fetch stays in stage 0 and
+the burst timing on the pins is unchanged. Read data come back on
+sd_dq_in READ_LATENCY cycles after the READ leaves, and a tag pipeline of
+the same length tells each returned word's client, column and last flag.
+
+.. list-table:: Write data of a WRITE decided in cycle d
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Write data
+   * - d+1
+     - 0 (cmd0)
+     - fetch_en and fetch_col at the client's buffer
+   * - d+2
+     - 1
+     - word in the block RAM latch
+   * - d+3
+     - 2
+     - word at the RAM output register, patched by the vector ring for columns 0 and 511
+   * - d+4
+     - pins
+     - WRITE and sd_dq_out in the pin registers
 
 The vector ring bursts end with column 511, which holds the word count,
 so their last command jumps to that column. A host access is a burst of
@@ -198,13 +222,18 @@ clk_sdram cycles.
   is estimated the refill moves at most 24 lines per block row, because
   the lowest-needed counters hold it back, so the writer waits at most
   24 x 485 + 8 x 486 + 62 x 12 = 16,272 cycles (122 us). At a field
-  change the refill may bring in up to 3 x M = 96 lines in a row, and the
-  wait grows to about 96 x 485 + 12 x 486 + 90 x 12 = 53,500 cycles
-  (401 us). The core cannot start row 0 of the new field until that
+  change the refill may bring in up to 3 x M + V + 1 = 111 lines in a
+  row. That is M = 34 lines of each reference slot, and 43 of the current
+  slot (lines -9 to 33) when the core is behind and the current field's
+  lines are already committed, because the current field's lowest needed
+  line at row 0 is line 0, not line -V-1. Counting the capture lines and
+  refreshes that fall inside the wait, it grows to about
+  111 x 485 + 16 x 486 + 124 x 12 = 63,100 cycles (473 us). The core
+  cannot start row 0 of the new field until that
   refill has brought row 0's lines, so it sends almost nothing during
   that time.
 - The vector reader and host access take what is left. Their wait is
-  bounded by the same 401 us at a field change and is usually one burst.
+  bounded by the same 473 us at a field change and is usually one burst.
 
 FIFO depths
 -----------
@@ -244,6 +273,14 @@ RAM. The writer stores a packet only once its last word is in, and the
 reader fetches a whole packet before it sends the length entry, so no
 burst ever waits on a FIFO.
 
+The capture and vector FIFOs read their block RAM through its output
+register into a four-word look-ahead buffer, so a word reaches the reader
+three clk_sdram cycles after its fetch, and the buffer and the skid behind
+it hold six more words than the depths above. The ring reader takes four
+clk_sdram cycles per word (fetch, the output register, the load of the
+send word and its write into the readout FIFO), 33.3 M words/s against
+the 15 M words/s that the USB FIFO drains.
+
 Bandwidth
 ---------
 
@@ -269,10 +306,10 @@ clk_sdram cycles) while active lines arrive.
      - 11,640
      - 36.8%
    * - Edge copies of the refill
-     - 5.8
-     - 0.7 lines on average
-     - 343
-     - 1.1%
+     - 6.4
+     - 0.79 lines on average
+     - 385
+     - 1.2%
    * - Vector words, written and read back
      - 7.8
      - 1 packet each way
@@ -291,7 +328,7 @@ clk_sdram cycles) while active lines arrive.
    * - Total
      - 274
      -
-     - 17,110
+     - 17,152
      - 54%
 
 Row bursts move 480 words in 485 or 486 cycles, 99% of the peak rate,
@@ -364,8 +401,8 @@ The unit testbench drives me_fieldmem alone with a behavioural SDRAM
 that checks the power-up sequence, every timing parameter above, the
 refresh interval, the bus turnaround and DQM, and returns read data
 READ_LATENCY cycles after the READ. It runs with
-`make -C sim/fieldmem test` (Icarus), with the wider window of the later
-change (V = 8, M = 34) through `test-m34`, and under Verilator through
+`make -C sim/fieldmem test` (Icarus) at V = 7 and M = 32, with the
+image's window (V = 8, M = 34) through `test-m34`, and under Verilator through
 `test-verilator`.
 
 .. list-table::

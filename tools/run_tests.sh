@@ -36,12 +36,14 @@ stage caphost     make -C sim/caphost test
 stage trace       make -C sim/trace test
 stage trace-self  make -C sim/trace selftest
 stage fieldmem    make -C sim/fieldmem test
+stage lib         make -C sim/lib test
+stage lib-self    make -C sim/lib selftest
 stage window      make -C sim/window test
 stage window-self make -C sim/window selftest
 stage core        make -C sim/core test
 stage tb          tools/expect_misses.sh tb make -C sim/tb test
 stage tb-self     make -C sim/tb selftest
-stage tb-wide     make -C sim/tb wide
+stage tb-v7       make -C sim/tb v7
 stage gate        make -C sim/gate cells probe fourstate
 stage gate-self   make -C sim/gate selftest
 stage synth-pack  bash -c 'flow/synth.sh build/ci-synth && flow/pack.sh build/ci-synth'

@@ -35,7 +35,7 @@ module me_field_writer (
   input  wire         write_done,
   input  wire         fetch_en,
   input  wire [8:0]   fetch_col,
-  output reg  [31:0]  wdata,
+  output wire [31:0]  wdata,
 
   // TRACE TAP SOURCES, registers only
   output wire [2:0]   trace_state,
@@ -181,7 +181,9 @@ module me_field_writer (
   reg [31:0] buffer_wdata;
   wire [31:0] buffer_rdata;
 
-  me_sram_2p #(.WORDS(512), .BITS(32), .ADDR(9)) u_line_buffer (
+  // The output register stands in for the client's write data register, so
+  // the words still reach the controller two cycles after the fetch.
+  me_sram_2p #(.WORDS(512), .BITS(32), .ADDR(9), .OUTREG(1)) u_line_buffer (
     .wclk (clk),
     .wen  (buffer_wen),
     .waddr(buffer_waddr),
@@ -192,8 +194,7 @@ module me_field_writer (
     .rdata(buffer_rdata)
   );
 
-  always @(posedge clk)
-    wdata <= buffer_rdata;
+  assign wdata = buffer_rdata;
 
   // ROW OF THE LINE
   function [11:0] field_row;

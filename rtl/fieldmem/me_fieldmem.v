@@ -199,13 +199,15 @@ module me_fieldmem #(
   reg  [2:0]  event_head;
   reg  [2:0]  event_tail;
   reg  [3:0]  event_count;
+  reg         event_full;              // event_count == 8
+  reg         event_any;               // event_count != 0
 
-  wire event_full  = event_count[3];
   wire done_taken  = done_push && !event_full;
   wire writer_taken = writer_push && !done_push && !event_full;
-  wire event_pop   = event_valid && event_ready;
+  wire event_pop   = event_any && event_ready;
+  wire [3:0] event_next = event_count + (done_taken || writer_taken) - event_pop;
 
-  assign event_valid = event_count != 4'd0;
+  assign event_valid = event_any;
   assign event_word  = event_queue[event_head];
 
   always @(posedge clk_sdram or negedge rst_sdram_n)
@@ -213,12 +215,16 @@ module me_fieldmem #(
       event_head  <= 3'd0;
       event_tail  <= 3'd0;
       event_count <= 4'd0;
+      event_full  <= 1'b0;
+      event_any   <= 1'b0;
     end else begin
       if (done_taken || writer_taken)
         event_tail <= event_tail + 1'b1;
       if (event_pop)
         event_head <= event_head + 1'b1;
-      event_count <= event_count + (done_taken || writer_taken) - event_pop;
+      event_count <= event_next;
+      event_full  <= event_next[3];
+      event_any   <= event_next != 4'd0;
     end
 
   wire done_tag;

@@ -101,6 +101,12 @@ module me_sdram_ctrl #(
   reg [4:0]  act_count;      // cycles until the next ACTIVE or REFRESH
   reg [3:0]  ras_count;      // cycles until PRECHARGE
   reg [3:0]  turn_count;     // cycles until a WRITE after a READ
+  // The zero tests of the counters are flops, loaded with each count, so
+  // the command decisions start from single bits.
+  reg        wait_zero;
+  reg        act_zero;
+  reg        ras_zero;
+  reg        turn_zero;
   reg [11:0] refresh_timer;
   reg        refresh_due;
 
@@ -132,7 +138,27 @@ module me_sdram_ctrl #(
   assign fetch_col = a0[8:0];
 
   // ARBITER AND DESCRIPTOR MUX
-  wire [CLIENTS-1:0] first_request = req & ~(req - 1'b1);
+  // The choice is registered in S_IDLE, and S_LOAD takes the descriptor
+  // through a mux on it. The count tests are registered per client.
+  reg  [CLIENTS-1:0] first_request;
+  reg  [CLIENTS-1:0] count_one;      // req_count == 1, one cycle late
+  reg  [CLIENTS-1:0] count_two;      // req_count == 2, one cycle late
+  integer            c;
+
+  always @(*) begin
+    first_request = {CLIENTS{1'b0}};
+    for (c = CLIENTS - 1; c >= 0; c = c - 1)
+      if (req[c])
+        first_request = {{(CLIENTS-1){1'b0}}, 1'b1} << c;
+  end
+
+  // A client sets req_count with req, and S_LOAD comes at least one cycle
+  // after S_IDLE saw the request, so the late compares have settled there.
+  always @(posedge clk)
+    for (c = 0; c < CLIENTS; c = c + 1) begin
+      count_one[c] <= req_count[10*c +: 10] == 10'd1;
+      count_two[c] <= req_count[10*c +: 10] == 10'd2;
+    end
 
   reg               pick_write;
   reg [1:0]         pick_bank;
@@ -141,8 +167,6 @@ module me_sdram_ctrl #(
   reg [9:0]         pick_count;
   reg               pick_tail;
   reg [1:0]         pick_tag;
-  reg               pick_single;    // pick_count == 1
-  reg               pick_double;    // pick_count == 2
   integer           i;
 
   always @(*) begin
@@ -153,8 +177,6 @@ module me_sdram_ctrl #(
     pick_count = 10'd0;
     pick_tail  = 1'b0;
     pick_tag   = 2'd0;
-    pick_single = 1'b0;
-    pick_double = 1'b0;
     for (i = 0; i < CLIENTS; i = i + 1)
       if (choice[i]) begin
         pick_write = pick_write | req_write[i];
@@ -164,8 +186,6 @@ module me_sdram_ctrl #(
         pick_count = pick_count | req_count[10*i +: 10];
         pick_tail  = pick_tail  | req_tail[i];
         pick_tag   = pick_tag   | req_tag[2*i +: 2];
-        pick_single = pick_single | (req_count[10*i +: 10] == 10'd1);
-        pick_double = pick_double | (req_count[10*i +: 10] == 10'd2);
       end
   end
 
@@ -180,7 +200,7 @@ module me_sdram_ctrl #(
     powered_up = 1'b0;
 
   always @(posedge clk)
-    if (state == S_INIT_MODE && wait_count == 0)
+    if (state == S_INIT_MODE && wait_zero)
       powered_up <= 1'b1;
 
   // SEQUENCER
@@ -193,6 +213,10 @@ module me_sdram_ctrl #(
       act_count         <= 5'd0;
       ras_count         <= 4'd0;
       turn_count        <= 4'd0;
+      wait_zero         <= 1'b1;
+      act_zero          <= 1'b1;
+      ras_zero          <= 1'b1;
+      turn_zero         <= 1'b1;
       refresh_timer     <= 12'd0;
       refresh_due       <= 1'b0;
       refresh_late      <= 1'b0;
@@ -223,10 +247,22 @@ module me_sdram_ctrl #(
       client0    <= {CLIENTS{1'b0}};
       final0     <= 1'b0;
 
-      if (wait_count != 0) wait_count <= wait_count - 1'b1;
-      if (act_count != 0)  act_count  <= act_count - 1'b1;
-      if (ras_count != 0)  ras_count  <= ras_count - 1'b1;
-      if (turn_count != 0) turn_count <= turn_count - 1'b1;
+      if (!wait_zero) begin
+        wait_count <= wait_count - 1'b1;
+        wait_zero  <= wait_count == 5'd1;
+      end
+      if (!act_zero) begin
+        act_count <= act_count - 1'b1;
+        act_zero  <= act_count == 5'd1;
+      end
+      if (!ras_zero) begin
+        ras_count <= ras_count - 1'b1;
+        ras_zero  <= ras_count == 4'd1;
+      end
+      if (!turn_zero) begin
+        turn_count <= turn_count - 1'b1;
+        turn_zero  <= turn_count == 4'd1;
+      end
 
       // refresh timer, counted from the last REFRESH
       refresh_late <= 1'b0;
@@ -249,13 +285,15 @@ module me_sdram_ctrl #(
           cmd0       <= C_PRECHARGE;
           a0         <= 12'h400;
           wait_count <= T_RP - 1;
+          wait_zero  <= (T_RP - 1) == 0;
           state      <= S_INIT_REF;
         end
 
         S_INIT_REF:
-          if (wait_count == 0) begin
+          if (wait_zero) begin
             cmd0          <= C_REFRESH;
             wait_count    <= T_RFC - 1;
+            wait_zero     <= (T_RFC - 1) == 0;
             refresh_timer <= 12'd0;
             init_second   <= 1'b1;
             if (init_second)
@@ -263,11 +301,12 @@ module me_sdram_ctrl #(
           end
 
         S_INIT_MODE:
-          if (wait_count == 0) begin
+          if (wait_zero) begin
             cmd0       <= C_MODE;
             a0         <= MODE_WORD;
             ba0        <= 2'd0;
             wait_count <= T_MRD - 1;
+            wait_zero  <= (T_MRD - 1) == 0;
             state      <= S_IDLE;
             ready      <= 1'b1;
           end
@@ -282,9 +321,10 @@ module me_sdram_ctrl #(
           end
 
         S_REFRESH:
-          if (wait_count == 0 && act_count == 0) begin
+          if (wait_zero && act_zero) begin
             cmd0          <= C_REFRESH;
             wait_count    <= T_RFC - 1;
+            wait_zero     <= (T_RFC - 1) == 0;
             refresh_timer <= 12'd0;
             refresh_due   <= 1'b0;
             state         <= S_IDLE;
@@ -296,10 +336,10 @@ module me_sdram_ctrl #(
           burst_write       <= pick_write;
           burst_bank        <= pick_bank;
           burst_row         <= pick_row;
-          burst_col         <= (pick_tail && pick_single) ? 9'd511 : pick_col;
+          burst_col         <= (pick_tail && (choice & count_one) != 0) ? 9'd511 : pick_col;
           burst_left        <= pick_count;
-          burst_final       <= pick_single;
-          burst_penultimate <= pick_double;
+          burst_final       <= (choice & count_one) != 0;
+          burst_penultimate <= (choice & count_two) != 0;
           burst_tail        <= pick_tail;
           burst_tag         <= pick_tag;
           state             <= S_ACTIVATE;
@@ -307,18 +347,21 @@ module me_sdram_ctrl #(
 
         // ROW BURST
         S_ACTIVATE:
-          if (wait_count == 0 && act_count == 0) begin
+          if (wait_zero && act_zero) begin
             cmd0       <= C_ACTIVE;
             ba0        <= burst_bank;
             a0         <= burst_row;
             wait_count <= T_RCD - 1;
+            wait_zero  <= (T_RCD - 1) == 0;
             ras_count  <= T_RAS - 1;
+            ras_zero   <= (T_RAS - 1) == 0;
             act_count  <= T_ACT_ACT - 1;
+            act_zero   <= (T_ACT_ACT - 1) == 0;
             state      <= S_COLUMN;
           end
 
         S_COLUMN:
-          if (wait_count == 0 && (!burst_write || turn_count == 0)) begin
+          if (wait_zero && (!burst_write || turn_zero)) begin
             cmd0              <= burst_write ? C_WRITE : C_READ;
             ba0               <= burst_bank;
             a0                <= {3'b000, burst_col};
@@ -329,20 +372,24 @@ module me_sdram_ctrl #(
             burst_left        <= burst_left - 1'b1;
             burst_final       <= burst_penultimate;
             burst_penultimate <= (burst_left == 10'd3);
-            if (!burst_write)
+            if (!burst_write) begin
               turn_count <= CAS_LATENCY + 1;
+              turn_zero  <= 1'b0;
+            end
             if (burst_final) begin
               wait_count <= burst_write ? T_WR - 1 : 0;
+              wait_zero  <= !burst_write || T_WR == 1;
               write_done <= burst_write ? burst_client : {CLIENTS{1'b0}};
               state      <= S_PRECHARGE;
             end
           end
 
         S_PRECHARGE:
-          if (wait_count == 0 && ras_count == 0) begin
+          if (wait_zero && ras_zero) begin
             cmd0       <= C_PRECHARGE;
             a0         <= 12'h400;
             wait_count <= T_RP - 1;
+            wait_zero  <= (T_RP - 1) == 0;
             state      <= S_IDLE;
           end
 

@@ -129,7 +129,7 @@ module me_vector_ring #(
 
   wire [31:0] buffer_rdata;
 
-  me_sram_2p #(.WORDS(512), .BITS(32), .ADDR(9)) u_write_buffer (
+  me_sram_2p #(.WORDS(512), .BITS(32), .ADDR(9), .OUTREG(1)) u_write_buffer (
     .wclk (clk),
     .wen  (buffer_wen),
     .waddr(buffer_waddr),
@@ -141,22 +141,20 @@ module me_vector_ring #(
   );
 
   // write data, column 0 with the LOST field, column 511 with the count
-  // The RAM output goes straight into a register because the block RAM
-  // clock-to-out leaves no time for logic at 178 MHz.
+  // The column tests follow the word through the RAM and its output
+  // register, so the patch mux sits behind a register.
   reg        fetch_first, word_first;
   reg        fetch_tail, word_tail;
-  reg [31:0] buffer_word;
 
   always @(posedge clk) begin
     fetch_first <= fetch_col == 9'd0;
     fetch_tail  <= fetch_col == 9'd511;
     word_first  <= fetch_first;
     word_tail   <= fetch_tail;
-    buffer_word <= buffer_rdata;
   end
 
   assign wdata = word_tail  ? {22'd0, burst_length} :
-                 word_first ? {header[31:8], header_lost} : buffer_word;
+                 word_first ? {header[31:8], header_lost} : buffer_rdata;
 
   integer t;
 
@@ -334,6 +332,7 @@ module me_vector_ring #(
   localparam [2:0] R_FETCH = 3'd4;
   localparam [2:0] R_HOLD  = 3'd5;
   localparam [2:0] R_SEND  = 3'd6;
+  localparam [2:0] R_ALIGN = 3'd7;
 
   reg [2:0]  rstate;
   reg        out_valid;
@@ -348,6 +347,8 @@ module me_vector_ring #(
   reg [6:0]  read_end;
   reg [6:0]  next_start;
   reg        read_behind;
+  reg        read_waiting;    // read_packet < read_end, one cycle late
+  reg        hold_second;
   reg        send_cut;
   reg        send_length;
   reg        send_last;
@@ -358,7 +359,7 @@ module me_vector_ring #(
 
   assign readout_wr_en = out_valid && !readout_full && !usb_in_reset;
 
-  me_sram_2p #(.WORDS(512), .BITS(32), .ADDR(9)) u_read_buffer (
+  me_sram_2p #(.WORDS(512), .BITS(32), .ADDR(9), .OUTREG(1)) u_read_buffer (
     .wclk (clk),
     .wen  (read_wen),
     .waddr(read_waddr),
@@ -377,6 +378,8 @@ module me_vector_ring #(
       read_end     <= 7'd0;
       next_start   <= 7'd0;
       read_behind  <= 1'b0;
+      read_waiting <= 1'b0;
+      hold_second  <= 1'b0;
       rd_req       <= 1'b0;
       rd_bank      <= 2'd0;
       rd_row       <= 12'd0;
@@ -398,12 +401,13 @@ module me_vector_ring #(
       read_end    <= slot_end[read_field[2:0]];
       next_start  <= slot_start[read_field[2:0] + 3'd1];
       read_behind <= read_field != write_field;
+      read_waiting <= read_packet < read_end;
 
       case (rstate)
         // NEXT STORED PACKET
         R_IDLE:
           if (!usb_in_reset) begin
-            if (read_packet < read_end) begin
+            if (read_waiting) begin
               rd_req  <= 1'b1;
               rd_bank <= read_packet[1:0];
               rd_row  <= ring_row(read_field[2:0], read_packet);
@@ -415,9 +419,13 @@ module me_vector_ring #(
             end
           end
 
-        // let the slot table outputs follow a move to the next slot
-        R_HOLD:
-          rstate <= R_IDLE;
+        // Two cycles let the slot table outputs and the registered packet
+        // test follow a move to the next packet or slot.
+        R_HOLD: begin
+          hold_second <= !hold_second;
+          if (hold_second)
+            rstate <= R_IDLE;
+        end
 
         R_WAIT:
           if (rd_grant) begin
@@ -457,8 +465,12 @@ module me_vector_ring #(
 
         R_FETCH: begin
           send_last <= send_index == send_words - 1'b1;
-          rstate    <= R_SEND;
+          rstate    <= R_ALIGN;
         end
+
+        // the word leaves the buffer's output register a cycle later
+        R_ALIGN:
+          rstate <= R_SEND;
 
         R_SEND:
           if (usb_in_reset) begin

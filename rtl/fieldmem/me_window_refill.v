@@ -90,9 +90,15 @@ module me_window_refill #(
   reg [1:0]  inflight;
   reg [2:0]  settle;
   reg [7:0]  applied_mask;
+  reg [7:0]  pending_mask;     // slot_mask(pending_cmd)
 
-  wire apply   = pending && !choosing && !req && inflight == 2'd0 && !holding && !done_push;
-  wire restart = apply && !window_cmd_valid;
+  // The restart conditions are registered one cycle ahead. None of them can
+  // change in the cycle after they hold, because only the restart clears
+  // pending, and choosing, req and holding need pending low or a restart
+  // to rise. Only a new command can arrive, so it is tested again, and the
+  // restart of one cycle does not arm another.
+  reg  restart_ready;
+  wire restart = restart_ready && !window_cmd_valid;
 
   function [7:0] slot_mask;
     input [63:0] cmd;
@@ -103,7 +109,7 @@ module me_window_refill #(
     end
   endfunction
 
-  assign ring_in_use = applied_mask | (pending ? slot_mask(pending_cmd) : 8'd0);
+  assign ring_in_use = applied_mask | (pending ? pending_mask : 8'd0);
 
   // PER-SLOT STATE
   reg [2:0]  ring      [0:2];
@@ -112,7 +118,6 @@ module me_window_refill #(
   reg [10:0] next_line [0:2];   // next line to request
   reg [6:0]  next_ram  [0:2];
   reg [6:0]  done_ram  [0:2];   // RAM of the line being returned
-  reg [10:0] done_line [0:2];
   reg [10:0] target    [0:2];
   reg [10:0] count     [0:2];
   reg [10:0] count_ahead [0:2]; // count + 1
@@ -126,8 +131,12 @@ module me_window_refill #(
   reg        above     [0:2];
   reg [9:0]  offset    [0:2];
   reg [9:0]  source    [0:2];   // clamp(L, 0, H-1)
+  reg [11:0] source_row [0:2];  // SDRAM row of source
+  reg [10:0] done_next [0:2];   // line after the one being returned
   reg        follow    [0:2];   // the slot waits for capture commits
   reg [9:0]  commits   [0:2];
+  reg [2:0]  in_range;          // next_line <= last_line and below limit
+  reg [2:0]  source_in;         // !follow or source < commits
   reg [2:0]  eligible;
 
   assign lines_written_gray = {gray[2], gray[1], gray[0]};
@@ -163,7 +172,10 @@ module me_window_refill #(
 
   // ELIGIBILITY
   // Every term is registered. A grant changes next_line, so the choice
-  // waits four cycles after it for the terms to settle.
+  // waits four cycles after it for the terms to settle. The compares are
+  // registered before eligible, which then settles in the last of those
+  // cycles, and source_row one cycle earlier. The later view of lowest
+  // and commits only delays a line, because both grow within a window.
   integer s;
   integer e;
 
@@ -176,8 +188,11 @@ module me_window_refill #(
         above[e]    <= 1'b0;
         offset[e]   <= 10'd0;
         source[e]   <= 10'd0;
+        source_row[e] <= 12'd0;
         follow[e]   <= 1'b0;
         commits[e]  <= 10'd0;
+        in_range[e] <= 1'b0;
+        source_in[e] <= 1'b0;
         eligible[e] <= 1'b0;
       end
     end else
@@ -189,6 +204,7 @@ module me_window_refill #(
         above[e]  <= next_line[e] >= height_edge;
         offset[e] <= next_line[e][9:0] - 10'd16;
         source[e] <= below[e] ? 10'd0 : above[e] ? height_last : offset[e];
+        source_row[e] <= field_row(ring[e], source[e]);
 
         // The current slot follows the commit count of its field, also once
         // the writer has gone on to the next field, so a broken field stops
@@ -200,14 +216,13 @@ module me_window_refill #(
 `endif
         commits[e] <= (write_slot == ring[e]) ? committed_lines : previous_lines;
 
-        eligible[e] <= enabled && filled[e] && next_line[e] <= last_line &&
-                       {1'b0, next_line[e]} < limit[e] &&
-                       (!follow[e] || source[e] < commits[e]);
+        in_range[e]  <= next_line[e] <= last_line && {1'b0, next_line[e]} < limit[e];
+        source_in[e] <= !follow[e] || source[e] < commits[e];
+        eligible[e]  <= enabled && filled[e] && in_range[e] && source_in[e];
       end
 
   // REFILL
-  reg       line_done;
-  reg [1:0] line_done_slot;
+  reg [2:0] line_done;         // one bit per slot
   reg [1:0] last_pick;
   reg [1:0] pick;
   reg       pick_any;
@@ -238,6 +253,7 @@ module me_window_refill #(
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       pending      <= 1'b0;
+      restart_ready <= 1'b0;
       pending_cmd  <= 64'd0;
       enabled      <= 1'b0;
       hold_count   <= 5'd0;
@@ -252,9 +268,9 @@ module me_window_refill #(
       inflight     <= 2'd0;
       settle       <= 3'd0;
       applied_mask <= 8'd0;
+      pending_mask <= 8'd0;
       last_pick    <= 2'd2;
-      line_done    <= 1'b0;
-      line_done_slot <= 2'd0;
+      line_done    <= 3'b000;
       choosing     <= 1'b0;
       chosen       <= 2'd0;
       req          <= 1'b0;
@@ -273,7 +289,7 @@ module me_window_refill #(
         next_line[s] <= FIRST_LINE;
         next_ram[s]  <= ram_base(s[1:0]) + FIRST_RAM;
         done_ram[s]  <= ram_base(s[1:0]) + FIRST_RAM;
-        done_line[s] <= FIRST_LINE;
+        done_next[s] <= FIRST_LINE + 11'd1;
         target[s]    <= 11'd0;
         count[s]     <= 11'd0;
         count_ahead[s] <= 11'd1;
@@ -283,14 +299,18 @@ module me_window_refill #(
         pace[s]      <= 2'd0;
       end
     end else begin
+      restart_ready <= pending && !choosing && !req && inflight == 2'd0 && !holding && !done_push &&
+                       !window_cmd_valid && !restart;
+
       if (settle != 0)
         settle <= settle - 1'b1;
 
       // command intake; a later command replaces one not yet applied
       if (window_cmd_valid) begin
-        pending     <= 1'b1;
-        pending_cmd <= window_cmd;
-        enabled     <= 1'b0;
+        pending      <= 1'b1;
+        pending_cmd  <= window_cmd;
+        pending_mask <= slot_mask(window_cmd);
+        enabled      <= 1'b0;
       end
 
       // restart every slot once no burst of the old window is left
@@ -309,9 +329,9 @@ module me_window_refill #(
         height_last  <= (pending_cmd[33:24] == 10'd0) ? 10'd0 : pending_cmd[33:24] - 1'b1;
         line_words   <= pending_cmd[44:36];
         last_line    <= {1'b0, pending_cmd[33:27] + (pending_cmd[26:24] != 3'd0), 3'b000} + V + 16;
-        if (slot_mask(pending_cmd) != 8'd0)
+        if (pending_cmd[4] || pending_cmd[12] || pending_cmd[20])
           block_rows <= pending_cmd[33:27] + (pending_cmd[26:24] != 3'd0);
-        applied_mask <= slot_mask(pending_cmd);
+        applied_mask <= pending_mask;
         for (s = 0; s < 3; s = s + 1) begin
           ring[s]      <= pending_cmd[8*s +: 3];
           current[s]   <= pending_cmd[8*s + 3];
@@ -319,7 +339,7 @@ module me_window_refill #(
           next_line[s] <= FIRST_LINE;
           next_ram[s]  <= ram_base(s[1:0]) + FIRST_RAM;
           done_ram[s]  <= ram_base(s[1:0]) + FIRST_RAM;
-          done_line[s] <= FIRST_LINE;
+          done_next[s] <= FIRST_LINE + 11'd1;
           target[s]    <= 11'd0;
           count[s]     <= 11'd0;
           count_ahead[s] <= 11'd1;
@@ -353,33 +373,39 @@ module me_window_refill #(
       if (choosing) begin
         req       <= 1'b1;
         req_bank  <= source[chosen][1:0];
-        req_row   <= field_row(ring[chosen], source[chosen]);
+        req_row   <= source_row[chosen];
         req_count <= {1'b0, line_words};
         req_tag   <= chosen;
         last_pick <= chosen;
       end
 
+      // Each slot advances on a grant of its own tag, so no tag mux sits in
+      // front of the increment.
       if (grant) begin
-        req               <= 1'b0;
-        settle            <= 3'd4;
-        next_line[req_tag] <= next_line[req_tag] + 1'b1;
-        next_ram[req_tag]  <= ram_next(req_tag, next_ram[req_tag]);
+        req    <= 1'b0;
+        settle <= 3'd4;
       end
+      for (s = 0; s < 3; s = s + 1)
+        if (grant && req_tag == s[1:0]) begin
+          next_line[s] <= next_line[s] + 1'b1;
+          next_ram[s]  <= ram_next(s[1:0], next_ram[s]);
+        end
 
       // returned words go to the line RAMs
       lw_en   <= ret_valid;
       lw_ram  <= done_ram[ret_tag];
       lw_addr <= ret_col;
       lw_data <= ret_data;
-      line_done      <= ret_valid && ret_last;
-      line_done_slot <= ret_tag;
-      if (line_done) begin
-        target[line_done_slot]    <= done_line[line_done_slot] + 1'b1;
-        done_line[line_done_slot] <= done_line[line_done_slot] + 1'b1;
-        done_ram[line_done_slot]  <= ram_next(line_done_slot, done_ram[line_done_slot]);
+      for (s = 0; s < 3; s = s + 1) begin
+        line_done[s] <= ret_valid && ret_last && ret_tag == s[1:0];
+        if (line_done[s]) begin
+          target[s]    <= done_next[s];
+          done_next[s] <= done_next[s] + 1'b1;
+          done_ram[s]  <= ram_next(s[1:0], done_ram[s]);
+        end
       end
 
-      case ({grant, line_done})
+      case ({grant, line_done != 3'b000})
         2'b10:   inflight <= inflight + 1'b1;
         2'b01:   inflight <= inflight - 1'b1;
         default: ;

@@ -2,7 +2,8 @@
 module me_async_fifo #(
   parameter WIDTH       = 36,
   parameter ADDR        = 9,
-  parameter DISTRIBUTED = 0      // 1: storage in LUT RAM instead of the SRAM macro
+  parameter DISTRIBUTED = 0,     // 1: storage in LUT RAM instead of the SRAM macro
+  parameter OUTREG      = 0      // 1: RAM output register and a look-ahead buffer in the fabric
 ) (
   // WRITE SIDE
   input  wire             wclk,
@@ -16,7 +17,7 @@ module me_async_fifo #(
   input  wire             rclk,
   input  wire             rrst_n,
   input  wire             rd_en,       // takes rd_data when !empty
-  output wire [WIDTH-1:0] rd_data,     // show-ahead
+  output wire [WIDTH-1:0] rd_data,     // show-ahead, from flops with OUTREG
   output wire             empty,
   output reg  [ADDR:0]    rd_level     // words not yet fetched, as seen on the read side
 );
@@ -48,13 +49,38 @@ module me_async_fifo #(
     end
   endgenerate
 
-  assign full = !rrst_seen_n ||
-                (wr_gray == {~rd_gray_w[ADDR:ADDR-1], rd_gray_w[ADDR-2:0]});
-
   // Each level is the exact level of one cycle before. Taking the decoded
   // remote pointer and the own pointer from the same earlier cycle keeps the
   // Gray decode out of the subtract and never gives a negative level.
   reg [ADDR:0] rd_bin_late;
+
+  // FULL FLAG
+  // Full is decided on flops. The fill is taken against the read pointer
+  // of one cycle before, and the write of the last cycle is discounted, so
+  // a late view only holds a write back and the FIFO still fills to depth.
+  localparam [ADDR:0] DEPTH = 1 << ADDR;
+
+  reg           space_one;       // fill below the depth last cycle
+  reg           space_two;       // fill below the depth minus one last cycle
+  reg           wrote;           // a word was taken last cycle
+  wire [ADDR:0] fill = wr_bin - rd_bin_late;
+
+  assign full = !rrst_seen_n || !(space_two || (space_one && !wrote));
+
+  always @(posedge wclk or negedge wrst_n)
+    if (!wrst_n) begin
+      space_one <= 1'b1;
+      space_two <= 1'b1;
+      wrote     <= 1'b0;
+    end else if (!rrst_seen_n) begin
+      space_one <= 1'b1;
+      space_two <= 1'b1;
+      wrote     <= 1'b0;
+    end else begin
+      space_one <= fill < DEPTH;
+      space_two <= fill < DEPTH - 1'b1;
+      wrote     <= wr_take;
+    end
 
   always @(posedge wclk or negedge wrst_n)
     if (!wrst_n) begin
@@ -78,10 +104,8 @@ module me_async_fifo #(
 
   // READ POINTER
   wire [ADDR:0] wr_gray_r;
-  reg           out_valid;
   wire          mem_empty = (rd_gray == wr_gray_r);
-  wire          rd_take   = rd_en && out_valid;
-  wire          fetch     = !mem_empty && (!out_valid || rd_take);
+  wire          fetch;
 
   wire [ADDR:0] wr_bin_r;
 
@@ -98,16 +122,14 @@ module me_async_fifo #(
 
   always @(posedge rclk or negedge rrst_n)
     if (!rrst_n) begin
-      rd_bin      <= {(ADDR+1){1'b0}};
-      rd_gray     <= {(ADDR+1){1'b0}};
-      out_valid   <= 1'b0;
+      rd_bin        <= {(ADDR+1){1'b0}};
+      rd_gray       <= {(ADDR+1){1'b0}};
       rd_level      <= {(ADDR+1){1'b0}};
       wr_bin_late   <= {(ADDR+1){1'b0}};
       rd_bin_before <= {(ADDR+1){1'b0}};
     end else if (!wrst_seen_n) begin
-      rd_bin      <= {(ADDR+1){1'b0}};
-      rd_gray     <= {(ADDR+1){1'b0}};
-      out_valid   <= 1'b0;
+      rd_bin        <= {(ADDR+1){1'b0}};
+      rd_gray       <= {(ADDR+1){1'b0}};
       rd_level      <= {(ADDR+1){1'b0}};
       wr_bin_late   <= {(ADDR+1){1'b0}};
       rd_bin_before <= {(ADDR+1){1'b0}};
@@ -119,16 +141,13 @@ module me_async_fifo #(
         rd_bin  <= rd_bin + 1'b1;
         rd_gray <= (rd_bin + 1'b1) ^ ((rd_bin + 1'b1) >> 1);
       end
-      if (fetch)
-        out_valid <= 1'b1;
-      else if (rd_take)
-        out_valid <= 1'b0;
     end
 
-  assign empty = !out_valid;
-
   // STORAGE
-  // Both views read one rclk cycle after fetch, as the macro does.
+  // Both views read one rclk cycle after fetch, as the macro does, and one
+  // more with the output register.
+  wire [WIDTH-1:0] ram_data;
+
   generate
     if (DISTRIBUTED != 0) begin : g_lut_ram
       reg [WIDTH-1:0] mem [0:(1 << ADDR)-1];
@@ -142,9 +161,18 @@ module me_async_fifo #(
         if (fetch)
           read_word <= mem[rd_bin[ADDR-1:0]];
 
-      assign rd_data = read_word;
+      if (OUTREG != 0) begin : g_outreg
+        reg [WIDTH-1:0] read_held;
+
+        always @(posedge rclk)
+          read_held <= read_word;
+
+        assign ram_data = read_held;
+      end else begin : g_direct
+        assign ram_data = read_word;
+      end
     end else begin : g_macro
-      me_sram_2p #(.WORDS(1 << ADDR), .BITS(WIDTH), .ADDR(ADDR)) u_ram (
+      me_sram_2p #(.WORDS(1 << ADDR), .BITS(WIDTH), .ADDR(ADDR), .OUTREG(OUTREG)) u_ram (
         .wclk (wclk),
         .wen  (wr_take),
         .waddr(wr_bin[ADDR-1:0]),
@@ -152,8 +180,106 @@ module me_async_fifo #(
         .rclk (rclk),
         .ren  (fetch),
         .raddr(rd_bin[ADDR-1:0]),
-        .rdata(rd_data)
+        .rdata(ram_data)
       );
+    end
+  endgenerate
+
+  // READ DATA
+  // Empty follows the synchronized write reset in the cycle it arrives, so
+  // no word is taken in the cycle after the read side went into reset.
+  generate
+    if (OUTREG == 0) begin : g_show_ahead
+      reg  out_valid;
+      wire rd_take = rd_en && !empty;
+
+      assign fetch = !mem_empty && (!out_valid || rd_take);
+
+      always @(posedge rclk or negedge rrst_n)
+        if (!rrst_n)
+          out_valid <= 1'b0;
+        else if (!wrst_seen_n)
+          out_valid <= 1'b0;
+        else if (fetch)
+          out_valid <= 1'b1;
+        else if (rd_take)
+          out_valid <= 1'b0;
+
+      assign empty   = !out_valid || !wrst_seen_n;
+      assign rd_data = ram_data;
+    end else begin : g_look_ahead
+      // LOOK-AHEAD BUFFER
+      // A word reaches the RAM output two cycles after its fetch and is
+      // written into a four-word buffer, which presents it from flops.
+      // Credits count words in flight and held, so the buffer never
+      // overflows and four credits keep one word per cycle.
+      reg [WIDTH-1:0] ahead [0:3];
+      reg [1:0]       ahead_write;
+      reg [1:0]       ahead_read;
+      reg [2:0]       held;          // words in the buffer
+      reg [2:0]       credits_used;  // words in flight and held
+      reg [1:0]       arriving;      // fetch one and two cycles ago
+      reg             out_valid;
+
+      // The fetch decision uses the written words one cycle late and
+      // discounts the fetch of the last cycle, so it is one LUT on flops.
+      // The write pointer only grows outside reset, so the late view never
+      // shows a word that is not there.
+      reg           room_one;        // a word was readable last cycle
+      reg           room_two;        // two words were readable last cycle
+      wire [ADDR:0] readable = wr_bin_late - rd_bin;
+
+      always @(posedge rclk or negedge rrst_n)
+        if (!rrst_n) begin
+          room_one <= 1'b0;
+          room_two <= 1'b0;
+        end else if (!wrst_seen_n) begin
+          room_one <= 1'b0;
+          room_two <= 1'b0;
+        end else begin
+          room_one <= readable != {(ADDR+1){1'b0}};
+          room_two <= readable[ADDR:1] != {ADDR{1'b0}};
+        end
+
+      wire rd_take = rd_en && !empty;
+      wire arrive  = arriving[1];
+
+      assign fetch = !credits_used[2] && (room_two || (room_one && !arriving[0]));
+
+      wire [2:0] held_next = held + {2'd0, arrive} - {2'd0, rd_take};
+
+      always @(posedge rclk or negedge rrst_n)
+        if (!rrst_n) begin
+          ahead_write  <= 2'd0;
+          ahead_read   <= 2'd0;
+          held         <= 3'd0;
+          credits_used <= 3'd0;
+          arriving     <= 2'b00;
+          out_valid    <= 1'b0;
+        end else if (!wrst_seen_n) begin
+          ahead_write  <= 2'd0;
+          ahead_read   <= 2'd0;
+          held         <= 3'd0;
+          credits_used <= 3'd0;
+          arriving     <= 2'b00;
+          out_valid    <= 1'b0;
+        end else begin
+          arriving     <= {arriving[0], fetch};
+          held         <= held_next;
+          credits_used <= credits_used + {2'd0, fetch} - {2'd0, rd_take};
+          out_valid    <= held_next != 3'd0;
+          if (arrive)
+            ahead_write <= ahead_write + 1'b1;
+          if (rd_take)
+            ahead_read <= ahead_read + 1'b1;
+        end
+
+      always @(posedge rclk)
+        if (arrive)
+          ahead[ahead_write] <= ram_data;
+
+      assign empty   = !out_valid || !wrst_seen_n;
+      assign rd_data = ahead[ahead_read];
     end
   endgenerate
 

@@ -17,50 +17,56 @@ module me_skid #(
   input  wire             out_rd_en
 );
 
-  reg [WIDTH-1:0] word0;
-  reg [WIDTH-1:0] word1;
-  reg             write_pointer;
-  reg             read_pointer;
-  reg [1:0]       count;
+  reg [WIDTH-1:0] head;
+  reg [WIDTH-1:0] second;
+  reg             head_valid;
+  reg             second_valid;
 
-  // The FIFO is read on registered state alone, and the reader's take moves
-  // only the read pointer, so neither side's logic reaches the other's data
-  // registers.
-  wire put  = !in_empty && count != 2'd2;
-  wire take = out_rd_en && count != 2'd0;
+  // The FIFO is read while the second word is free, which is a flop, and
+  // the reader sees the head word and its valid flag straight from flops.
+  wire put  = !in_empty && !second_valid;
+  wire take = out_rd_en && head_valid;
 
   assign in_rd_en  = put;
-  assign out_empty = count == 2'd0;
-  assign out_data  = read_pointer ? word1 : word0;
+  assign out_empty = !head_valid;
+  assign out_data  = head;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      count         <= 2'd0;
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
+      head_valid   <= 1'b0;
+      second_valid <= 1'b0;
     end else if (flush) begin
-      count         <= 2'd0;
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
+      head_valid   <= 1'b0;
+      second_valid <= 1'b0;
     end else begin
-      count <= count + {1'b0, put} - {1'b0, take};
-      if (put)
-        write_pointer <= ~write_pointer;
       if (take)
-        read_pointer <= ~read_pointer;
+        head_valid <= second_valid || put;
+      else if (put)
+        head_valid <= 1'b1;
+
+      if (take)
+        second_valid <= 1'b0;
+      else if (put && head_valid)
+        second_valid <= 1'b1;
     end
 
   // The words are reset so that the reader's decode of an empty stage is
-  // never unknown.
+  // never unknown. A put never meets a valid second word.
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      word0 <= {WIDTH{1'b0}};
-      word1 <= {WIDTH{1'b0}};
-    end else if (put) begin
-      if (write_pointer)
-        word1 <= in_data;
-      else
-        word0 <= in_data;
+      head   <= {WIDTH{1'b0}};
+      second <= {WIDTH{1'b0}};
+    end else begin
+      if (take) begin
+        if (second_valid)
+          head <= second;
+        else if (put)
+          head <= in_data;
+      end else if (put && !head_valid)
+        head <= in_data;
+
+      if (put && head_valid && !take)
+        second <= in_data;
     end
 
 endmodule

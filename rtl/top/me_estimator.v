@@ -57,25 +57,27 @@ module me_estimator #(
 
   // RESET STATE IN EACH DOMAIN
   wire video_in_reset_core;
-  wire video_in_reset_sdram;
-  wire video_in_reset_sync;
-  wire ring_freeze_sync;
+  wire video_in_reset_sdram;          // field writer copy
+  wire video_in_reset_skid;           // capture skid copy
   wire video_in_reset_usb;
   wire sdram_in_reset_core;
   wire sdram_in_reset_usb;
   wire core_in_reset_usb;
-  wire usb_in_reset_sdram;
+  wire usb_in_reset_sdram;            // vector ring copy
+  wire usb_in_reset_skid;             // readout skid copy
   wire usb_in_reset_core;
   wire video_clock_present_core;
 
   me_sync #(.RESET(1)) u_video_rst_core  (.clk(clk_core),  .rst_n(rst_core_n),  .d(~rst_video_n), .q(video_in_reset_core));
-  me_sync #(.RESET(1)) u_video_rst_sdram (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(~rst_video_n), .q(video_in_reset_sync));
+  me_sync_held #(.RESET(1), .COPIES(2)) u_video_rst_sdram (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(~rst_video_n), .q(),
+                                                           .held({video_in_reset_skid, video_in_reset_sdram}));
   me_sync #(.RESET(1)) u_video_rst_usb   (.clk(clk_usb),   .rst_n(rst_usb_n),   .d(~rst_video_n), .q(video_in_reset_usb));
   me_sync #(.RESET(1)) u_sdram_rst_core  (.clk(clk_core),  .rst_n(rst_core_n),  .d(~rst_sdram_n), .q(sdram_in_reset_core));
   me_sync #(.RESET(1)) u_sdram_rst_usb   (.clk(clk_usb),   .rst_n(rst_usb_n),   .d(~rst_sdram_n), .q(sdram_in_reset_usb));
   me_sync #(.RESET(1)) u_core_rst_usb    (.clk(clk_usb),   .rst_n(rst_usb_n),   .d(~rst_core_n),  .q(core_in_reset_usb));
   me_sync #(.RESET(1)) u_usb_rst_core    (.clk(clk_core),  .rst_n(rst_core_n),  .d(~rst_usb_n),   .q(usb_in_reset_core));
-  me_sync #(.RESET(1)) u_usb_rst_sdram   (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(~rst_usb_n),   .q(usb_in_reset_sdram));
+  me_sync_held #(.RESET(1), .COPIES(2)) u_usb_rst_sdram   (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(~rst_usb_n), .q(),
+                                                           .held({usb_in_reset_skid, usb_in_reset_sdram}));
 
   // STATUS TO THE HOST BRIDGE
   wire pll_locked_usb;
@@ -121,24 +123,7 @@ module me_estimator #(
   );
 
   me_sync u_freeze_video (.clk(clk_video), .rst_n(rst_video_n), .d(ring_freeze_core), .q(ring_freeze_video));
-  me_sync u_freeze_sdram (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(ring_freeze_core), .q(ring_freeze_sync));
-
-  // The field writer's control inputs get one more register stage, placed
-  // by the writer, because the synchronizer outputs feed deep enable logic.
-  reg  ring_freeze_late;
-  reg  video_in_reset_late;
-
-  always @(posedge clk_sdram or negedge rst_sdram_n)
-    if (!rst_sdram_n) begin
-      ring_freeze_late    <= 1'b0;
-      video_in_reset_late <= 1'b1;
-    end else begin
-      ring_freeze_late    <= ring_freeze_sync;
-      video_in_reset_late <= video_in_reset_sync;
-    end
-
-  assign ring_freeze_sdram    = ring_freeze_late;
-  assign video_in_reset_sdram = video_in_reset_late;
+  me_sync_held u_freeze_sdram (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(ring_freeze_core), .q(), .held(ring_freeze_sdram));
 
   wire [95:0] trace_capture_video;
   wire        trace_violation_video;
@@ -168,7 +153,7 @@ module me_estimator #(
   wire        capture_fifo_rd_en;
   wire [11:0] capture_level;
 
-  me_async_fifo #(.WIDTH(36), .ADDR(11)) u_capture_fifo (
+  me_async_fifo #(.WIDTH(36), .ADDR(11), .OUTREG(1)) u_capture_fifo (
     .wclk    (clk_video),
     .wrst_n  (rst_video_n),
     .wr_en   (capture_wr_en),
@@ -183,40 +168,17 @@ module me_estimator #(
     .rd_level(capture_level)
   );
 
-  // CAPTURE READ REGISTER
-  // The FIFO's block RAM output feeds this one register, which the placer
-  // can keep next to the RAM. The skid words can land far away, and the RAM
-  // clock-to-out leaves about 3 ns for that net at 133 MHz.
-  reg  [35:0] capture_read_data;
-  reg         capture_read_valid;
-  wire        capture_read_take;
-
-  assign capture_fifo_rd_en = !capture_fifo_empty && (!capture_read_valid || capture_read_take);
-
-  always @(posedge clk_sdram or negedge rst_sdram_n)
-    if (!rst_sdram_n)
-      capture_read_valid <= 1'b0;
-    else if (video_in_reset_sdram)
-      capture_read_valid <= 1'b0;
-    else if (capture_fifo_rd_en)
-      capture_read_valid <= 1'b1;
-    else if (capture_read_take)
-      capture_read_valid <= 1'b0;
-
-  always @(posedge clk_sdram)
-    if (capture_fifo_rd_en)
-      capture_read_data <= capture_fifo_data;
-
-  // A video reset flushes the register and the stage together with the
-  // field writer's view of the reset, so no word from before it is taken
-  // after.
+  // The FIFO presents its words from its look-ahead flops. A video reset
+  // flushes the stage through its own held copy, and the FIFO clears its
+  // buffer on its own view of the reset, which is at most one cycle apart
+  // and falls inside the copy.
   me_skid #(.WIDTH(36)) u_capture_skid (
     .clk      (clk_sdram),
     .rst_n    (rst_sdram_n),
-    .flush    (video_in_reset_sdram),
-    .in_data  (capture_read_data),
-    .in_empty (!capture_read_valid),
-    .in_rd_en (capture_read_take),
+    .flush    (video_in_reset_skid),
+    .in_data  (capture_fifo_data),
+    .in_empty (capture_fifo_empty),
+    .in_rd_en (capture_fifo_rd_en),
     .out_data (capture_rd_data),
     .out_empty(capture_empty),
     .out_rd_en(capture_rd_en)
@@ -299,7 +261,7 @@ module me_estimator #(
   wire        vector_fifo_empty;
   wire        vector_fifo_rd_en;
 
-  me_async_fifo #(.WIDTH(34), .ADDR(9)) u_vector_fifo (
+  me_async_fifo #(.WIDTH(34), .ADDR(9), .OUTREG(1)) u_vector_fifo (
     .wclk    (clk_core),
     .wrst_n  (rst_core_n),
     .wr_en   (vector_wr_en),
@@ -314,34 +276,13 @@ module me_estimator #(
     .rd_level()
   );
 
-  // VECTOR READ REGISTER
-  // As on the capture side, one register next to the block RAM takes the
-  // read data before it crosses the die to the ring writer.
-  reg  [33:0] vector_read_data;
-  reg         vector_read_valid;
-  wire        vector_read_take;
-
-  assign vector_fifo_rd_en = !vector_fifo_empty && (!vector_read_valid || vector_read_take);
-
-  always @(posedge clk_sdram or negedge rst_sdram_n)
-    if (!rst_sdram_n)
-      vector_read_valid <= 1'b0;
-    else if (vector_fifo_rd_en)
-      vector_read_valid <= 1'b1;
-    else if (vector_read_take)
-      vector_read_valid <= 1'b0;
-
-  always @(posedge clk_sdram)
-    if (vector_fifo_rd_en)
-      vector_read_data <= vector_fifo_data;
-
   me_skid #(.WIDTH(34)) u_vector_skid (
     .clk      (clk_sdram),
     .rst_n    (rst_sdram_n),
     .flush    (1'b0),
-    .in_data  (vector_read_data),
-    .in_empty (!vector_read_valid),
-    .in_rd_en (vector_read_take),
+    .in_data  (vector_fifo_data),
+    .in_empty (vector_fifo_empty),
+    .in_rd_en (vector_fifo_rd_en),
     .out_data (vector_rd_data),
     .out_empty(vector_empty),
     .out_rd_en(vector_rd_en)
@@ -356,7 +297,7 @@ module me_estimator #(
   me_skid_write #(.WIDTH(36)) u_readout_skid (
     .clk      (clk_sdram),
     .rst_n    (rst_sdram_n),
-    .flush    (usb_in_reset_sdram),
+    .flush    (usb_in_reset_skid),
     .in_wr_en (readout_wr_en),
     .in_data  (readout_wr_data),
     .in_full  (readout_full),

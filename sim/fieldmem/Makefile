@@ -4,7 +4,8 @@ ROOT    := ../..
 BUILD   := $(ROOT)/build/fieldmem/sim
 RTL     := $(wildcard $(ROOT)/rtl/fieldmem/*.v) $(ROOT)/rtl/cells/asic/me_sram_2p.v
 BENCH   := tb_fieldmem.v sdram_model.v
-TESTS   := capture window vector host video reset traffic reuse follow publish guard status
+TESTS   := capture window vector host video reset traffic reuse follow publish guard status \
+           edges_video edges_usb edges_freeze edges_sdram
 IVERILOG := iverilog -g2005 -Wall -Wno-timescale -I. -s tb_fieldmem
 
 # Each fault must make its test fail: name, test, then compile options and plusargs.
@@ -116,17 +117,20 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
 	  --top-module me_fieldmem $(RTL)
 
-# Out-of-context place and route at 4/3 of 133.33 MHz
+# Out-of-context place and route at 4/3 of 133.33 MHz, on the FPGA view of
+# the SRAM cell so that block RAMs and their output registers map as in the
+# device
 SEED ?= 1
 FREQ ?= 178
-OOC  := $(ROOT)/build/fieldmem/ooc
+OOC  ?= $(ROOT)/build/fieldmem/ooc
 
 ooc:
 	@mkdir -p $(OOC)
-	cd $(ROOT) && yosys -q -l build/fieldmem/ooc/yosys.log sim/fieldmem/ooc.ys
+	cd $(ROOT) && yosys -q -l $(abspath $(OOC))/yosys.log -s sim/fieldmem/ooc.ys \
+	  -p "write_json $(abspath $(OOC))/me_fieldmem.json; tee -q -o $(abspath $(OOC))/utilization.txt stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(FREQ) --placer static \
-	  --seed $(SEED) --json $(OOC)/me_fieldmem.json --report $(OOC)/report_$(SEED).json \
-	  --log $(OOC)/nextpnr_$(SEED).log > /dev/null
+	  --seed $(SEED) --threads 1 --json $(OOC)/me_fieldmem.json --report $(OOC)/report_$(SEED).json \
+	  --log $(OOC)/nextpnr_$(SEED).log > /dev/null 2>&1 || { grep -E "Max frequency for clock|^ERROR" $(OOC)/nextpnr_$(SEED).log | tail -n 2; exit 1; }
 	@grep "Max frequency for clock" $(OOC)/nextpnr_$(SEED).log | tail -n 1
 
 clean:

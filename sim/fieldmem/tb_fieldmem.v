@@ -808,6 +808,7 @@ module tb_fieldmem;
   `include "tb_ordering.vh"
   `include "tb_ring_status.vh"
   `include "tb_tests.vh"
+  `include "tb_reset_edges.vh"
 
   // MAIN
   initial begin

@@ -425,6 +425,6 @@
       else if (test_name == "publish") test_publish;
       else if (test_name == "guard")   test_guard;
       else if (test_name == "status")  test_status;
-      else fail("unknown test");
+      else run_reset_edges;
     end
   endtask

@@ -1,8 +1,9 @@
 // Two-port SRAM macro, FPGA view on ECP5 block RAM.
 module me_sram_2p #(
-  parameter WORDS = 512,
-  parameter BITS  = 36,
-  parameter ADDR  = 9
+  parameter WORDS  = 512,
+  parameter BITS   = 36,
+  parameter ADDR   = 9,
+  parameter OUTREG = 0               // 1: block output registers, rdata two rclk cycles after ren
 ) (
   input  wire            wclk,
   input  wire            wen,
@@ -64,6 +65,7 @@ module me_sram_2p #(
   localparam ROWS       = (WORDS + (1 << DEPTH_BITS) - 1) >> DEPTH_BITS;
   localparam ROW_BITS   = (ROWS > 1) ? ADDR - DEPTH_BITS : 1;
   localparam PADDED     = COLUMNS * WIDTH;
+  localparam REGMODE    = (OUTREG != 0) ? "OUTREG" : "NOREG";
 
   // ADDRESS SPLIT
   // The word address sits in the upper DEPTH_BITS of the 14-bit block address.
@@ -100,6 +102,15 @@ module me_sram_2p #(
     if (ren)
       read_row_held <= read_row;
 
+  // With the output registers the blocks show the latch one cycle late, so
+  // the mux select follows one cycle late as well.
+  reg [ROW_BITS-1:0] read_row_late;
+
+  always @(posedge rclk)
+    read_row_late <= read_row_held;
+
+  wire [ROW_BITS-1:0] read_row_out = (OUTREG != 0) ? read_row_late : read_row_held;
+
   // BLOCKS
   wire [PADDED-1:0] write_padded;
 
@@ -131,7 +142,7 @@ module me_sram_2p #(
           PDPW16KD #(
             .DATA_WIDTH_W(36),
             .DATA_WIDTH_R(36),
-            .REGMODE("NOREG"),
+            .REGMODE(REGMODE),
             .RESETMODE("SYNC"),
             .GSR("DISABLED")
           ) u_ebr (
@@ -178,7 +189,7 @@ module me_sram_2p #(
             .DATA_WIDTH_A(WIDTH),
             .DATA_WIDTH_B(WIDTH),
             .REGMODE_A("NOREG"),
-            .REGMODE_B("NOREG"),
+            .REGMODE_B(REGMODE),
             .RESETMODE("SYNC"),
             .WRITEMODE_A("NORMAL"),
             .WRITEMODE_B("NORMAL"),
@@ -226,7 +237,7 @@ module me_sram_2p #(
   // OUTPUT
   generate
     if (ROWS > 1) begin : g_mux
-      assign rdata = row_data[read_row_held][BITS-1:0];
+      assign rdata = row_data[read_row_out][BITS-1:0];
     end else begin : g_direct
       assign rdata = row_data[0][BITS-1:0];
     end

@@ -8,12 +8,16 @@ module tb_me_sram_2p;
   always #5 clock_w = ~clock_w;
   always #6 clock_r = ~clock_r;
 
-  // shapes of the design and a deep one that needs the output mux
+  // shapes of the design and a deep one that needs the output mux, each
+  // without and with the output register
   localparam SHAPES = 6;
+  localparam RUNS   = 2 * SHAPES;
 
-  genvar shape;
+  genvar run;
   generate
-    for (shape = 0; shape < SHAPES; shape = shape + 1) begin : g_shape
+    for (run = 0; run < RUNS; run = run + 1) begin : g_shape
+      localparam shape  = run % SHAPES;
+      localparam OUTREG = run / SHAPES;
       localparam WORDS = (shape == 0) ? 512 : (shape == 1) ? 2048 : (shape == 2) ? 1024 :
                          (shape == 3) ? 128 : (shape == 4) ? 20000 : 1024;
       localparam BITS  = (shape == 0) ? 36 : (shape == 1) ? 36 : (shape == 2) ? 144 :
@@ -29,8 +33,10 @@ module tb_me_sram_2p;
       wire [BITS-1:0] read_data;
       reg  [BITS-1:0] expected [0:WORDS-1];
       reg  [BITS-1:0] last_read;
+      reg  [BITS-1:0] latch_before;
+      reg  [BITS-1:0] wanted;
 
-      me_sram_2p #(.WORDS(WORDS), .BITS(BITS), .ADDR(ADDR)) dut (
+      me_sram_2p #(.WORDS(WORDS), .BITS(BITS), .ADDR(ADDR), .OUTREG(OUTREG)) dut (
         .wclk(clock_w), .wen(write_enable), .waddr(write_address), .wdata(write_data),
         .rclk(clock_r), .ren(read_enable), .raddr(read_address), .rdata(read_data)
       );
@@ -43,7 +49,7 @@ module tb_me_sram_2p;
 
       initial begin
         local_errors = 0;
-        seed = 101 + shape;
+        seed = 101 + run;
 
         for (word = 0; word < WORDS; word = word + 1) begin
           @(negedge clock_w) begin
@@ -57,20 +63,23 @@ module tb_me_sram_2p;
         end
         @(negedge clock_w) write_enable = 1'b0;
 
-        // every third cycle has ren low, and the output must hold
+        // Every third cycle has ren low, and the output must hold. With the
+        // output register the word of a read appears one rclk cycle later.
         for (word = 0; word < WORDS; word = word + 1) begin
           @(negedge clock_r) begin
             read_address = (word * 3 + 1) % WORDS;
             read_enable  = (word % 3 != 2);
           end
           @(posedge clock_r) #1 begin
+            latch_before = last_read;
             if (read_enable)
               last_read = expected[read_address];
-            if (read_data !== last_read) begin
+            wanted = OUTREG ? latch_before : last_read;
+            if (^wanted !== 1'bx && read_data !== wanted) begin
               local_errors = local_errors + 1;
               if (local_errors < 4)
-                $display("me_sram_2p %0dx%0d: word %0d read %h, expected %h", WORDS, BITS,
-                         read_address, read_data, last_read);
+                $display("me_sram_2p %0dx%0d OUTREG=%0d: word %0d read %h, expected %h", WORDS, BITS,
+                         OUTREG, read_address, read_data, wanted);
             end
           end
         end
@@ -81,7 +90,7 @@ module tb_me_sram_2p;
   endgenerate
 
   initial begin
-    wait (finished == SHAPES);
+    wait (finished == RUNS);
     if (errors == 0) $display("PASS tb_me_sram_2p"); else $display("FAIL tb_me_sram_2p: %0d errors", errors);
     $finish;
   end

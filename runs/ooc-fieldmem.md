@@ -6,9 +6,12 @@ clk_sdram (178 MHz), with the static placer. The run is repeated with
 
     make -C sim/fieldmem ooc SEED=1
 
-and the yosys script is `sim/fieldmem/ooc.ys`. The RAMs are the
-behavioural `me_sram_2p` view, which yosys maps to DP16KD without the
-output register.
+and the yosys script is `sim/fieldmem/ooc.ys`. Runs 1 to 9 and the round of
+the field writer rework used the behavioural `me_sram_2p` view, which
+yosys maps to DP16KD without the output register. From the round of the
+clk_sdram design rules on, the script reads the FPGA view and synthesizes
+with `-nowidelut`, as `flow/synth.sh` does, so the block RAMs and their
+output registers map as in the device.
 
 ## Result
 
@@ -102,9 +105,9 @@ seed 2 result shows how little margin the unpipelined paths had.
 - A fourth seed was not run.
 - The run fails as it should when the target is raised: `make -C
   sim/fieldmem ooc FREQ=200` stops with nextpnr's timing error.
-- The numbers hold for the behavioural RAM view. An FPGA view of
-  `me_sram_2p` that uses the DP16KD output register would add a cycle of
-  read latency, which the field writer and vector ring do not expect.
+- Runs 1 to 9 hold for the behavioural RAM view. The round of the
+  clk_sdram design rules below uses the FPGA view with the output
+  registers.
 
 ## Round of the field writer rework (2026-12-21)
 
@@ -159,3 +162,74 @@ Resources after packing (seed 1):
 
 Not run in this round: a fourth seed, hold, and the I/O paths toward the
 SDRAM pins.
+
+## Round of the clk_sdram design rules (2026-12-22)
+
+The unit must meet 178 MHz with at least 0.5 ns of slack on the worst path
+(Fmax 195.4 MHz or more) on three seeds. We ran `make -C sim/fieldmem ooc
+SEED=n OOC=folder` for seeds 1 to 3 on two states, each a copy of the
+working tree of 22 December before commit. Before is the RTL of commit
+e25e354 (release 1.0 with V = 8 and M = 34 as defaults) read through the
+new script. After has the output registers on the line buffer and the two
+ring buffers and the decision paths below.
+
+| Seed | Before (MHz) | Slack (ns) | After (MHz) | Slack (ns) | Critical path after |
+|---|---|---|---|---|---|
+| 1 | 170.42 (fail) | -0.250 | 221.88 | 1.111 | host access start into the response valid enable |
+| 2 | 189.90 | 0.352 | 220.02 | 1.073 | refill `last_line` through the range compare |
+| 3 | 166.92 (fail) | -0.373 | 225.23 | 1.178 | sequencer refresh timer compare |
+
+Before, the worst paths were decision cones in the refill and the
+arbiter, not the block RAMs. On seed 1 the command's slot mask was
+decoded from `pending_cmd` into the clock enable of `block_rows`, and on
+seeds 2 and 3 the line-done tag selected a slot's `done_line` in front of
+its adder (six LUT levels and a carry chain):
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_ctrl.ret_tag_TRELLIS_FF_DI.Q
+Info:      setup  0.00  5.99 Source u_refill.ret_valid_LUT4_C_Z_TRELLIS_FF_DI_Q_LUT4_B_D_LUT4_Z_D_LUT4_Z_B_TRELLIS_FF_Q.DI
+Info: 1.76 ns logic, 4.23 ns routing
+ERROR: Max frequency for clock 'clk_sdram': 166.92 MHz (FAIL at 178.00 MHz)
+```
+
+The fixes, in the order of the runs between the two states:
+
+- Every block RAM read port of the unit uses its output register. The
+  output register replaces the client's write data register and the ring
+  writer's buffer word register, and the ring reader waits one cycle more
+  per word.
+- The refill keeps the slot mask of a pending command in a register, takes
+  the line-done and grant tags as one bit per slot, so no tag mux sits in
+  front of an adder, and takes the request row from a per-slot register.
+- The sequencer's counter tests are flops loaded with each count, and the
+  count tests of each client's request are registered, so the burst load
+  is a mux on the registered choice. A trial that also registered the
+  whole descriptor with the choice moved the mux behind the priority
+  encoder and gave 194.48 MHz on seed 3 (five LUT levels from the
+  refill's request), so it was taken out again.
+- The ring reader's packet test is registered, and `R_HOLD` lasts two
+  cycles.
+- The refill's restart conditions are registered one cycle ahead, which
+  removed a run at 185.22 MHz on seed 2 whose high-fanout restart net had
+  4.28 ns of routing.
+- The refill's eligibility compares are registered apart from
+  `eligible`, and the event queue keeps its full and non-empty flags in
+  flops.
+
+Intermediate runs on seeds 1 to 3 gave 195.31, 181.09 and 190.62 MHz
+with the output registers and the refill's slot mask, line-done bits and
+row register only, and 202.51, 221.24 and 207.34 MHz with every step up
+to the restart (and the descriptor trial) but not the last.
+
+Resources after packing (seed 1):
+
+| Resource | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 2,659 | 2,776 |
+| TRELLIS_FF | 2,174 | 2,171 |
+| DP16KD | 3 | 3 |
+| TRELLIS_RAMW | 8 | 8 |
+
+Not run in this round: a fourth seed, hold, and the I/O paths toward the
+SDRAM pins.
+
