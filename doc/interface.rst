@@ -661,7 +661,7 @@ Concurrent requests
    * - Register requests during a trace dump
      - Parsed and executed as usual. Host-bridge registers (SOFT_RESET, RESET_STATUS, STREAM_STATUS, SDRAM_PHASE) are answered within one packet time, core registers after their round trip.
    * - MEM_DATA response arriving after its access was answered with status 1 or 3
-     - Dropped by its tag. The next access waits for its own response.
+     - Dropped by its tag. The next access waits for its own response. The tag restarts at 0 with the core reset and then counts 1 to 15, so one case is not covered: when a core reset cuts the first access after an earlier core reset, and that access's response arrives after the first access of the new reset, the late response carries the same tag 0 and answers the new access.
    * - RING_STATUS read while a counter counts
      - The read returns the counters and restarts them in one clk_sdram cycle with that cycle's event, and the high water restarts at the current level, so every event is counted in exactly one read. LED 5 is not cleared by the read.
    * - SDRAM_PHASE step while the SDRAM is read
