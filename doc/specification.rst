@@ -451,9 +451,12 @@ on the RTL of 9b563d9 used 156 DP16KD and 36,199 TRELLIS_COMB cells
 (runs/pnr-wide.md). Most of the 4,581 added cells are expected in the line
 order. At M = 34 a row's first line moves by 8 modulo 34, so the current
 field needs a rotator over all 34 RAMs instead of a choice of four groups
-of eight, and every rotator takes a six-bit shift instead of five. The
-units were not synthesized alone at V = 8, so this split is not
-measured.
+of eight, and every rotator takes a six-bit shift instead of five. Only
+RAM indexes below 34 reach a rotator, and the current field's are even,
+so the top shift stage is multiplexed only where a legal shift reaches
+and the current field's rotator has no stage for shift bit 0. The line
+window synthesized alone takes 11,625 LUT4 at M = 34 and 9,374 at
+M = 32 (runs/window-m34.md).
 
 SDRAM bandwidth
 ~~~~~~~~~~~~~~~

@@ -16,6 +16,8 @@ def main():
     parser.add_argument("frequency", type=float, help="default clock frequency in MHz")
     parser.add_argument("--clock", action="append", default=[],
                         help="name=MHz for one clock port, overriding the default")
+    parser.add_argument("--param", action="append", default=[],
+                        help="name=value for one parameter of the unit's instance")
     parser.add_argument("--verilog", type=Path, required=True)
     parser.add_argument("--lpf", type=Path, required=True)
     arguments = parser.parse_args()
@@ -74,7 +76,14 @@ def main():
         offset += width
     if not outputs:
         lines.append("  assign result = 1'b0;")
-    lines += [f"  {arguments.top} u_unit (", ",\n".join(connections), "  );", "", "endmodule", ""]
+    settings = []
+    for item in arguments.param:
+        name, _, value = item.partition("=")
+        if not name.isidentifier() or not value:
+            sys.exit(f"error: --param {item} is not name=value")
+        settings.append(f".{name}({value})")
+    instance = f"{arguments.top} #({', '.join(settings)})" if settings else arguments.top
+    lines += [f"  {instance} u_unit (", ",\n".join(connections), "  );", "", "endmodule", ""]
     arguments.verilog.write_text("\n".join(lines))
 
     constraints = []

@@ -40,6 +40,7 @@ stage lib         make -C sim/lib test
 stage lib-self    make -C sim/lib selftest
 stage window      make -C sim/window test
 stage window-self make -C sim/window selftest
+stage rotate      make -C formal/rotate -j3 test selftest
 stage core        make -C sim/core test
 stage tb          tools/expect_misses.sh tb make -C sim/tb test
 stage tb-self     make -C sim/tb selftest

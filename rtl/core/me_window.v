@@ -2,7 +2,7 @@
 module me_window #(
   parameter V  = 8,
   parameter M  = 34,
-  parameter SB = 5                     // bits of a line index, 2**SB >= M
+  parameter SB = $clog2(M)             // bits of a line index, 2**SB >= M
 ) (
   input  wire          clk,
   input  wire          rst_n,
@@ -191,16 +191,17 @@ module me_window #(
   wire [319:0] lines2;
   wire [255:0] lines0;
 
-  me_rotate #(.N(M), .K(10), .WIDTH(32), .SB(SB), .CUT(2)) u_rotate1 (
+  me_rotate #(.N(M), .K(10), .WIDTH(32), .SB(SB), .CUT(2), .LIMIT(M)) u_rotate1 (
     .clk(gclk), .ce(gce), .din(rdata[M*32 +: M*32]), .shift(line1_b), .dout(lines1)
   );
 
-  me_rotate #(.N(M), .K(10), .WIDTH(32), .SB(SB), .CUT(2)) u_rotate2 (
+  me_rotate #(.N(M), .K(10), .WIDTH(32), .SB(SB), .CUT(2), .LIMIT(M)) u_rotate2 (
     .clk(gclk), .ce(gce), .din(rdata[2*M*32 +: M*32]), .shift(line2_b), .dout(lines2)
   );
 
   // The current block starts on a line that is a multiple of 8, so with M a
-  // multiple of 8 the lines move in groups of eight.
+  // multiple of 8 the lines move in groups of eight, and with M even its RAM
+  // index is even.
   generate
     if (M % 8 == 0) begin : g_cur_groups
       localparam GROUPS = M / 8;
@@ -211,11 +212,30 @@ module me_window #(
         .clk(gclk), .ce(gce), .din(rdata[0 +: M*32]), .shift(group), .dout(lines0)
       );
     end else begin : g_cur_lines
-      me_rotate #(.N(M), .K(8), .WIDTH(32), .SB(SB), .CUT(2)) u_rotate0 (
+      me_rotate #(.N(M), .K(8), .WIDTH(32), .SB(SB), .CUT(2), .LIMIT(M), .EVEN(M % 2 == 0)) u_rotate0 (
         .clk(gclk), .ce(gce), .din(rdata[0 +: M*32]), .shift(line0_b), .dout(lines0)
       );
     end
   endgenerate
+
+  // SHIFT CHECKS
+  // The rotators are pruned to the line indexes that the core can give, so an
+  // index outside them would read wrong lines without any other symptom.
+`ifndef SYNTHESIS
+  localparam [SB:0] LINES = M[SB:0];
+
+  always @(posedge gclk)
+    if (gce) begin
+      if (fetch_go && ({1'b0, f1_line} >= LINES || {1'b0, f2_line} >= LINES))
+        $fatal(1, "me_window: fetch line index %0d or %0d is not below M = %0d", f1_line, f2_line, M);
+      if (cur_go && {1'b0, cur_line} >= LINES)
+        $fatal(1, "me_window: current line index %0d is not below M = %0d", cur_line, M);
+      if (cur_go && M % 8 == 0 && cur_line % 8 != 0)
+        $fatal(1, "me_window: current line index %0d is not a multiple of 8", cur_line);
+      if (cur_go && M % 2 == 0 && cur_line % 2 != 0)
+        $fatal(1, "me_window: current line index %0d is odd", cur_line);
+    end
+`endif
 
   // COLLECT AND ALIGN
   reg [1919:0] collect;                // 20 lines of 3 words

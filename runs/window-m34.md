@@ -100,9 +100,88 @@ ERROR: Max frequency for clock '$glbnet$clk_sdram$TRELLIS_IO_IN': 173.94 MHz (FA
 
 The rotators are on clk only, so this miss comes from where the placer put the copy and the RAM, the limit that runs/ooc-core.md already names for the write copies. It shows that the write port can miss 178 MHz alone at M = 34 on some placements. The committed M = 34 runs had 0.75 to 1.52 ns of clk_sdram slack on seeds 1 to 3. The saving of 2,400 to 2,600 LUT4 is the firm result of the pruned form, and three seeds are too few to claim a clk gain.
 
+## Adopted
+
+The pruned form is now the RTL. me_rotate has two new parameters, LIMIT (legal shifts are below it) and EVEN (legal shifts are even). A function gives, for each stage, the largest shift still to come over the legal shifts that set the stage's bit, and the stage multiplexes only the positions that this shift can reach. The other positions pass straight on. The defaults (LIMIT = 2**SB, EVEN = 0) give every stage its full width, which is the rotator as first committed. me_window passes LIMIT = M to all three rotators and EVEN = 1 to the current-block rotator when M is even and not a multiple of 8. At M = 32 nothing changes, because 2**SB = M and the current block keeps its choice of four groups. The window's SB default is now $clog2(M), so its own defaults give SB = 6 at M = 34.
+
+The pruned rotators return wrong lines for an illegal shift, so me_window stops a simulation with $fatal when fetch_go carries f1_line or f2_line at or above M, or cur_go carries cur_line at or above M, odd at an even M, or not a multiple of 8 when M is. These checks are compiled out under SYNTHESIS.
+
+### Proof and checks
+
+`make -C formal/rotate test` builds a yosys miter of me_rotate against formal/rotate/me_rotate_full.v, which is the rotator of 1288a04 (unchanged since 0f7dac0) under another name. A filter maps illegal shifts to 0 in front of both copies, the enable is held at 1, and `sat -seq 3 -prove-skip 2` proves the outputs equal for every input word and legal shift. Only "no model found: SUCCESS" passes, and a SAT time-out, a yosys error or a missing file fails. The same target drives tb_shift_check (Icarus) through every legal index at M = 34 and M = 32 without a stop. `make -C formal/rotate selftest` proves a copy with every stage pruned one position too far and needs a counterexample, and drives one illegal index per run, which must stop the bench with its message.
+
+| Run | Parameters | Result |
+|---|---|---|
+| m34-reference | N = 34, K = 10, SB = 6, LIMIT = 34 | proved |
+| m34-current | N = 34, K = 8, SB = 6, LIMIT = 34, even | proved |
+| m34-any-line | N = 34, K = 8, SB = 6, LIMIT = 34 | proved |
+| m32-reference | N = 32, K = 10, SB = 5, LIMIT = 32 | proved |
+| m32-current | N = 4, K = 1, WIDTH = 256, SB = 2, CUT = 1 | proved |
+| short-m34-reference, -current, -any-line, short-m32-reference | one position too far | counterexamples at shifts 13, 14, 19 and 9 |
+| illegal-fetch-m34 | f2_line = 34 | stops: "fetch line index 33 or 34 is not below M = 34" |
+| illegal-current-m34 | cur_line = 33 | stops: "current line index 33 is odd" |
+| illegal-current-m32 | cur_line = 4 | stops: "current line index 4 is not a multiple of 8" |
+
+WIDTH is 32 unless given. Both targets took 14.5 s together with `make -j3` (the m34-reference proof alone 14.6 s on one core). They run in CI as the stage rotate. With `SAT_TIMEOUT=2` the m34-reference proof stopped with "Interrupted SAT solver: TIMEOUT!" and failed as undecided.
+
+In the core bench at M = 34 we also built a copy of me_core whose cur_line starts at 1, and a copy of me_blockpipe without the subtraction of M. Both stopped in the first field ("current line index 1 is odd", "fetch line index 34 or 1 is not below M = 34"). A copy of me_window that printed every index showed how far the benches reach at M = 34. The CI cases of the core bench (24-line fields) reach reference indexes 0 to 17 and 29 to 33 and current indexes 0, 8 and 16. The 46 CI scenarios of the top-level testbench reach all 34 reference indexes but only the current indexes 0, 8, 16, 24 and 32, since no field there has more than five block rows. A 32 x 144 field in the core bench (`--scenario vertical --height 144 --width 32 --fields 4`, outside CI) reaches all 34 reference indexes and all 17 even current indexes, and passes bit-exact at M = 34 and M = 32.
+
+### Tests
+
+All runs were on the working tree of 22 December before commit, with every build in a folder outside the tree.
+
+| Command | Result |
+|---|---|
+| tools/lint.sh and tools/lint.sh --selftest (on a copy of rtl, sim and tools) | 0 errors, 0 warnings in rtl/; the planted fault failed |
+| make -C sim/core test | 30 passed, 0 failed, lint of me_core at both depths clean |
+| make -C sim/core selftest, xcheck | 14 passed, 0 failed; both gate views agree |
+| make -C sim/window test, selftest | 30 cases and 6 depth checks passed; selftest 21 passed, 0 failed |
+| make -C sim/tb test | 46 passed, 0 failed |
+| make -C sim/tb selftest | 75 passed, 0 failed, and the five top-level checks caught their faults |
+| make -C sim/tb v7 | 7 passed, 0 failed, and tb_edge_rows_down fails its reach check alone |
+| tools/flow_selftest.sh (on a copy of the tree) | 59 passed, 0 failed |
+| flow/synth.sh (on a copy of the tree) | 27,188 LUT4, 27,483 FF, 156 block RAMs, 96 MULT18X18D |
+
+sim/window runs the field memory and not me_window, so it does not reach the rotators. Uncommitted changes to the field memory, rtl/lib and the block RAM views were in the tree for these runs.
+
+### Size and timing
+
+| Form | Window LUT4 (flat) | FF | EBR |
+|---|---|---|---|
+| M = 32, SB = 5 | 9,374 | 6,586 | 96 |
+| M = 34, rotator of e25e354 | 14,468 | 6,478 | 102 |
+| M = 34, adopted | 11,625 | 6,445 | 102 |
+
+The growth over M = 32 falls from 5,094 to 2,251 LUT4. With hierarchy kept, each reference rotator is 2,880 LUT4 (from 3,616) and the current-block rotator 1,920 (from 3,200), with 4,003 in me_window itself. The trial copy of the previous section measured 2,144 for the current-block rotator with even shifts. That copy was not kept, so the difference of 224 LUT4 was not traced. The whole design synthesized with flow/synth.sh gives 27,188 LUT4, against 29,917 at e25e354.
+
+We timed the window with the same command as above, now with OUT set to a folder of its own per run, from a copy of the four RTL files, flow/ooc.sh and tools/ooc_harness.py, tools/pnr_report.py and tools/crossings.py. The V = 7, M = 32 run used `PARAMS='V=7 M=32'`.
+
+| Form | Seed | clk (MHz) | clk_sdram (MHz) | LUT4 | FF | EBR | Run time (s) |
+|---|---|---|---|---|---|---|---|
+| M = 34, adopted | 1 | 100.63 | 220.17 | 13,476 | 8,410 | 102 | 889 |
+| M = 34, adopted | 2 | 101.07 | 218.48 | 13,476 | 8,410 | 102 | 815 |
+| M = 34, adopted | 3 | 90.38 | 197.16 | 13,476 | 8,410 | 102 | 1,567 |
+| V = 7, M = 32 with PARAMS | 1 | 114.53 | 221.14 | 11,228 | 8,548 | 96 | 368 |
+
+clk is constrained at 67 MHz and clk_sdram at 178 MHz. Every run passed both, and none reported a hold violation. The counts include the harness. Against the rotator of e25e354 on the same seeds, clk gained 6.0 MHz on seed 1 and 12.0 MHz on seed 2 and lost 2.6 MHz on seed 3 (90.38 against 92.95 MHz). The worst clk path still starts at a line RAM output and ends in the middle register of a reference rotator:
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_unit.g_slot[2].g_ram[3].u_line.g_row[0].g_column[0].g_wide.u_ebr.DOB1
+Info: 4.80 ns logic, 5.13 ns routing
+Info: Max frequency for clock       '$glbnet$clk$TRELLIS_IO_IN': 100.63 MHz (PASS at 67.00 MHz)
+```
+
+It has three LUTs on seed 1 and four on seeds 2 and 3. On seed 3 the RAM output alone is routed 4.57 ns across 58 columns (4.98 ns logic, 6.08 ns routing), so three seeds still do not show a clk gain that holds on every placement. The three runs ran in parallel with the M = 32 run, one thread each. The M = 32 run has the same LUT4 and flip-flop counts as the first table, which matches a rotator that the pruning leaves unchanged. Its clk figure is 114.53 MHz against 106.21 MHz for seed 1 in the first table. The harness now instantiates the unit with parameters and the block RAM view in the tree has changed since e25e354, so the netlist names differ, and we did not check whether that alone explains the change of placement.
+
+### Out-of-context script
+
+flow/ooc.sh with PARAMS failed as described under Runs. The script now renames the unit back to its own name after chparam (`rename -top`) before it writes the port list, and tools/ooc_harness.py takes `--param NAME=VALUE` and sets the parameters on its instance of the unit, so the synthesis no longer needs chparam. OUT gives a folder for the run, and build/ooc/<top> stays the default. On the same copy of the tree, the committed script stopped with "error: module me_window not found in build/ooc/me_window/ports.json", and the changed one ran through with 96 block RAMs at V = 7, M = 32. A wrong parameter name stops the first yosys run ("Can't find object for defparam"), and a malformed `--param` stops the harness.
+
 ## Not checked
 
 - Hold is reported only as violations, and none was reported.
 - The paths between the window's ports and the harness are not those of the design, so the timing above covers the paths inside the window only. The clk to clk_sdram paths (2.3 to 2.8 ns routed) are not timed.
 - The window was not run at M = 34 in the full device for this record.
-- The proof covers me_rotate alone. A change of the window to use the pruned form would still need the unit, core and top-level benches at both depths, and an assertion that cur_line is below M (and even at M = 34).
+- The proof covers me_rotate alone, and the window relies on its $fatal checks in simulation for the legal indexes. No formal proof shows that me_core and me_blockpipe only give legal indexes.
+- The adopted form was not placed in the full device, at either depth.
+- In CI the current-block rotator at M = 34 sees only the indexes 0, 8, 16, 24 and 32 (top-level testbench) and 0, 8 and 16 (core bench). The 144-line core bench run that reaches every even index is outside CI.
