@@ -62,6 +62,8 @@ case $mode in
     run m34-sdram-event  $m34 --scenario sdram-event --fields 6
     run m34-small    $m34 --scenario small --fields 5
     run m34-vertical $m34 --scenario vertical --fields 5
+    # 18 block rows reach every even current-field RAM index at M = 34
+    run m34-tall     $m34 --scenario vertical --height 144 --fields 3
     run wide-row     $m32 --scenario wide --width 1920 --height 8 --fields 3
     run event-order  $m32 --scenario event-order --fields 6
     run field-change $m32 --scenario field-change --fields 5
