@@ -267,7 +267,12 @@ and the core bench (sim/core, me_core against a field memory emulator).
        the command is applied one cycle after they hold, and a command
        that arrives in that cycle defers it. It restarts ``count`` at 0
        and ``next_line`` at -V-1, and sets ``enabled`` after
-       ``done_taken``.
+       ``done_taken``, when the done report enters the event queue. Behind
+       a full queue the report reaches the core after the refill has
+       started counting. The core then sees lines written of the new
+       window only, which step up from zero in Gray code, so it never
+       takes a count of the old window (window bench
+       ordering_done_queue_full_m32 and _m34).
      - window bench restart hold, lines written step and event order
        checks, field memory bench window test
      - ME_KNOB_NO_WRITTEN_HOLD fails on the restart hold

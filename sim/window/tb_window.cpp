@@ -31,6 +31,8 @@ constexpr uint64_t kCorePeriod = 20000;    // ps, 50 MHz
 constexpr uint64_t kCorePhase = 3100;      // keeps the two clocks' edges apart
 constexpr int kRestartHold = 16;
 constexpr uint64_t kStallLimit = 40000;    // clk_core cycles without progress
+constexpr int kQueueDepth = 8;             // event queue of the field memory
+constexpr uint64_t kHoldAfterFull = 100;   // clk_sdram cycles the done report waits behind a full queue
 
 const std::vector<std::string> kCheckNames = {
     "core read",      "ram write",    "unfilled slot", "refill rule",    "line in use",
@@ -69,6 +71,7 @@ struct Options {
   bool skew = false;            // changed bits of both crossings may land one edge late
   int hold_row0 = 0;            // clk_core cycles row 0 is held, zero for the reader's own time
   bool check_rate = false;      // lines written changes at most once per clk_core period
+  int event_hold = -1;          // field start from which the event path is held
   std::string expect_fail;      // check that must fail, every other must pass
   std::string allow_fail;       // check whose failure follows from the expected one
 };
@@ -80,7 +83,7 @@ void usage() {
       "          [--roles rotate|keep] [--read-latency N] [--expect-deadlock-row K]\n"
       "          [--limit CYCLES] [--bug NAME] [--verbose] [--list-checks] [--list-bugs]\n"
       "          [--core-sweep] [--written-delay N] [--lowest-delay N] [--skew] [--hold-row0 CYCLES]\n"
-      "          [--check-rate]\n"
+      "          [--check-rate] [--event-hold FIELD]\n"
       "          [--expect-fail CHECK] [--allow-fail CHECK]\n");
 }
 
@@ -115,6 +118,7 @@ bool parse(int argc, char** argv, Options& options) {
     else if (option == "--skew") options.skew = true;
     else if (option == "--hold-row0") options.hold_row0 = std::stoi(value());
     else if (option == "--check-rate") options.check_rate = true;
+    else if (option == "--event-hold") options.event_hold = std::stoi(value());
     else if (option == "--expect-fail") options.expect_fail = value();
     else if (option == "--allow-fail") options.allow_fail = value();
     else if (option == "--list-checks") {
@@ -225,6 +229,8 @@ class Testbench {
   void lines_written_edge();
   void event_edge();
   void check_event(uint32_t word);
+  void event_hold_edge();
+  void check_done_place(uint32_t word);
   int infer_line(int ram, int source_line) const;
   bool line_present(int slot, int line, int field, std::string& message) const;
 
@@ -278,6 +284,8 @@ class Testbench {
   bool restart_ = false;
   bool done_presented_ = false;
   int zero_run_ = 0;
+  int zero_longest_ = 0;           // longest zero run since the command
+  uint64_t restart_time_ = 0;      // ps, first cycle of zero lines written after the command
   int commands_ = 0;
   uint32_t last_gray_[kSlots] = {0, 0, 0};
   uint32_t rule_limit_[kSlots] = {0, 0, 0};
@@ -328,6 +336,15 @@ class Testbench {
   uint64_t lowest_bits_ = 0;
   uint64_t last_change_[kSlots] = {0, 0, 0};   // ps
   void check_seen(const BusHistory& history, uint64_t bus, uint64_t window, const char* name);
+  std::deque<std::pair<uint32_t, uint64_t>> sent_;   // event words on their way to the core, with the cycle sent
+
+  // event hold
+  bool hold_events_ = false;
+  uint64_t hold_start_ = 0;
+  uint64_t hold_limit_ = 0;
+  uint64_t full_at_done_ = 0;      // first cycle with the queue full and a done report waiting
+  int words_after_full_ = -1;      // queue words taken since then, -1 when not counting
+  bool done_after_hold_ = false;
 };
 
 Testbench::Testbench(const Options& options)
@@ -367,6 +384,7 @@ Testbench::Testbench(const Options& options)
                           : 60000 + 4 * options_.fields * field_cycles +
                                 uint64_t(options_.fields) * block_rows_ * (longest_match_ + 300) * 8;
   if (options_.bug == "short-limit") limit_ = 20000;
+  hold_limit_ = 6 * field_cycles;
 }
 
 // CAPTURE SOURCE
@@ -443,6 +461,8 @@ void Testbench::window_command_edge() {
   restart_ = true;
   done_presented_ = false;
   zero_run_ = 0;
+  zero_longest_ = 0;
+  restart_time_ = 0;
   if (options_.verbose)
     std::printf("sdram %llu: window command %d, fields %d %d %d\n", (unsigned long long)sdram_cycle_, commands_,
                 assignment_[0].field, assignment_[1].field, assignment_[2].field);
@@ -620,6 +640,8 @@ void Testbench::lines_written_edge() {
     last_gray_[slot] = gray;
   }
   zero_run_ = all_zero ? zero_run_ + 1 : 0;
+  zero_longest_ = std::max(zero_longest_, zero_run_);
+  if (restart_ && zero_run_ == 1 && !restart_time_) restart_time_ = context_.time();
 
   uint64_t needed = top_->lowest_needed_port;
   for (int slot = 0; slot < kSlots; slot++)
@@ -654,16 +676,53 @@ void Testbench::event_edge() {
   uint32_t word = top_->event_word;
   if ((word >> 29) == 4 && restart_ && !done_presented_) {
     done_presented_ = true;
-    if (options_.bug == "restart-glitch") zero_run_ = 0;
-    if (zero_run_ < kRestartHold) {
+    if (options_.bug == "restart-glitch") zero_longest_ = 0;
+    if (zero_longest_ < kRestartHold) {
       char text[120];
-      std::snprintf(text, sizeof text, "command done reported after %d cycles of zero lines written", zero_run_);
+      std::snprintf(text, sizeof text, "command done reported after %d cycles of zero lines written", zero_longest_);
       checks_.fail("restart hold", sdram_cycle_, text);
     } else {
       checks_.pass("restart hold");
     }
   }
-  if (top_->event_ready) check_event(word);
+  if (top_->event_ready) {
+    sent_.push_back({word, sdram_cycle_});
+    if (words_after_full_ >= 0) check_done_place(word);
+    check_event(word);
+  }
+}
+
+// EVENT HOLD
+// From the chosen field start the queue fills with field events while the
+// core waits to send its next command, so its done report meets a full queue.
+void Testbench::event_hold_edge() {
+  if (!hold_events_) return;
+  if (!full_at_done_ && top_->event_full && top_->done_push) {
+    full_at_done_ = sdram_cycle_;
+    words_after_full_ = 0;
+  }
+  bool waited = full_at_done_ && sdram_cycle_ >= full_at_done_ + kHoldAfterFull;
+  if (waited || sdram_cycle_ >= hold_start_ + hold_limit_) hold_events_ = false;
+}
+
+// The words queued when the queue filled go out first, then the done report.
+void Testbench::check_done_place(uint32_t word) {
+  int place = ++words_after_full_;
+  bool done = (word >> 29) == 4;
+  if (!done && place <= kQueueDepth) return;
+  words_after_full_ = -1;
+  if (done && place == kQueueDepth + 1) {
+    done_after_hold_ = true;
+    checks_.pass("event order");
+    return;
+  }
+  char text[160];
+  if (done)
+    std::snprintf(text, sizeof text, "the done report is word %d out of the full queue, expected word %d", place,
+                  kQueueDepth + 1);
+  else
+    std::snprintf(text, sizeof text, "word %d out of the full queue is %08x, not the done report", place, word);
+  checks_.fail("event order", sdram_cycle_, text);
 }
 
 void Testbench::check_event(uint32_t word) {
@@ -712,6 +771,10 @@ void Testbench::check_event(uint32_t word) {
       good = good && field_ring_[earlier] != ring;
     field_ring_[field] = ring;
     ring_field_[ring] = field;
+    if (field == options_.event_hold) {
+      hold_events_ = true;
+      hold_start_ = sdram_cycle_;
+    }
   } else {
     good = good && ring == field_ring_[field] && ((word >> 19) & 1) && ((word >> 18) & 1);
   }
@@ -763,6 +826,7 @@ void Testbench::sdram_edge() {
   line_write_edge();
   lines_written_edge();
   event_edge();
+  event_hold_edge();
 
   top_->clk_sdram = 1;
   top_->eval();
@@ -776,6 +840,7 @@ void Testbench::sdram_edge() {
   top_->capture_data = fifo_presented_ ? fifo_.front().first : 0;
   top_->sd_dq_in = sdram_.read_data(sdram_cycle_);
   top_->lowest_needed_skew = options_.bug == "release-ahead" ? 8 : 0;
+  top_->event_hold = hold_events_;
   top_->eval();
 }
 
@@ -905,6 +970,20 @@ void Testbench::deadlock(const std::string& reason) {
 }
 
 void Testbench::core_event(uint32_t word) {
+  // Every word taken from the queue reaches the core once, in order
+  if (sent_.empty() || sent_.front().first != word) {
+    char text[160];
+    if (sent_.empty())
+      std::snprintf(text, sizeof text, "core takes event %08x, which the field memory never sent", word);
+    else
+      std::snprintf(text, sizeof text, "core takes event %08x, the field memory sent %08x next", word,
+                    sent_.front().first);
+    checks_.fail("event order", sdram_cycle_, text);
+  } else {
+    sent_.pop_front();
+    checks_.pass("event order");
+  }
+
   int kind = word >> 29;
   if (kind == 1) {
     start_queue_.push_back((word >> 26) & 7);
@@ -912,7 +991,15 @@ void Testbench::core_event(uint32_t word) {
   } else if (kind == 4) {
     done_seen_ = true;
     uint64_t bus = top_->lines_written_core;
-    if (bus != 0) {
+
+    // A done report that waited behind a full queue may find the refill of
+    // the new window already counting, which is safe in Gray code.
+    bool stale = false;
+    for (int slot = 0; slot < kSlots; slot++) {
+      uint32_t value = counter_field(bus, slot);
+      stale = stale || (value && (!restart_time_ || !written_history_.held(slot, value, restart_time_)));
+    }
+    if (stale) {
       char text[200];
       std::snprintf(text, sizeof text, "done event taken while the core sees lines written %u %u %u",
                     from_gray(counter_field(bus, 0)), from_gray(counter_field(bus, 1)),
@@ -963,6 +1050,7 @@ void Testbench::core_step() {
 
     case State::Change:
       if (--countdown_ > 0) break;
+      if (hold_events_ && !top_->event_full) break;
       command_word_ = window_command_word();
       command_valid_ = true;
       state_ = State::Command;
@@ -1138,7 +1226,17 @@ bool Testbench::run() {
       checks_.fail("event order", sdram_cycle_, text);
     }
     if (restart_) checks_.fail("event order", sdram_cycle_, "last window command never reported done");
+    // The run may end with the last field end still in the crossing
+    if (!sent_.empty() && sent_.front().second + 200 < sdram_cycle_) {
+      std::snprintf(text, sizeof text, "event %08x sent at cycle %llu never reached the core", sent_.front().first,
+                    (unsigned long long)sent_.front().second);
+      checks_.fail("event order", sdram_cycle_, text);
+    }
   }
+  if (options_.event_hold >= 0 && !full_at_done_)
+    checks_.fail("event order", sdram_cycle_, "the event queue was never full while a done report was waiting");
+  else if (options_.event_hold >= 0 && !done_after_hold_)
+    checks_.fail("event order", sdram_cycle_, "the done report waiting behind the full queue never left it");
 
   if (!options_.expect_fail.empty()) {
     bool failed = checks_.failed(options_.expect_fail);
@@ -1167,6 +1265,9 @@ bool Testbench::run() {
               (unsigned long long)wait_cycles_, (unsigned long long)reference_wait_,
               (unsigned long long)longest_wait_);
   std::printf("closest refill write to the release limit: %d lines\n", closest_);
+  if (options_.event_hold >= 0 && full_at_done_)
+    std::printf("event queue full with the done report waiting at sdram cycle %llu, held from %llu\n",
+                (unsigned long long)full_at_done_, (unsigned long long)hold_start_);
   std::printf("sdram reads %llu writes %llu activates %llu refreshes %llu, window commands %d\n",
               (unsigned long long)sdram_.reads, (unsigned long long)sdram_.writes,
               (unsigned long long)sdram_.activates, (unsigned long long)sdram_.refreshes, commands_);

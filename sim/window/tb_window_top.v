@@ -55,7 +55,10 @@ module tb_window_top #(
   output wire         event_ready,
   output wire [31:0]  event_word,
   output wire         core_event_valid,
-  output wire [31:0]  core_event_word
+  output wire [31:0]  core_event_word,
+  input  wire         event_hold,           // nothing leaves the event queue while high
+  output wire         event_full,           // all eight words of the event queue in use
+  output wire         done_push             // refill offers its done report to the queue
 );
 
   // COUNTER CROSSINGS
@@ -121,9 +124,15 @@ module tb_window_top #(
     .dst_clk(clk_sdram), .dst_rst_n(rst_sdram_n),
     .dst_valid(window_cmd_valid), .dst_data(window_cmd));
 
+  // The hold takes both sides of the source handshake low, so a word is
+  // neither accepted by the crossing nor popped from the queue.
+  wire events_ready;
+
+  assign event_ready = events_ready && !event_hold;
+
   me_handshake #(.WIDTH(32)) u_events (
     .src_clk(clk_sdram), .src_rst_n(rst_sdram_n),
-    .src_valid(event_valid), .src_data(event_word), .src_ready(event_ready),
+    .src_valid(event_valid && !event_hold), .src_data(event_word), .src_ready(events_ready),
     .dst_clk(clk_core), .dst_rst_n(rst_core_n),
     .dst_valid(core_event_valid), .dst_data(core_event_word));
 
@@ -180,5 +189,9 @@ module tb_window_top #(
     .mem_rsp_ready      (1'b1),
     .ring_status        (ring_status)
   );
+
+  // EVENT QUEUE PROBES
+  assign event_full = u_dut.event_full;
+  assign done_push  = u_dut.done_push;
 
 endmodule

@@ -38,14 +38,14 @@ The option --release row moves lowest needed of the references only at block-row
 | lines written step | after the command done event, a counter changes by more than one Gray bit or by anything other than +1 |
 | lines written early | a counter of a filled slot shows line L while a word of a line from -V - 1 to L is missing in the shadow RAMs, or L is past 8R + V |
 | restart hold | the command done event is presented before all three counters have shown zero for 16 clk_sdram cycles after the command |
-| event order | field events do not match the capture order, parity, generation, ring slot or end flags, or a done event comes without a command |
+| event order | field events do not match the capture order, parity, generation, ring slot or end flags, a done event comes without a command, or a word taken from the event queue does not reach the core exactly once and in order |
 | field commit | a field end event is accepted before every word of the field was written to SDRAM |
 | sdram map | a pixel word is written away from its address in the SDRAM map, or a field uses two ring slots |
 | sdram protocol | ACTIVE to an open bank, READ or WRITE to a closed bank, REFRESH with a bank open, or a mode other than CAS latency 3 and burst length 1 |
 | capture fifo | the capture FIFO overflows |
 | deadlock | the core emulator makes no progress for 40,000 clk_core cycles |
 | finish | not every block row of every field is finished within the cycle limit |
-| done sees zero | the core emulator takes a command done event while the synchronized lines written of any slot is not zero |
+| done sees zero | the core emulator takes a command done event while the synchronized lines written of any slot is neither zero nor a value held since the restart |
 | values seen | a synchronized counter shows a value that its source did not hold within the last few destination cycles (lines written only while the core uses it, lowest needed except between the jump to row 0 and the command) |
 | lowest hold | a window command reaches the field memory while lowest needed at its input is not the row 0 value of the emulator |
 | refill gate | with --hold-row0, a filled slot does not stop exactly at line lowest needed + M - 17 while row 0 is held |
@@ -57,6 +57,8 @@ A check that was never evaluated in a run fails that run.
 
 The wrapper can delay either counter crossing by up to 31 destination cycles (--written-delay, --lowest-delay) and, with --skew, takes every changed bit one edge late at random, as a synchronizer flop that resolves late would. --core-sweep moves the clk_core period from 2.0 to 3.0 clk_sdram periods and back in steps of 0.1, one step per 500 clk_core cycles. --expect-fail names a check that must fail for the run to pass, and --allow-fail a check whose failure follows from it.
 
+--event-hold N stalls the event path from the field start of field N. The wrapper then holds both the valid and the ready of the event handshake's source low, so no word is taken or lost. The core emulator sends no window command until the field writer's events have filled the eight-entry event queue, and the hold ends 100 clk_sdram cycles after the refill raises its done report against the full queue. The event order check fails unless that cycle was reached and the done report then leaves the queue right behind the eight words ahead of it. Cases ordering_done_queue_full_m32 and _m34 use 16-line fields, which fill the queue sooner.
+
 The ordering cases of tests/cases/window_cases.txt use these options. window_depth.sh elaborates me_core and me_fieldmem at both depths and at M = 2V + 17, which must stop with an error. Cases listed in tests/known_misses.txt must fail. `make knobs` rebuilds the field memory with each knob of tests/cases/window_knobs.txt and passes when the named case fails.
 
 ## Decisions on the specification
@@ -66,6 +68,7 @@ The ordering cases of tests/cases/window_cases.txt use these options. window_dep
 - The core emulator does not wait for slots that are not filled, and their counters are checked only for Gray steps.
 - Ring slot, parity and generation are checked in both the field start and the field end event. The first-field flag is checked in the field start only. A new field must not take the ring slot of any of the three fields before it.
 - Between a window command and its done event, a write of the slot's previous field is taken as the old fill draining and is checked against the release limit that held before the command.
+- A done event that waits behind a full event queue reaches the port after the refill has started counting. The restart hold is therefore measured as the longest run of zero counters since the command, and the core may take the done event while a counter shows a value that the new window has reached.
 - The release rule is checked against the highest lowest needed value seen since the command, because it only rises within a field and a refill may act on a value a few cycles old. The drop to row 0 just before a command therefore does not flag lines of the old fill.
 
 ## Running
