@@ -33,7 +33,7 @@ SCENARIOS := traffic wreset rreset breset
 CONFIGS := $(foreach v,$(VIEWS),$(foreach g,$(REGS),$(foreach r,$(RATIOS),$(v)_$(g)_$(r))))
 TESTS   := $(foreach c,$(CONFIGS),$(foreach s,$(SCENARIOS),$(c)_$(s)))
 
-.PHONY: test selftest clean
+.PHONY: test selftest sync sync-selftest clean
 
 # RTL=folder builds from a copy of rtl/lib, as the self-test does.
 RTL ?= $(LIB)
@@ -46,7 +46,7 @@ build = v=$$(echo $(1) | cut -d_ -f1); g=$$(echo $(1) | cut -d_ -f2); r=$$(echo 
   $(IVERILOG) $$p -o $(2) tb_async_fifo.v $(3)/me_async_fifo.v $(3)/me_sync.v $$s
 
 # Builds four at a time, then runs four at a time and reports in list order.
-test:
+test: sync
 	@mkdir -p $(BUILD)
 	@rm -f $(BUILD)/*.log
 	@echo $(CONFIGS) | tr ' ' '\n' | xargs -P 4 -I{} sh -c '$(call build,{},$(BUILD)/{}.vvp,$(RTL)) > $(BUILD)/{}.build 2>&1 || rm -f $(BUILD)/{}.vvp'
@@ -67,7 +67,7 @@ test:
 FAULTS   := faults.txt
 FIELDMEM := $(ROOT)/sim/fieldmem
 
-selftest:
+selftest: sync-selftest
 	@mkdir -p $(BUILD)/faults
 	@[ -s $(FAULTS) ] || { echo "no rows in $(FAULTS)"; exit 1; }
 	@passed=0; failed=0; tab=$$(printf '\t'); \
@@ -92,6 +92,28 @@ selftest:
 	  else failed=$$((failed+1)); echo "FAIL $$name not caught by $$t"; fi; \
 	done < $(FAULTS); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# HELD SYNCHRONIZER COPIES
+sync:
+	@mkdir -p $(BUILD)
+	@iverilog -g2005 -Wall -Wno-timescale -s tb_sync_held -o $(BUILD)/sync_held.vvp tb_sync_held.v $(RTL)/me_sync_held.v
+	@vvp -n $(BUILD)/sync_held.vvp > $(BUILD)/sync_held.log 2>&1; grep -q '^PASS sync_held' $(BUILD)/sync_held.log \
+	  && echo "PASS sync_held" || { echo "FAIL sync_held"; grep -E 'ERROR|FAIL' $(BUILD)/sync_held.log | head -n 4; exit 1; }
+
+# A registered copy, a copy without the release delay and a chained copy
+# without meta must each fail.
+SYNC_FAULTS := 's/late\[0\] <= meta | stable;/late[0] <= stable;/' \
+               's/late\[0\] <= meta | stable;/late[0] <= meta;/' \
+               's/late\[n\] <= meta | late\[n-1\];/late[n] <= late[n-1];/'
+
+sync-selftest:
+	@mkdir -p $(BUILD)/sync_faults
+	@index=0; failed=0; for edit in $(SYNC_FAULTS); do index=$$((index+1)); dir=$(BUILD)/sync_faults/$$index; mkdir -p $$dir; \
+	  sed -e "$$edit" $(LIB)/me_sync_held.v > $$dir/me_sync_held.v; \
+	  if cmp -s $(LIB)/me_sync_held.v $$dir/me_sync_held.v; then echo "FAIL sync fault $$index (the edit matches no line)"; failed=1; continue; fi; \
+	  $(MAKE) --no-print-directory sync RTL=$$dir BUILD=$$dir > $$dir/run.log 2>&1 \
+	    && { echo "FAIL sync fault $$index passed"; failed=1; } || echo "PASS sync fault $$index caught: $$(grep -m1 ERROR $$dir/sync_held.log)"; \
+	done; [ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)
