@@ -81,6 +81,7 @@ figure_full() {
       for (i = 1; i <= count; i++) {
         n = names[i]
         if (!passed[n] || depth[n] != product || packets[n] == "" || cycles[n] == "" || margin[n] == "") exit 1
+        if (hex(cycles[n]) > 44) exit 1
       }
       for (i = 1; i <= count; i++) {
         n = names[i]
