@@ -280,17 +280,17 @@ review's.
      - high
      - At vy = +32 row 0 of a 1080i field reads line -9 of field n-2, and at vy = -32 row 67 reads line 552. Edge copies sized for V = 7 (lines -8 to -1 and 540 to 551) leave row 67 waiting for ever and let row 0 read the previous tenant of RAM 25.
      - The edge copies follow V. The refill writes lines -V-1 to 8R+V of every slot, line L in RAM L mod M, as the specification's line window protocol states.
-     - window refill testbench at M = 34 (sim/window, every line from 8k-V-1 to 8k+8+V of every row checked in RAM L mod M). Planned: a full 1080i run at V = 8 whose rows 0 and 67 settle on vy = +32 and -32 in both parities, bit-exact against the model.
+     - window refill testbench at M = 34 (sim/window, every line from 8k-V-1 to 8k+8+V of every row checked in RAM L mod M); testbench scenarios tb_edge_rows_down and tb_edge_rows_up; the full 1080i run at V = 8 on the edge sequence, whose rows 0 and 67 reach vy = +32 and -32 in both parities, 496 of 496 packets bit-exact (runs/tb-full1080i-v8.md, runs/release-1.1.md)
    * - LC-2
      - high
      - A block RAM read port without its output register leaves 3.2 ns of the 7.5 ns clk_sdram period, so a path of four or five LUT levels behind it fails by up to 1 ns, and one level fails at 178 MHz. The capture FIFO tags drive the field writer's take from such a port.
      - Every clk_sdram block RAM read port uses its output register, and a FIFO that must present its next word at once keeps it in a look-ahead register, so that decisions start at a flop. The extra cycle is counted in the burst timing and the ordering rules.
-     - planned: the field memory alone at 178 MHz, place and route at V = 8 on all four seeds, ordering tests of the ports that gain the register
+     - the field memory alone at 178 MHz with at least 1.07 ns (runs/ooc-fieldmem.md), both FIFOs alone (runs/ooc-sdram-fifos.md), four seeds at each depth (runs/pnr-sdram-rules.md), the field memory, window and async FIFO benches on the changed ports
    * - LC-3
      - medium
      - A consumer's registered copy of a synchronized reset asserts one cycle late, so the arbiter can grant capture in the cycle after the capture read side went into reset.
      - The local copy asserts with the reset and delays only its release.
-     - planned: per-domain reset scenarios with an access in the first and in the last cycle around each reset
+     - field memory bench edges_video, edges_usb, edges_freeze and edges_sdram; async FIFO bench wreset, rreset and breset; held synchronizer bench (sim/lib), each failing on a registered copy in its self-test
    * - LC-4
      - low
      - The amendment gave vy in quarter field lines, which would double the reach and need M = 50.
@@ -300,22 +300,22 @@ review's.
      - low
      - The amendment quoted 36 cycles as the budget, and the plan's totals still read 150 block RAMs.
      - 40 cycles aimed and 44 allowed, 36 measured. 156 of 208 block RAMs and about 36,000 placed cells at V = 8.
-     - planned: the release 1.1 place and route and full 1080i run at V = 8
+     - the release 1.1 run: 36 cycles per block at V = 8, 156 block RAMs and 33,816 logic cells on the committed seed (runs/release-1.1.md)
    * - LC-6
      - high
      - The RTL defaults to V = 8 and M = 34 from commit e25e354 on, but the top-level harness and the model still default to V = 7. On that commit ``make -C sim/tb full`` reports "model search range V = 7 from the RTL build", the CI scenarios outside the wide set run at V = 7, and me_run clamps a sequence of strips moving 8 frame lines a field to vy = +28 and -28. Release figures taken from the default build would not be those of the image.
      - The harness parameters and the model's search range default to V = 8 and M = 34, and V = 7 is built only on request.
-     - planned: ``make -C sim/tb full`` and ``make release`` reporting V = 8 from the default build
+     - ``make -C sim/tb full`` in the release 1.1 run reports V = 8 from the default build, and the release script fails a full run at another depth
    * - LC-7
      - medium
      - The specification still sets V = 7 and derives M = 32 and 96 line RAMs with V = 8 as a later change, and the interface note gives VY as -28 to +28. In wide_pan (7.5 frame lines a field) the product returns vy = +32 on blocks that a checker built from the specification clamps to +28.
      - The specification and the interface note give V = 8, vy in [-32, +32], M = 34 and 102 line RAMs as the product, with V = 7 as a parameter.
-     - planned: the specification's sizes restated at V = 8 and read against me_clamp and the model's default
+     - the specification and the interface note at V = 8 (window depth, edge copies, RAM count, SDRAM traffic, VY and trace field ranges); the model defaults to V = 8
    * - LC-8
      - low
      - The amendment puts the edge reads in row 0 at vy = -32 and in row 67 at vy = +32. Row 0 at vy = -32 reads lines 3 to 16 only, and row 67 at vy = +32 lines 527 to 541, so a test built from that wording never reads line -9 or any line past 543.
      - The specification names the end reads. Line -V-1 is read by row 0 at vy = +4V and line 8R+V by row R-1 at vy = -4V, both in field n-2. An edge test pans down for the top edge and up for the bottom edge.
-     - the specification's line window protocol. Planned: as LC-1.
+     - the specification's line window protocol; tb_edge_rows_down (vy = +32 on the first and last block rows) reads line -V-1 on row 0, and tb_edge_rows_up (vy = -32) reads line 8R+V on the last row; the full 1080i edge run as LC-1
    * - LC-9
      - low
      - The specification put the start of field n+1 at least 23 lines (0.68 ms) after the last active line of field n, which gives about 17.1 ms to the start of field n+2. A field starts at its F edge, 2 or 3 lines after the last active line, and FIELD_MARGIN reads 825,294 cycles (16.51 ms).

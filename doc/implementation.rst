@@ -419,10 +419,11 @@ in rows 10, 34 and 58, each running across the die, so the line window and
 the engines are spread along those rows rather than placed as blocks.
 
 The table gives the placement of the committed seed (seed 2) of release
-1.0, commit dbb7cbd, from tools/placement_png.py --boxes on the routed
-netlist. Columns and rows are tile coordinates, and the box holds every
-cell of the unit. The trace row groups the trace unit with its snapshot
-handshakes, event crossings and dump FIFO.
+1.1 at V = 8, commit ed03680, from tools/placement_png.py --boxes on the
+routed netlist (runs/pnr-release11-seed2-units.png). Columns and rows are
+tile coordinates, and the box holds every cell of the unit. The register
+bus and trace row holds the trace unit with its dump FIFO, and the
+crossings row the crossing cells and the top level.
 
 .. list-table:: Units on the committed seed
    :header-rows: 1
@@ -433,45 +434,50 @@ handshakes, event crossings and dump FIFO.
      - Rows
      - Centre
    * - line window
-     - 14,987
-     - 8 to 102
-     - 13 to 85
-     - (52,60)
+     - 16,738
+     - 4 to 107
+     - 27 to 89
+     - (47,62)
    * - engines
-     - 20,140
-     - 8 to 105
-     - 10 to 86
-     - (57,47)
+     - 20,161
+     - 4 to 119
+     - 10 to 90
+     - (61,56)
    * - candidate generator, vector store
-     - 1,795
-     - 4 to 118
-     - 11 to 50
-     - (79,19)
+     - 1,696
+     - 24 to 100
+     - 11 to 37
+     - (75,22)
    * - core control, selection
-     - 5,700
-     - 41 to 122
-     - 9 to 64
-     - (90,36)
+     - 5,944
+     - 36 to 123
+     - 4 to 71
+     - (90,31)
    * - field memory
-     - 4,769
-     - 44 to 124
-     - 11 to 60
-     - (112,44)
+     - 4,766
+     - 63 to 124
+     - 5 to 65
+     - (111,43)
    * - capture, with its FIFO
-     - 1,746
-     - 49 to 118
-     - 6 to 70
-     - (102,50)
+     - 1,598
+     - 51 to 114
+     - 2 to 62
+     - (103,46)
    * - host bridge
-     - 1,155
-     - 83 to 107
-     - 2 to 36
-     - (94,15)
-   * - trace and its crossings
-     - 5,178
-     - 33 to 124
-     - 4 to 56
-     - (109,22)
+     - 1,461
+     - 83 to 115
+     - 2 to 47
+     - (101,13)
+   * - register bus, trace
+     - 3,983
+     - 62 to 124
+     - 9 to 51
+     - (111,24)
+   * - crossings, top level
+     - 5,254
+     - 0 to 126
+     - 0 to 89
+     - (99,31)
 
 .. list-table:: Block RAM and multiplier rows on the committed seed
    :header-rows: 1
@@ -480,46 +486,51 @@ handshakes, event crossings and dump FIFO.
      - Block RAMs (row: count)
      - Multipliers (row: count)
    * - line window
-     - 22: 23, 46: 12, 70: 42, 82: 19
+     - 46: 34, 70: 38, 82: 30
      -
    * - engines
      - 46: 4 (coefficients)
-     - 10: 12, 34: 42, 58: 42
+     - 10: 14, 34: 30, 58: 52
    * - candidate generator, vector store
-     - 22: 18, 46: 14
+     - 22: 32 (columns 24 to 100)
      -
    * - capture FIFO
-     - 46: 1, 70: 3 (columns 107 to 111)
+     - 46: 4 (columns 102 to 109)
      -
    * - field memory
-     - 22: 1, 46: 2 (columns 114 to 120)
+     - 22: 1, 46: 2 (columns 118 to 120)
      -
    * - trace buffer
-     - 22: 8 (columns 58 to 114)
+     - 22: 8 (columns 62 to 116)
      -
    * - readout and vector FIFOs
-     - 22: 2, 46: 1
+     - 22: 2, 46: 1 (columns 114 to 118)
      -
 
 Most of the design follows its pins and its block rows:
 
 - The field memory sits against the SDRAM pins on the right, centred at
-  column 112.
-- The capture FIFO and its read register are placed on the clk_sdram
-  side (columns 107 to 111), so the slower clk_video carries the distance
-  from the video pins across the die. The video capture logic spans
-  columns 49 to 118, because its input registers sit in the I/O logic of
-  the left pins and its outputs go to the FIFO.
+  column 111.
+- The capture FIFO's block RAMs are placed on the clk_sdram side (columns
+  102 to 109), so the slower clk_video carries the distance from the video
+  pins across the die. The video capture logic spans columns 51 to 114,
+  because its input registers sit in the I/O logic of the left pins and
+  its outputs go to the FIFO.
 - The host bridge and the readout FIFO sit below the USB pins at the top.
-- The line window's 96 RAMs fill the four RAM rows from column 8 to 102,
-  and the engines' multipliers lie in the rows between them. The write
-  port of the line RAMs is on clk_sdram, so the RAMs at the left end are
-  about 100 columns from the field memory. A write port register per
-  group of eight RAMs, kept apart in synthesis, carries that distance.
+- The line window's 102 RAMs fill the three lower RAM rows from column 4
+  to 105, and the candidate generator takes row 22. The engines'
+  multipliers lie in the rows between them. The write port of the line
+  RAMs is on clk_sdram, so the RAMs at the left end are about 100 columns
+  from the field memory. A write port register per group of eight RAMs,
+  kept apart in synthesis, carries that distance.
 - The trace unit and its buffer sit in the top RAM row near the core
   control and the host bridge. Its taps come from every unit, and each
   tap is registered at its source, so the long routes are register to
   register.
+
+At V = 7 (M = 32) the line window has 96 RAMs, and the design uses 150
+block RAMs and 32,021 logic cells on the same seed, against 156 and 33,816
+at V = 8 (runs/release-1.1.md).
 
 The placement moves between seeds more than the table suggests. On seed 1
 of an earlier release run the capture FIFO's block RAMs went to columns
@@ -1133,7 +1144,7 @@ The flow scripts sit in flow/, and flow/flow.mk gives them make targets.
    * - flow/pnr.sh seed [dir]
      - place and route with --placer static and --report, the summary, a placement PNG (1,600 pixels, 16 colours, about 40 kB) and ecppack
    * - flow/seeds.sh [dir]
-     - synthesis, then seeds 1 (committed), 2, 3 and 4, three at a time
+     - synthesis, then seeds 2 (committed), 1, 3 and 4, four at a time; TOP_PARAMS='V=7 M=32' for the other depth (make seeds-v7)
    * - flow/ooc.sh top MHz files
      - one unit alone between registers, with CLOCKS='name=MHz ...' per clock and PARAMS='V=8 ...'
    * - tools/unit_resources.py

@@ -15,6 +15,8 @@ first pass on an unfaulted copy.
 | M05 | rtl/core/me_candgen.v | less-to-less-equal (generate bound) | core bench | caught since the bench lints first |
 | M06 | rtl/trace/me_trace.v | and-to-or (`store && triggered` in the post count) | trace unit bench | caught |
 | M07 | flow/pack.sh | package-change (CABGA554 to CABGA381) | synthesis and pack check | caught |
+| M08 | rtl/lib/me_async_fifo.v | plus-to-minus (read pointer's Gray increment) | async FIFO bench | caught |
+| M09 | rtl/fieldmem/me_window_refill.v | and-to-or (`done_push && done_taken` clears the done report) | window refill bench | caught since the bench fills the event queue |
 
 M01 compares the horizontal sum with the low clamp limit. When the two
 are equal, both sides of the compare select the same value, so no output
@@ -29,6 +31,8 @@ can change. M05 was drawn in its place.
 | 3 | working tree of 6887bac with the lint step | 4 of 4 caught, M01 equivalent | |
 | 4 | working tree of 8bb9b03, rows M06 and M07 drawn and committed before it | 6 of 6 caught, M01 equivalent, 3 min 15 s with four copies at a time | The runner now runs copies side by side. The pack check also fails on a device with another LUT count, so a device change in the flow scripts is caught as well. |
 | 5 | clean clone of dbb7cbd (release 1.0, CI stage) | 6 of 6 caught, M01 equivalent, 205 s | |
+| 6 | copies of the working tree of 22 December with 4c7ab6b, rows M08 and M09 drawn and committed before it, each row run alone | M08 caught (64 of 64 async FIFO tests fail), M09 missed | M09 clears the done report when it is not taken, which differs only while the field memory's eight-entry event queue is full. No bench filled the queue. The window bench now holds the event path until the queue is full while a done report waits (cases ordering_done_queue_full_m32 and _m34, 0f7d2e2), and M09 fails them. |
+| 7 | clean clone of ed03680 (release 1.1 run, CI stage) | 8 of 8 caught, M01 equivalent, 295 s | |
 
 ## Not checked
 
