@@ -64,21 +64,22 @@ module me_field_writer (
   reg [2:0]  state;
   reg        running;         // state == W_RUN
   reg        picking;         // state == W_PICK
+  reg        eventing;        // state == W_EVENT
+  reg        bursting;        // state == W_BURST
+  reg        closing;         // state == W_CLOSE
   reg [2:0]  after_event;     // state after the event is taken
 
   // WORD REGISTER
   reg        word_valid;
   reg [35:0] word;
 
-  // The kind of the word is decoded as it is loaded, so that the take and
-  // read enables start from registers and stay within two or three LUTs.
+  // The kind of the word is decoded as it is loaded.
   reg        word_pixels;
   reg        word_start;
   reg        word_line;
   reg        word_end;
   reg        word_broken;
   reg        word_field;
-  reg        word_streams;    // pixels or an unknown kind, taken without a stall
   reg        word_line_match; // word[9:0] == line
 
   // FIELD STATE
@@ -92,7 +93,7 @@ module me_field_writer (
   reg        pending_reset_flag;
   reg        reset_flag;
   reg        line_empty;       // words == 0
-  reg        line_is_next;     // line == committed_lines, taken as the burst starts
+  reg        line_is_next;     // line == committed_lines, one cycle late
   reg        close_end;        // second half of a close: the field end event
   reg        video_reset_seen;
 `ifdef ME_KNOB_LATE_COMMIT_CLEAR
@@ -101,10 +102,6 @@ module me_field_writer (
   reg [2:0]  recent0;
   reg [2:0]  recent1;
   reg [1:0]  recent_valid;
-
-  // Control words wait in the word register until the writer can take them.
-  wire take = word_valid && running && !video_in_reset && !video_reset_seen &&
-              !(write_open && word_start);
 
   // Nothing is taken from the FIFO while this side is in reset.
   reg        awake;
@@ -115,13 +112,56 @@ module me_field_writer (
     else
       awake <= 1'b1;
 
-  // A streaming word is never a field start, so take reduces to the run test.
-  assign capture_rd_en = awake && !capture_empty && !video_in_reset &&
-                         (!word_valid || (word_streams && running && !video_reset_seen));
+  // TAKE
+  // A word is armed one cycle before it is taken, and its actions are
+  // decoded into flops as it is armed, so the take cones start at flops.
+  // Only a take changes the terms of the decode, so a word is armed only
+  // in a cycle without a take. The exception is a pixel word behind a
+  // pixel word, which is armed during the take of the one before, so that
+  // a line still streams at one word per cycle.
+  reg        armed;
+  reg        arm_start;        // field start while no field is open
+  reg        arm_frozen;       // the same while the ring is frozen
+  reg        arm_pixel;        // pixel word written to the line buffer
+  reg        arm_overflow;     // pixel word beyond the line buffer
+  reg        arm_line;
+  reg        arm_cut;          // line word inside a line
+  reg        arm_end;
+  reg        arm_end_good;     // line end that starts a burst
+  reg        arm_broken;
+  reg        arm_field;
+  reg        words_near_end;   // words >= 510, one cycle late
+
+  // A late words_near_end of zero leaves room for two more pixel words.
+  wire arm    = word_valid && !armed && running && !video_in_reset && !video_reset_seen &&
+                !(write_open && word_start);
+  wire take   = armed && !video_in_reset;
+  wire stream = take && arm_pixel && !words_near_end && awake && !capture_empty &&
+                capture_data[35:32] == {1'b0, K_PIXELS};
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      armed <= 1'b0;
+    else
+      armed <= arm || stream;
+
+  always @(posedge clk) begin
+    words_near_end <= words >= 10'd510;
+    arm_pixel      <= armed || (write_open && word_pixels && in_line && !words[9]);
+    arm_overflow   <= !armed && write_open && word_pixels && in_line && words[9];
+    arm_line       <= !armed && write_open && word_line;
+    arm_cut        <= !armed && write_open && word_line && in_line;
+    arm_end        <= !armed && write_open && word_end;
+    arm_end_good   <= !armed && write_open && word_end && in_line && word_line_match &&
+                      !overflow && !line_empty;
+    arm_broken     <= !armed && write_open && word_broken;
+    arm_field      <= !armed && write_open && word_field;
+  end
+
+  assign capture_rd_en = awake && !capture_empty && !video_in_reset && (!word_valid || armed);
 
   // KIND DECODE
   wire [3:0] load_kind  = capture_data[35:32];
-  wire       load_known = load_kind <= {1'b0, K_FIELD};
 
   // The line cannot change between the load of a word and its take, because
   // only a line word changes it and the next word is loaded after that take.
@@ -133,7 +173,6 @@ module me_field_writer (
       word_end        <= 1'b0;
       word_broken     <= 1'b0;
       word_field      <= 1'b0;
-      word_streams    <= 1'b1;
       word_line_match <= 1'b1;
     end else if (capture_rd_en) begin
       word_pixels     <= load_kind == {1'b0, K_PIXELS};
@@ -142,7 +181,6 @@ module me_field_writer (
       word_end        <= load_kind == {1'b0, K_END};
       word_broken     <= load_kind == {1'b0, K_BROKEN};
       word_field      <= load_kind == {1'b0, K_FIELD};
-      word_streams    <= load_kind == {1'b0, K_PIXELS} || !load_known;
       word_line_match <= capture_data[9:0] == line;
     end
 
@@ -219,9 +257,6 @@ module me_field_writer (
   // WRITER
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state              <= W_RUN;
-      running            <= 1'b1;
-      picking            <= 1'b0;
       after_event        <= W_RUN;
       word_valid         <= 1'b0;
       word               <= 36'd0;
@@ -238,6 +273,8 @@ module me_field_writer (
       // its predecessor's field start may have been lost with the FIFO.
       pending_reset_flag <= 1'b1;
       close_end          <= 1'b0;
+      arm_start          <= 1'b0;
+      arm_frozen         <= 1'b0;
       video_reset_seen   <= 1'b0;
       reset_flag         <= 1'b0;
       candidate          <= 3'd0;
@@ -269,6 +306,10 @@ module me_field_writer (
     end else begin
       buffer_wen <= 1'b0;
 
+      // Both terms hold still from the take of a line end to the end of
+      // its burst, so the late compare is valid in W_BURST.
+      line_is_next <= line == committed_lines;
+
       if (ring_freeze)
         pending_reset_flag <= 1'b1;
 
@@ -285,85 +326,6 @@ module me_field_writer (
       // A video reset empties the FIFO, so a word already taken is stale.
       if (video_in_reset)
         word_valid <= 1'b0;
-
-      // WORD TAKEN
-      // Take implies the run state, so these actions sit outside the state
-      // case and their enables do not decode the state register.
-      if (take) begin
-        if (!write_open) begin
-          if (word_start) begin
-            if (ring_freeze)
-              pending_reset_flag <= 1'b1;
-            else begin
-              parity     <= word[10];
-              generation <= word[14:11];
-              reset_flag <= pending_reset_flag | word[15];
-              candidate  <= recent0 + 3'd1;
-              tries      <= 4'd0;
-              tries_last <= 1'b0;
-              state      <= W_PICK;
-              running    <= 1'b0;
-              picking    <= 1'b1;
-            end
-          end
-        end else begin
-          if (word_pixels && in_line) begin
-            if (words[9])
-              overflow <= 1'b1;
-            else begin
-              buffer_wen   <= 1'b1;
-              buffer_waddr <= words[8:0];
-              buffer_wdata <= word[31:0];
-              words        <= words + 1'b1;
-              line_empty   <= 1'b0;
-            end
-          end
-
-          if (word_line) begin
-            if (in_line)
-              field_good <= 1'b0;
-            in_line    <= 1'b1;
-            line       <= word[9:0];
-            words      <= 10'd0;
-            line_empty <= 1'b1;
-            overflow   <= 1'b0;
-          end
-
-          if (word_end) begin
-            in_line <= 1'b0;
-            if (!in_line || !word_line_match || overflow || line_empty)
-              field_good <= 1'b0;
-            else begin
-              req       <= 1'b1;
-              req_bank  <= line[1:0];
-              req_row   <= field_row(write_slot, line);
-              req_count <= words;
-              state     <= W_BURST;
-              running   <= 1'b0;
-              line_is_next <= line == committed_lines;
-            end
-          end
-
-          if (word_broken) begin
-            event_push      <= 1'b1;
-            event_push_word <= {E_BROKEN, write_slot, parity, generation, 11'd0, word[9:0]};
-            after_event     <= W_RUN;
-            state           <= W_EVENT;
-            running         <= 1'b0;
-          end
-
-          if (word_field) begin
-            event_push      <= 1'b1;
-            event_push_word <= {E_END, write_slot, parity, generation, 1'b0,
-                                word[0], field_good && !in_line, 18'd0};
-            write_open      <= 1'b0;
-            in_line         <= 1'b0;
-            after_event     <= W_RUN;
-            state           <= W_EVENT;
-            running         <= 1'b0;
-          end
-        end
-      end
 
       // RING SLOT SCAN
       // The mask is two cycles behind a window command, so the first try
@@ -398,8 +360,6 @@ module me_field_writer (
           event_push_word <= {E_START, candidate, parity, generation, reset_flag, 20'd0};
           pending_reset_flag <= ring_freeze;
           after_event     <= W_RUN;
-          state           <= W_EVENT;
-          picking         <= 1'b0;
           pick_ready      <= 1'b0;
         end
       end else if (picking) begin
@@ -414,24 +374,21 @@ module me_field_writer (
 
       // A field start in an open field waits for the close, and so does any
       // word after a video reset. Neither case can take the word.
-      case (state)
-        W_RUN:
+      (* parallel_case *)
+      case (1'b1)
+        running:
           if (write_open && (video_in_reset || video_reset_seen || (word_valid && word_start))) begin
             close_end <= 1'b0;
-            state     <= W_CLOSE;
-            running   <= 1'b0;
           end
 
-        W_PICK: ;
+        picking: ;
 
-        W_EVENT:
+        eventing:
           if (event_taken) begin
             event_push <= 1'b0;
-            state      <= after_event;
-            running    <= after_event == W_RUN;
           end
 
-        W_BURST: begin
+        bursting: begin
           if (grant)
             req <= 1'b0;
           if (write_done) begin
@@ -445,14 +402,12 @@ module me_field_writer (
               committed_lines <= committed_lines + 1'b1;
             else
               field_good <= 1'b0;
-            state   <= W_RUN;
-            running <= 1'b1;
           end
         end
 
         // A field cut by a video reset or a missing field end is ended as
         // broken at its next line, then with an end event marked invalid.
-        W_CLOSE: begin
+        closing: begin
           in_line         <= 1'b0;
           event_push      <= 1'b1;
           if (!close_end)
@@ -465,14 +420,130 @@ module me_field_writer (
           end
           close_end   <= !close_end;
           after_event <= close_end ? W_RUN : W_CLOSE;
-          state       <= W_EVENT;
         end
 
-        default: begin
-          state   <= W_RUN;
-          running <= 1'b1;
-        end
+        default: ;
       endcase
+
+      // FIELD START ARMED
+      // The freeze is sampled as the start is armed, which is the cycle in
+      // which a start without the arm step was taken.
+      arm_start  <= 1'b0;
+      arm_frozen <= 1'b0;
+      if (arm) begin
+        if (!write_open) begin
+          if (word_start) begin
+            if (ring_freeze)
+              arm_frozen <= 1'b1;
+            else
+              arm_start <= 1'b1;
+          end
+        end
+      end
+
+      // WORD TAKEN
+      // A take happens only in W_RUN without a close, so it excludes every
+      // branch above. It comes last so that the video reset term reaches the
+      // registers through the final mux only.
+      if (take) begin
+        if (arm_frozen)
+          pending_reset_flag <= 1'b1;
+
+        if (arm_start) begin
+          parity     <= word[10];
+          generation <= word[14:11];
+          reset_flag <= pending_reset_flag | word[15];
+          candidate  <= recent0 + 3'd1;
+          tries      <= 4'd0;
+          tries_last <= 1'b0;
+        end
+
+        if (arm_overflow)
+          overflow <= 1'b1;
+
+        if (arm_pixel) begin
+          buffer_wen   <= 1'b1;
+          buffer_waddr <= words[8:0];
+          buffer_wdata <= word[31:0];
+          words        <= words + 1'b1;
+          line_empty   <= 1'b0;
+        end
+
+        if (arm_cut)
+          field_good <= 1'b0;
+
+        if (arm_line) begin
+          in_line    <= 1'b1;
+          line       <= word[9:0];
+          words      <= 10'd0;
+          line_empty <= 1'b1;
+          overflow   <= 1'b0;
+        end
+
+        if (arm_end)
+          in_line <= 1'b0;
+
+        if (arm_end && !arm_end_good)
+          field_good <= 1'b0;
+
+        if (arm_end_good) begin
+          req       <= 1'b1;
+          req_bank  <= line[1:0];
+          req_row   <= field_row(write_slot, line);
+          req_count <= words;
+        end
+
+        if (arm_broken) begin
+          event_push      <= 1'b1;
+          event_push_word <= {E_BROKEN, write_slot, parity, generation, 11'd0, word[9:0]};
+          after_event     <= W_RUN;
+        end
+
+        if (arm_field) begin
+          event_push      <= 1'b1;
+          event_push_word <= {E_END, write_slot, parity, generation, 1'b0,
+                              word[0], field_good && !in_line, 18'd0};
+          write_open      <= 1'b0;
+          in_line         <= 1'b0;
+          after_event     <= W_RUN;
+        end
+      end
+    end
+
+  // STATE
+  // The next state is written out per one-hot flag, so that each flag and
+  // state bit is one sum of products over flops and no branch order of the
+  // block above sits in its cone. A take and a close exclude each other.
+  wire take_pick  = take && arm_start;
+  wire take_burst = take && arm_end_good;
+  wire take_event = take && (arm_broken || arm_field);
+  wire pick_done  = pick_ready && !(candidate_hit && !tries_last);
+  wire run_close  = running && write_open &&
+                    (video_in_reset || video_reset_seen || (word_valid && word_start));
+  wire event_done = eventing && event_taken;
+
+  wire next_run   = (running && !take_pick && !take_burst && !take_event && !run_close) ||
+                    (event_done && after_event == W_RUN) || (bursting && write_done);
+  wire next_pick  = take_pick || (picking && !pick_done);
+  wire next_event = take_event || pick_done || closing || (eventing && !event_taken);
+  wire next_burst = take_burst || (bursting && !write_done);
+  wire next_close = run_close || (event_done && after_event == W_CLOSE);
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state    <= W_RUN;
+      running  <= 1'b1;
+      picking  <= 1'b0;
+      eventing <= 1'b0;
+      bursting <= 1'b0;
+      closing  <= 1'b0;
+    end else begin
+      state    <= {next_close, next_event || next_burst, next_pick || next_burst};
+      running  <= next_run;
+      picking  <= next_pick;
+      eventing <= next_event;
+      bursting <= next_burst;
+      closing  <= next_close;
     end
 
   // TRACE TAP SOURCES

@@ -95,6 +95,7 @@ module me_sdram_ctrl #(
   localparam [3:0] S_PRECHARGE = 4'd9;
 
   reg [3:0]  state;
+  reg [9:0]  phase;          // one-hot copy of state, bit S_*
   reg [14:0] init_count;
   reg        init_second;
   reg [4:0]  wait_count;     // cycles until the next command
@@ -200,13 +201,14 @@ module me_sdram_ctrl #(
     powered_up = 1'b0;
 
   always @(posedge clk)
-    if (state == S_INIT_MODE && wait_zero)
+    if (phase[S_INIT_MODE] && wait_zero)
       powered_up <= 1'b1;
 
   // SEQUENCER
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state             <= S_INIT_WAIT;
+      phase             <= 10'd1 << S_INIT_WAIT;
       init_count        <= 15'd0;
       init_second       <= 1'b0;
       wait_count        <= 5'd0;
@@ -273,34 +275,42 @@ module me_sdram_ctrl #(
         refresh_late <= (refresh_timer == REFRESH_LIMIT);
       end
 
-      case (state)
+      // The cases decode the one-hot copy, so each branch is selected by one
+      // flop and the command registers see a parallel mux.
+      (* parallel_case *)
+      case (1'b1)
         // INITIALIZATION
-        S_INIT_WAIT: begin
+        phase[S_INIT_WAIT]: begin
           init_count <= init_count + 1'b1;
-          if (init_count == INIT_CYCLES - 1 || (powered_up && init_count == 15'd15))
+          if (init_count == INIT_CYCLES - 1 || (powered_up && init_count == 15'd15)) begin
             state <= S_INIT_PRE;
+            phase <= 10'd1 << S_INIT_PRE;
+          end
         end
 
-        S_INIT_PRE: begin
+        phase[S_INIT_PRE]: begin
           cmd0       <= C_PRECHARGE;
           a0         <= 12'h400;
           wait_count <= T_RP - 1;
           wait_zero  <= (T_RP - 1) == 0;
           state      <= S_INIT_REF;
+          phase      <= 10'd1 << S_INIT_REF;
         end
 
-        S_INIT_REF:
+        phase[S_INIT_REF]:
           if (wait_zero) begin
             cmd0          <= C_REFRESH;
             wait_count    <= T_RFC - 1;
             wait_zero     <= (T_RFC - 1) == 0;
             refresh_timer <= 12'd0;
             init_second   <= 1'b1;
-            if (init_second)
+            if (init_second) begin
               state <= S_INIT_MODE;
+              phase <= 10'd1 << S_INIT_MODE;
+            end
           end
 
-        S_INIT_MODE:
+        phase[S_INIT_MODE]:
           if (wait_zero) begin
             cmd0       <= C_MODE;
             a0         <= MODE_WORD;
@@ -308,19 +318,22 @@ module me_sdram_ctrl #(
             wait_count <= T_MRD - 1;
             wait_zero  <= (T_MRD - 1) == 0;
             state      <= S_IDLE;
+            phase      <= 10'd1 << S_IDLE;
             ready      <= 1'b1;
           end
 
         // ARBITRATION
-        S_IDLE:
-          if (refresh_due)
+        phase[S_IDLE]:
+          if (refresh_due) begin
             state <= S_REFRESH;
-          else if (req != 0) begin
+            phase <= 10'd1 << S_REFRESH;
+          end else if (req != 0) begin
             choice <= first_request;
             state  <= S_LOAD;
+            phase  <= 10'd1 << S_LOAD;
           end
 
-        S_REFRESH:
+        phase[S_REFRESH]:
           if (wait_zero && act_zero) begin
             cmd0          <= C_REFRESH;
             wait_count    <= T_RFC - 1;
@@ -328,9 +341,10 @@ module me_sdram_ctrl #(
             refresh_timer <= 12'd0;
             refresh_due   <= 1'b0;
             state         <= S_IDLE;
+            phase         <= 10'd1 << S_IDLE;
           end
 
-        S_LOAD: begin
+        phase[S_LOAD]: begin
           grant             <= choice;
           burst_client      <= choice;
           burst_write       <= pick_write;
@@ -343,10 +357,11 @@ module me_sdram_ctrl #(
           burst_tail        <= pick_tail;
           burst_tag         <= pick_tag;
           state             <= S_ACTIVATE;
+          phase             <= 10'd1 << S_ACTIVATE;
         end
 
         // ROW BURST
-        S_ACTIVATE:
+        phase[S_ACTIVATE]:
           if (wait_zero && act_zero) begin
             cmd0       <= C_ACTIVE;
             ba0        <= burst_bank;
@@ -358,9 +373,10 @@ module me_sdram_ctrl #(
             act_count  <= T_ACT_ACT - 1;
             act_zero   <= (T_ACT_ACT - 1) == 0;
             state      <= S_COLUMN;
+            phase      <= 10'd1 << S_COLUMN;
           end
 
-        S_COLUMN:
+        phase[S_COLUMN]:
           if (wait_zero && (!burst_write || turn_zero)) begin
             cmd0              <= burst_write ? C_WRITE : C_READ;
             ba0               <= burst_bank;
@@ -381,20 +397,24 @@ module me_sdram_ctrl #(
               wait_zero  <= !burst_write || T_WR == 1;
               write_done <= burst_write ? burst_client : {CLIENTS{1'b0}};
               state      <= S_PRECHARGE;
+              phase      <= 10'd1 << S_PRECHARGE;
             end
           end
 
-        S_PRECHARGE:
+        phase[S_PRECHARGE]:
           if (wait_zero && ras_zero) begin
             cmd0       <= C_PRECHARGE;
             a0         <= 12'h400;
             wait_count <= T_RP - 1;
             wait_zero  <= (T_RP - 1) == 0;
             state      <= S_IDLE;
+            phase      <= 10'd1 << S_IDLE;
           end
 
-        default:
+        default: begin
           state <= S_INIT_WAIT;
+          phase <= 10'd1 << S_INIT_WAIT;
+        end
       endcase
     end
 

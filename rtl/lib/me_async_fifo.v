@@ -33,8 +33,10 @@ module me_async_fifo #(
 
   // WRITE POINTER
   reg  [ADDR:0] wr_bin;
+  reg  [ADDR:0] wr_bin_next;     // wr_bin + 1
   reg  [ADDR:0] wr_gray;
   reg  [ADDR:0] rd_bin;
+  reg  [ADDR:0] rd_bin_next;     // rd_bin + 1
   reg  [ADDR:0] rd_gray;
   wire [ADDR:0] rd_gray_w;
   wire [ADDR:0] rd_bin_w;
@@ -63,7 +65,10 @@ module me_async_fifo #(
   reg           space_one;       // fill below the depth last cycle
   reg           space_two;       // fill below the depth minus one last cycle
   reg           wrote;           // a word was taken last cycle
-  wire [ADDR:0] fill = wr_bin - rd_bin_late;
+
+  // The fill never exceeds the depth, so both tests are equalities with
+  // the late read pointer moved on by the depth, and no carry is needed.
+  wire [ADDR:0] rd_wrapped = rd_bin_late ^ {1'b1, {ADDR{1'b0}}};
 
   assign full = !rrst_seen_n || !(space_two || (space_one && !wrote));
 
@@ -77,19 +82,21 @@ module me_async_fifo #(
       space_two <= 1'b1;
       wrote     <= 1'b0;
     end else begin
-      space_one <= fill < DEPTH;
-      space_two <= fill < DEPTH - 1'b1;
+      space_one <= wr_bin != rd_wrapped;
+      space_two <= wr_bin != rd_wrapped && wr_bin_next != rd_wrapped;
       wrote     <= wr_take;
     end
 
   always @(posedge wclk or negedge wrst_n)
     if (!wrst_n) begin
       wr_bin      <= {(ADDR+1){1'b0}};
+      wr_bin_next <= {{ADDR{1'b0}}, 1'b1};
       wr_gray     <= {(ADDR+1){1'b0}};
       wr_level    <= {(ADDR+1){1'b0}};
       rd_bin_late <= {(ADDR+1){1'b0}};
     end else if (!rrst_seen_n) begin
       wr_bin      <= {(ADDR+1){1'b0}};
+      wr_bin_next <= {{ADDR{1'b0}}, 1'b1};
       wr_gray     <= {(ADDR+1){1'b0}};
       wr_level    <= {(ADDR+1){1'b0}};
       rd_bin_late <= {(ADDR+1){1'b0}};
@@ -97,6 +104,7 @@ module me_async_fifo #(
       if (wr_take) begin
         wr_bin  <= wr_bin + 1'b1;
         wr_gray <= (wr_bin + 1'b1) ^ ((wr_bin + 1'b1) >> 1);
+        wr_bin_next <= wr_bin_next + 1'b1;
       end
       rd_bin_late <= rd_bin_w;
       wr_level    <= wr_bin - rd_bin_late;
@@ -123,12 +131,14 @@ module me_async_fifo #(
   always @(posedge rclk or negedge rrst_n)
     if (!rrst_n) begin
       rd_bin        <= {(ADDR+1){1'b0}};
+      rd_bin_next   <= {{ADDR{1'b0}}, 1'b1};
       rd_gray       <= {(ADDR+1){1'b0}};
       rd_level      <= {(ADDR+1){1'b0}};
       wr_bin_late   <= {(ADDR+1){1'b0}};
       rd_bin_before <= {(ADDR+1){1'b0}};
     end else if (!wrst_seen_n) begin
       rd_bin        <= {(ADDR+1){1'b0}};
+      rd_bin_next   <= {{ADDR{1'b0}}, 1'b1};
       rd_gray       <= {(ADDR+1){1'b0}};
       rd_level      <= {(ADDR+1){1'b0}};
       wr_bin_late   <= {(ADDR+1){1'b0}};
@@ -140,6 +150,7 @@ module me_async_fifo #(
       if (fetch) begin
         rd_bin  <= rd_bin + 1'b1;
         rd_gray <= (rd_bin + 1'b1) ^ ((rd_bin + 1'b1) >> 1);
+        rd_bin_next <= rd_bin_next + 1'b1;
       end
     end
 
@@ -217,9 +228,9 @@ module me_async_fifo #(
       reg [1:0]       ahead_write;
       reg [1:0]       ahead_read;
       reg [2:0]       held;          // words in the buffer
-      reg [2:0]       credits_used;  // words in flight and held
-      reg [1:0]       arriving;      // fetch one and two cycles ago
       reg             out_valid;
+      reg [3:0]       credits_used;  // words in flight and held, bit k set above k
+      reg [1:0]       arriving;      // fetch one and two cycles ago
 
       // The fetch decision uses the written words one cycle late and
       // discounts the fetch of the last cycle, so it is one LUT on flops.
@@ -227,7 +238,6 @@ module me_async_fifo #(
       // shows a word that is not there.
       reg           room_one;        // a word was readable last cycle
       reg           room_two;        // two words were readable last cycle
-      wire [ADDR:0] readable = wr_bin_late - rd_bin;
 
       always @(posedge rclk or negedge rrst_n)
         if (!rrst_n) begin
@@ -237,37 +247,44 @@ module me_async_fifo #(
           room_one <= 1'b0;
           room_two <= 1'b0;
         end else begin
-          room_one <= readable != {(ADDR+1){1'b0}};
-          room_two <= readable[ADDR:1] != {ADDR{1'b0}};
+          room_one <= wr_bin_late != rd_bin;
+          room_two <= wr_bin_late != rd_bin && wr_bin_late != rd_bin_next;
         end
 
       wire rd_take = rd_en && !empty;
       wire arrive  = arriving[1];
 
-      assign fetch = !credits_used[2] && (room_two || (room_one && !arriving[0]));
+      assign fetch = !credits_used[3] && (room_two || (room_one && !arriving[0]));
 
-      wire [2:0] held_next = held + {2'd0, arrive} - {2'd0, rd_take};
-
+      // The valid flag is decoded from the held count before the step, and
+      // the credits are a thermometer code, so no carry sits in either
+      // decision.
       always @(posedge rclk or negedge rrst_n)
         if (!rrst_n) begin
           ahead_write  <= 2'd0;
           ahead_read   <= 2'd0;
           held         <= 3'd0;
-          credits_used <= 3'd0;
+          credits_used <= 4'd0;
           arriving     <= 2'b00;
           out_valid    <= 1'b0;
         end else if (!wrst_seen_n) begin
           ahead_write  <= 2'd0;
           ahead_read   <= 2'd0;
           held         <= 3'd0;
-          credits_used <= 3'd0;
+          credits_used <= 4'd0;
           arriving     <= 2'b00;
           out_valid    <= 1'b0;
         end else begin
-          arriving     <= {arriving[0], fetch};
-          held         <= held_next;
-          credits_used <= credits_used + {2'd0, fetch} - {2'd0, rd_take};
-          out_valid    <= held_next != 3'd0;
+          arriving <= {arriving[0], fetch};
+
+          held      <= held + {2'd0, arrive} - {2'd0, rd_take};
+          out_valid <= arrive || held[2] || held[1] || (held[0] && !rd_take);
+
+          if (fetch && !rd_take)
+            credits_used <= {credits_used[2:0], 1'b1};
+          else if (rd_take && !fetch)
+            credits_used <= {1'b0, credits_used[3:1]};
+
           if (arrive)
             ahead_write <= ahead_write + 1'b1;
           if (rd_take)

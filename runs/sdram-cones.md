@@ -181,3 +181,53 @@ clk_sdram_out (u_pll CLKOS) clocks only the output DDR cell of the SDRAM clock p
 - Routing was not run for this record, so no level count is tied to a routed path here.
 - Multiplier inputs count as end points only where the multiplier's register parameters put them on the clock. No multiplier is on clk_sdram.
 - The tool follows a clock through I/O and clock buffers, never through LUTs. This design has no LUT on a clock net, because the FPGA views of the clock gate and divider pass the clock through.
+
+## Round of the take and sequencer cones
+
+The field writer, the SDRAM sequencer and the capture FIFO look-ahead still held 154 clk_sdram cones above four levels after the round of the clk_sdram design rules, the deepest at eight. We reworked the three and counted again with the same commands, on two copies of the working tree of 22 December. Before is commit ed03680, after is the same commit with the changed me_field_writer.v, me_sdram_ctrl.v and me_async_fifo.v. me_skid.v is unchanged.
+
+| RTL file | Before, cones above four | Before, above five | Before, deepest | After, cones above four | After, above five | After, deepest |
+|---|---|---|---|---|---|---|
+| rtl/fieldmem/me_field_writer.v | 75 | 35 | 8 | 29 | 2 | 6 |
+| rtl/fieldmem/me_sdram_ctrl.v | 53 | 35 | 7 | 15 | 8 | 8 |
+| rtl/lib/me_async_fifo.v | 5 | 3 | 7 | 4 | 1 | 6 |
+| rtl/fieldmem/me_window_refill.v | 17 | 3 | 6 | 15 | 2 | 6 |
+| rtl/fieldmem/me_vector_ring.v | 3 | 2 | 6 | 13 | 0 | 5 |
+| rtl/fieldmem/me_fieldmem.v | 1 | 0 | 5 | 1 | 0 | 5 |
+| total | 154 | 78 | 8 | 77 | 13 | 8 |
+
+The refill and the vector ring did not change, so their moves show the spread of the abc mapping between two runs. The same holds for the sequencer, which gave between 11 and 15 cones above four, the deepest at 6 to 8 levels, over six synthesis runs of the same me_sdram_ctrl.v while only the writer and the FIFO changed. Rule 3 is therefore still not met in the whole design for the sequencer. The writer cones of six left in the whole design run from `armed` into the event word and the state, registers with many sources whose mux abc maps deeper than the sum of products in the RTL.
+
+### Field writer
+
+- A word is armed one cycle before it is taken. The arm step decodes what the take will do (field start, pixel write, overflow, line, line end with or without a burst, broken line, field end) into flops, from terms that only a take can change. The take is then `armed && !video_in_reset`, and the held video reset copy reaches each register through one final mux.
+- The ring freeze is sampled as a field start is armed, which is the cycle in which the start was taken before. A trial that sampled it at the take passed every bench test, but `make -C sim/lib selftest` then let the planted fault `freeze_release_late` (the release seen two cycles late) through the `edges_freeze` test.
+- A pixel word that follows a pixel word is armed during the take of the one before, so a line still streams at one word per cycle. It is armed only while a late `words >= 510` test is clear, which leaves room for two more words, and otherwise goes through the normal arm step. A trial that armed every word in a free cycle only took one word every second cycle and overflowed the capture FIFO model in the `publish` test (480-word lines at one word every two cycles with a burst per line).
+- Each writer state has its own flag, and the next state is one sum of products per flag over flops. The trace state is encoded from the same terms and keeps its encoding.
+- The `line == committed_lines` compare for the burst is a free-running register, because both terms hold still from the take of a line end to the end of its burst.
+- The capture skid's read enable is `awake && !capture_empty && !video_in_reset && (!word_valid || armed)`, two levels.
+
+A control word now waits one cycle more in the word register before it is taken, so a field start, line end or field end acts one clk_sdram cycle later than before, while the freeze is still sampled in the old cycle. No port timing that the specification or the ordering note states moved, and the event order is unchanged. The field memory bench needs no new spacing assertion, because pixel words still stream at one per cycle.
+
+### SDRAM sequencer
+
+The case decodes a one-hot copy of the state (`phase`) with a parallel case, so the clock enables of `a0`, `ba0`, `cmd0` and the state start at one flop per branch. The binary state stays for the trace. The cones left above five levels run from a sequencer register through the decrement carry of a counter into its own register.
+
+### Capture FIFO look-ahead
+
+- The look-ahead valid flag is decoded from the held count before the step (`arrive`, any count above one, or one word not taken), so no adder sits between `arrive`, the skid's read enable and the flag. The credit count is a thermometer code that shifts by one. A trial that also kept the held count as a thermometer code let the planted fault `look_ahead_drop`, which tests for two held words, through its bench.
+- The readable and space tests are equalities with a registered `pointer + 1`, or with the late read pointer moved on by the depth, because neither level can exceed the depth. No subtract sits in front of the fetch or the full flag.
+
+One cone of six remains in the vector FIFO, from the read pointer through the two twelve-bit equality compares into `room_two`.
+
+### Field memory alone
+
+We ran `make -C sim/fieldmem ooc SEED=n` on seeds 1 to 3 at 178 MHz with the after state. Its netlist (sim/fieldmem/ooc.ys) keeps no writer or sequencer cone above four levels, against 2 writer cones of five in the round before, and 7 cones of five in the refill and the vector ring.
+
+| Seed | Fmax at 178 MHz (MHz) | Slack (ns) | Critical path |
+|---|---|---|---|
+| 1 | 216.36 | 1.00 | refill `lowest` through its carry into `next_line` |
+| 2 | 217.39 | 1.02 | ring readout word into the read buffer's row select |
+| 3 | 218.58 | 1.04 | ring `vstate` into the clock enable of `write_field` |
+
+No writer, sequencer or FIFO path is the worst path on any seed. Not run in this round: place and route of the whole device, a fourth seed and hold.
