@@ -1105,6 +1105,15 @@ the change, whose clk_sdram files are those of commit e25e354.
      - 258, 6
      - 15, 5
 
+A second round armed the field writer's take one cycle ahead, gave the
+sequencer a one-hot copy of its state and took the adders out of the
+look-ahead decisions. It brought the whole design to 77 cones above four
+levels and 13 above five, the deepest still eight in the sequencer
+(runs/sdram-cones.md, section on the take and sequencer cones). A control
+word now acts one clk_sdram cycle after it reaches the writer's word
+register, and no port timing of the specification or the ordering note
+moved. The list below is the state before that round.
+
 Rule 3 is not met yet. Alone, the field memory keeps 15 cones of five
 levels. In the whole design abc maps the same RTL deeper, and the counts
 move by about 50 between synthesis runs of small changes elsewhere. The
