@@ -96,7 +96,7 @@ coefficient generator derives them from the tap positions x_k above:
   The field n-2 coefficients are zero.
 - Each weight becomes round(256 w_k), with halves rounded away from zero.
   The difference between 256 and the sum is then added to the tap with
-  the largest |w_k|, the lowest tap on a tie.
+  the largest magnitude of w_k, the lowest tap on a tie.
 
 The generated table is loaded into the engines' coefficient RAMs by the
 host. Until then every coefficient RAM reads zero after a core reset, so
@@ -105,7 +105,7 @@ every prediction is zero.
 Cost and selection
 ~~~~~~~~~~~~~~~~~~
 
-The cost of a candidate is the sum of |cur - pred| over the 64 pixels of
+The cost of a candidate is the sum of the absolute differences cur - pred over the 64 pixels of
 the block, where cur = F0[8by + j][8bx + i] of field n, plus the penalty
 of its slot from PENALTY_LO and PENALTY_HI, saturated at 16,383. The
 lowest cost wins, and a tie goes to the lower slot.
