@@ -4,12 +4,12 @@ The estimator gives one motion vector per 8x8 block of every 1080i60
 field. It matches each field directly against the two fields before it,
 interpolating the references with a vertical polyphase filter whose
 phase follows each candidate's vertical component, and chooses among
-eight recursive candidates per block. It is written as it would be for
-the SoC (clock gates, a clock divider, SRAM macros, a register map) and
-mapped onto a Lattice LFE5U-85F, CABGA554, speed grade 8, with a 20-bit
-4:2:2 video input, a 32-bit SDR SDRAM field memory and a synchronous USB
-FIFO host link. A bit-exact C++ model is the reference for every vector
-word.
+eight recursive candidates per block, with vy in [-32, +32] quarter
+frame lines (V = 8). It is written as it would be for the SoC (clock
+gates, a clock divider, SRAM macros, a register map) and mapped onto a
+Lattice LFE5U-85F, CABGA554, speed grade 8, with a 20-bit 4:2:2 video
+input, a 32-bit SDR SDRAM field memory and a synchronous USB FIFO host
+link. A bit-exact C++ model is the reference for every vector word.
 
 ## Test command
 
@@ -20,119 +20,155 @@ make test
 It runs every CI check in turn and ends with a line `N passed, N failed`.
 `.ci/run` installs the Debian packages it needs, checks that the machine's
 yosys, nextpnr-ecp5, ecppack, Verilator and Icarus are present, and calls
-it. A run of `.ci/run` on a clean clone of dcae7c2, with an empty HOME and no
-build folder, ended with 22 passed, 0 failed in 15 min 53 s, and the CI stage
-of the release run on dbb7cbd with 22 passed, 0 failed in 13 min 29 s
-(runs/release-1.0.md).
+it. The CI stage of the release 1.1 run on ed03680 ended with 25 passed, 0
+failed in 18 min 35 s, side by side with the other release stages
+(runs/release-1.1.md).
 
 The CI stages are: Verilator lint of all RTL and its self-test; the model
-checks, the model unit tests and their self-test; the primitive model
+checks (the edge sequence must reach vy = +32 and -32 on the first and last
+block rows), the model unit tests and their self-test; the primitive model
 tests; the flow checkers' self-test (timing report, pack report, routed
-crossing check on a two-clock test design); the pin plan check; the unit
-benches of capture, host bridge and register bus; the trace unit bench
-and its self-test; the field memory bench; the window refill bench at
-both window depths and its self-test; the core bench; the top-level
-testbench's 40 reduced-raster scenarios, its self-test and seven
-scenarios at the wider window; the cell models, the netlist probe and the
-four-state run and their self-test; whole-design synthesis and a nextpnr
-pack check; and the seven planted faults of `tests/mutants.tsv`, each
-checked against a passing baseline.
+crossing check, LUT levels, critical path split); the pin plan check; the
+unit benches of capture, host bridge and register bus; the trace unit bench
+and its self-test; the field memory bench with its reset edge tests; the
+async FIFO and held synchronizer benches and their self-test; the window
+refill bench at both window depths and its self-test; the proof of the
+pruned line rotator against the unpruned one and its self-test; the core
+bench; the top-level testbench's 46 reduced-raster scenarios at V = 8, its
+self-test and seven scenarios at V = 7; the cell models, the netlist probe
+and the four-state run and their self-test; whole-design synthesis and a
+nextpnr pack check; and the nine planted faults of `tests/mutants.tsv`,
+each checked against a passing baseline.
 
 Outside CI:
 
 | Target | What it runs |
 |---|---|
 | `make model` | Murphi models of the field-memory ordering protocol at M = 32 and M = 34 (Debian package rumur) |
-| `make -C model accuracy` | vector accuracy of the model on generated 1080i sequences |
-| `make -C sim/tb full` | full 1080i fields through the real top level, with the latency at the USB port |
-| `make seeds` | place and route of the full device on seeds 2 (committed), 1, 3 and 4, with the routed crossing check, reports and bitstreams |
-| `make seeds-wide` | the same at V = 8, M = 34 on seeds 2 and 3 |
+| `make -C model accuracy` | vector accuracy of the model on generated 1080i sequences at V = 8 and V = 7 |
+| `make -C sim/tb full` | full 1080i fields through the real top level at V = 8 (the pan and the edge sequence), with the latency at the USB port |
+| `make seeds` | place and route of the product (V = 8, M = 34) on seeds 2 (committed), 1, 3 and 4, four at a time, with the routed crossing check, reports, placement pictures and bitstreams; passes when the committed seed and one other meet every clock |
+| `make seeds-v7` | the same four seeds at V = 7, M = 32 into build/pnr-v7, for the comparison of the two depths; can run beside `make seeds` |
 | `make -C sim/gate fourstate smoke coverage` | four-state run after reset, netlist smoke test, line coverage |
 | `make -C sim/tb knobs`, `make -C sim/core knobs`, `make -C sim/fieldmem knobs`, `make -C sim/window knobs` | each RTL test knob (a define that removes one ordering mechanism) against the test that must fail on it |
-| `make release` | all of the full-size runs above side by side from committed files (tools/release.sh) |
+| `make release` | all of the above side by side from committed files (tools/release.sh); installs missing Debian packages and stops, naming the tool, when one is missing |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit dbb7cbd. `make release` on a clean clone of it passed
-all seven stages in 27 min 55 s (runs/release-1.0.md). Every figure below
-comes from that run unless another run is named. Later commits change only
-documents and run records, apart from a trial of the field writer that was
-returned to the release form.
+Release 1.1 makes the wider vertical search the product: V = 8, vy in
+[-32, +32] quarter frame lines, M = 34 line RAMs per window slot, 102 line
+RAMs and 156 of 208 block RAMs. V = 7 stays a parameter that CI simulates
+on seven scenarios, and no V = 7 image is released.
+
+Release 1.1 is commit b01ca0e. `make release` on a clean clone of it is
+recorded in runs/release-1.1.md with the run before it on ed03680, whose
+RTL is the same and whose coverage stage failed on a missing written
+reason. Every figure below comes from those runs unless another run is
+named.
+
+Commit e7b0d93, after the release, reworks the field writer's take, the
+SDRAM sequencer and the FIFO look-ahead to cut the clk_sdram cones above
+four LUT levels from 154 to 77 (runs/sdram-cones.md). Its unit benches, the
+top-level CI set and the field memory alone at 178 MHz passed on a copy of
+the working tree before that commit; the full device was not yet placed
+with it.
+
+Release 1.0 (commit dbb7cbd, V = 7) keeps its record in
+runs/release-1.0.md.
 
 ## Documents
 
 - doc/specification.rst: algorithm, sizes and margins, clocks, resets, internal interfaces, trace unit
 - doc/interface.rst: ports, host packets, trace packets, registers, concurrent requests
-- doc/implementation.rst: top level, clocks, pin and bank plan, floorplan, external interface budgets, SDRAM phase bring-up
+- doc/implementation.rst: top level, clocks, pin and bank plan, floorplan, external interface budgets, SDRAM phase bring-up, clk_sdram design rules
 - doc/sdram.rst: SDRAM command schedule, arbiter latency, FIFO depths
 - doc/ordering.rst: ordering models of the field memory, what they found, and how each rule is met in the RTL
-- doc/design_review.rst: review findings of the plan and of the trace unit, fixes and their covers
+- doc/design_review.rst: review findings of the plan, of the trace unit and of the wider vertical search, fixes and their covers
 - doc/model.rst, doc/sequences.rst: reference model, sequence and truth files
 
 ## Status
 
 | Target | Figure | Met | Commit, record |
 |---|---|---|---|
-| One vector per 8x8 block of every 1080i field | 16,320 blocks per field, 427 of 427 packets bit-exact with the model over 7 fields | yes | dbb7cbd, runs/release-1.0.md, runs/tb-full1080i.md |
-| At most 44 clk_core cycles per block (aim 40) | 36 cycles per block, 8,662 per 1,920-wide block row (BLOCK_CYCLES 0x21D60024) | yes | dbb7cbd, runs/tb-full1080i.md |
-| Vectors of field n out before field n+2 starts | last verdict byte at the USB port 16.23 ms before field n+2 starts (minimum over 4 fields, host reading every usb_clk cycle); FIELD_MARGIN 16.51 ms | yes | dbb7cbd, runs/tb-full1080i.md |
-| Resume within two fields after a clock loss, invalid vectors flagged | field g invalid, g+1 single reference, g+2 full, either parity; reset tolerances bounded by block rows | yes | dbb7cbd, scenarios tb_clock_loss_vblank and tb_clock_loss_same_parity |
-| Top-level testbench bit-exact against the model (CI set) | 40 of 40 scenarios, self-test 77 checks | yes | dbb7cbd, runs/release-1.0.md, runs/tb-ci-scenarios.md |
-| Later change (V = 8, M = 34) | 7 of 7 scenarios bit-exact, 156 of 208 block RAMs; committed seed 2 148.85 MHz and seed 3 145.86 MHz clk_sdram | yes on the two seeds run | dbb7cbd, runs/release-1.0.md, runs/pnr-wide.md, runs/tb-wide.md |
-| Trace unit: taps from every unit, mask-and-value and event trigger, occurrence count, PRE and POST, time stamp, dump at the USB rate | 10 top-level trace scenarios checked against the model and the driven inputs, 26 trace unit bench cases | yes | dbb7cbd, runs/release-1.0.md |
-| Every clock meets on the committed seed and one other, hold too, no allow-fail option | seed 2: clk_core 77.79, clk_sdram 141.92, clk_video 88.72, clk_usb 94.11 MHz; seeds 1 and 3 meet every clock; seed 4 misses clk_sdram at 120.39 MHz | yes (3 of 4 seeds) | dbb7cbd, runs/release-1.0.md |
-| Hold | no violation reported on any routed seed | yes, with the caveat in the known issues | dbb7cbd, runs/release-1.0.md |
-| Every clock crossing listed, synchronized and bounded in the routed delays | every routed crossing matched to a row of flow/crossings.tsv and within its bound on all six routed runs; largest delay between domains 5.02 ns | yes | dbb7cbd, runs/release-1.0.md |
-| Each unit alone 4/3 faster than its clock | core 80.97 to 81.63 MHz (67) and clk_sdram part 210.57 to 250.56 MHz (178); field memory 178.79 to 181.65 MHz (178); capture 104.46 to 109.39 MHz (99); host 183.49 to 189.50 MHz (80); register bus 153.16 to 162.84 MHz (67); trace 91.46 to 97.65 MHz (67); capture FIFO 226.76 to 246.85 MHz (178) | yes | runs/ooc-core.md, runs/ooc-fieldmem.md, runs/ooc-caphost.md, runs/ooc-trace.md, runs/infra-ooc-async-fifo.md |
-| Every port has its pin and I/O standard | 105 pins, LVCMOS33, banks as planned, 98 I/O registers in I/O logic | yes | dbb7cbd, runs/release-1.0.md |
-| External interfaces have timing budgets, assumed figures marked | SDRAM with run-time phase stepping (SDRAM_PHASE, 156.25 ps per step, passing range in the testbench k = -9 to +16), video, USB | yes, on assumed figures | implementation note |
-| Line coverage of the RTL at least 90%, no file below 90% without a reason | 95.6% (3,078 of 3,220 points); me_trace 99.1%, me_host 92.7%; one file below with its reason | yes | dbb7cbd, runs/coverage.md |
-| No unknown control output after reset (Icarus) | 0 of 1,810 watched signals unknown | yes | dbb7cbd, runs/release-1.0.md |
-| Netlist smoke test (Icarus) | 8 of 8 checks on the synthesized netlist | yes | dbb7cbd, runs/release-1.0.md |
-| Bitstream packs | seeds 1, 2, 3 and both wide seeds packed with ecppack | yes | dbb7cbd, runs/release-1.0.md |
-| Planted faults caught by CI | 6 of 6, one more shown equivalent | yes | dbb7cbd, runs/mutants.md |
-| Ordering models at M = 32 and M = 34 | 13 runs pass, 28 broken variants give their counterexample | yes | dbb7cbd, runs/release-1.0.md, runs/ordering-model.md |
-| Ordering rules in the RTL | every rule of the ordering note met, each with its test; each of the nine ordering knobs fails its unit-bench or core-bench test | yes | doc/ordering.rst |
-| Vector accuracy from the model, 1080i | 96.8% (pan), 100% (vertical, critical velocities), 99.6% (vertical with noise), 83.8% (zoom and cut) of blocks within 0.5 pixel and 0.5 frame line | recorded | dbb7cbd (model unchanged since 6783400), runs/accuracy.md |
+| One vector per 8x8 block of every 1080i field at V = 8 | 16,320 blocks per field; 427 of 427 packets (pan, 7 fields) and 496 of 496 (edge sequence, 8 fields) bit-exact with the model | yes | ed03680, runs/release-1.1.md, runs/tb-full1080i-v8.md |
+| Vectors reach vy = +32 and -32 on the first and last block rows, both parities (edge copies lines -9 to 552) | full 1080i edge run: 145 to 438 words at each limit, row and parity; CI scenarios tb_edge_rows_down and tb_edge_rows_up | yes | ed03680, runs/tb-full1080i-v8.md, runs/tb-ci-scenarios.md |
+| At most 44 clk_core cycles per block (aim 40) | 36 cycles per block, 8,662 per 1,920-wide block row (BLOCK_CYCLES 0x21D60024) | yes | ed03680, runs/release-1.1.md |
+| Vectors of field n out before field n+2 starts | last verdict byte at the USB port 16.22 ms before field n+2 starts (minimum over 5 fields); FIELD_MARGIN 825,294 cycles (16.51 ms) | yes | ed03680, runs/tb-full1080i-v8.md |
+| Resume within two fields after a clock loss, invalid vectors flagged | field g invalid, g+1 single reference, g+2 full, either parity, at V = 8 and in the V = 7 subset | yes | ed03680, scenarios tb_clock_loss_vblank and tb_clock_loss_same_parity |
+| Top-level testbench bit-exact against the model (CI set) | 46 of 46 scenarios at V = 8, 7 of 7 at V = 7, self-test 75 checks and 5 top-level checks | yes | ed03680, runs/tb-ci-scenarios.md, runs/tb-v7.md |
+| Every clock meets on the committed seed and one other, hold too, no allow-fail option | all four seeds meet every clock at V = 8 and at V = 7 (table below) | yes, 8 of 8 runs | ed03680, runs/release-1.1.md, runs/pnr-sdram-rules.md |
+| Hold | no violation reported on any routed seed | yes, with the caveat in the known issues | ed03680, runs/release-1.1.md |
+| clk_sdram decision paths at most about four LUT levels | 154 clk_sdram cones above four levels, deepest eight (352 before); 77 on e7b0d93 | no | ed03680, e7b0d93, runs/pnr-sdram-rules.md, runs/sdram-cones.md |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every routed crossing matched to a row of flow/crossings.tsv and within its bound on all eight runs; largest delay between domains 5.27 ns | yes | ed03680, runs/release-1.1.md |
+| Each unit alone 4/3 faster than its clock | field memory 220.02 to 225.23 MHz (178, at least 1.07 ns); capture FIFO read side 218.96 to 223.76 MHz, vector FIFO read side 217.34 to 267.52 MHz (178, at least 1.0 ns); line window at M = 34 90.38 to 101.07 MHz (67); core, capture, host, register bus and trace as in release 1.0 | yes | runs/ooc-fieldmem.md, runs/ooc-sdram-fifos.md, runs/window-m34.md, runs/ooc-core.md, runs/ooc-caphost.md, runs/ooc-trace.md |
+| Every port has its pin and I/O standard | 105 pins, LVCMOS33, banks as planned, 98 I/O registers in I/O logic on every seed | yes | ed03680, runs/release-1.1.md |
+| External interfaces have timing budgets, assumed figures marked | SDRAM with run-time phase stepping (SDRAM_PHASE, 156.25 ps per step), video, USB; the SDRAM note counts the block RAM output registers | yes, on assumed figures | implementation note, SDRAM note |
+| Line coverage of the RTL at least 90%, no file below 90% without a reason | 95.6% (3,178 of 3,326 points) at V = 8; me_sram_2p and me_rotate below with their reasons | yes | b01ca0e, runs/release-1.1.md, runs/coverage.md |
+| No unknown control output after reset (Icarus) | 0 of 1,857 watched signals unknown; the memory tag and the window command valid known from the core reset release | yes | ed03680, runs/release-1.1.md |
+| Netlist smoke test (Icarus) | 8 of 8 checks on the synthesized V = 8 netlist | yes | ed03680, runs/release-1.1.md |
+| Bitstream packs | all eight seeds packed with ecppack | yes | ed03680, runs/release-1.1.md |
+| Planted faults caught by CI | 8 of 8, one more shown equivalent | yes | ed03680, runs/mutants.md |
+| Ordering models at M = 32 and M = 34 | 41 of 41 runs as expected (13 pass, 28 broken variants give their counterexample) | yes | ed03680, runs/release-1.1.md, runs/ordering-model.md |
+| Ordering rules in the RTL | every rule of the ordering note met, each with its test, rule 17's two cases included; each ordering knob, the two of rule 17 among them, fails its unit-bench or core-bench test | yes | doc/ordering.rst |
+| Vector accuracy from the model, 1080i, V = 8 | 96.8% (pan), 100% (vertical), 99.6% (vertical with noise), 83.8% (zoom and cut), 99.7% and 99.2% (vertical 7 to 8 frame lines per field, without and with noise; 62.2% and 62.0% at V = 7) of blocks within 0.5 pixel and 0.5 frame line | recorded | ed03680, runs/accuracy.md |
+
+Place and route of release 1.1 (clk_core 50, clk_sdram 133.33, clk_video
+74.25, clk_usb 60 MHz; Fmax in MHz, clk_sdram slack in ns):
+
+| Depth | Seed | clk_core | clk_sdram | clk_video | clk_usb | Logic cells | Block RAMs |
+|---|---|---|---|---|---|---|---|
+| V = 8 | 2 (committed) | 75.30 | 139.94, +0.354 | 84.17 | 96.29 | 33,816 (40.4%) | 156 |
+| V = 8 | 1 | 75.15 | 150.74 | 85.15 | 85.20 | | |
+| V = 8 | 3 | 80.19 | 150.15 | 90.37 | 89.93 | | |
+| V = 8 | 4 | 77.48 | 143.49 | 77.79 | 94.88 | | |
+| V = 7 | 2 | 77.96 | 160.44 | 87.15 | 100.12 | 32,021 (38.3%) | 150 |
+| V = 7 | 1 | 77.65 | 153.63 | 84.32 | 92.18 | | |
+| V = 7 | 3 | 77.92 | 140.67 | 88.87 | 68.02 | | |
+| V = 7 | 4 | 77.20 | 154.87 | 100.84 | 95.26 | | |
 
 ## Resources
 
 Against the customer's table, from the per-unit synthesis of
-tools/unit_resources.py on the working tree of 21 December before commit
-3d8a14c (the RTL of release 1.0 but for the refill counter change) and the
-full device in runs/release-1.0.md:
+tools/unit_resources.py on a clean clone of b01ca0e (V = 8, M = 34) and the
+full device in runs/release-1.1.md:
 
 | | Customer | This design | Difference |
 |---|---|---|---|
-| LUTs | 48,500 | 30,081 by unit, 31,653 placed | 30,081 - 48,500 = -18,419 (-38.0%) |
-| Line window LUTs | 3,000 | 10,364 | +7,364, the line shifters and aligner (the design review estimated 8,400) |
-| Engine LUTs | 4 x 8,000 | 4 x 2,608 | -21,568, the products sit in the multipliers and the patch is a shift register |
-| Trace LUTs | 2,500 | 2,378 with its dump FIFO and crossing cells | -122 |
-| Block RAMs | 150 | 150 of 208 (156 at V = 8) | 0 |
+| LUTs | 48,500 | 32,203 by unit, 33,816 placed | 32,203 - 48,500 = -16,297 (-33.6%) |
+| Line window LUTs | 3,000 | 12,695 | +9,695, the line rotators and the aligner (the design review estimated 8,400 at V = 7); the pruned rotators saved about 2,800 at M = 34 (runs/window-m34.md) |
+| Engine LUTs | 4 x 8,000 | 4 x 2,582 | -21,672, the products sit in the multipliers and the patch is a shift register |
+| Trace LUTs | 2,500 | 2,356 | -144 |
+| Block RAMs | 150 | 156 of 208 | +6, the six line RAMs of M = 34 (3 x 34 - 96); the requirements' later change adds about six |
 | Multipliers | 96 | 96 of 156 | 0 |
 
 Nothing was added or removed to reach the customer's figures.
 
 ## Known issues
 
-- clk_sdram misses on seed 4 of release 1.0 (120.39 MHz, -0.806 ns), while the committed seed and seeds 1 and 3 meet it. The path runs from the synchronized video reset through the field writer's take decision and the ring freeze into the capture skid's read enable, eleven LUT levels with 6.12 ns of routing (runs/release-1.0.md). Earlier rounds removed the field writer's word decode, the vector ring's full test and the refill counter from the worst paths (runs/pnr-closure.md). A later trial that registered this cone moved the miss to seed 3 (132.40 MHz, the vector ring's read buffer port into the readout skid) and missed the wider window's seed 3 by 0.009 ns, so it was returned (runs/release-1.0.md). The aim of all four seeds is not met; the best run met three of four in each try.
-- The wider window (V = 8, M = 34) was placed and routed on seeds 2 and 3 only in release 1.0, and both met every clock. On the RTL before the refill counter change, seeds 1, 3 and 4 had missed by 0.34 to 0.44 ns (runs/pnr-wide.md). The four-state run, the smoke test and coverage were run at V = 7 only.
+- The third clk_sdram design rule (a decision path at most about four LUT levels in synthesis) is not met. After the round of runs/pnr-sdram-rules.md, 154 clk_sdram cones are deeper than four levels (352 before), the deepest eight: the field writer's take from the held freeze and video reset copies into its state and the capture skid's read enable (5 to 8 levels), the sequencer's command registers (5 to 7), the refill's lowest and range terms, the capture FIFO's look-ahead arrival count, the ring and the event queue. Every one met timing on all eight runs of release 1.1. Splitting the writer's take needs a pipeline stage, which was not done.
+- clk_sdram meets on all eight runs, with 0.354 ns of slack at the least (V = 8, committed seed 2, 139.94 MHz). On three runs the worst path is now the synchronized SDRAM reset, one LUT and a single 4.7 to 5.0 ns route to a line RAM write copy or the refill, because that reset net spans the die. A release flop per unit would shorten it and is not built.
 - Hold has no slack figure, because nextpnr reports hold only as violations. None was reported on any routed seed.
-- nextpnr does not time the pins. The external interfaces rest on the budgets of the implementation note, on assumed part and board figures. The SDRAM read window is now found at bring-up by stepping clk_sdram_out (SDRAM_PHASE), but the USB write setup margin stays at 0.27 ns on assumed figures; the note gives the arithmetic and the fix (a PLL on usb_clk with its lock in the clock-loss detection), which is not built.
+- nextpnr does not time the pins. The external interfaces rest on the budgets of the implementation note, on assumed part and board figures. The SDRAM read window is found at bring-up by stepping clk_sdram_out (SDRAM_PHASE), but the USB write setup margin stays at 0.27 ns on assumed figures; the note gives the arithmetic and the fix (a PLL on usb_clk with its lock in the clock-loss detection), which is not built.
 - The EHXPLLL dynamic phase behaviour (select encoding, direction, the falling edge of PHASESTEP, a step of 1/8 of the VCO period, 48 steps per output period, settling within 1 us) is taken from the module that the Trellis PLL calculator writes with its dynamic option, not from the vendor's PLL guide, which was not available. Our PLL model follows it, so the model and the design share that assumption. A step earlier shortens one SDRAM clock period to 7.34 ns, which a part rated for 133 MHz only may not accept.
 - The bring-up sweep time (about 0.25 s with each phase's requests sent in one batch) is an estimate, not a measurement.
-- The top-level scenarios for ordering rules 8 and 9 cannot reach their cases from the pins, so they also pass on the knobs ME_KNOB_NO_COMMAND_TAG and ME_KNOB_NO_FLUSH_COMMAND. The core bench shows both knobs failing. ME_KNOB_NO_LOWEST_HOLD, ME_KNOB_NO_WRITTEN_HOLD, ME_KNOB_NO_RING_GUARD and ME_KNOB_NO_FOLLOW_COMMITS likewise pass their top-level scenarios and fail only in the unit benches.
-- No test reaches the two rule 17 cases fixed by reading (a queued field on ring slot 0 at an SDRAM reset, and an event arriving while the core sees the reset). A field start dropped that way gives no packets, and a dropped field-broken event can leave a verdict's BROKEN bit clear.
+- The top-level scenarios for ordering rules 8 and 9 cannot reach their cases from the pins, so they also pass on the knobs ME_KNOB_NO_COMMAND_TAG and ME_KNOB_NO_FLUSH_COMMAND. The core bench shows both knobs failing. ME_KNOB_NO_LOWEST_HOLD, ME_KNOB_NO_WRITTEN_HOLD, ME_KNOB_NO_RING_GUARD and ME_KNOB_NO_FOLLOW_COMMITS likewise pass their top-level scenarios and fail only in the unit benches. The core knobs are built at M = 32 only; the two rule 17 knobs were run once at M = 34 by hand.
+- The rule 17 tests send only a field start into the core's SDRAM reset window, not a break, an end or a done report. The model has no input for a dropped field start, so the core bench marks the next field as after a video reset in the model's copy, which holds only for a field of the other parity, and the bench refuses any other case.
 - The refill follows a field's commit count (rule 12), so a field whose lines stop committing without a field-broken event would hold its row for ever. Every path we know of (raster violation, clock loss, video reset) sends the event.
 - The field writer skips a ring slot that the window names instead of waiting for it (rule 10), and after nine tries takes its candidate anyway. With eight slots and at most four in use this never happens.
+- The refill marks a window command done when its report enters the event queue. Behind a full queue the report reaches the core after the refill has started counting, which the ordering note argues is safe; the window bench's restart hold and done checks accept the new window's counts in that case.
 - The pace of the lines-written counter leaves 22.5 ns against the 20 ns clk_core period.
-- The register bus's memory tag has no reset and relies on its initial value, which the FPGA gives and an ASIC view would not.
-- In normal operation the capture FIFO never reaches 16 words, so RING_STATUS bits 15:8 read zero at the top level; the field memory bench checks the high water with a driven level.
+- The register bus's memory tag now restarts at 0 with the core reset. When a core reset cuts the first access after an earlier core reset, and that access's response arrives after the first access of the new reset was sent, the late response carries the same tag and answers the new access. The old tag without a reset had no such case.
+- RING_STATUS bits 15:8 (the capture FIFO's high water in units of 16 words) read 3 in the full 1080i run and 0 in the reduced-raster CI set; the field memory bench checks the high water with a driven level.
 - Trace: the snapshot groups (capture, field memory, host bridge) are sampled every 6 to 10 clk_core cycles, not every cycle. Group 10 has no parser, framer or FIFO-level fields, and group 8 no queue count, because the fixed layouts left no room. The costs and candidates of unmatched blocks in groups 0 and 1 are not defined and not checked. The time stamp wraps after 85.9 s.
 - The host bridge's status 3 (a reset during an access in flight) cannot be produced from the pins and is covered only by the host bridge unit bench. The priority of a waiting response over the next trace packet is not checked directly. A few dump words written in the first cycles of a USB reset are dropped by the host bridge's rule, which is argued, not proved.
 - The routed crossing check uses fixed cell delays and no setup or recovery, and does not trace the PLL's dynamic phase inputs, which are driven from clk_usb.
-- Units alone: the field memory meets 178 MHz with 0.02 to 0.3 ns to spare on block RAM read ports, and capture has about 10% margin over 99 MHz (runs/ooc-fieldmem.md, runs/ooc-caphost.md).
-- The register bus row of the customer's table (clocks, resets, gate wrappers and register bus, 1,200 LUTs) is now 946 LUT4 with the phase stepper, but the register bus alone is the largest part of it.
+- The LC-3 case at the top level (a held reset copy in the clk_sdram part of me_estimator) is checked at the field memory's ports, in the async FIFO bench and in the held synchronizer bench, but no bench drives me_estimator's clk_sdram part with a reset in a chosen cycle.
+- The pruned line rotator is proved equal to the unpruned one for every legal shift (formal/rotate). That me_core and me_blockpipe give only legal indexes rests on simulation checks in me_window, not on a proof. The core bench case m34-tall reaches all 17 even current-field RAM indexes at M = 34; the top-level scenarios reach five.
+- The line window alone at M = 34 has 0.545 ns of clk_sdram slack on one seed of the pruned form, and a trial copy missed 178 MHz on one seed by 0.132 ns on a single route from a write-port copy (runs/window-m34.md).
+- The full-size edge run counts vector words at vy = +32 and -32 on the first and last block rows; it does not show that each block read an edge line with a nonzero weight. Parity 0 rests on one field. The edge sequence's texture was chosen by trial.
+- The four-state run excludes the SRAM cell's row-select registers (unknown until the first read) as data by name, and registers with an initial value in me_clock_reset, me_top, me_sdram_ctrl and me_phase_step cannot show a missing reset there.
+- The V = 7 subset holds seven scenarios; the trace, raster, drift and USB or video reset scenarios run at V = 8 only.
+- The register bus row of the customer's table (clocks, resets, gate wrappers and register bus, 1,200 LUTs) is 929 LUT4 with the phase stepper, and the register bus alone is the largest part of it.
 - The model does not detect scene cuts, so the field after a cut is matched against the pre-cut field n-2 (runs/accuracy.md).
 - The PLL model drives LOCK low from time 0. In Icarus the reset release counters of me_clock_reset can then miss their reset, depending on the order in which processes start, so the four-state and smoke benches hold LOCK unknown for the first nanosecond.
-- me_core raises its window command valid while its reset is asserted; the handshake source is held in reset at the same time, so nothing is transferred.
+- tools/lut_levels.py counts levels, not delay, and ABC moves the counts by about 50 cones between synthesis runs. tools/release.sh records whether the checkout was clean but does not refuse a dirty one.
