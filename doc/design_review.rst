@@ -300,7 +300,7 @@ review's.
      - low
      - The amendment quoted 36 cycles as the budget, and the plan's totals still read 150 block RAMs.
      - 40 cycles aimed and 44 allowed, 36 measured. 156 of 208 block RAMs and about 36,000 placed cells at V = 8.
-     - the release 1.1 run: 36 cycles per block at V = 8, 156 block RAMs and 33,816 logic cells on the committed seed (runs/release-1.1.md)
+     - the release 1.1 run: 36 cycles per block at V = 8, 156 block RAMs and 33,992 logic cells on the committed seed (runs/release-1.1.md)
    * - LC-6
      - high
      - The RTL defaults to V = 8 and M = 34 from commit e25e354 on, but the top-level harness and the model still default to V = 7. On that commit ``make -C sim/tb full`` reports "model search range V = 7 from the RTL build", the CI scenarios outside the wide set run at V = 7, and me_run clamps a sequence of strips moving 8 frame lines a field to vy = +28 and -28. Release figures taken from the default build would not be those of the image.

@@ -419,7 +419,7 @@ in rows 10, 34 and 58, each running across the die, so the line window and
 the engines are spread along those rows rather than placed as blocks.
 
 The table gives the placement of the committed seed (seed 2) of release
-1.1 at V = 8, commit ed03680, from tools/placement_png.py --boxes on the
+1.1 at V = 8, commit 7483d4b, from tools/placement_png.py --boxes on the
 routed netlist (runs/pnr-release11-seed2-units.png). Columns and rows are
 tile coordinates, and the box holds every cell of the unit. The register
 bus and trace row holds the trace unit with its dump FIFO, and the
@@ -435,49 +435,49 @@ crossings row the crossing cells and the top level.
      - Centre
    * - line window
      - 16,738
-     - 4 to 107
-     - 27 to 89
-     - (47,62)
+     - 4 to 120
+     - 20 to 90
+     - (49,62)
    * - engines
-     - 20,161
+     - 20,152
      - 4 to 119
-     - 10 to 90
-     - (61,56)
+     - 16 to 89
+     - (55,50)
    * - candidate generator, vector store
      - 1,696
-     - 24 to 100
-     - 11 to 37
-     - (75,22)
+     - 24 to 120
+     - 6 to 26
+     - (80,15)
    * - core control, selection
-     - 5,944
-     - 36 to 123
-     - 4 to 71
-     - (90,31)
+     - 5,977
+     - 39 to 123
+     - 6 to 65
+     - (90,33)
    * - field memory
-     - 4,766
-     - 63 to 124
-     - 5 to 65
-     - (111,43)
+     - 4,751
+     - 48 to 124
+     - 16 to 61
+     - (108,41)
    * - capture, with its FIFO
-     - 1,598
-     - 51 to 114
-     - 2 to 62
-     - (103,46)
+     - 1,727
+     - 38 to 110
+     - 4 to 65
+     - (96,51)
    * - host bridge
-     - 1,461
-     - 83 to 115
-     - 2 to 47
-     - (101,13)
+     - 1,044
+     - 83 to 109
+     - 2 to 50
+     - (98,15)
    * - register bus, trace
-     - 3,983
-     - 62 to 124
-     - 9 to 51
+     - 3,993
+     - 55 to 124
+     - 11 to 50
      - (111,24)
    * - crossings, top level
-     - 5,254
+     - 5,783
      - 0 to 126
      - 0 to 89
-     - (99,31)
+     - (98,31)
 
 .. list-table:: Block RAM and multiplier rows on the committed seed
    :header-rows: 1
@@ -486,50 +486,50 @@ crossings row the crossing cells and the top level.
      - Block RAMs (row: count)
      - Multipliers (row: count)
    * - line window
-     - 46: 34, 70: 38, 82: 30
+     - 22: 2, 46: 32, 70: 52, 82: 16
      -
    * - engines
      - 46: 4 (coefficients)
-     - 10: 14, 34: 30, 58: 52
+     - 34: 44, 58: 52
    * - candidate generator, vector store
-     - 22: 32 (columns 24 to 100)
+     - 22: 32 (columns 24 to 120)
      -
    * - capture FIFO
-     - 46: 4 (columns 102 to 109)
+     - 46: 4 (columns 98 to 105)
      -
    * - field memory
-     - 22: 1, 46: 2 (columns 118 to 120)
+     - 22: 1, 46: 2
      -
    * - trace buffer
-     - 22: 8 (columns 62 to 116)
+     - 22: 8 (columns 55 to 116)
      -
    * - readout and vector FIFOs
-     - 22: 2, 46: 1 (columns 114 to 118)
+     - 22: 2, 46: 1
      -
 
 Most of the design follows its pins and its block rows:
 
 - The field memory sits against the SDRAM pins on the right, centred at
-  column 111.
+  column 108.
 - The capture FIFO's block RAMs are placed on the clk_sdram side (columns
-  102 to 109), so the slower clk_video carries the distance from the video
-  pins across the die. The video capture logic spans columns 51 to 114,
+  98 to 105), so the slower clk_video carries the distance from the video
+  pins across the die. The video capture logic spans columns 38 to 110,
   because its input registers sit in the I/O logic of the left pins and
   its outputs go to the FIFO.
 - The host bridge and the readout FIFO sit below the USB pins at the top.
-- The line window's 102 RAMs fill the three lower RAM rows from column 4
-  to 105, and the candidate generator takes row 22. The engines'
-  multipliers lie in the rows between them. The write port of the line
-  RAMs is on clk_sdram, so the RAMs at the left end are about 100 columns
-  from the field memory. A write port register per group of eight RAMs,
-  kept apart in synthesis, carries that distance.
+- The line window's 102 RAMs fill most of the three lower RAM rows, from
+  column 4 to 120, and the candidate generator takes the top row. The
+  engines' multipliers lie in the rows between them. The write port of the
+  line RAMs is on clk_sdram, so the RAMs at the left end are about 100
+  columns from the field memory. A write port register per group of eight
+  RAMs, kept apart in synthesis, carries that distance.
 - The trace unit and its buffer sit in the top RAM row near the core
   control and the host bridge. Its taps come from every unit, and each
   tap is registered at its source, so the long routes are register to
   register.
 
 At V = 7 (M = 32) the line window has 96 RAMs, and the design uses 150
-block RAMs and 32,021 logic cells on the same seed, against 156 and 33,816
+block RAMs and 32,185 logic cells on the same seed, against 156 and 33,992
 at V = 8 (runs/release-1.1.md).
 
 The placement moves between seeds more than the table suggests. On seed 1

@@ -20,8 +20,8 @@ make test
 It runs every CI check in turn and ends with a line `N passed, N failed`.
 `.ci/run` installs the Debian packages it needs, checks that the machine's
 yosys, nextpnr-ecp5, ecppack, Verilator and Icarus are present, and calls
-it. The CI stage of the release 1.1 run on ed03680 ended with 25 passed, 0
-failed in 18 min 35 s, side by side with the other release stages
+it. The CI stage of the release 1.1 run on 7483d4b ended with 25 passed, 0
+failed in 19 min 32 s, side by side with the other release stages
 (runs/release-1.1.md).
 
 The CI stages are: Verilator lint of all RTL and its self-test; the model
@@ -60,18 +60,10 @@ Release 1.1 makes the wider vertical search the product: V = 8, vy in
 RAMs and 156 of 208 block RAMs. V = 7 stays a parameter that CI simulates
 on seven scenarios, and no V = 7 image is released.
 
-Release 1.1 is commit b01ca0e. `make release` on a clean clone of it is
-recorded in runs/release-1.1.md with the run before it on ed03680, whose
-RTL is the same and whose coverage stage failed on a missing written
-reason. Every figure below comes from those runs unless another run is
-named.
-
-Commit e7b0d93, after the release, reworks the field writer's take, the
-SDRAM sequencer and the FIFO look-ahead to cut the clk_sdram cones above
-four LUT levels from 154 to 77 (runs/sdram-cones.md). Its unit benches, the
-top-level CI set and the field memory alone at 178 MHz passed on a copy of
-the working tree before that commit; the full device was not yet placed
-with it.
+Release 1.1 is commit 7483d4b. `make release` on a clean clone of it
+passed all nine stages in 49 min 53 s (runs/release-1.1.md, with the two
+runs before it on ed03680 and b01ca0e). Every figure below comes from that
+run unless another run is named.
 
 Release 1.0 (commit dbb7cbd, V = 7) keeps its record in
 runs/release-1.0.md.
@@ -90,54 +82,54 @@ runs/release-1.0.md.
 
 | Target | Figure | Met | Commit, record |
 |---|---|---|---|
-| One vector per 8x8 block of every 1080i field at V = 8 | 16,320 blocks per field; 427 of 427 packets (pan, 7 fields) and 496 of 496 (edge sequence, 8 fields) bit-exact with the model | yes | ed03680, runs/release-1.1.md, runs/tb-full1080i-v8.md |
-| Vectors reach vy = +32 and -32 on the first and last block rows, both parities (edge copies lines -9 to 552) | full 1080i edge run: 145 to 438 words at each limit, row and parity; CI scenarios tb_edge_rows_down and tb_edge_rows_up | yes | ed03680, runs/tb-full1080i-v8.md, runs/tb-ci-scenarios.md |
-| At most 44 clk_core cycles per block (aim 40) | 36 cycles per block, 8,662 per 1,920-wide block row (BLOCK_CYCLES 0x21D60024) | yes | ed03680, runs/release-1.1.md |
-| Vectors of field n out before field n+2 starts | last verdict byte at the USB port 16.22 ms before field n+2 starts (minimum over 5 fields); FIELD_MARGIN 825,294 cycles (16.51 ms) | yes | ed03680, runs/tb-full1080i-v8.md |
-| Resume within two fields after a clock loss, invalid vectors flagged | field g invalid, g+1 single reference, g+2 full, either parity, at V = 8 and in the V = 7 subset | yes | ed03680, scenarios tb_clock_loss_vblank and tb_clock_loss_same_parity |
-| Top-level testbench bit-exact against the model (CI set) | 46 of 46 scenarios at V = 8, 7 of 7 at V = 7, self-test 75 checks and 5 top-level checks | yes | ed03680, runs/tb-ci-scenarios.md, runs/tb-v7.md |
-| Every clock meets on the committed seed and one other, hold too, no allow-fail option | all four seeds meet every clock at V = 8 and at V = 7 (table below) | yes, 8 of 8 runs | ed03680, runs/release-1.1.md, runs/pnr-sdram-rules.md |
-| Hold | no violation reported on any routed seed | yes, with the caveat in the known issues | ed03680, runs/release-1.1.md |
-| clk_sdram decision paths at most about four LUT levels | 154 clk_sdram cones above four levels, deepest eight (352 before); 77 on e7b0d93 | no | ed03680, e7b0d93, runs/pnr-sdram-rules.md, runs/sdram-cones.md |
-| Every clock crossing listed, synchronized and bounded in the routed delays | every routed crossing matched to a row of flow/crossings.tsv and within its bound on all eight runs; largest delay between domains 5.27 ns | yes | ed03680, runs/release-1.1.md |
-| Each unit alone 4/3 faster than its clock | field memory 220.02 to 225.23 MHz (178, at least 1.07 ns); capture FIFO read side 218.96 to 223.76 MHz, vector FIFO read side 217.34 to 267.52 MHz (178, at least 1.0 ns); line window at M = 34 90.38 to 101.07 MHz (67); core, capture, host, register bus and trace as in release 1.0 | yes | runs/ooc-fieldmem.md, runs/ooc-sdram-fifos.md, runs/window-m34.md, runs/ooc-core.md, runs/ooc-caphost.md, runs/ooc-trace.md |
-| Every port has its pin and I/O standard | 105 pins, LVCMOS33, banks as planned, 98 I/O registers in I/O logic on every seed | yes | ed03680, runs/release-1.1.md |
+| One vector per 8x8 block of every 1080i field at V = 8 | 16,320 blocks per field; 427 of 427 packets (pan, 7 fields) and 496 of 496 (edge sequence, 8 fields) bit-exact with the model | yes | 7483d4b, runs/release-1.1.md, runs/tb-full1080i-v8.md |
+| Vectors reach vy = +32 and -32 on the first and last block rows, both parities (edge copies lines -9 to 552) | full 1080i edge run: 145 to 438 words at each limit, row and parity; CI scenarios tb_edge_rows_down and tb_edge_rows_up | yes | 7483d4b, runs/tb-full1080i-v8.md, runs/tb-ci-scenarios.md |
+| At most 44 clk_core cycles per block (aim 40) | 36 cycles per block, 8,662 per 1,920-wide block row (BLOCK_CYCLES 0x21D60024), checked against 44 by the release script | yes | 7483d4b, runs/release-1.1.md |
+| Vectors of field n out before field n+2 starts | last verdict byte at the USB port 16.22 ms before field n+2 starts (minimum over 5 fields); FIELD_MARGIN 825,293 to 825,296 cycles (16.51 ms) | yes | 7483d4b, runs/release-1.1.md, runs/tb-full1080i-v8.md |
+| Resume within two fields after a clock loss, invalid vectors flagged | field g invalid, g+1 single reference, g+2 full, either parity, at V = 8 and in the V = 7 subset | yes | 7483d4b, scenarios tb_clock_loss_vblank and tb_clock_loss_same_parity |
+| Top-level testbench bit-exact against the model (CI set) | 46 of 46 scenarios at V = 8, 7 of 7 at V = 7, self-test 75 checks and 5 top-level checks | yes | 7483d4b, runs/tb-ci-scenarios.md, runs/tb-v7.md |
+| Every clock meets on the committed seed and one other, hold too, no allow-fail option | all four seeds meet every clock at V = 8 and at V = 7 (table below); least clk_sdram slack 0.647 ns | yes, 8 of 8 runs | 7483d4b, runs/release-1.1.md, runs/pnr-sdram-rules.md |
+| Hold | no violation reported on any routed seed | yes, with the caveat in the known issues | 7483d4b, runs/release-1.1.md |
+| clk_sdram decision paths at most about four LUT levels | 77 clk_sdram cones above four levels, 13 above five, deepest eight (352 before the two rounds) | no | 7483d4b, runs/pnr-sdram-rules.md, runs/sdram-cones.md |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every routed crossing matched to a row of flow/crossings.tsv and within its bound on all eight runs; largest delay between domains 5.28 ns | yes | 7483d4b, runs/release-1.1.md |
+| Each unit alone 4/3 faster than its clock | field memory 216.36 to 218.58 MHz (178, at least 1.00 ns); capture FIFO read side 218.96 to 223.76 MHz, vector FIFO read side 217.34 to 267.52 MHz (178, at least 1.0 ns, before the second round); line window at M = 34 90.38 to 101.07 MHz (67); core, capture, host, register bus and trace as in release 1.0 | yes | runs/sdram-cones.md, runs/ooc-fieldmem.md, runs/ooc-sdram-fifos.md, runs/window-m34.md, runs/ooc-core.md, runs/ooc-caphost.md, runs/ooc-trace.md |
+| Every port has its pin and I/O standard | 105 pins, LVCMOS33, banks as planned, 98 I/O registers in I/O logic on every seed | yes | 7483d4b, runs/release-1.1.md |
 | External interfaces have timing budgets, assumed figures marked | SDRAM with run-time phase stepping (SDRAM_PHASE, 156.25 ps per step), video, USB; the SDRAM note counts the block RAM output registers | yes, on assumed figures | implementation note, SDRAM note |
-| Line coverage of the RTL at least 90%, no file below 90% without a reason | 95.6% (3,178 of 3,326 points) at V = 8; me_sram_2p and me_rotate below with their reasons | yes | b01ca0e, runs/release-1.1.md, runs/coverage.md |
-| No unknown control output after reset (Icarus) | 0 of 1,857 watched signals unknown; the memory tag and the window command valid known from the core reset release | yes | ed03680, runs/release-1.1.md |
-| Netlist smoke test (Icarus) | 8 of 8 checks on the synthesized V = 8 netlist | yes | ed03680, runs/release-1.1.md |
-| Bitstream packs | all eight seeds packed with ecppack | yes | ed03680, runs/release-1.1.md |
-| Planted faults caught by CI | 8 of 8, one more shown equivalent | yes | ed03680, runs/mutants.md |
-| Ordering models at M = 32 and M = 34 | 41 of 41 runs as expected (13 pass, 28 broken variants give their counterexample) | yes | ed03680, runs/release-1.1.md, runs/ordering-model.md |
+| Line coverage of the RTL at least 90%, no file below 90% without a reason | 95.6% (3,211 of 3,359 points) at V = 8; me_sram_2p and me_rotate below with their reasons | yes | 7483d4b, runs/release-1.1.md, runs/coverage.md |
+| No unknown control output after reset (Icarus) | 0 of 1,866 watched signals unknown; the memory tag and the window command valid known from the core reset release | yes | 7483d4b, runs/release-1.1.md |
+| Netlist smoke test (Icarus) | 8 of 8 checks on the synthesized V = 8 netlist | yes | 7483d4b, runs/release-1.1.md |
+| Bitstream packs | all eight seeds packed with ecppack | yes | 7483d4b, runs/release-1.1.md |
+| Planted faults caught by CI | 8 of 8, one more shown equivalent | yes | 7483d4b, runs/release-1.1.md, runs/mutants.md |
+| Ordering models at M = 32 and M = 34 | 41 of 41 runs as expected (13 pass, 28 broken variants give their counterexample) | yes | 7483d4b, runs/release-1.1.md, runs/ordering-model.md |
 | Ordering rules in the RTL | every rule of the ordering note met, each with its test, rule 17's two cases included; each ordering knob, the two of rule 17 among them, fails its unit-bench or core-bench test | yes | doc/ordering.rst |
-| Vector accuracy from the model, 1080i, V = 8 | 96.8% (pan), 100% (vertical), 99.6% (vertical with noise), 83.8% (zoom and cut), 99.7% and 99.2% (vertical 7 to 8 frame lines per field, without and with noise; 62.2% and 62.0% at V = 7) of blocks within 0.5 pixel and 0.5 frame line | recorded | ed03680, runs/accuracy.md |
+| Vector accuracy from the model, 1080i, V = 8 | 96.8% (pan), 100% (vertical), 99.6% (vertical with noise), 83.8% (zoom and cut), 99.7% and 99.2% (vertical 7 to 8 frame lines per field, without and with noise; 62.2% and 62.0% at V = 7) of blocks within 0.5 pixel and 0.5 frame line | recorded | 7483d4b, runs/accuracy.md |
 
 Place and route of release 1.1 (clk_core 50, clk_sdram 133.33, clk_video
 74.25, clk_usb 60 MHz; Fmax in MHz, clk_sdram slack in ns):
 
 | Depth | Seed | clk_core | clk_sdram | clk_video | clk_usb | Logic cells | Block RAMs |
 |---|---|---|---|---|---|---|---|
-| V = 8 | 2 (committed) | 75.30 | 139.94, +0.354 | 84.17 | 96.29 | 33,816 (40.4%) | 156 |
-| V = 8 | 1 | 75.15 | 150.74 | 85.15 | 85.20 | | |
-| V = 8 | 3 | 80.19 | 150.15 | 90.37 | 89.93 | | |
-| V = 8 | 4 | 77.48 | 143.49 | 77.79 | 94.88 | | |
-| V = 7 | 2 | 77.96 | 160.44 | 87.15 | 100.12 | 32,021 (38.3%) | 150 |
-| V = 7 | 1 | 77.65 | 153.63 | 84.32 | 92.18 | | |
-| V = 7 | 3 | 77.92 | 140.67 | 88.87 | 68.02 | | |
-| V = 7 | 4 | 77.20 | 154.87 | 100.84 | 95.26 | | |
+| V = 8 | 2 (committed) | 79.85 | 145.92, +0.647 | 84.24 | 84.31 | 33,992 (40.6%) | 156 |
+| V = 8 | 1 | 78.07 | 161.19, +1.296 | 91.50 | 93.89 | | |
+| V = 8 | 3 | 78.09 | 162.76, +1.356 | 92.85 | 98.31 | | |
+| V = 8 | 4 | 78.02 | 156.74, +1.120 | 91.42 | 95.45 | | |
+| V = 7 | 2 | 84.17 | 162.10, +1.331 | 91.89 | 98.88 | 32,185 (38.5%) | 150 |
+| V = 7 | 1 | 79.59 | 149.66, +0.818 | 82.88 | 95.58 | | |
+| V = 7 | 3 | 83.19 | 150.49, +0.855 | 88.35 | 93.87 | | |
+| V = 7 | 4 | 81.09 | 158.38, +1.186 | 87.78 | 89.23 | | |
 
 ## Resources
 
 Against the customer's table, from the per-unit synthesis of
-tools/unit_resources.py on a clean clone of b01ca0e (V = 8, M = 34) and the
-full device in runs/release-1.1.md:
+tools/unit_resources.py on a clean clone of b2aeaa4 (the RTL of release
+1.1, V = 8, M = 34) and the full device in runs/release-1.1.md:
 
 | | Customer | This design | Difference |
 |---|---|---|---|
-| LUTs | 48,500 | 32,203 by unit, 33,816 placed | 32,203 - 48,500 = -16,297 (-33.6%) |
-| Line window LUTs | 3,000 | 12,695 | +9,695, the line rotators and the aligner (the design review estimated 8,400 at V = 7); the pruned rotators saved about 2,800 at M = 34 (runs/window-m34.md) |
+| LUTs | 48,500 | 32,349 by unit, 33,992 placed | 32,349 - 48,500 = -16,151 (-33.3%) |
+| Line window LUTs | 3,000 | 12,688 | +9,688, the line rotators and the aligner (the design review estimated 8,400 at V = 7); the pruned rotators saved about 2,800 at M = 34 (runs/window-m34.md) |
 | Engine LUTs | 4 x 8,000 | 4 x 2,582 | -21,672, the products sit in the multipliers and the patch is a shift register |
-| Trace LUTs | 2,500 | 2,356 | -144 |
+| Trace LUTs | 2,500 | 2,376 | -124 |
 | Block RAMs | 150 | 156 of 208 | +6, the six line RAMs of M = 34 (3 x 34 - 96); the requirements' later change adds about six |
 | Multipliers | 96 | 96 of 156 | 0 |
 
@@ -145,8 +137,9 @@ Nothing was added or removed to reach the customer's figures.
 
 ## Known issues
 
-- The third clk_sdram design rule (a decision path at most about four LUT levels in synthesis) is not met. After the round of runs/pnr-sdram-rules.md, 154 clk_sdram cones are deeper than four levels (352 before), the deepest eight: the field writer's take from the held freeze and video reset copies into its state and the capture skid's read enable (5 to 8 levels), the sequencer's command registers (5 to 7), the refill's lowest and range terms, the capture FIFO's look-ahead arrival count, the ring and the event queue. Every one met timing on all eight runs of release 1.1. Splitting the writer's take needs a pipeline stage, which was not done.
-- clk_sdram meets on all eight runs, with 0.354 ns of slack at the least (V = 8, committed seed 2, 139.94 MHz). On three runs the worst path is now the synchronized SDRAM reset, one LUT and a single 4.7 to 5.0 ns route to a line RAM write copy or the refill, because that reset net spans the die. A release flop per unit would shorten it and is not built.
+- The third clk_sdram design rule (a decision path at most about four LUT levels in synthesis) is not met. After two rounds (runs/pnr-sdram-rules.md, runs/sdram-cones.md), 77 clk_sdram cones are deeper than four levels and 13 deeper than five (352 above four before), the deepest eight in the SDRAM sequencer, through the decrement carry of its counters. The rest are in the field writer (two of six), the refill's lowest and range terms, the vector ring, the event queue and the vector FIFO's space test. Every one met timing on all eight runs of release 1.1. The counts move by up to about 50 between synthesis runs.
+- clk_sdram meets on all eight runs, with 0.647 ns of slack at the least (V = 8, committed seed 2, 145.92 MHz). On three runs the worst path is the synchronized SDRAM reset, one LUT and a single 3.9 to 5.0 ns route to a line RAM write copy or the refill, because that reset net spans the die. A release flop per unit would shorten it and is not built.
+- The field writer's control words (field start, line end, broken line, field end) act one clk_sdram cycle later since the second round, while pixel words still stream at one per cycle; no port timing of the specification moved.
 - Hold has no slack figure, because nextpnr reports hold only as violations. None was reported on any routed seed.
 - nextpnr does not time the pins. The external interfaces rest on the budgets of the implementation note, on assumed part and board figures. The SDRAM read window is found at bring-up by stepping clk_sdram_out (SDRAM_PHASE), but the USB write setup margin stays at 0.27 ns on assumed figures; the note gives the arithmetic and the fix (a PLL on usb_clk with its lock in the clock-loss detection), which is not built.
 - The EHXPLLL dynamic phase behaviour (select encoding, direction, the falling edge of PHASESTEP, a step of 1/8 of the VCO period, 48 steps per output period, settling within 1 us) is taken from the module that the Trellis PLL calculator writes with its dynamic option, not from the vendor's PLL guide, which was not available. Our PLL model follows it, so the model and the design share that assumption. A step earlier shortens one SDRAM clock period to 7.34 ns, which a part rated for 133 MHz only may not accept.
@@ -168,7 +161,7 @@ Nothing was added or removed to reach the customer's figures.
 - The full-size edge run counts vector words at vy = +32 and -32 on the first and last block rows; it does not show that each block read an edge line with a nonzero weight. Parity 0 rests on one field. The edge sequence's texture was chosen by trial.
 - The four-state run excludes the SRAM cell's row-select registers (unknown until the first read) as data by name, and registers with an initial value in me_clock_reset, me_top, me_sdram_ctrl and me_phase_step cannot show a missing reset there.
 - The V = 7 subset holds seven scenarios; the trace, raster, drift and USB or video reset scenarios run at V = 8 only.
-- The register bus row of the customer's table (clocks, resets, gate wrappers and register bus, 1,200 LUTs) is 929 LUT4 with the phase stepper, and the register bus alone is the largest part of it.
+- The register bus row of the customer's table (clocks, resets, gate wrappers and register bus, 1,200 LUTs) is 937 LUT4 with the phase stepper, and the register bus alone is the largest part of it.
 - The model does not detect scene cuts, so the field after a cut is matched against the pre-cut field n-2 (runs/accuracy.md).
 - The PLL model drives LOCK low from time 0. In Icarus the reset release counters of me_clock_reset can then miss their reset, depending on the order in which processes start, so the four-state and smoke benches hold LOCK unknown for the first nanosecond.
 - tools/lut_levels.py counts levels, not delay, and ABC moves the counts by about 50 cones between synthesis runs. tools/release.sh records whether the checkout was clean but does not refuse a dirty one.

@@ -4,8 +4,10 @@ Release 1.0 met clk_sdram on three seeds of four, and each path-by-path
 fix before it moved the miss to another path. This round changed the
 structure of the clk_sdram logic once, by the three rules of the
 implementation note's section on clk_sdram design rules, and then placed
-and routed four seeds at each depth on the same commit. Every one of the
-eight runs meets every clock with no hold violation reported.
+and routed four seeds at each depth on the same commit. A second round
+took the field writer's take, the sequencer and the FIFO look-ahead
+further toward the third rule. Every one of the eight runs of release 1.1
+meets every clock with no hold violation reported.
 
 ## Cause
 
@@ -73,61 +75,57 @@ Fmax in MHz of each clock (core 50, sdram 133.33, video 74.25, usb 60),
 and the worst clk_sdram path as LUT levels and logic / routing in ns.
 Before is release 1.0 (dbb7cbd): its release run for V = 7 and for V = 8
 seeds 2 and 3, and a run of seeds 1 and 4 at V = 8 on cbb864d, whose RTL
-is that of dbb7cbd. After is the release run of ed03680 (runs/release-1.1.md).
+is that of dbb7cbd. After is the release 1.1 run of 7483d4b
+(runs/release-1.1.md), which holds this round and the second round on the
+writer, sequencer and look-ahead cones (runs/sdram-cones.md).
 
 | Depth | Seed | Before core / sdram / video / usb | Before worst clk_sdram path | After core / sdram / video / usb | After worst clk_sdram path |
 |---|---|---|---|---|---|
-| V = 8 | 2 | 80.01 / 148.85 / 88.49 / 93.76 | 7 levels, 1.65 / 5.06 | 75.30 / 139.94 / 84.17 / 96.29 | 1 level, 0.86 / 6.28 |
-| V = 8 | 1 | 77.56 / 153.47 / 84.25 / 84.45 | 4 levels, 1.27 / 5.24 | 75.15 / 150.74 / 85.15 / 85.20 | 7 levels, 1.65 / 4.98 |
-| V = 8 | 3 | 79.03 / 145.86 / 77.85 / 93.41 | 8 levels, 1.84 / 5.02 | 80.19 / 150.15 / 90.37 / 89.93 | 1 level, 0.86 / 5.80 |
-| V = 8 | 4 | 77.11 / 149.19 / 91.06 / 95.68 | 6 levels, 1.48 / 5.23 | 77.48 / 143.49 / 77.79 / 94.88 | 7 levels, 1.65 / 5.31 |
-| V = 7 | 2 | 77.79 / 141.92 / 88.72 / 94.11 | 10 levels, 2.19 / 4.85 | 77.96 / 160.44 / 87.15 / 100.12 | 7 levels, 1.98 / 4.26 |
-| V = 7 | 1 | 79.37 / 154.37 / 82.56 / 91.37 | 10 levels, 2.19 / 4.28 | 77.65 / 153.63 / 84.32 / 92.18 | 6 levels, 1.48 / 5.03 |
-| V = 7 | 3 | 82.22 / 135.35 / 87.34 / 95.60 | 8 levels, 1.67 / 5.71 | 77.92 / 140.67 / 88.87 / 68.02 | 1 level, 0.86 / 6.25 |
-| V = 7 | 4 | 82.28 / 120.39 (fail) / 94.22 / 82.93 | 10 levels, 2.19 / 6.11 | 77.20 / 154.87 / 100.84 / 95.26 | 6 levels, 1.48 / 4.98 |
+| V = 8 | 2 | 80.01 / 148.85 / 88.49 / 93.76 | 7 levels, 1.65 / 5.06 | 79.85 / 145.92 / 84.24 / 84.31 | 1 level, 0.86 / 5.99 |
+| V = 8 | 1 | 77.56 / 153.47 / 84.25 / 84.45 | 4 levels, 1.27 / 5.24 | 78.07 / 161.19 / 91.50 / 93.89 | 1 level, 0.86 / 5.34 |
+| V = 8 | 3 | 79.03 / 145.86 / 77.85 / 93.41 | 8 levels, 1.84 / 5.02 | 78.09 / 162.76 / 92.85 / 98.31 | 8 levels, 1.84 / 4.31 |
+| V = 8 | 4 | 77.11 / 149.19 / 91.06 / 95.68 | 6 levels, 1.48 / 5.23 | 78.02 / 156.74 / 91.42 / 95.45 | 5 levels, 1.29 / 5.09 |
+| V = 7 | 2 | 77.79 / 141.92 / 88.72 / 94.11 | 10 levels, 2.19 / 4.85 | 84.17 / 162.10 / 91.89 / 98.88 | 5 levels, 1.29 / 4.87 |
+| V = 7 | 1 | 79.37 / 154.37 / 82.56 / 91.37 | 10 levels, 2.19 / 4.28 | 79.59 / 149.66 / 82.88 / 95.58 | 5 levels, 1.29 / 5.39 |
+| V = 7 | 3 | 82.22 / 135.35 / 87.34 / 95.60 | 8 levels, 1.67 / 5.71 | 83.19 / 150.49 / 88.35 / 93.87 | 5 levels, 1.29 / 5.35 |
+| V = 7 | 4 | 82.28 / 120.39 (fail) / 94.22 / 82.93 | 10 levels, 2.19 / 6.11 | 81.09 / 158.38 / 87.78 / 89.23 | 1 level, 0.86 / 5.45 |
 
-An intermediate round on 89f7636 (the same clk_sdram RTL, before the
-pruned line rotator) also met every clock on all eight runs, with
-clk_sdram 138.22 to 156.35 MHz at V = 8 and 140.90 to 152.11 MHz at V = 7.
+Two earlier runs of this round also met every clock on all eight: 89f7636
+(before the pruned line rotator) with clk_sdram 138.22 to 156.35 MHz, and
+ed03680 (the release runs 1 and 2, before the second round) with 139.94
+to 150.74 MHz at V = 8 and 140.67 to 160.44 MHz at V = 7. The least
+clk_sdram slack over eight runs went from -0.806 ns (release 1.0) to
+0.265 ns (89f7636), 0.354 ns (ed03680) and 0.647 ns (7483d4b).
 
-The deep cones are gone from the worst paths. The worst clk_sdram path is
-now one of three kinds:
+The deep cones are gone from the worst paths. On 7483d4b the worst
+clk_sdram path is one of three kinds:
 
 - On three runs, the synchronized SDRAM reset: one LUT and a single route
-  of 4.7 to 5.0 ns to the reset input of a line RAM write copy or the
+  of 3.9 to 5.0 ns to the reset input of a line RAM write copy or the
   refill. The reset net spans the die, and it is the next structure to
   change (a release flop per unit), not a cone.
-- On three runs, the sequencer's state decode into refresh_due or the
-  state enable, six or seven levels with no hop above 2 ns.
-- On two runs at V = 7, the capture FIFO's look-ahead arrival count and
-  the field writer's word count, six or seven levels.
-
-The lowest clk_sdram slack over the eight runs is 0.354 ns (V = 8 seed 2,
-139.94 MHz), against 0.265 ns in the intermediate round and -0.806 ns in
-release 1.0.
+- On three runs, the event queue's pop, five levels from its full flag.
+- On one run each, the sequencer's ready (eight levels, no hop above
+  0.9 ns) and the readout skid's data (five levels).
 
 ## Cones above four levels
 
 tools/lut_levels.py on the synthesized netlist (flow/synth.sh, V = 8):
 
-| Netlist | clk_sdram cones above four levels | Deepest |
-|---|---|---|
-| e25e354 (release 1.0 RTL at V = 8) | 352 | 8 |
-| ed03680 (this round) | 154 | 8 |
-
-The third rule is not met. What remains on ed03680:
-
-| Group | Cones | Levels | What was done |
+| Netlist | clk_sdram cones above four levels | Above five | Deepest |
 |---|---|---|---|
-| field writer, from the held freeze and video reset copies through take into state, in_line, words, write_open and the capture skid's read enable | about 75 | 5 to 8 | The copies now start at a local flop. Splitting take needs a pipeline stage, which was not done in this round. |
-| sequencer command registers (a0, ba0, state, refresh_due, pick_write) | about 53 | 5 to 7 | The counter tests are registered. The state decode itself was not split. |
-| refill lowest and range terms | 17 | 5 | left |
-| FIFO look-ahead arrival count and readout write pointer | 5 | 5 to 7 | left |
-| vector ring, event queue | 4 | 5 | left |
+| e25e354 (release 1.0 RTL at V = 8) | 352 | | 8 |
+| ed03680 (this round) | 154 | 78 | 8 |
+| 7483d4b (release 1.1, with the second round) | 77 | 13 | 8 |
 
-The counts move by about 50 between synthesis runs, because ABC maps the
-whole flattened design. Every one of these paths met timing on all eight
-runs.
+The third rule is not met. runs/sdram-cones.md lists the cones and what
+was done with each group. On 7483d4b they are the sequencer (cones
+through the decrement carry of its counters, one of eight levels), the
+field writer (two of six, from the armed word into the event word and the
+state), the refill's lowest and range terms, the vector ring, the event
+queue and one cone of six in the vector FIFO's space test. The counts
+move by up to about 50 between synthesis runs, because ABC maps the whole
+flattened design. Every one of these paths met timing on all eight runs.
 
 ## Planted fault
 
