@@ -20,8 +20,10 @@ make test
 It runs every CI check in turn and ends with a line `N passed, N failed`.
 `.ci/run` installs the Debian packages it needs, checks that the machine's
 yosys, nextpnr-ecp5, ecppack, Verilator and Icarus are present, and calls
-it. The CI stage of the release 1.1 run on 7483d4b ended with 25 passed, 0
-failed in 19 min 32 s, side by side with the other release stages
+it. A run of `.ci/run` on a clean clone of b2aeaa4 (the RTL and tests of
+release 1.1), with an empty HOME and no build folder, ended with 25 passed,
+0 failed in 18 min 30 s, and the CI stage of the release 1.1 run on 7483d4b
+with 25 passed, 0 failed in 19 min 32 s beside the other release stages
 (runs/release-1.1.md).
 
 The CI stages are: Verilator lint of all RTL and its self-test; the model
@@ -63,7 +65,8 @@ on seven scenarios, and no V = 7 image is released.
 Release 1.1 is commit 7483d4b. `make release` on a clean clone of it
 passed all nine stages in 49 min 53 s (runs/release-1.1.md, with the two
 runs before it on ed03680 and b01ca0e). Every figure below comes from that
-run unless another run is named.
+run unless another run is named. Later commits change only documents and
+run records.
 
 Release 1.0 (commit dbb7cbd, V = 7) keeps its record in
 runs/release-1.0.md.
