@@ -1,54 +1,112 @@
 #!/usr/bin/env bash
-# Runs every CI check in turn and ends with one summary line.
+# Runs every CI check, in lanes side by side, and ends with one summary line.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-missed=()
+rm -f build/ci/*.result
 
+# Each stage writes its log and a result file. A stage that leaves no result
+# (a lane killed, a crash of this script) is counted as failed below.
 stage() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" >"build/ci/$name.result"
   else
-    failed=$((failed + 1))
-    missed+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/    /'
+    {
+      echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+      tail -n 25 "$log" | sed 's/^/    /'
+    } >"build/ci/$name.result"
   fi
 }
 
 # STAGES
-stage lint        tools/lint.sh
-stage model       make -C model check check-fail
-stage model-test  make -C tests/model test
-stage model-self  make -C tests/model selftest
-stage lint-self   tools/lint.sh --selftest
-stage prims       make -C sim/prims test
-stage flow-self   tools/flow_selftest.sh
-stage pinplan     tools/pinplan.py --check constraints/me_top.lpf
-stage caphost     make -C sim/caphost test
-stage trace       make -C sim/trace test
-stage trace-self  make -C sim/trace selftest
-stage fieldmem    make -C sim/fieldmem test
-stage lib         make -C sim/lib test
-stage lib-self    make -C sim/lib selftest
-stage window      make -C sim/window test
-stage window-self make -C sim/window selftest
-stage rotate      make -C formal/rotate -j3 test selftest
-stage core        make -C sim/core test
-stage tb          tools/expect_misses.sh tb make -C sim/tb test
-stage tb-self     make -C sim/tb selftest
-stage tb-v7       make -C sim/tb v7
-stage gate        make -C sim/gate cells probe fourstate
-stage gate-self   make -C sim/gate selftest
-stage synth-pack  bash -c 'flow/synth.sh build/ci-synth && flow/pack.sh build/ci-synth'
-stage mutants     python3 tools/mutants.py run
+# name and command; the lanes below give the order inside each lane
+declare -A command=(
+  [model]="make -C model check check-fail"
+  [tb-build]="make -C sim/tb tb JOBS=12"
+  [lint]="tools/lint.sh"
+  [model-test]="make -C tests/model test"
+  [model-self]="make -C tests/model selftest"
+  [lint-self]="tools/lint.sh --selftest"
+  [prims]="make -C sim/prims test"
+  [flow-self]="tools/flow_selftest.sh"
+  [pinplan]="tools/pinplan.py --check constraints/me_top.lpf"
+  [caphost]="make -C sim/caphost test"
+  [trace]="make -C sim/trace test"
+  [trace-self]="make -C sim/trace selftest"
+  [fieldmem]="make -C sim/fieldmem test"
+  [lib]="make -C sim/lib test"
+  [lib-self]="make -C sim/lib selftest"
+  [window]="make -C sim/window test"
+  [window-self]="make -C sim/window selftest"
+  [rotate]="make -C formal/rotate -j3 test selftest"
+  [core]="make -C sim/core test"
+  [tb]="tools/expect_misses.sh tb make -C sim/tb test"
+  [tb-self]="make -C sim/tb selftest"
+  [tb-v7]="make -C sim/tb v7"
+  [gate]="make -C sim/gate cells probe fourstate"
+  [gate-self]="make -C sim/gate selftest"
+  [synth-pack]="flow/synth.sh build/ci-synth && flow/pack.sh build/ci-synth"
+  [mutants]="python3 tools/mutants.py run"
+)
+
+# The model library and the top-level testbench are built first, because
+# several lanes link or run them.
+prelude=(model tb-build)
+lanes=(
+  "tb tb-self"
+  "tb-v7"
+  "lint lint-self model-test model-self prims flow-self pinplan caphost trace trace-self lib lib-self window window-self rotate core"
+  "fieldmem gate gate-self"
+  "synth-pack mutants"
+)
+
+run_lane() {
+  local name
+  for name in $1; do
+    stage "$name" bash -c "${command[$name]}"
+  done
+}
+
+for name in "${prelude[@]}"; do
+  run_lane "$name"
+done
+
+pids=()
+for lane in "${lanes[@]}"; do
+  run_lane "$lane" &
+  pids+=($!)
+done
+wait "${pids[@]}"
+
+# SUMMARY
+passed=0
+failed=0
+missed=()
+order=("${prelude[@]}")
+for lane in "${lanes[@]}"; do
+  for name in $lane; do
+    order+=("$name")
+  done
+done
+for name in "${order[@]}"; do
+  [ -n "${command[$name]:-}" ] || { echo "FAIL $name: no command"; failed=$((failed + 1)); missed+=("$name"); continue; }
+  result=build/ci/$name.result
+  if [ -f "$result" ]; then
+    cat "$result"
+    if grep -q '^PASS' "$result"; then
+      passed=$((passed + 1))
+      continue
+    fi
+  else
+    echo "FAIL $name: no result"
+  fi
+  failed=$((failed + 1))
+  missed+=("$name")
+done
 
 if [ ${#missed[@]} -gt 0 ]; then
   echo "missed: ${missed[*]}"
