@@ -17,14 +17,16 @@ link. A bit-exact C++ model is the reference for every vector word.
 make test
 ```
 
-It runs every CI check in turn and ends with a line `N passed, N failed`.
-`.ci/run` installs the Debian packages it needs, checks that the machine's
+It runs every CI check in five lanes side by side, after the model
+library and the top-level testbench are built, and ends with a line
+`N passed, N failed`; a stage that leaves no result counts as failed.
+`.ci/run` installs the Debian packages it needs (libftdi1-dev and
+pkg-config among them, for the host software), checks that the machine's
 yosys, nextpnr-ecp5, ecppack, Verilator and Icarus are present, and calls
-it. A run of `.ci/run` on a clean clone of b2aeaa4 (the RTL and tests of
-release 1.1), with an empty HOME and no build folder, ended with 25 passed,
-0 failed in 18 min 30 s, and the CI stage of the release 1.1 run on 7483d4b
-with 25 passed, 0 failed in 19 min 32 s beside the other release stages
-(runs/release-1.1.md).
+it. `make test` in lanes passed 26 of 26 stages in 5 min 20 s on 4ac66fe
+with the runner of a37b172, against 18 min 30 s in turn for release 1.1,
+and in 6 min 32 s as the ci stage of a release run on ce39e06
+(runs/ci-lanes.md).
 
 The CI stages are: Verilator lint of all RTL and its self-test; the model
 checks (the edge sequence must reach vy = +32 and -32 on the first and last
@@ -139,6 +141,12 @@ tools/unit_resources.py on a clean clone of b2aeaa4 (the RTL of release
 Nothing was added or removed to reach the customer's figures.
 
 ## Known issues
+
+- The host software (a host library and the program mectl with a board and a co-simulation transport, the on-board check against the model, the bring-up guide) is not built. sw/ holds only the transport and program interfaces, which nothing compiles yet.
+- The USB timing fix is not built: usb_clk is still on D13 without a PLL, the USB write setup stays at 0.27 ns on assumed figures, the USB clock monitor runs on clk_core, so a main PLL that never locks keeps the host out, and the SDRAM phase stepper counts on clk_usb.
+- There is no progress watchdog. A stall that no event reports holds the estimator until a reset.
+- A late MEM_DATA response across two core resets can still answer a newer access (the case in the interface note's concurrent requests). The USB reset case is argued to be covered by the host bridge's fence after a USB reset, which no test shows.
+- No constrained-random soak exists, and the rule that full vectors resume within two fields after a disturbance is checked only in the clock loss scenarios, not in general.
 
 - The third clk_sdram design rule (a decision path at most about four LUT levels in synthesis) is not met. After two rounds (runs/pnr-sdram-rules.md, runs/sdram-cones.md), 77 clk_sdram cones are deeper than four levels and 13 deeper than five (352 above four before), the deepest eight in the SDRAM sequencer, through the decrement carry of its counters. The rest are in the field writer (two of six), the refill's lowest and range terms, the vector ring, the event queue and the vector FIFO's space test. Every one met timing on all eight runs of release 1.1. The counts move by up to about 50 between synthesis runs.
 - clk_sdram meets on all eight runs, with 0.647 ns of slack at the least (V = 8, committed seed 2, 145.92 MHz). On three runs the worst path is the synchronized SDRAM reset, one LUT and a single 3.9 to 5.0 ns route to a line RAM write copy or the refill, because that reset net spans the die. A release flop per unit would shorten it and is not built.
