@@ -240,7 +240,8 @@ Vector packets
 
 A field gives one vector packet per block row, in row order, followed by
 one verdict packet. A block-row packet holds a header word and one vector
-word per block, left to right. The verdict packet holds its header only.
+word per block, left to right. The verdict packet holds its header and
+three cut words (next section).
 
 .. list-table:: Header word
    :header-rows: 1
@@ -299,6 +300,58 @@ word per block, left to right. The verdict packet holds its header only.
      - winning SAD plus penalty, saturated at 16,383
 
 An invalid word is 0x00000000.
+
+The verdict packet's three words after its header carry the scene-cut
+decision of the field (the specification's Scene cut section) and
+everything the decision of the next field depends on, so a host that
+captures the stream can rebuild the cut state. The state carried into
+field n+1 is the cut word of field n with bit 31 clear, and it is the
+previous word of field n+1. The first field after a core reset has a
+previous word of zero.
+
+.. list-table:: Verdict words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+     - Meaning
+   * - 1, cut word
+     - 31
+     - DECIDED
+     - field n was decided upon: it gave a figure, a figure was carried into it and the enable was set
+   * - 1
+     - 30
+     - CUT
+     - field n was flagged as the first field of a new scene
+   * - 1
+     - 29
+     - FIGURE
+     - field n gave a figure (VALID set and NOREF clear in the header)
+   * - 1
+     - 27:0
+     - S
+     - figure of field n, the sum of its blocks' compensated costs; zero when FIGURE is clear
+   * - 2, previous word
+     - 30
+     - CUT
+     - the carried field (n-1) was flagged
+   * - 2
+     - 29
+     - FIGURE
+     - a figure was carried into field n
+   * - 2
+     - 27:0
+     - P
+     - the carried figure; zero when FIGURE is clear
+   * - 3, settings word
+     - 31:0
+     -
+     - CUT_CTRL as taken at the field change into field n
+
+Bits 28 of both words and bit 31 of the previous word are zero. A field
+given up by the watchdog and a field whose rows were written invalid at
+an SDRAM reset send all three words, with the cut word zero.
 
 A packet cut by a reset of the SDRAM or core domain is completed by the
 host bridge with zero words to its announced length. The next packet
@@ -561,6 +614,30 @@ target that the device still holds. The phase wraps round every 48 steps.
      - SC
      - 0
      - the shadow copy becomes active at the next estimator field change; reads 1 until then
+   * - 0x1050
+     - CUT_CTRL
+     - 0 enable; 15:8 RATIO and 23:16 FALLBACK in sixteenths; 31:24 FLOOR per block
+     - RW
+     - 0x04083001
+     - scene-cut decision settings, taken at each estimator field change
+   * - 0x1054
+     - CUT_COUNT
+     - 15:0 fields flagged as scene cuts, saturating
+     - RO
+     - 0
+     - each flagged field also raises trace event 12
+   * - 0x1058
+     - CUT_FIGURE
+     - cut word of the last verdict written
+     - RO
+     - 0
+     - decision and figure of the last field
+   * - 0x105C
+     - CUT_PREVIOUS
+     - previous word of the last verdict written
+     - RO
+     - 0
+     - cut state that the last field was decided against
    * - 0x1060
      - FIELD_COUNT
      - 31:0
@@ -599,7 +676,7 @@ target that the device still holds. The phase wraps round every 48 steps.
      - bound in use
    * - 0x1078
      - FIELD_SLOTS
-     - 2:0 ring slot of field n, 6:4 of field n-1, 10:8 of field n-2, 23:16 SEQ of field n, 24 field n-1 a valid reference, 25 field n-2 a valid reference, 26 a field was estimated since the core reset
+     - 2:0 ring slot of field n, 6:4 of field n-1, 10:8 of field n-2, 23:16 SEQ of field n, 24 field n-1 a valid reference, 25 field n-2 a valid reference (both after the masks of the watchdog and of a scene cut), 26 a field was estimated since the core reset
      - RO
      - 0
      - fields of the estimator, taken at the field change into field n
@@ -728,5 +805,13 @@ Concurrent requests
      - The start was taken with the reference bits of that moment. The core masks them at its field change, so the queued field is estimated with NOREF whatever the order.
    * - Field end or field start arriving while the watchdog gives a field up
      - The order is free. The verdict goes out BROKEN without waiting for the field end, and a field end that arrives later changes nothing.
+   * - CUT_CTRL write while a field is estimated
+     - Taken at the next estimator field change. The settings word of each verdict shows the value that field was decided with.
+   * - SETTINGS_APPLY, video reset, SDRAM reset or clock loss in the cycle before or after the decision of field n
+     - The decision of field n is the same either way. The event reaches the cut state through the fields it leaves without a figure, the first field started after it at the latest.
+   * - Field start of n+1 queued before field n is flagged as a cut
+     - The start was taken with the reference bits of that moment. The core masks them at the field change with the per-slot mark, so field n+1 is matched against field n alone, with SINGLE, whatever the order.
+   * - CUT_FIGURE and CUT_PREVIOUS read while a verdict is written
+     - Both registers change in the clk_core cycle in which the verdict is written. Two reads can straddle a verdict, so the verdict packets of the stream are the record of each field.
    * - MEM_DATA access while the ring is not frozen
      - Allowed. The word read may belong to a field being written; the host freezes the ring with CORE_CTRL bit 2 for a consistent copy.

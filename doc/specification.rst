@@ -110,6 +110,14 @@ the block, where cur = F0[8by + j][8bx + i] of field n, plus the penalty
 of its slot from PENALTY_LO and PENALTY_HI, saturated at 16,383. The
 lowest cost wins, and a tie goes to the lower slot.
 
+Each engine also forms the signed sum D of cur - pred over the same 64
+pixels, from -16,320 to +16,320 (15 bits). The compensated cost of a
+block is the winner's cost less |D| of the winner. It is never negative,
+because |D| is at most the SAD, and it fits in 14 bits. A fade or a flash
+moves every predicted pixel of a block by about the same offset, whatever
+the bank and phase, and D takes that offset out of the cost. The
+compensated cost feeds the scene-cut figure only and changes no winner.
+
 Candidates
 ~~~~~~~~~~
 
@@ -240,7 +248,9 @@ hold at the estimator field change into field n:
   clock loss or a core reset,
 - no clock loss, video, SDRAM or core reset, and no raster violation in
   any field, has occurred since its field start, other than a raster
-  violation of field n itself.
+  violation of field n itself,
+- no field captured after it and before field n was flagged as a scene
+  cut (next sections).
 
 The references' status is taken once at the field change and holds for
 the whole field. A raster violation or clock loss in field n at active
@@ -366,6 +376,80 @@ when a field period has been measured (see the next section) with the
 settings generation of the field. Until then, for instance on the first
 fields after a core reset or a SETTINGS_APPLY, a stall holds the
 estimator as before.
+
+Scene cut
+~~~~~~~~~
+
+The core decides for every estimated field whether it is the first field
+of a new scene. A field matched across a cut costs far more than the
+field before it, which was matched within its own scene, so the decision
+compares the compensated cost of the two fields.
+
+The figure S of field n is the sum of the compensated costs of its
+blocks. It is given only by a field that is decided upon, which is a
+field whose verdict has VALID set and NOREF clear. Such a field has every
+block row matched, so S always covers the B = (W/8) R blocks of the
+field. S fits in 28 bits (16,320 x 16,383 = 267,370,560 is below 2^28),
+so it never saturates. A field that is broken, given up by the watchdog,
+not committed or matched with NOREF gives no figure.
+
+The cut state carried into field n holds the figure of field n-1, whether
+field n-1 gave one, and whether it was flagged. The settings (the enable,
+RATIO and FALLBACK in sixteenths, and FLOOR per block) are taken from
+CUT_CTRL at the field change into field n. With P the carried figure,
+field n is decided as follows:
+
+- no figure from field n: not decided, not flagged, and the state
+  carried into field n+1 holds no figure,
+- a figure, but no carried figure or the enable clear: not decided, not
+  flagged, and field n seeds the state with S,
+- a figure and a carried figure from a field that was not flagged:
+  decided, and flagged when 16 S > RATIO x P and S > FLOOR x B,
+- a figure and a carried figure from a flagged field: decided, and
+  flagged when 16 S > FALLBACK x P and S > FLOOR x B.
+
+The state carried into field n+1 then holds S and whether field n was
+flagged. The fall-back test lets two cuts in consecutive fields both be
+flagged, and flags a cut into a busier scene once, because the field
+after it is matched within the new scene and falls well below the
+flagged field. The floor keeps a still or nearly black scene, whose
+figure is near zero, from flagging on noise.
+
+The state and the settings change only at estimator field changes. An
+event that breaks the history (core, video or SDRAM reset, clock loss,
+SETTINGS_APPLY, a raster violation or a watchdog firing) reaches the cut
+state only through the fields that it leaves without a figure. These are
+the field it hits, if any, and the first field started after it, which
+is matched with NOREF. The decision of a field therefore never depends on
+the cycle in which such an event met it. A core reset empties the state.
+
+A field flagged as a cut keeps its vectors as matched, and its verdict
+has CUT set. At the field change into field n+1 the core applies a
+per-slot mark that clears the reference status of every stored field
+captured before field n, as it does for a field given up by the
+watchdog, because the start of field n+1 is normally queued before the
+decision with its reference bits. Field n+1 is therefore matched against
+field n alone, with bank 1 and SINGLE, and its temporal candidates
+(slots 1 and 2) read the zero vector, because field n's vectors were
+matched across the cut. Field n+2 is matched with both references. Every
+flagged field raises trace event 12 and counts in CUT_COUNT.
+
+The core decides when it writes the verdict of field n, which is after
+the last block of field n and after its field end is known, and before
+the field change into field n+1. The decision takes a few clk_core
+cycles, which changes neither the cycle budget per block nor the latency
+to field n+2 in any measurable way.
+
+Some cuts are not flagged by this rule:
+
+- a cut into field g+1 after a recovery, a SETTINGS_APPLY or a core
+  reset, when field g was matched with NOREF, because field g+1 only seeds
+  the figure,
+- a cut into a field that gives no figure, and a cut into the field after
+  it, which only seeds the figure,
+- a cut into a scene whose figure stays at or below FLOOR per block, such
+  as a cut from one still, flat scene to another,
+- every cut while the enable is clear.
 
 Sizes and margins
 -----------------
@@ -1572,7 +1656,10 @@ closer together are merged into one pulse, never lost. The level events
    * - 11
      - field given up by the progress watchdog
      - core
-   * - 15:12
+   * - 12
+     - field flagged as a scene cut
+     - core
+   * - 15:13
      - zero
      -
 
