@@ -329,6 +329,10 @@ void Testbench::process_responses(uint64_t t) {
     if (r.check_range && (r.status != 0 || (r.read_data & r.mask) < r.range_low || (r.read_data & r.mask) > r.range_high))
       error(t, name + " returned " + hex(r.read_data) + " with status " + std::to_string(r.status) + ", expected " +
                    hex(r.range_low) + " to " + hex(r.range_high) + " under mask " + hex(r.mask));
+    if (r.within && r.taken_at != kNever && t <= r.taken_at + r.within)
+      note(name + " answered " + std::to_string((t - r.taken_at) / kNs) + " ns after its last byte, within " +
+           std::to_string(r.within / kNs) + " ns, the device sent " +
+           std::to_string(usb_.parser.bytes() - r.bytes_out_at_take) + " bytes up to the answer's last");
     if (r.within && (r.taken_at == kNever || t > r.taken_at + r.within)) {
       int vector = 0, trace = 0, answers = 0;
       for (const auto& p : usb_.parser.packets)
@@ -340,7 +344,10 @@ void Testbench::process_responses(uint64_t t) {
       error(t, name + " answered " + std::to_string((t - std::min(t, r.taken_at)) / kNs) + " ns after its last byte, " +
                    "more than the " + std::to_string(r.within / kNs) + " ns allowed, with " + std::to_string(vector) +
                    " vector packets, " + std::to_string(trace) + " trace packets and " + std::to_string(answers) +
-                   " responses sent in between");
+                   " responses sent in between" +
+                   (r.taken_at == kNever ? std::string()
+                                         : ", " + std::to_string(usb_.parser.bytes() - r.bytes_out_at_take) +
+                                               " device bytes up to the answer's last"));
     }
     if (r.on_answer)
       r.on_answer(r);
@@ -1638,8 +1645,10 @@ void Testbench::take_trace_packets(uint64_t t) {
   for (; packets_seen_ < packets.size(); ++packets_seen_)
     dumps_.packet(packets[packets_seen_], packets_seen_);
   for (; requests_taken_ < requests_.size() && usb_.bytes_taken() >= requests_[requests_taken_].byte_end;
-       ++requests_taken_)
+       ++requests_taken_) {
     requests_[requests_taken_].taken_at = t;
+    requests_[requests_taken_].bytes_out_at_take = usb_.parser.bytes();
+  }
 }
 
 std::function<bool(uint64_t)> Testbench::make_trace_step(const Command& c) {

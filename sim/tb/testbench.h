@@ -64,6 +64,7 @@ struct Request {
   bool strict_status = false;     // expect_status alone, also near a reset
   uint64_t within = 0;            // answer due this long after the last byte was taken, 0 for no limit
   uint64_t taken_at = kNever;     // last byte read by the device
+  uint64_t bytes_out_at_take = 0; // device bytes received by then
   bool check_differs = false;     // the masked data must differ from differs_data
   uint32_t differs_data = 0;
   bool check_range = false;       // the masked data must lie in [range_low, range_high]

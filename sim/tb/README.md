@@ -270,7 +270,7 @@ ten fields runs in a few seconds.
 | `tb_trace_host_bridge` | group 10 counters, last address and opcode against the host's own requests and responses |
 | `tb_trace_groups` | groups 9, 2 and 6 in immediate mode, group 6 with PRE + POST above 511 and changes only, event-only entries of group 7 |
 | `tb_trace_event_only` | group 0 triggered by the video clock loss in the vertical blanking, an event-only trigger entry |
-| `tb_trace_dump_concurrency` | register reads answered within one packet time and vector packets during a dump, a dump request during a dump, a dump while armed, a stop and an arm during a dump |
+| `tb_trace_dump_concurrency` | register reads answered within the specification's bound and vector packets during a dump, a dump request during a dump, a dump while armed, a stop and an arm during a dump |
 | `tb_trace_dump_resets` | a USB reset and core resets during a dump, a dump start while the core is in reset, resets while armed |
 | `tb_trace_dump_register_pair` | two host-bridge reads queued together during a dump, each within the bound of a lone read |
 | `tb_trace_model_immediate` | groups 0 and 1 in immediate mode against the model, and the top-level self-test of the trace checks |
@@ -628,14 +628,16 @@ in progress. Every dump is then checked against the arm that preceded it:
 - group 9 grants at most one client, keeps the controller, field writer and ring states within their codes, and the line, word and packet counters within the field,
 - group 10 counters lie between the host's own request and response counts at the ends of the entry's time window (the arm write's last byte to its response, plus the time stamp at 50 MHz, plus 1 us either side and 2 us more for responses), and the last address and opcode are those of the request that the counter names.
 
-Host-bridge reads during a dump are checked with `within 2.5`. A trace
-packet is 44 bytes, 0.73 us at 60 MB/s, and an answer may wait for the
-packet in progress and for one more that started before the answer was
-ready, then take its own 8 bytes. The remaining 0.9 us covers the request's
-transfer, parsing and the I/O registers. Core registers get 10 us for their
-round trip. The bound was derived for a bridge that writes a byte on every
-usb_clk edge; it now writes one byte in three (20 MB/s, LOOP 3), a packet
-takes about 2.2 us, and tb_trace_dump_concurrency is a listed miss.
+Host-bridge reads during a dump are checked with `within 3.434`, the bound
+of the specification's host link section for the reduced raster. The bridge
+writes one byte every three usb_clk cycles, and a lone answer's last byte
+leaves 5 + 3B cycles after the request's last byte, where B counts the
+device bytes up to it. B is at most the 15 bytes queued in the bridge, one
+44-byte trace packet and the answer's own 8 bytes, so 67 bytes and 206
+cycles (3,433 ns). Core registers get 10 us for their round trip. Every
+answer checked this way is noted in the log with its time and B. A request
+sent before the one ahead of it is answered adds its own read burst to that
+wait, which the bound does not cover.
 
 The last entry before a closing packet may be a packet cut by a core reset
 and completed with zeros, so it is excluded from the content checks.
