@@ -94,7 +94,8 @@ after the one that launched them at the bridge, so the host bridge sees
 the pins of the cycle in which it drove a strobe three edges after it
 loaded the strobe (LOOP = 3 in me_host, one more than with the
 falling-edge inputs). The bridge writes one byte and then waits for its
-usb_txe_n result, so the write rate falls from 30 to 20 MB/s.
+usb_txe_n result, so it writes one byte every three cycles, 20 MB/s. The
+specification derives the link bounds from that rate (Host link).
 
 Clocks
 ------
@@ -919,10 +920,11 @@ command window problem instead of a read window one.
 
 One offset costs about 520 register accesses (two SDRAM_PHASE, about two
 RESET_STATUS, one SOFT_RESET, two MEM_ADDR and 512 MEM_DATA), each 8 bytes
-each way, so about 8.3 kB of link traffic. The table gives the time for
-the sweep of 48 offsets. The access time inside the design is an estimate
-from the crossing latencies (about 1 us from the request to the response
-for MEM_DATA) and has not been measured.
+each way, so about 8.3 kB of link traffic. The host bridge reads the
+requests at up to 60 MB/s and writes the responses at 20 MB/s. The table
+gives the time for the sweep of 48 offsets. The access time inside the
+design is an estimate from the crossing latencies (about 1 us from the
+request to the response for MEM_DATA) and has not been measured.
 
 .. list-table:: Sweep time
    :header-rows: 1
@@ -930,9 +932,9 @@ for MEM_DATA) and has not been measured.
    * - Limit
      - Per offset
      - 48 offsets
-   * - FIFO bytes at 60 MB/s, 16 bytes an access
-     - 0.14 ms
-     - 7 ms
+   * - FIFO bytes, 8 at 60 MB/s and 8 at 20 MB/s an access
+     - 0.28 ms
+     - 13 ms
    * - MEM_DATA round trip in the design, about 1 us, requests sent in one batch per phase
      - 0.52 ms
      - 25 ms

@@ -176,6 +176,13 @@ the bridge launched them. usb_rd_n, usb_wr_n, usb_oe_n and usb_siwu_n go
 high and usb_d is released as soon as the USB domain enters reset, even
 while usb_clk is stopped.
 
+The device holds usb_wr_n low for one cycle per byte and presents the
+next byte only once it has seen whether usb_txe_n was low at the edge
+that should have taken the byte before. A byte that was not taken is
+presented again before any later one. The device therefore writes at
+most one byte every three usb_clk cycles (20 MB/s), and it reads up to
+one byte per cycle.
+
 Host requests
 ~~~~~~~~~~~~~
 
@@ -701,7 +708,7 @@ Concurrent requests
    * - Arm and stop in one TRACE_CTRL write
      - Stop wins, and the trace is left disarmed.
    * - Register requests during a trace dump
-     - Parsed and executed as usual. Host-bridge registers (SOFT_RESET, RESET_STATUS, STREAM_STATUS, SDRAM_PHASE) are answered within one packet time, core registers after their round trip.
+     - Parsed and executed as usual. A host-bridge register (SOFT_RESET, RESET_STATUS, STREAM_STATUS, SDRAM_PHASE) is answered behind at most the 15 bytes queued in the host bridge and one whole packet. While usb_txe_n stays low and no other request is waiting, the last byte of the answer leaves at most 5 + 3 (15 + L + 8) usb_clk cycles after the last byte of the request, L being the longest packet in the stream (206 cycles on r64, where a 44-byte trace packet is the longest; the specification's Host link section gives the cases). Core registers are answered after their round trip.
    * - MEM_DATA or RING_STATUS access in flight across an SDRAM reset
      - Answered with status 3. The field memory's host port is cleared by the reset, and a response already on its way is dropped by its tag, because the tag goes on counting from 1 to 15 across an SDRAM reset.
    * - MEM_DATA or RING_STATUS access in flight across a core reset

@@ -423,13 +423,16 @@ violation, raster failure at the field end, video or SDRAM reset lies
 between them. A field with any of these is not counted, so an early F
 edge cannot shorten the bound. The last such interval is the one in use.
 
-Giving a field up costs at most one row still to be matched at the
-block period of 36 cycles and then R rows of W/8 + 1 words at one word
-per cycle. We bound both by (R + 36)(W/8 + 1) cycles, the flush time F.
-A guard of P/4 covers the jitter of the field starts at the core, the
-two field lengths of an interlaced raster, the verdict, the pipeline
-drain and the USB readout of the words written by the flush. The bound
-in clk_core cycles after the field start is
+Giving a field up costs at most one row still to be matched, W/8 blocks
+at the block period of 36 cycles, and then at one word per cycle R row
+packets of W/8 + 1 words and the verdict packet. The verdict packet holds
+a header and three words, so the flush takes at most
+36 W/8 + R(W/8 + 1) + 4 cycles. We bound it by (R + 36)(W/8 + 1) cycles,
+the flush time F, which keeps 36 - 4 = 32 cycles in hand on every raster
+(35 with the header-only verdict of release 1.2.1). A guard of P/4 covers the jitter
+of the field starts at the core, the two field lengths of an interlaced
+raster, the pipeline drain and the USB readout of the words written by
+the flush. The bound in clk_core cycles after the field start is
 
   B = 2P - P/4 - F,
 
@@ -447,6 +450,9 @@ the two field lengths before field n+2 starts.
    * - P, clk_core cycles
      - 8,081 or 8,350
      - 834,074 or 832,593
+   * - flush, 36 W/8 + R(W/8 + 1) + 4
+     - 288 + 27 + 4 = 319
+     - 8,640 + 16,388 + 4 = 25,032
    * - F = (R + 36)(W/8 + 1)
      - 39 x 9 = 351
      - 104 x 241 = 25,064
@@ -477,11 +483,44 @@ it ends about 1.5P after its own start, below B. The 1080i knob run read
 a verdict margin of 8.82 ms for it.
 
 The words of a field given up still pass the vector ring and the USB
-link. A whole 1080i field of 65.6 kB takes 3.3 ms at the 20 MB/s that
-the host bridge writes, within the 4.14 ms left, and a reduced-raster
-field of about 120 bytes takes 6 us. The 1080i knob run read the last
-verdict byte of the field given up 3.28 ms after the firing and 1.42 ms
-before field n+2 started (runs/watchdog.md).
+link, and the link, which the host bridge writes at 20 MB/s (see Host
+link), sets how long they take. The case that sets the time is a field
+given up before its first row packet left, while a trace dump runs and
+the host sends no request. The row in progress ends first, and then
+every row packet and the verdict go out with a 44-byte trace packet
+ahead of each and the 15 bytes queued in the bridge ahead of all. Field
+n+2 starts no sooner after the firing than F plus the least time from
+B + F to field n+2 in the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - r64
+     - 1080i60
+   * - row in progress, 36 W/8 clk_core cycles
+     - 5.8 us
+     - 0.17 ms
+   * - bytes on the link, 15 + R(4W/8 + 8) + 20 + 44(R + 1)
+     - 15 + 120 + 20 + 176 = 331
+     - 15 + 65,824 + 20 + 3,036 = 68,895
+   * - those bytes at 20 MB/s
+     - 16.6 us
+     - 3.44 ms
+   * - last verdict byte after the firing, at most
+     - 22.3 us
+     - 3.62 ms
+   * - field n+2 after the firing, at least
+     - 2,169 cycles (43.4 us)
+     - 232,101 cycles (4.64 ms)
+   * - left
+     - 21 us
+     - 1.02 ms
+
+The vector ring adds a few microseconds, well inside what is left. The
+1080i knob run gave a field up at block row 1 with no dump running and
+read its last verdict byte 3.28 ms after the firing and 1.42 ms before
+field n+2 started (runs/watchdog.md).
 
 The age of a field is taken at the field change from a 24-bit time
 stamp of the arrival of its start and then counts up, saturating. A
@@ -632,11 +671,80 @@ verdict).
 Vector stream
 ~~~~~~~~~~~~~
 
-A 1080i field gives 68 packets of 241 words and one verdict of 1 word,
-16,389 words or 65.6 kB, so the stream is 3.93 MB/s at 59.94 fields/s,
-a small part of the USB bridge's synchronous FIFO rate. The ring holds
-eight fields, so the host can pause for up to seven field periods
-(117 ms) before packets are counted as lost.
+A 1080i field gives 68 packets of 241 words and one verdict packet of a
+header and three words, 16,392 words or 65.6 kB, so the stream is
+3.93 MB/s at 59.94 fields/s. With the 4 bytes that frame each packet a
+field takes 65,844 bytes of the link, 3.95 MB/s or 19.7% of the 20 MB/s
+that the host bridge writes (see Host link). 1080i60 sets this share,
+since 1080i50 sends the same field 50 times a second and every reduced
+raster a smaller one. The ring holds eight fields, so the host can pause
+for up to seven field periods (117 ms) before packets are counted as
+lost. The bridge then sends the seven fields of backlog, 460,908 bytes,
+in the 16.05 MB/s left beside the stream, which takes 28.7 ms.
+
+Host link
+~~~~~~~~~
+
+The host bridge reads the USB FIFO bridge at up to one byte per usb_clk
+cycle, 60 MB/s. It writes a byte and then waits for the usb_txe_n result
+of that byte, which it sees LOOP = 3 cycles after it loaded usb_wr_n,
+before it presents the next. The FT232H drops a byte written while
+usb_txe_n is high, and nothing bounds how briefly usb_txe_n may rise, so
+a byte presented before the result of the one ahead of it is known could
+be taken after that one was dropped. The bridge therefore writes at most
+one byte every three cycles, 20 MB/s. Reads and writes share usb_d, so
+their times add. Every bound below holds while usb_txe_n stays low, that
+is while the host takes the device's bytes as they come.
+
+A host-bridge register answers as soon as its request is assembled, and
+its 8-byte response goes out between packets. Ahead of it are the bytes
+already in the bridge's 15-byte transmit queue, the rest of the packet
+being framed, and a whole packet when one starts in the very cycle in
+which the request is taken, because the flag that lets an answer go
+first is registered. Together these are at most the 15 queued bytes and
+one whole packet of L bytes. The request's last byte takes 5 cycles
+through the input registers, the request assembly and the turn of the
+bus, so the answer's last byte leaves at most
+
+  A = 5 + 3 (15 + L + 8) usb_clk cycles
+
+after the request's last byte. A request sent before the one ahead of it
+is answered adds its own read burst to that wait, and a core register
+adds its round trip through the register bus. L is the longest packet
+that the raster and the traffic give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Longest packet, L
+     - A
+   * - r64 (W = 64), trace dump running
+     - trace packet, 4 + 40 = 44 bytes
+     - 206 cycles (3,433 ns)
+   * - r64, vector stream only
+     - row packet, 4 + 4 x 9 = 40 bytes
+     - 194 cycles (3,233 ns)
+   * - 1080i, vector stream with or without a dump
+     - row packet, 4 + 4 x 241 = 968 bytes
+     - 2,978 cycles (49.6 us)
+
+A trace packet is the longest on r64, so a read during a dump sets the
+bound there. On 1080i every row packet is longer than a trace packet, and
+the bound is the same with or without a dump.
+
+The on-board check reads back the luma of the 1080i fields n, n-1 and
+n-2, 777,600 words, with one MEM_DATA read each. A read is 8
+bytes each way, 8 cycles in and 24 out, so the read-back needs at least
+103.7 ms + 311.0 ms = 414.7 ms at the pins, and the 20 MB/s direction
+sets three quarters of it. The full-size host session moved 6,234,160
+bytes to the device and 6,631,096 from it (runs/host-full1080i.md),
+103.9 ms and 331.6 ms at the pins, 435.5 ms in all, where release 1.2
+took both directions at 40 MB/s and had 321.6 ms. The device's bytes
+alone take longer than that, so the bridge's write rate sets the link
+time of the check. Bus turnarounds and the MEM_DATA round trips in the
+design come on top. The co-simulated session held the ring frozen for
+554.7 ms, so the read-back stays well under a second.
 
 Recursive loop
 ~~~~~~~~~~~~~~

@@ -136,7 +136,7 @@ REL below is release 1.2.1, commit b9907b5, and its record runs/release-1.2.1.md
 | Vector accuracy from the model, 1080i, V = 8 | 96.8% (pan), 100% (vertical), 99.6% (vertical with noise), 83.8% (zoom and cut), 99.7% and 99.2% (vertical 7 to 8 frame lines per field, without and with noise; 62.2% and 62.0% at V = 7) of blocks within 0.5 pixel and 0.5 frame line | recorded | REL, runs/accuracy.md |
 | Host program with board and co-simulation transports | mectl and the host library build with both transports in CI; 18 of 18 host cases pass in co-simulation on the reduced raster; the board transport has not run on a board | yes, in co-simulation | REL, runs/host-cosim.md |
 | On-board check | full 1080i session: 16,389 of 16,389 words of field n equal after the read-back of fields n, n-1 and n-2 (777,600 words); fails on the RTL knob that corrupts one vector word and on one flipped luma byte (CI cases host_check_knob and host_check_flip) | yes | REL, runs/host-full1080i.md |
-| Full 1080i host run, wall time and link bytes | 760.5 ms simulated in 19 min 51 s of wall time; 6,234,160 bytes to the device and 6,631,096 from it, 321.6 ms at 40 MB/s | recorded | REL |
+| Full 1080i host run, wall time and link bytes | 760.5 ms simulated in 19 min 51 s of wall time; 6,234,160 bytes to the device and 6,631,096 from it, 435.5 ms at the pins at 60 MB/s in and 20 MB/s out (321.6 ms at the 40 MB/s that the record assumed) | recorded | REL |
 | Progress watchdog | fires on a withheld line commit and on a dropped done report on the reduced raster (CI) and on a 1080i field: source field 5 given up at block row 1, its verdict 1.42 ms before field n+2 starts, field 8 (n+3) with full vectors, WATCHDOG_COUNT 1; zero firings in every CI scenario, every soak seed and the full 1080i runs | yes | REL, runs/watchdog.md |
 | USB clock loss, USB PLL unlock, main PLL held unlocked, input delay at both ends | top-level scenarios, each failing on the release 1.1 RTL; the applied SDRAM phase survives USB resets and clock loss (host cases host_phase_usb_restart and host_phase_usb_pll) | yes | runs/usb-pll.md, runs/host-cosim.md |
 | Late MEM_DATA response never answers a newer access across core, SDRAM and USB resets | estimator bench with two core resets, two USB resets, a USB reset during a stalled read and an SDRAM reset sweep; each case failed on the old design | yes, below the pins | runs/rb3-memdata.md |
