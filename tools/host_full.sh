@@ -25,7 +25,7 @@ if [ -z "$link" ]; then
 fi
 echo "$link" | awk -v verdict="$verdict" -v wall="$wall" '{
   to = $3; from = $8; simulated = $13
-  printf "host-full %s: wall %d min %02d s, simulated %.3f ms, %d bytes to the device and %d from it, %.1f ms at 40 MB/s\n",
-         verdict, wall / 60, wall % 60, simulated * 1000, to, from, (to + from) / 40e6 * 1000
+  printf "host-full %s: wall %d min %02d s, simulated %.3f ms, %d bytes to the device and %d from it, %.1f ms at the pins (60 MB/s in, 20 MB/s out)\n",
+         verdict, wall / 60, wall % 60, simulated * 1000, to, from, (to / 60e6 + from / 20e6) * 1000
 }'
 [ "$verdict" = PASS ]

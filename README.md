@@ -183,7 +183,7 @@ Host software and bring-up
 - The board transport of mectl builds in CI and has never run on a board. ftdi_eeprom has not been run against a chip, no bitstream has been loaded, and openFPGALoader has not been seen to detect this device. Every mectl output in the bring-up guide comes from co-simulation.
 - A step of SDRAM_PHASE earlier shortens one period of clk_sdram_out to 7.34 ns. T_RCD, T_RP and T_RC keep a cycle in hand for it (host_phase_usb_pll), T_RAS and T_RFC keep 0.34 ns, and the SDRAM part should be rated for 143 MHz or faster.
 - The SDRAM model of the testbench does not corrupt commands at a bad phase, so the co-simulated phase sweep sees only the read data window. On the assumed figures the read window is two offsets wide, less than one step of margin on each side.
-- The read-back of the on-board check ran at about 22 MB/s in co-simulation (runs/host-full1080i.md). The host bridge reads up to 60 MB/s and writes 20 MB/s, so the bytes of that read-back take 414.7 ms at the pins (specification, Host link). The rest of the 554.7 ms that the ring was frozen, bus turnarounds and MEM_DATA round trips included, has not been broken down. `make host-full` still prints the link time at the 40 MB/s that release 1.2 assumed.
+- The read-back of the on-board check ran at about 22 MB/s in co-simulation (runs/host-full1080i.md). The host bridge reads up to 60 MB/s and writes 20 MB/s, so the bytes of that read-back take 414.7 ms at the pins (specification, Host link). The rest of the 554.7 ms that the ring was frozen, bus turnarounds and MEM_DATA round trips included, has not been broken down.
 - The full-size host run compares field n only, takes its raster and coefficients from the scenario rather than from mectl's raster and coef-load, runs no phase sweep, and its model compare was shown failing on the reduced raster only. The on-board check refuses a field n or n-1 that is BROKEN or not VALID, and assumes the generated coefficients unless they were loaded in the same session.
 - The testbench does not check the data that the host program reads back, only the program's own checks do. The bring-up sweep time on a board (about 0.25 s) is an estimate.
 - The ring freeze (CORE_CTRL bit 2) is not in the specification's validity rules. In the RTL the first field written after a freeze skips the parity test, like the first field after a video reset, and the fields stored before the freeze stay valid references however long it lasted, so that field is matched against references many field periods old and flagged VALID. The testbench and the model (`after_freeze`) follow the RTL. Only host_freeze_parity exercises the parity skip.
