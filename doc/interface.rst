@@ -248,7 +248,7 @@ Vector packets
 A field gives one vector packet per block row, in row order, followed by
 one verdict packet. A block-row packet holds a header word and one vector
 word per block, left to right. The verdict packet holds its header and
-three cut words (next section).
+four cut words (next section).
 
 .. list-table:: Header word
    :header-rows: 1
@@ -308,13 +308,14 @@ three cut words (next section).
 
 An invalid word is 0x00000000.
 
-The verdict packet's three words after its header carry the scene-cut
+The verdict packet's four words after its header carry the scene-cut
 decision of the field (the specification's Scene cut section) and
 everything the decision of the next field depends on, so a host that
-captures the stream can rebuild the cut state. The state carried into
-field n+1 is the cut word of field n with bit 31 clear, and it is the
-previous word of field n+1. The first field after a core reset has a
-previous word of zero.
+captures the stream can rebuild the cut state. The previous word of
+field n+1 is the cut word of field n with bit 31 clear. Its base word is
+the base word of field n when field n was flagged, else the cut word of
+field n with bits 31 and 30 clear. The first field after a core reset
+has a previous and a base word of zero.
 
 .. list-table:: Verdict words
    :header-rows: 1
@@ -351,14 +352,23 @@ previous word of zero.
      - 27:0
      - P
      - the carried figure; zero when FIGURE is clear
-   * - 3, settings word
+   * - 3, base word
+     - 29
+     - FIGURE
+     - a base was carried into field n
+   * - 3
+     - 27:0
+     - Q
+     - the carried base, the figure of the last field that gave one and was not flagged; zero when FIGURE is clear
+   * - 4, settings word
      - 31:0
      -
      - CUT_CTRL as taken at the field change into field n
 
-Bits 28 of both words and bit 31 of the previous word are zero. A field
-given up by the watchdog and a field whose rows were written invalid at
-an SDRAM reset send all three words, with the cut word zero.
+Bit 28 of the first three words, bit 31 of the previous word and bits 31
+and 30 of the base word are zero. A field given up by the watchdog and a
+field whose rows were written invalid at an SDRAM reset send all four
+words, with the cut word zero.
 
 A packet cut by a reset of the SDRAM or core domain is completed by the
 host bridge with zero words to its announced length. The next packet
@@ -621,6 +631,12 @@ target that the device still holds. The phase wraps round every 48 steps.
      - SC
      - 0
      - the shadow copy becomes active at the next estimator field change; reads 1 until then
+   * - 0x104C
+     - CUT_BASE
+     - base word of the last verdict written
+     - RO
+     - 0
+     - base that the last field was decided against
    * - 0x1050
      - CUT_CTRL
      - 0 enable; 15:8 RATIO and 23:16 FALLBACK in sixteenths; 31:24 FLOOR per block
@@ -818,7 +834,7 @@ Concurrent requests
      - The decision of field n is the same either way. The event reaches the cut state through the fields it leaves without a figure, the first field started after it at the latest.
    * - Field start of n+1 queued before field n is flagged as a cut
      - The start was taken with the reference bits of that moment. The core masks them at the field change with the per-slot mark, so field n+1 is matched against field n alone, with SINGLE, whatever the order.
-   * - CUT_FIGURE and CUT_PREVIOUS read while a verdict is written
-     - Both registers change in the clk_core cycle in which the verdict is written. Two reads can straddle a verdict, so the verdict packets of the stream are the record of each field.
+   * - CUT_FIGURE, CUT_PREVIOUS and CUT_BASE read while a verdict is written
+     - The three registers change in the clk_core cycle in which the verdict is written. Two reads can straddle a verdict, so the verdict packets of the stream are the record of each field.
    * - MEM_DATA access while the ring is not frozen
      - Allowed. The word read may belong to a field being written; the host freezes the ring with CORE_CTRL bit 2 for a consistent copy.

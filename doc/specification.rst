@@ -115,7 +115,10 @@ pixels, from -16,320 to +16,320 (15 bits). The compensated cost of a
 block is the winner's cost less |D| of the winner. It is never negative,
 because |D| is at most the SAD, and it fits in 14 bits. A fade or a flash
 moves every predicted pixel of a block by about the same offset, whatever
-the bank and phase, and D takes that offset out of the cost. The
+the bank and phase, and |D| takes at least that offset out of the cost.
+It takes out more when the offset outweighs the differences of the other
+sign, so the compensated cost of a block falls toward zero during a fade
+or a flash, and the figure of the first field after it rises again. The
 compensated cost feeds the scene-cut figure only and changes no winner.
 
 Candidates
@@ -386,34 +389,41 @@ field before it, which was matched within its own scene, so the decision
 compares the compensated cost of the two fields.
 
 The figure S of field n is the sum of the compensated costs of its
-blocks. It is given only by a field that is decided upon, which is a
-field whose verdict has VALID set and NOREF clear. Such a field has every
-block row matched, so S always covers the B = (W/8) R blocks of the
-field. S fits in 28 bits (16,320 x 16,383 = 267,370,560 is below 2^28),
-so it never saturates. A field that is broken, given up by the watchdog,
-not committed or matched with NOREF gives no figure.
+blocks. It is given only by a field whose verdict has VALID set and NOREF
+clear. Such a field has every block row matched, so S always covers the
+B = (W/8) R blocks of the field. S fits in 28 bits (16,320 x 16,383 =
+267,370,560 is below 2^28), so it never saturates. A field that is
+broken, given up by the watchdog, not committed or matched with NOREF
+gives no figure.
 
-The cut state carried into field n holds the figure of field n-1, whether
-field n-1 gave one, and whether it was flagged. The settings (the enable,
-RATIO and FALLBACK in sixteenths, and FLOOR per block) are taken from
-CUT_CTRL at the field change into field n. With P the carried figure,
-field n is decided as follows:
+The cut state carried into field n holds three things: the figure P of
+field n-1, if it gave one, whether field n-1 was flagged, and the base Q,
+the figure of the last field before n that gave a figure and was not
+flagged. The settings (the enable, RATIO and FALLBACK in sixteenths, and
+FLOOR per block) are taken from CUT_CTRL at the field change into field
+n. Field n is decided as follows:
 
 - no figure from field n: not decided, not flagged, and the state
   carried into field n+1 holds no figure,
 - a figure, but no carried figure or the enable clear: not decided, not
-  flagged, and field n seeds the state with S,
-- a figure and a carried figure from a field that was not flagged:
-  decided, and flagged when 16 S > RATIO x P and S > FLOOR x B,
+  flagged, and field n seeds the state with P = Q = S,
+- a figure and a carried figure from a field that was not flagged (then
+  Q = P): decided, and flagged when 16 S > RATIO x P and S > FLOOR x B,
 - a figure and a carried figure from a flagged field: decided, and
-  flagged when 16 S > FALLBACK x P and S > FLOOR x B.
+  flagged when 16 S > FALLBACK x P, 16 S > RATIO x Q and S > FLOOR x B.
 
-The state carried into field n+1 then holds S and whether field n was
-flagged. The fall-back test lets two cuts in consecutive fields both be
+The state carried into field n+1 then holds P = S and whether field n was
+flagged, and Q = S when field n was not flagged, else the Q carried into
+field n. The fall-back test lets two cuts in consecutive fields both be
 flagged, and flags a cut into a busier scene once, because the field
 after it is matched within the new scene and falls well below the
-flagged field. The floor keeps a still or nearly black scene, whose
-figure is near zero, from flagging on noise.
+flagged field. The test against the base ends a run of flags that a
+field flagged within its scene would start. The field after a flagged
+field is matched with SINGLE and without temporal candidates, so within
+one scene it costs about as much as the flagged field or more, and the
+fall-back test alone would flag every later field of the scene. The floor
+keeps a still or nearly black scene, whose figure is near zero, from
+flagging on noise.
 
 The state and the settings change only at estimator field changes. An
 event that breaks the history (core, video or SDRAM reset, clock loss,
@@ -510,9 +520,9 @@ edge cannot shorten the bound. The last such interval is the one in use.
 Giving a field up costs at most one row still to be matched, W/8 blocks
 at the block period of 36 cycles, and then at one word per cycle R row
 packets of W/8 + 1 words and the verdict packet. The verdict packet holds
-a header and three words, so the flush takes at most
-36 W/8 + R(W/8 + 1) + 4 cycles. We bound it by (R + 36)(W/8 + 1) cycles,
-the flush time F, which keeps 36 - 4 = 32 cycles in hand on every raster
+a header and four words, so the flush takes at most
+36 W/8 + R(W/8 + 1) + 5 cycles. We bound it by (R + 36)(W/8 + 1) cycles,
+the flush time F, which keeps 36 - 5 = 31 cycles in hand on every raster
 (35 with the header-only verdict of release 1.2.1). A guard of P/4 covers the jitter
 of the field starts at the core, the two field lengths of an interlaced
 raster, the pipeline drain and the USB readout of the words written by
@@ -534,9 +544,9 @@ the two field lengths before field n+2 starts.
    * - P, clk_core cycles
      - 8,081 or 8,350
      - 834,074 or 832,593
-   * - flush, 36 W/8 + R(W/8 + 1) + 4
-     - 288 + 27 + 4 = 319
-     - 8,640 + 16,388 + 4 = 25,032
+   * - flush, 36 W/8 + R(W/8 + 1) + 5
+     - 288 + 27 + 5 = 320
+     - 8,640 + 16,388 + 5 = 25,033
    * - F = (R + 36)(W/8 + 1)
      - 39 x 9 = 351
      - 104 x 241 = 25,064
@@ -756,9 +766,9 @@ Vector stream
 ~~~~~~~~~~~~~
 
 A 1080i field gives 68 packets of 241 words and one verdict packet of a
-header and three words, 16,392 words or 65.6 kB, so the stream is
+header and four words, 16,393 words or 65.6 kB, so the stream is
 3.93 MB/s at 59.94 fields/s. With the 4 bytes that frame each packet a
-field takes 65,844 bytes of the link, 3.95 MB/s or 19.7% of the 20 MB/s
+field takes 65,848 bytes of the link, 3.95 MB/s or 19.7% of the 20 MB/s
 that the host bridge writes (see Host link). 1080i60 sets this share,
 since 1080i50 sends the same field 50 times a second and every reduced
 raster a smaller one. The ring holds eight fields, so the host can pause
