@@ -268,7 +268,7 @@ word per block, left to right. The verdict packet holds its header only.
      - row: the row was matched against field n-1 only; verdict: zero
    * - 9
      - BROKEN
-     - a raster violation or clock loss hit a line of this row, or the watchdog gave the field up before this row (row); either of these hit the field (verdict)
+     - a raster violation or clock loss hit a line of this row, or the watchdog gave the field up before this row (row); either of these hit the field (verdict). A row written at an SDRAM reset carries it only for a violation reported before the reset, as the specification's resets section gives it
    * - 8
      - NOREF
      - field n-1 was not a valid reference, so nothing was matched

@@ -109,6 +109,12 @@ table, because that is what the coefficient RAMs hold. A ``set_config``
 takes effect from the next ``push_field``, which matches COEF_COMMIT
 and register writes that are applied at the estimator field change.
 
+``unmatched_row()`` gives a block row as the device writes it without
+matching after an SDRAM reset: VALID, SINGLE and every vector word clear,
+BROKEN and NOREF as in the row given. The model cannot tell which rows the
+reset reaches, so the testbench applies it to the rows whose timing
+straddles the reset.
+
 For trace and status checks the estimator also gives, for the last
 field, ``winners()``, ``winner_valid()``, ``trace()`` (per block: valid,
 single, winning slot, update counter, the eight clamped candidates and

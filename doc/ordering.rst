@@ -171,7 +171,8 @@ Resets
     gives up a wait for done, clears the reference status of every stored
     field, forgets the last two fields captured, and drops an event that
     arrives while it sees the reset (messages-sdram-abort). The BROKEN
-    flag of these rows follows raster violations only. Keeping the
+    flag of these rows follows the violations reported before the reset
+    only. Keeping the
     earlier broken line left a row waiting for lines that no refill would
     write.
 18. After rst_sdram the field writer drops capture words up to the next

@@ -89,6 +89,13 @@ uint32_t pack_header(int seq, int parity, int row, int generation, bool valid, b
   return word;
 }
 
+Packet unmatched_row(const Packet& row) {
+  Packet out;
+  out.words.assign(row.words.size(), 0);
+  if (!row.words.empty()) out.words[0] = row.words[0] & ~((1u << 11) | (1u << 10));
+  return out;
+}
+
 // ALGORITHM PIECES
 
 Vector update_vector(int index) { return kUpdates[positive_mod(index, 16)]; }

@@ -68,6 +68,9 @@ struct BlockTrace {
 uint32_t pack_vector_word(bool valid, bool single, const Vector& v, int cost);
 uint32_t pack_header(int seq, int parity, int row, int generation, bool valid, bool single,
                      bool broken, bool noref, int lost);
+// A block row as written without matching after an SDRAM reset: VALID, SINGLE and
+// every vector word clear, BROKEN and NOREF those of the row outcome
+Packet unmatched_row(const Packet& row);
 
 // ALGORITHM PIECES
 // Predicted block and cost of one candidate; cur, ref1, ref2 are whole fields

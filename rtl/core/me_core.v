@@ -1011,17 +1011,24 @@ module me_core #(
   reg         invalid_next;            // the field after the one being written invalid
 `endif
 
+  // Rows written after the reset keep BROKEN and NOREF, only VALID and SINGLE clear
+`ifdef ME_KNOB_RESET_ROWS_UNBROKEN
+  localparam [31:0] LOST_HEADER = 32'hFFFFF1FF;
+`else
+  localparam [31:0] LOST_HEADER = 32'hFFFFF3FF;
+`endif
+
   wire        have_entry = queue_count != 4'd0;
   wire        start_resend = resync && have_entry && !head_entry[32] && !resend_header && zero_left == 8'd0;
   wire        emit_header = resend_header || start_resend;
   wire        emit_zero   = !emit_header && zero_left != 8'd0;
   wire        emit_entry  = !emit_header && !emit_zero && have_entry;
   wire [31:0] head_word   = !lost_out      ? head_entry[31:0] :
-                            head_entry[32] ? (head_is_verdict ? head_entry[31:0] : head_entry[31:0] & 32'hFFFFF3FF) :
+                            head_entry[32] ? (head_is_verdict ? head_entry[31:0] : head_entry[31:0] & LOST_HEADER) :
                                              32'd0;
 
   assign vector_wr_en   = !vector_full && (emit_header || emit_zero || emit_entry);
-  assign vector_wr_data = emit_header ? {2'b01, last_header & 32'hFFFFF3FF} :
+  assign vector_wr_data = emit_header ? {2'b01, last_header & LOST_HEADER} :
                           emit_zero   ? 34'd0 : {head_entry[33:32], head_word};
   assign pop            = vector_wr_en && emit_entry;
 

@@ -1,5 +1,6 @@
 #include "checker.h"
 
+#include <algorithm>
 #include <cstdio>
 #include <fstream>
 #include <sstream>
@@ -19,6 +20,7 @@ struct Variant {
   bool committed = true;
   bool clears = false;
   int bad_line = -1;
+  bool raster_valid = true;
   int abandoned_row = -1;
 };
 
@@ -52,10 +54,16 @@ std::vector<Variant> variants_of(const FieldPlan& plan) {
   std::vector<Variant> out;
   std::vector<bool> commits = plan.commit_flexible ? std::vector<bool>{true, false}
                                                    : std::vector<bool>{plan.field.committed};
-  std::vector<int> lines = {plan.field.first_bad_line};
-  for (int line : plan.bad_lines)
-    if (line != plan.field.first_bad_line)
-      lines.push_back(line);
+  std::vector<std::pair<int, bool>> lines;
+  if (plan.unreported != 2) {
+    lines.push_back({plan.field.first_bad_line, plan.field.raster_valid});
+    for (int line : plan.bad_lines)
+      if (line != plan.field.first_bad_line)
+        lines.push_back({line, plan.field.raster_valid});
+  }
+  std::pair<int, bool> unreported(-1, !plan.orphan_broken);
+  if (plan.unreported != 0 && std::find(lines.begin(), lines.end(), unreported) == lines.end())
+    lines.push_back(unreported);
   std::vector<bool> clears = plan.clears_flexible ? std::vector<bool>{true, false}
                                                   : std::vector<bool>{plan.field.clears_before};
   // The watchdog stops a field at a block row boundary, or after its last row
@@ -65,12 +73,13 @@ std::vector<Variant> variants_of(const FieldPlan& plan) {
       abandoned.push_back(row);
   for (bool clear : clears)
     for (bool commit : commits)
-      for (int line : lines)
+      for (const auto& line : lines)
         for (int row : abandoned) {
           Variant variant;
           variant.committed = commit;
           variant.clears = clear;
-          variant.bad_line = line;
+          variant.bad_line = line.first;
+          variant.raster_valid = line.second;
           variant.abandoned_row = row;
           out.push_back(variant);
         }
@@ -114,6 +123,7 @@ std::vector<Expected> expected_packets(const std::vector<FieldPlan>& plans, cons
     me::Field field = plan.field;
     field.committed = choice[i].committed;
     field.first_bad_line = choice[i].bad_line;
+    field.raster_valid = choice[i].raster_valid;
     field.abandoned_row = choice[i].abandoned_row;
     field.after_video_reset = pending_video;
     field.clears_before = pending_clears;
@@ -173,12 +183,13 @@ bool all_zero(const std::vector<uint32_t>& words, size_t from) {
   return true;
 }
 
-// The all-invalid form of an expected row: same identity, nothing matched, zero words
+// The all-invalid form of an expected row, as the model writes it after an
+// SDRAM reset: nothing matched, BROKEN and NOREF kept, LOST masked
 bool invalid_form(const Expected& expected, const std::vector<uint32_t>& words) {
-  uint32_t want = expected.words[0], got = words[0];
-  if ((want & 0xFFFFF000u) != (got & 0xFFFFF000u))
-    return false;
-  if (got & 0xC00u)
+  me::Packet row;
+  row.words = expected.words;
+  uint32_t want = me::unmatched_row(row).words[0];
+  if ((want & 0xFFFFFF00u) != (words[0] & 0xFFFFFF00u))
     return false;
   return all_zero(words, 1);
 }
@@ -445,7 +456,8 @@ CheckResult check_vectors(const std::vector<FieldPlan>& plans, const std::vector
         text << (choice[i].cuts_previous ? "absent with the field end before it; " : "absent; ");
       else
         text << (choice[i].committed ? "committed" : "not committed") << ", first bad line "
-             << choice[i].bad_line << (plans[i].clears_flexible ? (choice[i].clears ? ", references cleared" : ", references kept") : "");
+             << choice[i].bad_line << (plans[i].clears_flexible ? (choice[i].clears ? ", references cleared" : ", references kept") : "")
+             << (plans[i].unreported != 0 ? (choice[i].raster_valid ? ", raster valid" : ", raster invalid") : "");
       if (choice[i].present && plans[i].watchdog_ok)
         text << (choice[i].abandoned_row < 0 ? ", watchdog not fired"
                                              : ", given up at block row " + std::to_string(choice[i].abandoned_row));

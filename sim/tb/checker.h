@@ -28,6 +28,11 @@ struct FieldPlan {
   std::vector<int> bad_lines;     // other first_bad_line values the timing allows
   bool clears_flexible = false;   // SDRAM reset around the field start before: clears_before either way
   bool watchdog_ok = false;       // the scenario expects the watchdog to give this field up at any row
+  // An SDRAM reset took the field from the field writer before its violation
+  // was reported: the rows then carry no BROKEN, and the verdict has it only
+  // when a video reset or clock loss came before the next field start
+  int unreported = 0;             // 0 reported, 1 either, 2 not reported
+  bool orphan_broken = false;
   bool after_freeze = false;      // the ring was frozen since the source field start before
 
   bool drop_ok = false;           // every packet may be missing or cut short (USB side only)

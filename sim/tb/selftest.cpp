@@ -397,6 +397,9 @@ void checker_tests() {
     expect(r.errors == 0, "checker: tolerated forms pass next to a reset", r.messages.empty() ? "" : r.messages.front());
     CheckResult s = check_vectors(plans, received, options);
     expect(s.errors > 0, "checker: the same forms fail away from a reset");
+    received[first].words[0] ^= 0x200u;
+    CheckResult t = check_vectors(flexible, received, options);
+    expect(t.errors > 0, "checker: an all-invalid row with BROKEN other than its row outcome fails next to a reset");
   }
   {
     // a field that may be absent: the model is run both ways

@@ -76,6 +76,9 @@ constexpr uint64_t kSoftResetLength = 64 * 1000000000000ull / 60000000ull;
 constexpr uint64_t kRowLead = 10 * kUs;
 constexpr uint64_t kVectorTransit = 2 * kUs;
 constexpr int kCaptureSlackLines = 2;
+// A clock loss is declared 2 us after the last edge, plus a toggle period of
+// clk_video / 32 and the synchronizers
+constexpr uint64_t kLossReport = 3 * kUs;
 
 std::string at(uint64_t t) {
   char text[48];
@@ -2275,6 +2278,40 @@ std::vector<FieldPlan> Testbench::build_plans() {
           break;
       }
     }
+
+    // SDRAM RESET BEFORE A VIOLATION WAS REPORTED
+    // The field writer forgets the field at an SDRAM reset, so a violation it
+    // had not reported by then reaches neither the rows nor the verdict. A
+    // video reset or clock loss before the next field start still breaks the
+    // verdict through the core's own mark.
+    uint64_t violation = kNever, reported = kNever;
+    if (f.deviation >= 0) {
+      violation = line_time(i, f.deviation);
+      reported = f.cut && f.deviation == f.cut_line ? f.end + kLossReport + kMargin : violation + kMargin;
+    }
+    uint64_t next_start = i + 1 < fields.size() ? fields[i + 1].start : kNever;
+    for (const auto& w : windows_)
+      if (w.domain == kVideoDomain && w.what != "video start" && w.begin > f.start && w.begin < next_start &&
+          w.begin < violation) {
+        violation = w.begin;
+        reported = w.begin + (w.what == "video clock stop" ? kLossReport : 0) + kMargin;
+      }
+    if (violation != kNever)
+      for (const auto& w : windows_) {
+        uint64_t w_end = w.end == kNever ? now_ : w.end;
+        if (w.domain != kSdramDomain || w.what == "power-up" || reported < w.begin)
+          continue;
+        bool held = f.start + kMargin < w.begin;
+        bool around = !held && f.start <= w_end + kMargin;
+        if (!held && !around)
+          continue;
+        plan.unreported = std::max(plan.unreported, held && violation >= w.begin ? 2 : 1);
+        for (const auto& v : windows_)
+          if (v.domain == kVideoDomain && v.what != "video start" && v.begin + kLossReport + kMargin >= w.begin &&
+              v.begin < next_start)
+            plan.orphan_broken = true;
+        break;
+      }
 
     if (field.clears_before)
       plan.clears_flexible = false;
