@@ -945,8 +945,12 @@ module me_core #(
 
   wire        verdict_valid = t_ended[cur_slot] && t_raster_ok[cur_slot] && t_committed[cur_slot] &&
                               !window_lost;
+`ifdef ME_KNOB_NO_WRITER_LOST_CLOSE
+  wire        closed        = t_ended[cur_slot] || queued != 2'd0 || (t_broken[cur_slot] && t_cut[cur_slot]) || abandon;
+`else
   wire        closed        = t_ended[cur_slot] || queued != 2'd0 || (t_broken[cur_slot] && t_cut[cur_slot]) || abandon ||
                               (writer_lost && t_cut[cur_slot]);
+`endif
   wire [31:0] verdict       = {seq, cur_parity, 7'd127, cur_gen, verdict_valid, 1'b0,
                                !t_raster_ok[cur_slot], !ref1_ok, 8'd0};
 

@@ -321,7 +321,10 @@ KNOBS := ME_KNOB_RESET_FIELD_INVALID:tb_clock_loss_vblank \
   ME_KNOB_KEEP_UNKNOWN_GENERATION:tb_reset_core_field_start \
   ME_KNOB_NO_ORPHAN_BREAK:tb_soak_51427 \
   ME_KNOB_NO_ORPHAN_BREAK:tb_soak_56561 \
-  ME_KNOB_RESET_ROWS_UNBROKEN:tb_sdram_reset_broken_rows
+  ME_KNOB_RESET_ROWS_UNBROKEN:tb_sdram_reset_broken_rows \
+  ME_KNOB_NO_WRITER_LOST_CLOSE:tb_soak_55243 \
+  ME_KNOB_NO_WRITER_LOST_CLOSE:tb_soak_56561 \
+  ME_KNOB_NO_WRITER_LOST_CLOSE:tb_soak_57410
 
 knobs:
 	@mkdir -p $(BUILD)/runs; caught=0; known=0; missed=0; \
