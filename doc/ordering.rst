@@ -373,7 +373,9 @@ and the core bench (sim/core, me_core against a field memory emulator).
      - none
    * - 16
      - me_core holds two queued starts (``queue0``, ``queue1``), and a
-       third replaces the newer one, as the specification states.
+       third drops the older one, as the specification states. The
+       variant ME_KNOB_KEEP_OLDEST_START replaces the newer one instead
+       and fails tb_soak_55362.
      - not checked in the unit benches
      - none
    * - 17

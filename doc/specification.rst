@@ -302,7 +302,17 @@ rather than taken from the F edge.
 
 A field starts at the EAV whose F bit differs from that of the line
 before, so the first line seen after a reset is never a field start. The
-core holds two queued field starts, and a third replaces the newer one.
+core holds two queued field starts, and a third drops the older one.
+Capture goes on storing fields in the eight ring slots while the core is
+held, and only the slots of the two newest starts and of their
+references are sure to hold their own fields when the hold ends. A start
+that was dropped gives no packets, but its field was stored and counts
+as the field captured before the next one, also as a reference. The
+older start kept is timed by the watchdog from its arrival, so it is
+given up when its age passes the bound. Such a hold occurs when a field
+is sized larger than the source sends, for example a field on the 1080i
+reset values after a core reset on a reduced raster, which the core
+estimates as 68 unmatched rows of 240 blocks (about 11.8 ms).
 
 Each field start carries the settings generation that capture took it
 with, and the core sizes the field (W and H) from the settings of that

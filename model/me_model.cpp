@@ -389,6 +389,19 @@ std::vector<Packet> Estimator::push_field(const Field& field) {
   previous_.vectors = winners_;
   previous_.valid = winner_valid_;
 
+  remember(field);
+  ++sequence_;
+  return std::move(result.packets);
+}
+
+void Estimator::store_field(const Field& field) {
+  check_field(field);
+  if (field.clears_before || field.after_video_reset)
+    std::fill(history_ok_.begin(), history_ok_.end(), false);
+  remember(field);
+}
+
+void Estimator::remember(const Field& field) {
   const bool violation = has_violation(field);
   if (violation) std::fill(history_ok_.begin(), history_ok_.end(), false);
   const bool parity_ok =
@@ -399,10 +412,7 @@ std::vector<Packet> Estimator::push_field(const Field& field) {
     history_.erase(history_.begin());
     history_ok_.erase(history_ok_.begin());
   }
-
   last_parity_ = field.parity;
-  ++sequence_;
-  return std::move(result.packets);
 }
 
 }  // namespace me

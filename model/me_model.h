@@ -124,6 +124,10 @@ class Estimator {
   const std::vector<Vector>& winners() const { return winners_; }
   const std::vector<bool>& winner_valid() const { return winner_valid_; }
 
+  // A field that capture stored but whose start the core dropped from its queue:
+  // it becomes a reference like any other, gives no packets and takes no SEQ
+  void store_field(const Field& field);
+
   // Core reset: sequence number, stored vectors and reference status are lost
   void core_reset();
 
@@ -142,6 +146,8 @@ class Estimator {
   const VectorBank& vector_bank() const { return previous_; }
 
  private:
+  void remember(const Field& field);
+
   Config config_;
   std::vector<Field> history_;        // up to two previous fields with their reference status
   std::vector<bool> history_ok_;

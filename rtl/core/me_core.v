@@ -311,7 +311,8 @@ module me_core #(
       stamp0      <= 24'd0;
       stamp1      <= 24'd0;
     end else begin
-      // A third start while two wait replaces the newer one.
+      // A third start while two wait drops the older one. Capture reuses the
+      // ring slots of a start held that long, while the two newest are safe.
       case ({take_start, event_start})
         2'b10: begin
           queue0      <= queue1;
@@ -325,6 +326,13 @@ module me_core #(
             queue0_lost <= 1'b0;
             stamp0      <= now[23:0];
           end else begin
+`ifndef ME_KNOB_KEEP_OLDEST_START
+            if (queued == 2'd2) begin
+              queue0      <= queue1;
+              queue0_lost <= queue1_lost;
+              stamp0      <= stamp1;
+            end
+`endif
             queue1      <= new_entry;
             queue1_lost <= 1'b0;
             stamp1      <= now[23:0];

@@ -324,7 +324,8 @@ KNOBS := ME_KNOB_RESET_FIELD_INVALID:tb_clock_loss_vblank \
   ME_KNOB_RESET_ROWS_UNBROKEN:tb_sdram_reset_broken_rows \
   ME_KNOB_NO_WRITER_LOST_CLOSE:tb_soak_55243 \
   ME_KNOB_NO_WRITER_LOST_CLOSE:tb_soak_56561 \
-  ME_KNOB_NO_WRITER_LOST_CLOSE:tb_soak_57410
+  ME_KNOB_NO_WRITER_LOST_CLOSE:tb_soak_57410 \
+  ME_KNOB_KEEP_OLDEST_START:tb_soak_55362
 
 knobs:
 	@mkdir -p $(BUILD)/runs; caught=0; known=0; missed=0; \

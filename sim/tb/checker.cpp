@@ -22,6 +22,7 @@ struct Variant {
   int bad_line = -1;
   bool raster_valid = true;
   int abandoned_row = -1;
+  bool reset_values = false;
 };
 
 struct Expected {
@@ -71,6 +72,8 @@ std::vector<Variant> variants_of(const FieldPlan& plan) {
   if (plan.watchdog_ok)
     for (int row = 0; row <= (plan.field.height + 7) / 8; ++row)
       abandoned.push_back(row);
+  if (plan.given_up_row >= 0)
+    abandoned.assign(1, plan.given_up_row);
   for (bool clear : clears)
     for (bool commit : commits)
       for (const auto& line : lines)
@@ -83,6 +86,21 @@ std::vector<Variant> variants_of(const FieldPlan& plan) {
           variant.abandoned_row = row;
           out.push_back(variant);
         }
+  // The field on the reset values is broken at its first line, so only its
+  // presence and size matter
+  if (plan.reset_values == 2) {
+    out.resize(1);
+    out[0] = Variant();
+  }
+  if (plan.reset_values != 0) {
+    Variant big;
+    big.reset_values = true;
+    big.raster_valid = false;
+    big.bad_line = 0;
+    out.push_back(big);
+    if (plan.reset_values == 2)
+      out.erase(out.begin());
+  }
   if (plan.absent)
     out.clear();
   if (plan.absent || plan.may_be_absent) {
@@ -125,6 +143,12 @@ std::vector<Expected> expected_packets(const std::vector<FieldPlan>& plans, cons
     field.first_bad_line = choice[i].bad_line;
     field.raster_valid = choice[i].raster_valid;
     field.abandoned_row = choice[i].abandoned_row;
+    if (choice[i].reset_values) {
+      field.width = me::kMaxWidth;
+      field.height = me::kMaxHeight;
+      field.generation = 0;
+      field.luma.assign(static_cast<size_t>(field.width) * field.height, 0);
+    }
     field.after_video_reset = pending_video;
     field.clears_before = pending_clears;
     field.after_freeze = pending_freeze;
@@ -134,6 +158,10 @@ std::vector<Expected> expected_packets(const std::vector<FieldPlan>& plans, cons
       field.raster_valid = false;
     pending_reset = pending_video = pending_clears = pending_freeze = false;
     estimator.set_config(plan.config);
+    if (plan.held) {
+      estimator.store_field(field);
+      continue;
+    }
     std::vector<me::Packet> packets = estimator.push_field(field);
     first_packet[i] = static_cast<int>(out.size());
     if (records) {
@@ -454,6 +482,8 @@ CheckResult check_vectors(const std::vector<FieldPlan>& plans, const std::vector
       text << "source field " << plans[i].source_index << ": ";
       if (!choice[i].present)
         text << (choice[i].cuts_previous ? "absent with the field end before it; " : "absent; ");
+      else if (choice[i].reset_values)
+        text << "on the 1080i reset values; ";
       else
         text << (choice[i].committed ? "committed" : "not committed") << ", first bad line "
              << choice[i].bad_line << (plans[i].clears_flexible ? (choice[i].clears ? ", references cleared" : ", references kept") : "")

@@ -33,6 +33,11 @@ struct FieldPlan {
   // when a video reset or clock loss came before the next field start
   int unreported = 0;             // 0 reported, 1 either, 2 not reported
   bool orphan_broken = false;
+  // A field that capture started on the 1080i reset values after a core reset
+  // is 1,920 x 540 with generation 0, and holds the estimator for its 68 rows
+  int reset_values = 0;           // 0 no, 1 either, 2 yes
+  bool held = false;              // stored while such a field held the estimator, its start dropped from the queue
+  int given_up_row = -1;          // the watchdog gives it up at this row, its start having waited too long
   bool after_freeze = false;      // the ring was frozen since the source field start before
 
   bool drop_ok = false;           // every packet may be missing or cut short (USB side only)

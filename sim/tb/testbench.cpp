@@ -1275,7 +1275,10 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
              std::to_string(limit / kUs) + " us, going on at " + at(t));
         return true;
       }
-      return source_->field_index() > *field && source_->line() >= line;
+      // a negative line counts back from the end of the field the source sends
+      const Raster& raster = source_->raster();
+      int lines = raster.progressive ? raster.field_lines[0] : raster.field_lines[source_->parity()];
+      return source_->field_index() > *field && source_->line() >= (line < 0 ? lines + line : line);
     };
   }
   if (op == "wait_packet") {
@@ -1582,6 +1585,17 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
     return [this, until, drain, phase](uint64_t t) {
       if (*phase == 0) {
         *until = t + drain;
+        // A field on the reset values holds the estimator for about 12 ms, and
+        // the fields after it must still come back in full before the end
+        uint64_t hold = hold_until();
+        const Raster& ref = reference_;
+        uint64_t period = static_cast<uint64_t>(ref.samples * (ref.field_lines[0] + ref.field_lines[1]) / 2 * 1e12 / 74.25e6);
+        if (hold != 0 && hold + 6 * period > *until) {
+          uint64_t extra = hold + 6 * period - *until;
+          *until += extra;
+          time_limit_ += extra;
+          note("finish: a field may be captured on the 1080i reset values, so the run goes on to " + at(*until));
+        }
         *phase = 1;
       }
       if (*phase == 1) {
@@ -1590,17 +1604,15 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
         make_step(Command{0, {"stats"}})(t);
         int count = request(false, kWatchdogCount, 0, "WATCHDOG_COUNT");
         requests_[count].on_answer = [this](const Request& q) {
-          uint32_t firings = watchdog_before_reset_ + (q.read_data & 0xFFFF);
+          if (q.status == 0)
+            watchdog_firings_ = watchdog_before_reset_ + (q.read_data & 0xFFFF);
           statistics_.push_back({"WATCHDOG_COUNT", q.read_data});
           if (q.status != 0)
             error(q.answered_at, "WATCHDOG_COUNT answered with status " + std::to_string(q.status) +
                                      ", so the watchdog firings were not counted");
-          else if (firings != static_cast<uint32_t>(watchdog_expected_))
-            error(q.answered_at, "the watchdog fired " + std::to_string(firings) + " times, the scenario expects " +
-                                     std::to_string(watchdog_expected_));
         };
         if (watchdog_check_) {
-          watchdog_request_ = read_expect(kWatchdogCount, 0, 0xFFFF, "WATCHDOG_COUNT");
+          watchdog_request_ = request(false, kWatchdogCount, 0, "WATCHDOG_COUNT");
           requests_[watchdog_request_].expect_status = 0;
           requests_[watchdog_request_].strict_status = true;
         }
@@ -2177,14 +2189,21 @@ std::vector<FieldPlan> Testbench::build_plans() {
             plan.may_be_absent = true;
           // Capture holds the reset values from the register file's first word after
           // the reset until the host's SETTINGS_APPLY reaches it. A field started then
-          // is 1,920 x 540 with generation 0, and the checker does not model it.
+          // is 1,920 x 540 with generation 0. The first one holds the estimator for
+          // its 68 rows, and the fields after it follow from the end of that hold.
           uint64_t applied = applied_after(w.begin);
           if (f.start >= w.begin && (applied == kNever || f.start <= applied + kMargin) &&
-              reset_value_noted.insert(&w).second)
+              reset_value_noted.insert(&w).second) {
             note("source field " + std::to_string(f.index) + " starts at " + at(f.start) + ", after the " + w.what +
                  " from " + at(w.begin) + " and before " +
                  (applied == kNever ? std::string("any SETTINGS_APPLY") : "the SETTINGS_APPLY answered at " + at(applied)) +
-                 ", so it may be captured on the 1080i reset values, which the checker does not model");
+                 ", so it may be captured on the 1080i reset values");
+            if (w.end != kNever && f.start > w.end) {
+              plan.reset_values = applied == kNever || f.start + kMargin < applied ? 2 : 1;
+              if (applied != kNever)
+                field.generation = generation_at(std::max(f.start, applied)) & 0xF;
+            }
+          }
           // A field started before the reset keeps the rows that left the core
           // before it. The row in progress may be discarded by the ring writer,
           // and the field in progress gives no further packets.
@@ -2347,6 +2366,122 @@ std::vector<FieldPlan> Testbench::build_plans() {
   return plans;
 }
 
+void Testbench::apply_holds(std::vector<FieldPlan>& plans) {
+  // HOLDS
+  // The field on the reset values is taken as present when its 241-word rows
+  // arrive. Its rows take the core about 11.8 ms on r64 (240 blocks at 36
+  // cycles), and the hold ends with the arrival of its verdict. Capture stores
+  // every field meanwhile, and the core keeps the two newest starts, so the
+  // fields between are references but give no packets. The older start kept
+  // was timed from its arrival, and the watchdog gives it up at once when its
+  // age is past the bound B = 2P - P/4 - F, or while it is estimated near it.
+  holds_.clear();
+  hold_firings_ = hold_firings_open_ = 0;
+  const Raster& ref = reference_;
+  int rows = (ref.lines + 7) / 8;
+  const auto& packets = usb_.parser.packets;
+  constexpr uint64_t kHold = 68ull * 240 * 44 * 20 * 1000;
+  double line_us = ref.samples / 74.25;
+  double period_us[2] = {ref.field_lines[0] * line_us, ref.field_lines[1] * line_us};
+  double flush_us = (rows + 36) * (ref.active / 8 + 1) / 50.0;
+  double bound_low = 1.75 * std::min(period_us[0], period_us[1]) - flush_us;
+  double bound_high = 1.75 * std::max(period_us[0], period_us[1]) - flush_us;
+  for (size_t i = 0; i < plans.size(); ++i) {
+    if (plans[i].reset_values == 0)
+      continue;
+    int seq = -1;
+    uint64_t verdict = kNever;
+    for (const auto& packet : packets) {
+      if (packet.type != meproto::kTypeVector || packet.words.empty() || packet.first_byte < plans[i].start)
+        continue;
+      uint32_t header = packet.words[0];
+      bool big = ((header >> 12) & 0xF) == 0 && static_cast<int>(packet.words.size()) == 1 + me::kMaxWidth / 8;
+      if (seq < 0 && big)
+        seq = static_cast<int>(header >> 24);
+      else if (seq >= 0 && static_cast<int>(header >> 24) == seq && ((header >> 16) & 0x7F) == 127 &&
+               ((header >> 12) & 0xF) == 0) {
+        verdict = packet.first_byte;
+        break;
+      }
+    }
+    uint64_t core_reset = kNever;
+    for (const auto& w : windows_)
+      if (w.domain == kCoreDomain && w.begin > plans[i].start)
+        core_reset = std::min(core_reset, w.begin);
+    if (seq >= 0) {
+      plans[i].reset_values = 2;
+      plans[i].absent = plans[i].may_be_absent = false;
+    }
+    if (plans[i].reset_values != 2)
+      continue;
+
+    // Its 68 rows leave at the core's own pace, so a reset during the hold
+    // may cut any of them
+    FieldPlan& big = plans[i];
+    int big_rows = (me::kMaxHeight + 7) / 8;
+    FieldPlan::RowRule verdict_rule = big.rows.back();
+    big.rows.back() = FieldPlan::RowRule();
+    big.rows.resize(big_rows + 1);
+    big.rows[big_rows] = verdict_rule;
+    big.row_ready.resize(big_rows + 1, kNever);
+    for (const auto& w : windows_)
+      if ((w.domain == kCoreDomain || w.domain == kSdramDomain) && w.what != "power-up" && w.begin > big.start &&
+          w.begin < big.start + kHold)
+        for (auto& rule : big.rows) {
+          rule.drop_ok = rule.cut_ok = true;
+          rule.rule = "reset while a field on the reset values holds the estimator";
+        }
+
+    uint64_t end = std::min(verdict, core_reset);
+    holds_.push_back({plans[i].start, end});
+    std::vector<size_t> during;
+    for (size_t j = i + 1; j < plans.size() && plans[j].start < end; ++j)
+      during.push_back(j);
+    // a core reset empties the queue, and the verdict never comes
+    if (core_reset < verdict) {
+      for (size_t j : during)
+        plans[j].absent = true;
+      continue;
+    }
+    for (size_t k = 0; k + 2 < during.size(); ++k) {
+      plans[during[k]].held = true;
+      plans[during[k]].may_be_absent = false;
+    }
+    if (during.size() >= 2) {
+      FieldPlan& older = plans[during[during.size() - 2]];
+      double age_us = (verdict - older.start) / 1e6;
+      double rows_us = rows * (ref.active / 8) * 44 / 50.0 + row_latency_ / 1e6;
+      if (age_us > bound_high + 2) {
+        older.given_up_row = 0;
+        ++hold_firings_;
+      } else if (age_us + rows_us > bound_low - 2) {
+        older.watchdog_ok = true;
+        ++hold_firings_open_;
+      }
+    }
+  }
+}
+
+uint64_t Testbench::hold_until() const {
+  // Longest hold: 68 rows of 240 blocks at the 44 cycles a block allowed
+  constexpr uint64_t kHold = 68ull * 240 * 44 * 20 * 1000;
+  uint64_t until = 0;
+  for (const auto& w : windows_) {
+    if (w.domain != kCoreDomain || w.what == "power-up")
+      continue;
+    uint64_t applied = kNever;
+    for (const auto& point : generations_)
+      if (point.first > w.begin)
+        applied = std::min(applied, point.first);
+    for (const auto& f : source_->fields)
+      if (f.start >= w.begin && (applied == kNever || f.start <= applied + kMargin)) {
+        until = std::max(until, f.start + kHold);
+        break;
+      }
+  }
+  return until;
+}
+
 // SDRAM MAP
 // Field lines and vector packets must sit where the specification's SDRAM map
 // puts them. Only recent complete fields are looked for, because the rings
@@ -2493,6 +2628,8 @@ void Testbench::check_recovery(const std::vector<FieldPlan>& plans, const CheckR
   for (size_t p = 0; p < pauses_.size(); ++p)
     list.push_back(Disturbance{"host pause", pauses_[p].first, pauses_[p].second,
                                static_cast<int>(p) == trailing_pause_});
+  for (const auto& hold : holds_)
+    list.push_back(Disturbance{"estimator held by a field on the 1080i reset values", hold.first, hold.second});
   for (const auto& f : fields)
     if (f.deviation >= 0 && !f.cut)
       list.push_back(Disturbance{"source field " + std::to_string(f.index) + " off the raster (" + f.deviation_reason + ")",
@@ -2924,6 +3061,21 @@ int Testbench::finish() {
   check_bursts();
 
   std::vector<FieldPlan> plans = build_plans();
+  // A field that may or may not be on the reset values decides what follows
+  // it, so both ways are tried as whole runs and the one with fewer errors kept
+  std::vector<size_t> open;
+  for (size_t i = 0; i < plans.size(); ++i)
+    if (plans[i].reset_values == 1)
+      open.push_back(i);
+  if (open.size() > 4)
+    open.resize(4);
+  std::vector<std::vector<FieldPlan>> resolutions;
+  for (size_t mask = 0; mask < (size_t{1} << open.size()); ++mask) {
+    std::vector<FieldPlan> way = plans;
+    for (size_t k = 0; k < open.size(); ++k)
+      way[open[k]].reset_values = (mask >> k) & 1 ? 2 : 0;
+    resolutions.push_back(std::move(way));
+  }
   if (check_map_)
     check_memory_map(plans);
   CheckOptions check_options;
@@ -2952,7 +3104,18 @@ int Testbench::finish() {
       out << "\n";
     }
   }
-  CheckResult result = check_vectors(plans, usb_.parser.packets, check_options);
+  CheckResult result;
+  for (size_t r = 0; r < resolutions.size(); ++r) {
+    apply_holds(resolutions[r]);
+    CheckResult tried = check_vectors(resolutions[r], usb_.parser.packets, check_options);
+    if (r == 0 || tried.errors < result.errors) {
+      result = tried;
+      plans = resolutions[r];
+    }
+    if (result.errors == 0)
+      break;
+  }
+  apply_holds(plans);
   if (result.packets_exact == 0)
     ++result.errors, result.messages.push_back("no vector packet was compared equal, so the check did not run");
   if (expect_matches_ && result.valid_words == 0)
@@ -2976,13 +3139,27 @@ int Testbench::finish() {
   }
   check_recovery(plans, result);
   check_traces(result);
-  if (!watchdog_check_)
+  // The firings after a hold follow from the age of the older start kept
+  uint32_t fewest = watchdog_expected_ + hold_firings_, most = fewest + hold_firings_open_;
+  if (watchdog_firings_ != 0xFFFFFFFFu && (watchdog_firings_ < fewest || watchdog_firings_ > most))
+    error(now_, "the watchdog fired " + std::to_string(watchdog_firings_) + " times, the scenario expects " +
+                    std::to_string(watchdog_expected_) +
+                    (most != static_cast<uint32_t>(watchdog_expected_)
+                         ? " and the holds of fields on the reset values " + std::to_string(fewest - watchdog_expected_) +
+                               " to " + std::to_string(most - watchdog_expected_)
+                         : std::string()));
+  if (!watchdog_check_) {
     note("watchdog: not checked, the scenario has no watchdog_quiet");
-  else if (watchdog_request_ < 0 || !requests_[watchdog_request_].answered)
+  } else if (watchdog_request_ < 0 || !requests_[watchdog_request_].answered) {
     error(now_, "watchdog: WATCHDOG_COUNT was not read at the end");
-  else
+  } else {
+    uint32_t count = watchdog_before_reset_ + (requests_[watchdog_request_].read_data & 0xFFFF);
+    if (count < fewest || count > most)
+      error(now_, "watchdog: WATCHDOG_COUNT counts " + std::to_string(count) + " firings, expected " +
+                      std::to_string(fewest) + (most != fewest ? " to " + std::to_string(most) : std::string()));
     note("watchdog: WATCHDOG_COUNT = " + hex(requests_[watchdog_request_].read_data) + " with status " +
          std::to_string(requests_[watchdog_request_].status));
+  }
 
   int total = errors_ + sdram_->errors() + usb_.errors() + result.errors + dumps_.errors();
   std::ostringstream out;

@@ -162,6 +162,7 @@ class Testbench {
 
   // results
   std::vector<FieldPlan> build_plans();
+  void apply_holds(std::vector<FieldPlan>& plans);
   void check_memory_map(const std::vector<FieldPlan>& plans);
   void report_latency(const std::vector<FieldPlan>& plans, const CheckResult& result);
   void check_reach(const std::vector<FieldPlan>& plans, const CheckResult& result);
@@ -207,6 +208,12 @@ class Testbench {
   int watchdog_expected_ = 0;     // firings the scenario expects, counted over core resets
   std::set<int> watchdog_fields_; // source fields the watchdog may give up
   uint32_t watchdog_before_reset_ = 0;
+  uint32_t watchdog_firings_ = 0xFFFFFFFFu;  // read at finish with status 0
+  // Fields on the 1080i reset values that held the estimator, from their start
+  // to the arrival of their verdict, and the firings that follow from them
+  std::vector<std::pair<uint64_t, uint64_t>> holds_;
+  int hold_firings_ = 0, hold_firings_open_ = 0;
+  uint64_t hold_until() const;
   std::vector<int> expect_full_;  // source fields whose rows must all be VALID without SINGLE
   uint64_t time_limit_ = 5000 * kUs;
   uint64_t now_ = 0;
