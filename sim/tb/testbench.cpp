@@ -2104,6 +2104,12 @@ std::vector<FieldPlan> Testbench::build_plans() {
           plan.rows[k].drop_ok = true;
           plan.rows[k].rule = "vector ring full during a host pause";
         }
+    // An SDRAM reset that meets the field makes the core write its remaining
+    // rows at once, before their lines arrive
+    uint64_t sdram_taken = kNever;
+    for (const auto& w : windows_)
+      if (w.domain == kSdramDomain && w.what != "power-up" && w.begin + kMargin > f.start && w.begin < end)
+        sdram_taken = std::min(sdram_taken, w.begin);
     // Overlapping soft resets each cut the field, so their lines add up. Only
     // the source's own deviation limits them.
     const int source_bad_line = field.first_bad_line;
@@ -2214,7 +2220,8 @@ std::vector<FieldPlan> Testbench::build_plans() {
               if (ready != kNever && ready + kRowLatency + kVectorTransit < w.begin)
                 continue;
               uint64_t early = k == rows ? verdict_seen : broken_seen;
-              if ((ready == kNever || ready > w_end + kMargin) && !(sent_early(k) && early <= w_end + kMargin)) {
+              bool taken = sdram_taken <= w_end + kMargin && (ready == kNever || ready > sdram_taken);
+              if ((ready == kNever || ready > w_end + kMargin) && !(sent_early(k) && early <= w_end + kMargin) && !taken) {
                 rule.gone = true;
                 rule.rule = "rst_core, the field in progress gives no further packets";
               } else {
@@ -2234,7 +2241,8 @@ std::vector<FieldPlan> Testbench::build_plans() {
           recovered += kMargin;
           if (f.start + kMargin >= w.begin && f.start <= w_end + kMargin)
             plan.may_be_absent = plan.start_may_drop = true;
-          if (f.start <= recovered && end >= w.begin)
+          // A field end word still in the capture FIFO is emptied with it
+          if (f.start <= recovered && end + kStartCrossing >= w.begin)
             plan.commit_flexible = true;
 
           // A reset just after the field start may reach the core before or
