@@ -171,7 +171,8 @@ Resets
     gives up a wait for done, clears the reference status of every stored
     field, forgets the last two fields captured, and drops an event that
     arrives while it sees the reset (messages-sdram-abort). The BROKEN
-    flag of these rows follows raster violations only. Keeping the
+    flag of these rows follows the violations reported before the reset
+    only. Keeping the
     earlier broken line left a row waiting for lines that no refill would
     write.
 18. After rst_sdram the field writer drops capture words up to the next
@@ -372,7 +373,9 @@ and the core bench (sim/core, me_core against a field memory emulator).
      - none
    * - 16
      - me_core holds two queued starts (``queue0``, ``queue1``), and a
-       third replaces the newer one, as the specification states.
+       third drops the older one, as the specification states. The
+       variant ME_KNOB_KEEP_OLDEST_START replaces the newer one instead
+       and fails tb_soak_55362.
      - not checked in the unit benches
      - none
    * - 17

@@ -311,7 +311,8 @@ module me_core #(
       stamp0      <= 24'd0;
       stamp1      <= 24'd0;
     end else begin
-      // A third start while two wait replaces the newer one.
+      // A third start while two wait drops the older one. Capture reuses the
+      // ring slots of a start held that long, while the two newest are safe.
       case ({take_start, event_start})
         2'b10: begin
           queue0      <= queue1;
@@ -325,6 +326,13 @@ module me_core #(
             queue0_lost <= 1'b0;
             stamp0      <= now[23:0];
           end else begin
+`ifndef ME_KNOB_KEEP_OLDEST_START
+            if (queued == 2'd2) begin
+              queue0      <= queue1;
+              queue0_lost <= queue1_lost;
+              stamp0      <= stamp1;
+            end
+`endif
             queue1      <= new_entry;
             queue1_lost <= 1'b0;
             stamp1      <= now[23:0];
@@ -945,8 +953,12 @@ module me_core #(
 
   wire        verdict_valid = t_ended[cur_slot] && t_raster_ok[cur_slot] && t_committed[cur_slot] &&
                               !window_lost;
+`ifdef ME_KNOB_NO_WRITER_LOST_CLOSE
+  wire        closed        = t_ended[cur_slot] || queued != 2'd0 || (t_broken[cur_slot] && t_cut[cur_slot]) || abandon;
+`else
   wire        closed        = t_ended[cur_slot] || queued != 2'd0 || (t_broken[cur_slot] && t_cut[cur_slot]) || abandon ||
                               (writer_lost && t_cut[cur_slot]);
+`endif
   wire [31:0] verdict       = {seq, cur_parity, 7'd127, cur_gen, verdict_valid, 1'b0,
                                !t_raster_ok[cur_slot], !ref1_ok, 8'd0};
 
@@ -1011,17 +1023,24 @@ module me_core #(
   reg         invalid_next;            // the field after the one being written invalid
 `endif
 
+  // Rows written after the reset keep BROKEN and NOREF, only VALID and SINGLE clear
+`ifdef ME_KNOB_RESET_ROWS_UNBROKEN
+  localparam [31:0] LOST_HEADER = 32'hFFFFF1FF;
+`else
+  localparam [31:0] LOST_HEADER = 32'hFFFFF3FF;
+`endif
+
   wire        have_entry = queue_count != 4'd0;
   wire        start_resend = resync && have_entry && !head_entry[32] && !resend_header && zero_left == 8'd0;
   wire        emit_header = resend_header || start_resend;
   wire        emit_zero   = !emit_header && zero_left != 8'd0;
   wire        emit_entry  = !emit_header && !emit_zero && have_entry;
   wire [31:0] head_word   = !lost_out      ? head_entry[31:0] :
-                            head_entry[32] ? (head_is_verdict ? head_entry[31:0] : head_entry[31:0] & 32'hFFFFF3FF) :
+                            head_entry[32] ? (head_is_verdict ? head_entry[31:0] : head_entry[31:0] & LOST_HEADER) :
                                              32'd0;
 
   assign vector_wr_en   = !vector_full && (emit_header || emit_zero || emit_entry);
-  assign vector_wr_data = emit_header ? {2'b01, last_header & 32'hFFFFF3FF} :
+  assign vector_wr_data = emit_header ? {2'b01, last_header & LOST_HEADER} :
                           emit_zero   ? 34'd0 : {head_entry[33:32], head_word};
   assign pop            = vector_wr_en && emit_entry;
 
