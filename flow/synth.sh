@@ -18,10 +18,18 @@ for setting in ${TOP_PARAMS:-}; do
   esac
 done
 
+# The capture decisions and write side are mapped as modules of their own
+# and flattened after. Mapped inside the whole design, abc stretches their
+# cones, which are not critical there, past four LUT levels.
 yosys -l "$out/synth.log" -p "
   read_verilog -noblackbox -DSYNTHESIS $(echo $files);
   ${parameters:+chparam$parameters me_top;}
-  synth_ecp5 -top me_top -nowidelut -json $out/me_top.json;
+  setattr -mod -set keep_hierarchy 1 me_capture_decide me_capture_write;
+  synth_ecp5 -top me_top -nowidelut;
+  setattr -mod -unset keep_hierarchy me_capture_decide me_capture_write;
+  flatten;
+  opt_clean;
+  write_json $out/me_top.json;
   select -assert-none t:me_*;
   tee -o $out/synth_stat.txt stat
 " > /dev/null

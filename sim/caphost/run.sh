@@ -30,7 +30,7 @@ cells="$root/rtl/cells/fpga/me_clock_div2.v $root/rtl/cells/fpga/me_clock_gate.v
 
 
 
-capture_rtl() { echo "$1/capture/me_capture.v"; }
+capture_rtl() { echo "$1/capture/me_capture.v $1/capture/me_capture_decide.v $1/capture/me_capture_write.v"; }
 regbus_rtl()  { echo "$1/regbus/me_regbus.v $1/trace/me_trace.v $cells"; }
 regbus_memtag_rtl() { echo "$1/regbus/me_regbus.v $cells"; }
 host_rtl()    { echo "$1/host/me_host.v $1/regbus/me_regbus.v $lib $cells"; }
@@ -79,7 +79,7 @@ run_lint() {
 
 lint_all() {
   local rtl=$1 tag=$2
-  result "lint-capture$tag" "$(run_lint "lint-capture$tag" me_capture "$rtl/capture/me_capture.v")"
+  result "lint-capture$tag" "$(run_lint "lint-capture$tag" me_capture $(capture_rtl "$rtl"))"
   result "lint-regbus$tag"  "$(run_lint "lint-regbus$tag" me_regbus "$rtl/regbus/me_regbus.v")"
   result "lint-trace$tag"   "$(run_lint "lint-trace$tag" me_trace "$rtl/trace/me_trace.v" \
                                  "$root/rtl/cells/fpga/me_clock_gate.v" "$root/rtl/cells/asic/me_sram_2p.v")"
@@ -90,8 +90,8 @@ lint_all() {
 # Each line: name, unit file under rtl/, bench, plusargs, sed expression, split by ~.
 mutants() {
   cat <<'LIST'
-capture-long-field~capture/me_capture.v~capture~+short~s/wire field_long      = !f_edge \&\&/wire field_long      = 1'b0 \&\&/
-capture-protection~capture/me_capture.v~capture~+short~s/code_f ^ code_v ^ code_h};/code_f ^ code_v};/
+capture-long-field~capture/me_capture_decide.v~capture~+short~s/wire field_long    = !f_edge \&\&/wire field_long    = 1'b0 \&\&/
+capture-protection~capture/me_capture_decide.v~capture~+short~s/(word_f ^ word_v ^ word_h));/(word_f ^ word_v));/
 regbus-coef-address~regbus/me_regbus.v~regbus~~s/coef_addr     <= coef_addr + 7'd1;/coef_addr     <= coef_addr;/
 regbus-video-resend~regbus/me_regbus.v~regbus~~s/end else if (video_in_reset)/end else if (1'b0)/
 host-status-3~host/me_host.v~host~~s/path_status   <= ABORTED;/path_status   <= DONE;/

@@ -20,6 +20,10 @@ module tb_capture;
 
   always #5 clk = ~clk;
 
+  // A sample reaches the FIFO write side this many cycles after it enters
+  // capture, beyond the cycle of the input register.
+  localparam LATENCY = 6;
+
   me_capture dut (
     .clk_video      (clk),
     .rst_video_n    (rst_n),
@@ -496,7 +500,7 @@ module tb_capture;
       vline(1'b1, 1'b0, 48, 24, seed_base + 3, CLEAN);
       begin
         // the third pixel word falls in the full period
-        repeat (37) @(negedge clk);
+        repeat (37 + LATENCY) @(negedge clk);
         capture_full = 1'b1;
         repeat (20) @(negedge clk);
         capture_full = 1'b0;
