@@ -143,6 +143,11 @@ expect fail levels-truncated      'is not a yosys JSON netlist'   $levels "$out/
 yosys -q -p "read_verilog $cases/lut_levels_depths.v; hierarchy -top lut_levels_depths; proc; write_json $out/lut_levels_unmapped.json" > "$out/lut_levels_unmapped.log" 2>&1
 expect fail levels-unmapped       'the netlist is not synthesized' $levels "$out/lut_levels_unmapped.json" clk
 expect fail levels-no-file        'cannot read'                   $levels "$out/lut_levels_missing.json" clk
+expect pass levels-video-netlist '-'                             cell_netlist lut_levels_video
+expect pass levels-video-clock   '-'                             $levels "$out/lut_levels_video.json" clk_video --expect $cases/lut_levels_video.txt
+expect pass levels-video-pin     '-'                             $levels "$out/lut_levels_video.json" vid_clk --expect $cases/lut_levels_video.txt
+expect pass levels-video-edges   '4 on the falling edge'         grep -q '(4 on the falling edge)' "$out/levels-video-clock.log"
+expect fail levels-video-max     'deepest 5 at deep_out'         $levels "$out/lut_levels_video.json" clk_video --max 4
 
 # CRITICAL PATH SPLIT
 split="python3 tools/path_split.py"

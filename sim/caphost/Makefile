@@ -1,4 +1,4 @@
-.PHONY: test selftest full ooc memtag clean
+.PHONY: test selftest full compare ooc memtag clean
 
 BUILD := ../../build/caphost
 
@@ -10,6 +10,9 @@ selftest:
 
 full:
 	./run.sh full
+
+compare:
+	./run.sh compare
 
 ooc:
 	./ooc.sh

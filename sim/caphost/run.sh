@@ -172,6 +172,39 @@ case $mode in
       result selftest-lint-width fail
     fi
     ;;
+  compare)
+    # the release 1.2.1 capture as the reference, six cycles ahead
+    git -C "$root" show b9907b5:rtl/capture/me_capture.v 2>"$out/reference.log" |
+      sed 's/^module me_capture (/module me_capture_reference (/' >"$out/me_capture_reference.v"
+    if ! grep -q '^module me_capture_reference' "$out/me_capture_reference.v"; then
+      result compare-reference fail
+    else
+      compare_run() {
+        local name=$1 rtl=$2
+        shift 2
+        if iverilog -g2005-sv -o "$out/$name.vvp" "$here/tb_capture_compare.v" "$out/me_capture_reference.v" \
+             $(capture_rtl "$rtl") >"$out/$name.log" 2>&1 &&
+           timeout 1800 vvp -n "$out/$name.vvp" "$@" >>"$out/$name.log" 2>&1 &&
+           grep -q "^PASS tb_capture_compare" "$out/$name.log"; then
+          echo pass
+        else
+          echo fail
+        fi
+      }
+      for seed in 1 2 3 4; do
+        result "compare-seed$seed" "$(compare_run "compare-seed$seed" "$root/rtl" +seed=$seed +fields=3000 +faults=$((25 * seed)))"
+      done
+      # a broken copy must make the compare fail
+      make_mutant compare-long-field capture/me_capture_decide.v \
+        "s/wire field_long    = !f_edge \&\&/wire field_long    = 1'b0 \&\&/" 2>"$out/selftest-compare.log"
+      if [ "$(compare_run compare-mutant "$out/mutant_compare-long-field" +seed=1 +fields=1000 +faults=25)" = fail ] &&
+         grep -q "^FAIL tb_capture_compare" "$out/compare-mutant.log"; then
+        result selftest-compare pass
+      else
+        result selftest-compare fail
+      fi
+    fi
+    ;;
   *)
     echo "unknown mode $mode"
     exit 2
