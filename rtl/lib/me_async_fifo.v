@@ -72,6 +72,25 @@ module me_async_fifo #(
 
   assign full = !rrst_seen_n || !(space_two || (space_one && !wrote));
 
+  // Each compare is built from kept pieces of at most four inputs, so the
+  // flags stay three and four LUT levels deep wherever synthesis maps them.
+  localparam PAIRS = (ADDR + 2) / 2;
+
+  wire [2*PAIRS-1:0] wr_even      = wr_bin;
+  wire [2*PAIRS-1:0] wr_next_even = wr_bin_next;
+  wire [2*PAIRS-1:0] rd_even      = rd_wrapped;
+  (* keep *) wire [PAIRS-1:0] apart_one;   // a pair of wr_bin bits differs
+  (* keep *) wire [PAIRS-1:0] apart_two;   // a pair of wr_bin_next bits differs
+
+  genvar pair;
+  generate
+    for (pair = 0; pair < PAIRS; pair = pair + 1) begin : g_pair
+      assign apart_one[pair] = (wr_even[2*pair] != rd_even[2*pair]) || (wr_even[2*pair+1] != rd_even[2*pair+1]);
+      assign apart_two[pair] = (wr_next_even[2*pair] != rd_even[2*pair]) ||
+                               (wr_next_even[2*pair+1] != rd_even[2*pair+1]);
+    end
+  endgenerate
+
   always @(posedge wclk or negedge wrst_n)
     if (!wrst_n) begin
       space_one <= 1'b1;
@@ -82,8 +101,8 @@ module me_async_fifo #(
       space_two <= 1'b1;
       wrote     <= 1'b0;
     end else begin
-      space_one <= wr_bin != rd_wrapped;
-      space_two <= wr_bin != rd_wrapped && wr_bin_next != rd_wrapped;
+      space_one <= |apart_one;
+      space_two <= |apart_one && |apart_two;
       wrote     <= wr_take;
     end
 
