@@ -36,3 +36,10 @@ yosys -l "$out/synth.log" -p "
 
 # one flop per SDRAM reset release copy, not merged by synthesis
 python3 tools/release_flops.py "$out/me_top.json" --group u_estimator.u_core.u_window.g_write
+
+# no clk_video cone above four LUT levels, the capture's closure rule
+python3 tools/lut_levels.py "$out/me_top.json" clk_video --max 4 > "$out/levels_clk_video.txt" || {
+  tail -n 1 "$out/levels_clk_video.txt"
+  exit 1
+}
+tail -n 1 "$out/levels_clk_video.txt"
