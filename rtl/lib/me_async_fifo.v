@@ -76,9 +76,9 @@ module me_async_fifo #(
   // flags stay three and four LUT levels deep wherever synthesis maps them.
   localparam PAIRS = (ADDR + 2) / 2;
 
-  wire [2*PAIRS-1:0] wr_even      = wr_bin;
-  wire [2*PAIRS-1:0] wr_next_even = wr_bin_next;
-  wire [2*PAIRS-1:0] rd_even      = rd_wrapped;
+  wire [ADDR+1:0] wr_even      = {1'b0, wr_bin};
+  wire [ADDR+1:0] wr_next_even = {1'b0, wr_bin_next};
+  wire [ADDR+1:0] rd_even      = {1'b0, rd_wrapped};
   (* keep *) wire [PAIRS-1:0] apart_one;   // a pair of wr_bin bits differs
   (* keep *) wire [PAIRS-1:0] apart_two;   // a pair of wr_bin_next bits differs
 
