@@ -30,7 +30,7 @@ cells="$root/rtl/cells/fpga/me_clock_div2.v $root/rtl/cells/fpga/me_clock_gate.v
 
 
 
-capture_rtl() { echo "$1/capture/me_capture.v"; }
+capture_rtl() { echo "$1/capture/me_capture.v $1/capture/me_capture_decide.v $1/capture/me_capture_write.v"; }
 regbus_rtl()  { echo "$1/regbus/me_regbus.v $1/trace/me_trace.v $cells"; }
 regbus_memtag_rtl() { echo "$1/regbus/me_regbus.v $cells"; }
 host_rtl()    { echo "$1/host/me_host.v $1/regbus/me_regbus.v $lib $cells"; }
@@ -79,7 +79,7 @@ run_lint() {
 
 lint_all() {
   local rtl=$1 tag=$2
-  result "lint-capture$tag" "$(run_lint "lint-capture$tag" me_capture "$rtl/capture/me_capture.v")"
+  result "lint-capture$tag" "$(run_lint "lint-capture$tag" me_capture $(capture_rtl "$rtl"))"
   result "lint-regbus$tag"  "$(run_lint "lint-regbus$tag" me_regbus "$rtl/regbus/me_regbus.v")"
   result "lint-trace$tag"   "$(run_lint "lint-trace$tag" me_trace "$rtl/trace/me_trace.v" \
                                  "$root/rtl/cells/fpga/me_clock_gate.v" "$root/rtl/cells/asic/me_sram_2p.v")"
@@ -90,8 +90,8 @@ lint_all() {
 # Each line: name, unit file under rtl/, bench, plusargs, sed expression, split by ~.
 mutants() {
   cat <<'LIST'
-capture-long-field~capture/me_capture.v~capture~+short~s/wire field_long      = !f_edge \&\&/wire field_long      = 1'b0 \&\&/
-capture-protection~capture/me_capture.v~capture~+short~s/code_f ^ code_v ^ code_h};/code_f ^ code_v};/
+capture-long-field~capture/me_capture_decide.v~capture~+short~s/wire field_long    = !f_edge \&\&/wire field_long    = 1'b0 \&\&/
+capture-protection~capture/me_capture_decide.v~capture~+short~s/(word_f ^ word_v ^ word_h));/(word_f ^ word_v));/
 regbus-coef-address~regbus/me_regbus.v~regbus~~s/coef_addr     <= coef_addr + 7'd1;/coef_addr     <= coef_addr;/
 regbus-video-resend~regbus/me_regbus.v~regbus~~s/end else if (video_in_reset)/end else if (1'b0)/
 host-status-3~host/me_host.v~host~~s/path_status   <= ABORTED;/path_status   <= DONE;/
@@ -170,6 +170,39 @@ case $mode in
       result selftest-lint-width pass
     else
       result selftest-lint-width fail
+    fi
+    ;;
+  compare)
+    # the release 1.2.1 capture as the reference, six cycles ahead
+    git -C "$root" show b9907b5:rtl/capture/me_capture.v 2>"$out/reference.log" |
+      sed 's/^module me_capture (/module me_capture_reference (/' >"$out/me_capture_reference.v"
+    if ! grep -q '^module me_capture_reference' "$out/me_capture_reference.v"; then
+      result compare-reference fail
+    else
+      compare_run() {
+        local name=$1 rtl=$2
+        shift 2
+        if iverilog -g2005-sv -o "$out/$name.vvp" "$here/tb_capture_compare.v" "$out/me_capture_reference.v" \
+             $(capture_rtl "$rtl") >"$out/$name.log" 2>&1 &&
+           timeout 1800 vvp -n "$out/$name.vvp" "$@" >>"$out/$name.log" 2>&1 &&
+           grep -q "^PASS tb_capture_compare" "$out/$name.log"; then
+          echo pass
+        else
+          echo fail
+        fi
+      }
+      for seed in 1 2 3 4; do
+        result "compare-seed$seed" "$(compare_run "compare-seed$seed" "$root/rtl" +seed=$seed +fields=3000 +faults=$((25 * seed)))"
+      done
+      # a broken copy must make the compare fail
+      make_mutant compare-long-field capture/me_capture_decide.v \
+        "s/wire field_long    = !f_edge \&\&/wire field_long    = 1'b0 \&\&/" 2>"$out/selftest-compare.log"
+      if [ "$(compare_run compare-mutant "$out/mutant_compare-long-field" +seed=1 +fields=1000 +faults=25)" = fail ] &&
+         grep -q "^FAIL tb_capture_compare" "$out/compare-mutant.log"; then
+        result selftest-compare pass
+      else
+        result selftest-compare fail
+      fi
     fi
     ;;
   *)
