@@ -49,9 +49,10 @@ Testbench API
 The testbench keeps one ``me::Estimator`` for the device and calls
 ``push_field`` once for every field that capture starts, in capture
 order. The call returns the field's packets: one per block row with a
-header and W/8 vector words, then the verdict packet with ROW 127. The
-LOST field of every header is zero, because the model has no vector ring;
-the testbench must compare it separately.
+header and W/8 vector words, then the verdict packet with ROW 127 and
+its three cut words (``kVerdictWords`` = 4 words in all). The LOST field
+of every header is zero, because the model has no vector ring; the
+testbench must compare it separately.
 
 A ``me::Field`` describes a field as the estimator sees it.
 
@@ -111,9 +112,42 @@ and register writes that are applied at the estimator field change.
 
 For trace and status checks the estimator also gives, for the last
 field, ``winners()``, ``winner_valid()``, ``trace()`` (per block: valid,
-single, winning slot, update counter, the eight clamped candidates and
-their costs), ``reference1_valid()`` and ``reference2_valid()``. A
-block that is not matched has a trace entry with only its counter set.
+single, winning slot, update counter, the eight clamped candidates, their
+costs and signed sums D, and the compensated cost of the winner),
+``reference1_valid()`` and ``reference2_valid()``. A block that is not
+matched has a trace entry with only its counter set. The reference status
+is given after the masks of the watchdog and of a scene cut, as
+FIELD_SLOTS bits 24 and 25 show it.
+
+Scene cut
+---------
+
+``Config::cut`` holds the CUT_CTRL fields (enable, RATIO, FALLBACK and
+FLOOR, reset value 0x04083001), and ``cut_ctrl_word`` and
+``cut_settings_from_word`` convert them to and from the register word.
+``push_field`` takes them with the rest of the ``Config`` at the field
+change, and the settings word of the verdict shows them. A value outside
+0 to 255 makes ``push_field`` throw ``std::invalid_argument``.
+
+The estimator carries a ``CutState`` from field to field: whether the
+field before gave a figure, whether it was flagged, and its figure. It is
+exactly the previous word of the next verdict, and
+``Estimator::cut_state()`` gives it. ``decide_cut`` gives a field's cut
+word from its figure, the carried state and the settings, and
+``pack_cut_word``, ``pack_previous_word`` and ``cut_state_from_word``
+convert between the state and the two verdict words. When a field is
+flagged, the estimator clears the status of every stored field captured
+before it, and the next field reads the zero vector in slots 1 and 2.
+``core_reset()`` empties the cut state, so the first field after it has a
+previous word of zero.
+
+``match_candidate`` gives the cost and the signed sum D of one
+candidate, and ``prediction_cost`` its cost alone. The figure adds the
+winner's cost, with its penalty and saturated as in the vector word, less
+\|D\| of the winner, over every block of a field that gives a figure.
+
+``me_run`` takes ``cut_ctrl`` as an event key, with the register word in
+decimal or as 0x hex, from the given field on.
 
 Decisions on the specification
 ------------------------------
@@ -193,9 +227,15 @@ full run. Both go through the same code, so the entry point differs from
    * - state.sequence
      - SEQ of field n, sent modulo 256
      - FIELD_SLOTS bits 23:16
+   * - state.cut
+     - cut state carried into field n
+     - the previous word of field n's verdict, or the cut word of field n-1 (CUT_PREVIOUS while field n is estimated)
+   * - config.cut
+     - CUT_CTRL as taken at the change into field n
+     - the settings word of field n's verdict
 
 ``bank_from_packets`` builds the bank from field n-1's packets (rows in
-order, the verdict may be left out) and ``bank_from_words`` from its bare
+order, the verdict of four words may be left out) and ``bank_from_words`` from its bare
 vector words in row order with the field's width and height. Both throw
 ``std::invalid_argument`` on a row out of order, a row of the wrong length
 or a word count that does not fit the size, and ``estimate_field`` throws
@@ -227,6 +267,15 @@ and from the candidate generator (``rtl/core/me_candgen.v``):
   size under one generation and reads the bank as above.
 - The update counter restarts at every field change, so it needs no
   state.
+- The cut state enters field n only through the previous word. When it
+  says that field n-1 was flagged, ``estimate_field`` clears the status
+  of field n-2 and zeroes the temporal candidates itself, so the caller
+  may pass the reference status before or after the scene-cut mask. The
+  verdict of field n also carries its own cut word and the settings, so
+  a mismatch there points at the figure, the carried state or CUT_CTRL.
+  ``cut_state_from_word`` reads the cut state from either verdict word,
+  and ``estimate_field`` throws on a state with a cut or a figure but no
+  FIGURE bit, or a figure wider than 28 bits.
 - SEQ is given, and the model sends its low eight bits. LOST is always
   zero in the model.
 - NOREF is set on every row and on the verdict when field n-1 is not a
@@ -316,7 +365,8 @@ events file changes the Field record of single fields, one change per
 line, as ``<field> <key> <value>``. The keys are the Field members above (parity,
 generation, first_bad_line, raster_valid, committed, after_video_reset,
 clears_before, abandoned_row) plus ``core_reset`` (reset the estimator before this
-field) and ``force_single`` (CORE_CTRL bit 1 from this field on). An
+field), ``force_single`` (CORE_CTRL bit 1 from this field on) and
+``cut_ctrl`` (CUT_CTRL from this field on). An
 event for a field outside the run is an error.
 
 The packet file has one packet per line, its words as eight lowercase
@@ -396,8 +446,14 @@ The smoke test renders ``tests/cases/seq_smoke.txt``, checks that
 structure, sequence numbers and the flags of the first three fields, and
 expects at least 90% of the inner blocks of fields 3 to 7 at the pan
 vector (3, 2). It then runs a broken field, a clock loss with recovery
-over fields g, g+1 and g+2, and a generation change. The model's unit
-tests are a separate suite.
+over fields g, g+1 and g+2, and a generation change. Last it inverts
+the luma of fields 4 to 7 and expects field 4 alone flagged, field 5
+SINGLE with zero temporal candidates, field 6 with both references, the
+same packets for field 5 from ``estimate_field``, nothing decided with
+the enable clear, and an empty cut state after a core reset. The smoke
+texture's own pan costs about a third of that cut, so this check runs
+with RATIO = 32 and leaves the defaults to the accuracy runs. The model's
+unit tests are a separate suite.
 
 Accuracy tool
 -------------

@@ -54,6 +54,11 @@ void check_field(const Field& field) {
     throw std::invalid_argument("settings generation must be 0 to 15");
 }
 
+void check_settings(const CutSettings& settings) {
+  for (int value : {settings.ratio, settings.fallback, settings.floor})
+    if (value < 0 || value > 255) throw std::invalid_argument("cut ratio, fall-back and floor must be 0 to 255");
+}
+
 // A reference that is not valid reads as zero, as at the fetch
 inline int reference_pixel(const Field& field, int line, int x) {
   if (field.luma.empty()) return 0;
@@ -89,6 +94,43 @@ uint32_t pack_header(int seq, int parity, int row, int generation, bool valid, b
   return word;
 }
 
+uint32_t pack_cut_word(bool decided, bool cut, bool figure, uint32_t value) {
+  if (!figure) return 0;
+  uint32_t word = (1u << 29) | (value & kFigureMax);
+  if (decided) word |= 1u << 31;
+  if (cut) word |= 1u << 30;
+  return word;
+}
+
+uint32_t pack_previous_word(const CutState& state) {
+  return pack_cut_word(false, state.cut, state.figure, state.value);
+}
+
+CutState cut_state_from_word(uint32_t word) {
+  CutState state;
+  state.figure = (word >> 29) & 1;
+  state.cut = state.figure && ((word >> 30) & 1);
+  state.value = state.figure ? word & kFigureMax : 0;
+  return state;
+}
+
+uint32_t cut_ctrl_word(const CutSettings& settings) {
+  uint32_t word = settings.enable ? 1u : 0u;
+  word |= (static_cast<uint32_t>(settings.ratio) & 0xFF) << 8;
+  word |= (static_cast<uint32_t>(settings.fallback) & 0xFF) << 16;
+  word |= (static_cast<uint32_t>(settings.floor) & 0xFF) << 24;
+  return word;
+}
+
+CutSettings cut_settings_from_word(uint32_t word) {
+  CutSettings settings;
+  settings.enable = word & 1;
+  settings.ratio = (word >> 8) & 0xFF;
+  settings.fallback = (word >> 16) & 0xFF;
+  settings.floor = (word >> 24) & 0xFF;
+  return settings;
+}
+
 // ALGORITHM PIECES
 
 Vector update_vector(int index) { return kUpdates[positive_mod(index, 16)]; }
@@ -104,6 +146,11 @@ Vector clamp_vector(int vx, int vy, int bx, int blocks_per_row, int search_lines
 
 int prediction_cost(const Config& config, int bank, const Field& cur, const Field& ref1,
                     const Field& ref2, int bx, int by, const Vector& v, int penalty) {
+  return match_candidate(config, bank, cur, ref1, ref2, bx, by, v, penalty).cost;
+}
+
+CandidateMatch match_candidate(const Config& config, int bank, const Field& cur, const Field& ref1,
+                               const Field& ref2, int bx, int by, const Vector& v, int penalty) {
   const int width = cur.width;
   const int height = cur.height;
   const int phase = positive_mod(v.vy, kPhases);
@@ -118,6 +165,7 @@ int prediction_cost(const Config& config, int bank, const Field& cur, const Fiel
     throw std::out_of_range("candidate reads outside the line; vectors must be clamped first");
 
   int sad = 0;
+  int sum = 0;
   for (int j = 0; j < 8; ++j) {
     const int y = 8 * by + j;
     const uint8_t* current = &cur.luma[static_cast<size_t>(clamp(y, 0, height - 1)) * width];
@@ -136,11 +184,26 @@ int prediction_cost(const Config& config, int bank, const Field& cur, const Fiel
         acc += coef[3 + t] * reference_pixel(ref2, lines2[t], x - 2 * v.vx);
       }
       const int pred = clamp(floor_div(acc + 128, 256), 0, 255);
-      sad += std::abs(static_cast<int>(current[x]) - pred);
+      const int difference = static_cast<int>(current[x]) - pred;
+      sad += std::abs(difference);
+      sum += difference;
     }
   }
 
-  return std::min(sad + penalty, kCostMax);
+  CandidateMatch match;
+  match.cost = std::min(sad + penalty, kCostMax);
+  match.sum = sum;
+  return match;
+}
+
+uint32_t decide_cut(const CutSettings& settings, const CutState& carried, bool figure, uint32_t value,
+                    int blocks) {
+  if (!figure) return 0;
+  if (!carried.figure || !settings.enable) return pack_cut_word(false, false, true, value);
+  const uint64_t scaled = 16ull * value;
+  const uint64_t limit = static_cast<uint64_t>(carried.cut ? settings.fallback : settings.ratio) * carried.value;
+  const uint64_t floor = static_cast<uint64_t>(settings.floor) * static_cast<uint64_t>(blocks);
+  return pack_cut_word(true, scaled > limit && value > floor, true, value);
 }
 
 // ONE FIELD
@@ -153,11 +216,15 @@ struct FieldResult {
   std::vector<bool> winner_valid;
   std::vector<int> winner_cost;
   std::vector<BlockTrace> trace;
+  uint32_t cut_word = 0;
 };
 
 FieldResult run_field(const Config& config, const Field& field, const Field& reference1_field,
                       const Field& reference2_field, bool reference1_valid, bool reference2_valid,
-                      const VectorBank& previous, int sequence) {
+                      const VectorBank& previous, int sequence, const CutState& carried) {
+  // A cut in field n-1 leaves field n-2 without status and field n-1's vectors
+  // matched across the cut, so the temporal slots read zero
+  if (carried.cut) reference2_valid = false;
   const bool single = !reference2_valid || config.force_single;
   const int bank = single ? 1 : 0;
   const Field empty;
@@ -188,13 +255,14 @@ FieldResult run_field(const Config& config, const Field& field, const Field& ref
   };
   auto previous_vector = [&](int bx, int by) {
     if (bx < 0 || bx >= columns || by < 0 || by >= rows) return Vector{};
-    if (bx >= previous.columns || by >= previous.rows) return Vector{};
+    if (bx >= previous.columns || by >= previous.rows || carried.cut) return Vector{};
     size_t index = static_cast<size_t>(by) * previous.columns + bx;
     return previous.valid[index] ? previous.vectors[index] : Vector{};
   };
 
   std::vector<Packet>& packets = result.packets;
   packets.reserve(rows + 1);
+  uint32_t figure = 0;
 
   for (int by = 0; by < rows; ++by) {
     // ROW OUTCOME
@@ -234,8 +302,10 @@ FieldResult run_field(const Config& config, const Field& field, const Field& ref
         for (int slot = 0; slot < kSlots; ++slot) {
           const Vector candidate = clamp_vector(base[slot].vx, base[slot].vy, bx, columns, config.search_lines);
           record.candidate[slot] = candidate;
-          record.cost[slot] = prediction_cost(config, bank, field, reference1, reference2, bx, by, candidate,
-                                              config.penalty[slot]);
+          const CandidateMatch match = match_candidate(config, bank, field, reference1, reference2, bx, by,
+                                                       candidate, config.penalty[slot]);
+          record.cost[slot] = match.cost;
+          record.sum[slot] = match.sum;
           if (record.cost[slot] < record.cost[best_slot]) best_slot = slot;
         }
 
@@ -245,6 +315,8 @@ FieldResult run_field(const Config& config, const Field& field, const Field& ref
         winners[index] = record.candidate[best_slot];
         winner_valid[index] = true;
         result.winner_cost[index] = record.cost[best_slot];
+        record.compensated = record.cost[best_slot] - std::abs(record.sum[best_slot]);
+        figure += static_cast<uint32_t>(record.compensated);
       }
 
       packet.words.push_back(pack_vector_word(winner_valid[index], single, winners[index],
@@ -255,11 +327,19 @@ FieldResult run_field(const Config& config, const Field& field, const Field& ref
     packets.push_back(std::move(packet));
   }
 
-  // VERDICT
+  // VERDICT AND SCENE CUT
+  // Only a valid field matched with a reference gives a figure, and such a
+  // field has every row matched
   const bool violation = has_violation(field);
+  const bool valid = !violation && field.committed;
+  const bool gives_figure = valid && reference1_valid;
+  result.cut_word = decide_cut(config.cut, carried, gives_figure, gives_figure ? figure : 0, columns * rows);
   Packet verdict;
-  verdict.words.push_back(pack_header(seq, field.parity, kVerdictRow, field.generation,
-                                      !violation && field.committed, false, violation, !reference1_valid, 0));
+  verdict.words.push_back(pack_header(seq, field.parity, kVerdictRow, field.generation, valid, false, violation,
+                                      !reference1_valid, 0));
+  verdict.words.push_back(result.cut_word);
+  verdict.words.push_back(pack_previous_word(carried));
+  verdict.words.push_back(cut_ctrl_word(config.cut));
   packets.push_back(std::move(verdict));
   return result;
 }
@@ -310,8 +390,8 @@ VectorBank bank_from_packets(const std::vector<Packet>& packets) {
     if (words.empty()) throw std::invalid_argument("packet " + std::to_string(index) + " is empty");
     const int row = (words[0] >> 16) & 0x7F;
     if (row == kVerdictRow) {
-      if (index + 1 != packets.size() || words.size() != 1)
-        throw std::invalid_argument("verdict packet must be the last packet and hold its header only");
+      if (index + 1 != packets.size() || words.size() != static_cast<size_t>(kVerdictWords))
+        throw std::invalid_argument("verdict packet must be the last packet and hold its header and three cut words");
       break;
     }
     if (row != static_cast<int>(index))
@@ -333,8 +413,11 @@ std::vector<Packet> estimate_field(const Config& config, const Field& field, con
   if (state.reference1_valid) check_field(reference1);
   if (state.reference2_valid) check_field(reference2);
   check_bank(state.previous);
+  check_settings(config.cut);
+  if (state.cut.value > kFigureMax || (!state.cut.figure && (state.cut.cut || state.cut.value != 0)))
+    throw std::invalid_argument("carried cut state must be a figure of 28 bits, or no figure and no cut");
   return run_field(config, field, reference1, reference2, state.reference1_valid, state.reference2_valid,
-                   state.previous, state.sequence).packets;
+                   state.previous, state.sequence, state.cut).packets;
 }
 
 // ESTIMATOR
@@ -353,10 +436,12 @@ void Estimator::core_reset() {
   trace_.clear();
   reference1_valid_ = false;
   reference2_valid_ = false;
+  cut_state_ = CutState{};
 }
 
 std::vector<Packet> Estimator::push_field(const Field& field) {
   check_field(field);
+  check_settings(config_.cut);
 
   // REFERENCE STATUS AT THE FIELD CHANGE
   if (field.clears_before || field.after_video_reset)
@@ -367,10 +452,11 @@ std::vector<Packet> Estimator::push_field(const Field& field) {
   const Field* ref2 = stored >= 2 ? &history_[stored - 2] : nullptr;
   reference1_valid_ = ref1 && history_ok_[stored - 1] && ref1->generation == field.generation;
   reference2_valid_ = ref2 && history_ok_[stored - 2] && ref2->generation == field.generation;
+  reference2_valid_ = reference2_valid_ && !cut_state_.cut;
 
   const Field empty;
   FieldResult result = run_field(config_, field, ref1 ? *ref1 : empty, ref2 ? *ref2 : empty, reference1_valid_,
-                                 reference2_valid_, previous_, sequence_);
+                                 reference2_valid_, previous_, sequence_, cut_state_);
   winners_ = std::move(result.winners);
   winner_valid_ = std::move(result.winner_valid);
   winner_cost_ = std::move(result.winner_cost);
@@ -392,6 +478,10 @@ std::vector<Packet> Estimator::push_field(const Field& field) {
     history_.erase(history_.begin());
     history_ok_.erase(history_ok_.begin());
   }
+
+  // Per-slot mark of a cut: every field captured before field n loses its status
+  cut_state_ = cut_state_from_word(result.cut_word);
+  if (cut_state_.cut) std::fill(history_ok_.begin(), history_ok_.end() - 1, false);
 
   last_parity_ = field.parity;
   ++sequence_;

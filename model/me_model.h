@@ -16,6 +16,8 @@ constexpr int kPhases = 8;
 constexpr int kTaps = 6;
 constexpr int kVerdictRow = 127;
 constexpr int kCostMax = 16383;
+constexpr int kVerdictWords = 4;    // header, cut word, previous word, settings word
+constexpr uint32_t kFigureMax = 0x0FFFFFFF;
 
 // COEFFICIENT TABLE
 // coef[bank][phase][tap], taps 0..2 on field n-1, 3..5 on field n-2
@@ -27,11 +29,30 @@ struct Vector {
   bool operator==(const Vector& other) const { return vx == other.vx && vy == other.vy; }
 };
 
+// CUT_CTRL fields, RATIO and FALLBACK in sixteenths, FLOOR per block
+struct CutSettings {
+  bool enable = true;
+  int ratio = 48;
+  int fallback = 8;
+  int floor = 4;
+};
+
 struct Config {
   int search_lines = 8;                                   // V
   std::array<int, kSlots> penalty = {0, 8, 8, 4, 4, 24, 0, 24};
   bool force_single = false;                              // CORE_CTRL bit 1
   CoefTable coef{};                                       // all zero until loaded
+  CutSettings cut;                                        // CUT_CTRL
+};
+
+// Cut state carried into a field, as its previous word shows it
+struct CutState {
+  bool figure = false;            // field n-1 gave a figure
+  bool cut = false;               // field n-1 was flagged
+  uint32_t value = 0;             // figure of field n-1, 28 bits
+  bool operator==(const CutState& other) const {
+    return figure == other.figure && cut == other.cut && value == other.value;
+  }
 };
 
 // One captured field as the estimator sees it
@@ -62,12 +83,20 @@ struct BlockTrace {
   int counter = 0;                // update counter value of the block
   std::array<Vector, kSlots> candidate{};
   std::array<int, kSlots> cost{};
+  std::array<int, kSlots> sum{};  // signed sum D of cur - pred
+  int compensated = 0;            // winner's cost less its |D|, zero when not matched
 };
 
 // WORD PACKING
 uint32_t pack_vector_word(bool valid, bool single, const Vector& v, int cost);
 uint32_t pack_header(int seq, int parity, int row, int generation, bool valid, bool single,
                      bool broken, bool noref, int lost);
+uint32_t pack_cut_word(bool decided, bool cut, bool figure, uint32_t value);
+uint32_t pack_previous_word(const CutState& state);
+// Either verdict word: bit 30 CUT, bit 29 FIGURE, bits 27:0 the figure
+CutState cut_state_from_word(uint32_t word);
+uint32_t cut_ctrl_word(const CutSettings& settings);
+CutSettings cut_settings_from_word(uint32_t word);
 
 // ALGORITHM PIECES
 // Predicted block and cost of one candidate; cur, ref1, ref2 are whole fields
@@ -77,11 +106,23 @@ struct Candidate {
 };
 int prediction_cost(const Config& config, int bank, const Field& cur, const Field& ref1,
                     const Field& ref2, int bx, int by, const Vector& v, int penalty);
+// Cost and signed sum D of one candidate
+struct CandidateMatch {
+  int cost = 0;                   // SAD plus penalty, saturated at kCostMax
+  int sum = 0;                    // D, -16,320 to +16,320
+};
+CandidateMatch match_candidate(const Config& config, int bank, const Field& cur, const Field& ref1,
+                               const Field& ref2, int bx, int by, const Vector& v, int penalty);
 Vector clamp_vector(int vx, int vy, int bx, int blocks_per_row, int search_lines);
 Vector update_vector(int index);  // entry of the update table
 
 // Coefficient generator, the same table the host loads
 CoefTable generate_coefficients();
+
+// Cut word of a field from its figure S, the carried state and the settings taken
+// at the change into it; blocks is the B of the floor test
+uint32_t decide_cut(const CutSettings& settings, const CutState& carried, bool figure, uint32_t value,
+                    int blocks);
 
 // STATE CARRIED INTO ONE FIELD
 // Vector bank of the estimator field before, as the temporal slots read it
@@ -97,6 +138,7 @@ struct FieldState {
   bool reference2_valid = false;  // status of field n-2
   VectorBank previous;            // winners of field n-1 with their valid bits
   int sequence = 0;               // SEQ of field n, sent modulo 256
+  CutState cut;                   // carried into field n, the previous word of its verdict
 };
 
 // Vector bank from the vector words of a field as sent, one word per block in row order
@@ -106,6 +148,8 @@ VectorBank bank_from_packets(const std::vector<Packet>& packets);
 
 // Field n's packets from a given state, the same as push_field gives in the full run.
 // A reference is read only while its status is valid, so an empty Field may stand for it.
+// A carried cut clears the status of field n-2 and zeroes the temporal candidates here,
+// so the reference status may be given before or after the scene-cut mask.
 std::vector<Packet> estimate_field(const Config& config, const Field& field, const Field& reference1,
                                    const Field& reference2, const FieldState& state);
 
@@ -135,8 +179,11 @@ class Estimator {
 
   int sequence() const { return sequence_; }
 
-  // Bank that the temporal slots of the next field read
+  // Bank that the temporal slots of the next field read, unless a cut zeroes them
   const VectorBank& vector_bank() const { return previous_; }
+
+  // Cut state carried into the next field
+  const CutState& cut_state() const { return cut_state_; }
 
  private:
   Config config_;
@@ -151,6 +198,7 @@ class Estimator {
   std::vector<BlockTrace> trace_;
   bool reference1_valid_ = false;
   bool reference2_valid_ = false;
+  CutState cut_state_;
 };
 
 // TEXT FORMATS

@@ -15,7 +15,7 @@ namespace {
 struct Event {
   int field;
   std::string key;
-  int value;
+  long long value;
 };
 
 std::vector<Event> read_events(const std::string& path) {
@@ -35,25 +35,41 @@ std::vector<Event> read_events(const std::string& path) {
       if (text.find_first_not_of(" \t\r") == std::string::npos) continue;
       throw std::runtime_error(path + ":" + std::to_string(number) + ": expected '<field> <key> <value>'");
     }
-    if (!(fields >> event.key >> event.value) || (fields >> rest))
+    std::string value;
+    if (!(fields >> event.key >> value) || (fields >> rest))
       throw std::runtime_error(path + ":" + std::to_string(number) + ": expected '<field> <key> <value>'");
+    // Decimal or 0x hex, so that a register word can be given as written
+    size_t used = 0;
+    try {
+      event.value = std::stoll(value, &used, 0);
+    } catch (const std::exception&) {
+      used = 0;
+    }
+    if (used != value.size())
+      throw std::runtime_error(path + ":" + std::to_string(number) + ": not a number: " + value);
     events.push_back(event);
   }
   return events;
 }
 
 void apply_event(const Event& event, me::Field& field, me::Estimator& estimator) {
-  if (event.key == "parity") field.parity = event.value;
-  else if (event.key == "generation") field.generation = event.value;
-  else if (event.key == "first_bad_line") field.first_bad_line = event.value;
+  const int value = static_cast<int>(event.value);
+  if (event.key == "parity") field.parity = value;
+  else if (event.key == "generation") field.generation = value;
+  else if (event.key == "first_bad_line") field.first_bad_line = value;
   else if (event.key == "raster_valid") field.raster_valid = event.value != 0;
-  else if (event.key == "abandoned_row") field.abandoned_row = event.value;
+  else if (event.key == "abandoned_row") field.abandoned_row = value;
   else if (event.key == "committed") field.committed = event.value != 0;
   else if (event.key == "after_video_reset") field.after_video_reset = event.value != 0;
   else if (event.key == "clears_before") field.clears_before = event.value != 0;
   else if (event.key == "force_single") {
     me::Config config = estimator.config();
     config.force_single = event.value != 0;
+    estimator.set_config(config);
+  } else if (event.key == "cut_ctrl") {
+    if (event.value < 0 || event.value > 0xFFFFFFFFll) throw std::runtime_error("cut_ctrl must be a 32-bit word");
+    me::Config config = estimator.config();
+    config.cut = me::cut_settings_from_word(static_cast<uint32_t>(event.value));
     estimator.set_config(config);
   } else if (event.key == "core_reset") {
     if (event.value) estimator.core_reset();

@@ -56,8 +56,15 @@ void check_pan(const me::Sequence& sequence, const std::vector<me::Packet>& from
       const Header header = unpack(packet.words[0]);
       expect(header.seq == n && header.parity == field.parity, at + ": sequence number or parity");
       if (row == rows) {
-        expect(packet.words.size() == 1 && header.row == me::kVerdictRow, at + ": verdict packet");
+        expect(packet.words.size() == me::kVerdictWords && header.row == me::kVerdictRow, at + ": verdict packet");
         expect(header.valid && !header.broken && !header.single, at + ": verdict flags");
+        if (packet.words.size() == me::kVerdictWords) {
+          // Field 0 gives no figure, field 1 only seeds it, and the pan is never a cut
+          const uint32_t cut_word = packet.words[1];
+          expect((cut_word >> 29 & 1) == (n > 0) && (cut_word >> 31) == (n > 1) && !(cut_word >> 30 & 1),
+                 at + ": cut word " + std::to_string(cut_word));
+          expect(packet.words[3] == 0x04083001u, at + ": settings word is not the CUT_CTRL reset value");
+        }
         continue;
       }
       expect(header.row == row && packet.words.size() == static_cast<size_t>(columns) + 1, at + ": row packet");
@@ -170,6 +177,82 @@ void check_abandoned(const me::Sequence& sequence) {
   expect(unpack(packets[0].words[0]).valid && !unpack(packets[0].words[0]).single, "after the watchdog: two references");
 }
 
+// SCENE CUT
+// Fields from 4 on are inverted, which no DC offset can explain, so field 4 is a cut
+me::Field inverted_field(const me::Sequence& sequence, int index) {
+  me::Field field = me::sequence_field(sequence, index);
+  if (index >= 4)
+    for (uint8_t& value : field.luma) value = static_cast<uint8_t>(255 - value);
+  return field;
+}
+
+void check_cut(const me::Sequence& sequence) {
+  // The smoke texture aliases so much that its pan costs a third of the cut,
+  // so the ratio is lowered here and the defaults are left to the accuracy runs
+  me::Config config;
+  config.coef = me::generate_coefficients();
+  config.cut.ratio = 32;
+  me::Estimator estimator(config);
+  const int rows = (sequence.height + 7) / 8;
+  std::vector<std::vector<me::Packet>> fields;
+  for (int n = 0; n < 8; ++n) fields.push_back(estimator.push_field(inverted_field(sequence, n)));
+  auto verdict = [&](int n) { return fields[n].back().words; };
+  auto cut_of = [&](int n) { return me::cut_state_from_word(verdict(n)[1]); };
+
+  for (int n = 0; n < 8; ++n) {
+    const std::string at = "cut sequence field " + std::to_string(n);
+    expect(verdict(n).size() == me::kVerdictWords, at + ": verdict words");
+    if (verdict(n).size() != me::kVerdictWords) return;
+    expect(cut_of(n).cut == (n == 4), at + ": CUT only on field 4");
+    expect((verdict(n)[1] >> 31) == (n >= 2), at + ": DECIDED from field 2 on");
+    expect(verdict(n)[2] == (n == 0 ? 0u : verdict(n - 1)[1] & 0x7FFFFFFFu), at + ": previous word");
+    std::printf("smoke_test: cut sequence field %d, figure %u per block\n", n,
+                cut_of(n).value / (static_cast<unsigned>(sequence.width / 8) * rows));
+  }
+
+  // Field 5 against field 4 alone with zero temporal candidates, field 6 with both references
+  expect(unpack(fields[5][0].words[0]).single && unpack(fields[5][rows - 1].words[0]).single,
+         "field after the cut: SINGLE");
+  expect(!unpack(fields[6][0].words[0]).single, "second field after the cut: two references");
+
+  // The one-field entry point applies the carried cut to the raw status itself
+  me::FieldState state;
+  state.reference1_valid = true;
+  state.reference2_valid = true;
+  state.previous = me::bank_from_packets(fields[4]);
+  state.sequence = 5;
+  state.cut = me::cut_state_from_word(verdict(4)[1]);
+  std::vector<me::Packet> again = me::estimate_field(config, inverted_field(sequence, 5), inverted_field(sequence, 4),
+                                                     inverted_field(sequence, 3), state);
+  bool same = again.size() == fields[5].size();
+  for (size_t k = 0; same && k < again.size(); ++k) same = again[k].words == fields[5][k].words;
+  expect(same, "estimate_field after a cut differs from push_field");
+
+  me::Estimator trace_run(config);
+  for (int n = 0; n < 6; ++n) trace_run.push_field(inverted_field(sequence, n));
+  bool zero = true;
+  for (const me::BlockTrace& record : trace_run.trace())
+    zero = zero && record.candidate[1] == me::Vector{} && record.candidate[2] == me::Vector{};
+  expect(zero, "temporal candidates after the cut are not zero");
+
+  // With the enable clear nothing is decided and field 5 keeps both references
+  me::Config off = config;
+  off.cut.enable = false;
+  me::Estimator disabled(off);
+  std::vector<me::Packet> packets;
+  for (int n = 0; n < 6; ++n) {
+    packets = disabled.push_field(inverted_field(sequence, n));
+    expect((packets.back().words[1] >> 30) == 0, "enable clear: field decided or flagged");
+  }
+  expect(!unpack(packets[0].words[0]).single, "enable clear: field 5 single");
+  expect(packets.back().words[3] == 0x04082000u, "enable clear: settings word");
+
+  // A core reset empties the cut state
+  estimator.core_reset();
+  packets = estimator.push_field(inverted_field(sequence, 0));
+  expect(packets.back().words[2] == 0 && estimator.cut_state() == me::CutState{}, "cut state after a core reset");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -184,6 +267,7 @@ int main(int argc, char** argv) {
     check_pan(sequence, me::read_packets(argv[2]), std::atoi(argv[3]), std::atoi(argv[4]));
     check_recovery(sequence);
     check_abandoned(sequence);
+    check_cut(sequence);
   } catch (const std::exception& error) {
     std::fprintf(stderr, "smoke_test: %s\n", error.what());
     return 1;
