@@ -97,9 +97,42 @@ horizontally and frame lines vertically, and velocities are per field.
    * - cut
      - n
      -
-     - every texture changes from field n on
+     - every texture changes from field n on, the other settings stay
+   * - scene
+     - n
+     -
+     - a new scene starts at field n, set by the lines that follow
+   * - flash
+     - n d
+     -
+     - field n alone is d codes brighter
+   * - fade
+     - first last d
+     -
+     - every field from first to last is d codes brighter than the one before, and later fields stay at the last level
+   * - fade_black
+     - first last d
+     -
+     - the picture is scaled towards black so that its mean falls by d codes in every field from first to last
 
-Objects are drawn over strips and strips over the background. The
+Objects are drawn over strips and strips over the background.
+
+A ``scene`` line starts a new scene with new textures. The settings that
+follow it, up to the next ``scene`` line, apply to that scene, and every
+setting that it does not give is kept from the scene before. Its first
+strip, object or flat line replaces the list of that kind that it would
+otherwise keep. Positions and motion stay on the time of the whole
+sequence, so an object of a new scene is placed where it would have been
+had it moved from field 0. The size, field count and first parity are
+given before the first ``scene`` line. A ``cut`` is a scene that changes
+nothing but the textures, and it may stand anywhere in the file.
+
+Flashes and fades change the rendered luma before the noise is added and
+before rounding. With gain g and offset o of field n, a sample is
+g (M + texture) + o, clipped to 0 to 255. The truth is the same as
+without them.
+
+The
 option ``--size W H`` renders a case at a reduced size, scaling the
 positions but not the velocities, ``--fields N`` changes the field
 count, and ``--search-lines V`` sets the clamp behind truth class 3
@@ -142,7 +175,7 @@ row is centred on its real lines only.
    * - Class
      - Meaning
    * - 0
-     - no true motion: field 0, the first field after a cut, or a block whose pixels do not all come from one layer inside the picture of field n-1
+     - no true motion: field 0, the first field of a scene after a cut, or a block whose pixels do not all come from one layer inside the picture of field n-1
    * - 1
      - textured
    * - 2
@@ -180,6 +213,30 @@ Cases
    * - seq_vertical_fast_noise.txt
      - 1920 x 540, 10 fields
      - the same velocities plus 1.5 pixels horizontally, half the contrast, an upper frequency limit of 0.2 and noise of 3 codes
+   * - seq_zoom.txt
+     - 1920 x 540, 10 fields
+     - the zoom of seq_zoom_cut.txt without its cut
+   * - seq_cut_parity.txt
+     - 1920 x 540, 12 fields
+     - three scenes with their own pans, objects and contrast, cut into field 4 (F = 0) and field 9 (F = 1)
+   * - seq_cut_double.txt
+     - 1920 x 540, 10 fields
+     - cuts into the consecutive fields 5 and 6
+   * - seq_cut_calm_busy.txt
+     - 1920 x 540, 15 fields
+     - a calm scene (contrast 8, texture below 0.05 cycles), a busier one from field 5 (contrast 40, texture to 0.2 cycles, a fast pan and two objects) and a calm one again from field 10
+   * - seq_cut_noise.txt
+     - 1920 x 540, 10 fields
+     - a pan with an object and noise of 3 codes, cut at field 5
+   * - seq_flash.txt
+     - 1920 x 540, 10 fields
+     - the pan and object of seq_pan.txt with field 5 40 codes brighter
+   * - seq_fade_up.txt
+     - 1920 x 540, 12 fields
+     - an additive fade of 4 codes per field from field 2 on, from a mean of 96
+   * - seq_fade_black.txt
+     - 1920 x 540, 12 fields
+     - a fade to black whose mean falls by 4 codes per field from field 2 on
    * - seq_edge.txt
      - 1920 x 540, 8 fields
      - the left half moving down and the right half moving up by 8 frame lines per field (vy = +32 and -32), for the edge check and the full 1080i testbench run

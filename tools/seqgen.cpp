@@ -77,19 +77,48 @@ struct Scene {
   double max_frequency = 0.3;
   std::vector<Layer> layers;  // background first, then strips, then objects
   std::vector<Rectangle> flat;
-  std::vector<int> cuts;
   double centre_x = 960, centre_y = 540;
+  int first_field = 0;        // field where the scene starts
+  int epoch = 0;              // scenes before it, which selects its textures
 };
 
-// PARAMETER FILE
+// Scenes in field order, and the luma changes of flashes and fades per field
+struct Script {
+  std::vector<Scene> scenes;
+  std::vector<double> offset;
+  std::vector<double> gain;
+};
 
-Scene read_parameters(const std::string& path, int override_width, int override_height, int override_fields) {
+const Scene& scene_of(const Script& script, int field) {
+  size_t index = 0;
+  while (index + 1 < script.scenes.size() && script.scenes[index + 1].first_field <= field) ++index;
+  return script.scenes[index];
+}
+
+// PARAMETER FILE
+// A scene inherits every setting of the scene before it. Its first strip,
+// object or flat line replaces the inherited list of that kind.
+
+struct Draft {
+  Scene scene;
+  std::vector<Layer> strips, objects;
+  bool strips_given = false, objects_given = false, flat_given = false;
+};
+
+struct Change {
+  std::string kind;
+  int first = 0, last = 0;
+  double step = 0;
+};
+
+Script read_parameters(const std::string& path, int override_width, int override_height, int override_fields) {
   std::ifstream input(path);
   if (!input) throw std::runtime_error(path + ": cannot open");
 
-  Scene scene;
-  scene.layers.push_back(Layer{});
-  std::vector<Layer> strips, objects;
+  std::vector<Draft> drafts(1);
+  drafts[0].scene.layers.push_back(Layer{});
+  std::vector<int> cuts;
+  std::vector<Change> changes;
   std::string text;
   int number = 0;
   while (std::getline(input, text)) {
@@ -107,16 +136,24 @@ Scene read_parameters(const std::string& path, int override_width, int override_
       std::string rest;
       if (fields >> rest) throw std::runtime_error(where() + "unexpected '" + rest + "'");
     };
+    auto global = [&]() {
+      if (drafts.size() > 1) throw std::runtime_error(where() + "'" + key + "' must come before the first scene");
+    };
 
+    Draft& draft = drafts.back();
+    Scene& scene = draft.scene;
     double a = 0, b = 0, c = 0, d = 0, e = 0, f = 0;
     if (key == "size") {
+      global();
       need({&a, &b});
       scene.width = static_cast<int>(a);
       scene.height = static_cast<int>(b);
     } else if (key == "fields") {
+      global();
       need({&a});
       scene.fields = static_cast<int>(a);
     } else if (key == "first_parity") {
+      global();
       need({&a});
       scene.first_parity = static_cast<int>(a);
     } else if (key == "seed") {
@@ -139,65 +176,126 @@ Scene read_parameters(const std::string& path, int override_width, int override_
       need({&scene.layers[0].zoom});
     } else if (key == "strip") {
       need({&a, &b, &c, &d});
+      if (!draft.strips_given) draft.strips.clear();
+      draft.strips_given = true;
       Layer layer;
       layer.kind = LayerKind::Strip;
       layer.strip_begin = a;
       layer.strip_end = b;
       layer.velocity_x = c;
       layer.velocity_y = d;
-      strips.push_back(layer);
+      draft.strips.push_back(layer);
     } else if (key == "object") {
       need({&a, &b, &c, &d, &e, &f});
+      if (!draft.objects_given) draft.objects.clear();
+      draft.objects_given = true;
       Layer layer;
       layer.kind = LayerKind::Object;
       layer.object = {a, b, c, d};
       layer.velocity_x = e;
       layer.velocity_y = f;
-      objects.push_back(layer);
+      draft.objects.push_back(layer);
     } else if (key == "flat") {
       need({&a, &b, &c, &d});
+      if (!draft.flat_given) scene.flat.clear();
+      draft.flat_given = true;
       scene.flat.push_back({a, b, c, d});
     } else if (key == "cut") {
       need({&a});
-      scene.cuts.push_back(static_cast<int>(a));
+      cuts.push_back(static_cast<int>(a));
+    } else if (key == "scene") {
+      need({&a});
+      if (static_cast<int>(a) <= scene.first_field)
+        throw std::runtime_error(where() + "a scene must start after the scene before it");
+      Draft next = draft;
+      next.scene.first_field = static_cast<int>(a);
+      next.strips_given = next.objects_given = next.flat_given = false;
+      drafts.push_back(next);
+    } else if (key == "flash") {
+      need({&a, &b});
+      changes.push_back({key, static_cast<int>(a), static_cast<int>(a), b});
+    } else if (key == "fade" || key == "fade_black") {
+      need({&a, &b, &c});
+      if (b < a) throw std::runtime_error(where() + "a fade must end at or after its first field");
+      changes.push_back({key, static_cast<int>(a), static_cast<int>(b), c});
     } else {
       throw std::runtime_error(where() + "unknown key '" + key + "'");
     }
   }
 
+  // A cut starts a scene with the settings in force
+  for (int cut : cuts) {
+    size_t index = 0;
+    while (index + 1 < drafts.size() && drafts[index + 1].scene.first_field <= cut) ++index;
+    if (drafts[index].scene.first_field == cut)
+      throw std::runtime_error(path + ": cut " + std::to_string(cut) + " falls on the start of a scene");
+    Draft copy = drafts[index];
+    copy.scene.first_field = cut;
+    drafts.insert(drafts.begin() + static_cast<long>(index) + 1, copy);
+  }
+
+  Script script;
+  const Scene& first = drafts[0].scene;
+  const int width = override_width > 0 ? override_width : first.width;
+  const int height = override_height > 0 ? override_height : first.height;
+  const int field_count = override_fields > 0 ? override_fields : first.fields;
+
   // Reduced sizes keep the layout in proportion, velocities stay as given
-  const double scale_x = override_width > 0 ? static_cast<double>(override_width) / scene.width : 1.0;
-  const double scale_y = override_height > 0 ? static_cast<double>(override_height) / scene.height : 1.0;
-  if (override_width > 0) scene.width = override_width;
-  if (override_height > 0) scene.height = override_height;
-  if (override_fields > 0) scene.fields = override_fields;
+  const double scale_x = static_cast<double>(width) / first.width;
+  const double scale_y = static_cast<double>(height) / first.height;
   auto scale_rectangle = [&](Rectangle& r) {
     r.x *= scale_x;
     r.width *= scale_x;
     r.y *= scale_y;
     r.height *= scale_y;
   };
-  for (Layer& layer : strips) {
-    layer.strip_begin = 8 * std::round(layer.strip_begin * scale_x / 8);
-    layer.strip_end = 8 * std::round(layer.strip_end * scale_x / 8);
+
+  for (size_t index = 0; index < drafts.size(); ++index) {
+    Draft& draft = drafts[index];
+    Scene scene = draft.scene;
+    scene.width = width;
+    scene.height = height;
+    scene.fields = field_count;
+    scene.first_parity = first.first_parity;
+    scene.epoch = static_cast<int>(index);
+    for (Layer& layer : draft.strips) {
+      layer.strip_begin = 8 * std::round(layer.strip_begin * scale_x / 8);
+      layer.strip_end = 8 * std::round(layer.strip_end * scale_x / 8);
+    }
+    for (Layer& layer : draft.objects) scale_rectangle(layer.object);
+    for (Rectangle& r : scene.flat) scale_rectangle(r);
+
+    if (scene.width < 8 || scene.width > me::kMaxWidth || scene.width % 8 != 0 || scene.height < 1 ||
+        scene.height > me::kMaxHeight)
+      throw std::runtime_error(path + ": size must be a multiple of 8 up to 1920 by up to 540 field lines");
+    if (scene.fields < 1 || (scene.first_parity != 0 && scene.first_parity != 1) || scene.terms < 1)
+      throw std::runtime_error(path + ": fields, first_parity or terms out of range");
+    if (scene.layers[0].zoom <= 0) throw std::runtime_error(path + ": zoom must be positive");
+
+    scene.layers.resize(1);
+    for (const Layer& layer : draft.strips) scene.layers.push_back(layer);
+    for (const Layer& layer : draft.objects) scene.layers.push_back(layer);
+    for (size_t i = 0; i < scene.layers.size(); ++i) scene.layers[i].texture_index = static_cast<int>(i);
+    scene.centre_x = scene.width / 2.0;
+    scene.centre_y = scene.height;  // frame lines
+    script.scenes.push_back(scene);
   }
-  for (Layer& layer : objects) scale_rectangle(layer.object);
-  for (Rectangle& r : scene.flat) scale_rectangle(r);
 
-  if (scene.width < 8 || scene.width > me::kMaxWidth || scene.width % 8 != 0 || scene.height < 1 ||
-      scene.height > me::kMaxHeight)
-    throw std::runtime_error(path + ": size must be a multiple of 8 up to 1920 by up to 540 field lines");
-  if (scene.fields < 1 || (scene.first_parity != 0 && scene.first_parity != 1) || scene.terms < 1)
-    throw std::runtime_error(path + ": fields, first_parity or terms out of range");
-  if (scene.layers[0].zoom <= 0) throw std::runtime_error(path + ": zoom must be positive");
-
-  for (const Layer& layer : strips) scene.layers.push_back(layer);
-  for (const Layer& layer : objects) scene.layers.push_back(layer);
-  for (size_t i = 0; i < scene.layers.size(); ++i) scene.layers[i].texture_index = static_cast<int>(i);
-  scene.centre_x = scene.width / 2.0;
-  scene.centre_y = scene.height;  // frame lines
-  std::sort(scene.cuts.begin(), scene.cuts.end());
-  return scene;
+  // FLASHES AND FADES
+  // A fade holds its last level after its last field. A fade to black scales
+  // the picture so that its mean falls by the step in every field.
+  script.offset.assign(field_count, 0.0);
+  script.gain.assign(field_count, 1.0);
+  for (const Change& change : changes)
+    for (int n = change.first; n < field_count; ++n) {
+      if (change.kind == "flash" && n > change.last) break;
+      const double steps = std::min(n, change.last) - change.first + 1;
+      if (change.kind == "fade_black")
+        script.gain[n] *= std::max(0.0, 1.0 - steps * change.step / scene_of(script, n).mean);
+      else
+        script.offset[n] += change.kind == "flash" ? change.step : steps * change.step;
+    }
+  return script;
 }
 
 // TEXTURES
@@ -215,10 +313,6 @@ Texture make_texture(const Scene& scene, uint64_t seed) {
   }
   texture.amplitude = 2.0 * scene.contrast / std::sqrt(static_cast<double>(scene.terms));
   return texture;
-}
-
-int cuts_before(const Scene& scene, int field) {
-  return static_cast<int>(std::upper_bound(scene.cuts.begin(), scene.cuts.end(), field) - scene.cuts.begin());
 }
 
 // MOTION
@@ -269,13 +363,14 @@ double texture_weight(const Scene& scene, double u, double w) {
 
 // RENDERING
 
-void render_field(const Scene& scene, int n, std::vector<uint8_t>& out) {
+void render_field(const Script& script, int n, std::vector<uint8_t>& out) {
+  const Scene& scene = scene_of(script, n);
   const int width = scene.width;
   const int height = scene.height;
   const int parity = (scene.first_parity + n) & 1;
   const int terms = scene.terms;
   const double time = n;
-  const uint64_t epoch = static_cast<uint64_t>(cuts_before(scene, n));
+  const uint64_t epoch = static_cast<uint64_t>(scene.epoch);
 
   std::vector<double> value(static_cast<size_t>(width) * height, 0.0);
   std::vector<int> owner(value.size());
@@ -326,7 +421,7 @@ void render_field(const Scene& scene, int n, std::vector<uint8_t>& out) {
   Random random(scene.seed * 31ull + static_cast<uint64_t>(n) + 17ull);
   out.resize(value.size());
   for (size_t pixel = 0; pixel < value.size(); ++pixel) {
-    double level = scene.mean + value[pixel];
+    double level = script.gain[n] * (scene.mean + value[pixel]) + script.offset[n];
     if (scene.noise > 0) level += scene.noise * random.gaussian();
     out[pixel] = static_cast<uint8_t>(std::clamp(std::lround(level), 0L, 255L));
   }
@@ -340,9 +435,10 @@ struct Truth {
   int kind = kClassUndefined;
 };
 
-Truth block_truth(const Scene& scene, int n, int bx, int by, int search_lines) {
+Truth block_truth(const Script& script, int n, int bx, int by, int search_lines) {
   Truth truth;
   if (n == 0) return truth;
+  const Scene& scene = scene_of(script, n);
 
   const int parity = (scene.first_parity + n) & 1;
   const int last_line = std::min(8 * by + 7, scene.height - 1);
@@ -363,7 +459,7 @@ Truth block_truth(const Scene& scene, int n, int bx, int by, int search_lines) {
       if (layer_at(scene, x1, y1, time - 1) != layer_index) return truth;
     }
   }
-  if (cuts_before(scene, n) != cuts_before(scene, n - 1)) return truth;
+  if (scene_of(script, n - 1).epoch != scene.epoch) return truth;
 
   // Motion of the block centre from field n-1 to field n
   const double centre_x = 8 * bx + 3.5;
@@ -418,7 +514,8 @@ int main(int argc, char** argv) {
   if (positional.size() != 3 || search_lines < 1 || search_lines > 31) return usage();
 
   try {
-    const Scene scene = read_parameters(positional[0], override_width, override_height, override_fields);
+    const Script script = read_parameters(positional[0], override_width, override_height, override_fields);
+    const Scene& scene = script.scenes.front();
 
     me::Sequence sequence;
     sequence.width = scene.width;
@@ -439,11 +536,11 @@ int main(int argc, char** argv) {
     const int rows = (scene.height + 7) / 8;
     char line[96];
     for (int n = 0; n < scene.fields; ++n) {
-      render_field(scene, n, field);
+      render_field(script, n, field);
       sequence.luma.insert(sequence.luma.end(), field.begin(), field.end());
       for (int by = 0; by < rows; ++by)
         for (int bx = 0; bx < columns; ++bx) {
-          const Truth truth = block_truth(scene, n, bx, by, search_lines);
+          const Truth truth = block_truth(script, n, bx, by, search_lines);
           std::snprintf(line, sizeof line, "%d %d %d %.4f %.4f %d\n", n, bx, by, truth.vx, truth.vy, truth.kind);
           truth_file << line;
         }
