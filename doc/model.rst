@@ -123,7 +123,7 @@ Scene cut
 ---------
 
 ``Config::cut`` holds the CUT_CTRL fields (enable, RATIO, FALLBACK and
-FLOOR, reset value 0x04083001), and ``cut_ctrl_word`` and
+FLOOR, reset value 0x040A3001), and ``cut_ctrl_word`` and
 ``cut_settings_from_word`` convert them to and from the register word.
 ``push_field`` takes them with the rest of the ``Config`` at the field
 change, and the settings word of the verdict shows them. A value outside
@@ -431,15 +431,15 @@ Checks
    * - Command
      - What it checks
    * - ``make -C model check``
-     - coef_table.txt equals the Python generator's output (``coefgen.py --check``), the C++ generator equals coef_table.txt, the smoke test passes, and the edge check passes
+     - coef_table.txt equals the Python generator's output (``coefgen.py --check``), the C++ generator equals coef_table.txt, the smoke test passes, and the edge check passes with no field flagged as a cut
    * - ``make -C model check-fail``
-     - each of those checks fails on a broken input: a changed coefficient, a table cut short, a wrong expected pan, a packet file with one extra word, a truncated sequence file, a truth file with one block missing, and the edge sequence at V = 7 and over two fields only
+     - each of those checks fails on a broken input: a changed coefficient, a table cut short, a wrong expected pan, a smoke cut at RATIO = 64, a packet file with one extra word, a truncated sequence file, a truth file with one block missing, the edge sequence at V = 7 and over two fields only, and the edge sequence at RATIO = 16, where fields are flagged
    * - ``make -C model edge``
      - renders the edge sequence and runs the edge check
    * - ``make -C model table``
      - regenerates coef_table.txt
    * - ``make -C model accuracy``
-     - the edge check, then the full-size accuracy runs at V = 8 and V = 7, outside CI (about 25 s)
+     - the edge check, then the full-size accuracy runs and the scene-cut bars, outside CI (about 65 s)
 
 The smoke test renders ``tests/cases/seq_smoke.txt``, checks that
 ``me_run`` writes the same packets as the library, checks the packet
@@ -461,7 +461,8 @@ Accuracy tool
 .. code-block:: text
 
    build/model/accuracy [--coef TABLE] [--force-single] [--search-lines V] [--reach VY FIELDS]
-                        [--by-vy] [--dump FILE] SEQUENCE TRUTH
+                        [--by-vy] [--dump FILE] [--cut-ctrl WORD] [--cuts none|N,N,...]
+                        [--recovery N] SEQUENCE TRUTH
 
 The tool runs the model over the sequence with the generated table (or
 the given one) at V = 8 (or the given V) and prints a Markdown table
@@ -481,6 +482,33 @@ The truth class 3 (outside the clamp) is fixed when the truth file is
 written, at V = 8 unless ``seqgen --search-lines`` says otherwise. The
 accuracy target judges both depths against the same V = 8 truth, so
 motion that V = 7 cannot reach counts as error at V = 7.
+
+Scene-cut bars
+--------------
+
+The tool runs the model twice over the sequence, with CUT_CTRL at its
+reset value (or ``--cut-ctrl``) and with the enable clear, and prints a
+second table with one row per field: whether the field was decided and
+flagged, its figure per block, its figure over the carried one, the
+share of used blocks within 0.5 pixel and 0.5 frame line in both runs,
+and whether both runs gave the same vectors. It fails when
+
+- ``--cuts`` is given and the flagged fields differ from the list,
+- a field up to the first flagged one, or any field when none is
+  flagged, has other vectors than with the enable clear,
+- ``--recovery N`` is given and field N+1 lies more than 5 points, or
+  field N+2 more than 2 points, below the best used field before N.
+
+``make -C model accuracy`` runs ``tools/accuracy_runs.sh`` through
+``tools/expect_misses.sh``, so it passes when the failing checks are
+exactly the listed misses of suite ``accuracy`` in
+``tests/known_misses.txt``. The script renders every case, takes the
+expected cuts from the ``cut`` and ``scene`` lines of its parameter
+file, runs the release 1.1 cases at V = 8 with the cut bars and at V = 7
+without them, and the scene-cut cases at V = 8. It ends with two runs
+that must fail: the zoom-and-cut sequence with the enable clear, which
+misses its cut and the recovery of field n+1, and the zoom alone at
+RATIO = 16, where fields are flagged.
 
 Edge check
 ----------

@@ -449,7 +449,20 @@ Some cuts are not flagged by this rule:
   it, which only seeds the figure,
 - a cut into a scene whose figure stays at or below FLOOR per block, such
   as a cut from one still, flat scene to another,
+- a cut whose figure stays at or below RATIO/16 times that of the field
+  before it, because noise or texture near the vertical Nyquist limit of
+  a field, which the interpolator cannot follow, raises the figure of a
+  field matched within its scene while the figure of a cut depends on
+  the detail of the two scenes alone (2.28 times under noise of 3 codes
+  on the generated cut sequence, 2.03 to 3.79 times on five seeds of the
+  zoom-and-cut sequence),
+- a cut from a busy scene into a calm one, whose figure is little more
+  than the detail of the busy reference and so stays near the busy
+  scene's own figure (1.36 times on the calm-busy-calm sequence),
 - every cut while the enable is clear.
+
+The defaults RATIO = 48, FALLBACK = 10 and FLOOR = 4 were fixed from
+the generated sequences of the sequence note.
 
 Sizes and margins
 -----------------

@@ -53,6 +53,8 @@ check-fail: all $(SEQ)/edge.seq
 	$(BUILD)/me_run $(BUILD)/smoke.seq coef_table.txt $(BUILD)/smoke.packets
 	! $(BUILD)/smoke_test $(BUILD)/smoke.seq $(BUILD)/smoke.packets 2 2 2> $(BUILD)/fail.log \
 	  && grep -q "found the pan" $(BUILD)/fail.log
+	! $(BUILD)/smoke_test $(BUILD)/smoke.seq $(BUILD)/smoke.packets 3 2 64 2> $(BUILD)/fail.log \
+	  && grep -q "CUT only on field 4" $(BUILD)/fail.log
 	sed '5s/^\([0-9a-f]*\) /\1 00000001 /' $(BUILD)/smoke.packets > $(BUILD)/smoke_broken.packets
 	! $(BUILD)/smoke_test $(BUILD)/smoke.seq $(BUILD)/smoke_broken.packets 3 2 2> $(BUILD)/fail.log \
 	  && grep -q "me_run packet differs" $(BUILD)/fail.log
@@ -66,6 +68,8 @@ check-fail: all $(SEQ)/edge.seq
 	  > $(BUILD)/edge_v7.md 2> $(BUILD)/edge_v7.log && grep -q "do not both occur" $(BUILD)/edge_v7.log
 	! $(BUILD)/accuracy --reach 32 2 $(SEQ)/edge.seq $(SEQ)/edge.truth \
 	  > $(BUILD)/edge_one_parity.md 2> $(BUILD)/edge_one_parity.log && grep -q "do not both occur" $(BUILD)/edge_one_parity.log
+	! $(BUILD)/accuracy --cut-ctrl 0x040A1001 --cuts none $(SEQ)/edge.seq $(SEQ)/edge.truth \
+	  > $(BUILD)/edge_ratio_one.md 2> $(BUILD)/edge_ratio_one.log && grep -q "fields flagged as cuts: [0-9]" $(BUILD)/edge_ratio_one.log
 	@echo "check-fail: every check failed on its broken input"
 
 table:
@@ -80,31 +84,24 @@ $(SEQ)/edge.seq: $(CASES)/seq_edge.txt $(BUILD)/seqgen | $(SEQ)
 	$(BUILD)/seqgen $< $@ $(SEQ)/edge.truth
 
 edge: all $(SEQ)/edge.seq
-	$(BUILD)/accuracy --reach $(EDGE_REACH) $(SEQ)/edge.seq $(SEQ)/edge.truth > $(BUILD)/edge.md \
+	$(BUILD)/accuracy --reach $(EDGE_REACH) --cuts none $(SEQ)/edge.seq $(SEQ)/edge.truth > $(BUILD)/edge.md \
 	  || { tail -n 6 $(BUILD)/edge.md; exit 1; }
 	tail -n 6 $(BUILD)/edge.md
 
 # FULL-SIZE ACCURACY RUNS (outside CI)
-# Every case is judged at both search depths against the same truth file,
-# which is written for the default V = 8
+# Every case is judged against a truth file written for the default V = 8.
+# The scene-cut bars pass when their failures are exactly the listed misses.
 ACCURACY_CASES := pan vertical vertical_noise zoom_cut vertical_fast vertical_fast_noise
-ACCURACY_DEPTHS := 8 7
-MODEL_SOURCES := me_model.h me_model.cpp me_coef.cpp me_io.cpp coef_table.txt $(TOOLS)/seqgen.cpp $(TOOLS)/accuracy.cpp
+CUT_CASES := zoom cut_parity cut_double cut_calm_busy cut_noise flash fade_up fade_black
+MODEL_SOURCES := me_model.h me_model.cpp me_coef.cpp me_io.cpp coef_table.txt $(TOOLS)/seqgen.cpp $(TOOLS)/accuracy.cpp \
+  $(TOOLS)/accuracy_runs.sh
 
 accuracy: edge | $(SEQ)
 	$(CXX) --version | head -n 1 > $(BUILD)/accuracy_build.txt
-	sha256sum $(MODEL_SOURCES) $(CASES)/seq_edge.txt $(foreach name,$(ACCURACY_CASES),$(CASES)/seq_$(name).txt) >> $(BUILD)/accuracy_build.txt
-	for name in $(ACCURACY_CASES); do \
-	  $(BUILD)/seqgen $(CASES)/seq_$$name.txt $(SEQ)/$$name.seq $(SEQ)/$$name.truth || exit 1; \
-	  case $$name in vertical*) groups=--by-vy ;; *) groups= ;; esac; \
-	  for depth in $(ACCURACY_DEPTHS); do \
-	    echo "$$name at V = $$depth" > $(BUILD)/accuracy_$${name}_v$$depth.md; \
-	    $(BUILD)/accuracy --search-lines $$depth $$groups $(SEQ)/$$name.seq $(SEQ)/$$name.truth \
-	      >> $(BUILD)/accuracy_$${name}_v$$depth.md || exit 1; \
-	  done; \
-	done
-	cat $(BUILD)/accuracy_build.txt $(BUILD)/edge.md \
-	  $(foreach name,$(ACCURACY_CASES),$(foreach depth,$(ACCURACY_DEPTHS),$(BUILD)/accuracy_$(name)_v$(depth).md))
+	sha256sum $(MODEL_SOURCES) $(CASES)/seq_edge.txt \
+	  $(foreach name,$(ACCURACY_CASES) $(CUT_CASES),$(CASES)/seq_$(name).txt) >> $(BUILD)/accuracy_build.txt
+	cat $(BUILD)/accuracy_build.txt $(BUILD)/edge.md
+	$(TOOLS)/expect_misses.sh accuracy tools/accuracy_runs.sh $(abspath $(BUILD)) $(abspath $(SEQ))
 
 clean:
 	rm -rf $(BUILD)

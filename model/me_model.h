@@ -33,7 +33,7 @@ struct Vector {
 struct CutSettings {
   bool enable = true;
   int ratio = 48;
-  int fallback = 8;
+  int fallback = 10;
   int floor = 4;
 };
 

@@ -63,7 +63,7 @@ void check_pan(const me::Sequence& sequence, const std::vector<me::Packet>& from
           const uint32_t cut_word = packet.words[1];
           expect((cut_word >> 29 & 1) == (n > 0) && (cut_word >> 31) == (n > 1) && !(cut_word >> 30 & 1),
                  at + ": cut word " + std::to_string(cut_word));
-          expect(packet.words[3] == 0x04083001u, at + ": settings word is not the CUT_CTRL reset value");
+          expect(packet.words[3] == 0x040A3001u, at + ": settings word is not the CUT_CTRL reset value");
         }
         continue;
       }
@@ -186,12 +186,12 @@ me::Field inverted_field(const me::Sequence& sequence, int index) {
   return field;
 }
 
-void check_cut(const me::Sequence& sequence) {
+void check_cut(const me::Sequence& sequence, int ratio) {
   // The smoke texture aliases so much that its pan costs a third of the cut,
   // so the ratio is lowered here and the defaults are left to the accuracy runs
   me::Config config;
   config.coef = me::generate_coefficients();
-  config.cut.ratio = 32;
+  config.cut.ratio = ratio;
   me::Estimator estimator(config);
   const int rows = (sequence.height + 7) / 8;
   std::vector<std::vector<me::Packet>> fields;
@@ -245,7 +245,7 @@ void check_cut(const me::Sequence& sequence) {
     expect((packets.back().words[1] >> 30) == 0, "enable clear: field decided or flagged");
   }
   expect(!unpack(packets[0].words[0]).single, "enable clear: field 5 single");
-  expect(packets.back().words[3] == 0x04082000u, "enable clear: settings word");
+  expect(packets.back().words[3] == (0x040A0000u | static_cast<uint32_t>(ratio) << 8), "enable clear: settings word");
 
   // A core reset empties the cut state
   estimator.core_reset();
@@ -256,10 +256,11 @@ void check_cut(const me::Sequence& sequence) {
 }  // namespace
 
 int main(int argc, char** argv) {
-  if (argc != 5) {
-    std::fprintf(stderr, "usage: smoke_test SEQUENCE PACKETS VX VY\n");
+  if (argc != 5 && argc != 6) {
+    std::fprintf(stderr, "usage: smoke_test SEQUENCE PACKETS VX VY [CUT_RATIO]\n");
     return 2;
   }
+  const int ratio = argc == 6 ? std::atoi(argv[5]) : 32;
 
   try {
     const me::Sequence sequence = me::read_sequence(argv[1]);
@@ -267,7 +268,7 @@ int main(int argc, char** argv) {
     check_pan(sequence, me::read_packets(argv[2]), std::atoi(argv[3]), std::atoi(argv[4]));
     check_recovery(sequence);
     check_abandoned(sequence);
-    check_cut(sequence);
+    check_cut(sequence, ratio);
   } catch (const std::exception& error) {
     std::fprintf(stderr, "smoke_test: %s\n", error.what());
     return 1;

@@ -167,10 +167,116 @@ struct Reach {
   }
 };
 
+// Scene-cut verdicts of every field, with the run that has the enable clear beside it
+struct CutRecord {
+  uint32_t cut_word = 0;
+  uint32_t previous_word = 0;
+  double both = -1;               // share within 0.5 pixel and 0.5 line, -1 without used blocks
+  double both_disabled = -1;
+  bool same_vectors = true;       // the same winners as with the enable clear
+};
+
+std::vector<int> parse_fields(const std::string& text) {
+  std::vector<int> fields;
+  if (text == "none") return fields;
+  std::istringstream list(text);
+  std::string item;
+  while (std::getline(list, item, ',')) {
+    size_t used = 0;
+    int value = -1;
+    try {
+      value = std::stoi(item, &used);
+    } catch (const std::exception&) {
+      used = 0;
+    }
+    if (used == 0 || used != item.size() || value < 0)
+      throw std::runtime_error("--cuts takes 'none' or field numbers separated by commas, got '" + text + "'");
+    fields.push_back(value);
+  }
+  std::sort(fields.begin(), fields.end());
+  return fields;
+}
+
+std::string percent(double share) {
+  if (share < 0) return "-";
+  char text[16];
+  std::snprintf(text, sizeof text, "%.1f", share);
+  return text;
+}
+
+// CUT CHECKS
+// Every expected cut flagged on its own field and no other; vectors equal to the
+// run with the enable clear through the first flagged field; after a cut at n,
+// fields n+1 and n+2 within 5 and 2 points of the best field before it
+bool report_cuts(const std::vector<CutRecord>& records, int blocks, bool check_cuts, const std::vector<int>& expected,
+                 int recovery) {
+  std::printf("\n| Field | Decided | Cut | Figure per block | S / P | both (%%) | both, enable clear (%%) | Same vectors |\n"
+              "|---|---|---|---|---|---|---|---|\n");
+  std::vector<int> flagged;
+  for (size_t n = 0; n < records.size(); ++n) {
+    const CutRecord& record = records[n];
+    const me::CutState state = me::cut_state_from_word(record.cut_word);
+    const me::CutState carried = me::cut_state_from_word(record.previous_word);
+    const bool decided = record.cut_word >> 31;
+    std::string ratio = "-";
+    if (state.figure && carried.figure && carried.value > 0) {
+      char text[24];
+      std::snprintf(text, sizeof text, "%.2f", static_cast<double>(state.value) / carried.value);
+      ratio = text;
+    }
+    char figure[24] = "-";
+    if (state.figure) std::snprintf(figure, sizeof figure, "%.1f", static_cast<double>(state.value) / blocks);
+    std::printf("| %zu | %s | %s | %s | %s | %s | %s | %s |\n", n, decided ? "yes" : "no", state.cut ? "CUT" : "-",
+                figure, ratio.c_str(), percent(record.both).c_str(), percent(record.both_disabled).c_str(),
+                record.same_vectors ? "yes" : "no");
+    if (state.cut) flagged.push_back(static_cast<int>(n));
+  }
+
+  bool met = true;
+  if (check_cuts && flagged != expected) {
+    std::string got, want;
+    for (int n : flagged) got += " " + std::to_string(n);
+    for (int n : expected) want += " " + std::to_string(n);
+    std::fprintf(stderr, "accuracy: fields flagged as cuts:%s, expected:%s\n", got.empty() ? " none" : got.c_str(),
+                 want.empty() ? " none" : want.c_str());
+    met = false;
+  }
+
+  const size_t unchanged = flagged.empty() ? records.size() : static_cast<size_t>(flagged.front()) + 1;
+  for (size_t n = 0; n < unchanged; ++n)
+    if (!records[n].same_vectors) {
+      std::fprintf(stderr, "accuracy: field %zu differs from the run with the enable clear before any field was flagged\n", n);
+      met = false;
+    }
+
+  if (recovery >= 0) {
+    const size_t n = static_cast<size_t>(recovery);
+    double best = -1;
+    for (size_t k = 0; k < n && k < records.size(); ++k) best = std::max(best, records[k].both);
+    if (best < 0 || n + 2 >= records.size()) {
+      std::fprintf(stderr, "accuracy: --recovery %d needs used fields before the cut and two fields after it\n", recovery);
+      return false;
+    }
+    std::printf("\n| Field | both (%%) | both, enable clear (%%) |\n|---|---|---|\n");
+    for (size_t k = n >= 1 ? n - 1 : 0; k <= n + 3 && k < records.size(); ++k)
+      std::printf("| n%+d | %s | %s |\n", static_cast<int>(k) - recovery, percent(records[k].both).c_str(),
+                  percent(records[k].both_disabled).c_str());
+    std::printf("\nBest field before the cut: %.1f%%\n", best);
+    const double limits[2] = {5.0, 2.0};
+    for (int k = 1; k <= 2; ++k)
+      if (records[n + k].both < best - limits[k - 1]) {
+        std::fprintf(stderr, "accuracy: field n+%d after the cut at %d has %.1f%% within 0.5, more than %.0f points below %.1f%%\n",
+                     k, recovery, records[n + k].both, limits[k - 1], best);
+        met = false;
+      }
+  }
+  return met;
+}
+
 int usage() {
   std::fprintf(stderr,
                "usage: accuracy [--coef TABLE] [--force-single] [--search-lines V] [--reach VY FIELDS] "
-               "[--by-vy] [--dump FILE] SEQUENCE TRUTH\n");
+               "[--by-vy] [--dump FILE] [--cut-ctrl WORD] [--cuts none|N,N,...] [--recovery N] SEQUENCE TRUTH\n");
   return 2;
 }
 
@@ -183,6 +289,10 @@ int main(int argc, char** argv) {
   int search_lines = me::Config{}.search_lines;
   Reach reach;
   bool by_vy = false;
+  me::CutSettings cut_settings;
+  bool check_cuts = false;
+  std::vector<int> expected_cuts;
+  int recovery = -1;
   std::vector<std::string> positional;
   for (int i = 1; i < argc; ++i) {
     const std::string argument = argv[i];
@@ -190,6 +300,18 @@ int main(int argc, char** argv) {
     else if (argument == "--dump" && i + 1 < argc) dump_path = argv[++i];
     else if (argument == "--force-single") force_single = true;
     else if (argument == "--by-vy") by_vy = true;
+    else if (argument == "--cut-ctrl" && i + 1 < argc)
+      cut_settings = me::cut_settings_from_word(static_cast<uint32_t>(std::strtoul(argv[++i], nullptr, 0)));
+    else if (argument == "--cuts" && i + 1 < argc) {
+      check_cuts = true;
+      try {
+        expected_cuts = parse_fields(argv[++i]);
+      } catch (const std::exception& error) {
+        std::fprintf(stderr, "accuracy: %s\n", error.what());
+        return 2;
+      }
+    }
+    else if (argument == "--recovery" && i + 1 < argc) recovery = std::atoi(argv[++i]);
     else if (argument == "--search-lines" && i + 1 < argc) search_lines = std::atoi(argv[++i]);
     else if (argument == "--reach" && i + 2 < argc) {
       reach.vy = std::atoi(argv[++i]);
@@ -217,7 +339,12 @@ int main(int argc, char** argv) {
     config.coef = coef_path.empty() ? me::generate_coefficients() : me::read_coefficients(coef_path);
     config.force_single = force_single;
     config.search_lines = search_lines;
+    config.cut = cut_settings;
     me::Estimator estimator(config);
+    me::Config disabled_config = config;
+    disabled_config.cut.enable = false;
+    me::Estimator disabled(disabled_config);
+    std::vector<CutRecord> cut_records;
     if (check_reach && reach.fields > sequence.fields)
       throw std::runtime_error("--reach asks for " + std::to_string(reach.fields) + " fields, the sequence has " +
                                std::to_string(sequence.fields));
@@ -242,8 +369,14 @@ int main(int argc, char** argv) {
     double seconds = 0;
     for (int n = 0; n < sequence.fields; ++n) {
       const auto start = std::chrono::steady_clock::now();
-      estimator.push_field(me::sequence_field(sequence, n));
+      const std::vector<me::Packet> packets = estimator.push_field(me::sequence_field(sequence, n));
       seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+      disabled.push_field(me::sequence_field(sequence, n));
+      CutRecord record;
+      record.cut_word = packets.back().words.at(1);
+      record.previous_word = packets.back().words.at(2);
+      record.same_vectors = estimator.winners() == disabled.winners() && estimator.winner_valid() == disabled.winner_valid();
+      Statistics field_disabled;
 
       Statistics field;
       for (size_t i = 0; i < blocks; ++i) {
@@ -260,6 +393,11 @@ int main(int argc, char** argv) {
         else if (expected.kind == 0) ++field.undefined;
         else if (expected.kind == 3) ++field.outside;
         else {
+          if (disabled.winner_valid()[i]) {
+            const me::Vector& before = disabled.winners()[i];
+            field_disabled.error_x.push_back(std::fabs(before.vx - expected.vx));
+            field_disabled.error_y.push_back(std::fabs(before.vy - expected.vy) / 4.0);
+          }
           const me::Vector& found = estimator.winners()[i];
           field.error_x.push_back(std::fabs(found.vx - expected.vx));
           field.error_y.push_back(std::fabs(found.vy - expected.vy) / 4.0);
@@ -272,6 +410,9 @@ int main(int argc, char** argv) {
       }
       print_row(std::to_string(n), field);
       overall.merge(field);
+      if (!field.error_x.empty()) record.both = within_both(field, 0.5);
+      if (!field_disabled.error_x.empty()) record.both_disabled = within_both(field_disabled, 0.5);
+      cut_records.push_back(record);
     }
 
     if (dump && std::fclose(dump) != 0) throw std::runtime_error(dump_path + ": write failed");
@@ -279,6 +420,7 @@ int main(int argc, char** argv) {
     print_row("all", overall);
     print_row("textured", textured, false);
     if (by_vy) groups.report();
+    const bool cuts_met = report_cuts(cut_records, static_cast<int>(blocks), check_cuts, expected_cuts, recovery);
     std::fprintf(stderr, "accuracy: %d fields of %dx%d at V = %d, model time %.2f s\n", sequence.fields,
                  sequence.width, sequence.height, search_lines, seconds);
 
@@ -286,6 +428,7 @@ int main(int argc, char** argv) {
       std::fprintf(stderr, "accuracy: no block could be compared with the truth\n");
       return 1;
     }
+    if (!cuts_met) return 1;
     if (check_reach && !reach.report(rows)) {
       std::fprintf(stderr, "accuracy: vy = %+d and %+d do not both occur on the first and last block rows of each parity in fields 0 to %d\n",
                    reach.vy, -reach.vy, reach.fields - 1);
