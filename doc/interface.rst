@@ -618,7 +618,7 @@ target that the device still holds. The phase wraps round every 48 steps.
      - CUT_CTRL
      - 0 enable; 15:8 RATIO and 23:16 FALLBACK in sixteenths; 31:24 FLOOR per block
      - RW
-     - 0x040A3001
+     - 0x040D3001
      - scene-cut decision settings, taken at each estimator field change
    * - 0x1054
      - CUT_COUNT

@@ -461,7 +461,7 @@ Some cuts are not flagged by this rule:
   scene's own figure (1.36 times on the calm-busy-calm sequence),
 - every cut while the enable is clear.
 
-The defaults RATIO = 48, FALLBACK = 10 and FLOOR = 4 were fixed from
+The defaults RATIO = 48, FALLBACK = 13 and FLOOR = 4 were fixed from
 the generated sequences of the sequence note.
 
 Sizes and margins

@@ -68,7 +68,7 @@ check-fail: all $(SEQ)/edge.seq
 	  > $(BUILD)/edge_v7.md 2> $(BUILD)/edge_v7.log && grep -q "do not both occur" $(BUILD)/edge_v7.log
 	! $(BUILD)/accuracy --reach 32 2 $(SEQ)/edge.seq $(SEQ)/edge.truth \
 	  > $(BUILD)/edge_one_parity.md 2> $(BUILD)/edge_one_parity.log && grep -q "do not both occur" $(BUILD)/edge_one_parity.log
-	! $(BUILD)/accuracy --cut-ctrl 0x040A1001 --cuts none $(SEQ)/edge.seq $(SEQ)/edge.truth \
+	! $(BUILD)/accuracy --cut-ctrl 0x040D1001 --cuts none $(SEQ)/edge.seq $(SEQ)/edge.truth \
 	  > $(BUILD)/edge_ratio_one.md 2> $(BUILD)/edge_ratio_one.log && grep -q "fields flagged as cuts: [0-9]" $(BUILD)/edge_ratio_one.log
 	@echo "check-fail: every check failed on its broken input"
 

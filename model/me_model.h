@@ -33,7 +33,7 @@ struct Vector {
 struct CutSettings {
   bool enable = true;
   int ratio = 48;
-  int fallback = 10;
+  int fallback = 13;
   int floor = 4;
 };
 

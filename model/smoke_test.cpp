@@ -63,7 +63,7 @@ void check_pan(const me::Sequence& sequence, const std::vector<me::Packet>& from
           const uint32_t cut_word = packet.words[1];
           expect((cut_word >> 29 & 1) == (n > 0) && (cut_word >> 31) == (n > 1) && !(cut_word >> 30 & 1),
                  at + ": cut word " + std::to_string(cut_word));
-          expect(packet.words[3] == 0x040A3001u, at + ": settings word is not the CUT_CTRL reset value");
+          expect(packet.words[3] == 0x040D3001u, at + ": settings word is not the CUT_CTRL reset value");
         }
         continue;
       }
@@ -245,7 +245,7 @@ void check_cut(const me::Sequence& sequence, int ratio) {
     expect((packets.back().words[1] >> 30) == 0, "enable clear: field decided or flagged");
   }
   expect(!unpack(packets[0].words[0]).single, "enable clear: field 5 single");
-  expect(packets.back().words[3] == (0x040A0000u | static_cast<uint32_t>(ratio) << 8), "enable clear: settings word");
+  expect(packets.back().words[3] == (0x040D0000u | static_cast<uint32_t>(ratio) << 8), "enable clear: settings word");
 
   // A core reset empties the cut state
   estimator.core_reset();

@@ -66,14 +66,14 @@ done
 # THE BARS FAIL ON A BAD INPUT
 # With the enable clear the zoom-and-cut sequence misses its cut and the
 # recovery of field n+1; with RATIO = 16 the zoom alone is flagged.
-run zoom_cut_disabled zoom_cut 8 --cut-ctrl 0x040A3000 --cuts 5 --recovery 5
+run zoom_cut_disabled zoom_cut 8 --cut-ctrl 0x040D3000 --cuts 5 --recovery 5
 status=$?
 grep -q "fields flagged as cuts: none, expected: 5" "$build/accuracy_zoom_cut_disabled_v8.log" &&
   grep -q "field n+1 after the cut at 5" "$build/accuracy_zoom_cut_disabled_v8.log"
 found=$?
 result bars_fail_enable_clear $(( status != 0 && found == 0 ? 0 : 1 ))
 
-run zoom_ratio_one zoom 8 --cut-ctrl 0x040A1001 --cuts none
+run zoom_ratio_one zoom 8 --cut-ctrl 0x040D1001 --cuts none
 status=$?
 grep -q "fields flagged as cuts: [0-9]" "$build/accuracy_zoom_ratio_one_v8.log"
 found=$?
