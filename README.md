@@ -182,7 +182,7 @@ Nothing was added or removed to reach the customer's figures.
 Scene cut
 - Two scene-cut bars of the accuracy runs are listed misses at the defaults RATIO = 48, FALLBACK = 13 and FLOOR = 4 (runs/accuracy.md). A cut under noise of 3 codes gives 2.28 times the figure of the field before it (cuts_cut_noise), and a cut from a busy scene back into a calm one gives 1.36 times (cuts_cut_calm_busy). A RATIO that flags the first also flags the second field after the flash of 40 codes (2.75), and none above the in-scene spread can flag the second.
 - The compensated cost of a block is zero when its differences all have one sign, so a flash or a DC step of tens of codes lowers the figure of the flashed field and the one after it, and the next field is compared with that low figure. On four other seeds of the flash sequence it gave 2.47 to 3.00 times, and one of them is flagged. On four other seeds of the zoom-and-cut sequence the cut gave 2.03 to 3.75 times, and three of them are not flagged. The defaults meet the bars of the committed sequences with margins of 9 to 11% only.
-- A field flagged without a cut can latch. The next field is matched with SINGLE and zero temporal candidates at about the same figure, and when that passes the fall-back test every field of a steady scene is flagged. FALLBACK = 13 ends the false flags of the flash of one seed and of additive fades of 18 and 24 codes per field after one field (0.72 to 0.79), but the zoom at RATIO = 16 latched from field 2 on (0.90 after each flag), and the second of two consecutive cuts gives 0.89, so no FALLBACK separates them.
+- A field flagged without a cut can latch. The next field is matched with SINGLE and zero temporal candidates at about the same figure, and when that passes the fall-back test every field of a steady scene is flagged. FALLBACK = 13 ends the false flags of the flash of one seed and of additive fades of 18 and 24 codes per field after one field (0.56 to 0.79 after the flag), but the zoom at RATIO = 16 latched from field 2 on (0.90 after each flag), and the second of two consecutive cuts gives 0.89, so no FALLBACK separates them.
 
 Host software and bring-up
 - The board transport of mectl builds in CI and has never run on a board. ftdi_eeprom has not been run against a chip, no bitstream has been loaded, and openFPGALoader has not been seen to detect this device. Every mectl output in the bring-up guide comes from co-simulation.

@@ -101,7 +101,7 @@ We chose the texture settings by trial with the same check. With upper frequency
 - At V = 7 the strips of 7.5 lines a field settle on the clamp at 7.0, exactly 0.5 line away, so they still count as within 0.5 although the vy mean shows the clamp. The strips at 7.75 and 8.0 lines fail in every block.
 - The strips moving up by 7.0 lines are the weakest at V = 8 (98.7% without noise). Their misses lie in rows 0 to 3 of the first fields, where the recursion starts with only the left neighbour and the previous field's vectors, and fall from 89 blocks in field 2 to 1 in field 9.
 - In flat areas the cost is the same for every candidate, so slot 0 (zero vector, no penalty) wins. In the pan 3,762 of the 4,524 flat blocks took (0, 0) against a true (3.25, 1.5), which is the gap between the all-blocks and textured rows.
-- A scene cut is not detected. Field n+1 after the cut still uses the pre-cut field n-2 through bank 0, so its vertical accuracy falls to 44.6% within 0.5 line. The recursion recovers over the next two fields.
+- In release 1.1 a scene cut is not detected. Field n+1 after the cut still uses the pre-cut field n-2 through bank 0, so its vertical accuracy falls to 44.6% within 0.5 line. The recursion recovers over the next two fields. Release 1.3 flags the cut (last section).
 - Zoom motion varies across the picture, so each block's vector differs a little from its neighbours' and the recursive candidates reach it only through the update steps.
 
 ## Release 1.0 figures
@@ -120,3 +120,147 @@ These were recorded at V = 7 on commit 6783400 and held for release 1.0 (dbb7cbd
 ## Not checked
 
 The scenes are synthetic sinusoid textures with at most 3 codes of noise. We did not run natural video, interlaced sources with vertical pre-filtering, motion past 8 lines a field, or fast vertical motion combined with zoom. The first field after a cut is excluded from the figures rather than judged. The edge check shows the model's vectors only. Whether the RTL gives the same words on the edge sequence is for the full 1080i testbench run, which was not part of this run.
+
+# Release 1.3: the scene-cut decision
+
+The model now decides at every field whether it is the first field of a new scene, with the rule of the specification's Scene cut section. The figure S of a field is the sum of its winners' costs less |D|, and it is compared with the carried figure P of the field before, by RATIO, or by FALLBACK when that field was flagged, and with FLOOR per block. A flagged field keeps its vectors. The next field is matched against it alone (SINGLE) with its temporal candidates at zero. We ran the accuracy target on commit 246e1ac with fresh build and sequence folders:
+
+```
+make -C model BUILD=<folder>/model SEQ=<folder>/seq accuracy
+```
+
+The target renders 14 cases at 1920 x 540, runs the release 1.1 cases at V = 8 with the cut bars and at V = 7 without them, the eight scene-cut cases at V = 8, and two runs that must fail. It took 74 s. Every run also runs the model with the enable clear, which gives the vectors of release 1.1, and compares the two. The "before" figures below come from the accuracy tool of 40e1457, which we ran on the same sequences, and they equal that run with the enable clear. The sources were:
+
+```
+458c78a46c95af3d95b7a73df4aff5e1d5a88a43ac7add91661a41d3bc3d4906  me_model.h
+96a96ad080376b8958d296e63ccf13603e763587ca98809b18969c6fbca0260d  me_model.cpp
+7ecad2b2d32c53385419648786e5f9801d9b3c1795a9b47b2810444d4fd01caa  ../tools/seqgen.cpp
+72fae021dc5212201b74f1ab663232ec39d65c10afdc93546f921bc064b9e2c1  ../tools/accuracy.cpp
+ce63fe893c1b5ef77986b2950ae96c3085e1461a9c570feb77b2fe398fef9466  ../tools/accuracy_runs.sh
+```
+
+me_coef.cpp, me_io.cpp, coef_table.txt and the parameter files of the release 1.1 cases are unchanged, and seqgen renders those cases byte for byte as before.
+
+## Defaults
+
+The figures do not depend on the settings until a field is flagged, so we read the ratios S / P of every case from one run and fixed the defaults once:
+
+| Case | Largest S / P without a cut | S / P of each cut | S / P after a flagged field | Figure per block |
+|---|---|---|---|---|
+| pan | 1.16 | | | 271 to 277 |
+| vertical | 1.04 | | | 32 to 34 |
+| vertical_noise | 1.00 | | | 207 to 210 |
+| vertical_fast | 1.00 | | | 167 to 177 |
+| vertical_fast_noise | 1.00 | | | 207 to 212 |
+| edge | 1.14 | | | 5.0 to 6.0 |
+| zoom | 1.10 | | | 155 to 169 |
+| zoom_cut | 1.10 | 3.79 (field 5) | 0.46 | 163 to 618 |
+| cut_parity | 1.28 | 3.48 (4, F = 0), 3.33 (9, F = 1) | 0.22, 0.45 | 137 to 612 |
+| cut_double | 1.09 | 24.9 (5) | 0.89 (the cut into 6), 0.33 | 26 to 654 |
+| cut_calm_busy | 1.28 | 128.8 (5), 1.36 (10) | 0.46 | 4.5 to 582 |
+| cut_noise | 1.09 | 2.28 (5) | | 299 to 683 |
+| flash | 2.75 (field 7) | | | 158 to 435 |
+| fade_up | 1.76 | | | 8.3 to 20 |
+| fade_black | 0.97 | | | 135 to 246 |
+
+- RATIO = 48 (3.0). The flash gives 2.75 two fields after the flash, and the smallest flagged cut is 3.33, so we took the ratio nearest their geometric mean (3.03). No ratio flags the cut under noise (2.28) without also flagging the flash, so one of the two is missed whatever the ratio. We kept the flash unflagged, because a false flag can latch (below).
+- FALLBACK = 13 (0.8125). A field after a real cut falls to 0.22 to 0.46 of it, and the second of two consecutive cuts gives 0.89, so any FALLBACK from 8 to 14 meets the bars. With the 8 of the first reset value, zoom_cut and cut_calm_busy pass the fall-back test by 8% only. We took 13, near the top, because the field after a false flag gave 0.56 to 0.79 on the fades and the flash that we tried, and 13 ends those flags after one field while the consecutive cut keeps 9% in hand.
+- FLOOR = 4. The calm scenes and the edge sequence sit at 4.5 to 6.7 per block with ratios of at most 1.14, and every flagged cut lies above 580 per block, so the floor decides no field of these cases. Four per block keeps a black or flat field, whose figure is zero, from being flagged against a zero figure before it.
+
+CUT_CTRL resets to 0x040D3001 with these defaults, against 0x04083001 in the interface note of 40e1457. Only FALLBACK differs.
+
+## Cut bars
+
+```
+PASS cuts_zoom_cut
+PASS cuts_zoom
+PASS cuts_cut_parity
+PASS cuts_cut_double
+FAIL cuts_cut_calm_busy
+FAIL cuts_cut_noise
+PASS cuts_flash
+PASS cuts_fade_up
+PASS cuts_fade_black
+PASS bars_fail_enable_clear
+PASS bars_fail_ratio_one
+20 passed, 2 failed
+listed miss: cuts_cut_calm_busy: the cut from the busy scene back into the calm one (field 10) gives 1.36 times field 9, ...
+listed miss: cuts_cut_noise: the cut into field 5 under noise of 3 codes gives 2.28 times the figure of field 4, ...
+```
+
+| Case | Cuts | Flagged | Bar |
+|---|---|---|---|
+| zoom_cut | 5 | 5 | met, recovery below |
+| cut_parity | 4 (F = 0), 9 (F = 1) | 4, 9 | met |
+| cut_double | 5, 6 | 5, 6 | met |
+| cut_calm_busy | 5, 10 | 5 | missed, field 10 at 1.36 |
+| cut_noise | 5 | none | missed, 2.28 |
+| pan, vertical, vertical_noise, vertical_fast, vertical_fast_noise, edge, zoom | none | none | met |
+| flash (40 codes), fade_up and fade_black (4 codes per field) | none | none | met |
+
+The two misses are listed in tests/known_misses.txt and the README. The bars were seen to fail on two bad inputs in the same run. With the enable clear, zoom_cut gave
+
+```
+accuracy: fields flagged as cuts: none, expected: 5
+accuracy: field n+1 after the cut at 5 has 42.8% within 0.5, more than 5 points below 92.6%
+accuracy: field n+2 after the cut at 5 has 86.6% within 0.5, more than 2 points below 92.6%
+```
+
+and the zoom at RATIO = 16 gave `fields flagged as cuts: 2 3 4 5 6 7 8 9, expected: none`. `make -C model check-fail` runs the second case on the edge sequence in CI.
+
+## Zoom and cut
+
+Field n is field 5. The best field before the cut has 92.6% within 0.5 pixel and 0.5 frame line, so the bars are 87.6% for field n+1 and 90.6% for field n+2. The shares within 0.5 pixel and line were the same at V = 7.
+
+| Field | vy within 0.5, before | vy within 0.5, after | both, before | both, after |
+|---|---|---|---|---|
+| n-1 (4) | 95.8% | 95.8% | 92.5% | 92.5% |
+| n (5), CUT | not used | not used | | |
+| n+1 (6), SINGLE | 44.6% | 96.5% | 42.8% | 92.1% |
+| n+2 (7) | 89.4% | 95.3% | 86.6% | 91.9% |
+| n+3 (8) | 92.0% | 94.5% | 89.5% | 91.8% |
+
+| zoom_cut, V = 8 | Blocks used | vx mean | vx p95 | vy mean | vy p95 | vx within 0.5 | vy within 0.5 | both |
+|---|---|---|---|---|---|---|---|---|
+| before | 114,240 | 0.296 | 0.520 | 0.224 | 0.829 | 93.7% | 86.6% | 83.8% |
+| after | 114,240 | 0.298 | 0.516 | 0.159 | 0.474 | 93.9% | 95.4% | 92.1% |
+| textured only, before | 110,336 | 0.262 | 0.488 | 0.208 | 0.765 | 96.5% | 88.4% | 86.2% |
+| textured only, after | 110,336 | 0.264 | 0.488 | 0.141 | 0.410 | 96.7% | 97.5% | 94.8% |
+
+Fields n+2 to n+4 lie 0.5 to 1.2 points below the fields before the cut, while the zoom without its cut stays at 92.4 to 92.8%. The scene after the cut has textures of its own.
+
+## Unchanged rows
+
+Every per-field row, the all row and the textured row are the same before and after for pan, vertical, vertical_noise, vertical_fast and vertical_fast_noise at both depths, for the edge sequence, and for zoom, cut_noise, flash, fade_up and fade_black, where no field is flagged. In zoom_cut (both depths), cut_parity, cut_double and cut_calm_busy the rows up to the first flagged field are the same, and the tool checks this for every case. After a flag the vectors differ:
+
+| Case, V = 8 | both, before | both, after |
+|---|---|---|
+| cut_parity | 91.4% | 99.0% |
+| cut_double | 95.5% | 99.9% |
+| cut_calm_busy | 90.3% | 99.5% |
+
+## Fades and flashes
+
+At the defaults the additive fade is first flagged at 18 codes per field (3.34 on its first faded field, against 2.59 at 17 and 2.07 at 16). At 18 and 24 codes only that field is flagged. With FALLBACK = 10 every later field of the fade of 18 codes was flagged too. The fade to black was not flagged at any step up to 64 codes per field, since its figures fall with its contrast. We ran these steps by changing the step of the two committed fade cases, without committing the variants.
+
+The flash of 40 codes is not flagged, but it lowers the figures of field 5 (the flash) and field 6 to 197 and 158 per block against 390 before. A block's winner cost less |D| is zero when all its differences have one sign, which a DC step of tens of codes causes, so the compensated cost takes out more than the offset. Field 7 then gives 2.75. The SAD also picks poor vectors under the step: field 5 has 27.0% within 0.5 pixel and line, and field 6 91.0%, before and after.
+
+## Spread over other seeds
+
+We rendered the flash, cut_noise and zoom_cut cases with four other texture seeds each (not committed) to see how firm the margins are:
+
+| Case | S / P of the watched field, four seeds | Flagged at the defaults |
+|---|---|---|
+| flash, field 7 | 2.78, 3.00, 2.47, 2.93 | one, field 7 only (fields 7 to 9 with FALLBACK = 10) |
+| cut_noise, field 5 | 2.31, 2.39, 2.24, 3.07 | one |
+| zoom_cut, field 5 | 3.75, 2.28, 2.03, 2.14 | one |
+
+The defaults meet the bars of the committed cases with 9% (flash) and 11% (cut_parity) in hand, and the seeds show that the ratio of a cut and the ratio after a flash overlap between 2.0 and 3.1 for textures of these statistics. No default separates them.
+
+## A false flag can latch
+
+After a field flagged without a cut, the next field is matched with SINGLE and zero temporal candidates at about the same figure. When that passes the fall-back test, the flag repeats on every field of a steady scene until a figure falls below FALLBACK/16 of the one before. With FALLBACK = 10 this happened after the flash of one seed (0.79, then 0.98) and along the fade of 18 codes (0.72, then 0.90 to 1.12), and with FALLBACK = 8 along the fade of 24 codes (0.56, then 0.88 to 1.07). FALLBACK = 13 ends each of those after one field. The zoom at RATIO = 16 still latches from field 2 to field 9, because each field after a flag gives 0.90, above the 0.89 of the second of two consecutive cuts, so no FALLBACK separates the two. We left the rule as specified and list this in the README.
+
+## Not checked in this run
+
+No RTL was run. The cut bars were judged at V = 8 only, and the V = 7 runs print the cut tables without judging them. The sequences are synthetic, with at most 3 codes of noise, and the flash and fades are uniform over the picture. The first field after a cut is excluded from the figures. The model's unit tests in tests/model do not know the cut state yet, and their state tests fail against this model until they do.
