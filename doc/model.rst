@@ -433,7 +433,7 @@ Checks
    * - ``make -C model check``
      - coef_table.txt equals the Python generator's output (``coefgen.py --check``), the C++ generator equals coef_table.txt, the smoke test passes, and the edge check passes with no field flagged as a cut
    * - ``make -C model check-fail``
-     - each of those checks fails on a broken input: a changed coefficient, a table cut short, a wrong expected pan, a smoke cut at RATIO = 64, a packet file with one extra word, a truncated sequence file, a truth file with one block missing, the edge sequence at V = 7 and over two fields only, and the edge sequence at RATIO = 16, where fields are flagged
+     - each of those checks fails on a broken input: a changed coefficient, a table cut short, a wrong expected pan, a smoke cut at RATIO = 64, a packet file with one extra word, a truncated sequence file, a truth file with one block missing, the edge sequence at V = 7 and over two fields only, the edge sequence at RATIO = 16, where fields are flagged, and the edge sequence against a baseline dump written at V = 7
    * - ``make -C model edge``
      - renders the edge sequence and runs the edge check
    * - ``make -C model table``
@@ -462,7 +462,7 @@ Accuracy tool
 
    build/model/accuracy [--coef TABLE] [--force-single] [--search-lines V] [--reach VY FIELDS]
                         [--by-vy] [--dump FILE] [--cut-ctrl WORD] [--cuts none|N,N,...]
-                        [--recovery N] SEQUENCE TRUTH
+                        [--recovery N] [--baseline DUMP] SEQUENCE TRUTH
 
 The tool runs the model over the sequence with the generated table (or
 the given one) at V = 8 (or the given V) and prints a Markdown table
@@ -487,15 +487,18 @@ Scene-cut bars
 --------------
 
 The tool runs the model twice over the sequence, with CUT_CTRL at its
-reset value (or ``--cut-ctrl``) and with the enable clear, and prints a
-second table with one row per field: whether the field was decided and
-flagged, its figure per block, its figure over the carried one, the
-share of used blocks within 0.5 pixel and 0.5 frame line in both runs,
-and whether both runs gave the same vectors. It fails when
+reset value (or ``--cut-ctrl``) and with the enable clear, which stands
+for the model before the scene-cut decision. ``--baseline`` takes the
+vectors before the change from the ``--dump`` file of an earlier run
+instead, of this tool or an older one. The tool prints a second table
+with one row per field: whether the field was decided and flagged, its
+figure per block, its figure over the carried one, the share of used
+blocks within 0.5 pixel and 0.5 frame line now and before, and whether
+the vectors are the same. It fails when
 
 - ``--cuts`` is given and the flagged fields differ from the list,
 - a field up to the first flagged one, or any field when none is
-  flagged, has other vectors than with the enable clear,
+  flagged, has other vectors than before,
 - ``--recovery N`` is given and field N+1 lies more than 5 points, or
   field N+2 more than 2 points, below the best used field before N.
 

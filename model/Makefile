@@ -70,6 +70,9 @@ check-fail: all $(SEQ)/edge.seq
 	  > $(BUILD)/edge_one_parity.md 2> $(BUILD)/edge_one_parity.log && grep -q "do not both occur" $(BUILD)/edge_one_parity.log
 	! $(BUILD)/accuracy --cut-ctrl 0x040D1001 --cuts none $(SEQ)/edge.seq $(SEQ)/edge.truth \
 	  > $(BUILD)/edge_ratio_one.md 2> $(BUILD)/edge_ratio_one.log && grep -q "fields flagged as cuts: [0-9]" $(BUILD)/edge_ratio_one.log
+	$(BUILD)/accuracy --search-lines 7 --dump $(BUILD)/edge_v7.dump $(SEQ)/edge.seq $(SEQ)/edge.truth > $(BUILD)/edge_v7_dump.md 2>&1
+	! $(BUILD)/accuracy --cuts none --baseline $(BUILD)/edge_v7.dump $(SEQ)/edge.seq $(SEQ)/edge.truth \
+	  > $(BUILD)/edge_baseline.md 2> $(BUILD)/edge_baseline.log && grep -q "differs from the run before the change" $(BUILD)/edge_baseline.log
 	@echo "check-fail: every check failed on its broken input"
 
 table:

@@ -167,14 +167,48 @@ struct Reach {
   }
 };
 
-// Scene-cut verdicts of every field, with the run that has the enable clear beside it
+// Scene-cut verdicts of every field, with the run before the change beside it
 struct CutRecord {
   uint32_t cut_word = 0;
   uint32_t previous_word = 0;
   double both = -1;               // share within 0.5 pixel and 0.5 line, -1 without used blocks
   double both_disabled = -1;
-  bool same_vectors = true;       // the same winners as with the enable clear
+  bool same_vectors = true;       // the same winners as before
 };
+
+// Vectors of an earlier run, from the --dump file of any version of this tool
+struct Baseline {
+  std::vector<me::Vector> vectors;  // fields * blocks
+  std::vector<bool> valid;
+};
+
+Baseline read_baseline(const std::string& path, int fields, int columns, int rows) {
+  std::ifstream input(path);
+  if (!input) throw std::runtime_error(path + ": cannot open");
+  const size_t blocks = static_cast<size_t>(columns) * rows;
+  Baseline baseline;
+  baseline.vectors.assign(fields * blocks, me::Vector{});
+  baseline.valid.assign(fields * blocks, false);
+  std::vector<bool> seen(fields * blocks, false);
+  std::string text;
+  int number = 0;
+  while (std::getline(input, text)) {
+    ++number;
+    if (text.empty() || text[0] == '#') continue;
+    std::istringstream line(text);
+    int n, bx, by, valid, vx, vy;
+    if (!(line >> n >> bx >> by >> valid >> vx >> vy) || n < 0 || n >= fields || bx < 0 || bx >= columns || by < 0 ||
+        by >= rows)
+      throw std::runtime_error(path + ":" + std::to_string(number) + ": expected 'field bx by valid vx vy ...' in range");
+    const size_t index = n * blocks + static_cast<size_t>(by) * columns + bx;
+    baseline.vectors[index] = {vx, vy};
+    baseline.valid[index] = valid != 0;
+    seen[index] = true;
+  }
+  if (std::find(seen.begin(), seen.end(), false) != seen.end())
+    throw std::runtime_error(path + ": not every block of the sequence is given");
+  return baseline;
+}
 
 std::vector<int> parse_fields(const std::string& text) {
   std::vector<int> fields;
@@ -206,11 +240,11 @@ std::string percent(double share) {
 
 // CUT CHECKS
 // Every expected cut flagged on its own field and no other; vectors equal to the
-// run with the enable clear through the first flagged field; after a cut at n,
+// run before the change through the first flagged field; after a cut at n,
 // fields n+1 and n+2 within 5 and 2 points of the best field before it
 bool report_cuts(const std::vector<CutRecord>& records, int blocks, bool check_cuts, const std::vector<int>& expected,
                  int recovery) {
-  std::printf("\n| Field | Decided | Cut | Figure per block | S / P | both (%%) | both, enable clear (%%) | Same vectors |\n"
+  std::printf("\n| Field | Decided | Cut | Figure per block | S / P | both (%%) | both, before (%%) | Same vectors |\n"
               "|---|---|---|---|---|---|---|---|\n");
   std::vector<int> flagged;
   for (size_t n = 0; n < records.size(); ++n) {
@@ -245,7 +279,7 @@ bool report_cuts(const std::vector<CutRecord>& records, int blocks, bool check_c
   const size_t unchanged = flagged.empty() ? records.size() : static_cast<size_t>(flagged.front()) + 1;
   for (size_t n = 0; n < unchanged; ++n)
     if (!records[n].same_vectors) {
-      std::fprintf(stderr, "accuracy: field %zu differs from the run with the enable clear before any field was flagged\n", n);
+      std::fprintf(stderr, "accuracy: field %zu differs from the run before the change, and no field was flagged before it\n", n);
       met = false;
     }
 
@@ -257,7 +291,7 @@ bool report_cuts(const std::vector<CutRecord>& records, int blocks, bool check_c
       std::fprintf(stderr, "accuracy: --recovery %d needs used fields before the cut and two fields after it\n", recovery);
       return false;
     }
-    std::printf("\n| Field | both (%%) | both, enable clear (%%) |\n|---|---|---|\n");
+    std::printf("\n| Field | both (%%) | both, before (%%) |\n|---|---|---|\n");
     for (size_t k = n >= 1 ? n - 1 : 0; k <= n + 3 && k < records.size(); ++k)
       std::printf("| n%+d | %s | %s |\n", static_cast<int>(k) - recovery, percent(records[k].both).c_str(),
                   percent(records[k].both_disabled).c_str());
@@ -276,7 +310,8 @@ bool report_cuts(const std::vector<CutRecord>& records, int blocks, bool check_c
 int usage() {
   std::fprintf(stderr,
                "usage: accuracy [--coef TABLE] [--force-single] [--search-lines V] [--reach VY FIELDS] "
-               "[--by-vy] [--dump FILE] [--cut-ctrl WORD] [--cuts none|N,N,...] [--recovery N] SEQUENCE TRUTH\n");
+               "[--by-vy] [--dump FILE] [--cut-ctrl WORD] [--cuts none|N,N,...] [--recovery N] [--baseline DUMP] "
+               "SEQUENCE TRUTH\n");
   return 2;
 }
 
@@ -293,6 +328,7 @@ int main(int argc, char** argv) {
   bool check_cuts = false;
   std::vector<int> expected_cuts;
   int recovery = -1;
+  std::string baseline_path;
   std::vector<std::string> positional;
   for (int i = 1; i < argc; ++i) {
     const std::string argument = argv[i];
@@ -312,6 +348,7 @@ int main(int argc, char** argv) {
       }
     }
     else if (argument == "--recovery" && i + 1 < argc) recovery = std::atoi(argv[++i]);
+    else if (argument == "--baseline" && i + 1 < argc) baseline_path = argv[++i];
     else if (argument == "--search-lines" && i + 1 < argc) search_lines = std::atoi(argv[++i]);
     else if (argument == "--reach" && i + 2 < argc) {
       reach.vy = std::atoi(argv[++i]);
@@ -345,6 +382,7 @@ int main(int argc, char** argv) {
     disabled_config.cut.enable = false;
     me::Estimator disabled(disabled_config);
     std::vector<CutRecord> cut_records;
+    Baseline baseline;
     if (check_reach && reach.fields > sequence.fields)
       throw std::runtime_error("--reach asks for " + std::to_string(reach.fields) + " fields, the sequence has " +
                                std::to_string(sequence.fields));
@@ -352,6 +390,7 @@ int main(int argc, char** argv) {
     const int columns = sequence.width / 8;
     const int rows = (sequence.height + 7) / 8;
     const size_t blocks = static_cast<size_t>(columns) * rows;
+    if (!baseline_path.empty()) baseline = read_baseline(baseline_path, sequence.fields, columns, rows);
 
     std::printf("| Field | Used | Warm-up | Invalid | Undefined | Outside | vx mean (px) | vx p95 (px) | "
                 "vy mean (lines) | vy p95 (lines) | vx within 0.5 (%%) | vy within 0.5 (%%) | both (%%) |\n");
@@ -371,11 +410,20 @@ int main(int argc, char** argv) {
       const auto start = std::chrono::steady_clock::now();
       const std::vector<me::Packet> packets = estimator.push_field(me::sequence_field(sequence, n));
       seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+      // The run before the change: the model with the enable clear, or a dump of an earlier run
       disabled.push_field(me::sequence_field(sequence, n));
+      std::vector<me::Vector> before_vectors = disabled.winners();
+      std::vector<bool> before_valid = disabled.winner_valid();
+      if (!baseline_path.empty()) {
+        before_vectors.assign(baseline.vectors.begin() + n * blocks, baseline.vectors.begin() + (n + 1) * blocks);
+        before_valid.assign(baseline.valid.begin() + n * blocks, baseline.valid.begin() + (n + 1) * blocks);
+      }
       CutRecord record;
       record.cut_word = packets.back().words.at(1);
       record.previous_word = packets.back().words.at(2);
-      record.same_vectors = estimator.winners() == disabled.winners() && estimator.winner_valid() == disabled.winner_valid();
+      record.same_vectors = estimator.winner_valid() == before_valid;
+      for (size_t i = 0; i < blocks && record.same_vectors; ++i)
+        record.same_vectors = !before_valid[i] || estimator.winners()[i] == before_vectors[i];
       Statistics field_disabled;
 
       Statistics field;
@@ -393,8 +441,8 @@ int main(int argc, char** argv) {
         else if (expected.kind == 0) ++field.undefined;
         else if (expected.kind == 3) ++field.outside;
         else {
-          if (disabled.winner_valid()[i]) {
-            const me::Vector& before = disabled.winners()[i];
+          if (before_valid[i]) {
+            const me::Vector& before = before_vectors[i];
             field_disabled.error_x.push_back(std::fabs(before.vx - expected.vx));
             field_disabled.error_y.push_back(std::fabs(before.vy - expected.vy) / 4.0);
           }

@@ -231,7 +231,7 @@ Fields n+2 to n+4 lie 0.5 to 1.2 points below the fields before the cut, while t
 
 ## Unchanged rows
 
-Every per-field row, the all row and the textured row are the same before and after for pan, vertical, vertical_noise, vertical_fast and vertical_fast_noise at both depths, for the edge sequence, and for zoom, cut_noise, flash, fade_up and fade_black, where no field is flagged. In zoom_cut (both depths), cut_parity, cut_double and cut_calm_busy the rows up to the first flagged field are the same, and the tool checks this for every case. After a flag the vectors differ:
+Every per-field row, the all row and the textured row are the same before and after for pan, vertical, vertical_noise, vertical_fast and vertical_fast_noise at both depths, for the edge sequence, and for zoom, cut_noise, flash, fade_up and fade_black, where no field is flagged. In zoom_cut (both depths), cut_parity, cut_double and cut_calm_busy the rows up to the first flagged field are the same, and the tool checks this for every case. After this run the tool gained `--baseline`, which takes the vectors before the change from a `--dump` file. Against dumps of the 40e1457 tool, pan, flash and fade_up had the same vectors in every field, and zoom_cut in fields 0 to 5. After a flag the vectors differ:
 
 | Case, V = 8 | both, before | both, after |
 |---|---|---|
@@ -259,7 +259,7 @@ The defaults meet the bars of the committed cases with 9% (flash) and 11% (cut_p
 
 ## A false flag can latch
 
-After a field flagged without a cut, the next field is matched with SINGLE and zero temporal candidates at about the same figure. When that passes the fall-back test, the flag repeats on every field of a steady scene until a figure falls below FALLBACK/16 of the one before. With FALLBACK = 10 this happened after the flash of one seed (0.79, then 0.98) and along the fade of 18 codes (0.72, then 0.90 to 1.12), and with FALLBACK = 8 along the fade of 24 codes (0.56, then 0.88 to 1.07). FALLBACK = 13 ends each of those after one field. The zoom at RATIO = 16 still latches from field 2 to field 9, because each field after a flag gives 0.90, above the 0.89 of the second of two consecutive cuts, so no FALLBACK separates the two. We left the rule as specified and list this in the README.
+After a field flagged without a cut, the next field is matched with SINGLE and zero temporal candidates at about the same figure. When that passes the fall-back test, the flag repeats on every field of a steady scene until a figure falls below FALLBACK/16 of the one before. With FALLBACK = 10 this happened after the flash of one seed (0.79, then 0.98) and along the fade of 18 codes (0.72, then 0.90 to 1.12), and with FALLBACK = 8 along the fade of 24 codes (0.56, then 0.68 to 1.07). FALLBACK = 13 ends each of those after one field. The zoom at RATIO = 16 still latches from field 2 to field 9, because each field after a flag gives 0.90, above the 0.89 of the second of two consecutive cuts, so no FALLBACK separates the two. We left the rule as specified and list this in the README.
 
 ## Not checked in this run
 
