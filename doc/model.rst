@@ -50,7 +50,7 @@ The testbench keeps one ``me::Estimator`` for the device and calls
 ``push_field`` once for every field that capture starts, in capture
 order. The call returns the field's packets: one per block row with a
 header and W/8 vector words, then the verdict packet with ROW 127 and
-its three cut words (``kVerdictWords`` = 4 words in all). The LOST field
+its four cut words (``kVerdictWords`` = 5 words in all). The LOST field
 of every header is zero, because the model has no vector ring; the
 testbench must compare it separately.
 
@@ -130,16 +130,22 @@ change, and the settings word of the verdict shows them. A value outside
 0 to 255 makes ``push_field`` throw ``std::invalid_argument``.
 
 The estimator carries a ``CutState`` from field to field: whether the
-field before gave a figure, whether it was flagged, and its figure. It is
-exactly the previous word of the next verdict, and
-``Estimator::cut_state()`` gives it. ``decide_cut`` gives a field's cut
-word from its figure, the carried state and the settings, and
-``pack_cut_word``, ``pack_previous_word`` and ``cut_state_from_word``
-convert between the state and the two verdict words. When a field is
-flagged, the estimator clears the status of every stored field captured
-before it, and the next field reads the zero vector in slots 1 and 2.
-``core_reset()`` empties the cut state, so the first field after it has a
-previous word of zero.
+field before gave a figure, whether it was flagged, its figure P, and
+the base Q with its own FIGURE bit. The state is exactly the previous
+and base words of the next verdict, and ``Estimator::cut_state()`` gives
+it. ``decide_cut`` gives a field's cut word from its figure, the carried
+state and the settings. After a flagged field it flags only a figure
+that passes both the fall-back test against P and the RATIO test against
+Q. ``pack_cut_word``, ``pack_previous_word`` and ``pack_base_word`` write
+the verdict words, ``cut_state_from_words`` reads the carried state back
+from the previous and base words, and ``next_cut_state`` gives the state
+carried into field n+1 from the cut and base words of field n. A flagged
+field passes its base on unchanged, and any other field passes its own
+cut word with bits 31 and 30 clear, which is no base when it gave no
+figure. When a field is flagged, the estimator clears the status of
+every stored field captured before it, and the next field reads the zero
+vector in slots 1 and 2. ``core_reset()`` empties the cut state, so the
+first field after it has a previous and a base word of zero.
 
 ``match_candidate`` gives the cost and the signed sum D of one
 candidate, and ``prediction_cost`` its cost alone. The figure adds the
@@ -229,13 +235,13 @@ full run. Both go through the same code, so the entry point differs from
      - FIELD_SLOTS bits 23:16
    * - state.cut
      - cut state carried into field n
-     - the previous word of field n's verdict, or the cut word of field n-1 (CUT_PREVIOUS while field n is estimated)
+     - the previous and base words of field n's verdict (``cut_state_from_words``), or ``next_cut_state`` of field n-1's cut and base words (CUT_PREVIOUS and CUT_BASE while field n is estimated)
    * - config.cut
      - CUT_CTRL as taken at the change into field n
      - the settings word of field n's verdict
 
 ``bank_from_packets`` builds the bank from field n-1's packets (rows in
-order, the verdict of four words may be left out) and ``bank_from_words`` from its bare
+order, the verdict of five words may be left out) and ``bank_from_words`` from its bare
 vector words in row order with the field's width and height. Both throw
 ``std::invalid_argument`` on a row out of order, a row of the wrong length
 or a word count that does not fit the size, and ``estimate_field`` throws
@@ -267,15 +273,17 @@ and from the candidate generator (``rtl/core/me_candgen.v``):
   size under one generation and reads the bank as above.
 - The update counter restarts at every field change, so it needs no
   state.
-- The cut state enters field n only through the previous word. When it
-  says that field n-1 was flagged, ``estimate_field`` clears the status
+- The cut state enters field n only through the previous and base words.
+  When they say that field n-1 was flagged, ``estimate_field`` clears the status
   of field n-2 and zeroes the temporal candidates itself, so the caller
   may pass the reference status before or after the scene-cut mask. The
   verdict of field n also carries its own cut word and the settings, so
   a mismatch there points at the figure, the carried state or CUT_CTRL.
-  ``cut_state_from_word`` reads the cut state from either verdict word,
-  and ``estimate_field`` throws on a state with a cut or a figure but no
-  FIGURE bit, or a figure wider than 28 bits.
+  ``estimate_field`` throws on a state with a cut or a figure but no
+  FIGURE bit, or a figure wider than 28 bits. It also throws on a base
+  that the core cannot carry. Without a carried figure there is no base,
+  after an unflagged field the base equals P, and after a flagged field
+  there is always a base.
 - SEQ is given, and the model sends its low eight bits. LOST is always
   zero in the model.
 - NOREF is set on every row and on the verdict when field n-1 is not a
@@ -450,7 +458,10 @@ over fields g, g+1 and g+2, and a generation change. Last it inverts
 the luma of fields 4 to 7 and expects field 4 alone flagged, field 5
 SINGLE with zero temporal candidates, field 6 with both references, the
 same packets for field 5 from ``estimate_field``, nothing decided with
-the enable clear, and an empty cut state after a core reset. The smoke
+the enable clear, and an empty cut state after a core reset. It checks
+the base word of every field of that run, and calls ``decide_cut``
+directly on a flagged state with P three times Q, where a figure at 0.97
+of P must not be flagged and one at 1.03 of P must. The smoke
 texture's own pan costs about a third of that cut, so this check runs
 with RATIO = 32 and leaves the defaults to the accuracy runs. The model's
 unit tests are a separate suite.
@@ -492,7 +503,8 @@ for the model before the scene-cut decision. ``--baseline`` takes the
 vectors before the change from the ``--dump`` file of an earlier run
 instead, of this tool or an older one. The tool prints a second table
 with one row per field: whether the field was decided and flagged, its
-figure per block, its figure over the carried one, the share of used
+figure per block, its figure over the carried figure P and over the
+carried base Q, the share of used
 blocks within 0.5 pixel and 0.5 frame line now and before, and whether
 the vectors are the same. It fails when
 

@@ -106,12 +106,29 @@ uint32_t pack_previous_word(const CutState& state) {
   return pack_cut_word(false, state.cut, state.figure, state.value);
 }
 
+uint32_t pack_base_word(const CutState& state) {
+  return pack_cut_word(false, false, state.base_figure, state.base);
+}
+
 CutState cut_state_from_word(uint32_t word) {
   CutState state;
   state.figure = (word >> 29) & 1;
   state.cut = state.figure && ((word >> 30) & 1);
   state.value = state.figure ? word & kFigureMax : 0;
   return state;
+}
+
+CutState cut_state_from_words(uint32_t previous_word, uint32_t base_word) {
+  CutState state = cut_state_from_word(previous_word);
+  const CutState base = cut_state_from_word(base_word);
+  state.base_figure = base.figure;
+  state.base = base.value;
+  return state;
+}
+
+CutState next_cut_state(uint32_t cut_word, uint32_t base_word) {
+  const CutState field = cut_state_from_word(cut_word);
+  return cut_state_from_words(cut_word & 0x7FFFFFFFu, field.cut ? base_word : cut_word & 0x3FFFFFFFu);
 }
 
 uint32_t cut_ctrl_word(const CutSettings& settings) {
@@ -202,8 +219,10 @@ uint32_t decide_cut(const CutSettings& settings, const CutState& carried, bool f
   if (!carried.figure || !settings.enable) return pack_cut_word(false, false, true, value);
   const uint64_t scaled = 16ull * value;
   const uint64_t limit = static_cast<uint64_t>(carried.cut ? settings.fallback : settings.ratio) * carried.value;
+  const uint64_t base_limit = static_cast<uint64_t>(settings.ratio) * carried.base;
   const uint64_t floor = static_cast<uint64_t>(settings.floor) * static_cast<uint64_t>(blocks);
-  return pack_cut_word(true, scaled > limit && value > floor, true, value);
+  const bool above_base = !carried.cut || scaled > base_limit;
+  return pack_cut_word(true, scaled > limit && above_base && value > floor, true, value);
 }
 
 // ONE FIELD
@@ -339,6 +358,7 @@ FieldResult run_field(const Config& config, const Field& field, const Field& ref
                                       !reference1_valid, 0));
   verdict.words.push_back(result.cut_word);
   verdict.words.push_back(pack_previous_word(carried));
+  verdict.words.push_back(pack_base_word(carried));
   verdict.words.push_back(cut_ctrl_word(config.cut));
   packets.push_back(std::move(verdict));
   return result;
@@ -391,7 +411,7 @@ VectorBank bank_from_packets(const std::vector<Packet>& packets) {
     const int row = (words[0] >> 16) & 0x7F;
     if (row == kVerdictRow) {
       if (index + 1 != packets.size() || words.size() != static_cast<size_t>(kVerdictWords))
-        throw std::invalid_argument("verdict packet must be the last packet and hold its header and three cut words");
+        throw std::invalid_argument("verdict packet must be the last packet and hold its header and four cut words");
       break;
     }
     if (row != static_cast<int>(index))
@@ -416,6 +436,13 @@ std::vector<Packet> estimate_field(const Config& config, const Field& field, con
   check_settings(config.cut);
   if (state.cut.value > kFigureMax || (!state.cut.figure && (state.cut.cut || state.cut.value != 0)))
     throw std::invalid_argument("carried cut state must be a figure of 28 bits, or no figure and no cut");
+  // Only these bases occur: none after no figure, P after an unflagged field, any after a flagged one
+  const bool base_ok = state.cut.base <= kFigureMax && (state.cut.base_figure || state.cut.base == 0) &&
+                       (state.cut.figure ? state.cut.base_figure && (state.cut.cut || state.cut.base == state.cut.value)
+                                         : !state.cut.base_figure);
+  if (!base_ok)
+    throw std::invalid_argument("carried base must be none without a figure, the figure after an unflagged field, "
+                                "or a figure of 28 bits after a flagged one");
   return run_field(config, field, reference1, reference2, state.reference1_valid, state.reference2_valid,
                    state.previous, state.sequence, state.cut).packets;
 }
@@ -480,7 +507,7 @@ std::vector<Packet> Estimator::push_field(const Field& field) {
   }
 
   // Per-slot mark of a cut: every field captured before field n loses its status
-  cut_state_ = cut_state_from_word(result.cut_word);
+  cut_state_ = next_cut_state(result.cut_word, pack_base_word(cut_state_));
   if (cut_state_.cut) std::fill(history_ok_.begin(), history_ok_.end() - 1, false);
 
   last_parity_ = field.parity;

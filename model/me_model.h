@@ -16,7 +16,7 @@ constexpr int kPhases = 8;
 constexpr int kTaps = 6;
 constexpr int kVerdictRow = 127;
 constexpr int kCostMax = 16383;
-constexpr int kVerdictWords = 4;    // header, cut word, previous word, settings word
+constexpr int kVerdictWords = 5;    // header, cut word, previous word, base word, settings word
 constexpr uint32_t kFigureMax = 0x0FFFFFFF;
 
 // COEFFICIENT TABLE
@@ -45,13 +45,16 @@ struct Config {
   CutSettings cut;                                        // CUT_CTRL
 };
 
-// Cut state carried into a field, as its previous word shows it
+// Cut state carried into a field, as its previous and base words show it
 struct CutState {
   bool figure = false;            // field n-1 gave a figure
   bool cut = false;               // field n-1 was flagged
-  uint32_t value = 0;             // figure of field n-1, 28 bits
+  uint32_t value = 0;             // P, figure of field n-1, 28 bits
+  bool base_figure = false;       // a base was carried
+  uint32_t base = 0;              // Q, figure of the last field that gave one and was not flagged
   bool operator==(const CutState& other) const {
-    return figure == other.figure && cut == other.cut && value == other.value;
+    return figure == other.figure && cut == other.cut && value == other.value &&
+           base_figure == other.base_figure && base == other.base;
   }
 };
 
@@ -93,8 +96,13 @@ uint32_t pack_header(int seq, int parity, int row, int generation, bool valid, b
                      bool broken, bool noref, int lost);
 uint32_t pack_cut_word(bool decided, bool cut, bool figure, uint32_t value);
 uint32_t pack_previous_word(const CutState& state);
-// Either verdict word: bit 30 CUT, bit 29 FIGURE, bits 27:0 the figure
+uint32_t pack_base_word(const CutState& state);
+// Cut or previous word: bit 30 CUT, bit 29 FIGURE, bits 27:0 the figure; no base
 CutState cut_state_from_word(uint32_t word);
+// State carried into a field from the previous and base words of its own verdict
+CutState cut_state_from_words(uint32_t previous_word, uint32_t base_word);
+// State carried into field n+1 from the cut and base words of field n's verdict
+CutState next_cut_state(uint32_t cut_word, uint32_t base_word);
 uint32_t cut_ctrl_word(const CutSettings& settings);
 CutSettings cut_settings_from_word(uint32_t word);
 
@@ -120,7 +128,8 @@ Vector update_vector(int index);  // entry of the update table
 CoefTable generate_coefficients();
 
 // Cut word of a field from its figure S, the carried state and the settings taken
-// at the change into it; blocks is the B of the floor test
+// at the change into it; blocks is the B of the floor test. After a flagged field
+// the figure must also exceed RATIO/16 of the base.
 uint32_t decide_cut(const CutSettings& settings, const CutState& carried, bool figure, uint32_t value,
                     int blocks);
 
@@ -138,7 +147,7 @@ struct FieldState {
   bool reference2_valid = false;  // status of field n-2
   VectorBank previous;            // winners of field n-1 with their valid bits
   int sequence = 0;               // SEQ of field n, sent modulo 256
-  CutState cut;                   // carried into field n, the previous word of its verdict
+  CutState cut;                   // carried into field n, the previous and base words of its verdict
 };
 
 // Vector bank from the vector words of a field as sent, one word per block in row order

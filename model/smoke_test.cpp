@@ -63,7 +63,7 @@ void check_pan(const me::Sequence& sequence, const std::vector<me::Packet>& from
           const uint32_t cut_word = packet.words[1];
           expect((cut_word >> 29 & 1) == (n > 0) && (cut_word >> 31) == (n > 1) && !(cut_word >> 30 & 1),
                  at + ": cut word " + std::to_string(cut_word));
-          expect(packet.words[3] == 0x040D3001u, at + ": settings word is not the CUT_CTRL reset value");
+          expect(packet.words[4] == 0x040D3001u, at + ": settings word is not the CUT_CTRL reset value");
         }
         continue;
       }
@@ -206,6 +206,8 @@ void check_cut(const me::Sequence& sequence, int ratio) {
     expect(cut_of(n).cut == (n == 4), at + ": CUT only on field 4");
     expect((verdict(n)[1] >> 31) == (n >= 2), at + ": DECIDED from field 2 on");
     expect(verdict(n)[2] == (n == 0 ? 0u : verdict(n - 1)[1] & 0x7FFFFFFFu), at + ": previous word");
+    const uint32_t base = n == 0 ? 0u : cut_of(n - 1).cut ? verdict(n - 1)[3] : verdict(n - 1)[1] & 0x3FFFFFFFu;
+    expect(verdict(n)[3] == base, at + ": base word");
     std::printf("smoke_test: cut sequence field %d, figure %u per block\n", n,
                 cut_of(n).value / (static_cast<unsigned>(sequence.width / 8) * rows));
   }
@@ -221,7 +223,8 @@ void check_cut(const me::Sequence& sequence, int ratio) {
   state.reference2_valid = true;
   state.previous = me::bank_from_packets(fields[4]);
   state.sequence = 5;
-  state.cut = me::cut_state_from_word(verdict(4)[1]);
+  state.cut = me::next_cut_state(verdict(4)[1], verdict(4)[3]);
+  expect(state.cut == me::cut_state_from_words(verdict(5)[2], verdict(5)[3]), "state carried after the cut");
   std::vector<me::Packet> again = me::estimate_field(config, inverted_field(sequence, 5), inverted_field(sequence, 4),
                                                      inverted_field(sequence, 3), state);
   bool same = again.size() == fields[5].size();
@@ -245,12 +248,39 @@ void check_cut(const me::Sequence& sequence, int ratio) {
     expect((packets.back().words[1] >> 30) == 0, "enable clear: field decided or flagged");
   }
   expect(!unpack(packets[0].words[0]).single, "enable clear: field 5 single");
-  expect(packets.back().words[3] == (0x040D0000u | static_cast<uint32_t>(ratio) << 8), "enable clear: settings word");
+  expect(packets.back().words[4] == (0x040D0000u | static_cast<uint32_t>(ratio) << 8), "enable clear: settings word");
 
   // A core reset empties the cut state
   estimator.core_reset();
   packets = estimator.push_field(inverted_field(sequence, 0));
-  expect(packets.back().words[2] == 0 && estimator.cut_state() == me::CutState{}, "cut state after a core reset");
+  expect(packets.back().words[2] == 0 && packets.back().words[3] == 0 && estimator.cut_state() == me::CutState{},
+         "cut state after a core reset");
+}
+
+// BASE TEST
+// A field after a flagged one is flagged only when it is also RATIO above the base
+void check_base() {
+  const me::CutSettings settings;
+  const int blocks = 16320;
+  me::CutState flagged;
+  flagged.figure = true;
+  flagged.cut = true;
+  flagged.value = 300 * blocks;
+  flagged.base_figure = true;
+  flagged.base = 100 * blocks;
+  auto cut = [&](uint32_t value) { return me::cut_state_from_word(me::decide_cut(settings, flagged, true, value, blocks)).cut; };
+  expect(!cut(290 * blocks), "a field at 0.97 of a flagged field and 2.9 of the base is flagged");
+  expect(cut(310 * blocks), "a field at 1.03 of a flagged field and 3.1 of the base is not flagged");
+  expect(!cut(240 * blocks), "a field at 0.8 of a flagged field is flagged");
+
+  // The base of a flagged field passes on, an unflagged field's figure becomes the base
+  const uint32_t base_word = me::pack_base_word(flagged);
+  expect(base_word == ((1u << 29) | flagged.base), "base word");
+  const me::CutState after_cut = me::next_cut_state((3u << 30) | (1u << 29) | 900u, base_word);
+  expect(after_cut.cut && after_cut.value == 900 && after_cut.base == flagged.base, "base after a flagged field");
+  const me::CutState after_calm = me::next_cut_state((1u << 31) | (1u << 29) | 900u, base_word);
+  expect(!after_calm.cut && after_calm.base_figure && after_calm.base == 900, "base after an unflagged field");
+  expect(me::next_cut_state(0, base_word) == me::CutState{}, "base after a field without a figure");
 }
 
 }  // namespace
@@ -269,6 +299,7 @@ int main(int argc, char** argv) {
     check_recovery(sequence);
     check_abandoned(sequence);
     check_cut(sequence, ratio);
+    check_base();
   } catch (const std::exception& error) {
     std::fprintf(stderr, "smoke_test: %s\n", error.what());
     return 1;

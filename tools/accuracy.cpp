@@ -171,6 +171,7 @@ struct Reach {
 struct CutRecord {
   uint32_t cut_word = 0;
   uint32_t previous_word = 0;
+  uint32_t base_word = 0;
   double both = -1;               // share within 0.5 pixel and 0.5 line, -1 without used blocks
   double both_disabled = -1;
   bool same_vectors = true;       // the same winners as before
@@ -244,24 +245,27 @@ std::string percent(double share) {
 // fields n+1 and n+2 within 5 and 2 points of the best field before it
 bool report_cuts(const std::vector<CutRecord>& records, int blocks, bool check_cuts, const std::vector<int>& expected,
                  int recovery) {
-  std::printf("\n| Field | Decided | Cut | Figure per block | S / P | both (%%) | both, before (%%) | Same vectors |\n"
-              "|---|---|---|---|---|---|---|---|\n");
+  std::printf("\n| Field | Decided | Cut | Figure per block | S / P | S / Q | both (%%) | both, before (%%) | Same vectors |\n"
+              "|---|---|---|---|---|---|---|---|---|\n");
   std::vector<int> flagged;
   for (size_t n = 0; n < records.size(); ++n) {
     const CutRecord& record = records[n];
     const me::CutState state = me::cut_state_from_word(record.cut_word);
-    const me::CutState carried = me::cut_state_from_word(record.previous_word);
+    const me::CutState carried = me::cut_state_from_words(record.previous_word, record.base_word);
     const bool decided = record.cut_word >> 31;
-    std::string ratio = "-";
-    if (state.figure && carried.figure && carried.value > 0) {
+    auto quotient = [&](bool given, uint32_t divisor) {
+      if (!state.figure || !given || divisor == 0) return std::string("-");
       char text[24];
-      std::snprintf(text, sizeof text, "%.2f", static_cast<double>(state.value) / carried.value);
-      ratio = text;
-    }
+      std::snprintf(text, sizeof text, "%.2f", static_cast<double>(state.value) / divisor);
+      return std::string(text);
+    };
+    const std::string ratio = quotient(carried.figure, carried.value);
+    const std::string base_ratio = quotient(carried.base_figure, carried.base);
     char figure[24] = "-";
     if (state.figure) std::snprintf(figure, sizeof figure, "%.1f", static_cast<double>(state.value) / blocks);
-    std::printf("| %zu | %s | %s | %s | %s | %s | %s | %s |\n", n, decided ? "yes" : "no", state.cut ? "CUT" : "-",
-                figure, ratio.c_str(), percent(record.both).c_str(), percent(record.both_disabled).c_str(),
+    std::printf("| %zu | %s | %s | %s | %s | %s | %s | %s | %s |\n", n, decided ? "yes" : "no", state.cut ? "CUT" : "-",
+                figure, ratio.c_str(), base_ratio.c_str(), percent(record.both).c_str(),
+                percent(record.both_disabled).c_str(),
                 record.same_vectors ? "yes" : "no");
     if (state.cut) flagged.push_back(static_cast<int>(n));
   }
@@ -421,6 +425,7 @@ int main(int argc, char** argv) {
       CutRecord record;
       record.cut_word = packets.back().words.at(1);
       record.previous_word = packets.back().words.at(2);
+      record.base_word = packets.back().words.at(3);
       record.same_vectors = estimator.winner_valid() == before_valid;
       for (size_t i = 0; i < blocks && record.same_vectors; ++i)
         record.same_vectors = !before_valid[i] || estimator.winners()[i] == before_vectors[i];
