@@ -231,6 +231,9 @@ Cases
    * - seq_flash.txt
      - 1920 x 540, 10 fields
      - the pan and object of seq_pan.txt with field 5 40 codes brighter
+   * - seq_flash_strong.txt
+     - 1920 x 540, 10 fields
+     - seq_flash.txt with field 5 60 codes brighter
    * - seq_fade_up.txt
      - 1920 x 540, 12 fields
      - an additive fade of 4 codes per field from field 2 on, from a mean of 96

@@ -95,7 +95,7 @@ edge: all $(SEQ)/edge.seq
 # Every case is judged against a truth file written for the default V = 8.
 # The scene-cut bars pass when their failures are exactly the listed misses.
 ACCURACY_CASES := pan vertical vertical_noise zoom_cut vertical_fast vertical_fast_noise
-CUT_CASES := zoom cut_parity cut_double cut_calm_busy cut_noise flash fade_up fade_black
+CUT_CASES := zoom cut_parity cut_double cut_calm_busy cut_noise flash flash_strong fade_up fade_black
 MODEL_SOURCES := me_model.h me_model.cpp me_coef.cpp me_io.cpp coef_table.txt $(TOOLS)/seqgen.cpp $(TOOLS)/accuracy.cpp \
   $(TOOLS)/accuracy_runs.sh
 

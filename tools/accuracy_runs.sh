@@ -57,7 +57,7 @@ for name in pan vertical vertical_noise zoom_cut vertical_fast vertical_fast_noi
 done
 
 # SCENE-CUT CASES AT V = 8
-for name in zoom cut_parity cut_double cut_calm_busy cut_noise flash fade_up fade_black; do
+for name in zoom cut_parity cut_double cut_calm_busy cut_noise flash flash_strong fade_up fade_black; do
   render "$name" || { result "render_$name" 1; continue; }
   run "$name" "$name" 8 --cuts "$(cuts_of "$name")"
   result "cuts_$name" $?
@@ -78,6 +78,18 @@ status=$?
 grep -q "fields flagged as cuts: [0-9]" "$build/accuracy_zoom_ratio_one_v8.log"
 found=$?
 result bars_fail_ratio_one $(( status != 0 && found == 0 ? 0 : 1 ))
+
+# NO RUN OF FLAGS
+# At RATIO = 16 a zoom field is flagged when it costs more than the unflagged
+# field before it, but the field after a flag stays below its base, so no two
+# consecutive fields may be flagged.
+no_run() {
+  local flagged
+  flagged=$(sed -n 's/^accuracy: fields flagged as cuts: \([0-9 ]*\), expected.*/\1/p' "$1")
+  [ -n "$flagged" ] && echo "$flagged" | awk '{for (i = 2; i <= NF; ++i) if ($i == $(i - 1) + 1) exit 1}'
+}
+no_run "$build/accuracy_zoom_ratio_one_v8.log"
+result zoom_ratio_one_no_run $?
 
 cat "$build"/accuracy_*_v8.md "$build"/accuracy_*_v7.md
 echo "$passed passed, $failed failed"
