@@ -447,7 +447,7 @@ Checks
    * - ``make -C model table``
      - regenerates coef_table.txt
    * - ``make -C model accuracy``
-     - the edge check, then the full-size accuracy runs and the scene-cut bars, outside CI (about 65 s)
+     - the edge check, then the full-size accuracy runs and the scene-cut bars, outside CI (about 72 s)
 
 The smoke test renders ``tests/cases/seq_smoke.txt``, checks that
 ``me_run`` writes the same packets as the library, checks the packet
@@ -523,7 +523,9 @@ file, runs the release 1.1 cases at V = 8 with the cut bars and at V = 7
 without them, and the scene-cut cases at V = 8. It ends with two runs
 that must fail: the zoom-and-cut sequence with the enable clear, which
 misses its cut and the recovery of field n+1, and the zoom alone at
-RATIO = 16, where fields are flagged.
+RATIO = 16, where fields are flagged. A last check reads the flagged
+fields of the zoom at RATIO = 16 and fails when two of them are
+consecutive, which the rule without the base test gave.
 
 Edge check
 ----------

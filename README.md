@@ -180,9 +180,10 @@ Nothing was added or removed to reach the customer's figures.
 ## Known issues
 
 Scene cut
-- Two scene-cut bars of the accuracy runs are listed misses at the defaults RATIO = 48, FALLBACK = 13 and FLOOR = 4 (runs/accuracy.md). A cut under noise of 3 codes gives 2.28 times the figure of the field before it (cuts_cut_noise), and a cut from a busy scene back into a calm one gives 1.36 times (cuts_cut_calm_busy). A RATIO that flags the first also flags the second field after the flash of 40 codes (2.75), and none above the in-scene spread can flag the second.
+- Three scene-cut bars of the accuracy runs are listed misses at the defaults RATIO = 48, FALLBACK = 13 and FLOOR = 4 (runs/accuracy.md). A cut under noise of 3 codes gives 2.28 times the figure of the field before it (cuts_cut_noise), and a cut from a busy scene back into a calm one gives 1.36 times (cuts_cut_calm_busy). A RATIO that flags the first also flags the second field after the flash of 40 codes (2.75), and none above the in-scene spread can flag the second. The third is the flash of 60 codes below.
 - The compensated cost of a block is zero when its differences all have one sign, so a flash or a DC step of tens of codes lowers the figure of the flashed field and the one after it, and the next field is compared with that low figure. On four other seeds of the flash sequence it gave 2.47 to 3.00 times, and one of them is flagged. On four other seeds of the zoom-and-cut sequence the cut gave 2.03 to 3.75 times, and three of them are not flagged. The defaults meet the bars of the committed sequences with margins of 9 to 11% only.
-- A field flagged without a cut can latch. The next field is matched with SINGLE and zero temporal candidates at about the same figure, and when that passes the fall-back test every field of a steady scene is flagged. FALLBACK = 13 ends the false flags of the flash of one seed and of additive fades of 18 and 24 codes per field after one field (0.56 to 0.79 after the flag), but the zoom at RATIO = 16 latched from field 2 on (0.90 after each flag), and the second of two consecutive cuts gives 0.89, so no FALLBACK separates them.
+- A flagged field no longer starts a run of flags within its scene, since the field after it must also be RATIO above the base, the figure of the last unflagged field. The zoom at RATIO = 16, flagged from field 2 to 9 before, is flagged on fields 2, 4, 6 and 8 only, and zoom_ratio_one_no_run of the accuracy runs checks this (runs/accuracy.md). Along an additive fade every field stays above the base of the field before the fade, so FALLBACK = 13 still ends those runs after one field.
+- A flash of 60 codes or more lowers the figure of the flashed field to 0.20 or less of the field before, and that field becomes the base. The field back from the flash is flagged, and every later field stays above RATIO times that base and near the flagged field, so the flags run to the end of the sequence (cuts_flash_strong, a listed miss). No FALLBACK that still flags the second of two consecutive cuts (0.89) ends the run at 60 and 100 codes.
 
 Host software and bring-up
 - The board transport of mectl builds in CI and has never run on a board. ftdi_eeprom has not been run against a chip, no bitstream has been loaded, and openFPGALoader has not been seen to detect this device. Every mectl output in the bring-up guide comes from co-simulation.
@@ -243,5 +244,4 @@ Other checks
 - The V = 7 subset holds seven scenarios; the trace, raster, drift, USB, watchdog, host and soak checks run at V = 8 only.
 - Trace: the snapshot groups (capture, field memory, host bridge) are sampled every 6 to 10 clk_core cycles, not every cycle. Group 10 has no parser, framer or FIFO-level fields, and group 8 no queue count. The costs and candidates of unmatched blocks in groups 0 and 1 are not defined and not checked. The time stamp wraps after 85.9 s.
 - Planted fault M10 was drawn from a chosen line range of me_clock_reset.v (`--lines 114-150`). M07 is the only row in the flow scripts.
-- The model does not detect scene cuts, so the field after a cut is matched against the pre-cut field n-2 (runs/accuracy.md).
 - tools/lut_levels.py counts levels, not delay, and ABC moves the counts by about 50 cones between synthesis runs. tools/release.sh records whether the checkout was clean but does not refuse a dirty one.

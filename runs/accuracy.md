@@ -264,3 +264,81 @@ After a field flagged without a cut, the next field is matched with SINGLE and z
 ## Not checked in this run
 
 No RTL was run. The cut bars were judged at V = 8 only, and the V = 7 runs print the cut tables without judging them. The sequences are synthetic, with at most 3 codes of noise, and the flash and fades are uniform over the picture. The first field after a cut is excluded from the figures. The model's unit tests in tests/model do not know the cut state yet, and their state tests fail against this model until they do.
+
+# Release 1.3 revision: the test against the base
+
+The specification now carries a base Q with the cut state, the figure of the last field that gave a figure and was not flagged. After a flagged field a field is flagged only when it passes the fall-back test against P and is also RATIO above Q. The verdict gained a base word. The change answers the latch above, where a field flagged within its scene flagged every later field through the fall-back test alone. We ran the accuracy target on commit 942f3db with fresh build and sequence folders, in 72 s:
+
+```
+make -C model BUILD=<folder>/model SEQ=<folder>/seq accuracy
+```
+
+```
+61ad8480552270f7bbda8e317db0f8de707aae8e2311e859734396122ab0f980  me_model.h
+8272b9456b966f94b0b6a7de9cbf49bdf5a49a8619ebc26f46e955276d62fd5d  me_model.cpp
+ff25fea6bdcda372be7f1714749b5743948e42f9e3076d6c4ddf10336a1fd54c  ../tools/accuracy.cpp
+fabb49e88d70d7d6ec34e0a2df14e4fdba6ed93b1e88ae0ced0eeda43e5bb50d  ../tools/accuracy_runs.sh
+002a6407f3a4de05ce07e1745ea71963e0ddc2907ae520f78b23ae5a9092233d  ../tests/cases/seq_flash_strong.txt
+```
+
+The other sources and parameter files are those of the run above. The "before" figures of this section come from the accuracy tool and library of 65d79f2, which we built apart and ran on the same sequences and on the variants below.
+
+## What changed
+
+At the defaults every committed case flags the same fields as before, and every accuracy table, per field, all and textured, is the same at both depths. The flags change only where a flag was followed by another within one scene:
+
+| Run | Flagged, before | Flagged, after |
+|---|---|---|
+| zoom at RATIO = 16 (`--cut-ctrl 0x040D1001`) | 2 3 4 5 6 7 8 9 | 2 4 6 8 |
+| flash on seed 64, field 7 at 3.17 | 7 8 9 | 7 |
+| additive fade of 18 codes, FALLBACK = 8 or 10 | 2 to 11 | 2 |
+| additive fade of 20 codes, FALLBACK = 8 or 10 | 2 to 11, 2 to 10 | 2 to 10 |
+| additive fade of 24 codes, FALLBACK = 8 | 2 to 9 | 2 to 9 |
+| flash of 60 or 100 codes, FALLBACK up to 14 | 6 7 8 9 | 6 7 8 9 |
+
+In the zoom at RATIO = 16 the field after each flag gives 0.90 of it but 0.98 to 0.99 of the base, so it is not flagged. The next field is then compared with an unflagged field at RATIO = 1.0 and gives 1.10, which RATIO = 16 flags. No two consecutive fields are flagged:
+
+```
+| 2 | yes | CUT | 168.5 | 1.10 | 1.10 | 92.6 | 92.6 | yes |
+| 3 | yes | - | 151.2 | 0.90 | 0.99 | 92.6 | 92.4 | no |
+| 4 | yes | CUT | 166.3 | 1.10 | 1.10 | 92.2 | 92.5 | no |
+accuracy: fields flagged as cuts: 2 4 6 8, expected: none
+```
+
+The accuracy runs gained `zoom_ratio_one_no_run`, which fails when two consecutive fields of that run are flagged. It passes on this commit. Run with the tool and library of 65d79f2, the same script gave `FAIL zoom_ratio_one_no_run` and 20 passed, 3 failed, and it fails on a missing log.
+
+## FALLBACK stays at 13
+
+The field after a real cut gives 0.22 to 0.46 of it in the committed cases and 0.14 to 0.43 on the variants, and the second of two consecutive cuts gives 0.89 here and 0.89 to 0.96 on four other seeds of seq_cut_double.txt. Any FALLBACK from 8 to 14 separates these. We kept 13, so CUT_CTRL still resets to 0x040D3001 and the specification and interface note are unchanged.
+
+The base test ends a run only while the base stays below the fields that follow. Along an additive fade every faded field costs more than RATIO/16 times the figure before the fade, so the base test passes for each of them and the fall-back test alone ends the run. Field 3 of the fades of 18 to 32 codes gives 0.56 to 0.75 of the flagged field 2, so FALLBACK = 13 ends each fade run after one field. With 10 the fade of 20 codes stays flagged from field 2 to 10 and the fade of 32 codes from 2 to 6. A FALLBACK of 14 would keep only 2% in hand on the consecutive cut of 0.89.
+
+## A flash can still start a run
+
+The compensated cost of a block falls toward zero under a DC step, so a flash of 60 codes lowers the figure of the flashed field 5 to 0.20 of field 4, and field 5 becomes the base. Field 6, back from the flash, gives 3.24 of it and is flagged. Each later field then gives 3.7 times the base and 0.97 to 1.13 of the flagged field before it, so both tests pass and every field to the end of the sequence is flagged:
+
+```
+| 5 | yes | - | 76.9 | 0.20 | 0.20 | 19.8 | 19.8 | yes |
+| 6 | yes | CUT | 249.5 | 3.24 | 3.24 | 61.6 | 61.6 | yes |
+| 7 | yes | CUT | 283.0 | 1.13 | 3.68 | 99.9 | 99.7 | no |
+accuracy: fields flagged as cuts: 6 7 8 9, expected: none
+```
+
+The same happens at 80 and 100 codes, where the flashed field gives 0.07 and 0.03 of the field before. At 80 codes FALLBACK = 14 ends the run after field 6, at 60 and 100 codes no FALLBACK that still flags the consecutive cut does. The flash of 40 codes of seq_flash.txt gives 0.51 on its flashed field and is not flagged at all. We added the flash of 60 codes as seq_flash_strong.txt and list cuts_flash_strong as a miss. The rule was left as specified.
+
+```
+FAIL cuts_cut_calm_busy
+FAIL cuts_cut_noise
+PASS cuts_flash
+FAIL cuts_flash_strong
+PASS bars_fail_enable_clear
+PASS bars_fail_ratio_one
+PASS zoom_ratio_one_no_run
+21 passed, 3 failed
+```
+
+The two earlier misses keep their causes. The cut from the busy scene back into the calm one is compared with the unflagged field 9 and still gives 1.36, and the cut under noise still gives 2.28, and neither decision involves the base.
+
+## Variants and what was not run
+
+The variants were rendered from the committed parameter files with another seed (62 to 65) or another step and were not committed: seq_cut_double.txt, seq_zoom_cut.txt, seq_cut_parity.txt and seq_flash.txt on four seeds, fades of 16 to 32 codes per field both ways, and flashes of 60, 80 and 100 codes. Each ran at FALLBACK = 8, 10, 13 and 14 on both rules. Two of the cut_parity seeds miss cuts at 1.73, 1.81 and 2.82, below RATIO = 48 as the cut under noise is, and two of the zoom_cut seeds miss theirs at ratios below 3.0. The smoke test checks the base word of every field of its cut run and a figure at 0.97 of a flagged field with P three times Q, and it failed on that figure with the base test taken out of `decide_cut`. No RTL, testbench or host code was run against the five-word verdict, and the model's unit tests in tests/model were not run.
