@@ -267,7 +267,7 @@ No RTL was run. The cut bars were judged at V = 8 only, and the V = 7 runs print
 
 # Release 1.3 revision: the test against the base
 
-The specification now carries a base Q with the cut state, the figure of the last field that gave a figure and was not flagged. After a flagged field a field is flagged only when it passes the fall-back test against P and is also RATIO above Q. The verdict gained a base word. The change answers the latch above, where a field flagged within its scene flagged every later field through the fall-back test alone. We ran the accuracy target on commit 942f3db with fresh build and sequence folders, in 72 s:
+The specification now carries a base Q with the cut state, the figure of the last field that gave a figure and was not flagged. After a flagged field a field is flagged only when it passes the fall-back test against P and is also RATIO above Q. The verdict gained a base word. The change answers the latch above, where a field flagged within its scene flagged every later field through the fall-back test alone. We ran the accuracy target on the working tree committed as 942f3db, with fresh build and sequence folders, in 72 s:
 
 ```
 make -C model BUILD=<folder>/model SEQ=<folder>/seq accuracy
