@@ -45,12 +45,14 @@ module me_blockpipe #(
   output wire [3:0]      load,
   output wire [7:0]      penalty,
   input  wire [59:0]     sad,
+  input  wire [59:0]     signed_sum,
 
   // RESULT
   output reg             result_valid,
   output reg  [7:0]      win_vx,
   output reg  [7:0]      win_vy,
   output reg  [13:0]     win_cost,
+  output wire [13:0]     win_compensated,  // winner's cost less its |D|
   output reg  [2:0]      win_slot,
   output reg  [111:0]    costs,
   output reg  [TAGW-1:0] result_tag,
@@ -245,7 +247,17 @@ module me_blockpipe #(
     saturate = value[14] ? 14'h3FFF : value[13:0];
   endfunction
 
+  function [13:0] magnitude;
+    input [14:0] value;
+    reg   [14:0] negated;
+    begin
+      negated   = 15'd0 - value;
+      magnitude = value[14] ? negated[13:0] : value[13:0];
+    end
+  endfunction
+
   reg [13:0] cost0, cost1, cost2, cost3, cost4, cost5, cost6;
+  reg [13:0] magnitude0, magnitude1, magnitude2, magnitude3, magnitude4, magnitude5, magnitude6;
 
   always @(posedge clk) begin
     if (at(timeline, FETCH0 + 31)) cost0 <= saturate(sad[14:0]);
@@ -255,6 +267,17 @@ module me_blockpipe #(
     if (at(timeline, FETCH4 + 31)) cost4 <= saturate(sad[14:0]);
     if (at(timeline, FETCH5 + 31)) cost5 <= saturate(sad[29:15]);
     if (at(timeline, FETCH6 + 31)) cost6 <= saturate(sad[44:30]);
+  end
+
+  // |D| of each slot, taken with its cost
+  always @(posedge clk) begin
+    if (at(timeline, FETCH0 + 31)) magnitude0 <= magnitude(signed_sum[14:0]);
+    if (at(timeline, FETCH1 + 31)) magnitude1 <= magnitude(signed_sum[29:15]);
+    if (at(timeline, FETCH2 + 31)) magnitude2 <= magnitude(signed_sum[44:30]);
+    if (at(timeline, FETCH3 + 31)) magnitude3 <= magnitude(signed_sum[59:45]);
+    if (at(timeline, FETCH4 + 31)) magnitude4 <= magnitude(signed_sum[14:0]);
+    if (at(timeline, FETCH5 + 31)) magnitude5 <= magnitude(signed_sum[29:15]);
+    if (at(timeline, FETCH6 + 31)) magnitude6 <= magnitude(signed_sum[44:30]);
   end
 
   // BEST OF SLOTS 0 TO 5
@@ -292,9 +315,25 @@ module me_blockpipe #(
       best_slot <= scan_slot;
     end
 
+  // The magnitude follows the registered slot one cycle later, so the
+  // compare tree drives no magnitude select.
+  reg [13:0] best_magnitude;
+
+  always @(posedge clk)
+    if (at(timeline, BEST + 1))
+      case (best_slot)
+        3'd0:    best_magnitude <= magnitude0;
+        3'd1:    best_magnitude <= magnitude1;
+        3'd2:    best_magnitude <= magnitude2;
+        3'd3:    best_magnitude <= magnitude3;
+        3'd4:    best_magnitude <= magnitude4;
+        default: best_magnitude <= magnitude5;
+      endcase
+
   // WINNER
   // Ties go to the lower slot, so slot 6 and 7 win only when strictly lower.
-  wire [13:0] cost7 = saturate(sad[59:45]);
+  wire [13:0] cost7      = saturate(sad[59:45]);
+  wire [13:0] magnitude7 = magnitude(signed_sum[59:45]);
   wire        take6 = (cost6 < best_cost) && (cost6 <= cost7);
   wire        take7 = (cost7 < best_cost) && (cost7 < cost6);
 
@@ -318,6 +357,8 @@ module me_blockpipe #(
     else
       result_valid <= at(timeline, FINAL);
 
+  reg [13:0] win_magnitude;
+
   always @(posedge clk)
     if (at(timeline, FINAL)) begin
       win_vx_loop <= chosen[15:8];
@@ -325,9 +366,13 @@ module me_blockpipe #(
       win_vx      <= chosen[15:8];
       win_vy      <= chosen[7:0];
       win_cost    <= take7 ? cost7 : take6 ? cost6 : best_cost;
+      win_magnitude <= take7 ? magnitude7 : take6 ? magnitude6 : best_magnitude;
       win_slot    <= take7 ? 3'd7 : take6 ? 3'd6 : best_slot;
       costs       <= {cost7, cost6, cost5, cost4, cost3, cost2, cost1, cost0};
     end
+
+  // The cost includes the SAD, which is at least |D|, so this never wraps.
+  assign win_compensated = win_cost - win_magnitude;
 
   // The result tag carries the block's flags, so it has a reset and is
   // known from power-up.

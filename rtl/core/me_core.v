@@ -773,6 +773,7 @@ module me_core #(
   wire         result_valid;
   wire [7:0]   win_vx, win_vy;
   wire [13:0]  win_cost;
+  wire [13:0]  win_compensated;
   wire [2:0]   win_slot;
   wire [111:0] costs;
   wire [39:0]  result_tag;
@@ -823,6 +824,7 @@ module me_core #(
   wire [4:0]    coef_base;
   wire [7:0]    penalty;
   wire [59:0]   sad;
+  wire [59:0]   signed_sum;
   wire          trace_formed;
   wire [127:0]  trace_candidates;
   wire [39:0]   trace_tag;
@@ -863,10 +865,12 @@ module me_core #(
     .load        (load),
     .penalty     (penalty),
     .sad         (sad),
+    .signed_sum  (signed_sum),
     .result_valid(result_valid),
     .win_vx      (win_vx),
     .win_vy      (win_vy),
     .win_cost    (win_cost),
+    .win_compensated(win_compensated),
     .win_slot    (win_slot),
     .costs       (costs),
     .result_tag  (result_tag),
@@ -930,6 +934,7 @@ module me_core #(
         .cur         (cur_block),
         .penalty     (penalty),
         .sad         (sad[n*15 +: 15]),
+        .signed_sum  (signed_sum[n*15 +: 15]),
         .trace_select   (trace_select[2 + n]),
         .trace_candidate(trace_engines[n*18 +: 18]),
         .trace_tap      (engine_taps[n*118 +: 118])

@@ -21,6 +21,7 @@ module me_engine (
   input  wire [7:0]    penalty,
 
   output reg  [14:0]   sad,            // SAD plus penalty, valid 23 cycles after load
+  output reg  [14:0]   signed_sum,     // sum of cur - pred, two's complement, with sad
 
   // TRACE TAP (ungated clock)
   input  wire          trace_select,
@@ -179,7 +180,8 @@ module me_engine (
   endgenerate
 
   // ACCUMULATE, ROUND, CLIP, DIFFERENCE
-  reg [9:0] difference_sum;
+  reg [9:0]  difference_sum;
+  reg [10:0] offset_sum;
   reg  [31:0] current_half;
 
   always @(*) begin
@@ -189,6 +191,7 @@ module me_engine (
         current_half = block[q*32 +: 32];
   end
   wire [31:0] difference;
+  wire [35:0] offset;
   wire [31:0] predicted_tap;
   wire [31:0] current_tap;
 
@@ -199,6 +202,7 @@ module me_engine (
       reg [7:0]         predicted;
       reg [7:0]         current;
       reg [7:0]         distance;
+      reg [8:0]         signed_difference;
 
       always @(posedge gclk)
         if (gce) begin
@@ -209,9 +213,11 @@ module me_engine (
           predicted <= clip(sum);
           current   <= current_half[8*p +: 8];
           distance  <= (current > predicted) ? current - predicted : predicted - current;
+          signed_difference <= {1'b0, current} - {1'b0, predicted};
         end
 
       assign difference[8*p +: 8] = distance;
+      assign offset[9*p +: 9]     = signed_difference;
       assign predicted_tap[8*p +: 8] = predicted;
       assign current_tap[8*p +: 8]   = current;
     end
@@ -223,8 +229,15 @@ module me_engine (
                         {2'd0, difference[23:16]} + {2'd0, difference[31:24]};
 
   always @(posedge gclk)
-    if (gce && run_pipe[5])
-      sad <= (first_pipe[5] ? penalty_q : sad) + {5'd0, difference_sum};
+    if (gce)
+      offset_sum <= {{2{offset[8]}}, offset[8:0]}   + {{2{offset[17]}}, offset[17:9]} +
+                    {{2{offset[26]}}, offset[26:18]} + {{2{offset[35]}}, offset[35:27]};
+
+  always @(posedge gclk)
+    if (gce && run_pipe[5]) begin
+      sad        <= (first_pipe[5] ? penalty_q : sad) + {5'd0, difference_sum};
+      signed_sum <= (first_pipe[5] ? 15'd0 : signed_sum) + {{4{offset_sum[10]}}, offset_sum};
+    end
 
   // TRACE TAP
   // The coefficient base stays in the upper read address bits until the
