@@ -41,6 +41,7 @@ module me_core #(
   input  wire         estimate_enable,
   input  wire         force_single,
   input  wire [63:0]  penalties,       // eight 8-bit penalties, slot 0 at bit 0
+  input  wire [31:0]  cut_ctrl,        // CUT_CTRL
   input  wire         coef_wr_en,      // shadow write
   input  wire [6:0]   coef_wr_addr,
   input  wire [9:0]   coef_wr_data,
@@ -56,6 +57,9 @@ module me_core #(
   output wire [15:0]  watchdog_count,
   output wire [23:0]  watchdog_bound,
   output wire [31:0]  field_slots,     // FIELD_SLOTS layout
+  output wire [15:0]  cut_count,
+  output wire [31:0]  cut_figure,      // cut word of the last verdict
+  output wire [31:0]  cut_previous,    // previous word of the last verdict
   output wire [7:0]   led_state,
 
   // TRACE TAP (clk_core)
@@ -163,6 +167,7 @@ module me_core #(
   reg [7:0]  t_broken, t_cleared, t_cut;
   reg [7:0]  t_abandoned;              // the watchdog gave the field up
   reg [7:0]  t_orphan;                 // taken from the field writer by an SDRAM reset
+  reg [7:0]  t_scene;                  // flagged as the first field of a new scene
   reg [31:0] t_gen;
   reg [79:0] t_line;                   // first active line hit
 
@@ -176,6 +181,7 @@ module me_core #(
 
   reg        watchdog_fire;
   reg [2:0]  cur_slot;
+  wire       scene_flagged;
 
   integer e;
 
@@ -198,6 +204,7 @@ module me_core #(
       t_cut       <= 8'd0;
       t_abandoned <= 8'd0;
       t_orphan    <= 8'd0;
+      t_scene     <= 8'd0;
       t_gen       <= 32'd0;
       t_line      <= 80'd0;
       last_valid  <= 1'b0;
@@ -248,6 +255,7 @@ module me_core #(
         t_cleared[event_slot]     <= 1'b0;
         t_cut[event_slot]         <= 1'b0;
         t_abandoned[event_slot]   <= 1'b0;
+        t_scene[event_slot]       <= 1'b0;
         t_gen[event_slot*4 +: 4]  <= event_gen;
         prev1_slot  <= event_slot;
         prev1_valid <= 1'b1;
@@ -279,6 +287,9 @@ module me_core #(
         t_raster_ok[cur_slot] <= 1'b0;
         t_abandoned[cur_slot] <= 1'b1;
       end
+
+      if (scene_flagged)
+        t_scene[cur_slot] <= 1'b1;
     end
 
   // FIELD START QUEUE
@@ -388,15 +399,32 @@ module me_core #(
   reg        abandon;                  // watchdog fired in this field
   reg [7:0]  bx;
   reg [6:0]  by;
+  reg [31:0] scene_word;               // cut word of the last verdict
+
+  // The temporal slots of the field after a cut read zero vectors, since
+  // field n's vectors were matched across the cut.
+`ifdef ME_KNOB_SCENE_TEMPORAL
+  wire       temporal_zero = 1'b0;
+`else
+  wire       temporal_zero = scene_word[30];
+`endif
 
   wire [QW-1:0] head = queue0;
   wire [9:0]    row_count = (head[28:19] + 10'd7) >> 3;
   wire [2:0]    head_ref1 = head[31:29];
   wire [2:0]    head_ref2 = head[35:33];
   wire          head_ok1  = head[QW-6] && !t_abandoned[head_ref1];
+  // A start queued before a cut was decided carries a field n-2 from the
+  // scene before, so the mark of its field n-1 clears it at the change.
+`ifdef ME_KNOB_NO_SCENE_MARK
   wire          head_ok2  = head[QW-5] && !t_abandoned[head_ref2] && !t_abandoned[head_ref1];
+`else
+  wire          head_ok2  = head[QW-5] && !t_abandoned[head_ref2] && !t_abandoned[head_ref1] &&
+                            !t_scene[head_ref1];
+`endif
   wire          field_open  = state != S_IDLE && state != S_CHANGE;
   wire          verdict_push;
+  wire          verdict_last;
   wire          all_issued;
   reg  [1:0]    inflight;
   reg           word_pending;
@@ -496,8 +524,8 @@ module me_core #(
           cur_index    <= head[QW-1 -: 4];
           columns      <= head[18:11];
           rows         <= row_count[6:0];
-          prev_columns <= have_field ? columns : 8'd0;
-          prev_rows    <= have_field ? rows : 7'd0;
+          prev_columns <= have_field && !temporal_zero ? columns : 8'd0;
+          prev_rows    <= have_field && !temporal_zero ? rows : 7'd0;
           seq          <= have_field ? seq + 8'd1 : 8'd0;
           have_field   <= 1'b1;
           fields       <= fields + 32'd1;
@@ -556,7 +584,7 @@ module me_core #(
             state <= S_VERDICT;
 
         default:
-          if (verdict_push)
+          if (verdict_last)
             state <= S_IDLE;
       endcase
     end
@@ -955,22 +983,47 @@ module me_core #(
   wire [31:0] verdict       = {seq, cur_parity, 7'd127, cur_gen, verdict_valid, 1'b0,
                                !t_raster_ok[cur_slot], !ref1_ok, 8'd0};
 
+  // VERDICT PACKET
+  // The header goes in with room for the three cut words behind it, which
+  // follow in the next three cycles. No row word is pushed meanwhile, as
+  // every row is out before S_VERDICT.
+  reg         verdict_open;            // header pushed, cut words to follow
+  reg  [1:0]  verdict_index;
+  reg  [31:0] scene_carried;           // previous word of this field
+  reg  [31:0] scene_settings;          // CUT_CTRL taken at the field change
+  wire [31:0] verdict_word = verdict_index == 2'd0 ? scene_word :
+                             verdict_index == 2'd1 ? scene_carried : scene_settings;
+
+  assign verdict_push = state == S_VERDICT && !verdict_open && closed && queue_count <= QUEUE - 4 &&
+                        !result_valid && !word_pending && !watchdog_fire;
+  assign verdict_last = verdict_open && verdict_index == 2'd2;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      verdict_open  <= 1'b0;
+      verdict_index <= 2'd0;
+    end else if (verdict_push) begin
+      verdict_open  <= 1'b1;
+      verdict_index <= 2'd0;
+    end else if (verdict_open) begin
+      verdict_open  <= !verdict_last;
+      verdict_index <= verdict_index + 2'd1;
+    end
+
   reg  [33:0] pending_word;
   reg  [33:0] queue [0:QUEUE-1];
   reg  [2:0]  queue_write, queue_read;
   wire        push_header  = result_valid && r_first;
   wire        push_word    = (result_valid && !r_first) || word_pending;
-  wire        push         = push_header || push_word || verdict_push || flush_header || flush_word;
+  wire        push         = push_header || push_word || verdict_push || verdict_open || flush_header || flush_word;
   wire [31:0] flush_row    = {seq, cur_parity, by, cur_gen, 2'b00, 1'b1, !ref1_ok, 8'd0};
   wire [33:0] push_data    = push_header  ? {2'b01, r_header} :
                              word_pending ? pending_word :
                              result_valid ? {r_last, 1'b0, r_word} :
                              flush_header ? {2'b01, flush_row} :
-                             flush_word   ? {last_column, 33'd0} : {2'b11, verdict};
+                             flush_word   ? {last_column, 33'd0} :
+                             verdict_open ? {verdict_last, 1'b0, verdict_word} : {2'b01, verdict};
   wire        pop;
-
-  assign verdict_push = state == S_VERDICT && closed && queue_count <= QUEUE - 1 &&
-                        !result_valid && !word_pending && !watchdog_fire;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -1064,21 +1117,96 @@ module me_core #(
       end else if (vector_wr_en && emit_zero)
         zero_left <= zero_left - 8'd1;
       else if (pop) begin
+        // A verdict header is kept too, as a reset between it and its cut
+        // words sends it again.
         if (head_entry[32]) begin
-          resync     <= 1'b0;
-          sent_words <= 8'd0;
+          resync      <= 1'b0;
+          sent_words  <= 8'd0;
+          last_header <= head_word;
           if (head_is_verdict) begin
 `ifdef ME_KNOB_RESET_FIELD_INVALID
             invalid_next <= 1'b0;
             if (!invalid_next)
 `endif
             lost_out <= 1'b0;
-          end else
-            last_header <= head_word;
+          end
         end else
           sent_words <= sent_words + 8'd1;
       end
     end
+
+  // SCENE CUT
+  // The figure sums the compensated cost of every matched block, and the
+  // floor adds FLOOR for every block, which is B x FLOOR in a field that
+  // gives a figure, since such a field has every block matched.
+  reg [27:0] scene_figure;
+  reg [21:0] scene_floor;
+  reg [7:0]  scene_factor;             // factor bits still to add
+  reg [35:0] scene_addend;
+  reg [35:0] scene_limit;              // RATIO or FALLBACK times P
+  reg [31:0] scene_reported;           // previous word of the last verdict
+  reg [15:0] scene_count;
+
+  wire scene_given   = verdict_valid && ref1_ok;
+  wire scene_decided = scene_given && scene_carried[29] && scene_settings[0];
+  wire scene_above   = {4'd0, scene_figure, 4'd0} > scene_limit && scene_figure > {6'd0, scene_floor};
+
+  assign scene_flagged = verdict_open && verdict_index == 2'd0 && scene_word[30];
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      scene_figure   <= 28'd0;
+      scene_floor    <= 22'd0;
+      scene_settings <= 32'd0;
+      scene_carried  <= 32'd0;
+      scene_word     <= 32'd0;
+      scene_reported <= 32'd0;
+      scene_count    <= 16'd0;
+    end else begin
+      // The state moves on only at the field change, so an event near the
+      // decision reaches it through the fields it leaves without a figure.
+      if (state == S_CHANGE) begin
+        scene_figure   <= 28'd0;
+        scene_floor    <= 22'd0;
+        scene_settings <= cut_ctrl;
+        scene_carried  <= {1'b0, scene_word[30:0]};
+      end else if (result_valid) begin
+        if (r_valid)
+          scene_figure <= scene_figure + {14'd0, win_compensated};
+        scene_floor <= scene_floor + {14'd0, scene_settings[31:24]};
+      end
+
+      if (verdict_push) begin
+        scene_word     <= scene_given ? {scene_decided, scene_decided && scene_above, 2'b10, scene_figure} : 32'd0;
+        scene_reported <= scene_carried;
+      end
+
+      if (scene_flagged && scene_count != 16'hFFFF)
+        scene_count <= scene_count + 16'd1;
+    end
+
+  // Factor times P by shift and add over the eight factor bits. The limit
+  // is ready eight cycles after the field change, long before the verdict
+  // of any field that gives a figure.
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      scene_factor <= 8'd0;
+      scene_addend <= 36'd0;
+      scene_limit  <= 36'd0;
+    end else if (state == S_CHANGE) begin
+      scene_factor <= scene_word[30] ? cut_ctrl[23:16] : cut_ctrl[15:8];
+      scene_addend <= {8'd0, scene_word[27:0]};
+      scene_limit  <= 36'd0;
+    end else if (scene_factor != 8'd0) begin
+      if (scene_factor[0])
+        scene_limit <= scene_limit + scene_addend;
+      scene_addend <= {scene_addend[34:0], 1'b0};
+      scene_factor <= {1'b0, scene_factor[7:1]};
+    end
+
+  assign cut_count    = scene_count;
+  assign cut_figure   = scene_word;
+  assign cut_previous = scene_reported;
 
   // STATISTICS
   reg [15:0] block_timer, block_max, block_last;
@@ -1143,11 +1271,13 @@ module me_core #(
       if (event_break)
         errors <= errors + 32'd1;
 
+      if (verdict_push)
+        last_verdict_valid <= verdict_valid;
+
       // Margin from the last word of field n to the start of field n+2
       if (margin_run && margin_timer != 24'hFFFFFF)
         margin_timer <= margin_timer + 24'd1;
-      if (verdict_push) begin
-        last_verdict_valid <= verdict_valid;
+      if (verdict_last) begin
         margin_index <= cur_index + 4'd2;
         if (start_count - cur_index >= 4'd3) begin
           margin     <= 24'd0;
@@ -1307,7 +1437,7 @@ module me_core #(
     end else begin
       trace_select      <= (trace_group < 4'd7) ? 7'd1 << trace_group : 7'd0;
       group_valid       <= trace_select & {1'b1, {4{pipe_busy}}, trace_formed, result_valid};
-      core_events       <= {4'd0, watchdog_fire, 1'b0, issue && bx == 8'd0 && !matched_now, wait_event, row_written_invalid,
+      core_events       <= {3'd0, scene_flagged, watchdog_fire, 1'b0, issue && bx == 8'd0 && !matched_now, wait_event, row_written_invalid,
                             3'd0, event_break, 1'b0, state == S_CHANGE, event_start};
       trace_core_valid  <= group_valid != 7'd0;
       trace_core_events <= core_events;

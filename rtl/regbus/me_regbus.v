@@ -32,6 +32,7 @@ module me_regbus (
   output wire         force_single,
   output wire         ring_freeze,
   output wire [63:0]  penalties,
+  output wire [31:0]  cut_ctrl,
   output wire         coef_wr_en,      // one clk_core cycle
   output reg  [6:0]   coef_wr_addr,
   output reg  [9:0]   coef_wr_data,
@@ -47,6 +48,9 @@ module me_regbus (
   input  wire [15:0]  watchdog_count,
   input  wire [23:0]  watchdog_bound,
   input  wire [31:0]  field_slots,
+  input  wire [15:0]  cut_count,
+  input  wire [31:0]  cut_figure,
+  input  wire [31:0]  cut_previous,
 
   // TRACE REGISTERS (me_trace, clk_core)
   output wire         trace_access,    // one clk_core cycle
@@ -127,6 +131,7 @@ module me_regbus (
   reg [10:0] field1_blank;
   reg [31:0] penalty_lo;
   reg [31:0] penalty_hi;
+  reg [24:0] cut_settings;             // CUT_CTRL bits 31:8 and 0
   reg [6:0]  coef_addr;
   reg [22:0] mem_addr;
   reg [81:0] applied;                 // settings word of the last SETTINGS_APPLY
@@ -135,6 +140,7 @@ module me_regbus (
   assign force_single    = core_ctrl[1];
   assign ring_freeze     = core_ctrl[2];
   assign penalties       = {penalty_hi, penalty_lo};
+  assign cut_ctrl        = {cut_settings[24:1], 7'd0, cut_settings[0]};
   assign settings        = {14'd0, applied};
   assign active_samples  = applied[22:12];
   assign active_lines    = applied[33:24];
@@ -167,6 +173,10 @@ module me_regbus (
       16'h1040: read_data = {25'd0, coef_addr};
       16'h1044: read_data = 32'd0;
       16'h1048: read_data = {31'd0, coef_commit_pending};
+      16'h1050: read_data = cut_ctrl;
+      16'h1054: read_data = {16'd0, cut_count};
+      16'h1058: read_data = cut_figure;
+      16'h105C: read_data = cut_previous;
       16'h1060: read_data = field_count;
       16'h1064: read_data = raster_errors;
       16'h1068: read_data = block_cycles;
@@ -304,6 +314,7 @@ module me_regbus (
       field1_blank          <= 11'd20;
       penalty_lo            <= 32'h04080800;
       penalty_hi            <= 32'h18001804;
+      cut_settings          <= {24'h040830, 1'b1};
       coef_addr             <= 7'd0;
       coef_wr_addr          <= 7'd0;
       coef_wr_data          <= 10'd0;
@@ -392,6 +403,7 @@ module me_regbus (
                               coef_addr     <= coef_addr + 7'd1;
                               end
                     16'h1048: coef_commit_pulse <= data[0];
+                    16'h1050: cut_settings <= {data[31:8], data[0]};
                     16'h2000: mem_addr <= data[22:0];
                     default: ;
                   endcase

@@ -527,6 +527,7 @@ module me_estimator #(
   wire         estimate_enable;
   wire         force_single;
   wire [63:0]  penalties;
+  wire [31:0]  cut_ctrl;
   wire         coef_wr_en;
   wire [6:0]   coef_wr_addr;
   wire [9:0]   coef_wr_data;
@@ -540,6 +541,9 @@ module me_estimator #(
   wire [15:0]  watchdog_count;
   wire [23:0]  watchdog_bound;
   wire [31:0]  field_slots;
+  wire [15:0]  cut_count;
+  wire [31:0]  cut_figure;
+  wire [31:0]  cut_previous;
   wire [3:0]   trace_group;
   wire         trace_core_valid;
   wire [223:0] trace_core_data;
@@ -573,6 +577,7 @@ module me_estimator #(
     .estimate_enable    (estimate_enable),
     .force_single       (force_single),
     .penalties          (penalties),
+    .cut_ctrl           (cut_ctrl),
     .coef_wr_en         (coef_wr_en),
     .coef_wr_addr       (coef_wr_addr),
     .coef_wr_data       (coef_wr_data),
@@ -586,6 +591,9 @@ module me_estimator #(
     .watchdog_count     (watchdog_count),
     .watchdog_bound     (watchdog_bound),
     .field_slots        (field_slots),
+    .cut_count          (cut_count),
+    .cut_figure         (cut_figure),
+    .cut_previous       (cut_previous),
     .led_state          (led_state),
     .trace_group        (trace_group),
     .trace_core_valid   (trace_core_valid),
@@ -623,6 +631,7 @@ module me_estimator #(
     .force_single       (force_single),
     .ring_freeze        (ring_freeze_core),
     .penalties          (penalties),
+    .cut_ctrl           (cut_ctrl),
     .coef_wr_en         (coef_wr_en),
     .coef_wr_addr       (coef_wr_addr),
     .coef_wr_data       (coef_wr_data),
@@ -636,6 +645,9 @@ module me_estimator #(
     .watchdog_count     (watchdog_count),
     .watchdog_bound     (watchdog_bound),
     .field_slots        (field_slots),
+    .cut_count          (cut_count),
+    .cut_figure         (cut_figure),
+    .cut_previous       (cut_previous),
     .trace_access       (trace_access),
     .trace_write        (trace_write),
     .trace_register     (trace_register),

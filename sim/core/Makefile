@@ -51,7 +51,7 @@ fpga-views: $(BUILD)/fpga/tb_core
 # counters for too few cycles before the window command.
 MUTANT_RTL := $(filter-out %/me_core.v,$(RTL)) $(BUILD)/mutant/me_core.v
 
-selftest: all $(BUILD)/mutant/tb_core
+selftest: all $(BUILD)/mutant/tb_core $(BUILD)/mutant-count/tb_core $(BUILD)/mutant-figure/tb_core
 	./run_tests.sh $(BUILD) selftest
 
 $(BUILD)/mutant/tb_core: tb_core.cpp $(RTL) $(MODEL)
@@ -62,9 +62,29 @@ $(BUILD)/mutant/tb_core: tb_core.cpp $(RTL) $(MODEL)
 	  -CFLAGS "-O2 -std=c++17 -DCORE_V=7 -DCORE_M=32 -I$(ROOT)/model" -LDFLAGS "$(MODEL)" \
 	  tb_core.cpp $(MUTANT_RTL) > $(BUILD)/mutant.log 2>&1 || { tail -30 $(BUILD)/mutant.log; exit 1; }
 
+# The cut counter steps by two, and CUT_FIGURE reads the previous word
+$(BUILD)/mutant-count/tb_core: tb_core.cpp $(RTL) $(MODEL)
+	mkdir -p $(BUILD)/mutant-count
+	sed "s/scene_count <= scene_count + 16'd1;/scene_count <= scene_count + 16'd2;/" $(ROOT)/rtl/core/me_core.v > $(BUILD)/mutant-count/me_core.v
+	! cmp -s $(ROOT)/rtl/core/me_core.v $(BUILD)/mutant-count/me_core.v
+	verilator $(VERILATOR_FLAGS) -GV=7 -GM=32 --Mdir $(BUILD)/mutant-count -o tb_core \
+	  -CFLAGS "-O2 -std=c++17 -DCORE_V=7 -DCORE_M=32 -I$(ROOT)/model" -LDFLAGS "$(MODEL)" \
+	  tb_core.cpp $(filter-out %/me_core.v,$(RTL)) $(BUILD)/mutant-count/me_core.v > $(BUILD)/mutant-count.log 2>&1 \
+	  || { tail -30 $(BUILD)/mutant-count.log; exit 1; }
+
+$(BUILD)/mutant-figure/tb_core: tb_core.cpp $(RTL) $(MODEL)
+	mkdir -p $(BUILD)/mutant-figure
+	sed "s/assign cut_figure   = scene_word;/assign cut_figure   = scene_reported;/" $(ROOT)/rtl/core/me_core.v > $(BUILD)/mutant-figure/me_core.v
+	! cmp -s $(ROOT)/rtl/core/me_core.v $(BUILD)/mutant-figure/me_core.v
+	verilator $(VERILATOR_FLAGS) -GV=7 -GM=32 --Mdir $(BUILD)/mutant-figure -o tb_core \
+	  -CFLAGS "-O2 -std=c++17 -DCORE_V=7 -DCORE_M=32 -I$(ROOT)/model" -LDFLAGS "$(MODEL)" \
+	  tb_core.cpp $(filter-out %/me_core.v,$(RTL)) $(BUILD)/mutant-figure/me_core.v > $(BUILD)/mutant-figure.log 2>&1 \
+	  || { tail -30 $(BUILD)/mutant-figure.log; exit 1; }
+
 # Builds with one ordering knob each, every one must fail its scenario (outside CI)
 CORE_KNOBS := ME_KNOB_NO_DONE_WAIT ME_KNOB_NO_LOWEST_HOLD ME_KNOB_EARLY_RELEASE ME_KNOB_NO_COMMAND_TAG \
-              ME_KNOB_NO_FLUSH_COMMAND ME_KNOB_NO_QUEUE_LOST ME_KNOB_NO_RESET_EVENT_DROP
+              ME_KNOB_NO_FLUSH_COMMAND ME_KNOB_NO_QUEUE_LOST ME_KNOB_NO_RESET_EVENT_DROP ME_KNOB_NO_SCENE_MARK \
+              ME_KNOB_SCENE_TEMPORAL
 
 knobs: $(foreach knob,$(CORE_KNOBS),$(BUILD)/knobs/$(knob)/tb_core)
 	./run_tests.sh $(BUILD) knobs

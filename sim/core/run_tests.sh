@@ -78,6 +78,13 @@ case $mode in
     run m34-reset-after-command $m34 $stale --prologue 2 --stale-done after-command
     run reset-flush            $m32 --scenario core-reset-flush --fields 4
     run reset-flush-held       $m32 --scenario core-reset-flush --fields 4 --command-block 300
+    # scene cuts: the field after a cut queued before the decision, single, double and disabled
+    run scene-cut        $m32 --scenario scene-cut --fields 7
+    run m34-scene-cut    $m34 --scenario scene-cut --fields 7
+    run scene-single     $m32 --scenario scene-single --fields 7
+    run scene-double     $m32 --scenario scene-double --fields 8
+    run scene-off        $m32 --scenario scene-off --fields 7
+    run scene-stall      $m32 --scenario scene-double --fields 8 --stall 40 --seed 5
     ;;
   selftest)
     expect_fail inject-pixel 'mismatch: packet [0-9]+ word'    $m32 --scenario small --inject pixel
@@ -94,6 +101,9 @@ case $mode in
     expect_fail no-outstanding '0 window commands outstanding' $m32 --scenario core-reset-flush --fields 4 --stale-done after-empty
     expect_fail early-reset  'found no field start of ring slot 0 queued' $m32 --scenario sdram-queued --fields 6 --inject early-reset
     expect_fail early-start  'no field start reached the core after the first cycle' $m32 --scenario sdram-event --fields 6 --inject early-start
+    expect_fail cut-field    'flagged fields 4 as scene cuts, not the fields asked for' $m32 --scenario scene-cut --fields 7 --inject cut-field
+    expect_fail cut-count    'CUT_COUNT 2, 1 fields flagged' $build/mutant-count/tb_core --scenario scene-cut --fields 7
+    expect_fail cut-figure   'CUT_FIGURE [0-9a-f]+ and CUT_PREVIOUS' $build/mutant-figure/tb_core --scenario scene-cut --fields 7
     ;;
   knobs)
     # each build carries one knob of me_core that breaks an ordering rule
@@ -110,6 +120,8 @@ case $mode in
     expect_fail ME_KNOB_NO_FLUSH_COMMAND-held 'before the done report of the empty command after core reset 1' $flush --scenario core-reset-flush --fields 4 --command-block 300
     expect_fail ME_KNOB_NO_QUEUE_LOST 'rows of the field queued at the SDRAM reset waited' $build/knobs/ME_KNOB_NO_QUEUE_LOST/tb_core --scenario sdram-queued --fields 6
     expect_fail ME_KNOB_NO_RESET_EVENT_DROP 'ring slot 0 as both references' $build/knobs/ME_KNOB_NO_RESET_EVENT_DROP/tb_core --scenario sdram-event --fields 6
+    expect_fail ME_KNOB_NO_SCENE_MARK 'mismatch: packet [0-9]+ word' $build/knobs/ME_KNOB_NO_SCENE_MARK/tb_core --scenario scene-cut --fields 7
+    expect_fail ME_KNOB_SCENE_TEMPORAL 'mismatch: (packet [0-9]+ word|field 5 block [0-9]+: candidate [12] )' $build/knobs/ME_KNOB_SCENE_TEMPORAL/tb_core --scenario scene-cut --fields 7
     ;;
   fpga)
     fpga=$build/fpga/tb_core

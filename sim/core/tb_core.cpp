@@ -52,7 +52,7 @@ struct Options {
   unsigned seed = 1;
   int budget = 44;                 // largest clk_core cycles per block
   std::string inject;              // pixel, drop, stale-line, late-read, tag, late-stale, lost-stale, old-words,
-                                   // early-reset, early-start
+                                   // early-reset, early-start, cut-field
   bool verbose = false;
   int restart_delay = 0;           // core cycles the old lines written stay visible after a command
   int refill_hold = 16;            // sdram cycles from a command to the first refill word
@@ -62,6 +62,8 @@ struct Options {
   int reset_row = -1;              // reset once the last prologue field issues this row, -1 at its command
   std::string stale_done;          // where the done report from before the reset arrives
   int command_block = 0;           // core cycles the field memory takes no command after the reset
+  bool check_cuts = false;         // the model must flag exactly expect_cuts
+  std::vector<int> expect_cuts;
 };
 
 // Moving texture on a frame grid, sampled on the field's own lines
@@ -879,6 +881,7 @@ bool Bench::run() {
   uint64_t penalties = 0;
   for (int slot = 0; slot < 8; ++slot) penalties |= static_cast<uint64_t>(config_.penalty[slot] & 0xFF) << (8 * slot);
   dut_->penalties = penalties;
+  dut_->cut_ctrl = me::cut_ctrl_word(config_.cut);
   dut_->coef_wr_en = 0;
   dut_->coef_commit = 0;
   dut_->active_samples = plan_.front().field.width;
@@ -939,7 +942,10 @@ bool Bench::run() {
     // The model never sees a dropped start, whose parity the core keeps. For
     // a field of the other parity after the reset, skipping the model's
     // parity test gives the same outcome.
+    // The field writer drops the lines of a field hit by an SDRAM reset, so
+    // the model sees it as not committed, and it gives no scene-cut figure.
     me::Field field = plan.field;
+    if (plan.window_loss) field.committed = false;
     if (dropped_parity >= 0) {
       if (field.parity == dropped_parity || !field.clears_before) {
         fail("the field after a dropped start must have the other parity and clears_before");
@@ -997,7 +1003,8 @@ bool Bench::run() {
   // COMPARE
   // After an SDRAM reset in a field, each row is either as in the model or
   // written invalid, every row after an invalid one is invalid, and the
-  // verdict is not valid.
+  // verdict is not valid. The cut words of that verdict are the model's,
+  // which saw the field as not committed.
   std::vector<me::Packet> flat;
   std::vector<bool> lossy;
   for (size_t f = 0; f < expected.size(); ++f)
@@ -1015,7 +1022,8 @@ bool Bench::run() {
     const bool verdict = ((want.words[0] >> 16) & 0x7F) == 127;
     me::Packet invalid = want;
     invalid.words[0] &= verdict ? ~(1u << 11) : ~(3u << 10);
-    for (size_t w = 1; w < invalid.words.size(); ++w) invalid.words[w] = 0;
+    if (!verdict)
+      for (size_t w = 1; w < invalid.words.size(); ++w) invalid.words[w] = 0;
     if (verdict || invalid_seen || packets_[p] != want.words) {
       want = invalid;
       invalid_seen = true;
@@ -1036,6 +1044,36 @@ bool Bench::run() {
         break;
       }
   }
+
+  // SCENE CUTS
+  // In the scene scenarios the fields asked for must be flagged by the model,
+  // and no other. The cut registers must show the last verdict.
+  std::vector<int> flagged;
+  uint32_t last_cut = 0, last_previous = 0;
+  for (size_t f = 0; f < expected.size(); ++f) {
+    if (expected[f].empty()) continue;
+    const auto& verdict = expected[f].back().words;
+    if (verdict.size() != 4) {
+      fail("field %zu: model verdict of %zu words", f, verdict.size());
+      continue;
+    }
+    if ((verdict[1] >> 30) & 1) flagged.push_back(static_cast<int>(f));
+    if (options_.verbose)
+      std::printf("  field %zu: verdict %08x, cut word %08x, previous %08x, settings %08x\n", f, verdict[0], verdict[1],
+                  verdict[2], verdict[3]);
+    last_cut = verdict[1];
+    last_previous = verdict[2];
+  }
+  if (options_.check_cuts && flagged != options_.expect_cuts) {
+    std::string text;
+    for (int f : flagged) text += " " + std::to_string(f);
+    fail("the model flagged fields%s as scene cuts, not the fields asked for", text.empty() ? " none" : text.c_str());
+  }
+  if (dut_->cut_count != flagged.size())
+    fail("CUT_COUNT %u, %zu fields flagged", dut_->cut_count, flagged.size());
+  if (dut_->cut_figure != last_cut || dut_->cut_previous != last_previous)
+    fail("CUT_FIGURE %08x and CUT_PREVIOUS %08x, last verdict %08x and %08x", dut_->cut_figure, dut_->cut_previous,
+         last_cut, last_previous);
 
   if (options_.verbose)
     for (size_t p = 0; p < packets_.size(); ++p)
@@ -1114,6 +1152,19 @@ std::vector<FieldPlan> clean_plan(const Options& options, int dx, int dy2) {
   for (int index = 0; index < options.fields; ++index) {
     plan[index].field = make_field(options.width, options.height, index & 1, index, dx, dy2, options.seed);
     plan[index].line_cycles = std::max(60, options.width / 8 * 40 / 8 + 20);
+  }
+  return plan;
+}
+
+// A new texture from each field in cuts on, so each of them starts a scene.
+// The texture moves one frame line a field, which the zero vector plus one
+// update reaches, so the field after a cut costs little without its
+// temporal candidates and the fall-back test does not flag it.
+std::vector<FieldPlan> scene_plan(const Options& options, const std::vector<int>& cuts) {
+  std::vector<FieldPlan> plan = clean_plan(options, 0, 1);
+  for (int index = 0; index < options.fields; ++index) {
+    const unsigned scene = static_cast<unsigned>(std::count_if(cuts.begin(), cuts.end(), [&](int c) { return c <= index; }));
+    plan[index].field = make_field(options.width, options.height, index & 1, index, 0, 1, options.seed + 7919u * scene);
   }
   return plan;
 }
@@ -1240,10 +1291,32 @@ int main(int argc, char** argv) {
     plan[3].sdram_reset_at_line = 13;
     plan[3].window_loss = true;
     plan[4].field.clears_before = true;
+  } else if (name == "scene-cut" || name == "scene-single") {
+    // Field 4 starts a new scene and field 5 is matched against it alone
+    options.check_cuts = true;
+    options.expect_cuts = {4};
+    plan = scene_plan(options, options.expect_cuts);
+    config.force_single = name == "scene-single";
+  } else if (name == "scene-double") {
+    // Cuts into fields 4 and 5, the second flagged by the fall-back test
+    options.check_cuts = true;
+    options.expect_cuts = {4, 5};
+    plan = scene_plan(options, options.expect_cuts);
+  } else if (name == "scene-off") {
+    // The same cut with the enable clear and other settings: nothing decided
+    options.check_cuts = true;
+    plan = scene_plan(options, {4});
+    config.cut.enable = false;
+    config.cut.ratio = 20;
+    config.cut.fallback = 200;
+    config.cut.floor = 1;
   } else {
     std::fprintf(stderr, "unknown scenario %s\n", name.c_str());
     return 2;
   }
+
+  // A cut asked for in a field of no new scene must fail the cut check
+  if (options.inject == "cut-field") options.expect_cuts = {2};
 
   const char* points[] = {"", "before-empty", "after-empty", "after-empty-done", "after-command"};
   if (std::find(std::begin(points), std::end(points), options.stale_done) == std::end(points)) {

@@ -49,14 +49,18 @@ The build folder is `build/core`. The model library is built by `make -C model` 
 | field-change, m34-field-change | the old lines written stay visible for 40 clk_core cycles after each command and the refill waits 300 clk_sdram cycles |
 | reset-before-empty, reset-after-empty, reset-duplicate, reset-after-empty-done, reset-after-command, m34-reset-after-command | core-reset-stale: core reset while the command of a prologue field waits for its done report, which is then delivered at the point in the name |
 | reset-flush, reset-flush-held | core-reset-flush: core reset at row 1 of a field with both references, the second with no command taken for 300 clk_core cycles after the reset |
+| scene-cut, m34-scene-cut | a new texture from field 4, which must be flagged as a scene cut; field 5, queued before the decision, is matched against field 4 alone with zero temporal candidates |
+| scene-single | the same with CORE_CTRL bit 1 forcing a single reference |
+| scene-double, scene-stall | new textures from fields 4 and 5, both flagged, the second by the fall-back test; the second with vector_full 40% of the time |
+| scene-off | the cut of scene-cut with the enable clear and other ratio, fall-back and floor values, so that no field is decided |
 
 The two core reset scenarios run one to three prologue fields in ring slots 5 to 7, reset the core for 64 clk_core cycles, load the coefficients again and then run the fields of the plan, which are compared with the model from the first. Packets and trace samples from before the reset are dropped. The tag resets with the core, so the empty command after a reset carries tag 1 and the first filled command tag 0. One prologue field leaves a stale done report with tag 0, which the core must drop wherever it arrives. Two leave tag 1, which the core may take in place of the done report of the empty command, and must then drop that report as the duplicate. In the stale scenarios every done report comes 600 clk_core cycles after its command, later than the lines of row 0, so a done report taken for the wrong command also shows in the row 0 check.
 
 The two queue scenarios put fields 0 to 2 on ring slots 5 to 7 and field 3 on slot 0, and restart the ring at slot 0 after the reset, as the field writer does. In sdram-queued the field writer drops field 3 at the reset, so it gets no lines and no field end, and the model sees it as uncommitted and after a reset. Every row of field 3 must be out before the start of field 4, which follows 3,000 cycles later. In sdram-event field 3 gives no packets and the model never sees it. The core keeps the parity of the dropped start, so the model gets field 4 with its parity test skipped, which is the same outcome for a field of the other parity. Each scenario fails unless its case was reached: a start of ring slot 0 queued behind the field being estimated at the reset, or a field start delivered after the first cycle of the reset.
 
-After an SDRAM reset inside a field the model has no timing to follow, so that field is checked by rule. Each row must match the model or be written invalid (header VALID and SINGLE clear, zero words). Every row after an invalid one must be invalid, and the verdict must not be valid. The trace taps of that field are not compared. The fields after it are compared with the model as usual.
+After an SDRAM reset inside a field the model has no timing to follow, so that field is checked by rule. Each row must match the model or be written invalid (header VALID and SINGLE clear, zero words). Every row after an invalid one must be invalid, and the verdict must not be valid. The model gets that field as not committed, as the field writer drops it, so the cut words of its verdict and the state carried into the next field are the model's. The trace taps of that field are not compared. The fields after it are compared with the model as usual.
 
-The selftest plants these faults: one refill word with a flipped bit, one vector word dropped from the stream, a block budget of 30 cycles, and a copy of me_core that holds the lowest-needed counters for 6 cycles instead of 8 before the window command. Each must fail with its own message. The four-state check answers every window command, the empty one after the reset included, with a done report that carries its tag, and fails on purpose when the line RAMs are never written.
+The selftest plants these faults: one refill word with a flipped bit, one vector word dropped from the stream, a block budget of 30 cycles, and a copy of me_core that holds the lowest-needed counters for 6 cycles instead of 8 before the window command. Each must fail with its own message. Three more faults cover the scene-cut checks: a cut asked for in a field of no new scene, a copy of me_core whose cut counter steps by two, and a copy whose CUT_FIGURE shows the previous word. The four-state check answers every window command, the empty one after the reset included, with a done report that carries its tag, and fails on purpose when the line RAMs are never written.
 
 Besides the packets and taps, the harness checks the window protocol. Each lowest-needed counter moves one Gray bit at a time, except for the jump to row 0, and that jump must stand for 8 cycles before the window command. The core must never write while vector_full is high, and the largest block period (BLOCK_CYCLES) must be within 44 cycles.
 
@@ -66,12 +70,13 @@ The window command checks read me_core's state through the root as well. The cor
 
 The field start queue checks read queued, queue0, state, use_ref2, ref1_slot, ref2_slot and seq through the root. A field matched with both references must name two ring slots. The selftest plants an SDRAM reset before the start of sdram-queued is queued (early-reset) and a start of sdram-event sent before the reset (early-start).
 
-`make knobs` builds me_core at M = 32 with ME_KNOB_NO_DONE_WAIT, ME_KNOB_NO_LOWEST_HOLD, ME_KNOB_EARLY_RELEASE, ME_KNOB_NO_COMMAND_TAG, ME_KNOB_NO_FLUSH_COMMAND, ME_KNOB_NO_QUEUE_LOST and ME_KNOB_NO_RESET_EVENT_DROP, and each must fail its scenarios. ME_KNOB_NO_COMMAND_TAG fails reset-after-empty, reset-duplicate and reset-after-command. It passes reset-before-empty and reset-after-empty-done, where the stale report reaches a core that waits for no done report. ME_KNOB_NO_FLUSH_COMMAND fails reset-flush and reset-flush-held, and every other scenario at power-up. ME_KNOB_NO_QUEUE_LOST fails sdram-queued, whose field 3 then waits for the lines of field 4 and takes its verdict from field 4's entry. ME_KNOB_NO_RESET_EVENT_DROP fails sdram-event, whose dropped start is then estimated and whose field 5 is matched with ring slot 0 as both references.
+`make knobs` builds me_core at M = 32 with ME_KNOB_NO_DONE_WAIT, ME_KNOB_NO_LOWEST_HOLD, ME_KNOB_EARLY_RELEASE, ME_KNOB_NO_COMMAND_TAG, ME_KNOB_NO_FLUSH_COMMAND, ME_KNOB_NO_QUEUE_LOST, ME_KNOB_NO_RESET_EVENT_DROP, ME_KNOB_NO_SCENE_MARK and ME_KNOB_SCENE_TEMPORAL, and each must fail its scenarios. ME_KNOB_NO_COMMAND_TAG fails reset-after-empty, reset-duplicate and reset-after-command. It passes reset-before-empty and reset-after-empty-done, where the stale report reaches a core that waits for no done report. ME_KNOB_NO_FLUSH_COMMAND fails reset-flush and reset-flush-held, and every other scenario at power-up. ME_KNOB_NO_QUEUE_LOST fails sdram-queued, whose field 3 then waits for the lines of field 4 and takes its verdict from field 4's entry. ME_KNOB_NO_RESET_EVENT_DROP fails sdram-event, whose dropped start is then estimated and whose field 5 is matched with ring slot 0 as both references. ME_KNOB_NO_SCENE_MARK fails scene-cut, whose field 5 is then matched with both references, one of them from the scene before. ME_KNOB_SCENE_TEMPORAL fails scene-cut through the vectors of field 5.
 
 ## Not covered
 
 - The coefficient commit at a later field change. The model takes one table for the whole run, so every scenario loads and commits the table before the first field.
 - CORE_CTRL estimate enable cleared, and the field margin and trace event outputs, which are only observed, not checked.
+- A scene cut whose verdict is written by an SDRAM reset's resend, between its header and its cut words.
 - A field start queue overflow (three starts while one field is estimated).
 - A stale done report with tag 0 after the first filled command of a reset core. The one-bit tag cannot tell it from the done report of that command. The field memory reports in command order, so the stale report always comes before the done report of the empty command, but the bench does not model that order for the stale report.
 - A field broken, field end or done report inside the SDRAM reset window. Only a field start is sent there.
