@@ -42,7 +42,7 @@ module me_trace #(
   localparam MODE_MATCH     = 2'd1;
   localparam MODE_EVENT     = 2'd2;
 
-  localparam [15:0] CORE_EVENTS  = 16'h0B8B;
+  localparam [15:0] CORE_EVENTS  = 16'h1B8B;
   localparam [15:0] ASYNC_EVENTS = 16'h0474;
 
   // REGISTER DECODE
