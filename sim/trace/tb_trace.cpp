@@ -25,7 +25,7 @@ enum {
 
 enum { MODE_IMMEDIATE = 0, MODE_MATCH = 1, MODE_EVENT = 2, MODE_EITHER = 3 };
 
-static const uint16_t CORE_EVENT_BITS = 0x0B8B;   // 0, 1, 3, 7, 8, 9, 11
+static const uint16_t CORE_EVENT_BITS = 0x1B8B;   // 0, 1, 3, 7, 8, 9, 11, 12
 static const uint16_t ASYNC_EVENT_BITS = 0x0474;  // 2, 4, 5, 6, 10
 static const int SETTLE_CYCLES = 8;               // quiet input cycles after an arm
 static const int FIFO_DEPTH = 16;
