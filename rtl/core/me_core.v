@@ -1058,13 +1058,17 @@ module me_core #(
   // An SDRAM reset empties the vector FIFO and the ring writer drops words up
   // to the next header, so the packet in progress is written again from a new
   // header, with zero words for the blocks already sent. Every word of the
-  // field after the reset is written invalid.
+  // field after the reset is written invalid. A verdict is written again
+  // whole, from copies of the cut words already sent, since its words carry
+  // the cut state and never a vector.
   wire [33:0] head_entry = queue[queue_read];
   wire        head_is_verdict = head_entry[32] && head_entry[22:16] == 7'd127;
   reg         resync, lost_out;
   reg         resend_header;
   reg  [7:0]  sent_words, zero_left;
   reg  [31:0] last_header;
+  reg         in_verdict;              // last header sent was a verdict
+  reg  [31:0] verdict_sent0, verdict_sent1;
 `ifdef ME_KNOB_RESET_FIELD_INVALID
   reg         invalid_next;            // the field after the one being written invalid
 `endif
@@ -1076,11 +1080,13 @@ module me_core #(
   wire        emit_entry  = !emit_header && !emit_zero && have_entry;
   wire [31:0] head_word   = !lost_out      ? head_entry[31:0] :
                             head_entry[32] ? (head_is_verdict ? head_entry[31:0] : head_entry[31:0] & 32'hFFFFF3FF) :
-                                             32'd0;
+                            in_verdict     ? head_entry[31:0] : 32'd0;
+  wire [31:0] resent_header = in_verdict ? last_header : last_header & 32'hFFFFF3FF;
+  wire [31:0] resent_word   = !in_verdict ? 32'd0 : (zero_left == sent_words) ? verdict_sent0 : verdict_sent1;
 
   assign vector_wr_en   = !vector_full && (emit_header || emit_zero || emit_entry);
-  assign vector_wr_data = emit_header ? {2'b01, last_header & 32'hFFFFF3FF} :
-                          emit_zero   ? 34'd0 : {head_entry[33:32], head_word};
+  assign vector_wr_data = emit_header ? {2'b01, resent_header} :
+                          emit_zero   ? {2'b00, resent_word} : {head_entry[33:32], head_word};
   assign pop            = vector_wr_en && emit_entry;
 
   always @(posedge clk or negedge rst_n)
@@ -1091,6 +1097,9 @@ module me_core #(
       sent_words    <= 8'd0;
       zero_left     <= 8'd0;
       last_header   <= 32'd0;
+      in_verdict    <= 1'b0;
+      verdict_sent0 <= 32'd0;
+      verdict_sent1 <= 32'd0;
 `ifdef ME_KNOB_RESET_FIELD_INVALID
       invalid_next  <= 1'b0;
 `endif
@@ -1117,12 +1126,11 @@ module me_core #(
       end else if (vector_wr_en && emit_zero)
         zero_left <= zero_left - 8'd1;
       else if (pop) begin
-        // A verdict header is kept too, as a reset between it and its cut
-        // words sends it again.
         if (head_entry[32]) begin
           resync      <= 1'b0;
           sent_words  <= 8'd0;
           last_header <= head_word;
+          in_verdict  <= head_is_verdict;
           if (head_is_verdict) begin
 `ifdef ME_KNOB_RESET_FIELD_INVALID
             invalid_next <= 1'b0;
@@ -1130,8 +1138,13 @@ module me_core #(
 `endif
             lost_out <= 1'b0;
           end
-        end else
+        end else begin
           sent_words <= sent_words + 8'd1;
+          if (sent_words == 8'd0)
+            verdict_sent0 <= head_word;
+          if (sent_words == 8'd1)
+            verdict_sent1 <= head_word;
+        end
       end
     end
 

@@ -51,7 +51,8 @@ fpga-views: $(BUILD)/fpga/tb_core
 # counters for too few cycles before the window command.
 MUTANT_RTL := $(filter-out %/me_core.v,$(RTL)) $(BUILD)/mutant/me_core.v
 
-selftest: all $(BUILD)/mutant/tb_core $(BUILD)/mutant-count/tb_core $(BUILD)/mutant-figure/tb_core
+selftest: all $(BUILD)/mutant/tb_core $(BUILD)/mutant-count/tb_core $(BUILD)/mutant-figure/tb_core \
+          $(BUILD)/mutant-resend/tb_core
 	./run_tests.sh $(BUILD) selftest
 
 $(BUILD)/mutant/tb_core: tb_core.cpp $(RTL) $(MODEL)
@@ -80,6 +81,18 @@ $(BUILD)/mutant-figure/tb_core: tb_core.cpp $(RTL) $(MODEL)
 	  -CFLAGS "-O2 -std=c++17 -DCORE_V=7 -DCORE_M=32 -I$(ROOT)/model" -LDFLAGS "$(MODEL)" \
 	  tb_core.cpp $(filter-out %/me_core.v,$(RTL)) $(BUILD)/mutant-figure/me_core.v > $(BUILD)/mutant-figure.log 2>&1 \
 	  || { tail -30 $(BUILD)/mutant-figure.log; exit 1; }
+
+# A verdict cut by an SDRAM reset is sent again as an invalid header and zero words
+$(BUILD)/mutant-resend/tb_core: tb_core.cpp $(RTL) $(MODEL)
+	mkdir -p $(BUILD)/mutant-resend
+	sed -e "s/wire \[31:0\] resent_word   = !in_verdict ? 32'd0 :/wire [31:0] resent_word   = 1'b1 ? 32'd0 :/" \
+	  -e "s/wire \[31:0\] resent_header = in_verdict ? last_header :/wire [31:0] resent_header = 1'b0 ? last_header :/" \
+	  $(ROOT)/rtl/core/me_core.v > $(BUILD)/mutant-resend/me_core.v
+	! cmp -s $(ROOT)/rtl/core/me_core.v $(BUILD)/mutant-resend/me_core.v
+	verilator $(VERILATOR_FLAGS) -GV=7 -GM=32 --Mdir $(BUILD)/mutant-resend -o tb_core \
+	  -CFLAGS "-O2 -std=c++17 -DCORE_V=7 -DCORE_M=32 -I$(ROOT)/model" -LDFLAGS "$(MODEL)" \
+	  tb_core.cpp $(filter-out %/me_core.v,$(RTL)) $(BUILD)/mutant-resend/me_core.v > $(BUILD)/mutant-resend.log 2>&1 \
+	  || { tail -30 $(BUILD)/mutant-resend.log; exit 1; }
 
 # Builds with one ordering knob each, every one must fail its scenario (outside CI)
 CORE_KNOBS := ME_KNOB_NO_DONE_WAIT ME_KNOB_NO_LOWEST_HOLD ME_KNOB_EARLY_RELEASE ME_KNOB_NO_COMMAND_TAG \

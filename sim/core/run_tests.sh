@@ -59,6 +59,10 @@ case $mode in
     run sdram-queued     $m32 --scenario sdram-queued --fields 6
     run m34-sdram-queued $m34 --scenario sdram-queued --fields 6
     run sdram-event      $m32 --scenario sdram-event --fields 6
+    # SDRAM reset after the header, the cut word and the previous word of a verdict
+    run sdram-verdict-0  $m32 --scenario sdram-verdict --fields 6 --verdict-reset 0
+    run sdram-verdict-1  $m32 --scenario sdram-verdict --fields 6 --verdict-reset 1
+    run sdram-verdict-2  $m32 --scenario sdram-verdict --fields 6 --verdict-reset 2
     run m34-sdram-event  $m34 --scenario sdram-event --fields 6
     run m34-small    $m34 --scenario small --fields 5
     run m34-vertical $m34 --scenario vertical --fields 5
@@ -104,6 +108,7 @@ case $mode in
     expect_fail cut-field    'flagged fields 4 as scene cuts, not the fields asked for' $m32 --scenario scene-cut --fields 7 --inject cut-field
     expect_fail cut-count    'CUT_COUNT 2, 1 fields flagged' $build/mutant-count/tb_core --scenario scene-cut --fields 7
     expect_fail cut-figure   'CUT_FIGURE [0-9a-f]+ and CUT_PREVIOUS' $build/mutant-figure/tb_core --scenario scene-cut --fields 7
+    expect_fail verdict-resend 'mismatch: packet 11 word 0: core 027f0000 model 027f0800' $build/mutant-resend/tb_core --scenario sdram-verdict --fields 6 --verdict-reset 1
     ;;
   knobs)
     # each build carries one knob of me_core that breaks an ordering rule

@@ -62,6 +62,7 @@ struct Options {
   int reset_row = -1;              // reset once the last prologue field issues this row, -1 at its command
   std::string stale_done;          // where the done report from before the reset arrives
   int command_block = 0;           // core cycles the field memory takes no command after the reset
+  int verdict_reset = -1;          // sdram-verdict: reset after this word of a verdict, 0 for its header
   bool check_cuts = false;         // the model must flag exactly expect_cuts
   std::vector<int> expect_cuts;
 };
@@ -261,6 +262,8 @@ class Bench {
   std::vector<uint32_t> open_packet_;
   bool in_packet_ = false;
   bool drop_after_reset_ = false;
+  bool verdict_reset_armed_ = false;
+  bool verdict_reset_due_ = false;
   bool injected_ = false;
   std::vector<std::vector<me::BlockTrace>> model_traces_;
   std::vector<uint32_t> model_seq_;
@@ -376,6 +379,13 @@ void Bench::collect(uint64_t data) {
     return;
   }
   open_packet_.push_back(word);
+  // The reset follows the chosen verdict word in the next cycle, with the
+  // rest of the verdict still in the core.
+  if (verdict_reset_armed_ && ((open_packet_.front() >> 16) & 0x7F) == 127 &&
+      static_cast<int>(open_packet_.size()) == options_.verdict_reset + 1) {
+    verdict_reset_armed_ = false;
+    verdict_reset_due_ = true;
+  }
   if (last) {
     packets_.push_back(open_packet_);
     open_packet_.clear();
@@ -549,7 +559,10 @@ void Bench::check_core_reset(bool command, uint64_t command_word) {
       root->me_core__DOT__ref1_slot == root->me_core__DOT__ref2_slot)
     fail("field %u matched with ring slot %d as both references", root->me_core__DOT__seq,
          static_cast<int>(root->me_core__DOT__ref1_slot));
-  if (last_state_ == kDone && state == kRows && !reset_since_command_) {
+  // A field changed into while the SDRAM reset is seen writes every row
+  // invalid and reads no lines, so it need not wait for its done report.
+  const bool window_lost = root->me_core__DOT__window_lost;
+  if (last_state_ == kDone && state == kRows && !reset_since_command_ && !window_lost) {
     if (!delivered_done_)
       fail("the core left S_DONE of window command %d without a done report", commands_);
     else if (delivered_command_ != commands_)
@@ -653,7 +666,7 @@ void Bench::check_ordering() {
     const bool lost = root->me_core__DOT__field_lost || root->me_core__DOT__window_lost;
     if (reset_command_ > 0 && options_.reset_row >= 0 && commands_ >= reset_command_ && last_by_ >= options_.reset_row)
       reset_due_ = true;
-    if (last_bx_ == 0 && last_by_ == 0 && !reset_since_command_) {
+    if (last_bx_ == 0 && last_by_ == 0 && !reset_since_command_ && !root->me_core__DOT__window_lost) {
       ++row0_checks_;
       if (options_.verbose)
         std::printf("  row 0 of command %d issued at cycle %llu, %s\n", commands_, static_cast<unsigned long long>(cycle_),
@@ -794,10 +807,16 @@ void Bench::capture_field(const FieldPlan& plan, int slot) {
     auto* root = dut_->rootp;
     auto waiting = [&]() {
       return root->me_core__DOT__queued != 0 && static_cast<int>(root->me_core__DOT__queue0 & 7) == slot &&
-             root->me_core__DOT__state > 1;
+             (root->me_core__DOT__state > 1 || options_.verdict_reset >= 0);
     };
     const uint64_t limit = cycle_ + 4000;
     while (options_.inject != "early-reset" && !waiting() && cycle_ < limit) step_until_core_edge();
+    if (options_.verdict_reset >= 0) {
+      verdict_reset_armed_ = true;
+      while (!verdict_reset_due_ && cycle_ < limit) step_until_core_edge();
+      if (!verdict_reset_due_) fail("no verdict word %d before the SDRAM reset", options_.verdict_reset);
+      verdict_reset_due_ = false;
+    }
     if (waiting()) queued_reset_slot_ = slot;
     if (options_.verbose)
       std::printf("  SDRAM reset with the start of ring slot %d %s\n", slot, waiting() ? "queued" : "not queued");
@@ -1194,6 +1213,7 @@ int main(int argc, char** argv) {
     else if (arg == "--prologue") options.prologue = std::stoi(value());
     else if (arg == "--stale-done") options.stale_done = value();
     else if (arg == "--command-block") options.command_block = std::stoi(value());
+    else if (arg == "--verdict-reset") options.verdict_reset = std::stoi(value());
     else if (arg[0] == '+') continue;
     else {
       std::fprintf(stderr, "unknown option %s\n", arg.c_str());
@@ -1264,7 +1284,7 @@ int main(int argc, char** argv) {
     plan[4].gap_before = 300;
     plan[4].field.after_video_reset = true;
     plan[4].field.clears_before = true;
-  } else if (name == "sdram-queued" || name == "sdram-event") {
+  } else if (name == "sdram-queued" || name == "sdram-event" || name == "sdram-verdict") {
     // Fields 0 to 2 on ring slots 5 to 7 and field 3 on slot 0. After the
     // SDRAM reset the ring restarts at slot 0 with field 4.
     if (options.fields < 6) {
@@ -1273,7 +1293,15 @@ int main(int argc, char** argv) {
     }
     for (size_t k = 0; k < plan.size(); ++k)
       plan[k].ring_slot = static_cast<int>(k < 4 ? (5 + k) % 8 : (k - 4) % 8);
-    if (name == "sdram-queued") {
+    if (name == "sdram-verdict") {
+      // The reset comes between two words of field 2's verdict, so the
+      // verdict must be written again whole, and field 3 is dropped.
+      if (options.verdict_reset < 0) options.verdict_reset = 1;
+      plan[3].sdram_reset_queued = true;
+      plan[3].field.clears_before = true;
+      plan[3].field.committed = false;
+      plan[4].gap_before = 3000;
+    } else if (name == "sdram-queued") {
       // The reset comes while field 2 is estimated and field 3 is queued. The
       // field start after a gap shows whether field 3 waited for it.
       plan[2].window_loss = true;

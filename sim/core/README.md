@@ -41,6 +41,7 @@ The build folder is `build/core`. The model library is built by `make -C model` 
 | sdram-loss, sdram-stall | SDRAM reset at line 13 of field 3, packet in progress dropped by the ring writer |
 | sdram-queued, m34-sdram-queued | SDRAM reset while field 2 is estimated and the start of field 3, on ring slot 0, waits in the queue |
 | sdram-event, m34-sdram-event | the start of field 3, on ring slot 0, reaches the core in the fourth cycle of an SDRAM reset |
+| sdram-verdict-0, -1, -2 | an SDRAM reset in the cycle after the header, the cut word or the previous word of field 2's verdict is written, with the start of field 3 queued; the verdict must be written again whole and match the model |
 | generation | settings generation and field size change at field 3 |
 | uncommitted | field end without every line committed |
 | m34-small, m34-vertical | the later window, M = 34 and V = 8 |
@@ -60,13 +61,13 @@ The two queue scenarios put fields 0 to 2 on ring slots 5 to 7 and field 3 on sl
 
 After an SDRAM reset inside a field the model has no timing to follow, so that field is checked by rule. Each row must match the model or be written invalid (header VALID and SINGLE clear, zero words). Every row after an invalid one must be invalid, and the verdict must not be valid. The model gets that field as not committed, as the field writer drops it, so the cut words of its verdict and the state carried into the next field are the model's. The trace taps of that field are not compared. The fields after it are compared with the model as usual.
 
-The selftest plants these faults: one refill word with a flipped bit, one vector word dropped from the stream, a block budget of 30 cycles, and a copy of me_core that holds the lowest-needed counters for 6 cycles instead of 8 before the window command. Each must fail with its own message. Three more faults cover the scene-cut checks: a cut asked for in a field of no new scene, a copy of me_core whose cut counter steps by two, and a copy whose CUT_FIGURE shows the previous word. The four-state check answers every window command, the empty one after the reset included, with a done report that carries its tag, and fails on purpose when the line RAMs are never written.
+The selftest plants these faults: one refill word with a flipped bit, one vector word dropped from the stream, a block budget of 30 cycles, and a copy of me_core that holds the lowest-needed counters for 6 cycles instead of 8 before the window command. Each must fail with its own message. Three more faults cover the scene-cut checks: a cut asked for in a field of no new scene, a copy of me_core whose cut counter steps by two, a copy whose CUT_FIGURE shows the previous word, and a copy that sends a verdict cut by an SDRAM reset again as an invalid header and zero words. The four-state check answers every window command, the empty one after the reset included, with a done report that carries its tag, and fails on purpose when the line RAMs are never written.
 
 Besides the packets and taps, the harness checks the window protocol. Each lowest-needed counter moves one Gray bit at a time, except for the jump to row 0, and that jump must stand for 8 cycles before the window command. The core must never write while vector_full is high, and the largest block period (BLOCK_CYCLES) must be within 44 cycles.
 
 Three ordering checks read me_core's bx, by, fetch_go, row_matched, row_broken, field_lost and window_lost through the Verilator root, so they follow those names. Row 0 must be issued after the done report of its command, and a matched row 0 must read only line RAMs written after that command. A row given out unmatched after an SDRAM reset is exempt from the line check, because it reads no lines of its own. Lowest needed must stay at the value of a row while a read of that row is still to come, which is from the block's issue until three cycles after its eighth fetch. Each window command must find lowest needed at the row 0 values, held for 8 cycles. The selftest also plants a stale line RAM, a late read and a late break for these checks.
 
-The window command checks read me_core's state through the root as well. The core must leave S_DONE only in the cycle after the done report of its own command, not on a report of an earlier command or one from before a core reset. Each command must carry the opposite tag of the command before it, and window command valid must be low in every cycle with the core reset asserted. After every core reset, power-up included, the first command must fill no slot, and the core must not take a field start (S_CHANGE) before a done report with the tag of that empty command. The core reset scenarios also check that the stale done report arrived at the point asked for and that the refill served words of the old command after the reset. The selftest plants a repeated tag, a stale report delivered late, a stale report never delivered, a refill stopped at the reset and a stale point with no command outstanding.
+The window command checks read me_core's state through the root as well. The core must leave S_DONE only in the cycle after the done report of its own command, not on a report of an earlier command or one from before a core reset. A field changed into while the SDRAM reset is seen (``window_lost``) is exempt from this and from the row 0 check, because it writes every row invalid, as the specification has it for the field being estimated or queued at that reset. Each command must carry the opposite tag of the command before it, and window command valid must be low in every cycle with the core reset asserted. After every core reset, power-up included, the first command must fill no slot, and the core must not take a field start (S_CHANGE) before a done report with the tag of that empty command. The core reset scenarios also check that the stale done report arrived at the point asked for and that the refill served words of the old command after the reset. The selftest plants a repeated tag, a stale report delivered late, a stale report never delivered, a refill stopped at the reset and a stale point with no command outstanding.
 
 The field start queue checks read queued, queue0, state, use_ref2, ref1_slot, ref2_slot and seq through the root. A field matched with both references must name two ring slots. The selftest plants an SDRAM reset before the start of sdram-queued is queued (early-reset) and a start of sdram-event sent before the reset (early-start).
 
