@@ -319,7 +319,11 @@ KNOBS := ME_KNOB_RESET_FIELD_INVALID:tb_clock_loss_vblank \
   ME_KNOB_EARLY_RELEASE:tb_ordering_broken_rows \
   ME_FAULT_EHXPLLL_DIRECTION:tb_sdram_phase_step \
   ME_KNOB_KEEP_UNKNOWN_GENERATION:tb_reset_core_field_start \
-  ME_KNOB_NO_ORPHAN_BREAK:tb_soak_51427
+  ME_KNOB_NO_ORPHAN_BREAK:tb_soak_51427 \
+  ME_KNOB_NO_SCENE_MARK:tb_cut_late_start \
+  ME_KNOB_NO_SCENE_MARK:tb_cut_parity1 \
+  ME_KNOB_SCENE_TEMPORAL:tb_cut_busier \
+  ME_KNOB_SCENE_TEMPORAL:tb_cut_parity0:finding
 
 knobs:
 	@mkdir -p $(BUILD)/runs; caught=0; known=0; missed=0; \
