@@ -136,7 +136,7 @@ REL below is release 1.2.1, commit b9907b5, and its record runs/release-1.2.1.md
 | Vector accuracy from the model, 1080i, V = 8 | 96.8% (pan), 100% (vertical), 99.6% (vertical with noise), 83.8% (zoom and cut), 99.7% and 99.2% (vertical 7 to 8 frame lines per field, without and with noise; 62.2% and 62.0% at V = 7) of blocks within 0.5 pixel and 0.5 frame line | recorded | REL, runs/accuracy.md |
 | Host program with board and co-simulation transports | mectl and the host library build with both transports in CI; 18 of 18 host cases pass in co-simulation on the reduced raster; the board transport has not run on a board | yes, in co-simulation | REL, runs/host-cosim.md |
 | On-board check | full 1080i session: 16,389 of 16,389 words of field n equal after the read-back of fields n, n-1 and n-2 (777,600 words); fails on the RTL knob that corrupts one vector word and on one flipped luma byte (CI cases host_check_knob and host_check_flip) | yes | REL, runs/host-full1080i.md |
-| Full 1080i host run, wall time and link bytes | 760.5 ms simulated in 19 min 51 s of wall time; 6,234,160 bytes to the device and 6,631,096 from it, 321.6 ms at 40 MB/s | recorded | REL |
+| Full 1080i host run, wall time and link bytes | 760.5 ms simulated in 19 min 51 s of wall time; 6,234,160 bytes to the device and 6,631,096 from it, 435.5 ms at the pins at 60 MB/s in and 20 MB/s out (321.6 ms at the 40 MB/s that the record assumed) | recorded | REL |
 | Progress watchdog | fires on a withheld line commit and on a dropped done report on the reduced raster (CI) and on a 1080i field: source field 5 given up at block row 1, its verdict 1.42 ms before field n+2 starts, field 8 (n+3) with full vectors, WATCHDOG_COUNT 1; zero firings in every CI scenario, every soak seed and the full 1080i runs | yes | REL, runs/watchdog.md |
 | USB clock loss, USB PLL unlock, main PLL held unlocked, input delay at both ends | top-level scenarios, each failing on the release 1.1 RTL; the applied SDRAM phase survives USB resets and clock loss (host cases host_phase_usb_restart and host_phase_usb_pll) | yes | runs/usb-pll.md, runs/host-cosim.md |
 | Late MEM_DATA response never answers a newer access across core, SDRAM and USB resets | estimator bench with two core resets, two USB resets, a USB reset during a stalled read and an SDRAM reset sweep; each case failed on the old design | yes, below the pins | runs/rb3-memdata.md |
@@ -179,11 +179,17 @@ Nothing was added or removed to reach the customer's figures.
 
 ## Known issues
 
+Scene cut
+- Three scene-cut bars of the accuracy runs are listed misses at the defaults RATIO = 48, FALLBACK = 13 and FLOOR = 4 (runs/accuracy.md). A cut under noise of 3 codes gives 2.28 times the figure of the field before it (cuts_cut_noise), and a cut from a busy scene back into a calm one gives 1.36 times (cuts_cut_calm_busy). A RATIO that flags the first also flags the second field after the flash of 40 codes (2.75), and none above the in-scene spread can flag the second. The third is the flash of 60 codes below.
+- The compensated cost of a block is zero when its differences all have one sign, so a flash or a DC step of tens of codes lowers the figure of the flashed field and the one after it, and the next field is compared with that low figure. On four other seeds of the flash sequence it gave 2.47 to 3.00 times, and one of them is flagged. On four other seeds of the zoom-and-cut sequence the cut gave 2.03 to 3.75 times, and three of them are not flagged. The defaults meet the bars of the committed sequences with margins of 9 to 11% only.
+- A flagged field no longer starts a run of flags within its scene, since the field after it must also be RATIO above the base, the figure of the last unflagged field. The zoom at RATIO = 16, flagged from field 2 to 9 before, is flagged on fields 2, 4, 6 and 8 only, and zoom_ratio_one_no_run of the accuracy runs checks this (runs/accuracy.md). Along an additive fade every field stays above the base of the field before the fade, so FALLBACK = 13 still ends those runs after one field.
+- A flash of 60 codes or more lowers the figure of the flashed field to 0.20 or less of the field before, and that field becomes the base. The field back from the flash is flagged, and every later field stays above RATIO times that base and near the flagged field, so the flags run to the end of the sequence (cuts_flash_strong, a listed miss). No FALLBACK that still flags the second of two consecutive cuts (0.89) ends the run at 60 and 100 codes.
+
 Host software and bring-up
 - The board transport of mectl builds in CI and has never run on a board. ftdi_eeprom has not been run against a chip, no bitstream has been loaded, and openFPGALoader has not been seen to detect this device. Every mectl output in the bring-up guide comes from co-simulation.
 - A step of SDRAM_PHASE earlier shortens one period of clk_sdram_out to 7.34 ns. T_RCD, T_RP and T_RC keep a cycle in hand for it (host_phase_usb_pll), T_RAS and T_RFC keep 0.34 ns, and the SDRAM part should be rated for 143 MHz or faster.
 - The SDRAM model of the testbench does not corrupt commands at a bad phase, so the co-simulated phase sweep sees only the read data window. On the assumed figures the read window is two offsets wide, less than one step of margin on each side.
-- The read-back of the on-board check ran at about 22 MB/s in co-simulation against the 40 MB/s of the budget (runs/host-full1080i.md), not traced further. The host bridge writes 20 MB/s since the USB inputs are taken one clk_usb cycle later (LOOP 3), and tb_trace_dump_concurrency is a listed miss for it: a host-bridge read during a trace dump is answered 2533 ns after its last byte against its 2500 ns bound.
+- The read-back of the on-board check ran at about 22 MB/s in co-simulation (runs/host-full1080i.md). The host bridge reads up to 60 MB/s and writes 20 MB/s, so the bytes of that read-back take 414.7 ms at the pins (specification, Host link). The rest of the 554.7 ms that the ring was frozen, bus turnarounds and MEM_DATA round trips included, has not been broken down.
 - The full-size host run compares field n only, takes its raster and coefficients from the scenario rather than from mectl's raster and coef-load, runs no phase sweep, and its model compare was shown failing on the reduced raster only. The on-board check refuses a field n or n-1 that is BROKEN or not VALID, and assumes the generated coefficients unless they were loaded in the same session.
 - The testbench does not check the data that the host program reads back, only the program's own checks do. The bring-up sweep time on a board (about 0.25 s) is an estimate.
 - The ring freeze (CORE_CTRL bit 2) is not in the specification's validity rules. In the RTL the first field written after a freeze skips the parity test, like the first field after a video reset, and the fields stored before the freeze stay valid references however long it lasted, so that field is matched against references many field periods old and flagged VALID. The testbench and the model (`after_freeze`) follow the RTL. Only host_freeze_parity exercises the parity skip.
@@ -238,5 +244,4 @@ Other checks
 - The V = 7 subset holds seven scenarios; the trace, raster, drift, USB, watchdog, host and soak checks run at V = 8 only.
 - Trace: the snapshot groups (capture, field memory, host bridge) are sampled every 6 to 10 clk_core cycles, not every cycle. Group 10 has no parser, framer or FIFO-level fields, and group 8 no queue count. The costs and candidates of unmatched blocks in groups 0 and 1 are not defined and not checked. The time stamp wraps after 85.9 s.
 - Planted fault M10 was drawn from a chosen line range of me_clock_reset.v (`--lines 114-150`). M07 is the only row in the flow scripts.
-- The model does not detect scene cuts, so the field after a cut is matched against the pre-cut field n-2 (runs/accuracy.md).
 - tools/lut_levels.py counts levels, not delay, and ABC moves the counts by about 50 cones between synthesis runs. tools/release.sh records whether the checkout was clean but does not refuse a dirty one.
