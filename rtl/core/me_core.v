@@ -60,6 +60,7 @@ module me_core #(
   output wire [15:0]  cut_count,
   output wire [31:0]  cut_figure,      // cut word of the last verdict
   output wire [31:0]  cut_previous,    // previous word of the last verdict
+  output wire [31:0]  cut_base,        // base word of the last verdict
   output wire [7:0]   led_state,
 
   // TRACE TAP (clk_core)
@@ -984,19 +985,21 @@ module me_core #(
                                !t_raster_ok[cur_slot], !ref1_ok, 8'd0};
 
   // VERDICT PACKET
-  // The header goes in with room for the three cut words behind it, which
-  // follow in the next three cycles. No row word is pushed meanwhile, as
+  // The header goes in with room for the four cut words behind it, which
+  // follow in the next four cycles. No row word is pushed meanwhile, as
   // every row is out before S_VERDICT.
   reg         verdict_open;            // header pushed, cut words to follow
   reg  [1:0]  verdict_index;
   reg  [31:0] scene_carried;           // previous word of this field
+  reg  [31:0] scene_base;              // base word of this field
   reg  [31:0] scene_settings;          // CUT_CTRL taken at the field change
   wire [31:0] verdict_word = verdict_index == 2'd0 ? scene_word :
-                             verdict_index == 2'd1 ? scene_carried : scene_settings;
+                             verdict_index == 2'd1 ? scene_carried :
+                             verdict_index == 2'd2 ? scene_base : scene_settings;
 
-  assign verdict_push = state == S_VERDICT && !verdict_open && closed && queue_count <= QUEUE - 4 &&
+  assign verdict_push = state == S_VERDICT && !verdict_open && closed && queue_count <= QUEUE - 5 &&
                         !result_valid && !word_pending && !watchdog_fire;
-  assign verdict_last = verdict_open && verdict_index == 2'd2;
+  assign verdict_last = verdict_open && verdict_index == 2'd3;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -1068,7 +1071,7 @@ module me_core #(
   reg  [7:0]  sent_words, zero_left;
   reg  [31:0] last_header;
   reg         in_verdict;              // last header sent was a verdict
-  reg  [31:0] verdict_sent0, verdict_sent1;
+  reg  [31:0] verdict_sent0, verdict_sent1, verdict_sent2;
 `ifdef ME_KNOB_RESET_FIELD_INVALID
   reg         invalid_next;            // the field after the one being written invalid
 `endif
@@ -1082,7 +1085,10 @@ module me_core #(
                             head_entry[32] ? (head_is_verdict ? head_entry[31:0] : head_entry[31:0] & 32'hFFFFF3FF) :
                             in_verdict     ? head_entry[31:0] : 32'd0;
   wire [31:0] resent_header = in_verdict ? last_header : last_header & 32'hFFFFF3FF;
-  wire [31:0] resent_word   = !in_verdict ? 32'd0 : (zero_left == sent_words) ? verdict_sent0 : verdict_sent1;
+  wire [7:0]  resent_index  = sent_words - zero_left;
+  wire [31:0] resent_word   = !in_verdict               ? 32'd0 :
+                              resent_index == 8'd0      ? verdict_sent0 :
+                              resent_index == 8'd1      ? verdict_sent1 : verdict_sent2;
 
   assign vector_wr_en   = !vector_full && (emit_header || emit_zero || emit_entry);
   assign vector_wr_data = emit_header ? {2'b01, resent_header} :
@@ -1100,6 +1106,7 @@ module me_core #(
       in_verdict    <= 1'b0;
       verdict_sent0 <= 32'd0;
       verdict_sent1 <= 32'd0;
+      verdict_sent2 <= 32'd0;
 `ifdef ME_KNOB_RESET_FIELD_INVALID
       invalid_next  <= 1'b0;
 `endif
@@ -1144,6 +1151,8 @@ module me_core #(
             verdict_sent0 <= head_word;
           if (sent_words == 8'd1)
             verdict_sent1 <= head_word;
+          if (sent_words == 8'd2)
+            verdict_sent2 <= head_word;
         end
       end
     end
@@ -1155,14 +1164,21 @@ module me_core #(
   reg [27:0] scene_figure;
   reg [21:0] scene_floor;
   reg [7:0]  scene_factor;             // factor bits still to add
-  reg [35:0] scene_addend;
+  reg [7:0]  scene_ratio;              // RATIO bits still to add
+  reg [35:0] scene_addend, scene_base_addend;
   reg [35:0] scene_limit;              // RATIO or FALLBACK times P
+  reg [35:0] scene_base_limit;         // RATIO times Q
   reg [31:0] scene_reported;           // previous word of the last verdict
+  reg [31:0] scene_reported_base;      // base word of the last verdict
   reg [15:0] scene_count;
 
-  wire scene_given   = verdict_valid && ref1_ok;
-  wire scene_decided = scene_given && scene_carried[29] && scene_settings[0];
-  wire scene_above   = {4'd0, scene_figure, 4'd0} > scene_limit && scene_figure > {6'd0, scene_floor};
+  // After a flagged field the figure must also rise RATIO above the base,
+  // so a field flagged within its scene does not start a run of flags.
+  wire [35:0] scene_scaled  = {4'd0, scene_figure, 4'd0};
+  wire        scene_given   = verdict_valid && ref1_ok;
+  wire        scene_decided = scene_given && scene_carried[29] && scene_settings[0];
+  wire        scene_above   = scene_scaled > scene_limit && (!scene_carried[30] || scene_scaled > scene_base_limit) &&
+                              scene_figure > {6'd0, scene_floor};
 
   assign scene_flagged = verdict_open && verdict_index == 2'd0 && scene_word[30];
 
@@ -1174,6 +1190,8 @@ module me_core #(
       scene_carried  <= 32'd0;
       scene_word     <= 32'd0;
       scene_reported <= 32'd0;
+      scene_base     <= 32'd0;
+      scene_reported_base <= 32'd0;
       scene_count    <= 16'd0;
     end else begin
       // The state moves on only at the field change, so an event near the
@@ -1183,6 +1201,8 @@ module me_core #(
         scene_floor    <= 22'd0;
         scene_settings <= cut_ctrl;
         scene_carried  <= {1'b0, scene_word[30:0]};
+        if (!scene_word[30])
+          scene_base <= {2'b00, scene_word[29:0]};
       end else if (result_valid) begin
         if (r_valid)
           scene_figure <= scene_figure + {14'd0, win_compensated};
@@ -1192,34 +1212,48 @@ module me_core #(
       if (verdict_push) begin
         scene_word     <= scene_given ? {scene_decided, scene_decided && scene_above, 2'b10, scene_figure} : 32'd0;
         scene_reported <= scene_carried;
+        scene_reported_base <= scene_base;
       end
 
       if (scene_flagged && scene_count != 16'hFFFF)
         scene_count <= scene_count + 16'd1;
     end
 
-  // Factor times P by shift and add over the eight factor bits. The limit
-  // is ready eight cycles after the field change, long before the verdict
-  // of any field that gives a figure.
+  // Factor times P and RATIO times Q by shift and add over the eight factor
+  // bits. The limits are ready eight cycles after the field change, long
+  // before the verdict of any field that gives a figure.
+  wire [27:0] next_base = scene_word[30] ? scene_base[27:0] : scene_word[27:0];
+
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      scene_factor <= 8'd0;
-      scene_addend <= 36'd0;
-      scene_limit  <= 36'd0;
+      scene_factor      <= 8'd0;
+      scene_ratio       <= 8'd0;
+      scene_addend      <= 36'd0;
+      scene_base_addend <= 36'd0;
+      scene_limit       <= 36'd0;
+      scene_base_limit  <= 36'd0;
     end else if (state == S_CHANGE) begin
-      scene_factor <= scene_word[30] ? cut_ctrl[23:16] : cut_ctrl[15:8];
-      scene_addend <= {8'd0, scene_word[27:0]};
-      scene_limit  <= 36'd0;
-    end else if (scene_factor != 8'd0) begin
+      scene_factor      <= scene_word[30] ? cut_ctrl[23:16] : cut_ctrl[15:8];
+      scene_ratio       <= cut_ctrl[15:8];
+      scene_addend      <= {8'd0, scene_word[27:0]};
+      scene_base_addend <= {8'd0, next_base};
+      scene_limit       <= 36'd0;
+      scene_base_limit  <= 36'd0;
+    end else begin
       if (scene_factor[0])
         scene_limit <= scene_limit + scene_addend;
-      scene_addend <= {scene_addend[34:0], 1'b0};
-      scene_factor <= {1'b0, scene_factor[7:1]};
+      if (scene_ratio[0])
+        scene_base_limit <= scene_base_limit + scene_base_addend;
+      scene_addend      <= {scene_addend[34:0], 1'b0};
+      scene_base_addend <= {scene_base_addend[34:0], 1'b0};
+      scene_factor      <= {1'b0, scene_factor[7:1]};
+      scene_ratio       <= {1'b0, scene_ratio[7:1]};
     end
 
   assign cut_count    = scene_count;
   assign cut_figure   = scene_word;
   assign cut_previous = scene_reported;
+  assign cut_base     = scene_reported_base;
 
   // STATISTICS
   reg [15:0] block_timer, block_max, block_last;

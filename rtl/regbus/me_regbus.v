@@ -51,6 +51,7 @@ module me_regbus (
   input  wire [15:0]  cut_count,
   input  wire [31:0]  cut_figure,
   input  wire [31:0]  cut_previous,
+  input  wire [31:0]  cut_base,
 
   // TRACE REGISTERS (me_trace, clk_core)
   output wire         trace_access,    // one clk_core cycle
@@ -173,6 +174,7 @@ module me_regbus (
       16'h1040: read_data = {25'd0, coef_addr};
       16'h1044: read_data = 32'd0;
       16'h1048: read_data = {31'd0, coef_commit_pending};
+      16'h104C: read_data = cut_base;
       16'h1050: read_data = cut_ctrl;
       16'h1054: read_data = {16'd0, cut_count};
       16'h1058: read_data = cut_figure;
@@ -314,7 +316,7 @@ module me_regbus (
       field1_blank          <= 11'd20;
       penalty_lo            <= 32'h04080800;
       penalty_hi            <= 32'h18001804;
-      cut_settings          <= {24'h040830, 1'b1};
+      cut_settings          <= {24'h040D30, 1'b1};
       coef_addr             <= 7'd0;
       coef_wr_addr          <= 7'd0;
       coef_wr_data          <= 10'd0;

@@ -544,6 +544,7 @@ module me_estimator #(
   wire [15:0]  cut_count;
   wire [31:0]  cut_figure;
   wire [31:0]  cut_previous;
+  wire [31:0]  cut_base;
   wire [3:0]   trace_group;
   wire         trace_core_valid;
   wire [223:0] trace_core_data;
@@ -594,6 +595,7 @@ module me_estimator #(
     .cut_count          (cut_count),
     .cut_figure         (cut_figure),
     .cut_previous       (cut_previous),
+    .cut_base           (cut_base),
     .led_state          (led_state),
     .trace_group        (trace_group),
     .trace_core_valid   (trace_core_valid),
@@ -648,6 +650,7 @@ module me_estimator #(
     .cut_count          (cut_count),
     .cut_figure         (cut_figure),
     .cut_previous       (cut_previous),
+    .cut_base           (cut_base),
     .trace_access       (trace_access),
     .trace_write        (trace_write),
     .trace_register     (trace_register),

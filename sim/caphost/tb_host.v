@@ -753,7 +753,7 @@ module tb_host;
     expect_read("PENALTY_LO", 16'h1030, 2'd0, 32'h04080800);
     expect_write("PENALTY_LO write", 16'h1030, 32'h11223344, 2'd0);
     expect_read("PENALTY_LO read back", 16'h1030, 2'd0, 32'h11223344);
-    expect_read("unmapped core address", 16'h104C, 2'd2, 32'd0);
+    expect_read("unmapped core address", 16'h1024, 2'd2, 32'd0);
     expect_write("MEM_ADDR", 16'h2000, 32'd5, 2'd0);
     expect_write("MEM_DATA write", 16'h2004, 32'h600DF00D, 2'd0);
     expect_write("MEM_ADDR", 16'h2000, 32'd5, 2'd0);

@@ -89,6 +89,7 @@ module tb_regbus;
     .cut_count          (16'hBEEF),
     .cut_figure         (32'hE0012345),
     .cut_previous       (32'h20006789),
+    .cut_base           (32'h20001357),
     .trace_access       (trace_access),
     .trace_write        (trace_write),
     .trace_register     (trace_register),
@@ -323,7 +324,8 @@ module tb_regbus;
     expect_read("COEF_ADDR reset", 16'h1040, 2'd0, 32'd0);
     expect_read("COEF_DATA reads 0", 16'h1044, 2'd0, 32'd0);
     expect_read("COEF_COMMIT reset", 16'h1048, 2'd0, 32'd0);
-    expect_read("CUT_CTRL reset", 16'h1050, 2'd0, 32'h04083001);
+    expect_read("CUT_BASE", 16'h104C, 2'd0, 32'h20001357);
+    expect_read("CUT_CTRL reset", 16'h1050, 2'd0, 32'h040D3001);
     expect_read("CUT_COUNT", 16'h1054, 2'd0, 32'h0000BEEF);
     expect_read("CUT_FIGURE", 16'h1058, 2'd0, 32'hE0012345);
     expect_read("CUT_PREVIOUS", 16'h105C, 2'd0, 32'h20006789);
@@ -335,12 +337,12 @@ module tb_regbus;
     expect_read("TRACE_STATUS reset", 16'h1084, 2'd0, 32'd0);
     expect_read("TRACE_POSITION reset", 16'h1088, 2'd0, 32'd0);
     expect_read("MEM_ADDR reset", 16'h2000, 2'd0, 32'd0);
-    expect_read("unmapped core address", 16'h104C, 2'd2, 32'd0);
+    expect_read("unmapped core address", 16'h1024, 2'd2, 32'd0);
     expect_read("unaligned address", 16'h1002, 2'd2, 32'd0);
     expect_read("unmapped memory address", 16'h200C, 2'd2, 32'd0);
     check("core outputs at reset", estimate_enable && !force_single && !ring_freeze &&
           penalties == 64'h1800180404080800 && active_samples == 11'd1920 &&
-          active_lines == 10'd540 && generation == 4'd0 && cut_ctrl == 32'h04083001);
+          active_lines == 10'd540 && generation == 4'd0 && cut_ctrl == 32'h040D3001);
 
     // READ AND WRITE
     expect_write("CORE_CTRL write", 16'h1000, 32'hFFFFFFFE, 2'd0);
@@ -351,7 +353,7 @@ module tb_regbus;
     check("penalties", penalties == 64'h0506070801020304);
     expect_write("read-only write ignored", 16'h1060, 32'h12345678, 2'd0);
     expect_read("read-only after write", 16'h1060, 2'd0, 32'd77);
-    expect_write("unmapped write", 16'h104C, 32'h1, 2'd2);
+    expect_write("unmapped write", 16'h1024, 32'h1, 2'd2);
 
     // CUT_CTRL keeps bits 31:8 and 0, the cut figures are read-only
     expect_write("CUT_CTRL write", 16'h1050, 32'hFFFFFFFE, 2'd0);
@@ -363,9 +365,11 @@ module tb_regbus;
     expect_write("CUT_COUNT write ignored", 16'h1054, 32'h0, 2'd0);
     expect_write("CUT_FIGURE write ignored", 16'h1058, 32'h0, 2'd0);
     expect_write("CUT_PREVIOUS write ignored", 16'h105C, 32'h0, 2'd0);
+    expect_write("CUT_BASE write ignored", 16'h104C, 32'h0, 2'd0);
     expect_read("CUT_COUNT after write", 16'h1054, 2'd0, 32'h0000BEEF);
     expect_read("CUT_FIGURE after write", 16'h1058, 2'd0, 32'hE0012345);
     expect_read("CUT_PREVIOUS after write", 16'h105C, 2'd0, 32'h20006789);
+    expect_read("CUT_BASE after write", 16'h104C, 2'd0, 32'h20001357);
     expect_read("CUT_CTRL after read-only writes", 16'h1050, 2'd0, 32'h11223301);
     access(1'b1, 16'h10FC, 32'hFE4C0005, status, value);
     check("fence write echoes its data", status == 2'd2 && value == 32'hFE4C0005);
@@ -481,7 +485,7 @@ module tb_regbus;
     rst_n = 1'b1;
     expect_read("first access after core reset", 16'h1014, 2'd0, 32'd540);
     expect_read("CORE_CTRL after core reset", 16'h1000, 2'd0, 32'h1);
-    expect_read("CUT_CTRL after core reset", 16'h1050, 2'd0, 32'h04083001);
+    expect_read("CUT_CTRL after core reset", 16'h1050, 2'd0, 32'h040D3001);
     check("generation after core reset", generation == 4'd0);
 
     $display("regbus: %0d checks, %0d errors", checks, errors);

@@ -52,7 +52,7 @@ fpga-views: $(BUILD)/fpga/tb_core
 MUTANT_RTL := $(filter-out %/me_core.v,$(RTL)) $(BUILD)/mutant/me_core.v
 
 selftest: all $(BUILD)/mutant/tb_core $(BUILD)/mutant-count/tb_core $(BUILD)/mutant-figure/tb_core \
-          $(BUILD)/mutant-resend/tb_core
+          $(BUILD)/mutant-resend/tb_core $(BUILD)/mutant-base/tb_core
 	./run_tests.sh $(BUILD) selftest
 
 $(BUILD)/mutant/tb_core: tb_core.cpp $(RTL) $(MODEL)
@@ -81,6 +81,16 @@ $(BUILD)/mutant-figure/tb_core: tb_core.cpp $(RTL) $(MODEL)
 	  -CFLAGS "-O2 -std=c++17 -DCORE_V=7 -DCORE_M=32 -I$(ROOT)/model" -LDFLAGS "$(MODEL)" \
 	  tb_core.cpp $(filter-out %/me_core.v,$(RTL)) $(BUILD)/mutant-figure/me_core.v > $(BUILD)/mutant-figure.log 2>&1 \
 	  || { tail -30 $(BUILD)/mutant-figure.log; exit 1; }
+
+# The base test is left out after a flagged field
+$(BUILD)/mutant-base/tb_core: tb_core.cpp $(RTL) $(MODEL)
+	mkdir -p $(BUILD)/mutant-base
+	sed "s/(!scene_carried\[30\] || scene_scaled > scene_base_limit)/1'b1/" $(ROOT)/rtl/core/me_core.v > $(BUILD)/mutant-base/me_core.v
+	! cmp -s $(ROOT)/rtl/core/me_core.v $(BUILD)/mutant-base/me_core.v
+	verilator $(VERILATOR_FLAGS) -GV=7 -GM=32 --Mdir $(BUILD)/mutant-base -o tb_core \
+	  -CFLAGS "-O2 -std=c++17 -DCORE_V=7 -DCORE_M=32 -I$(ROOT)/model" -LDFLAGS "$(MODEL)" \
+	  tb_core.cpp $(filter-out %/me_core.v,$(RTL)) $(BUILD)/mutant-base/me_core.v > $(BUILD)/mutant-base.log 2>&1 \
+	  || { tail -30 $(BUILD)/mutant-base.log; exit 1; }
 
 # A verdict cut by an SDRAM reset is sent again as an invalid header and zero words
 $(BUILD)/mutant-resend/tb_core: tb_core.cpp $(RTL) $(MODEL)

@@ -59,10 +59,11 @@ case $mode in
     run sdram-queued     $m32 --scenario sdram-queued --fields 6
     run m34-sdram-queued $m34 --scenario sdram-queued --fields 6
     run sdram-event      $m32 --scenario sdram-event --fields 6
-    # SDRAM reset after the header, the cut word and the previous word of a verdict
+    # SDRAM reset after the header, the cut, previous and base words of a verdict
     run sdram-verdict-0  $m32 --scenario sdram-verdict --fields 6 --verdict-reset 0
     run sdram-verdict-1  $m32 --scenario sdram-verdict --fields 6 --verdict-reset 1
     run sdram-verdict-2  $m32 --scenario sdram-verdict --fields 6 --verdict-reset 2
+    run sdram-verdict-3  $m32 --scenario sdram-verdict --fields 6 --verdict-reset 3
     run m34-sdram-event  $m34 --scenario sdram-event --fields 6
     run m34-small    $m34 --scenario small --fields 5
     run m34-vertical $m34 --scenario vertical --fields 5
@@ -88,6 +89,10 @@ case $mode in
     run scene-single     $m32 --scenario scene-single --fields 7
     run scene-double     $m32 --scenario scene-double --fields 8
     run scene-off        $m32 --scenario scene-off --fields 7
+    run scene-base       $m32 --scenario scene-base --fields 7
+    # a faint cut of about 130 per block, FLOOR 100 and 150 on either side
+    run scene-floor-over  $m32 --scenario scene-floor --fields 7 --floor 100 --floor-cut
+    run scene-floor-under $m32 --scenario scene-floor --fields 7 --floor 150
     run scene-stall      $m32 --scenario scene-double --fields 8 --stall 40 --seed 5
     ;;
   selftest)
@@ -107,7 +112,8 @@ case $mode in
     expect_fail early-start  'no field start reached the core after the first cycle' $m32 --scenario sdram-event --fields 6 --inject early-start
     expect_fail cut-field    'flagged fields 4 as scene cuts, not the fields asked for' $m32 --scenario scene-cut --fields 7 --inject cut-field
     expect_fail cut-count    'CUT_COUNT 2, 1 fields flagged' $build/mutant-count/tb_core --scenario scene-cut --fields 7
-    expect_fail cut-figure   'CUT_FIGURE [0-9a-f]+ and CUT_PREVIOUS' $build/mutant-figure/tb_core --scenario scene-cut --fields 7
+    expect_fail cut-figure   'CUT_FIGURE [0-9a-f]+, CUT_PREVIOUS' $build/mutant-figure/tb_core --scenario scene-cut --fields 7
+    expect_fail cut-base     'packet 23 word 1: core e00004e4 model a00004e4' $build/mutant-base/tb_core --scenario scene-base --fields 7
     expect_fail verdict-resend 'mismatch: packet 11 word 0: core 027f0000 model 027f0800' $build/mutant-resend/tb_core --scenario sdram-verdict --fields 6 --verdict-reset 1
     ;;
   knobs)

@@ -62,6 +62,8 @@ struct Options {
   int reset_row = -1;              // reset once the last prologue field issues this row, -1 at its command
   std::string stale_done;          // where the done report from before the reset arrives
   int command_block = 0;           // core cycles the field memory takes no command after the reset
+  int floor = 4;                   // scene-floor: FLOOR, and whether the cut is flagged
+  bool floor_cut = false;
   int verdict_reset = -1;          // sdram-verdict: reset after this word of a verdict, 0 for its header
   bool check_cuts = false;         // the model must flag exactly expect_cuts
   std::vector<int> expect_cuts;
@@ -1068,20 +1070,21 @@ bool Bench::run() {
   // In the scene scenarios the fields asked for must be flagged by the model,
   // and no other. The cut registers must show the last verdict.
   std::vector<int> flagged;
-  uint32_t last_cut = 0, last_previous = 0;
+  uint32_t last_cut = 0, last_previous = 0, last_base = 0;
   for (size_t f = 0; f < expected.size(); ++f) {
     if (expected[f].empty()) continue;
     const auto& verdict = expected[f].back().words;
-    if (verdict.size() != 4) {
+    if (verdict.size() != 5) {
       fail("field %zu: model verdict of %zu words", f, verdict.size());
       continue;
     }
     if ((verdict[1] >> 30) & 1) flagged.push_back(static_cast<int>(f));
     if (options_.verbose)
-      std::printf("  field %zu: verdict %08x, cut word %08x, previous %08x, settings %08x\n", f, verdict[0], verdict[1],
-                  verdict[2], verdict[3]);
+      std::printf("  field %zu: verdict %08x, cut word %08x, previous %08x, base %08x, settings %08x\n", f, verdict[0],
+                  verdict[1], verdict[2], verdict[3], verdict[4]);
     last_cut = verdict[1];
     last_previous = verdict[2];
+    last_base = verdict[3];
   }
   if (options_.check_cuts && flagged != options_.expect_cuts) {
     std::string text;
@@ -1090,9 +1093,9 @@ bool Bench::run() {
   }
   if (dut_->cut_count != flagged.size())
     fail("CUT_COUNT %u, %zu fields flagged", dut_->cut_count, flagged.size());
-  if (dut_->cut_figure != last_cut || dut_->cut_previous != last_previous)
-    fail("CUT_FIGURE %08x and CUT_PREVIOUS %08x, last verdict %08x and %08x", dut_->cut_figure, dut_->cut_previous,
-         last_cut, last_previous);
+  if (dut_->cut_figure != last_cut || dut_->cut_previous != last_previous || dut_->cut_base != last_base)
+    fail("CUT_FIGURE %08x, CUT_PREVIOUS %08x and CUT_BASE %08x, last verdict %08x, %08x and %08x", dut_->cut_figure,
+         dut_->cut_previous, dut_->cut_base, last_cut, last_previous, last_base);
 
   if (options_.verbose)
     for (size_t p = 0; p < packets_.size(); ++p)
@@ -1179,11 +1182,13 @@ std::vector<FieldPlan> clean_plan(const Options& options, int dx, int dy2) {
 // The texture moves one frame line a field, which the zero vector plus one
 // update reaches, so the field after a cut costs little without its
 // temporal candidates and the fall-back test does not flag it.
-std::vector<FieldPlan> scene_plan(const Options& options, const std::vector<int>& cuts) {
+// A contrast of 1 in n keeps every pixel within 128 / n of mid-grey.
+std::vector<FieldPlan> scene_plan(const Options& options, const std::vector<int>& cuts, int contrast = 1) {
   std::vector<FieldPlan> plan = clean_plan(options, 0, 1);
   for (int index = 0; index < options.fields; ++index) {
     const unsigned scene = static_cast<unsigned>(std::count_if(cuts.begin(), cuts.end(), [&](int c) { return c <= index; }));
     plan[index].field = make_field(options.width, options.height, index & 1, index, 0, 1, options.seed + 7919u * scene);
+    for (uint8_t& pixel : plan[index].field.luma) pixel = static_cast<uint8_t>(128 + (pixel - 128) / contrast);
   }
   return plan;
 }
@@ -1214,6 +1219,8 @@ int main(int argc, char** argv) {
     else if (arg == "--stale-done") options.stale_done = value();
     else if (arg == "--command-block") options.command_block = std::stoi(value());
     else if (arg == "--verdict-reset") options.verdict_reset = std::stoi(value());
+    else if (arg == "--floor") options.floor = std::stoi(value());
+    else if (arg == "--floor-cut") options.floor_cut = true;
     else if (arg[0] == '+') continue;
     else {
       std::fprintf(stderr, "unknown option %s\n", arg.c_str());
@@ -1330,6 +1337,20 @@ int main(int argc, char** argv) {
     options.check_cuts = true;
     options.expect_cuts = {4, 5};
     plan = scene_plan(options, options.expect_cuts);
+  } else if (name == "scene-base") {
+    // FALLBACK 0 passes every field after a cut, so only the base test
+    // keeps field 5, which is not RATIO above the base, from being flagged
+    options.check_cuts = true;
+    options.expect_cuts = {4};
+    plan = scene_plan(options, options.expect_cuts);
+    config.cut.ratio = 200;
+    config.cut.fallback = 0;
+  } else if (name == "scene-floor") {
+    // A faint cut, whose figure per block lies near FLOOR
+    options.check_cuts = true;
+    plan = scene_plan(options, {4}, 8);
+    config.cut.floor = options.floor;
+    if (options.floor_cut) options.expect_cuts = {4};
   } else if (name == "scene-off") {
     // The same cut with the enable clear and other settings: nothing decided
     options.check_cuts = true;

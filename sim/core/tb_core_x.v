@@ -36,7 +36,7 @@ module tb_core_x;
   wire [223:0] trace_core_data;
   wire [15:0]  trace_core_events;
   wire [15:0]  cut_count;
-  wire [31:0]  cut_figure, cut_previous;
+  wire [31:0]  cut_figure, cut_previous, cut_base;
 
   me_core #(.V(V), .M(M)) dut (
     .clk_core(clk_core), .rst_core_n(rst_core_n),
@@ -47,7 +47,8 @@ module tb_core_x;
     .vector_wr_en(vector_wr_en), .vector_wr_data(vector_wr_data), .vector_full(vector_full),
     .active_samples(WIDTH[10:0]), .active_lines(LINES[9:0]), .generation(4'd0),
     .estimate_enable(1'b1), .force_single(1'b0), .penalties(64'h1800_1804_0408_0800),
-    .cut_ctrl(32'h0408_3001), .cut_count(cut_count), .cut_figure(cut_figure), .cut_previous(cut_previous),
+    .cut_ctrl(32'h040D_3001), .cut_count(cut_count), .cut_figure(cut_figure), .cut_previous(cut_previous),
+    .cut_base(cut_base),
     .coef_wr_en(coef_wr_en), .coef_wr_addr(coef_wr_addr), .coef_wr_data(coef_wr_data),
     .coef_commit(coef_commit), .coef_commit_pending(coef_commit_pending),
     .core_status(core_status), .field_count(field_count), .raster_errors(raster_errors),
@@ -69,7 +70,7 @@ module tb_core_x;
     if (rst_core_n) begin
       if (^{vector_wr_en, window_cmd_valid, trace_core_valid, coef_commit_pending, core_status,
             lowest_needed_gray, led_state, trace_core_events, field_count, block_cycles,
-            cut_count, cut_figure, cut_previous} === 1'bx) begin
+            cut_count, cut_figure, cut_previous, cut_base} === 1'bx) begin
         errors = errors + 1;
         if (errors < 5) $display("unknown control output at %0t", $time);
       end

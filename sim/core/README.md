@@ -41,7 +41,7 @@ The build folder is `build/core`. The model library is built by `make -C model` 
 | sdram-loss, sdram-stall | SDRAM reset at line 13 of field 3, packet in progress dropped by the ring writer |
 | sdram-queued, m34-sdram-queued | SDRAM reset while field 2 is estimated and the start of field 3, on ring slot 0, waits in the queue |
 | sdram-event, m34-sdram-event | the start of field 3, on ring slot 0, reaches the core in the fourth cycle of an SDRAM reset |
-| sdram-verdict-0, -1, -2 | an SDRAM reset in the cycle after the header, the cut word or the previous word of field 2's verdict is written, with the start of field 3 queued; the verdict must be written again whole and match the model |
+| sdram-verdict-0 to -3 | an SDRAM reset in the cycle after the header, the cut word, the previous word or the base word of field 2's verdict is written, with the start of field 3 queued; the verdict must be written again whole and match the model |
 | generation | settings generation and field size change at field 3 |
 | uncommitted | field end without every line committed |
 | m34-small, m34-vertical | the later window, M = 34 and V = 8 |
@@ -54,6 +54,8 @@ The build folder is `build/core`. The model library is built by `make -C model` 
 | scene-single | the same with CORE_CTRL bit 1 forcing a single reference |
 | scene-double, scene-stall | new textures from fields 4 and 5, both flagged, the second by the fall-back test; the second with vector_full 40% of the time |
 | scene-off | the cut of scene-cut with the enable clear and other ratio, fall-back and floor values, so that no field is decided |
+| scene-base | the cut of scene-cut with RATIO 200 and FALLBACK 0, so that only the test against the base keeps field 5 from being flagged |
+| scene-floor-over, scene-floor-under | a faint cut of about 130 per block at one eighth of the contrast, with FLOOR 100 (flagged) and 150 (not flagged) |
 
 The two core reset scenarios run one to three prologue fields in ring slots 5 to 7, reset the core for 64 clk_core cycles, load the coefficients again and then run the fields of the plan, which are compared with the model from the first. Packets and trace samples from before the reset are dropped. The tag resets with the core, so the empty command after a reset carries tag 1 and the first filled command tag 0. One prologue field leaves a stale done report with tag 0, which the core must drop wherever it arrives. Two leave tag 1, which the core may take in place of the done report of the empty command, and must then drop that report as the duplicate. In the stale scenarios every done report comes 600 clk_core cycles after its command, later than the lines of row 0, so a done report taken for the wrong command also shows in the row 0 check.
 
@@ -61,7 +63,7 @@ The two queue scenarios put fields 0 to 2 on ring slots 5 to 7 and field 3 on sl
 
 After an SDRAM reset inside a field the model has no timing to follow, so that field is checked by rule. Each row must match the model or be written invalid (header VALID and SINGLE clear, zero words). Every row after an invalid one must be invalid, and the verdict must not be valid. The model gets that field as not committed, as the field writer drops it, so the cut words of its verdict and the state carried into the next field are the model's. The trace taps of that field are not compared. The fields after it are compared with the model as usual.
 
-The selftest plants these faults: one refill word with a flipped bit, one vector word dropped from the stream, a block budget of 30 cycles, and a copy of me_core that holds the lowest-needed counters for 6 cycles instead of 8 before the window command. Each must fail with its own message. Three more faults cover the scene-cut checks: a cut asked for in a field of no new scene, a copy of me_core whose cut counter steps by two, a copy whose CUT_FIGURE shows the previous word, and a copy that sends a verdict cut by an SDRAM reset again as an invalid header and zero words. The four-state check answers every window command, the empty one after the reset included, with a done report that carries its tag, and fails on purpose when the line RAMs are never written.
+The selftest plants these faults: one refill word with a flipped bit, one vector word dropped from the stream, a block budget of 30 cycles, and a copy of me_core that holds the lowest-needed counters for 6 cycles instead of 8 before the window command. Each must fail with its own message. Three more faults cover the scene-cut checks: a cut asked for in a field of no new scene, a copy of me_core whose cut counter steps by two, a copy whose CUT_FIGURE shows the previous word, a copy without the test against the base, and a copy that sends a verdict cut by an SDRAM reset again as an invalid header and zero words. The four-state check answers every window command, the empty one after the reset included, with a done report that carries its tag, and fails on purpose when the line RAMs are never written.
 
 Besides the packets and taps, the harness checks the window protocol. Each lowest-needed counter moves one Gray bit at a time, except for the jump to row 0, and that jump must stand for 8 cycles before the window command. The core must never write while vector_full is high, and the largest block period (BLOCK_CYCLES) must be within 44 cycles.
 
