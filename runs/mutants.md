@@ -18,6 +18,7 @@ first pass on an unfaulted copy.
 | M08 | rtl/lib/me_async_fifo.v | plus-to-minus (read pointer's Gray increment) | async FIFO bench | caught |
 | M09 | rtl/fieldmem/me_window_refill.v | and-to-or (`done_push && done_taken` clears the done report) | window refill bench | caught since the bench fills the event queue |
 | M10 | rtl/top/me_clock_reset.v | and-to-or (`usb_ready && usb_pll_locked` releases the USB domain) | primitive and cell benches | caught (me_clock_reset, 35 passed, 1 failed) |
+| M11 | rtl/core/me_core.v | constant-plus-one (`14'd0` to `14'd1` in the floor sum, so FLOOR x B grows by 256 per block) | core bench | caught (wide-row and scene-floor-over) |
 
 M01 compares the horizontal sum with the low clamp limit. When the two
 are equal, both sides of the compare select the same value, so no output
@@ -39,8 +40,26 @@ M10 was drawn with `tools/mutants.py draw --seed 12 --lines 114-150` from the US
 logic of me_clock_reset.v (the USB PLL lock and the USB domain's release), before any run of it.
 The option --lines limits the draw to that range of the source.
 
+M11 was drawn with `tools/mutants.py draw --seed 13 --lines 1151-1222 --source
+rtl/core/me_core.v invert-if,and-to-or,plus-to-minus,less-to-less-equal,constant-plus-one
+"make -C sim/core test"`, the scene-cut section of me_core.v, and committed
+(d0e86d8) before any run of it. The fault raises the floor of every field
+from FLOOR to FLOOR + 256 per block, so it shows only where a flagged field's
+figure lies below 260 per block. We applied it alone with the runner's
+`apply` to two trees and ran its check:
+
+| Tree | Result |
+|---|---|
+| d0e86d8, the row's commit, core bench without floor cases | caught, 39 passed and 1 failed: wide-row (1920 x 8), whose field 2 is flagged at 167 per block |
+| d8e1c85, with scene-floor-over and -under | caught, 42 passed and 2 failed: wide-row and scene-floor-over, a faint cut at 130 per block with FLOOR 100 |
+
+wide-row catches it only because its field 2 happens to be flagged, so
+scene-floor-over now holds the case on purpose.
+
 ## Not checked
 
 - M07 is the only row in the flow scripts, and its operator list holds a
   package and a device change. A speed grade change would not be caught,
   because the pack run reports no timing.
+- M11 has been run alone, not within `tools/mutants.py run` with the other
+  ten rows.
