@@ -51,7 +51,8 @@ fpga-views: $(BUILD)/fpga/tb_core
 # counters for too few cycles before the window command.
 MUTANT_RTL := $(filter-out %/me_core.v,$(RTL)) $(BUILD)/mutant/me_core.v
 
-selftest: all $(BUILD)/mutant/tb_core
+selftest: all $(BUILD)/mutant/tb_core $(BUILD)/mutant-count/tb_core $(BUILD)/mutant-figure/tb_core \
+          $(BUILD)/mutant-resend/tb_core $(BUILD)/mutant-base/tb_core
 	./run_tests.sh $(BUILD) selftest
 
 $(BUILD)/mutant/tb_core: tb_core.cpp $(RTL) $(MODEL)
@@ -62,9 +63,51 @@ $(BUILD)/mutant/tb_core: tb_core.cpp $(RTL) $(MODEL)
 	  -CFLAGS "-O2 -std=c++17 -DCORE_V=7 -DCORE_M=32 -I$(ROOT)/model" -LDFLAGS "$(MODEL)" \
 	  tb_core.cpp $(MUTANT_RTL) > $(BUILD)/mutant.log 2>&1 || { tail -30 $(BUILD)/mutant.log; exit 1; }
 
+# The cut counter steps by two, and CUT_FIGURE reads the previous word
+$(BUILD)/mutant-count/tb_core: tb_core.cpp $(RTL) $(MODEL)
+	mkdir -p $(BUILD)/mutant-count
+	sed "s/scene_count <= scene_count + 16'd1;/scene_count <= scene_count + 16'd2;/" $(ROOT)/rtl/core/me_core.v > $(BUILD)/mutant-count/me_core.v
+	! cmp -s $(ROOT)/rtl/core/me_core.v $(BUILD)/mutant-count/me_core.v
+	verilator $(VERILATOR_FLAGS) -GV=7 -GM=32 --Mdir $(BUILD)/mutant-count -o tb_core \
+	  -CFLAGS "-O2 -std=c++17 -DCORE_V=7 -DCORE_M=32 -I$(ROOT)/model" -LDFLAGS "$(MODEL)" \
+	  tb_core.cpp $(filter-out %/me_core.v,$(RTL)) $(BUILD)/mutant-count/me_core.v > $(BUILD)/mutant-count.log 2>&1 \
+	  || { tail -30 $(BUILD)/mutant-count.log; exit 1; }
+
+$(BUILD)/mutant-figure/tb_core: tb_core.cpp $(RTL) $(MODEL)
+	mkdir -p $(BUILD)/mutant-figure
+	sed "s/assign cut_figure   = scene_word;/assign cut_figure   = scene_reported;/" $(ROOT)/rtl/core/me_core.v > $(BUILD)/mutant-figure/me_core.v
+	! cmp -s $(ROOT)/rtl/core/me_core.v $(BUILD)/mutant-figure/me_core.v
+	verilator $(VERILATOR_FLAGS) -GV=7 -GM=32 --Mdir $(BUILD)/mutant-figure -o tb_core \
+	  -CFLAGS "-O2 -std=c++17 -DCORE_V=7 -DCORE_M=32 -I$(ROOT)/model" -LDFLAGS "$(MODEL)" \
+	  tb_core.cpp $(filter-out %/me_core.v,$(RTL)) $(BUILD)/mutant-figure/me_core.v > $(BUILD)/mutant-figure.log 2>&1 \
+	  || { tail -30 $(BUILD)/mutant-figure.log; exit 1; }
+
+# The base test is left out after a flagged field
+$(BUILD)/mutant-base/tb_core: tb_core.cpp $(RTL) $(MODEL)
+	mkdir -p $(BUILD)/mutant-base
+	sed "s/(!scene_carried\[30\] || scene_scaled > scene_base_limit)/1'b1/" $(ROOT)/rtl/core/me_core.v > $(BUILD)/mutant-base/me_core.v
+	! cmp -s $(ROOT)/rtl/core/me_core.v $(BUILD)/mutant-base/me_core.v
+	verilator $(VERILATOR_FLAGS) -GV=7 -GM=32 --Mdir $(BUILD)/mutant-base -o tb_core \
+	  -CFLAGS "-O2 -std=c++17 -DCORE_V=7 -DCORE_M=32 -I$(ROOT)/model" -LDFLAGS "$(MODEL)" \
+	  tb_core.cpp $(filter-out %/me_core.v,$(RTL)) $(BUILD)/mutant-base/me_core.v > $(BUILD)/mutant-base.log 2>&1 \
+	  || { tail -30 $(BUILD)/mutant-base.log; exit 1; }
+
+# A verdict cut by an SDRAM reset is sent again as an invalid header and zero words
+$(BUILD)/mutant-resend/tb_core: tb_core.cpp $(RTL) $(MODEL)
+	mkdir -p $(BUILD)/mutant-resend
+	sed -e "s/wire \[31:0\] resent_word   = !in_verdict ? 32'd0 :/wire [31:0] resent_word   = 1'b1 ? 32'd0 :/" \
+	  -e "s/wire \[31:0\] resent_header = in_verdict ? last_header :/wire [31:0] resent_header = 1'b0 ? last_header :/" \
+	  $(ROOT)/rtl/core/me_core.v > $(BUILD)/mutant-resend/me_core.v
+	! cmp -s $(ROOT)/rtl/core/me_core.v $(BUILD)/mutant-resend/me_core.v
+	verilator $(VERILATOR_FLAGS) -GV=7 -GM=32 --Mdir $(BUILD)/mutant-resend -o tb_core \
+	  -CFLAGS "-O2 -std=c++17 -DCORE_V=7 -DCORE_M=32 -I$(ROOT)/model" -LDFLAGS "$(MODEL)" \
+	  tb_core.cpp $(filter-out %/me_core.v,$(RTL)) $(BUILD)/mutant-resend/me_core.v > $(BUILD)/mutant-resend.log 2>&1 \
+	  || { tail -30 $(BUILD)/mutant-resend.log; exit 1; }
+
 # Builds with one ordering knob each, every one must fail its scenario (outside CI)
 CORE_KNOBS := ME_KNOB_NO_DONE_WAIT ME_KNOB_NO_LOWEST_HOLD ME_KNOB_EARLY_RELEASE ME_KNOB_NO_COMMAND_TAG \
-              ME_KNOB_NO_FLUSH_COMMAND ME_KNOB_NO_QUEUE_LOST ME_KNOB_NO_RESET_EVENT_DROP
+              ME_KNOB_NO_FLUSH_COMMAND ME_KNOB_NO_QUEUE_LOST ME_KNOB_NO_RESET_EVENT_DROP ME_KNOB_NO_SCENE_MARK \
+              ME_KNOB_SCENE_TEMPORAL
 
 knobs: $(foreach knob,$(CORE_KNOBS),$(BUILD)/knobs/$(knob)/tb_core)
 	./run_tests.sh $(BUILD) knobs

@@ -59,6 +59,11 @@ case $mode in
     run sdram-queued     $m32 --scenario sdram-queued --fields 6
     run m34-sdram-queued $m34 --scenario sdram-queued --fields 6
     run sdram-event      $m32 --scenario sdram-event --fields 6
+    # SDRAM reset after the header, the cut, previous and base words of a verdict
+    run sdram-verdict-0  $m32 --scenario sdram-verdict --fields 6 --verdict-reset 0
+    run sdram-verdict-1  $m32 --scenario sdram-verdict --fields 6 --verdict-reset 1
+    run sdram-verdict-2  $m32 --scenario sdram-verdict --fields 6 --verdict-reset 2
+    run sdram-verdict-3  $m32 --scenario sdram-verdict --fields 6 --verdict-reset 3
     run m34-sdram-event  $m34 --scenario sdram-event --fields 6
     run m34-small    $m34 --scenario small --fields 5
     run m34-vertical $m34 --scenario vertical --fields 5
@@ -78,6 +83,17 @@ case $mode in
     run m34-reset-after-command $m34 $stale --prologue 2 --stale-done after-command
     run reset-flush            $m32 --scenario core-reset-flush --fields 4
     run reset-flush-held       $m32 --scenario core-reset-flush --fields 4 --command-block 300
+    # scene cuts: the field after a cut queued before the decision, single, double and disabled
+    run scene-cut        $m32 --scenario scene-cut --fields 7
+    run m34-scene-cut    $m34 --scenario scene-cut --fields 7
+    run scene-single     $m32 --scenario scene-single --fields 7
+    run scene-double     $m32 --scenario scene-double --fields 8
+    run scene-off        $m32 --scenario scene-off --fields 7
+    run scene-base       $m32 --scenario scene-base --fields 7
+    # a faint cut of about 130 per block, FLOOR 100 and 150 on either side
+    run scene-floor-over  $m32 --scenario scene-floor --fields 7 --floor 100 --floor-cut
+    run scene-floor-under $m32 --scenario scene-floor --fields 7 --floor 150
+    run scene-stall      $m32 --scenario scene-double --fields 8 --stall 40 --seed 5
     ;;
   selftest)
     expect_fail inject-pixel 'mismatch: packet [0-9]+ word'    $m32 --scenario small --inject pixel
@@ -94,6 +110,11 @@ case $mode in
     expect_fail no-outstanding '0 window commands outstanding' $m32 --scenario core-reset-flush --fields 4 --stale-done after-empty
     expect_fail early-reset  'found no field start of ring slot 0 queued' $m32 --scenario sdram-queued --fields 6 --inject early-reset
     expect_fail early-start  'no field start reached the core after the first cycle' $m32 --scenario sdram-event --fields 6 --inject early-start
+    expect_fail cut-field    'flagged fields 4 as scene cuts, not the fields asked for' $m32 --scenario scene-cut --fields 7 --inject cut-field
+    expect_fail cut-count    'CUT_COUNT 2, 1 fields flagged' $build/mutant-count/tb_core --scenario scene-cut --fields 7
+    expect_fail cut-figure   'CUT_FIGURE [0-9a-f]+, CUT_PREVIOUS' $build/mutant-figure/tb_core --scenario scene-cut --fields 7
+    expect_fail cut-base     'packet 23 word 1: core e00004e4 model a00004e4' $build/mutant-base/tb_core --scenario scene-base --fields 7
+    expect_fail verdict-resend 'mismatch: packet 11 word 0: core 027f0000 model 027f0800' $build/mutant-resend/tb_core --scenario sdram-verdict --fields 6 --verdict-reset 1
     ;;
   knobs)
     # each build carries one knob of me_core that breaks an ordering rule
@@ -110,6 +131,8 @@ case $mode in
     expect_fail ME_KNOB_NO_FLUSH_COMMAND-held 'before the done report of the empty command after core reset 1' $flush --scenario core-reset-flush --fields 4 --command-block 300
     expect_fail ME_KNOB_NO_QUEUE_LOST 'rows of the field queued at the SDRAM reset waited' $build/knobs/ME_KNOB_NO_QUEUE_LOST/tb_core --scenario sdram-queued --fields 6
     expect_fail ME_KNOB_NO_RESET_EVENT_DROP 'ring slot 0 as both references' $build/knobs/ME_KNOB_NO_RESET_EVENT_DROP/tb_core --scenario sdram-event --fields 6
+    expect_fail ME_KNOB_NO_SCENE_MARK 'mismatch: packet [0-9]+ word' $build/knobs/ME_KNOB_NO_SCENE_MARK/tb_core --scenario scene-cut --fields 7
+    expect_fail ME_KNOB_SCENE_TEMPORAL 'mismatch: (packet [0-9]+ word|field 5 block [0-9]+: candidate [12] )' $build/knobs/ME_KNOB_SCENE_TEMPORAL/tb_core --scenario scene-cut --fields 7
     ;;
   fpga)
     fpga=$build/fpga/tb_core
