@@ -1,5 +1,6 @@
 #include "pattern.h"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <fstream>
@@ -68,6 +69,59 @@ uint8_t MovingTexture::luma(int field, int parity, int line, int x) const {
       return clip(1 + hash(static_cast<uint32_t>(field) * 7919u ^ hash(line * 4096u + x + seed_)) % 254);
   }
   return 128;
+}
+
+// SCENE EFFECTS
+SceneEffects::SceneEffects(std::unique_ptr<LumaPattern> first) {
+  scenes_.push_back(Scene{0, std::move(first)});
+}
+
+void SceneEffects::add_scene(int field, std::unique_ptr<LumaPattern> picture) {
+  auto at = scenes_.begin();
+  while (at != scenes_.end() && at->field <= field)
+    ++at;
+  scenes_.insert(at, Scene{field, std::move(picture)});
+}
+
+void SceneEffects::add_flash(int field, int codes) { flashes_.push_back({field, codes}); }
+
+void SceneEffects::add_fade(int field, int fields, int step) { fades_.push_back(Fade{field, fields, step, false}); }
+
+void SceneEffects::add_fade_to_black(int field, int step) { fades_.push_back(Fade{field, 0, step, true}); }
+
+void SceneEffects::add_noise(int amplitude, uint32_t seed) {
+  noise_amplitude_ = amplitude;
+  noise_seed_ = seed;
+}
+
+uint8_t SceneEffects::luma(int field, int parity, int line, int x) const {
+  const LumaPattern* picture = scenes_.front().picture.get();
+  for (const auto& scene : scenes_)
+    if (scene.field <= field)
+      picture = scene.picture.get();
+  double value = picture->luma(field, parity, line, x);
+
+  double gain = 1.0, offset = 0.0;
+  for (const auto& fade : fades_) {
+    int steps = field - fade.field + 1;
+    if (steps <= 0)
+      continue;
+    if (fade.to_black) {
+      gain *= std::max(0.0, 1.0 - fade.step * steps / 127.0);
+    } else {
+      offset += fade.step * std::min(steps, fade.fields);
+    }
+  }
+  // Black is code 1 here, so a fade to black scales the distance from it
+  value = 1.0 + (value - 1.0) * gain + offset;
+  for (const auto& flash : flashes_)
+    if (flash.first == field)
+      value += flash.second;
+  if (noise_amplitude_ > 0) {
+    uint32_t h = hash(static_cast<uint32_t>(field) * 0x9E3779B1u ^ hash(static_cast<uint32_t>(line) * 4096u + x + noise_seed_));
+    value += static_cast<int>(h % (2u * noise_amplitude_ + 1)) - noise_amplitude_;
+  }
+  return clip(value);
 }
 
 // SEQUENCE FILE

@@ -54,6 +54,44 @@ class SequenceFile : public LumaPattern {
   std::vector<uint8_t> luma_;
 };
 
+// Scene changes and luma effects over another pattern, each from a source field on
+class SceneEffects : public LumaPattern {
+ public:
+  explicit SceneEffects(std::unique_ptr<LumaPattern> first);
+  uint8_t luma(int field, int parity, int line, int x) const override;
+
+  void add_scene(int field, std::unique_ptr<LumaPattern> picture);
+  void add_flash(int field, int codes);
+  void add_fade(int field, int fields, int step);  // STEP codes added per field
+  void add_fade_to_black(int field, int step);     // the mean falls STEP codes per field
+  void add_noise(int amplitude, uint32_t seed);     // uniform in +/- amplitude, new every field
+
+ private:
+  struct Scene {
+    int field;
+    std::unique_ptr<LumaPattern> picture;
+  };
+  struct Fade {
+    int field, fields, step;
+    bool to_black;
+  };
+  std::vector<Scene> scenes_;     // in order of their first field
+  std::vector<std::pair<int, int>> flashes_;
+  std::vector<Fade> fades_;
+  int noise_amplitude_ = 0;
+  uint32_t noise_seed_ = 0;
+};
+
+// Luma held at one value, for still and flat scenes
+class FlatPicture : public LumaPattern {
+ public:
+  explicit FlatPicture(int value) : value_(value) {}
+  uint8_t luma(int, int, int, int) const override { return static_cast<uint8_t>(value_); }
+
+ private:
+  int value_;
+};
+
 void write_sequence(const std::string& path, const LumaPattern& pattern, int width, int height, int fields,
                     int first_parity);
 
