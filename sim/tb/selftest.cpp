@@ -744,6 +744,20 @@ void trace_tests() {
     expect(caught, "trace: an event-only entry with data is caught");
   }
   {
+    // event 12 marks a scene cut, and bits 15:13 stay zero
+    auto with_cut = good;
+    with_cut[0][2] |= 1u << 12;
+    auto reserved = good;
+    reserved[0][2] |= 1u << 13;
+    TraceArm saved = arm;
+    arm.mode = kImmediate;
+    TraceAssembler cut_dump = dump_of(with_cut), reserved_dump = dump_of(reserved);
+    bool passes = content_errors(cut_dump).empty();
+    bool caught = !content_errors(reserved_dump).empty();
+    arm = saved;
+    expect(passes && caught, "trace: an entry with event 12 passes and one with event bit 13 is caught");
+  }
+  {
     arm.value[3] = 4u << 25;
     TraceAssembler assembler = dump_of(good);
     expect(!content_errors(assembler).empty(), "trace: a trigger entry that fails the match is caught");

@@ -13,6 +13,7 @@ void usage() {
                "usage: tb SCENARIO [--coef FILE] [--report FILE] [--corrupt-expected N | --corrupt-first-exact]\n"
                "          [--corrupt-trace WORD BIT]   (flips a bit of the middle entry of every dump)\n"
                "          [--corrupt-recovery]   (clears VALID in the first recovered field checked)\n"
+               "          [--corrupt-verdict FIELD WORD BIT]   (flips a bit of a verdict before the cut checks)\n"
                "          [--verbose]\n"
                "          [--dump PREFIX]   (PREFIX.expected and PREFIX.received packet files)\n"
                "          [--trace FILE FROM_US TO_US]   (build with TRACE=1)\n");
@@ -34,6 +35,11 @@ int main(int argc, char** argv) {
       options.corrupt_first_exact = true;
     else if (arg == "--corrupt-recovery")
       options.corrupt_recovery = true;
+    else if (arg == "--corrupt-verdict" && i + 3 < argc) {
+      options.corrupt_verdict_field = std::atoi(argv[++i]);
+      options.corrupt_verdict_word = std::atoi(argv[++i]);
+      options.corrupt_verdict_bit = std::atoi(argv[++i]);
+    }
     else if (arg == "--corrupt-trace" && i + 2 < argc) {
       options.corrupt_trace_word = std::atoi(argv[++i]);
       options.corrupt_trace_bit = std::atoi(argv[++i]);

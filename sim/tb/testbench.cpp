@@ -9,6 +9,9 @@
 #include <sstream>
 #include <stdexcept>
 
+#include <sys/wait.h>
+#include <unistd.h>
+
 #include "Vtb_harness.h"
 #include "me_protocol.h"
 #include "verilated.h"
@@ -59,6 +62,17 @@ constexpr uint32_t kRingStatus = meproto::kRingStatus;
 
 constexpr uint32_t kDesignId = meproto::kDesignId;
 
+// SCENE CUT REGISTERS
+constexpr uint32_t kCutCtrl = 0x1050;
+constexpr uint32_t kCutCount = 0x1054;
+constexpr uint32_t kCutFigure = 0x1058;
+constexpr uint32_t kCutPrevious = 0x105C;
+constexpr uint32_t kCutCtrlReset = 0x04083001u;
+constexpr uint32_t kDecided = 1u << 31;
+constexpr uint32_t kCutFlag = 1u << 30;
+constexpr uint32_t kFigureFlag = 1u << 29;
+constexpr uint32_t kFigureMask = 0x0FFFFFFFu;
+
 // Assumed recovery times; fields starting inside them may or may not be captured
 constexpr uint64_t kVideoRecover = 20 * kUs;
 // A field start and the field end before it reach the field writer about
@@ -100,7 +114,7 @@ Domain domain_of(uint32_t address) {
 bool mapped(uint32_t address) {
   static const std::set<uint32_t> registers = {
       0x0000, 0x0004, 0x0008, 0x000C, 0x0010, 0x0014, 0x1000, 0x1004, 0x1010, 0x1014, 0x1018, 0x101C,
-      0x1020, 0x1030, 0x1034, 0x1040, 0x1044, 0x1048, 0x1060, 0x1064, 0x1068, 0x106C, 0x1070,
+      0x1020, 0x1030, 0x1034, 0x1040, 0x1044, 0x1048, 0x1050, 0x1054, 0x1058, 0x105C, 0x1060, 0x1064, 0x1068, 0x106C, 0x1070,
       0x1074, 0x1078, 0x1080,
       0x1084, 0x1088, 0x108C, 0x1090, 0x2000, 0x2004, 0x2008};
   if (address >= kTraceMask && address <= kTraceValue + 24 && address % 4 == 0 && (address & 0x1F) <= 24)
@@ -425,6 +439,11 @@ void Testbench::queue_configuration(bool stream_enable) {
   read_expect(kPenaltyHi, high, 0xFFFFFFFF, "PENALTY_HI");
   read_expect(kCoreCtrl, control, 0x7, "CORE_CTRL");
   read_expect(kCoefAddr, (64 + 7 * 8 + me::kTaps) & 0x7F, 0x7F, "COEF_ADDR after the table");
+  if (cut_ctrl_set_) {
+    int index = request(true, kCutCtrl, cut_ctrl_, "CUT_CTRL");
+    track_cut_ctrl(requests_[index]);
+    read_expect(kCutCtrl, cut_ctrl_, 0xFFFFFFFF, "CUT_CTRL");
+  }
   if (stream_enable) {
     stream_enable_ = true;
     request(true, kStreamCtrl, 1, "STREAM_CTRL");
@@ -655,6 +674,8 @@ void Testbench::host_request(const uint8_t* bytes) {
       }
       configs_.push_back(ConfigPoint{q.answered_at, shadow_.config});
     };
+  } else if (r.write && address == kCutCtrl) {
+    track_cut_ctrl(r);
   } else if (r.write && address == kCoefAddr) {
     r.on_answer = [this, data, answered](const Request& q) {
       if (answered(q))
@@ -877,18 +898,61 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
     Raster raster = raster_named(c.words.at(1));
     return instant([this, raster] { source_->set_raster(raster); });
   }
+  // A picture from the words after position "first": pan, zoom, noise or flat
+  auto picture_from = [this, &c](size_t first) -> std::unique_ptr<LumaPattern> {
+    const std::string kind = c.words.at(first);
+    auto seed = [&c](size_t index) { return c.size() > index ? static_cast<uint32_t>(c.number(index)) : 1u; };
+    if (kind == "pan")
+      return std::unique_ptr<LumaPattern>(new MovingTexture(MovingTexture::kPan, c.real(first + 1), c.real(first + 2), seed(first + 3)));
+    if (kind == "zoom") {
+      auto* zoom = new MovingTexture(MovingTexture::kZoom, c.real(first + 1), 0.0, seed(first + 2));
+      zoom->set_centre(reference_.active / 2.0, reference_.lines);
+      return std::unique_ptr<LumaPattern>(zoom);
+    }
+    if (kind == "noise")
+      return std::unique_ptr<LumaPattern>(new MovingTexture(MovingTexture::kNoise, 0, 0, seed(first + 1)));
+    if (kind == "flat") {
+      long value = c.number(first + 1);
+      if (value < 1 || value > 254)
+        throw std::runtime_error("line " + std::to_string(c.line) + ": a flat picture takes a value from 1 to 254");
+      return std::unique_ptr<LumaPattern>(new FlatPicture(static_cast<int>(value)));
+    }
+    return nullptr;
+  };
+  // SCENES AND LUMA EFFECTS
+  // Each wraps the pattern given so far, keyed by source field
+  auto effects = [this, &c]() -> SceneEffects& {
+    if (!pattern_)
+      throw std::runtime_error("line " + std::to_string(c.line) + ": '" + c.op() + "' needs a pattern before it");
+    auto* wrapped = dynamic_cast<SceneEffects*>(pattern_.get());
+    if (!wrapped) {
+      wrapped = new SceneEffects(std::move(pattern_));
+      pattern_.reset(wrapped);
+    }
+    return *wrapped;
+  };
+  if (op == "scene" || op == "flash" || op == "fade" || op == "fade_black" || op == "added_noise") {
+    SceneEffects& target = effects();
+    if (op == "scene") {
+      auto picture = picture_from(2);
+      if (!picture)
+        throw std::runtime_error("line " + std::to_string(c.line) + ": unknown scene picture '" + c.words.at(2) + "'");
+      target.add_scene(static_cast<int>(c.number(1)), std::move(picture));
+    } else if (op == "flash") {
+      target.add_flash(static_cast<int>(c.number(1)), static_cast<int>(c.number(2)));
+    } else if (op == "fade") {
+      target.add_fade(static_cast<int>(c.number(1)), static_cast<int>(c.number(2)), static_cast<int>(c.number(3)));
+    } else if (op == "fade_black") {
+      target.add_fade_to_black(static_cast<int>(c.number(1)), static_cast<int>(c.number(2)));
+    } else {
+      target.add_noise(static_cast<int>(c.number(1)), c.size() > 2 ? static_cast<uint32_t>(c.number(2)) : 1u);
+    }
+    return instant([this] { source_->set_pattern(pattern_.get()); });
+  }
   if (op == "pattern") {
     const std::string kind = c.words.at(1);
-    if (kind == "pan") {
-      pattern_.reset(new MovingTexture(MovingTexture::kPan, c.real(2), c.real(3),
-                                       c.size() > 4 ? static_cast<uint32_t>(c.number(4)) : 1u));
-    } else if (kind == "zoom") {
-      auto* zoom = new MovingTexture(MovingTexture::kZoom, c.real(2), 0.0,
-                                     c.size() > 3 ? static_cast<uint32_t>(c.number(3)) : 1u);
-      zoom->set_centre(reference_.active / 2.0, reference_.lines);
-      pattern_.reset(zoom);
-    } else if (kind == "noise") {
-      pattern_.reset(new MovingTexture(MovingTexture::kNoise, 0, 0, c.size() > 2 ? static_cast<uint32_t>(c.number(2)) : 1u));
+    if (auto picture = picture_from(1)) {
+      pattern_ = std::move(picture);
     } else if (kind == "file") {
       std::string path = c.words.at(2);
       if (path.rfind("$BUILD/", 0) == 0) {
@@ -965,6 +1029,39 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
     int field = static_cast<int>(c.number(1));
     return instant([this, field] { expect_full_.push_back(field); });
   }
+  if (op == "cut_ctrl") {
+    uint32_t value = static_cast<uint32_t>(c.number(1));
+    return instant([this, value] {
+      cut_ctrl_ = value;
+      cut_ctrl_set_ = true;
+    });
+  }
+  if (op == "expect_cut" || op == "expect_no_cut" || op == "expect_decided") {
+    CutExpectation e;
+    e.line = c.line;
+    e.key = op.substr(7);
+    if (op == "expect_no_cut") {
+      e.first = c.size() > 1 ? static_cast<int>(c.number(1)) : 0;
+      e.last = c.size() > 2 ? static_cast<int>(c.number(2)) : -1;
+    } else {
+      e.first = e.last = static_cast<int>(c.number(1));
+      if (op == "expect_decided")
+        e.value = c.number(2) != 0;
+    }
+    return instant([this, e] {
+      cut_expectations_.push_back(e);
+      cut_checks_ = true;
+    });
+  }
+  if (op == "expect_cut_count") {
+    int count = static_cast<int>(c.number(1));
+    return instant([this, count] {
+      cut_count_expected_ = count;
+      cut_checks_ = true;
+    });
+  }
+  if (op == "at_decision")
+    return make_decision_step(c);
   if (op == "recovery_unchecked") {
     if (c.size() < 2)
       throw std::runtime_error("line " + std::to_string(c.line) + ": recovery_unchecked needs a written reason");
@@ -1107,6 +1204,10 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
         read_expect(kWatchdogCount, 0, 0xFFFFFFFF, "WATCHDOG_COUNT reset value");
         read_expect(kWatchdogBound, 0, 0xFFFFFFFF, "WATCHDOG_BOUND reset value");
         read_expect(kFieldSlots, 0, 0xFFFFFFFF, "FIELD_SLOTS reset value");
+        read_expect(kCutCtrl, kCutCtrlReset, 0xFFFFFFFF, "CUT_CTRL reset value");
+        read_expect(kCutCount, 0, 0xFFFF, "CUT_COUNT reset value");
+        read_expect(kCutFigure, 0, 0xFFFFFFFF, "CUT_FIGURE reset value");
+        read_expect(kCutPrevious, 0, 0xFFFFFFFF, "CUT_PREVIOUS reset value");
         read_expect(kMemAddr, 0, 0x7FFFFF, "MEM_ADDR reset value");
         request(true, kTraceMask, 0xA5A55A5A, "TRACE_MASK0");
         read_expect(kTraceMask, 0xA5A55A5A, 0xFFFFFFFF, "TRACE_MASK0");
@@ -1471,6 +1572,8 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
       requests_[index].check_range = range;
       requests_[index].range_low = low;
       requests_[index].range_high = high;
+      if (write && address == kCutCtrl)
+        track_cut_ctrl(requests_[index]);
     });
   }
   if (op == "poll") {
@@ -1596,6 +1699,11 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
             error(q.answered_at, "the watchdog fired " + std::to_string(firings) + " times, the scenario expects " +
                                      std::to_string(watchdog_expected_));
         };
+        if (cut_checks_) {
+          cut_count_request_ = request(false, kCutCount, 0, "CUT_COUNT");
+          cut_figure_request_ = request(false, kCutFigure, 0, "CUT_FIGURE");
+          cut_previous_request_ = request(false, kCutPrevious, 0, "CUT_PREVIOUS");
+        }
         if (watchdog_check_) {
           watchdog_request_ = read_expect(kWatchdogCount, 0, 0xFFFF, "WATCHDOG_COUNT");
           requests_[watchdog_request_].expect_status = 0;
@@ -1801,7 +1909,7 @@ std::function<bool(uint64_t)> Testbench::make_trace_step(const Command& c) {
       throw bad("trace_expect needs a key");
     static const std::map<std::string, size_t> keys = {
         {"entries", 1}, {"trigger", 1}, {"complete", 0}, {"early", 0}, {"dropped", 0}, {"event", 1},
-        {"event_only", 0}, {"seq", 1}, {"block", 2}, {"same_as", 1}, {"group", 1}};
+        {"event_only", 0}, {"seq", 1}, {"block", 2}, {"same_as", 1}, {"group", 1}, {"count", 2}, {"before", 3}};
     auto key = keys.find(c.words[1]);
     if (key == keys.end())
       throw bad("unknown trace_expect key '" + c.words[1] + "'");
@@ -1931,6 +2039,28 @@ void Testbench::check_traces(const CheckResult& result) {
         seq = entry->field(135, 142), row = entry->field(128, 134), column = entry->field(120, 127);
       ok = key == "seq" ? seq == value(1) : row == value(1) && column == value(2);
       got = "sequence " + std::to_string(seq) + " row " + std::to_string(row) + " column " + std::to_string(column);
+    } else if (key == "count") {
+      int count = 0;
+      for (const auto& any : dump.entries)
+        count += (any.events() >> value(1)) & 1;
+      ok = count == value(2);
+      got = std::to_string(count) + " entries with event " + std::to_string(value(1));
+    } else if (key == "before") {
+      // the first entry with event B, and the last entry before it with event A, at least CYCLES earlier
+      const TraceEntry* first = nullptr;
+      const TraceEntry* earlier = nullptr;
+      for (const auto& any : dump.entries) {
+        if ((any.events() >> value(2)) & 1) {
+          first = &any;
+          break;
+        }
+        if ((any.events() >> value(1)) & 1)
+          earlier = &any;
+      }
+      ok = first && earlier && first->time >= earlier->time + static_cast<uint32_t>(value(3));
+      got = !first ? "no entry with event " + std::to_string(value(2))
+                   : !earlier ? "no entry with event " + std::to_string(value(1)) + " before " + describe_entry(*first)
+                              : describe_entry(*earlier) + " then " + describe_entry(*first);
     } else if (key == "same_as") {
       int other = e.dump - static_cast<int>(value(1));
       ok = other >= 0 && dumps[other].entries_announced == dump.entries_announced;
@@ -2023,6 +2153,18 @@ std::vector<FieldPlan> Testbench::build_plans() {
     plan.source_index = f.index;
     plan.start = f.start;
     plan.config = config_at(f.start);
+    plan.cut_ctrl = cut_ctrl_at(f.start);
+    // The settings are taken at the field change into this field, which follows
+    // its F edge by up to a block row period
+    for (const auto& write : cut_writes_)
+      if (write.first > f.start && write.first <= f.start + kRowLatency) {
+        plan.cut_ctrl_open = true;
+        plan.cut_ctrl_before = plan.cut_ctrl;
+        plan.cut_ctrl = cut_ctrl_at(write.first);
+        note("CUT_CTRL written " + hex(write.second) + " and answered at " + at(write.first) +
+             ", within a block row period of the F edge of source field " + std::to_string(f.index) +
+             ", so that field may take it or the value before");
+      }
     me::Field& field = plan.field;
     field.parity = f.parity;
     field.width = ref.active;
@@ -2564,6 +2706,485 @@ void Testbench::check_recovery(const std::vector<FieldPlan>& plans, const CheckR
        (recovery_waiver_.empty() ? std::string() : "; waived by the scenario: " + recovery_waiver_));
 }
 
+// SCENE CUTS
+// CUT_CTRL in the register at time t: the last write answered, or the reset value after a core reset
+uint32_t Testbench::cut_ctrl_at(uint64_t t) const {
+  uint32_t value = kCutCtrlReset;
+  uint64_t latest = 0;
+  for (const auto& write : cut_writes_)
+    if (write.first <= t && write.first >= latest) {
+      value = write.second;
+      latest = write.first;
+    }
+  for (const auto& w : windows_)
+    if (w.domain == kCoreDomain && w.what != "power-up" && w.begin <= t && w.begin >= latest) {
+      value = kCutCtrlReset;
+      latest = w.begin;
+    }
+  return value;
+}
+
+void Testbench::track_cut_ctrl(Request& r) {
+  uint32_t data = r.data;
+  r.on_answer = [this, data](const Request& q) {
+    if (q.status == 0)
+      cut_writes_.push_back({q.answered_at, data});
+  };
+}
+
+// Every verdict with its cut words is checked against the decision rule and
+// the state carried from the field before, whatever the scenario. The
+// scenario's own expectations follow.
+void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResult& result) {
+  std::vector<DevicePacket> packets = usb_.parser.packets;
+  if (options_.corrupt_verdict_field >= 0) {
+    bool done = false;
+    for (const auto& m : result.matches) {
+      auto& words = packets[m.packet].words;
+      int word = options_.corrupt_verdict_word;
+      if (m.row != 127 || plans[m.plan].source_index != options_.corrupt_verdict_field || word >= static_cast<int>(words.size()))
+        continue;
+      words[word] ^= 1u << options_.corrupt_verdict_bit;
+      note("self-test: bit " + std::to_string(options_.corrupt_verdict_bit) + " of word " + std::to_string(word) +
+           " of the verdict of source field " + std::to_string(options_.corrupt_verdict_field) + " flipped before the cut checks");
+      done = true;
+    }
+    if (!done)
+      error(now_, "self-test: no verdict word to corrupt for source field " + std::to_string(options_.corrupt_verdict_field));
+  }
+  const int rows = (reference_.lines + 7) / 8;
+  const uint64_t blocks = static_cast<uint64_t>(reference_.active / 8) * rows;
+  std::vector<int> verdict(plans.size(), -1);
+  std::vector<std::vector<int>> row_packets(plans.size());
+  for (const auto& m : result.matches) {
+    if (m.row == 127)
+      verdict[m.plan] = m.packet;
+    else
+      row_packets[m.plan].push_back(m.packet);
+  }
+  auto name = [&plans](size_t i) { return "source field " + std::to_string(plans[i].source_index); };
+  auto full = [&](size_t i) {
+    return verdict[i] >= 0 && packets[verdict[i]].words.size() == 4 ? &packets[verdict[i]].words : nullptr;
+  };
+  auto core_reset_between = [this](uint64_t from, uint64_t to) {
+    for (const auto& w : windows_)
+      if (w.domain == kCoreDomain && w.what != "power-up" && w.begin <= to && (w.end == kNever || w.end >= from))
+        return true;
+    return false;
+  };
+
+  // DECISION RULE AND CARRIED STATE
+  int checked = 0, decided = 0, flagged = 0, short_verdicts = 0;
+  int before = -1;
+  for (size_t i = 0; i < plans.size(); ++i) {
+    if (verdict[i] < 0)
+      continue;
+    const DevicePacket& packet = packets[verdict[i]];
+    const auto& words = packet.words;
+    uint64_t t = packet.first_byte;
+    if (words.size() != 4) {
+      if (cut_checks_ && short_verdicts == 0)
+        error(t, name(i) + ": verdict of " + std::to_string(words.size()) +
+                     " words, where the interface note gives a header and three cut words");
+      ++short_verdicts;
+      before = -1;
+      continue;
+    }
+    uint32_t header = words[0], cut = words[1], previous = words[2], settings = words[3];
+    // a verdict cut by a reset and completed with zeros
+    if (cut == 0 && previous == 0 && settings == 0) {
+      before = -1;
+      continue;
+    }
+    ++checked;
+    std::vector<std::string> faults;
+    bool figure = cut & kFigureFlag, is_cut = cut & kCutFlag, is_decided = cut & kDecided;
+    bool carried = previous & kFigureFlag;
+    uint64_t figure_value = cut & kFigureMask, carried_value = previous & kFigureMask;
+    bool valid = header & 0x800u, noref = header & 0x100u;
+    if (cut & (1u << 28))
+      faults.push_back("cut word bit 28 set");
+    if (previous & (kDecided | 1u << 28))
+      faults.push_back("previous word bit 31 or 28 set");
+    if (figure != (valid && !noref))
+      faults.push_back(std::string("FIGURE ") + (figure ? "set" : "clear") + " with VALID " + (valid ? "set" : "clear") +
+                       " and NOREF " + (noref ? "set" : "clear"));
+    if (!figure && figure_value)
+      faults.push_back("a figure without FIGURE");
+    if (!carried && (previous & (kCutFlag | kFigureMask)))
+      faults.push_back("previous word with CUT or a figure but without FIGURE");
+    if (is_decided != (figure && carried && (settings & 1)))
+      faults.push_back(std::string("DECIDED ") + (is_decided ? "set" : "clear") + " with FIGURE " + (figure ? "set" : "clear") +
+                       ", a carried figure " + (carried ? "set" : "clear") + " and the enable " + ((settings & 1) ? "set" : "clear"));
+    if (is_cut && !is_decided)
+      faults.push_back("CUT without DECIDED");
+    if (is_decided) {
+      bool fall_back = previous & kCutFlag;
+      uint64_t ratio = fall_back ? (settings >> 16) & 0xFF : (settings >> 8) & 0xFF;
+      uint64_t floor = (settings >> 24) & 0xFF;
+      bool rule = 16 * figure_value > ratio * carried_value && figure_value > floor * blocks;
+      if (rule != is_cut)
+        faults.push_back(std::string("CUT ") + (is_cut ? "set" : "clear") + " where the rule gives " + (rule ? "set" : "clear") +
+                         ": 16 S = " + std::to_string(16 * figure_value) + ", " + (fall_back ? "FALLBACK" : "RATIO") +
+                         " x P = " + std::to_string(ratio * carried_value) + ", S = " + std::to_string(figure_value) +
+                         ", FLOOR x B = " + std::to_string(floor * blocks));
+      ++decided;
+    }
+    flagged += is_cut;
+    const FieldPlan& plan = plans[i];
+    if (settings != plan.cut_ctrl && !(plan.cut_ctrl_open && settings == plan.cut_ctrl_before))
+      faults.push_back("settings word " + hex(settings) + " where CUT_CTRL held " + hex(plan.cut_ctrl));
+
+    int seq = static_cast<int>(header >> 24);
+    if (before >= 0) {
+      const auto& earlier = packets[verdict[before]].words;
+      bool next = seq == static_cast<int>(((earlier[0] >> 24) + 1) & 0xFF) &&
+                  !core_reset_between(plans[before].start, plan.start);
+      if (next && previous != (earlier[1] & ~kDecided))
+        faults.push_back("previous word " + hex(previous) + " where " + name(before) + " sent the cut word " + hex(earlier[1]));
+      // after a flagged field every matched row has field n alone as its reference
+      if (next && (earlier[1] & kCutFlag))
+        for (int k : row_packets[i]) {
+          uint32_t row = packets[k].words[0];
+          if ((row & 0x800u) && !(row & 0x400u))
+            faults.push_back("block row " + std::to_string((row >> 16) & 0x7F) + " VALID without SINGLE after " +
+                             name(before) + " was flagged");
+        }
+    }
+    if (seq == 0 && previous != 0)
+      faults.push_back("previous word " + hex(previous) + " in the first field after a core reset");
+    for (const auto& fault : faults)
+      error(t, name(i) + " verdict " + hex(header) + " " + hex(cut) + " " + hex(previous) + " " + hex(settings) + ": " + fault);
+    before = static_cast<int>(i);
+  }
+  if (checked || cut_checks_)
+    note("scene cuts: " + std::to_string(checked) + " verdicts with cut words checked against the rule, " +
+         std::to_string(decided) + " decided, " + std::to_string(flagged) + " flagged" +
+         (short_verdicts ? ", " + std::to_string(short_verdicts) + " verdicts without cut words" : std::string()));
+
+  // EXPECTATIONS OF THE SCENARIO
+  auto plan_of = [&plans](int field) {
+    for (size_t i = 0; i < plans.size(); ++i)
+      if (plans[i].source_index == field)
+        return static_cast<int>(i);
+    return -1;
+  };
+  // rows received whose header has exactly the flags among VALID, SINGLE, BROKEN and NOREF
+  auto rows_with = [&](int i, uint32_t flags) {
+    int count = 0;
+    if (i >= 0)
+      for (int k : row_packets[i])
+        count += (packets[k].words[0] & 0xF00u) == flags;
+    return count;
+  };
+  for (const auto& e : cut_expectations_) {
+    std::string where = "line " + std::to_string(e.line) + " expect_" + e.key + " " + std::to_string(e.first);
+    if (e.key == "no_cut") {
+      int seen = 0;
+      for (size_t i = 0; i < plans.size(); ++i) {
+        int field = plans[i].source_index;
+        const auto* words = full(i);
+        if (field < e.first || (e.last >= 0 && field > e.last) || !words)
+          continue;
+        ++seen;
+        if ((*words)[1] & kCutFlag)
+          error(packets[verdict[i]].first_byte, where + ": " + name(i) + " flagged as a cut, cut word " + hex((*words)[1]));
+      }
+      if (seen == 0)
+        error(now_, where + ": no verdict with cut words in its range");
+      continue;
+    }
+    int i = plan_of(e.first);
+    const auto* words = i >= 0 ? full(i) : nullptr;
+    if (!words) {
+      error(now_, where + ": no verdict with cut words received for source field " + std::to_string(e.first));
+      continue;
+    }
+    uint32_t cut = (*words)[1];
+    if (e.key == "decided") {
+      if (((cut & kDecided) != 0) != e.value)
+        error(packets[verdict[i]].first_byte, where + ": cut word " + hex(cut) + " has DECIDED " +
+                                                  ((cut & kDecided) ? "set" : "clear"));
+      continue;
+    }
+    if ((cut & (kDecided | kCutFlag)) != (kDecided | kCutFlag))
+      error(packets[verdict[i]].first_byte, where + ": cut word " + hex(cut) + ", expected DECIDED and CUT");
+    int after = plan_of(e.first + 1), second = plan_of(e.first + 2);
+    int single = rows_with(after, 0xC00u);
+    if (single != rows)
+      error(now_, where + ": source field " + std::to_string(e.first + 1) + " has " + std::to_string(single) + " of " +
+                      std::to_string(rows) + " block rows with VALID and SINGLE alone");
+    const auto* next = after >= 0 ? full(after) : nullptr;
+    if (!next || ((*next)[2] & (kCutFlag | kFigureFlag)) != (kCutFlag | kFigureFlag))
+      error(now_, where + ": source field " + std::to_string(e.first + 1) + " carries " +
+                      (next ? "the previous word " + hex((*next)[2]) : std::string("no verdict")) +
+                      ", expected CUT and FIGURE of the flagged field");
+    bool forced = second >= 0 && plans[second].config.force_single;
+    int both = rows_with(second, forced ? 0xC00u : 0x800u);
+    if (both != rows)
+      error(now_, where + ": source field " + std::to_string(e.first + 2) + " has " + std::to_string(both) + " of " +
+                      std::to_string(rows) + " block rows with VALID" + (forced ? " and SINGLE (bank 1 forced)" : " alone"));
+  }
+
+  // CUT REGISTERS AT THE END
+  if (!cut_checks_)
+    return;
+  uint64_t last_reset = 0;
+  for (const auto& w : windows_)
+    if (w.domain == kCoreDomain && w.what != "power-up")
+      last_reset = std::max(last_reset, w.end == kNever ? now_ : w.end);
+  std::vector<size_t> since;
+  int missing = 0;
+  for (size_t i = 0; i < plans.size(); ++i) {
+    if (plans[i].start < last_reset)
+      continue;
+    if (full(i))
+      since.push_back(i);
+    else if (!plans[i].tail)
+      ++missing;
+  }
+  auto answered = [this](int index, const std::string& what) {
+    if (index < 0 || !requests_[index].answered || requests_[index].status != 0) {
+      error(now_, what + " was not read with status 0 at the end");
+      return false;
+    }
+    return true;
+  };
+  if (answered(cut_count_request_, "CUT_COUNT")) {
+    const Request& q = requests_[cut_count_request_];
+    int count = static_cast<int>(q.read_data & 0xFFFF), low = 0, high = 0;
+    for (size_t i : since)
+      if ((*full(i))[1] & kCutFlag) {
+        ++high;
+        low += packets[verdict[i]].last_byte <= q.answered_at;
+      }
+    high += missing;
+    if (count < low || count > high)
+      error(q.answered_at, "CUT_COUNT reads " + std::to_string(count) + ", while " + std::to_string(low) +
+                               " flagged verdicts had arrived and " + std::to_string(high - missing) +
+                               " arrived by the end (" + std::to_string(missing) + " verdicts missing)");
+    if (cut_count_expected_ >= 0 && count != cut_count_expected_)
+      error(q.answered_at, "CUT_COUNT reads " + std::to_string(count) + ", the scenario expects " +
+                               std::to_string(cut_count_expected_));
+    note("scene cuts: CUT_COUNT = " + std::to_string(count));
+  }
+  for (int word = 1; word <= 2; ++word) {
+    int index = word == 1 ? cut_figure_request_ : cut_previous_request_;
+    std::string what = word == 1 ? "CUT_FIGURE" : "CUT_PREVIOUS";
+    if (!answered(index, what))
+      continue;
+    uint32_t value = requests_[index].read_data;
+    bool found = since.empty() && value == 0;
+    for (size_t k = since.size() > 3 ? since.size() - 3 : 0; k < since.size(); ++k)
+      found |= (*full(since[k]))[word] == value;
+    if (!found)
+      error(requests_[index].answered_at, what + " reads " + hex(value) + ", which is the word " + std::to_string(word) +
+                                              " of none of the last three verdicts");
+  }
+}
+
+// DECISION CYCLE
+// at_decision FIELD before|after apply|video_reset places a SETTINGS_APPLY or a
+// video SOFT_RESET so that it reaches the device at the usb_clk edge just
+// before or just after the one from which a CUT_FIGURE read sees the verdict of
+// source field FIELD. The run forks copies of itself at the last active line
+// of that field. The first reads CUT_FIGURE back to back until the value
+// changes, the others read it once each, presented from a time halfway in the
+// bracket, until the bracket is 1 ns wide. The copies exit without a report,
+// and the run itself then sends the event presented from the chosen end.
+namespace {
+
+struct Probe {
+  int ok = 0;
+  uint32_t value = 0;
+  uint64_t presented = 0;         // usb_rxf_n held high until then
+  uint64_t taken = 0;
+  uint64_t queued_old = 0, queued_new = 0;  // coarse search: the last read before the change and the first after
+};
+
+}  // namespace
+
+std::function<bool(uint64_t)> Testbench::make_decision_step(const Command& c) {
+  int field = static_cast<int>(c.number(1));
+  const std::string side = c.words.at(2), event = c.words.at(3);
+  if ((side != "before" && side != "after") || (event != "apply" && event != "video_reset"))
+    throw std::runtime_error("line " + std::to_string(c.line) + ": at_decision takes a field, before or after, then apply or video_reset");
+  struct State {
+    int phase = 0;
+    bool child = false;
+    int pipe = -1;
+    int request = -1;
+    uint32_t first = 0;
+    bool have_first = false;
+    uint64_t queued = 0, queued_old = 0;
+    uint64_t deadline = 0;
+    uint64_t hold = 0;
+    uint64_t expected_taken = 0;
+    int event_request = -1;
+  };
+  auto state = std::make_shared<State>();
+  int step_line = c.line;
+  return [this, field, side, event, state, step_line](uint64_t t) {
+    State& s = *state;
+    auto report = [&s](const Probe& probe) {
+      ssize_t written = ::write(s.pipe, &probe, sizeof probe);
+      _exit(written == static_cast<ssize_t>(sizeof probe) ? 0 : 1);
+    };
+
+    // COPY: coarse search, then one read per copy
+    if (s.child) {
+      if (t > s.deadline) {
+        report(Probe());
+      }
+      if (s.phase == 10) {
+        if (s.request >= 0 && !requests_[s.request].answered)
+          return false;
+        if (s.request >= 0) {
+          const Request& q = requests_[s.request];
+          if (q.status != 0)
+            report(Probe());
+          if (!s.have_first) {
+            s.first = q.read_data;
+            s.have_first = true;
+          } else if (q.read_data != s.first) {
+            Probe probe;
+            probe.ok = 1;
+            probe.value = q.read_data;
+            probe.queued_old = s.queued_old;
+            probe.queued_new = s.queued;
+            report(probe);
+          }
+          s.queued_old = s.queued;
+        }
+        s.queued = t;
+        s.request = request(false, kCutFigure, 0, "CUT_FIGURE probe");
+        return false;
+      }
+      if (s.request < 0) {
+        usb_.hold_requests(s.hold);
+        s.request = request(false, kCutFigure, 0, "CUT_FIGURE probe");
+        return false;
+      }
+      const Request& q = requests_[s.request];
+      if (!q.answered)
+        return false;
+      Probe probe;
+      probe.ok = q.status == 0;
+      probe.value = q.read_data;
+      probe.presented = s.hold;
+      probe.taken = q.taken_at;
+      report(probe);
+    }
+
+    // RUN ITSELF
+    if (s.phase == 0) {
+      int last_line = reference_.field_blank[source_->parity()] + reference_.lines - 1;
+      if (source_->field_index() < field || (source_->field_index() == field && source_->line() < last_line))
+        return false;
+      if (!all_answered() || usb_.pending_bytes() > 0)
+        return false;
+      s.phase = 1;
+    }
+    auto fork_probe = [&](int phase, uint64_t hold) {
+      int fds[2];
+      Probe probe;
+      if (::pipe(fds) != 0)
+        return probe;
+      std::fflush(stdout);
+      std::fflush(stderr);
+      pid_t pid = ::fork();
+      if (pid == 0) {
+        ::close(fds[0]);
+        s.child = true;
+        s.pipe = fds[1];
+        s.phase = phase;
+        s.hold = hold;
+        s.request = -1;
+        s.deadline = t + 4 * (source_->raster().field_lines[0] * static_cast<uint64_t>(source_->raster().samples * 1e12 / 74.25e6));
+        probe_child_ = true;
+        options_.verbose = false;
+#if VM_TRACE
+        trace_ = nullptr;
+        options_.trace.clear();
+#endif
+        return probe;
+      }
+      ::close(fds[1]);
+      if (pid > 0) {
+        ssize_t got = ::read(fds[0], &probe, sizeof probe);
+        int status = 0;
+        ::waitpid(pid, &status, 0);
+        if (got != static_cast<ssize_t>(sizeof probe))
+          probe = Probe();
+      }
+      ::close(fds[0]);
+      return probe;
+    };
+    std::string where = "line " + std::to_string(step_line) + " at_decision " + std::to_string(field);
+    if (s.phase == 1) {
+      Probe coarse = fork_probe(10, 0);
+      if (s.child)
+        return false;
+      if (!coarse.ok) {
+        error(t, where + ": CUT_FIGURE read from " + at(t) + " never changed with status 0, so the decision was not found");
+        return true;
+      }
+      uint64_t low = coarse.queued_old, high = coarse.queued_new;
+      Probe old_side, new_side;
+      while (high - low > kNs) {
+        uint64_t middle = low + (high - low) / 2;
+        Probe probe = fork_probe(20, middle);
+        if (s.child)
+          return false;
+        if (!probe.ok) {
+          error(t, where + ": a CUT_FIGURE probe presented from " + at(middle) + " got no status 0 answer");
+          return true;
+        }
+        (probe.value == coarse.value ? high : low) = middle;
+        (probe.value == coarse.value ? new_side : old_side) = probe;
+      }
+      if (old_side.taken == 0 || new_side.taken == 0) {
+        error(t, where + ": the bisection ended without a probe on each side");
+        return true;
+      }
+      char text[320];
+      std::snprintf(text, sizeof text,
+                    "decision of source field %d: CUT_FIGURE taken at %.4f us reads the verdict before, taken at %.4f us "
+                    "reads it after (%.1f ns apart); %s presented from %.4f us, %s the decision",
+                    field, old_side.taken / 1e6, new_side.taken / 1e6, (new_side.taken - old_side.taken) / 1e3,
+                    event == "apply" ? "SETTINGS_APPLY" : "SOFT_RESET video", (side == "before" ? low : high) / 1e6,
+                    side.c_str());
+      note(text);
+      s.hold = side == "before" ? low : high;
+      s.expected_taken = side == "before" ? old_side.taken : new_side.taken;
+      s.phase = 2;
+    }
+    if (s.phase == 2) {
+      usb_.hold_requests(s.hold);
+      if (event == "apply") {
+        s.event_request = request(true, kSettingsApply, 1, "SETTINGS_APPLY at the decision");
+        requests_[s.event_request].on_answer = [this](const Request& q) {
+          if (q.status != 0)
+            return;
+          generation_ = (generation_ + 1) & 0xF;
+          generations_.push_back({q.answered_at, generation_});
+        };
+      } else {
+        make_step(Command{step_line, {"soft_reset", "video"}})(t);
+        s.event_request = static_cast<int>(requests_.size()) - 1;
+      }
+      s.phase = 3;
+      return false;
+    }
+    const Request& q = requests_[s.event_request];
+    if (!q.answered)
+      return false;
+    if (q.taken_at != s.expected_taken)
+      error(t, where + ": the event was taken at " + at(q.taken_at) + ", the probe of its side at " + at(s.expected_taken));
+    return true;
+  };
+}
+
 // LATENCY AT THE PORT
 // The last byte of a field's verdict leaves on a rising usb_clk edge with
 // usb_wr_n and usb_txe_n low; it must do so before field n+2 starts at the input.
@@ -2844,6 +3465,9 @@ bool Testbench::step_once() {
 
 // RESULTS
 int Testbench::finish() {
+  // a copy forked to find a decision ends here without a report
+  if (probe_child_)
+    _exit(2);
   if (checked_)
     return verdict_;
   checked_ = true;
@@ -2938,6 +3562,7 @@ int Testbench::finish() {
       note("source field " + std::to_string(field) + ": every block row VALID with two references");
   }
   check_recovery(plans, result);
+  check_cuts(plans, result);
   check_traces(result);
   if (!watchdog_check_)
     note("watchdog: not checked, the scenario has no watchdog_quiet");

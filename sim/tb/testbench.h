@@ -34,6 +34,9 @@ struct Options {
   int corrupt_trace_word = -1;    // self-test: flip this bit of this word of the middle entry of every dump
   int corrupt_trace_bit = 0;
   bool corrupt_recovery = false;  // self-test: clear VALID in the first recovered field that is checked
+  int corrupt_verdict_field = -1;  // self-test: flip this bit of this word of the verdict of this source field
+  int corrupt_verdict_word = 0;
+  int corrupt_verdict_bit = 0;
   bool verbose = false;
   bool report_to_stderr = false;  // the result lines of a host program own stdout
   int corrupt_host_tag = -1;      // self-test: record this host request (from 0) with the next tag
@@ -166,6 +169,10 @@ class Testbench {
   void report_latency(const std::vector<FieldPlan>& plans, const CheckResult& result);
   void check_reach(const std::vector<FieldPlan>& plans, const CheckResult& result);
   void check_recovery(const std::vector<FieldPlan>& plans, const CheckResult& result);
+  void check_cuts(const std::vector<FieldPlan>& plans, const CheckResult& result);
+  uint32_t cut_ctrl_at(uint64_t t) const;
+  void track_cut_ctrl(Request& request);
+  std::function<bool(uint64_t)> make_decision_step(const Command& command);
   me::Config config_at(uint64_t t) const;
   int generation_at(uint64_t t) const;
   void error(uint64_t t, const std::string& text);
@@ -208,6 +215,22 @@ class Testbench {
   std::set<int> watchdog_fields_; // source fields the watchdog may give up
   uint32_t watchdog_before_reset_ = 0;
   std::vector<int> expect_full_;  // source fields whose rows must all be VALID without SINGLE
+
+  // Scene cuts: CUT_CTRL as loaded and written, and what the scenario expects of the verdicts
+  struct CutExpectation {
+    int line = 0;
+    std::string key;              // cut, no_cut or decided
+    int first = 0, last = -1;     // source fields, last -1 for every later one
+    bool value = true;
+  };
+  std::vector<CutExpectation> cut_expectations_;
+  bool probe_child_ = false;      // a copy forked by at_decision, which exits without a report
+  bool cut_checks_ = false;       // verdicts must carry the cut words, and the cut registers are read at finish
+  bool cut_ctrl_set_ = false;     // configure writes cut_ctrl_
+  uint32_t cut_ctrl_ = 0x04083001u;
+  std::vector<std::pair<uint64_t, uint32_t>> cut_writes_;  // answers of CUT_CTRL writes
+  int cut_count_expected_ = -1;
+  int cut_count_request_ = -1, cut_figure_request_ = -1, cut_previous_request_ = -1;
   uint64_t time_limit_ = 5000 * kUs;
   uint64_t now_ = 0;
   bool finished_ = false;

@@ -196,8 +196,8 @@ std::vector<std::string> check_trace_dump(const TraceCheckInput& input) {
       fail(&e, "tap group " + std::to_string(e.group()) + ", armed for group " + std::to_string(arm.group));
     if (e.word1 & 0xFFC00000u)
       fail(&e, "word 1 bits 31:22 are " + hex(e.word1));
-    if (e.events() & 0xF000u)
-      fail(&e, "events bits 15:12 set");
+    if (e.events() & 0xE000u)
+      fail(&e, "events bits 15:13 set");
     if (e.event_only() && !data_zero(e.data, 0))
       fail(&e, "event-only entry with data");
     if (e.event_only() && e.events() == 0)

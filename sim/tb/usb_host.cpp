@@ -179,8 +179,8 @@ void UsbHost::output_event(uint64_t t) {
 }
 
 void UsbHost::update_outputs(uint64_t t) {
-  rxf_n_ = tx_.empty();
-  data_ = tx_.empty() ? 0 : tx_.front();
+  rxf_n_ = tx_.empty() || t < hold_until_;
+  data_ = rxf_n_ ? 0 : tx_.front();
   bool stalled = false;
   if (stall_left_ > 0) {
     --stall_left_;
