@@ -1047,6 +1047,9 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
       e.first = e.last = static_cast<int>(c.number(1));
       if (op == "expect_decided")
         e.value = c.number(2) != 0;
+      // expect_cut FIELD [FOLLOWING]: how many of the fields after it to check, 2 by default
+      if (op == "expect_cut")
+        e.following = c.size() > 2 ? static_cast<int>(c.number(2)) : 2;
     }
     return instant([this, e] {
       cut_expectations_.push_back(e);
@@ -2832,6 +2835,9 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
     }
     flagged += is_cut;
     const FieldPlan& plan = plans[i];
+    if (is_cut)
+      note("scene cut: " + name(i) + " (parity " + std::to_string(plan.field.parity) + ") flagged with S = " +
+           std::to_string(figure_value) + " against P = " + std::to_string(carried_value) + (carried && (previous & kCutFlag) ? " of a flagged field" : ""));
     if (settings != plan.cut_ctrl && !(plan.cut_ctrl_open && settings == plan.cut_ctrl_before))
       faults.push_back("settings word " + hex(settings) + " where CUT_CTRL held " + hex(plan.cut_ctrl));
 
@@ -2909,6 +2915,8 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
     }
     if ((cut & (kDecided | kCutFlag)) != (kDecided | kCutFlag))
       error(packets[verdict[i]].first_byte, where + ": cut word " + hex(cut) + ", expected DECIDED and CUT");
+    if (e.following < 1)
+      continue;
     int after = plan_of(e.first + 1), second = plan_of(e.first + 2);
     int single = rows_with(after, 0xC00u);
     if (single != rows)
@@ -2919,6 +2927,9 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
       error(now_, where + ": source field " + std::to_string(e.first + 1) + " carries " +
                       (next ? "the previous word " + hex((*next)[2]) : std::string("no verdict")) +
                       ", expected CUT and FIGURE of the flagged field");
+    // a second cut in field n+1 leaves field n+2 single too, which its own expect_cut checks
+    if (e.following < 2 || (next && ((*next)[1] & kCutFlag)))
+      continue;
     bool forced = second >= 0 && plans[second].config.force_single;
     int both = rows_with(second, forced ? 0xC00u : 0x800u);
     if (both != rows)

@@ -222,6 +222,7 @@ class Testbench {
     std::string key;              // cut, no_cut or decided
     int first = 0, last = -1;     // source fields, last -1 for every later one
     bool value = true;
+    int following = 2;            // expect_cut: fields after it whose rows are checked
   };
   std::vector<CutExpectation> cut_expectations_;
   bool probe_child_ = false;      // a copy forked by at_decision, which exits without a report
