@@ -50,7 +50,7 @@ export TB_FLAGS
 
 CI_CASES = $(filter-out $(CASES)/tb_full%,$(sort $(wildcard $(CASES)/tb_*.txt))) $(sort $(wildcard $(CASES)/wide_*.txt))
 
-.PHONY: all tb test selftest full knobs v7 watchdog watchdog-full clean cosim cosim-test
+.PHONY: all tb test selftest cut-selftest full full-cut knobs v7 watchdog watchdog-full clean cosim cosim-test
 
 all: tb $(BUILD)/selftest
 
@@ -156,6 +156,11 @@ selftest: $(BUILD)/selftest $(TB)
 	  echo "FAIL top level: wide_pan passes against a model held at V = 7, so it never leaves the old range"; \
 	  tail -n 3 $(BUILD)/runs/wide_pan_model7.log; exit 1; \
 	fi
+	@$(MAKE) --no-print-directory cut-selftest
+
+# Each scene-cut check against a corrupted verdict word or a wrong expectation
+cut-selftest: $(TB)
+	@./cut_selftest.sh $(TB) $(CASES) $(BUILD)/runs-cut-self $(JOBS)
 
 # CO-SIMULATION
 # The host programs link the testbench objects and the Verilated model of the
@@ -269,7 +274,8 @@ v7:
 # Each stall knob builds its own variant and runs its scenario, which expects
 # the watchdog to give one field up. The first scenario must also fail on a
 # build whose watchdog never fires.
-WATCHDOG_RUNS := ME_KNOB_WITHHOLD_COMMIT:watchdog_withhold_commit ME_KNOB_DROP_DONE:watchdog_drop_done
+WATCHDOG_RUNS := ME_KNOB_WITHHOLD_COMMIT:watchdog_withhold_commit ME_KNOB_DROP_DONE:watchdog_drop_done \
+  ME_KNOB_WITHHOLD_COMMIT:watchdog_cut
 
 watchdog:
 	@mkdir -p $(BUILD)/runs-watchdog; failed=0; \
@@ -319,7 +325,9 @@ KNOBS := ME_KNOB_RESET_FIELD_INVALID:tb_clock_loss_vblank \
   ME_KNOB_EARLY_RELEASE:tb_ordering_broken_rows \
   ME_FAULT_EHXPLLL_DIRECTION:tb_sdram_phase_step \
   ME_KNOB_KEEP_UNKNOWN_GENERATION:tb_reset_core_field_start \
-  ME_KNOB_NO_ORPHAN_BREAK:tb_soak_51427
+  ME_KNOB_NO_ORPHAN_BREAK:tb_soak_51427 \
+  ME_KNOB_NO_SCENE_MARK:tb_cut_late_start \
+  ME_KNOB_NO_SCENE_MARK:tb_cut_parity1
 
 knobs:
 	@mkdir -p $(BUILD)/runs; caught=0; known=0; missed=0; \
@@ -356,6 +364,19 @@ $(BUILD)/edge.seq: $(CASES)/seq_edge.txt $(MODEL_LIB)
 full: $(TB) $(if $(filter tb_full1080i_edges,$(FULL_CASES)),$(BUILD)/edge.seq)
 	@mkdir -p $(BUILD)/runs; failed=0; \
 	for name in $(FULL_CASES); do \
+	  set -o pipefail; $(TB) $(CASES)/$$name.txt $(TB_FLAGS) --report $(BUILD)/runs/$$name.report --verbose \
+	    | tee $(BUILD)/runs/$$name.log || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Scene cuts on 1080i, outside CI: a cut at each parity, field n+1 single
+# against field n alone, bit-exact with the model, with the latency to field
+# n+2 timed at the port as in the full runs above
+FULL_CUT_CASES := tb_full1080i_cut
+
+full-cut: $(TB)
+	@mkdir -p $(BUILD)/runs; failed=0; \
+	for name in $(FULL_CUT_CASES); do \
 	  set -o pipefail; $(TB) $(CASES)/$$name.txt $(TB_FLAGS) --report $(BUILD)/runs/$$name.report --verbose \
 	    | tee $(BUILD)/runs/$$name.log || failed=$$((failed + 1)); \
 	done; \

@@ -13,7 +13,8 @@ void usage() {
                "usage: tb SCENARIO [--coef FILE] [--report FILE] [--corrupt-expected N | --corrupt-first-exact]\n"
                "          [--corrupt-trace WORD BIT]   (flips a bit of the middle entry of every dump)\n"
                "          [--corrupt-recovery]   (clears VALID in the first recovered field checked)\n"
-               "          [--corrupt-verdict FIELD WORD BIT]   (flips a bit of a verdict before the cut checks)\n"
+               "          [--corrupt-verdict FIELD|last WORD BIT]   (flips a bit of a verdict before the cut checks)\n"
+               "          [--corrupt-decision NS]   (at_decision presents its event NS later than found)\n"
                "          [--verbose]\n"
                "          [--dump PREFIX]   (PREFIX.expected and PREFIX.received packet files)\n"
                "          [--trace FILE FROM_US TO_US]   (build with TRACE=1)\n");
@@ -36,10 +37,13 @@ int main(int argc, char** argv) {
     else if (arg == "--corrupt-recovery")
       options.corrupt_recovery = true;
     else if (arg == "--corrupt-verdict" && i + 3 < argc) {
-      options.corrupt_verdict_field = std::atoi(argv[++i]);
+      ++i;
+      options.corrupt_verdict_field = std::strcmp(argv[i], "last") == 0 ? tb::Options::kLastVerdict : std::atoi(argv[i]);
       options.corrupt_verdict_word = std::atoi(argv[++i]);
       options.corrupt_verdict_bit = std::atoi(argv[++i]);
     }
+    else if (arg == "--corrupt-decision" && i + 1 < argc)
+      options.corrupt_decision = static_cast<uint64_t>(std::atof(argv[++i]) * 1e3);
     else if (arg == "--corrupt-trace" && i + 2 < argc) {
       options.corrupt_trace_word = std::atoi(argv[++i]);
       options.corrupt_trace_bit = std::atoi(argv[++i]);

@@ -2168,6 +2168,7 @@ std::vector<FieldPlan> Testbench::build_plans() {
              ", within a block row period of the F edge of source field " + std::to_string(f.index) +
              ", so that field may take it or the value before");
       }
+    plan.config.cut = me::cut_settings_from_word(plan.cut_ctrl);
     me::Field& field = plan.field;
     field.parity = f.parity;
     field.width = ref.active;
@@ -2740,20 +2741,25 @@ void Testbench::track_cut_ctrl(Request& r) {
 // scenario's own expectations follow.
 void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResult& result) {
   std::vector<DevicePacket> packets = usb_.parser.packets;
-  if (options_.corrupt_verdict_field >= 0) {
+  if (options_.corrupt_verdict_field != -1) {
     bool done = false;
+    int target = options_.corrupt_verdict_field;
+    if (target == Options::kLastVerdict)
+      for (const auto& m : result.matches)
+        if (m.row == 127)
+          target = plans[m.plan].source_index;
     for (const auto& m : result.matches) {
       auto& words = packets[m.packet].words;
       int word = options_.corrupt_verdict_word;
-      if (m.row != 127 || plans[m.plan].source_index != options_.corrupt_verdict_field || word >= static_cast<int>(words.size()))
+      if (m.row != 127 || plans[m.plan].source_index != target || word >= static_cast<int>(words.size()))
         continue;
       words[word] ^= 1u << options_.corrupt_verdict_bit;
       note("self-test: bit " + std::to_string(options_.corrupt_verdict_bit) + " of word " + std::to_string(word) +
-           " of the verdict of source field " + std::to_string(options_.corrupt_verdict_field) + " flipped before the cut checks");
+           " of the verdict of source field " + std::to_string(target) + " flipped before the cut checks");
       done = true;
     }
     if (!done)
-      error(now_, "self-test: no verdict word to corrupt for source field " + std::to_string(options_.corrupt_verdict_field));
+      error(now_, "self-test: no verdict word to corrupt for source field " + std::to_string(target));
   }
   const int rows = (reference_.lines + 7) / 8;
   const uint64_t blocks = static_cast<uint64_t>(reference_.active / 8) * rows;
@@ -3166,7 +3172,9 @@ std::function<bool(uint64_t)> Testbench::make_decision_step(const Command& c) {
                     event == "apply" ? "SETTINGS_APPLY" : "SOFT_RESET video", (side == "before" ? low : high) / 1e6,
                     side.c_str());
       note(text);
-      s.hold = side == "before" ? low : high;
+      s.hold = (side == "before" ? low : high) + options_.corrupt_decision;
+      if (options_.corrupt_decision)
+        note("self-test: the event is presented " + std::to_string(options_.corrupt_decision / kNs) + " ns later than found");
       s.expected_taken = side == "before" ? old_side.taken : new_side.taken;
       s.phase = 2;
     }

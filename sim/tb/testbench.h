@@ -34,9 +34,11 @@ struct Options {
   int corrupt_trace_word = -1;    // self-test: flip this bit of this word of the middle entry of every dump
   int corrupt_trace_bit = 0;
   bool corrupt_recovery = false;  // self-test: clear VALID in the first recovered field that is checked
+  static constexpr int kLastVerdict = -2;
   int corrupt_verdict_field = -1;  // self-test: flip this bit of this word of the verdict of this source field
   int corrupt_verdict_word = 0;
   int corrupt_verdict_bit = 0;
+  uint64_t corrupt_decision = 0;  // self-test: at_decision presents its event this many ps later
   bool verbose = false;
   bool report_to_stderr = false;  // the result lines of a host program own stdout
   int corrupt_host_tag = -1;      // self-test: record this host request (from 0) with the next tag
