@@ -34,6 +34,10 @@ OTHER_RASTERS = ["r64_50", "r64_tall", "p48"]
 KINDS = ["video_loss", "raster_change", "core_reset", "sdram_reset", "video_reset", "usb_stop", "host_pause"]
 TRAFFIC = ["registers", "memory", "trace"]
 
+# SCENES
+# Drawn with a generator of their own, so that the disturbances of a seed stay as before
+SCENES = ["cut", "cut_at_disturbance", "flash", "fade", "fade_black"]
+
 # Rows 3840 to 4000 of bank 3 lie beyond the field and vector rings
 MEMORY_BANK = 3
 MEMORY_ROWS = (3840, 4000)
@@ -46,6 +50,7 @@ class Plan:
         self.traffic = []        # (kind, time_us, commands)
         self.options = []
         self.header = []
+        self.scenes = []         # (kind, source field, disturbance kind or None)
 
 
 # GENERATOR
@@ -190,7 +195,38 @@ def draw(seed, count=None):
             kind = "registers"
         engine = not any(b < at < e for b, e in idle)
         plan.traffic.append((kind, at, traffic_commands(rng, kind, engine)))
+    draw_scenes(plan, span)
     return plan
+
+
+# Cuts, flashes and fades in the source fields. The run waits for field 3 and
+# then counts time from there, so a disturbance at t falls in about field
+# 3 + t / FIELD_US, and a cut there or in the next field meets its decision.
+def draw_scenes(plan, span):
+    rng = random.Random("scenes %d" % plan.seed)
+    last = 3 + int((span + RECOVERY_US) / FIELD_US)
+    for kind, begin, _, _, _ in plan.disturbances:
+        if rng.random() < 0.5:
+            plan.scenes.append(("cut_at_disturbance", 3 + int(begin / FIELD_US) + rng.randint(0, 1), kind))
+    for _ in range(rng.randint(0, 2)):
+        plan.scenes.append(("cut", rng.randint(4, last), None))
+    if rng.random() < 0.3:
+        plan.scenes.append(("flash", rng.randint(4, last), None))
+    if rng.random() < 0.3:
+        plan.scenes.append(("fade", rng.randint(4, last), None))
+    if rng.random() < 0.2:
+        plan.scenes.append(("fade_black", rng.randint(4, last), None))
+    for kind, field, _ in plan.scenes:
+        if kind.startswith("cut"):
+            plan.header.append("scene %d pan %d %d %d" % (field, rng.choice([-2, -1, 1, 2]), rng.choice([-1, 0, 1]),
+                                                          rng.randint(1, 9999)))
+        elif kind == "flash":
+            plan.header.append("flash %d %d" % (field, rng.choice([20, 40])))
+        elif kind == "fade":
+            plan.header.append("fade %d %d %d" % (field, rng.randint(3, 8), rng.choice([-4, 4])))
+        else:
+            plan.header.append("fade_black %d 4" % field)
+    plan.header.append("check_cuts")
 
 
 def traffic_commands(rng, kind, engine=True):
@@ -341,6 +377,7 @@ def result_of(seed, folder, watchdog):
     watchdog_note = re.search(r"note: watchdog: (.*)", text)
     errors = [line.strip() for line in text.splitlines() if line.startswith("    ")][:4]
     missed = len(re.findall(r"note: accesses to \S+ missed their reset", text))
+    cuts = re.search(r"note: scene cuts: (\d+) verdicts with cut words checked against the rule, (\d+) decided, (\d+) flagged", text)
     if reset_values:
         errors.insert(0, reset_values.group(1))
     if hung:
@@ -352,6 +389,7 @@ def result_of(seed, folder, watchdog):
         "recovery": recovery.group(1) if recovery else "no recovery line",
         "watchdog": watchdog_note.group(1) if watchdog_note else "no watchdog line",
         "errors": errors, "missed": missed,
+        "cuts": tuple(int(x) for x in cuts.groups()) if cuts else (0, 0, 0),
     }
 
 
@@ -375,6 +413,15 @@ def summary(results, watchdog, seconds, jobs):
         if found:
             checked += int(found.group(2))
             superseded += int(found.group(3))
+    scenes = collections.Counter()
+    scene_seeds = collections.Counter()
+    at_disturbance = collections.Counter()
+    verdicts = [0, 0, 0]
+    for r in results:
+        scenes.update(k for k, _, _ in r["plan"].scenes)
+        scene_seeds.update(set(k for k, _, _ in r["plan"].scenes))
+        at_disturbance.update(d for k, _, d in r["plan"].scenes if d)
+        verdicts = [a + b for a, b in zip(verdicts, r["cuts"])]
     passed = sum(r["passed"] for r in results)
     lines = ["# Soak summary", "",
              "%d seeds, %d passed, %d failed" % (len(results), passed, len(results) - passed) +
@@ -384,6 +431,11 @@ def summary(results, watchdog, seconds, jobs):
     lines += ["| %s | %d |" % (k, kinds[k]) for k in KINDS]
     lines += ["", "| Traffic | Drawn |", "|---|---|"]
     lines += ["| %s | %d |" % (k, traffic[k]) for k in TRAFFIC]
+    lines += ["", "| Scene effect | Drawn | Seeds |", "|---|---|---|"]
+    lines += ["| %s | %d | %d |" % (k, scenes[k], scene_seeds[k]) for k in SCENES]
+    lines += ["", "| Cut drawn at a disturbance | Count |", "|---|---|"]
+    lines += ["| %s | %d |" % (k, at_disturbance[k]) for k in KINDS]
+    lines += ["", "Verdicts with cut words checked against the rule: %d, decided %d, flagged %d." % tuple(verdicts)]
     lines += ["", "| Disturbances per seed | Seeds |", "|---|---|"]
     lines += ["| %d | %d |" % (k, per_seed[k]) for k in sorted(per_seed)]
     lines += ["", "| Overlapping pair (nominal windows) | Count |", "|---|---|"]

@@ -1056,6 +1056,8 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
       cut_checks_ = true;
     });
   }
+  if (op == "check_cuts")
+    return instant([this] { cut_checks_ = true; });
   if (op == "expect_cut_count") {
     int count = static_cast<int>(c.number(1));
     return instant([this, count] {
