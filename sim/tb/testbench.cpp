@@ -2656,6 +2656,11 @@ void Testbench::check_recovery(const std::vector<FieldPlan>& plans, const CheckR
     if (plan.absent)
       faults.push_back("not captured");
     uint32_t single = plan.config.force_single ? 0x400u : 0u;
+    // The field after a flagged field is matched against it alone, with SINGLE
+    for (const auto& m : result.matches)
+      if (target > 0 && m.plan == static_cast<int>(target) - 1 && m.row == 127 && packets[m.packet].words.size() == 4 &&
+          (packets[m.packet].words[1] & kCutFlag))
+        single = 0x400u;
     for (int k = 0; k <= rows; ++k) {
       int row = k == rows ? 127 : k;
       const PacketMatch* match = nullptr;

@@ -39,6 +39,15 @@ slow sine, stop and restart, and restart at another position. Faults are bad
 protection bits, a line of another length, an early F edge and a change of
 raster at a given line or at the next field or frame start.
 
+A pattern can change scene and carry luma effects, each from a given source
+field on. A scene is another picture (pan, zoom, noise or a flat value) from
+its first field to the next scene. The effects apply in this order: a fade
+to black scales the distance from code 1 so that the mean of 128 falls by
+the step per field, an additive fade adds the step once per field for a
+number of fields and then holds the sum, a flash adds its codes to one
+field, and added noise is uniform in plus or minus its amplitude, new in
+every field. The value is then clipped to 1 to 254 as before.
+
 ### SDRAM
 
 The model is one 8M x 32 SDR SDRAM with 4 banks of 4,096 rows and 512
@@ -192,7 +201,12 @@ Set-up commands act when they are reached and take no time.
 |---|---|
 | `raster NAME [progressive] samples S active W lines H field0 L B field1 L B` (or `frame L B`) | defines a raster |
 | `reference NAME`, `source NAME` | raster written to the registers, raster the source sends |
-| `pattern pan DX DY [SEED]`, `pattern zoom RATE [SEED]`, `pattern noise [SEED]`, `pattern file PATH` | luma |
+| `pattern pan DX DY [SEED]`, `pattern zoom RATE [SEED]`, `pattern noise [SEED]`, `pattern flat VALUE`, `pattern file PATH` | luma |
+| `scene FIELD pan\|zoom\|noise\|flat ...` | another picture from source field FIELD on, with the arguments of `pattern` |
+| `flash FIELD CODES`, `fade FIELD FIELDS STEP`, `fade_black FIELD STEP`, `added_noise AMPLITUDE [SEED]` | luma effects over the pattern, from source field FIELD on |
+| `cut_ctrl VALUE` | CUT_CTRL written and read back by `configure` |
+| `expect_cut FIELD [FOLLOWING]`, `expect_no_cut [FROM [TO]]`, `expect_decided FIELD 0\|1`, `expect_cut_count N`, `check_cuts` | end checks of the scene-cut decision (Scene cuts below) |
+| `at_decision FIELD before\|after apply\|video_reset` | SETTINGS_APPLY or a video SOFT_RESET at the usb_clk edge before or after the one from which CUT_FIGURE shows the verdict of source field FIELD |
 | `drift video\|usb\|osc PPM PERIOD_US [OFFSET_PPM]` | sinusoidal clock drift |
 | `penalties P0 .. P7`, `force_single 0\|1` | configuration loaded by `configure` |
 | `model_search_lines V` | the model's search range instead of the build's, for the self-test |
@@ -219,7 +233,7 @@ Set-up commands act when they are reached and take no time.
 | `trace_stop`, `trace_dump [status S]` | TRACE_CTRL stop; STREAM_CTRL dump start, keeping the stream enable, with `status` accepting that status only |
 | `trace_wait [US]`, `trace_wait_gap`, `wait_trace_packet BYTES` | waits for the end of the dump requested last, for a gap between two of its packets, or for a trace packet that far into its words |
 | `trace_mark`, `trace_none US` | `trace_none` waits US and fails if a trace packet arrived since `trace_mark`, or since its own start without a mark |
-| `trace_expect KEY [VALUES]` | check on the last dump: `entries N`, `trigger I` (-1 for none), `complete`, `early`, `dropped`, `event BIT` and `event_only` of the trigger entry, `seq S` and `block ROW COLUMN` of a group 0 or 1 trigger entry, `group G`, `same_as K` (equal to the dump K before it) |
+| `trace_expect KEY [VALUES]` | check on the last dump: `entries N`, `trigger I` (-1 for none), `complete`, `early`, `dropped`, `event BIT` and `event_only` of the trigger entry, `seq S` and `block ROW COLUMN` of a group 0 or 1 trigger entry, `group G`, `same_as K` (equal to the dump K before it), `count BIT N` (N entries with that event), `before A B CYCLES` (the last entry with event A before the first with event B is at least CYCLES earlier) |
 | `usb_clock_stop`, `usb_clock_start` | USB clock stopped until started again, for host sessions |
 | `button US` | reset button held for US microseconds; the core, SDRAM and video domains get reset windows that end at the release |
 | `usb_output_delay NS` | host outputs change NS after the rising edge of usb_clk (0 < NS < 16) instead of on the falling edge |
@@ -274,6 +288,16 @@ ten fields runs in a few seconds.
 | `tb_trace_dump_resets` | a USB reset and core resets during a dump, a dump start while the core is in reset, resets while armed |
 | `tb_trace_dump_register_pair` | two host-bridge reads queued together during a dump, each within the bound of a lone read |
 | `tb_trace_model_immediate` | groups 0 and 1 in immediate mode against the model, and the top-level self-test of the trace checks |
+| `tb_cut_parity0`, `tb_cut_parity1` | a cut into a parity 0 and a parity 1 field: flagged, the next field VALID and SINGLE in every row and carrying CUT in its previous word, the one after with both references, CUT_COUNT 1, a trace trigger on event 12 |
+| `tb_cut_consecutive` | cuts in two consecutive fields, both flagged, the second by the fall-back test (CR-1) |
+| `tb_cut_busier` | a cut from the pan into a zoom that costs about four times as much per block, and back four fields later: each cut flagged once (CR-2) |
+| `tb_cut_fade`, `tb_cut_flash` | an additive fade and a fade to black of 4 codes per field, and a flash of 40 codes over added noise: the fields decided and none flagged (CR-3) |
+| `tb_cut_flat` | a cut from one flat picture to another, whose figures stay at zero: decided and not flagged |
+| `tb_cut_after_recovery` | a cut into field g+1 after a clock loss: g+1 only seeds the figure and is not decided, g+2 is decided and not flagged |
+| `tb_cut_apply_before`, `tb_cut_apply_after`, `tb_cut_video_reset_before`, `tb_cut_video_reset_after` | SETTINGS_APPLY or a video SOFT_RESET at the usb_clk edge before and after the verdict write of a flagged field: the same decision and the same figures carried either way (CR-4) |
+| `tb_cut_late_start` | a 128-sample raster with the F edge one line after the last active line, so the start of field n+1 is taken at least 5 us before the decision of field n, and field n+1 must still be single against field n (CR-5) |
+| `tb_cut_force_single` | a cut with CORE_CTRL bit 1 forcing bank 1: decided and flagged (CR-1) |
+| `tb_cut_disabled` | the enable cleared by `cut_ctrl`: no field decided, then CUT_CTRL written in mid-field, taken at the next field change, and a later cut flagged |
 | `tb_soak_20803` | soak seed 20803 kept as a directed case (generated by `tools/soak.py generate --seed 20803 --watchdog`): the video clock stops before the XYZ word of an F edge, so that field is never started and the field before it ends broken |
 | `tb_soak_21489` | soak seed 21489 kept as a directed case: two overlapping video soft resets, where the first bad line of the cut field may lie in either reset's lines |
 | `tb_soak_21732` | soak seed 21732 kept as a directed case: the seed that drew an SDRAM reset with a burst during a raster change, where the SOFT_RESET answer waited behind a vector packet and the burst missed the reset; the generator now leaves that burst out |
@@ -318,7 +342,9 @@ never sent). Each expects one firing on field 6, full vectors again on
 field 9, every verdict out before field n+2 starts and a trace trigger on
 event 11. The first scenario must also fail on a build with
 ME_KNOB_NO_WATCHDOG, whose watchdog never fires. `watchdog_full1080i` is
-the same stall on a 1080i field, run outside CI.
+the same stall on a 1080i field, run outside CI. `watchdog_cut` runs on the
+ME_KNOB_WITHHOLD_COMMIT build with a cut into the field given up, which
+must not be decided, and a second cut three fields later that must be.
 
 `tb_sdram_phase_step` steps clk_sdram_out by 20 x 0.156 ns (one eighth of
 the 1.25 ns VCO period) later. That moves the read window of 2.6 ns before to
@@ -338,6 +364,14 @@ usb_wr_n and usb_txe_n low) against the F edge that starts field n+2, and
 fail if it is late. The host takes a byte on every edge, 60 MB/s, with no
 stalls. The records are `runs/tb-full1080i.md` (release 1.0, V = 7) and
 `runs/tb-full1080i-v8.md`.
+
+`make full-cut` runs `tb_full1080i_cut`, the same pan with a new texture
+from source field 3 (parity 1) and another from field 6 (parity 0). Both
+cuts must be flagged, each following field matched with SINGLE against the
+flagged field alone and the next with both references, every packet equal
+to the model, CUT_COUNT 2 and two event 12 entries in the trace. It reads
+BLOCK_CYCLES and FIELD_MARGIN and times every verdict against field n+2 as
+the full runs do.
 
 ## Host sessions
 
@@ -477,7 +511,12 @@ and a host pause of 20 to 800 us. Bursts across resets, one to four groups
 of register traffic (status reads, MEM_ADDR and MEM_DATA writes read back),
 trace captures of groups 2, 6 and 9 with their dumps, random host stalls and
 clock drift are drawn as well. The recovery check above runs on every seed,
-and the run ends 7 fields after the last disturbance. The generator keeps
+and the run ends 7 fields after the last disturbance. A generator of its
+own, so that a seed's disturbances stay as drawn, adds scene changes and
+luma effects to the pattern: a cut in or after the field of each
+disturbance with a chance of one half, up to two cuts anywhere, a flash
+of 20 or 40 codes, an additive fade of plus or minus 4 codes per field and a
+fade to black. Every seed runs with `check_cuts`. The generator keeps
 the scenarios within what the testbench models:
 
 - an SDRAM reset with a burst comes at line 8 of a field, clear of row packets
@@ -516,7 +555,9 @@ field that may be captured on the 1080i reset values fails, because the
 generator is meant to keep every F edge clear of that time. `DIR/summary.md` holds the
 counts per disturbance kind, the overlapping pairs of nominal windows, the
 bursts drawn across core and SDRAM resets with those that missed their reset,
-and one line per seed. `--watchdog` adds `watchdog_quiet`, which needs
+the scene effects drawn with the seeds that have each, the cuts drawn at each
+kind of disturbance, the verdicts checked, decided and flagged over all
+seeds, and one line per seed. `--watchdog` adds `watchdog_quiet`, which needs
 WATCHDOG_COUNT in the RTL; without it every summary says that the watchdog
 was not checked. CI runs seeds 1 to 48 on 4 jobs through
 `tools/expect_misses.sh`. A failing seed is kept as
@@ -531,6 +572,8 @@ make -C sim/tb test       # CI scenarios, ends with "N passed, N failed"
 make -C sim/tb selftest   # every check fails on a bad input, then a corrupted expected word and a wrong trigger entry at top level
 make -C sim/tb v7         # seven scenarios at V = 7 and M = 32, and the reach check failing there
 make -C sim/tb full       # full-size 1080i runs, FULL_CASES=NAME for one of them
+make -C sim/tb full-cut   # the 1080i scene-cut run, outside CI
+make -C sim/tb cut-selftest # each scene-cut check on a corrupted verdict word or a wrong expectation (part of selftest)
 make -C sim/tb knobs      # broken RTL variants, each against its scenario (outside CI)
 make -C sim/tb cosim-test # the co-simulation transport against cosim_selftest, then five bad inputs
 make -C sim/tb cosim      # build/tb/mectl-cosim, the command code of mectl on the co-simulation transport
@@ -646,7 +689,8 @@ Every run also checks the recovery rule of the specification. Each
 disturbance has an end, and the third field that starts at or after that
 end must come back in full: every block row and the verdict received and
 equal to the model, VALID set and SINGLE, BROKEN and NOREF clear in every
-header (SINGLE set under `force_single`), and every block word valid.
+header (SINGLE set under `force_single` and after a field whose verdict has
+CUT), and every block word valid.
 
 | Disturbance | End |
 |---|---|
@@ -672,6 +716,61 @@ recovered field checked, and the self-test expects
 On the reduced raster the capture restart window opens 1.3 fields after
 the video clock returns, so measured from the clock's return a clock loss
 recovers in about three fields there. On 1080i the window is 0.013 field.
+
+### Scene cuts
+
+Every verdict of four words is checked against the Scene cut section and the
+interface note, whatever the scenario, and a scenario with any cut key fails
+on a verdict of another length:
+
+- bit 28 of the cut and previous words and bit 31 of the previous word are zero,
+- FIGURE is set exactly when the header has VALID and not NOREF, and the figure is zero without it,
+- DECIDED is set exactly when FIGURE, the carried FIGURE and the enable of the settings word are set, and CUT only with DECIDED,
+- a decided field is flagged exactly when 16 S exceeds RATIO x P (FALLBACK x P after a flagged field) and S exceeds FLOOR x B, with B = (W/8) R,
+- the settings word is CUT_CTRL as the testbench last wrote it before the field's F edge,
+- the previous word is the cut word of the field before with bit 31 clear, when the two have consecutive SEQ and no core reset lies between them, and zero in the first field after a core reset,
+- every block row with VALID that follows a flagged field has SINGLE.
+
+The scenario's keys add their own checks. `expect_cut FIELD` needs DECIDED and
+CUT in that field, every block row of the next field with VALID and SINGLE
+alone and a previous word with CUT and FIGURE, and every row of the field
+after that with VALID alone (with SINGLE under `force_single`, and not
+checked when the next field is a second cut). A second argument of 1 or 0
+checks fewer of the following fields, for scenarios whose events change
+them. `expect_no_cut` needs CUT clear in every verdict of its range and at
+least one verdict there. `expect_decided` checks DECIDED. Any cut key also
+reads CUT_COUNT, CUT_FIGURE and CUT_PREVIOUS at `finish`. CUT_COUNT must lie
+between the flagged verdicts received before its answer and those received
+by the end, plus the verdicts missing since the last core reset, and must
+equal `expect_cut_count` where given. Each register must equal its word of
+one of the last three verdicts. `check_cuts` turns on the length and
+register checks without expectations.
+
+CUT_CTRL is taken at the field change into a field, which follows its F edge
+by up to a block row period. The testbench passes the value in force at the
+F edge to the model, and it notes a write answered within that period,
+after which the settings word may hold either value. Scenarios write
+CUT_CTRL in mid-field.
+
+`at_decision` finds the decision by forking the run at the last active line
+of the field. One copy reads CUT_FIGURE back to back until the value changes.
+Each further copy reads it once, with usb_rxf_n held high until the middle
+of the bracket, until the bracket is 1 ns wide, and every copy exits without
+a report. The run then sends its event held until the chosen end, so it is
+taken at the usb_clk edge of the probe on that side, and the run fails if it
+is taken at another edge. The log gives both edges, which are one usb_clk
+period (16.7 ns) apart when the link is idle. This assumes that a write
+reaches the core registers at the same clk_core cycle after its last byte as
+a read samples them. A video SOFT_RESET placed this way is placed at the
+bridge, and the video domain's reset reaches the core later through capture.
+`--corrupt-decision NS` presents the event NS later than found, and the
+self-test expects the edge check to fail on it.
+
+`make cut-selftest` (run by `selftest`) flips single bits of verdict words
+with `--corrupt-verdict FIELD|last WORD BIT` before the cut checks, or
+edits one expectation of a cut scenario, and needs each of sixteen runs to
+fail with the message of its check. The rows after a flagged field are
+checked on the RTL knob ME_KNOB_NO_SCENE_MARK in `make knobs`.
 
 ## Interpretations
 
