@@ -292,7 +292,7 @@ ten fields runs in a few seconds.
 | `tb_cut_consecutive` | cuts in two consecutive fields, both flagged, the second by the fall-back test (CR-1) |
 | `tb_cut_busier` | a cut from the pan into a zoom that costs about four times as much per block, and back four fields later: each cut flagged once (CR-2) |
 | `tb_cut_fade`, `tb_cut_flash` | an additive fade and a fade to black of 4 codes per field, and a flash of 40 codes over added noise: the fields decided and none flagged (CR-3) |
-| `tb_cut_flat` | a cut from one flat picture to another, whose figures stay at zero: decided and not flagged |
+| `tb_cut_flat` | a cut from one flat picture to another: decided and not flagged; the field after the cut has S = FLOOR x B exactly (96 on r64, from the penalty of 4 in each winner), so a floor test of S >= FLOOR x B would flag it |
 | `tb_cut_after_recovery` | a cut into field g+1 after a clock loss: g+1 only seeds the figure and is not decided, g+2 is decided and not flagged |
 | `tb_cut_apply_before`, `tb_cut_apply_after`, `tb_cut_video_reset_before`, `tb_cut_video_reset_after` | SETTINGS_APPLY or a video SOFT_RESET at the usb_clk edge before and after the verdict write of a flagged field: the same decision and the same figures carried either way (CR-4) |
 | `tb_cut_late_start` | a 128-sample raster with the F edge one line after the last active line, so the start of field n+1 is taken at least 5 us before the decision of field n, and field n+1 must still be single against field n (CR-5) |
