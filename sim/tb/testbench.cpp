@@ -3009,19 +3009,23 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
 
 // DECISION CYCLE
 // at_decision FIELD before|after apply|video_reset places a SETTINGS_APPLY or a
-// video SOFT_RESET so that it reaches the device at the usb_clk edge just
-// before or just after the one from which a CUT_FIGURE read sees the verdict of
-// source field FIELD. The run forks copies of itself at the last active line
-// of that field. The first reads CUT_FIGURE back to back until the value
-// changes, the others read it once each, presented from a time halfway in the
-// bracket, until the bracket is 1 ns wide. The copies exit without a report,
-// and the run itself then sends the event presented from the chosen end.
+// video SOFT_RESET so that the core takes it in the clk_core cycle before or
+// after the one in which a CUT_FIGURE read first sees the verdict of source
+// field FIELD. The run forks copies of itself at the first line of the last
+// block row of that field, and each copy exits without a report. The first
+// copy reads CUT_FIGURE back to back until the value changes. Further copies
+// read it once each, with usb_rxf_n held high until the middle of the
+// bracket, until the bracket is 1 ns wide. The bridge takes a byte every
+// third usb_clk cycle, so the two reads are then taken 50 ns apart. The last
+// copies hold the early read to the same usb_clk edge and run usb_clk slower
+// from the fork on, which moves that edge later by a chosen fraction of
+// those 50 ns, until the two reads are taken less than 0.2 ns apart. The run
+// itself then sends its event the same way.
 namespace {
 
 struct Probe {
   int ok = 0;
   uint32_t value = 0;
-  uint64_t presented = 0;         // usb_rxf_n held high until then
   uint64_t taken = 0;
   uint64_t queued_old = 0, queued_new = 0;  // coarse search: the last read before the change and the first after
 };
@@ -3043,6 +3047,8 @@ std::function<bool(uint64_t)> Testbench::make_decision_step(const Command& c) {
     uint64_t queued = 0, queued_old = 0;
     uint64_t deadline = 0;
     uint64_t hold = 0;
+    double slow_ppm = 0.0;        // usb_clk slower by this much from the fork on
+    uint64_t quiet_until = 0;     // the host takes no device byte from the fork until then
     uint64_t expected_taken = 0;
     int event_request = -1;
   };
@@ -3055,11 +3061,10 @@ std::function<bool(uint64_t)> Testbench::make_decision_step(const Command& c) {
       _exit(written == static_cast<ssize_t>(sizeof probe) ? 0 : 1);
     };
 
-    // COPY: coarse search, then one read per copy
+    // COPY
     if (s.child) {
-      if (t > s.deadline) {
+      if (t > s.deadline)
         report(Probe());
-      }
       if (s.phase == 10) {
         if (s.request >= 0 && !requests_[s.request].answered)
           return false;
@@ -3095,21 +3100,21 @@ std::function<bool(uint64_t)> Testbench::make_decision_step(const Command& c) {
       Probe probe;
       probe.ok = q.status == 0;
       probe.value = q.read_data;
-      probe.presented = s.hold;
       probe.taken = q.taken_at;
       report(probe);
     }
 
     // RUN ITSELF
     if (s.phase == 0) {
-      int last_line = reference_.field_blank[source_->parity()] + reference_.lines - 1;
-      if (source_->field_index() < field || (source_->field_index() == field && source_->line() < last_line))
+      int first_line = reference_.field_blank[source_->parity()] + ((reference_.lines - 1) / 8) * 8;
+      if (source_->field_index() < field || (source_->field_index() == field && source_->line() < first_line))
         return false;
       if (!all_answered() || usb_.pending_bytes() > 0)
         return false;
       s.phase = 1;
     }
-    auto fork_probe = [&](int phase, uint64_t hold) {
+    std::string where = "line " + std::to_string(step_line) + " at_decision " + std::to_string(field);
+    auto fork_probe = [&](int phase, uint64_t hold, double slow_ppm, uint64_t quiet_until) {
       int fds[2];
       Probe probe;
       if (::pipe(fds) != 0)
@@ -3124,7 +3129,10 @@ std::function<bool(uint64_t)> Testbench::make_decision_step(const Command& c) {
         s.phase = phase;
         s.hold = hold;
         s.request = -1;
-        s.deadline = t + 4 * (source_->raster().field_lines[0] * static_cast<uint64_t>(source_->raster().samples * 1e12 / 74.25e6));
+        s.deadline = t + 4 * static_cast<uint64_t>(reference_.field_lines[0] * reference_.samples * 1e12 / 74.25e6);
+        usb_.clock.set_drift(0.0, 0.0, -slow_ppm);
+        if (quiet_until)
+          usb_.pause_receive(quiet_until);
         probe_child_ = true;
         options_.verbose = false;
 #if VM_TRACE
@@ -3144,48 +3152,107 @@ std::function<bool(uint64_t)> Testbench::make_decision_step(const Command& c) {
       ::close(fds[0]);
       return probe;
     };
-    std::string where = "line " + std::to_string(step_line) + " at_decision " + std::to_string(field);
     if (s.phase == 1) {
-      Probe coarse = fork_probe(10, 0);
+      // A usb_clk offset of its own would be overwritten by the slower clock
+      if (usb_.clock.frequency_at(static_cast<double>(t)) != 60e6) {
+        error(t, where + ": needs usb_clk without drift");
+        return true;
+      }
+
+      // BRACKET OF THE HOLD TIME
+      Probe coarse = fork_probe(10, 0, 0.0, 0);
       if (s.child)
         return false;
       if (!coarse.ok) {
         error(t, where + ": CUT_FIGURE read from " + at(t) + " never changed with status 0, so the decision was not found");
         return true;
       }
-      uint64_t low = coarse.queued_old, high = coarse.queued_new;
-      Probe old_side, new_side;
-      while (high - low > kNs) {
+      auto sees_new = [&coarse](const Probe& probe) { return probe.value == coarse.value; };
+      // The bridge alternates between request bytes and vector bytes, so from
+      // here on the host takes no device byte until 10 us after the change,
+      // and a request is then taken at a fixed count of usb_clk edges
+      s.quiet_until = coarse.queued_new + 10 * kUs;
+      // usb_clk edges from the fork, two per period
+      uint64_t base = usb_.clock.edges();
+      auto edges_to = [this, t](uint64_t time) { return time <= t ? 0 : (time - t) * 120 / 1000000 + 1; };
+      uint64_t low = base + edges_to(coarse.queued_old), high = base + edges_to(coarse.queued_new) + 2;
+      Probe early, late;
+      // the ends of the coarse bracket, widened until they hold
+      for (int tries = 0; tries < 8; ++tries) {
+        early = fork_probe(20, low, 0.0, s.quiet_until);
+        if (s.child)
+          return false;
+        late = fork_probe(20, high, 0.0, s.quiet_until);
+        if (s.child)
+          return false;
+        if (early.ok && late.ok && !sees_new(early) && sees_new(late))
+          break;
+        low = low > base + 240 ? low - 240 : base;
+        high += 240;
+      }
+      while (high - low > 1) {
         uint64_t middle = low + (high - low) / 2;
-        Probe probe = fork_probe(20, middle);
+        Probe probe = fork_probe(20, middle, 0.0, s.quiet_until);
         if (s.child)
           return false;
         if (!probe.ok) {
-          error(t, where + ": a CUT_FIGURE probe presented from " + at(middle) + " got no status 0 answer");
+          error(t, where + ": a CUT_FIGURE probe held for " + std::to_string(middle - base) + " usb_clk edges got no status 0 answer");
           return true;
         }
-        (probe.value == coarse.value ? high : low) = middle;
-        (probe.value == coarse.value ? new_side : old_side) = probe;
+        (sees_new(probe) ? high : low) = middle;
+        (sees_new(probe) ? late : early) = probe;
       }
-      if (old_side.taken == 0 || new_side.taken == 0) {
-        error(t, where + ": the bisection ended without a probe on each side");
+      if (early.taken == 0 || late.taken == 0) {
+        error(t, where + ": the bisection of the hold time ended without a probe on each side");
         return true;
+      }
+
+      // BRACKET OF THE USB_CLK PHASE
+      // The early read moves later by the slower clock's lag at its hold time
+      double span = (low - base) * 0.5e12 / 60e6;
+      auto ppm_for = [span](double lag) { return lag / span * 1e6; };
+      double lag_low = 0.0, lag_high = static_cast<double>(late.taken - early.taken) + 5.0 * kNs;
+      Probe slow = fork_probe(20, low, ppm_for(lag_high), s.quiet_until);
+      if (s.child)
+        return false;
+      if (slow.ok && sees_new(slow) && ppm_for(lag_high) < 5000.0) {
+        late = slow;
+        while (lag_high - lag_low > 200.0) {
+          double middle = (lag_low + lag_high) / 2;
+          Probe probe = fork_probe(20, low, ppm_for(middle), s.quiet_until);
+          if (s.child)
+            return false;
+          if (!probe.ok) {
+            error(t, where + ": a CUT_FIGURE probe with usb_clk slower by " + std::to_string(ppm_for(middle)) +
+                         " ppm got no status 0 answer");
+            return true;
+          }
+          (sees_new(probe) ? lag_high : lag_low) = middle;
+          (sees_new(probe) ? late : early) = probe;
+        }
+        s.slow_ppm = ppm_for(side == "before" ? lag_low : lag_high);
+        s.hold = low;
+      } else {
+        note(where + ": moving usb_clk did not reach the verdict, so the event keeps the 50 ns bracket of the hold time");
+        s.hold = side == "before" ? low : high;
       }
       char text[320];
       std::snprintf(text, sizeof text,
-                    "decision of source field %d: CUT_FIGURE taken at %.4f us reads the verdict before, taken at %.4f us "
-                    "reads it after (%.1f ns apart); %s presented from %.4f us, %s the decision",
-                    field, old_side.taken / 1e6, new_side.taken / 1e6, (new_side.taken - old_side.taken) / 1e3,
-                    event == "apply" ? "SETTINGS_APPLY" : "SOFT_RESET video", (side == "before" ? low : high) / 1e6,
-                    side.c_str());
+                    "decision of source field %d: CUT_FIGURE taken at %.5f us reads the verdict before, taken at %.5f us "
+                    "reads it after (%.2f ns apart); %s held for %d usb_clk edges with usb_clk %.1f ppm slower from %.4f us, %s the decision",
+                    field, early.taken / 1e6, late.taken / 1e6, (late.taken - early.taken) / 1e3,
+                    event == "apply" ? "SETTINGS_APPLY" : "SOFT_RESET video", static_cast<int>(s.hold - base), s.slow_ppm, t / 1e6, side.c_str());
       note(text);
-      s.hold = (side == "before" ? low : high) + options_.corrupt_decision;
+      // Three usb_clk cycles, one byte of the bridge, per 50 ns asked for
+      s.hold += 6 * ((options_.corrupt_decision + 49 * kNs) / (50 * kNs));
       if (options_.corrupt_decision)
         note("self-test: the event is presented " + std::to_string(options_.corrupt_decision / kNs) + " ns later than found");
-      s.expected_taken = side == "before" ? old_side.taken : new_side.taken;
+      s.expected_taken = side == "before" ? early.taken : late.taken;
       s.phase = 2;
     }
     if (s.phase == 2) {
+      usb_.clock.set_drift(0.0, 0.0, -s.slow_ppm);
+      usb_.pause_receive(s.quiet_until);
       usb_.hold_requests(s.hold);
       if (event == "apply") {
         s.event_request = request(true, kSettingsApply, 1, "SETTINGS_APPLY at the decision");
@@ -3205,6 +3272,7 @@ std::function<bool(uint64_t)> Testbench::make_decision_step(const Command& c) {
     const Request& q = requests_[s.event_request];
     if (!q.answered)
       return false;
+    usb_.clock.set_drift(0.0, 0.0, 0.0);
     if (q.taken_at != s.expected_taken)
       error(t, where + ": the event was taken at " + at(q.taken_at) + ", the probe of its side at " + at(s.expected_taken));
     return true;

@@ -179,7 +179,7 @@ void UsbHost::output_event(uint64_t t) {
 }
 
 void UsbHost::update_outputs(uint64_t t) {
-  rxf_n_ = tx_.empty() || t < hold_until_;
+  rxf_n_ = tx_.empty() || clock.edges() < hold_edges_;
   data_ = rxf_n_ ? 0 : tx_.front();
   bool stalled = false;
   if (stall_left_ > 0) {

@@ -88,8 +88,8 @@ class UsbHost {
   uint8_t data() const { return data_; }
 
   void send(const std::vector<uint8_t>& bytes) { tx_.insert(tx_.end(), bytes.begin(), bytes.end()); }
-  // usb_rxf_n stays high until this time, so a request is presented from the first falling edge after it
-  void hold_requests(uint64_t until) { hold_until_ = until; }
+  // usb_rxf_n stays high until the clock has made this many edges, counted as clock.edges() counts them
+  void hold_requests(uint64_t edges) { hold_edges_ = edges; }
   size_t pending_bytes() const { return tx_.size(); }
   uint64_t bytes_taken() const { return bytes_taken_; }
 
@@ -130,7 +130,7 @@ class UsbHost {
   int read_without_data_ = 0;
   int write_without_space_ = 0;
   uint64_t pause_until_ = 0;
-  uint64_t hold_until_ = 0;
+  uint64_t hold_edges_ = 0;
   int stall_every_ = 0;
   int stall_cycles_ = 0;
   int stall_left_ = 0;

@@ -752,19 +752,27 @@ F edge to the model, and it notes a write answered within that period,
 after which the settings word may hold either value. Scenarios write
 CUT_CTRL in mid-field.
 
-`at_decision` finds the decision by forking the run at the last active line
-of the field. One copy reads CUT_FIGURE back to back until the value changes.
-Each further copy reads it once, with usb_rxf_n held high until the middle
-of the bracket, until the bracket is 1 ns wide, and every copy exits without
-a report. The run then sends its event held until the chosen end, so it is
-taken at the usb_clk edge of the probe on that side, and the run fails if it
-is taken at another edge. The log gives both edges, which are one usb_clk
-period (16.7 ns) apart when the link is idle. This assumes that a write
-reaches the core registers at the same clk_core cycle after its last byte as
-a read samples them. A video SOFT_RESET placed this way is placed at the
-bridge, and the video domain's reset reaches the core later through capture.
-`--corrupt-decision NS` presents the event NS later than found, and the
-self-test expects the edge check to fail on it.
+`at_decision` finds the decision by forking the run at the first line of
+the last block row of the field, and every copy exits without a report.
+The first copy reads CUT_FIGURE back to back until the value changes. The
+bridge alternates between request bytes and vector bytes, so from then on
+the host takes no device byte until 10 us after that change, and each
+further copy holds one CUT_FIGURE read until a given count of usb_clk edges
+from the fork. A bisection over that count leaves two reads 50 ns apart,
+because the bridge takes a byte every third usb_clk cycle. The last copies
+hold the early read to its edge and run usb_clk up to about 0.1% slower
+from the fork on, which moves that edge later by a chosen fraction of the
+50 ns, until the read that sees the verdict and the one that does not are
+taken less than 0.2 ns apart. The run then sends its event the same way,
+so it is taken at the edge of the probe on its side, and the run fails if
+it is taken at another edge. The log gives both edges and the clock offset.
+This places the event at the last or first usb_clk edge from which a
+register access meets the verdict write on its side, and assumes that a
+write reaches the core registers in the same clk_core cycle as a read
+issued the same way is sampled. A video SOFT_RESET placed this way is placed
+at the bridge, and the video domain's reset reaches the core later through
+capture. `--corrupt-decision NS` presents the event later by NS rounded up
+to a bridge byte, and the self-test expects the edge check to fail on it.
 
 `make cut-selftest` (run by `selftest`) flips single bits of verdict words
 with `--corrupt-verdict FIELD|last WORD BIT` before the cut checks, or
