@@ -29,9 +29,9 @@ struct FieldPlan {
   bool clears_flexible = false;   // SDRAM reset around the field start before: clears_before either way
   bool watchdog_ok = false;       // the scenario expects the watchdog to give this field up at any row
   bool after_freeze = false;      // the ring was frozen since the source field start before
-  uint32_t cut_ctrl = 0x04083001u;  // CUT_CTRL taken at the field change into this field
+  uint32_t cut_ctrl = 0x040D3001u;  // CUT_CTRL taken at the field change into this field
   bool cut_ctrl_open = false;     // a CUT_CTRL write came near that field change, so cut_ctrl_before may hold
-  uint32_t cut_ctrl_before = 0x04083001u;
+  uint32_t cut_ctrl_before = 0x040D3001u;
 
   bool drop_ok = false;           // every packet may be missing or cut short (USB side only)
   bool invalid_ok = false;        // every row may be all-invalid instead of equal

@@ -15,7 +15,7 @@ checks=(
   "cut_decided_cleared|tb_cut_parity0|-|--corrupt-verdict 8 1 31|source field 8 verdict .*: DECIDED clear with FIGURE set;;source field 8 verdict .*: CUT without DECIDED"
   "cut_figure_cleared|tb_cut_parity0|-|--corrupt-verdict 8 1 29|source field 8 verdict .*: FIGURE clear with VALID set and NOREF clear"
   "cut_bit28|tb_cut_parity0|-|--corrupt-verdict 8 1 28|source field 8 verdict .*: cut word bit 28 set"
-  "cut_settings|tb_cut_parity0|-|--corrupt-verdict 8 3 8|source field 8 verdict .*: settings word 0x04083101 where CUT_CTRL held 0x04083001"
+  "cut_settings|tb_cut_parity0|-|--corrupt-verdict 8 3 8|source field 8 verdict .*: settings word 0x040D3101 where CUT_CTRL held 0x040D3001"
   "cut_previous_bit31|tb_cut_parity0|-|--corrupt-verdict 9 2 31|source field 9 verdict .*: previous word bit 31 or 28 set"
   "cut_previous_figure|tb_cut_parity0|-|--corrupt-verdict 9 2 29|source field 9 verdict .*: previous word with CUT or a figure but without FIGURE"
   "cut_figure_without|tb_cut_parity0|-|--corrupt-verdict 1 1 0|source field 1 verdict .*: a figure without FIGURE"

@@ -230,7 +230,7 @@ class Testbench {
   bool probe_child_ = false;      // a copy forked by at_decision, which exits without a report
   bool cut_checks_ = false;       // verdicts must carry the cut words, and the cut registers are read at finish
   bool cut_ctrl_set_ = false;     // configure writes cut_ctrl_
-  uint32_t cut_ctrl_ = 0x04083001u;
+  uint32_t cut_ctrl_ = 0x040D3001u;
   std::vector<std::pair<uint64_t, uint32_t>> cut_writes_;  // answers of CUT_CTRL writes
   int cut_count_expected_ = -1;
   int cut_count_request_ = -1, cut_figure_request_ = -1, cut_previous_request_ = -1;
