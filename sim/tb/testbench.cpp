@@ -1734,7 +1734,15 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
         *until = t + 2000 * kUs;
         return false;
       }
-      if (!all_answered() && t < *until)
+      if (*phase == 2 && !all_answered() && t < *until)
+        return false;
+      // The cut registers may show a verdict written before the read and sent after the answer
+      if (*phase == 2 && cut_checks_) {
+        const Raster& r = reference_;
+        *until = t + static_cast<uint64_t>(r.samples * (r.field_lines[0] + r.field_lines[1]) * 1e12 / 74.25e6);
+        *phase = 3;
+      }
+      if (*phase == 3 && t < *until)
         return false;
       finished_ = true;
       return true;
@@ -2998,9 +3006,17 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
     if (!answered(index, what))
       continue;
     uint32_t value = requests_[index].read_data;
-    bool found = since.empty() && value == 0;
-    for (size_t k = since.size() > 3 ? since.size() - 3 : 0; k < since.size(); ++k)
-      found |= (*full(since[k]))[word] == value;
+    // the last three verdicts that arrived within a field period of the answer
+    const Raster& r = reference_;
+    uint64_t limit = requests_[index].answered_at +
+                     static_cast<uint64_t>(r.samples * (r.field_lines[0] + r.field_lines[1]) / 2 * 1e12 / 74.25e6);
+    std::vector<size_t> recent;
+    for (size_t i : since)
+      if (packets[verdict[i]].last_byte <= limit)
+        recent.push_back(i);
+    bool found = recent.empty() && value == 0;
+    for (size_t k = recent.size() > 3 ? recent.size() - 3 : 0; k < recent.size(); ++k)
+      found |= (*full(recent[k]))[word] == value;
     if (!found)
       error(requests_[index].answered_at, what + " reads " + hex(value) + ", which is the word " + std::to_string(word) +
                                               " of none of the last three verdicts");

@@ -743,7 +743,9 @@ reads CUT_COUNT, CUT_FIGURE and CUT_PREVIOUS at `finish`. CUT_COUNT must lie
 between the flagged verdicts received before its answer and those received
 by the end, plus the verdicts missing since the last core reset, and must
 equal `expect_cut_count` where given. Each register must equal its word of
-one of the last three verdicts. `check_cuts` turns on the length and
+one of the last three verdicts, and the run goes on for two field periods
+after the answers, so that a verdict written before the read and sent
+after its answer has arrived. `check_cuts` turns on the length and
 register checks without expectations.
 
 CUT_CTRL is taken at the field change into a field, which follows its F edge
