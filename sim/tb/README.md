@@ -145,7 +145,7 @@ later, but never beyond its own response. Every other row must be equal:
 
 | Event | Rows | Allowed |
 |---|---|---|
-| SDRAM domain reset | rows of a field started before it whose estimation window overlaps the reset | missing, cut short and completed with zeros, or all-invalid (same identity, VALID and SINGLE clear, zero words, and for a verdict the cut word zero with the previous and settings words kept) |
+| SDRAM domain reset | rows of a field started before it whose estimation window overlaps the reset | missing, cut short and completed with zeros, or all-invalid (same identity, VALID and SINGLE clear, zero words, and for a verdict the cut word zero with the settings word kept and the previous word kept or zero, zero when the field before was also written invalid) |
 | SDRAM domain reset | rows of the field being captured that were not ready 2 lines before the reset, and its verdict | all-invalid (BROKEN open), verdict not committed; a reset in the blanking after the last active line leaves the verdict committed or not |
 | SDRAM domain reset | every row of a field that starts from 2 us before the reset to 2 us after it ends | all-invalid, because its field change may precede the reset; the field may also be absent |
 | SDRAM domain reset | rows of a field started while the controller initializes that are ready before it is back | as the first line |
