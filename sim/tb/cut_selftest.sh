@@ -20,12 +20,12 @@ checks=(
   "cut_previous_figure|tb_cut_parity0|-|--corrupt-verdict 9 2 29|source field 9 verdict .*: previous word with CUT or a figure but without FIGURE"
   "cut_figure_without|tb_cut_parity0|-|--corrupt-verdict 1 1 0|source field 1 verdict .*: a figure without FIGURE"
   "cut_first_previous|tb_cut_parity0|-|--corrupt-verdict 1 2 0|source field 1 verdict .*: previous word 0x00000001 in the first field after a core reset"
-  "cut_register|tb_cut_parity0|-|--corrupt-verdict last 1 0|CUT_FIGURE reads .*, which is the word 1 of none of the last three verdicts"
+  "cut_register|tb_cut_parity0|-|--corrupt-verdict register 1 0|CUT_FIGURE reads .*, which is the word 1 of none of the last three verdicts"
   "cut_count|tb_cut_parity0|s/^expect_cut_count 1\$/expect_cut_count 2/|-|CUT_COUNT reads 1, the scenario expects 2"
   "cut_no_cut|tb_cut_parity0|s/^expect_no_cut 9\$/expect_no_cut 8/|-|expect_no_cut 8: source field 8 flagged as a cut"
   "cut_decided|tb_cut_apply_before|s/^expect_decided 10 0\$/expect_decided 10 1/|-|expect_decided 10: cut word .* has DECIDED clear"
   "cut_trace_count|tb_cut_late_start|s/^trace_expect count 12 1\$/trace_expect count 12 2/|-|trace_expect count 12 2 failed"
-  "cut_trace_before|tb_cut_late_start|s/^trace_expect before 0 12 250\$/trace_expect before 0 12 100000/|-|trace_expect before 0 12 100000 failed"
+  "cut_trace_before|tb_cut_late_start|s/^trace_expect before 0 12 250\$/trace_expect before 0 12 100000/|-|trace_expect before 0 12 failed on dump 0: entry .* then entry"
   "cut_decision_edge|tb_cut_apply_before|-|--corrupt-decision 40|at_decision 8: the event was taken at"
 )
 

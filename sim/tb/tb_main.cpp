@@ -13,7 +13,7 @@ void usage() {
                "usage: tb SCENARIO [--coef FILE] [--report FILE] [--corrupt-expected N | --corrupt-first-exact]\n"
                "          [--corrupt-trace WORD BIT]   (flips a bit of the middle entry of every dump)\n"
                "          [--corrupt-recovery]   (clears VALID in the first recovered field checked)\n"
-               "          [--corrupt-verdict FIELD|last WORD BIT]   (flips a bit of a verdict before the cut checks)\n"
+               "          [--corrupt-verdict FIELD|register WORD BIT]   (flips a bit of a verdict before the cut checks)\n"
                "          [--corrupt-decision NS]   (at_decision presents its event NS later than found)\n"
                "          [--verbose]\n"
                "          [--dump PREFIX]   (PREFIX.expected and PREFIX.received packet files)\n"
@@ -38,7 +38,7 @@ int main(int argc, char** argv) {
       options.corrupt_recovery = true;
     else if (arg == "--corrupt-verdict" && i + 3 < argc) {
       ++i;
-      options.corrupt_verdict_field = std::strcmp(argv[i], "last") == 0 ? tb::Options::kLastVerdict : std::atoi(argv[i]);
+      options.corrupt_verdict_field = std::strcmp(argv[i], "register") == 0 ? tb::Options::kRegisterVerdict : std::atoi(argv[i]);
       options.corrupt_verdict_word = std::atoi(argv[++i]);
       options.corrupt_verdict_bit = std::atoi(argv[++i]);
     }

@@ -2759,9 +2759,10 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
   if (options_.corrupt_verdict_field != -1) {
     bool done = false;
     int target = options_.corrupt_verdict_field;
-    if (target == Options::kLastVerdict)
+    if (target == Options::kRegisterVerdict && cut_figure_request_ >= 0 && requests_[cut_figure_request_].answered)
       for (const auto& m : result.matches)
-        if (m.row == 127)
+        if (m.row == 127 && packets[m.packet].words.size() == 4 &&
+            packets[m.packet].words[1] == requests_[cut_figure_request_].read_data)
           target = plans[m.plan].source_index;
     for (const auto& m : result.matches) {
       auto& words = packets[m.packet].words;

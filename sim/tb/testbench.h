@@ -34,7 +34,7 @@ struct Options {
   int corrupt_trace_word = -1;    // self-test: flip this bit of this word of the middle entry of every dump
   int corrupt_trace_bit = 0;
   bool corrupt_recovery = false;  // self-test: clear VALID in the first recovered field that is checked
-  static constexpr int kLastVerdict = -2;
+  static constexpr int kRegisterVerdict = -2;  // the verdict whose cut word CUT_FIGURE read
   int corrupt_verdict_field = -1;  // self-test: flip this bit of this word of the verdict of this source field
   int corrupt_verdict_word = 0;
   int corrupt_verdict_bit = 0;

@@ -777,7 +777,7 @@ capture. `--corrupt-decision NS` presents the event later by NS rounded up
 to a bridge byte, and the self-test expects the edge check to fail on it.
 
 `make cut-selftest` (run by `selftest`) flips single bits of verdict words
-with `--corrupt-verdict FIELD|last WORD BIT` before the cut checks, or
+with `--corrupt-verdict FIELD|register WORD BIT` (`register` for the verdict that CUT_FIGURE read) before the cut checks, or
 edits one expectation of a cut scenario, and needs each of sixteen runs to
 fail with the message of its check. The rows after a flagged field are
 checked on the RTL knob ME_KNOB_NO_SCENE_MARK in `make knobs`.
