@@ -328,7 +328,8 @@ KNOBS := ME_KNOB_RESET_FIELD_INVALID:tb_clock_loss_vblank \
   ME_KNOB_NO_ORPHAN_BREAK:tb_soak_51427 \
   ME_KNOB_NO_SCENE_MARK:tb_cut_late_start \
   ME_KNOB_NO_SCENE_MARK:tb_cut_parity1 \
-  ME_KNOB_SCENE_TEMPORAL:tb_cut_parity0
+  ME_KNOB_SCENE_TEMPORAL:tb_cut_busier \
+  ME_KNOB_SCENE_TEMPORAL:tb_cut_parity0:finding
 
 knobs:
 	@mkdir -p $(BUILD)/runs; caught=0; known=0; missed=0; \

@@ -891,6 +891,13 @@ checker depends on them.
 - ME_KNOB_RESET_FIELD_INVALID passes `tb_reset_sdram_midtraffic` and fails
   `tb_clock_loss_vblank`. We have not traced why. The rows it writes invalid
   may all lie within the freedom that an SDRAM domain reset gives.
+- ME_KNOB_SCENE_TEMPORAL, which keeps the temporal candidates of the field
+  after a cut, passes `tb_cut_parity0`, `tb_cut_parity1`, `tb_cut_late_start`,
+  `tb_cut_force_single` and `tb_cut_disabled`, whose fields after the cut end
+  with the same winners either way on the 24 blocks of r64, and fails
+  `tb_cut_busier` and `tb_cut_consecutive` on the vector words of field 9.
+  `make knobs` runs it against `tb_cut_busier` and keeps `tb_cut_parity0` as
+  a finding.
 - ME_KNOB_NO_LOWEST_HOLD, ME_KNOB_NO_WRITTEN_HOLD, ME_KNOB_NO_RING_GUARD and
   ME_KNOB_NO_FOLLOW_COMMITS pass their top-level scenarios. No scenario
   reaches their cases from the pins. The unit benches named in the ordering
