@@ -891,6 +891,21 @@ checker depends on them.
 - ME_KNOB_RESET_FIELD_INVALID passes `tb_reset_sdram_midtraffic` and fails
   `tb_clock_loss_vblank`. We have not traced why. The rows it writes invalid
   may all lie within the freedom that an SDRAM domain reset gives.
+- `tb_cut_flash` is a listed miss. The flash of 40 codes on source field 9
+  lowers that field's figure to 124 per block from 167 before it, because
+  the compensated cost of a block whose differences all have one sign is
+  zero and so takes out more than the offset. Field 10 is then compared
+  with that low figure and gives 3.43 times it (S = 10,212 against
+  P = 2,976), which is flagged at RATIO = 48. The RTL and the model agree
+  bit for bit, and field 11 falls below the fall-back test, so the false
+  flag lasts one field.
+- `tb_trace_host_bridge` is a listed miss since the verdict packets grew by
+  three words. Group 10 entry 13 (time stamp 245) reads 157 requests taken,
+  while the host's 158th request was taken 1.2 us before the earliest time
+  the entry can have been sampled. The bridge counts a request when it
+  hands it on, which waits for the request before it, and the check allows
+  1 us for the crossing. The same testbench passes the case on the RTL of
+  40e1457.
 - ME_KNOB_SCENE_TEMPORAL, which keeps the temporal candidates of the field
   after a cut, passes `tb_cut_parity0`, `tb_cut_parity1`, `tb_cut_late_start`,
   `tb_cut_force_single` and `tb_cut_disabled`, whose fields after the cut end
