@@ -371,7 +371,7 @@ cuts must be flagged, each following field matched with SINGLE against the
 flagged field alone and the next with both references, every packet equal
 to the model, CUT_COUNT 2 and two event 12 entries in the trace. It reads
 BLOCK_CYCLES and FIELD_MARGIN and times every verdict against field n+2 as
-the full runs do.
+the full runs do. The record of the first runs is `runs/tb-scene-cut.md`.
 
 ## Host sessions
 
