@@ -174,17 +174,23 @@ bool all_zero(const std::vector<uint32_t>& words, size_t from) {
 }
 
 // The all-invalid form of an expected row: same identity, nothing matched, zero words.
-// A verdict written invalid keeps its previous and settings words, with the cut word zero.
-// Its previous word is zero instead when the field before was written invalid too, which
-// this packet-by-packet freedom does not carry from one field to the next.
+// A verdict written invalid keeps its previous, base and settings words, with the cut word
+// zero. Its previous and base words are zero instead when the field before was written
+// invalid too, which this packet-by-packet freedom does not carry from one field to the next.
 bool invalid_form(const Expected& expected, const std::vector<uint32_t>& words) {
   uint32_t want = expected.words[0], got = words[0];
   if ((want & 0xFFFFF000u) != (got & 0xFFFFF000u))
     return false;
   if (got & 0xC00u)
     return false;
-  if (expected.row == 127 && words.size() == 4 && expected.words.size() == 4)
-    return words[1] == 0 && (words[2] == expected.words[2] || words[2] == 0) && words[3] == expected.words[3];
+  if (expected.row == 127 && words.size() > 2 && words.size() == expected.words.size()) {
+    if (words[1] != 0 || words.back() != expected.words.back())
+      return false;
+    for (size_t i = 2; i + 1 < words.size(); ++i)
+      if (words[i] != expected.words[i] && words[i] != 0)
+        return false;
+    return true;
+  }
   return all_zero(words, 1);
 }
 

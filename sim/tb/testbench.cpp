@@ -67,6 +67,8 @@ constexpr uint32_t kCutCtrl = 0x1050;
 constexpr uint32_t kCutCount = 0x1054;
 constexpr uint32_t kCutFigure = 0x1058;
 constexpr uint32_t kCutPrevious = 0x105C;
+constexpr uint32_t kCutBase = 0x104C;
+constexpr size_t kVerdictWords = 5;     // header, cut, previous, base and settings words
 constexpr uint32_t kCutCtrlReset = 0x040D3001u;
 constexpr uint32_t kDecided = 1u << 31;
 constexpr uint32_t kCutFlag = 1u << 30;
@@ -114,7 +116,7 @@ Domain domain_of(uint32_t address) {
 bool mapped(uint32_t address) {
   static const std::set<uint32_t> registers = {
       0x0000, 0x0004, 0x0008, 0x000C, 0x0010, 0x0014, 0x1000, 0x1004, 0x1010, 0x1014, 0x1018, 0x101C,
-      0x1020, 0x1030, 0x1034, 0x1040, 0x1044, 0x1048, 0x1050, 0x1054, 0x1058, 0x105C, 0x1060, 0x1064, 0x1068, 0x106C, 0x1070,
+      0x1020, 0x1030, 0x1034, 0x1040, 0x1044, 0x1048, 0x104C, 0x1050, 0x1054, 0x1058, 0x105C, 0x1060, 0x1064, 0x1068, 0x106C, 0x1070,
       0x1074, 0x1078, 0x1080,
       0x1084, 0x1088, 0x108C, 0x1090, 0x2000, 0x2004, 0x2008};
   if (address >= kTraceMask && address <= kTraceValue + 24 && address % 4 == 0 && (address & 0x1F) <= 24)
@@ -1220,6 +1222,7 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
         read_expect(kCutCount, 0, 0xFFFF, "CUT_COUNT reset value");
         read_expect(kCutFigure, 0, 0xFFFFFFFF, "CUT_FIGURE reset value");
         read_expect(kCutPrevious, 0, 0xFFFFFFFF, "CUT_PREVIOUS reset value");
+        read_expect(kCutBase, 0, 0xFFFFFFFF, "CUT_BASE reset value");
         read_expect(kMemAddr, 0, 0x7FFFFF, "MEM_ADDR reset value");
         request(true, kTraceMask, 0xA5A55A5A, "TRACE_MASK0");
         read_expect(kTraceMask, 0xA5A55A5A, 0xFFFFFFFF, "TRACE_MASK0");
@@ -1715,6 +1718,7 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
           cut_count_request_ = request(false, kCutCount, 0, "CUT_COUNT");
           cut_figure_request_ = request(false, kCutFigure, 0, "CUT_FIGURE");
           cut_previous_request_ = request(false, kCutPrevious, 0, "CUT_PREVIOUS");
+          cut_base_request_ = request(false, kCutBase, 0, "CUT_BASE");
         }
         if (watchdog_check_) {
           watchdog_request_ = read_expect(kWatchdogCount, 0, 0xFFFF, "WATCHDOG_COUNT");
@@ -2675,7 +2679,7 @@ void Testbench::check_recovery(const std::vector<FieldPlan>& plans, const CheckR
     uint32_t single = plan.config.force_single ? 0x400u : 0u;
     // The field after a flagged field is matched against it alone, with SINGLE
     for (const auto& m : result.matches)
-      if (target > 0 && m.plan == static_cast<int>(target) - 1 && m.row == 127 && packets[m.packet].words.size() == 4 &&
+      if (target > 0 && m.plan == static_cast<int>(target) - 1 && m.row == 127 && packets[m.packet].words.size() == kVerdictWords &&
           (packets[m.packet].words[1] & kCutFlag))
         single = 0x400u;
     for (int k = 0; k <= rows; ++k) {
@@ -2770,7 +2774,7 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
     int target = options_.corrupt_verdict_field;
     if (target == Options::kRegisterVerdict && cut_figure_request_ >= 0 && requests_[cut_figure_request_].answered)
       for (const auto& m : result.matches)
-        if (m.row == 127 && packets[m.packet].words.size() == 4 &&
+        if (m.row == 127 && packets[m.packet].words.size() == kVerdictWords &&
             packets[m.packet].words[1] == requests_[cut_figure_request_].read_data)
           target = plans[m.plan].source_index;
     for (const auto& m : result.matches) {
@@ -2798,7 +2802,7 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
   }
   auto name = [&plans](size_t i) { return "source field " + std::to_string(plans[i].source_index); };
   auto full = [&](size_t i) {
-    return verdict[i] >= 0 && packets[verdict[i]].words.size() == 4 ? &packets[verdict[i]].words : nullptr;
+    return verdict[i] >= 0 && packets[verdict[i]].words.size() == kVerdictWords ? &packets[verdict[i]].words : nullptr;
   };
   auto core_reset_between = [this](uint64_t from, uint64_t to) {
     for (const auto& w : windows_)
@@ -2816,30 +2820,34 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
     const DevicePacket& packet = packets[verdict[i]];
     const auto& words = packet.words;
     uint64_t t = packet.first_byte;
-    if (words.size() != 4) {
+    if (words.size() != kVerdictWords) {
       if (cut_checks_ && short_verdicts == 0)
         error(t, name(i) + ": verdict of " + std::to_string(words.size()) +
-                     " words, where the interface note gives a header and three cut words");
+                     " words, where the interface note gives a header and four cut words");
       ++short_verdicts;
       before = -1;
       continue;
     }
-    uint32_t header = words[0], cut = words[1], previous = words[2], settings = words[3];
+    uint32_t header = words[0], cut = words[1], previous = words[2], base = words[3], settings = words[4];
     // a verdict cut by a reset and completed with zeros
-    if (cut == 0 && previous == 0 && settings == 0) {
+    if (cut == 0 && previous == 0 && base == 0 && settings == 0) {
       before = -1;
       continue;
     }
     ++checked;
     std::vector<std::string> faults;
     bool figure = cut & kFigureFlag, is_cut = cut & kCutFlag, is_decided = cut & kDecided;
-    bool carried = previous & kFigureFlag;
-    uint64_t figure_value = cut & kFigureMask, carried_value = previous & kFigureMask;
+    bool carried = previous & kFigureFlag, based = base & kFigureFlag;
+    uint64_t figure_value = cut & kFigureMask, carried_value = previous & kFigureMask, base_value = base & kFigureMask;
     bool valid = header & 0x800u, noref = header & 0x100u;
     if (cut & (1u << 28))
       faults.push_back("cut word bit 28 set");
     if (previous & (kDecided | 1u << 28))
       faults.push_back("previous word bit 31 or 28 set");
+    if (base & (kDecided | kCutFlag | 1u << 28))
+      faults.push_back("base word bit 31, 30 or 28 set");
+    if (!based && base_value)
+      faults.push_back("base word with a figure but without FIGURE");
     if (figure != (valid && !noref))
       faults.push_back(std::string("FIGURE ") + (figure ? "set" : "clear") + " with VALID " + (valid ? "set" : "clear") +
                        " and NOREF " + (noref ? "set" : "clear"));
@@ -2856,12 +2864,16 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
       bool fall_back = previous & kCutFlag;
       uint64_t ratio = fall_back ? (settings >> 16) & 0xFF : (settings >> 8) & 0xFF;
       uint64_t floor = (settings >> 24) & 0xFF;
-      bool rule = 16 * figure_value > ratio * carried_value && figure_value > floor * blocks;
+      // after a flagged field the figure must also rise above RATIO times the base
+      uint64_t base_ratio = (settings >> 8) & 0xFF;
+      bool rule = 16 * figure_value > ratio * carried_value && figure_value > floor * blocks &&
+                  (!fall_back || 16 * figure_value > base_ratio * base_value);
       if (rule != is_cut)
         faults.push_back(std::string("CUT ") + (is_cut ? "set" : "clear") + " where the rule gives " + (rule ? "set" : "clear") +
                          ": 16 S = " + std::to_string(16 * figure_value) + ", " + (fall_back ? "FALLBACK" : "RATIO") +
-                         " x P = " + std::to_string(ratio * carried_value) + ", S = " + std::to_string(figure_value) +
-                         ", FLOOR x B = " + std::to_string(floor * blocks));
+                         " x P = " + std::to_string(ratio * carried_value) +
+                         (fall_back ? ", RATIO x Q = " + std::to_string(base_ratio * base_value) : std::string()) +
+                         ", S = " + std::to_string(figure_value) + ", FLOOR x B = " + std::to_string(floor * blocks));
       ++decided;
     }
     flagged += is_cut;
@@ -2879,6 +2891,10 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
                   !core_reset_between(plans[before].start, plan.start);
       if (next && previous != (earlier[1] & ~kDecided))
         faults.push_back("previous word " + hex(previous) + " where " + name(before) + " sent the cut word " + hex(earlier[1]));
+      uint32_t carried_base = (earlier[1] & kCutFlag) ? earlier[3] : earlier[1] & ~(kDecided | kCutFlag);
+      if (next && base != carried_base)
+        faults.push_back("base word " + hex(base) + " where " + name(before) + " sent the cut word " + hex(earlier[1]) +
+                         " and the base word " + hex(earlier[3]));
       // after a flagged field every matched row has field n alone as its reference
       if (next && (earlier[1] & kCutFlag))
         for (int k : row_packets[i]) {
@@ -2888,10 +2904,11 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
                              name(before) + " was flagged");
         }
     }
-    if (seq == 0 && previous != 0)
-      faults.push_back("previous word " + hex(previous) + " in the first field after a core reset");
+    if (seq == 0 && (previous != 0 || base != 0))
+      faults.push_back("previous word " + hex(previous) + " and base word " + hex(base) + " in the first field after a core reset");
     for (const auto& fault : faults)
-      error(t, name(i) + " verdict " + hex(header) + " " + hex(cut) + " " + hex(previous) + " " + hex(settings) + ": " + fault);
+      error(t, name(i) + " verdict " + hex(header) + " " + hex(cut) + " " + hex(previous) + " " + hex(base) + " " + hex(settings) +
+                   ": " + fault);
     before = static_cast<int>(i);
   }
   if (checked || cut_checks_)
@@ -3010,9 +3027,9 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
                                std::to_string(cut_count_expected_));
     note("scene cuts: CUT_COUNT = " + std::to_string(count));
   }
-  for (int word = 1; word <= 2; ++word) {
-    int index = word == 1 ? cut_figure_request_ : cut_previous_request_;
-    std::string what = word == 1 ? "CUT_FIGURE" : "CUT_PREVIOUS";
+  for (int word = 1; word <= 3; ++word) {
+    int index = word == 1 ? cut_figure_request_ : word == 2 ? cut_previous_request_ : cut_base_request_;
+    std::string what = word == 1 ? "CUT_FIGURE" : word == 2 ? "CUT_PREVIOUS" : "CUT_BASE";
     if (!answered(index, what))
       continue;
     uint32_t value = requests_[index].read_data;

@@ -234,7 +234,7 @@ class Testbench {
   uint32_t cut_ctrl_ = 0x040D3001u;
   std::vector<std::pair<uint64_t, uint32_t>> cut_writes_;  // answers of CUT_CTRL writes
   int cut_count_expected_ = -1;
-  int cut_count_request_ = -1, cut_figure_request_ = -1, cut_previous_request_ = -1;
+  int cut_count_request_ = -1, cut_figure_request_ = -1, cut_previous_request_ = -1, cut_base_request_ = -1;
   uint64_t time_limit_ = 5000 * kUs;
   uint64_t now_ = 0;
   bool finished_ = false;

@@ -185,6 +185,9 @@ Scene cut
 - A flagged field no longer starts a run of flags within its scene, since the field after it must also be RATIO above the base, the figure of the last unflagged field. The zoom at RATIO = 16, flagged from field 2 to 9 before, is flagged on fields 2, 4, 6 and 8 only, and zoom_ratio_one_no_run of the accuracy runs checks this (runs/accuracy.md). Along an additive fade every field stays above the base of the field before the fade, so FALLBACK = 13 still ends those runs after one field.
 - A flash of 60 codes or more lowers the figure of the flashed field to 0.20 or less of the field before, and that field becomes the base. The field back from the flash is flagged, and every later field stays above RATIO times that base and near the flagged field, so the flags run to the end of the sequence (cuts_flash_strong, a listed miss). No FALLBACK that still flags the second of two consecutive cuts (0.89) ends the run at 60 and 100 codes.
 
+- `tb_cut_flash` is a listed miss. The field after a flash of 40 codes on the reduced raster gives 3.43 times the figure of the flashed field, whose own figure the flash lowered, and is flagged in the RTL and the model alike (runs/tb-scene-cut.md).
+- `tb_trace_dump_resets` is a listed miss since the verdict packets grew to five words. A core reset in it now comes 3.2 us before an F edge, and capture starts that field on the 1080i reset values, which the testbench does not model. `tb_soak_56470`, listed for the same cause, passes with five words and is no longer listed.
+
 Host software and bring-up
 - The board transport of mectl builds in CI and has never run on a board. ftdi_eeprom has not been run against a chip, no bitstream has been loaded, and openFPGALoader has not been seen to detect this device. Every mectl output in the bring-up guide comes from co-simulation.
 - A step of SDRAM_PHASE earlier shortens one period of clk_sdram_out to 7.34 ns. T_RCD, T_RP and T_RC keep a cycle in hand for it (host_phase_usb_pll), T_RAS and T_RFC keep 0.34 ns, and the SDRAM part should be rated for 143 MHz or faster.
