@@ -212,13 +212,25 @@ bool all_zero(const std::vector<uint32_t>& words, size_t from) {
 }
 
 // The all-invalid form of an expected row, as the model writes it after an
-// SDRAM reset: nothing matched, BROKEN and NOREF kept, LOST masked
+// SDRAM reset: nothing matched, BROKEN and NOREF kept, LOST masked. A verdict
+// written invalid keeps its previous, base and settings words, with the cut
+// word zero. Its previous and base words are zero instead when the field before
+// was written invalid too, which this packet-by-packet freedom does not carry
+// from one field to the next.
 bool invalid_form(const Expected& expected, const std::vector<uint32_t>& words) {
   me::Packet row;
   row.words = expected.words;
   uint32_t want = me::unmatched_row(row).words[0];
   if ((want & 0xFFFFFF00u) != (words[0] & 0xFFFFFF00u))
     return false;
+  if (expected.row == 127 && words.size() > 2 && words.size() == expected.words.size()) {
+    if (words[1] != 0 || words.back() != expected.words.back())
+      return false;
+    for (size_t i = 2; i + 1 < words.size(); ++i)
+      if (words[i] != expected.words[i] && words[i] != 0)
+        return false;
+    return true;
+  }
   return all_zero(words, 1);
 }
 

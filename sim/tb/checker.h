@@ -39,6 +39,9 @@ struct FieldPlan {
   bool held = false;              // stored while such a field held the estimator, its start dropped from the queue
   int given_up_row = -1;          // the watchdog gives it up at this row, its start having waited too long
   bool after_freeze = false;      // the ring was frozen since the source field start before
+  uint32_t cut_ctrl = 0x040D3001u;  // CUT_CTRL taken at the field change into this field
+  bool cut_ctrl_open = false;     // a CUT_CTRL write came near that field change, so cut_ctrl_before may hold
+  uint32_t cut_ctrl_before = 0x040D3001u;
 
   bool drop_ok = false;           // every packet may be missing or cut short (USB side only)
   bool invalid_ok = false;        // every row may be all-invalid instead of equal
