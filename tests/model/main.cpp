@@ -41,7 +41,7 @@ int main(int argc, char** argv) {
       {"cost", test_cost},             {"candidates", test_candidates},
       {"flags", test_flags},           {"sequence", test_sequence},
       {"random", test_random},         {"motion", test_motion},
-      {"state", test_state},
+      {"state", test_state},           {"cut", test_cut},
   };
 
   bool found = only.empty();

@@ -147,17 +147,69 @@ int predict(const me::CoefTable& coef, int bank, const me::Field& cur, const me:
   return static_cast<int>(std::clamp<long long>(value, 0, 255));
 }
 
-int cost(const me::CoefTable& coef, int bank, const me::Field& cur, const me::Field& ref1,
-         const me::Field& ref2, int bx, int by, int vx, int vy, int penalty) {
+Match match(const me::CoefTable& coef, int bank, const me::Field& cur, const me::Field& ref1,
+            const me::Field& ref2, int bx, int by, int vx, int vy, int penalty) {
   int sad = 0;
+  int sum = 0;
   for (int j = 0; j < 8; ++j) {
     for (int i = 0; i < 8; ++i) {
       int x = 8 * bx + i;
       int y = 8 * by + j;
-      sad += std::abs(pixel(cur, y, x) - predict(coef, bank, cur, ref1, ref2, x, y, vx, vy));
+      int difference = pixel(cur, y, x) - predict(coef, bank, cur, ref1, ref2, x, y, vx, vy);
+      sad += std::abs(difference);
+      sum += difference;
     }
   }
-  return std::min(sad + penalty, 16383);
+  return {std::min(sad + penalty, 16383), sum};
+}
+
+int cost(const me::CoefTable& coef, int bank, const me::Field& cur, const me::Field& ref1,
+         const me::Field& ref2, int bx, int by, int vx, int vy, int penalty) {
+  return match(coef, bank, cur, ref1, ref2, bx, by, vx, vy, penalty).cost;
+}
+
+// SCENE CUT
+
+CutSettings cut_settings(uint32_t control) {
+  CutSettings settings;
+  settings.enable = control & 1;
+  settings.ratio = (control >> 8) & 0xFF;
+  settings.fallback = (control >> 16) & 0xFF;
+  settings.floor = (control >> 24) & 0xFF;
+  return settings;
+}
+
+uint32_t cut_word(bool decided, bool cut, bool figure, long long value) {
+  return (decided ? 1u << 31 : 0u) | (cut ? 1u << 30 : 0u) | (figure ? 1u << 29 : 0u) |
+         (figure ? static_cast<uint32_t>(value) & 0x0FFFFFFFu : 0u);
+}
+
+uint32_t previous_word(const CutState& state) {
+  return cut_word(false, state.flagged, state.figure, state.value);
+}
+
+Decision decide(const CutSettings& settings, const CutState& carried, bool figure, long long value,
+                long long blocks, Mutation mutation) {
+  Decision decision;
+  decision.decided = figure && carried.figure && settings.enable;
+  if (!decision.decided) return decision;
+
+  int threshold = carried.flagged ? settings.fallback : settings.ratio;
+  if (mutation == Mutation::fallback_as_ratio) threshold = settings.ratio;
+  if (mutation == Mutation::fallback_always) threshold = settings.fallback;
+  long long floor = mutation == Mutation::floor_per_field ? settings.floor : settings.floor * blocks;
+  long long scaled = 16 * value;
+  long long limit = threshold * carried.value;
+  if (mutation == Mutation::products_32_bits) {
+    scaled = static_cast<uint32_t>(scaled);
+    limit = static_cast<uint32_t>(limit);
+    floor = static_cast<uint32_t>(floor);
+  }
+  if (mutation == Mutation::cut_inclusive)
+    decision.flagged = scaled >= limit && value >= floor;
+  else
+    decision.flagged = scaled > limit && value > floor;
+  return decision;
 }
 
 // FIELDS
@@ -173,7 +225,8 @@ me::Field flat_field(int width, int height, int parity, int value, int generatio
 }
 
 bool violated(const me::Field& field) {
-  return !field.raster_valid || (field.first_bad_line >= 0 && field.first_bad_line < field.height);
+  return !field.raster_valid || (field.first_bad_line >= 0 && field.first_bad_line < field.height) ||
+         field.abandoned_row >= 0;
 }
 
 // ESTIMATOR
@@ -192,6 +245,7 @@ void Estimator::core_reset() {
   previous_rows_ = 0;
   reference1_valid_ = false;
   reference2_valid_ = false;
+  cut_state_ = CutState{};
 }
 
 Vec Estimator::stored_vector(const std::vector<Vec>& bank, const std::vector<bool>& valid,
@@ -206,7 +260,8 @@ std::vector<std::vector<uint32_t>> Estimator::push_field(const me::Field& field)
   if (field.clears_before)
     for (Stored& stored : history_) stored.cleared = true;
 
-  bool parity_ok = field.after_video_reset || last_parity_ < 0 || field.parity != last_parity_;
+  bool parity_ok = field.after_video_reset || field.after_freeze || last_parity_ < 0 ||
+                   field.parity != last_parity_;
   auto usable = [&](const Stored& stored) {
     return stored.field.committed && !violated(stored.field) &&
            stored.field.generation == field.generation && stored.parity_ok && !stored.cleared;
@@ -229,6 +284,8 @@ std::vector<std::vector<uint32_t>> Estimator::push_field(const me::Field& field)
   int bad_line = (field.first_bad_line >= 0 && field.first_bad_line < field.height)
                      ? field.first_bad_line
                      : field.height;
+  if (field.abandoned_row >= 0) bad_line = std::min(bad_line, 8 * field.abandoned_row);
+  bool after_cut = cut_state_.flagged && mutation_ != Mutation::temporal_after_cut;
   winners_.assign(static_cast<size_t>(blocks) * rows, Vec{});
   winner_valid_.assign(static_cast<size_t>(blocks) * rows, false);
   trace_.assign(static_cast<size_t>(blocks) * rows, BlockTrace{});
@@ -254,6 +311,7 @@ std::vector<std::vector<uint32_t>> Estimator::push_field(const me::Field& field)
         return stored_vector(winners_, winner_valid_, blocks, rows, x, y);
       };
       auto previous = [&](int x, int y) {
+        if (after_cut) return Vec{};
         return stored_vector(previous_, previous_valid_, previous_blocks_, previous_rows_, x, y);
       };
 
@@ -286,10 +344,12 @@ std::vector<std::vector<uint32_t>> Estimator::push_field(const me::Field& field)
           candidate = clamp(base[slot].vx + step[slot].vx, base[slot].vy + step[slot].vy, bx,
                             blocks, config_.search_lines);
         }
-        int value = cost(config_.coef, bank, field, ref1, ref2, bx, by, candidate.vx,
-                         candidate.vy, config_.penalty[slot]);
+        Match result = match(config_.coef, bank, field, ref1, ref2, bx, by, candidate.vx,
+                             candidate.vy, config_.penalty[slot]);
+        int value = result.cost;
         record.candidate[slot] = candidate;
         record.cost[slot] = value;
+        record.sum[slot] = result.sum;
         bool better = value < best_cost ||
                       (value == best_cost && mutation_ == Mutation::tie_to_higher_slot);
         if (slot == 0 || better) {
@@ -300,6 +360,13 @@ std::vector<std::vector<uint32_t>> Estimator::push_field(const me::Field& field)
       }
 
       size_t index = static_cast<size_t>(by) * blocks + bx;
+      int sum = record.sum[record.slot];
+      if (mutation_ == Mutation::figure_uncompensated)
+        record.compensated = best_cost;
+      else if (mutation_ == Mutation::figure_signed)
+        record.compensated = best_cost - sum;
+      else
+        record.compensated = best_cost - std::abs(sum);
       winners_[index] = best_vector;
       winner_valid_[index] = true;
       record.valid = true;
@@ -309,13 +376,33 @@ std::vector<std::vector<uint32_t>> Estimator::push_field(const me::Field& field)
     packets.push_back(packet);
   }
 
-  // Verdict
+  // Figure
   bool broken = violated(field);
-  packets.push_back({header_word(sequence_, field.parity, 127, field.generation,
-                                 !broken && field.committed, false, broken, !ref1_ok, 0)});
+  bool valid = !broken && field.committed;
+  bool figure = valid && ref1_ok;
+  long long value = 0;
+  if (figure)
+    for (const BlockTrace& record : trace_) value += record.compensated;
+
+  // Decision
+  CutState carried = cut_state_;
+  Decision decision =
+      decide(cut_settings(cut_control_), carried, figure, value, blocks * rows, mutation_);
+  decided_ = decision.decided;
+  flagged_ = decision.flagged;
+  if (figure)
+    cut_state_ = {true, flagged_, value};
+  else if (mutation_ != Mutation::state_kept)
+    cut_state_ = CutState{};
+
+  // Verdict
+  packets.push_back({header_word(sequence_, field.parity, 127, field.generation, valid, false,
+                                 broken, !ref1_ok, 0),
+                     cut_word(decided_, flagged_, figure, value), previous_word(carried),
+                     cut_control_});
 
   // Field change
-  if (broken)
+  if (broken || (flagged_ && mutation_ != Mutation::cut_not_masked))
     for (Stored& stored : history_) stored.cleared = true;
   history_.push_back({field, parity_ok, broken});
   while (history_.size() > 2) history_.pop_front();

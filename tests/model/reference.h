@@ -36,6 +36,34 @@ int predict(const me::CoefTable& coef, int bank, const me::Field& cur, const me:
             const me::Field& ref2, int x, int y, int vx, int vy);
 int cost(const me::CoefTable& coef, int bank, const me::Field& cur, const me::Field& ref1,
          const me::Field& ref2, int bx, int by, int vx, int vy, int penalty);
+// Cost and the sum D of cur - pred over the block
+struct Match {
+  int cost = 0;
+  int sum = 0;
+};
+Match match(const me::CoefTable& coef, int bank, const me::Field& cur, const me::Field& ref1,
+            const me::Field& ref2, int bx, int by, int vx, int vy, int penalty);
+
+// SCENE CUT
+constexpr uint32_t kCutControlReset = 0x04083001;
+
+struct CutSettings {
+  bool enable = false;
+  int ratio = 0;       // sixteenths
+  int fallback = 0;    // sixteenths
+  int floor = 0;       // per block
+};
+CutSettings cut_settings(uint32_t control);
+
+// State carried into a field: the figure of the field before and whether it was flagged
+struct CutState {
+  bool figure = false;
+  bool flagged = false;
+  long long value = 0;
+};
+
+uint32_t cut_word(bool decided, bool cut, bool figure, long long value);
+uint32_t previous_word(const CutState& state);
 
 // Deliberate departures, used only to prove that a scenario can tell them apart
 enum class Mutation {
@@ -46,7 +74,25 @@ enum class Mutation {
   counter_runs_on,       // update counter not restarted at a field change
   temporal_swapped,      // slot 1 reads (bx+1, by) and slot 2 reads (bx, by+1)
   spatial_swapped,       // slot 3 reads (bx-1, by-1) and slot 4 reads (bx+1, by-1)
+  figure_uncompensated,  // figure sums the winners' costs without taking |D| off
+  figure_signed,         // figure takes D off instead of |D|
+  cut_inclusive,         // >= in the ratio, fall-back and floor tests
+  floor_per_field,       // S > FLOOR instead of S > FLOOR x B
+  fallback_as_ratio,     // a flagged field n-1 is followed by the ratio test
+  fallback_always,       // the fall-back test whatever field n-1 was
+  cut_not_masked,        // stored fields keep their reference status after a cut
+  temporal_after_cut,    // slots 1 and 2 of field n+1 read field n's vectors
+  state_kept,            // a field without a figure leaves the carried state alone
+  products_32_bits,      // 16 S, RATIO x P and FLOOR x B wrap at 32 bits
 };
+
+// Decision of a field with figure S against the carried state
+struct Decision {
+  bool decided = false;
+  bool flagged = false;
+};
+Decision decide(const CutSettings& settings, const CutState& carried, bool figure, long long value,
+                long long blocks, Mutation mutation = Mutation::none);
 
 struct BlockTrace {
   bool valid = false;
@@ -55,6 +101,8 @@ struct BlockTrace {
   int counter = 0;
   Vec candidate[8];
   int cost[8] = {};
+  int sum[8] = {};
+  int compensated = 0;    // winner's cost less its |D|
 };
 
 class Estimator {
@@ -64,11 +112,21 @@ class Estimator {
   std::vector<std::vector<uint32_t>> push_field(const me::Field& field);
   void core_reset();
 
+  // Register state; takes effect from the next push_field
+  void set_config(const me::Config& config) { config_ = config; }
+  void set_cut_control(uint32_t control) { cut_control_ = control; }
+
   const std::vector<Vec>& winners() const { return winners_; }
   const std::vector<bool>& winner_valid() const { return winner_valid_; }
   const std::vector<BlockTrace>& trace() const { return trace_; }
   bool reference1_valid() const { return reference1_valid_; }
   bool reference2_valid() const { return reference2_valid_; }
+
+  // State carried into the next field
+  const CutState& cut_state() const { return cut_state_; }
+  // Decision of the last field
+  bool decided() const { return decided_; }
+  bool flagged() const { return flagged_; }
 
  private:
   struct Stored {
@@ -95,6 +153,10 @@ class Estimator {
   std::vector<BlockTrace> trace_;
   bool reference1_valid_ = false;
   bool reference2_valid_ = false;
+  uint32_t cut_control_ = kCutControlReset;
+  CutState cut_state_;
+  bool decided_ = false;
+  bool flagged_ = false;
 };
 
 // FIELDS

@@ -29,6 +29,7 @@ void test_sequence();
 void test_random();
 void test_motion();
 void test_state();
+void test_cut();
 
 // FIELDS
 me::Field pattern_field(int width, int height, int parity,
@@ -51,7 +52,14 @@ me::CoefTable single_tap_table(int tap, int value);
 // noise adds pseudo-random noise of up to +-noise, new in every field.
 me::Field moving_field(int width, int height, int index, int vx, int vy, int noise = 0);
 
+// Field t of a scene: a smooth texture drawn from its seed, moving by vx
+// pixels and vy quarter frame lines per field (vy a multiple of 4), with
+// offset added to every pixel and new noise of up to +-noise in every field
+me::Field scene_field(int width, int height, int index, int seed, int vx, int vy, int offset = 0,
+                      int noise = 0);
+
 // Matched blocks of a trace as numbers: single, slot, counter (low four
-// bits), the eight candidates and their costs; other blocks give a 0
+// bits), the eight candidates with their costs and signed sums, and the
+// compensated cost; other blocks give a 0
 std::vector<long long> trace_values(const std::vector<me::BlockTrace>& trace);
 std::vector<long long> trace_values(const std::vector<reference::BlockTrace>& trace);

@@ -75,6 +75,41 @@ me::Field moving_field(int width, int height, int index, int vx, int vy, int noi
   });
 }
 
+me::Field scene_field(int width, int height, int index, int seed, int vx, int vy, int offset,
+                      int noise) {
+  const double pi = 3.14159265358979323846;
+  std::mt19937 draw(static_cast<uint32_t>(seed) * 7919u + 17u);
+  auto uniform = [&](double low, double high) {
+    return low + (high - low) * static_cast<double>(draw()) / 4294967295.0;
+  };
+  double period[3];
+  double slant[3];
+  double phase[3];
+  double amplitude[3];
+  for (int k = 0; k < 3; ++k) {
+    period[k] = uniform(9, 40);
+    slant[k] = uniform(-1.5, 1.5);
+    phase[k] = uniform(0, 2 * pi);
+    amplitude[k] = uniform(15, 45);
+  }
+  double base = uniform(60, 190);
+
+  int parity = index % 2;
+  uint32_t state = 0x85EBCA6Bu * static_cast<uint32_t>(index + 1) + static_cast<uint32_t>(seed);
+  return pattern_field(width, height, parity, [&](int x, int y) {
+    double column = x - index * vx;
+    double line = 2 * y + parity - index * (vy / 4);
+    double value = base + offset;
+    for (int k = 0; k < 3; ++k)
+      value += amplitude[k] * std::sin(2 * pi * (column + slant[k] * line) / period[k] + phase[k]);
+    if (noise > 0) {
+      state = state * 1664525u + 1013904223u;
+      value += static_cast<int>((state >> 16) % (2 * noise + 1)) - noise;
+    }
+    return std::clamp(static_cast<int>(std::lround(value)), 0, 255);
+  });
+}
+
 namespace {
 
 template <typename Trace>
@@ -90,7 +125,9 @@ std::vector<long long> block_values(const std::vector<Trace>& trace) {
       values.push_back(block.candidate[slot].vx);
       values.push_back(block.candidate[slot].vy);
       values.push_back(block.cost[slot]);
+      values.push_back(block.sum[slot]);
     }
+    values.push_back(block.compensated);
   }
   return values;
 }

@@ -33,8 +33,10 @@ me::Field field_of(const Step& step) {
 }
 
 // Black fields, zero table and default penalties: a matched block wins
-// slot 0 at cost 0, so its word is the flags alone.
-std::vector<uint32_t> expected_words(int seq, const Step& step) {
+// slot 0 at cost 0, so its word is the flags alone. Every figure is zero,
+// so no field is flagged, and a field is decided when it and the field
+// before gave a figure.
+std::vector<uint32_t> expected_words(int seq, const Step& step, bool& carried) {
   std::vector<uint32_t> words;
   size_t slash = step.code.find('/');
   for (size_t row = 0; row < slash; ++row) {
@@ -52,6 +54,11 @@ std::vector<uint32_t> expected_words(int seq, const Step& step) {
   bool noref = step.code[0] == 'N' || step.code[0] == 'n';
   words.push_back(reference::header_word(seq, step.parity, 127, step.generation, verdict == 'V',
                                          false, verdict == 'B', noref, 0));
+  bool figure = verdict == 'V' && !noref;
+  words.push_back((figure && carried ? 1u << 31 : 0u) | (figure ? 1u << 29 : 0u));
+  words.push_back(carried ? 1u << 29 : 0u);
+  words.push_back(reference::kCutControlReset);
+  carried = figure;
   return words;
 }
 
@@ -62,10 +69,11 @@ void scenario(const std::string& name, const std::vector<Step>& steps, bool forc
   reference::Estimator independent(config);
   std::vector<long long> status;
   std::vector<long long> expected_status;
+  bool carried = false;
   for (size_t index = 0; index < steps.size(); ++index) {
     std::vector<uint32_t> words = words_of(estimator.push_field(field_of(steps[index])));
     check::equal_words("flags " + name + " field " + std::to_string(index), words,
-                       expected_words(static_cast<int>(index), steps[index]));
+                       expected_words(static_cast<int>(index), steps[index], carried));
 
     independent.push_field(field_of(steps[index]));
     status.insert(status.end(), {estimator.reference1_valid(), estimator.reference2_valid()});
@@ -181,12 +189,14 @@ void test_sequence() {
         words_of(estimator.push_field(reference::flat_field(8, 8, index % 2)));
     words.insert(words.end(), field_words.begin(), field_words.end());
   }
+  // The previous word restarts at zero
   std::vector<uint32_t> after = {
       reference::header_word(0, 0, 0, 0, false, false, false, true, 0), 0,
-      reference::header_word(0, 0, 127, 0, true, false, false, true, 0),
+      reference::header_word(0, 0, 127, 0, true, false, false, true, 0), 0, 0, 0x04083001,
       reference::header_word(1, 1, 0, 0, true, true, false, false, 0), 0xC0000000,
-      reference::header_word(1, 1, 127, 0, true, false, false, false, 0),
+      reference::header_word(1, 1, 127, 0, true, false, false, false, 0), 0x20000000, 0, 0x04083001,
       reference::header_word(2, 0, 0, 0, true, false, false, false, 0), 0x80000000,
-      reference::header_word(2, 0, 127, 0, true, false, false, false, 0)};
+      reference::header_word(2, 0, 127, 0, true, false, false, false, 0), 0xA0000000, 0x20000000,
+      0x04083001};
   check::equal_words("sequence after core reset", words, after);
 }

@@ -47,6 +47,65 @@ void test_packing() {
                      {me::pack_header(300, 0, 0, 15, true, true, false, false, 255)},
                      {0x2C00FCFF});
 
+  // Verdict words, one field at a time
+  auto state = [](bool figure, bool cut, uint32_t value) {
+    me::CutState result;
+    result.figure = figure;
+    result.cut = cut;
+    result.value = value;
+    return result;
+  };
+  check::equal_words("packing cut word fields",
+                     {me::pack_cut_word(true, false, false, 0), me::pack_cut_word(false, true, false, 0),
+                      me::pack_cut_word(false, false, true, 0), me::pack_cut_word(false, false, true, 1),
+                      me::pack_cut_word(false, false, true, 0x0FFFFFFF),
+                      me::pack_cut_word(true, true, true, 0x08279040)},
+                     {0x80000000, 0x40000000, 0x20000000, 0x20000001, 0x2FFFFFFF, 0xE8279040});
+  check::equal_words("packing cut word figure zero without FIGURE",
+                     {me::pack_cut_word(false, false, false, 0x0ABCDEF)}, {0x00000000});
+  check::equal_words("packing previous word fields",
+                     {me::pack_previous_word(state(false, false, 0)), me::pack_previous_word(state(false, true, 0)),
+                      me::pack_previous_word(state(true, false, 0)), me::pack_previous_word(state(true, false, 1)),
+                      me::pack_previous_word(state(true, true, 0x0FFFFFFF))},
+                     {0x00000000, 0x40000000, 0x20000000, 0x20000001, 0x6FFFFFFF});
+
+  // The state carried into the next field is the cut word with bit 31 clear
+  std::vector<long long> decoded;
+  for (uint32_t word : {0x00000000u, 0x20000001u, 0x6FFFFFFFu, 0xE8279040u, 0xA000007Cu, 0x80000000u}) {
+    me::CutState carried = me::cut_state_from_word(word);
+    decoded.insert(decoded.end(), {carried.figure, carried.cut, carried.value});
+  }
+  check::equal_values("packing cut state from words", decoded,
+                      {0, 0, 0, 1, 0, 1, 1, 1, 0x0FFFFFFF, 1, 1, 0x08279040, 1, 0, 0x7C, 0, 0, 0});
+
+  // CUT_CTRL: enable bit 0, RATIO 15:8, FALLBACK 23:16, FLOOR 31:24
+  auto settings = [](bool enable, int ratio, int fallback, int floor) {
+    me::CutSettings result;
+    result.enable = enable;
+    result.ratio = ratio;
+    result.fallback = fallback;
+    result.floor = floor;
+    return result;
+  };
+  check::equal_words("packing CUT_CTRL fields",
+                     {me::cut_ctrl_word(settings(true, 0, 0, 0)), me::cut_ctrl_word(settings(false, 255, 0, 0)),
+                      me::cut_ctrl_word(settings(false, 0, 255, 0)), me::cut_ctrl_word(settings(false, 0, 0, 255)),
+                      me::cut_ctrl_word(settings(true, 48, 8, 4))},
+                     {0x00000001, 0x0000FF00, 0x00FF0000, 0xFF000000, 0x04083001});
+  std::vector<long long> fields;
+  for (uint32_t word : {0x00000001u, 0x0000FF00u, 0x00FF0000u, 0xFF000000u, 0x04083001u, 0x1E081000u}) {
+    me::CutSettings taken = me::cut_settings_from_word(word);
+    fields.insert(fields.end(), {taken.enable, taken.ratio, taken.fallback, taken.floor});
+  }
+  check::equal_values("packing CUT_CTRL from words", fields,
+                      {1, 0, 0, 0, 0, 255, 0, 0, 0, 0, 255, 0, 0, 0, 0, 255, 1, 48, 8, 4, 0, 16, 8, 30});
+
+  // Reset value of CUT_CTRL
+  me::Config reset;
+  check::equal_values("packing default cut settings",
+                      {reset.cut.enable, reset.cut.ratio, reset.cut.fallback, reset.cut.floor}, {1, 48, 8, 4});
+  check::equal_words("packing default CUT_CTRL word", {me::cut_ctrl_word(reset.cut)}, {0x04083001});
+
   // Register reset values of PENALTY_LO and PENALTY_HI
   me::Config defaults;
   check::equal_values("packing default penalties",

@@ -1,0 +1,781 @@
+#include "suite.h"
+
+namespace {
+
+using reference::Mutation;
+
+constexpr uint32_t kReset = reference::kCutControlReset;
+
+// CUT_CTRL word as model settings, decoded here and not by the model
+me::CutSettings settings_of(uint32_t control) {
+  const reference::CutSettings fields = reference::cut_settings(control);
+  me::CutSettings settings;
+  settings.enable = fields.enable;
+  settings.ratio = fields.ratio;
+  settings.fallback = fields.fallback;
+  settings.floor = fields.floor;
+  return settings;
+}
+
+std::vector<long long> state_values(const me::CutState& state) {
+  return {state.figure, state.cut, state.value};
+}
+
+std::vector<long long> state_values(const reference::CutState& state) {
+  return {state.figure, state.flagged, state.value};
+}
+
+// State as the previous word of the next field shows it
+std::vector<long long> word_state(uint32_t word) {
+  return {(word >> 29) & 1, (word >> 30) & 1, word & 0x0FFFFFFF};
+}
+
+me::CutState carried_from_word(uint32_t word) {
+  me::CutState state;
+  state.figure = (word >> 29) & 1;
+  state.cut = (word >> 30) & 1;
+  state.value = word & 0x0FFFFFFF;
+  return state;
+}
+
+uint32_t verdict_word(const std::vector<me::Packet>& packets, size_t index) {
+  const std::vector<uint32_t>& verdict = packets.back().words;
+  return index < verdict.size() ? verdict[index] : 0xDEADBEEFu;
+}
+
+// BLOCK COST
+
+me::Config tap_config(int penalty = 0) {
+  me::Config config;
+  config.coef = single_tap_table(1, 256);
+  config.penalty.fill(penalty);
+  config.cut = settings_of(kReset & ~1u);
+  return config;
+}
+
+me::Field stripes(int width, int height, int parity, int even, int odd) {
+  return pattern_field(width, height, parity, [&](int x, int) { return x % 2 ? odd : even; });
+}
+
+// Figure of field 2 after two flat fields at the reference level, with the
+// enable clear so that field 2 only seeds
+long long figure_over_flat(const me::Config& config, const me::Field& field, int level) {
+  me::Estimator estimator(config);
+  estimator.push_field(reference::flat_field(field.width, field.height, 0, level));
+  estimator.push_field(reference::flat_field(field.width, field.height, 1, level));
+  const uint32_t cut = verdict_word(estimator.push_field(field), 1);
+  return (cut >> 29) & 1 ? static_cast<long long>(cut & 0x0FFFFFFF) : -1;
+}
+
+void block_costs() {
+  // The centre tap of field n-1 over a flat field predicts that level for
+  // every vector, so D and the cost follow from the stripes by hand
+  const me::Config config = tap_config();
+  const me::Field flat50 = reference::flat_field(16, 8, 1, 50);
+  const me::Field flat80 = reference::flat_field(16, 8, 1, 80);
+  const me::Field flat0 = reference::flat_field(16, 8, 1, 0);
+  const me::Field flat255 = reference::flat_field(16, 8, 1, 255);
+  const me::Field zero = reference::flat_field(16, 8, 0, 0);
+  auto values = [&](const me::Config& with, const me::Field& cur, const me::Field& ref, int penalty,
+                    me::Vector v) {
+    me::CandidateMatch result = me::match_candidate(with, 0, cur, ref, zero, 1, 0, v, penalty);
+    return std::vector<long long>{result.cost, result.sum};
+  };
+  const me::Field high_low = stripes(16, 8, 0, 100, 20);
+  check::equal_values("cut match stripes over a lower level", values(config, high_low, flat50, 0, {0, 0}),
+                      {2560, 640});
+  check::equal_values("cut match stripes over a higher level", values(config, high_low, flat80, 0, {3, -5}),
+                      {2560, -1280});
+  check::equal_values("cut match offset only", values(config, reference::flat_field(16, 8, 0, 90), flat50, 8, {0, 0}),
+                      {2568, 2560});
+  check::equal_values("cut match largest sum", values(config, reference::flat_field(16, 8, 0, 255), flat0, 0, {0, 0}),
+                      {16320, 16320});
+  check::equal_values("cut match smallest sum", values(config, zero, flat255, 0, {0, 0}),
+                      {16320, -16320});
+  check::equal_values("cut match saturated cost", values(config, reference::flat_field(16, 8, 0, 255), flat0, 255, {0, 0}),
+                      {16383, 16320});
+
+  // Figure of a field: B blocks of the compensated cost
+  check::equal("cut figure stripes over a lower level", figure_over_flat(config, stripes(16, 8, 0, 100, 20), 50),
+               2 * (2560 - 640));
+  check::equal("cut figure stripes over a higher level", figure_over_flat(config, stripes(16, 8, 0, 100, 20), 80),
+               2 * (2560 - 1280));
+  check::equal("cut figure of a fade", figure_over_flat(config, reference::flat_field(16, 8, 0, 90), 50), 0);
+  check::equal("cut figure takes the penalty of the winner",
+               figure_over_flat(tap_config(7), reference::flat_field(24, 16, 0, 90), 50), 6 * 7);
+  check::equal("cut figure of a saturated cost",
+               figure_over_flat(tap_config(255), reference::flat_field(16, 8, 0, 255), 0), 2 * (16383 - 16320));
+
+  // Per block in the trace
+  me::Estimator estimator(config);
+  estimator.push_field(reference::flat_field(16, 8, 0, 80));
+  estimator.push_field(reference::flat_field(16, 8, 1, 80));
+  estimator.push_field(stripes(16, 8, 0, 100, 20));
+  std::vector<long long> traced;
+  for (const me::BlockTrace& block : estimator.trace()) {
+    traced.push_back(block.compensated);
+    traced.push_back(block.sum[0]);
+    traced.push_back(block.sum[7]);
+  }
+  check::equal_values("cut trace compensated cost and sums", traced, {1280, -1280, -1280, 1280, -1280, -1280});
+
+  // Against the independent implementation on random fields, tables and vectors
+  std::mt19937 random(29);
+  std::vector<long long> actual;
+  std::vector<long long> expected;
+  const me::CoefTable generated = reference::coefficients();
+  for (int trial = 0; trial < 400; ++trial) {
+    int width = 32;
+    int height = 17 + static_cast<int>(random() % 16);
+    int parity = random() % 2;
+    me::Field cur = random_field(width, height, parity, random);
+    me::Field ref1 = random_field(width, height, 1 - parity, random);
+    me::Field ref2 = random_field(width, height, parity, random);
+    me::Config with;
+    if (trial % 2 == 0) {
+      with.coef = generated;
+    } else {
+      for (auto& bank : with.coef)
+        for (auto& phase : bank)
+          for (int& tap : phase) tap = static_cast<int>(random() % 701) - 300;
+    }
+    int blocks = width / 8;
+    int bx = random() % blocks;
+    int by = random() % ((height + 7) / 8);
+    reference::Vec v = reference::clamp(static_cast<int>(random() % 161) - 80,
+                                        static_cast<int>(random() % 73) - 36, bx, blocks, 8);
+    int bank = random() % 2;
+    int penalty = random() % 256;
+    me::CandidateMatch result = me::match_candidate(with, bank, cur, ref1, ref2, bx, by, {v.vx, v.vy}, penalty);
+    reference::Match independent = reference::match(with.coef, bank, cur, ref1, ref2, bx, by, v.vx, v.vy, penalty);
+    actual.insert(actual.end(), {result.cost, result.sum});
+    expected.insert(expected.end(), {independent.cost, independent.sum});
+  }
+  check::equal_values("cut match random cases against the independent implementation", actual, expected);
+}
+
+// DECISION RULE
+
+struct Rule {
+  std::string name;
+  uint32_t control;
+  reference::CutState carried;
+  bool figure;
+  long long value;
+  int blocks;
+  uint32_t expected;       // cut word worked out by hand
+};
+
+me::CutState model_state(const reference::CutState& state) {
+  me::CutState result;
+  result.figure = state.figure;
+  result.cut = state.flagged;
+  result.value = static_cast<uint32_t>(state.value);
+  return result;
+}
+
+void decision_rule() {
+  const reference::CutState none;
+  const reference::CutState calm{true, false, 120};
+  const reference::CutState flagged{true, true, 364};
+  const std::vector<Rule> rules = {
+      {"no figure", kReset, calm, false, 0, 4, 0x00000000},
+      {"no figure after a cut", kReset, flagged, false, 0, 4, 0x00000000},
+      {"no carried figure", kReset, none, true, 5000, 4, 0x20001388},
+      {"enable clear", kReset & ~1u, calm, true, 5000, 4, 0x20001388},
+      {"enable clear after a cut", kReset & ~1u, flagged, true, 5000, 4, 0x20001388},
+      {"ratio just met", kReset, calm, true, 360, 4, 0xA0000168},
+      {"ratio passed", kReset, calm, true, 361, 4, 0xE0000169},
+      {"fall-back just met", kReset, flagged, true, 182, 4, 0xA00000B6},
+      {"fall-back passed", kReset, flagged, true, 183, 4, 0xE00000B7},
+      {"fall-back test after a cut only", kReset, calm, true, 183, 4, 0xA00000B7},
+      {"floor just met", kReset, {true, false, 1}, true, 16, 4, 0xA0000010},
+      {"floor passed", kReset, {true, false, 1}, true, 17, 4, 0xE0000011},
+      {"floor counts every block", kReset, {true, false, 1}, true, 18, 5, 0xA0000012},
+      {"floor in the fall-back test", kReset, {true, true, 2}, true, 16, 4, 0xA0000010},
+      {"zero carried figure", kReset, {true, false, 0}, true, 17, 4, 0xE0000011},
+      {"ratio field", 0x0408A001, calm, true, 1200, 4, 0xA00004B0},
+      {"ratio field passed", 0x0408A001, calm, true, 1201, 4, 0xE00004B1},
+      {"fall-back field", 0x04013001, flagged, true, 23, 4, 0xE0000017},
+      {"floor field", 0xFF081001, {true, false, 1}, true, 1020, 4, 0xA00003FC},
+      {"floor field passed", 0xFF081001, {true, false, 1}, true, 1021, 4, 0xE00003FD},
+      // Products beyond 32 bits at full size
+      {"largest figures, ratio just met", kReset, {true, false, 0x5555555}, true, 0x0FFFFFFF, 16320, 0xAFFFFFFF},
+      {"largest figures, ratio passed", kReset, {true, false, 0x5555554}, true, 0x0FFFFFFF, 16320, 0xEFFFFFFF},
+      {"largest carried figure, ratio 255", 0x0408FF01, {true, false, 0x0FFFFFFF}, true, 0x0FFFFFFF, 16320,
+       0xAFFFFFFF},
+      {"floor 255 at full size", 0xFF080101, {true, false, 1}, true, 4161600, 16320, 0xA03F8040},
+      {"floor 255 at full size passed", 0xFF080101, {true, false, 1}, true, 4161601, 16320, 0xE03F8041},
+  };
+
+  std::vector<uint32_t> words;
+  std::vector<uint32_t> expected;
+  std::vector<uint32_t> independent;
+  for (const Rule& rule : rules) {
+    const uint32_t word = me::decide_cut(settings_of(rule.control), model_state(rule.carried), rule.figure,
+                                         static_cast<uint32_t>(rule.value), rule.blocks);
+    check::equal_words("cut rule " + rule.name, {word}, {rule.expected});
+    reference::Decision decision = reference::decide(reference::cut_settings(rule.control), rule.carried,
+                                                     rule.figure, rule.value, rule.blocks);
+    independent.push_back(reference::cut_word(decision.decided, decision.flagged, rule.figure, rule.value));
+    expected.push_back(rule.expected);
+  }
+  check::equal_words("cut rule independent decision against the hand values", independent, expected);
+
+  // Each departure must change at least one of these words
+  for (auto [mutation, name] : std::vector<std::pair<Mutation, std::string>>{
+           {Mutation::cut_inclusive, "strict comparisons"},
+           {Mutation::floor_per_field, "floor per block"},
+           {Mutation::fallback_as_ratio, "fall-back test"},
+           {Mutation::fallback_always, "ratio test"},
+           {Mutation::products_32_bits, "products beyond 32 bits"}}) {
+    std::vector<uint32_t> mutated;
+    for (const Rule& rule : rules) {
+      reference::Decision decision = reference::decide(reference::cut_settings(rule.control), rule.carried,
+                                                       rule.figure, rule.value, rule.blocks, mutation);
+      mutated.push_back(reference::cut_word(decision.decided, decision.flagged, rule.figure, rule.value));
+    }
+    check::equal("cut rule cases tell apart the " + name, mutated != expected, 1);
+  }
+}
+
+// HAND-WORKED SEQUENCES
+// Black 16 x 16 fields (B = 4) with a zero table and the same penalty p
+// in every slot: slot 0 wins every block at cost p with D = 0, so the
+// figure of a field is 4p.
+struct Step {
+  int penalty;
+  std::string code;                // row outcomes, then the verdict, as in the flags group
+  uint32_t cut;                    // cut word worked out by hand
+  uint32_t control = kReset;
+  bool reset_before = false;
+  int bad_line = -1;
+  bool raster_valid = true;
+  bool committed = true;
+  int abandoned_row = -1;
+  bool clears = false;
+  int generation = 0;
+};
+
+constexpr int kSide = 16;
+
+me::Field step_field(const Step& step, int parity) {
+  me::Field field = reference::flat_field(kSide, kSide, parity, 0, step.generation);
+  field.first_bad_line = step.bad_line;
+  field.raster_valid = step.raster_valid;
+  field.committed = step.committed;
+  field.abandoned_row = step.abandoned_row;
+  field.clears_before = step.clears;
+  return field;
+}
+
+// Row codes: F two references, S field n-1 only, N no reference, B row hit
+// or given up; verdict V valid, B broken, U not committed
+std::vector<uint32_t> step_words(int seq, int parity, const Step& step, uint32_t previous) {
+  std::vector<uint32_t> words;
+  size_t slash = step.code.find('/');
+  bool noref = step.code[0] == 'N';
+  for (size_t row = 0; row < slash; ++row) {
+    char outcome = step.code[row];
+    bool valid = outcome == 'F' || outcome == 'S';
+    bool single = outcome == 'S';
+    words.push_back(reference::header_word(seq, parity, static_cast<int>(row), step.generation, valid,
+                                           single, outcome == 'B', noref, 0));
+    for (int block = 0; block < kSide / 8; ++block)
+      words.push_back(valid ? reference::vector_word(true, single, 0, 0, step.penalty) : 0);
+  }
+  char verdict = step.code[slash + 1];
+  words.push_back(reference::header_word(seq, parity, 127, step.generation, verdict == 'V', false,
+                                         verdict == 'B', noref, 0));
+  words.insert(words.end(), {step.cut, previous, step.control});
+  return words;
+}
+
+struct Outcome {
+  std::vector<uint32_t> words;
+  std::vector<long long> states;
+  std::vector<long long> status;
+};
+
+template <typename Engine>
+Outcome run_steps(Engine& estimator, const std::vector<Step>& steps, bool force_single,
+                  const std::function<void(Engine&, const me::Config&, uint32_t)>& configure,
+                  const std::function<std::vector<long long>(const Engine&)>& state) {
+  Outcome outcome;
+  for (size_t index = 0; index < steps.size(); ++index) {
+    const Step& step = steps[index];
+    if (step.reset_before) {
+      estimator.core_reset();
+      std::vector<long long> after_reset = state(estimator);
+      outcome.states.insert(outcome.states.end(), after_reset.begin(), after_reset.end());
+    }
+    me::Config config;
+    config.penalty.fill(step.penalty);
+    config.force_single = force_single;
+    config.cut = settings_of(step.control);
+    configure(estimator, config, step.control);
+
+    for (uint32_t word : words_of(estimator.push_field(step_field(step, index % 2))))
+      outcome.words.push_back(word);
+    std::vector<long long> after = state(estimator);
+    outcome.states.insert(outcome.states.end(), after.begin(), after.end());
+    outcome.status.insert(outcome.status.end(), {estimator.reference1_valid(), estimator.reference2_valid()});
+  }
+  return outcome;
+}
+
+Outcome run_model(const std::vector<Step>& steps, bool force_single) {
+  me::Estimator estimator{me::Config{}};
+  return run_steps<me::Estimator>(
+      estimator, steps, force_single,
+      [](me::Estimator& engine, const me::Config& config, uint32_t) { engine.set_config(config); },
+      [](const me::Estimator& engine) { return state_values(engine.cut_state()); });
+}
+
+Outcome run_reference(const std::vector<Step>& steps, bool force_single, Mutation mutation = Mutation::none) {
+  reference::Estimator estimator(me::Config{}, mutation);
+  return run_steps<reference::Estimator>(
+      estimator, steps, force_single,
+      [](reference::Estimator& engine, const me::Config& config, uint32_t control) {
+        engine.set_config(config);
+        engine.set_cut_control(control);
+      },
+      [](const reference::Estimator& engine) { return state_values(engine.cut_state()); });
+}
+
+// Expected words and states of a sequence from its hand values. The
+// previous word of a field is the cut word of the field before with bit 31
+// clear, and zero after a core reset.
+Outcome hand_values(const std::vector<Step>& steps) {
+  Outcome outcome;
+  uint32_t previous = 0;
+  int seq = 0;
+  for (size_t index = 0; index < steps.size(); ++index) {
+    const Step& step = steps[index];
+    if (step.reset_before) {
+      previous = 0;
+      seq = 0;
+      outcome.states.insert(outcome.states.end(), {0, 0, 0});
+    }
+    std::vector<uint32_t> words = step_words(seq++, index % 2, step, previous);
+    outcome.words.insert(outcome.words.end(), words.begin(), words.end());
+    std::vector<long long> state = word_state(step.cut);
+    outcome.states.insert(outcome.states.end(), state.begin(), state.end());
+    previous = step.cut & 0x7FFFFFFFu;
+  }
+  return outcome;
+}
+
+struct Sequence {
+  std::string name;
+  std::vector<Step> steps;
+  bool force_single = false;
+};
+
+void check_sequence(const Sequence& sequence) {
+  const Outcome expected = hand_values(sequence.steps);
+  const Outcome model = run_model(sequence.steps, sequence.force_single);
+  const Outcome independent = run_reference(sequence.steps, sequence.force_single);
+  const std::string name = "cut " + sequence.name;
+
+  // Field by field, so that a failure names its field
+  size_t offset = 0;
+  for (size_t index = 0; index < sequence.steps.size(); ++index) {
+    size_t count = hand_values({sequence.steps[index]}).words.size();
+    auto slice = [&](const std::vector<uint32_t>& words) {
+      if (offset >= words.size()) return std::vector<uint32_t>{};
+      return std::vector<uint32_t>(words.begin() + offset, words.begin() + std::min(words.size(), offset + count));
+    };
+    check::equal_words(name + " field " + std::to_string(index), slice(model.words), slice(expected.words));
+    offset += count;
+  }
+  check::equal_values(name + " state after each field", model.states, expected.states);
+  check::equal_values(name + " reference status", model.status, independent.status);
+  check::equal_words(name + " independent estimator against the hand values", independent.words, expected.words);
+}
+
+std::vector<Sequence> sequences() {
+  std::vector<Sequence> list;
+
+  // S = 4p. Ratio 3 and fall-back 1/2 at the reset value, floor 16.
+  list.push_back({"ratio and fall-back",
+                  {{10, "NN/V", 0x00000000},
+                   {10, "SS/V", 0x20000028},    // seeds 40
+                   {30, "FF/V", 0xA0000078},    // 1,920 against 48 x 40 = 1,920
+                   {91, "FF/V", 0xE000016C},    // 5,824 > 48 x 120
+                   {46, "SS/V", 0xE00000B8},    // 2,944 > 8 x 364, a second cut
+                   {23, "SS/V", 0xA000005C},    // 1,472 against 8 x 184; field 3 masked
+                   {23, "FF/V", 0xA000005C},
+                   {70, "FF/V", 0xE0000118},    // 4,480 > 48 x 92
+                   {10, "SS/V", 0xA0000028},    // falls back well below
+                   {10, "FF/V", 0xA0000028}}});
+
+  list.push_back({"floor",
+                  {{1, "NN/V", 0x00000000},
+                   {1, "SS/V", 0x20000004},
+                   {4, "FF/V", 0xA0000010},     // ratio passed, 16 = FLOOR x B
+                   {3, "FF/V", 0xA000000C},
+                   {1, "FF/V", 0xA0000004},
+                   {5, "FF/V", 0xE0000014},     // 320 > 192 and 20 > 16
+                   {5, "SS/V", 0xE0000014},     // 320 > 8 x 20
+                   {4, "SS/V", 0xA0000010},     // fall-back passed, floor met
+                   {2, "FF/V", 0xA0000008}}});
+
+  // Every field without a figure clears the state, so the field after the
+  // NOREF field that follows only seeds. Each seed of 160 would be flagged
+  // against the 40 before the gap.
+  Step broken{10, "FB/B", 0};
+  broken.bad_line = 8;
+  broken.raster_valid = false;
+  Step late_fault{10, "FF/B", 0};
+  late_fault.raster_valid = false;
+  Step uncommitted{10, "FF/U", 0};
+  uncommitted.committed = false;
+  Step given_up{10, "FB/B", 0};
+  given_up.abandoned_row = 1;
+  Step given_up_late{10, "FF/B", 0};
+  given_up_late.abandoned_row = 2;
+  Step cleared{40, "NN/V", 0};
+  cleared.clears = true;
+  auto generation = [](Step step) {
+    step.generation = 1;
+    return step;
+  };
+  Step reset{40, "NN/V", 0};
+  reset.reset_before = true;
+  list.push_back({"fields without a figure",
+                  {{10, "NN/V", 0}, {10, "SS/V", 0x20000028}, {10, "FF/V", 0xA0000028},
+                   broken,          {40, "NN/V", 0}, {40, "SS/V", 0x200000A0}, {10, "FF/V", 0xA0000028},
+                   late_fault,      {40, "NN/V", 0}, {40, "SS/V", 0x200000A0}, {10, "FF/V", 0xA0000028},
+                   uncommitted,     {40, "NN/V", 0}, {40, "SS/V", 0x200000A0}, {10, "FF/V", 0xA0000028},
+                   given_up,        {40, "NN/V", 0}, {40, "SS/V", 0x200000A0}, {10, "FF/V", 0xA0000028},
+                   given_up_late,   {40, "NN/V", 0}, {40, "SS/V", 0x200000A0}, {10, "FF/V", 0xA0000028},
+                   cleared,                          {40, "SS/V", 0x200000A0}, {10, "FF/V", 0xA0000028},
+                   generation({40, "NN/V", 0}), generation({40, "SS/V", 0x200000A0}),
+                   generation({10, "FF/V", 0xA0000028}),
+                   generation(reset), generation({40, "SS/V", 0x200000A0}),
+                   generation({10, "FF/V", 0xA0000028})}});
+
+  // A core reset right after a cut: the state and the mark go with it
+  Step reset_after_cut{10, "NN/V", 0};
+  reset_after_cut.reset_before = true;
+  list.push_back({"core reset after a cut",
+                  {{10, "NN/V", 0}, {10, "SS/V", 0x20000028}, {31, "FF/V", 0xE000007C}, reset_after_cut,
+                   {10, "SS/V", 0x20000028}, {10, "FF/V", 0xA0000028}}});
+
+  // Settings taken at the change into each field
+  list.push_back({"settings",
+                  {{10, "NN/V", 0},
+                   {10, "SS/V", 0x20000028},
+                   {100, "FF/V", 0x20000190, kReset & ~1u},    // enable clear: seeds, no mark
+                   {10, "FF/V", 0xA0000028},
+                   {100, "FF/V", 0xA0000190, 0x0408A001},      // RATIO 10: 6,400 against 6,400
+                   {10, "FF/V", 0xA0000028},
+                   {100, "FF/V", 0xE0000190, 0x04089F01},      // RATIO 159/16: 6,400 > 6,360
+                   {10, "SS/V", 0xE0000028, 0x04013001},       // FALLBACK 1/16: 640 > 400
+                   {10, "SS/V", 0x20000028, kReset & ~1u},     // enable clear after a cut
+                   {10, "FF/V", 0xA0000028},
+                   {30, "FF/V", 0xA0000078, 0x1E081001},       // FLOOR 30 x 4 = 120
+                   {31, "FF/V", 0xE000007C, 0x1E081001},
+                   {31, "SS/V", 0xE000007C},
+                   {31, "SS/V", 0xA000007C, 0x04103001},       // FALLBACK 1: 1,984 against 1,984
+                   {31, "FF/V", 0xA000007C}}});
+
+  // Bank 1 forced: every matched field is SINGLE and still decided
+  list.push_back({"force single",
+                  {{10, "NN/V", 0},
+                   {10, "SS/V", 0x20000028},
+                   {31, "SS/V", 0xE000007C},
+                   {16, "SS/V", 0xE0000040},
+                   {7, "SS/V", 0xA000001C},
+                   {7, "SS/V", 0xA000001C}},
+                  true});
+  return list;
+}
+
+void hand_sequences() {
+  const std::vector<Sequence> list = sequences();
+  for (const Sequence& sequence : list) check_sequence(sequence);
+
+  // The sequences together must tell each rule from its departure
+  for (auto [mutation, name] : std::vector<std::pair<Mutation, std::string>>{
+           {Mutation::cut_inclusive, "strict comparisons"},
+           {Mutation::floor_per_field, "floor per block"},
+           {Mutation::fallback_as_ratio, "fall-back test"},
+           {Mutation::fallback_always, "ratio test"},
+           {Mutation::cut_not_masked, "mark after a cut"},
+           {Mutation::state_kept, "state cleared without a figure"},
+           {Mutation::figure_uncompensated, "penalty in the figure"}}) {
+    bool differs = false;
+    for (const Sequence& sequence : list)
+      differs |= run_reference(sequence.steps, sequence.force_single, mutation).words !=
+                 hand_values(sequence.steps).words;
+    check::equal("cut hand sequences tell apart the " + name, differs, 1);
+  }
+
+  // Core reset empties the state at once
+  me::Estimator estimator{me::Config{}};
+  me::Config config;
+  config.penalty.fill(31);
+  for (int index = 0; index < 3; ++index) {
+    if (index == 2) {
+      config.penalty.fill(100);
+      estimator.set_config(config);
+    }
+    estimator.push_field(reference::flat_field(kSide, kSide, index % 2));
+  }
+  std::vector<long long> states = state_values(estimator.cut_state());
+  estimator.core_reset();
+  std::vector<long long> after = state_values(estimator.cut_state());
+  states.insert(states.end(), after.begin(), after.end());
+  check::equal_values("cut core reset empties the state", states, {1, 1, 400, 0, 0, 0});
+}
+
+// FULL SIZE
+// Stripes of 255 and 0 over a flat 128 with the largest penalty: SAD
+// 8,160, cost 8,415 and D = -32, so 8,383 a block and S = 136,810,560,
+// whose 16 S is above 2^31
+void full_size() {
+  me::Config config = tap_config(255);
+  config.cut = settings_of(kReset);
+  me::Estimator estimator(config);
+  std::vector<uint32_t> verdicts;
+  std::vector<long long> single;
+  std::vector<me::Field> fields = {reference::flat_field(1920, 540, 0, 128), reference::flat_field(1920, 540, 1, 128),
+                                   stripes(1920, 540, 0, 255, 0), stripes(1920, 540, 1, 255, 0)};
+  for (const me::Field& field : fields) {
+    std::vector<me::Packet> packets = estimator.push_field(field);
+    for (size_t index = 1; index < 4; ++index) verdicts.push_back(verdict_word(packets, index));
+    single.push_back((packets[0].words[0] >> 10) & 1);
+  }
+  check::equal_words("cut full size verdict words", verdicts,
+                     {0x00000000, 0x00000000, kReset,
+                      0x203F8040, 0x00000000, kReset,
+                      0xE8279040, 0x203F8040, kReset,
+                      0xA03F8040, 0x68279040, kReset});
+  check::equal_values("cut full size SINGLE", single, {0, 1, 0, 1});
+}
+
+// SCENES
+// Smooth textures in motion; a cut is a new texture. A broken field, a
+// fade, a flash and two cuts in consecutive fields are in the run.
+struct Scene {
+  std::string name;
+  me::Config config;
+  std::vector<me::Field> fields;
+  std::vector<uint32_t> controls;
+  int reset_before = -1;
+};
+
+Scene scenes() {
+  Scene scene{"scenes", me::Config{}, {}, {}};
+  scene.config.coef = reference::coefficients();
+  auto add = [&](int seed, int vx, int vy, int offset, int count) {
+    for (int k = 0; k < count; ++k) {
+      int index = static_cast<int>(scene.fields.size());
+      scene.fields.push_back(scene_field(48, 40, index, seed, vx, vy, offset, 3));
+    }
+  };
+  add(1, 2, 4, 0, 6);      // 0 to 5, broken at 3
+  add(2, -1, 8, 0, 4);     // cut at 6
+  add(3, 1, 0, 0, 1);      // cut at 10
+  add(4, -2, 4, 0, 5);     // cut at 11
+  for (int k = 0; k < 4; ++k) {
+    int index = static_cast<int>(scene.fields.size());
+    scene.fields.push_back(scene_field(48, 40, index, 4, -2, 4, 4 * (k + 1), 3));   // fade, 16 to 19
+  }
+  add(4, -2, 4, 16, 1);
+  add(4, -2, 4, 56, 1);    // flash at 21
+  add(4, -2, 4, 16, 3);
+  scene.fields[3].first_bad_line = 12;
+  scene.fields[3].raster_valid = false;
+  scene.controls.assign(scene.fields.size(), kReset);
+  return scene;
+}
+
+struct SceneResult {
+  std::vector<std::vector<me::Packet>> packets;
+  std::vector<uint32_t> words;
+  std::vector<long long> trace;
+  std::vector<long long> status;
+  std::vector<long long> states;
+  std::vector<me::VectorBank> banks;      // bank before each field
+  std::vector<std::vector<me::BlockTrace>> traces;
+};
+
+SceneResult run_scene_model(const Scene& scene) {
+  me::Estimator estimator(scene.config);
+  SceneResult result;
+  for (size_t index = 0; index < scene.fields.size(); ++index) {
+    if (static_cast<int>(index) == scene.reset_before) estimator.core_reset();
+    me::Config config = scene.config;
+    config.cut = settings_of(scene.controls[index]);
+    estimator.set_config(config);
+    result.banks.push_back(estimator.vector_bank());
+    std::vector<me::Packet> packets = estimator.push_field(scene.fields[index]);
+    for (uint32_t word : words_of(packets)) result.words.push_back(word);
+    result.packets.push_back(packets);
+    std::vector<long long> trace = trace_values(estimator.trace());
+    result.trace.insert(result.trace.end(), trace.begin(), trace.end());
+    result.traces.push_back(estimator.trace());
+    result.status.insert(result.status.end(), {estimator.reference1_valid(), estimator.reference2_valid()});
+    std::vector<long long> state = state_values(estimator.cut_state());
+    result.states.insert(result.states.end(), state.begin(), state.end());
+  }
+  return result;
+}
+
+SceneResult run_scene_reference(const Scene& scene, Mutation mutation = Mutation::none) {
+  reference::Estimator estimator(scene.config, mutation);
+  SceneResult result;
+  for (size_t index = 0; index < scene.fields.size(); ++index) {
+    if (static_cast<int>(index) == scene.reset_before) estimator.core_reset();
+    estimator.set_cut_control(scene.controls[index]);
+    for (uint32_t word : words_of(estimator.push_field(scene.fields[index]))) result.words.push_back(word);
+    std::vector<long long> trace = trace_values(estimator.trace());
+    result.trace.insert(result.trace.end(), trace.begin(), trace.end());
+    result.status.insert(result.status.end(), {estimator.reference1_valid(), estimator.reference2_valid()});
+    std::vector<long long> state = state_values(estimator.cut_state());
+    result.states.insert(result.states.end(), state.begin(), state.end());
+  }
+  return result;
+}
+
+// Fields whose verdict has CUT set, from the words of a whole run
+std::vector<long long> flagged_fields(const std::vector<uint32_t>& words, int rows, int columns) {
+  std::vector<long long> flagged;
+  const size_t field_words = static_cast<size_t>(rows) * (1 + columns) + 4;
+  for (size_t start = 0, index = 0; start + field_words <= words.size(); start += field_words, ++index)
+    if ((words[start + field_words - 3] >> 30) & 1) flagged.push_back(static_cast<long long>(index));
+  return flagged;
+}
+
+void check_scenes() {
+  const Scene scene = scenes();
+  const SceneResult model = run_scene_model(scene);
+  const SceneResult expected = run_scene_reference(scene);
+  check::equal_words("cut scenes packets against the independent estimator", model.words, expected.words);
+  check::equal_values("cut scenes trace against the independent estimator", model.trace, expected.trace);
+  check::equal_values("cut scenes reference status", model.status, expected.status);
+  check::equal_values("cut scenes state after each field", model.states, expected.states);
+
+  // The run must hold the cases it is built for: cuts at 6, 10 and 11,
+  // and neither the fade nor the flash flagged
+  check::equal_values("cut scenes flagged fields", flagged_fields(model.words, 5, 6), {6, 10, 11});
+  check::equal_values("cut scenes independent flagged fields", flagged_fields(expected.words, 5, 6), {6, 10, 11});
+
+  // Field n+1 after a cut: SINGLE with field n-2 no reference, and the
+  // temporal slots zero although field n left vectors that they would read
+  std::vector<long long> after_cut;
+  std::vector<long long> expected_after_cut;
+  for (size_t n : {7, 8, 12, 13}) {
+    const uint32_t header = model.packets[n][0].words[0];
+    after_cut.insert(after_cut.end(), {static_cast<long long>(n), (header >> 11) & 1, (header >> 10) & 1,
+                                       model.status[2 * n], model.status[2 * n + 1]});
+  }
+  expected_after_cut = {7, 1, 1, 1, 0, 8, 1, 0, 1, 1, 12, 1, 1, 1, 0, 13, 1, 0, 1, 1};
+  check::equal_values("cut scenes fields after a cut: VALID, SINGLE and reference status", after_cut,
+                      expected_after_cut);
+
+  for (size_t n : {7, 11, 12}) {
+    long long temporal = 0;
+    for (const me::BlockTrace& block : model.traces[n])
+      for (int slot : {1, 2})
+        if (block.valid && (block.candidate[slot].vx != 0 || block.candidate[slot].vy != 0)) ++temporal;
+    long long readable = 0;
+    const me::VectorBank& bank = model.banks[n];
+    for (size_t index = 0; index < bank.vectors.size(); ++index)
+      if (bank.valid[index] && (bank.vectors[index].vx != 0 || bank.vectors[index].vy != 0)) ++readable;
+    check::equal("cut scenes field " + std::to_string(n) + " temporal candidates not zero", temporal, 0);
+    check::equal("cut scenes field " + std::to_string(n - 1) + " left non-zero vectors", readable > 0, 1);
+  }
+
+  // Field n+2 reads field n+1's vectors again
+  long long temporal = 0;
+  for (const me::BlockTrace& block : model.traces[8])
+    if (block.valid && (block.candidate[1].vx != 0 || block.candidate[1].vy != 0)) ++temporal;
+  check::equal("cut scenes field 8 temporal candidates read", temporal > 0, 1);
+
+  // Each departure must show in this run
+  for (auto [mutation, name] : std::vector<std::pair<Mutation, std::string>>{
+           {Mutation::figure_uncompensated, "compensated cost"},
+           {Mutation::figure_signed, "magnitude of D"},
+           {Mutation::fallback_as_ratio, "fall-back test"},
+           {Mutation::fallback_always, "ratio test"},
+           {Mutation::cut_not_masked, "mark after a cut"},
+           {Mutation::temporal_after_cut, "zero temporal candidates"},
+           {Mutation::state_kept, "state cleared without a figure"}}) {
+    SceneResult mutated = run_scene_reference(scene, mutation);
+    check::equal("cut scenes tell apart the " + name,
+                 mutated.words != expected.words || mutated.trace != expected.trace, 1);
+  }
+}
+
+// ONE-FIELD ENTRY POINT
+// Field n again from what the host reads back: the luma of fields n, n-1
+// and n-2, FIELD_SLOTS, field n-1's packets and the previous word as field
+// n-1's cut word with bit 31 clear
+void entry_point() {
+  Scene scene = scenes();
+  scene.fields.resize(14);
+  scene.reset_before = 13;
+  scene.controls.assign(scene.fields.size(), kReset);
+  scene.controls[8] = 0x0408A001;
+  const SceneResult run = run_scene_model(scene);
+  const me::Field empty;
+
+  std::vector<long long> carried_cut;
+  for (size_t n = 0; n < scene.fields.size(); ++n) {
+    const bool fresh = n == 0 || static_cast<int>(n) == scene.reset_before;
+    me::FieldState state;
+    state.reference1_valid = run.status[2 * n];
+    state.reference2_valid = run.status[2 * n + 1];
+    state.sequence = (run.packets[n][0].words[0] >> 24) & 0xFF;
+    if (!fresh) {
+      state.previous = me::bank_from_packets(run.packets[n - 1]);
+      state.cut = carried_from_word(verdict_word(run.packets[n - 1], 1) & 0x7FFFFFFFu);
+    }
+    carried_cut.push_back(state.cut.cut);
+    me::Config config = scene.config;
+    config.cut = settings_of(scene.controls[n]);
+    std::vector<me::Packet> packets =
+        me::estimate_field(config, scene.fields[n], n >= 1 && !fresh ? scene.fields[n - 1] : empty,
+                           n >= 2 && !fresh ? scene.fields[n - 2] : empty, state);
+    check::equal_words("cut entry point field " + std::to_string(n), words_of(packets), words_of(run.packets[n]));
+
+    // After a cut no previous vector may change field n, and without the
+    // carried cut some must
+    if (!state.cut.cut) continue;
+    int effective = 0;
+    int unmasked = 0;
+    for (size_t index = 0; index < state.previous.vectors.size(); ++index) {
+      me::FieldState flipped = state;
+      flipped.previous.vectors[index].vx ^= 1;
+      flipped.previous.vectors[index].vy ^= 4;
+      if (words_of(me::estimate_field(config, scene.fields[n], scene.fields[n - 1], scene.fields[n - 2], flipped)) !=
+          words_of(run.packets[n]))
+        ++effective;
+      flipped.cut = me::CutState{};
+      me::FieldState plain = state;
+      plain.cut = me::CutState{};
+      if (words_of(me::estimate_field(config, scene.fields[n], scene.fields[n - 1], scene.fields[n - 2], flipped)) !=
+          words_of(me::estimate_field(config, scene.fields[n], scene.fields[n - 1], scene.fields[n - 2], plain)))
+        ++unmasked;
+    }
+    check::equal("cut entry point field " + std::to_string(n) + " previous vectors read after a cut", effective, 0);
+    check::equal("cut entry point field " + std::to_string(n) + " previous vectors read without the cut",
+                 unmasked > 0, 1);
+  }
+  check::equal_values("cut entry point carried cuts", carried_cut, {0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 1, 1, 0});
+}
+
+}  // namespace
+
+void test_cut() {
+  block_costs();
+  decision_rule();
+  hand_sequences();
+  full_size();
+  check_scenes();
+  entry_point();
+}
