@@ -90,9 +90,9 @@ me::Field scene_field(int width, int height, int index, int seed, int vx, int vy
     period[k] = uniform(9, 40);
     slant[k] = uniform(-1.5, 1.5);
     phase[k] = uniform(0, 2 * pi);
-    amplitude[k] = uniform(15, 45);
+    amplitude[k] = uniform(10, 30);
   }
-  double base = uniform(60, 190);
+  double base = uniform(60, 110);
 
   int parity = index % 2;
   uint32_t state = 0x85EBCA6Bu * static_cast<uint32_t>(index + 1) + static_cast<uint32_t>(seed);

@@ -18,10 +18,11 @@ std::vector<me::Field> black_fields(int width, int height, int count) {
   return fields;
 }
 
+// Every packet but the verdict, which comes last
 std::vector<uint32_t> vector_words(const std::vector<std::vector<uint32_t>>& packets) {
   std::vector<uint32_t> words;
-  for (const auto& packet : packets)
-    if (packet.size() > 1) words.insert(words.end(), packet.begin() + 1, packet.end());
+  for (size_t row = 0; row + 1 < packets.size(); ++row)
+    words.insert(words.end(), packets[row].begin() + 1, packets[row].end());
   return words;
 }
 

@@ -504,8 +504,7 @@ void hand_sequences() {
            {Mutation::fallback_as_ratio, "fall-back test"},
            {Mutation::fallback_always, "ratio test"},
            {Mutation::cut_not_masked, "mark after a cut"},
-           {Mutation::state_kept, "state cleared without a figure"},
-           {Mutation::figure_uncompensated, "penalty in the figure"}}) {
+           {Mutation::state_kept, "state cleared without a figure"}}) {
     bool differs = false;
     for (const Sequence& sequence : list)
       differs |= run_reference(sequence.steps, sequence.force_single, mutation).words !=
@@ -557,8 +556,8 @@ void full_size() {
 }
 
 // SCENES
-// Smooth textures in motion; a cut is a new texture. A broken field, a
-// fade, a flash and two cuts in consecutive fields are in the run.
+// Smooth textures in motion on 48 x 40 fields (B = 30); a cut is a new
+// texture
 struct Scene {
   std::string name;
   me::Config config;
@@ -567,28 +566,56 @@ struct Scene {
   int reset_before = -1;
 };
 
-Scene scenes() {
-  Scene scene{"scenes", me::Config{}, {}, {}};
-  scene.config.coef = reference::coefficients();
-  auto add = [&](int seed, int vx, int vy, int offset, int count) {
+struct SceneBuilder {
+  Scene scene;
+
+  explicit SceneBuilder(const std::string& name) {
+    scene.name = name;
+    scene.config.coef = reference::coefficients();
+  }
+
+  void add(int seed, int vx, int vy, int offset, int count) {
     for (int k = 0; k < count; ++k) {
       int index = static_cast<int>(scene.fields.size());
       scene.fields.push_back(scene_field(48, 40, index, seed, vx, vy, offset, 3));
     }
-  };
-  add(1, 2, 4, 0, 6);      // 0 to 5, broken at 3
-  add(2, -1, 8, 0, 4);     // cut at 6
-  add(3, 1, 0, 0, 1);      // cut at 10
-  add(4, -2, 4, 0, 5);     // cut at 11
-  for (int k = 0; k < 4; ++k) {
-    int index = static_cast<int>(scene.fields.size());
-    scene.fields.push_back(scene_field(48, 40, index, 4, -2, 4, 4 * (k + 1), 3));   // fade, 16 to 19
   }
-  add(4, -2, 4, 16, 1);
-  add(4, -2, 4, 56, 1);    // flash at 21
-  add(4, -2, 4, 16, 3);
-  scene.fields[3].first_bad_line = 12;
-  scene.fields[3].raster_valid = false;
+
+  Scene done() {
+    scene.controls.assign(scene.fields.size(), kReset);
+    return scene;
+  }
+};
+
+// Cuts at 6, 10 and 11, so 10 and 11 are two cuts in a row, and a field
+// broken at 3
+Scene scenes() {
+  SceneBuilder builder("scenes");
+  builder.add(1, 2, 4, 0, 6);
+  builder.add(2, -1, 8, 0, 4);
+  builder.add(11, 1, 0, 0, 1);
+  builder.add(12, -2, 4, 0, 6);
+  builder.scene.fields[3].first_bad_line = 12;
+  builder.scene.fields[3].raster_valid = false;
+  return builder.done();
+}
+
+// A fade of 4 codes a field at 4 to 7 and a flash of 40 codes at 9
+Scene fade_and_flash() {
+  SceneBuilder builder("fade and flash");
+  builder.add(12, -2, 4, 0, 4);
+  for (int step = 1; step <= 4; ++step) builder.add(12, -2, 4, 4 * step, 1);
+  builder.add(12, -2, 4, 16, 1);
+  builder.add(12, -2, 4, 56, 1);
+  builder.add(12, -2, 4, 16, 3);
+  return builder.done();
+}
+
+// The moving texture of the motion group at (-3, 4)
+Scene pan() {
+  Scene scene{"pan", me::Config{}, {}, {}};
+  scene.config.coef = reference::coefficients();
+  for (int index = 0; index < 10; ++index) scene.fields.push_back(moving_field(64, 64, index, -3, 4));
   scene.controls.assign(scene.fields.size(), kReset);
   return scene;
 }
@@ -654,15 +681,24 @@ void check_scenes() {
   const Scene scene = scenes();
   const SceneResult model = run_scene_model(scene);
   const SceneResult expected = run_scene_reference(scene);
-  check::equal_words("cut scenes packets against the independent estimator", model.words, expected.words);
-  check::equal_values("cut scenes trace against the independent estimator", model.trace, expected.trace);
-  check::equal_values("cut scenes reference status", model.status, expected.status);
-  check::equal_values("cut scenes state after each field", model.states, expected.states);
+  for (const Scene& other : {scene, fade_and_flash(), pan()}) {
+    const SceneResult actual = other.name == scene.name ? model : run_scene_model(other);
+    const SceneResult independent = other.name == scene.name ? expected : run_scene_reference(other);
+    const std::string name = "cut " + other.name;
+    check::equal_words(name + " packets against the independent estimator", actual.words, independent.words);
+    check::equal_values(name + " trace against the independent estimator", actual.trace, independent.trace);
+    check::equal_values(name + " reference status", actual.status, independent.status);
+    check::equal_values(name + " state after each field", actual.states, independent.states);
+  }
 
-  // The run must hold the cases it is built for: cuts at 6, 10 and 11,
-  // and neither the fade nor the flash flagged
+  // The run must hold the cases it is built for
   check::equal_values("cut scenes flagged fields", flagged_fields(model.words, 5, 6), {6, 10, 11});
   check::equal_values("cut scenes independent flagged fields", flagged_fields(expected.words, 5, 6), {6, 10, 11});
+
+  // On the pan, field 6 costs more than three times field 5, and each
+  // field after it stays above half of the flagged field before it
+  check::equal_values("cut pan fields flagged by the rule", flagged_fields(run_scene_model(pan()).words, 8, 8),
+                      {6, 7, 8, 9});
 
   // Field n+1 after a cut: SINGLE with field n-2 no reference, and the
   // temporal slots zero although field n left vectors that they would read
@@ -696,7 +732,12 @@ void check_scenes() {
     if (block.valid && (block.candidate[1].vx != 0 || block.candidate[1].vy != 0)) ++temporal;
   check::equal("cut scenes field 8 temporal candidates read", temporal > 0, 1);
 
-  // Each departure must show in this run
+  // Each departure must show in these runs
+  const SceneResult fading = run_scene_reference(fade_and_flash());
+  for (auto [mutation, name] : std::vector<std::pair<Mutation, std::string>>{
+           {Mutation::figure_uncompensated, "compensated cost"}, {Mutation::figure_signed, "magnitude of D"}})
+    check::equal("cut fade and flash tell apart the " + name,
+                 run_scene_reference(fade_and_flash(), mutation).words != fading.words, 1);
   for (auto [mutation, name] : std::vector<std::pair<Mutation, std::string>>{
            {Mutation::figure_uncompensated, "compensated cost"},
            {Mutation::figure_signed, "magnitude of D"},

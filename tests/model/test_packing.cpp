@@ -56,18 +56,18 @@ void test_packing() {
     return result;
   };
   check::equal_words("packing cut word fields",
-                     {me::pack_cut_word(true, false, false, 0), me::pack_cut_word(false, true, false, 0),
-                      me::pack_cut_word(false, false, true, 0), me::pack_cut_word(false, false, true, 1),
-                      me::pack_cut_word(false, false, true, 0x0FFFFFFF),
+                     {me::pack_cut_word(false, false, false, 0), me::pack_cut_word(false, false, true, 0),
+                      me::pack_cut_word(true, false, true, 0), me::pack_cut_word(true, true, true, 0),
+                      me::pack_cut_word(false, false, true, 1), me::pack_cut_word(false, false, true, 0x0FFFFFFF),
                       me::pack_cut_word(true, true, true, 0x08279040)},
-                     {0x80000000, 0x40000000, 0x20000000, 0x20000001, 0x2FFFFFFF, 0xE8279040});
+                     {0x00000000, 0x20000000, 0xA0000000, 0xE0000000, 0x20000001, 0x2FFFFFFF, 0xE8279040});
   check::equal_words("packing cut word figure zero without FIGURE",
                      {me::pack_cut_word(false, false, false, 0x0ABCDEF)}, {0x00000000});
   check::equal_words("packing previous word fields",
-                     {me::pack_previous_word(state(false, false, 0)), me::pack_previous_word(state(false, true, 0)),
-                      me::pack_previous_word(state(true, false, 0)), me::pack_previous_word(state(true, false, 1)),
+                     {me::pack_previous_word(state(false, false, 0)), me::pack_previous_word(state(true, false, 0)),
+                      me::pack_previous_word(state(true, true, 0)), me::pack_previous_word(state(true, false, 1)),
                       me::pack_previous_word(state(true, true, 0x0FFFFFFF))},
-                     {0x00000000, 0x40000000, 0x20000000, 0x20000001, 0x6FFFFFFF});
+                     {0x00000000, 0x20000000, 0x60000000, 0x20000001, 0x6FFFFFFF});
 
   // The state carried into the next field is the cut word with bit 31 clear
   std::vector<long long> decoded;
