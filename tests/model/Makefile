@@ -9,7 +9,8 @@ SOURCES := $(wildcard *.cpp)
 HEADERS := $(wildcard *.h) ../../model/me_model.h
 OBJECTS := $(SOURCES:%.cpp=$(BUILD)/%.o)
 RUNNER := $(BUILD)/model_tests
-RUN := timeout 900 $(RUNNER) --coef-table ../../model/coef_table.txt --work $(BUILD)
+RUN_ARGUMENTS := --coef-table $(abspath ../../model/coef_table.txt) --work $(abspath $(BUILD))
+RUN := timeout 900 $(RUNNER) $(RUN_ARGUMENTS)
 
 .PHONY: all test selftest library clean
 
@@ -18,9 +19,12 @@ all: $(RUNNER)
 test: $(RUNNER)
 	$(RUN)
 
-# Every check must fail once its expected value is corrupted
+# Every check must fail once its expected value is corrupted, and the cut
+# group on each fault planted in a copy of the model
 selftest: $(RUNNER)
-	./selftest.sh $(RUN)
+	PLANT_MODEL=$(abspath ../../model) PLANT_BUILD=$(abspath $(BUILD))/planted \
+	PLANT_OBJECTS="$(abspath $(OBJECTS))" PLANT_COMPILE="$(CXX) $(CXXFLAGS)" \
+	PLANT_ARGUMENTS="$(RUN_ARGUMENTS)" ./selftest.sh --plant planted_faults.txt $(RUN)
 
 library:
 	$(LIBRARY_BUILD)
