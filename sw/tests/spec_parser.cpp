@@ -60,6 +60,9 @@ std::vector<uint32_t> row_words(uint32_t seq, uint32_t row) {
   return words;
 }
 
+// Verdict of field SEQ 0x42, flagged: S 364 against P 120, reset settings
+const std::vector<uint32_t> kVerdict = {0x42u << 24 | 127u << 16 | 1u << 11, 0xE000016Cu, 0x20000078u, 0x04083001u};
+
 // WELL-FORMED STREAMS
 void responses_and_packets() {
   std::vector<uint32_t> row = row_words(0x42, 1);
@@ -67,7 +70,7 @@ void responses_and_packets() {
   for (int i = 0; i < 10; ++i)
     trace[i] = i == 0 ? (1u << 31 | 1u << 16) : 0x01010101u * static_cast<uint32_t>(i);
   Bytes stream = join({response(7, 0, 0x4D450002u), packet(meproto::kTypeVector, row),
-                       response(8, 2, 0), packet(meproto::kTypeVector, {0x42u << 24 | 127u << 16 | 1u << 11}),
+                       response(8, 2, 0), packet(meproto::kTypeVector, kVerdict),
                        packet(meproto::kTypeTrace, trace), packet(meproto::kTypeTrace, {1u << 31}),
                        response(9, 3, 0)});
 
@@ -90,7 +93,7 @@ void responses_and_packets() {
   CHECK_EQ(parser.responses[1].offset, uint64_t{48});
   CHECK_EQ(parser.responses[2].tag, 9);
   CHECK_EQ(parser.responses[2].status, 3);
-  CHECK_EQ(parser.responses[2].offset, uint64_t{56 + 8 + 44 + 8});
+  CHECK_EQ(parser.responses[2].offset, uint64_t{56 + 20 + 44 + 8});
 
   const auto& vector = parser.packets[0];
   CHECK_EQ(vector.type, static_cast<int>(meproto::kTypeVector));
@@ -98,12 +101,27 @@ void responses_and_packets() {
   CHECK_EQ(vector.words.size(), size_t{9});
   CHECK_EQ(vector.words.at(0), row[0]);
   CHECK_EQ(vector.words.at(8), row[8]);
-  CHECK_EQ(parser.packets[1].words.size(), size_t{1});
   CHECK_EQ(parser.packets[1].offset, uint64_t{56});
+
+  // The verdict and its three cut words, decoded
+  const auto& verdict = parser.packets[1];
+  CHECK_EQ(verdict.words.size(), meproto::kVerdictWords);
+  if (verdict.words.size() == meproto::kVerdictWords) {
+    CHECK_EQ(meproto::header_row(verdict.words[0]), meproto::kVerdictRow);
+    CHECK_EQ(verdict.words[meproto::kCutWord], 0xE000016Cu);
+    CHECK_EQ(verdict.words[meproto::kPreviousWord], 0x20000078u);
+    CHECK_EQ(verdict.words[meproto::kSettingsWord], 0x04083001u);
+    CHECK_TRUE(meproto::cut_decided(verdict.words[meproto::kCutWord]));
+    CHECK_TRUE(meproto::cut_flagged(verdict.words[meproto::kCutWord]));
+    CHECK_EQ(meproto::cut_figure(verdict.words[meproto::kCutWord]), 364u);
+    CHECK_FALSE(meproto::cut_flagged(verdict.words[meproto::kPreviousWord]));
+    CHECK_EQ(meproto::cut_figure(verdict.words[meproto::kPreviousWord]), 120u);
+    CHECK_EQ(meproto::cut_ratio(verdict.words[meproto::kSettingsWord]), 48);
+  }
 
   const auto& dump = parser.packets[2];
   CHECK_EQ(dump.type, static_cast<int>(meproto::kTypeTrace));
-  CHECK_EQ(dump.offset, uint64_t{64});
+  CHECK_EQ(dump.offset, uint64_t{76});
   CHECK_EQ(dump.words.size(), meproto::kTraceWords);
   CHECK_EQ(dump.words.at(9), 0x09090909u);
   CHECK_EQ(parser.packets[3].words.size(), size_t{1});
@@ -111,21 +129,24 @@ void responses_and_packets() {
 }
 
 void byte_by_byte() {
-  Bytes stream = join({packet(meproto::kTypeVector, row_words(3, 0)), response(0x11, 1, 0)});
+  Bytes stream = join({packet(meproto::kTypeVector, row_words(3, 0)), packet(meproto::kTypeVector, kVerdict),
+                       response(0x11, 1, 0)});
   mehost::StreamParser parser;
   for (size_t i = 0; i < stream.size(); ++i) {
     parser.push(&stream[i], 1);
-    if (i == 0 || i == 5 || i == 40)
+    if (i == 0 || i == 5 || i == 40 || i == 55)
       CHECK_FALSE(parser.idle());
   }
   CHECK_FALSE(parser.failed());
   CHECK_TRUE(parser.idle());
-  CHECK_EQ(parser.packets.size(), size_t{1});
+  CHECK_EQ(parser.packets.size(), size_t{2});
   CHECK_EQ(parser.responses.size(), size_t{1});
+  if (parser.packets.size() == 2)
+    CHECK_EQ(parser.packets[1].words.at(meproto::kSettingsWord), 0x04083001u);
   if (parser.responses.size() == 1) {
     CHECK_EQ(parser.responses[0].tag, 0x11);
     CHECK_EQ(parser.responses[0].status, 1);
-    CHECK_EQ(parser.responses[0].offset, uint64_t{40});
+    CHECK_EQ(parser.responses[0].offset, uint64_t{60});
   }
 }
 

@@ -35,9 +35,9 @@ void packets() {
   CHECK_EQ(kResponseBytes, size_t{8});
   CHECK_EQ(kPacketHeadBytes, size_t{4});
 
-  // r64 block row: header and 8 vector words; verdict: header only
+  // r64 block row: header and 8 vector words; verdict: header and three cut words
   CHECK_EQ(packet_bytes(9), size_t{40});
-  CHECK_EQ(packet_bytes(1), size_t{8});
+  CHECK_EQ(packet_bytes(kVerdictWords), size_t{20});
   CHECK_EQ(packet_bytes(kTraceWords), size_t{44});
   CHECK_EQ(kTraceWords, size_t{10});
 
@@ -73,6 +73,55 @@ void header_words() {
   CHECK_TRUE(header_single(single));
   CHECK_FALSE(header_broken(single));
   CHECK_EQ(header_lost(single), 255);
+}
+
+void verdict_words() {
+  CHECK_EQ(kVerdictWords, size_t{4});
+  CHECK_EQ(kCutWord, size_t{1});
+  CHECK_EQ(kPreviousWord, size_t{2});
+  CHECK_EQ(kSettingsWord, size_t{3});
+
+  // One bit at a time
+  CHECK_TRUE(cut_decided(0x80000000u));
+  CHECK_FALSE(cut_flagged(0x80000000u));
+  CHECK_FALSE(cut_has_figure(0x80000000u));
+  CHECK_EQ(cut_figure(0x80000000u), 0u);
+  CHECK_TRUE(cut_flagged(0x40000000u));
+  CHECK_FALSE(cut_decided(0x40000000u));
+  CHECK_TRUE(cut_has_figure(0x20000000u));
+  CHECK_FALSE(cut_flagged(0x20000000u));
+  CHECK_EQ(cut_figure(0x10000000u), 0u);
+  CHECK_EQ(cut_figure(0x00000001u), 1u);
+  CHECK_EQ(cut_figure(0x0FFFFFFFu), 0x0FFFFFFFu);
+
+  // Cut word of a flagged field with a figure that uses bit 27
+  uint32_t cut = 0xE8279040u;
+  CHECK_TRUE(cut_decided(cut));
+  CHECK_TRUE(cut_flagged(cut));
+  CHECK_TRUE(cut_has_figure(cut));
+  CHECK_EQ(cut_figure(cut), 136810560u);
+
+  // The previous word of field n+1 is the cut word of field n with bit 31 clear
+  CHECK_EQ(carried_word(cut), 0x68279040u);
+  CHECK_EQ(carried_word(0xA0000028u), 0x20000028u);
+  CHECK_EQ(carried_word(0x20000028u), 0x20000028u);
+  CHECK_EQ(carried_word(0u), 0u);
+  CHECK_FALSE(cut_decided(carried_word(0xFFFFFFFFu)));
+
+  // Settings word: CUT_CTRL with its reset value 0x04083001
+  uint32_t reset = 0x04083001u;
+  CHECK_TRUE(cut_enable(reset));
+  CHECK_EQ(cut_ratio(reset), 48);
+  CHECK_EQ(cut_fallback(reset), 8);
+  CHECK_EQ(cut_floor(reset), 4);
+  CHECK_FALSE(cut_enable(0xFFFFFFFEu));
+  CHECK_EQ(cut_ratio(0x0000FF00u), 255);
+  CHECK_EQ(cut_fallback(0x0000FF00u), 0);
+  CHECK_EQ(cut_fallback(0x00FF0000u), 255);
+  CHECK_EQ(cut_floor(0x00FF0000u), 0);
+  CHECK_EQ(cut_floor(0xFF000000u), 255);
+  CHECK_EQ(cut_ratio(0xFF000000u), 0);
+  CHECK_TRUE(cut_enable(0x00000001u));
 }
 
 void vector_words() {
@@ -132,6 +181,10 @@ void registers() {
   CHECK_EQ(static_cast<int>(kCoefAddr), 0x1040);
   CHECK_EQ(static_cast<int>(kCoefData), 0x1044);
   CHECK_EQ(static_cast<int>(kCoefCommit), 0x1048);
+  CHECK_EQ(static_cast<int>(kCutCtrl), 0x1050);
+  CHECK_EQ(static_cast<int>(kCutCount), 0x1054);
+  CHECK_EQ(static_cast<int>(kCutFigure), 0x1058);
+  CHECK_EQ(static_cast<int>(kCutPrevious), 0x105C);
   CHECK_EQ(static_cast<int>(kFieldCount), 0x1060);
   CHECK_EQ(static_cast<int>(kRasterErrors), 0x1064);
   CHECK_EQ(static_cast<int>(kBlockCycles), 0x1068);
@@ -171,6 +224,7 @@ void body() {
   requests();
   packets();
   header_words();
+  verdict_words();
   vector_words();
   trace_words();
   registers();

@@ -41,7 +41,7 @@ The CI stages are:
 - the netlist cell models, the netlist probe, the four-state run and their self-test
 - whole-design synthesis (with the reset release flop check) and a nextpnr pack check
 - the planted faults of tests/mutants.tsv, each checked against a passing baseline
-- the host software: library, mectl, the fake-device test and the on-board check's tests; the spec tests of the host protocol and stream parser with their self-test (`make host-spec`); and the host program's cases in co-simulation with the runner's self-test (`make host-test`, 18 cases four at a time, listed misses matched)
+- the host software: library, mectl, the fake-device test and the on-board check's tests; the spec tests of the host protocol, the stream parser and the capture framing with their self-test (`make host-spec`); and the host program's cases in co-simulation with the runner's self-test (`make host-test`, 18 cases four at a time, listed misses matched)
 
 Outside CI:
 
