@@ -58,7 +58,7 @@ class Case:
         elif key in ("expect", "reject"):
             re.compile(rest)
             self.checks.append((key, [rest], where))
-        elif key in ("value", "capture", "trace", "phase", "phase-read", "same", "identical", "differ"):
+        elif key in ("value", "capture", "fields", "trace", "phase", "phase-read", "same", "identical", "differ"):
             self.checks.append((key, rest.split(), where))
         else:
             raise ValueError(f"{where}: unknown directive '{key}'")
@@ -183,6 +183,47 @@ def read_packets(path):
     return packets
 
 
+VERDICT_WORDS = 4
+FIELD_COLUMNS = ["seq", "parity", "gen", "valid", "broken", "noref", "decided", "cut", "figure", "s",
+                 "previous_cut", "previous_figure", "p", "settings"]
+
+
+def verdict_columns(packet):
+    """The field table's columns as the verdict packet gives them"""
+    header, cut, previous, settings = packet
+    return [header >> 24, (header >> 23) & 1, (header >> 12) & 0xF, (header >> 11) & 1, (header >> 9) & 1,
+            (header >> 8) & 1, cut >> 31, (cut >> 30) & 1, (cut >> 29) & 1, cut & 0xFFFFFFF,
+            (previous >> 30) & 1, (previous >> 29) & 1, previous & 0xFFFFFFF, settings]
+
+
+def check_fields(output, arguments):
+    """fields TABLE CAPTURE: one table line per verdict of the capture, every column decoded from its words"""
+    table = os.path.join(output.directory, arguments[0])
+    if not os.path.exists(table):
+        raise CheckError(f"no field table {arguments[0]}")
+    verdicts = [packet for packet in read_packets(os.path.join(output.directory, arguments[1]))
+                if (packet[0] >> 16) & 0x7F == 127]
+    with open(table) as handle:
+        lines = [line.split() for line in handle if line.strip()]
+    if not lines or lines[0][0] != "#" or lines[0][1:] != FIELD_COLUMNS:
+        raise CheckError(f"{arguments[0]}: header line {lines[0] if lines else None}, expected # {' '.join(FIELD_COLUMNS)}")
+    rows = lines[1:]
+    if len(rows) != len(verdicts):
+        raise CheckError(f"{len(rows)} table lines for {len(verdicts)} verdicts")
+    for number, (row, packet) in enumerate(zip(rows, verdicts), 1):
+        if len(packet) != VERDICT_WORDS:
+            raise CheckError(f"verdict {number} has {len(packet)} words")
+        try:
+            values = [int(value, 0) for value in row]
+        except ValueError:
+            raise CheckError(f"table line {number}: unparsed value in {row}")
+        expected = verdict_columns(packet)
+        if values != expected:
+            wrong = [name for name, got, want in zip(FIELD_COLUMNS, values, expected) if got != want]
+            raise CheckError(f"table line {number}: {', '.join(wrong) or 'column count'} differ from the verdict words "
+                             f"{' '.join(f'{word:08x}' for word in packet)}")
+
+
 def check_capture(output, arguments):
     """capture FILE FIELDS ROWS BLOCKS: whole fields in row order, SEQ advancing by one"""
     path = os.path.join(output.directory, arguments[0])
@@ -208,8 +249,9 @@ def check_capture(output, arguments):
                 for word in packet[1:]:
                     if word != 0 and not word >> 31:
                         raise CheckError(f"{where}: word {word:08x} neither valid nor zero")
-            elif row != 127 or len(packet) != 1:
-                raise CheckError(f"{where}: expected the verdict (row 127, one word), got row {row} of {len(packet)} words")
+            elif row != 127 or len(packet) != VERDICT_WORDS:
+                raise CheckError(f"{where}: expected the verdict (row 127, {VERDICT_WORDS} words), "
+                                 f"got row {row} of {len(packet)} words")
         if previous is not None and sequence != (previous + 1) % 256:
             raise CheckError(f"field {field + 1}: SEQ {sequence} after {previous}")
         previous = sequence
@@ -318,8 +360,8 @@ def check_trace(output, arguments):
             raise CheckError(f"entry {index}: index {values['index']}")
         if values["group"] != group:
             raise CheckError(f"entry {index}: group {values['group']}, armed {group}")
-        if values["events"] & 0xF800:
-            raise CheckError(f"entry {index}: events {values['events']:#x} has bits 15:11 set")
+        if values["events"] & 0xE000:
+            raise CheckError(f"entry {index}: events {values['events']:#x} has bits 15:13 set")
         if previous_time is not None and values["time"] <= previous_time:
             raise CheckError(f"entry {index}: time stamp {values['time']} not after {previous_time}")
         previous_time = values["time"]
@@ -468,6 +510,8 @@ def evaluate(case, output):
                 check_same(output, arguments)
             elif kind == "capture":
                 check_capture(output, arguments)
+            elif kind == "fields":
+                check_fields(output, arguments)
             elif kind == "trace":
                 check_trace(output, arguments)
             elif kind == "phase":
@@ -561,6 +605,21 @@ def corrupt_packets(source, target):
             handle.write(" ".join(f"{word:08x}" for word in packet) + "\n")
 
 
+def write_short(output, capture):
+    """The capture without its last verdict, as CAPTURE.short"""
+    source = os.path.join(output.directory, capture)
+    if not os.path.exists(source):
+        return False
+    packets = read_packets(source)
+    last = max((index for index, packet in enumerate(packets) if (packet[0] >> 16) & 0x7F == 127), default=None)
+    if last is None:
+        return False
+    with open(source + ".short", "w") as handle:
+        for packet in packets[:last]:
+            handle.write(" ".join(f"{word:08x}" for word in packet) + "\n")
+    return True
+
+
 def corrupt_table(source, target):
     with open(source) as handle:
         lines = handle.readlines()
@@ -598,6 +657,21 @@ def mutations(case, output):
             if os.path.exists(source):
                 corrupt_packets(source, source + ".corrupt")
                 yield position, f"{where} capture with one SEQ changed", [arguments[0] + ".corrupt"] + arguments[1:]
+        elif kind == "fields":
+            source = os.path.join(output.directory, arguments[0])
+            if os.path.exists(source):
+                with open(source) as handle:
+                    lines = handle.readlines()
+                if len(lines) > 1:
+                    words = lines[-1].split()
+                    words[9] = str(int(words[9]) + 1)
+                    lines[-1] = " ".join(words) + "\n"
+                with open(source + ".corrupt", "w") as handle:
+                    handle.writelines(lines)
+                yield position, f"{where} fields with S of the last field changed", \
+                    [arguments[0] + ".corrupt", arguments[1]]
+            yield position, f"{where} fields against a capture without its last field", \
+                [arguments[0], arguments[1] + ".short"] if write_short(output, arguments[1]) else arguments
         elif kind == "trace":
             yield position, f"{where} trace with another group", \
                 arguments[:2] + [str(int(arguments[2]) + 1)] + arguments[3:]

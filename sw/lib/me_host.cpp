@@ -218,6 +218,21 @@ std::string decode_ring_status(uint32_t value) {
   return text.str();
 }
 
+std::string decode_cut_settings(uint32_t value) {
+  std::ostringstream text;
+  text << "enable=" << meproto::cut_enable(value) << " ratio=" << meproto::cut_ratio(value)
+       << " fallback=" << meproto::cut_fallback(value) << " floor=" << meproto::cut_floor(value);
+  return text.str();
+}
+
+// Cut word or previous word; a previous word has DECIDED clear
+std::string decode_cut_word(uint32_t value) {
+  std::ostringstream text;
+  text << "decided=" << meproto::cut_decided(value) << " cut=" << meproto::cut_flagged(value)
+       << " figure=" << meproto::cut_has_figure(value) << " value=" << meproto::cut_figure(value);
+  return text.str();
+}
+
 // DEVICE
 
 Device::Device(Transport& transport) : transport_(transport) {}

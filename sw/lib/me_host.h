@@ -104,6 +104,8 @@ std::string decode_block_cycles(uint32_t value);
 std::string decode_field_slots(uint32_t value);
 std::string decode_trace_status(uint32_t value);
 std::string decode_ring_status(uint32_t value);
+std::string decode_cut_settings(uint32_t value);
+std::string decode_cut_word(uint32_t value);
 
 // FIELD SLOTS
 struct FieldSlots {

@@ -45,6 +45,25 @@ inline bool header_broken(uint32_t h) { return (h >> 9) & 1; }
 inline bool header_noref(uint32_t h) { return (h >> 8) & 1; }
 inline int header_lost(uint32_t h) { return static_cast<int>(h & 0xFF); }
 
+// VERDICT WORDS
+// Header, cut word of field n, previous word (the state carried into field n), settings word
+constexpr size_t kVerdictWords = 4;
+constexpr size_t kCutWord = 1;
+constexpr size_t kPreviousWord = 2;
+constexpr size_t kSettingsWord = 3;
+inline bool cut_decided(uint32_t w) { return (w >> 31) & 1; }
+inline bool cut_flagged(uint32_t w) { return (w >> 30) & 1; }
+inline bool cut_has_figure(uint32_t w) { return (w >> 29) & 1; }
+inline uint32_t cut_figure(uint32_t w) { return w & 0x0FFFFFFFu; }
+// The previous word of field n+1 is the cut word of field n without DECIDED
+inline uint32_t carried_word(uint32_t cut_word) { return cut_word & 0x7FFFFFFFu; }
+
+// CUT_CTRL and settings word
+inline bool cut_enable(uint32_t s) { return s & 1; }
+inline int cut_ratio(uint32_t s) { return static_cast<int>((s >> 8) & 0xFF); }
+inline int cut_fallback(uint32_t s) { return static_cast<int>((s >> 16) & 0xFF); }
+inline int cut_floor(uint32_t s) { return static_cast<int>(s >> 24); }
+
 // VECTOR WORD
 inline bool vector_valid(uint32_t w) { return (w >> 31) & 1; }
 inline bool vector_single(uint32_t w) { return (w >> 30) & 1; }
@@ -99,6 +118,10 @@ enum CoreRegister : uint16_t {
   kCoefAddr = 0x1040,
   kCoefData = 0x1044,
   kCoefCommit = 0x1048,
+  kCutCtrl = 0x1050,
+  kCutCount = 0x1054,
+  kCutFigure = 0x1058,
+  kCutPrevious = 0x105C,
   kFieldCount = 0x1060,
   kRasterErrors = 0x1064,
   kBlockCycles = 0x1068,

@@ -171,6 +171,9 @@ struct CapturedField {
   int parity = 0;
   int generation = 0;
   uint32_t verdict = 0;
+  uint32_t cut_word = 0;
+  uint32_t previous_word = 0;     // cut state carried into the field
+  uint32_t settings_word = 0;     // CUT_CTRL as taken at the field change
   uint64_t offset = 0;            // stream offset of row 0
   std::vector<me::Packet> packets;  // rows, then the verdict
   bool rows_valid = true;         // every row VALID and not BROKEN
@@ -254,7 +257,7 @@ class FieldCollector {
 
     // FRAMING
     const bool verdict = row == meproto::kVerdictRow;
-    const size_t expected_words = verdict ? 1 : row_words;
+    const size_t expected_words = verdict ? meproto::kVerdictWords : row_words;
     if (packet.words.size() != expected_words)
       violation(packet, where + " has " + std::to_string(packet.words.size()) + " words, " +
                             std::to_string(expected_words) + " expected");
@@ -288,7 +291,12 @@ class FieldCollector {
 
     current_.packets.push_back(me::Packet{packet.words});
     if (verdict) {
+      check_cut_words(packet, where);
       current_.verdict = header;
+      current_.cut_word = packet.words[meproto::kCutWord];
+      current_.previous_word = packet.words[meproto::kPreviousWord];
+      current_.settings_word = packet.words[meproto::kSettingsWord];
+      last_cut_word_ = current_.cut_word;
       fields.push_back(std::move(current_));
       have_last_ = true;
       last_sequence_ = sequence;
@@ -298,6 +306,55 @@ class FieldCollector {
     }
   }
 
+  // The three words after the verdict header against the header, each other
+  // and the cut word of the field before
+  void check_cut_words(const DevicePacket& packet, const std::string& where) {
+    const uint32_t header = packet.words[0];
+    const uint32_t cut = packet.words[meproto::kCutWord];
+    const uint32_t previous = packet.words[meproto::kPreviousWord];
+    const uint32_t settings = packet.words[meproto::kSettingsWord];
+    const std::string words = where + " cut word " + hex(cut) + " previous word " + hex(previous);
+
+    // RESERVED BITS AND FIGURES
+    if ((cut >> 28) & 1 || (previous >> 28) & 1 || meproto::cut_decided(previous))
+      violation(packet, words + " has bit 28 or previous bit 31 set");
+    for (const uint32_t word : {cut, previous}) {
+      if (!meproto::cut_has_figure(word) && meproto::cut_figure(word) != 0)
+        violation(packet, words + " carries a figure with FIGURE clear");
+      if (meproto::cut_flagged(word) && !meproto::cut_has_figure(word))
+        violation(packet, words + " has CUT without FIGURE");
+    }
+    const bool gives_figure = meproto::header_valid(header) && !meproto::header_noref(header);
+    if (meproto::cut_has_figure(cut) != gives_figure)
+      violation(packet, words + (gives_figure ? " has FIGURE clear in a VALID field without NOREF"
+                                              : " has FIGURE set in a field that is not VALID or has NOREF"));
+
+    // DECISION
+    const bool decided = meproto::cut_has_figure(cut) && meproto::cut_has_figure(previous) &&
+                         meproto::cut_enable(settings);
+    if (meproto::cut_decided(cut) != decided)
+      violation(packet, words + " settings word " + hex(settings) + " has DECIDED " +
+                            (decided ? "clear" : "set") + " against its figures and enable");
+    if (meproto::cut_flagged(cut) != (decided && cut_rule(cut, previous, settings)))
+      violation(packet, words + " settings word " + hex(settings) + " has CUT " +
+                            (meproto::cut_flagged(cut) ? "set" : "clear") + " against the decision rule");
+
+    // CARRIED STATE
+    if (have_last_ && previous != meproto::carried_word(last_cut_word_))
+      violation(packet, where + " previous word " + hex(previous) + " is not the cut word " + hex(last_cut_word_) +
+                            " of SEQ " + std::to_string(last_sequence_) + " without DECIDED");
+  }
+
+  // 16 S against RATIO or, after a flagged field, FALLBACK times P, and S against FLOOR per block
+  bool cut_rule(uint32_t cut, uint32_t previous, uint32_t settings) const {
+    const uint64_t figure = meproto::cut_figure(cut);
+    const uint64_t carried = meproto::cut_figure(previous);
+    const uint64_t ratio = meproto::cut_flagged(previous) ? meproto::cut_fallback(settings)
+                                                          : meproto::cut_ratio(settings);
+    const uint64_t blocks = static_cast<uint64_t>(geometry_.blocks()) * geometry_.rows();
+    return 16 * figure > ratio * carried && figure > static_cast<uint64_t>(meproto::cut_floor(settings)) * blocks;
+  }
+
   Geometry geometry_;
   bool started_ = false;
   bool in_field_ = false;
@@ -305,6 +362,7 @@ class FieldCollector {
   int next_row_ = 0;
   bool have_last_ = false;
   int last_sequence_ = 0;
+  uint32_t last_cut_word_ = 0;
 };
 
 // MEMORY READ-BACK
@@ -424,6 +482,10 @@ std::string command_status(Session& session, const Arguments&) {
       {"FIELD_MARGIN", meproto::kFieldMargin, nullptr},
       {"WATCHDOG_COUNT", meproto::kWatchdogCount, nullptr},
       {"WATCHDOG_BOUND", meproto::kWatchdogBound, nullptr},
+      {"CUT_CTRL", meproto::kCutCtrl, mehost::decode_cut_settings},
+      {"CUT_COUNT", meproto::kCutCount, nullptr},
+      {"CUT_FIGURE", meproto::kCutFigure, mehost::decode_cut_word},
+      {"CUT_PREVIOUS", meproto::kCutPrevious, mehost::decode_cut_word},
       {"FIELD_SLOTS", meproto::kFieldSlots, mehost::decode_field_slots},
       {"TRACE_STATUS", meproto::kTraceStatus, mehost::decode_trace_status},
       {"RING_STATUS", meproto::kRingStatus, mehost::decode_ring_status},
@@ -741,9 +803,37 @@ void collect(Session& session, FieldCollector& collector, const std::function<bo
   }
 }
 
+// One line per field: header flags, the cut word, the carried previous word and the settings word
+void write_field_table(const std::string& path, const std::vector<CapturedField>& fields) {
+  std::ofstream out(path);
+  if (!out)
+    fail("cannot open " + path + " for writing");
+  out << "# seq parity gen valid broken noref decided cut figure s previous_cut previous_figure p settings\n";
+  for (const CapturedField& field : fields) {
+    const uint32_t header = field.verdict;
+    out << field.sequence << " " << field.parity << " " << field.generation << " " << meproto::header_valid(header)
+        << " " << meproto::header_broken(header) << " " << meproto::header_noref(header) << " "
+        << meproto::cut_decided(field.cut_word) << " " << meproto::cut_flagged(field.cut_word) << " "
+        << meproto::cut_has_figure(field.cut_word) << " " << meproto::cut_figure(field.cut_word) << " "
+        << meproto::cut_flagged(field.previous_word) << " " << meproto::cut_has_figure(field.previous_word) << " "
+        << meproto::cut_figure(field.previous_word) << " " << hex(field.settings_word) << "\n";
+  }
+  if (!out)
+    fail("cannot write " + path);
+}
+
+std::string capture_table_option(const Arguments& arguments) {
+  if (arguments.size() == 2)
+    return "";
+  if (arguments.size() != 4 || arguments[2] != "--fields")
+    throw Usage{"capture: after N and FILE only --fields TABLE is taken"};
+  return arguments[3];
+}
+
 std::string command_capture(Session& session, const Arguments& arguments) {
   const int count = static_cast<int>(integer(arguments[0], "field count", 1, 100000));
   const std::string& path = arguments[1];
+  const std::string table = capture_table_option(arguments);
   require_stream(session);
   const Geometry geometry = session.geometry();
 
@@ -758,17 +848,24 @@ std::string command_capture(Session& session, const Arguments& arguments) {
 
   std::vector<me::Packet> packets;
   int invalid = 0;
+  int cuts = 0;
   for (int i = 0; i < count; ++i) {
     const CapturedField& field = collector.fields[i];
     if (!field.verdict_good())
       ++invalid;
+    if (meproto::cut_flagged(field.cut_word))
+      ++cuts;
     packets.insert(packets.end(), field.packets.begin(), field.packets.end());
   }
   me::write_packets(path, packets);
+  collector.fields.resize(count);
+  if (!table.empty())
+    write_field_table(table, collector.fields);
 
   std::string result = std::to_string(count) + " fields SEQ " + std::to_string(collector.fields.front().sequence) +
                        ".." + std::to_string(collector.fields[count - 1].sequence) + " to " + path + ", " +
-                       std::to_string(invalid) + " with an invalid verdict";
+                       std::to_string(invalid) + " with an invalid verdict, " + std::to_string(cuts) +
+                       " flagged as a cut";
   result += ", " + std::to_string(stale + collector.skipped) + " earlier packets dropped";
   if (collector.lost_before)
     result += ", LOST=" + std::to_string(collector.lost_before) + " before the first field";
@@ -824,7 +921,7 @@ std::vector<me::Packet> read_ring(Session& session, const Geometry& geometry, in
   std::vector<Span> spans;
   for (int packet = 0; packet <= rows; ++packet) {
     const uint32_t address = mehost::ring_packet_address(ring_slot, packet);
-    spans.push_back({address, packet < rows ? 1 + geometry.blocks() : 1});
+    spans.push_back({address, packet < rows ? 1 + geometry.blocks() : static_cast<int>(meproto::kVerdictWords)});
     spans.push_back({address + mehost::kRingCountColumn, 1});
   }
   const std::vector<uint32_t> words = read_memory(session, spans);
@@ -832,7 +929,7 @@ std::vector<me::Packet> read_ring(Session& session, const Geometry& geometry, in
   std::vector<me::Packet> packets;
   size_t at = 0;
   for (int packet = 0; packet <= rows; ++packet) {
-    const size_t size = packet < rows ? 1 + geometry.blocks() : 1;
+    const size_t size = packet < rows ? 1 + geometry.blocks() : meproto::kVerdictWords;
     me::Packet item;
     item.words.assign(words.begin() + at, words.begin() + at + size);
     at += size;
@@ -1054,7 +1151,7 @@ std::vector<TapField> tap_fields(int group) {
 const char* const kEventNames[16] = {"field_start",  "field_change",    "raster_violation", "field_broken",
                                      "video_loss",   "reset_release",   "capture_fifo_high", "row_invalid",
                                      "window_wait",  "row_not_matched", "row_dropped",      "watchdog",
-                                     "event12",      "event13",         "event14",          "event15"};
+                                     "scene_cut",    "event13",         "event14",          "event15"};
 
 struct TraceEntry {
   int index = 0;
@@ -1148,7 +1245,7 @@ void write_trace_vcd(const std::string& path, const std::vector<TraceEntry>& ent
   add("trigger", 1, [](const TraceEntry& e) { return e.trigger ? 1u : 0u; });
   add("event_only", 1, [](const TraceEntry& e) { return e.event_only ? 1u : 0u; });
   add("events", 16, [](const TraceEntry& e) { return e.events; });
-  for (int b = 0; b < 12; ++b)
+  for (int b = 0; b < 13; ++b)
     add(std::string("event_") + kEventNames[b], 1, [b](const TraceEntry& e) { return (e.events >> b) & 1; });
   for (int w = 0; w < 7; ++w)
     add("data" + std::to_string(w), 32, [w](const TraceEntry& e) { return e.data[w]; });
@@ -1463,7 +1560,7 @@ const std::vector<CommandSpec>& command_table() {
       {"coef-load", 0, 1, command_coef_load},
       {"start", 0, 0, command_start},
       {"stop", 0, 0, command_stop},
-      {"capture", 2, 2, command_capture},
+      {"capture", 2, 4, command_capture},
       {"freeze", 0, 0, command_freeze},
       {"unfreeze", 0, 0, command_unfreeze},
       {"readback-field", 2, 2, command_readback_field},
@@ -1502,8 +1599,10 @@ void validate(const Command& command) {
     }
   } else if (name == "phase-set")
     integer(a[0], "phase", -128, 127);
-  else if (name == "capture")
+  else if (name == "capture") {
     integer(a[0], "field count", 1, 100000);
+    capture_table_option(a);
+  }
   else if (name == "readback-field")
     field_index(a[0]);
   else if (name == "trace-arm")
@@ -1546,7 +1645,7 @@ const char* kUsage =
     "  phase-set N                     SDRAM_PHASE target, waits until applied\n"
     "  coef-load [FILE]                coefficient table (generated without FILE), committed\n"
     "  start | stop                    estimator and vector stream on or off\n"
-    "  capture N FILE                  N whole fields of vectors to FILE\n"
+    "  capture N FILE [--fields TABLE] N whole fields of vectors to FILE, verdict words to TABLE\n"
     "  freeze | unfreeze               field ring freeze (CORE_CTRL bit 2)\n"
     "  readback-field n|n-1|n-2 FILE   luma of a field from the ring\n"
     "  readback-ring FILE              vector ring packets of field n\n"
