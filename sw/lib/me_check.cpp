@@ -46,7 +46,7 @@ std::string packets_problem(const std::string& name, const std::vector<me::Packe
   for (size_t index = 0; index < packets.size(); ++index) {
     const std::vector<uint32_t>& words = packets[index].words;
     const bool verdict = index == rows;
-    const size_t expected = verdict ? 1 : columns + 1;
+    const size_t expected = verdict ? meproto::kVerdictWords : columns + 1;
     const int row = verdict ? meproto::kVerdictRow : static_cast<int>(index);
     if (words.size() != expected)
       return name + " packet " + std::to_string(index) + " holds " + std::to_string(words.size()) +
@@ -72,6 +72,31 @@ std::string broken_problem(const std::string& name, const std::vector<me::Packet
   return "";
 }
 
+// One word of a field's verdict, when the last packet is a verdict that holds it
+const uint32_t* verdict_word(const std::vector<me::Packet>& packets, size_t index) {
+  if (packets.empty()) return nullptr;
+  const std::vector<uint32_t>& words = packets.back().words;
+  if (words.size() <= index || meproto::header_row(words[0]) != meproto::kVerdictRow) return nullptr;
+  return &words[index];
+}
+
+const char* const kNoCarriedState = "the cut state carried into field n cannot be rebuilt: ";
+
+// Previous word of the state carried into field n and the words it came from
+std::string carried_problem(const CheckInputs& inputs, uint32_t& carried, std::string& source) {
+  const uint32_t* before = verdict_word(inputs.previous_packets, meproto::kCutWord);
+  const uint32_t* previous = verdict_word(inputs.received, meproto::kPreviousWord);
+  if (!before && !previous)
+    return std::string(kNoCarriedState) +
+           "no verdict of field n-1 was captured and field n's verdict holds no previous word";
+  if (before && previous && meproto::carried_word(*before) != *previous)
+    return std::string(kNoCarriedState) + "field n-1's cut word " + hex(*before) +
+           " without DECIDED is not field n's previous word " + hex(*previous);
+  carried = before ? meproto::carried_word(*before) : *previous;
+  source = before ? "field n-1's cut word, equal to field n's previous word" : "field n's previous word alone";
+  return "";
+}
+
 std::string trust_problem(const CheckInputs& inputs) {
   const me::Field& current = inputs.current;
   std::string problem = field_problem("field n", current);
@@ -79,6 +104,15 @@ std::string trust_problem(const CheckInputs& inputs) {
   if (!current.raster_valid || !current.committed ||
       (current.first_bad_line >= 0 && current.first_bad_line < current.height))
     return "field n is marked broken or not committed in the inputs";
+
+  // A short verdict of field n is named as a missing state when field n-1 cannot stand in for it
+  uint32_t carried = 0;
+  std::string source;
+  if (inputs.previous_packets.empty() && !inputs.received.empty() &&
+      !verdict_word(inputs.received, meproto::kPreviousWord)) {
+    problem = carried_problem(inputs, carried, source);
+    if (!problem.empty()) return problem;
+  }
 
   problem = packets_problem("field n", inputs.received, current, inputs.sequence);
   if (!problem.empty()) return problem;
@@ -103,14 +137,16 @@ std::string trust_problem(const CheckInputs& inputs) {
   if (!inputs.previous_packets.empty()) {
     problem = packets_problem("field n-1", inputs.previous_packets, inputs.previous, inputs.sequence - 1);
     if (!problem.empty()) return problem;
-    return broken_problem("field n-1", inputs.previous_packets);
+    problem = broken_problem("field n-1", inputs.previous_packets);
+    if (!problem.empty()) return problem;
+  } else {
+    if (inputs.previous_ring.empty()) return "no vectors of field n-1";
+    const size_t blocks = static_cast<size_t>(inputs.previous.width / 8) * ((inputs.previous.height + 7) / 8);
+    if (inputs.previous_ring.size() != blocks)
+      return "field n-1 has " + std::to_string(inputs.previous_ring.size()) + " ring words, expected " +
+             std::to_string(blocks);
   }
-  if (inputs.previous_ring.empty()) return "no vectors of field n-1";
-  const size_t blocks = static_cast<size_t>(inputs.previous.width / 8) * ((inputs.previous.height + 7) / 8);
-  if (inputs.previous_ring.size() != blocks)
-    return "field n-1 has " + std::to_string(inputs.previous_ring.size()) + " ring words, expected " +
-           std::to_string(blocks);
-  return "";
+  return carried_problem(inputs, carried, source);
 }
 
 }  // namespace
@@ -119,18 +155,22 @@ CheckReport check_field(const CheckInputs& inputs, int max_differences) {
   CheckReport report;
   report.reason = trust_problem(inputs);
   if (!report.reason.empty()) return report;
+  carried_problem(inputs, report.carried, report.carried_source);
 
   // MODEL RUN FROM THE READ-BACK STATE
   std::vector<me::Packet> model;
   try {
+    me::Config config = inputs.config;
+    config.cut = me::cut_settings_from_word(*verdict_word(inputs.received, meproto::kSettingsWord));
     me::FieldState state;
+    state.cut = me::cut_state_from_word(report.carried);
     state.reference1_valid = inputs.previous_valid;
     state.reference2_valid = inputs.before_previous_valid;
     state.sequence = inputs.sequence;
     state.previous = inputs.previous_packets.empty()
                          ? me::bank_from_words(inputs.previous.width, inputs.previous.height, inputs.previous_ring)
                          : me::bank_from_packets(inputs.previous_packets);
-    model = me::estimate_field(inputs.config, inputs.current, inputs.previous, inputs.before_previous, state);
+    model = me::estimate_field(config, inputs.current, inputs.previous, inputs.before_previous, state);
   } catch (const std::exception& error) {
     report.reason = std::string("model run failed: ") + error.what();
     return report;
@@ -156,8 +196,12 @@ CheckReport check_field(const CheckInputs& inputs, int max_differences) {
 
       ++report.words_differing;
       if (static_cast<int>(report.differences.size()) >= max_differences) continue;
+      static const char* const kVerdictNames[] = {" header", " cut word", " previous word", " settings word"};
       std::string place = verdict ? "verdict" : "row " + std::to_string(row);
-      place += index == 0 ? " header" : " block " + std::to_string(index - 1);
+      if (verdict)
+        place += kVerdictNames[index];
+      else
+        place += index == 0 ? " header" : " block " + std::to_string(index - 1);
       report.differences.push_back(place + ": device " + hex(device[index]) + " model " + hex(expected[index]));
     }
   }

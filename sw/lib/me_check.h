@@ -9,7 +9,8 @@
 namespace mehost {
 
 struct CheckInputs {
-  me::Config config;                      // coefficients, penalties, force single, V as loaded
+  me::Config config;                      // coefficients, penalties, force single, V as loaded; the cut
+                                          // settings come from field n's settings word instead
   me::Field current;                      // field n, luma read back from its ring slot
   me::Field previous;                     // field n-1
   me::Field before_previous;              // field n-2
@@ -28,9 +29,14 @@ struct CheckReport {
   int words_compared = 0;
   int words_differing = 0;
   std::vector<std::string> differences;   // first differing blocks, "row R block B: device X model Y"
+  uint32_t carried = 0;                   // previous word of the cut state the model started from
+  std::string carried_source;             // the words it was rebuilt from
 };
 
-// Runs the model for field n from the given state and compares every word of field n
+// Runs the model for field n from the given state and compares every word of field n. The
+// cut state carried into field n comes from the captured verdicts alone: field n-1's cut
+// word without DECIDED, which must equal field n's previous word, or that previous word
+// when field n-1's verdict was not captured.
 CheckReport check_field(const CheckInputs& inputs, int max_differences = 8);
 
 }  // namespace mehost

@@ -195,6 +195,9 @@ class FieldCollector {
     }
   }
 
+  // SEQ of the field whose rows are arriving, -1 between fields
+  int arriving() const { return in_field_ ? current_.sequence : -1; }
+
   std::string position() const {
     if (!in_field_)
       return started_ ? "between fields" : "waiting for row 0";
@@ -1353,19 +1356,48 @@ std::string command_trace_dump(Session& session, const Arguments& arguments) {
 struct CheckOptions {
   int flip_field = -1;
   long long flip_offset = 0;
+  bool after_cut = false;
+  int verdict_field = -1;         // --flip-verdict: n or n-1, verdict word 1 to 3 and bit
+  int verdict_word = 0;
+  int verdict_bit = 0;
 };
 
 CheckOptions check_options(const Arguments& arguments) {
   CheckOptions options;
-  if (arguments.empty())
-    return options;
-  if (arguments[0] != "--flip-luma")
-    throw Usage{"check: unknown option '" + arguments[0] + "'"};
-  if (arguments.size() != 3)
-    throw Usage{"check: --flip-luma takes FIELD and OFFSET"};
-  options.flip_field = field_index(arguments[1]);
-  options.flip_offset = integer(arguments[2], "luma offset", 0, me::kMaxWidth * me::kMaxHeight - 1);
+  for (size_t i = 0; i < arguments.size();) {
+    const std::string& option = arguments[i++];
+    auto values = [&](size_t count, const char* names) {
+      if (i + count > arguments.size())
+        throw Usage{"check: " + option + " takes " + names};
+      i += count;
+      return arguments.begin() + static_cast<long>(i - count);
+    };
+    if (option == "--flip-luma") {
+      const auto value = values(2, "FIELD and OFFSET");
+      options.flip_field = field_index(value[0]);
+      options.flip_offset = integer(value[1], "luma offset", 0, me::kMaxWidth * me::kMaxHeight - 1);
+    } else if (option == "--flip-verdict") {
+      const auto value = values(3, "FIELD, WORD and BIT");
+      options.verdict_field = field_index(value[0]);
+      if (options.verdict_field > 1)
+        throw Usage{"check: --flip-verdict takes field n or n-1"};
+      options.verdict_word = static_cast<int>(integer(value[1], "verdict word", 1, 3));
+      options.verdict_bit = static_cast<int>(integer(value[2], "bit", 0, 31));
+    } else if (option == "--after-cut") {
+      options.after_cut = true;
+    } else {
+      throw Usage{"check: unknown option '" + option + "'"};
+    }
+  }
   return options;
+}
+
+// The last field flagged as a cut, if any
+const CapturedField* flagged_field(const FieldCollector& collector) {
+  for (auto field = collector.fields.rbegin(); field != collector.fields.rend(); ++field)
+    if (meproto::cut_flagged(field->cut_word))
+      return &*field;
+  return nullptr;
 }
 
 const CapturedField* find_field(const FieldCollector& collector, int sequence) {
@@ -1374,6 +1406,9 @@ const CapturedField* find_field(const FieldCollector& collector, int sequence) {
       return &field;
   return nullptr;
 }
+
+// Fields that check --after-cut waits for a cut
+constexpr int kCutWaitFields = 64;
 
 std::string run_check(Session& session, const CheckOptions& options, const Geometry& geometry) {
   Device& device = session.device();
@@ -1391,6 +1426,23 @@ std::string run_check(Session& session, const CheckOptions& options, const Geome
   FieldCollector collector(geometry);
   collect(session, collector, [&] { return collector.fields.size() >= 2; }, 6 * period + 0.1,
           "two complete fields before the freeze");
+
+  // The freeze waits for row 0 of the field after the cut, because in r64 that
+  // field's start may reach the core only after the cut's verdict has been sent
+  int cut_sequence = -1;
+  if (options.after_cut) {
+    collect(session, collector,
+            [&] {
+              const CapturedField* cut = flagged_field(collector);
+              if (!cut)
+                return false;
+              cut_sequence = cut->sequence;
+              const int next = (cut_sequence + 1) & 0xFF;
+              return collector.arriving() == next ||
+                     (collector.arriving() < 0 && collector.fields.back().sequence == next);
+            },
+            kCutWaitFields * period + 0.1, "field flagged as a cut and row 0 of the field after it");
+  }
   set_core_ctrl_bit(session, meproto::kFreezeRing, true);
 
   // FIELD N
@@ -1408,6 +1460,9 @@ std::string run_check(Session& session, const CheckOptions& options, const Geome
   const CapturedField* previous = find_field(collector, (sequence - 1) & 0xFF);
   if (!previous)
     fail("field n-1 (SEQ " + std::to_string((sequence - 1) & 0xFF) + ") was not captured");
+  if (options.after_cut && sequence != ((cut_sequence + 1) & 0xFF))
+    fail("field n is SEQ " + std::to_string(sequence) + ", not SEQ " + std::to_string((cut_sequence + 1) & 0xFF) +
+         " after the cut in SEQ " + std::to_string(cut_sequence));
 
   // Field n must be whole and valid, and n-1 must be a valid reference
   if (!current->verdict_good() || !current->rows_valid)
@@ -1469,10 +1524,17 @@ std::string run_check(Session& session, const CheckOptions& options, const Geome
   inputs.previous_packets = previous->packets;
   inputs.received = current->packets;
   inputs.sequence = sequence;
+  if (options.verdict_field >= 0) {
+    std::vector<me::Packet>& packets = options.verdict_field == 0 ? inputs.received : inputs.previous_packets;
+    packets.back().words[static_cast<size_t>(options.verdict_word)] ^= 1u << options.verdict_bit;
+  }
 
   const mehost::CheckReport report = mehost::check_field(inputs);
   if (!report.trusted)
     fail("not trusted: " + report.reason);
+  session.say("  carried " + hex(report.carried) + " " + mehost::decode_cut_word(report.carried) + " from " +
+              report.carried_source + ", settings " +
+              hex(inputs.received.back().words[meproto::kSettingsWord]));
   for (const std::string& difference : report.differences)
     session.say("  " + difference);
   const std::string coefficients = session.coefficients ? "" : ", coefficients assumed generated";
@@ -1567,7 +1629,7 @@ const std::vector<CommandSpec>& command_table() {
       {"readback-ring", 1, 1, command_readback_ring},
       {"trace-arm", 0, -1, command_trace_arm},
       {"trace-dump", 2, 2, command_trace_dump},
-      {"check", 0, 3, command_check},
+      {"check", 0, 8, command_check},
       {"wait", 1, 1, command_wait},
       {"sim", 1, -1, command_sim},
   };
@@ -1653,7 +1715,8 @@ const char* kUsage =
     "      --trigger immediate|match|event|match-or-event  --group G  --events MASK\n"
     "      --pre N  --post N  --count N  --mask I=HEX  --value I=HEX  --changes-only\n"
     "  trace-dump TABLE VCD            dump, decoded into a table and a VCD file\n"
-    "  check [--flip-luma FIELD OFFSET] on-board check of field n against the model\n"
+    "  check [OPTIONS]                 on-board check of field n against the model\n"
+    "      --after-cut  --flip-luma n|n-1|n-2 OFFSET  --flip-verdict n|n-1 WORD BIT\n"
     "  wait SECONDS                    transport time passes, packets collected\n"
     "  sim TEXT                        co-simulation control (a testbench scenario command)\n"
     "exit status: 0 every command ok, 1 a command failed, 2 usage or transport error\n";

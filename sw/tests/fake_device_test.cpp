@@ -31,6 +31,9 @@ struct Faults {
   bool phase_stuck = false;       // SDRAM_PHASE keeps its applied offset and reads stepping
   bool commit_stuck = false;      // COEF_COMMIT never clears, as with no video
   int halt_after = -1;            // requests executed before the link stops dead: no byte, no time
+  int cut_field = -1;             // field from which on the texture is another scene
+  int short_verdict_field = -1;   // field whose verdict is sent with its header only
+  int previous_word_field = -1;   // field whose previous word is sent with bit 0 inverted
 };
 
 class FakeDevice : public mehost::Transport {
@@ -229,8 +232,13 @@ class FakeDevice : public mehost::Transport {
     return static_cast<uint32_t>(bank) << 21 | static_cast<uint32_t>(row) << 9 | static_cast<uint32_t>(column);
   }
 
-  static uint8_t texture(int x, int y) {
-    uint32_t h = static_cast<uint32_t>(x / 3) * 0x9E3779B1u ^ static_cast<uint32_t>(y / 3) * 0x85EBCA77u;
+  // The scene after a cut has no vertical detail, so its fields match almost
+  // exactly and only the cut field itself costs more than the field before
+  static uint8_t texture(int x, int y, bool cut) {
+    if (cut)
+      y = 0;
+    uint32_t h = static_cast<uint32_t>(x / 3) * 0x9E3779B1u ^ static_cast<uint32_t>(y / 3) * 0x85EBCA77u ^
+                 (cut ? 0x27D4EB2Fu : 0u);
     h ^= h >> 15;
     h *= 0x2C1B3C6Du;
     h ^= h >> 12;
@@ -278,7 +286,8 @@ class FakeDevice : public mehost::Transport {
     field.luma.resize(static_cast<size_t>(field.width) * field.height);
     for (int y = 0; y < field.height; ++y)
       for (int x = 0; x < field.width; ++x)
-        field.luma[y * field.width + x] = texture(x + 2 * count_, 2 * y + parity_);
+        field.luma[y * field.width + x] =
+            texture(x + 2 * count_, 2 * y + parity_, faults_.cut_field >= 0 && count_ >= faults_.cut_field);
     const int slot = count_ % 8;
     for (int line = 0; line < field.height; ++line)
       for (int w = 0; w < field.width / 4; ++w) {
@@ -315,7 +324,12 @@ class FakeDevice : public mehost::Transport {
       for (size_t p = 0; p < packets.size(); ++p) {
         if (count_ == faults_.drop_row_field && p == 1)
           continue;
-        packet(meproto::kTypeVector, packets[p].words);
+        std::vector<uint32_t> words = packets[p].words;
+        if (p + 1 == packets.size() && count_ == faults_.short_verdict_field)
+          words.resize(1);
+        if (p + 1 == packets.size() && count_ == faults_.previous_word_field)
+          words[meproto::kPreviousWord] ^= 1;
+        packet(meproto::kTypeVector, words);
         if (sent_packets_++ == faults_.bad_type_packet)
           output_[output_.size() - meproto::packet_bytes(packets[p].words.size())] = 0x00;
       }
@@ -513,6 +527,88 @@ int main(int argc, char** argv) {
   outcome = run_mectl({"raster", "r64", ":", "coef-load", ":", "start", ":", "check"}, device, reset);
   expect(contains(outcome.output, "check FAIL not trusted: RESET_STATUS"), "check fails on a reset in the read-back",
          outcome);
+
+  // SCENE CUT
+  // The fake's pan runs at 2 pixels a field, so the field after the cut is
+  // matched within its scene and falls well below the cut field
+  const std::string fields_file = directory + "/fake_fields.txt";
+  std::remove(fields_file.c_str());
+  Faults cut;
+  cut.cut_field = 6;
+  outcome = run_mectl({"raster", "r64", ":", "coef-load", ":", "start", ":", "capture", "8", packets_file, "--fields",
+                       fields_file},
+                      device, cut);
+  expect(contains(outcome.output, "capture ok 8 fields SEQ ") &&
+             contains(outcome.output, " 0 with an invalid verdict, 1 flagged as a cut,"),
+         "capture counts one cut", outcome);
+  {
+    const std::vector<me::Packet> packets = packets_or_empty(packets_file);
+    std::istringstream table(read_text(fields_file));
+    std::string line;
+    std::getline(table, line);
+    bool same = line == "# seq parity gen valid broken noref decided cut figure s previous_cut previous_figure p "
+                        "settings";
+    int lines = 0;
+    int cuts = 0;
+    for (const me::Packet& packet : packets) {
+      if (meproto::header_row(packet.words[0]) != meproto::kVerdictRow)
+        continue;
+      const uint32_t header = packet.words[0];
+      const uint32_t cut_word = packet.words.at(1);
+      const uint32_t previous = packet.words.at(2);
+      std::ostringstream expected;
+      expected << meproto::header_seq(header) << " " << meproto::header_parity(header) << " "
+               << meproto::header_generation(header) << " 1 0 " << meproto::header_noref(header) << " "
+               << meproto::cut_decided(cut_word) << " " << meproto::cut_flagged(cut_word) << " "
+               << meproto::cut_has_figure(cut_word) << " " << meproto::cut_figure(cut_word) << " "
+               << meproto::cut_flagged(previous) << " " << meproto::cut_has_figure(previous) << " "
+               << meproto::cut_figure(previous) << " " << mehost::hex(packet.words.at(3));
+      same = same && std::getline(table, line) && line == expected.str();
+      cuts += meproto::cut_flagged(cut_word);
+      ++lines;
+    }
+    same = same && !std::getline(table, line);
+    expect(same && lines == 8 && cuts == 1, "field table holds each field's verdict words, one cut among them",
+           outcome);
+  }
+
+  // The check waits through several fields for a later cut
+  cut.cut_field = 12;
+  outcome = run_mectl({"raster", "r64", ":", "coef-load", ":", "start", ":", "check", "--after-cut"}, device, cut);
+  expect(contains(outcome.output, "  carried 0x6") && contains(outcome.output, " decided=0 cut=1 figure=1 ") &&
+             contains(outcome.output, "from field n-1's cut word, equal to field n's previous word") &&
+             contains(outcome.output, "check ok SEQ "),
+         "check --after-cut checks the field after the cut from the carried cut state", outcome);
+  outcome = run_mectl({"raster", "r64", ":", "coef-load", ":", "start", ":", "check", "--after-cut", "--flip-verdict",
+                       "n-1", "1", "30"},
+                      device, cut);
+  expect(contains(outcome.output, "check FAIL not trusted: the cut state carried into field n cannot be rebuilt: "
+                                  "field n-1's cut word 0x") &&
+             outcome.status == 1,
+         "check fails on a flipped CUT bit of field n-1", outcome);
+  outcome = run_mectl({"raster", "r64", ":", "coef-load", ":", "start", ":", "check", "--after-cut", "--flip-verdict",
+                       "n", "1", "0"},
+                      device, cut);
+  expect(contains(outcome.output, "  verdict cut word: device 0x") &&
+             contains(outcome.output, "check FAIL SEQ ") && contains(outcome.output, ": 1 of ") && outcome.status == 1,
+         "check fails on a changed figure in field n's cut word", outcome);
+  Faults no_cut;
+  outcome = run_mectl({"raster", "r64", ":", "start", ":", "check", "--after-cut"}, device, no_cut);
+  expect(contains(outcome.output, "check FAIL no field flagged as a cut and row 0 of the field after it within "),
+         "check --after-cut fails when no cut comes", outcome);
+
+  Faults short_verdict;
+  short_verdict.short_verdict_field = 2;
+  outcome = run_mectl({"raster", "r64", ":", "start", ":", "capture", "4", packets_file}, device, short_verdict);
+  expect(contains(outcome.output, "capture FAIL vector stream byte offset ") &&
+             contains(outcome.output, " row 127 has 1 words, 4 expected"),
+         "capture rejects a verdict of one word", outcome);
+  Faults previous_word;
+  previous_word.previous_word_field = 3;
+  outcome = run_mectl({"raster", "r64", ":", "start", ":", "capture", "5", packets_file}, device, previous_word);
+  expect(contains(outcome.output, "capture FAIL vector stream byte offset ") &&
+             contains(outcome.output, " previous word 0x") && contains(outcome.output, " without DECIDED"),
+         "capture names a previous word that is not the cut word of the field before", outcome);
 
   // BAD INPUTS
   Faults no_window;

@@ -5,6 +5,7 @@
 #include <vector>
 
 #include "me_check.h"
+#include "me_protocol.h"
 
 namespace {
 
@@ -139,7 +140,7 @@ void run_checks(const me::Sequence& sequence, const me::Config& config) {
   const int n = 4;
   const int columns = sequence.width / 8;
   const int rows = (sequence.height + 7) / 8;
-  const int words = rows * (columns + 1) + 1;
+  const int words = rows * (columns + 1) + static_cast<int>(meproto::kVerdictWords);
 
   // TRUE STATE
   expect("field n has two references", good.reference1_valid[n] && good.reference2_valid[n], 1);
@@ -241,6 +242,117 @@ void run_checks(const me::Sequence& sequence, const me::Config& config) {
   expect_untrusted("SEQ of another field", mehost::check_field(other_seq), "carries SEQ 4, expected 9");
 }
 
+uint32_t& verdict_word(std::vector<me::Packet>& packets, size_t index) { return packets.back().words[index]; }
+
+// A cut in field 4, flagged; field 5 is matched against field 4 alone
+void run_cut_checks(const me::Sequence& sequence, const me::Config& config) {
+  const Run good = run(sequence, config);
+  const int cut = 4;
+  const int after = cut + 1;
+  const int columns = sequence.width / 8;
+  const int rows = (sequence.height + 7) / 8;
+  const int words = rows * (columns + 1) + static_cast<int>(meproto::kVerdictWords);
+  const uint32_t cut_word = good.packets[cut].back().words[meproto::kCutWord];
+  const uint32_t after_word = good.packets[after].back().words[meproto::kCutWord];
+
+  // THE SEQUENCE
+  expect("cut field flagged", meproto::cut_flagged(cut_word), 1);
+  expect("field after the cut decided and not flagged",
+         meproto::cut_decided(after_word) && !meproto::cut_flagged(after_word), 1);
+  expect("field after the cut matched against the cut field alone",
+         good.reference1_valid[after] && !good.reference2_valid[after], 1);
+  expect("field after the cut SINGLE", meproto::header_single(good.packets[after][0].words[0]), 1);
+
+  // STATE FROM THE CAPTURED VERDICTS
+  mehost::CheckReport report = mehost::check_field(inputs_for(good, after));
+  expect_pass("field after the cut", report, words);
+  expect("field after the cut carried state", report.carried, meproto::carried_word(cut_word));
+  expect_text("field after the cut carried source", report.carried_source,
+              "field n-1's cut word, equal to field n's previous word");
+  expect_pass("cut field", mehost::check_field(inputs_for(good, cut)), words);
+  expect_pass("second field after the cut", mehost::check_field(inputs_for(good, after + 1)), words);
+
+  mehost::CheckInputs ring = inputs_for(good, after);
+  ring.previous_ring = ring_words(ring.previous_packets);
+  ring.previous_packets.clear();
+  report = mehost::check_field(ring);
+  expect_pass("field after the cut from ring words", report, words);
+  expect_text("field after the cut from ring words carried source", report.carried_source,
+              "field n's previous word alone");
+
+  // The register view of CUT_CTRL is not used, only the settings word of field n
+  mehost::CheckInputs settings = inputs_for(good, after);
+  settings.config.cut.enable = false;
+  settings.config.cut.fallback = 200;
+  expect_pass("settings from the settings word", mehost::check_field(settings), words);
+
+  // FLIPPED CUT BIT
+  mehost::CheckInputs flipped = inputs_for(good, after);
+  verdict_word(flipped.previous_packets, meproto::kCutWord) ^= 1u << 30;
+  expect_untrusted("CUT flipped in field n-1's cut word", mehost::check_field(flipped),
+                   " without DECIDED is not field n's previous word 0x");
+
+  // Flipped in both words, the model starts without the cut, so field n-1's
+  // vectors reach the temporal slots
+  verdict_word(flipped.received, meproto::kPreviousWord) ^= 1u << 30;
+  report = mehost::check_field(flipped);
+  expect_fail("CUT flipped in both words", report);
+  expect("CUT flipped in both words first difference in a block row", first_place(report).rfind("row ", 0), 0);
+
+  flipped = inputs_for(good, after);
+  verdict_word(flipped.received, meproto::kCutWord) ^= 1u << 30;
+  report = mehost::check_field(flipped);
+  expect_fail("CUT flipped in field n's cut word", report);
+  expect_text("CUT flipped in field n's cut word difference", first_place(report), "verdict cut word");
+  expect("CUT flipped in field n's cut word differing", report.words_differing, 1);
+
+  // CHANGED FIGURES
+  mehost::CheckInputs figure = inputs_for(good, after);
+  verdict_word(figure.received, meproto::kCutWord) ^= 1;
+  report = mehost::check_field(figure);
+  expect_fail("S of field n changed", report);
+  expect_text("S of field n changed difference", first_place(report), "verdict cut word");
+
+  figure = inputs_for(good, after);
+  verdict_word(figure.received, meproto::kPreviousWord) ^= 1;
+  expect_untrusted("P in field n's previous word changed", mehost::check_field(figure),
+                   " without DECIDED is not field n's previous word 0x");
+
+  // A quarter of the cut field's figure in both words passes the fall-back
+  // test, so the model flags field n as a second cut
+  figure = inputs_for(good, after);
+  const uint32_t quarter = meproto::cut_figure(cut_word) / 4;
+  for (uint32_t* word : {&verdict_word(figure.previous_packets, meproto::kCutWord),
+                         &verdict_word(figure.received, meproto::kPreviousWord)})
+    *word = (*word & ~0x0FFFFFFFu) | quarter;
+  report = mehost::check_field(figure);
+  expect_fail("carried figure lowered in both words", report);
+  expect_text("carried figure lowered in both words difference", first_place(report), "verdict cut word");
+
+  // Enable cleared in the settings word: field n is not decided
+  settings = inputs_for(good, after);
+  verdict_word(settings.received, meproto::kSettingsWord) &= ~1u;
+  report = mehost::check_field(settings);
+  expect_fail("enable cleared in the settings word", report);
+  expect_text("enable cleared in the settings word difference", first_place(report), "verdict cut word");
+
+  // NO CARRIED STATE
+  mehost::CheckInputs none = ring;
+  none.received.back().words.resize(1);
+  expect_untrusted("no verdict of field n-1 and no previous word", mehost::check_field(none),
+                   "the cut state carried into field n cannot be rebuilt: no verdict of field n-1 was captured "
+                   "and field n's verdict holds no previous word");
+
+  mehost::CheckInputs short_verdict = inputs_for(good, after);
+  short_verdict.received.back().words.resize(1);
+  expect_untrusted("verdict of field n without its words", mehost::check_field(short_verdict),
+                   "field n packet 6 holds 1 words, expected 4");
+  short_verdict = inputs_for(good, after);
+  short_verdict.previous_packets.back().words.resize(3);
+  expect_untrusted("verdict of field n-1 short", mehost::check_field(short_verdict),
+                   "field n-1 packet 6 holds 3 words, expected 4");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -251,8 +363,8 @@ int main(int argc, char** argv) {
     else
       positional.push_back(argv[i]);
   }
-  if (positional.size() != 2) {
-    std::fprintf(stderr, "usage: test_check [--break] SEQUENCE COEFFICIENTS\n");
+  if (positional.size() != 3) {
+    std::fprintf(stderr, "usage: test_check [--break] SEQUENCE COEFFICIENTS CUT_SEQUENCE\n");
     return 2;
   }
 
@@ -261,6 +373,7 @@ int main(int argc, char** argv) {
     me::Config config;
     config.coef = me::read_coefficients(positional[1]);
     run_checks(sequence, config);
+    run_cut_checks(me::read_sequence(positional[2]), config);
   } catch (const std::exception& error) {
     ++failed;
     std::printf("FAIL exception: %s\n", error.what());
