@@ -302,21 +302,34 @@ be trusted:
   it is valid) differs in size from field n,
 - field n is marked broken or not committed in the inputs,
 - the received packets are not one whole field: R row packets of
-  1 + W/8 words with ROW 0 to R-1, then the verdict with ROW 127, all
-  carrying the given SEQ,
+  1 + W/8 words with ROW 0 to R-1, then the verdict with ROW 127 and its
+  three cut words, all carrying the given SEQ,
 - a row of field n is BROKEN or its verdict is not valid,
 - field n-1 is not a valid reference, in which case field n matched
   nothing,
 - field n-1's vectors are missing, its packets are not one whole field
   with SEQ one below field n, one of its rows is BROKEN or its verdict is
-  not valid, or its ring words do not number one per block.
+  not valid, or its ring words do not number one per block,
+- the cut state carried into field n cannot be rebuilt (below).
+
+The cut state comes from the captured verdicts and from nothing else. It
+is field n-1's cut word with bit 31 clear, which must equal the previous
+word of field n's verdict. With field n-1's vectors from the ring, whose
+verdict is not an input, it is field n's previous word alone, and
+``carried_source`` says so. The check refuses a field whose two words
+disagree, and one with neither word, which is the case of ring vectors
+and a verdict of field n without its previous word. ``config.cut`` is
+replaced by the settings word of field n's verdict, so the model decides
+field n with the settings that the device took at the change into it.
+``carried`` gives the previous word that the model started from.
 
 Otherwise the result is trusted, and it passes when no word differs. The
 LOST field (header bits 7:0) is left out of the compare, because the
-model has no vector ring. Every other bit of every header and vector
-word is compared. The first differences are listed as ``row R block B:
-device 0x... model 0x...``, with ``row R header`` and ``verdict header``
-for header words.
+model has no vector ring. Every other bit of every header, vector and
+verdict word is compared. The first differences are listed as ``row R
+block B: device 0x... model 0x...``, with ``row R header``, ``verdict
+header``, ``verdict cut word``, ``verdict previous word`` and ``verdict
+settings word`` for the others.
 
 Field n-1's words from the vector ring have lost their headers, so the
 check cannot tell a stale ring row from a current one. The reader must
@@ -338,7 +351,33 @@ field 1 with field n-1 only, a LOST count in row 0, one flipped vector
 word of field n-1 (the first difference must be the block that reads it
 through slot 1), one inverted luma byte each of fields n, n-1 and n-2,
 the length of the difference list, and ten sets of inputs that must be
-refused. ``selftest`` runs it again with every expectation corrupted and
+refused.
+
+It then renders ``tests/cases/seq_check_cut.txt`` (128 x 48, eight
+fields, a pan of (2, 1) with a cut into field 4), where field 4 is
+flagged and field 5 is decided, not flagged, and matched SINGLE against
+field 4 alone. Fields 4, 5 and 6 pass from the carried state, field 5
+also from ring words with its own previous word, and with a
+``config.cut`` that disagrees with its settings word. For field 5 these
+must fail:
+
+- CUT inverted in field n-1's cut word, or P changed in field n's
+  previous word: refused, the two words disagree,
+- CUT inverted in both words: the model starts without the cut, field 4's
+  vectors reach the temporal slots, and the first difference is in a
+  block row,
+- CUT inverted or S changed in field n's cut word: exactly that word
+  differs,
+- P lowered to a quarter in both words: the fall-back test flags field 5
+  in the model, and the cut word differs,
+- the enable cleared in field n's settings word: the model does not
+  decide field 5, and the cut word differs,
+- ring vectors and a verdict of field n cut to its header: refused, no
+  state to rebuild,
+- a verdict of field n with its header alone, or of field n-1 with three
+  words: refused by its length.
+
+``selftest`` runs both parts again with every expectation corrupted and
 passes only when every check then fails.
 
 The inverted byte of field n changes the cost of every candidate of its

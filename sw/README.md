@@ -59,7 +59,7 @@ after which no further command runs.
 | `readback-ring FILE` | reads the vector ring slot of field n |
 | `trace-arm [options]` | writes the trace registers and arms |
 | `trace-dump TABLE VCD` | dumps, checks and decodes the trace buffer |
-| `check [--flip-luma FIELD OFFSET]` | on-board check (below) |
+| `check [--after-cut] [--flip-luma FIELD OFFSET] [--flip-verdict FIELD WORD BIT]` | on-board check (below) |
 | `wait SECONDS` | lets transport time pass while packets are collected |
 | `sim TEXT` | co-simulation control |
 
@@ -152,12 +152,35 @@ are read from the device. The coefficients are those of a `coef-load` in
 the same run, or else the generated table, and the result line then says
 so.
 
+The scene-cut state carried into field n is taken from the captured
+stream alone. It is the cut word of field n-1 with bit 31 clear, and it
+must equal the previous word of field n. The model starts field n from
+that state, with the cut settings of field n's settings word, so neither
+CUT_CTRL nor CUT_PREVIOUS is read. Every word of field n is compared, the
+three verdict words included, and a detail line before the result shows
+the carried word and the settings word:
+
+    carried 0x60002D54 decided=0 cut=1 figure=1 value=11604 from field n-1's cut word, equal to field n's previous word, settings 0x04083001
+
 The check fails without comparing when:
 
 - a row or the verdict of field n, or the verdict of field n-1, is BROKEN or not VALID,
+- field n-1's cut word and field n's previous word disagree, or the
+  carried state cannot be rebuilt because neither word was captured,
 - CORE_CTRL bit 2 reads clear after the read-back,
 - RESET_STATUS bit 10 or 11 is set after the read-back,
 - FIELD_SLOTS or RASTER_ERRORS changed during the check.
 
-The ring is released at the end. `--flip-luma FIELD OFFSET` inverts one
-luma byte of the read-back, so that the compare must fail.
+The ring is released at the end.
+
+| Option | Effect |
+| --- | --- |
+| `--after-cut` | waits up to 64 field periods for a field flagged as a cut, freezes the ring once row 0 of the next field has arrived, and checks that next field; it fails if field n is another field |
+| `--flip-luma FIELD OFFSET` | inverts one luma byte of the read-back of field n, n-1 or n-2, so that the compare must fail |
+| `--flip-verdict FIELD WORD BIT` | inverts one bit of verdict word 1 (cut), 2 (previous) or 3 (settings) of field n or n-1 as captured, so that the check must fail |
+
+A flipped bit in field n-1's cut word or field n's previous word is caught
+by the comparison of the two, and one in field n's cut word by the
+compare. A flipped bit of the settings word is seen only where it changes
+the decision of field n or lies in the unused bits 7:1, since the model
+takes its settings from that word.
