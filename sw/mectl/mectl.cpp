@@ -1353,13 +1353,17 @@ std::string command_trace_dump(Session& session, const Arguments& arguments) {
 }
 
 // ON-BOARD CHECK
+struct VerdictFlip {
+  int field = 0;                  // 0 for n, 1 for n-1
+  int word = 0;                   // 1 to 3
+  int bit = 0;
+};
+
 struct CheckOptions {
   int flip_field = -1;
   long long flip_offset = 0;
   bool after_cut = false;
-  int verdict_field = -1;         // --flip-verdict: n or n-1, verdict word 1 to 3 and bit
-  int verdict_word = 0;
-  int verdict_bit = 0;
+  std::vector<VerdictFlip> verdict_flips;
 };
 
 CheckOptions check_options(const Arguments& arguments) {
@@ -1378,11 +1382,13 @@ CheckOptions check_options(const Arguments& arguments) {
       options.flip_offset = integer(value[1], "luma offset", 0, me::kMaxWidth * me::kMaxHeight - 1);
     } else if (option == "--flip-verdict") {
       const auto value = values(3, "FIELD, WORD and BIT");
-      options.verdict_field = field_index(value[0]);
-      if (options.verdict_field > 1)
+      VerdictFlip flip;
+      flip.field = field_index(value[0]);
+      if (flip.field > 1)
         throw Usage{"check: --flip-verdict takes field n or n-1"};
-      options.verdict_word = static_cast<int>(integer(value[1], "verdict word", 1, 3));
-      options.verdict_bit = static_cast<int>(integer(value[2], "bit", 0, 31));
+      flip.word = static_cast<int>(integer(value[1], "verdict word", 1, 3));
+      flip.bit = static_cast<int>(integer(value[2], "bit", 0, 31));
+      options.verdict_flips.push_back(flip);
     } else if (option == "--after-cut") {
       options.after_cut = true;
     } else {
@@ -1524,14 +1530,21 @@ std::string run_check(Session& session, const CheckOptions& options, const Geome
   inputs.previous_packets = previous->packets;
   inputs.received = current->packets;
   inputs.sequence = sequence;
-  if (options.verdict_field >= 0) {
-    std::vector<me::Packet>& packets = options.verdict_field == 0 ? inputs.received : inputs.previous_packets;
-    packets.back().words[static_cast<size_t>(options.verdict_word)] ^= 1u << options.verdict_bit;
+  for (const VerdictFlip& flip : options.verdict_flips) {
+    std::vector<me::Packet>& packets = flip.field == 0 ? inputs.received : inputs.previous_packets;
+    packets.back().words[static_cast<size_t>(flip.word)] ^= 1u << flip.bit;
   }
 
   const mehost::CheckReport report = mehost::check_field(inputs);
   if (!report.trusted)
     fail("not trusted: " + report.reason);
+  int single_rows = 0;
+  for (size_t row = 0; row + 1 < inputs.received.size(); ++row)
+    single_rows += meproto::header_single(inputs.received[row].words[0]);
+  const uint32_t cut_word = inputs.received.back().words[meproto::kCutWord];
+  session.say("  field n SEQ " + std::to_string(sequence) + ": " + std::to_string(single_rows) + " of " +
+              std::to_string(inputs.received.size() - 1) + " rows SINGLE, cut word " + hex(cut_word) + " " +
+              mehost::decode_cut_word(cut_word));
   session.say("  carried " + hex(report.carried) + " " + mehost::decode_cut_word(report.carried) + " from " +
               report.carried_source + ", settings " +
               hex(inputs.received.back().words[meproto::kSettingsWord]));
@@ -1629,7 +1642,7 @@ const std::vector<CommandSpec>& command_table() {
       {"readback-ring", 1, 1, command_readback_ring},
       {"trace-arm", 0, -1, command_trace_arm},
       {"trace-dump", 2, 2, command_trace_dump},
-      {"check", 0, 8, command_check},
+      {"check", 0, -1, command_check},
       {"wait", 1, 1, command_wait},
       {"sim", 1, -1, command_sim},
   };

@@ -592,6 +592,12 @@ int main(int argc, char** argv) {
   expect(contains(outcome.output, "  verdict cut word: device 0x") &&
              contains(outcome.output, "check FAIL SEQ ") && contains(outcome.output, ": 1 of ") && outcome.status == 1,
          "check fails on a changed figure in field n's cut word", outcome);
+  outcome = run_mectl({"raster", "r64", ":", "coef-load", ":", "start", ":", "check", "--after-cut", "--flip-verdict",
+                       "n-1", "1", "30", "--flip-verdict", "n", "2", "30"},
+                      device, cut);
+  expect(contains(outcome.output, " decided=0 cut=0 figure=1 ") && contains(outcome.output, "\n  row 0 block ") &&
+             contains(outcome.output, "check FAIL SEQ ") && outcome.status == 1,
+         "check fails in the vectors with the carried CUT bit cleared in both words", outcome);
   Faults no_cut;
   outcome = run_mectl({"raster", "r64", ":", "start", ":", "check", "--after-cut"}, device, no_cut);
   expect(contains(outcome.output, "check FAIL no field flagged as a cut and row 0 of the field after it within "),

@@ -177,10 +177,13 @@ The ring is released at the end.
 | --- | --- |
 | `--after-cut` | waits up to 64 field periods for a field flagged as a cut, freezes the ring once row 0 of the next field has arrived, and checks that next field; it fails if field n is another field |
 | `--flip-luma FIELD OFFSET` | inverts one luma byte of the read-back of field n, n-1 or n-2, so that the compare must fail |
-| `--flip-verdict FIELD WORD BIT` | inverts one bit of verdict word 1 (cut), 2 (previous) or 3 (settings) of field n or n-1 as captured, so that the check must fail |
+| `--flip-verdict FIELD WORD BIT` | inverts one bit of verdict word 1 (cut), 2 (previous) or 3 (settings) of field n or n-1 as captured, so that the check must fail; it may be given more than once |
 
 A flipped bit in field n-1's cut word or field n's previous word is caught
 by the comparison of the two, and one in field n's cut word by the
-compare. A flipped bit of the settings word is seen only where it changes
+compare. The same bit flipped in both words passes the comparison and
+gives the model another carried state. After a cut, a cleared CUT bit
+then lets the cut field's vectors into the temporal slots, so the compare
+must fail in the vector words. A flipped bit of the settings word is seen only where it changes
 the decision of field n or lies in the unused bits 7:1, since the model
 takes its settings from that word.
