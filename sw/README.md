@@ -183,7 +183,7 @@ A flipped bit in field n-1's cut word or field n's previous word is caught
 by the comparison of the two, and one in field n's cut word by the
 compare. The same bit flipped in both words passes the comparison and
 gives the model another carried state. After a cut, a cleared CUT bit
-then lets the cut field's vectors into the temporal slots, so the compare
-must fail in the vector words. A flipped bit of the settings word is seen only where it changes
+then lets the cut field's vectors into the temporal slots, and the
+compare fails in every block where one of them wins. A flipped bit of the settings word is seen only where it changes
 the decision of field n or lies in the unused bits 7:1, since the model
 takes its settings from that word.
