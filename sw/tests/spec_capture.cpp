@@ -251,12 +251,13 @@ void clean() {
       found = verdicts[k + 1] == cut_words[0] && verdicts[k + 2] == cut_words[1] && verdicts[k + 3] == cut_words[2];
   CHECK_TRUE(found);
 
-  // Field table: a header line naming the columns, then one line a field
+  // Field table: a header line naming the columns, as a comment or not, then one line a field
   const std::vector<std::string> columns = {"seq",      "parity", "gen",          "valid",
                                             "broken",   "noref",  "decided",      "cut",
                                             "figure",   "s",      "previous_cut", "previous_figure",
                                             "p",        "settings"};
   std::vector<std::vector<std::string>> lines = table_lines(table);
+  if (!lines.empty() && !lines[0].empty() && lines[0][0] == "#") lines[0].erase(lines[0].begin());
   CHECK_EQ(lines.size(), size_t{5});
   CHECK_TRUE(!lines.empty() && lines[0] == columns);
   std::vector<std::string> cut_field;
