@@ -188,28 +188,49 @@ uint32_t previous_word(const CutState& state) {
   return cut_word(false, state.flagged, state.figure, state.value);
 }
 
+uint32_t base_word(const CutState& state) { return cut_word(false, false, state.base_figure, state.base); }
+
 Decision decide(const CutSettings& settings, const CutState& carried, bool figure, long long value,
                 long long blocks, Mutation mutation) {
   Decision decision;
   decision.decided = figure && carried.figure && settings.enable;
   if (!decision.decided) return decision;
 
-  int threshold = carried.flagged ? settings.fallback : settings.ratio;
-  if (mutation == Mutation::fallback_as_ratio) threshold = settings.ratio;
-  if (mutation == Mutation::fallback_always) threshold = settings.fallback;
+  bool fallback = carried.flagged;
+  if (mutation == Mutation::fallback_as_ratio) fallback = false;
+  if (mutation == Mutation::fallback_always) fallback = true;
+  long long threshold = fallback ? settings.fallback : settings.ratio;
+  long long base = mutation == Mutation::base_as_previous ? carried.value : carried.base;
   long long floor = mutation == Mutation::floor_per_field ? settings.floor : settings.floor * blocks;
   long long scaled = 16 * value;
   long long limit = threshold * carried.value;
+  long long base_limit = settings.ratio * base;
   if (mutation == Mutation::products_32_bits) {
     scaled = static_cast<uint32_t>(scaled);
     limit = static_cast<uint32_t>(limit);
+    base_limit = static_cast<uint32_t>(base_limit);
     floor = static_cast<uint32_t>(floor);
   }
-  if (mutation == Mutation::cut_inclusive)
-    decision.flagged = scaled >= limit && value >= floor;
-  else
-    decision.flagged = scaled > limit && value > floor;
+
+  bool inclusive = mutation == Mutation::cut_inclusive;
+  auto above = [&](long long left, long long right) { return inclusive ? left >= right : left > right; };
+  decision.flagged = above(scaled, limit) && above(value, floor);
+  if (carried.flagged && mutation != Mutation::base_test_missing)
+    decision.flagged = decision.flagged && above(scaled, base_limit);
   return decision;
+}
+
+CutState next_state(const CutState& carried, bool figure, long long value, const Decision& decision,
+                    Mutation mutation) {
+  if (!figure) return mutation == Mutation::state_kept ? carried : CutState{};
+  CutState next{true, decision.flagged, value, true, value};
+  bool keep = decision.flagged && mutation != Mutation::base_on_flagged;
+  if (!decision.decided && mutation == Mutation::base_kept_on_seed) keep = true;
+  if (keep) {
+    next.base_figure = carried.base_figure;
+    next.base = carried.base;
+  }
+  return next;
 }
 
 // FIELDS
@@ -390,16 +411,13 @@ std::vector<std::vector<uint32_t>> Estimator::push_field(const me::Field& field)
       decide(cut_settings(cut_control_), carried, figure, value, blocks * rows, mutation_);
   decided_ = decision.decided;
   flagged_ = decision.flagged;
-  if (figure)
-    cut_state_ = {true, flagged_, value};
-  else if (mutation_ != Mutation::state_kept)
-    cut_state_ = CutState{};
+  cut_state_ = next_state(carried, figure, value, decision, mutation_);
 
   // Verdict
   packets.push_back({header_word(sequence_, field.parity, 127, field.generation, valid, false,
                                  broken, !ref1_ok, 0),
                      cut_word(decided_, flagged_, figure, value), previous_word(carried),
-                     cut_control_});
+                     base_word(carried), cut_control_});
 
   // Field change
   if (broken || (flagged_ && mutation_ != Mutation::cut_not_masked))

@@ -55,15 +55,19 @@ struct CutSettings {
 };
 CutSettings cut_settings(uint32_t control);
 
-// State carried into a field: the figure of the field before and whether it was flagged
+// State carried into a field: the figure P of the field before, whether it
+// was flagged, and the base Q
 struct CutState {
   bool figure = false;
   bool flagged = false;
   long long value = 0;
+  bool base_figure = false;
+  long long base = 0;
 };
 
 uint32_t cut_word(bool decided, bool cut, bool figure, long long value);
 uint32_t previous_word(const CutState& state);
+uint32_t base_word(const CutState& state);
 
 // Deliberate departures, used only to prove that a scenario can tell them apart
 enum class Mutation {
@@ -76,14 +80,18 @@ enum class Mutation {
   spatial_swapped,       // slot 3 reads (bx-1, by-1) and slot 4 reads (bx+1, by-1)
   figure_uncompensated,  // figure sums the winners' costs without taking |D| off
   figure_signed,         // figure takes D off instead of |D|
-  cut_inclusive,         // >= in the ratio, fall-back and floor tests
+  cut_inclusive,         // >= in the ratio, fall-back, base and floor tests
   floor_per_field,       // S > FLOOR instead of S > FLOOR x B
   fallback_as_ratio,     // a flagged field n-1 is followed by the ratio test
   fallback_always,       // the fall-back test whatever field n-1 was
+  base_test_missing,     // after a flagged field, the fall-back and floor tests alone
+  base_as_previous,      // the base test against P instead of Q
+  base_on_flagged,       // a flagged field sets Q = S too
+  base_kept_on_seed,     // a seeding field keeps the carried Q
   cut_not_masked,        // stored fields keep their reference status after a cut
   temporal_after_cut,    // slots 1 and 2 of field n+1 read field n's vectors
   state_kept,            // a field without a figure leaves the carried state alone
-  products_32_bits,      // 16 S, RATIO x P and FLOOR x B wrap at 32 bits
+  products_32_bits,      // 16 S, RATIO x P, RATIO x Q and FLOOR x B wrap at 32 bits
 };
 
 // Decision of a field with figure S against the carried state
@@ -93,6 +101,9 @@ struct Decision {
 };
 Decision decide(const CutSettings& settings, const CutState& carried, bool figure, long long value,
                 long long blocks, Mutation mutation = Mutation::none);
+// State carried into the next field after a field with figure S and its decision
+CutState next_state(const CutState& carried, bool figure, long long value, const Decision& decision,
+                    Mutation mutation = Mutation::none);
 
 struct BlockTrace {
   bool valid = false;

@@ -44,6 +44,23 @@ std::vector<uint32_t> words_of(const std::vector<std::vector<uint32_t>>& packets
 std::vector<long long> winner_values(const std::vector<me::Vector>& winners);
 std::vector<long long> winner_values(const std::vector<reference::Vec>& winners);
 
+// CUT STATE
+// Verdict packet: header, cut word, previous word, base word, settings word
+constexpr size_t kVerdictLength = 5;
+constexpr size_t kCutWord = 1;
+constexpr size_t kPreviousWord = 2;
+constexpr size_t kBaseWord = 3;
+constexpr size_t kSettingsWord = 4;
+
+// Base word carried into field n+1 from the verdict of field n
+uint32_t next_base_word(const std::vector<uint32_t>& verdict);
+// Model state carried into a field from its previous and base words
+me::CutState model_cut_state(uint32_t previous, uint32_t base);
+// Figure, CUT and P of the previous word, then figure and Q of the base word
+std::vector<long long> cut_state_values(const me::CutState& state);
+std::vector<long long> cut_state_values(const reference::CutState& state);
+std::vector<long long> cut_word_values(uint32_t previous, uint32_t base);
+
 // Coefficient table with one tap set in every phase of both banks
 me::CoefTable single_tap_table(int tap, int value);
 

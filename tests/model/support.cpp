@@ -32,6 +32,34 @@ std::vector<uint32_t> words_of(const std::vector<std::vector<uint32_t>>& packets
   return words;
 }
 
+uint32_t next_base_word(const std::vector<uint32_t>& verdict) {
+  if (verdict.size() <= kBaseWord) return 0xDEADBEEFu;
+  const uint32_t cut = verdict[kCutWord];
+  return (cut >> 30) & 1 ? verdict[kBaseWord] : cut & 0x3FFFFFFFu;
+}
+
+// The model's CutState holds no base yet, so the base is dropped on the way
+// in and reads as -1 on the way out, and every check of it fails
+me::CutState model_cut_state(uint32_t previous, uint32_t) {
+  me::CutState state;
+  state.figure = (previous >> 29) & 1;
+  state.cut = (previous >> 30) & 1;
+  state.value = previous & 0x0FFFFFFF;
+  return state;
+}
+
+std::vector<long long> cut_state_values(const me::CutState& state) {
+  return {state.figure, state.cut, state.value, -1, -1};
+}
+
+std::vector<long long> cut_word_values(uint32_t previous, uint32_t base) {
+  return {(previous >> 29) & 1, (previous >> 30) & 1, previous & 0x0FFFFFFF, (base >> 29) & 1, base & 0x0FFFFFFF};
+}
+
+std::vector<long long> cut_state_values(const reference::CutState& state) {
+  return {state.figure, state.flagged, state.value, state.base_figure, state.base};
+}
+
 std::vector<long long> winner_values(const std::vector<me::Vector>& winners) {
   std::vector<long long> result;
   for (const me::Vector& v : winners) {

@@ -1,3 +1,5 @@
+#include <algorithm>
+
 #include "suite.h"
 
 namespace {
@@ -15,27 +17,6 @@ me::CutSettings settings_of(uint32_t control) {
   settings.fallback = fields.fallback;
   settings.floor = fields.floor;
   return settings;
-}
-
-std::vector<long long> state_values(const me::CutState& state) {
-  return {state.figure, state.cut, state.value};
-}
-
-std::vector<long long> state_values(const reference::CutState& state) {
-  return {state.figure, state.flagged, state.value};
-}
-
-// State as the previous word of the next field shows it
-std::vector<long long> word_state(uint32_t word) {
-  return {(word >> 29) & 1, (word >> 30) & 1, word & 0x0FFFFFFF};
-}
-
-me::CutState carried_from_word(uint32_t word) {
-  me::CutState state;
-  state.figure = (word >> 29) & 1;
-  state.cut = (word >> 30) & 1;
-  state.value = word & 0x0FFFFFFF;
-  return state;
 }
 
 uint32_t verdict_word(const std::vector<me::Packet>& packets, size_t index) {
@@ -63,7 +44,7 @@ long long figure_over_flat(const me::Config& config, const me::Field& field, int
   me::Estimator estimator(config);
   estimator.push_field(reference::flat_field(field.width, field.height, 0, level));
   estimator.push_field(reference::flat_field(field.width, field.height, 1, level));
-  const uint32_t cut = verdict_word(estimator.push_field(field), 1);
+  const uint32_t cut = verdict_word(estimator.push_field(field), kCutWord);
   return (cut >> 29) & 1 ? static_cast<long long>(cut & 0x0FFFFFFF) : -1;
 }
 
@@ -167,17 +148,17 @@ struct Rule {
 };
 
 me::CutState model_state(const reference::CutState& state) {
-  me::CutState result;
-  result.figure = state.figure;
-  result.cut = state.flagged;
-  result.value = static_cast<uint32_t>(state.value);
-  return result;
+  return model_cut_state(reference::previous_word(state), reference::base_word(state));
 }
 
 void decision_rule() {
+  // Figure P, whether field n-1 was flagged, base Q. An unflagged field
+  // n-1 carries Q = P.
   const reference::CutState none;
-  const reference::CutState calm{true, false, 120};
-  const reference::CutState flagged{true, true, 364};
+  const reference::CutState calm{true, false, 120, true, 120};
+  const reference::CutState flagged{true, true, 364, true, 40};
+  const reference::CutState high_base{true, true, 364, true, 120};
+  const reference::CutState low_base{true, true, 364, true, 7};
   const std::vector<Rule> rules = {
       {"no figure", kReset, calm, false, 0, 4, 0x00000000},
       {"no figure after a cut", kReset, flagged, false, 0, 4, 0x00000000},
@@ -186,26 +167,44 @@ void decision_rule() {
       {"enable clear after a cut", kReset & ~1u, flagged, true, 5000, 4, 0x20001388},
       {"ratio just met", kReset, calm, true, 360, 4, 0xA0000168},
       {"ratio passed", kReset, calm, true, 361, 4, 0xE0000169},
+      // After a cut: 8 x 364 = 2,912 and 48 x 40 = 1,920
       {"fall-back just met", kReset, flagged, true, 182, 4, 0xA00000B6},
       {"fall-back passed", kReset, flagged, true, 183, 4, 0xE00000B7},
       {"fall-back test after a cut only", kReset, calm, true, 183, 4, 0xA00000B7},
-      {"floor just met", kReset, {true, false, 1}, true, 16, 4, 0xA0000010},
-      {"floor passed", kReset, {true, false, 1}, true, 17, 4, 0xE0000011},
-      {"floor counts every block", kReset, {true, false, 1}, true, 18, 5, 0xA0000012},
-      {"floor in the fall-back test", kReset, {true, true, 2}, true, 16, 4, 0xA0000010},
-      {"zero carried figure", kReset, {true, false, 0}, true, 17, 4, 0xE0000011},
+      // Fall-back passed, base 48 x 120 = 5,760
+      {"base just met", kReset, high_base, true, 360, 4, 0xA0000168},
+      {"base passed", kReset, high_base, true, 361, 4, 0xE0000169},
+      {"base and not the carried figure", kReset, high_base, true, 1000, 4, 0xE00003E8},
+      {"base not met, fall-back passed", kReset, high_base, true, 300, 4, 0xA000012C},
+      {"floor just met", kReset, {true, false, 1, true, 1}, true, 16, 4, 0xA0000010},
+      {"floor passed", kReset, {true, false, 1, true, 1}, true, 17, 4, 0xE0000011},
+      {"floor counts every block", kReset, {true, false, 1, true, 1}, true, 18, 5, 0xA0000012},
+      {"floor in the fall-back test", kReset, {true, true, 2, true, 1}, true, 16, 4, 0xA0000010},
+      {"floor in the fall-back test passed", kReset, {true, true, 2, true, 1}, true, 17, 4, 0xE0000011},
+      {"zero carried figure", kReset, {true, false, 0, true, 0}, true, 17, 4, 0xE0000011},
+      {"zero base after a cut", kReset, {true, true, 2, true, 0}, true, 17, 4, 0xE0000011},
       {"ratio field", 0x0408A001, calm, true, 1200, 4, 0xA00004B0},
       {"ratio field passed", 0x0408A001, calm, true, 1201, 4, 0xE00004B1},
-      {"fall-back field", 0x04013001, flagged, true, 23, 4, 0xE0000017},
-      {"floor field", 0xFF081001, {true, false, 1}, true, 1020, 4, 0xA00003FC},
-      {"floor field passed", 0xFF081001, {true, false, 1}, true, 1021, 4, 0xE00003FD},
+      {"ratio field in the base test", 0x0408A001, high_base, true, 1200, 4, 0xA00004B0},
+      {"ratio field in the base test passed", 0x0408A001, high_base, true, 1201, 4, 0xE00004B1},
+      {"fall-back field", 0x04013001, low_base, true, 23, 4, 0xE0000017},
+      {"fall-back field just met", 0x04013001, low_base, true, 22, 4, 0xA0000016},
+      {"floor field", 0xFF081001, {true, false, 1, true, 1}, true, 1020, 4, 0xA00003FC},
+      {"floor field passed", 0xFF081001, {true, false, 1, true, 1}, true, 1021, 4, 0xE00003FD},
       // Products beyond 32 bits at full size
-      {"largest figures, ratio just met", kReset, {true, false, 0x5555555}, true, 0x0FFFFFFF, 16320, 0xAFFFFFFF},
-      {"largest figures, ratio passed", kReset, {true, false, 0x5555554}, true, 0x0FFFFFFF, 16320, 0xEFFFFFFF},
-      {"largest carried figure, ratio 255", 0x0408FF01, {true, false, 0x0FFFFFFF}, true, 0x0FFFFFFF, 16320,
+      {"largest figures, ratio just met", kReset, {true, false, 0x5555555, true, 0x5555555}, true, 0x0FFFFFFF, 16320,
        0xAFFFFFFF},
-      {"floor 255 at full size", 0xFF080101, {true, false, 1}, true, 4161600, 16320, 0xA03F8040},
-      {"floor 255 at full size passed", 0xFF080101, {true, false, 1}, true, 4161601, 16320, 0xE03F8041},
+      {"largest figures, ratio passed", kReset, {true, false, 0x5555554, true, 0x5555554}, true, 0x0FFFFFFF, 16320,
+       0xEFFFFFFF},
+      {"largest carried figure, ratio 255", 0x0408FF01, {true, false, 0x0FFFFFFF, true, 0x0FFFFFFF}, true,
+       0x0FFFFFFF, 16320, 0xAFFFFFFF},
+      {"largest base, base just met", kReset, {true, true, 1, true, 0x5555555}, true, 0x0FFFFFFF, 16320, 0xAFFFFFFF},
+      {"largest base, base passed", kReset, {true, true, 1, true, 0x5555554}, true, 0x0FFFFFFF, 16320, 0xEFFFFFFF},
+      {"largest base, ratio 255", 0x0408FF01, {true, true, 1, true, 0x0FFFFFFF}, true, 0x0FFFFFFF, 16320, 0xAFFFFFFF},
+      {"largest carried figure, fall-back 255", 0x04FF3001, {true, true, 0x0FFFFFFF, true, 1}, true, 0x0FFFFFFF, 16320,
+       0xAFFFFFFF},
+      {"floor 255 at full size", 0xFF080101, {true, false, 1, true, 1}, true, 4161600, 16320, 0xA03F8040},
+      {"floor 255 at full size passed", 0xFF080101, {true, false, 1, true, 1}, true, 4161601, 16320, 0xE03F8041},
   };
 
   std::vector<uint32_t> words;
@@ -228,6 +227,8 @@ void decision_rule() {
            {Mutation::floor_per_field, "floor per block"},
            {Mutation::fallback_as_ratio, "fall-back test"},
            {Mutation::fallback_always, "ratio test"},
+           {Mutation::base_test_missing, "base test"},
+           {Mutation::base_as_previous, "base from the carried figure"},
            {Mutation::products_32_bits, "products beyond 32 bits"}}) {
     std::vector<uint32_t> mutated;
     for (const Rule& rule : rules) {
@@ -237,6 +238,21 @@ void decision_rule() {
     }
     check::equal("cut rule cases tell apart the " + name, mutated != expected, 1);
   }
+
+  // Each product beyond 32 bits on its own
+  std::vector<std::string> wrapped;
+  for (size_t index = 0; index < rules.size(); ++index) {
+    const Rule& rule = rules[index];
+    reference::Decision decision = reference::decide(reference::cut_settings(rule.control), rule.carried, rule.figure,
+                                                     rule.value, rule.blocks, Mutation::products_32_bits);
+    if (reference::cut_word(decision.decided, decision.flagged, rule.figure, rule.value) != expected[index])
+      wrapped.push_back(rule.name);
+  }
+  check::equal_values("cut rule cases that wrap at 32 bits",
+                      {std::count(wrapped.begin(), wrapped.end(), "largest carried figure, ratio 255"),
+                       std::count(wrapped.begin(), wrapped.end(), "largest base, ratio 255"),
+                       std::count(wrapped.begin(), wrapped.end(), "largest carried figure, fall-back 255")},
+                      {1, 1, 1});
 }
 
 // HAND-WORKED SEQUENCES
@@ -247,6 +263,7 @@ struct Step {
   int penalty;
   std::string code;                // row outcomes, then the verdict, as in the flags group
   uint32_t cut;                    // cut word worked out by hand
+  uint32_t base;                   // base word, the base Q carried into the field
   uint32_t control = kReset;
   bool reset_before = false;
   int bad_line = -1;
@@ -287,7 +304,7 @@ std::vector<uint32_t> step_words(int seq, int parity, const Step& step, uint32_t
   char verdict = step.code[slash + 1];
   words.push_back(reference::header_word(seq, parity, 127, step.generation, verdict == 'V', false,
                                          verdict == 'B', noref, 0));
-  words.insert(words.end(), {step.cut, previous, step.control});
+  words.insert(words.end(), {step.cut, previous, step.base, step.control});
   return words;
 }
 
@@ -329,7 +346,7 @@ Outcome run_model(const std::vector<Step>& steps, bool force_single) {
   return run_steps<me::Estimator>(
       estimator, steps, force_single,
       [](me::Estimator& engine, const me::Config& config, uint32_t) { engine.set_config(config); },
-      [](const me::Estimator& engine) { return state_values(engine.cut_state()); });
+      [](const me::Estimator& engine) { return cut_state_values(engine.cut_state()); });
 }
 
 Outcome run_reference(const std::vector<Step>& steps, bool force_single, Mutation mutation = Mutation::none) {
@@ -340,12 +357,13 @@ Outcome run_reference(const std::vector<Step>& steps, bool force_single, Mutatio
         engine.set_config(config);
         engine.set_cut_control(control);
       },
-      [](const reference::Estimator& engine) { return state_values(engine.cut_state()); });
+      [](const reference::Estimator& engine) { return cut_state_values(engine.cut_state()); });
 }
 
 // Expected words and states of a sequence from its hand values. The
 // previous word of a field is the cut word of the field before with bit 31
-// clear, and zero after a core reset.
+// clear, and zero after a core reset. The state after a field is its cut
+// word with bit 31 clear and the base word that the next field will carry.
 Outcome hand_values(const std::vector<Step>& steps) {
   Outcome outcome;
   uint32_t previous = 0;
@@ -355,13 +373,13 @@ Outcome hand_values(const std::vector<Step>& steps) {
     if (step.reset_before) {
       previous = 0;
       seq = 0;
-      outcome.states.insert(outcome.states.end(), {0, 0, 0});
+      outcome.states.insert(outcome.states.end(), {0, 0, 0, 0, 0});
     }
     std::vector<uint32_t> words = step_words(seq++, index % 2, step, previous);
     outcome.words.insert(outcome.words.end(), words.begin(), words.end());
-    std::vector<long long> state = word_state(step.cut);
-    outcome.states.insert(outcome.states.end(), state.begin(), state.end());
     previous = step.cut & 0x7FFFFFFFu;
+    std::vector<long long> state = cut_word_values(previous, next_base_word({0, step.cut, 0, step.base}));
+    outcome.states.insert(outcome.states.end(), state.begin(), state.end());
   }
   return outcome;
 }
@@ -392,103 +410,149 @@ void check_sequence(const Sequence& sequence) {
   check::equal_values(name + " state after each field", model.states, expected.states);
   check::equal_values(name + " reference status", model.status, independent.status);
   check::equal_words(name + " independent estimator against the hand values", independent.words, expected.words);
+
+  // The hand base words against the carry rule of the interface note
+  std::vector<uint32_t> hand;
+  std::vector<uint32_t> carried;
+  for (size_t index = 0; index < sequence.steps.size(); ++index) {
+    const Step& step = sequence.steps[index];
+    hand.push_back(step.base);
+    const bool fresh = index == 0 || step.reset_before;
+    const Step& before = sequence.steps[fresh ? 0 : index - 1];
+    carried.push_back(fresh ? 0 : next_base_word({0, before.cut, 0, before.base}));
+  }
+  check::equal_words(name + " base words by the carry rule", hand, carried);
 }
 
 std::vector<Sequence> sequences() {
   std::vector<Sequence> list;
 
   // S = 4p. Ratio 3 and fall-back 1/2 at the reset value, floor 16.
-  list.push_back({"ratio and fall-back",
-                  {{10, "NN/V", 0x00000000},
-                   {10, "SS/V", 0x20000028},    // seeds 40
-                   {30, "FF/V", 0xA0000078},    // 1,920 against 48 x 40 = 1,920
-                   {91, "FF/V", 0xE000016C},    // 5,824 > 48 x 120
-                   {46, "SS/V", 0xE00000B8},    // 2,944 > 8 x 364, a second cut
-                   {23, "SS/V", 0xA000005C},    // 1,472 against 8 x 184; field 3 masked
-                   {23, "FF/V", 0xA000005C},
-                   {70, "FF/V", 0xE0000118},    // 4,480 > 48 x 92
-                   {10, "SS/V", 0xA0000028},    // falls back well below
-                   {10, "FF/V", 0xA0000028}}});
+  list.push_back({"ratio, fall-back and base",
+                  {{10, "NN/V", 0x00000000, 0x00000000},
+                   {10, "SS/V", 0x20000028, 0x00000000},    // seeds P = Q = 40
+                   {30, "FF/V", 0xA0000078, 0x20000028},    // 1,920 against 48 x 40 = 1,920
+                   {91, "FF/V", 0xE000016C, 0x20000078},    // 5,824 > 48 x 120
+                   {46, "SS/V", 0xA00000B8, 0x20000078},    // 2,944 > 8 x 364, but not 48 x 120
+                   {46, "FF/V", 0xA00000B8, 0x200000B8},
+                   {140, "FF/V", 0xE0000230, 0x200000B8},   // 8,960 > 48 x 184
+                   {139, "SS/V", 0xE000022C, 0x200000B8},   // 8,896 > 8 x 560 and 48 x 184, a second cut
+                   {138, "SS/V", 0xA0000228, 0x200000B8},   // 8,832 against 48 x 184
+                   {10, "FF/V", 0xA0000028, 0x20000228},
+                   {62, "FF/V", 0xE00000F8, 0x20000028},    // 3,968 > 48 x 40
+                   {31, "SS/V", 0xA000007C, 0x20000028},    // 1,984 against 8 x 248, base passed
+                   {10, "FF/V", 0xA0000028, 0x2000007C},
+                   {62, "FF/V", 0xE00000F8, 0x20000028},
+                   {32, "SS/V", 0xE0000080, 0x20000028},    // 2,048 > 1,984 and 1,920
+                   {10, "SS/V", 0xA0000028, 0x20000028},    // falls back well below
+                   {10, "FF/V", 0xA0000028, 0x20000028}}});
+
+  // A false flag within a scene: the field after it passes the fall-back
+  // test but not the base test, so the run ends after one field
+  list.push_back({"run of flags in one scene",
+                  {{10, "NN/V", 0x00000000, 0x00000000},
+                   {10, "SS/V", 0x20000028, 0x00000000},
+                   {10, "FF/V", 0xA0000028, 0x20000028},
+                   {31, "FF/V", 0xE000007C, 0x20000028},    // 1,984 > 1,920
+                   {25, "SS/V", 0xA0000064, 0x20000028},    // 1,600 > 8 x 124, not 48 x 40
+                   {25, "FF/V", 0xA0000064, 0x20000064},
+                   {25, "FF/V", 0xA0000064, 0x20000064},
+                   {25, "FF/V", 0xA0000064, 0x20000064}}});
 
   list.push_back({"floor",
-                  {{1, "NN/V", 0x00000000},
-                   {1, "SS/V", 0x20000004},
-                   {4, "FF/V", 0xA0000010},     // ratio passed, 16 = FLOOR x B
-                   {3, "FF/V", 0xA000000C},
-                   {1, "FF/V", 0xA0000004},
-                   {5, "FF/V", 0xE0000014},     // 320 > 192 and 20 > 16
-                   {5, "SS/V", 0xE0000014},     // 320 > 8 x 20
-                   {4, "SS/V", 0xA0000010},     // fall-back passed, floor met
-                   {2, "FF/V", 0xA0000008}}});
+                  {{1, "NN/V", 0x00000000, 0x00000000},
+                   {1, "SS/V", 0x20000004, 0x00000000},
+                   {4, "FF/V", 0xA0000010, 0x20000004},     // ratio passed, 16 = FLOOR x B
+                   {3, "FF/V", 0xA000000C, 0x20000010},
+                   {1, "FF/V", 0xA0000004, 0x2000000C},
+                   {5, "FF/V", 0xE0000014, 0x20000004},     // 320 > 192 and 20 > 16
+                   {5, "SS/V", 0xE0000014, 0x20000004},     // 320 > 8 x 20 and 48 x 4
+                   {4, "SS/V", 0xA0000010, 0x20000004},     // fall-back and base passed, floor met
+                   {2, "FF/V", 0xA0000008, 0x20000010}}});
 
   // Every field without a figure clears the state, so the field after the
   // NOREF field that follows only seeds. Each seed of 160 would be flagged
   // against the 40 before the gap.
-  Step broken{10, "FB/B", 0};
+  Step broken{10, "FB/B", 0, 0x20000028};
   broken.bad_line = 8;
   broken.raster_valid = false;
-  Step late_fault{10, "FF/B", 0};
+  Step late_fault{10, "FF/B", 0, 0x20000028};
   late_fault.raster_valid = false;
-  Step uncommitted{10, "FF/U", 0};
+  Step uncommitted{10, "FF/U", 0, 0x20000028};
   uncommitted.committed = false;
-  Step given_up{10, "FB/B", 0};
+  Step given_up{10, "FB/B", 0, 0x20000028};
   given_up.abandoned_row = 1;
-  Step given_up_late{10, "FF/B", 0};
+  Step given_up_late{10, "FF/B", 0, 0x20000028};
   given_up_late.abandoned_row = 2;
-  Step cleared{40, "NN/V", 0};
+  Step cleared{40, "NN/V", 0, 0x20000028};
   cleared.clears = true;
   auto generation = [](Step step) {
     step.generation = 1;
     return step;
   };
-  Step reset{40, "NN/V", 0};
+  Step reset{40, "NN/V", 0, 0};
   reset.reset_before = true;
+  const Step noref{40, "NN/V", 0, 0};
+  const Step seed{40, "SS/V", 0x200000A0, 0};
+  const Step after_seed{10, "FF/V", 0xA0000028, 0x200000A0};
   list.push_back({"fields without a figure",
-                  {{10, "NN/V", 0}, {10, "SS/V", 0x20000028}, {10, "FF/V", 0xA0000028},
-                   broken,          {40, "NN/V", 0}, {40, "SS/V", 0x200000A0}, {10, "FF/V", 0xA0000028},
-                   late_fault,      {40, "NN/V", 0}, {40, "SS/V", 0x200000A0}, {10, "FF/V", 0xA0000028},
-                   uncommitted,     {40, "NN/V", 0}, {40, "SS/V", 0x200000A0}, {10, "FF/V", 0xA0000028},
-                   given_up,        {40, "NN/V", 0}, {40, "SS/V", 0x200000A0}, {10, "FF/V", 0xA0000028},
-                   given_up_late,   {40, "NN/V", 0}, {40, "SS/V", 0x200000A0}, {10, "FF/V", 0xA0000028},
-                   cleared,                          {40, "SS/V", 0x200000A0}, {10, "FF/V", 0xA0000028},
-                   generation({40, "NN/V", 0}), generation({40, "SS/V", 0x200000A0}),
-                   generation({10, "FF/V", 0xA0000028}),
-                   generation(reset), generation({40, "SS/V", 0x200000A0}),
-                   generation({10, "FF/V", 0xA0000028})}});
+                  {{10, "NN/V", 0, 0}, {10, "SS/V", 0x20000028, 0}, {10, "FF/V", 0xA0000028, 0x20000028},
+                   broken,          noref, seed, after_seed,
+                   late_fault,      noref, seed, after_seed,
+                   uncommitted,     noref, seed, after_seed,
+                   given_up,        noref, seed, after_seed,
+                   given_up_late,   noref, seed, after_seed,
+                   cleared,                seed, after_seed,
+                   generation({40, "NN/V", 0, 0x20000028}), generation(seed), generation(after_seed),
+                   generation(reset), generation(seed), generation(after_seed)}});
+
+  // A field without a figure after a cut still carries the base of the
+  // cut, and clears it for the next field
+  Step broken_after_cut{10, "SB/B", 0, 0x20000028};
+  broken_after_cut.bad_line = 8;
+  broken_after_cut.raster_valid = false;
+  list.push_back({"no figure after a cut",
+                  {{10, "NN/V", 0, 0}, {10, "SS/V", 0x20000028, 0}, {31, "FF/V", 0xE000007C, 0x20000028},
+                   broken_after_cut, noref, seed, after_seed}});
 
   // A core reset right after a cut: the state and the mark go with it
-  Step reset_after_cut{10, "NN/V", 0};
+  Step reset_after_cut{10, "NN/V", 0, 0};
   reset_after_cut.reset_before = true;
   list.push_back({"core reset after a cut",
-                  {{10, "NN/V", 0}, {10, "SS/V", 0x20000028}, {31, "FF/V", 0xE000007C}, reset_after_cut,
-                   {10, "SS/V", 0x20000028}, {10, "FF/V", 0xA0000028}}});
+                  {{10, "NN/V", 0, 0}, {10, "SS/V", 0x20000028, 0}, {31, "FF/V", 0xE000007C, 0x20000028},
+                   reset_after_cut, {10, "SS/V", 0x20000028, 0}, {10, "FF/V", 0xA0000028, 0x20000028}}});
 
   // Settings taken at the change into each field
   list.push_back({"settings",
-                  {{10, "NN/V", 0},
-                   {10, "SS/V", 0x20000028},
-                   {100, "FF/V", 0x20000190, kReset & ~1u},    // enable clear: seeds, no mark
-                   {10, "FF/V", 0xA0000028},
-                   {100, "FF/V", 0xA0000190, 0x0408A001},      // RATIO 10: 6,400 against 6,400
-                   {10, "FF/V", 0xA0000028},
-                   {100, "FF/V", 0xE0000190, 0x04089F01},      // RATIO 159/16: 6,400 > 6,360
-                   {10, "SS/V", 0xE0000028, 0x04013001},       // FALLBACK 1/16: 640 > 400
-                   {10, "SS/V", 0x20000028, kReset & ~1u},     // enable clear after a cut
-                   {10, "FF/V", 0xA0000028},
-                   {30, "FF/V", 0xA0000078, 0x1E081001},       // FLOOR 30 x 4 = 120
-                   {31, "FF/V", 0xE000007C, 0x1E081001},
-                   {31, "SS/V", 0xE000007C},
-                   {31, "SS/V", 0xA000007C, 0x04103001},       // FALLBACK 1: 1,984 against 1,984
-                   {31, "FF/V", 0xA000007C}}});
+                  {{10, "NN/V", 0, 0},
+                   {10, "SS/V", 0x20000028, 0},
+                   {100, "FF/V", 0x20000190, 0x20000028, kReset & ~1u},   // enable clear: seeds, no mark
+                   {10, "FF/V", 0xA0000028, 0x20000190},
+                   {100, "FF/V", 0xA0000190, 0x20000028, 0x0408A001},     // RATIO 10: 6,400 against 6,400
+                   {10, "FF/V", 0xA0000028, 0x20000190},
+                   {100, "FF/V", 0xE0000190, 0x20000028, 0x04089F01},     // RATIO 159/16: 6,400 > 6,360
+                   {40, "SS/V", 0xE00000A0, 0x20000028, 0x04013001},      // FALLBACK 1/16: 2,560 > 400, not 3,200
+                   {12, "SS/V", 0x20000030, 0x20000028, kReset & ~1u},    // enable clear after a cut: Q = 48
+                   {10, "FF/V", 0xA0000028, 0x20000030},
+                   {30, "FF/V", 0xA0000078, 0x20000028, 0x1E081001},      // FLOOR 30 x 4 = 120
+                   {31, "FF/V", 0xE000007C, 0x20000078, 0x1E081001},
+                   {31, "SS/V", 0xA000007C, 0x20000078, 0x04101001},      // FALLBACK 1: 1,984 against 1,984
+                   {10, "FF/V", 0xA0000028, 0x2000007C},
+                   {31, "FF/V", 0xE000007C, 0x20000028},
+                   {40, "SS/V", 0xA00000A0, 0x20000028, 0x04085001},      // RATIO 5: 2,560 against 80 x 40
+                   {31, "FF/V", 0xA000007C, 0x200000A0}}});
 
   // Bank 1 forced: every matched field is SINGLE and still decided
   list.push_back({"force single",
-                  {{10, "NN/V", 0},
-                   {10, "SS/V", 0x20000028},
-                   {31, "SS/V", 0xE000007C},
-                   {16, "SS/V", 0xE0000040},
-                   {7, "SS/V", 0xA000001C},
-                   {7, "SS/V", 0xA000001C}},
+                  {{10, "NN/V", 0, 0},
+                   {10, "SS/V", 0x20000028, 0},
+                   {31, "SS/V", 0xE000007C, 0x20000028},
+                   {16, "SS/V", 0xA0000040, 0x20000028},    // 1,024 > 8 x 124, not 48 x 40
+                   {7, "SS/V", 0xA000001C, 0x20000040},
+                   {7, "SS/V", 0xA000001C, 0x2000001C},
+                   {60, "SS/V", 0xE00000F0, 0x2000001C},    // 3,840 > 48 x 28
+                   {60, "SS/V", 0xE00000F0, 0x2000001C},    // 3,840 > 8 x 240 and 48 x 28
+                   {7, "SS/V", 0xA000001C, 0x2000001C}},
                   true});
   return list;
 }
@@ -503,6 +567,10 @@ void hand_sequences() {
            {Mutation::floor_per_field, "floor per block"},
            {Mutation::fallback_as_ratio, "fall-back test"},
            {Mutation::fallback_always, "ratio test"},
+           {Mutation::base_test_missing, "base test"},
+           {Mutation::base_as_previous, "base from the carried figure"},
+           {Mutation::base_on_flagged, "base kept on a flagged field"},
+           {Mutation::base_kept_on_seed, "base set by a seed"},
            {Mutation::cut_not_masked, "mark after a cut"},
            {Mutation::state_kept, "state cleared without a figure"}}) {
     bool differs = false;
@@ -511,6 +579,14 @@ void hand_sequences() {
                  hand_values(sequence.steps).words;
     check::equal("cut hand sequences tell apart the " + name, differs, 1);
   }
+
+  // The old rule flags every field of the run after the false flag
+  std::vector<long long> run_flags;
+  const Outcome old_rule = run_reference(list[1].steps, false, Mutation::base_test_missing);
+  const size_t field_words = 2 * (1 + kSide / 8) + kVerdictLength;
+  for (size_t index = 0; index < list[1].steps.size(); ++index)
+    run_flags.push_back((old_rule.words[index * field_words + field_words - kVerdictLength + kCutWord] >> 30) & 1);
+  check::equal_values("cut run of flags without the base test", run_flags, {0, 0, 0, 1, 1, 1, 1, 1});
 
   // Core reset empties the state at once
   me::Estimator estimator{me::Config{}};
@@ -523,11 +599,11 @@ void hand_sequences() {
     }
     estimator.push_field(reference::flat_field(kSide, kSide, index % 2));
   }
-  std::vector<long long> states = state_values(estimator.cut_state());
+  std::vector<long long> states = cut_state_values(estimator.cut_state());
   estimator.core_reset();
-  std::vector<long long> after = state_values(estimator.cut_state());
+  std::vector<long long> after = cut_state_values(estimator.cut_state());
   states.insert(states.end(), after.begin(), after.end());
-  check::equal_values("cut core reset empties the state", states, {1, 1, 400, 0, 0, 0});
+  check::equal_values("cut core reset empties the state", states, {1, 1, 400, 1, 0, 0, 0, 0, 0, 0});
 }
 
 // FULL SIZE
@@ -536,23 +612,39 @@ void hand_sequences() {
 // whose 16 S is above 2^31
 void full_size() {
   me::Config config = tap_config(255);
-  config.cut = settings_of(kReset);
-  me::Estimator estimator(config);
-  std::vector<uint32_t> verdicts;
+  const std::vector<me::Field> fields = {reference::flat_field(1920, 540, 0, 128),
+                                         reference::flat_field(1920, 540, 1, 128), stripes(1920, 540, 0, 255, 0),
+                                         stripes(1920, 540, 1, 255, 0)};
+  auto run = [&](uint32_t control_at_2, std::vector<long long>& single) {
+    me::Estimator estimator(config);
+    std::vector<uint32_t> verdicts;
+    for (size_t n = 0; n < fields.size(); ++n) {
+      config.cut = settings_of(n == 2 ? control_at_2 : kReset);
+      estimator.set_config(config);
+      std::vector<me::Packet> packets = estimator.push_field(fields[n]);
+      for (size_t index = kCutWord; index < kVerdictLength; ++index) verdicts.push_back(verdict_word(packets, index));
+      verdicts.push_back(static_cast<uint32_t>(packets.back().words.size()));
+      single.push_back((packets[0].words[0] >> 10) & 1);
+    }
+    return verdicts;
+  };
+
   std::vector<long long> single;
-  std::vector<me::Field> fields = {reference::flat_field(1920, 540, 0, 128), reference::flat_field(1920, 540, 1, 128),
-                                   stripes(1920, 540, 0, 255, 0), stripes(1920, 540, 1, 255, 0)};
-  for (const me::Field& field : fields) {
-    std::vector<me::Packet> packets = estimator.push_field(field);
-    for (size_t index = 1; index < 4; ++index) verdicts.push_back(verdict_word(packets, index));
-    single.push_back((packets[0].words[0] >> 10) & 1);
-  }
-  check::equal_words("cut full size verdict words", verdicts,
-                     {0x00000000, 0x00000000, kReset,
-                      0x203F8040, 0x00000000, kReset,
-                      0xE8279040, 0x203F8040, kReset,
-                      0xA03F8040, 0x68279040, kReset});
+  check::equal_words("cut full size verdict words", run(kReset, single),
+                     {0x00000000, 0x00000000, 0x00000000, kReset, 5,
+                      0x203F8040, 0x00000000, 0x00000000, kReset, 5,
+                      0xE8279040, 0x203F8040, 0x203F8040, kReset, 5,
+                      0xA03F8040, 0x68279040, 0x203F8040, kReset, 5});
   check::equal_values("cut full size SINGLE", single, {0, 1, 0, 1});
+
+  // Field 2 seeds with the enable clear, so the base uses bit 27
+  single.clear();
+  check::equal_words("cut full size base word with bit 27", run(kReset & ~1u, single),
+                     {0x00000000, 0x00000000, 0x00000000, kReset, 5,
+                      0x203F8040, 0x00000000, 0x00000000, kReset, 5,
+                      0x28279040, 0x203F8040, 0x203F8040, kReset & ~1u, 5,
+                      0xA03F8040, 0x28279040, 0x28279040, kReset, 5});
+  check::equal_values("cut full size SINGLE with the enable clear at field 2", single, {0, 1, 0, 0});
 }
 
 // SCENES
@@ -574,10 +666,10 @@ struct SceneBuilder {
     scene.config.coef = reference::coefficients();
   }
 
-  void add(int seed, int vx, int vy, int offset, int count) {
+  void add(int seed, int vx, int vy, int offset, int count, int noise = 3) {
     for (int k = 0; k < count; ++k) {
       int index = static_cast<int>(scene.fields.size());
-      scene.fields.push_back(scene_field(48, 40, index, seed, vx, vy, offset, 3));
+      scene.fields.push_back(scene_field(48, 40, index, seed, vx, vy, offset, noise));
     }
   }
 
@@ -608,6 +700,17 @@ Scene fade_and_flash() {
   builder.add(12, -2, 4, 16, 1);
   builder.add(12, -2, 4, 56, 1);
   builder.add(12, -2, 4, 16, 3);
+  return builder.done();
+}
+
+// Noise of up to +-18 in field 6 alone. Field 6 is flagged (17,540 against
+// 3 x 5,292), and field 7, matched against it, passes the fall-back test
+// but stays at 15,714, below 3 x 5,292
+Scene noise_burst() {
+  SceneBuilder builder("noise burst");
+  builder.add(12, -2, 4, 0, 6);
+  builder.add(12, -2, 4, 0, 1, 18);
+  builder.add(12, -2, 4, 0, 5);
   return builder.done();
 }
 
@@ -646,7 +749,7 @@ SceneResult run_scene_model(const Scene& scene) {
     result.trace.insert(result.trace.end(), trace.begin(), trace.end());
     result.traces.push_back(estimator.trace());
     result.status.insert(result.status.end(), {estimator.reference1_valid(), estimator.reference2_valid()});
-    std::vector<long long> state = state_values(estimator.cut_state());
+    std::vector<long long> state = cut_state_values(estimator.cut_state());
     result.states.insert(result.states.end(), state.begin(), state.end());
   }
   return result;
@@ -662,7 +765,7 @@ SceneResult run_scene_reference(const Scene& scene, Mutation mutation = Mutation
     std::vector<long long> trace = trace_values(estimator.trace());
     result.trace.insert(result.trace.end(), trace.begin(), trace.end());
     result.status.insert(result.status.end(), {estimator.reference1_valid(), estimator.reference2_valid()});
-    std::vector<long long> state = state_values(estimator.cut_state());
+    std::vector<long long> state = cut_state_values(estimator.cut_state());
     result.states.insert(result.states.end(), state.begin(), state.end());
   }
   return result;
@@ -671,9 +774,9 @@ SceneResult run_scene_reference(const Scene& scene, Mutation mutation = Mutation
 // Fields whose verdict has CUT set, from the words of a whole run
 std::vector<long long> flagged_fields(const std::vector<uint32_t>& words, int rows, int columns) {
   std::vector<long long> flagged;
-  const size_t field_words = static_cast<size_t>(rows) * (1 + columns) + 4;
+  const size_t field_words = static_cast<size_t>(rows) * (1 + columns) + kVerdictLength;
   for (size_t start = 0, index = 0; start + field_words <= words.size(); start += field_words, ++index)
-    if ((words[start + field_words - 3] >> 30) & 1) flagged.push_back(static_cast<long long>(index));
+    if ((words[start + field_words - kVerdictLength + kCutWord] >> 30) & 1) flagged.push_back(static_cast<long long>(index));
   return flagged;
 }
 
@@ -681,7 +784,7 @@ void check_scenes() {
   const Scene scene = scenes();
   const SceneResult model = run_scene_model(scene);
   const SceneResult expected = run_scene_reference(scene);
-  for (const Scene& other : {scene, fade_and_flash(), pan()}) {
+  for (const Scene& other : {scene, fade_and_flash(), noise_burst(), pan()}) {
     const SceneResult actual = other.name == scene.name ? model : run_scene_model(other);
     const SceneResult independent = other.name == scene.name ? expected : run_scene_reference(other);
     const std::string name = "cut " + other.name;
@@ -695,10 +798,22 @@ void check_scenes() {
   check::equal_values("cut scenes flagged fields", flagged_fields(model.words, 5, 6), {6, 10, 11});
   check::equal_values("cut scenes independent flagged fields", flagged_fields(expected.words, 5, 6), {6, 10, 11});
 
-  // On the pan, field 6 costs more than three times field 5, and each
-  // field after it stays above half of the flagged field before it
-  check::equal_values("cut pan fields flagged by the rule", flagged_fields(run_scene_model(pan()).words, 8, 8),
-                      {6, 7, 8, 9});
+  check::equal_values("cut fade and flash flagged fields", flagged_fields(run_scene_model(fade_and_flash()).words, 5, 6),
+                      {});
+  check::equal_values("cut noise burst flagged fields", flagged_fields(run_scene_model(noise_burst()).words, 5, 6),
+                      {6});
+
+  // On the pan, field 6 costs more than three times field 5 and is
+  // flagged. Each field after it is matched with SINGLE and without
+  // temporal candidates, costs more than three times the base of field 5
+  // and stays above half of the flagged field before it, so the base test
+  // does not end this run.
+  const SceneResult panned = run_scene_model(pan());
+  check::equal_values("cut pan fields flagged by the rule", flagged_fields(panned.words, 8, 8), {6, 7, 8, 9});
+  std::vector<uint32_t> pan_bases;
+  for (size_t n = 6; n < 10; ++n) pan_bases.push_back(verdict_word(panned.packets[n], kBaseWord));
+  check::equal_words("cut pan base words of fields 6 to 9", pan_bases,
+                     {0x200004F8, 0x200004F8, 0x200004F8, 0x200004F8});
 
   // Field n+1 after a cut: SINGLE with field n-2 no reference, and the
   // temporal slots zero although field n left vectors that they would read
@@ -733,6 +848,12 @@ void check_scenes() {
   check::equal("cut scenes field 8 temporal candidates read", temporal > 0, 1);
 
   // Each departure must show in these runs
+  const SceneResult bursting = run_scene_reference(noise_burst());
+  check::equal("cut noise burst tells apart the base test",
+               run_scene_reference(noise_burst(), Mutation::base_test_missing).words != bursting.words, 1);
+  check::equal("cut pan tells apart the base kept on a flagged field",
+               run_scene_reference(pan(), Mutation::base_on_flagged).words != run_scene_reference(pan()).words, 1);
+
   const SceneResult fading = run_scene_reference(fade_and_flash());
   for (auto [mutation, name] : std::vector<std::pair<Mutation, std::string>>{
            {Mutation::figure_uncompensated, "compensated cost"}, {Mutation::figure_signed, "magnitude of D"}})
@@ -743,6 +864,7 @@ void check_scenes() {
            {Mutation::figure_signed, "magnitude of D"},
            {Mutation::fallback_as_ratio, "fall-back test"},
            {Mutation::fallback_always, "ratio test"},
+           {Mutation::base_on_flagged, "base kept on a flagged field"},
            {Mutation::cut_not_masked, "mark after a cut"},
            {Mutation::temporal_after_cut, "zero temporal candidates"},
            {Mutation::state_kept, "state cleared without a figure"}}) {
@@ -754,8 +876,8 @@ void check_scenes() {
 
 // ONE-FIELD ENTRY POINT
 // Field n again from what the host reads back: the luma of fields n, n-1
-// and n-2, FIELD_SLOTS, field n-1's packets and the previous word as field
-// n-1's cut word with bit 31 clear
+// and n-2, FIELD_SLOTS, field n-1's packets, the previous word as field
+// n-1's cut word with bit 31 clear and the base word by the carry rule
 void entry_point() {
   Scene scene = scenes();
   scene.fields.resize(14);
@@ -774,7 +896,8 @@ void entry_point() {
     state.sequence = (run.packets[n][0].words[0] >> 24) & 0xFF;
     if (!fresh) {
       state.previous = me::bank_from_packets(run.packets[n - 1]);
-      state.cut = carried_from_word(verdict_word(run.packets[n - 1], 1) & 0x7FFFFFFFu);
+      state.cut = model_cut_state(verdict_word(run.packets[n - 1], kCutWord) & 0x7FFFFFFFu,
+                                  next_base_word(run.packets[n - 1].back().words));
     }
     carried_cut.push_back(state.cut.cut);
     me::Config config = scene.config;
@@ -808,6 +931,27 @@ void entry_point() {
                  unmasked > 0, 1);
   }
   check::equal_values("cut entry point carried cuts", carried_cut, {0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 1, 1, 0});
+
+  // Field 11, the second of two cuts, decided against another base: at
+  // field 10's own figure (17,838) it falls below 3 Q and is not flagged,
+  // and with the base of field 9 (5,150) it is flagged as in the run
+  const size_t n = 11;
+  me::FieldState state;
+  state.reference1_valid = run.status[2 * n];
+  state.reference2_valid = run.status[2 * n + 1];
+  state.sequence = static_cast<int>(n);
+  state.previous = me::bank_from_packets(run.packets[n - 1]);
+  me::Config config = scene.config;
+  config.cut = settings_of(kReset);
+  std::vector<uint32_t> verdicts;
+  for (uint32_t base : {0x2000141Eu, 0x200045AEu}) {
+    state.cut = model_cut_state(0x600045AEu, base);
+    const std::vector<me::Packet> packets =
+        me::estimate_field(config, scene.fields[n], scene.fields[n - 1], scene.fields[n - 2], state);
+    verdicts.insert(verdicts.end(), packets.back().words.begin() + 1, packets.back().words.end());
+  }
+  check::equal_words("cut entry point field 11 against two bases", verdicts,
+                     {0xE0004DBC, 0x600045AE, 0x2000141E, kReset, 0xA0004DBC, 0x600045AE, 0x200045AE, kReset});
 }
 
 }  // namespace

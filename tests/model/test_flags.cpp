@@ -35,7 +35,8 @@ me::Field field_of(const Step& step) {
 // Black fields, zero table and default penalties: a matched block wins
 // slot 0 at cost 0, so its word is the flags alone. Every figure is zero,
 // so no field is flagged, and a field is decided when it and the field
-// before gave a figure.
+// before gave a figure. The base is then the figure of the field before,
+// as the previous word is.
 std::vector<uint32_t> expected_words(int seq, const Step& step, bool& carried) {
   std::vector<uint32_t> words;
   size_t slash = step.code.find('/');
@@ -56,6 +57,7 @@ std::vector<uint32_t> expected_words(int seq, const Step& step, bool& carried) {
                                          false, verdict == 'B', noref, 0));
   bool figure = verdict == 'V' && !noref;
   words.push_back((figure && carried ? 1u << 31 : 0u) | (figure ? 1u << 29 : 0u));
+  words.push_back(carried ? 1u << 29 : 0u);
   words.push_back(carried ? 1u << 29 : 0u);
   words.push_back(reference::kCutControlReset);
   carried = figure;
@@ -189,14 +191,14 @@ void test_sequence() {
         words_of(estimator.push_field(reference::flat_field(8, 8, index % 2)));
     words.insert(words.end(), field_words.begin(), field_words.end());
   }
-  // The previous word restarts at zero
+  // The previous and base words restart at zero
   std::vector<uint32_t> after = {
       reference::header_word(0, 0, 0, 0, false, false, false, true, 0), 0,
-      reference::header_word(0, 0, 127, 0, true, false, false, true, 0), 0, 0, 0x04083001,
+      reference::header_word(0, 0, 127, 0, true, false, false, true, 0), 0, 0, 0, 0x04083001,
       reference::header_word(1, 1, 0, 0, true, true, false, false, 0), 0xC0000000,
-      reference::header_word(1, 1, 127, 0, true, false, false, false, 0), 0x20000000, 0, 0x04083001,
+      reference::header_word(1, 1, 127, 0, true, false, false, false, 0), 0x20000000, 0, 0, 0x04083001,
       reference::header_word(2, 0, 0, 0, true, false, false, false, 0), 0x80000000,
       reference::header_word(2, 0, 127, 0, true, false, false, false, 0), 0xA0000000, 0x20000000,
-      0x04083001};
+      0x20000000, 0x04083001};
   check::equal_words("sequence after core reset", words, after);
 }

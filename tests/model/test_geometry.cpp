@@ -21,7 +21,7 @@ void packet_shape(int width, int height, int fields) {
       expected_sizes.push_back(1 + width / 8);
       expected_rows.push_back(row);
     }
-    expected_sizes.push_back(4);
+    expected_sizes.push_back(kVerdictLength);
     expected_rows.push_back(127);
   }
 

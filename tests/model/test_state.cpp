@@ -10,8 +10,9 @@ struct Record {
   me::Field field;
   std::vector<me::Packet> packets;
   me::FieldState status;          // reference status and SEQ as FIELD_SLOTS shows them, cut state from the verdict before
+  std::vector<long long> carried = {0, 0, 0, 0, 0};   // that cut state as the verdict words give it
   me::VectorBank bank;            // the estimator's own bank before the field
-  me::CutState cut;               // the estimator's own cut state before the field
+  std::vector<long long> cut;     // the estimator's own cut state before the field
   bool reset_before = false;
 };
 
@@ -42,15 +43,15 @@ std::vector<Record> run(const me::Config& config, const std::vector<me::Field>& 
     record.field.raster_valid = step.bad_line < 0;
     record.reset_before = step.reset_before;
     record.bank = estimator.vector_bank();
-    record.cut = estimator.cut_state();
+    record.cut = cut_state_values(estimator.cut_state());
     record.status.sequence = estimator.sequence() & 0xFF;
 
-    // Cut word of the field before with bit 31 clear, none after a core reset
+    // Cut word of the field before with bit 31 clear and the base word by
+    // the carry rule, none after a core reset
     if (!records.empty() && !step.reset_before) {
-      const uint32_t word = records.back().packets.back().words.at(1);
-      record.status.cut.figure = (word >> 29) & 1;
-      record.status.cut.cut = (word >> 30) & 1;
-      record.status.cut.value = word & 0x0FFFFFFF;
+      const std::vector<uint32_t>& verdict = records.back().packets.back().words;
+      record.status.cut = model_cut_state(verdict.at(kCutWord) & 0x7FFFFFFFu, next_base_word(verdict));
+      record.carried = cut_word_values(verdict.at(kCutWord) & 0x7FFFFFFFu, next_base_word(verdict));
     }
     record.packets = estimator.push_field(record.field);
     record.status.reference1_valid = estimator.reference1_valid();
@@ -136,9 +137,7 @@ void check_run(const std::string& name, const me::Config& config, const std::vec
     if (n >= 1 && !record.reset_before)
       check::equal_values("state " + label + " bank", bank_values(bank_from_record(records, n)),
                           bank_values(record.bank));
-    check::equal_values("state " + label + " cut state",
-                        {record.status.cut.figure, record.status.cut.cut, record.status.cut.value},
-                        {record.cut.figure, record.cut.cut, record.cut.value});
+    check::equal_values("state " + label + " cut state", record.cut, record.carried);
   }
 }
 
