@@ -45,7 +45,7 @@ Match match(const me::CoefTable& coef, int bank, const me::Field& cur, const me:
             const me::Field& ref2, int bx, int by, int vx, int vy, int penalty);
 
 // SCENE CUT
-constexpr uint32_t kCutControlReset = 0x04083001;
+constexpr uint32_t kCutControlReset = 0x040D3001;
 
 struct CutSettings {
   bool enable = false;

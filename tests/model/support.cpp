@@ -38,18 +38,18 @@ uint32_t next_base_word(const std::vector<uint32_t>& verdict) {
   return (cut >> 30) & 1 ? verdict[kBaseWord] : cut & 0x3FFFFFFFu;
 }
 
-// The model's CutState holds no base yet, so the base is dropped on the way
-// in and reads as -1 on the way out, and every check of it fails
-me::CutState model_cut_state(uint32_t previous, uint32_t) {
+me::CutState model_cut_state(uint32_t previous, uint32_t base) {
   me::CutState state;
   state.figure = (previous >> 29) & 1;
   state.cut = (previous >> 30) & 1;
   state.value = previous & 0x0FFFFFFF;
+  state.base_figure = (base >> 29) & 1;
+  state.base = base & 0x0FFFFFFF;
   return state;
 }
 
 std::vector<long long> cut_state_values(const me::CutState& state) {
-  return {state.figure, state.cut, state.value, -1, -1};
+  return {state.figure, state.cut, state.value, state.base_figure, state.base};
 }
 
 std::vector<long long> cut_word_values(uint32_t previous, uint32_t base) {

@@ -6,7 +6,8 @@ namespace {
 
 using reference::Mutation;
 
-constexpr uint32_t kReset = reference::kCutControlReset;
+// Settings of the worked cases: enable, RATIO 3, FALLBACK 1/2 and FLOOR 4
+constexpr uint32_t kSettings = 0x04083001;
 
 // CUT_CTRL word as model settings, decoded here and not by the model
 me::CutSettings settings_of(uint32_t control) {
@@ -30,7 +31,7 @@ me::Config tap_config(int penalty = 0) {
   me::Config config;
   config.coef = single_tap_table(1, 256);
   config.penalty.fill(penalty);
-  config.cut = settings_of(kReset & ~1u);
+  config.cut = settings_of(kSettings & ~1u);
   return config;
 }
 
@@ -160,29 +161,29 @@ void decision_rule() {
   const reference::CutState high_base{true, true, 364, true, 120};
   const reference::CutState low_base{true, true, 364, true, 7};
   const std::vector<Rule> rules = {
-      {"no figure", kReset, calm, false, 0, 4, 0x00000000},
-      {"no figure after a cut", kReset, flagged, false, 0, 4, 0x00000000},
-      {"no carried figure", kReset, none, true, 5000, 4, 0x20001388},
-      {"enable clear", kReset & ~1u, calm, true, 5000, 4, 0x20001388},
-      {"enable clear after a cut", kReset & ~1u, flagged, true, 5000, 4, 0x20001388},
-      {"ratio just met", kReset, calm, true, 360, 4, 0xA0000168},
-      {"ratio passed", kReset, calm, true, 361, 4, 0xE0000169},
+      {"no figure", kSettings, calm, false, 0, 4, 0x00000000},
+      {"no figure after a cut", kSettings, flagged, false, 0, 4, 0x00000000},
+      {"no carried figure", kSettings, none, true, 5000, 4, 0x20001388},
+      {"enable clear", kSettings & ~1u, calm, true, 5000, 4, 0x20001388},
+      {"enable clear after a cut", kSettings & ~1u, flagged, true, 5000, 4, 0x20001388},
+      {"ratio just met", kSettings, calm, true, 360, 4, 0xA0000168},
+      {"ratio passed", kSettings, calm, true, 361, 4, 0xE0000169},
       // After a cut: 8 x 364 = 2,912 and 48 x 40 = 1,920
-      {"fall-back just met", kReset, flagged, true, 182, 4, 0xA00000B6},
-      {"fall-back passed", kReset, flagged, true, 183, 4, 0xE00000B7},
-      {"fall-back test after a cut only", kReset, calm, true, 183, 4, 0xA00000B7},
+      {"fall-back just met", kSettings, flagged, true, 182, 4, 0xA00000B6},
+      {"fall-back passed", kSettings, flagged, true, 183, 4, 0xE00000B7},
+      {"fall-back test after a cut only", kSettings, calm, true, 183, 4, 0xA00000B7},
       // Fall-back passed, base 48 x 120 = 5,760
-      {"base just met", kReset, high_base, true, 360, 4, 0xA0000168},
-      {"base passed", kReset, high_base, true, 361, 4, 0xE0000169},
-      {"base and not the carried figure", kReset, high_base, true, 1000, 4, 0xE00003E8},
-      {"base not met, fall-back passed", kReset, high_base, true, 300, 4, 0xA000012C},
-      {"floor just met", kReset, {true, false, 1, true, 1}, true, 16, 4, 0xA0000010},
-      {"floor passed", kReset, {true, false, 1, true, 1}, true, 17, 4, 0xE0000011},
-      {"floor counts every block", kReset, {true, false, 1, true, 1}, true, 18, 5, 0xA0000012},
-      {"floor in the fall-back test", kReset, {true, true, 2, true, 1}, true, 16, 4, 0xA0000010},
-      {"floor in the fall-back test passed", kReset, {true, true, 2, true, 1}, true, 17, 4, 0xE0000011},
-      {"zero carried figure", kReset, {true, false, 0, true, 0}, true, 17, 4, 0xE0000011},
-      {"zero base after a cut", kReset, {true, true, 2, true, 0}, true, 17, 4, 0xE0000011},
+      {"base just met", kSettings, high_base, true, 360, 4, 0xA0000168},
+      {"base passed", kSettings, high_base, true, 361, 4, 0xE0000169},
+      {"base and not the carried figure", kSettings, high_base, true, 1000, 4, 0xE00003E8},
+      {"base not met, fall-back passed", kSettings, high_base, true, 300, 4, 0xA000012C},
+      {"floor just met", kSettings, {true, false, 1, true, 1}, true, 16, 4, 0xA0000010},
+      {"floor passed", kSettings, {true, false, 1, true, 1}, true, 17, 4, 0xE0000011},
+      {"floor counts every block", kSettings, {true, false, 1, true, 1}, true, 18, 5, 0xA0000012},
+      {"floor in the fall-back test", kSettings, {true, true, 2, true, 1}, true, 16, 4, 0xA0000010},
+      {"floor in the fall-back test passed", kSettings, {true, true, 2, true, 1}, true, 17, 4, 0xE0000011},
+      {"zero carried figure", kSettings, {true, false, 0, true, 0}, true, 17, 4, 0xE0000011},
+      {"zero base after a cut", kSettings, {true, true, 2, true, 0}, true, 17, 4, 0xE0000011},
       {"ratio field", 0x0408A001, calm, true, 1200, 4, 0xA00004B0},
       {"ratio field passed", 0x0408A001, calm, true, 1201, 4, 0xE00004B1},
       {"ratio field in the base test", 0x0408A001, high_base, true, 1200, 4, 0xA00004B0},
@@ -192,14 +193,14 @@ void decision_rule() {
       {"floor field", 0xFF081001, {true, false, 1, true, 1}, true, 1020, 4, 0xA00003FC},
       {"floor field passed", 0xFF081001, {true, false, 1, true, 1}, true, 1021, 4, 0xE00003FD},
       // Products beyond 32 bits at full size
-      {"largest figures, ratio just met", kReset, {true, false, 0x5555555, true, 0x5555555}, true, 0x0FFFFFFF, 16320,
+      {"largest figures, ratio just met", kSettings, {true, false, 0x5555555, true, 0x5555555}, true, 0x0FFFFFFF, 16320,
        0xAFFFFFFF},
-      {"largest figures, ratio passed", kReset, {true, false, 0x5555554, true, 0x5555554}, true, 0x0FFFFFFF, 16320,
+      {"largest figures, ratio passed", kSettings, {true, false, 0x5555554, true, 0x5555554}, true, 0x0FFFFFFF, 16320,
        0xEFFFFFFF},
       {"largest carried figure, ratio 255", 0x0408FF01, {true, false, 0x0FFFFFFF, true, 0x0FFFFFFF}, true,
        0x0FFFFFFF, 16320, 0xAFFFFFFF},
-      {"largest base, base just met", kReset, {true, true, 1, true, 0x5555555}, true, 0x0FFFFFFF, 16320, 0xAFFFFFFF},
-      {"largest base, base passed", kReset, {true, true, 1, true, 0x5555554}, true, 0x0FFFFFFF, 16320, 0xEFFFFFFF},
+      {"largest base, base just met", kSettings, {true, true, 1, true, 0x5555555}, true, 0x0FFFFFFF, 16320, 0xAFFFFFFF},
+      {"largest base, base passed", kSettings, {true, true, 1, true, 0x5555554}, true, 0x0FFFFFFF, 16320, 0xEFFFFFFF},
       {"largest base, ratio 255", 0x0408FF01, {true, true, 1, true, 0x0FFFFFFF}, true, 0x0FFFFFFF, 16320, 0xAFFFFFFF},
       {"largest carried figure, fall-back 255", 0x04FF3001, {true, true, 0x0FFFFFFF, true, 1}, true, 0x0FFFFFFF, 16320,
        0xAFFFFFFF},
@@ -264,7 +265,7 @@ struct Step {
   std::string code;                // row outcomes, then the verdict, as in the flags group
   uint32_t cut;                    // cut word worked out by hand
   uint32_t base;                   // base word, the base Q carried into the field
-  uint32_t control = kReset;
+  uint32_t control = kSettings;
   bool reset_before = false;
   int bad_line = -1;
   bool raster_valid = true;
@@ -526,13 +527,13 @@ std::vector<Sequence> sequences() {
   list.push_back({"settings",
                   {{10, "NN/V", 0, 0},
                    {10, "SS/V", 0x20000028, 0},
-                   {100, "FF/V", 0x20000190, 0x20000028, kReset & ~1u},   // enable clear: seeds, no mark
+                   {100, "FF/V", 0x20000190, 0x20000028, kSettings & ~1u},   // enable clear: seeds, no mark
                    {10, "FF/V", 0xA0000028, 0x20000190},
                    {100, "FF/V", 0xA0000190, 0x20000028, 0x0408A001},     // RATIO 10: 6,400 against 6,400
                    {10, "FF/V", 0xA0000028, 0x20000190},
                    {100, "FF/V", 0xE0000190, 0x20000028, 0x04089F01},     // RATIO 159/16: 6,400 > 6,360
                    {40, "SS/V", 0xE00000A0, 0x20000028, 0x04013001},      // FALLBACK 1/16: 2,560 > 400, not 3,200
-                   {12, "SS/V", 0x20000030, 0x20000028, kReset & ~1u},    // enable clear after a cut: Q = 48
+                   {12, "SS/V", 0x20000030, 0x20000028, kSettings & ~1u},    // enable clear after a cut: Q = 48
                    {10, "FF/V", 0xA0000028, 0x20000030},
                    {30, "FF/V", 0xA0000078, 0x20000028, 0x1E081001},      // FLOOR 30 x 4 = 120
                    {31, "FF/V", 0xE000007C, 0x20000078, 0x1E081001},
@@ -619,7 +620,7 @@ void full_size() {
     me::Estimator estimator(config);
     std::vector<uint32_t> verdicts;
     for (size_t n = 0; n < fields.size(); ++n) {
-      config.cut = settings_of(n == 2 ? control_at_2 : kReset);
+      config.cut = settings_of(n == 2 ? control_at_2 : kSettings);
       estimator.set_config(config);
       std::vector<me::Packet> packets = estimator.push_field(fields[n]);
       for (size_t index = kCutWord; index < kVerdictLength; ++index) verdicts.push_back(verdict_word(packets, index));
@@ -630,20 +631,20 @@ void full_size() {
   };
 
   std::vector<long long> single;
-  check::equal_words("cut full size verdict words", run(kReset, single),
-                     {0x00000000, 0x00000000, 0x00000000, kReset, 5,
-                      0x203F8040, 0x00000000, 0x00000000, kReset, 5,
-                      0xE8279040, 0x203F8040, 0x203F8040, kReset, 5,
-                      0xA03F8040, 0x68279040, 0x203F8040, kReset, 5});
+  check::equal_words("cut full size verdict words", run(kSettings, single),
+                     {0x00000000, 0x00000000, 0x00000000, kSettings, 5,
+                      0x203F8040, 0x00000000, 0x00000000, kSettings, 5,
+                      0xE8279040, 0x203F8040, 0x203F8040, kSettings, 5,
+                      0xA03F8040, 0x68279040, 0x203F8040, kSettings, 5});
   check::equal_values("cut full size SINGLE", single, {0, 1, 0, 1});
 
   // Field 2 seeds with the enable clear, so the base uses bit 27
   single.clear();
-  check::equal_words("cut full size base word with bit 27", run(kReset & ~1u, single),
-                     {0x00000000, 0x00000000, 0x00000000, kReset, 5,
-                      0x203F8040, 0x00000000, 0x00000000, kReset, 5,
-                      0x28279040, 0x203F8040, 0x203F8040, kReset & ~1u, 5,
-                      0xA03F8040, 0x28279040, 0x28279040, kReset, 5});
+  check::equal_words("cut full size base word with bit 27", run(kSettings & ~1u, single),
+                     {0x00000000, 0x00000000, 0x00000000, kSettings, 5,
+                      0x203F8040, 0x00000000, 0x00000000, kSettings, 5,
+                      0x28279040, 0x203F8040, 0x203F8040, kSettings & ~1u, 5,
+                      0xA03F8040, 0x28279040, 0x28279040, kSettings, 5});
   check::equal_values("cut full size SINGLE with the enable clear at field 2", single, {0, 1, 0, 0});
 }
 
@@ -674,7 +675,7 @@ struct SceneBuilder {
   }
 
   Scene done() {
-    scene.controls.assign(scene.fields.size(), kReset);
+    scene.controls.assign(scene.fields.size(), kSettings);
     return scene;
   }
 };
@@ -715,11 +716,11 @@ Scene noise_burst() {
 }
 
 // The moving texture of the motion group at (-3, 4)
-Scene pan() {
-  Scene scene{"pan", me::Config{}, {}, {}};
+Scene pan(uint32_t control = kSettings) {
+  Scene scene{control == kSettings ? "pan" : "pan at the reset settings", me::Config{}, {}, {}};
   scene.config.coef = reference::coefficients();
   for (int index = 0; index < 10; ++index) scene.fields.push_back(moving_field(64, 64, index, -3, 4));
-  scene.controls.assign(scene.fields.size(), kReset);
+  scene.controls.assign(scene.fields.size(), control);
   return scene;
 }
 
@@ -784,7 +785,7 @@ void check_scenes() {
   const Scene scene = scenes();
   const SceneResult model = run_scene_model(scene);
   const SceneResult expected = run_scene_reference(scene);
-  for (const Scene& other : {scene, fade_and_flash(), noise_burst(), pan()}) {
+  for (const Scene& other : {scene, fade_and_flash(), noise_burst(), pan(), pan(reference::kCutControlReset)}) {
     const SceneResult actual = other.name == scene.name ? model : run_scene_model(other);
     const SceneResult independent = other.name == scene.name ? expected : run_scene_reference(other);
     const std::string name = "cut " + other.name;
@@ -814,6 +815,11 @@ void check_scenes() {
   for (size_t n = 6; n < 10; ++n) pan_bases.push_back(verdict_word(panned.packets[n], kBaseWord));
   check::equal_words("cut pan base words of fields 6 to 9", pan_bases,
                      {0x200004F8, 0x200004F8, 0x200004F8, 0x200004F8});
+
+  // At the reset FALLBACK of 13/16 the fall-back test ends the run at
+  // field 8 (13,252 against 13/16 of 18,014)
+  check::equal_values("cut pan at the reset settings flagged fields",
+                      flagged_fields(run_scene_model(pan(reference::kCutControlReset)).words, 8, 8), {6, 7});
 
   // Field n+1 after a cut: SINGLE with field n-2 no reference, and the
   // temporal slots zero although field n left vectors that they would read
@@ -882,7 +888,7 @@ void entry_point() {
   Scene scene = scenes();
   scene.fields.resize(14);
   scene.reset_before = 13;
-  scene.controls.assign(scene.fields.size(), kReset);
+  scene.controls.assign(scene.fields.size(), kSettings);
   scene.controls[8] = 0x0408A001;
   const SceneResult run = run_scene_model(scene);
   const me::Field empty;
@@ -942,7 +948,7 @@ void entry_point() {
   state.sequence = static_cast<int>(n);
   state.previous = me::bank_from_packets(run.packets[n - 1]);
   me::Config config = scene.config;
-  config.cut = settings_of(kReset);
+  config.cut = settings_of(kSettings);
   std::vector<uint32_t> verdicts;
   for (uint32_t base : {0x2000141Eu, 0x200045AEu}) {
     state.cut = model_cut_state(0x600045AEu, base);
@@ -951,7 +957,7 @@ void entry_point() {
     verdicts.insert(verdicts.end(), packets.back().words.begin() + 1, packets.back().words.end());
   }
   check::equal_words("cut entry point field 11 against two bases", verdicts,
-                     {0xE0004DBC, 0x600045AE, 0x2000141E, kReset, 0xA0004DBC, 0x600045AE, 0x200045AE, kReset});
+                     {0xE0004DBC, 0x600045AE, 0x2000141E, kSettings, 0xA0004DBC, 0x600045AE, 0x200045AE, kSettings});
 }
 
 }  // namespace

@@ -194,11 +194,11 @@ void test_sequence() {
   // The previous and base words restart at zero
   std::vector<uint32_t> after = {
       reference::header_word(0, 0, 0, 0, false, false, false, true, 0), 0,
-      reference::header_word(0, 0, 127, 0, true, false, false, true, 0), 0, 0, 0, 0x04083001,
+      reference::header_word(0, 0, 127, 0, true, false, false, true, 0), 0, 0, 0, 0x040D3001,
       reference::header_word(1, 1, 0, 0, true, true, false, false, 0), 0xC0000000,
-      reference::header_word(1, 1, 127, 0, true, false, false, false, 0), 0x20000000, 0, 0, 0x04083001,
+      reference::header_word(1, 1, 127, 0, true, false, false, false, 0), 0x20000000, 0, 0, 0x040D3001,
       reference::header_word(2, 0, 0, 0, true, false, false, false, 0), 0x80000000,
       reference::header_word(2, 0, 127, 0, true, false, false, false, 0), 0xA0000000, 0x20000000,
-      0x20000000, 0x04083001};
+      0x20000000, 0x040D3001};
   check::equal_words("sequence after core reset", words, after);
 }

@@ -69,6 +69,43 @@ void test_packing() {
                       me::pack_previous_word(state(true, true, 0x0FFFFFFF))},
                      {0x00000000, 0x20000000, 0x60000000, 0x20000001, 0x6FFFFFFF});
 
+  // Base word: FIGURE and Q alone, whatever the rest of the state
+  auto based = [](bool figure, bool cut, uint32_t value, bool base_figure, uint32_t base) {
+    me::CutState result;
+    result.figure = figure;
+    result.cut = cut;
+    result.value = value;
+    result.base_figure = base_figure;
+    result.base = base;
+    return result;
+  };
+  check::equal_words("packing base word fields",
+                     {me::pack_base_word(based(false, false, 0, false, 0)), me::pack_base_word(based(true, true, 5, false, 0)),
+                      me::pack_base_word(based(false, false, 0, true, 0)), me::pack_base_word(based(true, true, 5, true, 1)),
+                      me::pack_base_word(based(true, false, 7, true, 0x0FFFFFFF)),
+                      me::pack_base_word(based(true, true, 0x0FFFFFFF, true, 0x08279040))},
+                     {0x00000000, 0x00000000, 0x20000000, 0x20000001, 0x2FFFFFFF, 0x28279040});
+
+  // State from a field's own previous and base words, and into the next
+  // field from its cut and base words: the base stays after a flagged field
+  // and is the figure after any other
+  std::vector<long long> states;
+  auto add = [&](const me::CutState& state) {
+    states.insert(states.end(), {state.figure, state.cut, state.value, state.base_figure, state.base});
+  };
+  add(me::cut_state_from_words(0x6000016Cu, 0x20000078u));
+  add(me::cut_state_from_words(0x200000B8u, 0x200000B8u));
+  add(me::cut_state_from_words(0x00000000u, 0x00000000u));
+  add(me::next_cut_state(0xE000016Cu, 0x20000078u));
+  add(me::next_cut_state(0xA00000B8u, 0x20000078u));
+  add(me::next_cut_state(0x20000028u, 0x00000000u));
+  add(me::next_cut_state(0x00000000u, 0x20000028u));
+  add(me::next_cut_state(0xE8279040u, 0x28279040u));
+  check::equal_values("packing cut state from the previous and base words", states,
+                      {1, 1, 364, 1, 120, 1, 0, 184, 1, 184, 0, 0, 0, 0, 0,
+                       1, 1, 364, 1, 120, 1, 0, 184, 1, 184, 1, 0, 40, 1, 40, 0, 0, 0, 0, 0,
+                       1, 1, 0x08279040, 1, 0x08279040});
+
   // The state carried into the next field is the cut word with bit 31 clear
   std::vector<long long> decoded;
   for (uint32_t word : {0x00000000u, 0x20000001u, 0x6FFFFFFFu, 0xE8279040u, 0xA000007Cu, 0x80000000u}) {
@@ -103,8 +140,8 @@ void test_packing() {
   // Reset value of CUT_CTRL
   me::Config reset;
   check::equal_values("packing default cut settings",
-                      {reset.cut.enable, reset.cut.ratio, reset.cut.fallback, reset.cut.floor}, {1, 48, 8, 4});
-  check::equal_words("packing default CUT_CTRL word", {me::cut_ctrl_word(reset.cut)}, {0x04083001});
+                      {reset.cut.enable, reset.cut.ratio, reset.cut.fallback, reset.cut.floor}, {1, 48, 13, 4});
+  check::equal_words("packing default CUT_CTRL word", {me::cut_ctrl_word(reset.cut)}, {0x040D3001});
 
   // Register reset values of PENALTY_LO and PENALTY_HI
   me::Config defaults;
