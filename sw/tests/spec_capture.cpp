@@ -38,6 +38,7 @@ struct FieldPlan {
   bool single;
   uint32_t cut;
   uint32_t previous;
+  uint32_t base;
   uint32_t settings = kSettings;
   size_t verdict_words = meproto::kVerdictWords;
   bool partial = false;           // starts at row 1, as a field whose start was missed
@@ -57,24 +58,29 @@ std::vector<std::vector<uint32_t>> packets_of(const FieldPlan& field) {
       words.push_back(field.noref ? 0u : 1u << 31 | (field.single ? 1u << 30 : 0u) | (100u + block));
     packets.push_back(words);
   }
+  // Four words hold the earlier verdict, which had no base word
   std::vector<uint32_t> verdict = header(field, meproto::kVerdictRow, true, false);
-  for (uint32_t word : {field.cut, field.previous, field.settings, 0u})
+  const std::vector<uint32_t> words = field.verdict_words == 4
+                                          ? std::vector<uint32_t>{field.cut, field.previous, field.settings}
+                                          : std::vector<uint32_t>{field.cut, field.previous, field.base, field.settings, 0u};
+  for (uint32_t word : words)
     if (verdict.size() < field.verdict_words) verdict.push_back(word);
   packets.push_back(verdict);
   return packets;
 }
 
-// S of each field against the rule at the reset settings, B = 24 and a
-// floor of 96: field 3 is a cut (9,000 x 16 > 2,400 x 48), field 4 falls
-// back (3,000 x 16 < 9,000 x 8)
+// S of each field against the rule with RATIO 3, FALLBACK 1/2, B = 24 and
+// a floor of 96: field 3 is a cut (9,000 x 16 > 2,400 x 48), and field 4
+// passes the fall-back test (5,000 x 16 > 9,000 x 8) but not the base test
+// (5,000 x 16 < 2,400 x 48), so it is not flagged and its base is 2,400
 std::vector<FieldPlan> clean_plan() {
-  return {{0, true, false, 0x00000000u, 0x00000000u, kSettings, 4, true},
-          {1, false, true, 0x200007D0u, 0x00000000u},
-          {2, false, false, 0xA0000960u, 0x200007D0u},
-          {3, false, false, 0xE0002328u, 0x20000960u},
-          {4, false, true, 0xA0000BB8u, 0x60002328u},
-          {5, false, false, 0xA0000C1Cu, 0x20000BB8u},
-          {6, false, false, 0xA0000BEAu, 0x20000C1Cu}};
+  return {{0, true, false, 0x00000000u, 0x00000000u, 0x00000000u, kSettings, meproto::kVerdictWords, true},
+          {1, false, true, 0x200007D0u, 0x00000000u, 0x00000000u},
+          {2, false, false, 0xA0000960u, 0x200007D0u, 0x200007D0u},
+          {3, false, false, 0xE0002328u, 0x20000960u, 0x20000960u},
+          {4, false, true, 0xA0001388u, 0x60002328u, 0x20000960u},
+          {5, false, false, 0xA0000C1Cu, 0x20001388u, 0x20001388u},
+          {6, false, false, 0xA0000BEAu, 0x20000C1Cu, 0x20000C1Cu}};
 }
 
 // FAKE DEVICE
@@ -235,7 +241,7 @@ void clean() {
   CHECK_EQ(outcome.status, 0);
   CHECK_CONTAINS(outcome.output, "capture ok");
 
-  // Verdict lines of the packet file carry all four words
+  // Verdict lines of the packet file carry all five words
   std::vector<uint32_t> verdicts;
   try {
     for (const me::Packet& packet : me::read_packets(packets))
@@ -243,12 +249,12 @@ void clean() {
         verdicts.insert(verdicts.end(), packet.words.begin(), packet.words.end());
   } catch (const std::exception&) {
   }
-  CHECK_EQ(verdicts.size(), size_t{16});
-  const std::vector<uint32_t> cut_words = {0xE0002328u, 0x20000960u, kSettings};
+  CHECK_EQ(verdicts.size(), size_t{20});
+  const std::vector<uint32_t> cut_words = {0xA0001388u, 0x60002328u, 0x20000960u, kSettings};
   bool found = false;
-  for (size_t k = 0; k + 3 < verdicts.size(); k += 4)
-    if (meproto::header_seq(verdicts[k]) == 3)
-      found = verdicts[k + 1] == cut_words[0] && verdicts[k + 2] == cut_words[1] && verdicts[k + 3] == cut_words[2];
+  for (size_t k = 0; k + 4 < verdicts.size(); k += 5)
+    if (meproto::header_seq(verdicts[k]) == 4)
+      found = std::vector<uint32_t>(verdicts.begin() + k + 1, verdicts.begin() + k + 5) == cut_words;
   CHECK_TRUE(found);
 
   // Field table: a header line naming the columns, as a comment or not, then one line a field
@@ -267,7 +273,7 @@ void clean() {
     if (!line.empty() && line[0] == "4") fall_back = line;
   }
   const std::vector<std::string> cut_expected = {"3", "1", "0", "1", "0", "0", "1", "1", "1", "9000", "0", "1", "2400"};
-  const std::vector<std::string> fall_back_expected = {"4", "0", "0", "1", "0", "0", "1", "0", "1", "3000", "1", "1", "9000"};
+  const std::vector<std::string> fall_back_expected = {"4", "0", "0", "1", "0", "0", "1", "0", "1", "5000", "1", "1", "9000"};
   CHECK_TRUE(cut_field.size() == columns.size() &&
              std::vector<std::string>(cut_field.begin(), cut_field.end() - 1) == cut_expected);
   CHECK_TRUE(fall_back.size() == columns.size() &&
@@ -276,29 +282,36 @@ void clean() {
 }
 
 // MALFORMED VERDICTS
-// Each fault sits in the verdict of field 3, which every capture of four
-// fields from the next row 0 takes
+// Each fault sits in the verdict of field 3 or 4, which every capture of
+// four fields from the next row 0 takes
 struct Fault {
   const char* name;
+  size_t field;
   void (*change)(FieldPlan& field);
 };
 
 void malformed() {
   const std::vector<Fault> faults = {
-      {"verdict of the old length, header only", [](FieldPlan& field) { field.verdict_words = 1; }},
-      {"verdict of two words", [](FieldPlan& field) { field.verdict_words = 2; }},
-      {"previous word not the cut word before", [](FieldPlan& field) { field.previous = 0x20000961u; }},
-      {"CUT clear where the rule holds", [](FieldPlan& field) { field.cut = 0xA0002328u; }},
-      {"DECIDED clear with two figures and the enable", [](FieldPlan& field) { field.cut = 0x20002328u; }},
-      {"bit 28 of the cut word set", [](FieldPlan& field) { field.cut = 0xF0002328u; }},
+      {"verdict of the earlier length, four words", 3, [](FieldPlan& field) { field.verdict_words = 4; }},
+      {"verdict of the old length, header only", 3, [](FieldPlan& field) { field.verdict_words = 1; }},
+      {"verdict of two words", 3, [](FieldPlan& field) { field.verdict_words = 2; }},
+      {"previous word not the cut word before", 3, [](FieldPlan& field) { field.previous = 0x20000961u; }},
+      {"CUT clear where the rule holds", 3, [](FieldPlan& field) { field.cut = 0xA0002328u; }},
+      {"DECIDED clear with two figures and the enable", 3, [](FieldPlan& field) { field.cut = 0x20002328u; }},
+      {"bit 28 of the cut word set", 3, [](FieldPlan& field) { field.cut = 0xF0002328u; }},
+      {"base word kept after an unflagged field", 3, [](FieldPlan& field) { field.base = 0x200007D0u; }},
+      {"bit 30 of the base word set", 3, [](FieldPlan& field) { field.base = 0x60000960u; }},
+      {"bit 28 of the base word set", 3, [](FieldPlan& field) { field.base = 0x30000960u; }},
+      {"base word updated on a flagged field", 4, [](FieldPlan& field) { field.base = 0x20002328u; }},
+      {"CUT set by the fall-back test alone", 4, [](FieldPlan& field) { field.cut = 0xE0001388u; }},
   };
   for (const Fault& fault : faults) {
     std::vector<FieldPlan> plan = clean_plan();
-    fault.change(plan[3]);
+    fault.change(plan[fault.field]);
     Outcome outcome = capture(plan, {"capture", "4", folder + "/spec_capture_fault.packets"});
     CHECK_EQ(outcome.status, 1);
     CHECK_CONTAINS(outcome.output, "capture FAIL");
-    const std::string offset = offset_of(outcome, verdict_index(plan, 3));
+    const std::string offset = offset_of(outcome, verdict_index(plan, fault.field));
     CHECK_CONTAINS(outcome.output, offset);
     if (!spec::state().quiet && (verbose || outcome.output.find(offset) == std::string::npos))
       std::printf("  %s at offset %s: %s", fault.name, offset.c_str(), outcome.output.c_str());

@@ -60,8 +60,10 @@ std::vector<uint32_t> row_words(uint32_t seq, uint32_t row) {
   return words;
 }
 
-// Verdict of field SEQ 0x42, flagged: S 364 against P 120, reset settings
-const std::vector<uint32_t> kVerdict = {0x42u << 24 | 127u << 16 | 1u << 11, 0xE000016Cu, 0x20000078u, 0x04083001u};
+// Verdict of field SEQ 0x42, flagged: S 364 against P 120, base 120 kept
+// from field SEQ 0x41
+const std::vector<uint32_t> kVerdict = {0x42u << 24 | 127u << 16 | 1u << 11, 0xE000016Cu, 0x20000078u, 0x20000078u,
+                                        0x040D3001u};
 
 // WELL-FORMED STREAMS
 void responses_and_packets() {
@@ -93,7 +95,7 @@ void responses_and_packets() {
   CHECK_EQ(parser.responses[1].offset, uint64_t{48});
   CHECK_EQ(parser.responses[2].tag, 9);
   CHECK_EQ(parser.responses[2].status, 3);
-  CHECK_EQ(parser.responses[2].offset, uint64_t{56 + 20 + 44 + 8});
+  CHECK_EQ(parser.responses[2].offset, uint64_t{56 + 24 + 44 + 8});
 
   const auto& vector = parser.packets[0];
   CHECK_EQ(vector.type, static_cast<int>(meproto::kTypeVector));
@@ -103,14 +105,17 @@ void responses_and_packets() {
   CHECK_EQ(vector.words.at(8), row[8]);
   CHECK_EQ(parser.packets[1].offset, uint64_t{56});
 
-  // The verdict and its three cut words, decoded
+  // The verdict and its four cut words, decoded
   const auto& verdict = parser.packets[1];
   CHECK_EQ(verdict.words.size(), meproto::kVerdictWords);
   if (verdict.words.size() == meproto::kVerdictWords) {
     CHECK_EQ(meproto::header_row(verdict.words[0]), meproto::kVerdictRow);
     CHECK_EQ(verdict.words[meproto::kCutWord], 0xE000016Cu);
     CHECK_EQ(verdict.words[meproto::kPreviousWord], 0x20000078u);
-    CHECK_EQ(verdict.words[meproto::kSettingsWord], 0x04083001u);
+    CHECK_EQ(verdict.words[meproto::kBaseWord], 0x20000078u);
+    CHECK_EQ(verdict.words[meproto::kSettingsWord], 0x040D3001u);
+    CHECK_TRUE(meproto::cut_has_figure(verdict.words[meproto::kBaseWord]));
+    CHECK_EQ(meproto::cut_figure(verdict.words[meproto::kBaseWord]), 120u);
     CHECK_TRUE(meproto::cut_decided(verdict.words[meproto::kCutWord]));
     CHECK_TRUE(meproto::cut_flagged(verdict.words[meproto::kCutWord]));
     CHECK_EQ(meproto::cut_figure(verdict.words[meproto::kCutWord]), 364u);
@@ -121,7 +126,7 @@ void responses_and_packets() {
 
   const auto& dump = parser.packets[2];
   CHECK_EQ(dump.type, static_cast<int>(meproto::kTypeTrace));
-  CHECK_EQ(dump.offset, uint64_t{76});
+  CHECK_EQ(dump.offset, uint64_t{80});
   CHECK_EQ(dump.words.size(), meproto::kTraceWords);
   CHECK_EQ(dump.words.at(9), 0x09090909u);
   CHECK_EQ(parser.packets[3].words.size(), size_t{1});
@@ -134,7 +139,7 @@ void byte_by_byte() {
   mehost::StreamParser parser;
   for (size_t i = 0; i < stream.size(); ++i) {
     parser.push(&stream[i], 1);
-    if (i == 0 || i == 5 || i == 40 || i == 55)
+    if (i == 0 || i == 5 || i == 40 || i == 59)
       CHECK_FALSE(parser.idle());
   }
   CHECK_FALSE(parser.failed());
@@ -142,11 +147,11 @@ void byte_by_byte() {
   CHECK_EQ(parser.packets.size(), size_t{2});
   CHECK_EQ(parser.responses.size(), size_t{1});
   if (parser.packets.size() == 2)
-    CHECK_EQ(parser.packets[1].words.at(meproto::kSettingsWord), 0x04083001u);
+    CHECK_EQ(parser.packets[1].words.at(meproto::kSettingsWord), 0x040D3001u);
   if (parser.responses.size() == 1) {
     CHECK_EQ(parser.responses[0].tag, 0x11);
     CHECK_EQ(parser.responses[0].status, 1);
-    CHECK_EQ(parser.responses[0].offset, uint64_t{60});
+    CHECK_EQ(parser.responses[0].offset, uint64_t{64});
   }
 }
 

@@ -35,9 +35,9 @@ void packets() {
   CHECK_EQ(kResponseBytes, size_t{8});
   CHECK_EQ(kPacketHeadBytes, size_t{4});
 
-  // r64 block row: header and 8 vector words; verdict: header and three cut words
+  // r64 block row: header and 8 vector words; verdict: header and four cut words
   CHECK_EQ(packet_bytes(9), size_t{40});
-  CHECK_EQ(packet_bytes(kVerdictWords), size_t{20});
+  CHECK_EQ(packet_bytes(kVerdictWords), size_t{24});
   CHECK_EQ(packet_bytes(kTraceWords), size_t{44});
   CHECK_EQ(kTraceWords, size_t{10});
 
@@ -76,10 +76,11 @@ void header_words() {
 }
 
 void verdict_words() {
-  CHECK_EQ(kVerdictWords, size_t{4});
+  CHECK_EQ(kVerdictWords, size_t{5});
   CHECK_EQ(kCutWord, size_t{1});
   CHECK_EQ(kPreviousWord, size_t{2});
-  CHECK_EQ(kSettingsWord, size_t{3});
+  CHECK_EQ(kBaseWord, size_t{3});
+  CHECK_EQ(kSettingsWord, size_t{4});
 
   // One bit at a time
   CHECK_TRUE(cut_decided(0x80000000u));
@@ -108,11 +109,20 @@ void verdict_words() {
   CHECK_EQ(carried_word(0u), 0u);
   CHECK_FALSE(cut_decided(carried_word(0xFFFFFFFFu)));
 
-  // Settings word: CUT_CTRL with its reset value 0x04083001
-  uint32_t reset = 0x04083001u;
+  // Base word: FIGURE in bit 29 and Q in bits 27:0, as in the other words
+  uint32_t base = 0x28279040u;
+  CHECK_TRUE(cut_has_figure(base));
+  CHECK_FALSE(cut_flagged(base));
+  CHECK_FALSE(cut_decided(base));
+  CHECK_EQ(cut_figure(base), 136810560u);
+  CHECK_FALSE(cut_has_figure(0x0FFFFFFFu));
+  CHECK_EQ(cut_figure(0x20000000u), 0u);
+
+  // Settings word: CUT_CTRL with its reset value 0x040D3001
+  uint32_t reset = 0x040D3001u;
   CHECK_TRUE(cut_enable(reset));
   CHECK_EQ(cut_ratio(reset), 48);
-  CHECK_EQ(cut_fallback(reset), 8);
+  CHECK_EQ(cut_fallback(reset), 13);
   CHECK_EQ(cut_floor(reset), 4);
   CHECK_FALSE(cut_enable(0xFFFFFFFEu));
   CHECK_EQ(cut_ratio(0x0000FF00u), 255);
@@ -181,6 +191,7 @@ void registers() {
   CHECK_EQ(static_cast<int>(kCoefAddr), 0x1040);
   CHECK_EQ(static_cast<int>(kCoefData), 0x1044);
   CHECK_EQ(static_cast<int>(kCoefCommit), 0x1048);
+  CHECK_EQ(static_cast<int>(kCutBase), 0x104C);
   CHECK_EQ(static_cast<int>(kCutCtrl), 0x1050);
   CHECK_EQ(static_cast<int>(kCutCount), 0x1054);
   CHECK_EQ(static_cast<int>(kCutFigure), 0x1058);
