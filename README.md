@@ -185,6 +185,7 @@ Scene cut
 - A field flagged without a cut can latch. The next field is matched with SINGLE and zero temporal candidates at about the same figure, and when that passes the fall-back test every field of a steady scene is flagged. FALLBACK = 13 ends the false flags of the flash of one seed and of additive fades of 18 and 24 codes per field after one field (0.56 to 0.79 after the flag), but the zoom at RATIO = 16 latched from field 2 on (0.90 after each flag), and the second of two consecutive cuts gives 0.89, so no FALLBACK separates them.
 
 Host software and bring-up
+- The host library and mectl still take the verdict of a header and three words and decide without the base. The host spec tests follow the five-word verdict, so spec_protocol and spec_parser do not build (kBaseWord and kCutBase are not declared) and spec_capture fails 16 of its 45 checks: capture fails the clean stream at a field after a cut that only the base test leaves unflagged, and it accepts a base word that breaks the carry rule and a CUT set by the fall-back test alone. The three are listed misses.
 - The board transport of mectl builds in CI and has never run on a board. ftdi_eeprom has not been run against a chip, no bitstream has been loaded, and openFPGALoader has not been seen to detect this device. Every mectl output in the bring-up guide comes from co-simulation.
 - A step of SDRAM_PHASE earlier shortens one period of clk_sdram_out to 7.34 ns. T_RCD, T_RP and T_RC keep a cycle in hand for it (host_phase_usb_pll), T_RAS and T_RFC keep 0.34 ns, and the SDRAM part should be rated for 143 MHz or faster.
 - The SDRAM model of the testbench does not corrupt commands at a bad phase, so the co-simulated phase sweep sees only the read data window. On the assumed figures the read window is two offsets wide, less than one step of margin on each side.
