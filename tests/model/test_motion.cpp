@@ -10,9 +10,10 @@ void motion_case(int vx, int vy) {
   const int rows = height / 8;
   me::Config config;
   config.coef = me::generate_coefficients();
-  // The decision rule flags fields 6 to 9 of the (-3, 4) texture, which
-  // zeroes the temporal candidates of each next field; the cut group
-  // checks that run, so the motion is looked for with the enable clear
+  // The decision rule flags fields 6 and 7 of the (-3, 4) texture at the
+  // reset settings, which zeroes the temporal candidates of each next
+  // field; the cut group checks that run, so the motion is looked for with
+  // the enable clear
   config.cut.enable = false;
   me::Estimator estimator(config);
 
