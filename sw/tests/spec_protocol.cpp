@@ -35,9 +35,9 @@ void packets() {
   CHECK_EQ(kResponseBytes, size_t{8});
   CHECK_EQ(kPacketHeadBytes, size_t{4});
 
-  // r64 block row: header and 8 vector words; verdict: header only
+  // r64 block row: header and 8 vector words; verdict: header and four cut words
   CHECK_EQ(packet_bytes(9), size_t{40});
-  CHECK_EQ(packet_bytes(1), size_t{8});
+  CHECK_EQ(packet_bytes(kVerdictWords), size_t{24});
   CHECK_EQ(packet_bytes(kTraceWords), size_t{44});
   CHECK_EQ(kTraceWords, size_t{10});
 
@@ -73,6 +73,65 @@ void header_words() {
   CHECK_TRUE(header_single(single));
   CHECK_FALSE(header_broken(single));
   CHECK_EQ(header_lost(single), 255);
+}
+
+void verdict_words() {
+  CHECK_EQ(kVerdictWords, size_t{5});
+  CHECK_EQ(kCutWord, size_t{1});
+  CHECK_EQ(kPreviousWord, size_t{2});
+  CHECK_EQ(kBaseWord, size_t{3});
+  CHECK_EQ(kSettingsWord, size_t{4});
+
+  // One bit at a time
+  CHECK_TRUE(cut_decided(0x80000000u));
+  CHECK_FALSE(cut_flagged(0x80000000u));
+  CHECK_FALSE(cut_has_figure(0x80000000u));
+  CHECK_EQ(cut_figure(0x80000000u), 0u);
+  CHECK_TRUE(cut_flagged(0x40000000u));
+  CHECK_FALSE(cut_decided(0x40000000u));
+  CHECK_TRUE(cut_has_figure(0x20000000u));
+  CHECK_FALSE(cut_flagged(0x20000000u));
+  CHECK_EQ(cut_figure(0x10000000u), 0u);
+  CHECK_EQ(cut_figure(0x00000001u), 1u);
+  CHECK_EQ(cut_figure(0x0FFFFFFFu), 0x0FFFFFFFu);
+
+  // Cut word of a flagged field with a figure that uses bit 27
+  uint32_t cut = 0xE8279040u;
+  CHECK_TRUE(cut_decided(cut));
+  CHECK_TRUE(cut_flagged(cut));
+  CHECK_TRUE(cut_has_figure(cut));
+  CHECK_EQ(cut_figure(cut), 136810560u);
+
+  // The previous word of field n+1 is the cut word of field n with bit 31 clear
+  CHECK_EQ(carried_word(cut), 0x68279040u);
+  CHECK_EQ(carried_word(0xA0000028u), 0x20000028u);
+  CHECK_EQ(carried_word(0x20000028u), 0x20000028u);
+  CHECK_EQ(carried_word(0u), 0u);
+  CHECK_FALSE(cut_decided(carried_word(0xFFFFFFFFu)));
+
+  // Base word: FIGURE in bit 29 and Q in bits 27:0, as in the other words
+  uint32_t base = 0x28279040u;
+  CHECK_TRUE(cut_has_figure(base));
+  CHECK_FALSE(cut_flagged(base));
+  CHECK_FALSE(cut_decided(base));
+  CHECK_EQ(cut_figure(base), 136810560u);
+  CHECK_FALSE(cut_has_figure(0x0FFFFFFFu));
+  CHECK_EQ(cut_figure(0x20000000u), 0u);
+
+  // Settings word: CUT_CTRL with its reset value 0x040D3001
+  uint32_t reset = 0x040D3001u;
+  CHECK_TRUE(cut_enable(reset));
+  CHECK_EQ(cut_ratio(reset), 48);
+  CHECK_EQ(cut_fallback(reset), 13);
+  CHECK_EQ(cut_floor(reset), 4);
+  CHECK_FALSE(cut_enable(0xFFFFFFFEu));
+  CHECK_EQ(cut_ratio(0x0000FF00u), 255);
+  CHECK_EQ(cut_fallback(0x0000FF00u), 0);
+  CHECK_EQ(cut_fallback(0x00FF0000u), 255);
+  CHECK_EQ(cut_floor(0x00FF0000u), 0);
+  CHECK_EQ(cut_floor(0xFF000000u), 255);
+  CHECK_EQ(cut_ratio(0xFF000000u), 0);
+  CHECK_TRUE(cut_enable(0x00000001u));
 }
 
 void vector_words() {
@@ -132,6 +191,11 @@ void registers() {
   CHECK_EQ(static_cast<int>(kCoefAddr), 0x1040);
   CHECK_EQ(static_cast<int>(kCoefData), 0x1044);
   CHECK_EQ(static_cast<int>(kCoefCommit), 0x1048);
+  CHECK_EQ(static_cast<int>(kCutBase), 0x104C);
+  CHECK_EQ(static_cast<int>(kCutCtrl), 0x1050);
+  CHECK_EQ(static_cast<int>(kCutCount), 0x1054);
+  CHECK_EQ(static_cast<int>(kCutFigure), 0x1058);
+  CHECK_EQ(static_cast<int>(kCutPrevious), 0x105C);
   CHECK_EQ(static_cast<int>(kFieldCount), 0x1060);
   CHECK_EQ(static_cast<int>(kRasterErrors), 0x1064);
   CHECK_EQ(static_cast<int>(kBlockCycles), 0x1068);
@@ -171,6 +235,7 @@ void body() {
   requests();
   packets();
   header_words();
+  verdict_words();
   vector_words();
   trace_words();
   registers();

@@ -9,8 +9,10 @@ namespace {
 struct Record {
   me::Field field;
   std::vector<me::Packet> packets;
-  me::FieldState status;          // reference status and SEQ as FIELD_SLOTS shows them
+  me::FieldState status;          // reference status and SEQ as FIELD_SLOTS shows them, cut state from the verdict before
+  std::vector<long long> carried = {0, 0, 0, 0, 0};   // that cut state as the verdict words give it
   me::VectorBank bank;            // the estimator's own bank before the field
+  std::vector<long long> cut;     // the estimator's own cut state before the field
   bool reset_before = false;
 };
 
@@ -41,7 +43,16 @@ std::vector<Record> run(const me::Config& config, const std::vector<me::Field>& 
     record.field.raster_valid = step.bad_line < 0;
     record.reset_before = step.reset_before;
     record.bank = estimator.vector_bank();
+    record.cut = cut_state_values(estimator.cut_state());
     record.status.sequence = estimator.sequence() & 0xFF;
+
+    // Cut word of the field before with bit 31 clear and the base word by
+    // the carry rule, none after a core reset
+    if (!records.empty() && !step.reset_before) {
+      const std::vector<uint32_t>& verdict = records.back().packets.back().words;
+      record.status.cut = model_cut_state(verdict.at(kCutWord) & 0x7FFFFFFFu, next_base_word(verdict));
+      record.carried = cut_word_values(verdict.at(kCutWord) & 0x7FFFFFFFu, next_base_word(verdict));
+    }
     record.packets = estimator.push_field(record.field);
     record.status.reference1_valid = estimator.reference1_valid();
     record.status.reference2_valid = estimator.reference2_valid();
@@ -126,6 +137,7 @@ void check_run(const std::string& name, const me::Config& config, const std::vec
     if (n >= 1 && !record.reset_before)
       check::equal_values("state " + label + " bank", bank_values(bank_from_record(records, n)),
                           bank_values(record.bank));
+    check::equal_values("state " + label + " cut state", record.cut, record.carried);
   }
 }
 

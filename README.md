@@ -41,7 +41,7 @@ The CI stages are:
 - the netlist cell models, the netlist probe, the four-state run and their self-test
 - whole-design synthesis (with the reset release flop check) and a nextpnr pack check
 - the planted faults of tests/mutants.tsv, each checked against a passing baseline
-- the host software: library, mectl, the fake-device test and the on-board check's tests; the spec tests of the host protocol and stream parser with their self-test (`make host-spec`); and the host program's cases in co-simulation with the runner's self-test (`make host-test`, 18 cases four at a time, listed misses matched)
+- the host software: library, mectl, the fake-device test and the on-board check's tests; the spec tests of the host protocol, the stream parser and the capture framing with their self-test (`make host-spec`); and the host program's cases in co-simulation with the runner's self-test (`make host-test`, 18 cases four at a time, listed misses matched)
 
 Outside CI:
 
@@ -189,6 +189,7 @@ Scene cut
 - `tb_trace_dump_resets` is a listed miss since the verdict packets grew to five words. A core reset in it now comes 3.2 us before an F edge, and capture starts that field on the 1080i reset values, which the testbench does not model. `tb_soak_56470`, listed for the same cause, passes with five words and is no longer listed.
 
 Host software and bring-up
+- The host library and mectl still take the verdict of a header and three words and decide without the base. The host spec tests follow the five-word verdict, so spec_protocol and spec_parser do not build (kBaseWord and kCutBase are not declared) and spec_capture fails 16 of its 45 checks: capture fails the clean stream at a field after a cut that only the base test leaves unflagged, and it accepts a base word that breaks the carry rule and a CUT set by the fall-back test alone. The three are listed misses.
 - The board transport of mectl builds in CI and has never run on a board. ftdi_eeprom has not been run against a chip, no bitstream has been loaded, and openFPGALoader has not been seen to detect this device. Every mectl output in the bring-up guide comes from co-simulation.
 - A step of SDRAM_PHASE earlier shortens one period of clk_sdram_out to 7.34 ns. T_RCD, T_RP and T_RC keep a cycle in hand for it (host_phase_usb_pll), T_RAS and T_RFC keep 0.34 ns, and the SDRAM part should be rated for 143 MHz or faster.
 - The SDRAM model of the testbench does not corrupt commands at a bad phase, so the co-simulated phase sweep sees only the read data window. On the assumed figures the read window is two offsets wide, less than one step of margin on each side.
