@@ -160,7 +160,7 @@ CUT_CTRL nor CUT_PREVIOUS is read. Every word of field n is compared, the
 three verdict words included, and a detail line before the result shows
 the carried word and the settings word:
 
-    carried 0x60002D54 decided=0 cut=1 figure=1 value=11604 from field n-1's cut word, equal to field n's previous word, settings 0x04083001
+    carried 0x60002D54 decided=0 cut=1 figure=1 value=11604 from field n-1's cut word, equal to field n's previous word, settings 0x040D3001
 
 The check fails without comparing when:
 
