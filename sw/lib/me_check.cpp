@@ -90,8 +90,8 @@ std::string carried_problem(const CheckInputs& inputs, uint32_t& carried, std::s
     return std::string(kNoCarriedState) +
            "no verdict of field n-1 was captured and field n's verdict holds no previous word";
   if (before && previous && meproto::carried_word(*before) != *previous)
-    return std::string(kNoCarriedState) + "field n-1's cut word " + hex(*before) +
-           " without DECIDED is not field n's previous word " + hex(*previous);
+    return std::string(kNoCarriedState) + "field n-1's cut word " + hex(*before) + " carries " +
+           hex(meproto::carried_word(*before)) + ", but field n's previous word is " + hex(*previous);
   carried = before ? meproto::carried_word(*before) : *previous;
   source = before ? "field n-1's cut word, equal to field n's previous word" : "field n's previous word alone";
   return "";

@@ -187,11 +187,14 @@ class FieldCollector {
  public:
   explicit FieldCollector(const Geometry& geometry) : geometry_(geometry) {}
 
-  void take(std::deque<DevicePacket>& queue) {
+  // Takes queued packets; with stop, the rest stay queued from the first packet after which it holds
+  void take(std::deque<DevicePacket>& queue, const std::function<bool()>& stop = nullptr) {
     while (!queue.empty()) {
       DevicePacket packet = std::move(queue.front());
       queue.pop_front();
       accept(packet);
+      if (stop && stop())
+        return;
     }
   }
 
@@ -789,14 +792,15 @@ void require_stream(Session& session) {
     fail("vector stream is off (STREAM_CTRL bit 0 clear), run start first");
 }
 
-// Collects until have() holds, naming the collector's position on a time-out
+// Collects until have() holds, naming the collector's position on a time-out.
+// With packetwise, have() is tested after every packet and the later ones stay queued.
 void collect(Session& session, FieldCollector& collector, const std::function<bool()>& have, double timeout,
-             const std::string& what) {
+             const std::string& what, bool packetwise = false) {
   Device& device = session.device();
   try {
     device.wait_until(
         [&] {
-          collector.take(device.vectors);
+          collector.take(device.vectors, packetwise ? have : nullptr);
           return have();
         },
         timeout, what);
@@ -1434,7 +1438,9 @@ std::string run_check(Session& session, const CheckOptions& options, const Geome
           "two complete fields before the freeze");
 
   // The freeze waits for row 0 of the field after the cut, because in r64 that
-  // field's start may reach the core only after the cut's verdict has been sent
+  // field's start may reach the core only after the cut's verdict has been
+  // sent. Its own verdict comes too late, since the start of the field after
+  // it is then taken.
   int cut_sequence = -1;
   if (options.after_cut) {
     collect(session, collector,
@@ -1443,11 +1449,9 @@ std::string run_check(Session& session, const CheckOptions& options, const Geome
               if (!cut)
                 return false;
               cut_sequence = cut->sequence;
-              const int next = (cut_sequence + 1) & 0xFF;
-              return collector.arriving() == next ||
-                     (collector.arriving() < 0 && collector.fields.back().sequence == next);
+              return collector.arriving() == ((cut_sequence + 1) & 0xFF);
             },
-            kCutWaitFields * period + 0.1, "field flagged as a cut and row 0 of the field after it");
+            kCutWaitFields * period + 0.1, "field flagged as a cut and row 0 of the field after it", true);
   }
   set_core_ctrl_bit(session, meproto::kFreezeRing, true);
 

@@ -290,7 +290,7 @@ void run_cut_checks(const me::Sequence& sequence, const me::Config& config) {
   mehost::CheckInputs flipped = inputs_for(good, after);
   verdict_word(flipped.previous_packets, meproto::kCutWord) ^= 1u << 30;
   expect_untrusted("CUT flipped in field n-1's cut word", mehost::check_field(flipped),
-                   " without DECIDED is not field n's previous word 0x");
+                   ", but field n's previous word is 0x");
 
   // Flipped in both words, the model starts without the cut, so field n-1's
   // vectors reach the temporal slots
@@ -316,7 +316,7 @@ void run_cut_checks(const me::Sequence& sequence, const me::Config& config) {
   figure = inputs_for(good, after);
   verdict_word(figure.received, meproto::kPreviousWord) ^= 1;
   expect_untrusted("P in field n's previous word changed", mehost::check_field(figure),
-                   " without DECIDED is not field n's previous word 0x");
+                   ", but field n's previous word is 0x");
 
   // A quarter of the cut field's figure in both words passes the fall-back
   // test, so the model flags field n as a second cut
