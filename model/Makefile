@@ -70,6 +70,9 @@ check-fail: all $(SEQ)/edge.seq
 	  > $(BUILD)/edge_one_parity.md 2> $(BUILD)/edge_one_parity.log && grep -q "do not both occur" $(BUILD)/edge_one_parity.log
 	! $(BUILD)/accuracy --cut-ctrl 0x040D1001 --cuts none $(SEQ)/edge.seq $(SEQ)/edge.truth \
 	  > $(BUILD)/edge_ratio_one.md 2> $(BUILD)/edge_ratio_one.log && grep -q "fields flagged as cuts: [0-9]" $(BUILD)/edge_ratio_one.log
+	$(BUILD)/accuracy --search-lines 7 --dump $(BUILD)/edge_v7.dump $(SEQ)/edge.seq $(SEQ)/edge.truth > $(BUILD)/edge_v7_dump.md 2>&1
+	! $(BUILD)/accuracy --cuts none --baseline $(BUILD)/edge_v7.dump $(SEQ)/edge.seq $(SEQ)/edge.truth \
+	  > $(BUILD)/edge_baseline.md 2> $(BUILD)/edge_baseline.log && grep -q "differs from the run before the change" $(BUILD)/edge_baseline.log
 	@echo "check-fail: every check failed on its broken input"
 
 table:
@@ -92,7 +95,7 @@ edge: all $(SEQ)/edge.seq
 # Every case is judged against a truth file written for the default V = 8.
 # The scene-cut bars pass when their failures are exactly the listed misses.
 ACCURACY_CASES := pan vertical vertical_noise zoom_cut vertical_fast vertical_fast_noise
-CUT_CASES := zoom cut_parity cut_double cut_calm_busy cut_noise flash fade_up fade_black
+CUT_CASES := zoom cut_parity cut_double cut_calm_busy cut_noise flash flash_strong fade_up fade_black
 MODEL_SOURCES := me_model.h me_model.cpp me_coef.cpp me_io.cpp coef_table.txt $(TOOLS)/seqgen.cpp $(TOOLS)/accuracy.cpp \
   $(TOOLS)/accuracy_runs.sh
 
