@@ -311,7 +311,7 @@ be trusted:
 - field n is marked broken or not committed in the inputs,
 - the received packets are not one whole field: R row packets of
   1 + W/8 words with ROW 0 to R-1, then the verdict with ROW 127 and its
-  three cut words, all carrying the given SEQ,
+  four cut words, all carrying the given SEQ,
 - a row of field n is BROKEN or its verdict is not valid,
 - field n-1 is not a valid reference, in which case field n matched
   nothing,
@@ -320,24 +320,27 @@ be trusted:
   not valid, or its ring words do not number one per block,
 - the cut state carried into field n cannot be rebuilt (below).
 
-The cut state comes from the captured verdicts and from nothing else. It
-is field n-1's cut word with bit 31 clear, which must equal the previous
-word of field n's verdict. With field n-1's vectors from the ring, whose
-verdict is not an input, it is field n's previous word alone, and
-``carried_source`` says so. The check refuses a field whose two words
-disagree, and one with neither word, which is the case of ring vectors
-and a verdict of field n without its previous word. ``config.cut`` is
-replaced by the settings word of field n's verdict, so the model decides
-field n with the settings that the device took at the change into it.
-``carried`` gives the previous word that the model started from.
+The cut state comes from the captured verdicts and from nothing else. Its
+previous word is field n-1's cut word with bit 31 clear, and its base word
+is field n-1's base word when field n-1 was flagged, else field n-1's cut
+word with bits 31 and 30 clear. Both must equal the previous and base
+words of field n's verdict. With field n-1's vectors from the ring, whose
+verdict is not an input, they are field n's own previous and base words,
+and ``carried_source`` says so. The check refuses a field whose carried
+words disagree with its own, and one where neither verdict holds them,
+which is the case of ring vectors and a verdict of field n cut short.
+``config.cut`` is replaced by the settings word of field n's verdict, so
+the model decides field n with the settings that the device took at the
+change into it. ``carried`` and ``carried_base`` give the two words that
+the model started from.
 
 Otherwise the result is trusted, and it passes when no word differs. The
 LOST field (header bits 7:0) is left out of the compare, because the
 model has no vector ring. Every other bit of every header, vector and
 verdict word is compared. The first differences are listed as ``row R
 block B: device 0x... model 0x...``, with ``row R header``, ``verdict
-header``, ``verdict cut word``, ``verdict previous word`` and ``verdict
-settings word`` for the others.
+header``, ``verdict cut word``, ``verdict previous word``, ``verdict base
+word`` and ``verdict settings word`` for the others.
 
 Field n-1's words from the vector ring have lost their headers, so the
 check cannot tell a stale ring row from a current one. The reader must
@@ -371,18 +374,22 @@ must fail:
 
 - CUT inverted in field n-1's cut word, or P changed in field n's
   previous word: refused, the two words disagree,
-- CUT inverted in both words: the model starts without the cut, field 4's
-  vectors reach the temporal slots, and the first difference is in a
-  block row,
+- CUT inverted in both words: refused, because field 4 then carries its
+  own figure as the base,
+- Q changed in the base word of field 4 or of field 5: refused,
+- CUT inverted in both words and field 5's base word set to its previous
+  word: the model starts without the cut, field 4's vectors reach the
+  temporal slots, and the first difference is in a block row,
 - CUT inverted or S changed in field n's cut word: exactly that word
   differs,
-- P lowered to a quarter in both words: the fall-back test flags field 5
-  in the model, and the cut word differs,
+- P lowered to a quarter in both words: field 5 then passes the fall-back
+  test and is above RATIO times the base, so the model flags it, and the
+  cut word differs,
 - the enable cleared in field n's settings word: the model does not
   decide field 5, and the cut word differs,
 - ring vectors and a verdict of field n cut to its header: refused, no
   state to rebuild,
-- a verdict of field n with its header alone, or of field n-1 with three
+- a verdict of field n with its header alone, or of field n-1 with four
   words: refused by its length.
 
 ``selftest`` runs both parts again with every expectation corrupted and

@@ -183,17 +183,18 @@ def read_packets(path):
     return packets
 
 
-VERDICT_WORDS = 4
+VERDICT_WORDS = 5
 FIELD_COLUMNS = ["seq", "parity", "gen", "valid", "broken", "noref", "decided", "cut", "figure", "s",
-                 "previous_cut", "previous_figure", "p", "settings"]
+                 "previous_cut", "previous_figure", "p", "base_figure", "q", "settings"]
 
 
 def verdict_columns(packet):
     """The field table's columns as the verdict packet gives them"""
-    header, cut, previous, settings = packet
+    header, cut, previous, base, settings = packet
     return [header >> 24, (header >> 23) & 1, (header >> 12) & 0xF, (header >> 11) & 1, (header >> 9) & 1,
             (header >> 8) & 1, cut >> 31, (cut >> 30) & 1, (cut >> 29) & 1, cut & 0xFFFFFFF,
-            (previous >> 30) & 1, (previous >> 29) & 1, previous & 0xFFFFFFF, settings]
+            (previous >> 30) & 1, (previous >> 29) & 1, previous & 0xFFFFFFF, (base >> 29) & 1, base & 0xFFFFFFF,
+            settings]
 
 
 def check_fields(output, arguments):

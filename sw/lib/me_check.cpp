@@ -82,18 +82,31 @@ const uint32_t* verdict_word(const std::vector<me::Packet>& packets, size_t inde
 
 const char* const kNoCarriedState = "the cut state carried into field n cannot be rebuilt: ";
 
-// Previous word of the state carried into field n and the words it came from
-std::string carried_problem(const CheckInputs& inputs, uint32_t& carried, std::string& source) {
-  const uint32_t* before = verdict_word(inputs.previous_packets, meproto::kCutWord);
+// Previous and base words of the state carried into field n, and the words they came from
+std::string carried_problem(const CheckInputs& inputs, uint32_t& carried, uint32_t& base, std::string& source) {
+  const uint32_t* before_cut = verdict_word(inputs.previous_packets, meproto::kCutWord);
+  const uint32_t* before_base = verdict_word(inputs.previous_packets, meproto::kBaseWord);
   const uint32_t* previous = verdict_word(inputs.received, meproto::kPreviousWord);
-  if (!before && !previous)
+  const uint32_t* own_base = verdict_word(inputs.received, meproto::kBaseWord);
+  const bool from_before = before_cut && before_base;
+  const bool from_own = previous && own_base;
+  if (!from_before && !from_own)
     return std::string(kNoCarriedState) +
-           "no verdict of field n-1 was captured and field n's verdict holds no previous word";
-  if (before && previous && meproto::carried_word(*before) != *previous)
-    return std::string(kNoCarriedState) + "field n-1's cut word " + hex(*before) + " carries " +
-           hex(meproto::carried_word(*before)) + ", but field n's previous word is " + hex(*previous);
-  carried = before ? meproto::carried_word(*before) : *previous;
-  source = before ? "field n-1's cut word, equal to field n's previous word" : "field n's previous word alone";
+           "no verdict of field n-1 was captured and field n's verdict holds no previous and base words";
+  if (from_before && from_own) {
+    if (meproto::carried_word(*before_cut) != *previous)
+      return std::string(kNoCarriedState) + "field n-1's cut word " + hex(*before_cut) + " carries " +
+             hex(meproto::carried_word(*before_cut)) + ", but field n's previous word is " + hex(*previous);
+    const uint32_t expected = meproto::carried_base(*before_cut, *before_base);
+    if (expected != *own_base)
+      return std::string(kNoCarriedState) + "field n-1's cut word " + hex(*before_cut) + " and base word " +
+             hex(*before_base) + " carry the base " + hex(expected) + ", but field n's base word is " +
+             hex(*own_base);
+  }
+  carried = from_before ? meproto::carried_word(*before_cut) : *previous;
+  base = from_before ? meproto::carried_base(*before_cut, *before_base) : *own_base;
+  source = from_before ? "field n-1's cut and base words, equal to field n's previous and base words"
+                       : "field n's previous and base words alone";
   return "";
 }
 
@@ -107,10 +120,11 @@ std::string trust_problem(const CheckInputs& inputs) {
 
   // A short verdict of field n is named as a missing state when field n-1 cannot stand in for it
   uint32_t carried = 0;
+  uint32_t base = 0;
   std::string source;
   if (inputs.previous_packets.empty() && !inputs.received.empty() &&
-      !verdict_word(inputs.received, meproto::kPreviousWord)) {
-    problem = carried_problem(inputs, carried, source);
+      !verdict_word(inputs.received, meproto::kBaseWord)) {
+    problem = carried_problem(inputs, carried, base, source);
     if (!problem.empty()) return problem;
   }
 
@@ -146,7 +160,7 @@ std::string trust_problem(const CheckInputs& inputs) {
       return "field n-1 has " + std::to_string(inputs.previous_ring.size()) + " ring words, expected " +
              std::to_string(blocks);
   }
-  return carried_problem(inputs, carried, source);
+  return carried_problem(inputs, carried, base, source);
 }
 
 }  // namespace
@@ -155,7 +169,7 @@ CheckReport check_field(const CheckInputs& inputs, int max_differences) {
   CheckReport report;
   report.reason = trust_problem(inputs);
   if (!report.reason.empty()) return report;
-  carried_problem(inputs, report.carried, report.carried_source);
+  carried_problem(inputs, report.carried, report.carried_base, report.carried_source);
 
   // MODEL RUN FROM THE READ-BACK STATE
   std::vector<me::Packet> model;
@@ -163,7 +177,7 @@ CheckReport check_field(const CheckInputs& inputs, int max_differences) {
     me::Config config = inputs.config;
     config.cut = me::cut_settings_from_word(*verdict_word(inputs.received, meproto::kSettingsWord));
     me::FieldState state;
-    state.cut = me::cut_state_from_word(report.carried);
+    state.cut = me::cut_state_from_words(report.carried, report.carried_base);
     state.reference1_valid = inputs.previous_valid;
     state.reference2_valid = inputs.before_previous_valid;
     state.sequence = inputs.sequence;
@@ -196,7 +210,8 @@ CheckReport check_field(const CheckInputs& inputs, int max_differences) {
 
       ++report.words_differing;
       if (static_cast<int>(report.differences.size()) >= max_differences) continue;
-      static const char* const kVerdictNames[] = {" header", " cut word", " previous word", " settings word"};
+      static const char* const kVerdictNames[] = {" header", " cut word", " previous word", " base word",
+                                                  " settings word"};
       std::string place = verdict ? "verdict" : "row " + std::to_string(row);
       if (verdict)
         place += kVerdictNames[index];

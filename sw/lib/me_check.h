@@ -30,13 +30,14 @@ struct CheckReport {
   int words_differing = 0;
   std::vector<std::string> differences;   // first differing blocks, "row R block B: device X model Y"
   uint32_t carried = 0;                   // previous word of the cut state the model started from
-  std::string carried_source;             // the words it was rebuilt from
+  uint32_t carried_base = 0;              // and its base word
+  std::string carried_source;             // the words they were rebuilt from
 };
 
 // Runs the model for field n from the given state and compares every word of field n. The
-// cut state carried into field n comes from the captured verdicts alone: field n-1's cut
-// word without DECIDED, which must equal field n's previous word, or that previous word
-// when field n-1's verdict was not captured.
+// cut state carried into field n comes from the captured verdicts alone: from field n-1's
+// cut and base words, which must give field n's previous and base words, or from those two
+// words when field n-1's verdict was not captured.
 CheckReport check_field(const CheckInputs& inputs, int max_differences = 8);
 
 }  // namespace mehost

@@ -46,17 +46,22 @@ inline bool header_noref(uint32_t h) { return (h >> 8) & 1; }
 inline int header_lost(uint32_t h) { return static_cast<int>(h & 0xFF); }
 
 // VERDICT WORDS
-// Header, cut word of field n, previous word (the state carried into field n), settings word
-constexpr size_t kVerdictWords = 4;
+// Header, cut word of field n, previous and base words (the state carried into field n), settings word
+constexpr size_t kVerdictWords = 5;
 constexpr size_t kCutWord = 1;
 constexpr size_t kPreviousWord = 2;
-constexpr size_t kSettingsWord = 3;
+constexpr size_t kBaseWord = 3;
+constexpr size_t kSettingsWord = 4;
 inline bool cut_decided(uint32_t w) { return (w >> 31) & 1; }
 inline bool cut_flagged(uint32_t w) { return (w >> 30) & 1; }
 inline bool cut_has_figure(uint32_t w) { return (w >> 29) & 1; }
 inline uint32_t cut_figure(uint32_t w) { return w & 0x0FFFFFFFu; }
 // The previous word of field n+1 is the cut word of field n without DECIDED
 inline uint32_t carried_word(uint32_t cut_word) { return cut_word & 0x7FFFFFFFu; }
+// Its base word is field n's base word after a flagged field n, else field n's figure
+inline uint32_t carried_base(uint32_t cut_word, uint32_t base_word) {
+  return cut_flagged(cut_word) ? base_word : cut_word & 0x3FFFFFFFu;
+}
 
 // CUT_CTRL and settings word
 inline bool cut_enable(uint32_t s) { return s & 1; }
@@ -118,6 +123,7 @@ enum CoreRegister : uint16_t {
   kCoefAddr = 0x1040,
   kCoefData = 0x1044,
   kCoefCommit = 0x1048,
+  kCutBase = 0x104C,
   kCutCtrl = 0x1050,
   kCutCount = 0x1054,
   kCutFigure = 0x1058,

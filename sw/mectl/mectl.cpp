@@ -173,6 +173,7 @@ struct CapturedField {
   uint32_t verdict = 0;
   uint32_t cut_word = 0;
   uint32_t previous_word = 0;     // cut state carried into the field
+  uint32_t base_word = 0;
   uint32_t settings_word = 0;     // CUT_CTRL as taken at the field change
   uint64_t offset = 0;            // stream offset of row 0
   std::vector<me::Packet> packets;  // rows, then the verdict
@@ -301,8 +302,10 @@ class FieldCollector {
       current_.verdict = header;
       current_.cut_word = packet.words[meproto::kCutWord];
       current_.previous_word = packet.words[meproto::kPreviousWord];
+      current_.base_word = packet.words[meproto::kBaseWord];
       current_.settings_word = packet.words[meproto::kSettingsWord];
       last_cut_word_ = current_.cut_word;
+      last_base_word_ = current_.base_word;
       fields.push_back(std::move(current_));
       have_last_ = true;
       last_sequence_ = sequence;
@@ -312,19 +315,22 @@ class FieldCollector {
     }
   }
 
-  // The three words after the verdict header against the header, each other
-  // and the cut word of the field before
+  // The four words after the verdict header against the header, each other
+  // and the verdict of the field before
   void check_cut_words(const DevicePacket& packet, const std::string& where) {
     const uint32_t header = packet.words[0];
     const uint32_t cut = packet.words[meproto::kCutWord];
     const uint32_t previous = packet.words[meproto::kPreviousWord];
+    const uint32_t base = packet.words[meproto::kBaseWord];
     const uint32_t settings = packet.words[meproto::kSettingsWord];
-    const std::string words = where + " cut word " + hex(cut) + " previous word " + hex(previous);
+    const std::string words = where + " cut word " + hex(cut) + " previous word " + hex(previous) + " base word " +
+                              hex(base);
 
     // RESERVED BITS AND FIGURES
-    if ((cut >> 28) & 1 || (previous >> 28) & 1 || meproto::cut_decided(previous))
-      violation(packet, words + " has bit 28 or previous bit 31 set");
-    for (const uint32_t word : {cut, previous}) {
+    if (((cut | previous | base) >> 28) & 1 || meproto::cut_decided(previous) || meproto::cut_decided(base) ||
+        meproto::cut_flagged(base))
+      violation(packet, words + " has bit 28, previous bit 31 or base bit 31 or 30 set");
+    for (const uint32_t word : {cut, previous, base}) {
       if (!meproto::cut_has_figure(word) && meproto::cut_figure(word) != 0)
         violation(packet, words + " carries a figure with FIGURE clear");
       if (meproto::cut_flagged(word) && !meproto::cut_has_figure(word))
@@ -341,7 +347,7 @@ class FieldCollector {
     if (meproto::cut_decided(cut) != decided)
       violation(packet, words + " settings word " + hex(settings) + " has DECIDED " +
                             (decided ? "clear" : "set") + " against its figures and enable");
-    if (meproto::cut_flagged(cut) != (decided && cut_rule(cut, previous, settings)))
+    if (meproto::cut_flagged(cut) != (decided && cut_rule(cut, previous, base, settings)))
       violation(packet, words + " settings word " + hex(settings) + " has CUT " +
                             (meproto::cut_flagged(cut) ? "set" : "clear") + " against the decision rule");
 
@@ -349,16 +355,27 @@ class FieldCollector {
     if (have_last_ && previous != meproto::carried_word(last_cut_word_))
       violation(packet, where + " previous word " + hex(previous) + " is not the cut word " + hex(last_cut_word_) +
                             " of SEQ " + std::to_string(last_sequence_) + " without DECIDED");
+    const uint32_t carried_base = meproto::carried_base(last_cut_word_, last_base_word_);
+    if (have_last_ && base != carried_base)
+      violation(packet, where + " base word " + hex(base) + " is not " + hex(carried_base) + ", the base that SEQ " +
+                            std::to_string(last_sequence_) + " carries with its cut word " + hex(last_cut_word_) +
+                            " and base word " + hex(last_base_word_));
+    if (!meproto::cut_flagged(previous) && base != previous)
+      violation(packet, words + " has a base other than the figure carried from a field that was not flagged");
   }
 
-  // 16 S against RATIO or, after a flagged field, FALLBACK times P, and S against FLOOR per block
-  bool cut_rule(uint32_t cut, uint32_t previous, uint32_t settings) const {
+  // 16 S against RATIO times P or, after a flagged field, against FALLBACK
+  // times P and RATIO times the base Q, and S against FLOOR per block
+  bool cut_rule(uint32_t cut, uint32_t previous, uint32_t base, uint32_t settings) const {
     const uint64_t figure = meproto::cut_figure(cut);
     const uint64_t carried = meproto::cut_figure(previous);
-    const uint64_t ratio = meproto::cut_flagged(previous) ? meproto::cut_fallback(settings)
-                                                          : meproto::cut_ratio(settings);
+    const uint64_t ratio = meproto::cut_ratio(settings);
     const uint64_t blocks = static_cast<uint64_t>(geometry_.blocks()) * geometry_.rows();
-    return 16 * figure > ratio * carried && figure > static_cast<uint64_t>(meproto::cut_floor(settings)) * blocks;
+    const bool above_floor = figure > static_cast<uint64_t>(meproto::cut_floor(settings)) * blocks;
+    if (!meproto::cut_flagged(previous))
+      return 16 * figure > ratio * carried && above_floor;
+    return 16 * figure > static_cast<uint64_t>(meproto::cut_fallback(settings)) * carried &&
+           16 * figure > ratio * meproto::cut_figure(base) && above_floor;
   }
 
   Geometry geometry_;
@@ -369,6 +386,7 @@ class FieldCollector {
   bool have_last_ = false;
   int last_sequence_ = 0;
   uint32_t last_cut_word_ = 0;
+  uint32_t last_base_word_ = 0;
 };
 
 // MEMORY READ-BACK
@@ -492,6 +510,7 @@ std::string command_status(Session& session, const Arguments&) {
       {"CUT_COUNT", meproto::kCutCount, nullptr},
       {"CUT_FIGURE", meproto::kCutFigure, mehost::decode_cut_word},
       {"CUT_PREVIOUS", meproto::kCutPrevious, mehost::decode_cut_word},
+      {"CUT_BASE", meproto::kCutBase, mehost::decode_cut_word},
       {"FIELD_SLOTS", meproto::kFieldSlots, mehost::decode_field_slots},
       {"TRACE_STATUS", meproto::kTraceStatus, mehost::decode_trace_status},
       {"RING_STATUS", meproto::kRingStatus, mehost::decode_ring_status},
@@ -815,7 +834,8 @@ void write_field_table(const std::string& path, const std::vector<CapturedField>
   std::ofstream out(path);
   if (!out)
     fail("cannot open " + path + " for writing");
-  out << "# seq parity gen valid broken noref decided cut figure s previous_cut previous_figure p settings\n";
+  out << "# seq parity gen valid broken noref decided cut figure s previous_cut previous_figure p base_figure q "
+         "settings\n";
   for (const CapturedField& field : fields) {
     const uint32_t header = field.verdict;
     out << field.sequence << " " << field.parity << " " << field.generation << " " << meproto::header_valid(header)
@@ -823,7 +843,8 @@ void write_field_table(const std::string& path, const std::vector<CapturedField>
         << meproto::cut_decided(field.cut_word) << " " << meproto::cut_flagged(field.cut_word) << " "
         << meproto::cut_has_figure(field.cut_word) << " " << meproto::cut_figure(field.cut_word) << " "
         << meproto::cut_flagged(field.previous_word) << " " << meproto::cut_has_figure(field.previous_word) << " "
-        << meproto::cut_figure(field.previous_word) << " " << hex(field.settings_word) << "\n";
+        << meproto::cut_figure(field.previous_word) << " " << meproto::cut_has_figure(field.base_word) << " "
+        << meproto::cut_figure(field.base_word) << " " << hex(field.settings_word) << "\n";
   }
   if (!out)
     fail("cannot write " + path);
@@ -1390,7 +1411,7 @@ CheckOptions check_options(const Arguments& arguments) {
       flip.field = field_index(value[0]);
       if (flip.field > 1)
         throw Usage{"check: --flip-verdict takes field n or n-1"};
-      flip.word = static_cast<int>(integer(value[1], "verdict word", 1, 3));
+      flip.word = static_cast<int>(integer(value[1], "verdict word", 1, 4));
       flip.bit = static_cast<int>(integer(value[2], "bit", 0, 31));
       options.verdict_flips.push_back(flip);
     } else if (option == "--after-cut") {
@@ -1549,7 +1570,9 @@ std::string run_check(Session& session, const CheckOptions& options, const Geome
   session.say("  field n SEQ " + std::to_string(sequence) + ": " + std::to_string(single_rows) + " of " +
               std::to_string(inputs.received.size() - 1) + " rows SINGLE, cut word " + hex(cut_word) + " " +
               mehost::decode_cut_word(cut_word));
-  session.say("  carried " + hex(report.carried) + " " + mehost::decode_cut_word(report.carried) + " from " +
+  session.say("  carried " + hex(report.carried) + " " + mehost::decode_cut_word(report.carried) + ", base " +
+              hex(report.carried_base) + " figure=" + std::to_string(meproto::cut_has_figure(report.carried_base)) +
+              " value=" + std::to_string(meproto::cut_figure(report.carried_base)) + " from " +
               report.carried_source + ", settings " +
               hex(inputs.received.back().words[meproto::kSettingsWord]));
   for (const std::string& difference : report.differences)

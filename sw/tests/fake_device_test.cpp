@@ -232,17 +232,18 @@ class FakeDevice : public mehost::Transport {
     return static_cast<uint32_t>(bank) << 21 | static_cast<uint32_t>(row) << 9 | static_cast<uint32_t>(column);
   }
 
-  // The scene after a cut has no vertical detail, so its fields match almost
-  // exactly and only the cut field itself costs more than the field before
+  // The scene after a cut has four times coarser vertical detail and about
+  // twice the contrast, so the cut field costs about four times the field
+  // before it and the fields after it settle at about the old figure
   static uint8_t texture(int x, int y, bool cut) {
     if (cut)
-      y = 0;
+      y /= 4;
     uint32_t h = static_cast<uint32_t>(x / 3) * 0x9E3779B1u ^ static_cast<uint32_t>(y / 3) * 0x85EBCA77u ^
                  (cut ? 0x27D4EB2Fu : 0u);
     h ^= h >> 15;
     h *= 0x2C1B3C6Du;
     h ^= h >> 12;
-    return static_cast<uint8_t>(40 + (h & 0x7F) + ((x + y) & 15));
+    return static_cast<uint8_t>(cut ? 10 + (h & 0xEF) : 40 + (h & 0x7F) + ((x + y) & 15));
   }
 
   // Fields start on the field period while the estimator is enabled and the ring not frozen
@@ -547,7 +548,7 @@ int main(int argc, char** argv) {
     std::string line;
     std::getline(table, line);
     bool same = line == "# seq parity gen valid broken noref decided cut figure s previous_cut previous_figure p "
-                        "settings";
+                        "base_figure q settings";
     int lines = 0;
     int cuts = 0;
     for (const me::Packet& packet : packets) {
@@ -556,13 +557,15 @@ int main(int argc, char** argv) {
       const uint32_t header = packet.words[0];
       const uint32_t cut_word = packet.words.at(1);
       const uint32_t previous = packet.words.at(2);
+      const uint32_t base = packet.words.at(3);
       std::ostringstream expected;
       expected << meproto::header_seq(header) << " " << meproto::header_parity(header) << " "
                << meproto::header_generation(header) << " 1 0 " << meproto::header_noref(header) << " "
                << meproto::cut_decided(cut_word) << " " << meproto::cut_flagged(cut_word) << " "
                << meproto::cut_has_figure(cut_word) << " " << meproto::cut_figure(cut_word) << " "
                << meproto::cut_flagged(previous) << " " << meproto::cut_has_figure(previous) << " "
-               << meproto::cut_figure(previous) << " " << mehost::hex(packet.words.at(3));
+               << meproto::cut_figure(previous) << " " << meproto::cut_has_figure(base) << " "
+               << meproto::cut_figure(base) << " " << mehost::hex(packet.words.at(4));
       same = same && std::getline(table, line) && line == expected.str();
       cuts += meproto::cut_flagged(cut_word);
       ++lines;
@@ -576,7 +579,7 @@ int main(int argc, char** argv) {
   cut.cut_field = 12;
   outcome = run_mectl({"raster", "r64", ":", "coef-load", ":", "start", ":", "check", "--after-cut"}, device, cut);
   expect(contains(outcome.output, "  carried 0x6") && contains(outcome.output, " decided=0 cut=1 figure=1 ") &&
-             contains(outcome.output, "from field n-1's cut word, equal to field n's previous word") &&
+             contains(outcome.output, "from field n-1's cut and base words, equal to field n's previous and base words") &&
              contains(outcome.output, "check ok SEQ "),
          "check --after-cut checks the field after the cut from the carried cut state", outcome);
   outcome = run_mectl({"raster", "r64", ":", "coef-load", ":", "start", ":", "check", "--after-cut", "--flip-verdict",
@@ -595,9 +598,9 @@ int main(int argc, char** argv) {
   outcome = run_mectl({"raster", "r64", ":", "coef-load", ":", "start", ":", "check", "--after-cut", "--flip-verdict",
                        "n-1", "1", "30", "--flip-verdict", "n", "2", "30"},
                       device, cut);
-  expect(contains(outcome.output, " decided=0 cut=0 figure=1 ") && contains(outcome.output, "\n  row 0 block ") &&
-             contains(outcome.output, "check FAIL SEQ ") && outcome.status == 1,
-         "check fails in the vectors with the carried CUT bit cleared in both words", outcome);
+  expect(contains(outcome.output, "check FAIL not trusted: ") && contains(outcome.output, ", but field n's base word is") &&
+             outcome.status == 1,
+         "check fails on the base with the carried CUT bit cleared in both words", outcome);
   Faults no_cut;
   outcome = run_mectl({"raster", "r64", ":", "start", ":", "check", "--after-cut"}, device, no_cut);
   expect(contains(outcome.output, "check FAIL no field flagged as a cut and row 0 of the field after it within "),
@@ -607,7 +610,7 @@ int main(int argc, char** argv) {
   short_verdict.short_verdict_field = 2;
   outcome = run_mectl({"raster", "r64", ":", "start", ":", "capture", "4", packets_file}, device, short_verdict);
   expect(contains(outcome.output, "capture FAIL vector stream byte offset ") &&
-             contains(outcome.output, " row 127 has 1 words, 4 expected"),
+             contains(outcome.output, " row 127 has 1 words, 5 expected"),
          "capture rejects a verdict of one word", outcome);
   Faults previous_word;
   previous_word.previous_word_field = 3;

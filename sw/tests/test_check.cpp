@@ -267,8 +267,10 @@ void run_cut_checks(const me::Sequence& sequence, const me::Config& config) {
   mehost::CheckReport report = mehost::check_field(inputs_for(good, after));
   expect_pass("field after the cut", report, words);
   expect("field after the cut carried state", report.carried, meproto::carried_word(cut_word));
+  expect("field after the cut carried base", report.carried_base,
+         good.packets[cut].back().words[meproto::kBaseWord]);
   expect_text("field after the cut carried source", report.carried_source,
-              "field n-1's cut word, equal to field n's previous word");
+              "field n-1's cut and base words, equal to field n's previous and base words");
   expect_pass("cut field", mehost::check_field(inputs_for(good, cut)), words);
   expect_pass("second field after the cut", mehost::check_field(inputs_for(good, after + 1)), words);
 
@@ -278,7 +280,7 @@ void run_cut_checks(const me::Sequence& sequence, const me::Config& config) {
   report = mehost::check_field(ring);
   expect_pass("field after the cut from ring words", report, words);
   expect_text("field after the cut from ring words carried source", report.carried_source,
-              "field n's previous word alone");
+              "field n's previous and base words alone");
 
   // The register view of CUT_CTRL is not used, only the settings word of field n
   mehost::CheckInputs settings = inputs_for(good, after);
@@ -292,12 +294,16 @@ void run_cut_checks(const me::Sequence& sequence, const me::Config& config) {
   expect_untrusted("CUT flipped in field n-1's cut word", mehost::check_field(flipped),
                    ", but field n's previous word is 0x");
 
-  // Flipped in both words, the model starts without the cut, so field n-1's
-  // vectors reach the temporal slots
+  // Flipped in both words, field n-1 then carries its own figure as the base
   verdict_word(flipped.received, meproto::kPreviousWord) ^= 1u << 30;
+  expect_untrusted("CUT flipped in both words", mehost::check_field(flipped), ", but field n's base word is 0x");
+
+  // With the base word of field n following, the model starts without the
+  // cut, so field n-1's vectors reach the temporal slots
+  verdict_word(flipped.received, meproto::kBaseWord) = verdict_word(flipped.received, meproto::kPreviousWord);
   report = mehost::check_field(flipped);
-  expect_fail("CUT flipped in both words", report);
-  expect("CUT flipped in both words first difference in a block row", first_place(report).rfind("row ", 0), 0);
+  expect_fail("carried state without the cut", report);
+  expect("carried state without the cut first difference in a block row", first_place(report).rfind("row ", 0), 0);
 
   flipped = inputs_for(good, after);
   verdict_word(flipped.received, meproto::kCutWord) ^= 1u << 30;
@@ -318,8 +324,17 @@ void run_cut_checks(const me::Sequence& sequence, const me::Config& config) {
   expect_untrusted("P in field n's previous word changed", mehost::check_field(figure),
                    ", but field n's previous word is 0x");
 
+  // CHANGED BASE
+  mehost::CheckInputs base = inputs_for(good, after);
+  verdict_word(base.received, meproto::kBaseWord) ^= 1;
+  expect_untrusted("Q in field n's base word changed", mehost::check_field(base), ", but field n's base word is 0x");
+  base = inputs_for(good, after);
+  verdict_word(base.previous_packets, meproto::kBaseWord) ^= 1;
+  expect_untrusted("Q in field n-1's base word changed", mehost::check_field(base),
+                   ", but field n's base word is 0x");
+
   // A quarter of the cut field's figure in both words passes the fall-back
-  // test, so the model flags field n as a second cut
+  // test, and S is above RATIO times the base, so the model flags field n as a second cut
   figure = inputs_for(good, after);
   const uint32_t quarter = meproto::cut_figure(cut_word) / 4;
   for (uint32_t* word : {&verdict_word(figure.previous_packets, meproto::kCutWord),
@@ -341,16 +356,16 @@ void run_cut_checks(const me::Sequence& sequence, const me::Config& config) {
   none.received.back().words.resize(1);
   expect_untrusted("no verdict of field n-1 and no previous word", mehost::check_field(none),
                    "the cut state carried into field n cannot be rebuilt: no verdict of field n-1 was captured "
-                   "and field n's verdict holds no previous word");
+                   "and field n's verdict holds no previous and base words");
 
   mehost::CheckInputs short_verdict = inputs_for(good, after);
   short_verdict.received.back().words.resize(1);
   expect_untrusted("verdict of field n without its words", mehost::check_field(short_verdict),
-                   "field n packet 6 holds 1 words, expected 4");
+                   "field n packet 6 holds 1 words, expected 5");
   short_verdict = inputs_for(good, after);
-  short_verdict.previous_packets.back().words.resize(3);
+  short_verdict.previous_packets.back().words.resize(4);
   expect_untrusted("verdict of field n-1 short", mehost::check_field(short_verdict),
-                   "field n-1 packet 6 holds 3 words, expected 4");
+                   "field n-1 packet 6 holds 4 words, expected 5");
 }
 
 }  // namespace

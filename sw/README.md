@@ -96,35 +96,42 @@ fails at the first packet that breaks one of these rules, with the packet's
 byte offset:
 
 - rows 0 to R-1 in order and then the verdict (row 127), with R = ceil(H/8),
-- 1 + W/8 words in a row packet and 4 in the verdict (header, cut word,
-  previous word, settings word),
+- 1 + W/8 words in a row packet and 5 in the verdict (header, cut word,
+  previous word, base word, settings word),
 - one SEQ, PARITY and GEN within a field and SEQ one higher in the next field,
 - LOST zero after the first header,
 - flags consistent: VALID with neither BROKEN nor NOREF, SINGLE only with
   VALID (and never in a verdict), every word of a VALID row valid with the
   row's SINGLE bit, and every word of any other row zero,
-- verdict words consistent: bit 28 of the cut and previous words and bit 31
-  of the previous word zero, a figure only with FIGURE and CUT only with
-  FIGURE, FIGURE in the cut word exactly when the header has VALID and not
-  NOREF, DECIDED exactly when both words have FIGURE and the settings word
-  has the enable, and CUT exactly when the field is decided and the
-  decision rule of the specification holds for S, P, the previous CUT and
-  the settings word,
-- the previous word of every field after the first equal to the cut word
-  of the field before with bit 31 clear.
+- verdict words consistent: bit 28 of the cut, previous and base words,
+  bit 31 of the previous word and bits 31 and 30 of the base word zero, a
+  figure only with FIGURE and CUT only with FIGURE, FIGURE in the cut word
+  exactly when the header has VALID and not NOREF, DECIDED exactly when
+  the cut and previous words have FIGURE and the settings word has the
+  enable, and CUT exactly when the field is decided and the decision rule
+  of the specification holds for S, P, Q, the previous CUT and the
+  settings word,
+- for every field after the first, the previous word equal to the cut word
+  of the field before with bit 31 clear, and the base word equal to the
+  base word of the field before if that field was flagged, else to its cut
+  word with bits 31 and 30 clear,
+- the base word equal to the previous word when the previous word has CUT
+  clear.
 
 A field whose verdict is not VALID is kept and counted in the result line,
 and so is a field flagged as a cut.
 
-The field table of `capture --fields` has these columns, one field a line.
-The flags are 0 or 1, S and P are decimal and the settings word is in hex.
+The field table of `capture --fields` has these columns, one field a line
+under a header line that starts with `#`. The flags are 0 or 1, S, P and Q
+are decimal and the settings word is in hex.
 
 | Column | Source |
 | --- | --- |
 | seq, parity, gen | verdict header bits 31:24, 23 and 15:12 |
 | valid, broken, noref | verdict header bits 11, 9 and 8 |
 | decided, cut, figure, s | cut word bits 31, 30, 29 and 27:0 |
-| previous_cut, previous_figure, p | previous word bits 30, 29 and 27:0, the state carried into the field |
+| previous_cut, previous_figure, p | previous word bits 30, 29 and 27:0, the figure carried into the field |
+| base_figure, q | base word bits 29 and 27:0, the base carried into the field |
 | settings | settings word, CUT_CTRL as taken at the change into the field |
 
 ## SDRAM phase sweep
@@ -153,20 +160,25 @@ the same run, or else the generated table, and the result line then says
 so.
 
 The scene-cut state carried into field n is taken from the captured
-stream alone. It is the cut word of field n-1 with bit 31 clear, and it
-must equal the previous word of field n. The model starts field n from
-that state, with the cut settings of field n's settings word, so neither
-CUT_CTRL nor CUT_PREVIOUS is read. Every word of field n is compared, the
-three verdict words included, and a detail line before the result shows
-the carried word and the settings word:
+stream alone. Its previous word is the cut word of field n-1 with bit 31
+clear, and its base word is field n-1's base word if field n-1 was
+flagged, else field n-1's cut word with bits 31 and 30 clear. Both must
+equal the previous and base words of field n. The model starts field n
+from that state, with the cut settings of field n's settings word, so
+neither CUT_CTRL, CUT_PREVIOUS nor CUT_BASE is read. Every word of field n
+is compared, the four verdict words included. Two detail lines before the
+result show field n's SINGLE rows and cut word, and the carried words
+with the settings word:
 
-    carried 0x60002D54 decided=0 cut=1 figure=1 value=11604 from field n-1's cut word, equal to field n's previous word, settings 0x040D3001
+    field n SEQ 12: 3 of 3 rows SINGLE, cut word 0xA0000C0C decided=1 cut=0 figure=1 value=3084
+    carried 0x6000623A decided=0 cut=1 figure=1 value=25146, base 0x20000CBC figure=1 value=3260 from field n-1's cut and base words, equal to field n's previous and base words, settings 0x040D3001
 
 The check fails without comparing when:
 
 - a row or the verdict of field n, or the verdict of field n-1, is BROKEN or not VALID,
-- field n-1's cut word and field n's previous word disagree, or the
-  carried state cannot be rebuilt because neither word was captured,
+- the previous or base word that field n-1's verdict carries differs from
+  field n's, or the carried state cannot be rebuilt because neither
+  verdict holds those words,
 - CORE_CTRL bit 2 reads clear after the read-back,
 - RESET_STATUS bit 10 or 11 is set after the read-back,
 - FIELD_SLOTS or RASTER_ERRORS changed during the check.
@@ -177,13 +189,10 @@ The ring is released at the end.
 | --- | --- |
 | `--after-cut` | waits up to 64 field periods for a field flagged as a cut, freezes the ring once row 0 of the next field has arrived, and checks that next field; it fails if field n is another field |
 | `--flip-luma FIELD OFFSET` | inverts one luma byte of the read-back of field n, n-1 or n-2, so that the compare must fail |
-| `--flip-verdict FIELD WORD BIT` | inverts one bit of verdict word 1 (cut), 2 (previous) or 3 (settings) of field n or n-1 as captured, so that the check must fail; it may be given more than once |
+| `--flip-verdict FIELD WORD BIT` | inverts one bit of verdict word 1 (cut), 2 (previous), 3 (base) or 4 (settings) of field n or n-1 as captured, so that the check must fail; it may be given more than once |
 
-A flipped bit in field n-1's cut word or field n's previous word is caught
-by the comparison of the two, and one in field n's cut word by the
-compare. The same bit flipped in both words passes the comparison and
-gives the model another carried state. After a cut, a cleared CUT bit
-then lets the cut field's vectors into the temporal slots, and the
-compare fails in every block where one of them wins. A flipped bit of the settings word is seen only where it changes
-the decision of field n or lies in the unused bits 7:1, since the model
-takes its settings from that word.
+A flipped bit in field n-1's cut or base word or in field n's previous or
+base word is caught by the comparison of the carried words, and one in
+field n's cut word by the compare. A flipped bit of the settings word is
+seen only where it changes the decision of field n or lies in the unused
+bits 7:1, since the model takes its settings from that word.
