@@ -62,6 +62,9 @@ struct Options {
   int reset_row = -1;              // reset once the last prologue field issues this row, -1 at its command
   std::string stale_done;          // where the done report from before the reset arrives
   int command_block = 0;           // core cycles the field memory takes no command after the reset
+  int floor = 4;                   // scene-floor: FLOOR, and whether the cut is flagged
+  bool floor_cut = false;
+  int verdict_reset = -1;          // sdram-verdict: reset after this word of a verdict, 0 for its header
   bool check_cuts = false;         // the model must flag exactly expect_cuts
   std::vector<int> expect_cuts;
 };
@@ -261,6 +264,8 @@ class Bench {
   std::vector<uint32_t> open_packet_;
   bool in_packet_ = false;
   bool drop_after_reset_ = false;
+  bool verdict_reset_armed_ = false;
+  bool verdict_reset_due_ = false;
   bool injected_ = false;
   std::vector<std::vector<me::BlockTrace>> model_traces_;
   std::vector<uint32_t> model_seq_;
@@ -376,6 +381,13 @@ void Bench::collect(uint64_t data) {
     return;
   }
   open_packet_.push_back(word);
+  // The reset follows the chosen verdict word in the next cycle, with the
+  // rest of the verdict still in the core.
+  if (verdict_reset_armed_ && ((open_packet_.front() >> 16) & 0x7F) == 127 &&
+      static_cast<int>(open_packet_.size()) == options_.verdict_reset + 1) {
+    verdict_reset_armed_ = false;
+    verdict_reset_due_ = true;
+  }
   if (last) {
     packets_.push_back(open_packet_);
     open_packet_.clear();
@@ -549,7 +561,10 @@ void Bench::check_core_reset(bool command, uint64_t command_word) {
       root->me_core__DOT__ref1_slot == root->me_core__DOT__ref2_slot)
     fail("field %u matched with ring slot %d as both references", root->me_core__DOT__seq,
          static_cast<int>(root->me_core__DOT__ref1_slot));
-  if (last_state_ == kDone && state == kRows && !reset_since_command_) {
+  // A field changed into while the SDRAM reset is seen writes every row
+  // invalid and reads no lines, so it need not wait for its done report.
+  const bool window_lost = root->me_core__DOT__window_lost;
+  if (last_state_ == kDone && state == kRows && !reset_since_command_ && !window_lost) {
     if (!delivered_done_)
       fail("the core left S_DONE of window command %d without a done report", commands_);
     else if (delivered_command_ != commands_)
@@ -653,7 +668,7 @@ void Bench::check_ordering() {
     const bool lost = root->me_core__DOT__field_lost || root->me_core__DOT__window_lost;
     if (reset_command_ > 0 && options_.reset_row >= 0 && commands_ >= reset_command_ && last_by_ >= options_.reset_row)
       reset_due_ = true;
-    if (last_bx_ == 0 && last_by_ == 0 && !reset_since_command_) {
+    if (last_bx_ == 0 && last_by_ == 0 && !reset_since_command_ && !root->me_core__DOT__window_lost) {
       ++row0_checks_;
       if (options_.verbose)
         std::printf("  row 0 of command %d issued at cycle %llu, %s\n", commands_, static_cast<unsigned long long>(cycle_),
@@ -794,10 +809,16 @@ void Bench::capture_field(const FieldPlan& plan, int slot) {
     auto* root = dut_->rootp;
     auto waiting = [&]() {
       return root->me_core__DOT__queued != 0 && static_cast<int>(root->me_core__DOT__queue0 & 7) == slot &&
-             root->me_core__DOT__state > 1;
+             (root->me_core__DOT__state > 1 || options_.verdict_reset >= 0);
     };
     const uint64_t limit = cycle_ + 4000;
     while (options_.inject != "early-reset" && !waiting() && cycle_ < limit) step_until_core_edge();
+    if (options_.verdict_reset >= 0) {
+      verdict_reset_armed_ = true;
+      while (!verdict_reset_due_ && cycle_ < limit) step_until_core_edge();
+      if (!verdict_reset_due_) fail("no verdict word %d before the SDRAM reset", options_.verdict_reset);
+      verdict_reset_due_ = false;
+    }
     if (waiting()) queued_reset_slot_ = slot;
     if (options_.verbose)
       std::printf("  SDRAM reset with the start of ring slot %d %s\n", slot, waiting() ? "queued" : "not queued");
@@ -1049,20 +1070,21 @@ bool Bench::run() {
   // In the scene scenarios the fields asked for must be flagged by the model,
   // and no other. The cut registers must show the last verdict.
   std::vector<int> flagged;
-  uint32_t last_cut = 0, last_previous = 0;
+  uint32_t last_cut = 0, last_previous = 0, last_base = 0;
   for (size_t f = 0; f < expected.size(); ++f) {
     if (expected[f].empty()) continue;
     const auto& verdict = expected[f].back().words;
-    if (verdict.size() != 4) {
+    if (verdict.size() != 5) {
       fail("field %zu: model verdict of %zu words", f, verdict.size());
       continue;
     }
     if ((verdict[1] >> 30) & 1) flagged.push_back(static_cast<int>(f));
     if (options_.verbose)
-      std::printf("  field %zu: verdict %08x, cut word %08x, previous %08x, settings %08x\n", f, verdict[0], verdict[1],
-                  verdict[2], verdict[3]);
+      std::printf("  field %zu: verdict %08x, cut word %08x, previous %08x, base %08x, settings %08x\n", f, verdict[0],
+                  verdict[1], verdict[2], verdict[3], verdict[4]);
     last_cut = verdict[1];
     last_previous = verdict[2];
+    last_base = verdict[3];
   }
   if (options_.check_cuts && flagged != options_.expect_cuts) {
     std::string text;
@@ -1071,9 +1093,9 @@ bool Bench::run() {
   }
   if (dut_->cut_count != flagged.size())
     fail("CUT_COUNT %u, %zu fields flagged", dut_->cut_count, flagged.size());
-  if (dut_->cut_figure != last_cut || dut_->cut_previous != last_previous)
-    fail("CUT_FIGURE %08x and CUT_PREVIOUS %08x, last verdict %08x and %08x", dut_->cut_figure, dut_->cut_previous,
-         last_cut, last_previous);
+  if (dut_->cut_figure != last_cut || dut_->cut_previous != last_previous || dut_->cut_base != last_base)
+    fail("CUT_FIGURE %08x, CUT_PREVIOUS %08x and CUT_BASE %08x, last verdict %08x, %08x and %08x", dut_->cut_figure,
+         dut_->cut_previous, dut_->cut_base, last_cut, last_previous, last_base);
 
   if (options_.verbose)
     for (size_t p = 0; p < packets_.size(); ++p)
@@ -1160,11 +1182,13 @@ std::vector<FieldPlan> clean_plan(const Options& options, int dx, int dy2) {
 // The texture moves one frame line a field, which the zero vector plus one
 // update reaches, so the field after a cut costs little without its
 // temporal candidates and the fall-back test does not flag it.
-std::vector<FieldPlan> scene_plan(const Options& options, const std::vector<int>& cuts) {
+// A contrast of 1 in n keeps every pixel within 128 / n of mid-grey.
+std::vector<FieldPlan> scene_plan(const Options& options, const std::vector<int>& cuts, int contrast = 1) {
   std::vector<FieldPlan> plan = clean_plan(options, 0, 1);
   for (int index = 0; index < options.fields; ++index) {
     const unsigned scene = static_cast<unsigned>(std::count_if(cuts.begin(), cuts.end(), [&](int c) { return c <= index; }));
     plan[index].field = make_field(options.width, options.height, index & 1, index, 0, 1, options.seed + 7919u * scene);
+    for (uint8_t& pixel : plan[index].field.luma) pixel = static_cast<uint8_t>(128 + (pixel - 128) / contrast);
   }
   return plan;
 }
@@ -1194,6 +1218,9 @@ int main(int argc, char** argv) {
     else if (arg == "--prologue") options.prologue = std::stoi(value());
     else if (arg == "--stale-done") options.stale_done = value();
     else if (arg == "--command-block") options.command_block = std::stoi(value());
+    else if (arg == "--verdict-reset") options.verdict_reset = std::stoi(value());
+    else if (arg == "--floor") options.floor = std::stoi(value());
+    else if (arg == "--floor-cut") options.floor_cut = true;
     else if (arg[0] == '+') continue;
     else {
       std::fprintf(stderr, "unknown option %s\n", arg.c_str());
@@ -1264,7 +1291,7 @@ int main(int argc, char** argv) {
     plan[4].gap_before = 300;
     plan[4].field.after_video_reset = true;
     plan[4].field.clears_before = true;
-  } else if (name == "sdram-queued" || name == "sdram-event") {
+  } else if (name == "sdram-queued" || name == "sdram-event" || name == "sdram-verdict") {
     // Fields 0 to 2 on ring slots 5 to 7 and field 3 on slot 0. After the
     // SDRAM reset the ring restarts at slot 0 with field 4.
     if (options.fields < 6) {
@@ -1273,7 +1300,15 @@ int main(int argc, char** argv) {
     }
     for (size_t k = 0; k < plan.size(); ++k)
       plan[k].ring_slot = static_cast<int>(k < 4 ? (5 + k) % 8 : (k - 4) % 8);
-    if (name == "sdram-queued") {
+    if (name == "sdram-verdict") {
+      // The reset comes between two words of field 2's verdict, so the
+      // verdict must be written again whole, and field 3 is dropped.
+      if (options.verdict_reset < 0) options.verdict_reset = 1;
+      plan[3].sdram_reset_queued = true;
+      plan[3].field.clears_before = true;
+      plan[3].field.committed = false;
+      plan[4].gap_before = 3000;
+    } else if (name == "sdram-queued") {
       // The reset comes while field 2 is estimated and field 3 is queued. The
       // field start after a gap shows whether field 3 waited for it.
       plan[2].window_loss = true;
@@ -1302,6 +1337,20 @@ int main(int argc, char** argv) {
     options.check_cuts = true;
     options.expect_cuts = {4, 5};
     plan = scene_plan(options, options.expect_cuts);
+  } else if (name == "scene-base") {
+    // FALLBACK 0 passes every field after a cut, so only the base test
+    // keeps field 5, which is not RATIO above the base, from being flagged
+    options.check_cuts = true;
+    options.expect_cuts = {4};
+    plan = scene_plan(options, options.expect_cuts);
+    config.cut.ratio = 200;
+    config.cut.fallback = 0;
+  } else if (name == "scene-floor") {
+    // A faint cut, whose figure per block lies near FLOOR
+    options.check_cuts = true;
+    plan = scene_plan(options, {4}, 8);
+    config.cut.floor = options.floor;
+    if (options.floor_cut) options.expect_cuts = {4};
   } else if (name == "scene-off") {
     // The same cut with the enable clear and other settings: nothing decided
     options.check_cuts = true;
