@@ -67,7 +67,7 @@ constexpr uint32_t kCutCtrl = 0x1050;
 constexpr uint32_t kCutCount = 0x1054;
 constexpr uint32_t kCutFigure = 0x1058;
 constexpr uint32_t kCutPrevious = 0x105C;
-constexpr uint32_t kCutCtrlReset = 0x04083001u;
+constexpr uint32_t kCutCtrlReset = 0x040D3001u;
 constexpr uint32_t kDecided = 1u << 31;
 constexpr uint32_t kCutFlag = 1u << 30;
 constexpr uint32_t kFigureFlag = 1u << 29;
@@ -1741,7 +1741,15 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
         *until = t + 2000 * kUs;
         return false;
       }
-      if (!all_answered() && t < *until)
+      if (*phase == 2 && !all_answered() && t < *until)
+        return false;
+      // The cut registers may show a verdict written before the read and sent after the answer
+      if (*phase == 2 && cut_checks_) {
+        const Raster& r = reference_;
+        *until = t + static_cast<uint64_t>(r.samples * (r.field_lines[0] + r.field_lines[1]) * 1e12 / 74.25e6);
+        *phase = 3;
+      }
+      if (*phase == 3 && t < *until)
         return false;
       finished_ = true;
       return true;
@@ -2760,9 +2768,10 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
   if (options_.corrupt_verdict_field != -1) {
     bool done = false;
     int target = options_.corrupt_verdict_field;
-    if (target == Options::kLastVerdict)
+    if (target == Options::kRegisterVerdict && cut_figure_request_ >= 0 && requests_[cut_figure_request_].answered)
       for (const auto& m : result.matches)
-        if (m.row == 127)
+        if (m.row == 127 && packets[m.packet].words.size() == 4 &&
+            packets[m.packet].words[1] == requests_[cut_figure_request_].read_data)
           target = plans[m.plan].source_index;
     for (const auto& m : result.matches) {
       auto& words = packets[m.packet].words;
@@ -3007,9 +3016,17 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
     if (!answered(index, what))
       continue;
     uint32_t value = requests_[index].read_data;
-    bool found = since.empty() && value == 0;
-    for (size_t k = since.size() > 3 ? since.size() - 3 : 0; k < since.size(); ++k)
-      found |= (*full(since[k]))[word] == value;
+    // the last three verdicts that arrived within a field period of the answer
+    const Raster& r = reference_;
+    uint64_t limit = requests_[index].answered_at +
+                     static_cast<uint64_t>(r.samples * (r.field_lines[0] + r.field_lines[1]) / 2 * 1e12 / 74.25e6);
+    std::vector<size_t> recent;
+    for (size_t i : since)
+      if (packets[verdict[i]].last_byte <= limit)
+        recent.push_back(i);
+    bool found = recent.empty() && value == 0;
+    for (size_t k = recent.size() > 3 ? recent.size() - 3 : 0; k < recent.size(); ++k)
+      found |= (*full(recent[k]))[word] == value;
     if (!found)
       error(requests_[index].answered_at, what + " reads " + hex(value) + ", which is the word " + std::to_string(word) +
                                               " of none of the last three verdicts");

@@ -34,7 +34,7 @@ struct Options {
   int corrupt_trace_word = -1;    // self-test: flip this bit of this word of the middle entry of every dump
   int corrupt_trace_bit = 0;
   bool corrupt_recovery = false;  // self-test: clear VALID in the first recovered field that is checked
-  static constexpr int kLastVerdict = -2;
+  static constexpr int kRegisterVerdict = -2;  // the verdict whose cut word CUT_FIGURE read
   int corrupt_verdict_field = -1;  // self-test: flip this bit of this word of the verdict of this source field
   int corrupt_verdict_word = 0;
   int corrupt_verdict_bit = 0;
@@ -231,7 +231,7 @@ class Testbench {
   bool probe_child_ = false;      // a copy forked by at_decision, which exits without a report
   bool cut_checks_ = false;       // verdicts must carry the cut words, and the cut registers are read at finish
   bool cut_ctrl_set_ = false;     // configure writes cut_ctrl_
-  uint32_t cut_ctrl_ = 0x04083001u;
+  uint32_t cut_ctrl_ = 0x040D3001u;
   std::vector<std::pair<uint64_t, uint32_t>> cut_writes_;  // answers of CUT_CTRL writes
   int cut_count_expected_ = -1;
   int cut_count_request_ = -1, cut_figure_request_ = -1, cut_previous_request_ = -1;

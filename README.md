@@ -186,7 +186,7 @@ Scene cut
 - A flash of 60 codes or more lowers the figure of the flashed field to 0.20 or less of the field before, and that field becomes the base. The field back from the flash is flagged, and every later field stays above RATIO times that base and near the flagged field, so the flags run to the end of the sequence (cuts_flash_strong, a listed miss). No FALLBACK that still flags the second of two consecutive cuts (0.89) ends the run at 60 and 100 codes.
 
 Host software and bring-up
-- The host library and mectl still take the verdict of a header and three words and decide without the base. The host spec tests follow the five-word verdict, so spec_protocol and spec_parser do not build (kBaseWord and kCutBase are not declared) and spec_capture fails 16 of its 45 checks: capture fails the clean stream at a field after a cut that only the base test leaves unflagged, and it accepts a base word that breaks the carry rule and a CUT set by the fall-back test alone. The three are listed misses.
+- The field table of `capture --fields` carries the base word in two more columns (base_figure and q, between p and settings), and the host spec test spec_capture still expects the fourteen columns of the verdict before the base, so 3 of its 45 checks fail. It is a listed miss.
 - The board transport of mectl builds in CI and has never run on a board. ftdi_eeprom has not been run against a chip, no bitstream has been loaded, and openFPGALoader has not been seen to detect this device. Every mectl output in the bring-up guide comes from co-simulation.
 - A step of SDRAM_PHASE earlier shortens one period of clk_sdram_out to 7.34 ns. T_RCD, T_RP and T_RC keep a cycle in hand for it (host_phase_usb_pll), T_RAS and T_RFC keep 0.34 ns, and the SDRAM part should be rated for 143 MHz or faster.
 - The SDRAM model of the testbench does not corrupt commands at a bad phase, so the co-simulated phase sweep sees only the read data window. On the assumed figures the read window is two offsets wide, less than one step of margin on each side.

@@ -145,7 +145,7 @@ later, but never beyond its own response. Every other row must be equal:
 
 | Event | Rows | Allowed |
 |---|---|---|
-| SDRAM domain reset | rows of a field started before it whose estimation window overlaps the reset | missing, cut short and completed with zeros, or all-invalid (same identity, VALID and SINGLE clear, zero words) |
+| SDRAM domain reset | rows of a field started before it whose estimation window overlaps the reset | missing, cut short and completed with zeros, or all-invalid (same identity, VALID and SINGLE clear, zero words, and for a verdict the cut word zero with the settings word kept and the previous word kept or zero, zero when the field before was also written invalid) |
 | SDRAM domain reset | rows of the field being captured that were not ready 2 lines before the reset, and its verdict | all-invalid (BROKEN open), verdict not committed; a reset in the blanking after the last active line leaves the verdict committed or not |
 | SDRAM domain reset | every row of a field that starts from 2 us before the reset to 2 us after it ends | all-invalid, because its field change may precede the reset; the field may also be absent |
 | SDRAM domain reset | rows of a field started while the controller initializes that are ready before it is back | as the first line |
@@ -371,7 +371,7 @@ cuts must be flagged, each following field matched with SINGLE against the
 flagged field alone and the next with both references, every packet equal
 to the model, CUT_COUNT 2 and two event 12 entries in the trace. It reads
 BLOCK_CYCLES and FIELD_MARGIN and times every verdict against field n+2 as
-the full runs do.
+the full runs do. The record of the first runs is `runs/tb-scene-cut.md`.
 
 ## Host sessions
 
@@ -745,7 +745,9 @@ reads CUT_COUNT, CUT_FIGURE and CUT_PREVIOUS at `finish`. CUT_COUNT must lie
 between the flagged verdicts received before its answer and those received
 by the end, plus the verdicts missing since the last core reset, and must
 equal `expect_cut_count` where given. Each register must equal its word of
-one of the last three verdicts. `check_cuts` turns on the length and
+one of the last three verdicts, and the run goes on for two field periods
+after the answers, so that a verdict written before the read and sent
+after its answer has arrived. `check_cuts` turns on the length and
 register checks without expectations.
 
 CUT_CTRL is taken at the field change into a field, which follows its F edge
@@ -777,7 +779,7 @@ capture. `--corrupt-decision NS` presents the event later by NS rounded up
 to a bridge byte, and the self-test expects the edge check to fail on it.
 
 `make cut-selftest` (run by `selftest`) flips single bits of verdict words
-with `--corrupt-verdict FIELD|last WORD BIT` before the cut checks, or
+with `--corrupt-verdict FIELD|register WORD BIT` (`register` for the verdict that CUT_FIGURE read) before the cut checks, or
 edits one expectation of a cut scenario, and needs each of sixteen runs to
 fail with the message of its check. The rows after a flagged field are
 checked on the RTL knob ME_KNOB_NO_SCENE_MARK in `make knobs`.
@@ -891,6 +893,28 @@ checker depends on them.
 - ME_KNOB_RESET_FIELD_INVALID passes `tb_reset_sdram_midtraffic` and fails
   `tb_clock_loss_vblank`. We have not traced why. The rows it writes invalid
   may all lie within the freedom that an SDRAM domain reset gives.
+- `tb_cut_flash` is a listed miss. The flash of 40 codes on source field 9
+  lowers that field's figure to 124 per block from 167 before it, because
+  the compensated cost of a block whose differences all have one sign is
+  zero and so takes out more than the offset. Field 10 is then compared
+  with that low figure and gives 3.43 times it (S = 10,212 against
+  P = 2,976), which is flagged at RATIO = 48. The RTL and the model agree
+  bit for bit, and field 11 falls below the fall-back test, so the false
+  flag lasts one field.
+- `tb_trace_host_bridge` is a listed miss since the verdict packets grew by
+  three words. Group 10 entry 13 (time stamp 245) reads 157 requests taken,
+  while the host's 158th request was taken 1.2 us before the earliest time
+  the entry can have been sampled. The bridge counts a request when it
+  hands it on, which waits for the request before it, and the check allows
+  1 us for the crossing. The same testbench passes the case on the RTL of
+  40e1457.
+- ME_KNOB_SCENE_TEMPORAL, which keeps the temporal candidates of the field
+  after a cut, passes `tb_cut_parity0`, `tb_cut_parity1`, `tb_cut_late_start`,
+  `tb_cut_force_single` and `tb_cut_disabled`, whose fields after the cut end
+  with the same winners either way on the 24 blocks of r64, and fails
+  `tb_cut_busier` and `tb_cut_consecutive` on the vector words of field 9.
+  `make knobs` runs it against `tb_cut_busier` and keeps `tb_cut_parity0` as
+  a finding.
 - ME_KNOB_NO_LOWEST_HOLD, ME_KNOB_NO_WRITTEN_HOLD, ME_KNOB_NO_RING_GUARD and
   ME_KNOB_NO_FOLLOW_COMMITS pass their top-level scenarios. No scenario
   reaches their cases from the pins. The unit benches named in the ordering
