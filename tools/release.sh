@@ -144,6 +144,7 @@ figure_model() {
 figure_seeds() {
   awk '/^SEED [0-9]+: / {seed = $2; sub(":", "", seed); verdict[seed] = $3; order = order " " seed}
        /^  +clk_sdram +[0-9.]+ MHz +Fmax/ && seed != "" && !(seed in fmax) {fmax[seed] = $5}
+       /^  +clk_video +[0-9.]+ MHz +Fmax/ && seed != "" && !(seed in video) {video[seed] = $5}
        /^[0-9]+ passed, [0-9]+ failed$/ {total = $0}
        END {
          if (total == "" || order == "") exit 1
@@ -152,6 +153,9 @@ figure_seeds() {
          for (i = 1; i <= count; i++)
            printf "%s seed %s %s MHz %s", (i > 1) ? "," : "", seeds[i],
                   (seeds[i] in fmax) ? fmax[seeds[i]] : "no", verdict[seeds[i]]
+         printf "; clk_video"
+         for (i = 1; i <= count; i++)
+           printf "%s seed %s %s MHz", (i > 1) ? "," : "", seeds[i], (seeds[i] in video) ? video[seeds[i]] : "no"
          printf "; %s\n", total
        }' "$1"
 }

@@ -261,7 +261,7 @@ void clean() {
   const std::vector<std::string> columns = {"seq",      "parity", "gen",          "valid",
                                             "broken",   "noref",  "decided",      "cut",
                                             "figure",   "s",      "previous_cut", "previous_figure",
-                                            "p",        "settings"};
+                                            "p",        "base_figure", "q",        "settings"};
   std::vector<std::vector<std::string>> lines = table_lines(table);
   if (!lines.empty() && !lines[0].empty() && lines[0][0] == "#") lines[0].erase(lines[0].begin());
   CHECK_EQ(lines.size(), size_t{5});
@@ -272,8 +272,8 @@ void clean() {
     if (!line.empty() && line[0] == "3") cut_field = line;
     if (!line.empty() && line[0] == "4") fall_back = line;
   }
-  const std::vector<std::string> cut_expected = {"3", "1", "0", "1", "0", "0", "1", "1", "1", "9000", "0", "1", "2400"};
-  const std::vector<std::string> fall_back_expected = {"4", "0", "0", "1", "0", "0", "1", "0", "1", "5000", "1", "1", "9000"};
+  const std::vector<std::string> cut_expected = {"3", "1", "0", "1", "0", "0", "1", "1", "1", "9000", "0", "1", "2400", "1", "2400"};
+  const std::vector<std::string> fall_back_expected = {"4", "0", "0", "1", "0", "0", "1", "0", "1", "5000", "1", "1", "9000", "1", "2400"};
   CHECK_TRUE(cut_field.size() == columns.size() &&
              std::vector<std::string>(cut_field.begin(), cut_field.end() - 1) == cut_expected);
   CHECK_TRUE(fall_back.size() == columns.size() &&
