@@ -664,7 +664,58 @@ module me_core #(
         hit_line = t_line[h*10 +: 10];
   end
 
-  wire row_hit     = t_broken[cur_slot] && hit_line <= row_end;
+  // FLAGS OF THE FIELD TAKEN BY AN SDRAM RESET
+  // The field writer restarts its ring at slot 0 after an SDRAM reset, so a new
+  // field may take the slot entry of the field still being estimated. Its
+  // broken line and raster status are kept from the reset, or from the cycle
+  // after the change into a field queued before one, to its verdict.
+  reg        kept, kept_next, kept_broken, kept_raster_ok, kept_orphan;
+  reg [9:0]  kept_line;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      kept           <= 1'b0;
+      kept_next      <= 1'b0;
+      kept_broken    <= 1'b0;
+      kept_raster_ok <= 1'b0;
+      kept_orphan    <= 1'b0;
+      kept_line      <= 10'd0;
+    end else begin
+      if (!kept) begin
+        kept_broken    <= t_broken[cur_slot];
+        kept_line      <= hit_line;
+        kept_raster_ok <= t_raster_ok[cur_slot];
+        kept_orphan    <= t_started[cur_slot] && !t_ended[cur_slot];
+      end else begin
+`ifndef ME_KNOB_NO_ORPHAN_BREAK
+        if (video_in_reset && kept_orphan)
+          kept_raster_ok <= 1'b0;
+`endif
+        if (start_seen)
+          kept_orphan <= 1'b0;
+        if (watchdog_fire)
+          kept_raster_ok <= 1'b0;
+      end
+
+      kept_next <= 1'b0;
+      if (state == S_CHANGE) begin
+        kept      <= 1'b0;
+        kept_next <= sdram_in_reset || queue0_lost;
+      end else if (kept_next || (sdram_loss && field_open))
+        kept <= 1'b1;
+    end
+
+`ifdef ME_KNOB_NO_KEPT_FLAGS
+  wire cur_broken    = t_broken[cur_slot];
+  wire cur_raster_ok = t_raster_ok[cur_slot];
+  wire [9:0] cur_hit_line = hit_line;
+`else
+  wire cur_broken    = kept ? kept_broken : t_broken[cur_slot];
+  wire cur_raster_ok = kept ? kept_raster_ok : t_raster_ok[cur_slot];
+  wire [9:0] cur_hit_line = kept ? kept_line : hit_line;
+`endif
+
+  wire row_hit     = cur_broken && cur_hit_line <= row_end;
   wire lines_in    = written0 >= need_cur &&
                      (!ref1_ok || (written1 >= need_ref && (!use_ref2 || written2 >= need_ref)));
   wire row_ready   = window_lost || field_lost || row_hit || lines_in;
@@ -951,8 +1002,8 @@ module me_core #(
   wire [31:0] r_header = {seq, cur_parity, r_by, cur_gen, r_matched, r_single, r_broken, r_noref, 8'd0};
   wire [31:0] r_word   = r_valid ? {1'b1, r_single, win_vx, win_vy, win_cost} : 32'd0;
 
-  wire        verdict_valid = t_ended[cur_slot] && t_raster_ok[cur_slot] && t_committed[cur_slot] &&
-                              !window_lost;
+  wire        verdict_valid = t_ended[cur_slot] && cur_raster_ok && t_committed[cur_slot] &&
+                              !window_lost && !kept;
 `ifdef ME_KNOB_NO_WRITER_LOST_CLOSE
   wire        closed        = t_ended[cur_slot] || queued != 2'd0 || (t_broken[cur_slot] && t_cut[cur_slot]) || abandon;
 `else
@@ -960,7 +1011,7 @@ module me_core #(
                               (writer_lost && t_cut[cur_slot]);
 `endif
   wire [31:0] verdict       = {seq, cur_parity, 7'd127, cur_gen, verdict_valid, 1'b0,
-                               !t_raster_ok[cur_slot], !ref1_ok, 8'd0};
+                               !cur_raster_ok, !ref1_ok, 8'd0};
 
   reg  [33:0] pending_word;
   reg  [33:0] queue [0:QUEUE-1];

@@ -1894,7 +1894,23 @@ void Testbench::check_traces(const CheckResult& result) {
     me::Config loaded = config_at(input.arm.queued);
     input.penalties = &config_.penalty;
     input.search_lines = config_.search_lines;
-    input.coefficients_committed = configs_.size() > 1 && loaded.coef == config_.coef;
+    // The engines take a committed table at the next estimator field change,
+    // which a field on the reset values holds back until its end
+    uint64_t loaded_at = 0;
+    for (const auto& point : configs_)
+      if (point.time <= input.arm.queued)
+        loaded_at = std::max(loaded_at, point.time);
+    uint64_t change = kNever;
+    for (const auto& f : source_->fields)
+      if (f.start > loaded_at) {
+        change = f.start;
+        break;
+      }
+    for (const auto& hold : holds_)
+      if (change != kNever && change >= hold.first && change < hold.second)
+        change = hold.second;
+    input.coefficients_committed = configs_.size() > 1 && loaded.coef == config_.coef && change != kNever &&
+                                   change + kMargin < input.arm.queued;
     if (dump.dropped)
       continue;
     ++checked;
@@ -2110,6 +2126,11 @@ std::vector<FieldPlan> Testbench::build_plans() {
     for (const auto& w : windows_)
       if (w.domain == kSdramDomain && w.what != "power-up" && w.begin + kMargin > f.start && w.begin < end)
         sdram_taken = std::min(sdram_taken, w.begin);
+    // and a video reset or clock stop has it write the rows whose lines never came
+    uint64_t video_cut = kNever;
+    for (const auto& w : windows_)
+      if (w.domain == kVideoDomain && w.what != "video start" && w.begin > f.start && w.begin <= end)
+        video_cut = std::min(video_cut, w.begin + kLossReport);
     // Overlapping soft resets each cut the field, so their lines add up. Only
     // the source's own deviation limits them.
     const int source_bad_line = field.first_bad_line;
@@ -2220,7 +2241,8 @@ std::vector<FieldPlan> Testbench::build_plans() {
               if (ready != kNever && ready + kRowLatency + kVectorTransit < w.begin)
                 continue;
               uint64_t early = k == rows ? verdict_seen : broken_seen;
-              bool taken = sdram_taken <= w_end + kMargin && (ready == kNever || ready > sdram_taken);
+              bool taken = (sdram_taken <= w_end + kMargin && (ready == kNever || ready > sdram_taken)) ||
+                           (video_cut <= w_end + kMargin && (ready == kNever || ready > video_cut));
               if ((ready == kNever || ready > w_end + kMargin) && !(sent_early(k) && early <= w_end + kMargin) && !taken) {
                 rule.gone = true;
                 rule.rule = "rst_core, the field in progress gives no further packets";

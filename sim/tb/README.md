@@ -137,14 +137,16 @@ later, but never beyond its own response. Every other row must be equal:
 | Event | Rows | Allowed |
 |---|---|---|
 | SDRAM domain reset | rows of a field started before it whose estimation window overlaps the reset | missing, cut short and completed with zeros, or all-invalid (same identity, VALID and SINGLE clear, zero words) |
-| SDRAM domain reset | rows of the field being captured that were not ready 2 lines before the reset, and its verdict | all-invalid (BROKEN open), verdict not committed; a reset in the blanking after the last active line leaves the verdict committed or not |
+| SDRAM domain reset | rows of the field being captured that were not ready 2 lines before the reset, and its verdict | all-invalid, verdict not committed; a reset in the blanking after the last active line, or within 1 us after the F edge, leaves the verdict committed or not |
+| SDRAM domain reset | a violation of such a field not surely reported before the reset (its line plus 2 us, or a clock stop plus 5 us) | rows without BROKEN for it, and the verdict BROKEN only when a video reset or clock stop follows before the next field start |
 | SDRAM domain reset | every row of a field that starts from 2 us before the reset to 2 us after it ends | all-invalid, because its field change may precede the reset; the field may also be absent |
 | SDRAM domain reset | rows of a field started while the controller initializes that are ready before it is back | as the first line |
 | SDRAM domain reset | packets of fields started before the reset ended that the host had not read when it began | missing, because the ring restarts empty; the packet in flight may be completed with zeros |
 | SDRAM domain reset within 2 us of a field start, or still asserted at it | that field and the next | the stored fields' reference status kept or cleared |
 | Core domain reset | rows of a field started before it whose estimation window overlaps the reset | missing (the ring writer discards a cut packet) |
-| Core domain reset | later rows of such a field | must be missing (the field in progress gives no further packets) |
+| Core domain reset | later rows of such a field | must be missing (the field in progress gives no further packets), except rows that an SDRAM reset before it had the core write at once |
 | Core domain reset | a field starting within 2 us of the reset | absent, or equal as the first field after it |
+| Core domain reset | the first field starting after it and before 2 us past the answer to the next SETTINGS_APPLY | captured on the 1080i reset values (below), or equal with the host's generation when it starts within 2 us of that answer |
 | Video clock start or restart | starting before the capture restart window | absent |
 | Video clock start or restart | starting inside the window | present or absent |
 | Video clock stop | the field it cuts, when the clock stopped within the first 32 samples of a line | the line before may count as cut too |
@@ -154,6 +156,27 @@ later, but never beyond its own response. Every other row must be equal:
 | Video soft reset or clock stop | a field whose F edge came less than 1 us before it | absent, and then the verdict of the field before may be broken with its rows valid, because the field start and field end words may still be in the capture FIFO when the reset empties it |
 | USB clock stop | packets not read when it began, up to its end | missing or cut, because the readout FIFO is emptied |
 | End of run | fields whose next-but-one field had not started 0.5 field before the end | missing at the end |
+
+A field that capture starts on the 1080i reset values is 1,920 x 540 with
+GEN 0 in the model, broken at line 0 and NOREF, so its 68 rows and its
+verdict carry BROKEN and 240 zero words. The core takes about 173 us a row,
+so it holds the estimator for about 11.8 ms. The testbench takes the field
+as present when its 241-word rows arrive and ends the hold at the arrival
+of its verdict, or at the next core reset, which empties the queue and
+leaves every field of the hold absent. Any row of the field may be missing
+or cut when a core or SDRAM reset comes within 14.4 ms of its start (68 rows
+at 44 cycles a block). Capture stores every field meanwhile, and the core
+keeps the two newest starts, so the fields before those are references in
+the model (`store_field`) and give no packets. The older start kept has
+waited since its arrival, and the watchdog gives it up at its first row when
+its age at the verdict is past the bound B = 2P - P/4 - F of either field
+length, may give it up at any row near the bound, and leaves it alone below.
+Each firing counts toward WATCHDOG_COUNT with those of the scenario. A field
+whose start may fall either way is checked both ways as whole runs, and the
+one with fewer errors is kept. At `finish` a run that may hold such a field
+goes on until 14.4 ms after its start and six field periods more, and its
+time limit grows by the same time. The hold is a disturbance that ends at
+the verdict, for the recovery check.
 
 The capture restart window follows from the clock monitor of the
 specification. rst_video is held until 1,024 toggles of clk_video / 32 have
@@ -172,8 +195,10 @@ names the distance.
 Video resets and clock losses give no row freedom beyond the first bad line
 above. An error on a row that had freedom names the rule that gave it.
 
-The checker tries every combination of the open outcomes and reports the one
-with fewest errors, so exact equality is required from the first field after
+An all-invalid row is the model's `unmatched_row` of the expected one: VALID,
+SINGLE and the words clear, BROKEN and NOREF as the row outcome gives them,
+because an SDRAM reset neither sets nor clears BROKEN. The checker tries every
+combination of the open outcomes and reports the one with fewest errors, so exact equality is required from the first field after
 recovery. The first error names the received packet, its arrival time, the
 source field and row, and the first differing word.
 
@@ -207,7 +232,7 @@ Set-up commands act when they are reached and take no time.
 | `video_start P L`, `video_stop`, `video_resume [P L]` | video clock and source position |
 | `fault protection\|length\|field_end\|raster ...`, `switch_raster NAME` | source faults |
 | `wait_field K [L]`, `wait_us T`, `wait_packet [BYTES]` | waits, the last one until a vector packet is that far into its words |
-| `wait_next_field [L] [US]` | waits for line L of the next source field, at most US (400 by default, and the log notes a wait that ran out), and not at all while the video clock is stopped |
+| `wait_next_field [L] [US]` | waits for line L of the next source field, counted back from its end when L is negative (-1 is its last line), at most US (400 by default, and the log notes a wait that ran out), and not at all while the video clock is stopped |
 | `host_pause US`, `usb_stop US` | host stops reading, USB clock stops |
 | `soft_reset core\|sdram\|video`, `burst core\|sdram\|usb N [may_miss]` | domain reset, back-to-back accesses across it; a core or SDRAM burst that meets no status 1 or 3 fails, and with `may_miss` it is only noted when it was queued behind the reset and the reset's answer came more than 64 clk_usb cycles after its last byte, with a device packet sent in between |
 | `write A D`, `read A [expect D] [differs D] [range LOW HIGH] [mask M] [status S] [status_only S] [within US]`, `sync`, `expect_seen BITS` | register access; `differs` and `range` apply to the masked data and need status 0; `status_only` accepts no other status, also near a reset; `within` bounds the time from the request's last byte to its response |
@@ -247,6 +272,7 @@ ten fields runs in a few seconds.
 | `tb_sdram_reset_field_start` | SDRAM domain reset across a field start (DR-5) |
 | `tb_reset_core_field_start` | core domain reset across the F edge of field 5 on a raster with ten blanking lines after the active ones: capture takes that start with the generation from before the reset, and the core must drop it rather than size the field from the 1080i reset values (the variant ME_KNOB_KEEP_UNKNOWN_GENERATION sends 241-word rows) |
 | `tb_sdram_reset_mid_packet` | SDRAM domain reset while a vector packet streams out |
+| `tb_sdram_reset_broken_rows` | field 4 broken at active line 9 and an SDRAM domain reset about 5 us after the field writer reported it, while row 1 is written: rows 1 and 2 and the verdict keep BROKEN (the variant ME_KNOB_RESET_ROWS_UNBROKEN clears it on the rows written after the reset) |
 | `tb_reset_core_midtraffic`, `tb_reset_sdram_midtraffic`, `tb_reset_video_midtraffic`, `tb_reset_usb_midtraffic` | each domain reset alone in mid-traffic, with accesses queued to land in the first cycles after it ends |
 | `tb_reset_button` | the reset button in mid-traffic: core, SDRAM and video domains reset, the link kept, the core registers loaded again (without the second `configure` it fails on 1080i-sized packets) |
 | `tb_drifting_clocks` | video and USB clocks drifting by 1000 ppm, luma from a sequence file |
@@ -289,8 +315,8 @@ ten fields runs in a few seconds.
 | `tb_soak_55243` | soak seed 55243 kept as a directed case (generated by `tools/soak.py generate --seed 55243 --watchdog`): an SDRAM reset 18.8 us after the F edge of source field 9 takes that field from the field writer, so no field end or field broken event comes for it, and the video clock stops 84 us later. The core reset at 2,576 us comes before any later field start, and the verdict, which waited in S_VERDICT for that start, was lost until the core ended such a field at the video loss (b71dec9). The verdict now leaves at the loss with BROKEN clear, which the checker's SDRAM reset rule leaves open |
 | `tb_soak_56561` | soak seed 56561 kept as a directed case (generated by `tools/soak.py generate --seed 56561 --watchdog`): the cause of tb_soak_55243, with the SDRAM reset 2.6 us after the F edge of source field 3, the video clock stop 60 us after the reset and the core reset at 1,246 us |
 | `tb_soak_57410` | soak seed 57410 kept as a directed case (generated by `tools/soak.py generate --seed 57410 --watchdog`): the cause of tb_soak_55243, with the SDRAM reset 4.3 us after the F edge of source field 10, a video clock stop of 391 us from 133 us after the reset and the core reset at 2,812 us |
-| `tb_soak_55362` | soak seed 55362 kept as a directed case (generated by `tools/soak.py generate --seed 55362 --watchdog`), a listed miss: the wait for line 2 before the core reset gave up after 400 us while the source returned from the progressive raster, and the core reset was released 3.1 us before an F edge. Capture started that field on the 1080i reset values 0.4 us before the host's SETTINGS_APPLY reached it, so the core estimates it as 1,920 x 540, broken at line 0, with 241-word rows every 173 us, which the testbench does not model. The estimator is still in that field when the run ends, so the recovery field never comes. The generator now waits up to 600 us, and the regenerated seed passes |
-| `tb_soak_56470` | soak seed 56470 kept as a directed case (generated by `tools/soak.py generate --seed 56470 --watchdog`), a listed miss: the same cause as tb_soak_55362. The F edge came 3.6 us after the release of the first of two core resets and one clk_video cycle before the host's SETTINGS_APPLY reached capture, so that field is a 1,920 x 540 field on the reset values, and the second core reset came 0.4 us after the core had written the last word of its first row into the vector FIFO, so the ring writer discarded that row as cut, the field gives no packets, and the next packet carries LOST 1. The checker expects that field as a 64 x 24 field with GEN 0 and pairs the next field's packets (GEN 1, LOST 1) with it. The regenerated seed passes |
+| `tb_soak_55362` | soak seed 55362 kept as a directed case (generated by `tools/soak.py generate --seed 55362 --watchdog`): the core reset came 3.1 us before an F edge, and capture started that field on the 1080i reset values 0.4 us before the host's SETTINGS_APPLY reached it. The core estimates it as 1,920 x 540, broken at line 0, with 241-word rows every 173 us, and is held for 11.8 ms. After it the watchdog gives the older start kept up, and the newest is estimated with NOREF. With the old queue rule (the variant ME_KNOB_KEEP_OLDEST_START) the start kept was 70 fields old, its ring slot held the newest field, and the watchdog marked that field broken |
+| `tb_soak_56470` | soak seed 56470 kept as a directed case (generated by `tools/soak.py generate --seed 56470 --watchdog`): as tb_soak_55362, with the F edge one clk_video cycle before the host's SETTINGS_APPLY reached capture, and a second core reset 0.4 us after the core had written the last word of the field's first row, so the ring writer discards that row, the field gives no packets and the next packet carries LOST 1 |
 
 The testbench adds 3 ns between the device's USB output registers and the
 bridge model (usb_d as the bridge sees it is `usb_d_seen`), within the 2.1
@@ -477,20 +503,22 @@ and a host pause of 20 to 800 us. Bursts across resets, one to four groups
 of register traffic (status reads, MEM_ADDR and MEM_DATA writes read back),
 trace captures of groups 2, 6 and 9 with their dumps, random host stalls and
 clock drift are drawn as well. The recovery check above runs on every seed,
-and the run ends 7 fields after the last disturbance. The generator keeps
+and the run ends 7 fields after the last disturbance. A second kind of SDRAM
+reset (`sdram_reset_verdict`) waits for the last line of the next field and
+then 1 to 5 us, so that it reaches the core in the last 5 us before the F
+edge, after the last block row and before the field end. In 20 of 23 draws
+probed on the waveform build the core was waiting for the verdict (S_VERDICT)
+when the reset came; the others met the last row, its drain or the next field
+start. The generator keeps
 the scenarios within what the testbench models:
 
 - an SDRAM reset with a burst comes at line 8 of a field, clear of row packets
   and verdicts, and has no burst around a raster change or video loss,
   because the SOFT_RESET answer waits for the vector packet in progress
   (about 2 us at 20 MB/s) and the burst behind it would miss the reset,
-- a core reset comes at line 2 of a field with every answer out, and the host
-  reconfigures at once, so the next F edge comes after the host's
-  SETTINGS_APPLY has reached capture. The p48 raster has no F edge, so a core
-  reset drawn while the source sends it moves past the switch back. That
-  switch takes effect at the end of the 61-line frame, and the next field may
-  keep parity 0, so the wait for line 2 allows 600 us (a p48 frame and a
-  31-line field of 480 samples), after which it gives up and the log says so,
+- a core reset comes with every answer out, at any line, and the host
+  reconfigures at once, so only an F edge within about 4 us of the reset
+  starts a field on the reset values,
 - no soft reset is queued while a host pause or a USB bridge reset holds the
   answers,
 - MEM_DATA traffic stays 400 us clear of core and SDRAM resets,
@@ -511,10 +539,9 @@ tools/soak.py summarize --out DIR
 
 `run` uses the testbench that `make tb` built (`build/tb/obj/tb`), gives
 each seed a wall time-out (300 s), and ends with the failing seeds, their
-scenario files and the line "N passed, M failed". A seed whose log notes a
-field that may be captured on the 1080i reset values fails, because the
-generator is meant to keep every F edge clear of that time. `DIR/summary.md` holds the
-counts per disturbance kind, the overlapping pairs of nominal windows, the
+scenario files and the line "N passed, M failed". `DIR/summary.md` holds the
+counts and shares per disturbance kind, the seeds with a field that may be
+captured on the 1080i reset values, the overlapping pairs of nominal windows, the
 bursts drawn across core and SDRAM resets with those that missed their reset,
 and one line per seed. `--watchdog` adds `watchdog_quiet`, which needs
 WATCHDOG_COUNT in the RTL; without it every summary says that the watchdog
@@ -522,7 +549,7 @@ was not checked. CI runs seeds 1 to 48 on 4 jobs through
 `tools/expect_misses.sh`. A failing seed is kept as
 `tests/cases/tb_soak_<seed>.txt`, which holds the scenario as the generator
 wrote it then, so later changes to the generator leave the kept case as it
-is (tb_soak_55362 and tb_soak_56470 predate the 600 us wait).
+is.
 
 ## Running
 
@@ -737,14 +764,19 @@ checker depends on them.
   leaves the bridge out of reset or resets it after the clock is back, and the
   link model then drops the wrong bytes. Scenarios stop usb_clk for 3 us or
   more.
-- Fields that capture starts on the 1080i reset values after a core reset,
-  before the host's SETTINGS_APPLY has reached it, are not modelled. The
-  core sizes such a field 1,920 x 540 with generation 0, the reduced source
-  breaks it at line 0, and its 68 unmatched rows take about 173 us each, so
-  the estimator is held for about 11.8 ms. Every scenario reconfigures within
-  the field of the reset, with the link answering, and the log notes the
-  first field per core reset that starts between the reset and 2 us after
-  the answer to the SETTINGS_APPLY that follows it.
+- The hold of a field on the 1080i reset values is taken from the stream,
+  by its 241-word rows and the arrival of its verdict, so a field start
+  within the verdict's transit before that arrival is counted as kept by
+  the core. The age of the older start kept is taken from its F edge to
+  the verdict's arrival, with 2 us either side of the bound left open.
+- Only the first field per core reset on the reset values is modelled. A
+  run whose host never applies its settings after a core reset sends every
+  later field on them, and the testbench does not model the fields queued
+  behind the first.
+- A bad protection code on the EAV that the source counts as the first of
+  active line 8k is taken by capture as the end of line 8k-1, so the
+  checker expects row k-1 matched where the design sends it BROKEN. No CI
+  scenario puts a protection fault on such a line.
 - LOST is not checked across a core reset, because rows the core never wrote
   are not counted by the ring writer.
 - The STREAM_STATUS packet count is compared only in runs without resets. It
