@@ -332,7 +332,8 @@ CheckResult align(const std::vector<FieldPlan>& plans, const std::vector<Expecte
     }
     if (expected[j].gone)
       note(received_at + ", " + where(expected[j]) + ": arrived after a core reset of its field" + excuse(expected[j]));
-    result.matches.push_back(PacketMatch{expected[j].plan, expected[j].row, index, outcome == Outcome::kExact});
+    result.matches.push_back(
+        PacketMatch{expected[j].plan, expected[j].row, index, outcome == Outcome::kExact, outcome == Outcome::kCut});
     if (options.check_lost) {
       int lost = static_cast<int>(words[0] & 0xFF);
       int want = skipped > 255 ? 255 : skipped;

@@ -97,6 +97,7 @@ struct PacketMatch {
   int row = 0;                    // 127 for the verdict
   int packet = 0;                 // index among the received device packets
   bool exact = false;
+  bool cut = false;               // cut short by a reset and completed with zeros
 };
 
 struct CheckResult {

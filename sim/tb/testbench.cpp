@@ -2794,7 +2794,10 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
   const uint64_t blocks = static_cast<uint64_t>(reference_.active / 8) * rows;
   std::vector<int> verdict(plans.size(), -1);
   std::vector<std::vector<int>> row_packets(plans.size());
+  // A packet cut by a reset and completed with zeros carries no decision
   for (const auto& m : result.matches) {
+    if (m.cut)
+      continue;
     if (m.row == 127)
       verdict[m.plan] = m.packet;
     else
