@@ -1,5 +1,54 @@
 # Scene-cut decision at the top level
 
+The runs were made twice on branch cuttb. The second set, first below, used
+the model at d82214d and the RTL at ea74f0d, with the base rule, the five-word
+verdict and the CUT_CTRL reset value 0x040D3001, all committed. The first set
+used the model at 65d79f2 and the RTL at 5bfca45 with four-word verdicts, and
+is kept after it.
+
+## Five-word verdicts
+
+`make -C sim/tb test` ran on 4 jobs in 1 min 55 s: 83 passed and 3 failed,
+all three listed misses.
+
+| Case | Result | Cause |
+|---|---|---|
+| tb_cut_flash | FAIL, listed | source field 10 flagged after the flash (S = 10,212 against P = 2,976), as before |
+| tb_trace_dump_resets | FAIL, listed | its second core reset is now released 3.2 us before the F edge of source field 21, which capture starts on the 1080i reset values |
+| tb_soak_55362 | FAIL, listed before | unchanged |
+| tb_soak_56470, tb_trace_host_bridge | PASS | no longer listed |
+| the other 14 cut cases | PASS | |
+
+| Run | Result |
+|---|---|
+| `make cut-selftest` | 18 of 18 corrupted words and wrong expectations caught |
+| `make watchdog` | 4 of 4, with watchdog_cut |
+| `make knobs` on the four scene rows | 3 caught, 1 finding (ME_KNOB_SCENE_TEMPORAL passes tb_cut_parity0) |
+| `tb_full1080i_cut` | PASS, 841 of 841 packets equal, minimum margin to field n+2 16,201.671 us, FIELD_MARGIN 0x000C97C9 |
+| soak seeds 1 to 300 | 299 passed, seed 237 failed on the cut checks, see below |
+
+The four CR-4 cases found the verdict write of source field 8 as before:
+
+```
+decision of source field 8: CUT_FIGURE taken at 1928.75027 us reads the verdict before, taken at 1928.75044 us reads it after (0.17 ns apart); SETTINGS_APPLY held for 6447 usb_clk edges with usb_clk 258.4 ppm slower from 1874.8100 us, before the decision
+```
+
+In soak seed 237 an SDRAM reset at 2,459.64 us cut the verdict of source
+field 11, which was leaving at 2,459.32 us, after its base word. The host
+bridge completed it with a zero settings word, the checker accepted it as
+cut, and the cut checks still read it as a decision:
+
+```
+source field 11 verdict 0x0AFF1800 0xA0002F56 0x20006B38 0x20006B38 0x00000000: settings word 0x00000000 where CUT_CTRL held 0x040D3001
+```
+
+The cut checks now leave out the packets that the checker accepts as cut,
+and the seed is kept as `tb_soak_237`, which passes. The soak drew 909 cuts,
+626 of them in or after the field of a disturbance (75 to 109 per kind), 80
+flashes, 88 fades and 64 fades to black, and checked 6,154 verdicts, of
+which 4,095 were decided and 367 flagged.
+
+# First runs, four-word verdicts
 We ran the scene-cut cases, the CI scenarios, the cut self-test, the scene
 knobs, `watchdog_cut`, `tb_full1080i_cut` and 300 soak seeds on the working
 tree of branch cuttb after merging the model at 65d79f2 and the RTL at
@@ -17,7 +66,7 @@ of the merged RTL, outside the checkout, in which the reset value in
 me_regbus.v was 24'h040D30 with the enable. Nothing else was changed, and
 the copy is not committed.
 
-## Reduced raster
+## Reduced raster, four words
 
 The CI set (the `tb_` and `wide_` cases except the full runs) ran on 3 jobs
 in 2 min 18 s of wall time. 81 passed and 5 failed. The 15 cut cases take
