@@ -189,13 +189,13 @@ void SelfTest::run() {
   while (vector_packets() < 12 && link_.now() - start < 2e-3)
     pump(1e-4);
   int packets = vector_packets();
-  // r64 has 3 block rows of 8 blocks, and a verdict packet holds its header only
+  // r64 has 3 block rows of 8 blocks, and a verdict packet holds its header and four cut words
   int framed = 0;
   for (const auto& item : parser.items) {
     if (item.type != meproto::kTypeVector || item.bytes.size() < meproto::packet_bytes(1) - 1)
       continue;
     int row = meproto::header_row(word_at(item.bytes, 3));
-    size_t words = row == meproto::kVerdictRow ? 1 : 9;
+    size_t words = row == meproto::kVerdictRow ? 5 : 9;
     framed += (row < 3 || row == meproto::kVerdictRow) && item.bytes.size() == meproto::packet_bytes(words) - 1;
   }
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
