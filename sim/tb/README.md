@@ -722,16 +722,18 @@ recovers in about three fields there. On 1080i the window is 0.013 field.
 
 ### Scene cuts
 
-Every verdict of four words is checked against the Scene cut section and the
-interface note, whatever the scenario, and a scenario with any cut key fails
-on a verdict of another length:
+Every verdict of five words (header, cut, previous, base and settings words)
+is checked against the Scene cut section and the interface note, whatever
+the scenario, and a scenario with any cut key fails on a verdict of another
+length:
 
-- bit 28 of the cut and previous words and bit 31 of the previous word are zero,
-- FIGURE is set exactly when the header has VALID and not NOREF, and the figure is zero without it,
+- bit 28 of the first three cut words, bit 31 of the previous word and bits 31 and 30 of the base word are zero,
+- FIGURE is set exactly when the header has VALID and not NOREF, and the figure is zero without it, and the same holds for the carried figure and base,
 - DECIDED is set exactly when FIGURE, the carried FIGURE and the enable of the settings word are set, and CUT only with DECIDED,
-- a decided field is flagged exactly when 16 S exceeds RATIO x P (FALLBACK x P after a flagged field) and S exceeds FLOOR x B, with B = (W/8) R,
+- a decided field is flagged exactly when 16 S exceeds RATIO x P and S exceeds FLOOR x B, with B = (W/8) R, and after a flagged field when 16 S exceeds FALLBACK x P, RATIO x Q and FLOOR x B, with Q the base,
 - the settings word is CUT_CTRL as the testbench last wrote it before the field's F edge,
-- the previous word is the cut word of the field before with bit 31 clear, when the two have consecutive SEQ and no core reset lies between them, and zero in the first field after a core reset,
+- when two verdicts have consecutive SEQ and no core reset lies between them, the previous word is the cut word of the field before with bit 31 clear, and the base word is the base word of the field before if that field was flagged, else its cut word with bits 31 and 30 clear,
+- the previous and base words are zero in the first field after a core reset,
 - every block row with VALID that follows a flagged field has SINGLE.
 
 A packet that a reset cut short and the host bridge completed with zeros is
@@ -749,7 +751,8 @@ reads CUT_COUNT, CUT_FIGURE and CUT_PREVIOUS at `finish`. CUT_COUNT must lie
 between the flagged verdicts received before its answer and those received
 by the end, plus the verdicts missing since the last core reset, and must
 equal `expect_cut_count` where given. Each register must equal its word of
-one of the last three verdicts, and the run goes on for two field periods
+one of the last three verdicts that arrived within a field period of its
+answer (CUT_BASE against the base word), and the run goes on for two field periods
 after the answers, so that a verdict written before the read and sent
 after its answer has arrived. `check_cuts` turns on the length and
 register checks without expectations.
