@@ -747,7 +747,7 @@ checked when the next field is a second cut). A second argument of 1 or 0
 checks fewer of the following fields, for scenarios whose events change
 them. `expect_no_cut` needs CUT clear in every verdict of its range and at
 least one verdict there. `expect_decided` checks DECIDED. Any cut key also
-reads CUT_COUNT, CUT_FIGURE and CUT_PREVIOUS at `finish`. CUT_COUNT must lie
+reads CUT_COUNT, CUT_FIGURE, CUT_PREVIOUS and CUT_BASE at `finish`. CUT_COUNT must lie
 between the flagged verdicts received before its answer and those received
 by the end, plus the verdicts missing since the last core reset, and must
 equal `expect_cut_count` where given. Each register must equal its word of
