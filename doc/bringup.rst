@@ -466,14 +466,16 @@ Step 4: start and capture
 ``start`` sets CORE_CTRL bit 0 and STREAM_CTRL bit 0, and ``capture N
 FILE`` collects N whole fields of vector packets from the next row 0 on.
 The capture fails at the first packet that breaks the framing rules of
-the host software README, with the packet's byte offset. Output of the
-co-simulation case host_guide at commit 2e281b5:
+the host software README, with the packet's byte offset. These rules
+include the scene-cut words of every verdict, checked against the
+decision rule and against the verdict of the field before. Output of the
+co-simulation case host_guide at commit d5863bf:
 
 ::
 
     start ok estimating, vector stream on
     trace-arm ok TRACE_CTRL 0x0009, TRACE_STATUS armed trigger_index=0 entries=0
-    capture ok 3 fields SEQ 0..2 to guide.pkt, 0 with an invalid verdict, 0 earlier packets dropped
+    capture ok 3 fields SEQ 0..2 to guide.pkt, 0 with an invalid verdict, 0 flagged as a cut, 0 earlier packets dropped
 
 The packet file has one packet a line, header first. The first lines of
 guide.pkt from that run:
@@ -483,20 +485,44 @@ guide.pkt from that run:
     00801100 00000000 00000000 00000000 00000000 00000000 00000000 00000000 00000000
     00811100 00000000 00000000 00000000 00000000 00000000 00000000 00000000 00000000
     00821100 00000000 00000000 00000000 00000000 00000000 00000000 00000000 00000000
-    00ff1900
+    00ff1900 00000000 00000000 00000000 040d3001
     01001c00 c0004590 c0014411 c0014433 ffc0039b c0008379 c002833b c0028447 c0000411
     01011c00 c00142d9 ff814251 ffc20069 ffc20065 ffc20030 ffc20063 ffc20063 c00200c3
     01021c00 ff8181f6 ffc2004f ffc2005e ffc2005b ffc20054 ffc2002b ffc20035 c0020213
-    017f1800
+    017f1800 20001bb8 00000000 00000000 040d3001
 
 The first field after start (SEQ 0, header 0x00801100) has NOREF set and
 zero words, since it has no reference yet. Its verdict (row 127,
-0x00ff1900) is VALID, because its raster was whole. The next field (SEQ
+0x00ff1900) is VALID, because its raster was whole, and its cut word is
+zero, because a field with NOREF gives no figure. The next field (SEQ
 1, 0x01001c00) is VALID and SINGLE, matched against field n-1 only, and
 its first word 0xc0004590 is a valid single-reference vector with VX 0,
-VY +1 quarter frame line and cost 1,424. From the third field on the
-rows carry VALID without SINGLE. The bit fields are in the interface
-note, section Vector packets.
+VY +1 quarter frame line and cost 1,424. Its cut word 0x20001bb8 gives
+a figure of 7,096 that seeds the cut state, and nothing was carried into
+it (previous and base words zero). The last word of each verdict is
+CUT_CTRL as the field took it. From the third field on the rows carry
+VALID without SINGLE. The bit fields are in the interface note, section
+Vector packets.
+
+``capture N FILE --fields TABLE`` also writes the verdict words of every
+field into a table, one field a line, with the columns of the host
+software README. The first lines of the table from the case
+host_cut_check at commit d5863bf, whose source cuts to a new scene every
+eight fields, with SEQ 13 and SEQ 20 flagged:
+
+::
+
+    # seq parity gen valid broken noref decided cut figure s previous_cut previous_figure p base_figure q settings
+    13 1 1 1 0 0 1 1 1 26590 0 1 3084 1 3084 0x040D3001
+    14 0 1 1 0 0 1 0 1 9740 1 1 26590 1 3084 0x040D3001
+    15 1 1 1 0 0 1 0 1 5584 0 1 9740 1 9740 0x040D3001
+
+SEQ 13 is flagged because its figure S is 8.6 times the figure P carried
+from the field before, above RATIO = 48 sixteenths. SEQ 14 follows a
+flagged field, so it is compared with both P (26,590, FALLBACK = 13
+sixteenths) and the base Q (3,084, RATIO), and it is not flagged since
+9,740 is below 13/16 of P. SEQ 15 follows an unflagged field, so its base
+is again the figure carried in.
 
 ``capture`` keeps a field whose verdict is not VALID and counts it in the
 result line. A nonzero count at a steady source points to raster
@@ -510,37 +536,87 @@ vector stream on, the estimator enabled and the ring not frozen. It
 captures two fields, freezes the field ring and waits until field n is
 settled (the core idle and FIELD_SLOTS still for 1.5 field periods). It
 then reads the luma of fields n, n-1 and n-2 from their slots, runs the
-model from field n-1's captured vectors and compares every word of field
-n. The ring is released at the end. The conditions under which it fails without comparing are in the
+model from field n-1's captured vectors and the scene-cut state that
+field n-1's verdict carries, and compares every word of field n, its
+verdict words included. The ring is released at the end. The conditions under which it fails without comparing are in the
 host software README.
 
 ::
 
     build/sw/mectl --board check
 
-Output of the co-simulation case host_check at commit 2e281b5, which runs
+Output of the co-simulation case host_check at commit d5863bf, which runs
 it twice with 0.4 ms between:
 
 ::
 
-    check ok SEQ 6 slots 6/5/4, 28 words equal, coefficients assumed generated
+      field n SEQ 6: 0 of 3 rows SINGLE, cut word 0xA0000856 decided=1 cut=0 figure=1 value=2134
+      carried 0x20000620 decided=0 cut=0 figure=1 value=1568, base 0x20000620 figure=1 value=1568 from field n-1's cut and base words, equal to field n's previous and base words, settings 0x040D3001
+    check ok SEQ 6 slots 6/5/4, 32 words equal, coefficients assumed generated
     wait ok 0.000400 s
-    check ok SEQ 11 slots 3/2/1, 28 words equal, coefficients assumed generated
+      field n SEQ 11: 0 of 3 rows SINGLE, cut word 0xA0001158 decided=1 cut=0 figure=1 value=4440
+      carried 0x200018E6 decided=0 cut=0 figure=1 value=6374, base 0x200018E6 figure=1 value=6374 from field n-1's cut and base words, equal to field n's previous and base words, settings 0x040D3001
+    check ok SEQ 11 slots 3/2/1, 32 words equal, coefficients assumed generated
+
+The two detail lines give field n's SINGLE rows and cut word, and the
+cut state carried into it (previous and base words) with the settings
+word that the model decides field n with.
 
 "coefficients assumed generated" means that no ``coef-load`` ran in the
 same mectl call, so the model used the generated table. Run ``coef-load``
 in the same call as ``check`` when a coefficient file is loaded. A
 failing compare names each differing block, as in the case
-host_check_flip at commit 2e281b5, which inverts one luma byte of the
+host_check_flip at commit d5863bf, which inverts one luma byte of the
 read-back with ``check --flip-luma n 1000``:
 
 ::
 
       row 1 block 5: device 0x80810000 model 0x80810009
-    check FAIL SEQ 6: 1 of 28 words differ, coefficients assumed generated
+    check FAIL SEQ 6: 1 of 32 words differ, coefficients assumed generated
 
 Both cases passed, the testbench's own vector check included, which
 models the ring freeze as the RTL does it.
+
+The field after a scene cut
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a cut the estimator matches the next field against the cut field
+alone, with SINGLE and without temporal candidates, so this field shows
+whether the cut state reached the core. ``check --after-cut`` waits up
+to 64 field periods for a verdict with CUT set, freezes the ring as soon
+as row 0 of the next field arrives, and checks that field. The state
+comes from the captured verdicts alone, never from CUT_PREVIOUS or
+CUT_BASE. Output of the case host_cut_check at commit d5863bf:
+
+::
+
+      field n SEQ 12: 3 of 3 rows SINGLE, cut word 0xA0000C0C decided=1 cut=0 figure=1 value=3084
+      carried 0x6000623A decided=0 cut=1 figure=1 value=25146, base 0x20000CBC figure=1 value=3260 from field n-1's cut and base words, equal to field n's previous and base words, settings 0x040D3001
+    check ok SEQ 12 slots 4/3/2, 32 words equal, coefficients assumed generated
+
+The carried word has CUT set, and all three rows of field n are SINGLE.
+``--flip-verdict FIELD WORD BIT`` inverts one captured verdict bit of
+field n or n-1 before the check, so that it must fail. The case
+host_cut_check_flip at commit d5863bf runs five such checks, each after its
+own cut:
+
+::
+
+    check FAIL not trusted: the cut state carried into field n cannot be rebuilt: field n-1's cut word 0xa000623a carries 0x2000623a, but field n's previous word is 0x6000623a
+    check FAIL not trusted: the cut state carried into field n cannot be rebuilt: field n-1's cut word 0xa00055c4 and base word 0x20000b2a carry the base 0x200055c4, but field n's base word is 0x20000b2a
+    check FAIL not trusted: the cut state carried into field n cannot be rebuilt: field n-1's cut word 0xe0005bc0 and base word 0x2000067e carry the base 0x2000067e, but field n's base word is 0x2000067f
+      verdict cut word: device 0xe0000b50 model 0xa0000b50
+    check FAIL SEQ 39: 1 of 32 words differ, coefficients assumed generated
+      verdict cut word: device 0xa0000ded model 0xa0000dec
+    check FAIL SEQ 48: 1 of 32 words differ, coefficients assumed generated
+
+The first three flip CUT in field n-1's cut word, then CUT in both that
+word and field n's previous word, and then bit 0 of Q in field n's base
+word. Each is refused before the compare, because the words that field
+n-1 carries no longer match those of field n. The last two flip CUT and
+bit 0 of S in field n's cut word, and the compare names that word. On
+the board a refusal of this kind means that the device's verdicts do not
+chain; ``capture --fields`` then shows where.
 
 When a later step fails
 -----------------------
@@ -566,6 +642,14 @@ When a later step fails
      - The device and the model differ on those blocks. Run ``coef-load`` in the same call when a coefficient file is in use, then trace group 0 with a match trigger on the block's row and column (bits 135:121).
    * - ``check FAIL`` without a compare
      - Field n or n-1 was BROKEN or not VALID, a core or SDRAM reset came during the check, or FIELD_SLOTS or RASTER_ERRORS moved. Run it again with a steady source.
+   * - ``check FAIL`` with "cut state carried into field n cannot be rebuilt"
+     - Field n-1's verdict does not carry the previous or base word that field n's verdict shows. Capture with ``--fields`` and compare the words of consecutive fields.
+   * - ``check FAIL`` with "verdict cut word"
+     - The device decided field n otherwise than the model from the same state. Compare S with the model's figure, then trace group 0 on the blocks of field n.
+   * - ``capture FAIL`` naming a cut, previous or base word
+     - A verdict breaks the scene-cut rules of the host software README. The message names the words and the rule.
+   * - ``check FAIL`` with "no field flagged as a cut" after ``--after-cut``
+     - No cut within 64 field periods. The enable (CUT_CTRL bit 0) may be clear, or the source has no scene change.
    * - ``trace-dump FAIL`` with "dump ended early"
      - A stop, an arm or a core reset came during the dump.
 
@@ -717,9 +801,17 @@ testbench's own checks included (``cosim PASS``).
    * - host_check, host_check_flip
      - host_session
      - step 5
+   * - host_cut_check, host_cut_check_flip
+     - host_cut
+     - steps 4 and 5
    * - host_trace
      - host_session
      - trace
+
+The scene-cut host cases host_cut_check and host_cut_check_flip (scenario
+host_cut, a cut every eight source fields) and the refreshed blocks of
+steps 4 and 5 were run at commit d5863bf, with every other case of ``make
+host-test``, and all 20 passed with ``cosim PASS``.
 
 The same cases were run before at fea34e1 and feef1fb, which predate the
 testbench's freeze model, its run-on after a host session and the new
@@ -749,3 +841,9 @@ What was not run
   measured. Every co-simulation run used the reduced raster r64.
 - The 1080i60 raster command was not run in co-simulation, since the
   testbench's source sends r64 in these scenarios.
+- ``check --after-cut`` was run only on r64. There row 0 of the field
+  after the cut arrives about two thirds into that field, and the freeze
+  came before the next field start in every run. In 1080i row 0 arrives
+  much earlier in the field, which leaves more time, but this was not run.
+  An earlier form that froze only after the verdict of the field after
+  the cut was too late on r64 (field n was SEQ 15 after a cut in SEQ 13).
