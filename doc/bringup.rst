@@ -842,8 +842,8 @@ What was not run
 - The 1080i60 raster command was not run in co-simulation, since the
   testbench's source sends r64 in these scenarios.
 - ``check --after-cut`` was run only on r64. There row 0 of the field
-  after the cut arrives about two thirds into that field, and the freeze
-  came before the next field start in every run. In 1080i row 0 arrives
-  much earlier in the field, which leaves more time, but this was not run.
+  after the cut needs 17 of its 24 lines, and the freeze still came
+  before the next field start in every run. In 1080i row 0 needs 17 of
+  540 lines, which leaves more time, but this was not run.
   An earlier form that froze only after the verdict of the field after
   the cut was too late on r64 (field n was SEQ 15 after a cut in SEQ 13).
