@@ -225,7 +225,7 @@ std::string decode_cut_settings(uint32_t value) {
   return text.str();
 }
 
-// Cut word or previous word; a previous word has DECIDED clear
+// Cut, previous or base word; the last two have DECIDED clear
 std::string decode_cut_word(uint32_t value) {
   std::ostringstream text;
   text << "decided=" << meproto::cut_decided(value) << " cut=" << meproto::cut_flagged(value)

@@ -829,7 +829,7 @@ void collect(Session& session, FieldCollector& collector, const std::function<bo
   }
 }
 
-// One line per field: header flags, the cut word, the carried previous word and the settings word
+// One line per field: header flags, the cut word, the carried previous and base words and the settings word
 void write_field_table(const std::string& path, const std::vector<CapturedField>& fields) {
   std::ofstream out(path);
   if (!out)
