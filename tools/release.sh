@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 root=$PWD
 out=${RELEASE_BUILD:-build/release}
-names="ci full gate-coverage watchdog-full accuracy model seeds gate-fourstate gate-smoke host-full"
+names="ci full full-cut gate-coverage watchdog-full accuracy model seeds gate-fourstate gate-smoke host-full"
 
 # TOOLS
 # A missing Debian package is installed as .ci/run does. The EDA tools come
@@ -90,6 +90,10 @@ figure_full() {
       }
       printf " (V = %s)\n", product
     }' "$1"
+}
+
+figure_full-cut() {
+  figure_full "$1"
 }
 
 figure_watchdog-full() {
@@ -205,6 +209,7 @@ if [ "${1:-}" != --summary ]; then
   # first, so that the seeds stay the longest.
   { stage ci make test
     stage full make -C sim/tb full
+    stage full-cut make -C sim/tb full-cut
     stage gate-coverage make -C sim/gate coverage "$gate"
     stage watchdog-full make -C sim/tb watchdog-full; } &
   { stage accuracy make -C model accuracy BUILD="$root/build/release-accuracy" SEQ="$root/build/release-accuracy/seq"

@@ -50,7 +50,7 @@ export TB_FLAGS
 
 CI_CASES = $(filter-out $(CASES)/tb_full%,$(sort $(wildcard $(CASES)/tb_*.txt))) $(sort $(wildcard $(CASES)/wide_*.txt))
 
-.PHONY: all tb test selftest full knobs v7 watchdog watchdog-full clean cosim cosim-test
+.PHONY: all tb test selftest cut-selftest full full-cut knobs v7 watchdog watchdog-full clean cosim cosim-test
 
 all: tb $(BUILD)/selftest
 
@@ -156,6 +156,11 @@ selftest: $(BUILD)/selftest $(TB)
 	  echo "FAIL top level: wide_pan passes against a model held at V = 7, so it never leaves the old range"; \
 	  tail -n 3 $(BUILD)/runs/wide_pan_model7.log; exit 1; \
 	fi
+	@$(MAKE) --no-print-directory cut-selftest
+
+# Each scene-cut check against a corrupted verdict word or a wrong expectation
+cut-selftest: $(TB)
+	@./cut_selftest.sh $(TB) $(CASES) $(BUILD)/runs-cut-self $(JOBS)
 
 # CO-SIMULATION
 # The host programs link the testbench objects and the Verilated model of the
@@ -269,7 +274,8 @@ v7:
 # Each stall knob builds its own variant and runs its scenario, which expects
 # the watchdog to give one field up. The first scenario must also fail on a
 # build whose watchdog never fires.
-WATCHDOG_RUNS := ME_KNOB_WITHHOLD_COMMIT:watchdog_withhold_commit ME_KNOB_DROP_DONE:watchdog_drop_done
+WATCHDOG_RUNS := ME_KNOB_WITHHOLD_COMMIT:watchdog_withhold_commit ME_KNOB_DROP_DONE:watchdog_drop_done \
+  ME_KNOB_WITHHOLD_COMMIT:watchdog_cut
 
 watchdog:
 	@mkdir -p $(BUILD)/runs-watchdog; failed=0; \
@@ -326,12 +332,12 @@ KNOBS := ME_KNOB_RESET_FIELD_INVALID:tb_clock_loss_vblank \
   ME_KNOB_NO_WRITER_LOST_CLOSE:tb_soak_56561 \
   ME_KNOB_NO_WRITER_LOST_CLOSE:tb_soak_57410 \
   ME_KNOB_KEEP_OLDEST_START:tb_soak_55362 \
+  ME_KNOB_NO_KEPT_FLAGS:tb_soak_80151 \
+  ME_KNOB_NO_KEPT_FLAGS:tb_soak_80236 \
   ME_KNOB_NO_SCENE_MARK:tb_cut_late_start \
   ME_KNOB_NO_SCENE_MARK:tb_cut_parity1 \
   ME_KNOB_SCENE_TEMPORAL:tb_cut_busier \
-  ME_KNOB_SCENE_TEMPORAL:tb_cut_parity0:finding \
-  ME_KNOB_NO_KEPT_FLAGS:tb_soak_80151 \
-  ME_KNOB_NO_KEPT_FLAGS:tb_soak_80236
+  ME_KNOB_SCENE_TEMPORAL:tb_cut_parity0:finding
 
 knobs:
 	@mkdir -p $(BUILD)/runs; caught=0; known=0; missed=0; \
@@ -368,6 +374,19 @@ $(BUILD)/edge.seq: $(CASES)/seq_edge.txt $(MODEL_LIB)
 full: $(TB) $(if $(filter tb_full1080i_edges,$(FULL_CASES)),$(BUILD)/edge.seq)
 	@mkdir -p $(BUILD)/runs; failed=0; \
 	for name in $(FULL_CASES); do \
+	  set -o pipefail; $(TB) $(CASES)/$$name.txt $(TB_FLAGS) --report $(BUILD)/runs/$$name.report --verbose \
+	    | tee $(BUILD)/runs/$$name.log || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Scene cuts on 1080i, outside CI: a cut at each parity, field n+1 single
+# against field n alone, bit-exact with the model, with the latency to field
+# n+2 timed at the port as in the full runs above
+FULL_CUT_CASES := tb_full1080i_cut
+
+full-cut: $(TB)
+	@mkdir -p $(BUILD)/runs; failed=0; \
+	for name in $(FULL_CUT_CASES); do \
 	  set -o pipefail; $(TB) $(CASES)/$$name.txt $(TB_FLAGS) --report $(BUILD)/runs/$$name.report --verbose \
 	    | tee $(BUILD)/runs/$$name.log || failed=$$((failed + 1)); \
 	done; \
