@@ -375,3 +375,58 @@ before the RTL was written.
      - The USB clock monitor ran on clk_core, so a main PLL that never locks kept the host bridge in reset and the host got no answer.
      - The clock monitors run on clk_ref from the oscillator. RESET_STATUS bit 3 gives the main PLL lock and bit 5 the USB PLL lock.
      - tb_main_pll_unlocked (fails on release 1.1 with no answer after 3 ms); host case host_main_pll_hold
+
+Review of the scene-cut and capture amendment
+---------------------------------------------
+
+The release 1.3 amendment adds a scene-cut decision per field, cuts the
+capture logic into short register stages and derives the host link's
+bounds again from the rate that the bridge writes. One reviewer who had
+only the requirements and the plan, with the notes on the behaviour of
+release 1.2.1, worked it through ordinary operation, limits and budgets.
+The fixes below were in the plan before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-1
+     - high
+     - Scenes A, B from field n and C from field n+1. Field n is flagged and field n+1 is matched with SINGLE against field n alone. A rule that never decides a SINGLE field sends field n+1 VALID without CUT, so the FRC interpolates from B to C. The same rule hides every cut while CORE_CTRL bit 1 forces bank 1.
+     - SINGLE fields are decided too. After a flagged field, field n is flagged again unless its figure fell below FALLBACK/16 of the flagged field's.
+     - tb_cut_consecutive (both cuts flagged, the second by the fall-back test) and tb_cut_force_single at the top level; cut_double at 1080i in the model's accuracy runs; the tests/model cut group
+   * - CR-2
+     - high
+     - A calm scene at about 100 per block and a busy one at about 500, ratio 3. A reference figure kept from the last field matched with both references is never refreshed by the SINGLE field after a cut, so the field after that is flagged against the calm scene's figure, and CUT returns on every second field.
+     - The reference is field n-1's figure whatever its bank, with the fall-back test after a flagged field. A field that is broken, given up, not committed or NOREF gives no figure, and the next field only seeds it.
+     - tb_cut_busier at the top level; cut_calm_busy at 1080i in the accuracy runs, where the return cut into the calm scene is not flagged (a listed miss); the base test against a run of flags in the tests/model cut group and zoom_ratio_one_no_run
+   * - CR-3
+     - high
+     - At phase 0 the field n-1 taps of bank 0 sum to 101 and the field n-2 taps to 155, so a fade of d per field moves the prediction by 1.61 d and the cost by about 103 d per block, while a field luma sum takes out 64 d. A flash of 40 codes in field n leaves field n+1 about 1,550 below its baseline and flags field n+2.
+     - Each engine sums the signed difference D of the block and its prediction, and the winner's cost less |D| is accumulated. This takes out the DC error at any bank and phase and is never negative.
+     - tb_cut_fade (fade up and fade to black at 4 codes per field) passes; the 40-code flash is not flagged at 1080i in the model, but tb_cut_flash on the reduced raster and the 60-code flash at 1080i are flagged and are listed misses; the smallest flagged fade step is in runs/accuracy.md
+   * - CR-4
+     - medium
+     - SETTINGS_APPLY or a video reset arrives while field n is in its last rows. If it cleared the cut state at once, field n would be decided or not depending on whether it came one cycle before or after the decision, and the stream could not tell which.
+     - The cut state and its settings change only at estimator field changes. An event reaches the state through the fields it leaves without a figure, the first field started after it at the latest, and the cut word says whether a field was decided.
+     - tb_cut_apply_before, tb_cut_apply_after, tb_cut_video_reset_before and tb_cut_video_reset_after (the event one register access before and after the verdict write); soak draws of cuts at every disturbance kind
+   * - CR-5
+     - medium
+     - In 1080i the start of field n+1 is queued 59 or 89 us after field n's last active line with its reference bits, and row 67 ends about 0.3 ms after that line. A decision that clears reference status only for later starts leaves field n+1 matched with bank 0 against the field before the cut. On the reduced raster the F edge comes after the last block, so CI might never reach the case.
+     - The decision sets a per-slot mark that the core applies at the field change into field n+1, as for a field given up by the watchdog.
+     - tb_cut_late_start (the next start queued 7.2 us before the decision, field n+1 SINGLE; fails on ME_KNOB_NO_SCENE_MARK); tb_full1080i_cut (a release stage), fields after both cuts SINGLE
+   * - CR-6
+     - low
+     - A writer faster than one byte per three clk_usb cycles would present byte k+1 before the result of byte k is known. Nothing bounds how briefly usb_txe_n can rise, so byte k could be dropped and byte k+1 taken, which reorders the stream.
+     - The write order rule stays. The specification's link bounds and the on-board check's link figures are derived again from the 20 MB/s that the bridge writes, each with the case that sets it.
+     - tb_trace_dump_concurrency against the derived bound of 206 usb_clk cycles, seen failing one cycle under an answer (runs/host-link-bounds.md)
+
+The reviewer also checked the budgets that the amendment changes. The
+figure fits in 28 bits (16,320 x 16,383), the longer verdict packet fits
+its vector ring row and the 512-word vector FIFO, the watchdog's flush
+keeps cycles in hand on 1080i, and the vector stream stays near 3.93 MB/s.

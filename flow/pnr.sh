@@ -7,16 +7,14 @@ run=$out/seed$seed
 rm -rf "$run"
 mkdir -p "$run"
 
-# The pre-place script keeps the capture decisions beside the video pins,
-# and the post-route script lists every routed clock crossing for the
-# report. A run that has not routed in PNR_TIMEOUT seconds is stopped and
+# The post-route script lists every routed clock crossing for the report. A run that has not routed in PNR_TIMEOUT seconds is stopped and
 # fails, so a seed whose router does not converge cannot hold the seeds
 # stage.
 CROSSING_PATHS=$run/crossings.json CROSSING_NETLIST=$out/me_top.json \
 timeout "${PNR_TIMEOUT:-4200}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$out/me_top.json" --lpf constraints/me_top.lpf \
   --placer "${PLACER:-static}" --seed "$seed" --threads 1 \
-  --pre-place flow/capture_region.py --post-route tools/crossing_paths.py \
+  --post-route tools/crossing_paths.py \
   --report "$run/report.json" --placed-svg "$run/placed.svg" \
   --textcfg "$run/me_top.config" --write "$run/routed.json" --log "$run/pnr.log" > /dev/null 2>&1
 pnr_status=$?

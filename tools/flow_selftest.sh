@@ -114,9 +114,6 @@ expect fail crossing-no-paths     'No such file'                  tools/crossing
 expect fail crossing-no-netlist   'CROSSING_NETLIST'              env CROSSING_PATHS="$out/crossing_error.json" nextpnr-ecp5 --85k --package CABGA554 --json "$out/crossing_sync.json" --lpf $cases/crossing_top.lpf --post-route tools/crossing_paths.py --log "$out/crossing_error.pnr.log"
 expect fail crossing-error-json   'extraction failed'             tools/crossings.py --paths "$out/crossing_error.json" --list $list $test_clocks
 
-# CAPTURE REGION
-expect fail region-no-cells       'no cell named'                 nextpnr-ecp5 --85k --package CABGA554 --json "$out/crossing_sync.json" --lpf $cases/crossing_top.lpf --pre-place flow/capture_region.py --log "$out/region.pnr.log"
-
 # LUT LEVELS
 # cell_netlist name: a case of hand-placed ECP5 cells, written by yosys without synthesis
 cell_netlist() {

@@ -186,10 +186,10 @@ Scene cut
 - A flash of 60 codes or more lowers the figure of the flashed field to 0.20 or less of the field before, and that field becomes the base. The field back from the flash is flagged, and every later field stays above RATIO times that base and near the flagged field, so the flags run to the end of the sequence (cuts_flash_strong, a listed miss). No FALLBACK that still flags the second of two consecutive cuts (0.89) ends the run at 60 and 100 codes.
 
 - `tb_cut_flash` is a listed miss. The field after a flash of 40 codes on the reduced raster gives 3.43 times the figure of the flashed field, whose own figure the flash lowered, and is flagged in the RTL and the model alike (runs/tb-scene-cut.md).
-- `tb_trace_dump_resets` is a listed miss since the verdict packets grew to five words. A core reset in it now comes 3.2 us before an F edge, and capture starts that field on the 1080i reset values, which the testbench does not model. `tb_soak_56470`, listed for the same cause, passes with five words and is no longer listed.
+- Three top-level scenarios fail in the tree that merges the scene-cut changes with the kept flags of a field that an SDRAM reset took, and are listed misses. In tb_sdram_reset_mid_packet the field being captured at the SDRAM reset (source field 4) is sent with NOREF in its rows and verdict where the model matches it against field 3 with VALID rows. In tb_soak_55362 and tb_trace_dump_resets a field after a core reset is captured on the 1080i reset values, as the testbench now models, but the core's 241-word rows are paired by the checker with the next source field. Each passes on the kept-flag change alone, tb_sdram_reset_mid_packet also failed on the scene-cut core alone, and none of the three causes is traced.
+- A ring freeze does not clear the cut state, so the first field after the on-board check's freeze is matched against fields from before it and flagged as a cut (351 times the figure before it in the full-size host run, runs/host-full1080i.md). The host sees one false cut after every check.
 
 Host software and bring-up
-- The field table of `capture --fields` carries the base word in two more columns (base_figure and q, between p and settings), and the host spec test spec_capture still expects the fourteen columns of the verdict before the base, so 3 of its 45 checks fail. It is a listed miss.
 - The board transport of mectl builds in CI and has never run on a board. ftdi_eeprom has not been run against a chip, no bitstream has been loaded, and openFPGALoader has not been seen to detect this device. Every mectl output in the bring-up guide comes from co-simulation.
 - A step of SDRAM_PHASE earlier shortens one period of clk_sdram_out to 7.34 ns. T_RCD, T_RP and T_RC keep a cycle in hand for it (host_phase_usb_pll), T_RAS and T_RFC keep 0.34 ns, and the SDRAM part should be rated for 143 MHz or faster.
 - The SDRAM model of the testbench does not corrupt commands at a bad phase, so the co-simulated phase sweep sees only the read data window. On the assumed figures the read window is two offsets wide, less than one step of margin on each side.
@@ -211,11 +211,11 @@ Watchdog and recovery
 - The refill follows a field's commit count (rule 12), so a field whose lines stop committing without a field-broken event holds its row until the watchdog gives the field up, which needs the watchdog armed.
 
 Soak and recovery
-- Two seeds of the release 1.2 soak are listed misses (runs/soak.md). In tb_soak_55362 and tb_soak_56470 the generator's wait for line 2 before a core reset gave up while the source returned from the progressive raster, an F edge followed the reset by 3 to 4 us, and capture started that field on the 1080i reset values just before the host's SETTINGS_APPLY reached it. The RTL does what the specification gives for such a field, the testbench does not model it, and the generator now keeps core resets at line 2 of a field, so the regenerated seeds pass while the kept cases stay listed misses. Six more were traced to the RTL and pass since the fixes after the release. In tb_soak_51427, tb_soak_54814 and tb_soak_55802 the video clock stops and an SDRAM reset follows within the 2 us before the clock monitor declares the loss, so the field writer, which no longer holds the field, cannot end it as broken, and the verdict went out with VALID and BROKEN clear. In tb_soak_55243, tb_soak_56561 and tb_soak_57410 the same loss of the field was followed by a video clock stop and a core reset before the next field start, and the verdict, which waited for that start, was never sent. The core now marks the fields that an SDRAM reset takes from the field writer, and a video loss before the next field start breaks them and closes the verdict (0bfeb93, b71dec9). The row being written when the reset comes keeps BROKEN clear, which the specification's SDRAM reset row and the row flag definition disagree on, and the checker does not require BROKEN in the verdict of a field captured across an SDRAM reset. No knob removes the verdict close of b71dec9, whose cases were seen failing only on the RTL before it, and no case draws an SDRAM reset that meets a field already waiting for its verdict.
+- The soak draws core resets at any line again. A field captured on the 1080i reset values after a core reset is modelled in the testbench and the model (1,920 x 540, GEN 0, broken at line 0, holding the estimator for its 68 rows), and a third queued field start now drops the older one, as the specification gives it, so tb_soak_55362 and tb_soak_56470 passed on that change alone; in the merged tree tb_soak_55362 fails again (listed above). The row being written when an SDRAM reset comes keeps the row outcome, so a row hit by a violation reported before the reset keeps BROKEN and the reset never sets it; the checker requires this through the model, and ME_KNOB_RESET_ROWS_UNBROKEN fails tb_sdram_reset_broken_rows. ME_KNOB_NO_WRITER_LOST_CLOSE removes the verdict close at a video loss for a field that an SDRAM reset took, and fails tb_soak_55243, tb_soak_56561 and tb_soak_57410. The soak draws an SDRAM reset in the last 5 us of a field (sdram_reset_verdict), which met a field waiting for its verdict in 20 of 23 draws probed on the waveform build. A field whose broken line and raster status an SDRAM reset would have lost keeps them to its verdict (ME_KNOB_NO_KEPT_FLAGS fails tb_soak_80151 and tb_soak_80236).
 - The testbench accepts a field as absent when a video reset or clock stop begins within 1 us after its F edge. That bound is the testbench's own, the specification gives none, and the host then sees two fields of the same parity in a row. Where video resets overlap, the checker accepts the earliest bad line of either, which is looser than before. The STREAM_STATUS check accepts one packet more than the host received when a packet was in flight at the read, so a device that counts one packet too many can pass there.
-- The core drops a field start whose settings generation it does not hold after a core reset (tb_reset_core_field_start). A start from before the reset is still taken if its generation equals one the host applied after the reset, and the 4-bit generation wraps after 16 applies; in the traced runs the start reached the core before any host write. A field whose F edge falls between the reset values reaching capture and the host's apply is captured on the 1080i reset values, sized 1,920 x 540 and broken at line 0 on a reduced source, and holds the estimator for about 11.8 ms because the watchdog is not armed after a core reset; the testbench does not model it and notes such a field start.
+- The core drops a field start whose settings generation it does not hold after a core reset (tb_reset_core_field_start). A start from before the reset is still taken if its generation equals one the host applied after the reset, and the 4-bit generation wraps after 16 applies; in the traced runs the start reached the core before any host write. A field whose F edge falls between the reset values reaching capture and the host's apply is captured on the 1080i reset values, sized 1,920 x 540 and broken at line 0 on a reduced source, and holds the estimator for about 11.8 ms because the watchdog is not armed after a core reset. The testbench models such a field from the stream, and the soak draws it.
 - With the generator's SDRAM reset bursts moved clear of row packets, no soak case has a SOFT_RESET answer waiting behind a cut packet any more.
-- The soak leaves out what the testbench does not model: fields captured on the 1080i reset values after a core reset, soft resets while answers are held, USB clock stops shorter than 3 us, and MEM_DATA traffic within 400 us of a core or SDRAM reset. Directed scenarios keep F edges 12 us clear of the capture restart window, and the soak relies on the window's bounds instead.
+- The soak leaves out what the testbench does not model: soft resets while answers are held, USB clock stops shorter than 3 us, and MEM_DATA traffic within 400 us of a core or SDRAM reset. Directed scenarios keep F edges 12 us clear of the capture restart window, and the soak relies on the window's bounds instead.
 
 Memory access across resets
 - The cases of a late MEM_DATA response across core, SDRAM and USB resets cannot be reached from the pins and are run in the estimator bench and the register bus benches. The two-USB-reset case runs at one timing only, the sweep's edge cases rest on one and two of 40 resets, the drain after a core reset waits for ever if the field memory never answers, and the host bridge has no time-out. host_mem_usb_reset has not been seen to fail without the drain. The host memory path is not in the Murphi models, and rule 28 of the ordering note has no knob.
