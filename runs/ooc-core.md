@@ -176,3 +176,72 @@ to P/4 (3d8485e) moves one shift of the bound and was not run alone.
 Every seed meets both clocks with a third in hand. The 73.00 MHz of the
 single watchdog run (runs/watchdog.md) did not come back on these three
 seeds.
+
+## Release 1.3 scene-cut decision
+
+The scene-cut decision adds a signed sum beside the SAD in every engine,
+the |D| of each slot and the winner's compensated cost in the block
+pipeline, and in me_core the field figure, the floor sum, two shift-and-add
+products (RATIO or FALLBACK times P, RATIO times Q) of eight cycles after
+the field change, the decision at the verdict push, four cut words per
+verdict and copies of the sent cut words for a verdict cut by an SDRAM
+reset. Every product and compare starts at flops, so the decision adds no
+logic to the block loop or to the row start check.
+
+We ran `make -C sim/core ooc SEED=n` (the nextpnr command of the Makefile,
+seeds 1 to 3) on the RTL of d8e1c85, and on a copy of 40e1457 as the
+before run. Both netlists come from the same yosys 0.69 script.
+
+| Seed | clk_core before (MHz) | clk_core after (MHz) | clk_sdram before (MHz) | clk_sdram after (MHz) | Worst clk_core path after |
+|---|---|---|---|---|---|
+| 1 | 84.62 | 77.79 | 221.88 | 232.88 | ring slot through the row start check into the field start queue enable, 12.85 ns |
+| 2 | 85.06 | 79.73 | 268.67 | 231.21 | vector store read into the candidate generator (`word4`), 12.54 ns |
+| 3 | 80.23 | 81.89 | 222.62 | 256.67 | engine 3 current-block select (`half2` to `current`), 12.21 ns |
+
+```
+Info: Max frequency for clock 'clk_sdram': 232.88 MHz (PASS at 178.03 MHz)
+Info: Max frequency for clock  'clk_core': 77.79 MHz (PASS at 67.00 MHz)
+Info: 3.05 ns logic, 9.81 ns routing
+```
+
+Every seed meets 67 MHz with at least 10.79 MHz in hand. No worst path
+on any seed passes the new logic. They are the row start check, the
+vector store read and the engine's current-block select, which were
+already in the list of earlier rounds. Seed 1 lost 6.8 MHz on a path
+that the change did not touch, as placement moved around 1,500 more LUTs.
+
+tools/lut_levels.py on the two netlists counts the clk_core cones above
+four LUT levels, and the deepest, by the RTL file of their end point:
+
+| File | Before | After |
+|---|---|---|
+| me_core.v | 672, deepest 12 | 972, deepest 12 |
+| me_blockpipe.v | 345, deepest 12 | 353, deepest 11 |
+| me_engine.v | 1,064, deepest 12 | 1,172, deepest 13 |
+| me_window.v | 3,134, deepest 14 | 3,134, deepest 15 |
+
+The new cones are at most nine levels: `win_magnitude` at eight (the same
+winner select as `win_cost`), `scene_word` at eight (the verdict flags
+of the ring slot and the 36-bit compares) and the enables of the output
+stage's header and cut word copies at nine from `vector_full`. The
+engine and window files hold no new logic in their deepest cones, and
+their deepest moved by one level with abc's mapping of the whole core.
+
+Resources after packing, seed 1:
+
+| Cell | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 26,757 | 28,274 |
+| TRELLIS_FF | 21,329 | 22,222 |
+| DP16KD | 138 | 138 |
+| MULT18X18D | 96 | 96 |
+
+The whole design still synthesizes and packs (`flow/synth.sh
+build/ci-synth && flow/pack.sh build/ci-synth`, the CI stage, RESULT
+PASS). It packs into 36,237 TRELLIS_COMB (43.3%) and 28,733 TRELLIS_FF
+(34.4%), from 34,653 and 27,819 on 40e1457, with 156 DP16KD and 96
+MULT18X18D as before.
+
+Not run in this round: hold, a fourth seed, and the full device in place
+and route, where the core shares the die with the field memory and the
+host bridge.
