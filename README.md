@@ -10,7 +10,9 @@ gates, a clock divider, SRAM macros, a register map) and mapped onto a
 Lattice LFE5U-85F, CABGA554, speed grade 8, with a 20-bit 4:2:2 video
 input, a 32-bit SDR SDRAM field memory and a synchronous USB FIFO host
 link. A bit-exact C++ model is the reference for every vector word. The
-host program mectl (sw/) drives the image over the USB link, and its
+core also decides for every field whether it is the first field of a new
+scene and flags it in the field's verdict, so that the frame rate
+converter does not interpolate across a cut. The host program mectl (sw/) drives the image over the USB link, and its
 on-board check compares a captured field with the model.
 
 ## Test command
@@ -26,8 +28,9 @@ leaves no result counts as failed. `.ci/run` installs the Debian packages
 it needs (libftdi1-dev and pkg-config among them, for the host software),
 checks that the machine's yosys, nextpnr-ecp5, ecppack, Verilator and
 Icarus are present, and calls it. `make test` passed 34 of 34 stages in
-10 min 51 s as the ci stage of the release 1.2.1 run on b9907b5, beside
-the other release stages (runs/release-1.2.1.md).
+21 min 14 s as the ci stage of release run 9 on 6b8bc19, beside the other
+release stages on a loaded machine, and in 11 min 35 s in run 8 on
+bb5966c (runs/release-1.3.md).
 
 The CI stages are:
 
@@ -36,12 +39,12 @@ The CI stages are:
 - the primitive and cell model tests (PLL, DELAYG, block RAM, multiplier, I/O registers, the clock and reset cell and the phase stepper)
 - the flow checkers' self-test: timing report, pack report, routed crossing check, LUT levels, critical path split, the reset release flop check and the pin plan cases; and the pin plan check
 - the unit benches of capture, host bridge and register bus, and their self-test (planted faults, and the register bus's memory tag and drain knobs); the trace unit bench and its self-test; the field memory bench with its reset edge tests; the estimator bench of host memory access across SDRAM, core and USB resets with its reset sweep and self-test; the async FIFO and held synchronizer benches; the window refill bench at both window depths; the proof of the pruned line rotator; the core bench; each with its self-test where it has one
-- the top-level testbench: 71 reduced-raster scenarios at V = 8 (the three listed misses matched by tools/expect_misses.sh), its self-test, seven scenarios at V = 7, the co-simulation transport's test, and the two watchdog stall knobs with the build without the watchdog that must fail
+- the top-level testbench: 92 reduced-raster scenarios at V = 8, 15 of them scene cuts (the four listed misses matched by tools/expect_misses.sh), the scene-cut checks' self-test, its self-test, seven scenarios at V = 7, the co-simulation transport's test, and the two watchdog stall knobs with the build without the watchdog that must fail
 - the constrained-random soak, seeds 1 to 48 on four jobs with the watchdog count required to be zero
 - the netlist cell models, the netlist probe, the four-state run and their self-test
 - whole-design synthesis (with the reset release flop check) and a nextpnr pack check
 - the planted faults of tests/mutants.tsv, each checked against a passing baseline
-- the host software: library, mectl, the fake-device test and the on-board check's tests; the spec tests of the host protocol, the stream parser and the capture framing with their self-test (`make host-spec`); and the host program's cases in co-simulation with the runner's self-test (`make host-test`, 18 cases four at a time, listed misses matched)
+- the host software: library, mectl, the fake-device test and the on-board check's tests; the spec tests of the host protocol, the stream parser and the capture framing with their self-test (`make host-spec`); and the host program's cases in co-simulation with the runner's self-test (`make host-test`, 20 cases four at a time, listed misses matched)
 
 Outside CI:
 
@@ -50,6 +53,7 @@ Outside CI:
 | `make release` | every stage below that a release needs, side by side, from committed files (tools/release.sh): `make test`, the full 1080i runs, coverage, the 1080i watchdog run, accuracy, `make model`, `make seeds`, the four-state run, the netlist smoke test and `make host-full`; installs missing Debian packages and stops, naming the tool, when one is missing |
 | `make seeds` | place and route of the product (V = 8, M = 34) on seeds 3 (committed), 1, 2 and 4, four at a time, with the routed crossing check, reports, placement pictures and bitstreams; a run not routed in 70 minutes fails; passes when the committed seed and one other meet every clock |
 | `make -C sim/tb full` | full 1080i fields through the real top level at V = 8 (the pan and the edge sequence), with the latency at the USB port |
+| `make -C sim/tb full-cut` | a 1080i sequence with a scene cut at each parity through the real top level, bit-exact with the model, the fields after the cuts SINGLE, with the latency at the USB port |
 | `make -C sim/tb watchdog-full` | the withheld line commit on a 1080i field: the field given up, its verdict out before field n+2 starts, full vectors on field n+3 |
 | `make host-full` | mectl-cosim on a full 1080i60 session: identity, status, three captured fields and the on-board check of field n (777,600 read-back words), with the wall and simulated time and the bytes on the link (tests/cases/host_full1080i.mectl) |
 | `make model` | Murphi models of the field-memory ordering protocol at M = 32 and M = 34 (Debian package rumur) |
@@ -59,6 +63,23 @@ Outside CI:
 | `make seeds-v7` | the four seeds at V = 7, M = 32 into build/pnr-v7, for the comparison of the two depths; not a release stage since release 1.2 |
 | `make -C sim/tb cosim` | builds mectl-cosim for running a host script by hand against the top level |
 | `make -C sim/tb knobs`, `make -C sim/core knobs`, `make -C sim/fieldmem knobs`, `make -C sim/window knobs` | each RTL test knob (a define that removes one ordering or reset mechanism) against the test that must fail on it |
+
+## Release 1.3
+
+Release 1.3 adds a scene-cut decision per field for the frame rate
+converter, cuts the capture logic into register stages of at most four
+LUT levels, derives the host link bounds again from the 20 MB/s that the
+bridge writes, and settles the open soak and reset cases of release 1.2.1.
+The design review of these changes is CR-1 to CR-6 in
+doc/design_review.rst.
+
+Release 1.3 is commit 6b8bc19. `make release` on a clean clone of it
+(run 9) passed every stage but the seeds, which was still placing seed 4
+when this was written, with seeds 3, 1 and 2 meeting every clock
+(runs/release-1.3.md, with run 8 on bb5966c, where the capture placement
+region left three seeds without a legal placement). Every figure below
+comes from run 9 unless another run is named. Later commits change run
+records and documents only.
 
 ## Release 1.2.1
 
@@ -108,51 +129,56 @@ their records in runs/release-1.1.md and runs/release-1.0.md.
 
 ## Status
 
-REL below is release 1.2.1, commit b9907b5, and its record runs/release-1.2.1.md. R12 is release 1.2, commit a5e2a87, and runs/release-1.2.md.
+REL below is release 1.3, commit 6b8bc19, and its record runs/release-1.3.md (run 9, with run 8 on bb5966c, the same RTL, for the stages named so). R121 is release 1.2.1, commit b9907b5, and runs/release-1.2.1.md. R12 is release 1.2, commit a5e2a87, and runs/release-1.2.md.
 
 | Target | Figure | Met | Commit, record |
 |---|---|---|---|
-| One vector per 8x8 block of every 1080i field at V = 8 | 16,320 blocks per field; 427 of 427 packets (pan, 7 fields) and 496 of 496 (edge sequence, 8 fields) bit-exact with the model | yes | REL |
-| Vectors reach vy = +32 and -32 on the first and last block rows, both parities (edge copies lines -9 to 552) | release 1.1 full edge run: 145 to 438 words at each limit, row and parity; the CI scenarios tb_edge_rows_down and tb_edge_rows_up pass on every CI run | yes | 7483d4b, runs/tb-full1080i-v8.md; REL |
+| One vector per 8x8 block of every 1080i field at V = 8 | 16,320 blocks per field; 427 of 427 packets (pan, 7 fields), 496 of 496 (edge sequence, 8 fields) and 841 of 841 (two scene cuts, 11 fields) bit-exact with the model | yes | REL |
+| Vectors reach vy = +32 and -32 on the first and last block rows, both parities (edge copies lines -9 to 552) | release 1.1 full edge run: 145 to 438 words at each limit, row and parity; the CI scenarios tb_edge_rows_down and tb_edge_rows_up pass on every CI run | yes | 7483d4b, runs/tb-full1080i-v8.md; R121 |
 | At most 44 clk_core cycles per block (aim 40) | 36 cycles per block (BLOCK_CYCLES 0x21D60024), checked against 44 by the release script | yes | REL |
-| Vectors of field n out before field n+2 starts | last verdict byte at the USB port 16.20 ms (16,202.489 us, least of 4 and 5 fields) before field n+2 starts; a field given up by the watchdog 1.42 ms before; the full-size host session 16,203.306 us (least of 10 fields) | yes | REL; runs/host-full1080i.md (af9b150) |
-| Resume within two fields after a clock loss or raster change, invalid vectors flagged | field g invalid, g+1 single reference, g+2 full, either parity; every top-level run checks that the third field after each disturbance's end has full vectors, and the soak checked 13,487 such fields over 8,689 seeds on release 1.2 and 4,044 over 2,600 seeds on release 1.2.1 | yes | REL, R12, scenarios tb_clock_loss_vblank and tb_clock_loss_same_parity; runs/soak.md |
-| Top-level testbench bit-exact against the model (CI set) | 71 reduced-raster scenarios at V = 8, 68 passing and 3 listed misses (tb_trace_dump_concurrency, tb_soak_55362, tb_soak_56470); self-test 78 checks and 9 top-level checks; 7 of 7 at V = 7 | no, 3 listed misses | REL (ci stage), sim/tb/README.md |
-| Every clock meets on the committed seed and one other, hold too, no allow-fail option | all four seeds meet every clock, clk_ref and the USB clock included (table below); least clk_sdram slack 0.867 ns, least clk_video slack 1.228 ns (run 6 on 6986075 missed clk_video on three seeds) | yes, 4 of 4 | REL |
+| Vectors of field n out before field n+2 starts | last verdict byte at the USB port 16.20 ms (16,201.587 us, least of the 4, 5 and 10 fields of the three full runs) before field n+2 starts; a field given up by the watchdog 1.41 ms before | yes | REL |
+| Resume within two fields after a clock loss or raster change, invalid vectors flagged | field g invalid, g+1 single reference, g+2 full, either parity; every top-level run checks that the third field after each disturbance's end has full vectors, and the soak checked 13,487 such fields over 8,689 seeds on release 1.2 and 4,044 over 2,600 seeds on release 1.2.1 | yes | R121, R12, scenarios tb_clock_loss_vblank and tb_clock_loss_same_parity; runs/soak.md |
+| Top-level testbench bit-exact against the model (CI set) | 92 reduced-raster scenarios at V = 8, 88 passing and 4 listed misses (tb_cut_flash, tb_sdram_reset_mid_packet, tb_soak_55362, tb_trace_dump_resets); the scene-cut checks' self-test; 7 of 7 at V = 7 | no, 4 listed misses | REL (ci stage), sim/tb/README.md, runs/tb-scene-cut.md |
+| Every clock meets on the committed seed and one other, hold too, no allow-fail option | seeds 3 (committed), 1 and 2 meet every clock, clk_ref and the USB clock included (table below); least clk_sdram slack 0.746 ns; clk_video 140.59 to 152.11 MHz, above the 90 MHz aimed for; seed 4 not finished when this was written | yes, 3 of 3 finished | REL |
 | Hold | no violation reported on any routed seed | yes, with the caveat in the known issues | REL |
-| clk_sdram decision paths at most about four LUT levels | 58 clk_sdram cones above four levels, 6 above five, the deepest seven in the ring reader's state, none above four in the SDRAM sequencer (86, 14 and nine on release 1.2; 77, 13 and eight on release 1.1) | no | REL, runs/sdram-cones.md |
-| Every clock crossing listed, synchronized and bounded in the routed delays | every routed crossing matched to a row of flow/crossings.tsv and within its bound on every seed; largest routed delay between domains 4.42 ns | yes | REL |
-| Each clk_sdram unit takes the SDRAM reset through its own release flop | 26 flops for 26 copies after synthesis, checked after every synthesis (tools/release_flops.py; 1 flop for 26 on ff70335); the worst clk_sdram path of the committed seed is the release of the synchronized SDRAM reset into these flops (one level, 5.48 ns of routing, +1.158 ns), on release 1.2 the SDRAM sequencer | yes | REL, R12 |
+| clk_sdram decision paths at most about four LUT levels | 58 clk_sdram cones above four levels, 6 above five, the deepest seven in the ring reader's state, none above four in the SDRAM sequencer (86, 14 and nine on release 1.2; 77, 13 and eight on release 1.1) | no | R121, runs/sdram-cones.md |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every routed crossing matched to a row of flow/crossings.tsv and within its bound on every routed seed; largest routed delay between domains 5.67 ns (the reset assertion from the PLL lock, 24 ns bound) | yes | REL |
+| Each clk_sdram unit takes the SDRAM reset through its own release flop | 26 flops for 26 copies after synthesis, checked after every synthesis (tools/release_flops.py; 1 flop for 26 on ff70335); the worst clk_sdram path of the committed seed is the release of the synchronized SDRAM reset into these flops (one level, 5.48 ns of routing, +1.158 ns), on release 1.2 the SDRAM sequencer | yes | R121, R12 |
 | Each unit alone 4/3 faster than its clock | core 80.11 to 85.27 MHz (67) on three seeds; field memory 216.40 to 226.24 MHz (178) on three seeds of the third clk_sdram round; host bridge 161.19 and 167.56 MHz (80); me_phase_step 184.77 MHz and me_clock_reset 298.33 MHz on clk_ref (33.3); capture, register bus and trace as in release 1.0; the line window at M = 34 as in release 1.1 and not again since its release flops | yes for the units run | runs/ooc-core.md (08cd024), runs/sdram-cones.md, runs/rb3-memdata.md, runs/usb-pll.md, runs/window-m34.md |
-| Every port has its pin and I/O standard | 105 pins, LVCMOS33, banks as planned, usb_clk on the USB PLL's input A2 (the pin plan check fails on the old D13), 98 I/O registers in I/O logic on every seed | yes | REL, runs/usb-pll.md |
+| Every port has its pin and I/O standard | 105 pins, LVCMOS33, banks as planned, usb_clk on the USB PLL's input A2 (the pin plan check fails on the old D13), 98 I/O registers in I/O logic on every seed | yes | R121, runs/usb-pll.md |
 | External interfaces have timing budgets, assumed figures marked | USB through its PLL and DELAYG: every path at least 1.06 ns (write setup 0.27 ns before); SDRAM with run-time phase stepping (SDRAM_PHASE, absolute, 156.25 ps per step); video | yes, on assumed figures | implementation note, runs/usb-pll.md |
-| Line coverage of the RTL at least 90%, no file below 90% without a reason | 95.3% (3,373 of 3,538 points) at V = 8; me_sram_2p and me_rotate below with their reasons | yes | REL, runs/coverage.md |
-| No unknown control output after reset (Icarus) | 0 of 1,947 watched signals unknown; the memory tag and the window command valid known from the core reset release | yes | REL |
+| Line coverage of the RTL at least 90%, no file below 90% without a reason | 96.4% (3,728 of 3,868 points) at V = 8 | yes | REL, runs/coverage.md |
+| No unknown control output after reset (Icarus) | 0 of 1,973 watched signals unknown; the memory tag and the window command valid known from the core reset release | yes | REL |
 | Netlist smoke test (Icarus) | 8 of 8 checks on the synthesized netlist | yes | REL |
-| Bitstream packs | all four seeds packed with ecppack | yes | REL |
-| Planted faults caught by CI | 9 of 9 (M02 to M10; M10 in the USB clock-loss logic), M01 shown equivalent | yes | REL, runs/mutants.md |
+| Bitstream packs | seeds 3, 1 and 2 packed with ecppack | yes | REL |
+| Planted faults caught by CI | 10 of 10 (M02 to M11; M11 in the scene-cut floor of the core), M01 shown equivalent | yes | REL, runs/mutants.md |
 | Ordering models at M = 32 and M = 34 | 41 of 41 runs as expected (13 pass, 28 broken variants give their counterexample) | yes | REL, runs/ordering-model.md |
 | Ordering rules in the RTL | every rule of the ordering note met, each with its test; rules 26 to 28 (host memory access across resets) in the estimator and register bus benches | yes | doc/ordering.rst |
-| Vector accuracy from the model, 1080i, V = 8 | 96.8% (pan), 100% (vertical), 99.6% (vertical with noise), 83.8% (zoom and cut), 99.7% and 99.2% (vertical 7 to 8 frame lines per field, without and with noise; 62.2% and 62.0% at V = 7) of blocks within 0.5 pixel and 0.5 frame line | recorded | REL, runs/accuracy.md |
-| Host program with board and co-simulation transports | mectl and the host library build with both transports in CI; 18 of 18 host cases pass in co-simulation on the reduced raster; the board transport has not run on a board | yes, in co-simulation | REL, runs/host-cosim.md |
-| On-board check | full 1080i session: 16,389 of 16,389 words of field n equal after the read-back of fields n, n-1 and n-2 (777,600 words); fails on the RTL knob that corrupts one vector word and on one flipped luma byte (CI cases host_check_knob and host_check_flip) | yes | REL, runs/host-full1080i.md |
-| Full 1080i host run, wall time and link bytes | 760.5 ms simulated in 19 min 51 s of wall time; 6,234,160 bytes to the device and 6,631,096 from it, 435.5 ms at the pins at 60 MB/s in and 20 MB/s out (321.6 ms at the 40 MB/s that the record assumed) | recorded | REL |
-| Progress watchdog | fires on a withheld line commit and on a dropped done report on the reduced raster (CI) and on a 1080i field: source field 5 given up at block row 1, its verdict 1.42 ms before field n+2 starts, field 8 (n+3) with full vectors, WATCHDOG_COUNT 1; zero firings in every CI scenario, every soak seed and the full 1080i runs | yes | REL, runs/watchdog.md |
+| Vector accuracy from the model, 1080i, V = 8 | 96.8% (pan), 100% (vertical), 99.6% (vertical with noise), 92.1% (zoom and cut, 83.8% with the cut decision disabled), 99.7% and 99.2% (vertical 7 to 8 frame lines per field, without and with noise; 62.2% and 62.0% at V = 7) of blocks within 0.5 pixel and 0.5 frame line; every row without a flagged field unchanged | recorded | REL, runs/accuracy.md |
+| Host program with board and co-simulation transports | mectl and the host library build with both transports in CI; 20 of 20 host cases pass in co-simulation on the reduced raster, among them the check of a field after a scene cut with the cut state rebuilt from the stream and five flipped verdict bits that must fail; the board transport has not run on a board | yes, in co-simulation | REL, runs/host-cosim.md |
+| On-board check | full 1080i session: 16,393 of 16,393 words of field n equal, the four cut words of the verdict included, after the read-back of fields n, n-1 and n-2 (777,600 words); fails on the RTL knob that corrupts one vector word and on one flipped luma byte (CI cases host_check_knob and host_check_flip) | yes | REL, runs/host-full1080i.md |
+| Full 1080i host run, wall time and link bytes | 760.5 ms simulated in 21 min 13 s of wall time; 6,234,200 bytes to the device and 6,631,248 from it, 435.5 ms at the pins at 60 MB/s in and 20 MB/s out | recorded | REL |
+| Progress watchdog | fires on a withheld line commit and on a dropped done report on the reduced raster (CI) and on a 1080i field: source field 5 given up at block row 1, its verdict 1.41 ms (1,414.787 us) before field n+2 starts, field 8 (n+3) with full vectors, WATCHDOG_COUNT 1; zero firings in every CI scenario and the full 1080i runs; one firing in some failing seeds of the release soak (runs/soak.md) | yes | REL, runs/watchdog.md |
 | USB clock loss, USB PLL unlock, main PLL held unlocked, input delay at both ends | top-level scenarios, each failing on the release 1.1 RTL; the applied SDRAM phase survives USB resets and clock loss (host cases host_phase_usb_restart and host_phase_usb_pll) | yes | runs/usb-pll.md, runs/host-cosim.md |
 | Late MEM_DATA response never answers a newer access across core, SDRAM and USB resets | estimator bench with two core resets, two USB resets, a USB reset during a stalled read and an SDRAM reset sweep; each case failed on the old design | yes, below the pins | runs/rb3-memdata.md |
-| Random soak | CI: seeds 1 to 48 with the watchdog count, all passing; release 1.2 soak on a5e2a87, 14 jobs for 65 minutes: 8,681 of 8,689 seeds passed, the 8 failures kept as directed cases: six traced to two RTL faults and passing since 0bfeb93 and b71dec9, two traced to the generator, which is fixed, and kept as listed misses since the testbench does not model what they do; 2,000 of 2,000 seeds on 0bfeb93 and 2,600 of 2,600 on release 1.2.1 (8 jobs, 31 minutes); earlier hour on 15 jobs on ff70335: 7,133 of 7,143, all 10 failures fixed in the testbench or generator | no, 2 listed misses | R12, 0bfeb93, b9907b5, runs/soak.md |
+| Random soak | CI: seeds 1 to 48 with the watchdog count, all passing; release 1.3 soak on bb5966c (the RTL of release 1.3), 6 jobs for 50 minutes beside the release run: 1,983 of 2,000 seeds passed, with cuts, fades and flashes drawn (2,528 flagged of 30,928 decided verdicts); 15 failures have a field on the 1080i reset values after a core reset and 2 a verdict BROKEN after an SDRAM reset, none traced; release 1.2.1: 2,600 of 2,600 | no, 17 seeds fail | bb5966c, runs/soak.md |
+| Scene-cut decision per field | the figure, the decision with its fall-back and base tests, the mark and the zeroed temporal candidates bit-exact with the model at the top level; every cut of the committed 1080i cut sequences flagged on its own field except two listed misses (a cut under noise of 3 codes, a cut from a busy scene back into a calm one); no field flagged on pan, vertical, edge, zoom, both fades at 4 codes per field and the flash of 40 codes at 1080i; the flash of 40 codes on the reduced raster and the flash of 60 codes at 1080i flagged (listed misses); smallest flagged additive fade step 18 codes per field | no, 3 accuracy and 1 top-level listed misses | REL, runs/accuracy.md, runs/tb-scene-cut.md |
+| No clk_video cone above four LUT levels | synthesis fails on a deeper clk_video cone, and none is above four on the release netlist (13 levels and 448 cones above four before) | yes | REL (ci stage), runs/release-1.3.md |
+| Host link bounds from the bridge's 20 MB/s | a read during a trace dump answered within 206 usb_clk cycles (3,433 ns) on r64, tb_trace_dump_concurrency at 2,533 ns; a field given up by the watchdog at the link end 3.62 ms after the firing on 1080i; the stream 19.7% of the link | yes, on the derived bounds | REL, runs/host-link-bounds.md |
 
-Place and route of release 1.2.1 (clk_core 50, clk_sdram 133.33,
+Place and route of release 1.3 (clk_core 50, clk_sdram 133.33,
 clk_video 74.25, clk_usb 60, clk_ref 25 MHz; Fmax in MHz, clk_sdram slack
-in ns), b9907b5, V = 8:
+in ns), 6b8bc19, V = 8, run 9:
 
 | Seed | clk_core | clk_sdram | clk_video | clk_usb | clk_ref | Logic cells | Block RAMs |
 |---|---|---|---|---|---|---|---|
-| 3 (committed) | 74.96 | 157.68, +1.158 | 81.70 | 89.65 | 147.41 | 34,653 (41.4%) | 156 |
-| 1 | 74.67 | 150.76, +0.867 | 84.51 | 94.59 | 144.80 | | |
-| 2 | 75.75 | 157.70, +1.159 | 84.15 | 98.80 | 151.56 | | |
-| 4 | 74.99 | 166.09, +1.479 | 87.60 | 93.52 | 131.25 | | |
+| 3 (committed) | 75.41 | 148.06, +0.746 | 152.11 | 97.25 | 131.39 | 36,157 (43.2%) | 156 |
+| 1 | 79.11 | 150.17, +0.841 | 140.59 | 90.93 | 140.55 | | |
+| 2 | 78.21 | 159.80, +1.242 | 145.79 | 92.95 | 135.37 | | |
+| 4 | not finished when this was written | | | | | | |
 
+Release 1.2.1's place and route (b9907b5, committed seed 3, clk_video
+81.70 to 87.60 MHz on four seeds) is in runs/release-1.2.1.md.
 Release 1.2's place and route (a5e2a87, committed seed 3, 34,605 logic
 cells) is in runs/release-1.2.md.
 Release 1.1's place and route (V = 8 and V = 7, committed seed 2) is in
@@ -162,11 +188,11 @@ runs/release-1.1.md.
 
 Against the customer's table, from the per-unit synthesis of
 tools/unit_resources.py on cc9db21 (the RTL of release 1.2 less the ring
-reader's length check, V = 8, M = 34) and the full device of release 1.2.1:
+reader's length check, V = 8, M = 34) and the full device of release 1.3 (run 9, seed 3):
 
 | | Customer | This design | Difference |
 |---|---|---|---|
-| LUTs | 48,500 | 32,491 by unit, 34,653 placed | 32,491 - 48,500 = -16,009 (-33.0%); placed 34,653 - 48,500 = -13,847 (-28.6%) |
+| LUTs | 48,500 | 32,491 by unit (before the scene cut and the capture stages), 36,157 placed | 32,491 - 48,500 = -16,009 (-33.0%); placed 36,157 - 48,500 = -12,343 (-25.4%) |
 | Line window LUTs | 3,000 | 12,702 | +9,702, the line rotators and the aligner (the design review estimated 8,400 at V = 7); the pruned rotators saved about 2,800 at M = 34 (runs/window-m34.md) |
 | Engine LUTs | 4 x 8,000 | 4 x 2,582 | -21,672, the products sit in the multipliers and the patch is a shift register |
 | Trace LUTs | 2,500 | 2,407 | -93 |
@@ -211,6 +237,9 @@ Watchdog and recovery
 - The refill follows a field's commit count (rule 12), so a field whose lines stop committing without a field-broken event holds its row until the watchdog gives the field up, which needs the watchdog armed.
 
 Soak and recovery
+- The release soak of 2,000 seeds (90000 to 91999) on the release RTL failed 17 (runs/soak.md). Fifteen have a field that may be captured on the 1080i reset values after a core reset, whose 241-word rows the checker pairs with the next source field (90258, 90339, 90374, 90422, 90534, 90633, 90675, 90711, 90780, 90989, 91020, 91052, 91590, 91628, 91973), the cause listed for tb_soak_55362, and two (91352, 91693) have a verdict BROKEN where the model has it clear, on a field whose rows an SDRAM reset wrote invalid. None is traced, and none is kept yet as a directed case; `tools/soak.py generate --seed N --watchdog` gives each scenario.
+- `.ci/run` on a clean clone of 6b8bc19 with an empty HOME, run at low priority beside the release run on a machine loaded to about 35, failed one stage: soak seed 2 hit the 300 s wall time-out of the soak runner, where it passed in 61 s and 92 s in the ci stages of release runs 9 and 8.
+- `make -C sim/core xcheck` expects 9 packets and gets 12, on this release and on the tree before the scene cut (40e1457); it is not a CI stage, and no signal was seen unknown.
 - The soak draws core resets at any line again. A field captured on the 1080i reset values after a core reset is modelled in the testbench and the model (1,920 x 540, GEN 0, broken at line 0, holding the estimator for its 68 rows), and a third queued field start now drops the older one, as the specification gives it, so tb_soak_55362 and tb_soak_56470 passed on that change alone; in the merged tree tb_soak_55362 fails again (listed above). The row being written when an SDRAM reset comes keeps the row outcome, so a row hit by a violation reported before the reset keeps BROKEN and the reset never sets it; the checker requires this through the model, and ME_KNOB_RESET_ROWS_UNBROKEN fails tb_sdram_reset_broken_rows. ME_KNOB_NO_WRITER_LOST_CLOSE removes the verdict close at a video loss for a field that an SDRAM reset took, and fails tb_soak_55243, tb_soak_56561 and tb_soak_57410. The soak draws an SDRAM reset in the last 5 us of a field (sdram_reset_verdict), which met a field waiting for its verdict in 20 of 23 draws probed on the waveform build. A field whose broken line and raster status an SDRAM reset would have lost keeps them to its verdict (ME_KNOB_NO_KEPT_FLAGS fails tb_soak_80151 and tb_soak_80236).
 - The testbench accepts a field as absent when a video reset or clock stop begins within 1 us after its F edge. That bound is the testbench's own, the specification gives none, and the host then sees two fields of the same parity in a row. Where video resets overlap, the checker accepts the earliest bad line of either, which is looser than before. The STREAM_STATUS check accepts one packet more than the host received when a packet was in flight at the read, so a device that counts one packet too many can pass there.
 - The core drops a field start whose settings generation it does not hold after a core reset (tb_reset_core_field_start). A start from before the reset is still taken if its generation equals one the host applied after the reset, and the 4-bit generation wraps after 16 applies; in the traced runs the start reached the core before any host write. A field whose F edge falls between the reset values reaching capture and the host's apply is captured on the 1080i reset values, sized 1,920 x 540 and broken at line 0 on a reduced source, and holds the estimator for about 11.8 ms because the watchdog is not armed after a core reset. The testbench models such a field from the stream, and the soak draws it.
@@ -222,13 +251,13 @@ Memory access across resets
 - The host bridge's status 3 (a reset during an access in flight) cannot be produced from the pins. The priority of a waiting response over the next trace packet is not checked directly. A few dump words written in the first cycles of a USB reset are dropped by the host bridge's rule, which is argued, not proved.
 
 Timing closure
-- All four seeds meet every clock on release 1.2.1, with 0.867 ns of clk_sdram slack (seed 1) and 1.228 ns of clk_video slack (seed 3) at the least. Run 6 (6986075), whose RTL differed from release 1.2 only in the core, missed clk_video on seeds 3, 2 and 4 at 62.04 to 69.99 MHz (runs/release-1.2.1.md). Release run 3 (cc9db21) missed clk_sdram on seed 1 by 0.023 ns (runs/release-1.2.md). The slack still differs between seeds and runs by up to 0.6 ns on clk_sdram and 4.8 ns on clk_video, so a seed may miss again after a later change.
-- The worst clk_video path of every seed of runs 6 and 7 is one cone of 10 to 12 LUT levels in capture: from the input stage, which the placer puts by the video pins, through the TRS tests, the line and field decisions and the capture FIFO's write decode, which sit beside the capture FIFO on the far side of the device. In run 6 it crossed the device three times (13.92 ns of routing). Registering the TRS tests one stage earlier, which keeps every output the same, and then adding an input stage as well raised the least clk_video of four seeds by 0.27 and 1.70 MHz only, because the placer left the new flops by the pins; neither change is in the release. The cone has no fix yet.
+- Seeds 3, 1 and 2 of release 1.3 meet every clock, with 0.746 ns of clk_sdram slack at the least (seed 3); seed 4 had not finished routing when the record was written (runs/release-1.3.md). Run 8 (bb5966c) placed the capture decisions in a pre-place region, and three of four seeds found no legal placement, so the region is not used. Release run 3 of release 1.2 (cc9db21) missed clk_sdram on seed 1 by 0.023 ns. The clk_sdram slack still differs between seeds and runs by up to 0.6 ns, so a seed may miss after a later change.
+- The capture logic is cut into register stages of at most four LUT levels with plain carry stages to the write side by the capture FIFO, and synthesis fails on a deeper clk_video cone. clk_video then closes at 140.59 to 152.11 MHz on three seeds of run 9 (81.70 to 87.60 on release 1.2.1, and 62.04 to 69.99 on three seeds of run 6). The placer does not keep the capture decisions by the video pins; a region that did gave about 240 MHz on the capture branch but cost legal placement on the full design, and a region for the write side was not tried on the release RTL. Capture alone was not timed on the merged RTL.
 - The third clk_sdram design rule (a decision path at most about four LUT levels in synthesis) is not met after three rounds of restructuring. On the release netlist 58 clk_sdram cones are deeper than four levels and 6 deeper than five, the deepest seven in the ring reader's state, and the rest in the field writer's take, the refill and the FIFO look-ahead (86, 14 and nine on release 1.2, 77, 13 and eight on release 1.1; runs/sdram-cones.md, runs/release-1.2.1.md). The SDRAM sequencer keeps none above four. The counts move by tens of cones between synthesis runs of the same RTL.
 - The worst clk_sdram path of the committed seed is the release of the synchronized SDRAM reset into the LSR pins of the thirteen unit release flops, which are placed by their units: one LUT level and 5.48 ns of routing, +1.158 ns.
 - Hold has no slack figure, because nextpnr reports hold only as violations.
 - The routed crossing check uses fixed cell delays and no setup or recovery, and does not trace the PLL's dynamic phase inputs, which are driven from clk_ref.
-- Units alone: the line window at M = 34 had 0.545 ns of clk_sdram slack on one seed of the pruned form (runs/window-m34.md), and the window and the register bus were not timed alone after their release 1.2 changes, nor the core after the fixes of release 1.2.1. The core alone gave 73.00 MHz on one seed of the watchdog's first version and 80.11 to 85.27 MHz on three seeds of 08cd024 (67 MHz target). me_phase_step and me_clock_reset were timed on one seed.
+- Units alone: the line window at M = 34 had 0.545 ns of clk_sdram slack on one seed of the pruned form (runs/window-m34.md), and the window and the register bus were not timed alone after their release 1.2 changes. The core alone gave 77.79 to 81.89 MHz on three seeds after the scene-cut change (runs/ooc-core.md), not on the merged RTL with the kept flags, and before that 73.00 MHz on one seed of the watchdog's first version and 80.11 to 85.27 MHz on three seeds of 08cd024 (67 MHz target). me_phase_step and me_clock_reset were timed on one seed.
 - The pace of the lines-written counter leaves 22.5 ns against the 20 ns clk_core period.
 - The field writer's control words (field start, line end, broken line, field end) act one clk_sdram cycle later than its pixel words.
 

@@ -418,3 +418,37 @@ the lost verdict of the section above.
   that may have such a field, and no long run has been made on it.
 - Directed scenarios keep F edges 12 us clear of the capture restart
   window; the soak does not, and relies on the window's bounds.
+
+## Release 1.3 soak
+
+Seeds 90000 to 91999 ran on the RTL and testbench of bb5966c (the RTL of
+release 1.3, which 6b8bc19 keeps) with `--watchdog`, on 6 jobs in
+50 min 17 s beside release run 9. 1,983 passed and 17 failed.
+
+| Drawn | Count |
+|---|---|
+| video_loss, raster_change, core_reset, sdram_reset | 919, 984, 1,014, 1,010 |
+| sdram_reset_verdict, video_reset, usb_stop, host_pause | 1,014, 1,018, 1,002, 952 |
+| cuts anywhere, cuts at a disturbance | 2,000 (1,336 seeds), 3,927 (1,787 seeds) |
+| flashes, additive fades, fades to black | 624, 576, 403 |
+| verdicts checked against the cut rule, decided, flagged | 45,921, 30,928, 2,528 |
+| recovery fields checked | 3,097 |
+| seeds with a field that may be on the 1080i reset values | 67 |
+
+Fifteen failures (90258, 90339, 90374, 90422, 90534, 90633, 90675,
+90711, 90780, 90989, 91020, 91052, 91590, 91628, 91973) have a field that
+may be captured on the 1080i reset values after a core reset. The core
+sends its 241-word rows, the checker pairs them with the next source
+field, and some seeds then see the watchdog fire once or a trace dump
+with 241-word packets. This is the failure of tb_soak_55362 and
+tb_trace_dump_resets in the merged tree. Two (91352, 91693) have a
+verdict with BROKEN set where the model has it clear, on a field whose
+rows an SDRAM reset wrote invalid:
+
+```
+row 127: word 0 (header) got 097F1200 expected 097F1000
+[got SEQ 9 PARITY 0 ROW 127 GEN 1 BROKEN LOST 0; expected ... GEN 1 LOST 0]
+(open by rst_sdram, rows not finished are written invalid)
+```
+
+None of the 17 causes is traced, and none is kept as a directed case yet.
