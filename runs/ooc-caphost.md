@@ -86,3 +86,29 @@ flip-flops, of which 19 belong to the harness.
 Not run in this round: a fourth seed, hold of capture, the host bridge and
 the register bus (not printed by this method), and the I/O timing, which
 needs the placed ports of the full design.
+
+## Capture by structure, release 1.3 RTL
+
+Capture was timed alone again on 97cc02c, after the decisions were cut into
+stages of at most four LUT levels. The old script of this record reads
+me_capture.v only, so the three capture files went through `flow/ooc.sh`,
+whose harness registers every port of the unit:
+
+```
+SEED=n OUT=build/ooc-cap/sn flow/ooc.sh me_capture 99 \
+  rtl/capture/me_capture.v rtl/capture/me_capture_decide.v rtl/capture/me_capture_write.v
+```
+
+| Seed | clk_video Fmax (MHz) | Setup slack at 99 MHz (ns) | Before (MHz) |
+|---|---|---|---|
+| 1 | 272.26 | 6.428 | 108.51 |
+| 2 | 276.78 | 6.488 | 108.92 |
+| 3 | 250.82 | 6.114 | 108.26 |
+
+No hold violation was reported on any seed. The unit packs into 737
+TRELLIS_COMB and 1,041 TRELLIS_FF (511 LUT4 and 83 CCU2C in synthesis),
+against 866 LUT4 and 484 flip-flops before. The worst path of seed 3 runs
+from the field line register through one carry chain of the code compare,
+so the stages hold in placement as they do in synthesis. The harness
+places the unit's ports, so the figures hold no pin delay, and the run
+does not include the capture FIFO, which sits in the SoC block.
