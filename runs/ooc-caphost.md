@@ -99,7 +99,7 @@ SEED=n OUT=build/ooc-cap/sn flow/ooc.sh me_capture 99 \
   rtl/capture/me_capture.v rtl/capture/me_capture_decide.v rtl/capture/me_capture_write.v
 ```
 
-| Seed | clk_video Fmax (MHz) | Setup slack at 99 MHz (ns) | Before (MHz) |
+| Seed | clk_video Fmax (MHz) | Setup slack at 99 MHz (ns) | First runs above (MHz) |
 |---|---|---|---|
 | 1 | 272.26 | 6.428 | 108.51 |
 | 2 | 276.78 | 6.488 | 108.92 |
