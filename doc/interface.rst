@@ -824,6 +824,12 @@ Concurrent requests
      - A field whose F edge falls within the core reset, or before the register file has sent its settings to capture again, is started with the settings generation from before the reset. The core no longer holds that generation, so it drops the start and the field gives no packets. A later field carries generation 0 (the reset values) or the generation of the host's next SETTINGS_APPLY.
    * - SDRAM domain reset within 2 us of a field start
      - The order is free. The field is either dropped with the reset or captured whole and kept as a reference, and either way its vectors follow the rules of the specification.
+   * - SDRAM domain reset between a field start and the field change into it
+     - The order is free. A start still queued at the reset is estimated with NOREF, and a field whose change came first keeps its references for the rows matched before the reset. Either way the rows not finished are written invalid. The change can come up to a block row period after the F edge, because the core takes the start only after the last row of the field before.
+   * - Video reset or clock loss while a field start waits behind an SDRAM reset
+     - The order is free. The field that the SDRAM reset took from the field writer has BROKEN in its verdict when the loss reaches the core before the start does, and not otherwise. When the video reset empties the held start word, the next field gives no packets and the verdict has BROKEN.
+   * - SDRAM domain reset after field n is flagged as a cut and before the field change into field n+1
+     - Field n+1 is estimated with NOREF, or gives no packets when its start reaches the core during the reset, so the per-slot mark changes nothing. The cut state is kept, and field n+1 gives no figure.
    * - Field start queued before the watchdog gives the field before it up
      - The start was taken with the reference bits of that moment. The core masks them at its field change, so the queued field is estimated with NOREF whatever the order.
    * - Field end or field start arriving while the watchdog gives a field up

@@ -443,6 +443,10 @@ state only through the fields that it leaves without a figure. These are
 the field it hits, if any, and the first field started after it, which
 is matched with NOREF. The decision of a field therefore never depends on
 the cycle in which such an event met it. A core reset empties the state.
+An SDRAM reset leaves the state and a pending per-slot mark as they are.
+Every stored field and every queued start loses its reference status at
+the reset, and every field that the reset meets gives no figure, so the
+mark can change no outcome after it.
 
 A field flagged as a cut keeps its vectors as matched, and its verdict
 has CUT set. At the field change into field n+1 the core applies a
@@ -972,7 +976,7 @@ their periods later, after every unit is out of reset.
    * - rst_video
      - Capture stops and the capture FIFO is emptied. The field writer ends the field being captured as broken at its next line. Every stored field loses its reference status. The register file sends the settings again, and capture starts at the first field start after they arrive, marking that field as the first after a video reset. A field start or field end word still in the capture FIFO is emptied with it, so a field whose F edge came just before the reset, or just before a lost clk_video stopped, is never estimated. The field writer ends the field before it as broken after its last active line when the field end word was emptied too, and with its own verdict when that word had already left capture. The core keeps its parity and sequence number, and the fields already queued are estimated as usual.
    * - rst_sdram
-     - The controller initializes the SDRAM again. The capture, vector and readout FIFOs are emptied. The field being captured is broken, every stored field loses its reference status, and the rows of the field being estimated that are not finished are written at once without matching, with VALID and SINGLE clear and zero words. Their BROKEN and NOREF bits are those of the row outcome (see validity and flags), so a row that a violation reported before the reset hit keeps BROKEN, and any other row has it clear. BROKEN tells the host that a raster violation or clock loss hit the row's lines, and an SDRAM reset is neither. A field already queued gives every row invalid the same way, and a field start that reaches the core while it sees the reset is dropped, so that field gives no packets. The vector ring restarts empty, so packets not yet read are lost, and the ring writer discards words up to the next header. The host bridge completes a cut packet with zero words. The field writer no longer holds the fields it had started and not ended, so it reports nothing more for them, and their rows written after the reset carry BROKEN only for a violation reported before it. The core marks these fields instead, and a video reset or clock loss seen before the next field start gives their verdicts BROKEN and closes them, so the verdict of such a field leaves at that loss at the latest. The field writer restarts its ring at slot 0, so a field started after the reset can take the ring slot of a field the core still estimates or whose verdict it still waits for, and the core keeps that field's broken line and raster status from the reset to its verdict. A raster violation of such a field after the reset that is not a clock loss reaches neither its rows nor its verdict. The verdict is invalid anyway, because the field's lines were not all committed.
+     - The controller initializes the SDRAM again. The capture, vector and readout FIFOs are emptied. The field being captured is broken, every stored field loses its reference status, and the rows of the field being estimated that are not finished are written at once without matching, with VALID and SINGLE clear and zero words. Their BROKEN and NOREF bits are those of the row outcome (see validity and flags), so a row that a violation reported before the reset hit keeps BROKEN, and any other row has it clear. BROKEN tells the host that a raster violation or clock loss hit the row's lines, and an SDRAM reset is neither. A field already queued gives every row invalid the same way, and a field start that reaches the core while it sees the reset is dropped, so that field gives no packets. The vector ring restarts empty, so packets not yet read are lost, and the ring writer discards words up to the next header. The host bridge completes a cut packet with zero words. The field writer no longer holds the fields it had started and not ended, so it reports nothing more for them, and their rows written after the reset carry BROKEN only for a violation reported before it. The core marks these fields instead, and a video reset or clock loss that reaches the core before the next field start does gives their verdicts BROKEN and closes them, so the verdict of such a field leaves at that loss at the latest. Capture holds the field start word of an F edge that comes while the field memory is in reset until the release, so that start reaches the core only after it, and a video reset or clock loss up to then breaks the field before the F edge. A video reset that empties the held word leaves the next field unestimated, as a video reset just after an F edge does. The field writer restarts its ring at slot 0, so a field started after the reset can take the ring slot of a field the core still estimates or whose verdict it still waits for, and the core keeps that field's broken line and raster status from the reset to its verdict. A raster violation of such a field after the reset that is not a clock loss reaches neither its rows nor its verdict. The verdict is invalid anyway, because the field's lines were not all committed.
    * - rst_core
      - The estimator returns to its power-up state: sequence number 0, no stored vectors, no reference field, register reset values. The register file then sends its settings to capture again, so the host must apply a reduced raster again. A field start that capture took with its settings from before the reset is dropped (see the estimator field change). The field in progress gives no further packets, and the ring writer discards the rest of a cut packet. A register access in flight is answered with status 3.
    * - rst_usb

@@ -62,9 +62,12 @@ std::vector<Variant> variants_of(const FieldPlan& plan) {
       if (line != plan.field.first_bad_line)
         lines.push_back({line, plan.field.raster_valid});
   }
-  std::pair<int, bool> unreported(-1, !plan.orphan_broken);
-  if (plan.unreported != 0 && std::find(lines.begin(), lines.end(), unreported) == lines.end())
-    lines.push_back(unreported);
+  std::vector<std::pair<int, bool>> unreported = {{-1, !plan.orphan_broken}};
+  if (plan.orphan_open && !plan.orphan_broken)
+    unreported.push_back({-1, false});
+  for (const auto& line : unreported)
+    if (plan.unreported != 0 && std::find(lines.begin(), lines.end(), line) == lines.end())
+      lines.push_back(line);
   std::vector<bool> clears = plan.clears_flexible ? std::vector<bool>{true, false}
                                                   : std::vector<bool>{plan.field.clears_before};
   // The watchdog stops a field at a block row boundary, or after its last row

@@ -33,6 +33,7 @@ struct FieldPlan {
   // when a video reset or clock loss came before the next field start
   int unreported = 0;             // 0 reported, 1 either, 2 not reported
   bool orphan_broken = false;
+  bool orphan_open = false;       // the loss came while the next field start waited behind the SDRAM reset
   // A field that capture started on the 1080i reset values after a core reset
   // is 1,920 x 540 with generation 0, and holds the estimator for its 68 rows
   int reset_values = 0;           // 0 no, 1 either, 2 yes

@@ -473,6 +473,28 @@ void checker_tests() {
     CheckResult s = check_vectors(fixed, received, options);
     expect(s.errors > 0, "checker: the same clearing fails where the references must be kept");
   }
+  {
+    // a field taken by an SDRAM reset, and a video loss while the next start waited
+    auto taken = plans;
+    taken[3].field.committed = false;
+    taken[3].unreported = 2;
+    auto broken = taken;
+    broken[3].field.raster_valid = false;
+    auto received_clear = model_packets(taken);
+    auto received_broken = model_packets(broken);
+    auto open = taken;
+    open[3].orphan_open = true;
+    CheckResult r = check_vectors(open, received_clear, options);
+    CheckResult s = check_vectors(open, received_broken, options);
+    expect(r.errors == 0 && s.errors == 0, "checker: a verdict broken or not passes for a loss behind the held start",
+           r.messages.empty() ? (s.messages.empty() ? "" : s.messages.front()) : r.messages.front());
+    CheckResult t = check_vectors(taken, received_broken, options);
+    expect(t.errors > 0, "checker: the broken verdict fails for no loss before the next start");
+    auto sure = taken;
+    sure[3].orphan_broken = sure[3].orphan_open = true;
+    CheckResult u = check_vectors(sure, received_clear, options);
+    expect(u.errors > 0, "checker: the unbroken verdict fails for a loss before the next F edge");
+  }
 }
 
 // Packets read out 10 us apart from 200 us on, behind a host pause

@@ -2436,9 +2436,11 @@ std::vector<FieldPlan> Testbench::build_plans() {
           if (f.start <= recovered && end + kStartCrossing >= w.begin)
             plan.commit_flexible = true;
 
-          // A reset just after the field start may reach the core before or
-          // after its field change, so the references may or may not count.
-          if (w.begin > f.start && w.begin <= f.start + kMargin)
+          // The core takes a field start only after the last row of the field
+          // before, so a reset up to a block row after the F edge may reach the
+          // core before or after its field change, and the references may or
+          // may not count.
+          if (w.begin > f.start && w.begin <= f.start + kRowLatency)
             plan.clears_flexible = true;
 
           // The field being captured is broken. Its rows whose lines were not
@@ -2508,8 +2510,17 @@ std::vector<FieldPlan> Testbench::build_plans() {
       reported = f.cut && f.deviation == f.cut_line ? f.end + kLossReport + kMargin : violation + kMargin;
     }
     uint64_t next_start = i + 1 < fields.size() ? fields[i + 1].start : kNever;
+    // Capture holds the start word of an F edge that comes while the field
+    // memory is in reset, so the core sees that start only after the release.
+    uint64_t next_seen = next_start;
+    if (next_start != kNever)
+      for (const auto& w : windows_) {
+        uint64_t w_end = w.end == kNever ? now_ : w.end;
+        if (w.domain == kSdramDomain && w.what != "power-up" && w.begin <= next_start + kMargin && next_start <= w_end)
+          next_seen = std::max(next_seen, w_end + kMargin);
+      }
     for (const auto& w : windows_)
-      if (w.domain == kVideoDomain && w.what != "video start" && w.begin > f.start && w.begin < next_start &&
+      if (w.domain == kVideoDomain && w.what != "video start" && w.begin > f.start && w.begin < next_seen &&
           w.begin < violation) {
         violation = w.begin;
         reported = w.begin + (w.what == "video clock stop" ? kLossReport : 0) + kMargin;
@@ -2524,10 +2535,16 @@ std::vector<FieldPlan> Testbench::build_plans() {
         if (!held && !around)
           continue;
         plan.unreported = std::max(plan.unreported, held && violation >= w.begin ? 2 : 1);
+        // A loss between the F edge and the start the core sees may come
+        // before or after that start, so the verdict may or may not break.
         for (const auto& v : windows_)
           if (v.domain == kVideoDomain && v.what != "video start" && v.begin + kLossReport + kMargin >= w.begin &&
-              v.begin < next_start)
-            plan.orphan_broken = true;
+              v.begin < next_seen) {
+            if (v.begin < next_start)
+              plan.orphan_broken = true;
+            else
+              plan.orphan_open = true;
+          }
         break;
       }
 
