@@ -452,3 +452,65 @@ row 127: word 0 (header) got 097F1200 expected 097F1000
 ```
 
 None of the 17 causes is traced, and none is kept as a directed case yet.
+
+## SDRAM resets near a field change (tb_sdram_reset_mid_packet, seeds 91352 and 91693)
+
+All three failures were in the checker, and the RTL is unchanged. We
+traced them on the TRACE=1 build of 97cc02c. Neither the per-slot cut mark
+nor the cut state takes part: t_scene and t_abandoned stay zero through
+tb_sdram_reset_mid_packet, and in seed 91352 the only mark (t_scene bit 0,
+source field 9 flagged) clears when source field 11 takes slot 0.
+
+In tb_sdram_reset_mid_packet the core is still matching the last row of
+source field 3 when the SDRAM reset arrives, 2.0 us after the F edge of
+field 4. The start of field 4 is queued, so the reset clears its reference
+bits and every row and the verdict carry NOREF. This is the specification's
+outcome. The core changes field only after the last block of field n, and
+the reference status is taken at that change. The checker left the status
+open only for a reset up to 2 us after the F edge, but on this raster the
+change comes 14.3 us after it. On the kept-flag tree (e0dec73) the reset
+came at 1,111.05 us, 1.2 us after the F edge, because one-word verdicts let
+packet 40 arrive 0.8 us earlier. That is why the case passed there and
+failed once the verdict had five words.
+
+```
+  1110.25 us  field 4 start queued, head_ok1 1     core in S_ROWS, field 3 (slot 2)
+  1111.95 us  sdram_in_reset 1
+  1111.97 us  head_ok1 0, prev1_valid 0
+  1124.15 us  field change: cur_slot 3, ref1_ok 0
+```
+
+In seeds 91352 and 91693 the F edge of the next field reaches capture
+0.3 us (0.15 us) after the field writer has entered reset. Capture holds
+that start word (start_waiting) until the release. The video reset drawn
+beside the SDRAM reset begins 1.3 us (1.4 us) after the F edge. In 91352 the start
+word enters the FIFO at 2,290.84 us, but the video loss reaches the core
+at 2,290.97 us and the start at 2,291.03 us. The core had marked slot 1
+(source field 10) as taken from the field writer, so the loss clears its
+raster status and the verdict carries BROKEN. In 91693 the video reset
+empties the held word, so field 16 is never estimated and field 15 breaks
+the same way. The specification gives BROKEN for a loss seen before the
+next field start, which the core sees only after the release. The checker
+compared the loss with the F edge at the source instead.
+
+Fix (e39f91a). The checker now leaves the reference status open for an
+SDRAM reset up to one block row period plus 10 us after an F edge, as it
+already did for a video reset. BROKEN of a field taken by an SDRAM reset
+is left open for a video loss that begins after the next F edge, when that
+edge falls in the reset window, up to 2 us past the window. Any loss before
+the edge still requires BROKEN. The specification's resets table now says
+that a held start reaches the core only after the release. The interface
+note's concurrency table gives both orders, plus a cut flagged just before
+an SDRAM reset. The specification also states that an SDRAM reset leaves
+the cut state and a pending per-slot mark as they are. RTL and model
+already behave that way, since the reset clears every reference status and
+the fields it meets give no figure. The two seeds are kept as
+tb_soak_91352 and tb_soak_91693, and the top-level self-test checks the
+new rule both ways. That check fails with the rule removed from the
+variants (82 passed, 1 failed).
+
+| Case | Checker of 97cc02c | Checker of e39f91a |
+|---|---|---|
+| tb_sdram_reset_mid_packet | FAIL, 4 errors (rows 0 to 2 and verdict NOREF) | PASS, field 4 references cleared |
+| tb_soak_91352 | FAIL, 1 error, verdict 097F1200 against 097F1000 | PASS, field 10 raster invalid |
+| tb_soak_91693 | FAIL, 1 error, verdict 0EFF1300 against 0EFF1100 | PASS, field 15 raster invalid, field 16 absent |
