@@ -514,3 +514,42 @@ variants (82 passed, 1 failed).
 | tb_sdram_reset_mid_packet | FAIL, 4 errors (rows 0 to 2 and verdict NOREF) | PASS, field 4 references cleared |
 | tb_soak_91352 | FAIL, 1 error, verdict 097F1200 against 097F1000 | PASS, field 10 raster invalid |
 | tb_soak_91693 | FAIL, 1 error, verdict 0EFF1300 against 0EFF1100 | PASS, field 15 raster invalid, field 16 absent |
+
+Runs on e39f91a, 3 jobs beside other simulations:
+
+```
+make -C sim/tb test: 91 passed, 3 failed (tb_cut_flash, tb_soak_55362, tb_trace_dump_resets, the listed misses)
+build/tb/selftest: 83 passed, 0 failed
+200 seeds, 200 passed, 0 failed, 733 s wall time on 3 jobs
+Recovery fields checked: 324, disturbances checked through a later one: 723.
+```
+
+The soak used seeds 93000 to 93199 with `--watchdog`. It drew 105 SDRAM
+resets and 106 SDRAM resets in the last 5 us of a field, and 4,444
+verdicts were checked against the cut rule (250 flagged). The same 200
+seeds also pass 200 of 200 with the checker of 97cc02c, so none of them
+reaches either new bound. The release soak met such a draw in 2 of 2,000
+seeds.
+
+A subset of `make -C sim/tb knobs` ran against the new checker. Every
+listed pair that touches an SDRAM reset still fails as before:
+ME_KNOB_NO_ORPHAN_BREAK (tb_soak_51427, tb_soak_56561),
+ME_KNOB_NO_WRITER_LOST_CLOSE (tb_soak_55243, tb_soak_56561,
+tb_soak_57410), ME_KNOB_NO_KEPT_FLAGS (tb_soak_80151, tb_soak_80236),
+ME_KNOB_RESET_ROWS_UNBROKEN, ME_KNOB_LATE_COMMIT_CLEAR and
+ME_KNOB_RESET_FIELD_INVALID on their cases. No RTL knob fails the three
+cases, as expected for checker faults. ME_KNOB_NO_ORPHAN_BREAK passes
+tb_soak_91352 and tb_soak_91693, ME_KNOB_NO_WRITER_LOST_CLOSE passes
+tb_soak_91693, ME_KNOB_NO_KEPT_FLAGS passes tb_soak_91352 and
+ME_KNOB_NO_QUEUE_LOST passes tb_sdram_reset_mid_packet. None of these
+pairs was added to the list. The cases therefore guard the checker rules
+and not the RTL.
+
+Not run: the rest of the knob list, the top-level `make -C sim/tb
+selftest` with its variant builds and the cut self-test, V = 7, the
+watchdog runs, co-simulation, the host cases and the full-size runs. The
+model was not changed, so `make model-test` was not run. The checker
+accepts a verdict with or without BROKEN for 91693, although the core must
+break field 15 once the video reset has emptied field 16's start word.
+The variants are chosen field by field, so this is not tied to the absence
+of field 16.
