@@ -545,9 +545,11 @@ ME_KNOB_NO_QUEUE_LOST passes tb_sdram_reset_mid_packet. None of these
 pairs was added to the list. The cases therefore guard the checker rules
 and not the RTL.
 
-Not run: the rest of the knob list, the top-level `make -C sim/tb
-selftest` with its variant builds and the cut self-test, V = 7, the
-watchdog runs, co-simulation, the host cases and the full-size runs. The
+`make -C sim/tb selftest` passed, with the eight top-level checks of
+bad inputs and 18 of 18 in the cut self-test.
+
+Not run: the rest of the knob list, V = 7, the watchdog runs,
+co-simulation, the host cases and the full-size runs. The
 model was not changed, so `make model-test` was not run. The checker
 accepts a verdict with or without BROKEN for 91693, although the core must
 break field 15 once the video reset has emptied field 16's start word.
