@@ -545,7 +545,7 @@ ME_KNOB_NO_QUEUE_LOST passes tb_sdram_reset_mid_packet. None of these
 pairs was added to the list. The cases therefore guard the checker rules
 and not the RTL.
 
-`make -C sim/tb selftest` passed, with the eight top-level checks of
+`make -C sim/tb selftest` passed, with the nine top-level checks of
 bad inputs and 18 of 18 in the cut self-test.
 
 Not run: the rest of the knob list, V = 7, the watchdog runs,
