@@ -7,11 +7,13 @@ run=$out/seed$seed
 rm -rf "$run"
 mkdir -p "$run"
 
-# The post-route script lists every routed clock crossing for the report. A run that has not routed in PNR_TIMEOUT seconds is stopped and
-# fails, so a seed whose router does not converge cannot hold the seeds
-# stage.
+# The post-route script lists every routed clock crossing for the report.
+# A run that has not routed in PNR_TIMEOUT seconds is stopped and fails, so
+# a seed whose router does not converge cannot hold the seeds stage. Seed 4
+# of the release 1.3 netlist needs about 4,900 s on a quiet machine, most of
+# it in the router's tail of overused line window wires, so the bound is 7200.
 CROSSING_PATHS=$run/crossings.json CROSSING_NETLIST=$out/me_top.json \
-timeout "${PNR_TIMEOUT:-4200}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+timeout "${PNR_TIMEOUT:-7200}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$out/me_top.json" --lpf constraints/me_top.lpf \
   --placer "${PLACER:-static}" --seed "$seed" --threads 1 \
   --post-route tools/crossing_paths.py \
@@ -27,7 +29,7 @@ if [ -f "$run/report.json" ]; then
   report_status=$?
 else
   grep -E '^ERROR' "$run/pnr.log" > "$run/summary.txt"
-  [ "$pnr_status" -eq 124 ] && echo "nextpnr stopped after ${PNR_TIMEOUT:-4200} s: $(grep -E '^Info: +[0-9]+ \|' "$run/pnr.log" | tail -n 1)" >> "$run/summary.txt"
+  [ "$pnr_status" -eq 124 ] && echo "nextpnr stopped after ${PNR_TIMEOUT:-7200} s: $(grep -E '^Info: +[0-9]+ \|' "$run/pnr.log" | tail -n 1)" >> "$run/summary.txt"
   [ -f "$run/crossings.json" ] && grep -o '"error": "[^"]*"' "$run/crossings.json" >> "$run/summary.txt"
 fi
 if [ -f "$run/routed.json" ]; then

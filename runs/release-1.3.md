@@ -106,3 +106,37 @@ invalid. None of the 17 causes is traced.
   alone, and capture alone was not timed on the merged RTL.
 - The four top-level listed misses and the three accuracy listed misses
   are in the README's known issues.
+
+## Seed 4 after run 9
+
+Seed 4 of run 9 was stopped by the 4,200 s bound of `flow/pnr.sh` with
+11,160 arcs still queued after 3,302 s of routing, on a machine loaded to
+about 35. We ran it again on the netlist of run 9 on a quieter machine
+(load 4 to 9), with the bound raised to 7,200 s. It placed in about 380 s
+and routed in 4,473.5 s, most of that in a tail that took the queue from
+20,385 to zero in the last 1,470 s. Seeds 1 to 3 of run 9 routed in 905 s to
+1,793 s.
+
+```
+Info:     586532 |   187476     395513 |  131   357 |         0|       2.66    4473.50|
+Info: Max frequency for clock  '$glbnet$clk_video': 145.24 MHz (PASS at 74.25 MHz)
+Info: Max frequency for clock  '$glbnet$clk_sdram': 149.30 MHz (PASS at 133.33 MHz)
+```
+
+| Seed 4 | clk_core | clk_sdram | clk_video | clk_usb | clk_ref |
+|---|---|---|---|---|---|
+| Run 9, 4,200 s bound | not routed | | | | |
+| Same netlist, 7,200 s bound | 75.89 | 149.30, +0.802 | 145.24 | 82.25 | 149.10 |
+
+No hold violation was reported, and every routed crossing was within its
+bound, the largest 5.26 ns from the PLL lock. The bound of `flow/pnr.sh`
+is now 7,200 s.
+
+Two trials did not help. With `--router router2` on the same netlist, seeds
+1 to 4 kept 3,171 to 11,444 overused wires after 11 to 26 iterations, and
+seed 1 rose again to 8,247 by iteration 37, so the runs were stopped. The
+congestion map of router2 on seed 4 (iteration 5) puts most overuse in
+columns 48 to 100 and rows 40 to 100, and by net 14,394 of the overused
+wire counts belong to the line window, 7,668 to the four engines and
+2,079 to the candidate generator. The line rotators are the densest
+wiring of the design, as in the resources table of the README.
