@@ -136,7 +136,7 @@ Two trials did not help. With `--router router2` on the same netlist, seeds
 1 to 4 kept 3,171 to 11,444 overused wires after 11 to 26 iterations, and
 seed 1 rose again to 8,247 by iteration 37, so the runs were stopped. The
 congestion map of router2 on seed 4 (iteration 5) puts most overuse in
-columns 48 to 100 and rows 40 to 100, and by net 14,394 of the overused
+columns 40 to 100 and rows 48 to 87, and by net 14,394 of the overused
 wire counts belong to the line window, 7,668 to the four engines and
 2,079 to the candidate generator. The line rotators are the densest
 wiring of the design, as in the resources table of the README.
