@@ -564,7 +564,7 @@ target that the device still holds. The phase wraps round every 48 steps.
      - 0 estimate enable, 1 force single reference, 2 freeze field ring
      - RW
      - 0x1
-     - estimator control
+     - estimator control; after a freeze the first field written is matched with NOREF and skips the parity test, and the next only seeds the cut figure (specification, Recovery)
    * - 0x1004
      - CORE_STATUS
      - 7:0 field sequence, 8 parity, 15:9 block row, 19:16 settings generation, 20 busy, 21 ref n-1 valid, 22 ref n-2 valid
@@ -836,5 +836,7 @@ Concurrent requests
      - The start was taken with the reference bits of that moment. The core masks them at the field change with the per-slot mark, so field n+1 is matched against field n alone, with SINGLE, whatever the order.
    * - CUT_FIGURE, CUT_PREVIOUS and CUT_BASE read while a verdict is written
      - The three registers change in the clk_core cycle in which the verdict is written. Two reads can straddle a verdict, so the verdict packets of the stream are the record of each field.
+   * - Field start at the CORE_CTRL write that sets or clears bit 2
+     - The order is free. A start that the field writer takes before it sees the freeze is captured and estimated as usual, and one that meets the freeze is dropped and gives no packets. The first field written after the release is matched with NOREF either way.
    * - MEM_DATA access while the ring is not frozen
      - Allowed. The word read may belong to a field being written; the host freezes the ring with CORE_CTRL bit 2 for a consistent copy.

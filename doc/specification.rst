@@ -248,10 +248,12 @@ hold at the estimator field change into field n:
 - its settings generation equals that of field n,
 - its parity differs from that of the field captured before it, a test
   that is skipped for the first field captured after a video reset, a
-  clock loss or a core reset,
+  clock loss, a core reset or a ring freeze,
 - no clock loss, video, SDRAM or core reset, and no raster violation in
   any field, has occurred since its field start, other than a raster
   violation of field n itself,
+- the field writer has not seen a ring freeze (CORE_CTRL bit 2) between
+  its field start and that of field n,
 - no field captured after it and before field n was flagged as a scene
   cut (next sections).
 
@@ -352,6 +354,19 @@ field g+2 full vectors, without any host action. The parity test is
 skipped for field g because the field captured before it was cut by the
 loss.
 
+The estimator resumes the same way after a ring freeze. While CORE_CTRL
+bit 2 is set, capture starts no field and the field writer drops a field
+start that reaches it, so the stored fields stay as they are while the
+host reads them back. A field whose start the field writer took before it
+saw the freeze is captured and estimated as usual. The first field written
+after the release is field g. The fields stored before the freeze may be
+any number of field periods old, so they are no references for it, and
+its parity test is skipped because the fields held back can leave two
+fields of one parity in a row. The field writer marks that field in its
+start event (see Events to the core). Field g gives no figure, field g+1
+only seeds the figure and field g+2 is the first field decided again, so
+a freeze never flags a cut.
+
 Progress watchdog
 ~~~~~~~~~~~~~~~~~
 
@@ -438,10 +453,10 @@ flagging on noise.
 
 The state and the settings change only at estimator field changes. An
 event that breaks the history (core, video or SDRAM reset, clock loss,
-SETTINGS_APPLY, a raster violation or a watchdog firing) reaches the cut
-state only through the fields that it leaves without a figure. These are
-the field it hits, if any, and the first field started after it, which
-is matched with NOREF. The decision of a field therefore never depends on
+SETTINGS_APPLY, a ring freeze, a raster violation or a watchdog firing)
+reaches the cut state only through the fields that it leaves without a
+figure. These are the field it hits, if any, and the first field started
+after it, which is matched with NOREF. The decision of a field therefore never depends on
 the cycle in which such an event met it. A core reset empties the state.
 
 A field flagged as a cut keeps its vectors as matched, and its verdict
@@ -463,9 +478,9 @@ to field n+2 in any measurable way.
 
 Some cuts are not flagged by this rule:
 
-- a cut into field g+1 after a recovery, a SETTINGS_APPLY or a core
-  reset, when field g was matched with NOREF, because field g+1 only seeds
-  the figure,
+- a cut into field g+1 after a recovery, a ring freeze, a SETTINGS_APPLY
+  or a core reset, when field g was matched with NOREF, because field g+1
+  only seeds the figure,
 - a cut into a field that gives no figure, and a cut into the field after
   it, which only seeds the figure,
 - a cut into a scene whose figure stays at or below FLOOR per block, such
@@ -1241,9 +1256,9 @@ of the capture FIFO. The core queues field starts until its field change.
    * - 24:21
      - settings generation
    * - 20
-     - first field after a video reset
+     - first field after a video reset, an SDRAM reset or a ring freeze, parity test skipped (field start)
    * - 19
-     - whole raster valid (field end)
+     - whole raster valid (field end); first field written after a ring freeze, no earlier field a reference (field start)
    * - 18
      - every line committed (field end)
    * - 9:0

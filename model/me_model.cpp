@@ -478,7 +478,7 @@ std::vector<Packet> Estimator::push_field(const Field& field) {
   check_settings(config_.cut);
 
   // REFERENCE STATUS AT THE FIELD CHANGE
-  if (field.clears_before || field.after_video_reset)
+  if (field.clears_before || field.after_video_reset || field.after_freeze)
     std::fill(history_ok_.begin(), history_ok_.end(), false);
 
   const size_t stored = history_.size();
@@ -514,7 +514,7 @@ std::vector<Packet> Estimator::push_field(const Field& field) {
 
 void Estimator::store_field(const Field& field) {
   check_field(field);
-  if (field.clears_before || field.after_video_reset)
+  if (field.clears_before || field.after_video_reset || field.after_freeze)
     std::fill(history_ok_.begin(), history_ok_.end(), false);
   remember(field);
 }

@@ -69,7 +69,7 @@ struct Field {
   bool raster_valid = true;       // whole raster valid up to the next field start
   bool committed = true;          // every line reached SDRAM
   bool after_video_reset = false; // first field captured after a video reset or clock loss
-  bool after_freeze = false;      // first field captured after a ring freeze: parity test skipped, nothing cleared
+  bool after_freeze = false;      // first field captured after a ring freeze: parity test skipped, references cleared
   bool clears_before = false;     // clock loss, video, SDRAM or core reset seen since the field change into the previous field
   int abandoned_row = -1;         // watchdog: first block row not started when it fired, -1 if it never fired
 };

@@ -188,9 +188,16 @@ module me_core #(
 
   wire new_parity    = event_word[25];
   wire new_parity_ok = event_word[20] || !last_valid || new_parity != last_parity;
-  wire new_ref1      = prev1_valid && t_usable[prev1_slot] && t_gen[prev1_slot*4 +: 4] == event_gen;
+  // The first field written after a ring freeze takes no field from before
+  // the freeze as a reference, since those may be many field periods old.
+`ifdef ME_KNOB_FREEZE_KEEPS_REFERENCES
+  wire new_thawed    = 1'b0;
+`else
+  wire new_thawed    = event_word[19];
+`endif
+  wire new_ref1      = prev1_valid && t_usable[prev1_slot] && t_gen[prev1_slot*4 +: 4] == event_gen && !new_thawed;
   wire new_ref2      = prev2_valid && t_usable[prev2_slot] && t_gen[prev2_slot*4 +: 4] == event_gen &&
-                       t_raster_ok[prev1_slot];
+                       t_raster_ok[prev1_slot] && !new_thawed;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -244,6 +251,10 @@ module me_core #(
       if (video_in_reset)
         t_raster_ok <= t_raster_ok & ~t_orphan;
 `endif
+
+      // A start dropped for its generation clears them too.
+      if (event_taken && event_kind == 3'd1 && new_thawed)
+        t_cleared <= 8'hFF;
 
       if (event_start) begin
         t_started[event_slot]     <= 1'b1;

@@ -92,6 +92,8 @@ module me_field_writer (
   reg [3:0]  generation;
   reg        pending_reset_flag;
   reg        reset_flag;
+  reg        pending_freeze_flag;
+  reg        freeze_flag;      // first field written after a ring freeze
   reg        line_empty;       // words == 0
   reg        line_is_next;     // line == committed_lines, one cycle late
   reg        close_end;        // second half of a close: the field end event
@@ -272,6 +274,8 @@ module me_field_writer (
       // The first field after an SDRAM reset skips the parity test, because
       // its predecessor's field start may have been lost with the FIFO.
       pending_reset_flag <= 1'b1;
+      pending_freeze_flag <= 1'b0;
+      freeze_flag        <= 1'b0;
       close_end          <= 1'b0;
       arm_start          <= 1'b0;
       arm_frozen         <= 1'b0;
@@ -310,8 +314,10 @@ module me_field_writer (
       // its burst, so the late compare is valid in W_BURST.
       line_is_next <= line == committed_lines;
 
-      if (ring_freeze)
-        pending_reset_flag <= 1'b1;
+      if (ring_freeze) begin
+        pending_reset_flag  <= 1'b1;
+        pending_freeze_flag <= 1'b1;
+      end
 
       // A video reset may come and go while a burst is waiting.
       if (video_in_reset && write_open)
@@ -357,8 +363,9 @@ module me_field_writer (
           recent1         <= recent0;
           recent_valid    <= {recent_valid[0], 1'b1};
           event_push      <= 1'b1;
-          event_push_word <= {E_START, candidate, parity, generation, reset_flag, 20'd0};
-          pending_reset_flag <= ring_freeze;
+          event_push_word <= {E_START, candidate, parity, generation, reset_flag, freeze_flag, 19'd0};
+          pending_reset_flag  <= ring_freeze;
+          pending_freeze_flag <= ring_freeze;
           after_event     <= W_RUN;
           pick_ready      <= 1'b0;
         end
@@ -446,13 +453,16 @@ module me_field_writer (
       // branch above. It comes last so that the video reset term reaches the
       // registers through the final mux only.
       if (take) begin
-        if (arm_frozen)
-          pending_reset_flag <= 1'b1;
+        if (arm_frozen) begin
+          pending_reset_flag  <= 1'b1;
+          pending_freeze_flag <= 1'b1;
+        end
 
         if (arm_start) begin
           parity     <= word[10];
           generation <= word[14:11];
           reset_flag <= pending_reset_flag | word[15];
+          freeze_flag <= pending_freeze_flag;
           candidate  <= recent0 + 3'd1;
           tries      <= 4'd0;
           tries_last <= 1'b0;

@@ -523,17 +523,18 @@ module tb_fieldmem;
     end
   endtask
 
-  // Field start event: kind 1, parity, generation and the reset flag.
+  // Field start event: kind 1, parity, generation, the reset and freeze flags.
   function [31:0] start_event;
     input integer parity;
     input integer generation;
     input integer after_reset;
+    input integer after_freeze;
     begin
-      start_event = {3'd1, 3'd0, parity[0], generation[3:0], after_reset[0], 20'd0};
+      start_event = {3'd1, 3'd0, parity[0], generation[3:0], after_reset[0], after_freeze[0], 19'd0};
     end
   endfunction
 
-  localparam [31:0] START_MASK = 32'he3f0_0000;   // slot checked separately
+  localparam [31:0] START_MASK = 32'he3f8_0000;   // slot checked separately
 
   // CORE MODEL
   // For every field start it sends a window command with the field as the

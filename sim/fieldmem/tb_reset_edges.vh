@@ -206,14 +206,14 @@
           capture_push({4'd5, 32'd1});
         end
         begin
-          expect_start(0, 0, 2, 1);
+          expect_start(0, 0, 2, 1, 0);
           expect_event(end_event(1, 1), END_MASK);
-          expect_start(1, 1, 2, 0);
+          expect_start(1, 1, 2, 0, 0);
           expect_event(broken_event(3), BROKEN_MASK);
           expect_event(end_event(0, 0), END_MASK);
-          expect_start(2, 0, 3, 1);
+          expect_start(2, 0, 3, 1, 0);
           expect_event(end_event(1, 1), END_MASK);
-          expect_start(3, 1, 3, 0);
+          expect_start(3, 1, 3, 0, 0);
           edges_event(word);
           if (word[31:29] != 3'd2 || (word[9:0] != 10'd3 && word[9:0] != 10'd4)) begin
             fail("field cut after a line end not broken at line 3 or 4");
@@ -221,7 +221,7 @@
           end
           cut_line = word[9:0];
           expect_event(end_event(0, 0), END_MASK);
-          expect_start(4, 0, 3, 1);
+          expect_start(4, 0, 3, 1, 0);
           expect_event(end_event(1, 1), END_MASK);
         end
       join
@@ -352,7 +352,7 @@
       repeat (300) @(posedge clk);
       edges_lines(0, 0, 8, 16, 2);
       capture_push({4'd5, 32'd1});
-      expect_start(0, 0, 4, 1);
+      expect_start(0, 0, 4, 1, 0);
       expect_event(end_event(1, 1), END_MASK);
 
       // field 1 at the freeze
@@ -368,7 +368,7 @@
       repeat (1000) @(posedge clk);
       boundary = event_next < event_count;
       if (boundary) begin
-        expect_start(1, 1, 4, 0);
+        expect_start(1, 1, 4, 0, 0);
         expect_event(end_event(1, 1), END_MASK);
         check_field_memory(1, ring_of_field[1], 8, 16);
       end else if (edges_sdram_writes != writes)
@@ -400,7 +400,7 @@
         edges_report("field offered in the first cycle after the freeze not captured");
       else begin
         ring_of_field[3] = event_list[event_next][28:26];
-        expect_event(start_event(1, 4, 0), START_MASK & ~32'h0010_0000);
+        expect_event(start_event(1, 4, 0, 1), START_MASK & ~32'h0010_0000);
         expect_event(end_event(1, 1), END_MASK);
         repeat (500) @(posedge clk);
         check_field_memory(3, ring_of_field[3], 8, 16);
@@ -569,7 +569,7 @@
       repeat (300) @(posedge clk);
       edges_lines(0, 0, 8, 16, 2);
       capture_push({4'd5, 32'd1});
-      expect_start(0, 0, 5, 1);
+      expect_start(0, 0, 5, 1, 0);
       expect_event(end_event(1, 1), END_MASK);
       field_of_ring[ring_of_field[0]] = 0;
       edges_source = 0;
@@ -622,7 +622,7 @@
 
         // events: the flagged start, then its end
         event_next = edges_reset_events;
-        expect_start(2 + edges_round, 0, 6, 1);
+        expect_start(2 + edges_round, 0, 6, 1, 0);
         expect_event(end_event(1, 1), END_MASK);
         if (event_next != event_count)
           fail("extra field events after the SDRAM reset");

@@ -25,6 +25,7 @@
     input integer parity;
     input integer generation;
     input integer after_reset;
+    input integer after_freeze;
     integer timeout;
     begin
       timeout = 0;
@@ -33,7 +34,7 @@
         timeout = timeout + 1;
       end
       ring_of_field[field] = event_list[event_next][28:26];
-      expect_event(start_event(parity, generation, after_reset), START_MASK);
+      expect_event(start_event(parity, generation, after_reset, after_freeze), START_MASK);
     end
   endtask
 
@@ -56,7 +57,7 @@
           for (f = 0; f < 4; f = f + 1)
             capture_field(f, f % 2, 3, f == 0, 20, 16, 2, 20, 1, 1);
         for (g = 0; g < ((fault == 11) ? 1 : 4); g = g + 1) begin
-          expect_start(g, g % 2, 3, g == 0);
+          expect_start(g, g % 2, 3, g == 0, 0);
           expect_event(end_event(1, 1), END_MASK);
         end
       join
@@ -248,7 +249,7 @@
       fork
         capture_field(0, 0, 1, 1, 8, 16, 2, 20, 0, 1);
         begin
-          expect_start(0, 0, 1, 1);
+          expect_start(0, 0, 1, 1, 0);
           expect_event(end_event(1, 1), END_MASK);
         end
       join
@@ -284,15 +285,15 @@
           capture_field(4, 0, 6, 0, 16, 16, 2, 20, 1, 1);
         end
         begin
-          expect_start(0, 0, 5, 1);
+          expect_start(0, 0, 5, 1, 0);
           expect_event(end_event(1, 1), END_MASK);
-          expect_start(1, 1, 5, 0);
+          expect_start(1, 1, 5, 0, 0);
           expect_event(broken_event(5), BROKEN_MASK);
           expect_event(end_event(0, 0), END_MASK);
-          expect_start(2, 0, 6, 1);
+          expect_start(2, 0, 6, 1, 0);
           expect_event(broken_event(3), BROKEN_MASK);
           expect_event(end_event(0, 1), END_MASK);
-          expect_start(4, 0, 6, 1);
+          expect_start(4, 0, 6, 1, 1);
           expect_event(end_event(1, 1), END_MASK);
         end
       join

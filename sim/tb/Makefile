@@ -337,7 +337,8 @@ KNOBS := ME_KNOB_RESET_FIELD_INVALID:tb_clock_loss_vblank \
   ME_KNOB_NO_SCENE_MARK:tb_cut_late_start \
   ME_KNOB_NO_SCENE_MARK:tb_cut_parity1 \
   ME_KNOB_SCENE_TEMPORAL:tb_cut_busier \
-  ME_KNOB_SCENE_TEMPORAL:tb_cut_parity0:finding
+  ME_KNOB_SCENE_TEMPORAL:tb_cut_parity0:finding \
+  ME_KNOB_FREEZE_KEEPS_REFERENCES:tb_freeze_resume
 
 knobs:
 	@mkdir -p $(BUILD)/runs; caught=0; known=0; missed=0; \

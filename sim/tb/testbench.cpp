@@ -581,8 +581,8 @@ void Testbench::note_freeze(const Request& request, bool on) {
     freezes_.back().off_sent = request.queued;
     freezes_.back().off_answered = request.answered_at;
   }
-  note(std::string("the host program ") + (on ? "froze" : "released") + " the field ring at " +
-       at(request.answered_at));
+  note(std::string("field ring ") + (on ? "frozen" : "released") + " by " + (request.note == "host" ? "the host program" : "the scenario") +
+       " at " + at(request.answered_at));
 }
 
 size_t Testbench::host_take(uint8_t* data, size_t capacity) {
@@ -1595,6 +1595,12 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
       requests_[index].range_high = high;
       if (write && address == kCutCtrl)
         track_cut_ctrl(requests_[index]);
+      // Only the freeze bit of a scenario's own CORE_CTRL write is followed
+      if (write && address == kCoreCtrl)
+        requests_[index].on_answer = [this, data](const Request& q) {
+          if (q.status == 0)
+            note_freeze(q, (data & meproto::kFreezeRing) != 0);
+        };
     });
   }
   if (op == "poll") {
@@ -2539,9 +2545,8 @@ std::vector<FieldPlan> Testbench::build_plans() {
     // Capture takes no field start while the ring is frozen, and the field
     // writer drops a start word it meets frozen, so the field is never written
     // or estimated and SEQ does not count it. Fields already started are
-    // finished as usual. The first field written after a freeze carries the
-    // after-reset flag, which skips its parity test without clearing any
-    // reference status.
+    // finished as usual. The first field written after a freeze skips its
+    // parity test and takes no field from before the freeze as a reference.
     for (const Freeze& freeze : freezes_) {
       uint64_t sure_on = freeze.on_answered + kFreezeSettle;
       uint64_t sure_off = freeze.off_answered == kNever ? kNever : freeze.off_answered + kFreezeSettle;
@@ -2552,7 +2557,10 @@ std::vector<FieldPlan> Testbench::build_plans() {
         note("source field " + std::to_string(f.index) + " starts at " + at(f.start) +
              " while the ring freeze or its release takes effect; captured or not is accepted");
       }
-      if (freeze.on_sent <= f.start && (i == 0 || freeze.off_answered == kNever || freeze.off_answered + kFreezeSettle > previous))
+      // A field kept at the freeze's own edge was taken before the field writer
+      // saw the freeze, so only a later one is marked. After the release the
+      // mark goes to the first field that is present.
+      if (f.start >= sure_on && (i == 0 || previous < freeze.off_sent))
         plan.after_freeze = true;
     }
 

@@ -278,7 +278,7 @@ Vec Estimator::stored_vector(const std::vector<Vec>& bank, const std::vector<boo
 
 std::vector<std::vector<uint32_t>> Estimator::push_field(const me::Field& field) {
   // Reference status at the field change
-  if (field.clears_before)
+  if (field.clears_before || field.after_freeze)
     for (Stored& stored : history_) stored.cleared = true;
 
   bool parity_ok = field.after_video_reset || field.after_freeze || last_parity_ < 0 ||

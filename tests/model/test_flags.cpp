@@ -16,6 +16,7 @@ struct Step {
   bool committed = true;
   bool after_reset = false;
   bool clears = false;
+  bool after_freeze = false;
   int generation = 0;
 };
 
@@ -29,6 +30,7 @@ me::Field field_of(const Step& step) {
   field.committed = step.committed;
   field.after_video_reset = step.after_reset;
   field.clears_before = step.clears;
+  field.after_freeze = step.after_freeze;
   return field;
 }
 
@@ -99,6 +101,12 @@ Step clock_loss(int parity) {
   return step;
 }
 
+Step thawed(int parity) {
+  Step step{parity, "NNN/V"};
+  step.after_freeze = true;
+  return step;
+}
+
 }  // namespace
 
 void test_flags() {
@@ -138,6 +146,15 @@ void test_flags() {
   scenario("clock loss in blanking, parity alternates",
            {{0, "NNN/V"}, {1, "SSS/V"}, {0, "FFF/V"}, broken_at(1, -1, "FFF/B"), clock_loss(0),
             {1, "SSS/V"}, {0, "FFF/V"}});
+
+  // Ring freeze: the first field written after it has no reference and
+  // skips the parity test, as after a clock loss
+  scenario("ring freeze, parity alternates",
+           {{0, "NNN/V"}, {1, "SSS/V"}, {0, "FFF/V"}, {1, "FFF/V"}, thawed(0),
+            {1, "SSS/V"}, {0, "FFF/V"}});
+  scenario("ring freeze, parity repeats",
+           {{0, "NNN/V"}, {1, "SSS/V"}, {0, "FFF/V"}, {1, "FFF/V"}, thawed(1),
+            {0, "SSS/V"}, {1, "FFF/V"}});
 
   // Reset of another domain between fields, no capture restart
   Step cleared{1, "NNN/V"};

@@ -471,16 +471,20 @@ failed 31 vector words):
 | STREAM_CTRL | rows of a time with the stream off get the freedom of a host pause, because the vector ring can fill |
 | TRACE_* and the TRACE_CTRL arm | the arm that the trace checks compare each dump with |
 
-The ring freeze is modelled as the RTL does it. Capture takes no field
-start while frozen, and the field writer drops a start word that reaches it
-frozen, so a source field that starts while the ring is frozen is never
-written, estimated or counted in SEQ. A field whose start came before the
-freeze is captured, written and estimated as usual. A field start within
-5 us of either write's request and answer may go either way. The first field
-written after a freeze carries the after-reset flag, so it skips the parity
-test (its predecessor may have the same parity), while every stored field
-keeps its reference status, as the model's `after_freeze` gives. The
-specification's validity rules do not name the freeze.
+The ring freeze follows the specification's validity rules. Capture takes
+no field start while frozen, and the field writer drops a start word that
+reaches it frozen, so a source field that starts while the ring is frozen
+is never written, estimated or counted in SEQ. A field whose start came
+before the freeze is captured, written and estimated as usual. A field
+start within 5 us of either write's request and answer may go either way.
+The first field written after a freeze skips the parity test (its
+predecessor may have the same parity) and is matched with NOREF, because
+every field stored before the freeze loses its reference status, as the
+model's `after_freeze` gives. A field kept at the freeze's own edge is not
+marked, since its start was taken before the field writer saw the freeze.
+tb_freeze_resume holds the ring for three fields and checks that the field
+after the release is not decided, the next only seeds the figure and no
+field is flagged; it fails on the ME_KNOB_FREEZE_KEEPS_REFERENCES build.
 
 A USB clock restart clears STREAM_CTRL, so the stream counts as off from
 then until the host enables it again. The reset button leaves the USB
