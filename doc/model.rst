@@ -177,10 +177,10 @@ following, and the RTL must do the same:
   reference, as the row packets do.
 - A Field whose ``first_bad_line`` lies inside the field is treated as a
   raster violation even when ``raster_valid`` is set.
-- ``after_freeze`` follows the RTL, whose field writer flags the first
-  field after a freeze as after a reset. The specification's validity
-  rules do not name the freeze, so this is the design's behaviour, not a
-  rule of the specification.
+- ``after_freeze`` marks the first field written after a ring freeze. It
+  skips the parity test and, as after a video reset, every stored field
+  loses its status, which is the specification's validity rule for the
+  freeze.
 - ``after_video_reset`` clears every stored field's status even when
   ``clears_before`` is not set, because a video reset or clock loss lies
   between the two field starts.
