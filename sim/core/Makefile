@@ -160,13 +160,17 @@ xcheck: tb_core_x.v $(RTL)
 	cmp $(BUILD)/x/fpga.txt $(BUILD)/x/asic.txt
 	@echo "xcheck: both gate views agree"
 
-# Line RAMs never written must give unknown words and fail the check
+# Line RAMs never written must give unknown words and fail the check, and so
+# must a core without the watchdog, whose field 3 then gives no packets
 xcheck-selftest: tb_core_x.v $(RTL)
 	mkdir -p $(BUILD)/x
 	iverilog -g2005 -DSKIP_LINES -DDUMP='"$(BUILD)/x/broken.txt"' -o $(BUILD)/x/broken.vvp -s tb_core_x tb_core_x.v $(XRTL_FPGA)
 	! vvp -n $(BUILD)/x/broken.vvp | tee $(BUILD)/x/broken.log | grep -q "PASS xcheck"
 	grep -m1 "unknown" $(BUILD)/x/broken.log
-	@echo "xcheck-selftest: the check failed on its broken input"
+	iverilog -g2005 -DME_KNOB_NO_WATCHDOG -DDUMP='"$(BUILD)/x/nowatchdog.txt"' -o $(BUILD)/x/nowatchdog.vvp -s tb_core_x tb_core_x.v $(XRTL_FPGA)
+	! vvp -n $(BUILD)/x/nowatchdog.vvp | tee $(BUILD)/x/nowatchdog.log | grep -q "PASS xcheck"
+	grep -m1 "expected 12, 3 and 1" $(BUILD)/x/nowatchdog.log
+	@echo "xcheck-selftest: the check failed on both broken inputs"
 
 # Resources by unit, hierarchy kept (outside CI)
 units: ooc_units.ys $(RTL)

@@ -37,6 +37,8 @@ module tb_core_x;
   wire [15:0]  trace_core_events;
   wire [15:0]  cut_count;
   wire [31:0]  cut_figure, cut_previous, cut_base;
+  wire [15:0]  watchdog_count;
+  wire [23:0]  watchdog_bound;
 
   me_core #(.V(V), .M(M)) dut (
     .clk_core(clk_core), .rst_core_n(rst_core_n),
@@ -53,6 +55,7 @@ module tb_core_x;
     .coef_commit(coef_commit), .coef_commit_pending(coef_commit_pending),
     .core_status(core_status), .field_count(field_count), .raster_errors(raster_errors),
     .block_cycles(block_cycles), .field_margin(field_margin), .led_state(led_state),
+    .watchdog_count(watchdog_count), .watchdog_bound(watchdog_bound),
     .trace_group(4'd0), .trace_core_valid(trace_core_valid), .trace_core_data(trace_core_data),
     .trace_core_events(trace_core_events)
   );
@@ -64,13 +67,17 @@ module tb_core_x;
   integer errors = 0;
   integer words = 0;
   integer packets = 0;
+  integer given_up = 0;        // packets of the field that the watchdog gave up
   integer dump;
+  reg     field_3 = 1'b0;
+  reg     verdict = 1'b0;
+  reg     packet_good = 1'b1;
 
   always @(posedge clk_core)
     if (rst_core_n) begin
       if (^{vector_wr_en, window_cmd_valid, trace_core_valid, coef_commit_pending, core_status,
             lowest_needed_gray, led_state, trace_core_events, field_count, block_cycles,
-            cut_count, cut_figure, cut_previous, cut_base} === 1'bx) begin
+            cut_count, cut_figure, cut_previous, cut_base, watchdog_count, watchdog_bound} === 1'bx) begin
         errors = errors + 1;
         if (errors < 5) $display("unknown control output at %0t", $time);
       end
@@ -81,8 +88,23 @@ module tb_core_x;
         end
         $fdisplay(dump, "%h", vector_wr_data);
         words = words + 1;
-        if (vector_wr_data[33])
+
+        // field 3 is given up: BROKEN headers without VALID and zero row words
+        if (vector_wr_data[32]) begin
+          field_3     = vector_wr_data[31:24] == 8'd3;
+          verdict     = vector_wr_data[22:16] == 7'd127;
+          packet_good = !field_3 || (vector_wr_data[9] && !vector_wr_data[11]);
+        end else if (field_3 && !verdict && vector_wr_data[31:0] != 32'd0)
+          packet_good = 1'b0;
+        if (vector_wr_data[33]) begin
           packets = packets + 1;
+          if (field_3)
+            given_up = given_up + 1;
+          if (!packet_good) begin
+            errors = errors + 1;
+            $display("packet %0d of field 3 not as the watchdog writes a field given up", packets);
+          end
+        end
       end
     end
 
@@ -170,8 +192,13 @@ module tb_core_x;
     send_event({3'd1, 3'd3, 1'b1, 4'd0, 1'b0, 20'd0});
     core_cycles(2500);
 
-    if (packets != 3 * 3)
+    // Field 3 gets no done report, so once fields 0 to 2 have measured the
+    // field period the watchdog gives it up with two rows and its verdict.
+    if (packets != 3 * 3 + 3 || given_up != 3 || watchdog_count !== 16'd1) begin
       errors = errors + 1;
+      $display("%0d packets, %0d of them from field 3, WATCHDOG_COUNT %0d; expected 12, 3 and 1",
+               packets, given_up, watchdog_count);
+    end
     $display("%0d vector words in %0d packets, %0d errors", words, packets, errors);
     $display("%s", errors == 0 ? "PASS xcheck" : "FAIL xcheck");
     $fclose(dump);
