@@ -190,10 +190,11 @@ module tb_core_x;
       send_event({3'd3, field[2:0], 6'd0, 1'b1, 1'b1, 18'd0});
     end
     send_event({3'd1, 3'd3, 1'b1, 4'd0, 1'b0, 20'd0});
-    core_cycles(2500);
+    core_cycles(4000);
 
     // Field 3 gets no done report, so once fields 0 to 2 have measured the
     // field period the watchdog gives it up with two rows and its verdict.
+    // The bound is 2,364 cycles here, and the wait leaves about 1,600 more.
     if (packets != 3 * 3 + 3 || given_up != 3 || watchdog_count !== 16'd1) begin
       errors = errors + 1;
       $display("%0d packets, %0d of them from field 3, WATCHDOG_COUNT %0d; expected 12, 3 and 1",

@@ -63,7 +63,7 @@ The two queue scenarios put fields 0 to 2 on ring slots 5 to 7 and field 3 on sl
 
 After an SDRAM reset inside a field the model has no timing to follow, so that field is checked by rule. Each row must match the model or be written invalid (header VALID and SINGLE clear, zero words). Every row after an invalid one must be invalid, and the verdict must not be valid. The model gets that field as not committed, as the field writer drops it, so the cut words of its verdict and the state carried into the next field are the model's. The trace taps of that field are not compared. The fields after it are compared with the model as usual.
 
-The selftest plants these faults: one refill word with a flipped bit, one vector word dropped from the stream, a block budget of 30 cycles, and a copy of me_core that holds the lowest-needed counters for 6 cycles instead of 8 before the window command. Each must fail with its own message. Three more faults cover the scene-cut checks: a cut asked for in a field of no new scene, a copy of me_core whose cut counter steps by two, a copy whose CUT_FIGURE shows the previous word, a copy without the test against the base, and a copy that sends a verdict cut by an SDRAM reset again as an invalid header and zero words. The four-state check answers the window commands of three fields, the empty one after the reset included, with a done report that carries its tag, and fails on purpose when the line RAMs are never written. It keeps the progress watchdog, unlike the other core runs. The fourth field start, which lets field 2 close, gets no done report, so once the three fields have measured the field period the watchdog gives that field up. The check expects 12 packets, the last three (two rows and the verdict of field 3) with BROKEN set, VALID clear and zero row words, and WATCHDOG_COUNT 1, and a core built with ME_KNOB_NO_WATCHDOG fails it with 9 packets.
+The selftest plants these faults: one refill word with a flipped bit, one vector word dropped from the stream, a block budget of 30 cycles, and a copy of me_core that holds the lowest-needed counters for 6 cycles instead of 8 before the window command. Each must fail with its own message. Three more faults cover the scene-cut checks: a cut asked for in a field of no new scene, a copy of me_core whose cut counter steps by two, a copy whose CUT_FIGURE shows the previous word, a copy without the test against the base, and a copy that sends a verdict cut by an SDRAM reset again as an invalid header and zero words. The four-state check answers the window commands of three fields, the empty one after the reset included, with a done report that carries its tag, and fails on purpose when the line RAMs are never written. It keeps the progress watchdog, unlike the other core runs. The fourth field start, which lets field 2 close, gets no done report, so once the three fields have measured the field period the watchdog gives that field up, 2,368 cycles after its start against a bound of 2,364. The check waits 4,000 cycles. It waited 2,500 until the guard of the bound became P/4, which brought the firing inside the wait and three more packets than the 9 it expected. The check expects 12 packets, the last three (two rows and the verdict of field 3) with BROKEN set, VALID clear and zero row words, and WATCHDOG_COUNT 1, and a core built with ME_KNOB_NO_WATCHDOG fails it with 9 packets.
 
 Besides the packets and taps, the harness checks the window protocol. Each lowest-needed counter moves one Gray bit at a time, except for the jump to row 0, and that jump must stand for 8 cycles before the window command. The core must never write while vector_full is high, and the largest block period (BLOCK_CYCLES) must be within 44 cycles.
 
