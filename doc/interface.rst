@@ -145,7 +145,8 @@ sampled on the rising edge of vid_clk. Each line carries EAV and SAV
 timing reference codes on both buses: 3FF, 000, 000, XYZ. XYZ holds
 1, F, V, H and four protection bits P3..P0 = V^H, F^H, F^V, F^V^H in
 bits 9 to 2, and bits 1 and 0 are zero. H is 1 in EAV and 0 in SAV. A
-code whose protection bits do not match is a raster violation.
+code whose protection bits do not match is a raster violation. It hits the
+line that a bad EAV ends, or the line of a bad SAV.
 
 The estimator uses Y[9:2] of active luma samples only.
 

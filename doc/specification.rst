@@ -260,7 +260,14 @@ hold at the estimator field change into field n:
 The references' status is taken once at the field change and holds for
 the whole field. A raster violation or clock loss in field n at active
 line L (L = H when all active lines were good) makes block row k invalid
-when min(8k+7, H-1) >= L, so the padding of the last row never counts. It clears the
+when min(8k+7, H-1) >= L, so the padding of the last row never counts.
+A line runs from its EAV to the next EAV, and capture checks a line and
+ends it as good at that next EAV. A fault found at an EAV in the length,
+the SAV or the active part of the line that ends there, or in the
+protection bits of the EAV itself, is therefore placed on the line that
+the EAV ends, because that line never gets a good end and is never
+committed. A V bit that does not fit the raster is placed on the line
+that the EAV starts, and a bad SAV on its own line. It clears the
 reference status of every stored field for later fields only, so a row
 that ends above line L is matched as usual whatever the timing of the
 report.

@@ -598,8 +598,8 @@ void source_tests() {
   faulty.add_fault(length);
   for (int i = 0; i < 96 * 59 * 2; ++i)
     faulty.step(i, y, c);
-  expect(faulty.fields.size() >= 2 && faulty.fields[0].deviation == 10 && faulty.fields[1].deviation == 7,
-         "source: injected faults are logged at their lines");
+  expect(faulty.fields.size() >= 2 && faulty.fields[0].deviation == 9 && faulty.fields[1].deviation == 7,
+         "source: injected faults are logged at their lines, a bad EAV at the line it ends");
 }
 
 // TRACE DUMPS

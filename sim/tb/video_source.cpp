@@ -173,7 +173,8 @@ void VideoSource::start_line(uint64_t t) {
     else if (line_vblank_ != line_vertical_blank(reference_, parity, line_))
       deviate(line_, "V bit differs");
     else if (bad_protection_)
-      deviate(line_, "bad protection bits");
+      // The bad EAV ends the line before, which capture never takes as good
+      deviate(line_ > 0 ? line_ - 1 : 0, "bad protection bits in the EAV");
   }
   sample_ = 0;
 }

@@ -34,7 +34,9 @@ at the line where F changes, which is also where the design starts a field.
 The source compares every line it sends with the raster the design was
 configured with. The first line that differs in length, active samples, V bit
 or protection bits, or a field that is too long or too short, gives the
-field's first bad active line (clamped to 0 and H). The clock can drift as a
+field's first bad active line (clamped to 0 and H). Bad protection bits in
+an EAV count for the line that the EAV ends, because capture takes that
+line as good only at a good EAV (specification, Validity and flags). The clock can drift as a
 slow sine, stop and restart, and restart at another position. Faults are bad
 protection bits, a line of another length, an early F edge and a change of
 raster at a given line or at the next field or frame start.
@@ -277,16 +279,17 @@ ten fields runs in a few seconds.
 | `tb_basic_power_up` | bit-exact from the first field captured after power-up, zero invalid words, register reset values, host memory access (DR-7) |
 | `tb_edges_zoom` | first and last block rows and columns with motion toward every edge, a padded last row (DR-10) |
 | `tb_f_edge_last_row` | the F edge one line after the last active line, during the last block row (DR-9) |
-| `tb_host_stalls` | host pauses of 1.5 and 4 fields, random stalls, a field broken at active line 11, LOST checked (DR-4) |
+| `tb_host_stalls` | host pauses of 1.5 and 4 fields, random stalls, a field broken at active line 10, LOST checked (DR-4) |
 | `tb_raster_progressive`, `tb_raster_50hz` | changes to a progressive and to a 50 Hz raster fail on their first line (DR-6) |
 | `tb_progressive_midfield` | a progressive switch after the active lines began: valid rows, invalid verdict |
 | `tb_clock_loss_vblank` | clock loss in vertical blanking, recovery in two fields (DR-5) |
 | `tb_clock_loss_same_parity` | the first field captured after the loss has the parity of the last one before it |
+| `tb_protection_row_start` | bad protection bits in the EAV that ends active line 7 and starts line 8: capture breaks the field at line 7, so row 0 is BROKEN too |
 | `tb_clock_loss_reduced_raster` | clock loss in active video with a reduced raster loaded (DR-8) |
 | `tb_sdram_reset_field_start` | SDRAM domain reset across a field start (DR-5) |
 | `tb_reset_core_field_start` | core domain reset across the F edge of field 5 on a raster with ten blanking lines after the active ones: capture takes that start with the generation from before the reset, and the core must drop it rather than size the field from the 1080i reset values (the variant ME_KNOB_KEEP_UNKNOWN_GENERATION sends 241-word rows) |
 | `tb_sdram_reset_mid_packet` | SDRAM domain reset while a vector packet streams out |
-| `tb_sdram_reset_broken_rows` | field 4 broken at active line 9 and an SDRAM domain reset about 5 us after the field writer reported it, while row 1 is written: rows 1 and 2 and the verdict keep BROKEN (the variant ME_KNOB_RESET_ROWS_UNBROKEN clears it on the rows written after the reset) |
+| `tb_sdram_reset_broken_rows` | field 4 broken at active line 8 and an SDRAM domain reset about 5 us after the field writer reported it, while row 1 is written: rows 1 and 2 and the verdict keep BROKEN (the variant ME_KNOB_RESET_ROWS_UNBROKEN clears it on the rows written after the reset) |
 | `tb_reset_core_midtraffic`, `tb_reset_sdram_midtraffic`, `tb_reset_video_midtraffic`, `tb_reset_usb_midtraffic` | each domain reset alone in mid-traffic, with accesses queued to land in the first cycles after it ends |
 | `tb_reset_button` | the reset button in mid-traffic: core, SDRAM and video domains reset, the link kept, the core registers loaded again (without the second `configure` it fails on 1080i-sized packets) |
 | `tb_drifting_clocks` | video and USB clocks drifting by 1000 ppm, luma from a sequence file |
@@ -320,6 +323,7 @@ ten fields runs in a few seconds.
 | `tb_cut_fade`, `tb_cut_flash` | an additive fade and a fade to black of 4 codes per field, and a flash of 40 codes over added noise: the fields decided and none flagged (CR-3) |
 | `tb_cut_flat` | a cut from one flat picture to another: decided and not flagged; the field after the cut has S = FLOOR x B exactly (96 on r64, from the penalty of 4 in each winner), so a floor test of S >= FLOOR x B would flag it |
 | `tb_cut_after_recovery` | a cut into field g+1 after a clock loss: g+1 only seeds the figure and is not decided, g+2 is decided and not flagged |
+| `tb_freeze_resume` | a ring freeze held for three fields: the first field written after the release is matched with NOREF, the next only seeds the figure, none is flagged (fails on ME_KNOB_FREEZE_KEEPS_REFERENCES) |
 | `tb_cut_apply_before`, `tb_cut_apply_after`, `tb_cut_video_reset_before`, `tb_cut_video_reset_after` | SETTINGS_APPLY or a video SOFT_RESET at the usb_clk edge before and after the verdict write of a flagged field: the same decision and the same figures carried either way (CR-4) |
 | `tb_cut_late_start` | a 128-sample raster with the F edge one line after the last active line, so the start of field n+1 is taken at least 5 us before the decision of field n, and field n+1 must still be single against field n (CR-5) |
 | `tb_cut_force_single` | a cut with CORE_CTRL bit 1 forcing bank 1: decided and flagged (CR-1) |
@@ -895,10 +899,6 @@ checker depends on them.
   run whose host never applies its settings after a core reset sends every
   later field on them, and the testbench does not model the fields queued
   behind the first.
-- A bad protection code on the EAV that the source counts as the first of
-  active line 8k is taken by capture as the end of line 8k-1, so the
-  checker expects row k-1 matched where the design sends it BROKEN. No CI
-  scenario puts a protection fault on such a line.
 - LOST is not checked across a core reset, because rows the core never wrote
   are not counted by the ring writer.
 - The STREAM_STATUS packet count is compared only in runs without resets. It
