@@ -577,6 +577,14 @@ read-back with ``check --flip-luma n 1000``:
 Both cases passed, the testbench's own vector check included, which
 models the ring freeze as the RTL does it.
 
+The first field written after the ring is released is matched with NOREF,
+because the fields stored before the freeze may be any number of field
+periods old, and the field after it is matched with SINGLE and only seeds
+the cut figure. A check therefore costs the FRC one field without vectors
+and one with a single reference, and never flags a cut. The case
+host_check_resume captures four fields after a check and finds none
+flagged.
+
 The field after a scene cut
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

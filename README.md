@@ -213,7 +213,7 @@ Scene cut
 
 - `tb_cut_flash` is a listed miss. The field after a flash of 40 codes on the reduced raster gives 3.43 times the figure of the flashed field, whose own figure the flash lowered, and is flagged in the RTL and the model alike (runs/tb-scene-cut.md).
 - Three top-level scenarios fail in the tree that merges the scene-cut changes with the kept flags of a field that an SDRAM reset took, and are listed misses. In tb_sdram_reset_mid_packet the field being captured at the SDRAM reset (source field 4) is sent with NOREF in its rows and verdict where the model matches it against field 3 with VALID rows. In tb_soak_55362 and tb_trace_dump_resets a field after a core reset is captured on the 1080i reset values, as the testbench now models, but the core's 241-word rows are paired by the checker with the next source field. Each passes on the kept-flag change alone, tb_sdram_reset_mid_packet also failed on the scene-cut core alone, and none of the three causes is traced.
-- A ring freeze does not clear the cut state, so the first field after the on-board check's freeze is matched against fields from before it and flagged as a cut (351 times the figure before it in the full-size host run, runs/host-full1080i.md). The host sees one false cut after every check.
+- The first field written after a ring freeze is matched with NOREF and the next one only seeds the figure, so a freeze no longer flags a false cut (runs/freeze-resume.md). This was run on the reduced raster only (tb_freeze_resume, host_check_resume). The full-size host run, where the field after the check's freeze was flagged at 351 times the figure before it (runs/host-full1080i.md), has not been repeated. Every on-board check now costs the FRC one field without vectors and one with a single reference, and a cut into either of those two fields is not flagged.
 
 Host software and bring-up
 - The board transport of mectl builds in CI and has never run on a board. ftdi_eeprom has not been run against a chip, no bitstream has been loaded, and openFPGALoader has not been seen to detect this device. Every mectl output in the bring-up guide comes from co-simulation.
@@ -222,7 +222,7 @@ Host software and bring-up
 - The read-back of the on-board check ran at about 22 MB/s in co-simulation (runs/host-full1080i.md). The host bridge reads up to 60 MB/s and writes 20 MB/s, so the bytes of that read-back take 414.7 ms at the pins (specification, Host link). The rest of the 554.7 ms that the ring was frozen, bus turnarounds and MEM_DATA round trips included, has not been broken down.
 - The full-size host run compares field n only, takes its raster and coefficients from the scenario rather than from mectl's raster and coef-load, runs no phase sweep, and its model compare was shown failing on the reduced raster only. The on-board check refuses a field n or n-1 that is BROKEN or not VALID, and assumes the generated coefficients unless they were loaded in the same session.
 - The testbench does not check the data that the host program reads back, only the program's own checks do. The bring-up sweep time on a board (about 0.25 s) is an estimate.
-- The ring freeze (CORE_CTRL bit 2) is not in the specification's validity rules. In the RTL the first field written after a freeze skips the parity test, like the first field after a video reset, and the fields stored before the freeze stay valid references however long it lasted, so that field is matched against references many field periods old and flagged VALID. The testbench and the model (`after_freeze`) follow the RTL. Only host_freeze_parity exercises the parity skip.
+- A field start within 5 us of the CORE_CTRL write that sets or clears the ring freeze may be captured or dropped, and the testbench accepts either. tb_freeze_resume holds the freeze for whole fields, and host_freeze_parity is the only case where the first field after a freeze has the parity of the field before it.
 
 USB clocking and pins
 - The USB timing rests on assumed figures only. usb_clk enters on A2 into a second PLL, the USB inputs pass a DELAYG of 127 taps and are taken on the rising edge, and every USB path keeps at least 1.0 ns on paper (write hold 1.06 ns the smallest), but the DELAYG tap (25 ps), the PLL phase error and jitter and the pin-to-PLL delay are not sourced. With 20 ps taps the read hold would be 0.66 ns. The phase is fixed in the bitstream, the USB PLL's dynamic phase port is not used, so a board with other figures needs a new bitstream, and nextpnr does not time the pins. The simulation models have no pin delays, so the input delay scenarios show the capture edge, not the margins.
@@ -239,8 +239,8 @@ Watchdog and recovery
 Soak and recovery
 - The release soak of 2,000 seeds (90000 to 91999) on the release RTL failed 17 (runs/soak.md). Fifteen have a field that may be captured on the 1080i reset values after a core reset, whose 241-word rows the checker pairs with the next source field (90258, 90339, 90374, 90422, 90534, 90633, 90675, 90711, 90780, 90989, 91020, 91052, 91590, 91628, 91973), the cause listed for tb_soak_55362, and two (91352, 91693) have a verdict BROKEN where the model has it clear, on a field whose rows an SDRAM reset wrote invalid. None is traced, and none is kept yet as a directed case; `tools/soak.py generate --seed N --watchdog` gives each scenario.
 - `.ci/run` on a clean clone of 6b8bc19 with an empty HOME, run at low priority beside the release run on a machine loaded to about 35, failed one stage: soak seed 2 hit the 300 s wall time-out of the soak runner, where it passed in 61 s and 92 s in the ci stages of release runs 9 and 8.
-- `make -C sim/core xcheck` expects 9 packets and gets 12, on this release and on the tree before the scene cut (40e1457); it is not a CI stage, and no signal was seen unknown.
-- A protection fault in the TRS code on the first line of a block row is placed on different lines by the design and the testbench: capture reports the break at line 7 where the source counts line 8, so a scenario with only `fault protection 4 12` fails on row 0 (BROKEN sent, VALID expected). Which is right is not settled, and no CI case puts a fault there.
+- `make -C sim/core xcheck` is not a CI stage. It failed from 3d8485e on, when the watchdog's P/4 guard brought the firing on its unanswered fourth field inside the bench's wait (12 packets where it expected 9), and it now expects that field given up (runs/core-xcheck.md).
+- A bad EAV that is also the F edge of a field is counted by the testbench on line 0 of the new field, which capture never starts there, and no case puts one there. A bad EAV elsewhere hits the line that it ends, in the specification, capture and the testbench alike (tb_protection_row_start, runs/trs-protection-line.md).
 - The soak draws core resets at any line again. A field captured on the 1080i reset values after a core reset is modelled in the testbench and the model (1,920 x 540, GEN 0, broken at line 0, holding the estimator for its 68 rows), and a third queued field start now drops the older one, as the specification gives it, so tb_soak_55362 and tb_soak_56470 passed on that change alone; in the merged tree tb_soak_55362 fails again (listed above). The row being written when an SDRAM reset comes keeps the row outcome, so a row hit by a violation reported before the reset keeps BROKEN and the reset never sets it; the checker requires this through the model, and ME_KNOB_RESET_ROWS_UNBROKEN fails tb_sdram_reset_broken_rows. ME_KNOB_NO_WRITER_LOST_CLOSE removes the verdict close at a video loss for a field that an SDRAM reset took, and fails tb_soak_55243, tb_soak_56561 and tb_soak_57410. The soak draws an SDRAM reset in the last 5 us of a field (sdram_reset_verdict), which met a field waiting for its verdict in 20 of 23 draws probed on the waveform build. A field whose broken line and raster status an SDRAM reset would have lost keeps them to its verdict (ME_KNOB_NO_KEPT_FLAGS fails tb_soak_80151 and tb_soak_80236).
 - The testbench accepts a field as absent when a video reset or clock stop begins within 1 us after its F edge. That bound is the testbench's own, the specification gives none, and the host then sees two fields of the same parity in a row. Where video resets overlap, the checker accepts the earliest bad line of either, which is looser than before. The STREAM_STATUS check accepts one packet more than the host received when a packet was in flight at the read, so a device that counts one packet too many can pass there.
 - The core drops a field start whose settings generation it does not hold after a core reset (tb_reset_core_field_start). A start from before the reset is still taken if its generation equals one the host applied after the reset, and the 4-bit generation wraps after 16 applies; in the traced runs the start reached the core before any host write. A field whose F edge falls between the reset values reaching capture and the host's apply is captured on the 1080i reset values, sized 1,920 x 540 and broken at line 0 on a reduced source, and holds the estimator for about 11.8 ms because the watchdog is not armed after a core reset. The testbench models such a field from the stream, and the soak draws it.
