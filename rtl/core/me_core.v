@@ -252,7 +252,8 @@ module me_core #(
         t_raster_ok <= t_raster_ok & ~t_orphan;
 `endif
 
-      // A start dropped for its generation clears them too.
+      // Every stored field loses its status at the first start written after
+      // a ring freeze, also at one dropped for its generation.
       if (event_taken && event_kind == 3'd1 && new_thawed)
         t_cleared <= 8'hFF;
 
