@@ -59,8 +59,14 @@ tb_freeze_resume and tb_protection_row_start) gave 90 passed and 4 failed,
 the four listed misses, each with the same error lines as on 97cc02c. The
 host cases of `make host-test` passed, 21 of 21 with host_check_resume.
 
+On the same tree the CI soak seeds 1 to 48 passed (48 of 48, with the
+watchdog count read), and so did `make -C sim/tb selftest`, `make -C
+sim/tb watchdog`, sim/core (44 of 44), sim/fieldmem (16 of 16, run two at
+a time), sim/caphost (11 of 11) and the model tests with their self-test.
+
 ## Not run
 
 The full-size host run (make host-full), where the field after the check's
-freeze was flagged at 351 times the figure before it, was not repeated.
-Neither the soak nor synthesis was run on this change.
+freeze was flagged at 351 times the figure before it, was not repeated,
+and neither were `make knobs`, the V = 7 runs, the mutants and place and
+route.
