@@ -63,6 +63,8 @@ On the same tree the CI soak seeds 1 to 48 passed (48 of 48, with the
 watchdog count read), and so did `make -C sim/tb selftest`, `make -C
 sim/tb watchdog`, sim/core (44 of 44), sim/fieldmem (16 of 16, run two at
 a time), sim/caphost (11 of 11) and the model tests with their self-test.
+flow/synth.sh and flow/pack.sh passed, with no clk_video cone deeper than
+four levels and 36,213 TRELLIS_COMB after packing.
 
 ## Not run
 
