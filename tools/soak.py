@@ -324,6 +324,7 @@ def result_of(seed, folder, watchdog):
     hung = ending.group(3) is not None
     passed = not hung and code == 0 and re.search(r"^PASS %s$" % name, text, re.M) is not None
     reset_values = re.search(r"note: source field \d+ starts at .*on the 1080i reset values", text)
+    held = re.search(r"note: source field \d+ on the 1080i reset values holds the estimator", text)
     recovery = re.search(r"note: recovery: (.*)", text)
     watchdog_note = re.search(r"note: watchdog: (.*)", text)
     errors = [line.strip() for line in text.splitlines() if line.startswith("    ")][:4]
@@ -337,6 +338,7 @@ def result_of(seed, folder, watchdog):
         "recovery": recovery.group(1) if recovery else "no recovery line",
         "watchdog": watchdog_note.group(1) if watchdog_note else "no watchdog line",
         "errors": errors, "missed": missed, "reset_values": reset_values is not None,
+        "held": held is not None,
     }
 
 
@@ -375,12 +377,14 @@ def summary(results, watchdog, seconds, jobs):
     lines += ["", "| Overlapping pair (nominal windows) | Count |", "|---|---|"]
     lines += ["| %s + %s | %d |" % (a, b, n) for (a, b), n in sorted(pairs.items(), key=lambda x: -x[1])]
     lines += ["", "Recovery fields checked: %d, disturbances checked through a later one: %d." % (checked, superseded)]
-    lines.append("Seeds with a field that may be captured on the 1080i reset values after a core reset: %d."
-                 % sum(r["reset_values"] for r in results))
+    lines.append("Seeds with a field that may be captured on the 1080i reset values after a core reset: %d, "
+                 "of which %d held the estimator to the field's verdict."
+                 % (sum(r["reset_values"] for r in results), sum(r["held"] for r in results)))
     lines.append("Bursts across core and SDRAM resets: %d drawn, %d missed their reset because its answer waited "
                  "for a device packet." % (bursts, missed))
     if watchdog:
-        lines.append("Watchdog: WATCHDOG_COUNT read at the end of every seed and required to be 0.")
+        lines.append("Watchdog: WATCHDOG_COUNT read at the end of every seed and required to be 0, or the firings "
+                     "that the holds of fields on the reset values give.")
     else:
         lines.append("Watchdog: UNCHECKED. The scenarios carry no watchdog_quiet, because WATCHDOG_COUNT is not in "
                      "this RTL; run with --watchdog once it is.")

@@ -2396,7 +2396,7 @@ std::vector<FieldPlan> Testbench::build_plans() {
   return plans;
 }
 
-void Testbench::apply_holds(std::vector<FieldPlan>& plans) {
+void Testbench::apply_holds(std::vector<FieldPlan>& plans, bool report) {
   // HOLDS
   // The field on the reset values is taken as present when its 241-word rows
   // arrive. Its rows take the core about 11.8 ms on r64 (240 blocks at 36
@@ -2477,18 +2477,28 @@ void Testbench::apply_holds(std::vector<FieldPlan>& plans) {
       plans[during[k]].held = true;
       plans[during[k]].may_be_absent = false;
     }
+    std::string outcome = "fewer than two starts kept";
     if (during.size() >= 2) {
       FieldPlan& older = plans[during[during.size() - 2]];
       double age_us = (verdict - older.start) / 1e6;
       double rows_us = rows * (ref.active / 8) * 44 / 50.0 + row_latency_ / 1e6;
+      outcome = "the older start kept, source field " + std::to_string(older.source_index) + ", ";
       if (age_us > bound_high + 2) {
         older.given_up_row = 0;
         ++hold_firings_;
+        outcome += "given up by the watchdog";
       } else if (age_us + rows_us > bound_low - 2) {
         older.watchdog_ok = true;
         ++hold_firings_open_;
+        outcome += "may be given up by the watchdog";
+      } else {
+        outcome += "estimated";
       }
     }
+    if (report)
+      note("source field " + std::to_string(plans[i].source_index) + " on the 1080i reset values holds the estimator from " +
+           at(plans[i].start) + " to its verdict at " + at(verdict) + ", " + std::to_string(during.size()) +
+           " field starts meanwhile, " + outcome);
   }
 }
 
@@ -3145,7 +3155,7 @@ int Testbench::finish() {
     if (result.errors == 0)
       break;
   }
-  apply_holds(plans);
+  apply_holds(plans, true);
   if (result.packets_exact == 0)
     ++result.errors, result.messages.push_back("no vector packet was compared equal, so the check did not run");
   if (expect_matches_ && result.valid_words == 0)

@@ -117,7 +117,7 @@ REL below is release 1.2.1, commit b9907b5, and its record runs/release-1.2.1.md
 | At most 44 clk_core cycles per block (aim 40) | 36 cycles per block (BLOCK_CYCLES 0x21D60024), checked against 44 by the release script | yes | REL |
 | Vectors of field n out before field n+2 starts | last verdict byte at the USB port 16.20 ms (16,202.489 us, least of 4 and 5 fields) before field n+2 starts; a field given up by the watchdog 1.42 ms before; the full-size host session 16,203.306 us (least of 10 fields) | yes | REL; runs/host-full1080i.md (af9b150) |
 | Resume within two fields after a clock loss or raster change, invalid vectors flagged | field g invalid, g+1 single reference, g+2 full, either parity; every top-level run checks that the third field after each disturbance's end has full vectors, and the soak checked 13,487 such fields over 8,689 seeds on release 1.2 and 4,044 over 2,600 seeds on release 1.2.1 | yes | REL, R12, scenarios tb_clock_loss_vblank and tb_clock_loss_same_parity; runs/soak.md |
-| Top-level testbench bit-exact against the model (CI set) | 71 reduced-raster scenarios at V = 8, 68 passing and 3 listed misses (tb_trace_dump_concurrency, tb_soak_55362, tb_soak_56470); self-test 78 checks and 9 top-level checks; 7 of 7 at V = 7 | no, 3 listed misses | REL (ci stage), sim/tb/README.md |
+| Top-level testbench bit-exact against the model (CI set) | 71 reduced-raster scenarios at V = 8, 68 passing and 3 listed misses (tb_trace_dump_concurrency, tb_soak_55362, tb_soak_56470); self-test 78 checks and 9 top-level checks; 7 of 7 at V = 7. On the current tree 76 scenarios, 75 passing and tb_trace_dump_concurrency listed, self-test 79 checks | no, 1 listed miss | REL (ci stage), sim/tb/README.md, runs/soak.md |
 | Every clock meets on the committed seed and one other, hold too, no allow-fail option | all four seeds meet every clock, clk_ref and the USB clock included (table below); least clk_sdram slack 0.867 ns, least clk_video slack 1.228 ns (run 6 on 6986075 missed clk_video on three seeds) | yes, 4 of 4 | REL |
 | Hold | no violation reported on any routed seed | yes, with the caveat in the known issues | REL |
 | clk_sdram decision paths at most about four LUT levels | 58 clk_sdram cones above four levels, 6 above five, the deepest seven in the ring reader's state, none above four in the SDRAM sequencer (86, 14 and nine on release 1.2; 77, 13 and eight on release 1.1) | no | REL, runs/sdram-cones.md |
@@ -201,11 +201,11 @@ Watchdog and recovery
 - The refill follows a field's commit count (rule 12), so a field whose lines stop committing without a field-broken event holds its row until the watchdog gives the field up, which needs the watchdog armed.
 
 Soak and recovery
-- Two seeds of the release 1.2 soak are listed misses (runs/soak.md). In tb_soak_55362 and tb_soak_56470 the generator's wait for line 2 before a core reset gave up while the source returned from the progressive raster, an F edge followed the reset by 3 to 4 us, and capture started that field on the 1080i reset values just before the host's SETTINGS_APPLY reached it. The RTL does what the specification gives for such a field, the testbench does not model it, and the generator now keeps core resets at line 2 of a field, so the regenerated seeds pass while the kept cases stay listed misses. Six more were traced to the RTL and pass since the fixes after the release. In tb_soak_51427, tb_soak_54814 and tb_soak_55802 the video clock stops and an SDRAM reset follows within the 2 us before the clock monitor declares the loss, so the field writer, which no longer holds the field, cannot end it as broken, and the verdict went out with VALID and BROKEN clear. In tb_soak_55243, tb_soak_56561 and tb_soak_57410 the same loss of the field was followed by a video clock stop and a core reset before the next field start, and the verdict, which waited for that start, was never sent. The core now marks the fields that an SDRAM reset takes from the field writer, and a video loss before the next field start breaks them and closes the verdict (0bfeb93, b71dec9). The row being written when the reset comes keeps BROKEN clear, which the specification's SDRAM reset row and the row flag definition disagree on, and the checker does not require BROKEN in the verdict of a field captured across an SDRAM reset. No knob removes the verdict close of b71dec9, whose cases were seen failing only on the RTL before it, and no case draws an SDRAM reset that meets a field already waiting for its verdict.
+- The soak of release 1.2 and the runs after it found eight RTL faults around SDRAM and core resets, all fixed after release 1.2.1 and kept as directed cases (runs/soak.md). An SDRAM reset takes the field being written from the field writer, which then reports nothing more for it: the core marks that field so that a video loss before the next field start breaks and closes its verdict (tb_soak_51427, 54814, 55802, 55243, 56561, 57410), and it keeps the field's broken line and raster status to its verdict, because the field writer restarts its ring at slot 0 and a new field start overwrote that slot's entry (tb_soak_80151, tb_soak_80236). A field captured on the 1080i reset values after a core reset holds the estimator for about 11.8 ms on the reduced raster, and the core now keeps the two newest starts queued behind it rather than the oldest, whose ring slot capture had reused (tb_soak_55362, tb_soak_56470). Rows written at an SDRAM reset keep BROKEN for a violation reported before it and get none from the reset, as the specification now settles; a raster violation of such a field after the reset that is not a clock loss is not reported, and its verdict is invalid anyway.
 - The testbench accepts a field as absent when a video reset or clock stop begins within 1 us after its F edge. That bound is the testbench's own, the specification gives none, and the host then sees two fields of the same parity in a row. Where video resets overlap, the checker accepts the earliest bad line of either, which is looser than before. The STREAM_STATUS check accepts one packet more than the host received when a packet was in flight at the read, so a device that counts one packet too many can pass there.
 - The core drops a field start whose settings generation it does not hold after a core reset (tb_reset_core_field_start). A start from before the reset is still taken if its generation equals one the host applied after the reset, and the 4-bit generation wraps after 16 applies; in the traced runs the start reached the core before any host write. A field whose F edge falls between the reset values reaching capture and the host's apply is captured on the 1080i reset values, sized 1,920 x 540 and broken at line 0 on a reduced source, and holds the estimator for about 11.8 ms because the watchdog is not armed after a core reset; the testbench does not model it and notes such a field start.
 - With the generator's SDRAM reset bursts moved clear of row packets, no soak case has a SOFT_RESET answer waiting behind a cut packet any more.
-- The soak leaves out what the testbench does not model: fields captured on the 1080i reset values after a core reset, soft resets while answers are held, USB clock stops shorter than 3 us, and MEM_DATA traffic within 400 us of a core or SDRAM reset. Directed scenarios keep F edges 12 us clear of the capture restart window, and the soak relies on the window's bounds instead.
+- The soak leaves out what the testbench does not model: soft resets while answers are held, USB clock stops shorter than 3 us, and MEM_DATA traffic within 400 us of a core or SDRAM reset. Directed scenarios keep F edges 12 us clear of the capture restart window, and the soak relies on the window's bounds instead.
 
 Memory access across resets
 - The cases of a late MEM_DATA response across core, SDRAM and USB resets cannot be reached from the pins and are run in the estimator bench and the register bus benches. The two-USB-reset case runs at one timing only, the sweep's edge cases rest on one and two of 40 resets, the drain after a core reset waits for ever if the field memory never answers, and the host bridge has no time-out. host_mem_usb_reset has not been seen to fail without the drain. The host memory path is not in the Murphi models, and rule 28 of the ordering note has no knob.
