@@ -358,6 +358,107 @@ Seed 55243 also had a core reset inside a p48 change, and passes on the
 new generator. Its kept case fails before that reset on the old RTL, on
 the lost verdict of the section above.
 
+## SDRAM reset rows, core resets at any line and the verdict draw
+
+The specification's SDRAM reset row said that the rows of the field being
+estimated are written invalid "with VALID clear and BROKEN clear, because no
+raster violation hit their lines", while the row outcome table under
+validity and flags and the interface note's header word set BROKEN on every
+row that a raster violation or clock loss hit. We settled it for the row
+flag rule, because BROKEN tells the host that its input was hit and an
+SDRAM reset is neither. A row keeps BROKEN for a violation reported before
+the reset, and the field writer reports nothing after it, so a later clock
+loss reaches only the verdict through the core's own mark. The RTL already
+kept BROKEN on those rows. The checker had accepted any BROKEN and NOREF in
+an all-invalid row and in the verdict of a field captured across the reset;
+it now takes the all-invalid row from the model (`unmatched_row`) and gives
+a field whose violation the reset may have met an outcome without it.
+
+The generator's core resets came at line 2 of a field so that no field
+started on the 1080i reset values. The testbench now models such a field
+(1,920 x 540, GEN 0, broken at line 0, 68 rows of 240 zero words) and the
+12 ms for which it holds the estimator on r64, so core resets come at any
+line again. Traced on tb_soak_55362 run past the hold, the old queue rule
+kept the oldest start. Its ring slot held the newest field by then, so the
+watchdog gave the old start up on the newest field's entry (cur_slot 6 for
+SEQ 1 and SEQ 2 at 15,385.45 us), and that good field went out BROKEN with
+the next one NOREF. The core now drops the older of two queued starts, as
+the specification states, and the model stores the fields dropped from the
+queue as references.
+
+A new draw, `sdram_reset_verdict`, places an SDRAM reset in the last 5 us of
+a field. The core was in S_VERDICT at the reset in 20 of 23 draws probed on
+the waveform build, and in the last row, its drain or the next field change
+in the other three. Two of the seven failures of the first run below were RTL
+faults. The field writer restarts its ring at slot 0 after an SDRAM reset, and
+a new field start took the slot entry of a field whose verdict the core
+still waited for (seed 80151) or whose rows it still wrote (seed 80236, a field
+on the reset values), which cleared that field's broken status:
+
+```
+  3041.29 us  sdram_in_reset 1       state 7, cur_slot 0, t_raster_ok 0111_1110
+  3124.85 us  field start, slot 0    t_raster_ok 0111_1111
+  3124.87 us  verdict_push 1         before: 0EFF1100, BROKEN clear; now 0EFF1300
+```
+
+The core now keeps the broken line and raster status of such a field from
+the reset to its verdict. The five other failures were checker rules that
+core resets at line 2 never reached: rows that an SDRAM or video reset had
+the core write early arrived before a later core reset (seeds 80197, 80344),
+and engine trace entries were required to show a committed table before the
+field change that takes it (seeds 80241, 80256, 80323).
+
+| Run | Tree | Seeds | Jobs | Wall | Result |
+|---|---|---|---|---|---|
+| first | 3c84175 | 80000 to 80399 | 4 | 672 s | 393 of 400; 80151 and 80236 RTL, five checker |
+| after the fixes | e0dec73 | 80000 to 80399 | 4 | 667 s | 400 of 400, WATCHDOG_COUNT as expected on every seed |
+| CI seeds | 3b56aeb | 1 to 48 | 4 | 96 s | 48 of 48 |
+
+The 400 seeds drew 209 core resets, 208 SDRAM resets and 198 SDRAM resets
+late in a field (12.6%), checked 621 recovery fields, and 10 of them had a
+field that may start on the reset values. One of those, seed 80236, was held
+to the field's verdict (71 field starts meanwhile, the older start kept near
+the watchdog bound). In the others the field started within the reset or
+after the host's generation, and the kept cases tb_soak_55362 and
+tb_soak_56470 cover the hold and a hold cut by a second core reset.
+
+| Case | Before | After |
+|---|---|---|
+| tb_soak_55362, tb_soak_56470 | listed misses | pass |
+| tb_soak_80151, tb_soak_80236 | new | pass; fail on ME_KNOB_NO_KEPT_FLAGS |
+| tb_sdram_reset_broken_rows | new | pass; fails on ME_KNOB_RESET_ROWS_UNBROKEN |
+| tb_soak_55243, 56561, 57410 on ME_KNOB_NO_ORPHAN_BREAK | pass (BROKEN open) | fail, verdict without BROKEN (07FF1100 where 07FF1300 is due in 55243) |
+| tb_soak_55243, 56561, 57410 on ME_KNOB_NO_WRITER_LOST_CLOSE | no knob | fail, verdict missing |
+| tb_soak_55362 on ME_KNOB_KEEP_OLDEST_START | listed miss | fails with 28 errors |
+| make -C sim/tb knobs | 12 caught, 7 findings | 15 caught, 7 findings, 0 missed |
+| make -C sim/tb test | 68 of 71, 3 listed | 75 of 76, tb_trace_dump_concurrency listed |
+
+The old checker was run on the knob builds of ME_KNOB_RESET_ROWS_UNBROKEN and
+ME_KNOB_NO_ORPHAN_BREAK and passed tb_sdram_reset_broken_rows and the three
+verdict cases, and the self-test gains a check that an all-invalid row with
+the wrong BROKEN fails next to a reset.
+
+Not settled or not run:
+
+- A raster violation of a field after an SDRAM reset took it, other than a
+  clock loss, reaches neither its rows nor its verdict; the specification
+  now says so, and the verdict is invalid anyway.
+- The hold is taken from the stream, so the testbench does not predict when
+  the field on the reset values ends, and a field start within the
+  verdict's transit before its arrival counts as kept.
+- While tracing we saw capture report a bad protection code on the EAV that
+  starts active line 8 as a break at line 7 (event word line 0x007). A run
+  with only `fault protection 4 12` fails on row 0, got 03001200 (BROKEN)
+  where the checker expects 03001800 (VALID), so the design and the
+  testbench disagree on which line such a fault hits. We did not settle
+  which is right; no CI case puts a fault on the first line of a row.
+- On 3b56aeb the synthesis and pack passed (27,942 LUT4 and 28,011
+  TRELLIS_FF), and so did the gate stage (cells, probe, four-state), the core
+  bench (31 of 31), lint, the top-level self-test, `make v7`, `make
+  watchdog` and `make cosim-test`. The host cases, the mutants (no row lies
+  in a changed file), the full 1080i runs and a soak longer than 400 seeds
+  were not run.
+
 ## Findings
 
 - Trace group 9 shows the ring reader in state 7 (R_ALIGN, the wait for the
@@ -413,8 +514,6 @@ the lost verdict of the section above.
 ## Not checked
 
 - The watchdog in the first long run (WATCHDOG_COUNT did not exist).
-- Fields captured on the reset raster after a core reset, soft resets while
-  answers are held, USB clock stops under 3 us. The soak now fails a seed
-  that may have such a field, and no long run has been made on it.
+- Soft resets while answers are held, USB clock stops under 3 us.
 - Directed scenarios keep F edges 12 us clear of the capture restart
   window; the soak does not, and relies on the window's bounds.
