@@ -2398,6 +2398,12 @@ std::vector<FieldPlan> Testbench::build_plans() {
               plan.reset_values = applied == kNever || f.start + kMargin < applied ? 2 : 1;
               if (applied != kNever)
                 field.generation = generation_at(std::max(f.start, applied)) & 0xF;
+            } else if (w.end != kNever && w.what.rfind("soft reset", 0) == 0 && f.start > w.begin + kSoftResetLength) {
+              // The window's end carries the margin of the reset's own release,
+              // which comes about 2.4 us after the bridge starts it. An F edge
+              // after the 64 cycles may already find the reset values in
+              // capture, so the field is either dropped or on them.
+              plan.reset_values = 1;
             }
           }
           // A field started before the reset keeps the rows that left the core
