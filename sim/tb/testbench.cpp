@@ -2025,6 +2025,9 @@ void Testbench::check_traces(const CheckResult& result) {
       input.raster.field_blank[f] = reference_.field_blank[f];
     }
     input.raster.generation = generation_;
+    for (const auto& hold : holds_)
+      if (hold.first < dump.last_byte && hold.second + kMargin > input.arm.queued)
+        input.raster.held = true;
     me::Config loaded = config_at(input.arm.queued);
     input.penalties = &config_.penalty;
     input.search_lines = config_.search_lines;
@@ -2571,7 +2574,7 @@ std::vector<FieldPlan> Testbench::build_plans() {
   return plans;
 }
 
-void Testbench::apply_holds(std::vector<FieldPlan>& plans, bool report) {
+bool Testbench::apply_holds(std::vector<FieldPlan>& plans, bool report, bool late_start_queued) {
   // HOLDS
   // The field on the reset values is taken as present when its 241-word rows
   // arrive. Its rows take the core about 11.8 ms on r64 (240 blocks at 36
@@ -2582,6 +2585,7 @@ void Testbench::apply_holds(std::vector<FieldPlan>& plans, bool report) {
   // age is past the bound B = 2P - P/4 - F, or while it is estimated near it.
   holds_.clear();
   hold_firings_ = hold_firings_open_ = 0;
+  bool open_start = false;
   const Raster& ref = reference_;
   int rows = (ref.lines + 7) / 8;
   const auto& packets = usb_.parser.packets;
@@ -2595,7 +2599,7 @@ void Testbench::apply_holds(std::vector<FieldPlan>& plans, bool report) {
     if (plans[i].reset_values == 0)
       continue;
     int seq = -1;
-    uint64_t verdict = kNever;
+    uint64_t verdict = kNever, last_row = kNever;
     for (const auto& packet : packets) {
       if (packet.type != meproto::kTypeVector || packet.words.empty() || packet.first_byte < plans[i].start)
         continue;
@@ -2603,6 +2607,9 @@ void Testbench::apply_holds(std::vector<FieldPlan>& plans, bool report) {
       bool big = ((header >> 12) & 0xF) == 0 && static_cast<int>(packet.words.size()) == 1 + me::kMaxWidth / 8;
       if (seq < 0 && big)
         seq = static_cast<int>(header >> 24);
+      if (seq >= 0 && big && static_cast<int>(header >> 24) == seq &&
+          static_cast<int>((header >> 16) & 0x7F) == (me::kMaxHeight + 7) / 8 - 1)
+        last_row = packet.first_byte;
       else if (seq >= 0 && static_cast<int>(header >> 24) == seq && ((header >> 16) & 0x7F) == 127 &&
                ((header >> 12) & 0xF) == 0) {
         verdict = packet.first_byte;
@@ -2648,6 +2655,23 @@ void Testbench::apply_holds(std::vector<FieldPlan>& plans, bool report) {
         plans[j].absent = true;
       continue;
     }
+
+    // The core changes field after its last row, which reaches the host
+    // through the vector ring about 9 us later, and the verdict follows
+    // behind that row's 964 bytes. Its 16,320 blocks take at least 36 cycles
+    // each (less 500 ppm of oscillator drift), so a start that arrives
+    // between that and the last row's first byte may or may not be queued.
+    constexpr uint64_t kLeastHold = 68ull * 240 * 36 * 20 * 1000 / 2000 * 1999;
+    uint64_t change_late = std::min(last_row, verdict);
+    uint64_t change_early = change_late > row_latency_ ? change_late - row_latency_ : 0;
+    change_early = std::min(change_late, std::max(change_early, big.start + kLeastHold));
+    while (!during.empty() && plans[during.back()].start >= change_late)
+      during.pop_back();
+    if (!during.empty() && plans[during.back()].start + kMargin >= change_early) {
+      if (!late_start_queued)
+        during.pop_back();
+      open_start = true;
+    }
     for (size_t k = 0; k + 2 < during.size(); ++k) {
       plans[during[k]].held = true;
       plans[during[k]].may_be_absent = false;
@@ -2655,14 +2679,15 @@ void Testbench::apply_holds(std::vector<FieldPlan>& plans, bool report) {
     std::string outcome = "fewer than two starts kept";
     if (during.size() >= 2) {
       FieldPlan& older = plans[during[during.size() - 2]];
-      double age_us = (verdict - older.start) / 1e6;
+      double age_us = (change_early - older.start) / 1e6;
+      double age_late_us = (change_late - older.start) / 1e6;
       double rows_us = rows * (ref.active / 8) * 44 / 50.0 + row_latency_ / 1e6;
       outcome = "the older start kept, source field " + std::to_string(older.source_index) + ", ";
       if (age_us > bound_high + 2) {
         older.given_up_row = 0;
         ++hold_firings_;
         outcome += "given up by the watchdog";
-      } else if (age_us + rows_us > bound_low - 2) {
+      } else if (age_late_us + rows_us > bound_low - 2) {
         older.watchdog_ok = true;
         ++hold_firings_open_;
         outcome += "may be given up by the watchdog";
@@ -2673,8 +2698,9 @@ void Testbench::apply_holds(std::vector<FieldPlan>& plans, bool report) {
     if (report)
       note("source field " + std::to_string(plans[i].source_index) + " on the 1080i reset values holds the estimator from " +
            at(plans[i].start) + " to its verdict at " + at(verdict) + ", " + std::to_string(during.size()) +
-           " field starts meanwhile, " + outcome);
+           " field starts before its field change (last row at " + at(change_late) + "), " + outcome);
   }
+  return open_start;
 }
 
 uint64_t Testbench::hold_until() const {
@@ -3914,18 +3940,25 @@ int Testbench::finish() {
       out << "\n";
     }
   }
+  // A start near the end of a hold may have reached the core before its
+  // field change or after it, so both are tried
   CheckResult result;
-  for (size_t r = 0; r < resolutions.size(); ++r) {
-    apply_holds(resolutions[r]);
-    CheckResult tried = check_vectors(resolutions[r], usb_.parser.packets, check_options);
-    if (r == 0 || tried.errors < result.errors) {
-      result = tried;
-      plans = resolutions[r];
+  bool late_start_queued = false;
+  for (size_t r = 0; r < resolutions.size() && (r == 0 || result.errors > 0); ++r)
+    for (bool queued : {false, true}) {
+      std::vector<FieldPlan> way = resolutions[r];
+      if (!apply_holds(way, false, queued) && queued)
+        break;
+      CheckResult tried = check_vectors(way, usb_.parser.packets, check_options);
+      if ((r == 0 && !queued) || tried.errors < result.errors) {
+        result = tried;
+        plans = resolutions[r];
+        late_start_queued = queued;
+      }
+      if (result.errors == 0)
+        break;
     }
-    if (result.errors == 0)
-      break;
-  }
-  apply_holds(plans, true);
+  apply_holds(plans, true, late_start_queued);
   if (result.packets_exact == 0)
     ++result.errors, result.messages.push_back("no vector packet was compared equal, so the check did not run");
   if (expect_matches_ && result.valid_words == 0)

@@ -168,7 +168,7 @@ class Testbench {
 
   // results
   std::vector<FieldPlan> build_plans();
-  void apply_holds(std::vector<FieldPlan>& plans, bool report = false);
+  bool apply_holds(std::vector<FieldPlan>& plans, bool report = false, bool late_start_queued = false);
   void check_memory_map(const std::vector<FieldPlan>& plans);
   void report_latency(const std::vector<FieldPlan>& plans, const CheckResult& result);
   void check_reach(const std::vector<FieldPlan>& plans, const CheckResult& result);

@@ -241,6 +241,10 @@ std::vector<std::string> check_trace_dump(const TraceCheckInput& input) {
 
   const int columns = input.raster.active / 8;
   const int rows = (input.raster.lines + 7) / 8;
+  // The line window and the ring writer follow the field that the estimator
+  // holds, which may be sized from the 1080i reset values
+  const int window_columns = input.raster.held ? std::max(columns, me::kMaxWidth / 8) : columns;
+  const int window_rows = input.raster.held ? std::max(rows, (me::kMaxHeight + 7) / 8) : rows;
   auto model_field = [&input](int seq, uint64_t before) -> const ModelField* {
     if (!input.model)
       return nullptr;
@@ -447,14 +451,14 @@ std::vector<std::string> check_trace_dump(const TraceCheckInput& input) {
         fail(&e, "group 6 bits 223:182 not zero");
       // The refill ends at line 8R + V, which the counters give as 8R + V + 17 (offset 16,
       // one past the line), and lowest needed cannot pass the line after it.
-      int limit = 8 * rows + input.search_lines + 17;
+      int limit = 8 * window_rows + input.search_lines + 17;
       for (int slot = 0; slot < 3; ++slot)
         if (static_cast<int>(e.field(11 * slot, 11 * slot + 10)) > limit)
           fail(&e, "slot " + std::to_string(slot) + " has " + std::to_string(e.field(11 * slot, 11 * slot + 10)) +
                        " lines written, beyond the last edge copy (" + std::to_string(limit) + ")");
       if (static_cast<int>(e.field(33, 43)) > limit || static_cast<int>(e.field(44, 54)) > limit)
         fail(&e, "lowest needed line beyond the last edge copy (" + std::to_string(limit) + ")");
-      if (static_cast<int>(e.field(156, 163)) > columns || static_cast<int>(e.field(164, 170)) > rows)
+      if (static_cast<int>(e.field(156, 163)) > window_columns || static_cast<int>(e.field(164, 170)) > window_rows)
         fail(&e, "next issue at block row " + std::to_string(e.field(164, 170)) + " column " +
                      std::to_string(e.field(156, 163)) + ", outside the raster");
     }
@@ -482,12 +486,12 @@ std::vector<std::string> check_trace_dump(const TraceCheckInput& input) {
         fail(&e, std::to_string(e.field(80, 89)) + " words in the line buffer, a line has " +
                      std::to_string(input.raster.active / 4));
       // one past the verdict packet once a field's packets are all placed
-      if (static_cast<int>(e.field(128, 134)) > rows + 1 || static_cast<int>(e.field(139, 145)) > rows + 1)
+      if (static_cast<int>(e.field(128, 134)) > window_rows + 1 || static_cast<int>(e.field(139, 145)) > window_rows + 1)
         fail(&e, "ring packet position " + std::to_string(e.field(128, 134)) + " or " + std::to_string(e.field(139, 145)) +
-                     " more than one past the verdict packet " + std::to_string(rows));
-      if (static_cast<int>(e.field(146, 155)) > columns + 1)
+                     " more than one past the verdict packet " + std::to_string(window_rows));
+      if (static_cast<int>(e.field(146, 155)) > window_columns + 1)
         fail(&e, std::to_string(e.field(146, 155)) + " words in the ring writer's buffer, a packet has " +
-                     std::to_string(columns + 1));
+                     std::to_string(window_columns + 1));
     }
   }
 

@@ -108,6 +108,7 @@ struct TraceRaster {
   int field_lines[2] = {0, 0};
   int field_blank[2] = {0, 0};
   int generation = -1;            // settings generation in force, -1 unknown
+  bool held = false;              // the estimator may hold a field on the 1080i reset values
 };
 
 // Checks of one dump against its arm, the layouts of the specification and
