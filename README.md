@@ -212,7 +212,7 @@ Scene cut
 - A flash of 60 codes or more lowers the figure of the flashed field to 0.20 or less of the field before, and that field becomes the base. The field back from the flash is flagged, and every later field stays above RATIO times that base and near the flagged field, so the flags run to the end of the sequence (cuts_flash_strong, a listed miss). No FALLBACK that still flags the second of two consecutive cuts (0.89) ends the run at 60 and 100 codes.
 
 - `tb_cut_flash` is a listed miss. The field after a flash of 40 codes on the reduced raster gives 3.43 times the figure of the flashed field, whose own figure the flash lowered, and is flagged in the RTL and the model alike (runs/tb-scene-cut.md).
-- Three top-level scenarios fail in the tree that merges the scene-cut changes with the kept flags of a field that an SDRAM reset took, and are listed misses. In tb_sdram_reset_mid_packet the field being captured at the SDRAM reset (source field 4) is sent with NOREF in its rows and verdict where the model matches it against field 3 with VALID rows. In tb_soak_55362 and tb_trace_dump_resets a field after a core reset is captured on the 1080i reset values, as the testbench now models, but the core's 241-word rows are paired by the checker with the next source field. Each passes on the kept-flag change alone, tb_sdram_reset_mid_packet also failed on the scene-cut core alone, and none of the three causes is traced.
+- tb_sdram_reset_mid_packet fails in the tree that merges the scene-cut changes with the kept flags of a field that an SDRAM reset took, and is a listed miss. The field being captured at the SDRAM reset (source field 4) is sent with NOREF in its rows and verdict where the model matches it against field 3 with VALID rows. It passes on the kept-flag change alone, also failed on the scene-cut core alone, and its cause is not traced. tb_soak_55362 and tb_trace_dump_resets, listed with it before, failed on the testbench and pass since it takes a field start late in a core reset window as possibly on the 1080i reset values (Soak and recovery).
 - A ring freeze does not clear the cut state, so the first field after the on-board check's freeze is matched against fields from before it and flagged as a cut (351 times the figure before it in the full-size host run, runs/host-full1080i.md). The host sees one false cut after every check.
 
 Host software and bring-up
@@ -237,11 +237,11 @@ Watchdog and recovery
 - The refill follows a field's commit count (rule 12), so a field whose lines stop committing without a field-broken event holds its row until the watchdog gives the field up, which needs the watchdog armed.
 
 Soak and recovery
-- The release soak of 2,000 seeds (90000 to 91999) on the release RTL failed 17 (runs/soak.md). Fifteen have a field that may be captured on the 1080i reset values after a core reset, whose 241-word rows the checker pairs with the next source field (90258, 90339, 90374, 90422, 90534, 90633, 90675, 90711, 90780, 90989, 91020, 91052, 91590, 91628, 91973), the cause listed for tb_soak_55362, and two (91352, 91693) have a verdict BROKEN where the model has it clear, on a field whose rows an SDRAM reset wrote invalid. None is traced, and none is kept yet as a directed case; `tools/soak.py generate --seed N --watchdog` gives each scenario.
+- The release soak of 2,000 seeds (90000 to 91999) on the release RTL failed 17 (runs/soak.md). Fifteen have a field captured on the 1080i reset values after a core reset, and each was traced to the testbench, whose model of that field had three gaps. Its window for a core soft reset ends 2 us after the reset's estimated release, and a field whose F edge fell in that margin was taken as dropped, though rst_core is released about 2.4 us after the bridge starts it and capture had the reset values 0.5 us before the edge (90258, 90374, 90534, 90711, 90780, 90989, 91052, 91628, 91973, and tb_soak_55362 and tb_trace_dump_resets of the CI set). The hold was ended at the verdict's arrival, about 60 us after the core's field change, so a start in between was counted as queued (90339, 91020). Trace dumps during a hold were checked against the r64 limits of the line window and ring writer (90422, 90633, 90675, 91590). The RTL does what the specification gives in every one, all fifteen pass and are kept as directed cases, and a fresh soak of seeds 92000 to 92299 is in runs/soak.md. Two (91352, 91693) have a verdict BROKEN where the model has it clear, on a field whose rows an SDRAM reset wrote invalid; they are not traced here, and `tools/soak.py generate --seed N --watchdog` gives each scenario.
 - `.ci/run` on a clean clone of 6b8bc19 with an empty HOME, run at low priority beside the release run on a machine loaded to about 35, failed one stage: soak seed 2 hit the 300 s wall time-out of the soak runner, where it passed in 61 s and 92 s in the ci stages of release runs 9 and 8.
 - `make -C sim/core xcheck` expects 9 packets and gets 12, on this release and on the tree before the scene cut (40e1457); it is not a CI stage, and no signal was seen unknown.
 - A protection fault in the TRS code on the first line of a block row is placed on different lines by the design and the testbench: capture reports the break at line 7 where the source counts line 8, so a scenario with only `fault protection 4 12` fails on row 0 (BROKEN sent, VALID expected). Which is right is not settled, and no CI case puts a fault there.
-- The soak draws core resets at any line again. A field captured on the 1080i reset values after a core reset is modelled in the testbench and the model (1,920 x 540, GEN 0, broken at line 0, holding the estimator for its 68 rows), and a third queued field start now drops the older one, as the specification gives it, so tb_soak_55362 and tb_soak_56470 passed on that change alone; in the merged tree tb_soak_55362 fails again (listed above). The row being written when an SDRAM reset comes keeps the row outcome, so a row hit by a violation reported before the reset keeps BROKEN and the reset never sets it; the checker requires this through the model, and ME_KNOB_RESET_ROWS_UNBROKEN fails tb_sdram_reset_broken_rows. ME_KNOB_NO_WRITER_LOST_CLOSE removes the verdict close at a video loss for a field that an SDRAM reset took, and fails tb_soak_55243, tb_soak_56561 and tb_soak_57410. The soak draws an SDRAM reset in the last 5 us of a field (sdram_reset_verdict), which met a field waiting for its verdict in 20 of 23 draws probed on the waveform build. A field whose broken line and raster status an SDRAM reset would have lost keeps them to its verdict (ME_KNOB_NO_KEPT_FLAGS fails tb_soak_80151 and tb_soak_80236).
+- The soak draws core resets at any line again. A field captured on the 1080i reset values after a core reset is modelled in the testbench and the model (1,920 x 540, GEN 0, broken at line 0, holding the estimator for its 68 rows), and a third queued field start now drops the older one, as the specification gives it, so tb_soak_55362 and tb_soak_56470 passed on that change alone. The field change that ends such a hold is bounded by 36 cycles a block and by the first byte of the last row, and a start between the bounds is checked both queued and not. The row being written when an SDRAM reset comes keeps the row outcome, so a row hit by a violation reported before the reset keeps BROKEN and the reset never sets it; the checker requires this through the model, and ME_KNOB_RESET_ROWS_UNBROKEN fails tb_sdram_reset_broken_rows. ME_KNOB_NO_WRITER_LOST_CLOSE removes the verdict close at a video loss for a field that an SDRAM reset took, and fails tb_soak_55243, tb_soak_56561 and tb_soak_57410. The soak draws an SDRAM reset in the last 5 us of a field (sdram_reset_verdict), which met a field waiting for its verdict in 20 of 23 draws probed on the waveform build. A field whose broken line and raster status an SDRAM reset would have lost keeps them to its verdict (ME_KNOB_NO_KEPT_FLAGS fails tb_soak_80151 and tb_soak_80236).
 - The testbench accepts a field as absent when a video reset or clock stop begins within 1 us after its F edge. That bound is the testbench's own, the specification gives none, and the host then sees two fields of the same parity in a row. Where video resets overlap, the checker accepts the earliest bad line of either, which is looser than before. The STREAM_STATUS check accepts one packet more than the host received when a packet was in flight at the read, so a device that counts one packet too many can pass there.
 - The core drops a field start whose settings generation it does not hold after a core reset (tb_reset_core_field_start). A start from before the reset is still taken if its generation equals one the host applied after the reset, and the 4-bit generation wraps after 16 applies; in the traced runs the start reached the core before any host write. A field whose F edge falls between the reset values reaching capture and the host's apply is captured on the 1080i reset values, sized 1,920 x 540 and broken at line 0 on a reduced source, and holds the estimator for about 11.8 ms because the watchdog is not armed after a core reset. The testbench models such a field from the stream, and the soak draws it.
 - With the generator's SDRAM reset bursts moved clear of row packets, no soak case has a SOFT_RESET answer waiting behind a cut packet any more.
