@@ -1442,7 +1442,16 @@ module me_core #(
   reg        overdue;
   reg [15:0] firings;
 
-  wire [25:0] bound_full = {1'b0, interval, 1'b0} - {4'd0, interval[23:2]} - {10'd0, flush_cycles};
+  // The flush term restarts at the field change, because the bound of the
+  // field before would meet the new field's age in the next cycle. After a
+  // field on the 1080i reset values it was zero, and the first field
+  // estimated behind it was given up at once whatever its age.
+`ifdef ME_KNOB_STALE_BOUND
+  wire [15:0] flush_term = flush_cycles;
+`else
+  wire [15:0] flush_term = state == S_CHANGE ? 16'd0 : flush_cycles;
+`endif
+  wire [25:0] bound_full = {1'b0, interval, 1'b0} - {4'd0, interval[23:2]} - {10'd0, flush_term};
   wire        armed      = bound_on && bound_gen == cur_gen;
 
   always @(posedge clk or negedge rst_n)

@@ -334,6 +334,7 @@ KNOBS := ME_KNOB_RESET_FIELD_INVALID:tb_clock_loss_vblank \
   ME_KNOB_KEEP_OLDEST_START:tb_soak_55362 \
   ME_KNOB_NO_KEPT_FLAGS:tb_soak_80151 \
   ME_KNOB_NO_KEPT_FLAGS:tb_soak_80236 \
+  ME_KNOB_STALE_BOUND:tb_soak_80236 \
   ME_KNOB_NO_SCENE_MARK:tb_cut_late_start \
   ME_KNOB_NO_SCENE_MARK:tb_cut_parity1 \
   ME_KNOB_SCENE_TEMPORAL:tb_cut_busier \
