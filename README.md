@@ -39,7 +39,7 @@ The CI stages are:
 - the primitive and cell model tests (PLL, DELAYG, block RAM, multiplier, I/O registers, the clock and reset cell and the phase stepper)
 - the flow checkers' self-test: timing report, pack report, routed crossing check, LUT levels, critical path split, the reset release flop check and the pin plan cases; and the pin plan check
 - the unit benches of capture, host bridge and register bus, and their self-test (planted faults, and the register bus's memory tag and drain knobs); the trace unit bench and its self-test; the field memory bench with its reset edge tests; the estimator bench of host memory access across SDRAM, core and USB resets with its reset sweep and self-test; the async FIFO and held synchronizer benches; the window refill bench at both window depths; the proof of the pruned line rotator; the core bench; each with its self-test where it has one
-- the top-level testbench: 92 reduced-raster scenarios at V = 8, 15 of them scene cuts (the four listed misses matched by tools/expect_misses.sh), the scene-cut checks' self-test, its self-test, seven scenarios at V = 7, the co-simulation transport's test, and the two watchdog stall knobs with the build without the watchdog that must fail
+- the top-level testbench: 107 reduced-raster scenarios at V = 8, 15 of them scene cuts (the two listed misses matched by tools/expect_misses.sh), the scene-cut checks' self-test, its self-test, seven scenarios at V = 7, the co-simulation transport's test, and the two watchdog stall knobs with the build without the watchdog that must fail
 - the constrained-random soak, seeds 1 to 48 on four jobs with the watchdog count required to be zero
 - the netlist cell models, the netlist probe, the four-state run and their self-test
 - whole-design synthesis (with the reset release flop check) and a nextpnr pack check
@@ -237,7 +237,7 @@ Watchdog and recovery
 - The refill follows a field's commit count (rule 12), so a field whose lines stop committing without a field-broken event holds its row until the watchdog gives the field up, which needs the watchdog armed.
 
 Soak and recovery
-- The release soak of 2,000 seeds (90000 to 91999) on the release RTL failed 17 (runs/soak.md). Fifteen have a field captured on the 1080i reset values after a core reset, and each was traced to the testbench, whose model of that field had three gaps. Its window for a core soft reset ends 2 us after the reset's estimated release, and a field whose F edge fell in that margin was taken as dropped, though rst_core is released about 2.4 us after the bridge starts it and capture had the reset values 0.5 us before the edge (90258, 90374, 90534, 90711, 90780, 90989, 91052, 91628, 91973, and tb_soak_55362 and tb_trace_dump_resets of the CI set). The hold was ended at the verdict's arrival, about 60 us after the core's field change, so a start in between was counted as queued (90339, 91020). Trace dumps during a hold were checked against the r64 limits of the line window and ring writer (90422, 90633, 90675, 91590). The RTL does what the specification gives in every one, all fifteen pass and are kept as directed cases, and a fresh soak of seeds 92000 to 92299 is in runs/soak.md. Two (91352, 91693) have a verdict BROKEN where the model has it clear, on a field whose rows an SDRAM reset wrote invalid; they are not traced here, and `tools/soak.py generate --seed N --watchdog` gives each scenario.
+- The release soak of 2,000 seeds (90000 to 91999) on the release RTL failed 17 (runs/soak.md). Fifteen have a field captured on the 1080i reset values after a core reset, and each was traced to the testbench, whose model of that field had three gaps. Its window for a core soft reset ends 2 us after the reset's estimated release, and a field whose F edge fell in that margin was taken as dropped, though rst_core is released about 2.4 us after the bridge starts it and capture had the reset values 0.5 us before the edge (90258, 90374, 90534, 90711, 90780, 90989, 91052, 91628, 91973, and tb_soak_55362 and tb_trace_dump_resets of the CI set). The hold was ended at the verdict's arrival, about 60 us after the core's field change, so a start in between was counted as queued (90339, 91020). Trace dumps during a hold were checked against the r64 limits of the line window and ring writer (90422, 90633, 90675, 91590). The field on the reset values is what the specification gives in every one. Timing the hold from the field change showed one RTL fault, now fixed: the watchdog compared the first field behind a hold with the bound of zero that the held field's flush time left, so that field was given up at once whatever its age (tb_soak_80236, ME_KNOB_STALE_BOUND). All fifteen pass and are kept as directed cases, and a fresh soak of seeds 92000 to 92299 is in runs/soak.md. Two (91352, 91693) have a verdict BROKEN where the model has it clear, on a field whose rows an SDRAM reset wrote invalid; they are not traced here, and `tools/soak.py generate --seed N --watchdog` gives each scenario.
 - `.ci/run` on a clean clone of 6b8bc19 with an empty HOME, run at low priority beside the release run on a machine loaded to about 35, failed one stage: soak seed 2 hit the 300 s wall time-out of the soak runner, where it passed in 61 s and 92 s in the ci stages of release runs 9 and 8.
 - `make -C sim/core xcheck` expects 9 packets and gets 12, on this release and on the tree before the scene cut (40e1457); it is not a CI stage, and no signal was seen unknown.
 - A protection fault in the TRS code on the first line of a block row is placed on different lines by the design and the testbench: capture reports the break at line 7 where the source counts line 8, so a scenario with only `fault protection 4 12` fails on row 0 (BROKEN sent, VALID expected). Which is right is not settled, and no CI case puts a fault there.

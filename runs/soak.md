@@ -551,3 +551,107 @@ row 127: word 0 (header) got 097F1200 expected 097F1000
 ```
 
 None of the 17 causes is traced, and none is kept as a directed case yet.
+
+## Fields on the 1080i reset values after the scene-cut merge
+
+The fifteen failures of the release soak with a field on the 1080i reset
+values, and tb_soak_55362 and tb_trace_dump_resets of the CI set, were
+traced on the waveform build of the merged tree. In every one the field
+itself is what the specification gives: a field whose F edge falls after
+the register file's settings word has reached capture is started with
+generation 0 and sized 1,920 x 540 (specification, estimator field change;
+interface note, core domain reset across a field start), and the core keeps
+the two newest starts behind it. The testbench's model of that field had
+three gaps, and each seed fell into one of them. Closing the second showed
+an RTL fault in the watchdog bound at the end of such a hold.
+
+Times from the waveform build, in us:
+
+| Event | tb_soak_55362 | tb_trace_dump_resets |
+|---|---|---|
+| testbench window of the core soft reset | 3,625.25 to 3,629.53 | 3,897.34 to 3,900.97 |
+| SOFT_RESET pulse from the bridge (64 clk_usb cycles) | 3,625.81 to 3,626.88 | 3,897.40 to 3,898.47 |
+| rst_core asserted, released | 3,625.85, 3,628.25 | 3,897.43, 3,899.85 |
+| reset values at capture (decided generation 0) | 3,628.42 | 3,900.01 |
+| F edge at the source, taken by capture with generation 0 | 3,628.88, 3,628.97 | 3,900.39, 3,900.48 |
+| start taken by the core | 3,629.37 | 3,900.87 |
+| host's generation 1 at capture | 3,631.73 | 3,903.13 |
+
+- Window margin. The testbench ends a soft reset window 2 us after its
+  estimate of the release and took a field as on the reset values only when
+  its F edge came after that end. rst_core is released 2.4 us after the
+  bridge starts the reset, and here the reset values reached capture 0.55
+  and 0.47 us before the F edge. The checker had both fields as dropped and
+  paired their 241-word rows with the next source field. The scene-cut
+  merge had moved the host's SOFT_RESET 2.4 us later in tb_soak_55362 (the
+  wait for a field start gave up at 3,624.89 us, 3,622.49 us before the
+  merge), which put the F edge into the margin. An F edge after the reset's
+  64 clk_usb cycles and before the window's end is now taken either way,
+  dropped or on the reset values, and both are tried as whole runs
+  (9035226). Nine seeds had this alone (90258, 90374, 90534, 90711, 90780,
+  90989, 91052, 91628, 91973), with the F edge 2.98 to 3.81 us after the
+  window began and 0.27 to 1.10 us before its end.
+- Hold end. The hold was ended at the verdict's arrival, but the core
+  changes field after its last row, and the verdict follows that row's 964
+  bytes on the link. In seed 90339 the core changed field at 13,358.83 us,
+  the first byte of the last row left the USB port at 13,367.60 us and the
+  verdict arrived at 13,419.08 us. The start of source field 76 reached the
+  core at 13,403.63 us, after the change, so the core had 74 and 75 queued,
+  gave 74 up and sent 75 with NOREF, where the checker expected 75 and 76.
+  The field change is now bounded below by 16,320 blocks of 36 cycles
+  (11,744.5 us with 500 ppm allowed, the block period that the
+  specification's watchdog section gives for unmatched blocks) and above by
+  the first byte of the last row. A start between the bounds is tried both
+  queued and not, and the watchdog age of the older start is left open over
+  them (c4e4fef). Seeds 90339 and 91020.
+- Trace limits. Group 6 and group 9 dumps taken during a hold see the line
+  window and the ring writer working on the 1,920 x 540 field (241 words in
+  the ring writer's buffer, next issue at block row 6, column 88), and the
+  checks held them to the r64 limits. While a hold overlaps the dump they
+  now take 240 columns and 68 rows (c4e4fef). Seeds 90422, 90633, 90675
+  and 91590.
+
+- Watchdog bound after a hold (RTL). With the hold timed from the field
+  change, tb_soak_80236 failed in the CI run: source field 75 was given up
+  at its first row, 172.8 us after its start, against a bound of about
+  285 us. The bound register follows the flush time of the field in
+  progress, (R + 36)(W/8 + 1) cycles, which for the held field is
+  104 x 241 = 25,064 cycles, more than 2P - P/4, so the bound reads zero
+  through the hold. The flush term restarts at the field change, but the
+  bound takes it one cycle later, so in the first cycle of the next field
+  its age met a bound of zero. In seed 90339 at 13,358.85 us the age was
+  14,191 cycles, the bound still 0, `overdue` rose at 13,358.87 us and the
+  watchdog fired at 13,358.89 us, while the bound settled to 14,611 and
+  then 14,260 cycles. Every hold so far ended with one firing this way,
+  which the checker's "may be given up" had let pass. The specification
+  gives up a field when its age reaches B with its own flush time, so the
+  RTL was wrong. The flush term now reads zero in S_CHANGE, so the bound is
+  2P - P/4 in the first cycle of the field and falls to B within R + 36
+  cycles (c5da36c). ME_KNOB_STALE_BOUND keeps the old term and fails
+  tb_soak_80236 (20 errors, WATCHDOG_COUNT 1 where 0 is expected).
+  With the fix, WATCHDOG_COUNT of the kept cases fell from 1 to 0 in
+  tb_soak_80236, tb_soak_90534 and tb_soak_90633, where the older start
+  kept now ends below its bound.
+
+```
+before: received packet 336 at t=3811.9283 us, source field 16 (started t=3795.8850 us, parity 0) row 0: packet of 241 words, expected 9
+before: FAIL tb_soak_55362 (428 errors)
+after:  note: source field 15 on the 1080i reset values holds the estimator from t=3628.8817 us to its verdict at t=15441.8783 us,
+        71 field starts before its field change (last row at t=15393.4783 us), the older start kept, source field 85, may be given up by the watchdog
+after:  PASS tb_soak_55362
+```
+
+None of these causes touches the two failures with BROKEN after an SDRAM
+reset (91352, 91693) or tb_sdram_reset_mid_packet, none of which has a core
+reset. Those were not worked on here.
+
+The testbench of f239ba8 (the merged tree before the fix) is the reverted
+fix, and every kept case fails on it. Runs on 3 jobs beside other work:
+
+| Cases | f239ba8 | 9035226 (window) | c4e4fef (hold end, trace limits) |
+|---|---|---|---|
+| tb_soak_55362, tb_trace_dump_resets | fail (428, 1 errors) | pass | pass |
+| nine window seeds, 90258 to 91973 | fail (424 to 436 errors, 10 for 91973) | pass | pass |
+| 90339, 91020 | fail (143, 105) | fail (143, 105) | pass |
+| 90422, 90633, 90675, 91590 | fail (40, 40, 40, 120) | fail (40, 40, 40, 120) | pass |
+| seeds 92000 to 92299, `--watchdog` | not run | not run | 300 of 300 in 18 min 16 s |
