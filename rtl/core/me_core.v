@@ -1442,10 +1442,9 @@ module me_core #(
   reg        overdue;
   reg [15:0] firings;
 
-  // The flush term restarts at the field change, because the bound of the
-  // field before would meet the new field's age in the next cycle. After a
-  // field on the 1080i reset values it was zero, and the first field
-  // estimated behind it was given up at once whatever its age.
+  // The flush term restarts at the field change, since the bound of the
+  // field before would otherwise meet the new field's age in its first
+  // cycle. Behind a field on the 1080i reset values that bound is zero.
 `ifdef ME_KNOB_STALE_BOUND
   wire [15:0] flush_term = flush_cycles;
 `else

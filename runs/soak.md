@@ -645,13 +645,30 @@ None of these causes touches the two failures with BROKEN after an SDRAM
 reset (91352, 91693) or tb_sdram_reset_mid_packet, none of which has a core
 reset. Those were not worked on here.
 
-The testbench of f239ba8 (the merged tree before the fix) is the reverted
-fix, and every kept case fails on it. Runs on 3 jobs beside other work:
+The testbench of f239ba8 (the merged tree before these changes) is the
+reverted fix, and every kept case fails on it. Runs on 3 jobs beside other
+work:
 
-| Cases | f239ba8 | 9035226 (window) | c4e4fef (hold end, trace limits) |
-|---|---|---|---|
-| tb_soak_55362, tb_trace_dump_resets | fail (428, 1 errors) | pass | pass |
-| nine window seeds, 90258 to 91973 | fail (424 to 436 errors, 10 for 91973) | pass | pass |
-| 90339, 91020 | fail (143, 105) | fail (143, 105) | pass |
-| 90422, 90633, 90675, 91590 | fail (40, 40, 40, 120) | fail (40, 40, 40, 120) | pass |
-| seeds 92000 to 92299, `--watchdog` | not run | not run | 300 of 300 in 18 min 16 s |
+| Cases | f239ba8 | 9035226 (window) | c4e4fef (hold end, trace limits) | c5da36c (watchdog bound) |
+|---|---|---|---|---|
+| tb_soak_55362, tb_trace_dump_resets | fail (428, 1 errors) | pass | pass | pass |
+| nine window seeds, 90258 to 91973 | fail (424 to 436 errors, 10 for 91973) | pass | pass | pass |
+| 90339, 91020 | fail (143, 105) | fail (143, 105) | pass | pass |
+| 90422, 90633, 90675, 91590 | fail (40, 40, 40, 120) | fail (40, 40, 40, 120) | pass | pass |
+| tb_soak_80236 | pass in the release CI | not run | fail (20) | pass; fails on ME_KNOB_STALE_BOUND (20) |
+| `make -C sim/tb test`, 107 scenarios | 92 scenarios in the release CI, 4 listed misses | not run | 104 passed, 3 failed (2 listed, tb_soak_80236) | 105 passed, 2 failed, both listed, about 7 min |
+| seeds 92000 to 92299, `--watchdog` | not run | not run | 300 of 300 in 18 min 16 s | SOAKRTL |
+
+Checks seen to fail:
+
+- The testbench of f239ba8 fails every kept case (table above).
+- ME_KNOB_STALE_BOUND fails tb_soak_80236, and is in the `make knobs` list.
+CORRUPTLINE
+
+Not run: `make knobs` as a whole (only the ME_KNOB_STALE_BOUND variant was
+built), the top-level self-test, `make v7`, the co-simulation and host
+cases, the full 1080i runs, the mutants, synthesis and place and route of
+the changed core (one more multiplexer on the watchdog bound), and the
+2,000 seeds of the release soak on the new tree. The two failures with
+BROKEN after an SDRAM reset (91352, 91693) and tb_sdram_reset_mid_packet
+stay open.
