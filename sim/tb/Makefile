@@ -332,6 +332,7 @@ KNOBS := ME_KNOB_RESET_FIELD_INVALID:tb_clock_loss_vblank \
   ME_KNOB_NO_WRITER_LOST_CLOSE:tb_soak_56561 \
   ME_KNOB_NO_WRITER_LOST_CLOSE:tb_soak_57410 \
   ME_KNOB_KEEP_OLDEST_START:tb_soak_55362 \
+  ME_KNOB_KEEP_OLDEST_START:tb_soak_90339 \
   ME_KNOB_NO_KEPT_FLAGS:tb_soak_80151 \
   ME_KNOB_NO_KEPT_FLAGS:tb_soak_80236 \
   ME_KNOB_STALE_BOUND:tb_soak_80236 \
