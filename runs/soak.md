@@ -657,16 +657,26 @@ work:
 | 90422, 90633, 90675, 91590 | fail (40, 40, 40, 120) | fail (40, 40, 40, 120) | pass | pass |
 | tb_soak_80236 | pass in the release CI | not run | fail (20) | pass; fails on ME_KNOB_STALE_BOUND (20) |
 | `make -C sim/tb test`, 107 scenarios | 92 scenarios in the release CI, 4 listed misses | not run | 104 passed, 3 failed (2 listed, tb_soak_80236) | 105 passed, 2 failed, both listed, about 7 min |
-| seeds 92000 to 92299, `--watchdog` | not run | not run | 300 of 300 in 18 min 16 s | SOAKRTL |
+| seeds 92000 to 92299, `--watchdog` | not run | not run | 300 of 300 in 18 min 16 s | 300 of 300 in 17 min 26 s |
 
 Checks seen to fail:
 
 - The testbench of f239ba8 fails every kept case (table above).
 - ME_KNOB_STALE_BOUND fails tb_soak_80236, and is in the `make knobs` list.
-CORRUPTLINE
+- `--corrupt-trace 7 27` on tb_soak_90422 flips the top bit of the ring
+  writer's word count in the middle entry of its group 9 dump, taken during
+  the hold, and fails it: `entry 112 (...group 9): 753 words in the ring
+  writer's buffer, a packet has 241`.
+- ME_KNOB_KEEP_OLDEST_START, the queue rule of release 1.2.1, fails
+  tb_soak_55362 (35 errors) and tb_soak_90339 (16 errors), so the hold
+  model still tells which starts the core keeps; both are in the
+  `make knobs` list.
 
-Not run: `make knobs` as a whole (only the ME_KNOB_STALE_BOUND variant was
-built), the top-level self-test, `make v7`, the co-simulation and host
+Both soaks of seeds 92000 to 92299 drew 15 seeds with a field that may be
+on the reset values, 4 of which held the estimator, 470 recovery fields
+and 7,281 verdicts checked against the cut rule (368 flagged). Lint of the
+RTL passes. Not run: `make knobs` as a whole (only the ME_KNOB_STALE_BOUND
+and ME_KNOB_KEEP_OLDEST_START variants were built), `make v7`, the co-simulation and host
 cases, the full 1080i runs, the mutants, synthesis and place and route of
 the changed core (one more multiplexer on the watchdog bound), and the
 2,000 seeds of the release soak on the new tree. The two failures with
