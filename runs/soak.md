@@ -675,8 +675,11 @@ Checks seen to fail:
 Both soaks of seeds 92000 to 92299 drew 15 seeds with a field that may be
 on the reset values, 4 of which held the estimator, 470 recovery fields
 and 7,281 verdicts checked against the cut rule (368 flagged). Lint of the
-RTL passes. Not run: `make knobs` as a whole (only the ME_KNOB_STALE_BOUND
-and ME_KNOB_KEEP_OLDEST_START variants were built), `make v7`, the co-simulation and host
+RTL passes, `make -C sim/tb selftest` passes (107 checks, the model
+self-test 80 of 80) and `make v7` passes 7 of 7 with its reach check
+failing as it must. Not run: `make knobs` as a whole (only the
+ME_KNOB_STALE_BOUND and ME_KNOB_KEEP_OLDEST_START variants were built),
+the co-simulation and host
 cases, the full 1080i runs, the mutants, synthesis and place and route of
 the changed core (one more multiplexer on the watchdog bound), and the
 2,000 seeds of the release soak on the new tree. The two failures with
