@@ -39,7 +39,7 @@ The CI stages are:
 - the primitive and cell model tests (PLL, DELAYG, block RAM, multiplier, I/O registers, the clock and reset cell and the phase stepper)
 - the flow checkers' self-test: timing report, pack report, routed crossing check, LUT levels, critical path split, the reset release flop check and the pin plan cases; and the pin plan check
 - the unit benches of capture, host bridge and register bus, and their self-test (planted faults, and the register bus's memory tag and drain knobs); the trace unit bench and its self-test; the field memory bench with its reset edge tests; the estimator bench of host memory access across SDRAM, core and USB resets with its reset sweep and self-test; the async FIFO and held synchronizer benches; the window refill bench at both window depths; the proof of the pruned line rotator; the core bench; each with its self-test where it has one
-- the top-level testbench: 94 reduced-raster scenarios at V = 8, 15 of them scene cuts (the three listed misses matched by tools/expect_misses.sh), the scene-cut checks' self-test, its self-test, seven scenarios at V = 7, the co-simulation transport's test, and the two watchdog stall knobs with the build without the watchdog that must fail
+- the top-level testbench: 111 reduced-raster scenarios at V = 8, 15 of them scene cuts (the listed miss matched by tools/expect_misses.sh), the scene-cut checks' self-test, its self-test, seven scenarios at V = 7, the co-simulation transport's test, and the two watchdog stall knobs with the build without the watchdog that must fail
 - the constrained-random soak, seeds 1 to 48 on four jobs with the watchdog count required to be zero
 - the netlist cell models, the netlist probe, the four-state run and their self-test
 - whole-design synthesis (with the reset release flop check) and a nextpnr pack check
@@ -212,7 +212,6 @@ Scene cut
 - A flash of 60 codes or more lowers the figure of the flashed field to 0.20 or less of the field before, and that field becomes the base. The field back from the flash is flagged, and every later field stays above RATIO times that base and near the flagged field, so the flags run to the end of the sequence (cuts_flash_strong, a listed miss). No FALLBACK that still flags the second of two consecutive cuts (0.89) ends the run at 60 and 100 codes.
 
 - `tb_cut_flash` is a listed miss. The field after a flash of 40 codes on the reduced raster gives 3.43 times the figure of the flashed field, whose own figure the flash lowered, and is flagged in the RTL and the model alike (runs/tb-scene-cut.md).
-- Two top-level scenarios fail in the tree that merges the scene-cut changes with the kept flags of a field that an SDRAM reset took, and are listed misses. In tb_soak_55362 and tb_trace_dump_resets a field after a core reset is captured on the 1080i reset values, as the testbench now models, but the core's 241-word rows are paired by the checker with the next source field. Each passes on the kept-flag change alone, and neither cause is traced.
 - The first field written after a ring freeze is matched with NOREF and the next one only seeds the figure, so a freeze no longer flags a false cut (runs/freeze-resume.md). This was run on the reduced raster only (tb_freeze_resume, host_check_resume). The full-size host run, where the field after the check's freeze was flagged at 351 times the figure before it (runs/host-full1080i.md), has not been repeated. Every on-board check now costs the FRC one field without vectors and one with a single reference, and a cut into either of those two fields is not flagged.
 
 Host software and bring-up
@@ -237,12 +236,12 @@ Watchdog and recovery
 - The refill follows a field's commit count (rule 12), so a field whose lines stop committing without a field-broken event holds its row until the watchdog gives the field up, which needs the watchdog armed.
 
 Soak and recovery
-- The release soak of 2,000 seeds (90000 to 91999) on the release RTL failed 17 (runs/soak.md). Fifteen have a field that may be captured on the 1080i reset values after a core reset, whose 241-word rows the checker pairs with the next source field (90258, 90339, 90374, 90422, 90534, 90633, 90675, 90711, 90780, 90989, 91020, 91052, 91590, 91628, 91973), the cause listed for tb_soak_55362. These fifteen are not traced, and none is kept yet as a directed case; `tools/soak.py generate --seed N --watchdog` gives each scenario.
+- The release soak of 2,000 seeds (90000 to 91999) on the release RTL failed 17 (runs/soak.md). Fifteen have a field captured on the 1080i reset values after a core reset, and each was traced to the testbench, whose model of that field had three gaps. Its window for a core soft reset ends 2 us after the reset's estimated release, and a field whose F edge fell in that margin was taken as dropped, though rst_core is released about 2.4 us after the bridge starts it and capture had the reset values 0.5 us before the edge (90258, 90374, 90534, 90711, 90780, 90989, 91052, 91628, 91973, and tb_soak_55362 and tb_trace_dump_resets of the CI set). The hold was ended at the verdict's arrival, about 60 us after the core's field change, so a start in between was counted as queued (90339, 91020). Trace dumps during a hold were checked against the r64 limits of the line window and ring writer (90422, 90633, 90675, 91590). The field on the reset values is what the specification gives in every one. Timing the hold from the field change showed one RTL fault, now fixed: the watchdog compared the first field behind a hold with the bound of zero that the held field's flush time left, so that field was given up at once whatever its age (tb_soak_80236, ME_KNOB_STALE_BOUND). All fifteen pass and are kept as directed cases, and a fresh soak of seeds 92000 to 92299 is in runs/soak.md.
 - Soak seeds 91352 and 91693 of that run, and tb_sdram_reset_mid_packet, failed on checker bounds tighter than the specification and pass since e39f91a (runs/soak.md). They are kept as tb_soak_91352 and tb_soak_91693. The checker now leaves the reference status of a field open for an SDRAM reset up to one block row period plus 10 us after its F edge, and BROKEN of a field taken by an SDRAM reset open for a video loss that begins after the next F edge while that start waits behind the reset, up to 2 us past the reset window. Both bounds are the testbench's own, so a core that changed field later than a block row after the F edge, or broke the field on a loss after its start had reached the core, could pass inside them.
 - `.ci/run` on a clean clone of 6b8bc19 with an empty HOME, run at low priority beside the release run on a machine loaded to about 35, failed one stage: soak seed 2 hit the 300 s wall time-out of the soak runner, where it passed in 61 s and 92 s in the ci stages of release runs 9 and 8.
 - `make -C sim/core xcheck` is not a CI stage. It failed from 3d8485e on, when the watchdog's P/4 guard brought the firing on its unanswered fourth field inside the bench's wait (12 packets where it expected 9), and it now expects that field given up (runs/core-xcheck.md).
 - A bad EAV that is also the F edge of a field is counted by the testbench on line 0 of the new field, which capture never starts there, and no case puts one there. A bad EAV elsewhere hits the line that it ends, in the specification, capture and the testbench alike (tb_protection_row_start, runs/trs-protection-line.md).
-- The soak draws core resets at any line again. A field captured on the 1080i reset values after a core reset is modelled in the testbench and the model (1,920 x 540, GEN 0, broken at line 0, holding the estimator for its 68 rows), and a third queued field start now drops the older one, as the specification gives it, so tb_soak_55362 and tb_soak_56470 passed on that change alone; in the merged tree tb_soak_55362 fails again (listed above). The row being written when an SDRAM reset comes keeps the row outcome, so a row hit by a violation reported before the reset keeps BROKEN and the reset never sets it; the checker requires this through the model, and ME_KNOB_RESET_ROWS_UNBROKEN fails tb_sdram_reset_broken_rows. ME_KNOB_NO_WRITER_LOST_CLOSE removes the verdict close at a video loss for a field that an SDRAM reset took, and fails tb_soak_55243, tb_soak_56561 and tb_soak_57410. The soak draws an SDRAM reset in the last 5 us of a field (sdram_reset_verdict), which met a field waiting for its verdict in 20 of 23 draws probed on the waveform build. A field whose broken line and raster status an SDRAM reset would have lost keeps them to its verdict (ME_KNOB_NO_KEPT_FLAGS fails tb_soak_80151 and tb_soak_80236).
+- The soak draws core resets at any line again. A field captured on the 1080i reset values after a core reset is modelled in the testbench and the model (1,920 x 540, GEN 0, broken at line 0, holding the estimator for its 68 rows), and a third queued field start now drops the older one, as the specification gives it, so tb_soak_55362 and tb_soak_56470 passed on that change alone. The field change that ends such a hold is bounded by 36 cycles a block and by the first byte of the last row, and a start between the bounds is checked both queued and not. The row being written when an SDRAM reset comes keeps the row outcome, so a row hit by a violation reported before the reset keeps BROKEN and the reset never sets it; the checker requires this through the model, and ME_KNOB_RESET_ROWS_UNBROKEN fails tb_sdram_reset_broken_rows. ME_KNOB_NO_WRITER_LOST_CLOSE removes the verdict close at a video loss for a field that an SDRAM reset took, and fails tb_soak_55243, tb_soak_56561 and tb_soak_57410. The soak draws an SDRAM reset in the last 5 us of a field (sdram_reset_verdict), which met a field waiting for its verdict in 20 of 23 draws probed on the waveform build. A field whose broken line and raster status an SDRAM reset would have lost keeps them to its verdict (ME_KNOB_NO_KEPT_FLAGS fails tb_soak_80151 and tb_soak_80236).
 - The testbench accepts a field as absent when a video reset or clock stop begins within 1 us after its F edge. That bound is the testbench's own, the specification gives none, and the host then sees two fields of the same parity in a row. Where video resets overlap, the checker accepts the earliest bad line of either, which is looser than before. The STREAM_STATUS check accepts one packet more than the host received when a packet was in flight at the read, so a device that counts one packet too many can pass there.
 - The core drops a field start whose settings generation it does not hold after a core reset (tb_reset_core_field_start). A start from before the reset is still taken if its generation equals one the host applied after the reset, and the 4-bit generation wraps after 16 applies; in the traced runs the start reached the core before any host write. A field whose F edge falls between the reset values reaching capture and the host's apply is captured on the 1080i reset values, sized 1,920 x 540 and broken at line 0 on a reduced source, and holds the estimator for about 11.8 ms because the watchdog is not armed after a core reset. The testbench models such a field from the stream, and the soak draws it.
 - With the generator's SDRAM reset bursts moved clear of row packets, no soak case has a SOFT_RESET answer waiting behind a cut packet any more.
