@@ -245,3 +245,22 @@ MULT18X18D as before.
 Not run in this round: hold, a fourth seed, and the full device in place
 and route, where the core shares the die with the field memory and the
 host bridge.
+
+## Merged release RTL
+
+The core of ba3b2f0 holds the scene-cut decision, the kept flags of a
+field that an SDRAM reset took, the reference clear after a ring freeze
+and the watchdog bound that restarts its flush term at the field change.
+We ran `make -C sim/core ooc SEED=n` on it, seeds 1 to 3, with the
+nextpnr command of the Makefile.
+
+| Seed | clk_core (MHz) | clk_sdram (MHz) | Worst clk_core path |
+|---|---|---|---|
+| 1 | 80.91 | 205.97 | engine 2 current-block select (`half2` to `current_half`), 2.56 ns logic, 9.81 ns routing |
+| 2 | 81.20 | 235.68 | engine 0, the same path, 2.56 ns logic, 9.76 ns routing |
+| 3 | 81.47 | 215.42 | trace capture enable into the block pipeline's output copy, 1.76 ns logic, 10.51 ns routing |
+
+Every seed meets 67 and 178 MHz. On seed 1 the unit packs into 28,346
+TRELLIS_COMB and 22,269 TRELLIS_FF, with 138 DP16KD and 96 MULT18X18D.
+No worst path runs through the freeze clear or the watchdog bound. Hold
+and a fourth seed were not run.
