@@ -787,3 +787,34 @@ the changed core (one more multiplexer on the watchdog bound), and the
 2,000 seeds of the release soak on the new tree. The two failures with
 BROKEN after an SDRAM reset (91352, 91693) and tb_sdram_reset_mid_packet
 stay open.
+
+## Release 1.3.1 soak
+
+2,000 seeds (94000 to 95999) ran with `--watchdog` on a clean clone of
+ba3b2f0, the commit of release 1.3.1, on 4 jobs in 78 min beside the
+release run. 1,996 passed. The draws, from `tools/soak.py summarize`:
+
+| Disturbance | Drawn | | Scene effect | Drawn | Seeds |
+|---|---|---|---|---|---|
+| video_loss | 1,012 | | cut | 2,004 | 1,354 |
+| raster_change | 1,025 | | cut at a disturbance | 4,049 | 1,807 |
+| core_reset | 967 | | flash | 612 | 612 |
+| sdram_reset | 955 | | fade | 628 | 628 |
+| sdram_reset_verdict | 995 | | fade to black | 407 | 407 |
+| video_reset | 1,097 | | | | |
+| usb_stop | 952 | | | | |
+| host_pause | 1,007 | | | | |
+
+46,005 verdicts with cut words were checked against the rule, 31,043 of
+them decided and 2,379 flagged. Each seed drew two to six disturbances.
+
+The four failures, as the logs give them:
+
+| Seed | Drawn | What the checker reported |
+|---|---|---|
+| 94105 | an SDRAM reset, three SDRAM resets in the last 5 us of a field, a raster change | more than 4,096 outcomes of the flexible fields to try, so the vector check did not run; two recovery fields with no rows; CUT_FIGURE, CUT_PREVIOUS and CUT_BASE not a word of the last three verdicts |
+| 94716 | an SDRAM reset, an SDRAM reset late in a field, a host pause, a raster change | four rows of the field being captured at the SDRAM reset sent without BROKEN and NOREF, one of them row 127 |
+| 95126 | two core resets, a video loss, a USB stop | a trace dump of group 9 with 114 words in the ring writer's buffer, where a packet has 9 |
+| 95349 | SDRAM resets | three rows of the field being captured at the SDRAM reset sent with NOREF and without BROKEN |
+
+None of the four was traced when this was written.
