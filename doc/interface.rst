@@ -339,7 +339,7 @@ has a previous and a base word of zero.
    * - 1
      - 27:0
      - S
-     - figure of field n, the sum of its blocks' compensated costs; zero when FIGURE is clear
+     - figure of field n, 4096 E / (A + B) from its blocks' offset costs and activities (see the specification's Scene cut section); zero when FIGURE is clear
    * - 2, previous word
      - 30
      - CUT

@@ -119,7 +119,8 @@ straddles the reset.
 For trace and status checks the estimator also gives, for the last
 field, ``winners()``, ``winner_valid()``, ``trace()`` (per block: valid,
 single, winning slot, update counter, the eight clamped candidates, their
-costs and signed sums D, and the compensated cost of the winner),
+costs, signed sums D and offset costs, and the winner's offset cost and
+the block's activity, which feed the figure),
 ``reference1_valid()`` and ``reference2_valid()``. A block that is not
 matched has a trace entry with only its counter set. The reference status
 is given after the masks of the watchdog and of a scene cut, as
@@ -129,7 +130,7 @@ Scene cut
 ---------
 
 ``Config::cut`` holds the CUT_CTRL fields (enable, RATIO, FALLBACK and
-FLOOR, reset value 0x040D3001), and ``cut_ctrl_word`` and
+FLOOR, reset value 0x040D2A01), and ``cut_ctrl_word`` and
 ``cut_settings_from_word`` convert them to and from the register word.
 ``push_field`` takes them with the rest of the ``Config`` at the field
 change, and the settings word of the verdict shows them. A value outside
@@ -153,10 +154,13 @@ every stored field captured before it, and the next field reads the zero
 vector in slots 1 and 2. ``core_reset()`` empties the cut state, so the
 first field after it has a previous and a base word of zero.
 
-``match_candidate`` gives the cost and the signed sum D of one
-candidate, and ``prediction_cost`` its cost alone. The figure adds the
-winner's cost, with its penalty and saturated as in the vector word, less
-\|D\| of the winner, over every block of a field that gives a figure.
+``match_candidate`` gives the cost, the signed sum D and the offset cost
+of one candidate, and ``prediction_cost`` its cost alone. ``block_offset``
+gives the offset m from D and ``block_activity`` the
+horizontal activity of a block. ``field_figure`` gives the figure
+4096 E / (A + N) from the sums over the matched blocks, where each block
+adds the winner's offset cost saturated at 16,383 to E. ``decide_cut``
+takes E as well, for the floor test.
 
 ``me_run`` takes ``cut_ctrl`` as an event key, with the register word in
 decimal or as 0x hex, from the given field on.

@@ -111,15 +111,26 @@ of its slot from PENALTY_LO and PENALTY_HI, saturated at 16,383. The
 lowest cost wins, and a tie goes to the lower slot.
 
 Each engine also forms the signed sum D of cur - pred over the same 64
-pixels, from -16,320 to +16,320 (15 bits). The compensated cost of a
-block is the winner's cost less |D| of the winner. It is never negative,
-because |D| is at most the SAD, and it fits in 14 bits. A fade or a flash
-moves every predicted pixel of a block by about the same offset, whatever
-the bank and phase, and |D| takes at least that offset out of the cost.
-It takes out more when the offset outweighs the differences of the other
-sign, so the compensated cost of a block falls toward zero during a fade
-or a flash, and the figure of the first field after it rises again. The
-compensated cost feeds the scene-cut figure only and changes no winner.
+pixels, from -16,320 to +16,320 (15 bits), and the offset cost, the sum
+of \|cur - pred - m\| over the 64 pixels with the offset
+m = floor((D + 32) / 64), from -255 to +255. The offset cost is from 0 to
+32,640 (15 bits). Every candidate has its own m, so a candidate whose
+phase predicts another level gets another m. D is known only after the
+last pixel, so the engine keeps the differences in a delay line and
+forms the offset cost in a second pass, 19 clk_core cycles after the
+cost, while it matches the next candidate.
+
+A fade or a flash moves every predicted pixel of a block by about the
+same amount, whatever the bank and phase, and m takes that amount out of
+the offset cost while the differences of both signs around it stay in.
+The winner is still chosen by the cost, which a step of tens of codes
+makes almost the same for every candidate, so a flashed field has poorer
+vectors and its figure rises about 2.5 to 3 times. The offset cost feeds
+the scene-cut figure only and changes no winner.
+
+The horizontal activity of a block is the sum of \|cur(x + 1) - cur(x)\|
+over the seven pairs of each of its eight lines, from 0 to 14,280
+(14 bits). It also feeds the figure only.
 
 Candidates
 ~~~~~~~~~~
@@ -397,13 +408,25 @@ Scene cut
 The core decides for every estimated field whether it is the first field
 of a new scene. A field matched across a cut costs far more than the
 field before it, which was matched within its own scene, so the decision
-compares the compensated cost of the two fields.
+compares the offset cost of the two fields, each taken per unit of the
+detail of its own field.
 
-The figure S of field n is the sum of the compensated costs of its
-blocks. It is given only by a field whose verdict has VALID set and NOREF
-clear. Such a field has every block row matched, so S always covers the
-B = (W/8) R blocks of the field. S fits in 28 bits (16,320 x 16,383 =
-267,370,560 is below 2^28), so it never saturates. A field that is
+E is the sum over the matched blocks of field n of the winner's offset
+cost, each saturated at 16,383, A is the sum of their activities, and N
+is their number. The figure of field n is
+
+   S = floor(4096 E / (A + N)),
+
+and S = 0 when N = 0. S is the field's offset cost per unit of its
+own detail, so a calm field matched against a busy reference stands out
+by the detail of the reference, and a busy scene is not flagged for its
+own. E and A + N fit in 28 bits (16,320 x 16,383 = 267,370,560 and
+16,320 x 14,281 are below 2^28), and S is at most 4096 x 16,383 because
+A + N is at least N, so it fits in 27 bits and never saturates.
+
+S is given only by a field whose verdict has VALID set and NOREF clear.
+Such a field has every block row matched, so S covers the B = (W/8) R
+blocks of the field and N = B. A field that is
 broken, given up by the watchdog, not committed or matched with NOREF
 gives no figure.
 
@@ -419,9 +442,9 @@ n. Field n is decided as follows:
 - a figure, but no carried figure or the enable clear: not decided, not
   flagged, and field n seeds the state with P = Q = S,
 - a figure and a carried figure from a field that was not flagged (then
-  Q = P): decided, and flagged when 16 S > RATIO x P and S > FLOOR x B,
+  Q = P): decided, and flagged when 16 S > RATIO x P and E > FLOOR x B,
 - a figure and a carried figure from a flagged field: decided, and
-  flagged when 16 S > FALLBACK x P, 16 S > RATIO x Q and S > FLOOR x B.
+  flagged when 16 S > FALLBACK x P, 16 S > RATIO x Q and E > FLOOR x B.
 
 The state carried into field n+1 then holds P = S and whether field n was
 flagged, and Q = S when field n was not flagged, else the Q carried into
@@ -433,8 +456,9 @@ field flagged within its scene would start. The field after a flagged
 field is matched with SINGLE and without temporal candidates, so within
 one scene it costs about as much as the flagged field or more, and the
 fall-back test alone would flag every later field of the scene. The floor
-keeps a still or nearly black scene, whose figure is near zero, from
-flagging on noise.
+keeps a still or nearly black scene, whose offset cost is near zero, from
+flagging on noise, since its activity is near zero too and S can still
+be large.
 
 The state and the settings change only at estimator field changes. An
 event that breaks the history (core, video or SDRAM reset, clock loss,
@@ -457,9 +481,13 @@ flagged field raises trace event 12 and counts in CUT_COUNT.
 
 The core decides when it writes the verdict of field n, which is after
 the last block of field n and after its field end is known, and before
-the field change into field n+1. The decision takes a few clk_core
-cycles, which changes neither the cycle budget per block nor the latency
-to field n+2 in any measurable way.
+the field change into field n+1. S is formed by restoring division, one
+quotient bit per clk_core cycle once every row of the field is out and
+the block pipeline has run empty, and the verdict waits for it, so it
+leaves at most 80 cycles (1.6 us) later than the field end alone would
+allow. That changes
+neither the cycle budget per block nor the latency to field n+2 in any
+measurable way.
 
 Some cuts are not flagged by this rule:
 
@@ -468,22 +496,19 @@ Some cuts are not flagged by this rule:
   the figure,
 - a cut into a field that gives no figure, and a cut into the field after
   it, which only seeds the figure,
-- a cut into a scene whose figure stays at or below FLOOR per block, such
-  as a cut from one still, flat scene to another,
+- a cut into a scene whose offset cost E stays at or below FLOOR per
+  block, such as a cut from one still, flat scene to another,
 - a cut whose figure stays at or below RATIO/16 times that of the field
   before it, because noise or texture near the vertical Nyquist limit of
   a field, which the interpolator cannot follow, raises the figure of a
   field matched within its scene while the figure of a cut depends on
-  the detail of the two scenes alone (2.28 times under noise of 3 codes
-  on the generated cut sequence, 2.03 to 3.79 times on five seeds of the
-  zoom-and-cut sequence),
-- a cut from a busy scene into a calm one, whose figure is little more
-  than the detail of the busy reference and so stays near the busy
-  scene's own figure (1.36 times on the calm-busy-calm sequence),
+  the detail of the two scenes alone (4.01 times under noise of 3 codes
+  on the generated cut sequence, the lowest of the committed cuts),
 - every cut while the enable is clear.
 
 The defaults RATIO = 48, FALLBACK = 13 and FLOOR = 4 were fixed from
-the generated sequences of the sequence note.
+the generated sequences of the sequence note and the reduced-raster cut
+scenarios of the testbench.
 
 Sizes and margins
 -----------------

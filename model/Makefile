@@ -53,7 +53,7 @@ check-fail: all $(SEQ)/edge.seq
 	$(BUILD)/me_run $(BUILD)/smoke.seq coef_table.txt $(BUILD)/smoke.packets
 	! $(BUILD)/smoke_test $(BUILD)/smoke.seq $(BUILD)/smoke.packets 2 2 2> $(BUILD)/fail.log \
 	  && grep -q "found the pan" $(BUILD)/fail.log
-	! $(BUILD)/smoke_test $(BUILD)/smoke.seq $(BUILD)/smoke.packets 3 2 64 2> $(BUILD)/fail.log \
+	! $(BUILD)/smoke_test $(BUILD)/smoke.seq $(BUILD)/smoke.packets 3 2 128 2> $(BUILD)/fail.log \
 	  && grep -q "CUT only on field 4" $(BUILD)/fail.log
 	sed '5s/^\([0-9a-f]*\) /\1 00000001 /' $(BUILD)/smoke.packets > $(BUILD)/smoke_broken.packets
 	! $(BUILD)/smoke_test $(BUILD)/smoke.seq $(BUILD)/smoke_broken.packets 3 2 2> $(BUILD)/fail.log \

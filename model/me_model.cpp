@@ -190,6 +190,7 @@ CandidateMatch match_candidate(const Config& config, int bank, const Field& cur,
 
   int sad = 0;
   int sum = 0;
+  int differences[64];
   for (int j = 0; j < 8; ++j) {
     const int y = 8 * by + j;
     const uint8_t* current = &cur.luma[static_cast<size_t>(clamp(y, 0, height - 1)) * width];
@@ -211,17 +212,41 @@ CandidateMatch match_candidate(const Config& config, int bank, const Field& cur,
       const int difference = static_cast<int>(current[x]) - pred;
       sad += std::abs(difference);
       sum += difference;
+      differences[8 * j + i] = difference;
     }
   }
+
+  // OFFSET COST
+  const int offset = block_offset(sum);
+  int offset_cost = 0;
+  for (int difference : differences) offset_cost += std::abs(difference - offset);
 
   CandidateMatch match;
   match.cost = std::min(sad + penalty, kCostMax);
   match.sum = sum;
+  match.offset_cost = offset_cost;
   return match;
 }
 
+int block_offset(int sum) { return floor_div(sum + 32, 64); }
+
+int block_activity(const Field& cur, int bx, int by) {
+  int activity = 0;
+  for (int j = 0; j < 8; ++j) {
+    const uint8_t* line = &cur.luma[static_cast<size_t>(clamp(8 * by + j, 0, cur.height - 1)) * cur.width + 8 * bx];
+    for (int i = 0; i < 7; ++i) activity += std::abs(static_cast<int>(line[i + 1]) - static_cast<int>(line[i]));
+  }
+  return activity;
+}
+
+uint32_t field_figure(uint64_t cost_sum, uint64_t activity_sum, int counted) {
+  const uint64_t divisor = activity_sum + static_cast<uint64_t>(counted);
+  if (divisor == 0) return 0;
+  return static_cast<uint32_t>(std::min<uint64_t>((cost_sum << 12) / divisor, kFigureMax));
+}
+
 uint32_t decide_cut(const CutSettings& settings, const CutState& carried, bool figure, uint32_t value,
-                    int blocks) {
+                    uint64_t cost_sum, int blocks) {
   if (!figure) return 0;
   if (!carried.figure || !settings.enable) return pack_cut_word(false, false, true, value);
   const uint64_t scaled = 16ull * value;
@@ -229,7 +254,7 @@ uint32_t decide_cut(const CutSettings& settings, const CutState& carried, bool f
   const uint64_t base_limit = static_cast<uint64_t>(settings.ratio) * carried.base;
   const uint64_t floor = static_cast<uint64_t>(settings.floor) * static_cast<uint64_t>(blocks);
   const bool above_base = !carried.cut || scaled > base_limit;
-  return pack_cut_word(true, scaled > limit && above_base && value > floor, true, value);
+  return pack_cut_word(true, scaled > limit && above_base && cost_sum > floor, true, value);
 }
 
 // ONE FIELD
@@ -288,7 +313,9 @@ FieldResult run_field(const Config& config, const Field& field, const Field& ref
 
   std::vector<Packet>& packets = result.packets;
   packets.reserve(rows + 1);
-  uint32_t figure = 0;
+  uint64_t cost_sum = 0;
+  uint64_t activity_sum = 0;
+  int counted = 0;
 
   for (int by = 0; by < rows; ++by) {
     // ROW OUTCOME
@@ -332,6 +359,7 @@ FieldResult run_field(const Config& config, const Field& field, const Field& ref
                                                        candidate, config.penalty[slot]);
           record.cost[slot] = match.cost;
           record.sum[slot] = match.sum;
+          record.offset_cost[slot] = match.offset_cost;
           if (record.cost[slot] < record.cost[best_slot]) best_slot = slot;
         }
 
@@ -341,8 +369,13 @@ FieldResult run_field(const Config& config, const Field& field, const Field& ref
         winners[index] = record.candidate[best_slot];
         winner_valid[index] = true;
         result.winner_cost[index] = record.cost[best_slot];
-        record.compensated = record.cost[best_slot] - std::abs(record.sum[best_slot]);
-        figure += static_cast<uint32_t>(record.compensated);
+
+        // FIGURE
+        record.figure_cost = std::min(*std::min_element(record.offset_cost.begin(), record.offset_cost.end()), kCostMax);
+        record.activity = block_activity(field, bx, by);
+        cost_sum += static_cast<uint64_t>(record.figure_cost);
+        activity_sum += static_cast<uint64_t>(record.activity);
+        ++counted;
       }
 
       packet.words.push_back(pack_vector_word(winner_valid[index], single, winners[index],
@@ -359,7 +392,8 @@ FieldResult run_field(const Config& config, const Field& field, const Field& ref
   const bool violation = has_violation(field);
   const bool valid = !violation && field.committed;
   const bool gives_figure = valid && reference1_valid;
-  result.cut_word = decide_cut(config.cut, carried, gives_figure, gives_figure ? figure : 0, columns * rows);
+  const uint32_t figure = gives_figure ? field_figure(cost_sum, activity_sum, counted) : 0;
+  result.cut_word = decide_cut(config.cut, carried, gives_figure, figure, gives_figure ? cost_sum : 0, columns * rows);
   Packet verdict;
   verdict.words.push_back(pack_header(seq, field.parity, kVerdictRow, field.generation, valid, false, violation,
                                       !reference1_valid, 0));

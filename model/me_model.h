@@ -87,7 +87,9 @@ struct BlockTrace {
   std::array<Vector, kSlots> candidate{};
   std::array<int, kSlots> cost{};
   std::array<int, kSlots> sum{};  // signed sum D of cur - pred
-  int compensated = 0;            // winner's cost less its |D|, zero when not matched
+  std::array<int, kSlots> offset_cost{};  // sum of |cur - pred - offset|, the offset from D
+  int figure_cost = 0;            // lowest offset cost of the candidates, saturated, zero when not matched
+  int activity = 0;               // horizontal activity of the block, zero when not matched
 };
 
 // WORD PACKING
@@ -121,20 +123,28 @@ int prediction_cost(const Config& config, int bank, const Field& cur, const Fiel
 struct CandidateMatch {
   int cost = 0;                   // SAD plus penalty, saturated at kCostMax
   int sum = 0;                    // D, -16,320 to +16,320
+  int offset_cost = 0;            // sum of |cur - pred - offset|, 0 to 32,640
 };
 CandidateMatch match_candidate(const Config& config, int bank, const Field& cur, const Field& ref1,
                                const Field& ref2, int bx, int by, const Vector& v, int penalty);
+// Offset of a candidate from its signed sum D: D / 64 rounded, -255 to +255
+int block_offset(int sum);
+// Sum of |cur(x + 1) - cur(x)| over the 56 horizontal pairs of the block, 0 to 14,280
+int block_activity(const Field& cur, int bx, int by);
+// Figure of a field from the matched blocks' lowest offset costs E and activities A:
+// 4096 E / (A + blocks), 0 when the divisor is 0
+uint32_t field_figure(uint64_t cost_sum, uint64_t activity_sum, int counted);
 Vector clamp_vector(int vx, int vy, int bx, int blocks_per_row, int search_lines);
 Vector update_vector(int index);  // entry of the update table
 
 // Coefficient generator, the same table the host loads
 CoefTable generate_coefficients();
 
-// Cut word of a field from its figure S, the carried state and the settings taken
-// at the change into it; blocks is the B of the floor test. After a flagged field
-// the figure must also exceed RATIO/16 of the base.
+// Cut word of a field from its figure, the carried state and the settings taken
+// at the change into it; cost_sum is the S and blocks the B of the floor test.
+// After a flagged field the figure must also exceed RATIO/16 of the base.
 uint32_t decide_cut(const CutSettings& settings, const CutState& carried, bool figure, uint32_t value,
-                    int blocks);
+                    uint64_t cost_sum, int blocks);
 
 // STATE CARRIED INTO ONE FIELD
 // Vector bank of the estimator field before, as the temporal slots read it

@@ -187,8 +187,6 @@ me::Field inverted_field(const me::Sequence& sequence, int index) {
 }
 
 void check_cut(const me::Sequence& sequence, int ratio) {
-  // The smoke texture aliases so much that its pan costs a third of the cut,
-  // so the ratio is lowered here and the defaults are left to the accuracy runs
   me::Config config;
   config.coef = me::generate_coefficients();
   config.cut.ratio = ratio;
@@ -208,8 +206,7 @@ void check_cut(const me::Sequence& sequence, int ratio) {
     expect(verdict(n)[2] == (n == 0 ? 0u : verdict(n - 1)[1] & 0x7FFFFFFFu), at + ": previous word");
     const uint32_t base = n == 0 ? 0u : cut_of(n - 1).cut ? verdict(n - 1)[3] : verdict(n - 1)[1] & 0x3FFFFFFFu;
     expect(verdict(n)[3] == base, at + ": base word");
-    std::printf("smoke_test: cut sequence field %d, figure %u per block\n", n,
-                cut_of(n).value / (static_cast<unsigned>(sequence.width / 8) * rows));
+    std::printf("smoke_test: cut sequence field %d, figure %u\n", n, cut_of(n).value);
   }
 
   // Field 5 against field 4 alone with zero temporal candidates, field 6 with both references
@@ -268,7 +265,9 @@ void check_base() {
   flagged.value = 300 * blocks;
   flagged.base_figure = true;
   flagged.base = 100 * blocks;
-  auto cut = [&](uint32_t value) { return me::cut_state_from_word(me::decide_cut(settings, flagged, true, value, blocks)).cut; };
+  auto cut = [&](uint32_t value) {
+    return me::cut_state_from_word(me::decide_cut(settings, flagged, true, value, 100ull * blocks, blocks)).cut;
+  };
   expect(!cut(290 * blocks), "a field at 0.97 of a flagged field and 2.9 of the base is flagged");
   expect(cut(310 * blocks), "a field at 1.03 of a flagged field and 3.1 of the base is not flagged");
   expect(!cut(240 * blocks), "a field at 0.8 of a flagged field is flagged");
@@ -290,7 +289,7 @@ int main(int argc, char** argv) {
     std::fprintf(stderr, "usage: smoke_test SEQUENCE PACKETS VX VY [CUT_RATIO]\n");
     return 2;
   }
-  const int ratio = argc == 6 ? std::atoi(argv[5]) : 32;
+  const int ratio = argc == 6 ? std::atoi(argv[5]) : me::CutSettings{}.ratio;
 
   try {
     const me::Sequence sequence = me::read_sequence(argv[1]);

@@ -243,9 +243,9 @@ std::string percent(double share) {
 // Every expected cut flagged on its own field and no other; vectors equal to the
 // run before the change through the first flagged field; after a cut at n,
 // fields n+1 and n+2 within 5 and 2 points of the best field before it
-bool report_cuts(const std::vector<CutRecord>& records, int blocks, bool check_cuts, const std::vector<int>& expected,
+bool report_cuts(const std::vector<CutRecord>& records, bool check_cuts, const std::vector<int>& expected,
                  int recovery) {
-  std::printf("\n| Field | Decided | Cut | Figure per block | S / P | S / Q | both (%%) | both, before (%%) | Same vectors |\n"
+  std::printf("\n| Field | Decided | Cut | Figure | G / P | G / Q | both (%%) | both, before (%%) | Same vectors |\n"
               "|---|---|---|---|---|---|---|---|---|\n");
   std::vector<int> flagged;
   for (size_t n = 0; n < records.size(); ++n) {
@@ -262,7 +262,7 @@ bool report_cuts(const std::vector<CutRecord>& records, int blocks, bool check_c
     const std::string ratio = quotient(carried.figure, carried.value);
     const std::string base_ratio = quotient(carried.base_figure, carried.base);
     char figure[24] = "-";
-    if (state.figure) std::snprintf(figure, sizeof figure, "%.1f", static_cast<double>(state.value) / blocks);
+    if (state.figure) std::snprintf(figure, sizeof figure, "%u", state.value);
     std::printf("| %zu | %s | %s | %s | %s | %s | %s | %s | %s |\n", n, decided ? "yes" : "no", state.cut ? "CUT" : "-",
                 figure, ratio.c_str(), base_ratio.c_str(), percent(record.both).c_str(),
                 percent(record.both_disabled).c_str(),
@@ -473,7 +473,7 @@ int main(int argc, char** argv) {
     print_row("all", overall);
     print_row("textured", textured, false);
     if (by_vy) groups.report();
-    const bool cuts_met = report_cuts(cut_records, static_cast<int>(blocks), check_cuts, expected_cuts, recovery);
+    const bool cuts_met = report_cuts(cut_records, check_cuts, expected_cuts, recovery);
     std::fprintf(stderr, "accuracy: %d fields of %dx%d at V = %d, model time %.2f s\n", sequence.fields,
                  sequence.width, sequence.height, search_lines, seconds);
 

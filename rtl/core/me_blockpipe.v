@@ -45,14 +45,17 @@ module me_blockpipe #(
   output wire [3:0]      load,
   output wire [7:0]      penalty,
   input  wire [59:0]     sad,
-  input  wire [59:0]     signed_sum,
+  input  wire [59:0]     offset_cost,
+  input  wire [13:0]     activity,       // engine 0
 
   // RESULT
   output reg             result_valid,
   output reg  [7:0]      win_vx,
   output reg  [7:0]      win_vy,
   output reg  [13:0]     win_cost,
-  output wire [13:0]     win_compensated,  // winner's cost less its |D|
+  output reg             figure_valid,     // offset cost and activity of the last result
+  output reg  [13:0]     win_offset_cost,  // lowest offset cost of the block's candidates, saturated
+  output reg  [13:0]     win_activity,
   output reg  [2:0]      win_slot,
   output reg  [111:0]    costs,
   output reg  [TAGW-1:0] result_tag,
@@ -79,15 +82,15 @@ module me_blockpipe #(
   localparam FINAL  = FETCH7 + 31;
   localparam PERIOD = FINAL + 1 - CLAMP;
 
-  reg [63:0] timeline;
+  reg [95:0] timeline;
   reg [6:0]  since;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      timeline <= 64'd0;
+      timeline <= 96'd0;
       since    <= 7'd127;
     end else begin
-      timeline <= {timeline[62:0], issue};
+      timeline <= {timeline[94:0], issue};
       if (issue)
         since <= 7'd1;
       else if (since != 7'd127)
@@ -97,10 +100,10 @@ module me_blockpipe #(
   assign can_issue = since >= PERIOD;
   // The gates open one cycle after the issue, when the first fetch and
   // coefficient reads start, so the enables depend on registers only.
-  assign busy      = timeline != 64'd0;
+  assign busy      = timeline != 96'd0;
 
   function at;
-    input [63:0] line;
+    input [95:0] line;
     input integer offset;
     at = line[offset - 1];
   endfunction
@@ -247,17 +250,9 @@ module me_blockpipe #(
     saturate = value[14] ? 14'h3FFF : value[13:0];
   endfunction
 
-  function [13:0] magnitude;
-    input [14:0] value;
-    reg   [14:0] negated;
-    begin
-      negated   = 15'd0 - value;
-      magnitude = value[14] ? negated[13:0] : value[13:0];
-    end
-  endfunction
-
   reg [13:0] cost0, cost1, cost2, cost3, cost4, cost5, cost6;
-  reg [13:0] magnitude0, magnitude1, magnitude2, magnitude3, magnitude4, magnitude5, magnitude6;
+  reg [13:0] offset_cost0, offset_cost1, offset_cost2, offset_cost3, offset_cost4, offset_cost5, offset_cost6;
+  reg [13:0] activity0;
 
   always @(posedge clk) begin
     if (at(timeline, FETCH0 + 31)) cost0 <= saturate(sad[14:0]);
@@ -269,15 +264,17 @@ module me_blockpipe #(
     if (at(timeline, FETCH6 + 31)) cost6 <= saturate(sad[44:30]);
   end
 
-  // |D| of each slot, taken with its cost
+  // Offset cost of each slot, 19 cycles after its cost, and the activity
+  // of the block from slot 0
   always @(posedge clk) begin
-    if (at(timeline, FETCH0 + 31)) magnitude0 <= magnitude(signed_sum[14:0]);
-    if (at(timeline, FETCH1 + 31)) magnitude1 <= magnitude(signed_sum[29:15]);
-    if (at(timeline, FETCH2 + 31)) magnitude2 <= magnitude(signed_sum[44:30]);
-    if (at(timeline, FETCH3 + 31)) magnitude3 <= magnitude(signed_sum[59:45]);
-    if (at(timeline, FETCH4 + 31)) magnitude4 <= magnitude(signed_sum[14:0]);
-    if (at(timeline, FETCH5 + 31)) magnitude5 <= magnitude(signed_sum[29:15]);
-    if (at(timeline, FETCH6 + 31)) magnitude6 <= magnitude(signed_sum[44:30]);
+    if (at(timeline, FETCH0 + 50)) offset_cost0 <= saturate(offset_cost[14:0]);
+    if (at(timeline, FETCH1 + 50)) offset_cost1 <= saturate(offset_cost[29:15]);
+    if (at(timeline, FETCH2 + 50)) offset_cost2 <= saturate(offset_cost[44:30]);
+    if (at(timeline, FETCH3 + 50)) offset_cost3 <= saturate(offset_cost[59:45]);
+    if (at(timeline, FETCH4 + 50)) offset_cost4 <= saturate(offset_cost[14:0]);
+    if (at(timeline, FETCH5 + 50)) offset_cost5 <= saturate(offset_cost[29:15]);
+    if (at(timeline, FETCH6 + 50)) offset_cost6 <= saturate(offset_cost[44:30]);
+    if (at(timeline, FETCH0 + 31)) activity0    <= activity;
   end
 
   // BEST OF SLOTS 0 TO 5
@@ -315,25 +312,10 @@ module me_blockpipe #(
       best_slot <= scan_slot;
     end
 
-  // The magnitude follows the registered slot one cycle later, so the
-  // compare tree drives no magnitude select.
-  reg [13:0] best_magnitude;
-
-  always @(posedge clk)
-    if (at(timeline, BEST + 1))
-      case (best_slot)
-        3'd0:    best_magnitude <= magnitude0;
-        3'd1:    best_magnitude <= magnitude1;
-        3'd2:    best_magnitude <= magnitude2;
-        3'd3:    best_magnitude <= magnitude3;
-        3'd4:    best_magnitude <= magnitude4;
-        default: best_magnitude <= magnitude5;
-      endcase
 
   // WINNER
   // Ties go to the lower slot, so slot 6 and 7 win only when strictly lower.
-  wire [13:0] cost7      = saturate(sad[59:45]);
-  wire [13:0] magnitude7 = magnitude(signed_sum[59:45]);
+  wire [13:0] cost7 = saturate(sad[59:45]);
   wire        take6 = (cost6 < best_cost) && (cost6 <= cost7);
   wire        take7 = (cost7 < best_cost) && (cost7 < cost6);
 
@@ -357,8 +339,6 @@ module me_blockpipe #(
     else
       result_valid <= at(timeline, FINAL);
 
-  reg [13:0] win_magnitude;
-
   always @(posedge clk)
     if (at(timeline, FINAL)) begin
       win_vx_loop <= chosen[15:8];
@@ -366,13 +346,49 @@ module me_blockpipe #(
       win_vx      <= chosen[15:8];
       win_vy      <= chosen[7:0];
       win_cost    <= take7 ? cost7 : take6 ? cost6 : best_cost;
-      win_magnitude <= take7 ? magnitude7 : take6 ? magnitude6 : best_magnitude;
+      win_activity <= activity0;
       win_slot    <= take7 ? 3'd7 : take6 ? 3'd6 : best_slot;
       costs       <= {cost7, cost6, cost5, cost4, cost3, cost2, cost1, cost0};
     end
 
-  // The cost includes the SAD, which is at least |D|, so this never wraps.
-  assign win_compensated = win_cost - win_magnitude;
+  // SCENE-CUT FIGURE
+  // The figure takes the lowest offset cost of the eight candidates, in a
+  // compare tree over four cycles. Slot 7 leaves its engine 19 cycles after
+  // FINAL, so the block's offset cost follows its result by 20. The block
+  // after it takes its first slot's offset cost 13 cycles after the tree
+  // has read the slots.
+  function [13:0] lower;
+    input [13:0] a;
+    input [13:0] b;
+    lower = (b < a) ? b : a;
+  endfunction
+
+  reg [13:0] lower01, lower23, lower45, lower6, lower03, lower46, lower06, offset_cost7;
+
+  always @(posedge clk) begin
+    if (at(timeline, FINAL + 17)) begin
+      lower01 <= lower(offset_cost0, offset_cost1);
+      lower23 <= lower(offset_cost2, offset_cost3);
+      lower45 <= lower(offset_cost4, offset_cost5);
+      lower6  <= offset_cost6;
+    end
+    if (at(timeline, FINAL + 18)) begin
+      lower03 <= lower(lower01, lower23);
+      lower46 <= lower(lower45, lower6);
+    end
+    if (at(timeline, FINAL + 19)) begin
+      lower06      <= lower(lower03, lower46);
+      offset_cost7 <= saturate(offset_cost[59:45]);
+    end
+    if (at(timeline, FINAL + 20))
+      win_offset_cost <= lower(lower06, offset_cost7);
+  end
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      figure_valid <= 1'b0;
+    else
+      figure_valid <= at(timeline, FINAL + 20);
 
   // The result tag carries the block's flags, so it has a reset and is
   // known from power-up.

@@ -409,6 +409,8 @@ module me_core #(
   reg [7:0]  bx;
   reg [6:0]  by;
   reg [31:0] scene_word;               // cut word of the last verdict
+  wire        scene_divided;           // figure division finished
+  wire [27:0] scene_quotient;          // figure of the field, 4096 E / (A + B)
 
   // The temporal slots of the field after a cut read zero vectors, since
   // field n's vectors were matched across the cut.
@@ -861,7 +863,9 @@ module me_core #(
   wire         result_valid;
   wire [7:0]   win_vx, win_vy;
   wire [13:0]  win_cost;
-  wire [13:0]  win_compensated;
+  wire         figure_valid;
+  wire [13:0]  win_offset_cost;
+  wire [13:0]  win_activity;
   wire [2:0]   win_slot;
   wire [111:0] costs;
   wire [39:0]  result_tag;
@@ -912,7 +916,8 @@ module me_core #(
   wire [4:0]    coef_base;
   wire [7:0]    penalty;
   wire [59:0]   sad;
-  wire [59:0]   signed_sum;
+  wire [59:0]   offset_cost;
+  wire [55:0]   activity;
   wire          trace_formed;
   wire [127:0]  trace_candidates;
   wire [39:0]   trace_tag;
@@ -953,12 +958,15 @@ module me_core #(
     .load        (load),
     .penalty     (penalty),
     .sad         (sad),
-    .signed_sum  (signed_sum),
+    .offset_cost (offset_cost),
+    .activity    (activity[13:0]),
     .result_valid(result_valid),
     .win_vx      (win_vx),
     .win_vy      (win_vy),
     .win_cost    (win_cost),
-    .win_compensated(win_compensated),
+    .figure_valid   (figure_valid),
+    .win_offset_cost(win_offset_cost),
+    .win_activity   (win_activity),
     .win_slot    (win_slot),
     .costs       (costs),
     .result_tag  (result_tag),
@@ -1022,7 +1030,8 @@ module me_core #(
         .cur         (cur_block),
         .penalty     (penalty),
         .sad         (sad[n*15 +: 15]),
-        .signed_sum  (signed_sum[n*15 +: 15]),
+        .offset_cost (offset_cost[n*15 +: 15]),
+        .activity    (activity[n*14 +: 14]),
         .trace_select   (trace_select[2 + n]),
         .trace_candidate(trace_engines[n*18 +: 18]),
         .trace_tap      (engine_taps[n*118 +: 118])
@@ -1061,7 +1070,7 @@ module me_core #(
                              verdict_index == 2'd2 ? scene_base : scene_settings;
 
   assign verdict_push = state == S_VERDICT && !verdict_open && closed && queue_count <= QUEUE - 5 &&
-                        !result_valid && !word_pending && !watchdog_fire;
+                        !result_valid && !word_pending && !watchdog_fire && scene_divided;
   assign verdict_last = verdict_open && verdict_index == 2'd3;
 
   always @(posedge clk or negedge rst_n)
@@ -1232,10 +1241,13 @@ module me_core #(
     end
 
   // SCENE CUT
-  // The figure sums the compensated cost of every matched block, and the
-  // floor adds FLOOR for every block, which is B x FLOOR in a field that
-  // gives a figure, since such a field has every block matched.
+  // E sums the offset cost of every matched block and A + B its activity
+  // plus one, and the figure is 4096 E / (A + B). The floor adds FLOOR for
+  // every block, which is B x FLOOR in a field that gives a figure, since
+  // such a field has every block matched.
+  reg        scene_block;              // the last result was matched
   reg [27:0] scene_figure;
+  reg [27:0] scene_activity;
   reg [21:0] scene_floor;
   reg [7:0]  scene_factor;             // factor bits still to add
   reg [7:0]  scene_ratio;              // RATIO bits still to add
@@ -1248,7 +1260,7 @@ module me_core #(
 
   // After a flagged field the figure must also rise RATIO above the base,
   // so a field flagged within its scene does not start a run of flags.
-  wire [35:0] scene_scaled  = {4'd0, scene_figure, 4'd0};
+  wire [35:0] scene_scaled  = {4'd0, scene_quotient, 4'd0};
   wire        scene_given   = verdict_valid && ref1_ok;
   wire        scene_decided = scene_given && scene_carried[29] && scene_settings[0];
   wire        scene_above   = scene_scaled > scene_limit && (!scene_carried[30] || scene_scaled > scene_base_limit) &&
@@ -1258,7 +1270,9 @@ module me_core #(
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      scene_block    <= 1'b0;
       scene_figure   <= 28'd0;
+      scene_activity <= 28'd0;
       scene_floor    <= 22'd0;
       scene_settings <= 32'd0;
       scene_carried  <= 32'd0;
@@ -1272,25 +1286,58 @@ module me_core #(
       // decision reaches it through the fields it leaves without a figure.
       if (state == S_CHANGE) begin
         scene_figure   <= 28'd0;
+        scene_activity <= 28'd0;
         scene_floor    <= 22'd0;
         scene_settings <= cut_ctrl;
         scene_carried  <= {1'b0, scene_word[30:0]};
         if (!scene_word[30])
           scene_base <= {2'b00, scene_word[29:0]};
       end else if (result_valid) begin
-        if (r_valid)
-          scene_figure <= scene_figure + {14'd0, win_compensated};
+        scene_block <= r_valid;
         scene_floor <= scene_floor + {14'd0, scene_settings[31:24]};
+      end else if (figure_valid && scene_block) begin
+        scene_figure   <= scene_figure + {14'd0, win_offset_cost};
+        scene_activity <= scene_activity + {14'd0, win_activity} + 28'd1;
       end
 
       if (verdict_push) begin
-        scene_word     <= scene_given ? {scene_decided, scene_decided && scene_above, 2'b10, scene_figure} : 32'd0;
+        scene_word     <= scene_given ? {scene_decided, scene_decided && scene_above, 2'b10, scene_quotient} : 32'd0;
         scene_reported <= scene_carried;
         scene_reported_base <= scene_base;
       end
 
       if (scene_flagged && scene_count != 16'hFFFF)
         scene_count <= scene_count + 16'd1;
+    end
+
+  // FIGURE DIVISION
+  // Restoring division of 4096 E by A + B, one quotient bit per cycle once
+  // the field is in S_VERDICT and the block pipeline has run empty, since
+  // the last offset cost follows the last result. The numerator register
+  // takes the quotient bits as its own bits shift out.
+  reg  [5:0]  divide_step;
+  reg  [39:0] divide_numerator;
+  reg  [28:0] divide_remainder;
+  wire [28:0] divide_trial      = {divide_remainder[27:0], divide_numerator[39]};
+  wire [29:0] divide_difference = {1'b0, divide_trial} - {2'd0, scene_activity};
+
+  assign scene_divided  = divide_step == 6'd40;
+  assign scene_quotient = scene_activity == 28'd0 ? 28'd0 :
+                          |divide_numerator[39:28] ? 28'hFFFFFFF : divide_numerator[27:0];
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      divide_step      <= 6'd0;
+      divide_numerator <= 40'd0;
+      divide_remainder <= 29'd0;
+    end else if (state != S_VERDICT || pipe_busy) begin
+      divide_step      <= 6'd0;
+      divide_numerator <= {scene_figure, 12'd0};
+      divide_remainder <= 29'd0;
+    end else if (!scene_divided) begin
+      divide_step      <= divide_step + 6'd1;
+      divide_numerator <= {divide_numerator[38:0], !divide_difference[29]};
+      divide_remainder <= divide_difference[29] ? divide_trial : divide_difference[28:0];
     end
 
   // Factor times P and RATIO times Q by shift and add over the eight factor

@@ -21,7 +21,8 @@ module me_engine (
   input  wire [7:0]    penalty,
 
   output reg  [14:0]   sad,            // SAD plus penalty, valid 23 cycles after load
-  output reg  [14:0]   signed_sum,     // sum of cur - pred, two's complement, with sad
+  output reg  [14:0]   offset_cost,    // sum of |cur - pred - block offset|, 19 cycles after sad
+  output reg  [13:0]   activity,       // horizontal activity of the block, with sad
 
   // TRACE TAP (ungated clock)
   input  wire          trace_select,
@@ -118,16 +119,18 @@ module me_engine (
   // MATCH CONTROL
   reg [3:0] match_count;
   reg       matching;
-  reg [5:0] run_pipe;                  // match cycle, delayed by stage
-  reg [5:0] first_pipe;
+  reg [24:0] run_pipe;                 // match cycle, delayed by stage
+  reg [24:0] first_pipe;
+  reg [6:0]  last_pipe;
   reg [3:0] half0, half1, half2;      // half-line index, delayed by stage
 
   always @(posedge gclk or negedge rst_n)
     if (!rst_n) begin
       matching    <= 1'b0;
       match_count <= 4'd0;
-      run_pipe    <= 6'd0;
-      first_pipe  <= 6'd0;
+      run_pipe    <= 25'd0;
+      first_pipe  <= 25'd0;
+      last_pipe   <= 7'd0;
     end else if (gce) begin
       if (load) begin
         matching    <= 1'b1;
@@ -137,8 +140,9 @@ module me_engine (
         if (match_count == 4'd15)
           matching <= 1'b0;
       end
-      run_pipe   <= {run_pipe[4:0], matching};
-      first_pipe <= {first_pipe[4:0], matching && match_count == 4'd0};
+      run_pipe   <= {run_pipe[23:0], matching};
+      first_pipe <= {first_pipe[23:0], matching && match_count == 4'd0};
+      last_pipe  <= {last_pipe[5:0], matching && match_count == 4'd15};
     end
 
   always @(posedge gclk)
@@ -233,16 +237,88 @@ module me_engine (
       offset_sum <= {{2{offset[8]}}, offset[8:0]}   + {{2{offset[17]}}, offset[17:9]} +
                     {{2{offset[26]}}, offset[26:18]} + {{2{offset[35]}}, offset[35:27]};
 
+  // BLOCK OFFSET
+  // The offset of a candidate is D / 64 rounded down after adding 32. The
+  // differences wait in an 18-stage delay line until D is known and are
+  // taken again, so the offset cost ends 19 cycles after the SAD while the
+  // next candidate is matched.
+  localparam WAIT = 18;
+
+  reg  [14:0]       block_sum;
+  reg  [8:0]        block_offset;
+  reg  [36*WAIT-1:0] waiting;
+  wire [15:0]       rounded_sum = {block_sum[14], block_sum} + 16'd32;
+  wire [35:0]       waiting_out = waiting[36*WAIT-1 -: 36];
+
+  always @(posedge gclk)
+    if (gce) begin
+      if (run_pipe[5])
+        block_sum <= (first_pipe[5] ? 15'd0 : block_sum) + {{4{offset_sum[10]}}, offset_sum};
+      if (last_pipe[6])
+        block_offset <= rounded_sum[14:6];
+      waiting <= {waiting[36*WAIT-37:0], offset};
+    end
+
+  wire [35:0] offset_difference;
+
+  generate
+    for (p = 0; p < 4; p = p + 1) begin : g_offset
+      wire signed [10:0] shifted = $signed({{2{waiting_out[9*p + 8]}}, waiting_out[9*p +: 9]}) -
+                                   $signed({{2{block_offset[8]}}, block_offset});
+      reg         [8:0]  offset_distance;
+
+      always @(posedge gclk)
+        if (gce)
+          offset_distance <= shifted[10] ? 9'd0 - shifted[8:0] : shifted[8:0];
+
+      assign offset_difference[9*p +: 9] = offset_distance;
+    end
+  endgenerate
+
+  reg [10:0] offset_distance_sum;
+
+  always @(posedge gclk)
+    if (gce)
+      offset_distance_sum <= {2'd0, offset_difference[8:0]}   + {2'd0, offset_difference[17:9]} +
+                             {2'd0, offset_difference[26:18]} + {2'd0, offset_difference[35:27]};
+
+  // HORIZONTAL ACTIVITY
+  // Neighbours inside the four pixels, and across the two halves of a line
+  // with the last pixel of the half before.
+  reg [7:0]  current_last;
+  reg [7:0]  step1, step2, step3, step_across;
+  reg [9:0]  activity_sum;
+  reg [3:0]  half3;                    // match cycle of the pixels at the predicted stage
+
+  function [7:0] distance_of;
+    input [7:0] a;
+    input [7:0] b;
+    distance_of = (a > b) ? a - b : b - a;
+  endfunction
+
+  always @(posedge gclk)
+    if (gce) begin
+      current_last <= current_tap[31:24];
+      step1        <= distance_of(current_tap[15:8], current_tap[7:0]);
+      step2        <= distance_of(current_tap[23:16], current_tap[15:8]);
+      step3        <= distance_of(current_tap[31:24], current_tap[23:16]);
+      step_across  <= half3[0] ? distance_of(current_tap[7:0], current_last) : 8'd0;
+      activity_sum <= {2'd0, step1} + {2'd0, step2} + {2'd0, step3} + {2'd0, step_across};
+    end
+
   always @(posedge gclk)
     if (gce && run_pipe[5]) begin
-      sad        <= (first_pipe[5] ? penalty_q : sad) + {5'd0, difference_sum};
-      signed_sum <= (first_pipe[5] ? 15'd0 : signed_sum) + {{4{offset_sum[10]}}, offset_sum};
+      sad         <= (first_pipe[5] ? penalty_q : sad) + {5'd0, difference_sum};
+      activity    <= (first_pipe[5] ? 14'd0 : activity) + {4'd0, activity_sum};
     end
+
+  always @(posedge gclk)
+    if (gce && run_pipe[24])
+      offset_cost <= (first_pipe[24] ? 15'd0 : offset_cost) + {4'd0, offset_distance_sum};
 
   // TRACE TAP
   // The coefficient base stays in the upper read address bits until the
   // next coefficient read, which starts after the load.
-  reg [3:0] half3;                     // match cycle of the pixels at the predicted stage
   reg [4:0] base_loaded;               // copy, bank, phase
 
   always @(posedge gclk)

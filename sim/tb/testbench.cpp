@@ -3073,14 +3073,22 @@ void Testbench::check_cuts(const std::vector<FieldPlan>& plans, const CheckResul
       uint64_t floor = (settings >> 24) & 0xFF;
       // after a flagged field the figure must also rise above RATIO times the base
       uint64_t base_ratio = (settings >> 8) & 0xFF;
-      bool rule = 16 * figure_value > ratio * carried_value && figure_value > floor * blocks &&
-                  (!fall_back || 16 * figure_value > base_ratio * base_value);
+      bool ratios = 16 * figure_value > ratio * carried_value &&
+                    (!fall_back || 16 * figure_value > base_ratio * base_value);
+      // The floor test is on the offset cost E, which the verdict does not
+      // carry, so E comes from the model's blocks of the field
+      uint64_t offset_sum = 0;
+      for (const auto& record : result.model_fields)
+        if (record.plan == static_cast<int>(i))
+          for (const auto& block : record.blocks)
+            offset_sum += static_cast<uint64_t>(block.figure_cost);
+      bool rule = ratios && offset_sum > floor * blocks;
       if (rule != is_cut)
         faults.push_back(std::string("CUT ") + (is_cut ? "set" : "clear") + " where the rule gives " + (rule ? "set" : "clear") +
                          ": 16 S = " + std::to_string(16 * figure_value) + ", " + (fall_back ? "FALLBACK" : "RATIO") +
                          " x P = " + std::to_string(ratio * carried_value) +
                          (fall_back ? ", RATIO x Q = " + std::to_string(base_ratio * base_value) : std::string()) +
-                         ", S = " + std::to_string(figure_value) + ", FLOOR x B = " + std::to_string(floor * blocks));
+                         ", E = " + std::to_string(offset_sum) + ", FLOOR x B = " + std::to_string(floor * blocks));
       ++decided;
     }
     flagged += is_cut;

@@ -39,7 +39,7 @@ The CI stages are:
 - the primitive and cell model tests (PLL, DELAYG, block RAM, multiplier, I/O registers, the clock and reset cell and the phase stepper)
 - the flow checkers' self-test: timing report, pack report, routed crossing check, LUT levels, critical path split, the reset release flop check and the pin plan cases; and the pin plan check
 - the unit benches of capture, host bridge and register bus, and their self-test (planted faults, and the register bus's memory tag and drain knobs); the trace unit bench and its self-test; the field memory bench with its reset edge tests; the estimator bench of host memory access across SDRAM, core and USB resets with its reset sweep and self-test; the async FIFO and held synchronizer benches; the window refill bench at both window depths; the proof of the pruned line rotator; the core bench; each with its self-test where it has one
-- the top-level testbench: 92 reduced-raster scenarios at V = 8, 15 of them scene cuts (the four listed misses matched by tools/expect_misses.sh), the scene-cut checks' self-test, its self-test, seven scenarios at V = 7, the co-simulation transport's test, and the two watchdog stall knobs with the build without the watchdog that must fail
+- the top-level testbench: 92 reduced-raster scenarios at V = 8, 15 of them scene cuts (the three listed misses matched by tools/expect_misses.sh), the scene-cut checks' self-test, its self-test, seven scenarios at V = 7, the co-simulation transport's test, and the two watchdog stall knobs with the build without the watchdog that must fail
 - the constrained-random soak, seeds 1 to 48 on four jobs with the watchdog count required to be zero
 - the netlist cell models, the netlist probe, the four-state run and their self-test
 - whole-design synthesis (with the reset release flop check) and a nextpnr pack check
@@ -138,7 +138,7 @@ REL below is release 1.3, commit 6b8bc19, and its record runs/release-1.3.md (ru
 | At most 44 clk_core cycles per block (aim 40) | 36 cycles per block (BLOCK_CYCLES 0x21D60024), checked against 44 by the release script | yes | REL |
 | Vectors of field n out before field n+2 starts | last verdict byte at the USB port 16.20 ms (16,201.587 us, least of the 4, 5 and 10 fields of the three full runs) before field n+2 starts; a field given up by the watchdog 1.41 ms before | yes | REL |
 | Resume within two fields after a clock loss or raster change, invalid vectors flagged | field g invalid, g+1 single reference, g+2 full, either parity; every top-level run checks that the third field after each disturbance's end has full vectors, and the soak checked 13,487 such fields over 8,689 seeds on release 1.2 and 4,044 over 2,600 seeds on release 1.2.1 | yes | R121, R12, scenarios tb_clock_loss_vblank and tb_clock_loss_same_parity; runs/soak.md |
-| Top-level testbench bit-exact against the model (CI set) | 92 reduced-raster scenarios at V = 8, 88 passing and 4 listed misses (tb_cut_flash, tb_sdram_reset_mid_packet, tb_soak_55362, tb_trace_dump_resets); the scene-cut checks' self-test; 7 of 7 at V = 7 | no, 4 listed misses | REL (ci stage), sim/tb/README.md, runs/tb-scene-cut.md |
+| Top-level testbench bit-exact against the model (CI set) | 92 reduced-raster scenarios at V = 8, 89 passing and 3 listed misses (tb_sdram_reset_mid_packet, tb_soak_55362, tb_trace_dump_resets); the scene-cut checks' self-test; 7 of 7 at V = 7 | no, 3 listed misses | REL (ci stage), sim/tb/README.md, runs/tb-scene-cut.md |
 | Every clock meets on the committed seed and one other, hold too, no allow-fail option | seeds 3 (committed), 1 and 2 meet every clock, clk_ref and the USB clock included (table below); least clk_sdram slack 0.746 ns; clk_video 140.59 to 152.11 MHz, above the 90 MHz aimed for; seed 4 not finished when this was written | yes, 3 of 3 finished | REL |
 | Hold | no violation reported on any routed seed | yes, with the caveat in the known issues | REL |
 | clk_sdram decision paths at most about four LUT levels | 58 clk_sdram cones above four levels, 6 above five, the deepest seven in the ring reader's state, none above four in the SDRAM sequencer (86, 14 and nine on release 1.2; 77, 13 and eight on release 1.1) | no | R121, runs/sdram-cones.md |
@@ -162,7 +162,7 @@ REL below is release 1.3, commit 6b8bc19, and its record runs/release-1.3.md (ru
 | USB clock loss, USB PLL unlock, main PLL held unlocked, input delay at both ends | top-level scenarios, each failing on the release 1.1 RTL; the applied SDRAM phase survives USB resets and clock loss (host cases host_phase_usb_restart and host_phase_usb_pll) | yes | runs/usb-pll.md, runs/host-cosim.md |
 | Late MEM_DATA response never answers a newer access across core, SDRAM and USB resets | estimator bench with two core resets, two USB resets, a USB reset during a stalled read and an SDRAM reset sweep; each case failed on the old design | yes, below the pins | runs/rb3-memdata.md |
 | Random soak | CI: seeds 1 to 48 with the watchdog count, all passing; release 1.3 soak on bb5966c (the RTL of release 1.3), 6 jobs for 50 minutes beside the release run: 1,983 of 2,000 seeds passed, with cuts, fades and flashes drawn (2,528 flagged of 30,928 decided verdicts); 15 failures have a field on the 1080i reset values after a core reset and 2 a verdict BROKEN after an SDRAM reset, none traced; release 1.2.1: 2,600 of 2,600 | no, 17 seeds fail | bb5966c, runs/soak.md |
-| Scene-cut decision per field | the figure, the decision with its fall-back and base tests, the mark and the zeroed temporal candidates bit-exact with the model at the top level; every cut of the committed 1080i cut sequences flagged on its own field except two listed misses (a cut under noise of 3 codes, a cut from a busy scene back into a calm one); no field flagged on pan, vertical, edge, zoom, both fades at 4 codes per field and the flash of 40 codes at 1080i; the flash of 40 codes on the reduced raster and the flash of 60 codes at 1080i flagged (listed misses); smallest flagged additive fade step 18 codes per field | no, 3 accuracy and 1 top-level listed misses | REL, runs/accuracy.md, runs/tb-scene-cut.md |
+| Scene-cut decision per field | the figure (offset cost per unit of activity), the decision with its fall-back and base tests, the mark and the zeroed temporal candidates bit-exact with the model at the top level; every cut of the committed 1080i cut sequences and of the reduced-raster cut scenarios flagged on its own field; no field flagged on pan, vertical, edge, zoom, both fades at 4 codes per field and the flashes of 40 and 60 codes at 1080i, nor on the fades and the flash of 40 codes on the reduced raster; at RATIO = 16 the zoom flags two consecutive fields (zoom_ratio_one_no_run, a listed miss); the full-size top-level cut run, the soak and the host runs were not repeated after the figure changed | no, 1 accuracy listed miss | runs/accuracy.md, runs/tb-scene-cut.md |
 | No clk_video cone above four LUT levels | synthesis fails on a deeper clk_video cone, and none is above four on the release netlist (13 levels and 448 cones above four before) | yes | REL (ci stage), runs/release-1.3.md |
 | Host link bounds from the bridge's 20 MB/s | a read during a trace dump answered within 206 usb_clk cycles (3,433 ns) on r64, tb_trace_dump_concurrency at 2,533 ns; a field given up by the watchdog at the link end 3.62 ms after the firing on 1080i; the stream 19.7% of the link | yes, on the derived bounds | REL, runs/host-link-bounds.md |
 
@@ -206,12 +206,12 @@ Nothing was added or removed to reach the customer's figures.
 ## Known issues
 
 Scene cut
-- Three scene-cut bars of the accuracy runs are listed misses at the defaults RATIO = 48, FALLBACK = 13 and FLOOR = 4 (runs/accuracy.md). A cut under noise of 3 codes gives 2.28 times the figure of the field before it (cuts_cut_noise), and a cut from a busy scene back into a calm one gives 1.36 times (cuts_cut_calm_busy). A RATIO that flags the first also flags the second field after the flash of 40 codes (2.75), and none above the in-scene spread can flag the second. The third is the flash of 60 codes below.
-- The compensated cost of a block is zero when its differences all have one sign, so a flash or a DC step of tens of codes lowers the figure of the flashed field and the one after it, and the next field is compared with that low figure. On four other seeds of the flash sequence it gave 2.47 to 3.00 times, and one of them is flagged. On four other seeds of the zoom-and-cut sequence the cut gave 2.03 to 3.75 times, and three of them are not flagged. The defaults meet the bars of the committed sequences with margins of 9 to 11% only.
-- A flagged field no longer starts a run of flags within its scene, since the field after it must also be RATIO above the base, the figure of the last unflagged field. The zoom at RATIO = 16, flagged from field 2 to 9 before, is flagged on fields 2, 4, 6 and 8 only, and zoom_ratio_one_no_run of the accuracy runs checks this (runs/accuracy.md). Along an additive fade every field stays above the base of the field before the fade, so FALLBACK = 13 still ends those runs after one field.
-- A flash of 60 codes or more lowers the figure of the flashed field to 0.20 or less of the field before, and that field becomes the base. The field back from the flash is flagged, and every later field stays above RATIO times that base and near the flagged field, so the flags run to the end of the sequence (cuts_flash_strong, a listed miss). No FALLBACK that still flags the second of two consecutive cuts (0.89) ends the run at 60 and 100 codes.
+- The figure of a field is its blocks' offset cost per unit of horizontal activity, 4096 E / (A + B), where each block gives the lowest sum of |cur - pred - D/64| of its candidates (specification, Scene cut). At the defaults RATIO = 48, FALLBACK = 13 and FLOOR = 4 every scene-cut bar of the accuracy runs and every reduced-raster cut scenario passes. The cuts give 4.01 to 67.9 times the field before them at 1080i and 5.26 to 19.96 on the reduced raster, and the largest ratio within a scene is 1.56 at 1080i (the additive fade) and 2.31 on the reduced raster (the first field of the fade to black of tb_cut_fade), so the margins are 1.30 below RATIO and 1.34 above it (runs/accuracy.md).
+- The second of two consecutive cuts gives 0.87 of the first, 7% above FALLBACK = 13. On four other seeds of seq_cut_double.txt it gave 1.05 to 1.54.
+- A flagged field no longer starts a run of flags at the defaults, since the field after it must also be RATIO above the base, the figure of the last unflagged field. At RATIO = 16 (1.0) the base test cannot end a run, because the field after a flag sits at 0.98 to 1.02 of the base, and the zoom is flagged on fields 2, 4, 6, 7 and 8 (zoom_ratio_one_no_run, a listed miss). The field after a flag gives 0.86 to 0.87 of it there, the same as the second of two consecutive cuts, so no FALLBACK separates the two.
+- On four other seeds each of the cut sequences, 3 of 20 cuts gave 2.38 to 2.63 times the field before and are not flagged at RATIO = 48 (a cut under noise, a cut at parity 0, a zoom-and-cut), while no field within a scene gave more than 1.69 on those seeds. These seeds are not committed.
+- On the 24-line 1920-sample raster of tb_line_rate_1920, a pan with no cut, the fields matched with both references cost several times the fields matched with SINGLE, because two of the three block rows read edge copies, and source field 4 is flagged. The scenario checks no cut, so it passes.
 
-- `tb_cut_flash` is a listed miss. The field after a flash of 40 codes on the reduced raster gives 3.43 times the figure of the flashed field, whose own figure the flash lowered, and is flagged in the RTL and the model alike (runs/tb-scene-cut.md).
 - Three top-level scenarios fail in the tree that merges the scene-cut changes with the kept flags of a field that an SDRAM reset took, and are listed misses. In tb_sdram_reset_mid_packet the field being captured at the SDRAM reset (source field 4) is sent with NOREF in its rows and verdict where the model matches it against field 3 with VALID rows. In tb_soak_55362 and tb_trace_dump_resets a field after a core reset is captured on the 1080i reset values, as the testbench now models, but the core's 241-word rows are paired by the checker with the next source field. Each passes on the kept-flag change alone, tb_sdram_reset_mid_packet also failed on the scene-cut core alone, and none of the three causes is traced.
 - A ring freeze does not clear the cut state, so the first field after the on-board check's freeze is matched against fields from before it and flagged as a cut (351 times the figure before it in the full-size host run, runs/host-full1080i.md). The host sees one false cut after every check.
 

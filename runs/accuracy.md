@@ -342,3 +342,102 @@ The two earlier misses keep their causes. The cut from the busy scene back into 
 ## Variants and what was not run
 
 The variants were rendered from the committed parameter files with another seed (62 to 65) or another step and were not committed: seq_cut_double.txt, seq_zoom_cut.txt, seq_cut_parity.txt and seq_flash.txt on four seeds, fades of 16 to 32 codes per field both ways, and flashes of 60, 80 and 100 codes. Each ran at FALLBACK = 8, 10, 13 and 14 on both rules. Two of the cut_parity seeds miss cuts at 1.73, 1.81 and 2.82, below RATIO = 48 as the cut under noise is, and two of the zoom_cut seeds miss theirs at ratios below 3.0. The smoke test checks the base word of every field of its cut run and a figure at 0.97 of a flagged field with P three times Q, and it failed on that figure with the base test taken out of `decide_cut`. No RTL, testbench or host code was run against the five-word verdict, and the model's unit tests in tests/model were not run.
+
+# Release 1.3 revision: the offset cost per unit of activity
+
+Four bars of the scene-cut decision were listed misses: the cut under noise (2.28), the cut from the busy scene back into the calm one (1.36), the flash of 60 codes and the field after the flash of 40 codes on the reduced raster (tb_cut_flash, 3.43). We traced them to two causes.
+
+- The compensated cost, cost less |D|, is zero for any block whose differences have one sign. A DC step of tens of codes does that to most blocks, so the flashed field's figure falls and the next field is compared with a figure that is too low. The same term also hides the spread of a residual that is mostly of one sign, so a field matched within its scene under noise is not much cheaper than a cut.
+- A field matched across a cut costs about the detail of the two scenes. When the busy scene's own interpolation error is nearly that large, the cut back into the calm scene gives little more than the field before it. No ratio of figure to figure can see this, but the detail of field n itself collapses.
+
+We made three attempts, each first in the model and evaluated on every accuracy sequence, and carried the last through the RTL.
+
+## Attempts
+
+A first look, with a tool built outside the tree on the model library (per-field sums of several costs of each winner on the 1080i sequences), showed that taking out the block mean instead of |D| fixes the flash and the noise but not the calm scene. The exact DC-free SAD of the winner gave 4.06 on the cut under noise, but 2.27 on the cut back into the calm scene, against 2.66 on the first field of the additive fade and 2.71 on the flash of 60 codes. Every attempt below therefore also divides by the activity of the field.
+
+| Attempt | Figure | Largest ratio within a scene | Smallest cut | Second of two cuts | Outcome |
+|---|---|---|---|---|---|
+| 2 | winner's sum of \|d - m\| with m from the winner two blocks before, over the activity | 3.13 (flash of 60 codes, field 5) | 5.57 (cut under noise) | 0.91 | every 1080i bar met at RATIO = 67, FALLBACK = 14; at the top level tb_cut_flat flags the field after a cut from flat 60 to flat 180 |
+| 3 | m from line 0 of the candidate, winner's and then the lowest of the eight candidates, over the activity | 1.55 (fade up) with the lowest candidate | 4.42 (cut under noise) | 0.86 | every 1080i bar met; at the top level tb_cut_fade flags fields 10, 11 and 14 to 16 (2.84 and 3.67) |
+| 4 | m = D / 64 of the candidate, lowest of the eight candidates, over the activity | 1.56 at 1080i, 2.31 on the reduced raster | 4.01 at 1080i, 5.26 on the reduced raster | 0.87 | every bar met at RATIO = 48 |
+
+- Attempt 2 takes the offset from a neighbour so that the engine needs no second pass. The neighbour's winner has its own vertical phase, and when the two references differ in level the prediction's level depends on the phase. On a flat field the activity is zero, so a few codes of such a mismatch per pixel became a figure far above the zero of the field before.
+- Attempt 3 takes the offset from the candidate's own first line. A residual that changes from line to line, as the tiny rasters of the testbench have at one parity, then leaves line 0 unlike the block. On tb_cut_fade the fields alternated between 0.27 and 2.57 of each other before any fade started. The lowest offset cost over the candidates did help. Under a DC step the SAD picks poor vectors (27% within 0.5 pixel and line on the flashed field), and the lowest offset cost looks past them, which took the flashed field from 2.89 to 1.01 of the field before.
+- Attempt 4 uses the exact block mean. The engine keeps the 64 differences in an 18-stage delay line and forms the offset cost in a second pass while it matches the next candidate.
+
+## Rule and defaults
+
+The figure is S = floor(4096 E / (A + B)), where E sums each block's lowest offset cost over its candidates, saturated at 16,383, and A sums the horizontal activity of the blocks (specification, Scene cut). The rule, the base and the verdict words are unchanged except that the floor test is on E. From the ratios of the committed 1080i sequences and the reduced-raster cut scenarios, the largest within a scene is 2.31 and the smallest cut 4.01, and RATIO = 48 (3.0) lies nearest their geometric mean (3.04), so CUT_CTRL keeps its reset value 0x040D3001. The margins are 1.30 and 1.34. FALLBACK = 13 keeps the second of two cuts (0.87) 7% in hand, and the fields after a real cut fall to 0.13 to 0.27.
+
+The ratios of the final run, G / P of each decided field (the accuracy tool's table; a star marks a flag):
+
+| Sequence | Fields 2 to the end |
+|---|---|
+| pan | 1.15, 0.99, 1.01, 0.99, 1.01, 0.99, 1.01, 0.99 |
+| vertical | 0.72, 1.10, 0.90, 1.12, 0.88, 1.15, 0.88, 1.12 |
+| vertical_noise | 1.00, 1.00, 0.99, 1.01, 0.99, 1.01, 0.99, 1.00 |
+| vertical_fast | 0.68, 0.96, 0.99, 0.99, 1.00, 1.00, 1.00, 1.00 |
+| vertical_fast_noise | 0.97, 0.98, 0.99, 1.00, 0.99, 1.00, 0.99, 1.01 |
+| edge | 0.36, 0.95, 0.97, 0.97, 1.04, 0.92 |
+| zoom | 1.14, 0.97, 1.00, 0.98, 1.02, 0.98, 1.01, 0.99 |
+| zoom_cut | 1.14, 0.97, 1.00, 4.20*, 0.27, 0.98, 1.00, 0.99 |
+| cut_parity | 0.95, 0.98, 6.38*, 0.13, 1.30, 0.95, 1.04, 5.25*, 0.25, 1.01 |
+| cut_double | 0.85, 1.20, 0.77, 67.92*, 0.87*, 0.20, 0.95, 0.97 |
+| cut_calm_busy | 0.89, 0.99, 1.00, 8.78*, 0.25, 1.29, 1.00, 0.99, 34.14*, 0.02, 0.78, 0.99, 1.01 |
+| cut_noise | 1.06, 1.02, 0.98, 4.01*, 0.26, 1.09, 0.97, 1.02 |
+| flash | 1.35, 0.98, 1.02, 0.99, 1.26, 0.88, 0.92, 0.98 |
+| flash_strong | 1.35, 0.98, 1.02, 1.01, 1.39, 0.78, 0.91, 0.98 |
+| fade_up | 1.47, 0.66, 1.45, 0.67, 1.44, 0.66, 1.55, 0.63, 1.56, 0.65 |
+| fade_black | 1.10, 0.97, 1.02, 0.98, 1.02, 0.98, 1.02, 0.98, 1.02, 0.98 |
+
+On the reduced raster, from the model on fields rendered by the testbench's pattern generator, the fades reach 2.31 (first field of the fade to black), the flash of 40 codes with noise 2.01, and the cuts give 19.96 (parity 0), 15.44 (parity 1), 19.96 and 0.93 (two in a row), 19.11 and 5.26 (busier scene and back), 11.83 and 16.26 (tb_cut_disabled).
+
+## Before and after
+
+| Bar | Before (65d79f2 rule) | After |
+|---|---|---|
+| cut under noise | 2.28, missed | 4.01, flagged |
+| cut back into the calm scene | 1.36, missed | 34.14, flagged |
+| cut into the busy scene | 128.8 | 8.78 |
+| zoom-and-cut, cut_parity | 3.79; 3.48 and 3.33 | 4.20; 6.38 and 5.25 |
+| two cuts in a row | 24.9 and 0.89 | 67.92 and 0.87 |
+| flash of 40 codes, largest ratio | 2.75 (field 7) | 1.26 (field 6) |
+| flash of 60 codes | fields 6 to 9 flagged | none flagged, largest 1.39 |
+| tb_cut_flash | field after the flash flagged at 3.43 | none flagged |
+| zoom-and-cut field n+1, n+2 (both within 0.5) | 92.1%, 91.9% | 92.1%, 91.9% |
+
+```
+PASS cuts_cut_calm_busy
+PASS cuts_cut_noise
+PASS cuts_flash
+PASS cuts_flash_strong
+PASS bars_fail_enable_clear
+PASS bars_fail_ratio_one
+FAIL zoom_ratio_one_no_run
+23 passed, 1 failed
+```
+
+Every accuracy row is unchanged wherever no field is flagged, and the tool checked that the rows up to the first flagged field equal those with the enable clear. The fields flagged are those of before except field 10 of cut_calm_busy, now flagged, and fields 6 to 9 of flash_strong, no longer flagged.
+
+## What failed
+
+zoom_ratio_one_no_run is a new listed miss. At RATIO = 16 (1.0) the zoom flags fields 2, 4, 6, 7 and 8. Field 7, matched with SINGLE after the flagged field 6, gives 0.86 of it and 1.00 of the base (1,658 against 1,651), so it passes both tests after a flag. The second of two consecutive cuts gives 0.87 of the first, so no FALLBACK separates them, and the base test holds a run only while the fields after a flag stay below the base. At the default RATIO the base test needs 3.0 times the base.
+
+On four other seeds of each cut sequence (not committed), three cuts gave 2.38 to 2.63 and are not flagged, and no field within a scene gave more than 1.69. tb_line_rate_1920, a pan on 24 lines of 1,920 samples with no cut checked, flags source field 4 at 7.3 times field 3. With three block rows, two of them read edge copies, and the fields matched with both references cost several times those matched with SINGLE.
+
+## What ran
+
+- `make -C model BUILD=<folder>/model SEQ=<folder>/seq accuracy` on the final tree, 105 s, with the results above, and `make -C model check` and `check-fail`.
+- `tools/expect_misses.sh tb make -C sim/tb test`: 89 passed and the three earlier listed misses failed, bit-exact with the model everywhere else. `make -C sim/tb cut-selftest`: 18 caught, 0 not caught.
+- `make -C sim/core test`: 44 passed.
+- `make -C sim/core ooc` on seeds 1 to 3 (runs/ooc-core.md).
+
+The attempts were run on the model and, for attempts 2 to 4, on the RTL of the same tree at the top level; only attempt 4 is committed. The model's unit tests in tests/model were not brought to the new figure and were not run, the host tests, the soak, the V = 7 runs of the testbench and the full-size cut run at 1080i were not run, and no other seed of the reduced-raster scenarios was tried.
+
+```
+b758e3c326b268e8674740289e3462f1641606640ca037d59132ff9cbe7b5ce9  me_model.h
+1d2402c1313e5ef4540eb4b057b46b0914f13b263605430acfb8dcf7a4d6f049  me_model.cpp
+1e06d6872728704eee0f0a23f639bb8eea0f8d9373713534450fc11856f423ac  ../tools/accuracy.cpp
+fabb49e88d70d7d6ec34e0a2df14e4fdba6ed93b1e88ae0ced0eeda43e5bb50d  ../tools/accuracy_runs.sh
+```
