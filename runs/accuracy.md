@@ -433,7 +433,7 @@ On four other seeds of each cut sequence (not committed), three cuts gave 2.38 t
 - `make -C sim/core test`: 44 passed.
 - `make -C sim/core ooc` on seeds 1 to 3 (runs/ooc-core.md).
 
-The attempts were run on the model and, for attempts 2 to 4, on the RTL of the same tree at the top level; only attempt 4 is committed. The model's unit tests in tests/model were not brought to the new figure and were not run, the host tests, the soak, the V = 7 runs of the testbench and the full-size cut run at 1080i were not run, and no other seed of the reduced-raster scenarios was tried.
+The attempts were run on the model and, for attempts 2 to 4, on the RTL of the same tree at the top level; only attempt 4 is committed. The model's unit tests in tests/model were not brought to the new figure. They no longer build, since their support code reads the compensated cost from the trace, and their hand-worked cut sequences set the figure through the penalty on black fields, whose offset cost and activity are now zero. The host tests, the soak, the V = 7 runs of the testbench and the full-size cut run at 1080i were not run, and no other seed of the reduced-raster scenarios was tried.
 
 ```
 b758e3c326b268e8674740289e3462f1641606640ca037d59132ff9cbe7b5ce9  me_model.h
