@@ -245,3 +245,35 @@ MULT18X18D as before.
 Not run in this round: hold, a fourth seed, and the full device in place
 and route, where the core shares the die with the field memory and the
 host bridge.
+
+## After the offset-cost figure
+
+Each engine now keeps its 64 signed differences in an 18-stage delay line (36 bits a stage), forms the offset cost in a second pass and sums the horizontal activity of the block. The block pipeline takes the eight offset costs 19 cycles after the costs and finds the lowest in a compare tree over four cycles, and the core divides 4096 E by A + B with a restoring divider of one bit a cycle before the verdict. Every stage of the new logic starts and ends at flops.
+
+We ran `make -C sim/core ooc SEED=n` on the RTL of 1d058b6, with the same yosys script and nextpnr command as the round above.
+
+| Seed | clk_core before (MHz) | clk_core after (MHz) | clk_sdram after (MHz) | Worst clk_core path after |
+|---|---|---|---|---|
+| 1 | 77.79 | 75.99 | 222.87 | block pipeline fetch step (`go5`) through the field n-1 line sum (`reach1`) into the window's line register, 13.16 ns |
+| 2 | 79.73 | not finished | | |
+| 3 | 81.89 | 76.10 | 191.75 | engine 0 current-block select (`half2` to `current`), 13.14 ns |
+
+```
+Info: Max frequency for clock  'clk_core': 75.99 MHz (PASS at 67.00 MHz)
+Info: 4.21 ns logic, 8.95 ns routing
+Info: Max frequency for clock  'clk_core': 76.10 MHz (PASS at 67.00 MHz)
+Info: 2.73 ns logic, 10.40 ns routing
+```
+
+Both finished seeds meet 67 MHz with at least 8.99 MHz in hand, and neither worst path passes the new logic. Both were on the list of earlier rounds. The estimate after placement was 57.31 MHz on both, and routing took the larger part of the run.
+
+Resources after packing, seed 1:
+
+| Cell | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 28,274 | 30,077 |
+| TRELLIS_FF | 22,222 | 25,650 |
+| DP16KD | 138 | 138 |
+| MULT18X18D | 96 | 96 |
+
+The delay lines take 2,592 of the 3,428 added flip-flops. Not run in this round: seed 2 to its end (it was still routing with 48,312 arcs left after 25 minutes), lut_levels.py, hold, and the whole design in synthesis, packing and place and route.
