@@ -276,4 +276,14 @@ Resources after packing, seed 1:
 | DP16KD | 138 | 138 |
 | MULT18X18D | 96 | 96 |
 
-The delay lines take 2,592 of the 3,428 added flip-flops. Not run in this round: seed 2 to its end (it was still routing with 48,312 arcs left after 25 minutes), lut_levels.py, hold, and the whole design in synthesis, packing and place and route.
+The delay lines take 2,592 of the 3,428 added flip-flops.
+
+The whole design no longer passes the CI synthesis stage (`flow/synth.sh build/ci-synth`). Its clk_video check finds one cone of five LUT levels, outside the core:
+
+```
+FAIL: 1 cones deeper than 4 levels on clk_video, deepest 5 at u_estimator.u_capture.capture_full_LUT4_Z_C[0] (rtl/lib/me_async_fifo.v:94) DI
+```
+
+The same script on an export of 97cc02c passes. The capture FIFO's RTL did not change, so abc maps that cone differently once the core is larger, and the cause was not traced. Packing did not run after the failure.
+
+Not run in this round: seed 2 to its end (it was still routing with 23,711 arcs left after 40 minutes), lut_levels.py on the core, hold, and place and route of the whole design.
