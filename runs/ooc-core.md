@@ -286,4 +286,4 @@ FAIL: 1 cones deeper than 4 levels on clk_video, deepest 5 at u_estimator.u_capt
 
 The same script on an export of 97cc02c passes. The capture FIFO's RTL did not change, so abc maps that cone differently once the core is larger, and the cause was not traced. Packing did not run after the failure.
 
-Not run in this round: seed 2 to its end (it was still routing with 23,711 arcs left after 40 minutes), lut_levels.py on the core, hold, and place and route of the whole design.
+Not run in this round: seed 2 to its end (we stopped it after 52 minutes of place and route with 22,356 arcs left to route), lut_levels.py on the core, hold, and place and route of the whole design.
