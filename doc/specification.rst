@@ -259,17 +259,26 @@ hold at the estimator field change into field n:
 - its settings generation equals that of field n,
 - its parity differs from that of the field captured before it, a test
   that is skipped for the first field captured after a video reset, a
-  clock loss or a core reset,
+  clock loss, a core reset or a ring freeze,
 - no clock loss, video, SDRAM or core reset, and no raster violation in
   any field, has occurred since its field start, other than a raster
   violation of field n itself,
+- the field writer has not seen a ring freeze (CORE_CTRL bit 2) between
+  its field start and that of field n,
 - no field captured after it and before field n was flagged as a scene
   cut (next sections).
 
 The references' status is taken once at the field change and holds for
 the whole field. A raster violation or clock loss in field n at active
 line L (L = H when all active lines were good) makes block row k invalid
-when min(8k+7, H-1) >= L, so the padding of the last row never counts. It clears the
+when min(8k+7, H-1) >= L, so the padding of the last row never counts.
+A line runs from its EAV to the next EAV, and capture checks a line and
+ends it as good at that next EAV. A fault found at an EAV in the length,
+the SAV or the active part of the line that ends there, or in the
+protection bits of the EAV itself, is therefore placed on the line that
+the EAV ends, because that line never gets a good end and is never
+committed. A V bit that does not fit the raster is placed on the line
+that the EAV starts, and a bad SAV on its own line. It clears the
 reference status of every stored field for later fields only, so a row
 that ends above line L is matched as usual whatever the timing of the
 report.
@@ -362,6 +371,19 @@ valid field n-1), field g+1 gives valid single-reference vectors and
 field g+2 full vectors, without any host action. The parity test is
 skipped for field g because the field captured before it was cut by the
 loss.
+
+The estimator resumes the same way after a ring freeze. While CORE_CTRL
+bit 2 is set, capture starts no field and the field writer drops a field
+start that reaches it, so the stored fields stay as they are while the
+host reads them back. A field whose start the field writer took before it
+saw the freeze is captured and estimated as usual. The first field written
+after the release is field g. The fields stored before the freeze may be
+any number of field periods old, so they are no references for it, and
+its parity test is skipped because the fields held back can leave two
+fields of one parity in a row. The field writer marks that field in its
+start event (see Events to the core). Field g gives no figure, field g+1
+only seeds the figure and field g+2 is the first field decided again, so
+a freeze never flags a cut.
 
 Progress watchdog
 ~~~~~~~~~~~~~~~~~
@@ -462,11 +484,15 @@ be large.
 
 The state and the settings change only at estimator field changes. An
 event that breaks the history (core, video or SDRAM reset, clock loss,
-SETTINGS_APPLY, a raster violation or a watchdog firing) reaches the cut
-state only through the fields that it leaves without a figure. These are
-the field it hits, if any, and the first field started after it, which
-is matched with NOREF. The decision of a field therefore never depends on
+SETTINGS_APPLY, a ring freeze, a raster violation or a watchdog firing)
+reaches the cut state only through the fields that it leaves without a
+figure. These are the field it hits, if any, and the first field started
+after it, which is matched with NOREF. The decision of a field therefore never depends on
 the cycle in which such an event met it. A core reset empties the state.
+An SDRAM reset leaves the state and a pending per-slot mark as they are.
+Every stored field and every queued start loses its reference status at
+the reset, and every field that the reset meets gives no figure, so the
+mark can change no outcome after it.
 
 A field flagged as a cut keeps its vectors as matched, and its verdict
 has CUT set. At the field change into field n+1 the core applies a
@@ -491,9 +517,9 @@ measurable way.
 
 Some cuts are not flagged by this rule:
 
-- a cut into field g+1 after a recovery, a SETTINGS_APPLY or a core
-  reset, when field g was matched with NOREF, because field g+1 only seeds
-  the figure,
+- a cut into field g+1 after a recovery, a ring freeze, a SETTINGS_APPLY
+  or a core reset, when field g was matched with NOREF, because field g+1
+  only seeds the figure,
 - a cut into a field that gives no figure, and a cut into the field after
   it, which only seeds the figure,
 - a cut into a scene whose offset cost E stays at or below FLOOR per
@@ -997,7 +1023,7 @@ their periods later, after every unit is out of reset.
    * - rst_video
      - Capture stops and the capture FIFO is emptied. The field writer ends the field being captured as broken at its next line. Every stored field loses its reference status. The register file sends the settings again, and capture starts at the first field start after they arrive, marking that field as the first after a video reset. A field start or field end word still in the capture FIFO is emptied with it, so a field whose F edge came just before the reset, or just before a lost clk_video stopped, is never estimated. The field writer ends the field before it as broken after its last active line when the field end word was emptied too, and with its own verdict when that word had already left capture. The core keeps its parity and sequence number, and the fields already queued are estimated as usual.
    * - rst_sdram
-     - The controller initializes the SDRAM again. The capture, vector and readout FIFOs are emptied. The field being captured is broken, every stored field loses its reference status, and the rows of the field being estimated that are not finished are written at once without matching, with VALID and SINGLE clear and zero words. Their BROKEN and NOREF bits are those of the row outcome (see validity and flags), so a row that a violation reported before the reset hit keeps BROKEN, and any other row has it clear. BROKEN tells the host that a raster violation or clock loss hit the row's lines, and an SDRAM reset is neither. A field already queued gives every row invalid the same way, and a field start that reaches the core while it sees the reset is dropped, so that field gives no packets. The vector ring restarts empty, so packets not yet read are lost, and the ring writer discards words up to the next header. The host bridge completes a cut packet with zero words. The field writer no longer holds the fields it had started and not ended, so it reports nothing more for them, and their rows written after the reset carry BROKEN only for a violation reported before it. The core marks these fields instead, and a video reset or clock loss seen before the next field start gives their verdicts BROKEN and closes them, so the verdict of such a field leaves at that loss at the latest. The field writer restarts its ring at slot 0, so a field started after the reset can take the ring slot of a field the core still estimates or whose verdict it still waits for, and the core keeps that field's broken line and raster status from the reset to its verdict. A raster violation of such a field after the reset that is not a clock loss reaches neither its rows nor its verdict. The verdict is invalid anyway, because the field's lines were not all committed.
+     - The controller initializes the SDRAM again. The capture, vector and readout FIFOs are emptied. The field being captured is broken, every stored field loses its reference status, and the rows of the field being estimated that are not finished are written at once without matching, with VALID and SINGLE clear and zero words. Their BROKEN and NOREF bits are those of the row outcome (see validity and flags), so a row that a violation reported before the reset hit keeps BROKEN, and any other row has it clear. BROKEN tells the host that a raster violation or clock loss hit the row's lines, and an SDRAM reset is neither. A field already queued gives every row invalid the same way, and a field start that reaches the core while it sees the reset is dropped, so that field gives no packets. The vector ring restarts empty, so packets not yet read are lost, and the ring writer discards words up to the next header. The host bridge completes a cut packet with zero words. The field writer no longer holds the fields it had started and not ended, so it reports nothing more for them, and their rows written after the reset carry BROKEN only for a violation reported before it. The core marks these fields instead, and a video reset or clock loss that reaches the core before the next field start does gives their verdicts BROKEN and closes them, so the verdict of such a field leaves at that loss at the latest. Capture holds the field start word of an F edge that comes while the field memory is in reset until the release, so that start reaches the core only after it, and a video reset or clock loss up to then breaks the field before the F edge. A video reset that empties the held word leaves the next field unestimated, as a video reset just after an F edge does. The field writer restarts its ring at slot 0, so a field started after the reset can take the ring slot of a field the core still estimates or whose verdict it still waits for, and the core keeps that field's broken line and raster status from the reset to its verdict. A raster violation of such a field after the reset that is not a clock loss reaches neither its rows nor its verdict. The verdict is invalid anyway, because the field's lines were not all committed.
    * - rst_core
      - The estimator returns to its power-up state: sequence number 0, no stored vectors, no reference field, register reset values. The register file then sends its settings to capture again, so the host must apply a reduced raster again. A field start that capture took with its settings from before the reset is dropped (see the estimator field change). The field in progress gives no further packets, and the ring writer discards the rest of a cut packet. A register access in flight is answered with status 3.
    * - rst_usb
@@ -1266,9 +1292,9 @@ of the capture FIFO. The core queues field starts until its field change.
    * - 24:21
      - settings generation
    * - 20
-     - first field after a video reset
+     - first field after a video reset, an SDRAM reset or a ring freeze, parity test skipped (field start)
    * - 19
-     - whole raster valid (field end)
+     - whole raster valid (field end); first field written after a ring freeze, no earlier field a reference (field start)
    * - 18
      - every line committed (field end)
    * - 9:0

@@ -581,8 +581,8 @@ void Testbench::note_freeze(const Request& request, bool on) {
     freezes_.back().off_sent = request.queued;
     freezes_.back().off_answered = request.answered_at;
   }
-  note(std::string("the host program ") + (on ? "froze" : "released") + " the field ring at " +
-       at(request.answered_at));
+  note(std::string("field ring ") + (on ? "frozen" : "released") + " by " + (request.note == "host" ? "the host program" : "the scenario") +
+       " at " + at(request.answered_at));
 }
 
 size_t Testbench::host_take(uint8_t* data, size_t capacity) {
@@ -1595,6 +1595,12 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
       requests_[index].range_high = high;
       if (write && address == kCutCtrl)
         track_cut_ctrl(requests_[index]);
+      // Only the freeze bit of a scenario's own CORE_CTRL write is followed
+      if (write && address == kCoreCtrl)
+        requests_[index].on_answer = [this, data](const Request& q) {
+          if (q.status == 0)
+            note_freeze(q, (data & meproto::kFreezeRing) != 0);
+        };
     });
   }
   if (op == "poll") {
@@ -2025,6 +2031,9 @@ void Testbench::check_traces(const CheckResult& result) {
       input.raster.field_blank[f] = reference_.field_blank[f];
     }
     input.raster.generation = generation_;
+    for (const auto& hold : holds_)
+      if (hold.first < dump.last_byte && hold.second + kMargin > input.arm.queued)
+        input.raster.held = true;
     me::Config loaded = config_at(input.arm.queued);
     input.penalties = &config_.penalty;
     input.search_lines = config_.search_lines;
@@ -2398,6 +2407,12 @@ std::vector<FieldPlan> Testbench::build_plans() {
               plan.reset_values = applied == kNever || f.start + kMargin < applied ? 2 : 1;
               if (applied != kNever)
                 field.generation = generation_at(std::max(f.start, applied)) & 0xF;
+            } else if (w.end != kNever && w.what.rfind("soft reset", 0) == 0 && f.start > w.begin + kSoftResetLength) {
+              // The window's end carries the margin of the reset's own release,
+              // which comes about 2.4 us after the bridge starts it. An F edge
+              // after the 64 cycles may already find the reset values in
+              // capture, so the field is either dropped or on them.
+              plan.reset_values = 1;
             }
           }
           // A field started before the reset keeps the rows that left the core
@@ -2436,9 +2451,11 @@ std::vector<FieldPlan> Testbench::build_plans() {
           if (f.start <= recovered && end + kStartCrossing >= w.begin)
             plan.commit_flexible = true;
 
-          // A reset just after the field start may reach the core before or
-          // after its field change, so the references may or may not count.
-          if (w.begin > f.start && w.begin <= f.start + kMargin)
+          // The core takes a field start only after the last row of the field
+          // before, so a reset up to a block row after the F edge may reach the
+          // core before or after its field change, and the references may or
+          // may not count.
+          if (w.begin > f.start && w.begin <= f.start + kRowLatency)
             plan.clears_flexible = true;
 
           // The field being captured is broken. Its rows whose lines were not
@@ -2508,8 +2525,17 @@ std::vector<FieldPlan> Testbench::build_plans() {
       reported = f.cut && f.deviation == f.cut_line ? f.end + kLossReport + kMargin : violation + kMargin;
     }
     uint64_t next_start = i + 1 < fields.size() ? fields[i + 1].start : kNever;
+    // Capture holds the start word of an F edge that comes while the field
+    // memory is in reset, so the core sees that start only after the release.
+    uint64_t next_seen = next_start;
+    if (next_start != kNever)
+      for (const auto& w : windows_) {
+        uint64_t w_end = w.end == kNever ? now_ : w.end;
+        if (w.domain == kSdramDomain && w.what != "power-up" && w.begin <= next_start + kMargin && next_start <= w_end)
+          next_seen = std::max(next_seen, w_end + kMargin);
+      }
     for (const auto& w : windows_)
-      if (w.domain == kVideoDomain && w.what != "video start" && w.begin > f.start && w.begin < next_start &&
+      if (w.domain == kVideoDomain && w.what != "video start" && w.begin > f.start && w.begin < next_seen &&
           w.begin < violation) {
         violation = w.begin;
         reported = w.begin + (w.what == "video clock stop" ? kLossReport : 0) + kMargin;
@@ -2524,10 +2550,16 @@ std::vector<FieldPlan> Testbench::build_plans() {
         if (!held && !around)
           continue;
         plan.unreported = std::max(plan.unreported, held && violation >= w.begin ? 2 : 1);
+        // A loss between the F edge and the start the core sees may come
+        // before or after that start, so the verdict may or may not break.
         for (const auto& v : windows_)
           if (v.domain == kVideoDomain && v.what != "video start" && v.begin + kLossReport + kMargin >= w.begin &&
-              v.begin < next_start)
-            plan.orphan_broken = true;
+              v.begin < next_seen) {
+            if (v.begin < next_start)
+              plan.orphan_broken = true;
+            else
+              plan.orphan_open = true;
+          }
         break;
       }
 
@@ -2539,9 +2571,8 @@ std::vector<FieldPlan> Testbench::build_plans() {
     // Capture takes no field start while the ring is frozen, and the field
     // writer drops a start word it meets frozen, so the field is never written
     // or estimated and SEQ does not count it. Fields already started are
-    // finished as usual. The first field written after a freeze carries the
-    // after-reset flag, which skips its parity test without clearing any
-    // reference status.
+    // finished as usual. The first field written after a freeze skips its
+    // parity test and takes no field from before the freeze as a reference.
     for (const Freeze& freeze : freezes_) {
       uint64_t sure_on = freeze.on_answered + kFreezeSettle;
       uint64_t sure_off = freeze.off_answered == kNever ? kNever : freeze.off_answered + kFreezeSettle;
@@ -2552,7 +2583,10 @@ std::vector<FieldPlan> Testbench::build_plans() {
         note("source field " + std::to_string(f.index) + " starts at " + at(f.start) +
              " while the ring freeze or its release takes effect; captured or not is accepted");
       }
-      if (freeze.on_sent <= f.start && (i == 0 || freeze.off_answered == kNever || freeze.off_answered + kFreezeSettle > previous))
+      // A field kept at the freeze's own edge was taken before the field writer
+      // saw the freeze, so only a later one is marked. After the release the
+      // mark goes to the first field that is present.
+      if (f.start >= sure_on && (i == 0 || previous < freeze.off_sent))
         plan.after_freeze = true;
     }
 
@@ -2565,7 +2599,7 @@ std::vector<FieldPlan> Testbench::build_plans() {
   return plans;
 }
 
-void Testbench::apply_holds(std::vector<FieldPlan>& plans) {
+bool Testbench::apply_holds(std::vector<FieldPlan>& plans, bool report, bool late_start_queued) {
   // HOLDS
   // The field on the reset values is taken as present when its 241-word rows
   // arrive. Its rows take the core about 11.8 ms on r64 (240 blocks at 36
@@ -2576,6 +2610,7 @@ void Testbench::apply_holds(std::vector<FieldPlan>& plans) {
   // age is past the bound B = 2P - P/4 - F, or while it is estimated near it.
   holds_.clear();
   hold_firings_ = hold_firings_open_ = 0;
+  bool open_start = false;
   const Raster& ref = reference_;
   int rows = (ref.lines + 7) / 8;
   const auto& packets = usb_.parser.packets;
@@ -2589,7 +2624,7 @@ void Testbench::apply_holds(std::vector<FieldPlan>& plans) {
     if (plans[i].reset_values == 0)
       continue;
     int seq = -1;
-    uint64_t verdict = kNever;
+    uint64_t verdict = kNever, last_row = kNever;
     for (const auto& packet : packets) {
       if (packet.type != meproto::kTypeVector || packet.words.empty() || packet.first_byte < plans[i].start)
         continue;
@@ -2597,6 +2632,9 @@ void Testbench::apply_holds(std::vector<FieldPlan>& plans) {
       bool big = ((header >> 12) & 0xF) == 0 && static_cast<int>(packet.words.size()) == 1 + me::kMaxWidth / 8;
       if (seq < 0 && big)
         seq = static_cast<int>(header >> 24);
+      if (seq >= 0 && big && static_cast<int>(header >> 24) == seq &&
+          static_cast<int>((header >> 16) & 0x7F) == (me::kMaxHeight + 7) / 8 - 1)
+        last_row = packet.first_byte;
       else if (seq >= 0 && static_cast<int>(header >> 24) == seq && ((header >> 16) & 0x7F) == 127 &&
                ((header >> 12) & 0xF) == 0) {
         verdict = packet.first_byte;
@@ -2642,23 +2680,52 @@ void Testbench::apply_holds(std::vector<FieldPlan>& plans) {
         plans[j].absent = true;
       continue;
     }
+
+    // The core changes field after its last row, which reaches the host
+    // through the vector ring about 9 us later, and the verdict follows
+    // behind that row's 964 bytes. Its 16,320 blocks take at least 36 cycles
+    // each (less 500 ppm of oscillator drift), so a start that arrives
+    // between that and the last row's first byte may or may not be queued.
+    constexpr uint64_t kLeastHold = 68ull * 240 * 36 * 20 * 1000 / 2000 * 1999;
+    uint64_t change_late = std::min(last_row, verdict);
+    uint64_t change_early = change_late > row_latency_ ? change_late - row_latency_ : 0;
+    change_early = std::min(change_late, std::max(change_early, big.start + kLeastHold));
+    while (!during.empty() && plans[during.back()].start >= change_late)
+      during.pop_back();
+    if (!during.empty() && plans[during.back()].start + kMargin >= change_early) {
+      if (!late_start_queued)
+        during.pop_back();
+      open_start = true;
+    }
     for (size_t k = 0; k + 2 < during.size(); ++k) {
       plans[during[k]].held = true;
       plans[during[k]].may_be_absent = false;
     }
+    std::string outcome = "fewer than two starts kept";
     if (during.size() >= 2) {
       FieldPlan& older = plans[during[during.size() - 2]];
-      double age_us = (verdict - older.start) / 1e6;
+      double age_us = (change_early - older.start) / 1e6;
+      double age_late_us = (change_late - older.start) / 1e6;
       double rows_us = rows * (ref.active / 8) * 44 / 50.0 + row_latency_ / 1e6;
+      outcome = "the older start kept, source field " + std::to_string(older.source_index) + ", ";
       if (age_us > bound_high + 2) {
         older.given_up_row = 0;
         ++hold_firings_;
-      } else if (age_us + rows_us > bound_low - 2) {
+        outcome += "given up by the watchdog";
+      } else if (age_late_us + rows_us > bound_low - 2) {
         older.watchdog_ok = true;
         ++hold_firings_open_;
+        outcome += "may be given up by the watchdog";
+      } else {
+        outcome += "estimated";
       }
     }
+    if (report)
+      note("source field " + std::to_string(plans[i].source_index) + " on the 1080i reset values holds the estimator from " +
+           at(plans[i].start) + " to its verdict at " + at(verdict) + ", " + std::to_string(during.size()) +
+           " field starts before its field change (last row at " + at(change_late) + "), " + outcome);
   }
+  return open_start;
 }
 
 uint64_t Testbench::hold_until() const {
@@ -3906,18 +3973,25 @@ int Testbench::finish() {
       out << "\n";
     }
   }
+  // A start near the end of a hold may have reached the core before its
+  // field change or after it, so both are tried
   CheckResult result;
-  for (size_t r = 0; r < resolutions.size(); ++r) {
-    apply_holds(resolutions[r]);
-    CheckResult tried = check_vectors(resolutions[r], usb_.parser.packets, check_options);
-    if (r == 0 || tried.errors < result.errors) {
-      result = tried;
-      plans = resolutions[r];
+  bool late_start_queued = false;
+  for (size_t r = 0; r < resolutions.size() && (r == 0 || result.errors > 0); ++r)
+    for (bool queued : {false, true}) {
+      std::vector<FieldPlan> way = resolutions[r];
+      if (!apply_holds(way, false, queued) && queued)
+        break;
+      CheckResult tried = check_vectors(way, usb_.parser.packets, check_options);
+      if ((r == 0 && !queued) || tried.errors < result.errors) {
+        result = tried;
+        plans = resolutions[r];
+        late_start_queued = queued;
+      }
+      if (result.errors == 0)
+        break;
     }
-    if (result.errors == 0)
-      break;
-  }
-  apply_holds(plans);
+  apply_holds(plans, true, late_start_queued);
   if (result.packets_exact == 0)
     ++result.errors, result.messages.push_back("no vector packet was compared equal, so the check did not run");
   if (expect_matches_ && result.valid_words == 0)

@@ -358,6 +358,107 @@ Seed 55243 also had a core reset inside a p48 change, and passes on the
 new generator. Its kept case fails before that reset on the old RTL, on
 the lost verdict of the section above.
 
+## SDRAM reset rows, core resets at any line and the verdict draw
+
+The specification's SDRAM reset row said that the rows of the field being
+estimated are written invalid "with VALID clear and BROKEN clear, because no
+raster violation hit their lines", while the row outcome table under
+validity and flags and the interface note's header word set BROKEN on every
+row that a raster violation or clock loss hit. We settled it for the row
+flag rule, because BROKEN tells the host that its input was hit and an
+SDRAM reset is neither. A row keeps BROKEN for a violation reported before
+the reset, and the field writer reports nothing after it, so a later clock
+loss reaches only the verdict through the core's own mark. The RTL already
+kept BROKEN on those rows. The checker had accepted any BROKEN and NOREF in
+an all-invalid row and in the verdict of a field captured across the reset;
+it now takes the all-invalid row from the model (`unmatched_row`) and gives
+a field whose violation the reset may have met an outcome without it.
+
+The generator's core resets came at line 2 of a field so that no field
+started on the 1080i reset values. The testbench now models such a field
+(1,920 x 540, GEN 0, broken at line 0, 68 rows of 240 zero words) and the
+12 ms for which it holds the estimator on r64, so core resets come at any
+line again. Traced on tb_soak_55362 run past the hold, the old queue rule
+kept the oldest start. Its ring slot held the newest field by then, so the
+watchdog gave the old start up on the newest field's entry (cur_slot 6 for
+SEQ 1 and SEQ 2 at 15,385.45 us), and that good field went out BROKEN with
+the next one NOREF. The core now drops the older of two queued starts, as
+the specification states, and the model stores the fields dropped from the
+queue as references.
+
+A new draw, `sdram_reset_verdict`, places an SDRAM reset in the last 5 us of
+a field. The core was in S_VERDICT at the reset in 20 of 23 draws probed on
+the waveform build, and in the last row, its drain or the next field change
+in the other three. Two of the seven failures of the first run below were RTL
+faults. The field writer restarts its ring at slot 0 after an SDRAM reset, and
+a new field start took the slot entry of a field whose verdict the core
+still waited for (seed 80151) or whose rows it still wrote (seed 80236, a field
+on the reset values), which cleared that field's broken status:
+
+```
+  3041.29 us  sdram_in_reset 1       state 7, cur_slot 0, t_raster_ok 0111_1110
+  3124.85 us  field start, slot 0    t_raster_ok 0111_1111
+  3124.87 us  verdict_push 1         before: 0EFF1100, BROKEN clear; now 0EFF1300
+```
+
+The core now keeps the broken line and raster status of such a field from
+the reset to its verdict. The five other failures were checker rules that
+core resets at line 2 never reached: rows that an SDRAM or video reset had
+the core write early arrived before a later core reset (seeds 80197, 80344),
+and engine trace entries were required to show a committed table before the
+field change that takes it (seeds 80241, 80256, 80323).
+
+| Run | Tree | Seeds | Jobs | Wall | Result |
+|---|---|---|---|---|---|
+| first | 3c84175 | 80000 to 80399 | 4 | 672 s | 393 of 400; 80151 and 80236 RTL, five checker |
+| after the fixes | e0dec73 | 80000 to 80399 | 4 | 667 s | 400 of 400, WATCHDOG_COUNT as expected on every seed |
+| CI seeds | 3b56aeb | 1 to 48 | 4 | 96 s | 48 of 48 |
+
+The 400 seeds drew 209 core resets, 208 SDRAM resets and 198 SDRAM resets
+late in a field (12.6%), checked 621 recovery fields, and 10 of them had a
+field that may start on the reset values. One of those, seed 80236, was held
+to the field's verdict (71 field starts meanwhile, the older start kept near
+the watchdog bound). In the others the field started within the reset or
+after the host's generation, and the kept cases tb_soak_55362 and
+tb_soak_56470 cover the hold and a hold cut by a second core reset.
+
+| Case | Before | After |
+|---|---|---|
+| tb_soak_55362, tb_soak_56470 | listed misses | pass |
+| tb_soak_80151, tb_soak_80236 | new | pass; fail on ME_KNOB_NO_KEPT_FLAGS |
+| tb_sdram_reset_broken_rows | new | pass; fails on ME_KNOB_RESET_ROWS_UNBROKEN |
+| tb_soak_55243, 56561, 57410 on ME_KNOB_NO_ORPHAN_BREAK | pass (BROKEN open) | fail, verdict without BROKEN (07FF1100 where 07FF1300 is due in 55243) |
+| tb_soak_55243, 56561, 57410 on ME_KNOB_NO_WRITER_LOST_CLOSE | no knob | fail, verdict missing |
+| tb_soak_55362 on ME_KNOB_KEEP_OLDEST_START | listed miss | fails with 28 errors |
+| make -C sim/tb knobs | 12 caught, 7 findings | 15 caught, 7 findings, 0 missed |
+| make -C sim/tb test | 68 of 71, 3 listed | 75 of 76, tb_trace_dump_concurrency listed |
+
+The old checker was run on the knob builds of ME_KNOB_RESET_ROWS_UNBROKEN and
+ME_KNOB_NO_ORPHAN_BREAK and passed tb_sdram_reset_broken_rows and the three
+verdict cases, and the self-test gains a check that an all-invalid row with
+the wrong BROKEN fails next to a reset.
+
+Not settled or not run:
+
+- A raster violation of a field after an SDRAM reset took it, other than a
+  clock loss, reaches neither its rows nor its verdict; the specification
+  now says so, and the verdict is invalid anyway.
+- The hold is taken from the stream, so the testbench does not predict when
+  the field on the reset values ends, and a field start within the
+  verdict's transit before its arrival counts as kept.
+- While tracing we saw capture report a bad protection code on the EAV that
+  starts active line 8 as a break at line 7 (event word line 0x007). A run
+  with only `fault protection 4 12` fails on row 0, got 03001200 (BROKEN)
+  where the checker expects 03001800 (VALID), so the design and the
+  testbench disagree on which line such a fault hits. We did not settle
+  which is right; no CI case puts a fault on the first line of a row.
+- On 3b56aeb the synthesis and pack passed (27,942 LUT4 and 28,011
+  TRELLIS_FF), and so did the gate stage (cells, probe, four-state), the core
+  bench (31 of 31), lint, the top-level self-test, `make v7`, `make
+  watchdog` and `make cosim-test`. The host cases, the mutants (no row lies
+  in a changed file), the full 1080i runs and a soak longer than 400 seeds
+  were not run.
+
 ## Findings
 
 - Trace group 9 shows the ring reader in state 7 (R_ALIGN, the wait for the
@@ -413,9 +514,7 @@ the lost verdict of the section above.
 ## Not checked
 
 - The watchdog in the first long run (WATCHDOG_COUNT did not exist).
-- Fields captured on the reset raster after a core reset, soft resets while
-  answers are held, USB clock stops under 3 us. The soak now fails a seed
-  that may have such a field, and no long run has been made on it.
+- Soft resets while answers are held, USB clock stops under 3 us.
 - Directed scenarios keep F edges 12 us clear of the capture restart
   window; the soak does not, and relies on the window's bounds.
 
@@ -452,3 +551,239 @@ row 127: word 0 (header) got 097F1200 expected 097F1000
 ```
 
 None of the 17 causes is traced, and none is kept as a directed case yet.
+
+## SDRAM resets near a field change (tb_sdram_reset_mid_packet, seeds 91352 and 91693)
+
+All three failures were in the checker, and the RTL is unchanged. We
+traced them on the TRACE=1 build of 97cc02c. Neither the per-slot cut mark
+nor the cut state takes part: t_scene and t_abandoned stay zero through
+tb_sdram_reset_mid_packet, and in seed 91352 the only mark (t_scene bit 0,
+source field 9 flagged) clears when source field 11 takes slot 0.
+
+In tb_sdram_reset_mid_packet the core is still matching the last row of
+source field 3 when the SDRAM reset arrives, 2.0 us after the F edge of
+field 4. The start of field 4 is queued, so the reset clears its reference
+bits and every row and the verdict carry NOREF. This is the specification's
+outcome. The core changes field only after the last block of field n, and
+the reference status is taken at that change. The checker left the status
+open only for a reset up to 2 us after the F edge, but on this raster the
+change comes 14.3 us after it. On the kept-flag tree (e0dec73) the reset
+came at 1,111.05 us, 1.2 us after the F edge, because one-word verdicts let
+packet 40 arrive 0.8 us earlier. That is why the case passed there and
+failed once the verdict had five words.
+
+```
+  1110.25 us  field 4 start queued, head_ok1 1     core in S_ROWS, field 3 (slot 2)
+  1111.95 us  sdram_in_reset 1
+  1111.97 us  head_ok1 0, prev1_valid 0
+  1124.15 us  field change: cur_slot 3, ref1_ok 0
+```
+
+In seeds 91352 and 91693 the F edge of the next field reaches capture
+0.3 us (0.15 us) after the field writer has entered reset. Capture holds
+that start word (start_waiting) until the release. The video reset drawn
+beside the SDRAM reset begins 1.3 us (1.4 us) after the F edge. In 91352 the start
+word enters the FIFO at 2,290.84 us, but the video loss reaches the core
+at 2,290.97 us and the start at 2,291.03 us. The core had marked slot 1
+(source field 10) as taken from the field writer, so the loss clears its
+raster status and the verdict carries BROKEN. In 91693 the video reset
+empties the held word, so field 16 is never estimated and field 15 breaks
+the same way. The specification gives BROKEN for a loss seen before the
+next field start, which the core sees only after the release. The checker
+compared the loss with the F edge at the source instead.
+
+Fix (e39f91a). The checker now leaves the reference status open for an
+SDRAM reset up to one block row period plus 10 us after an F edge, as it
+already did for a video reset. BROKEN of a field taken by an SDRAM reset
+is left open for a video loss that begins after the next F edge, when that
+edge falls in the reset window, up to 2 us past the window. Any loss before
+the edge still requires BROKEN. The specification's resets table now says
+that a held start reaches the core only after the release. The interface
+note's concurrency table gives both orders, plus a cut flagged just before
+an SDRAM reset. The specification also states that an SDRAM reset leaves
+the cut state and a pending per-slot mark as they are. RTL and model
+already behave that way, since the reset clears every reference status and
+the fields it meets give no figure. The two seeds are kept as
+tb_soak_91352 and tb_soak_91693, and the top-level self-test checks the
+new rule both ways. That check fails with the rule removed from the
+variants (82 passed, 1 failed).
+
+| Case | Checker of 97cc02c | Checker of e39f91a |
+|---|---|---|
+| tb_sdram_reset_mid_packet | FAIL, 4 errors (rows 0 to 2 and verdict NOREF) | PASS, field 4 references cleared |
+| tb_soak_91352 | FAIL, 1 error, verdict 097F1200 against 097F1000 | PASS, field 10 raster invalid |
+| tb_soak_91693 | FAIL, 1 error, verdict 0EFF1300 against 0EFF1100 | PASS, field 15 raster invalid, field 16 absent |
+
+Runs on e39f91a, 3 jobs beside other simulations:
+
+```
+make -C sim/tb test: 91 passed, 3 failed (tb_cut_flash, tb_soak_55362, tb_trace_dump_resets, the listed misses)
+build/tb/selftest: 83 passed, 0 failed
+200 seeds, 200 passed, 0 failed, 733 s wall time on 3 jobs
+Recovery fields checked: 324, disturbances checked through a later one: 723.
+```
+
+The soak used seeds 93000 to 93199 with `--watchdog`. It drew 105 SDRAM
+resets and 106 SDRAM resets in the last 5 us of a field, and 4,444
+verdicts were checked against the cut rule (250 flagged). The same 200
+seeds also pass 200 of 200 with the checker of 97cc02c, so none of them
+reaches either new bound. The release soak met such a draw in 2 of 2,000
+seeds.
+
+A subset of `make -C sim/tb knobs` ran against the new checker. Every
+listed pair that touches an SDRAM reset still fails as before:
+ME_KNOB_NO_ORPHAN_BREAK (tb_soak_51427, tb_soak_56561),
+ME_KNOB_NO_WRITER_LOST_CLOSE (tb_soak_55243, tb_soak_56561,
+tb_soak_57410), ME_KNOB_NO_KEPT_FLAGS (tb_soak_80151, tb_soak_80236),
+ME_KNOB_RESET_ROWS_UNBROKEN, ME_KNOB_LATE_COMMIT_CLEAR and
+ME_KNOB_RESET_FIELD_INVALID on their cases. No RTL knob fails the three
+cases, as expected for checker faults. ME_KNOB_NO_ORPHAN_BREAK passes
+tb_soak_91352 and tb_soak_91693, ME_KNOB_NO_WRITER_LOST_CLOSE passes
+tb_soak_91693, ME_KNOB_NO_KEPT_FLAGS passes tb_soak_91352 and
+ME_KNOB_NO_QUEUE_LOST passes tb_sdram_reset_mid_packet. None of these
+pairs was added to the list. The cases therefore guard the checker rules
+and not the RTL.
+
+`make -C sim/tb selftest` passed, with the nine top-level checks of
+bad inputs and 18 of 18 in the cut self-test.
+
+Not run: the rest of the knob list, V = 7, the watchdog runs,
+co-simulation, the host cases and the full-size runs. The
+model was not changed, so `make model-test` was not run. The checker
+accepts a verdict with or without BROKEN for 91693, although the core must
+break field 15 once the video reset has emptied field 16's start word.
+The variants are chosen field by field, so this is not tied to the absence
+of field 16.
+## Fields on the 1080i reset values after the scene-cut merge
+
+The fifteen failures of the release soak with a field on the 1080i reset
+values, and tb_soak_55362 and tb_trace_dump_resets of the CI set, were
+traced on the waveform build of the merged tree. In every one the field
+itself is what the specification gives: a field whose F edge falls after
+the register file's settings word has reached capture is started with
+generation 0 and sized 1,920 x 540 (specification, estimator field change;
+interface note, core domain reset across a field start), and the core keeps
+the two newest starts behind it. The testbench's model of that field had
+three gaps, and each seed fell into one of them. Closing the second showed
+an RTL fault in the watchdog bound at the end of such a hold.
+
+Times from the waveform build, in us:
+
+| Event | tb_soak_55362 | tb_trace_dump_resets |
+|---|---|---|
+| testbench window of the core soft reset | 3,625.25 to 3,629.53 | 3,897.34 to 3,900.97 |
+| SOFT_RESET pulse from the bridge (64 clk_usb cycles) | 3,625.81 to 3,626.88 | 3,897.40 to 3,898.47 |
+| rst_core asserted, released | 3,625.85, 3,628.25 | 3,897.43, 3,899.85 |
+| reset values at capture (decided generation 0) | 3,628.42 | 3,900.01 |
+| F edge at the source, taken by capture with generation 0 | 3,628.88, 3,628.97 | 3,900.39, 3,900.48 |
+| start taken by the core | 3,629.37 | 3,900.87 |
+| host's generation 1 at capture | 3,631.73 | 3,903.13 |
+
+- Window margin. The testbench ends a soft reset window 2 us after its
+  estimate of the release and took a field as on the reset values only when
+  its F edge came after that end. rst_core is released 2.4 us after the
+  bridge starts the reset, and here the reset values reached capture 0.55
+  and 0.47 us before the F edge. The checker had both fields as dropped and
+  paired their 241-word rows with the next source field. The scene-cut
+  merge had moved the host's SOFT_RESET 2.4 us later in tb_soak_55362 (the
+  wait for a field start gave up at 3,624.89 us, 3,622.49 us before the
+  merge), which put the F edge into the margin. An F edge after the reset's
+  64 clk_usb cycles and before the window's end is now taken either way,
+  dropped or on the reset values, and both are tried as whole runs
+  (9035226). Nine seeds had this alone (90258, 90374, 90534, 90711, 90780,
+  90989, 91052, 91628, 91973), with the F edge 2.98 to 3.81 us after the
+  window began and 0.27 to 1.10 us before its end.
+- Hold end. The hold was ended at the verdict's arrival, but the core
+  changes field after its last row, and the verdict follows that row's 964
+  bytes on the link. In seed 90339 the core changed field at 13,358.83 us,
+  the first byte of the last row left the USB port at 13,367.60 us and the
+  verdict arrived at 13,419.08 us. The start of source field 76 reached the
+  core at 13,403.63 us, after the change, so the core had 74 and 75 queued,
+  gave 74 up and sent 75 with NOREF, where the checker expected 75 and 76.
+  The field change is now bounded below by 16,320 blocks of 36 cycles
+  (11,744.5 us with 500 ppm allowed, the block period that the
+  specification's watchdog section gives for unmatched blocks) and above by
+  the first byte of the last row. A start between the bounds is tried both
+  queued and not, and the watchdog age of the older start is left open over
+  them (c4e4fef). Seeds 90339 and 91020.
+- Trace limits. Group 6 and group 9 dumps taken during a hold see the line
+  window and the ring writer working on the 1,920 x 540 field (241 words in
+  the ring writer's buffer, next issue at block row 6, column 88), and the
+  checks held them to the r64 limits. While a hold overlaps the dump they
+  now take 240 columns and 68 rows (c4e4fef). Seeds 90422, 90633, 90675
+  and 91590.
+
+- Watchdog bound after a hold (RTL). With the hold timed from the field
+  change, tb_soak_80236 failed in the CI run: source field 75 was given up
+  at its first row, 172.8 us after its start, against a bound of about
+  285 us. The bound register follows the flush time of the field in
+  progress, (R + 36)(W/8 + 1) cycles, which for the held field is
+  104 x 241 = 25,064 cycles, more than 2P - P/4, so the bound reads zero
+  through the hold. The flush term restarts at the field change, but the
+  bound takes it one cycle later, so in the first cycle of the next field
+  its age met a bound of zero. In seed 90339 at 13,358.85 us the age was
+  14,191 cycles, the bound still 0, `overdue` rose at 13,358.87 us and the
+  watchdog fired at 13,358.89 us, while the bound settled to 14,611 and
+  then 14,260 cycles. Every hold so far ended with one firing this way,
+  which the checker's "may be given up" had let pass. The specification
+  gives up a field when its age reaches B with its own flush time, so the
+  RTL was wrong. The flush term now reads zero in S_CHANGE, so the bound is
+  2P - P/4 in the first cycle of the field and falls to B within R + 36
+  cycles (c5da36c). ME_KNOB_STALE_BOUND keeps the old term and fails
+  tb_soak_80236 (20 errors, WATCHDOG_COUNT 1 where 0 is expected).
+  With the fix, WATCHDOG_COUNT of the kept cases fell from 1 to 0 in
+  tb_soak_80236, tb_soak_90534 and tb_soak_90633, where the older start
+  kept now ends below its bound.
+
+```
+before: received packet 336 at t=3811.9283 us, source field 16 (started t=3795.8850 us, parity 0) row 0: packet of 241 words, expected 9
+before: FAIL tb_soak_55362 (428 errors)
+after:  note: source field 15 on the 1080i reset values holds the estimator from t=3628.8817 us to its verdict at t=15441.8783 us,
+        71 field starts before its field change (last row at t=15393.4783 us), the older start kept, source field 85, may be given up by the watchdog
+after:  PASS tb_soak_55362
+```
+
+None of these causes touches the two failures with BROKEN after an SDRAM
+reset (91352, 91693) or tb_sdram_reset_mid_packet, none of which has a core
+reset. Those were not worked on here.
+
+The testbench of f239ba8 (the merged tree before these changes) is the
+reverted fix, and every kept case fails on it. Runs on 3 jobs beside other
+work:
+
+| Cases | f239ba8 | 9035226 (window) | c4e4fef (hold end, trace limits) | c5da36c (watchdog bound) |
+|---|---|---|---|---|
+| tb_soak_55362, tb_trace_dump_resets | fail (428, 1 errors) | pass | pass | pass |
+| nine window seeds, 90258 to 91973 | fail (424 to 436 errors, 10 for 91973) | pass | pass | pass |
+| 90339, 91020 | fail (143, 105) | fail (143, 105) | pass | pass |
+| 90422, 90633, 90675, 91590 | fail (40, 40, 40, 120) | fail (40, 40, 40, 120) | pass | pass |
+| tb_soak_80236 | pass in the release CI | not run | fail (20) | pass; fails on ME_KNOB_STALE_BOUND (20) |
+| `make -C sim/tb test`, 107 scenarios | 92 scenarios in the release CI, 4 listed misses | not run | 104 passed, 3 failed (2 listed, tb_soak_80236) | 105 passed, 2 failed, both listed, about 7 min |
+| seeds 92000 to 92299, `--watchdog` | not run | not run | 300 of 300 in 18 min 16 s | 300 of 300 in 17 min 26 s |
+
+Checks seen to fail:
+
+- The testbench of f239ba8 fails every kept case (table above).
+- ME_KNOB_STALE_BOUND fails tb_soak_80236, and is in the `make knobs` list.
+- `--corrupt-trace 7 27` on tb_soak_90422 flips the top bit of the ring
+  writer's word count in the middle entry of its group 9 dump, taken during
+  the hold, and fails it: `entry 112 (...group 9): 753 words in the ring
+  writer's buffer, a packet has 241`.
+- ME_KNOB_KEEP_OLDEST_START, the queue rule of release 1.2.1, fails
+  tb_soak_55362 (35 errors) and tb_soak_90339 (16 errors), so the hold
+  model still tells which starts the core keeps; both are in the
+  `make knobs` list.
+
+Both soaks of seeds 92000 to 92299 drew 15 seeds with a field that may be
+on the reset values, 4 of which held the estimator, 470 recovery fields
+and 7,281 verdicts checked against the cut rule (368 flagged). Lint of the
+RTL passes, `make -C sim/tb selftest` passes (107 checks, the model
+self-test 80 of 80) and `make v7` passes 7 of 7 with its reach check
+failing as it must. Not run: `make knobs` as a whole (only the
+ME_KNOB_STALE_BOUND and ME_KNOB_KEEP_OLDEST_START variants were built),
+the co-simulation and host
+cases, the full 1080i runs, the mutants, synthesis and place and route of
+the changed core (one more multiplexer on the watchdog bound), and the
+2,000 seeds of the release soak on the new tree. The two failures with
+BROKEN after an SDRAM reset (91352, 91693) and tb_sdram_reset_mid_packet
+stay open.

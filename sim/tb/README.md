@@ -34,7 +34,9 @@ at the line where F changes, which is also where the design starts a field.
 The source compares every line it sends with the raster the design was
 configured with. The first line that differs in length, active samples, V bit
 or protection bits, or a field that is too long or too short, gives the
-field's first bad active line (clamped to 0 and H). The clock can drift as a
+field's first bad active line (clamped to 0 and H). Bad protection bits in
+an EAV count for the line that the EAV ends, because capture takes that
+line as good only at a good EAV (specification, Validity and flags). The clock can drift as a
 slow sine, stop and restart, and restart at another position. Faults are bad
 protection bits, a line of another length, an early F edge and a change of
 raster at a given line or at the next field or frame start.
@@ -148,14 +150,17 @@ later, but never beyond its own response. Every other row must be equal:
 | SDRAM domain reset | rows of a field started before it whose estimation window overlaps the reset | missing, cut short and completed with zeros, or all-invalid (same identity, VALID and SINGLE clear, zero words, and for a verdict the cut word zero with the settings word kept and the previous word kept or zero, zero when the field before was also written invalid) |
 | SDRAM domain reset | rows of the field being captured that were not ready 2 lines before the reset, and its verdict | all-invalid (BROKEN open), verdict not committed; a reset in the blanking after the last active line leaves the verdict committed or not |
 | SDRAM domain reset | a violation of such a field not surely reported before the reset (its line plus 2 us, or a clock stop plus 5 us) | rows without BROKEN for it, and the verdict BROKEN only when a video reset or clock stop follows before the next field start |
+| SDRAM domain reset | such a field when the next F edge falls within the reset window and a video reset or clock stop begins after that edge but before the window ends plus 2 us | the verdict BROKEN or not, because capture holds the field start word until the field memory is out of reset and the loss may reach the core before or after that start |
 | SDRAM domain reset | every row of a field that starts from 2 us before the reset to 2 us after it ends | all-invalid, because its field change may precede the reset; the field may also be absent |
 | SDRAM domain reset | rows of a field started while the controller initializes that are ready before it is back | as the first line |
 | SDRAM domain reset | packets of fields started before the reset ended that the host had not read when it began | missing, because the ring restarts empty; the packet in flight may be completed with zeros |
-| SDRAM domain reset within 2 us of a field start, or still asserted at it | that field and the next | the stored fields' reference status kept or cleared |
+| SDRAM domain reset within 2 us of a field start, or still asserted at it | the next field | the stored fields' reference status kept or cleared |
+| SDRAM domain reset | a field whose F edge came at most one block row period plus 10 us before it | the stored fields' reference status kept or cleared, because the core takes the field start only after the last row of the field before |
 | Core domain reset | rows of a field started before it whose estimation window overlaps the reset | missing (the ring writer discards a cut packet) |
 | Core domain reset | later rows of such a field | must be missing (the field in progress gives no further packets), except rows that an SDRAM reset before it had the core write at once |
 | Core domain reset | a field starting within 2 us of the reset | absent, or equal as the first field after it |
 | Core domain reset | the first field starting after it and before 2 us past the answer to the next SETTINGS_APPLY | captured on the 1080i reset values (below), or equal with the host's generation when it starts within 2 us of that answer |
+| Core soft reset | a field starting after the reset's 64 clk_usb cycles and before the window's end | absent or on the 1080i reset values, because rst_core is released about 2.4 us after the bridge starts it and the reset values reach capture 0.15 us later |
 | Video clock start or restart | starting before the capture restart window | absent |
 | Video clock start or restart | starting inside the window | present or absent |
 | Video clock stop | the field it cuts, when the clock stopped within the first 32 samples of a line | the line before may count as cut too |
@@ -170,16 +175,24 @@ A field that capture starts on the 1080i reset values is 1,920 x 540 with
 GEN 0 in the model, broken at line 0 and NOREF, so its 68 rows and its
 verdict carry BROKEN and 240 zero words. The core takes about 173 us a row,
 so it holds the estimator for about 11.8 ms. The testbench takes the field
-as present when its 241-word rows arrive and ends the hold at the arrival
-of its verdict, or at the next core reset, which empties the queue and
-leaves every field of the hold absent. Any row of the field may be missing
+as present when its 241-word rows arrive and ends the hold at the core's
+field change, or at the next core reset, which empties the queue and
+leaves every field of the hold absent. The field change comes after 16,320
+blocks of at least 36 cycles each (11,744.5 us with 500 ppm of drift
+allowed) and before the first byte of the last row reaches the host, which
+was 8.8 us after it in the traced run of `tb_soak_90339`. The verdict arrives about
+48 us later still, behind the 964 bytes of that row. A field start between
+the two bounds is checked both queued and not as whole runs. Any row of the field may be missing
 or cut when a core or SDRAM reset comes within 14.4 ms of its start (68 rows
 at 44 cycles a block). Capture stores every field meanwhile, and the core
 keeps the two newest starts, so the fields before those are references in
 the model (`store_field`) and give no packets. The older start kept has
 waited since its arrival, and the watchdog gives it up at its first row when
-its age at the verdict is past the bound B = 2P - P/4 - F of either field
-length, may give it up at any row near the bound, and leaves it alone below.
+its age at the earliest field change is past the bound B = 2P - P/4 - F of
+either field length, may give it up at any row near the bound, and leaves it
+alone below. Trace dumps taken during a hold check the line window (group 6)
+and the ring writer (group 9) against the 240 columns and 68 rows of the
+held field.
 Each firing counts toward WATCHDOG_COUNT with those of the scenario. A field
 whose start may fall either way is checked both ways as whole runs, and the
 one with fewer errors is kept. At `finish` a run that may hold such a field
@@ -277,16 +290,17 @@ ten fields runs in a few seconds.
 | `tb_basic_power_up` | bit-exact from the first field captured after power-up, zero invalid words, register reset values, host memory access (DR-7) |
 | `tb_edges_zoom` | first and last block rows and columns with motion toward every edge, a padded last row (DR-10) |
 | `tb_f_edge_last_row` | the F edge one line after the last active line, during the last block row (DR-9) |
-| `tb_host_stalls` | host pauses of 1.5 and 4 fields, random stalls, a field broken at active line 11, LOST checked (DR-4) |
+| `tb_host_stalls` | host pauses of 1.5 and 4 fields, random stalls, a field broken at active line 10, LOST checked (DR-4) |
 | `tb_raster_progressive`, `tb_raster_50hz` | changes to a progressive and to a 50 Hz raster fail on their first line (DR-6) |
 | `tb_progressive_midfield` | a progressive switch after the active lines began: valid rows, invalid verdict |
 | `tb_clock_loss_vblank` | clock loss in vertical blanking, recovery in two fields (DR-5) |
 | `tb_clock_loss_same_parity` | the first field captured after the loss has the parity of the last one before it |
+| `tb_protection_row_start` | bad protection bits in the EAV that ends active line 7 and starts line 8: capture breaks the field at line 7, so row 0 is BROKEN too |
 | `tb_clock_loss_reduced_raster` | clock loss in active video with a reduced raster loaded (DR-8) |
 | `tb_sdram_reset_field_start` | SDRAM domain reset across a field start (DR-5) |
 | `tb_reset_core_field_start` | core domain reset across the F edge of field 5 on a raster with ten blanking lines after the active ones: capture takes that start with the generation from before the reset, and the core must drop it rather than size the field from the 1080i reset values (the variant ME_KNOB_KEEP_UNKNOWN_GENERATION sends 241-word rows) |
 | `tb_sdram_reset_mid_packet` | SDRAM domain reset while a vector packet streams out |
-| `tb_sdram_reset_broken_rows` | field 4 broken at active line 9 and an SDRAM domain reset about 5 us after the field writer reported it, while row 1 is written: rows 1 and 2 and the verdict keep BROKEN (the variant ME_KNOB_RESET_ROWS_UNBROKEN clears it on the rows written after the reset) |
+| `tb_sdram_reset_broken_rows` | field 4 broken at active line 8 and an SDRAM domain reset about 5 us after the field writer reported it, while row 1 is written: rows 1 and 2 and the verdict keep BROKEN (the variant ME_KNOB_RESET_ROWS_UNBROKEN clears it on the rows written after the reset) |
 | `tb_reset_core_midtraffic`, `tb_reset_sdram_midtraffic`, `tb_reset_video_midtraffic`, `tb_reset_usb_midtraffic` | each domain reset alone in mid-traffic, with accesses queued to land in the first cycles after it ends |
 | `tb_reset_button` | the reset button in mid-traffic: core, SDRAM and video domains reset, the link kept, the core registers loaded again (without the second `configure` it fails on 1080i-sized packets) |
 | `tb_drifting_clocks` | video and USB clocks drifting by 1000 ppm, luma from a sequence file |
@@ -320,6 +334,7 @@ ten fields runs in a few seconds.
 | `tb_cut_fade`, `tb_cut_flash` | an additive fade and a fade to black of 4 codes per field, and a flash of 40 codes over added noise: the fields decided and none flagged (CR-3) |
 | `tb_cut_flat` | a cut from one flat picture to another: decided and not flagged; the field after the cut has S = FLOOR x B exactly (96 on r64, from the penalty of 4 in each winner), so a floor test of S >= FLOOR x B would flag it |
 | `tb_cut_after_recovery` | a cut into field g+1 after a clock loss: g+1 only seeds the figure and is not decided, g+2 is decided and not flagged |
+| `tb_freeze_resume` | a ring freeze held for three fields: the first field written after the release is matched with NOREF, the next only seeds the figure, none is flagged (fails on ME_KNOB_FREEZE_KEEPS_REFERENCES) |
 | `tb_cut_apply_before`, `tb_cut_apply_after`, `tb_cut_video_reset_before`, `tb_cut_video_reset_after` | SETTINGS_APPLY or a video SOFT_RESET at the usb_clk edge before and after the verdict write of a flagged field: the same decision and the same figures carried either way (CR-4) |
 | `tb_cut_late_start` | a 128-sample raster with the F edge one line after the last active line, so the start of field n+1 is taken at least 5 us before the decision of field n, and field n+1 must still be single against field n (CR-5) |
 | `tb_cut_force_single` | a cut with CORE_CTRL bit 1 forcing bank 1: decided and flagged (CR-1) |
@@ -340,8 +355,29 @@ ten fields runs in a few seconds.
 | `tb_soak_56561` | soak seed 56561 kept as a directed case (generated by `tools/soak.py generate --seed 56561 --watchdog`): the cause of tb_soak_55243, with the SDRAM reset 2.6 us after the F edge of source field 3, the video clock stop 60 us after the reset and the core reset at 1,246 us |
 | `tb_soak_57410` | soak seed 57410 kept as a directed case (generated by `tools/soak.py generate --seed 57410 --watchdog`): the cause of tb_soak_55243, with the SDRAM reset 4.3 us after the F edge of source field 10, a video clock stop of 391 us from 133 us after the reset and the core reset at 2,812 us |
 | `tb_soak_237` | soak seed 237 kept as a directed case (generated by `tools/soak.py generate --seed 237 --watchdog`): an SDRAM reset cuts the verdict of source field 11 after its base word, and the host bridge completes it with a zero settings word, which the cut checks took for a decision until they left out packets that the checker accepts as cut |
+| `tb_soak_91352` | soak seed 91352 kept as a directed case (generated by `tools/soak.py generate --seed 91352 --watchdog`): the F edge of source field 11 comes 0.3 us after an SDRAM reset takes source field 10 from the field writer, and capture holds its start word until the release. A video reset 1.3 us after the F edge reaches the core 60 ns before that start, so the verdict of field 10 carries BROKEN, which the checker allows for a loss behind a held start |
+| `tb_soak_91693` | soak seed 91693 kept as a directed case (generated by `tools/soak.py generate --seed 91693 --watchdog`): as tb_soak_91352 for source fields 15 and 16, with the video reset emptying the held start word, so field 16 gives no packets and the verdict of field 15 carries BROKEN |
 | `tb_soak_55362` | soak seed 55362 kept as a directed case (generated by `tools/soak.py generate --seed 55362 --watchdog`): the core reset came 3.1 us before an F edge, and capture started that field on the 1080i reset values 0.4 us before the host's SETTINGS_APPLY reached it. The core estimates it as 1,920 x 540, broken at line 0, with 241-word rows every 173 us, and is held for 11.8 ms. After it the watchdog gives the older start kept up, and the newest is estimated with NOREF. With the old queue rule (the variant ME_KNOB_KEEP_OLDEST_START) the start kept was 70 fields old, its ring slot held the newest field, and the watchdog marked that field broken |
 | `tb_soak_56470` | soak seed 56470 kept as a directed case (generated by `tools/soak.py generate --seed 56470 --watchdog`): as tb_soak_55362, with the F edge one clk_video cycle before the host's SETTINGS_APPLY reached capture, and a second core reset 0.4 us after the core had written the last word of the field's first row, so the ring writer discards that row, the field gives no packets and the next packet carries LOST 1 |
+| `tb_soak_80151` | soak seed 80151 kept as a directed case (generated by `tools/soak.py generate --seed 80151 --watchdog`): an SDRAM reset meets field 15, broken at line 0, while the core waits for its verdict, and the first field start after it takes the same ring slot because the field writer restarts at slot 0. The verdict went out without BROKEN until the core kept the field's flags from the reset (the variant ME_KNOB_NO_KEPT_FLAGS) |
+| `tb_soak_80236` | soak seed 80236 kept as a directed case (generated by `tools/soak.py generate --seed 80236 --watchdog`): a field on the 1080i reset values holds the estimator for 11.8 ms, an SDRAM reset comes during it, and its later rows lost BROKEN to the slot entry of a new field in the same way. Timed from the field change, the hold also checks the watchdog bound behind it: the variant ME_KNOB_STALE_BOUND gives source field 75 up at its first row, 172.8 us after its start, on the bound of zero left by the held field's flush time |
+| `tb_soak_80241` | soak seed 80241 kept as a directed case (generated by `tools/soak.py generate --seed 80241 --watchdog`): an engine trace armed after a core reset and its COEF_COMMIT but before the next field change shows no table committed, which is right, and the trace check now needs the table only after that change |
+| `tb_soak_80344` | soak seed 80344 kept as a directed case (generated by `tools/soak.py generate --seed 80344 --watchdog`): a video soft reset at line 1 of field 11 has its rows sent at once, and a core reset 117 us later in the same source field found row 2 already out, which the checker had required to be missing |
+| `tb_soak_90258` | soak seed 90258 kept as a directed case (generated by `tools/soak.py generate --seed 90258 --watchdog`): a core soft reset began 3.72 us before the F edge of source field 9, which came 0.40 us before the end of the testbench's window for the reset, so the field was taken as absent although capture started it on the 1080i reset values. The testbench now takes a start after the reset's 64 cycles and before the window's end either way, as it does for tb_soak_55362 and tb_trace_dump_resets |
+| `tb_soak_90374` | soak seed 90374 kept as a directed case (generated by `tools/soak.py generate --seed 90374 --watchdog`): as tb_soak_90258, the F edge of source field 11 3.55 us after the core reset began and 0.53 us before the window's end |
+| `tb_soak_90534` | soak seed 90534 kept as a directed case (generated by `tools/soak.py generate --seed 90534 --watchdog`): as tb_soak_90258, source field 5, 2.99 us after the reset began and 1.09 us before the window's end |
+| `tb_soak_90711` | soak seed 90711 kept as a directed case (generated by `tools/soak.py generate --seed 90711 --watchdog`): as tb_soak_90258, source field 13, 2.98 us and 1.10 us |
+| `tb_soak_90780` | soak seed 90780 kept as a directed case (generated by `tools/soak.py generate --seed 90780 --watchdog`): as tb_soak_90258, source field 15, 3.81 us and 0.27 us |
+| `tb_soak_90989` | soak seed 90989 kept as a directed case (generated by `tools/soak.py generate --seed 90989 --watchdog`): as tb_soak_90258, source field 14, 3.60 us and 0.58 us |
+| `tb_soak_91052` | soak seed 91052 kept as a directed case (generated by `tools/soak.py generate --seed 91052 --watchdog`): as tb_soak_90258, source field 9, 2.98 us and 1.10 us |
+| `tb_soak_91628` | soak seed 91628 kept as a directed case (generated by `tools/soak.py generate --seed 91628 --watchdog`): as tb_soak_90258, source field 19, 3.10 us and 0.98 us |
+| `tb_soak_91973` | soak seed 91973 kept as a directed case (generated by `tools/soak.py generate --seed 91973 --watchdog`): as tb_soak_90258, source field 4, 3.26 us and 0.89 us, and a second core reset 682 us after that F edge ends the hold after three rows |
+| `tb_soak_90339` | soak seed 90339 kept as a directed case (generated by `tools/soak.py generate --seed 90339 --watchdog`): a field on the 1080i reset values holds the estimator from 1,602 us. The core changed field at 13,358.83 us with the starts of source fields 74 and 75 queued, gave 74 up and sent 75 with NOREF. The start of source field 76 reached it at 13,403.63 us, before the verdict reached the host at 13,419.08 us, so the testbench had counted 76 as queued while it ended the hold at the verdict |
+| `tb_soak_91020` | soak seed 91020 kept as a directed case (generated by `tools/soak.py generate --seed 91020 --watchdog`): as tb_soak_90339: the start of source field 80 came after the first byte of the hold's last row (13,694.84 us) and before its verdict (13,743.24 us), so the core kept 78 and 79, not 79 and 80 |
+| `tb_soak_90422` | soak seed 90422 kept as a directed case (generated by `tools/soak.py generate --seed 90422 --watchdog`): a group 9 dump at 2,573 us, during the hold of a field on the 1080i reset values, showed 241 words in the ring writer's buffer, which the trace check bounded by the 9 words of an r64 packet; the line window and ring writer limits now follow the held field |
+| `tb_soak_90633` | soak seed 90633 kept as a directed case (generated by `tools/soak.py generate --seed 90633 --watchdog`): as tb_soak_90422 with a group 6 dump, whose lowest needed line and next issue (block row 6, column 88) lie beyond the r64 raster |
+| `tb_soak_90675` | soak seed 90675 kept as a directed case (generated by `tools/soak.py generate --seed 90675 --watchdog`): as tb_soak_90422, a group 9 dump with 162 words, in a hold that a second core reset ends 55 us later |
+| `tb_soak_91590` | soak seed 91590 kept as a directed case (generated by `tools/soak.py generate --seed 91590 --watchdog`): as tb_soak_90422, a group 9 dump with 161 and 162 words |
 
 The testbench adds 3 ns between the device's USB output registers and the
 bridge model (usb_d as the bridge sees it is `usb_d_seen`), within the 2.1
@@ -353,7 +389,8 @@ ends of the delay spread, not the margins of the budget.
 
 Every run reads WATCHDOG_COUNT at `finish`, and before each core reset
 unless a trace dump is open then, and fails unless the firings add up to
-the scenario's `watchdog_expected`. Every CI scenario expects none.
+the scenario's `watchdog_expected` and those that holds of fields on the
+reset values give (above). Every CI scenario expects none.
 `tb_raster_progressive` and `tb_progressive_midfield` name it, because
 their broken field's verdict waits for a field end that the progressive
 raster never brings, and the watchdog stays silent over that wait. A source field named in `watchdog_expected` may be estimated as
@@ -471,16 +508,20 @@ failed 31 vector words):
 | STREAM_CTRL | rows of a time with the stream off get the freedom of a host pause, because the vector ring can fill |
 | TRACE_* and the TRACE_CTRL arm | the arm that the trace checks compare each dump with |
 
-The ring freeze is modelled as the RTL does it. Capture takes no field
-start while frozen, and the field writer drops a start word that reaches it
-frozen, so a source field that starts while the ring is frozen is never
-written, estimated or counted in SEQ. A field whose start came before the
-freeze is captured, written and estimated as usual. A field start within
-5 us of either write's request and answer may go either way. The first field
-written after a freeze carries the after-reset flag, so it skips the parity
-test (its predecessor may have the same parity), while every stored field
-keeps its reference status, as the model's `after_freeze` gives. The
-specification's validity rules do not name the freeze.
+The ring freeze follows the specification's validity rules. Capture takes
+no field start while frozen, and the field writer drops a start word that
+reaches it frozen, so a source field that starts while the ring is frozen
+is never written, estimated or counted in SEQ. A field whose start came
+before the freeze is captured, written and estimated as usual. A field
+start within 5 us of either write's request and answer may go either way.
+The first field written after a freeze skips the parity test (its
+predecessor may have the same parity) and is matched with NOREF, because
+every field stored before the freeze loses its reference status, as the
+model's `after_freeze` gives. A field kept at the freeze's own edge is not
+marked, since its start was taken before the field writer saw the freeze.
+tb_freeze_resume holds the ring for three fields and checks that the field
+after the release is not decided, the next only seeds the figure and no
+field is flagged; it fails on the ME_KNOB_FREEZE_KEEPS_REFERENCES build.
 
 A USB clock restart clears STREAM_CTRL, so the stream counts as off from
 then until the host enables it again. The reset button leaves the USB
@@ -883,18 +924,15 @@ checker depends on them.
   link model then drops the wrong bytes. Scenarios stop usb_clk for 3 us or
   more.
 - The hold of a field on the 1080i reset values is taken from the stream,
-  by its 241-word rows and the arrival of its verdict, so a field start
-  within the verdict's transit before that arrival is counted as kept by
-  the core. The age of the older start kept is taken from its F edge to
-  the verdict's arrival, with 2 us either side of the bound left open.
+  by its 241-word rows and the first byte of its last row. The field change
+  is only bounded, by 36 cycles a block and by that byte, so a start within
+  those bounds is tried both ways and the older start's age is open over
+  them. A USB clock stop or host pause that delays the last row widens the
+  upper bound, and the lower one assumes the oscillator within 500 ppm.
 - Only the first field per core reset on the reset values is modelled. A
   run whose host never applies its settings after a core reset sends every
   later field on them, and the testbench does not model the fields queued
   behind the first.
-- A bad protection code on the EAV that the source counts as the first of
-  active line 8k is taken by capture as the end of line 8k-1, so the
-  checker expects row k-1 matched where the design sends it BROKEN. No CI
-  scenario puts a protection fault on such a line.
 - LOST is not checked across a core reset, because rows the core never wrote
   are not counted by the ring writer.
 - The STREAM_STATUS packet count is compared only in runs without resets. It
@@ -940,16 +978,12 @@ checker depends on them.
   P = 2,976), which is flagged at RATIO = 48. The RTL and the model agree
   bit for bit, and field 11 falls below the fall-back test, so the false
   flag lasts one field.
-- `tb_trace_dump_resets` is a listed miss since the verdict packets grew
-  to five words. Its second core reset is now released 3.2 us before the F
-  edge of source field 21, which capture starts on the 1080i reset values
-  before the host's SETTINGS_APPLY reaches it, the case of tb_soak_55362.
-  With four words `tb_trace_host_bridge` failed instead, its group 10 entry
-  13 counting 157 requests where the host's 158th had been taken 1.2 us
-  before the entry could be sampled, and with five it passes again, so the
-  1 us the group 10 check allows is close to what the bridge takes to hand
-  a request on behind the one before it. `tb_soak_56470` passes with five
-  words and is no longer listed.
+- The group 10 check allows 1 us for the bridge to hand a request on behind
+  the one before it, which is close to what the bridge takes. With four-word
+  verdicts `tb_trace_host_bridge` failed, its group 10 entry 13 counting 157
+  requests where the host's 158th had been taken 1.2 us before the entry
+  could be sampled, and with five it passes again. `tb_soak_56470` passes
+  with five words and is no longer listed.
 - ME_KNOB_SCENE_TEMPORAL, which keeps the temporal candidates of the field
   after a cut, passes `tb_cut_parity0`, `tb_cut_parity1`, `tb_cut_late_start`,
   `tb_cut_force_single` and `tb_cut_disabled`, whose fields after the cut end
