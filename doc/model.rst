@@ -119,8 +119,8 @@ straddles the reset.
 For trace and status checks the estimator also gives, for the last
 field, ``winners()``, ``winner_valid()``, ``trace()`` (per block: valid,
 single, winning slot, update counter, the eight clamped candidates, their
-costs, signed sums D and offset costs, and the winner's offset cost and
-the block's activity, which feed the figure),
+costs, signed sums D and offset costs, and the lowest offset cost of the
+eight and the block's activity, which feed the figure),
 ``reference1_valid()`` and ``reference2_valid()``. A block that is not
 matched has a trace entry with only its counter set. The reference status
 is given after the masks of the watchdog and of a scene cut, as
@@ -159,7 +159,7 @@ of one candidate, and ``prediction_cost`` its cost alone. ``block_offset``
 gives the offset m from D and ``block_activity`` the
 horizontal activity of a block. ``field_figure`` gives the figure
 4096 E / (A + N) from the sums over the matched blocks, where each block
-adds the winner's offset cost saturated at 16,383 to E. ``decide_cut``
+adds the lowest offset cost of its candidates, saturated at 16,383, to E. ``decide_cut``
 takes E as well, for the floor test.
 
 ``me_run`` takes ``cut_ctrl`` as an event key, with the register word in

@@ -433,9 +433,9 @@ field before it, which was matched within its own scene, so the decision
 compares the offset cost of the two fields, each taken per unit of the
 detail of its own field.
 
-E is the sum over the matched blocks of field n of the winner's offset
-cost, each saturated at 16,383, A is the sum of their activities, and N
-is their number. The figure of field n is
+E is the sum over the matched blocks of field n of the lowest offset
+cost of each block's eight candidates, saturated at 16,383, A is the sum
+of their activities, and N is their number. The figure of field n is
 
    S = floor(4096 E / (A + N)),
 

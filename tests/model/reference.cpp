@@ -151,16 +151,39 @@ Match match(const me::CoefTable& coef, int bank, const me::Field& cur, const me:
             const me::Field& ref2, int bx, int by, int vx, int vy, int penalty) {
   int sad = 0;
   int sum = 0;
+  int difference[8][8];
   for (int j = 0; j < 8; ++j) {
     for (int i = 0; i < 8; ++i) {
       int x = 8 * bx + i;
       int y = 8 * by + j;
-      int difference = pixel(cur, y, x) - predict(coef, bank, cur, ref1, ref2, x, y, vx, vy);
-      sad += std::abs(difference);
-      sum += difference;
+      difference[j][i] = pixel(cur, y, x) - predict(coef, bank, cur, ref1, ref2, x, y, vx, vy);
+      sad += std::abs(difference[j][i]);
+      sum += difference[j][i];
     }
   }
-  return {std::min(sad + penalty, 16383), sum};
+
+  // Offset: the nearest integer to D / 64, a half rounded up
+  int offset = 0;
+  while (64 * offset - 32 > sum) --offset;
+  while (64 * (offset + 1) - 32 <= sum) ++offset;
+
+  int offset_cost = 0;
+  for (int j = 0; j < 8; ++j)
+    for (int i = 0; i < 8; ++i) offset_cost += std::abs(difference[j][i] - offset);
+  return {std::min(sad + penalty, 16383), sum, offset_cost};
+}
+
+int activity(const me::Field& cur, int bx, int by) {
+  int total = 0;
+  for (int j = 0; j < 8; ++j)
+    for (int i = 0; i < 7; ++i)
+      total += std::abs(pixel(cur, 8 * by + j, 8 * bx + i + 1) - pixel(cur, 8 * by + j, 8 * bx + i));
+  return total;
+}
+
+long long figure(long long cost_sum, long long activity_sum, long long blocks) {
+  if (blocks == 0) return 0;
+  return 4096 * cost_sum / (activity_sum + blocks);
 }
 
 int cost(const me::CoefTable& coef, int bank, const me::Field& cur, const me::Field& ref1,
@@ -191,7 +214,7 @@ uint32_t previous_word(const CutState& state) {
 uint32_t base_word(const CutState& state) { return cut_word(false, false, state.base_figure, state.base); }
 
 Decision decide(const CutSettings& settings, const CutState& carried, bool figure, long long value,
-                long long blocks, Mutation mutation) {
+                long long cost_sum, long long blocks, Mutation mutation) {
   Decision decision;
   decision.decided = figure && carried.figure && settings.enable;
   if (!decision.decided) return decision;
@@ -214,7 +237,8 @@ Decision decide(const CutSettings& settings, const CutState& carried, bool figur
 
   bool inclusive = mutation == Mutation::cut_inclusive;
   auto above = [&](long long left, long long right) { return inclusive ? left >= right : left > right; };
-  decision.flagged = above(scaled, limit) && above(value, floor);
+  long long floored = mutation == Mutation::floor_on_figure ? value : cost_sum;
+  decision.flagged = above(scaled, limit) && above(floored, floor);
   if (carried.flagged && mutation != Mutation::base_test_missing)
     decision.flagged = decision.flagged && above(scaled, base_limit);
   return decision;
@@ -367,10 +391,20 @@ std::vector<std::vector<uint32_t>> Estimator::push_field(const me::Field& field)
         }
         Match result = match(config_.coef, bank, field, ref1, ref2, bx, by, candidate.vx,
                              candidate.vy, config_.penalty[slot]);
+        if (mutation_ == Mutation::offset_truncated) {
+          int offset = result.sum / 64;
+          result.offset_cost = 0;
+          for (int j = 0; j < 8; ++j)
+            for (int i = 0; i < 8; ++i)
+              result.offset_cost += std::abs(pixel(field, 8 * by + j, 8 * bx + i) -
+                                             predict(config_.coef, bank, field, ref1, ref2, 8 * bx + i,
+                                                     8 * by + j, candidate.vx, candidate.vy) - offset);
+        }
         int value = result.cost;
         record.candidate[slot] = candidate;
         record.cost[slot] = value;
         record.sum[slot] = result.sum;
+        record.offset_cost[slot] = result.offset_cost;
         bool better = value < best_cost ||
                       (value == best_cost && mutation_ == Mutation::tie_to_higher_slot);
         if (slot == 0 || better) {
@@ -381,13 +415,11 @@ std::vector<std::vector<uint32_t>> Estimator::push_field(const me::Field& field)
       }
 
       size_t index = static_cast<size_t>(by) * blocks + bx;
-      int sum = record.sum[record.slot];
-      if (mutation_ == Mutation::figure_uncompensated)
-        record.compensated = best_cost;
-      else if (mutation_ == Mutation::figure_signed)
-        record.compensated = best_cost - sum;
-      else
-        record.compensated = best_cost - std::abs(sum);
+      int lowest = record.offset_cost[0];
+      for (int slot = 1; slot < 8; ++slot) lowest = std::min(lowest, record.offset_cost[slot]);
+      if (mutation_ == Mutation::figure_winner) lowest = record.offset_cost[record.slot];
+      record.figure_cost = std::min(lowest, 16383);
+      record.activity = activity(field, bx, by);
       winners_[index] = best_vector;
       winner_valid_[index] = true;
       record.valid = true;
@@ -402,13 +434,26 @@ std::vector<std::vector<uint32_t>> Estimator::push_field(const me::Field& field)
   bool valid = !broken && field.committed;
   bool figure = valid && ref1_ok;
   long long value = 0;
-  if (figure)
-    for (const BlockTrace& record : trace_) value += record.compensated;
+  long long cost_sum = 0;
+  if (figure) {
+    long long activity_sum = 0;
+    long long counted = 0;
+    for (const BlockTrace& record : trace_) {
+      if (!record.valid) continue;
+      cost_sum += record.figure_cost;
+      activity_sum += record.activity;
+      ++counted;
+    }
+    if (mutation_ == Mutation::divisor_without_blocks)
+      value = activity_sum == 0 ? 0 : 4096 * cost_sum / activity_sum;
+    else
+      value = reference::figure(cost_sum, activity_sum, counted);
+  }
 
   // Decision
   CutState carried = cut_state_;
   Decision decision =
-      decide(cut_settings(cut_control_), carried, figure, value, blocks * rows, mutation_);
+      decide(cut_settings(cut_control_), carried, figure, value, cost_sum, blocks * rows, mutation_);
   decided_ = decision.decided;
   flagged_ = decision.flagged;
   cut_state_ = next_state(carried, figure, value, decision, mutation_);

@@ -36,13 +36,18 @@ int predict(const me::CoefTable& coef, int bank, const me::Field& cur, const me:
             const me::Field& ref2, int x, int y, int vx, int vy);
 int cost(const me::CoefTable& coef, int bank, const me::Field& cur, const me::Field& ref1,
          const me::Field& ref2, int bx, int by, int vx, int vy, int penalty);
-// Cost and the sum D of cur - pred over the block
+// Cost, the sum D of cur - pred and the offset cost over the block
 struct Match {
   int cost = 0;
   int sum = 0;
+  int offset_cost = 0;    // sum of |cur - pred - m|, m = D / 64 rounded half up
 };
 Match match(const me::CoefTable& coef, int bank, const me::Field& cur, const me::Field& ref1,
             const me::Field& ref2, int bx, int by, int vx, int vy, int penalty);
+// Sum of |cur(x + 1) - cur(x)| over the seven pairs of each line of the block
+int activity(const me::Field& cur, int bx, int by);
+// floor(4096 E / (A + N)), zero when N is zero
+long long figure(long long cost_sum, long long activity_sum, long long blocks);
 
 // SCENE CUT
 constexpr uint32_t kCutControlReset = 0x040D3001;
@@ -78,10 +83,12 @@ enum class Mutation {
   counter_runs_on,       // update counter not restarted at a field change
   temporal_swapped,      // slot 1 reads (bx+1, by) and slot 2 reads (bx, by+1)
   spatial_swapped,       // slot 3 reads (bx-1, by-1) and slot 4 reads (bx+1, by-1)
-  figure_uncompensated,  // figure sums the winners' costs without taking |D| off
-  figure_signed,         // figure takes D off instead of |D|
+  figure_winner,         // E sums the winner's offset cost, not the lowest of the eight
+  offset_truncated,      // m = D / 64 rounded toward zero
+  divisor_without_blocks,  // S = 4096 E / A, zero when A is zero
+  floor_on_figure,       // S > FLOOR x B instead of E > FLOOR x B
   cut_inclusive,         // >= in the ratio, fall-back, base and floor tests
-  floor_per_field,       // S > FLOOR instead of S > FLOOR x B
+  floor_per_field,       // E > FLOOR instead of E > FLOOR x B
   fallback_as_ratio,     // a flagged field n-1 is followed by the ratio test
   fallback_always,       // the fall-back test whatever field n-1 was
   base_test_missing,     // after a flagged field, the fall-back and floor tests alone
@@ -100,7 +107,7 @@ struct Decision {
   bool flagged = false;
 };
 Decision decide(const CutSettings& settings, const CutState& carried, bool figure, long long value,
-                long long blocks, Mutation mutation = Mutation::none);
+                long long cost_sum, long long blocks, Mutation mutation = Mutation::none);
 // State carried into the next field after a field with figure S and its decision
 CutState next_state(const CutState& carried, bool figure, long long value, const Decision& decision,
                     Mutation mutation = Mutation::none);
@@ -113,7 +120,9 @@ struct BlockTrace {
   Vec candidate[8];
   int cost[8] = {};
   int sum[8] = {};
-  int compensated = 0;    // winner's cost less its |D|
+  int offset_cost[8] = {};
+  int figure_cost = 0;    // lowest offset cost of the eight, at most 16,383
+  int activity = 0;
 };
 
 class Estimator {

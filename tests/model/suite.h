@@ -76,7 +76,7 @@ me::Field scene_field(int width, int height, int index, int seed, int vx, int vy
                       int noise = 0);
 
 // Matched blocks of a trace as numbers: single, slot, counter (low four
-// bits), the eight candidates with their costs and signed sums, and the
-// compensated cost; other blocks give a 0
+// bits), the eight candidates with their costs, signed sums and offset
+// costs, the lowest offset cost and the activity; other blocks give a 0
 std::vector<long long> trace_values(const std::vector<me::BlockTrace>& trace);
 std::vector<long long> trace_values(const std::vector<reference::BlockTrace>& trace);

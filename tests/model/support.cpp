@@ -154,8 +154,10 @@ std::vector<long long> block_values(const std::vector<Trace>& trace) {
       values.push_back(block.candidate[slot].vy);
       values.push_back(block.cost[slot]);
       values.push_back(block.sum[slot]);
+      values.push_back(block.offset_cost[slot]);
     }
-    values.push_back(block.compensated);
+    values.push_back(block.figure_cost);
+    values.push_back(block.activity);
   }
   return values;
 }

@@ -51,7 +51,7 @@ long long figure_over_flat(const me::Config& config, const me::Field& field, int
 
 void block_costs() {
   // The centre tap of field n-1 over a flat field predicts that level for
-  // every vector, so D and the cost follow from the stripes by hand
+  // every vector, so D, m and the offset cost follow by hand
   const me::Config config = tap_config();
   const me::Field flat50 = reference::flat_field(16, 8, 1, 50);
   const me::Field flat80 = reference::flat_field(16, 8, 1, 80);
@@ -61,45 +61,68 @@ void block_costs() {
   auto values = [&](const me::Config& with, const me::Field& cur, const me::Field& ref, int penalty,
                     me::Vector v) {
     me::CandidateMatch result = me::match_candidate(with, 0, cur, ref, zero, 1, 0, v, penalty);
-    return std::vector<long long>{result.cost, result.sum};
+    return std::vector<long long>{result.cost, result.sum, result.offset_cost};
   };
+  // Differences 50 and -30: D = 640, m = floor(672 / 64) = 10
   const me::Field high_low = stripes(16, 8, 0, 100, 20);
   check::equal_values("cut match stripes over a lower level", values(config, high_low, flat50, 0, {0, 0}),
-                      {2560, 640});
+                      {2560, 640, 32 * 40 + 32 * 40});
+  // Differences 20 and -60: D = -1,280, m = floor(-1,248 / 64) = -20
   check::equal_values("cut match stripes over a higher level", values(config, high_low, flat80, 0, {3, -5}),
-                      {2560, -1280});
+                      {2560, -1280, 32 * 40 + 32 * 40});
   check::equal_values("cut match offset only", values(config, reference::flat_field(16, 8, 0, 90), flat50, 8, {0, 0}),
-                      {2568, 2560});
+                      {2568, 2560, 0});
   check::equal_values("cut match largest sum", values(config, reference::flat_field(16, 8, 0, 255), flat0, 0, {0, 0}),
-                      {16320, 16320});
+                      {16320, 16320, 0});
   check::equal_values("cut match smallest sum", values(config, zero, flat255, 0, {0, 0}),
-                      {16320, -16320});
+                      {16320, -16320, 0});
   check::equal_values("cut match saturated cost", values(config, reference::flat_field(16, 8, 0, 255), flat0, 255, {0, 0}),
-                      {16383, 16320});
+                      {16383, 16320, 0});
 
-  // Figure of a field: B blocks of the compensated cost
-  check::equal("cut figure stripes over a lower level", figure_over_flat(config, stripes(16, 8, 0, 100, 20), 50),
-               2 * (2560 - 640));
-  check::equal("cut figure stripes over a higher level", figure_over_flat(config, stripes(16, 8, 0, 100, 20), 80),
-               2 * (2560 - 1280));
+  // Lines 0 to 2 of each block off by 4 or -4, the rest at the level:
+  // D = 96 gives m = floor(128 / 64) = 2 and D = -96 gives m = -1
+  const me::Field lines_up = pattern_field(16, 8, 0, [](int, int y) { return y % 8 < 3 ? 54 : 50; });
+  const me::Field lines_down = pattern_field(16, 8, 0, [](int, int y) { return y % 8 < 3 ? 46 : 50; });
+  check::equal_values("cut match offset rounded up at a half", values(config, lines_up, flat50, 0, {0, 0}),
+                      {96, 96, 24 * 2 + 40 * 2});
+  check::equal_values("cut match offset of a negative sum", values(config, lines_down, flat50, 0, {0, 0}),
+                      {96, -96, 24 * 3 + 40 * 1});
+
+  // Activity: 7 pairs of 80 on each of 8 lines, flat lines, a ramp of 3
+  const me::Field ramp = pattern_field(16, 8, 0, [](int x, int) { return 10 + 3 * (x % 8); });
+  check::equal_values("cut activity by hand",
+                      {me::block_activity(high_low, 1, 0), me::block_activity(lines_up, 0, 0),
+                       me::block_activity(ramp, 1, 0), me::block_activity(flat255, 0, 0)},
+                      {8 * 7 * 80, 0, 8 * 7 * 3, 0});
+
+  // Figure of a field: S = floor(4096 E / (A + N)) over its N = 2 blocks
+  // E = 2 x 2,560, A = 2 x 4,480: 20,971,520 / 8,962
+  check::equal("cut figure stripes over a lower level", figure_over_flat(config, high_low, 50), 2340);
+  check::equal("cut figure stripes over a higher level", figure_over_flat(config, high_low, 80), 2340);
   check::equal("cut figure of a fade", figure_over_flat(config, reference::flat_field(16, 8, 0, 90), 50), 0);
-  check::equal("cut figure takes the penalty of the winner",
-               figure_over_flat(tap_config(7), reference::flat_field(24, 16, 0, 90), 50), 6 * 7);
-  check::equal("cut figure of a saturated cost",
-               figure_over_flat(tap_config(255), reference::flat_field(16, 8, 0, 255), 0), 2 * (16383 - 16320));
+  // E = 2 x 128 and A = 0, so the divisor is N alone: 4096 x 256 / 2
+  check::equal("cut figure of flat lines", figure_over_flat(config, lines_up, 50), 524288);
+  // E = 2 x 112, A = 2 x 168 for the ramp over 10 (differences 0 to 21,
+  // D = 672, m = 11, |d - 11| summed over 0, 3, .., 21 is 48 a line)
+  check::equal("cut figure of a ramp", figure_over_flat(config, ramp, 10), 4096 * 2 * 384 / (2 * 168 + 2));
+  check::equal("cut figure takes no penalty",
+               figure_over_flat(tap_config(7), reference::flat_field(24, 16, 0, 90), 50), 0);
 
-  // Per block in the trace
+  // Per block in the trace: lowest offset cost, activity, D of slots 0 and 7
   me::Estimator estimator(config);
   estimator.push_field(reference::flat_field(16, 8, 0, 80));
   estimator.push_field(reference::flat_field(16, 8, 1, 80));
-  estimator.push_field(stripes(16, 8, 0, 100, 20));
+  estimator.push_field(high_low);
   std::vector<long long> traced;
   for (const me::BlockTrace& block : estimator.trace()) {
-    traced.push_back(block.compensated);
+    traced.push_back(block.figure_cost);
+    traced.push_back(block.activity);
     traced.push_back(block.sum[0]);
     traced.push_back(block.sum[7]);
+    traced.push_back(block.offset_cost[5]);
   }
-  check::equal_values("cut trace compensated cost and sums", traced, {1280, -1280, -1280, 1280, -1280, -1280});
+  check::equal_values("cut trace offset cost, activity and sums", traced,
+                      {2560, 4480, -1280, -1280, 2560, 2560, 4480, -1280, -1280, 2560});
 
   // Against the independent implementation on random fields, tables and vectors
   std::mt19937 random(29);
@@ -130,8 +153,9 @@ void block_costs() {
     int penalty = random() % 256;
     me::CandidateMatch result = me::match_candidate(with, bank, cur, ref1, ref2, bx, by, {v.vx, v.vy}, penalty);
     reference::Match independent = reference::match(with.coef, bank, cur, ref1, ref2, bx, by, v.vx, v.vy, penalty);
-    actual.insert(actual.end(), {result.cost, result.sum});
-    expected.insert(expected.end(), {independent.cost, independent.sum});
+    actual.insert(actual.end(), {result.cost, result.sum, result.offset_cost, me::block_activity(cur, bx, by)});
+    expected.insert(expected.end(),
+                    {independent.cost, independent.sum, independent.offset_cost, reference::activity(cur, bx, by)});
   }
   check::equal_values("cut match random cases against the independent implementation", actual, expected);
 }
@@ -146,7 +170,10 @@ struct Rule {
   long long value;
   int blocks;
   uint32_t expected;       // cut word worked out by hand
+  long long cost_sum = -1; // E of the floor test, S when not given
 };
+
+long long cost_of(const Rule& rule) { return rule.cost_sum < 0 ? rule.value : rule.cost_sum; }
 
 me::CutState model_state(const reference::CutState& state) {
   return model_cut_state(reference::previous_word(state), reference::base_word(state));
@@ -180,6 +207,10 @@ void decision_rule() {
       {"floor just met", kSettings, {true, false, 1, true, 1}, true, 16, 4, 0xA0000010},
       {"floor passed", kSettings, {true, false, 1, true, 1}, true, 17, 4, 0xE0000011},
       {"floor counts every block", kSettings, {true, false, 1, true, 1}, true, 18, 5, 0xA0000012},
+      // The floor is on E, not on S
+      {"floor on E just met", kSettings, calm, true, 361, 4, 0xA0000169, 16},
+      {"floor on E passed", kSettings, calm, true, 361, 4, 0xE0000169, 17},
+      {"figure below the floor, E above", kSettings, {true, false, 1, true, 1}, true, 10, 4, 0xE000000A, 17},
       {"floor in the fall-back test", kSettings, {true, true, 2, true, 1}, true, 16, 4, 0xA0000010},
       {"floor in the fall-back test passed", kSettings, {true, true, 2, true, 1}, true, 17, 4, 0xE0000011},
       {"zero carried figure", kSettings, {true, false, 0, true, 0}, true, 17, 4, 0xE0000011},
@@ -213,10 +244,11 @@ void decision_rule() {
   std::vector<uint32_t> independent;
   for (const Rule& rule : rules) {
     const uint32_t word = me::decide_cut(settings_of(rule.control), model_state(rule.carried), rule.figure,
-                                         static_cast<uint32_t>(rule.value), rule.blocks);
+                                         static_cast<uint32_t>(rule.value), static_cast<uint64_t>(cost_of(rule)),
+                                         rule.blocks);
     check::equal_words("cut rule " + rule.name, {word}, {rule.expected});
     reference::Decision decision = reference::decide(reference::cut_settings(rule.control), rule.carried,
-                                                     rule.figure, rule.value, rule.blocks);
+                                                     rule.figure, rule.value, cost_of(rule), rule.blocks);
     independent.push_back(reference::cut_word(decision.decided, decision.flagged, rule.figure, rule.value));
     expected.push_back(rule.expected);
   }
@@ -226,6 +258,7 @@ void decision_rule() {
   for (auto [mutation, name] : std::vector<std::pair<Mutation, std::string>>{
            {Mutation::cut_inclusive, "strict comparisons"},
            {Mutation::floor_per_field, "floor per block"},
+           {Mutation::floor_on_figure, "floor on E"},
            {Mutation::fallback_as_ratio, "fall-back test"},
            {Mutation::fallback_always, "ratio test"},
            {Mutation::base_test_missing, "base test"},
@@ -234,7 +267,7 @@ void decision_rule() {
     std::vector<uint32_t> mutated;
     for (const Rule& rule : rules) {
       reference::Decision decision = reference::decide(reference::cut_settings(rule.control), rule.carried,
-                                                       rule.figure, rule.value, rule.blocks, mutation);
+                                                       rule.figure, rule.value, cost_of(rule), rule.blocks, mutation);
       mutated.push_back(reference::cut_word(decision.decided, decision.flagged, rule.figure, rule.value));
     }
     check::equal("cut rule cases tell apart the " + name, mutated != expected, 1);
@@ -245,7 +278,7 @@ void decision_rule() {
   for (size_t index = 0; index < rules.size(); ++index) {
     const Rule& rule = rules[index];
     reference::Decision decision = reference::decide(reference::cut_settings(rule.control), rule.carried, rule.figure,
-                                                     rule.value, rule.blocks, Mutation::products_32_bits);
+                                                     rule.value, cost_of(rule), rule.blocks, Mutation::products_32_bits);
     if (reference::cut_word(decision.decided, decision.flagged, rule.figure, rule.value) != expected[index])
       wrapped.push_back(rule.name);
   }
@@ -257,11 +290,15 @@ void decision_rule() {
 }
 
 // HAND-WORKED SEQUENCES
-// Black 16 x 16 fields (B = 4) with a zero table and the same penalty p
-// in every slot: slot 0 wins every block at cost p with D = 0, so the
-// figure of a field is 4p.
+// 16 x 16 fields (B = N = 4) of lines at level d on even field lines and
+// 0 on odd ones, with a zero table and no penalty. Every prediction is 0,
+// so every slot costs 32d, slot 0 wins at (0, 0), D = 32d and
+// m = floor((32d + 32) / 64) lies from 0 to d. Each block's offset cost
+// is then 32 (d - m) + 32 m = 32d, and each line is flat, so A = 0. A
+// field gives E = 128d and S = floor(4096 x 128d / 4) = 131,072d. The
+// comments give 16 S and the products in units of 131,072.
 struct Step {
-  int penalty;
+  int level;
   std::string code;                // row outcomes, then the verdict, as in the flags group
   uint32_t cut;                    // cut word worked out by hand
   uint32_t base;                   // base word, the base Q carried into the field
@@ -279,6 +316,8 @@ constexpr int kSide = 16;
 
 me::Field step_field(const Step& step, int parity) {
   me::Field field = reference::flat_field(kSide, kSide, parity, 0, step.generation);
+  for (int y = 0; y < kSide; y += 2)
+    std::fill(field.luma.begin() + y * kSide, field.luma.begin() + (y + 1) * kSide, static_cast<uint8_t>(step.level));
   field.first_bad_line = step.bad_line;
   field.raster_valid = step.raster_valid;
   field.committed = step.committed;
@@ -300,7 +339,7 @@ std::vector<uint32_t> step_words(int seq, int parity, const Step& step, uint32_t
     words.push_back(reference::header_word(seq, parity, static_cast<int>(row), step.generation, valid,
                                            single, outcome == 'B', noref, 0));
     for (int block = 0; block < kSide / 8; ++block)
-      words.push_back(valid ? reference::vector_word(true, single, 0, 0, step.penalty) : 0);
+      words.push_back(valid ? reference::vector_word(true, single, 0, 0, 32 * step.level) : 0);
   }
   char verdict = step.code[slash + 1];
   words.push_back(reference::header_word(seq, parity, 127, step.generation, verdict == 'V', false,
@@ -328,7 +367,6 @@ Outcome run_steps(Engine& estimator, const std::vector<Step>& steps, bool force_
       outcome.states.insert(outcome.states.end(), after_reset.begin(), after_reset.end());
     }
     me::Config config;
-    config.penalty.fill(step.penalty);
     config.force_single = force_single;
     config.cut = settings_of(step.control);
     configure(estimator, config, step.control);
@@ -428,64 +466,66 @@ void check_sequence(const Sequence& sequence) {
 std::vector<Sequence> sequences() {
   std::vector<Sequence> list;
 
-  // S = 4p. Ratio 3 and fall-back 1/2 at the reset value, floor 16.
+  // Ratio 3, fall-back 1/2, floor 4 x 4 = 16 below every E here
   list.push_back({"ratio, fall-back and base",
                   {{10, "NN/V", 0x00000000, 0x00000000},
-                   {10, "SS/V", 0x20000028, 0x00000000},    // seeds P = Q = 40
-                   {30, "FF/V", 0xA0000078, 0x20000028},    // 1,920 against 48 x 40 = 1,920
-                   {91, "FF/V", 0xE000016C, 0x20000078},    // 5,824 > 48 x 120
-                   {46, "SS/V", 0xA00000B8, 0x20000078},    // 2,944 > 8 x 364, but not 48 x 120
-                   {46, "FF/V", 0xA00000B8, 0x200000B8},
-                   {140, "FF/V", 0xE0000230, 0x200000B8},   // 8,960 > 48 x 184
-                   {139, "SS/V", 0xE000022C, 0x200000B8},   // 8,896 > 8 x 560 and 48 x 184, a second cut
-                   {138, "SS/V", 0xA0000228, 0x200000B8},   // 8,832 against 48 x 184
-                   {10, "FF/V", 0xA0000028, 0x20000228},
-                   {62, "FF/V", 0xE00000F8, 0x20000028},    // 3,968 > 48 x 40
-                   {31, "SS/V", 0xA000007C, 0x20000028},    // 1,984 against 8 x 248, base passed
-                   {10, "FF/V", 0xA0000028, 0x2000007C},
-                   {62, "FF/V", 0xE00000F8, 0x20000028},
-                   {32, "SS/V", 0xE0000080, 0x20000028},    // 2,048 > 1,984 and 1,920
-                   {10, "SS/V", 0xA0000028, 0x20000028},    // falls back well below
-                   {10, "FF/V", 0xA0000028, 0x20000028}}});
+                   {10, "SS/V", 0x20140000, 0x00000000},    // seeds P = Q = 10
+                   {30, "FF/V", 0xA03C0000, 0x20140000},    // 480 against 48 x 10 = 480
+                   {91, "FF/V", 0xE0B60000, 0x203C0000},    // 1,456 > 48 x 30
+                   {46, "SS/V", 0xA05C0000, 0x203C0000},    // 736 > 8 x 91, but not 48 x 30
+                   {46, "FF/V", 0xA05C0000, 0x205C0000},
+                   {140, "FF/V", 0xE1180000, 0x205C0000},   // 2,240 > 48 x 46
+                   {139, "SS/V", 0xE1160000, 0x205C0000},   // 2,224 > 8 x 140 and 48 x 46, a second cut
+                   {138, "SS/V", 0xA1140000, 0x205C0000},   // 2,208 against 48 x 46
+                   {10, "FF/V", 0xA0140000, 0x21140000},
+                   {62, "FF/V", 0xE07C0000, 0x20140000},    // 992 > 48 x 10
+                   {31, "SS/V", 0xA03E0000, 0x20140000},    // 496 against 8 x 62, base passed
+                   {10, "FF/V", 0xA0140000, 0x203E0000},
+                   {62, "FF/V", 0xE07C0000, 0x20140000},
+                   {32, "SS/V", 0xE0400000, 0x20140000},    // 512 > 496 and 480
+                   {10, "SS/V", 0xA0140000, 0x20140000},    // falls back well below
+                   {10, "FF/V", 0xA0140000, 0x20140000}}});
 
   // A false flag within a scene: the field after it passes the fall-back
   // test but not the base test, so the run ends after one field
   list.push_back({"run of flags in one scene",
                   {{10, "NN/V", 0x00000000, 0x00000000},
-                   {10, "SS/V", 0x20000028, 0x00000000},
-                   {10, "FF/V", 0xA0000028, 0x20000028},
-                   {31, "FF/V", 0xE000007C, 0x20000028},    // 1,984 > 1,920
-                   {25, "SS/V", 0xA0000064, 0x20000028},    // 1,600 > 8 x 124, not 48 x 40
-                   {25, "FF/V", 0xA0000064, 0x20000064},
-                   {25, "FF/V", 0xA0000064, 0x20000064},
-                   {25, "FF/V", 0xA0000064, 0x20000064}}});
+                   {10, "SS/V", 0x20140000, 0x00000000},
+                   {10, "FF/V", 0xA0140000, 0x20140000},
+                   {31, "FF/V", 0xE03E0000, 0x20140000},    // 496 > 480
+                   {25, "SS/V", 0xA0320000, 0x20140000},    // 400 > 8 x 31, not 48 x 10
+                   {25, "FF/V", 0xA0320000, 0x20320000},
+                   {25, "FF/V", 0xA0320000, 0x20320000},
+                   {25, "FF/V", 0xA0320000, 0x20320000}}});
 
+  // FLOOR 128, so that FLOOR x B = 512 is the E of d = 4
+  constexpr uint32_t kFloorSettings = 0x80083001;
   list.push_back({"floor",
-                  {{1, "NN/V", 0x00000000, 0x00000000},
-                   {1, "SS/V", 0x20000004, 0x00000000},
-                   {4, "FF/V", 0xA0000010, 0x20000004},     // ratio passed, 16 = FLOOR x B
-                   {3, "FF/V", 0xA000000C, 0x20000010},
-                   {1, "FF/V", 0xA0000004, 0x2000000C},
-                   {5, "FF/V", 0xE0000014, 0x20000004},     // 320 > 192 and 20 > 16
-                   {5, "SS/V", 0xE0000014, 0x20000004},     // 320 > 8 x 20 and 48 x 4
-                   {4, "SS/V", 0xA0000010, 0x20000004},     // fall-back and base passed, floor met
-                   {2, "FF/V", 0xA0000008, 0x20000010}}});
+                  {{1, "NN/V", 0x00000000, 0x00000000, kFloorSettings},
+                   {1, "SS/V", 0x20020000, 0x00000000, kFloorSettings},
+                   {4, "FF/V", 0xA0080000, 0x20020000, kFloorSettings},     // ratio passed, E = 512 = FLOOR x B
+                   {3, "FF/V", 0xA0060000, 0x20080000, kFloorSettings},
+                   {1, "FF/V", 0xA0020000, 0x20060000, kFloorSettings},
+                   {5, "FF/V", 0xE00A0000, 0x20020000, kFloorSettings},     // 80 > 48 x 1 and E = 640 > 512
+                   {5, "SS/V", 0xE00A0000, 0x20020000, kFloorSettings},     // 80 > 8 x 5 and 48 x 1
+                   {4, "SS/V", 0xA0080000, 0x20020000, kFloorSettings},     // fall-back and base passed, E at the floor
+                   {2, "FF/V", 0xA0040000, 0x20080000, kFloorSettings}}});
 
   // Every field without a figure clears the state, so the field after the
-  // NOREF field that follows only seeds. Each seed of 160 would be flagged
-  // against the 40 before the gap.
-  Step broken{10, "FB/B", 0, 0x20000028};
+  // NOREF field that follows only seeds. Each seed of 40 would be flagged
+  // against the 10 before the gap.
+  Step broken{10, "FB/B", 0, 0x20140000};
   broken.bad_line = 8;
   broken.raster_valid = false;
-  Step late_fault{10, "FF/B", 0, 0x20000028};
+  Step late_fault{10, "FF/B", 0, 0x20140000};
   late_fault.raster_valid = false;
-  Step uncommitted{10, "FF/U", 0, 0x20000028};
+  Step uncommitted{10, "FF/U", 0, 0x20140000};
   uncommitted.committed = false;
-  Step given_up{10, "FB/B", 0, 0x20000028};
+  Step given_up{10, "FB/B", 0, 0x20140000};
   given_up.abandoned_row = 1;
-  Step given_up_late{10, "FF/B", 0, 0x20000028};
+  Step given_up_late{10, "FF/B", 0, 0x20140000};
   given_up_late.abandoned_row = 2;
-  Step cleared{40, "NN/V", 0, 0x20000028};
+  Step cleared{40, "NN/V", 0, 0x20140000};
   cleared.clears = true;
   auto generation = [](Step step) {
     step.generation = 1;
@@ -494,66 +534,66 @@ std::vector<Sequence> sequences() {
   Step reset{40, "NN/V", 0, 0};
   reset.reset_before = true;
   const Step noref{40, "NN/V", 0, 0};
-  const Step seed{40, "SS/V", 0x200000A0, 0};
-  const Step after_seed{10, "FF/V", 0xA0000028, 0x200000A0};
+  const Step seed{40, "SS/V", 0x20500000, 0};
+  const Step after_seed{10, "FF/V", 0xA0140000, 0x20500000};
   list.push_back({"fields without a figure",
-                  {{10, "NN/V", 0, 0}, {10, "SS/V", 0x20000028, 0}, {10, "FF/V", 0xA0000028, 0x20000028},
+                  {{10, "NN/V", 0, 0}, {10, "SS/V", 0x20140000, 0}, {10, "FF/V", 0xA0140000, 0x20140000},
                    broken,          noref, seed, after_seed,
                    late_fault,      noref, seed, after_seed,
                    uncommitted,     noref, seed, after_seed,
                    given_up,        noref, seed, after_seed,
                    given_up_late,   noref, seed, after_seed,
                    cleared,                seed, after_seed,
-                   generation({40, "NN/V", 0, 0x20000028}), generation(seed), generation(after_seed),
+                   generation({40, "NN/V", 0, 0x20140000}), generation(seed), generation(after_seed),
                    generation(reset), generation(seed), generation(after_seed)}});
 
   // A field without a figure after a cut still carries the base of the
   // cut, and clears it for the next field
-  Step broken_after_cut{10, "SB/B", 0, 0x20000028};
+  Step broken_after_cut{10, "SB/B", 0, 0x20140000};
   broken_after_cut.bad_line = 8;
   broken_after_cut.raster_valid = false;
   list.push_back({"no figure after a cut",
-                  {{10, "NN/V", 0, 0}, {10, "SS/V", 0x20000028, 0}, {31, "FF/V", 0xE000007C, 0x20000028},
+                  {{10, "NN/V", 0, 0}, {10, "SS/V", 0x20140000, 0}, {31, "FF/V", 0xE03E0000, 0x20140000},
                    broken_after_cut, noref, seed, after_seed}});
 
   // A core reset right after a cut: the state and the mark go with it
   Step reset_after_cut{10, "NN/V", 0, 0};
   reset_after_cut.reset_before = true;
   list.push_back({"core reset after a cut",
-                  {{10, "NN/V", 0, 0}, {10, "SS/V", 0x20000028, 0}, {31, "FF/V", 0xE000007C, 0x20000028},
-                   reset_after_cut, {10, "SS/V", 0x20000028, 0}, {10, "FF/V", 0xA0000028, 0x20000028}}});
+                  {{10, "NN/V", 0, 0}, {10, "SS/V", 0x20140000, 0}, {31, "FF/V", 0xE03E0000, 0x20140000},
+                   reset_after_cut, {10, "SS/V", 0x20140000, 0}, {10, "FF/V", 0xA0140000, 0x20140000}}});
 
   // Settings taken at the change into each field
   list.push_back({"settings",
                   {{10, "NN/V", 0, 0},
-                   {10, "SS/V", 0x20000028, 0},
-                   {100, "FF/V", 0x20000190, 0x20000028, kSettings & ~1u},   // enable clear: seeds, no mark
-                   {10, "FF/V", 0xA0000028, 0x20000190},
-                   {100, "FF/V", 0xA0000190, 0x20000028, 0x0408A001},     // RATIO 10: 6,400 against 6,400
-                   {10, "FF/V", 0xA0000028, 0x20000190},
-                   {100, "FF/V", 0xE0000190, 0x20000028, 0x04089F01},     // RATIO 159/16: 6,400 > 6,360
-                   {40, "SS/V", 0xE00000A0, 0x20000028, 0x04013001},      // FALLBACK 1/16: 2,560 > 400, not 3,200
-                   {12, "SS/V", 0x20000030, 0x20000028, kSettings & ~1u},    // enable clear after a cut: Q = 48
-                   {10, "FF/V", 0xA0000028, 0x20000030},
-                   {30, "FF/V", 0xA0000078, 0x20000028, 0x1E081001},      // FLOOR 30 x 4 = 120
-                   {31, "FF/V", 0xE000007C, 0x20000078, 0x1E081001},
-                   {31, "SS/V", 0xA000007C, 0x20000078, 0x04101001},      // FALLBACK 1: 1,984 against 1,984
-                   {10, "FF/V", 0xA0000028, 0x2000007C},
-                   {31, "FF/V", 0xE000007C, 0x20000028},
-                   {40, "SS/V", 0xA00000A0, 0x20000028, 0x04085001},      // RATIO 5: 2,560 against 80 x 40
-                   {31, "FF/V", 0xA000007C, 0x200000A0}}});
+                   {10, "SS/V", 0x20140000, 0},
+                   {100, "FF/V", 0x20C80000, 0x20140000, kSettings & ~1u},   // enable clear: seeds, no mark
+                   {10, "FF/V", 0xA0140000, 0x20C80000},
+                   {100, "FF/V", 0xA0C80000, 0x20140000, 0x0408A001},     // RATIO 10: 1,600 against 1,600
+                   {10, "FF/V", 0xA0140000, 0x20C80000},
+                   {100, "FF/V", 0xE0C80000, 0x20140000, 0x04089F01},     // RATIO 159/16: 1,600 > 1,590
+                   {40, "SS/V", 0xE0500000, 0x20140000, 0x04013001},      // FALLBACK 1/16: 640 > 100, not 48 x 100
+                   {12, "SS/V", 0x20180000, 0x20140000, kSettings & ~1u},    // enable clear after a cut: Q = 12
+                   {10, "FF/V", 0xA0140000, 0x20180000},
+                   {3, "FF/V", 0xA0060000, 0x20140000, 0x60080401},       // RATIO 1/4 and FLOOR 96: 48 > 4 x 10, E = 384 = 96 x 4
+                   {4, "FF/V", 0xE0080000, 0x20060000, 0x60080401},       // 64 > 4 x 3 and E = 512 > 384
+                   {4, "SS/V", 0xA0080000, 0x20060000, 0x04101001},       // FALLBACK 1: 64 against 16 x 4
+                   {10, "FF/V", 0xA0140000, 0x20080000},
+                   {31, "FF/V", 0xE03E0000, 0x20140000},
+                   {40, "SS/V", 0xA0500000, 0x20140000, 0x04085001},      // RATIO 5: 640 against 80 x 10
+                   {31, "FF/V", 0xA03E0000, 0x20500000}}});
 
   // Bank 1 forced: every matched field is SINGLE and still decided
   list.push_back({"force single",
                   {{10, "NN/V", 0, 0},
-                   {10, "SS/V", 0x20000028, 0},
-                   {31, "SS/V", 0xE000007C, 0x20000028},
-                   {16, "SS/V", 0xA0000040, 0x20000028},    // 1,024 > 8 x 124, not 48 x 40
-                   {7, "SS/V", 0xA000001C, 0x20000040},
-                   {7, "SS/V", 0xA000001C, 0x2000001C},
-                   {60, "SS/V", 0xE00000F0, 0x2000001C},    // 3,840 > 48 x 28
-                   {60, "SS/V", 0xE00000F0, 0x2000001C},    // 3,840 > 8 x 240 and 48 x 28
-                   {7, "SS/V", 0xA000001C, 0x2000001C}},
+                   {10, "SS/V", 0x20140000, 0},
+                   {31, "SS/V", 0xE03E0000, 0x20140000},
+                   {16, "SS/V", 0xA0200000, 0x20140000},    // 256 > 8 x 31, not 48 x 10
+                   {7, "SS/V", 0xA00E0000, 0x20200000},
+                   {7, "SS/V", 0xA00E0000, 0x200E0000},
+                   {60, "SS/V", 0xE0780000, 0x200E0000},    // 960 > 48 x 7
+                   {60, "SS/V", 0xE0780000, 0x200E0000},    // 960 > 8 x 60 and 48 x 7
+                   {7, "SS/V", 0xA00E0000, 0x200E0000}},
                   true});
   return list;
 }
@@ -566,6 +606,7 @@ void hand_sequences() {
   for (auto [mutation, name] : std::vector<std::pair<Mutation, std::string>>{
            {Mutation::cut_inclusive, "strict comparisons"},
            {Mutation::floor_per_field, "floor per block"},
+           {Mutation::floor_on_figure, "floor on E"},
            {Mutation::fallback_as_ratio, "fall-back test"},
            {Mutation::fallback_always, "ratio test"},
            {Mutation::base_test_missing, "base test"},
@@ -591,26 +632,24 @@ void hand_sequences() {
 
   // Core reset empties the state at once
   me::Estimator estimator{me::Config{}};
-  me::Config config;
-  config.penalty.fill(31);
   for (int index = 0; index < 3; ++index) {
-    if (index == 2) {
-      config.penalty.fill(100);
-      estimator.set_config(config);
-    }
-    estimator.push_field(reference::flat_field(kSide, kSide, index % 2));
+    Step step{index == 2 ? 100 : 0, "", 0, 0};
+    estimator.push_field(step_field(step, index % 2));
   }
   std::vector<long long> states = cut_state_values(estimator.cut_state());
   estimator.core_reset();
   std::vector<long long> after = cut_state_values(estimator.cut_state());
   states.insert(states.end(), after.begin(), after.end());
-  check::equal_values("cut core reset empties the state", states, {1, 1, 400, 1, 0, 0, 0, 0, 0, 0});
+  check::equal_values("cut core reset empties the state", states, {1, 1, 13107200, 1, 0, 0, 0, 0, 0, 0});
 }
 
 // FULL SIZE
-// Stripes of 255 and 0 over a flat 128 with the largest penalty: SAD
-// 8,160, cost 8,415 and D = -32, so 8,383 a block and S = 136,810,560,
-// whose 16 S is above 2^31
+// Columns of 255 and 0 over a flat 128 at 1920 x 540 (N = 16,320): every
+// candidate has differences of 127 and -128, D = -32, m = 0 and an offset
+// cost of 8,160, and every block the largest activity, 8 x 7 x 255 =
+// 14,280. E = 16,320 x 8,160 and A + N = 16,320 x 14,281, so
+// S = floor(4096 x 8,160 / 14,281) = 2,340. Field 1 seeds S = 0, and
+// field 3, matched against field 2, has an offset cost of zero at (0, 0).
 void full_size() {
   me::Config config = tap_config(255);
   const std::vector<me::Field> fields = {reference::flat_field(1920, 540, 0, 128),
@@ -633,18 +672,18 @@ void full_size() {
   std::vector<long long> single;
   check::equal_words("cut full size verdict words", run(kSettings, single),
                      {0x00000000, 0x00000000, 0x00000000, kSettings, 5,
-                      0x203F8040, 0x00000000, 0x00000000, kSettings, 5,
-                      0xE8279040, 0x203F8040, 0x203F8040, kSettings, 5,
-                      0xA03F8040, 0x68279040, 0x203F8040, kSettings, 5});
+                      0x20000000, 0x00000000, 0x00000000, kSettings, 5,
+                      0xE0000924, 0x20000000, 0x20000000, kSettings, 5,
+                      0xA0000000, 0x60000924, 0x20000000, kSettings, 5});
   check::equal_values("cut full size SINGLE", single, {0, 1, 0, 1});
 
-  // Field 2 seeds with the enable clear, so the base uses bit 27
+  // Field 2 seeds with the enable clear and becomes the base
   single.clear();
-  check::equal_words("cut full size base word with bit 27", run(kSettings & ~1u, single),
+  check::equal_words("cut full size base word of a seed", run(kSettings & ~1u, single),
                      {0x00000000, 0x00000000, 0x00000000, kSettings, 5,
-                      0x203F8040, 0x00000000, 0x00000000, kSettings, 5,
-                      0x28279040, 0x203F8040, 0x203F8040, kSettings & ~1u, 5,
-                      0xA03F8040, 0x28279040, 0x28279040, kSettings, 5});
+                      0x20000000, 0x00000000, 0x00000000, kSettings, 5,
+                      0x20000924, 0x20000000, 0x20000000, kSettings & ~1u, 5,
+                      0xA0000000, 0x20000924, 0x20000924, kSettings, 5});
   check::equal_values("cut full size SINGLE with the enable clear at field 2", single, {0, 1, 0, 0});
 }
 
@@ -704,9 +743,8 @@ Scene fade_and_flash() {
   return builder.done();
 }
 
-// Noise of up to +-18 in field 6 alone. Field 6 is flagged (17,540 against
-// 3 x 5,292), and field 7, matched against it, passes the fall-back test
-// but stays at 15,714, below 3 x 5,292
+// Noise of up to +-18 in field 6 alone. Field 6 gives 3,399 against 2,217
+// and field 7 4,511 against 3,399, so neither is flagged at RATIO 3
 Scene noise_burst() {
   SceneBuilder builder("noise burst");
   builder.add(12, -2, 4, 0, 6);
@@ -715,9 +753,12 @@ Scene noise_burst() {
   return builder.done();
 }
 
-// The moving texture of the motion group at (-3, 4)
-Scene pan(uint32_t control = kSettings) {
-  Scene scene{control == kSettings ? "pan" : "pan at the reset settings", me::Config{}, {}, {}};
+// The moving texture of the motion group at (-3, 4), with RATIO 22/16 so
+// that field 6 is flagged within the scene
+constexpr uint32_t kPanSettings = 0x04081601;
+
+Scene pan(uint32_t control = kPanSettings) {
+  Scene scene{control == kPanSettings ? "pan" : "pan at the reset settings", me::Config{}, {}, {}};
   scene.config.coef = reference::coefficients();
   for (int index = 0; index < 10; ++index) scene.fields.push_back(moving_field(64, 64, index, -3, 4));
   scene.controls.assign(scene.fields.size(), control);
@@ -802,24 +843,23 @@ void check_scenes() {
   check::equal_values("cut fade and flash flagged fields", flagged_fields(run_scene_model(fade_and_flash()).words, 5, 6),
                       {});
   check::equal_values("cut noise burst flagged fields", flagged_fields(run_scene_model(noise_burst()).words, 5, 6),
-                      {6});
+                      {});
 
-  // On the pan, field 6 costs more than three times field 5 and is
+  // On the pan at RATIO 22/16, field 6 costs 1,101 against 774 and is
   // flagged. Each field after it is matched with SINGLE and without
-  // temporal candidates, costs more than three times the base of field 5
-  // and stays above half of the flagged field before it, so the base test
-  // does not end this run.
+  // temporal candidates and costs 2,316 to 2,536, above 22/16 of the base
+  // of field 5 and above half of the flagged field before it, so the base
+  // test does not end this run.
   const SceneResult panned = run_scene_model(pan());
   check::equal_values("cut pan fields flagged by the rule", flagged_fields(panned.words, 8, 8), {6, 7, 8, 9});
   std::vector<uint32_t> pan_bases;
   for (size_t n = 6; n < 10; ++n) pan_bases.push_back(verdict_word(panned.packets[n], kBaseWord));
   check::equal_words("cut pan base words of fields 6 to 9", pan_bases,
-                     {0x200004F8, 0x200004F8, 0x200004F8, 0x200004F8});
+                     {0x20000306, 0x20000306, 0x20000306, 0x20000306});
 
-  // At the reset FALLBACK of 13/16 the fall-back test ends the run at
-  // field 8 (13,252 against 13/16 of 18,014)
+  // At the reset value of CUT_CTRL no field of the pan is flagged
   check::equal_values("cut pan at the reset settings flagged fields",
-                      flagged_fields(run_scene_model(pan(reference::kCutControlReset)).words, 8, 8), {6, 7});
+                      flagged_fields(run_scene_model(pan(reference::kCutControlReset)).words, 8, 8), {});
 
   // Field n+1 after a cut: SINGLE with field n-2 no reference, and the
   // temporal slots zero although field n left vectors that they would read
@@ -854,20 +894,18 @@ void check_scenes() {
   check::equal("cut scenes field 8 temporal candidates read", temporal > 0, 1);
 
   // Each departure must show in these runs
-  const SceneResult bursting = run_scene_reference(noise_burst());
-  check::equal("cut noise burst tells apart the base test",
-               run_scene_reference(noise_burst(), Mutation::base_test_missing).words != bursting.words, 1);
   check::equal("cut pan tells apart the base kept on a flagged field",
                run_scene_reference(pan(), Mutation::base_on_flagged).words != run_scene_reference(pan()).words, 1);
 
   const SceneResult fading = run_scene_reference(fade_and_flash());
   for (auto [mutation, name] : std::vector<std::pair<Mutation, std::string>>{
-           {Mutation::figure_uncompensated, "compensated cost"}, {Mutation::figure_signed, "magnitude of D"}})
+           {Mutation::figure_winner, "lowest offset cost"}, {Mutation::offset_truncated, "rounded offset"}})
     check::equal("cut fade and flash tell apart the " + name,
                  run_scene_reference(fade_and_flash(), mutation).words != fading.words, 1);
   for (auto [mutation, name] : std::vector<std::pair<Mutation, std::string>>{
-           {Mutation::figure_uncompensated, "compensated cost"},
-           {Mutation::figure_signed, "magnitude of D"},
+           {Mutation::figure_winner, "lowest offset cost"},
+           {Mutation::offset_truncated, "rounded offset"},
+           {Mutation::divisor_without_blocks, "blocks in the divisor"},
            {Mutation::fallback_as_ratio, "fall-back test"},
            {Mutation::fallback_always, "ratio test"},
            {Mutation::base_on_flagged, "base kept on a flagged field"},
@@ -939,8 +977,9 @@ void entry_point() {
   check::equal_values("cut entry point carried cuts", carried_cut, {0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 1, 1, 0});
 
   // Field 11, the second of two cuts, decided against another base: at
-  // field 10's own figure (17,838) it falls below 3 Q and is not flagged,
-  // and with the base of field 9 (5,150) it is flagged as in the run
+  // field 10's own figure (12,716) its 14,373 falls below 3 Q and it is
+  // not flagged, and with the base of field 9 (3,044) it is flagged as in
+  // the run
   const size_t n = 11;
   me::FieldState state;
   state.reference1_valid = run.status[2 * n];
@@ -950,14 +989,14 @@ void entry_point() {
   me::Config config = scene.config;
   config.cut = settings_of(kSettings);
   std::vector<uint32_t> verdicts;
-  for (uint32_t base : {0x2000141Eu, 0x200045AEu}) {
-    state.cut = model_cut_state(0x600045AEu, base);
+  for (uint32_t base : {0x20000BE4u, 0x200031ACu}) {
+    state.cut = model_cut_state(0x600031ACu, base);
     const std::vector<me::Packet> packets =
         me::estimate_field(config, scene.fields[n], scene.fields[n - 1], scene.fields[n - 2], state);
     verdicts.insert(verdicts.end(), packets.back().words.begin() + 1, packets.back().words.end());
   }
   check::equal_words("cut entry point field 11 against two bases", verdicts,
-                     {0xE0004DBC, 0x600045AE, 0x2000141E, kSettings, 0xA0004DBC, 0x600045AE, 0x200045AE, kSettings});
+                     {0xE0003825, 0x600031AC, 0x20000BE4, kSettings, 0xA0003825, 0x600031AC, 0x200031AC, kSettings});
 }
 
 }  // namespace

@@ -167,6 +167,16 @@ void check_flips(const std::string& name, const me::Config& config, const std::v
           first = static_cast<int>(row) * columns + static_cast<int>(word) - 1;
           break;
         }
+    // A flip that changes no vector word may still change the figure,
+    // since E takes the lowest offset cost of every candidate, so then
+    // only the cut word of the verdict may differ
+    if (first < 0) {
+      const std::vector<uint32_t>& verdict = packets.back().words;
+      const std::vector<uint32_t>& before = records[n].packets.back().words;
+      for (size_t word = 0; word < verdict.size(); ++word)
+        if (word != kCutWord && (word >= before.size() || verdict[word] != before[word])) ++outside;
+      continue;
+    }
     const int bx = static_cast<int>(index) % columns;
     const int by = static_cast<int>(index) / columns;
     if (first != (by - 1) * columns + bx && first != by * columns + bx - 1) ++outside;
