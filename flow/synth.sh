@@ -18,15 +18,18 @@ for setting in ${TOP_PARAMS:-}; do
   esac
 done
 
-# The capture decisions and write side are mapped as modules of their own
-# and flattened after. Mapped inside the whole design, abc stretches their
-# cones, which are not critical there, past four LUT levels.
+# The capture decisions and write side and every async FIFO are mapped as
+# modules of their own and flattened after. Mapped inside the whole design,
+# abc stretches their cones, which are not critical there, past four LUT
+# levels. The FIFOs are parameterized, so the attribute goes on the derived
+# modules after hierarchy.
 yosys -l "$out/synth.log" -p "
   read_verilog -noblackbox -DSYNTHESIS $(echo $files);
   ${parameters:+chparam$parameters me_top;}
-  setattr -mod -set keep_hierarchy 1 me_capture_decide me_capture_write;
+  hierarchy -top me_top;
+  setattr -mod -set keep_hierarchy 1 me_capture_decide me_capture_write *me_async_fifo;
   synth_ecp5 -top me_top -nowidelut;
-  setattr -mod -unset keep_hierarchy me_capture_decide me_capture_write;
+  setattr -mod -unset keep_hierarchy me_capture_decide me_capture_write *me_async_fifo;
   flatten;
   opt_clean;
   write_json $out/me_top.json;
