@@ -210,8 +210,6 @@ Scene cut
 - The second of two consecutive cuts gives 0.87 of the first, 7% above FALLBACK = 13. On four other seeds of seq_cut_double.txt it gave 1.05 to 1.54.
 - A flagged field no longer starts a run of flags at the defaults, since the field after it must also be RATIO above the base, the figure of the last unflagged field. At RATIO = 16 (1.0) the base test cannot end a run, because the field after a flag sits at 0.98 to 1.02 of the base, and the zoom is flagged on fields 2, 4, 6, 7 and 8 (zoom_ratio_one_no_run, a listed miss). The field after a flag gives 0.86 to 0.87 of it there, the same as the second of two consecutive cuts, so no FALLBACK separates the two.
 - On four other seeds each of the cut sequences, 3 of 20 cuts gave 2.38 to 2.63 times the field before and are not flagged at RATIO = 48 (a cut under noise, a cut at parity 0, a zoom-and-cut), while no field within a scene gave more than 1.69 on those seeds. These seeds are not committed.
-- The CI synthesis stage fails since the offset-cost figure: the clk_video check finds one cone of five LUT levels at the capture FIFO's full flag (rtl/lib/me_async_fifo.v:94), whose RTL did not change, while the tree before passes (runs/ooc-core.md). The cause is not traced.
-- The model's unit tests in tests/model have not followed the offset-cost figure and do not build, so the model-test and model-self stages of CI fail. Their independent reference still forms the compensated cost, and their hand-worked cut sequences set the figure through the penalty on black fields, whose figure is now zero.
 - On the 24-line 1920-sample raster of tb_line_rate_1920, a pan with no cut, the fields matched with both references cost several times the fields matched with SINGLE, because two of the three block rows read edge copies, and source field 4 is flagged. The scenario checks no cut, so it passes.
 - The first field written after a ring freeze is matched with NOREF and the next one only seeds the figure, so a freeze no longer flags a false cut (runs/freeze-resume.md). This was run on the reduced raster only (tb_freeze_resume, host_check_resume). The full-size host run, where the field after the check's freeze was flagged at 351 times the figure before it (runs/host-full1080i.md), has not been repeated. Every on-board check now costs the FRC one field without vectors and one with a single reference, and a cut into either of those two fields is not flagged.
 

@@ -284,6 +284,13 @@ The whole design no longer passes the CI synthesis stage (`flow/synth.sh build/c
 FAIL: 1 cones deeper than 4 levels on clk_video, deepest 5 at u_estimator.u_capture.capture_full_LUT4_Z_C[0] (rtl/lib/me_async_fifo.v:94) DI
 ```
 
-The same script on an export of 97cc02c passes. The capture FIFO's RTL did not change, so abc maps that cone differently once the core is larger, and the cause was not traced. Packing did not run after the failure.
+The same script on an export of 97cc02c passes. The cause was abc's mapping of the flattened design, which took the full flag's bit 0 from the level subtract's carry cell, and synthesis now maps every async FIFO alone (runs/synth-fifo-cone.md).
 
-Not run in this round: seed 2 to its end (we stopped it after 52 minutes of place and route with 22,356 arcs left to route), lut_levels.py on the core, hold, and place and route of the whole design.
+Seed 2 did not finish in two attempts. The first, on 1d058b6, was stopped after 52 minutes of place and route with 22,356 arcs left to route. The second, on the tree that merges main (ebe2308, whose core adds the freeze clear of the reference status and the watchdog's restarted flush term), was stopped after 24 minutes to free cores for the CI run, still in routing with 110,570 of 140,345 arcs left after 1,155 s:
+
+```
+Info: Routing 140345 arcs.
+Info:     183000 |    29142     153857 |  224   776 |    110570|       3.05    1154.86|
+```
+
+Not run in this round: seed 2 to its end, seeds 1 and 3 on the merged core, lut_levels.py on the core, hold, and place and route of the whole design.
