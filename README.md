@@ -39,7 +39,7 @@ The CI stages are:
 - the primitive and cell model tests (PLL, DELAYG, block RAM, multiplier, I/O registers, the clock and reset cell and the phase stepper)
 - the flow checkers' self-test: timing report, pack report, routed crossing check, LUT levels, critical path split, the reset release flop check and the pin plan cases; and the pin plan check
 - the unit benches of capture, host bridge and register bus, and their self-test (planted faults, and the register bus's memory tag and drain knobs); the trace unit bench and its self-test; the field memory bench with its reset edge tests; the estimator bench of host memory access across SDRAM, core and USB resets with its reset sweep and self-test; the async FIFO and held synchronizer benches; the window refill bench at both window depths; the proof of the pruned line rotator; the core bench; each with its self-test where it has one
-- the top-level testbench: 111 reduced-raster scenarios at V = 8, 15 of them scene cuts (the listed miss matched by tools/expect_misses.sh), the scene-cut checks' self-test, its self-test, seven scenarios at V = 7, the co-simulation transport's test, and the two watchdog stall knobs with the build without the watchdog that must fail
+- the top-level testbench: 111 reduced-raster scenarios at V = 8, 15 of them scene cuts, with no listed miss (tools/expect_misses.sh), the scene-cut checks' self-test, its self-test, seven scenarios at V = 7, the co-simulation transport's test, and the two watchdog stall knobs with the build without the watchdog that must fail
 - the constrained-random soak, seeds 1 to 48 on four jobs with the watchdog count required to be zero
 - the netlist cell models, the netlist probe, the four-state run and their self-test
 - whole-design synthesis (with the reset release flop check) and a nextpnr pack check
@@ -138,7 +138,7 @@ REL below is release 1.3, commit 6b8bc19, and its record runs/release-1.3.md (ru
 | At most 44 clk_core cycles per block (aim 40) | 36 cycles per block (BLOCK_CYCLES 0x21D60024), checked against 44 by the release script | yes | REL |
 | Vectors of field n out before field n+2 starts | last verdict byte at the USB port 16.20 ms (16,201.587 us, least of the 4, 5 and 10 fields of the three full runs) before field n+2 starts; a field given up by the watchdog 1.41 ms before | yes | REL |
 | Resume within two fields after a clock loss or raster change, invalid vectors flagged | field g invalid, g+1 single reference, g+2 full, either parity; every top-level run checks that the third field after each disturbance's end has full vectors, and the soak checked 13,487 such fields over 8,689 seeds on release 1.2 and 4,044 over 2,600 seeds on release 1.2.1 | yes | R121, R12, scenarios tb_clock_loss_vblank and tb_clock_loss_same_parity; runs/soak.md |
-| Top-level testbench bit-exact against the model (CI set) | 92 reduced-raster scenarios at V = 8, 89 passing and 3 listed misses (tb_sdram_reset_mid_packet, tb_soak_55362, tb_trace_dump_resets); the scene-cut checks' self-test; 7 of 7 at V = 7 | no, 3 listed misses | REL (ci stage), sim/tb/README.md, runs/tb-scene-cut.md |
+| Top-level testbench bit-exact against the model (CI set) | 111 reduced-raster scenarios at V = 8, all 111 passing on the CI run after the offset-cost figure and the merge of the freeze and reset-value fixes; the scene-cut checks' self-test; 7 of 7 at V = 7 | yes | CI run in runs/accuracy.md, sim/tb/README.md, runs/tb-scene-cut.md |
 | Every clock meets on the committed seed and one other, hold too, no allow-fail option | seeds 3 (committed), 1 and 2 meet every clock, clk_ref and the USB clock included (table below); least clk_sdram slack 0.746 ns; clk_video 140.59 to 152.11 MHz, above the 90 MHz aimed for; seed 4 not finished when this was written | yes, 3 of 3 finished | REL |
 | Hold | no violation reported on any routed seed | yes, with the caveat in the known issues | REL |
 | clk_sdram decision paths at most about four LUT levels | 58 clk_sdram cones above four levels, 6 above five, the deepest seven in the ring reader's state, none above four in the SDRAM sequencer (86, 14 and nine on release 1.2; 77, 13 and eight on release 1.1) | no | R121, runs/sdram-cones.md |

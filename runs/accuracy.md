@@ -433,7 +433,14 @@ On four other seeds of each cut sequence (not committed), three cuts gave 2.38 t
 - `make -C sim/core test`: 44 passed.
 - `make -C sim/core ooc` on seeds 1 to 3 (runs/ooc-core.md).
 
-The attempts were run on the model and, for attempts 2 to 4, on the RTL of the same tree at the top level; only attempt 4 is committed. The model's unit tests in tests/model were not brought to the new figure. They no longer build, since their support code reads the compensated cost from the trace, and their hand-worked cut sequences set the figure through the penalty on black fields, whose offset cost and activity are now zero. The host tests, the soak, the V = 7 runs of the testbench and the full-size cut run at 1080i were not run, and no other seed of the reduced-raster scenarios was tried.
+The attempts were run on the model and, for attempts 2 to 4, on the RTL of the same tree at the top level; only attempt 4 is committed. The host tests, the soak, the V = 7 runs of the testbench and the full-size cut run at 1080i were not run in this round, and no other seed of the reduced-raster scenarios was tried.
+
+## After the merge with main
+
+The model's unit tests now follow the offset-cost figure. Their independent reference forms D, m, the offset cost, the activity and S itself, and the hand-worked sequences use fields of striped lines at a level d, which give E = 128d, A = 0, N = 4 and S = 131,072d against a zero table, so that every ratio test compares levels. E, A, N and S are also worked by hand on stripes, flat lines, a ramp and a full-size field with the largest activity. Two readings changed with the figure. The noise burst and the pan of the motion group are no longer flagged at the worked settings, so the pan's run of flags is pinned at RATIO 22/16, and a flipped previous vector may change the cut word alone, since a candidate that does not win can still hold the lowest offset cost. The specification took E from the winner's offset cost, while the model, the RTL and the figures above take the lowest of the eight candidates, so its Scene cut section now says the lowest.
+
+We ran the accuracy target again on the merged tree, with the same command. It gave 23 passed and the listed miss zoom_ratio_one_no_run, and all 748 table rows equal those of the run above. The merged model differs only in the reference status after a ring freeze, which no accuracy sequence has.
+
 
 ```
 b758e3c326b268e8674740289e3462f1641606640ca037d59132ff9cbe7b5ce9  me_model.h

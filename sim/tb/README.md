@@ -970,14 +970,13 @@ checker depends on them.
 - ME_KNOB_RESET_FIELD_INVALID passes `tb_reset_sdram_midtraffic` and fails
   `tb_clock_loss_vblank`. We have not traced why. The rows it writes invalid
   may all lie within the freedom that an SDRAM domain reset gives.
-- `tb_cut_flash` is a listed miss. The flash of 40 codes on source field 9
-  lowers that field's figure to 124 per block from 167 before it, because
-  the compensated cost of a block whose differences all have one sign is
-  zero and so takes out more than the offset. Field 10 is then compared
-  with that low figure and gives 3.43 times it (S = 10,212 against
-  P = 2,976), which is flagged at RATIO = 48. The RTL and the model agree
-  bit for bit, and field 11 falls below the fall-back test, so the false
-  flag lasts one field.
+- `tb_cut_flash` passes since the figure is the offset cost per unit of
+  activity. With the compensated cost the flash of 40 codes on source
+  field 9 lowered that field's figure, and field 10 was flagged at 3.43
+  times it (S = 10,212 against P = 2,976). The offset cost keeps the
+  differences of both signs around the flash's offset, so the flashed
+  field's figure no longer falls, and no field is flagged
+  (runs/accuracy.md).
 - The group 10 check allows 1 us for the bridge to hand a request on behind
   the one before it, which is close to what the bridge takes. With four-word
   verdicts `tb_trace_host_bridge` failed, its group 10 entry 13 counting 157
