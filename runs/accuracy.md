@@ -441,6 +441,8 @@ The model's unit tests now follow the offset-cost figure. Their independent refe
 
 We ran the accuracy target again on the merged tree, with the same command. It gave 23 passed and the listed miss zoom_ratio_one_no_run, and all 748 table rows equal those of the run above. The merged model differs only in the reference status after a ring freeze, which no accuracy sequence has.
 
+The whole CI (`tools/run_tests.sh`, niced beside other work) then ran on 22a1f90 in 18 min 54 s and gave `34 passed, 0 failed`. The top level passed 111 of 111 scenarios with no listed miss, its self-test and the cut self-test passed, the model unit tests passed 699 checks with every planted fault caught, the soak passed 48 of 48 seeds, and synthesis and packing passed with no clk_video cone above four levels (runs/synth-fifo-cone.md). tb_line_rate_1920 still notes source field 4 flagged at S = 872 against P = 119, which its checker accepts.
+
 
 ```
 b758e3c326b268e8674740289e3462f1641606640ca037d59132ff9cbe7b5ce9  me_model.h
