@@ -264,3 +264,52 @@ Every seed meets 67 and 178 MHz. On seed 1 the unit packs into 28,346
 TRELLIS_COMB and 22,269 TRELLIS_FF, with 138 DP16KD and 96 MULT18X18D.
 No worst path runs through the freeze clear or the watchdog bound. Hold
 and a fourth seed were not run.
+
+## After the offset-cost figure
+
+Each engine now keeps its 64 signed differences in an 18-stage delay line (36 bits a stage), forms the offset cost in a second pass and sums the horizontal activity of the block. The block pipeline takes the eight offset costs 19 cycles after the costs and finds the lowest in a compare tree over four cycles, and the core divides 4096 E by A + B with a restoring divider of one bit a cycle before the verdict. Every stage of the new logic starts and ends at flops.
+
+We ran `make -C sim/core ooc SEED=n` on the RTL of 1d058b6, with the same yosys script and nextpnr command as the round above.
+
+| Seed | clk_core before (MHz) | clk_core after (MHz) | clk_sdram after (MHz) | Worst clk_core path after |
+|---|---|---|---|---|
+| 1 | 77.79 | 75.99 | 222.87 | block pipeline fetch step (`go5`) through the field n-1 line sum (`reach1`) into the window's line register, 13.16 ns |
+| 2 | 79.73 | not finished | | |
+| 3 | 81.89 | 76.10 | 191.75 | engine 0 current-block select (`half2` to `current`), 13.14 ns |
+
+```
+Info: Max frequency for clock  'clk_core': 75.99 MHz (PASS at 67.00 MHz)
+Info: 4.21 ns logic, 8.95 ns routing
+Info: Max frequency for clock  'clk_core': 76.10 MHz (PASS at 67.00 MHz)
+Info: 2.73 ns logic, 10.40 ns routing
+```
+
+Both finished seeds meet 67 MHz with at least 8.99 MHz in hand, and neither worst path passes the new logic. Both were on the list of earlier rounds. The estimate after placement was 57.31 MHz on both, and routing took the larger part of the run.
+
+Resources after packing, seed 1:
+
+| Cell | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 28,274 | 30,077 |
+| TRELLIS_FF | 22,222 | 25,650 |
+| DP16KD | 138 | 138 |
+| MULT18X18D | 96 | 96 |
+
+The delay lines take 2,592 of the 3,428 added flip-flops.
+
+The whole design no longer passes the CI synthesis stage (`flow/synth.sh build/ci-synth`). Its clk_video check finds one cone of five LUT levels, outside the core:
+
+```
+FAIL: 1 cones deeper than 4 levels on clk_video, deepest 5 at u_estimator.u_capture.capture_full_LUT4_Z_C[0] (rtl/lib/me_async_fifo.v:94) DI
+```
+
+The same script on an export of 97cc02c passes. The cause was abc's mapping of the flattened design, which took the full flag's bit 0 from the level subtract's carry cell, and synthesis now maps every async FIFO alone (runs/synth-fifo-cone.md).
+
+Seed 2 did not finish in two attempts. The first, on 1d058b6, was stopped after 52 minutes of place and route with 22,356 arcs left to route. The second, on the tree that merges main (ebe2308, whose core adds the freeze clear of the reference status and the watchdog's restarted flush term), was stopped after 24 minutes to free cores for the CI run, still in routing with 110,570 of 140,345 arcs left after 1,155 s:
+
+```
+Info: Routing 140345 arcs.
+Info:     183000 |    29142     153857 |  224   776 |    110570|       3.05    1154.86|
+```
+
+Not run in this round: seed 2 to its end, seeds 1 and 3 on the merged core, lut_levels.py on the core, hold, and place and route of the whole design.
