@@ -56,8 +56,8 @@ against P = 46,648.
 | 2 | 77.08 | 154.80, +1.040 ns | 179.95 | 82.07 | 142.65 | 5,125 s | PASS |
 
 No hold violation was reported on a routed seed, and every routed
-crossing was within its bound, the largest 5.30 ns (the reset assertion
-from the PLL lock on seed 3). The design packs into 36,221 TRELLIS_COMB
+crossing was within its bound, the largest 5.63 ns (the reset assertion
+from the PLL lock on seed 2). The design packs into 36,221 TRELLIS_COMB
 (43.3%), 28,988 TRELLIS_FF (34.7%), 156 DP16KD and 96 MULT18X18D.
 runs/pnr-release131-seed3-units.png is the placement of seed 3 by unit.
 
