@@ -28,9 +28,9 @@ leaves no result counts as failed. `.ci/run` installs the Debian packages
 it needs (libftdi1-dev and pkg-config among them, for the host software),
 checks that the machine's yosys, nextpnr-ecp5, ecppack, Verilator and
 Icarus are present, and calls it. `make test` passed 34 of 34 stages in
-21 min 14 s as the ci stage of release run 9 on 6b8bc19, beside the other
-release stages on a loaded machine, and in 11 min 35 s in run 8 on
-bb5966c (runs/release-1.3.md).
+15 min 53 s as the ci stage of release run 10 on ba3b2f0, beside the other
+release stages (runs/release-1.3.1.md), and in 11 min 35 s in run 8 on
+bb5966c on a quieter machine (runs/release-1.3.md).
 
 The CI stages are:
 
@@ -64,6 +64,37 @@ Outside CI:
 | `make -C sim/tb cosim` | builds mectl-cosim for running a host script by hand against the top level |
 | `make -C sim/tb knobs`, `make -C sim/core knobs`, `make -C sim/fieldmem knobs`, `make -C sim/window knobs` | each RTL test knob (a define that removes one ordering or reset mechanism) against the test that must fail on it |
 
+## After release 1.3.1
+
+Commit b0dc890 replaces the scene-cut figure with the offset cost of each
+block per unit of the field's horizontal activity (specification, Scene
+cut). Each engine forms the sum of |cur - pred - D/64| in a second pass
+while it matches the next candidate, the block pipeline keeps the lowest
+of the eight candidates, and the core divides 4096 E by A + N before the
+verdict. Every scene-cut bar of the accuracy runs and every
+reduced-raster cut scenario then passes at the unchanged defaults, and
+the listed misses cuts_cut_noise, cuts_cut_calm_busy, cuts_flash_strong
+and tb_cut_flash are gone (runs/accuracy.md). One accuracy check at
+RATIO = 1.0, zoom_ratio_one_no_run, is a listed miss. Its runs beyond CI
+are in runs/release-1.3.1.md, section After the release. Release 1.3.1
+is the last released commit, and the status table below is of it except
+where a row names b0dc890.
+
+## Release 1.3.1
+
+Release 1.3.1 is release 1.3 with the faults and checker gaps found by
+its soak. The first field after a ring freeze is matched with NOREF, so
+the host no longer sees a false cut after each on-board check, the
+watchdog bound restarts its flush term at the field change, the
+testbench models a field on the 1080i reset values and the SDRAM reset
+cases as the specification gives them, and 17 failing soak seeds of
+release 1.3 are kept as directed cases.
+
+Release 1.3.1 is commit ba3b2f0. `make release` on a clean clone of it
+(run 10) passed all 11 stages in 100 min 39 s, and all four seeds met
+every clock (runs/release-1.3.1.md). Every figure below comes from run
+10 unless another run is named.
+
 ## Release 1.3
 
 Release 1.3 adds a scene-cut decision per field for the frame rate
@@ -77,9 +108,8 @@ Release 1.3 is commit 6b8bc19. `make release` on a clean clone of it
 (run 9) passed every stage but the seeds, which was still placing seed 4
 when this was written, with seeds 3, 1 and 2 meeting every clock
 (runs/release-1.3.md, with run 8 on bb5966c, where the capture placement
-region left three seeds without a legal placement). Every figure below
-comes from run 9 unless another run is named. Later commits change run
-records and documents only.
+region left three seeds without a legal placement). Seed 4 of run 9 was
+later routed on its own in 4,473 s and met every clock.
 
 ## Release 1.2.1
 
@@ -129,7 +159,7 @@ their records in runs/release-1.1.md and runs/release-1.0.md.
 
 ## Status
 
-REL below is release 1.3, commit 6b8bc19, and its record runs/release-1.3.md (run 9, with run 8 on bb5966c, the same RTL, for the stages named so). R121 is release 1.2.1, commit b9907b5, and runs/release-1.2.1.md. R12 is release 1.2, commit a5e2a87, and runs/release-1.2.md.
+REL below is release 1.3.1, commit ba3b2f0, and its record runs/release-1.3.1.md (run 10). R13 is release 1.3, commit 6b8bc19, and runs/release-1.3.md (run 9). R121 is release 1.2.1, commit b9907b5, and runs/release-1.2.1.md. R12 is release 1.2, commit a5e2a87, and runs/release-1.2.md.
 
 | Target | Figure | Met | Commit, record |
 |---|---|---|---|
@@ -138,45 +168,48 @@ REL below is release 1.3, commit 6b8bc19, and its record runs/release-1.3.md (ru
 | At most 44 clk_core cycles per block (aim 40) | 36 cycles per block (BLOCK_CYCLES 0x21D60024), checked against 44 by the release script | yes | REL |
 | Vectors of field n out before field n+2 starts | last verdict byte at the USB port 16.20 ms (16,201.587 us, least of the 4, 5 and 10 fields of the three full runs) before field n+2 starts; a field given up by the watchdog 1.41 ms before | yes | REL |
 | Resume within two fields after a clock loss or raster change, invalid vectors flagged | field g invalid, g+1 single reference, g+2 full, either parity; every top-level run checks that the third field after each disturbance's end has full vectors, and the soak checked 13,487 such fields over 8,689 seeds on release 1.2 and 4,044 over 2,600 seeds on release 1.2.1 | yes | R121, R12, scenarios tb_clock_loss_vblank and tb_clock_loss_same_parity; runs/soak.md |
-| Top-level testbench bit-exact against the model (CI set) | 111 reduced-raster scenarios at V = 8, all 111 passing on the CI run after the offset-cost figure and the merge of the freeze and reset-value fixes; the scene-cut checks' self-test; 7 of 7 at V = 7 | yes | CI run in runs/accuracy.md, sim/tb/README.md, runs/tb-scene-cut.md |
-| Every clock meets on the committed seed and one other, hold too, no allow-fail option | seeds 3 (committed), 1 and 2 meet every clock, clk_ref and the USB clock included (table below); least clk_sdram slack 0.746 ns; clk_video 140.59 to 152.11 MHz, above the 90 MHz aimed for; seed 4 not finished when this was written | yes, 3 of 3 finished | REL |
+| Top-level testbench bit-exact against the model (CI set) | 111 reduced-raster scenarios at V = 8: on release 1.3.1 110 passing and 1 listed miss (tb_cut_flash); on b0dc890, with the offset-cost figure, all 111 passing; the scene-cut checks' self-test; 7 of 7 at V = 7 | yes on b0dc890 | REL (ci stage), b0dc890 (runs/accuracy.md), sim/tb/README.md, runs/tb-scene-cut.md |
+| Every clock meets on the committed seed and one other, hold too, no allow-fail option | seeds 3 (committed), 1, 2 and 4 meet every clock, clk_ref and the USB clock included (table below); least clk_sdram slack 0.516 ns; clk_video 135.57 to 179.95 MHz, above the 90 MHz aimed for | yes, 4 of 4 | REL |
 | Hold | no violation reported on any routed seed | yes, with the caveat in the known issues | REL |
 | clk_sdram decision paths at most about four LUT levels | 58 clk_sdram cones above four levels, 6 above five, the deepest seven in the ring reader's state, none above four in the SDRAM sequencer (86, 14 and nine on release 1.2; 77, 13 and eight on release 1.1) | no | R121, runs/sdram-cones.md |
-| Every clock crossing listed, synchronized and bounded in the routed delays | every routed crossing matched to a row of flow/crossings.tsv and within its bound on every routed seed; largest routed delay between domains 5.67 ns (the reset assertion from the PLL lock, 24 ns bound) | yes | REL |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every routed crossing matched to a row of flow/crossings.tsv and within its bound on every routed seed; largest routed delay between domains 5.63 ns (the reset assertion from the PLL lock, 24 ns bound) | yes | REL |
 | Each clk_sdram unit takes the SDRAM reset through its own release flop | 26 flops for 26 copies after synthesis, checked after every synthesis (tools/release_flops.py; 1 flop for 26 on ff70335); the worst clk_sdram path of the committed seed is the release of the synchronized SDRAM reset into these flops (one level, 5.48 ns of routing, +1.158 ns), on release 1.2 the SDRAM sequencer | yes | R121, R12 |
-| Each unit alone 4/3 faster than its clock | core 80.11 to 85.27 MHz (67) on three seeds; field memory 216.40 to 226.24 MHz (178) on three seeds of the third clk_sdram round; host bridge 161.19 and 167.56 MHz (80); me_phase_step 184.77 MHz and me_clock_reset 298.33 MHz on clk_ref (33.3); capture, register bus and trace as in release 1.0; the line window at M = 34 as in release 1.1 and not again since its release flops | yes for the units run | runs/ooc-core.md (08cd024), runs/sdram-cones.md, runs/rb3-memdata.md, runs/usb-pll.md, runs/window-m34.md |
+| Each unit alone 4/3 faster than its clock | core 80.91 to 81.47 MHz (67) on three seeds of ba3b2f0; capture 250.82 to 276.78 MHz (99) on three seeds; field memory 216.40 to 226.24 MHz (178) on three seeds of the third clk_sdram round; host bridge 161.19 and 167.56 MHz (80); me_phase_step 184.77 MHz and me_clock_reset 298.33 MHz on clk_ref (33.3); register bus and trace as in release 1.0; the line window at M = 34 as in release 1.1 and not again since its release flops | yes for the units run | runs/ooc-core.md, runs/ooc-caphost.md, runs/sdram-cones.md, runs/rb3-memdata.md, runs/usb-pll.md, runs/window-m34.md |
 | Every port has its pin and I/O standard | 105 pins, LVCMOS33, banks as planned, usb_clk on the USB PLL's input A2 (the pin plan check fails on the old D13), 98 I/O registers in I/O logic on every seed | yes | R121, runs/usb-pll.md |
 | External interfaces have timing budgets, assumed figures marked | USB through its PLL and DELAYG: every path at least 1.06 ns (write setup 0.27 ns before); SDRAM with run-time phase stepping (SDRAM_PHASE, absolute, 156.25 ps per step); video | yes, on assumed figures | implementation note, runs/usb-pll.md |
-| Line coverage of the RTL at least 90%, no file below 90% without a reason | 96.4% (3,728 of 3,868 points) at V = 8 | yes | REL, runs/coverage.md |
-| No unknown control output after reset (Icarus) | 0 of 1,973 watched signals unknown; the memory tag and the window command valid known from the core reset release | yes | REL |
+| Line coverage of the RTL at least 90%, no file below 90% without a reason | 96.5% (3,743 of 3,877 points) at V = 8 | yes | REL, runs/coverage.md |
+| No unknown control output after reset (Icarus) | 0 of 1,974 watched signals unknown; the memory tag and the window command valid known from the core reset release | yes | REL |
 | Netlist smoke test (Icarus) | 8 of 8 checks on the synthesized netlist | yes | REL |
-| Bitstream packs | seeds 3, 1 and 2 packed with ecppack | yes | REL |
+| Bitstream packs | seeds 3, 1, 2 and 4 packed with ecppack | yes | REL |
 | Planted faults caught by CI | 10 of 10 (M02 to M11; M11 in the scene-cut floor of the core), M01 shown equivalent | yes | REL, runs/mutants.md |
 | Ordering models at M = 32 and M = 34 | 41 of 41 runs as expected (13 pass, 28 broken variants give their counterexample) | yes | REL, runs/ordering-model.md |
 | Ordering rules in the RTL | every rule of the ordering note met, each with its test; rules 26 to 28 (host memory access across resets) in the estimator and register bus benches | yes | doc/ordering.rst |
 | Vector accuracy from the model, 1080i, V = 8 | 96.8% (pan), 100% (vertical), 99.6% (vertical with noise), 92.1% (zoom and cut, 83.8% with the cut decision disabled), 99.7% and 99.2% (vertical 7 to 8 frame lines per field, without and with noise; 62.2% and 62.0% at V = 7) of blocks within 0.5 pixel and 0.5 frame line; every row without a flagged field unchanged | recorded | REL, runs/accuracy.md |
-| Host program with board and co-simulation transports | mectl and the host library build with both transports in CI; 20 of 20 host cases pass in co-simulation on the reduced raster, among them the check of a field after a scene cut with the cut state rebuilt from the stream and five flipped verdict bits that must fail; the board transport has not run on a board | yes, in co-simulation | REL, runs/host-cosim.md |
-| On-board check | full 1080i session: 16,393 of 16,393 words of field n equal, the four cut words of the verdict included, after the read-back of fields n, n-1 and n-2 (777,600 words); fails on the RTL knob that corrupts one vector word and on one flipped luma byte (CI cases host_check_knob and host_check_flip) | yes | REL, runs/host-full1080i.md |
-| Full 1080i host run, wall time and link bytes | 760.5 ms simulated in 21 min 13 s of wall time; 6,234,200 bytes to the device and 6,631,248 from it, 435.5 ms at the pins at 60 MB/s in and 20 MB/s out | recorded | REL |
+| Host program with board and co-simulation transports | mectl and the host library build with both transports in CI; 21 of 21 host cases pass in co-simulation on the reduced raster (the ci stage), among them host_check_resume, with no false cut after the on-board check's freeze, among them the check of a field after a scene cut with the cut state rebuilt from the stream and five flipped verdict bits that must fail; the board transport has not run on a board | yes, in co-simulation | REL, runs/host-cosim.md |
+| On-board check | full 1080i session: 16,393 of 16,393 words of field n equal, the four cut words of the verdict included, after the read-back of fields n, n-1 and n-2 (777,600 words); the 12 verdicts of the session checked against the cut rule, none flagged (one false cut after the check's freeze on release 1.3); fails on the RTL knob that corrupts one vector word and on one flipped luma byte (CI cases host_check_knob and host_check_flip) | yes | REL, runs/host-full1080i.md |
+| Full 1080i host run, wall time and link bytes | 760.5 ms simulated in 22 min 35 s of wall time; 6,234,200 bytes to the device and 6,631,248 from it, 435.5 ms at the pins at 60 MB/s in and 20 MB/s out | recorded | REL |
 | Progress watchdog | fires on a withheld line commit and on a dropped done report on the reduced raster (CI) and on a 1080i field: source field 5 given up at block row 1, its verdict 1.41 ms (1,414.787 us) before field n+2 starts, field 8 (n+3) with full vectors, WATCHDOG_COUNT 1; zero firings in every CI scenario and the full 1080i runs; one firing in some failing seeds of the release soak (runs/soak.md) | yes | REL, runs/watchdog.md |
 | USB clock loss, USB PLL unlock, main PLL held unlocked, input delay at both ends | top-level scenarios, each failing on the release 1.1 RTL; the applied SDRAM phase survives USB resets and clock loss (host cases host_phase_usb_restart and host_phase_usb_pll) | yes | runs/usb-pll.md, runs/host-cosim.md |
 | Late MEM_DATA response never answers a newer access across core, SDRAM and USB resets | estimator bench with two core resets, two USB resets, a USB reset during a stalled read and an SDRAM reset sweep; each case failed on the old design | yes, below the pins | runs/rb3-memdata.md |
-| Random soak | CI: seeds 1 to 48 with the watchdog count, all passing; release 1.3 soak on bb5966c (the RTL of release 1.3), 6 jobs for 50 minutes beside the release run: 1,983 of 2,000 seeds passed, with cuts, fades and flashes drawn (2,528 flagged of 30,928 decided verdicts); 15 failures have a field on the 1080i reset values after a core reset and 2 a verdict BROKEN after an SDRAM reset, none traced; release 1.2.1: 2,600 of 2,600 | no, 17 seeds fail | bb5966c, runs/soak.md |
-| Scene-cut decision per field | the figure (offset cost per unit of activity), the decision with its fall-back and base tests, the mark and the zeroed temporal candidates bit-exact with the model at the top level; every cut of the committed 1080i cut sequences and of the reduced-raster cut scenarios flagged on its own field; no field flagged on pan, vertical, edge, zoom, both fades at 4 codes per field and the flashes of 40 and 60 codes at 1080i, nor on the fades and the flash of 40 codes on the reduced raster; at RATIO = 16 the zoom flags two consecutive fields (zoom_ratio_one_no_run, a listed miss); the full-size top-level cut run, the soak and the host runs were not repeated after the figure changed | no, 1 accuracy listed miss | runs/accuracy.md, runs/tb-scene-cut.md |
+| Random soak | CI: seeds 1 to 48 with the watchdog count, all passing; release 1.3.1 soak on ba3b2f0, 4 jobs for 78 minutes beside the release run: 1,996 of 2,000 seeds passed, with cuts, fades and flashes drawn (2,379 flagged of 31,043 decided verdicts), 4 failing (known issues); release 1.3: 1,983 of 2,000, the 17 failures traced and kept as directed cases; release 1.2.1: 2,600 of 2,600 | no, 4 seeds fail | ba3b2f0, runs/soak.md |
+| Scene-cut decision per field | on b0dc890, the figure (offset cost per unit of activity), the decision with its fall-back and base tests, the mark and the zeroed temporal candidates bit-exact with the model at the top level; every cut of the committed 1080i cut sequences and of the reduced-raster cut scenarios flagged on its own field; no field flagged on pan, vertical, edge, zoom, both fades at 4 codes per field and the flashes of 40 and 60 codes at 1080i, nor on the fades and the flash of 40 codes on the reduced raster; at RATIO = 16 the zoom flags two consecutive fields (zoom_ratio_one_no_run, a listed miss); the full-size top-level cut run, the soak and the host runs were not repeated after the figure changed | no, 1 accuracy listed miss; release 1.3.1 has the figure of release 1.3 with its 3 accuracy and 1 top-level listed misses | b0dc890, runs/accuracy.md, runs/tb-scene-cut.md; REL |
 | No clk_video cone above four LUT levels | synthesis fails on a deeper clk_video cone, and none is above four on the release netlist (13 levels and 448 cones above four before) | yes | REL (ci stage), runs/release-1.3.md |
 | Host link bounds from the bridge's 20 MB/s | a read during a trace dump answered within 206 usb_clk cycles (3,433 ns) on r64, tb_trace_dump_concurrency at 2,533 ns; a field given up by the watchdog at the link end 3.62 ms after the firing on 1080i; the stream 19.7% of the link | yes, on the derived bounds | REL, runs/host-link-bounds.md |
 
-Place and route of release 1.3 (clk_core 50, clk_sdram 133.33,
+Place and route of release 1.3.1 (clk_core 50, clk_sdram 133.33,
 clk_video 74.25, clk_usb 60, clk_ref 25 MHz; Fmax in MHz, clk_sdram slack
-in ns), 6b8bc19, V = 8, run 9:
+in ns), ba3b2f0, V = 8, run 10:
 
 | Seed | clk_core | clk_sdram | clk_video | clk_usb | clk_ref | Logic cells | Block RAMs |
 |---|---|---|---|---|---|---|---|
-| 3 (committed) | 75.41 | 148.06, +0.746 | 152.11 | 97.25 | 131.39 | 36,157 (43.2%) | 156 |
-| 1 | 79.11 | 150.17, +0.841 | 140.59 | 90.93 | 140.55 | | |
-| 2 | 78.21 | 159.80, +1.242 | 145.79 | 92.95 | 135.37 | | |
-| 4 | not finished when this was written | | | | | | |
+| 3 (committed) | 76.28 | 159.69, +1.238 | 147.47 | 93.14 | 132.49 | 36,221 (43.3%) | 156 |
+| 1 | 74.78 | 151.91, +0.917 | 143.72 | 86.48 | 155.52 | | |
+| 2 | 77.08 | 154.80, +1.040 | 179.95 | 82.07 | 142.65 | | |
+| 4 | 78.51 | 143.18, +0.516 | 135.57 | 94.05 | 154.27 | | |
 
+Release 1.3's place and route (6b8bc19, seeds 3, 1 and 2 in run 9 and
+seed 4 on its own, clk_video 140.59 to 152.11 MHz) is in
+runs/release-1.3.md.
 Release 1.2.1's place and route (b9907b5, committed seed 3, clk_video
 81.70 to 87.60 MHz on four seeds) is in runs/release-1.2.1.md.
 Release 1.2's place and route (a5e2a87, committed seed 3, 34,605 logic
@@ -188,11 +221,11 @@ runs/release-1.1.md.
 
 Against the customer's table, from the per-unit synthesis of
 tools/unit_resources.py on cc9db21 (the RTL of release 1.2 less the ring
-reader's length check, V = 8, M = 34) and the full device of release 1.3 (run 9, seed 3):
+reader's length check, V = 8, M = 34) and the full device of release 1.3.1 (run 10, seed 3):
 
 | | Customer | This design | Difference |
 |---|---|---|---|
-| LUTs | 48,500 | 32,491 by unit (before the scene cut and the capture stages), 36,157 placed | 32,491 - 48,500 = -16,009 (-33.0%); placed 36,157 - 48,500 = -12,343 (-25.4%) |
+| LUTs | 48,500 | 32,491 by unit (before the scene cut and the capture stages), 36,221 placed | 32,491 - 48,500 = -16,009 (-33.0%); placed 36,221 - 48,500 = -12,279 (-25.3%) |
 | Line window LUTs | 3,000 | 12,702 | +9,702, the line rotators and the aligner (the design review estimated 8,400 at V = 7); the pruned rotators saved about 2,800 at M = 34 (runs/window-m34.md) |
 | Engine LUTs | 4 x 8,000 | 4 x 2,582 | -21,672, the products sit in the multipliers and the patch is a shift register |
 | Trace LUTs | 2,500 | 2,407 | -93 |
@@ -211,7 +244,7 @@ Scene cut
 - A flagged field no longer starts a run of flags at the defaults, since the field after it must also be RATIO above the base, the figure of the last unflagged field. At RATIO = 16 (1.0) the base test cannot end a run, because the field after a flag sits at 0.98 to 1.02 of the base, and the zoom is flagged on fields 2, 4, 6, 7 and 8 (zoom_ratio_one_no_run, a listed miss). The field after a flag gives 0.86 to 0.87 of it there, the same as the second of two consecutive cuts, so no FALLBACK separates the two.
 - On four other seeds each of the cut sequences, 3 of 20 cuts gave 2.38 to 2.63 times the field before and are not flagged at RATIO = 48 (a cut under noise, a cut at parity 0, a zoom-and-cut), while no field within a scene gave more than 1.69 on those seeds. These seeds are not committed.
 - On the 24-line 1920-sample raster of tb_line_rate_1920, a pan with no cut, the fields matched with both references cost several times the fields matched with SINGLE, because two of the three block rows read edge copies, and source field 4 is flagged. The scenario checks no cut, so it passes.
-- The first field written after a ring freeze is matched with NOREF and the next one only seeds the figure, so a freeze no longer flags a false cut (runs/freeze-resume.md). This was run on the reduced raster only (tb_freeze_resume, host_check_resume). The full-size host run, where the field after the check's freeze was flagged at 351 times the figure before it (runs/host-full1080i.md), has not been repeated. Every on-board check now costs the FRC one field without vectors and one with a single reference, and a cut into either of those two fields is not flagged.
+- The first field written after a ring freeze is matched with NOREF and the next one only seeds the figure, so a freeze no longer flags a false cut (runs/freeze-resume.md). It runs on the reduced raster in CI (tb_freeze_resume, host_check_resume), and the full-size host run of release 1.3.1 checked its 12 verdicts against the rule with none flagged, where release 1.3 flagged the field after the check's freeze at 351 times the figure before it (runs/release-1.3.1.md). Every on-board check now costs the FRC one field without vectors and one with a single reference, and a cut into either of those two fields is not flagged.
 
 Host software and bring-up
 - The board transport of mectl builds in CI and has never run on a board. ftdi_eeprom has not been run against a chip, no bitstream has been loaded, and openFPGALoader has not been seen to detect this device. Every mectl output in the bring-up guide comes from co-simulation.
@@ -237,7 +270,6 @@ Watchdog and recovery
 Soak and recovery
 - The release soak of 2,000 seeds (90000 to 91999) on the release RTL failed 17 (runs/soak.md). Fifteen have a field captured on the 1080i reset values after a core reset, and each was traced to the testbench, whose model of that field had three gaps. Its window for a core soft reset ends 2 us after the reset's estimated release, and a field whose F edge fell in that margin was taken as dropped, though rst_core is released about 2.4 us after the bridge starts it and capture had the reset values 0.5 us before the edge (90258, 90374, 90534, 90711, 90780, 90989, 91052, 91628, 91973, and tb_soak_55362 and tb_trace_dump_resets of the CI set). The hold was ended at the verdict's arrival, about 60 us after the core's field change, so a start in between was counted as queued (90339, 91020). Trace dumps during a hold were checked against the r64 limits of the line window and ring writer (90422, 90633, 90675, 91590). The field on the reset values is what the specification gives in every one. Timing the hold from the field change showed one RTL fault, now fixed: the watchdog compared the first field behind a hold with the bound of zero that the held field's flush time left, so that field was given up at once whatever its age (tb_soak_80236, ME_KNOB_STALE_BOUND). All fifteen pass and are kept as directed cases, and a fresh soak of seeds 92000 to 92299 is in runs/soak.md.
 - Soak seeds 91352 and 91693 of that run, and tb_sdram_reset_mid_packet, failed on checker bounds tighter than the specification and pass since e39f91a (runs/soak.md). They are kept as tb_soak_91352 and tb_soak_91693. The checker now leaves the reference status of a field open for an SDRAM reset up to one block row period plus 10 us after its F edge, and BROKEN of a field taken by an SDRAM reset open for a video loss that begins after the next F edge while that start waits behind the reset, up to 2 us past the reset window. Both bounds are the testbench's own, so a core that changed field later than a block row after the F edge, or broke the field on a loss after its start had reached the core, could pass inside them.
-- `.ci/run` on a clean clone of 6b8bc19 with an empty HOME, run at low priority beside the release run on a machine loaded to about 35, failed one stage: soak seed 2 hit the 300 s wall time-out of the soak runner, where it passed in 61 s and 92 s in the ci stages of release runs 9 and 8.
 - `make -C sim/core xcheck` is not a CI stage. It failed from 3d8485e on, when the watchdog's P/4 guard brought the firing on its unanswered fourth field inside the bench's wait (12 packets where it expected 9), and it now expects that field given up (runs/core-xcheck.md).
 - A bad EAV that is also the F edge of a field is counted by the testbench on line 0 of the new field, which capture never starts there, and no case puts one there. A bad EAV elsewhere hits the line that it ends, in the specification, capture and the testbench alike (tb_protection_row_start, runs/trs-protection-line.md).
 - The soak draws core resets at any line again. A field captured on the 1080i reset values after a core reset is modelled in the testbench and the model (1,920 x 540, GEN 0, broken at line 0, holding the estimator for its 68 rows), and a third queued field start now drops the older one, as the specification gives it, so tb_soak_55362 and tb_soak_56470 passed on that change alone. The field change that ends such a hold is bounded by 36 cycles a block and by the first byte of the last row, and a start between the bounds is checked both queued and not. The row being written when an SDRAM reset comes keeps the row outcome, so a row hit by a violation reported before the reset keeps BROKEN and the reset never sets it; the checker requires this through the model, and ME_KNOB_RESET_ROWS_UNBROKEN fails tb_sdram_reset_broken_rows. ME_KNOB_NO_WRITER_LOST_CLOSE removes the verdict close at a video loss for a field that an SDRAM reset took, and fails tb_soak_55243, tb_soak_56561 and tb_soak_57410. The soak draws an SDRAM reset in the last 5 us of a field (sdram_reset_verdict), which met a field waiting for its verdict in 20 of 23 draws probed on the waveform build. A field whose broken line and raster status an SDRAM reset would have lost keeps them to its verdict (ME_KNOB_NO_KEPT_FLAGS fails tb_soak_80151 and tb_soak_80236).
@@ -251,13 +283,13 @@ Memory access across resets
 - The host bridge's status 3 (a reset during an access in flight) cannot be produced from the pins. The priority of a waiting response over the next trace packet is not checked directly. A few dump words written in the first cycles of a USB reset are dropped by the host bridge's rule, which is argued, not proved.
 
 Timing closure
-- Seeds 3, 1 and 2 of release 1.3 meet every clock, with 0.746 ns of clk_sdram slack at the least (seed 3); seed 4 had not finished routing when the record was written (runs/release-1.3.md). Run 8 (bb5966c) placed the capture decisions in a pre-place region, and three of four seeds found no legal placement, so the region is not used. Release run 3 of release 1.2 (cc9db21) missed clk_sdram on seed 1 by 0.023 ns. The clk_sdram slack still differs between seeds and runs by up to 0.6 ns, so a seed may miss after a later change.
-- The capture logic is cut into register stages of at most four LUT levels with plain carry stages to the write side by the capture FIFO, and synthesis fails on a deeper clk_video cone. clk_video then closes at 140.59 to 152.11 MHz on three seeds of run 9 (81.70 to 87.60 on release 1.2.1, and 62.04 to 69.99 on three seeds of run 6). The placer does not keep the capture decisions by the video pins; a region that did gave about 240 MHz on the capture branch but cost legal placement on the full design, and a region for the write side was not tried on the release RTL. Capture alone was not timed on the merged RTL.
+- All four seeds of release 1.3.1 meet every clock, with 0.516 ns of clk_sdram slack at the least (seed 4). Seeds 3 and 2 routed in 3,890 s and 5,125 s, most of it in a tail of overused line window wires, against 905 s to 1,793 s for the seeds of release 1.3 that routed, so the place and route bound is 7,200 s and a release run takes about 100 minutes (runs/release-1.3.1.md, runs/release-1.3.md). router2 did not converge on the same netlist. Run 8 (bb5966c) placed the capture decisions in a pre-place region, and three of four seeds found no legal placement, so the region is not used. Release run 3 of release 1.2 (cc9db21) missed clk_sdram on seed 1 by 0.023 ns. The clk_sdram slack still differs between seeds and runs by up to 0.6 ns, so a seed may miss after a later change.
+- The capture logic is cut into register stages of at most four LUT levels with plain carry stages to the write side by the capture FIFO, and synthesis fails on a deeper clk_video cone. clk_video then closes at 135.57 to 179.95 MHz on four seeds of run 10 and 140.59 to 152.11 MHz on three seeds of run 9 (81.70 to 87.60 on release 1.2.1, and 62.04 to 69.99 on three seeds of run 6). The placer does not keep the capture decisions by the video pins; a region that did gave about 240 MHz on the capture branch but cost legal placement on the full design, and a region for the write side was not tried on the release RTL. Capture alone gave 250.82 to 276.78 MHz against 99 on three seeds (runs/ooc-caphost.md).
 - The third clk_sdram design rule (a decision path at most about four LUT levels in synthesis) is not met after three rounds of restructuring. On the release netlist 58 clk_sdram cones are deeper than four levels and 6 deeper than five, the deepest seven in the ring reader's state, and the rest in the field writer's take, the refill and the FIFO look-ahead (86, 14 and nine on release 1.2, 77, 13 and eight on release 1.1; runs/sdram-cones.md, runs/release-1.2.1.md). The SDRAM sequencer keeps none above four. The counts move by tens of cones between synthesis runs of the same RTL.
 - The worst clk_sdram path of the committed seed is the release of the synchronized SDRAM reset into the LSR pins of the thirteen unit release flops, which are placed by their units: one LUT level and 5.48 ns of routing, +1.158 ns.
 - Hold has no slack figure, because nextpnr reports hold only as violations.
 - The routed crossing check uses fixed cell delays and no setup or recovery, and does not trace the PLL's dynamic phase inputs, which are driven from clk_ref.
-- Units alone: the line window at M = 34 had 0.545 ns of clk_sdram slack on one seed of the pruned form (runs/window-m34.md), and the window and the register bus were not timed alone after their release 1.2 changes. The core alone gave 77.79 to 81.89 MHz on three seeds after the scene-cut change (runs/ooc-core.md), not on the merged RTL with the kept flags, and before that 73.00 MHz on one seed of the watchdog's first version and 80.11 to 85.27 MHz on three seeds of 08cd024 (67 MHz target). me_phase_step and me_clock_reset were timed on one seed.
+- Units alone: the line window at M = 34 had 0.545 ns of clk_sdram slack on one seed of the pruned form (runs/window-m34.md), and the window and the register bus were not timed alone after their release 1.2 changes. The core alone gave 80.91 to 81.47 MHz on three seeds of release 1.3.1 and 77.79 to 81.89 MHz after the scene-cut change (runs/ooc-core.md), and before that 73.00 MHz on one seed of the watchdog's first version and 80.11 to 85.27 MHz on three seeds of 08cd024 (67 MHz target). me_phase_step and me_clock_reset were timed on one seed.
 - The pace of the lines-written counter leaves 22.5 ns against the 20 ns clk_core period.
 - The field writer's control words (field start, line end, broken line, field end) act one clk_sdram cycle later than its pixel words.
 
