@@ -441,22 +441,22 @@ CheckResult check_vectors(const std::vector<FieldPlan>& plans, const std::vector
                           const CheckOptions& options) {
   std::vector<std::vector<Variant>> choices;
   size_t combinations = 1;
+  double all = 1;
+  bool exhaustive = true;
   for (const auto& plan : plans) {
     choices.push_back(variants_of(plan));
-    combinations *= choices.back().size();
-    if (combinations > options.max_combinations) {
-      CheckResult result;
-      result.errors = 1;
-      result.messages.push_back("checker: more than " + std::to_string(options.max_combinations) +
-                                " outcomes of the flexible fields to try");
-      return result;
-    }
+    all *= static_cast<double>(choices.back().size());
+    if (exhaustive && combinations * choices.back().size() > options.max_combinations)
+      exhaustive = false;
+    if (exhaustive)
+      combinations *= choices.back().size();
   }
 
   CheckResult best;
   bool have_best = false;
-  std::vector<size_t> digit(plans.size(), 0);
-  for (size_t n = 0; n < combinations; ++n) {
+  size_t tried = 0;
+  auto evaluate = [&](const std::vector<size_t>& digit) {
+    ++tried;
     std::vector<Variant> choice(plans.size());
     for (size_t i = 0; i < plans.size(); ++i)
       choice[i] = choices[i][digit[i]];
@@ -513,7 +513,8 @@ CheckResult check_vectors(const std::vector<FieldPlan>& plans, const std::vector
     for (size_t i = 0; i < plans.size(); ++i)
       if (choice[i].present)
         ++result.fields_compared;
-    if (!have_best || result.errors < best.errors) {
+    bool better = !have_best || result.errors < best.errors;
+    if (better) {
       result.model_fields = std::move(records);
       best = result;
       have_best = true;
@@ -526,13 +527,76 @@ CheckResult check_vectors(const std::vector<FieldPlan>& plans, const std::vector
         }
       }
     }
-    if (best.errors == 0)
-      break;
-    for (size_t i = 0; i < digit.size(); ++i) {
-      if (++digit[i] < choices[i].size())
+    return better;
+  };
+
+  // EVERY COMBINATION
+  std::vector<size_t> digit(plans.size(), 0);
+  if (exhaustive) {
+    for (size_t n = 0; n < combinations; ++n) {
+      evaluate(digit);
+      if (best.errors == 0)
         break;
-      digit[i] = 0;
+      for (size_t i = 0; i < digit.size(); ++i) {
+        if (++digit[i] < choices[i].size())
+          break;
+        digit[i] = 0;
+      }
     }
+    return best;
+  }
+
+  // SEARCH BY NEIGHBOURING FIELDS
+  // Too many outcomes to try them all. A field's outcome reaches later fields
+  // only through the references and cut state of the next few, so runs of up
+  // to three neighbouring open fields are tried together with the rest kept
+  // at their best so far, until a pass gains nothing. An outcome found this
+  // way is one of the combinations, so a pass is as strict as the full
+  // search. A failure may miss a combination that passes, so it says so.
+  std::vector<size_t> open;
+  for (size_t i = 0; i < plans.size(); ++i)
+    if (choices[i].size() > 1)
+      open.push_back(i);
+  evaluate(digit);
+  std::vector<size_t> kept = digit;
+  for (int pass = 0; pass < 4 && best.errors != 0; ++pass) {
+    bool gained = false;
+    for (size_t s = 0; s < open.size() && best.errors != 0; ++s) {
+      size_t width = 0, product = 1;
+      while (s + width < open.size() && width < 3 &&
+             product * choices[open[s + width]].size() <= options.max_combinations / 8) {
+        product *= choices[open[s + width]].size();
+        ++width;
+      }
+      std::vector<size_t> trial = kept;
+      for (size_t k = 0; k < width; ++k)
+        trial[open[s + k]] = 0;
+      for (size_t n = 0; n < product; ++n) {
+        if (evaluate(trial)) {
+          kept = trial;
+          gained = true;
+        }
+        if (best.errors == 0)
+          break;
+        for (size_t k = 0; k < width; ++k) {
+          if (++trial[open[s + k]] < choices[open[s + k]].size())
+            break;
+          trial[open[s + k]] = 0;
+        }
+      }
+    }
+    if (!gained)
+      break;
+  }
+  best.search = std::to_string(tried) + " outcomes of the " + std::to_string(open.size()) +
+                " flexible fields tried by neighbouring fields, " + std::to_string(static_cast<long long>(std::min(all, 1e18))) +
+                " in all";
+  if (best.errors != 0) {
+    ++best.errors;
+    best.messages.insert(best.messages.begin(),
+                         "checker: more than " + std::to_string(options.max_combinations) + " outcomes of the " +
+                             std::to_string(open.size()) + " flexible fields, and the best of " +
+                             std::to_string(tried) + " tried by neighbouring fields fails");
   }
   return best;
 }

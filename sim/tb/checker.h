@@ -116,6 +116,7 @@ struct CheckResult {
   std::vector<PacketMatch> matches;
   std::vector<std::string> messages;
   std::string variant;            // chosen outcome of the flexible fields
+  std::string search;             // how the outcomes were searched when not all were tried
   int packets_expected = 0;
   int packets_received = 0;
   int packets_exact = 0;

@@ -2031,9 +2031,21 @@ void Testbench::check_traces(const CheckResult& result) {
       input.raster.field_blank[f] = reference_.field_blank[f];
     }
     input.raster.generation = generation_;
-    for (const auto& hold : holds_)
+    for (const auto& hold : holds_) {
       if (hold.first < dump.last_byte && hold.second + kMargin > input.arm.queued)
         input.raster.held = true;
+      // A core reset that ends the hold leaves the cut row's words and ring
+      // position in the ring writer, which keeps them until the next header
+      // reaches it. The first packet after the hold bounds that.
+      uint64_t next_packet = kNever;
+      for (const auto& packet : usb_.parser.packets)
+        if (packet.type == meproto::kTypeVector && packet.first_byte > hold.second) {
+          next_packet = packet.last_byte;
+          break;
+        }
+      if (hold.first < dump.last_byte && (next_packet == kNever || next_packet + kMargin > input.arm.queued))
+        input.raster.ring_held = true;
+    }
     me::Config loaded = config_at(input.arm.queued);
     input.penalties = &config_.penalty;
     input.search_lines = config_.search_lines;
@@ -2521,7 +2533,14 @@ std::vector<FieldPlan> Testbench::build_plans() {
     // verdict through the core's own mark.
     uint64_t violation = kNever, reported = kNever;
     if (f.deviation >= 0) {
-      violation = line_time(i, f.deviation);
+      // Capture finds a fault in a line's length, in its active part or in
+      // the protection bits of the EAV that ends it only at that EAV, a whole
+      // line after the line start.
+      bool at_line_end = f.deviation_reason.rfind("line of", 0) == 0 ||
+                         f.deviation_reason.rfind("bad protection", 0) == 0;
+      violation = line_time(i, f.deviation + (at_line_end ? 1 : 0));
+      if (violation == kNever)
+        violation = line_time(i, f.deviation);
       reported = f.cut && f.deviation == f.cut_line ? f.end + kLossReport + kMargin : violation + kMargin;
     }
     uint64_t next_start = i + 1 < fields.size() ? fields[i + 1].start : kNever;
@@ -4049,6 +4068,8 @@ int Testbench::finish() {
       << result.single_words << " single-reference)\n";
   if (!result.variant.empty())
     out << "  flexible fields: " << result.variant << "\n";
+  if (!result.search.empty())
+    out << "  flexible search: " << result.search << "\n";
   out << "  requests: " << requests_.size() << ", responses " << usb_.parser.responses.size() << ", USB bytes in "
       << usb_.parser.bytes() << "\n";
   out << "  SDRAM: " << sdram_->statistics() << "\n";

@@ -245,6 +245,9 @@ std::vector<std::string> check_trace_dump(const TraceCheckInput& input) {
   // holds, which may be sized from the 1080i reset values
   const int window_columns = input.raster.held ? std::max(columns, me::kMaxWidth / 8) : columns;
   const int window_rows = input.raster.held ? std::max(rows, (me::kMaxHeight + 7) / 8) : rows;
+  const bool ring_held = input.raster.held || input.raster.ring_held;
+  const int ring_columns = ring_held ? std::max(columns, me::kMaxWidth / 8) : columns;
+  const int ring_rows = ring_held ? std::max(rows, (me::kMaxHeight + 7) / 8) : rows;
   auto model_field = [&input](int seq, uint64_t before) -> const ModelField* {
     if (!input.model)
       return nullptr;
@@ -486,12 +489,12 @@ std::vector<std::string> check_trace_dump(const TraceCheckInput& input) {
         fail(&e, std::to_string(e.field(80, 89)) + " words in the line buffer, a line has " +
                      std::to_string(input.raster.active / 4));
       // one past the verdict packet once a field's packets are all placed
-      if (static_cast<int>(e.field(128, 134)) > window_rows + 1 || static_cast<int>(e.field(139, 145)) > window_rows + 1)
+      if (static_cast<int>(e.field(128, 134)) > ring_rows + 1 || static_cast<int>(e.field(139, 145)) > ring_rows + 1)
         fail(&e, "ring packet position " + std::to_string(e.field(128, 134)) + " or " + std::to_string(e.field(139, 145)) +
-                     " more than one past the verdict packet " + std::to_string(window_rows));
-      if (static_cast<int>(e.field(146, 155)) > window_columns + 1)
+                     " more than one past the verdict packet " + std::to_string(ring_rows));
+      if (static_cast<int>(e.field(146, 155)) > ring_columns + 1)
         fail(&e, std::to_string(e.field(146, 155)) + " words in the ring writer's buffer, a packet has " +
-                     std::to_string(window_columns + 1));
+                     std::to_string(ring_columns + 1));
     }
   }
 

@@ -109,6 +109,7 @@ struct TraceRaster {
   int field_blank[2] = {0, 0};
   int generation = -1;            // settings generation in force, -1 unknown
   bool held = false;              // the estimator may hold a field on the 1080i reset values
+  bool ring_held = false;         // the ring writer may still hold a row of such a field
 };
 
 // Checks of one dump against its arm, the layouts of the specification and

@@ -191,7 +191,7 @@ REL below is release 1.3.1, commit ba3b2f0, and its record runs/release-1.3.1.md
 | Progress watchdog | fires on a withheld line commit and on a dropped done report on the reduced raster (CI) and on a 1080i field: source field 5 given up at block row 1, its verdict 1.41 ms (1,414.787 us) before field n+2 starts, field 8 (n+3) with full vectors, WATCHDOG_COUNT 1; zero firings in every CI scenario and the full 1080i runs; one firing in some failing seeds of the release soak (runs/soak.md) | yes | REL, runs/watchdog.md |
 | USB clock loss, USB PLL unlock, main PLL held unlocked, input delay at both ends | top-level scenarios, each failing on the release 1.1 RTL; the applied SDRAM phase survives USB resets and clock loss (host cases host_phase_usb_restart and host_phase_usb_pll) | yes | runs/usb-pll.md, runs/host-cosim.md |
 | Late MEM_DATA response never answers a newer access across core, SDRAM and USB resets | estimator bench with two core resets, two USB resets, a USB reset during a stalled read and an SDRAM reset sweep; each case failed on the old design | yes, below the pins | runs/rb3-memdata.md |
-| Random soak | CI: seeds 1 to 48 with the watchdog count, all passing; release 1.3.1 soak on ba3b2f0, 4 jobs for 78 minutes beside the release run: 1,996 of 2,000 seeds passed, with cuts, fades and flashes drawn (2,379 flagged of 31,043 decided verdicts), 4 failing (known issues); release 1.3: 1,983 of 2,000, the 17 failures traced and kept as directed cases; release 1.2.1: 2,600 of 2,600 | no, 4 seeds fail | ba3b2f0, runs/soak.md |
+| Random soak | CI: seeds 1 to 48 with the watchdog count, all passing; release 1.3.1 soak on ba3b2f0, 4 jobs for 78 minutes beside the release run: 1,996 of 2,000 seeds passed, with cuts, fades and flashes drawn (2,379 flagged of 31,043 decided verdicts), the 4 failures traced to the testbench and kept as directed cases that pass; release 1.3: 1,983 of 2,000, the 17 failures traced and kept as directed cases; release 1.2.1: 2,600 of 2,600 | yes, on the fixed testbench for the 4 kept seeds; the other 1,996 not run again on it | ba3b2f0, runs/soak.md |
 | Scene-cut decision per field | on b0dc890, the figure (offset cost per unit of activity), the decision with its fall-back and base tests, the mark and the zeroed temporal candidates bit-exact with the model at the top level; every cut of the committed 1080i cut sequences and of the reduced-raster cut scenarios flagged on its own field; no field flagged on pan, vertical, edge, zoom, both fades at 4 codes per field and the flashes of 40 and 60 codes at 1080i, nor on the fades and the flash of 40 codes on the reduced raster; at RATIO = 16 the zoom flags two consecutive fields (zoom_ratio_one_no_run, a listed miss); the full-size top-level cut run, the soak and the host runs were not repeated after the figure changed | no, 1 accuracy listed miss; release 1.3.1 has the figure of release 1.3 with its 3 accuracy and 1 top-level listed misses | b0dc890, runs/accuracy.md, runs/tb-scene-cut.md; REL |
 | No clk_video cone above four LUT levels | synthesis fails on a deeper clk_video cone, and none is above four on the release netlist (13 levels and 448 cones above four before) | yes | REL (ci stage), runs/release-1.3.md |
 | Host link bounds from the bridge's 20 MB/s | a read during a trace dump answered within 206 usb_clk cycles (3,433 ns) on r64, tb_trace_dump_concurrency at 2,533 ns; a field given up by the watchdog at the link end 3.62 ms after the firing on 1080i; the stream 19.7% of the link | yes, on the derived bounds | REL, runs/host-link-bounds.md |
@@ -270,6 +270,7 @@ Watchdog and recovery
 Soak and recovery
 - The release soak of 2,000 seeds (90000 to 91999) on the release RTL failed 17 (runs/soak.md). Fifteen have a field captured on the 1080i reset values after a core reset, and each was traced to the testbench, whose model of that field had three gaps. Its window for a core soft reset ends 2 us after the reset's estimated release, and a field whose F edge fell in that margin was taken as dropped, though rst_core is released about 2.4 us after the bridge starts it and capture had the reset values 0.5 us before the edge (90258, 90374, 90534, 90711, 90780, 90989, 91052, 91628, 91973, and tb_soak_55362 and tb_trace_dump_resets of the CI set). The hold was ended at the verdict's arrival, about 60 us after the core's field change, so a start in between was counted as queued (90339, 91020). Trace dumps during a hold were checked against the r64 limits of the line window and ring writer (90422, 90633, 90675, 91590). The field on the reset values is what the specification gives in every one. Timing the hold from the field change showed one RTL fault, now fixed: the watchdog compared the first field behind a hold with the bound of zero that the held field's flush time left, so that field was given up at once whatever its age (tb_soak_80236, ME_KNOB_STALE_BOUND). All fifteen pass and are kept as directed cases, and a fresh soak of seeds 92000 to 92299 is in runs/soak.md.
 - Soak seeds 91352 and 91693 of that run, and tb_sdram_reset_mid_packet, failed on checker bounds tighter than the specification and pass since e39f91a (runs/soak.md). They are kept as tb_soak_91352 and tb_soak_91693. The checker now leaves the reference status of a field open for an SDRAM reset up to one block row period plus 10 us after its F edge, and BROKEN of a field taken by an SDRAM reset open for a video loss that begins after the next F edge while that start waits behind the reset, up to 2 us past the reset window. Both bounds are the testbench's own, so a core that changed field later than a block row after the F edge, or broke the field on a loss after its start had reached the core, could pass inside them.
+- The soak of seeds 94000 to 95999 on e787e3c failed 4 of 2,000 seeds (94105, 94716, 95126 and 95349), each on the testbench (runs/soak.md). The checker took a line-length fault at the line's start, where capture finds it at the EAV that ends the line, and so required BROKEN after an SDRAM reset that came before the fault was found (94716, 95349). The trace check held the ring writer to r64 packets after a core reset had cut a row of a field on the 1080i reset values, whose words stay until the next header (95126). With more than 4,096 combinations of open outcomes the vector check gave up (94105), and it now searches runs of neighbouring fields there, so a failure above that size may miss a combination that passes. The four seeds pass and are kept as directed cases. The rest of that soak has not been run on the fixed testbench.
 - `make -C sim/core xcheck` is not a CI stage. It failed from 3d8485e on, when the watchdog's P/4 guard brought the firing on its unanswered fourth field inside the bench's wait (12 packets where it expected 9), and it now expects that field given up (runs/core-xcheck.md).
 - A bad EAV that is also the F edge of a field is counted by the testbench on line 0 of the new field, which capture never starts there, and no case puts one there. A bad EAV elsewhere hits the line that it ends, in the specification, capture and the testbench alike (tb_protection_row_start, runs/trs-protection-line.md).
 - The soak draws core resets at any line again. A field captured on the 1080i reset values after a core reset is modelled in the testbench and the model (1,920 x 540, GEN 0, broken at line 0, holding the estimator for its 68 rows), and a third queued field start now drops the older one, as the specification gives it, so tb_soak_55362 and tb_soak_56470 passed on that change alone. The field change that ends such a hold is bounded by 36 cycles a block and by the first byte of the last row, and a start between the bounds is checked both queued and not. The row being written when an SDRAM reset comes keeps the row outcome, so a row hit by a violation reported before the reset keeps BROKEN and the reset never sets it; the checker requires this through the model, and ME_KNOB_RESET_ROWS_UNBROKEN fails tb_sdram_reset_broken_rows. ME_KNOB_NO_WRITER_LOST_CLOSE removes the verdict close at a video loss for a field that an SDRAM reset took, and fails tb_soak_55243, tb_soak_56561 and tb_soak_57410. The soak draws an SDRAM reset in the last 5 us of a field (sdram_reset_verdict), which met a field waiting for its verdict in 20 of 23 draws probed on the waveform build. A field whose broken line and raster status an SDRAM reset would have lost keeps them to its verdict (ME_KNOB_NO_KEPT_FLAGS fails tb_soak_80151 and tb_soak_80236).

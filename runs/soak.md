@@ -817,4 +817,93 @@ The four failures, as the logs give them:
 | 95126 | two core resets, a video loss, a USB stop | a trace dump of group 9 with 114 words in the ring writer's buffer, where a packet has 9 |
 | 95349 | SDRAM resets | three rows of the field being captured at the SDRAM reset sent with NOREF and without BROKEN |
 
-None of the four was traced when this was written.
+The four were traced after this run; the next section gives the causes.
+## Soak of seeds 94000 to 95999 on the release commit
+
+The soak of seeds 94000 to 95999 with `--watchdog` on the RTL of e787e3c
+passed 1,996 of 2,000 seeds. All four failures were traced to the
+testbench, and the RTL is unchanged. Times are from the waveform build of e787e3c.
+
+- Fault time (94716, 95349). The source changes to 480-sample lines at an F
+  edge, and an SDRAM reset begins 6.0 us (6.6 us) later. Capture checks a
+  line's length at the EAV that ends it, 6.46 us after the edge, and the
+  specification places the fault there. The checker took it at the line's
+  start, so it counted the fault as reported before the reset and required
+  BROKEN on the rows written invalid. In 94716 rst_sdram falls at
+  2,591.98 us and capture's raster_error pulses at 2,592.52 us, after the
+  reset. In 95349 raster_error pulses at 2,066.65 us and the broken word
+  reaches the field writer at 2,066.73 us, two clk_sdram cycles before
+  rst_sdram falls at 2,066.745 us, too late for the core. The specification
+  gives BROKEN only for a violation reported before the reset hit, so both
+  rows were right. A fault in a line's length, active part or ending EAV is
+  now timed from the start of the next line (83e1ae5, 1db9040).
+- Ring writer after a hold (95126). Source field 4 was captured on the
+  1080i reset values and held the estimator. The second core reset
+  (rst_core at 1,889.07 us) cut row 4 of that field with 114 words in the
+  ring writer's buffer, and the ring writer keeps them until the next
+  header, as the specification's rule for a cut packet allows. The video
+  clock was stopped, so no field started before 2,201 us. A group 9 dump
+  armed at 2,076.97 us read 114 words in every entry, which the trace check
+  held to the r64 packet of 9 words because the hold had ended. The ring
+  writer's fields now keep the 1080i bounds up to the first vector packet
+  after the hold (4bc1e1b).
+- Search size (94105). Four SDRAM resets and a taller raster on ten fields
+  left 8 flexible fields with 4,800 combinations, above the checker's limit
+  of 4,096, so the vector check gave up. The recovery check and the
+  CUT_FIGURE, CUT_PREVIOUS and CUT_BASE checks take their fields from the
+  vector check, so they failed too. Above the limit the checker now tries
+  runs of up to three neighbouring open fields together, with the others
+  at their best so far, until a pass gains nothing (264382f, 5a405ad). A
+  pass is one of the combinations, so it is as strict as the full search.
+  Seed 94105 passes after 238 outcomes.
+
+```
+before: received packet 359 at t=2600.5863 us, source field 13 (started t=2585.9120 us, parity 1) row 0: word 0 (header)
+        got 0C801000 expected 0C801300 (open by rst_sdram, the field being captured is broken)
+before: t=2743.6796 us trace dump 0: entry 0 (time 10, events 0x0000, group 9): 114 words in the ring writer's buffer, a packet has 9
+before: checker: more than 4096 outcomes of the flexible fields to try
+after:  flexible search: 238 outcomes of the 8 flexible fields tried by neighbouring fields, 4800 in all
+```
+
+The four seeds are kept as tb_soak_94105, tb_soak_94716, tb_soak_95126
+and tb_soak_95349.
+
+| Case | Testbench of e787e3c | Fixed testbench |
+|---|---|---|
+| tb_soak_94716 | FAIL, 4 errors (rows 0 to 2 and verdict without BROKEN and NOREF) | PASS |
+| tb_soak_95349 | FAIL, 4 errors (rows 0 to 2 and verdict without BROKEN) | PASS |
+| tb_soak_95126 | FAIL, 40 errors (every entry of the group 9 dump) | PASS |
+| tb_soak_94105 | FAIL, 8 errors (search limit, two recovery fields, three CUT registers) | PASS |
+
+Checks seen to fail:
+
+- The testbench of e787e3c fails every kept case (table above).
+- `--corrupt-trace 7 27` on tb_soak_95126 flips the top bit of the ring
+  writer's word count in the middle entry of the dump and fails it
+  (`entry 137 ...: 626 words in the ring writer's buffer, a packet has
+  241`).
+- `--corrupt-first-exact` on tb_soak_94105 fails it through the new
+  search, which tried 501 outcomes and reports that the search was partial.
+- ME_KNOB_RESET_ROWS_UNBROKEN still fails tb_sdram_reset_broken_rows
+  (2 errors, rows 1 and 2 without BROKEN), whose fault is in the
+  protection bits of an EAV and is now timed from the line end.
+  ME_KNOB_NO_KEPT_FLAGS still fails tb_soak_80151 (1 error) and
+  tb_soak_80236 (56 errors). These variants were built from 3e4ec6a, whose
+  checker had a 2 us margin on the reset window that 1db9040 removed, so
+  they ran against a looser checker than the final one.
+
+Runs on 1db9040, 3 jobs beside the release run:
+
+```
+make -C sim/tb test: 114 passed, 1 failed (tb_cut_flash, the listed miss)
+PASS tb_soak_94105 (16 s), PASS tb_soak_94716 (13 s), PASS tb_soak_95126 (41 s), PASS tb_soak_95349 (13 s)
+100 seeds 94000 to 94099 with --watchdog: 100 passed, 0 failed (94105 is outside this range)
+```
+
+Not run: the other 1,900 seeds of the soak on the fixed testbench,
+`make knobs` as a whole (only ME_KNOB_NO_KEPT_FLAGS and
+ME_KNOB_RESET_ROWS_UNBROKEN were built), `make -C sim/tb selftest`, V = 7,
+the watchdog runs, co-simulation, the host cases and the full-size runs.
+The model and the RTL were not changed. The neighbouring-field search has
+only been met by seed 94105, whose full product is 4,800, so a failure it
+reports on a larger draw may still be a checker limit rather than a fault.
