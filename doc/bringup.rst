@@ -304,7 +304,7 @@ ran with two references (case host_identity at commit 2e281b5), and
    * - 2
      - raster of the last field valid
      - lit
-     - the source's raster does not match the raster registers (step 3), or TRS codes are corrupted. RASTER_ERRORS counts the violations.
+     - the source's raster does not match the raster registers (step 3), or TRS codes are corrupted. RASTER_ERRORS counts the broken fields.
    * - 3
      - estimating with two references
      - lit
@@ -314,9 +314,9 @@ ran with two references (case host_identity at commit 2e281b5), and
      - dark, lit for one field after a restart
      - lit for longer: field n-2 is never a valid reference, so look at RASTER_ERRORS and RESET_STATUS bits 9 to 11
    * - 5
-     - a vector row lost since the last SDRAM reset
+     - a vector packet lost since the last SDRAM reset
      - dark
-     - the host does not read the vector stream fast enough. RING_STATUS bits 7:0 count the rows. A read does not clear the LED, an SDRAM reset does.
+     - the host does not read the vector stream fast enough. RING_STATUS bits 7:0 count the packets. A read does not clear the LED, an SDRAM reset does.
    * - 6
      - trace triggered
      - after a trace trigger only
@@ -431,7 +431,9 @@ commit 2e281b5, with usb_clk stopped for 20 us between the two sets:
     phase-set ok applied +6
     read ok 0x0014 = 0x00000606
 
-RESET_STATUS bit 12 (usb_clock_loss_seen) is set by the usb_clk stop.
+RESET_STATUS bit 12 (usb_clock_loss_seen) is set by the usb_clk stop,
+and bits 8 to 11 by the USB domain reset that follows it (specification,
+section Resets).
 
 Step 3: raster and coefficients
 -------------------------------

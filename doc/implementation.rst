@@ -897,8 +897,9 @@ The sweep is done as follows:
    power-down state garbled by a command taken at a bad phase is cleared.
 3. Write MEM_ADDR and the 256 words through MEM_DATA, then write MEM_ADDR
    again and read the 256 words back. MEM_DATA accesses wait out the
-   100 us initialization in the controller. The step passes when every
-   response has status 0 and every word reads back equal.
+   controller's initialization, which after this reset has no power-up
+   wait and takes about 40 clk_sdram cycles (0.3 us). The step passes
+   when every response has status 0 and every word reads back equal.
 4. Record the offset and the result, write the next offset up as the
    target, wait for bit 16 to read 0, and repeat from step 2 until the
    offset +23 has been tested. That is 48 offsets, one whole period.
@@ -939,8 +940,8 @@ request to the response for MEM_DATA) and has not been measured.
      - 0.52 ms
      - 25 ms
    * - SDRAM initialization after the soft reset
-     - 0.1 ms
-     - 5 ms
+     - 0.3 us
+     - 0.015 ms
    * - host waiting for a response four times an offset, about 1 ms a USB round trip [A]
      - 4 ms
      - 192 ms

@@ -131,7 +131,7 @@ implementation note and in the constraint file.
    * - 4
      - estimating with a single reference
    * - 5
-     - a vector row was lost since the last SDRAM reset
+     - a vector packet was lost since the last SDRAM reset
    * - 6
      - trace triggered
    * - 7
@@ -162,13 +162,15 @@ the specification.
 USB FIFO host link
 ------------------
 
-The bridge is an FT232H-style 245 synchronous FIFO. usb_rd_n and usb_oe_n
-are asserted only while usb_rxf_n is low, and usb_wr_n only while
-usb_txe_n is low. A byte is read on a rising edge of usb_clk with
-usb_rd_n low and usb_rxf_n low, and written on a rising edge with
-usb_wr_n low and usb_txe_n low. usb_oe_n goes low one cycle before the
-first read of a burst. The device never drives usb_d while usb_oe_n is
-low.
+The bridge is an FT232H-style 245 synchronous FIFO. A byte moves only
+on a rising edge of usb_clk at which both its strobe and the bridge's
+flag are low. It is read with usb_rd_n and usb_rxf_n low, and written
+with usb_wr_n and usb_txe_n low. The device takes the flags through
+its input registers and drives the strobes from output registers, so
+usb_rd_n and usb_oe_n may stay low for up to three usb_clk cycles after
+usb_rxf_n rises, and usb_wr_n may be low at an edge where usb_txe_n is
+high. usb_oe_n goes low one cycle before the first read of a burst.
+The device never drives usb_d while usb_oe_n is low.
 
 Inside the device, usb_clk only feeds a PLL, and the registers at the USB
 pins run on its output. The device's outputs change shortly after a rising
@@ -232,7 +234,7 @@ escape decoding.
    * - Status
      - Meaning
    * - 0
-     - done; for a read, the data are valid
+     - done; a read returns the register's data and a write returns zero data. A write to a read-only register is answered with this status and has no effect.
    * - 1
      - the register's clock domain is in reset; a read returns zero and a write has no effect
    * - 2
@@ -277,13 +279,13 @@ four cut words (next section).
      - row: the row was matched against field n-1 only; verdict: zero
    * - 9
      - BROKEN
-     - a raster violation or clock loss hit a line of this row, or the watchdog gave the field up before this row (row); either of these hit the field (verdict). A row written at an SDRAM reset carries it only for a violation reported before the reset, as the specification's resets section gives it
+     - a raster violation, clock loss or video reset hit a line of this row, or the watchdog gave the field up before this row (row); any of these hit the field (verdict). A row written at an SDRAM reset carries it only for a violation reported before the reset, as the specification's resets section gives it
    * - 8
      - NOREF
      - field n-1 was not a valid reference, so nothing was matched
    * - 7:0
      - LOST
-     - block-row packets dropped from the vector ring before this one, saturating at 255
+     - vector packets (block rows and verdicts) dropped from the vector ring before this one, saturating at 255
 
 .. list-table:: Vector word
    :header-rows: 1
@@ -530,7 +532,7 @@ target that the device still holds. The phase wraps round every 48 steps.
      - RESET_STATUS
      - 0 core, 1 sdram, 2 video in reset (RO); 3 main PLL locked (RO); 4 video clock present (RO); 5 USB PLL locked (RO); 8 main PLL unlock seen, 9 video clock loss seen, 10 core reset seen, 11 sdram reset seen, 12 USB clock loss or USB PLL unlock seen (W1C)
      - RO/W1C
-     - 0
+     - bits 8 to 11 set
      - reset state and sticky events
    * - 0x000C
      - STREAM_CTRL
@@ -565,7 +567,7 @@ target that the device still holds. The phase wraps round every 48 steps.
      - 0 estimate enable, 1 force single reference, 2 freeze field ring
      - RW
      - 0x1
-     - estimator control; after a freeze the first field written is matched with NOREF and skips the parity test, and the next only seeds the cut figure (specification, Recovery)
+     - estimator control; while bit 0 is clear the core finishes the field in progress, starts no other and then drops every field start that it holds or receives (specification, Estimator field change); bit 1 is taken at the next estimator field change; after a freeze the first field written is matched with NOREF and skips the parity test, and the next only seeds the cut figure (specification, Recovery)
    * - 0x1004
      - CORE_STATUS
      - 7:0 field sequence, 8 parity, 15:9 block row, 19:16 settings generation, 20 busy, 21 ref n-1 valid, 22 ref n-2 valid
@@ -607,13 +609,13 @@ target that the device still holds. The phase wraps round every 48 steps.
      - 8 bits per slot, slots 0 to 3 from bit 0
      - RW
      - 0x04080800
-     - candidate penalties
+     - candidate penalties, taken by each block as it starts matching, so a write in mid-field changes the later blocks of that field
    * - 0x1034
      - PENALTY_HI
      - 8 bits per slot, slots 4 to 7 from bit 0
      - RW
      - 0x18001804
-     - candidate penalties
+     - candidate penalties, taken as those of PENALTY_LO
    * - 0x1040
      - COEF_ADDR
      - 6:0 entry (bank, phase, tap)
@@ -673,7 +675,7 @@ target that the device still holds. The phase wraps round every 48 steps.
      - 31:0
      - RO
      - 0
-     - raster violations seen
+     - fields broken, one count for each field that a raster violation breaks, however many violations it holds, and one for each field that a video reset cuts before its field end
    * - 0x1068
      - BLOCK_CYCLES
      - 15:0 largest clk_core cycles of one block in the last field, 31:16 largest cycles of one block row
@@ -760,7 +762,7 @@ target that the device still holds. The phase wraps round every 48 steps.
      - read: fetches the word at MEM_ADDR; write: stores it; MEM_ADDR then increments
    * - 0x2008
      - RING_STATUS
-     - 7:0 vector rows lost, 15:8 capture FIFO high water in units of 16 words (at most 128), 31:16 SDRAM refreshes late; a write is answered with status 0 and has no effect
+     - 7:0 vector packets (block rows and verdicts) lost, 15:8 capture FIFO high water in units of 16 words (at most 128), 31:16 SDRAM refreshes late
      - RO
      - 0
      - field memory counters, saturating, cleared on read and by an SDRAM reset

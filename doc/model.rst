@@ -130,7 +130,7 @@ Scene cut
 ---------
 
 ``Config::cut`` holds the CUT_CTRL fields (enable, RATIO, FALLBACK and
-FLOOR, reset value 0x040D2A01), and ``cut_ctrl_word`` and
+FLOOR, reset value 0x040D3001), and ``cut_ctrl_word`` and
 ``cut_settings_from_word`` convert them to and from the register word.
 ``push_field`` takes them with the rest of the ``Config`` at the field
 change, and the settings word of the verdict shows them. A value outside

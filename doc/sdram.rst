@@ -77,11 +77,18 @@ open at a time and T_RC already spaces two ACTIVE commands by 9 cycles.
 Command schedule
 ----------------
 
-After rst_sdram is released the controller holds COMMAND INHIBIT with
-CKE high and DQM high for INIT_CYCLES, then issues PRECHARGE ALL, two
-AUTO REFRESH commands T_RFC apart and LOAD MODE REGISTER with 0x030
-(burst length 1, sequential, CL 3). DQM goes low T_MRD later and stays
-low from then on.
+After the power-on reset (rst_por_n), the controller holds COMMAND
+INHIBIT with CKE high and DQM high for INIT_CYCLES from the release of
+rst_sdram, then issues PRECHARGE ALL, two AUTO REFRESH commands T_RFC
+apart and LOAD MODE REGISTER with 0x030 (burst length 1, sequential,
+CL 3). DQM goes low T_MRD later and stays low from then on.
+
+The 100 us wait follows rst_por_n only, because it is a power-up rule
+of SDR SDRAM. After a later SDRAM reset (SOFT_RESET bit 1, the reset
+button, a PLL unlock) PRECHARGE ALL comes about 16 cycles after the
+release of rst_sdram, followed by the two refreshes and LOAD MODE
+REGISTER. The early PRECHARGE ALL also closes a bank that the reset
+left open.
 
 A burst of N columns starting at cycle a runs as below. The sequencer
 decides on the cycle after the PRECHARGE and loads the next burst on the
@@ -269,7 +276,7 @@ asks for its burst only at the line end, so a burst never waits for
 pixels. The same margin lets the writer stall for about 110 us on a full
 event queue, which happens only while the core is held in reset. After an SDRAM reset the writer discards words up to the
 next field start, which comes at least 20 blanking lines (590 us) ahead
-of active video, so the 100 us initialization wait does not fill the
+of active video, so even the 100 us power-up wait does not fill the
 FIFO.
 
 The vector ring writer and reader each hold one whole packet in a block

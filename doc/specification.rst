@@ -313,14 +313,13 @@ flags of its row, and the vector word of any other block is zero.
 
 After every block row of field n, the verdict packet follows with ROW
 127. Its VALID bit is set when the whole raster of field n was valid and
-every line was committed, and its BROKEN bit when a raster violation or
-clock loss hit field n at any point up to the next field start (after an
-SDRAM reset, see the resets section). Its
-NOREF bit is set when field n-1 was not a valid reference. A field
-whose active lines were all good but whose vertical timing failed later,
-such as a source that changes to 1080p30 in mid-field, gives valid rows
-and an invalid verdict. The host must discard a field whose verdict is
-invalid.
+every line was committed, and its BROKEN bit when a raster violation,
+clock loss or video reset hit field n at any point up to the next field
+start (after an SDRAM reset, see the resets section). Its NOREF bit is
+set when field n-1 was not a valid reference. A field whose active lines
+were all good but whose vertical timing failed later, such as a source
+that changes to 1080p30 in mid-field, gives valid rows and an invalid
+verdict. The host must discard a field whose verdict is invalid.
 
 Estimator field change
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -358,8 +357,13 @@ core reset, or after it but before the register file's settings word
 has reached capture, because the reset restarts the generation at 0.
 
 Every field that capture starts is estimated and gives all its packets,
-except a start that the core drops at an SDRAM reset or for its
-generation.
+except a start that the core drops at an SDRAM reset, for its
+generation or while CORE_CTRL bit 0 (estimate enable) is clear. While
+that bit is clear the core starts no field, and once it is idle it drops
+every field start that it holds or receives, so those fields give no
+packets. A field being estimated when the bit is cleared is finished,
+and capture goes on storing fields. After the bit is set again the next
+start that the core holds or receives is estimated as usual.
 The field sequence number counts estimated fields, restarts at zero after
 a core reset and is kept through video and SDRAM resets.
 
@@ -1023,11 +1027,11 @@ their periods later, after every unit is out of reset.
    * - rst_video
      - Capture stops and the capture FIFO is emptied. The field writer ends the field being captured as broken at its next line. Every stored field loses its reference status. The register file sends the settings again, and capture starts at the first field start after they arrive, marking that field as the first after a video reset. A field start or field end word still in the capture FIFO is emptied with it, so a field whose F edge came just before the reset, or just before a lost clk_video stopped, is never estimated. The field writer ends the field before it as broken after its last active line when the field end word was emptied too, and with its own verdict when that word had already left capture. The core keeps its parity and sequence number, and the fields already queued are estimated as usual.
    * - rst_sdram
-     - The controller initializes the SDRAM again. The capture, vector and readout FIFOs are emptied. The field being captured is broken, every stored field loses its reference status, and the rows of the field being estimated that are not finished are written at once without matching, with VALID and SINGLE clear and zero words. Their BROKEN and NOREF bits are those of the row outcome (see validity and flags), so a row that a violation reported before the reset hit keeps BROKEN, and any other row has it clear. BROKEN tells the host that a raster violation or clock loss hit the row's lines, and an SDRAM reset is neither. A field already queued gives every row invalid the same way, and a field start that reaches the core while it sees the reset is dropped, so that field gives no packets. The vector ring restarts empty, so packets not yet read are lost, and the ring writer discards words up to the next header. The host bridge completes a cut packet with zero words. The field writer no longer holds the fields it had started and not ended, so it reports nothing more for them, and their rows written after the reset carry BROKEN only for a violation reported before it. The core marks these fields instead, and a video reset or clock loss that reaches the core before the next field start does gives their verdicts BROKEN and closes them, so the verdict of such a field leaves at that loss at the latest. Capture holds the field start word of an F edge that comes while the field memory is in reset until the release, so that start reaches the core only after it, and a video reset or clock loss up to then breaks the field before the F edge. A video reset that empties the held word leaves the next field unestimated, as a video reset just after an F edge does. The field writer restarts its ring at slot 0, so a field started after the reset can take the ring slot of a field the core still estimates or whose verdict it still waits for, and the core keeps that field's broken line and raster status from the reset to its verdict. A raster violation of such a field after the reset that is not a clock loss reaches neither its rows nor its verdict. The verdict is invalid anyway, because the field's lines were not all committed.
+     - The controller initializes the SDRAM again, without the power-up wait. The capture, vector and readout FIFOs are emptied. The field being captured is broken, every stored field loses its reference status, and the rows of the field being estimated that are not finished are written at once without matching, with VALID and SINGLE clear and zero words. Their BROKEN and NOREF bits are those of the row outcome (see validity and flags), so a row that a violation reported before the reset hit keeps BROKEN, and any other row has it clear. BROKEN tells the host that a raster violation, clock loss or video reset hit the row's lines, and an SDRAM reset is none of these. A field already queued gives every row invalid the same way, and a field start that reaches the core while it sees the reset is dropped, so that field gives no packets. The vector ring restarts empty, so packets not yet read are lost, and the ring writer discards words up to the next header. The host bridge completes a cut packet with zero words. The field writer no longer holds the fields it had started and not ended, so it reports nothing more for them, and their rows written after the reset carry BROKEN only for a violation reported before it. The core marks these fields instead, and a video reset or clock loss that reaches the core before the next field start does gives their verdicts BROKEN and closes them, so the verdict of such a field leaves at that loss at the latest. Capture holds the field start word of an F edge that comes while the field memory is in reset until the release, so that start reaches the core only after it, and a video reset or clock loss up to then breaks the field before the F edge. A video reset that empties the held word leaves the next field unestimated, as a video reset just after an F edge does. The field writer restarts its ring at slot 0, so a field started after the reset can take the ring slot of a field the core still estimates or whose verdict it still waits for, and the core keeps that field's broken line and raster status from the reset to its verdict. A raster violation of such a field after the reset that is not a clock loss reaches neither its rows nor its verdict. The verdict is invalid anyway, because the field's lines were not all committed.
    * - rst_core
      - The estimator returns to its power-up state: sequence number 0, no stored vectors, no reference field, register reset values. The register file then sends its settings to capture again, so the host must apply a reduced raster again. A field start that capture took with its settings from before the reset is dropped (see the estimator field change). The field in progress gives no further packets, and the ring writer discards the rest of a cut packet. A register access in flight is answered with status 3.
    * - rst_usb
-     - The host bridge restarts and drops any request in progress without a response. The register bus drops a request it holds and sends no response for an access it started before the reset. The readout FIFO is emptied, and the ring reader resumes at the next stored packet once the bridge is out of reset. Estimation is not affected.
+     - The host bridge restarts and drops any request in progress without a response. The register bus drops a request it holds and sends no response for an access it started before the reset. The readout FIFO is emptied, and the ring reader resumes at the next stored packet once the bridge is out of reset. STREAM_CTRL returns to 0, so the host sets bit 0 again to receive vector packets. RESET_STATUS bits 8 to 11 read 1, because the bridge's synchronizers leave reset showing a main PLL unlock, a video clock loss and a core and SDRAM reset. Estimation is not affected.
 
 Units and internal interfaces
 -----------------------------
@@ -1844,7 +1848,7 @@ closer together are merged into one pulse, never lost. The level events
      - block row not matched
      - core
    * - 10
-     - vector row dropped by the ring writer
+     - vector packet dropped by the ring writer
      - clk_sdram, toggle
    * - 11
      - field given up by the progress watchdog
@@ -1942,7 +1946,7 @@ SDRAM map
 
 A word address is {bank, row, column} with 2, 12 and 9 bits. Line L of
 field ring slot f is in bank L mod 4, row 135 f + floor(L / 4), columns 0
-to W/4 - 1. Packet p of vector ring slot f (p = 0 to R-1 for the block
-rows, R for the verdict) is in bank p mod 4, row 1,080 + 18 f +
-floor(p / 4), with the header in column 0 and the word count in column
-511.
+to W/4 - 1, with pixel 4c + k of the line in bits 8k+7:8k of column c.
+Packet p of vector ring slot f (p = 0 to R-1 for the block rows, R for
+the verdict) is in bank p mod 4, row 1,080 + 18 f + floor(p / 4), with
+the header in column 0 and the word count in column 511.
