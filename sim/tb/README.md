@@ -110,10 +110,10 @@ checks are:
 - the stream parses into responses (`D1`) and packets (`D2`, `D3`) with zero
   reserved bytes and a word count of at least one.
 
-The three-edge allowance is a deliberate relaxation. The interface note asks
-for the strobes only while the flags are low, but with registered inputs and
-outputs the device sees a flag change two edges late, and we did not want to
-fail a design for following the I/O-cell rule of the specification.
+The three-edge allowance is the interface note's own. A byte moves only on an
+edge where both the strobe and the flag are low, and with registered inputs
+and outputs the strobes may stay low for up to three usb_clk cycles after the
+flag rises.
 
 Every request gets a tag. Responses must come in request order with the same
 tag, one each. The status must be 0, or 2 for an unmapped address, except
