@@ -51,7 +51,7 @@ Outside CI:
 | Target | What it runs |
 |---|---|
 | `make release` | every stage below that a release needs, side by side, from committed files (tools/release.sh): `make test`, the full 1080i runs, coverage, the 1080i watchdog run, accuracy, `make model`, `make seeds`, the four-state run, the netlist smoke test and `make host-full`; installs missing Debian packages and stops, naming the tool, when one is missing |
-| `make seeds` | place and route of the product (V = 8, M = 34) on seeds 3 (committed), 1, 2 and 4, four at a time, with the routed crossing check, reports, placement pictures and bitstreams; a run not routed in 70 minutes fails; passes when the committed seed and one other meet every clock |
+| `make seeds` | place and route of the product (V = 8, M = 34) on seeds 3 (committed), 1, 2 and 4, four at a time, with the routed crossing check, reports, placement pictures and bitstreams; a run not routed in 120 minutes fails; passes when the committed seed and one other meet every clock |
 | `make -C sim/tb full` | full 1080i fields through the real top level at V = 8 (the pan and the edge sequence), with the latency at the USB port |
 | `make -C sim/tb full-cut` | a 1080i sequence with a scene cut at each parity through the real top level, bit-exact with the model, the fields after the cuts SINGLE, with the latency at the USB port |
 | `make -C sim/tb watchdog-full` | the withheld line commit on a 1080i field: the field given up, its verdict out before field n+2 starts, full vectors on field n+3 |
