@@ -1000,6 +1000,16 @@ std::function<bool(uint64_t)> Testbench::make_step(const Command& c) {
       penalty[slot] = static_cast<int>(c.number(1 + slot));
     return instant([this, penalty] { config_.penalty = penalty; });
   }
+  if (op == "coef") {
+    int bank = static_cast<int>(c.number(1)), phase = static_cast<int>(c.number(2)), tap = static_cast<int>(c.number(3));
+    int value = static_cast<int>(c.number(4));
+    if (bank < 0 || bank > 1 || phase < 0 || phase >= me::kPhases || tap < 0 || tap >= me::kTaps || value < -512 ||
+        value > 511)
+      throw std::runtime_error("line " + std::to_string(c.line) + ": coef needs a bank 0 or 1, a phase 0 to " +
+                               std::to_string(me::kPhases - 1) + ", a tap 0 to " + std::to_string(me::kTaps - 1) +
+                               " and a value from -512 to 511");
+    return instant([this, bank, phase, tap, value] { config_.coef[bank][phase][tap] = value; });
+  }
   if (op == "model_search_lines") {
     int lines = static_cast<int>(c.number(1));
     return instant([this, lines] {
