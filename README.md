@@ -279,6 +279,11 @@ Soak and recovery
 - With the generator's SDRAM reset bursts moved clear of row packets, no soak case has a SOFT_RESET answer waiting behind a cut packet any more.
 - The soak leaves out what the testbench does not model: soft resets while answers are held, USB clock stops shorter than 3 us, and MEM_DATA traffic within 400 us of a core or SDRAM reset. Directed scenarios keep F edges 12 us clear of the capture restart window, and the soak relies on the window's bounds instead.
 
+Estimator, listed top-level misses
+- With fewer than four block columns (8, 16 and 24 active samples) a block's spatial candidates are read before the block above it has written its winner, and the vector words differ from the model from the first field matched (tb_narrow_one_column, tb_narrow_two_columns, tb_narrow_three_columns).
+- With CORE_CTRL bit 1 set the field n-2 lines are neither waited for nor read, so a table with nonzero field n-2 taps in bank 1 gives other costs than the model (tb_force_single_field2_taps). The generated table has zeros there.
+- On a raster of one 960-sample block row in fields of 12 and 13 lines of 1,000 samples, the watchdog gives up every field once its bound is armed (tb_watchdog_long_row). A build without the watchdog (ME_KNOB_NO_WATCHDOG) fails the case too, because the refill does not keep up and the verdicts fall further behind field n+2 with every field. With the same active size and lines of 1,100 to 1,300 samples the watchdog-free build also fails, and from 1,400 samples the RTL of e22b785 passes, so no line length was found at this size on which only the bound fails.
+
 Memory access across resets
 - The cases of a late MEM_DATA response across core, SDRAM and USB resets cannot be reached from the pins and are run in the estimator bench and the register bus benches. The two-USB-reset case runs at one timing only, the sweep's edge cases rest on one and two of 40 resets, the drain after a core reset waits for ever if the field memory never answers, and the host bridge has no time-out. host_mem_usb_reset has not been seen to fail without the drain. The host memory path is not in the Murphi models, and rule 28 of the ordering note has no knob.
 - The host bridge's status 3 (a reset during an access in flight) cannot be produced from the pins. The priority of a waiting response over the next trace packet is not checked directly. A few dump words written in the first cycles of a USB reset are dropped by the host bridge's rule, which is argued, not proved.

@@ -255,6 +255,7 @@ Set-up commands act when they are reached and take no time.
 | `at_decision FIELD before\|after apply\|video_reset` | SETTINGS_APPLY or a video SOFT_RESET at the usb_clk edge before or after the one from which CUT_FIGURE shows the verdict of source field FIELD |
 | `drift video\|usb\|osc PPM PERIOD_US [OFFSET_PPM]` | sinusoidal clock drift |
 | `penalties P0 .. P7`, `force_single 0\|1` | configuration loaded by `configure` |
+| `coef BANK PHASE TAP VALUE` | one entry of the coefficient table that `configure` loads and the model uses, in place of the generated value |
 | `model_search_lines V` | the model's search range instead of the build's, for the self-test |
 | `expect_vy first\|last\|ROW VY` | end check: a valid word with that vy on that block row in fields of both parities, among packets equal to the model |
 | `usb_stalls EVERY CYCLES`, `check_lost`, `check_latency`, `timeout US`, `sdram_board_delay NS` | run options |
@@ -313,6 +314,9 @@ ten fields runs in a few seconds.
 | `tb_reset_button` | the reset button in mid-traffic: core, SDRAM and video domains reset, the link kept, the core registers loaded again (without the second `configure` it fails on 1080i-sized packets) |
 | `tb_drifting_clocks` | video and USB clocks drifting by 1000 ppm, luma from a sequence file |
 | `tb_force_single_penalties` | CORE_CTRL bit 1 and penalties other than the reset values |
+| `tb_force_single_field2_taps` | CORE_CTRL bit 1 with a table whose bank 1 field n-2 taps are 20 to 79 at every phase, on a 32 x 16 raster, so that the field n-2 lines must be read while field n-2 is a valid reference |
+| `tb_narrow_one_column`, `tb_narrow_two_columns`, `tb_narrow_three_columns` | 8, 16 and 24 active samples under a pan of 2 pixels and 3 frame lines a field, so that slots 3, 4 and 6 read winners of the row above written one or two blocks before |
+| `tb_watchdog_long_row` | one block row of 960 samples in fields of 12 and 13 lines of 1,000 samples: no watchdog firing (`watchdog_quiet`), fields 6 to 10 full and every verdict out before field n+2 starts |
 | `tb_reduced_full_lines` | a 64 x 24 field on 1080i line timing, and the top-level self-test |
 | `tb_line_rate_1920` | 1,920-sample active lines on 1080i line timing, 24 lines a field, so capture, refill and matching run at the full-size rate during active lines |
 | `tb_sdram_read_early`, `tb_sdram_read_late` | read data round trips of 2.9 and 5.9 ns, the ends of the SDRAM budget |
