@@ -81,7 +81,7 @@ After the power-on reset (rst_por_n), the controller holds COMMAND
 INHIBIT with CKE high and DQM high for INIT_CYCLES from the release of
 rst_sdram, then issues PRECHARGE ALL, two AUTO REFRESH commands T_RFC
 apart and LOAD MODE REGISTER with 0x030 (burst length 1, sequential,
-CL 3). DQM goes low T_MRD later and stays low from then on.
+CL 3). DQM goes low with LOAD MODE REGISTER and stays low from then on.
 
 The 100 us wait follows rst_por_n only, because it is a power-up rule
 of SDR SDRAM. After a later SDRAM reset (SOFT_RESET bit 1, the reset

@@ -74,7 +74,7 @@ module me_window #(
     end
 
   always @(posedge gclk)
-    if (gce) begin
+    if (gce && rst_n) begin
       if (fetch_go) begin
         addr1   <= f1_word;
         addr2   <= f2_word;
@@ -233,11 +233,12 @@ module me_window #(
   // SHIFT CHECKS
   // The rotators are pruned to the line indexes that the core can give, so an
   // index outside them would read wrong lines without any other symptom.
+  // The checks wait for the reset, because an ASIC start state is random.
 `ifndef SYNTHESIS
   localparam [SB:0] LINES = M[SB:0];
 
   always @(posedge gclk)
-    if (gce) begin
+    if (gce && rst_n) begin
       if (fetch_go && ({1'b0, f1_line} >= LINES || {1'b0, f2_line} >= LINES))
         $fatal(1, "me_window: fetch line index %0d or %0d is not below M = %0d", f1_line, f2_line, M);
       if (cur_go && {1'b0, cur_line} >= LINES)
