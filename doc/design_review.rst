@@ -368,7 +368,7 @@ before the RTL was written.
    * - RB-4
      - medium
      - A stall that no event reports holds the estimator for ever, and a bound fixed to 1080i would span about 49 fields of the reduced raster.
-     - A progress watchdog with the bound 2P - P/4 - F from the measured field period P of the raster in use and the flush time F. The guard was P/8 until the 1080i run on the bridge's 20 MB/s showed the given-up field's verdict late. A field given up sends its remaining rows as invalid words and a BROKEN verdict, WATCHDOG_COUNT counts and trace event 11 records it. A field that only waits for its field end is not given up, because a clock loss or raster violation reports that wait.
+     - A progress watchdog whose bound is the measured distance to field n+2, less a guard for drift and the readout tail and less 36 cycles for every block the field has not issued (the specification's watchdog bound). An earlier bound, twice the field period less a quarter of it and a whole-field flush time, gave up fields of one long block row while they could still leave in time. A field given up sends its remaining rows as invalid words and a BROKEN verdict, WATCHDOG_COUNT counts and trace event 11 records it. A field that only waits for its field end is not given up, because a clock loss or raster violation reports that wait.
      - make -C sim/tb watchdog (two stall knobs on the reduced raster, and the failing build without the watchdog), the 1080i withheld-commit run (`make -C sim/tb watchdog-full`, a release stage) in runs/watchdog.md, the firing count of every top-level scenario and soak seed
    * - RB-5
      - medium

@@ -694,7 +694,7 @@ target that the device still holds. The phase wraps round every 48 steps.
      - progress watchdog firings; each also raises trace event 11
    * - 0x1074
      - WATCHDOG_BOUND
-     - 23:0 clk_core cycles from a field start after which the watchdog gives the field up; 0 until a field period has been measured
+     - 23:0 clk_core cycles from a field start after which the watchdog gives the field up, rising by 36 with every block issued; 0 until the length of each parity has been measured
      - RO
      - 0
      - bound in use

@@ -391,9 +391,9 @@ Progress watchdog
 A stall that no event reports, such as a refill that waits for a line
 commit that never comes, would hold the estimator in field n for good.
 The core therefore times every field from the arrival of its field
-start. When field n is still open after the bound of the next section,
-it can no longer leave the core before field n+2 starts, and the core
-gives it up:
+start. When field n, even matched at the full block rate from then on,
+can no longer leave the core a guard ahead of the start of field n+2
+(the bound of the next section), the core gives it up:
 
 - no new block row is started, and a row already started is finished,
 - every row not started is written as a header with BROKEN set and
@@ -419,10 +419,10 @@ The rows given up start no block in the pipeline, so groups 0 and 1 of
 the trace unit give no sample for their blocks.
 
 The watchdog watches a field only when the bound is armed, that is
-when a field period has been measured (see the next section) with the
-settings generation of the field. Until then, for instance on the first
-fields after a core reset or a SETTINGS_APPLY, a stall holds the
-estimator as before.
+when the length of each parity has been measured (see the next section)
+with the settings generation of the field. Until then, for instance on
+the first three fields after a core reset or a SETTINGS_APPLY, a stall
+holds the estimator as before.
 
 Scene cut
 ~~~~~~~~~
@@ -584,31 +584,74 @@ V = 7, and the last verdict byte of a field left the USB port at least
 Watchdog bound
 ~~~~~~~~~~~~~~
 
-Field n+2 starts two field periods after field n, so the last word of
-field n must leave the core by then. The core measures the field period
-P as the clk_core cycles between two consecutive field starts that it
-takes, when both carry the same settings generation and no raster
-violation, raster failure at the field end, video or SDRAM reset lies
-between them. A field with any of these is not counted, so an early F
-edge cannot shorten the bound. The last such interval is the one in use.
+Field n+2 starts one field of each parity after field n, so the last
+word of field n must leave the core by then. The core measures the
+length of each parity as the clk_core cycles from a field start that it
+takes to the next one, when both carry the same settings generation,
+their parities differ and no raster violation, raster failure at the
+field end, video or SDRAM reset lies between them. A field with any of
+these is not counted, so an early F edge cannot shorten the bound. The
+last such length of each parity is the one in use, and D is their sum.
+The bound is armed once both lengths have been measured with the
+settings generation of the field.
 
-Giving a field up costs at most one row still to be matched, W/8 blocks
-at the block period of 36 cycles, and then at one word per cycle R row
-packets of W/8 + 1 words and the verdict packet. The verdict packet holds
-a header and four words, so the flush takes at most
-36 W/8 + R(W/8 + 1) + 5 cycles. We bound it by (R + 36)(W/8 + 1) cycles,
-the flush time F, which keeps 36 - 5 = 31 cycles in hand on every raster
-(35 with the header-only verdict of release 1.2.1). A guard of P/4 covers the jitter
-of the field starts at the core, the two field lengths of an interlaced
-raster, the pipeline drain and the USB readout of the words written by
-the flush. The bound in clk_core cycles after the field start is
+A field that runs healthy from now on needs at least 36 cycles for every
+block that it has not issued, since a block issues at most every 36
+cycles, and it may also wait for its lines. We keep that work,
 
-  B = 2P - P/4 - F,
+  K = 36 x (blocks of field n not yet issued),
 
-saturating at zero. WATCHDOG_BOUND reads B, or zero while no interval
-has been measured. The field is given up when its age reaches B, so its
-last word leaves the core by B + F, at least P/4 less the difference of
-the two field lengths before field n+2 starts.
+in a register that is loaded with 36 (W/8) R at the field change and
+falls by 36 at every block issued. The bound in clk_core cycles after the
+field start is
+
+  B = D - D/256 - (10 W/8 + 1,024) - K,
+
+saturating at zero, and the field is given up when its age reaches B,
+that is when even at the full block rate it could no longer leave the
+core G = D/256 + 10 W/8 + 1,024 cycles before field n+2 starts. A field
+that can still leave the core G ahead of field n+2 needs at least K more
+cycles, so its age stays below B and it is never given up, whatever its
+rows take against its field length. The bound rises by 36 cycles with
+every block, as fast as the age while the core issues at the full rate.
+A field of one long block row (960 of 1,000 samples, 8 active lines, 12
+and 13 lines a field) issues its 120 blocks only after its last line has
+arrived, and B reads 16,835 - 65 - 2,224 - 4,320 = 10,226 before the row
+and 14,546 after it.
+
+The guard G covers what follows the last block:
+
+- D/256 covers drift of the video clock against clk_core between the
+  measured fields and field n+2, 3,900 ppm of two fields, and the jitter
+  of the field starts at the core (a few cycles),
+- 10 W/8 is the USB readout of the last row packet at the 20 MB/s of the
+  host bridge (4 W/8 + 8 bytes at 2.5 cycles a byte, less 20 cycles),
+- 1,024 cycles cover the pipeline drain (96), the figure division (80),
+  the verdict (5 words and 20 bytes on the link), the 15 bytes queued in
+  the bridge, a 44-byte trace packet ahead of each of the last two
+  packets and the vector ring (a few microseconds).
+
+When the watchdog fires at B, the row in progress finishes within the
+36 cycles a block that K holds for it, and every row not started is
+written at one word per cycle, W/8 + 1 cycles against the 36 W/8 that K
+holds. On the link a row takes 10 W/8 + 20 cycles, within its 36 W/8 for
+every raster, and the last row and the verdict are covered by G. The
+flushed words therefore leave the USB port before field n+2 starts.
+
+The two aims meet in G. A field whose last block would issue within G
+of field n+2, and which could still leave the core in time, is given
+up, because its last row packet could not leave the port in time. A
+trace dump adds a 44-byte packet ahead of each row packet, 110 cycles,
+which K covers only with five or more block columns. With fewer, a
+stalled field given up with rows not started can leave the port up to
+130 - 26 W/8 cycles a row late (7,072 cycles at most, 68 rows of one
+column). WATCHDOG_BOUND reads B as it stands, or zero until both lengths
+have been measured.
+
+The hardware uses only adders. The sum, the guard and D - G each take a
+registered stage, and 36 (W/8) R is formed by shift and add over the
+seven bits of R. The watchdog waits 12 cycles after the field change,
+before the first block can issue, for these to settle on the new field.
 
 .. list-table::
    :header-rows: 1
@@ -616,50 +659,39 @@ the two field lengths before field n+2 starts.
    * -
      - r64 (400 x 30 and 400 x 31 lines)
      - 1080i60 (2,200 x 563 and 562 lines)
-   * - P, clk_core cycles
-     - 8,081 or 8,350
-     - 834,074 or 832,593
-   * - flush, 36 W/8 + R(W/8 + 1) + 5
-     - 288 + 27 + 5 = 320
-     - 8,640 + 16,388 + 5 = 25,033
-   * - F = (R + 36)(W/8 + 1)
-     - 39 x 9 = 351
-     - 104 x 241 = 25,064
-   * - P/4
-     - 2,020 or 2,087
-     - 208,518 or 208,148
-   * - B
-     - 13,791 or 14,262
-     - 1,434,566 or 1,431,974 (28.6 ms)
-   * - field n+2 starts at
+   * - field lengths, clk_core cycles
+     - 8,081 and 8,350
+     - 834,074 and 832,593
+   * - D, field n+2 starts at
      - 16,431
      - 1,666,667 (33.3 ms)
-   * - least time from B + F to field n+2
-     - 1,818 (36 us)
-     - 207,037 (4.14 ms)
+   * - G = D/256 + 10 W/8 + 1,024
+     - 64 + 80 + 1,024 = 1,168
+     - 6,510 + 2,400 + 1,024 = 9,934
+   * - K at the field change, 36 (W/8) R
+     - 864
+     - 587,520
+   * - B at the field change
+     - 14,399
+     - 1,069,213 (21.4 ms)
+   * - B after the last block, D - G
+     - 15,263
+     - 1,656,733 (33.1 ms)
    * - normal end of field n, about
      - 8,100 (162 us)
      - 845,000 (16.9 ms)
 
-The smallest margin occurs when the last interval measured is the
-longer of the two field lengths. A field ends normally about one field
-period after its start (the latency section), so the bound leaves 5,690
-cycles on r64 and 11.7 ms on 1080i before a healthy field could be given
-up. Field n+1 starts only after the flush, with an age near P - P/4,
-and unmatched it still takes 36 cycles a block (11.7 ms on 1080i). Its
-field start reached the core one field period after that of field n, so
-it ends about 1.5P after its own start, below B. The 1080i knob run read
-a verdict margin of 8.82 ms for it.
+A field ends normally about one field length after its start (the
+latency section), with every block issued, so on 1080i it has 16.2 ms
+in hand before it could be given up. Field n+1 changes in after the flush
+of field n, with an age below D - K, and its lines are all in, so it
+issues at the full rate and keeps its age below its own bound.
 
-The words of a field given up still pass the vector ring and the USB
-link, and the link, which the host bridge writes at 20 MB/s (see Host
-link), sets how long they take. The case that sets the time is a field
-given up before its first row packet left, while a trace dump runs and
-the host sends no request. The row in progress ends first, and then
-every row packet and the verdict go out with a 44-byte trace packet
-ahead of each and the 15 bytes queued in the bridge ahead of all. Field
-n+2 starts no sooner after the firing than F plus the least time from
-B + F to field n+2 in the table above.
+The case that sets the readout time after a firing is a field given up
+with no block issued, while a trace dump runs and the host sends no
+request. Every row packet and the verdict then go out with a 44-byte
+trace packet ahead of each and the 15 bytes queued in the bridge ahead
+of all, and field n+2 starts K + G cycles after the firing.
 
 .. list-table::
    :header-rows: 1
@@ -667,29 +699,21 @@ B + F to field n+2 in the table above.
    * -
      - r64
      - 1080i60
-   * - row in progress, 36 W/8 clk_core cycles
-     - 5.8 us
-     - 0.17 ms
    * - bytes on the link, 15 + R(4W/8 + 8) + 20 + 44(R + 1)
      - 15 + 120 + 20 + 176 = 331
      - 15 + 65,824 + 20 + 3,036 = 68,895
    * - those bytes at 20 MB/s
      - 16.6 us
      - 3.44 ms
-   * - last verdict byte after the firing, at most
-     - 22.3 us
-     - 3.62 ms
-   * - field n+2 after the firing, at least
-     - 2,169 cycles (43.4 us)
-     - 232,101 cycles (4.64 ms)
+   * - field n+2 after the firing, K + G
+     - 2,032 cycles (40.6 us)
+     - 597,454 cycles (11.9 ms)
    * - left
-     - 21 us
-     - 1.02 ms
+     - 24 us
+     - 8.5 ms
 
-The vector ring adds a few microseconds, well inside what is left. The
-1080i knob run gave a field up at block row 1 with no dump running and
-read its last verdict byte 3.28 ms after the firing and 1.42 ms before
-field n+2 started (runs/watchdog.md).
+The 1080i knob run gives a field up at block row 1, with 67 rows of work
+left (runs/watchdog.md).
 
 The age of a field is taken at the field change from a 24-bit time
 stamp of the arrival of its start and then counts up, saturating. A

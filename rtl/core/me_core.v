@@ -1482,47 +1482,63 @@ module me_core #(
     end
 
   // WATCHDOG
-  // The bound is twice the last clean field period, less the flush of a
-  // whole field with one row at the block period, (R + 36) x (C + 1)
-  // cycles, and a guard of a quarter of the period, which also covers the
-  // USB readout of a whole field at the bridge's 20 MB/s.
+  // Field n+2 starts one field of each parity after field n. The bound is
+  // that distance, less the blocks the field has not issued at 36 cycles
+  // each, a guard of 1/256 of it for drift and the readout tail of one row
+  // and the verdict, 10 W/8 + 1,024 cycles.
+  localparam [23:0] TAIL_CYCLES = 24'd1024;
+
   reg [23:0] since_start;              // cycles since the last field start
-  reg        since_on, since_clean;
+  reg        since_on, since_clean, since_parity;
   reg [3:0]  since_gen;
-  reg [23:0] interval;
-  reg [3:0]  interval_gen;
-  reg        interval_valid;
-  reg [15:0] flush_cycles;
-  reg [7:0]  flush_count;
+  reg [47:0] lengths;                  // last clean field length of each parity
+  reg [7:0]  length_gen;
+  reg [1:0]  length_valid;
+  reg [23:0] sum, sum_late, guard, limit, tail;
+  reg        sum_on, guard_on, limit_on;
+  reg [3:0]  sum_gen, guard_gen, limit_gen;
+  reg [23:0] work;                     // 36 cycles for every block not yet issued
+  reg [23:0] work_step;
+  reg [6:0]  work_rows;
+  reg [3:0]  settle;                   // cycles until the new field's bound holds
   reg [23:0] bound;
-  reg        bound_on;                 // bound and its generation follow the interval by one cycle
+  reg        bound_on;                 // bound and its generation follow the lengths
   reg [3:0]  bound_gen;
   reg [23:0] age;                      // cycles since the start of field n
   reg        overdue;
   reg [15:0] firings;
 
-  // The flush term restarts at the field change, since the bound of the
-  // field before would otherwise meet the new field's age in its first
-  // cycle. Behind a field on the 1080i reset values that bound is zero.
-`ifdef ME_KNOB_STALE_BOUND
-  wire [15:0] flush_term = flush_cycles;
-`else
-  wire [15:0] flush_term = state == S_CHANGE ? 16'd0 : flush_cycles;
-`endif
-  wire [25:0] bound_full = {1'b0, interval, 1'b0} - {4'd0, interval[23:2]} - {10'd0, flush_term};
-  wire        armed      = bound_on && bound_gen == cur_gen;
+  wire [24:0] sum_full   = {1'b0, lengths[23:0]} + {1'b0, lengths[47:24]};
+  wire [24:0] limit_full = {1'b0, sum_late} - {1'b0, guard};
+  wire [24:0] bound_full = {1'b0, limit} - {1'b0, work};
+  wire [13:0] row_work   = {1'b0, head[18:11], 5'd0} + {4'd0, head[18:11], 2'd0};
+  wire        armed      = bound_on && bound_gen == cur_gen && settle == 4'd0;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       since_start    <= 24'd0;
       since_on       <= 1'b0;
       since_clean    <= 1'b0;
+      since_parity   <= 1'b0;
       since_gen      <= 4'd0;
-      interval       <= 24'd0;
-      interval_gen   <= 4'd0;
-      interval_valid <= 1'b0;
-      flush_cycles   <= 16'd0;
-      flush_count    <= 8'd0;
+      lengths        <= 48'd0;
+      length_gen     <= 8'd0;
+      length_valid   <= 2'b00;
+      sum            <= 24'd0;
+      sum_late       <= 24'd0;
+      guard          <= 24'd0;
+      limit          <= 24'd0;
+      tail           <= 24'd0;
+      sum_on         <= 1'b0;
+      guard_on       <= 1'b0;
+      limit_on       <= 1'b0;
+      sum_gen        <= 4'd0;
+      guard_gen      <= 4'd0;
+      limit_gen      <= 4'd0;
+      work           <= 24'd0;
+      work_step      <= 24'd0;
+      work_rows      <= 7'd0;
+      settle         <= 4'd0;
       bound          <= 24'd0;
       bound_on       <= 1'b0;
       bound_gen      <= 4'd0;
@@ -1531,35 +1547,64 @@ module me_core #(
       watchdog_fire  <= 1'b0;
       firings        <= 16'd0;
     end else begin
-      // Field period from starts of one generation with a clean raster between
+      // Field length from starts of one generation and opposite parity with a
+      // clean raster between
       if (since_start != 24'hFFFFFF)
         since_start <= since_start + 24'd1;
       if (event_break || (event_end && !event_word[19]) || video_loss || sdram_loss)
         since_clean <= 1'b0;
       if (event_start) begin
-        if (since_on && since_clean && since_gen == event_gen && since_start != 24'hFFFFFF) begin
-          interval       <= since_start;
-          interval_gen   <= event_gen;
-          interval_valid <= 1'b1;
+        if (since_on && since_clean && since_gen == event_gen && since_parity != new_parity &&
+            since_start != 24'hFFFFFF) begin
+          lengths[since_parity*24 +: 24]  <= since_start;
+          length_gen[since_parity*4 +: 4] <= event_gen;
+          length_valid[since_parity]      <= 1'b1;
         end
-        since_start <= 24'd1;
-        since_on    <= 1'b1;
-        since_clean <= 1'b1;
-        since_gen   <= event_gen;
+        since_start  <= 24'd1;
+        since_on     <= 1'b1;
+        since_clean  <= 1'b1;
+        since_parity <= new_parity;
+        since_gen    <= event_gen;
       end
 
-      // Flush time of the field, one accumulation per cycle after the change
+      // Distance to field n+2 less the guard, one adder a stage
+      sum       <= sum_full[24] ? 24'hFFFFFF : sum_full[23:0];
+      sum_on    <= length_valid == 2'b11 && length_gen[3:0] == length_gen[7:4];
+      sum_gen   <= length_gen[3:0];
+      tail      <= {13'd0, columns, 3'd0} + {15'd0, columns, 1'b0} + TAIL_CYCLES;
+      guard     <= {8'd0, sum[23:8]} + tail;
+      sum_late  <= sum;
+      guard_on  <= sum_on;
+      guard_gen <= sum_gen;
+      limit     <= limit_full[24] ? 24'd0 : limit_full[23:0];
+      limit_on  <= guard_on;
+      limit_gen <= guard_gen;
+
+      // Work of the field, R x 36 W/8 by shift and add after the change, less
+      // 36 cycles at every block issued
+`ifdef ME_KNOB_STALE_BOUND
       if (state == S_CHANGE) begin
-        flush_cycles <= 16'd0;
-        flush_count  <= {1'b0, row_count[6:0]} + 8'd36;
-      end else if (flush_count != 8'd0) begin
-        flush_cycles <= flush_cycles + {8'd0, columns} + 16'd1;
-        flush_count  <= flush_count - 8'd1;
+        work_step <= {10'd0, row_work};
+        work_rows <= row_count[6:0];
+      end else begin
+`else
+      if (state == S_CHANGE) begin
+        work      <= 24'd0;
+        work_step <= {10'd0, row_work};
+        work_rows <= row_count[6:0];
+        settle    <= 4'd12;
+      end else begin
+`endif
+        work      <= work + (work_rows[0] ? work_step : 24'd0) - (issue ? 24'd36 : 24'd0);
+        work_step <= {work_step[22:0], 1'b0};
+        work_rows <= {1'b0, work_rows[6:1]};
+        if (settle != 4'd0)
+          settle <= settle - 4'd1;
       end
 
-      bound     <= bound_full[25] ? 24'd0 : bound_full[24] ? 24'hFFFFFF : bound_full[23:0];
-      bound_on  <= interval_valid;
-      bound_gen <= interval_gen;
+      bound     <= bound_full[24] ? 24'd0 : bound_full[23:0];
+      bound_on  <= limit_on;
+      bound_gen <= limit_gen;
 
       if (state == S_CHANGE)
         age <= now[23:0] - stamp0;

@@ -2626,7 +2626,8 @@ bool Testbench::apply_holds(std::vector<FieldPlan>& plans, bool report, bool lat
   // every field meanwhile, and the core keeps the two newest starts, so the
   // fields between are references but give no packets. The older start kept
   // was timed from its arrival, and the watchdog gives it up at once when its
-  // age is past the bound B = 2P - P/4 - F, or while it is estimated near it.
+  // age is past the bound B = D - D/256 - (10 W/8 + 1,024) - 36 (W/8) R of its
+  // first cycles, D being the two field lengths, or while it is estimated near it.
   holds_.clear();
   hold_firings_ = hold_firings_open_ = 0;
   bool open_start = false;
@@ -2636,9 +2637,10 @@ bool Testbench::apply_holds(std::vector<FieldPlan>& plans, bool report, bool lat
   constexpr uint64_t kHold = 68ull * 240 * 44 * 20 * 1000;
   double line_us = ref.samples / 74.25;
   double period_us[2] = {ref.field_lines[0] * line_us, ref.field_lines[1] * line_us};
-  double flush_us = (rows + 36) * (ref.active / 8 + 1) / 50.0;
-  double bound_low = 1.75 * std::min(period_us[0], period_us[1]) - flush_us;
-  double bound_high = 1.75 * std::max(period_us[0], period_us[1]) - flush_us;
+  double both_us = period_us[0] + period_us[1];
+  double work_us = (10.0 * (ref.active / 8) + 1024 + 36.0 * (ref.active / 8) * rows) / 50.0;
+  double bound_low = both_us * 255 / 256 - work_us;
+  double bound_high = bound_low;
   for (size_t i = 0; i < plans.size(); ++i) {
     if (plans[i].reset_values == 0)
       continue;

@@ -188,9 +188,9 @@ at 44 cycles a block). Capture stores every field meanwhile, and the core
 keeps the two newest starts, so the fields before those are references in
 the model (`store_field`) and give no packets. The older start kept has
 waited since its arrival, and the watchdog gives it up at its first row when
-its age at the earliest field change is past the bound B = 2P - P/4 - F of
-either field length, may give it up at any row near the bound, and leaves it
-alone below. Trace dumps taken during a hold check the line window (group 6)
+its age at the earliest field change is past the bound that the specification
+gives for a field with no block issued, may give it up at any row near that
+bound, and leaves it alone below. Trace dumps taken during a hold check the line window (group 6)
 and the ring writer (group 9) against the 240 columns and 68 rows of the
 held field.
 Each firing counts toward WATCHDOG_COUNT with those of the scenario. A field
