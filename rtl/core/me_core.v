@@ -1494,9 +1494,9 @@ module me_core #(
   reg [47:0] lengths;                  // last clean field length of each parity
   reg [7:0]  length_gen;
   reg [1:0]  length_valid;
-  reg [23:0] sum, sum_late, guard, limit, tail;
-  reg        sum_on, guard_on, limit_on;
-  reg [3:0]  sum_gen, guard_gen, limit_gen;
+  reg [23:0] distance, distance_late, guard, limit, tail;
+  reg        distance_on, guard_on, limit_on;
+  reg [3:0]  distance_gen, guard_gen, limit_gen;
   reg [23:0] work;                     // 36 cycles for every block not yet issued
   reg [23:0] work_step;
   reg [6:0]  work_rows;
@@ -1508,11 +1508,11 @@ module me_core #(
   reg        overdue;
   reg [15:0] firings;
 
-  wire [24:0] sum_full   = {1'b0, lengths[23:0]} + {1'b0, lengths[47:24]};
-  wire [24:0] limit_full = {1'b0, sum_late} - {1'b0, guard};
-  wire [24:0] bound_full = {1'b0, limit} - {1'b0, work};
-  wire [13:0] row_work   = {1'b0, head[18:11], 5'd0} + {4'd0, head[18:11], 2'd0};
-  wire        armed      = bound_on && bound_gen == cur_gen && settle == 4'd0;
+  wire [24:0] distance_full = {1'b0, lengths[23:0]} + {1'b0, lengths[47:24]};
+  wire [24:0] limit_full    = {1'b0, distance_late} - {1'b0, guard};
+  wire [24:0] bound_full    = {1'b0, limit} - {1'b0, work};
+  wire [13:0] row_work      = {1'b0, head[18:11], 5'd0} + {4'd0, head[18:11], 2'd0};
+  wire        armed         = bound_on && bound_gen == cur_gen && settle == 4'd0;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -1524,15 +1524,15 @@ module me_core #(
       lengths        <= 48'd0;
       length_gen     <= 8'd0;
       length_valid   <= 2'b00;
-      sum            <= 24'd0;
-      sum_late       <= 24'd0;
+      distance       <= 24'd0;
+      distance_late  <= 24'd0;
       guard          <= 24'd0;
       limit          <= 24'd0;
       tail           <= 24'd0;
-      sum_on         <= 1'b0;
+      distance_on    <= 1'b0;
       guard_on       <= 1'b0;
       limit_on       <= 1'b0;
-      sum_gen        <= 4'd0;
+      distance_gen   <= 4'd0;
       guard_gen      <= 4'd0;
       limit_gen      <= 4'd0;
       work           <= 24'd0;
@@ -1550,78 +1550,78 @@ module me_core #(
       // Field length from starts of one generation and opposite parity with a
       // clean raster between
       if (since_start != 24'hFFFFFF)
-        since_start <= since_start + 24'd1;
+        since_start   <= since_start + 24'd1;
       if (event_break || (event_end && !event_word[19]) || video_loss || sdram_loss)
-        since_clean <= 1'b0;
+        since_clean   <= 1'b0;
       if (event_start) begin
         if (since_on && since_clean && since_gen == event_gen && since_parity != new_parity &&
             since_start != 24'hFFFFFF) begin
-          lengths[since_parity*24 +: 24]  <= since_start;
+          lengths[since_parity*24 +: 24] <= since_start;
           length_gen[since_parity*4 +: 4] <= event_gen;
-          length_valid[since_parity]      <= 1'b1;
+          length_valid[since_parity] <= 1'b1;
         end
-        since_start  <= 24'd1;
-        since_on     <= 1'b1;
-        since_clean  <= 1'b1;
-        since_parity <= new_parity;
-        since_gen    <= event_gen;
+        since_start   <= 24'd1;
+        since_on      <= 1'b1;
+        since_clean   <= 1'b1;
+        since_parity  <= new_parity;
+        since_gen     <= event_gen;
       end
 
       // Distance to field n+2 less the guard, one adder a stage
-      sum       <= sum_full[24] ? 24'hFFFFFF : sum_full[23:0];
-      sum_on    <= length_valid == 2'b11 && length_gen[3:0] == length_gen[7:4];
-      sum_gen   <= length_gen[3:0];
-      tail      <= {13'd0, columns, 3'd0} + {15'd0, columns, 1'b0} + TAIL_CYCLES;
-      guard     <= {8'd0, sum[23:8]} + tail;
-      sum_late  <= sum;
-      guard_on  <= sum_on;
-      guard_gen <= sum_gen;
-      limit     <= limit_full[24] ? 24'd0 : limit_full[23:0];
-      limit_on  <= guard_on;
-      limit_gen <= guard_gen;
+      distance       <= distance_full[24] ? 24'hFFFFFF : distance_full[23:0];
+      distance_on    <= length_valid == 2'b11 && length_gen[3:0] == length_gen[7:4];
+      distance_gen   <= length_gen[3:0];
+      tail           <= {13'd0, columns, 3'd0} + {15'd0, columns, 1'b0} + TAIL_CYCLES;
+      guard          <= {8'd0, distance[23:8]} + tail;
+      distance_late  <= distance;
+      guard_on       <= distance_on;
+      guard_gen      <= distance_gen;
+      limit          <= limit_full[24] ? 24'd0 : limit_full[23:0];
+      limit_on       <= guard_on;
+      limit_gen      <= guard_gen;
 
       // Work of the field, R x 36 W/8 by shift and add after the change, less
       // 36 cycles at every block issued
 `ifdef ME_KNOB_STALE_BOUND
       if (state == S_CHANGE) begin
-        work_step <= {10'd0, row_work};
-        work_rows <= row_count[6:0];
+        work_step     <= {10'd0, row_work};
+        work_rows     <= row_count[6:0];
       end else begin
 `else
       if (state == S_CHANGE) begin
-        work      <= 24'd0;
-        work_step <= {10'd0, row_work};
-        work_rows <= row_count[6:0];
-        settle    <= 4'd12;
+        work          <= 24'd0;
+        work_step     <= {10'd0, row_work};
+        work_rows     <= row_count[6:0];
+        settle        <= 4'd12;
       end else begin
 `endif
-        work      <= work + (work_rows[0] ? work_step : 24'd0) - (issue ? 24'd36 : 24'd0);
-        work_step <= {work_step[22:0], 1'b0};
-        work_rows <= {1'b0, work_rows[6:1]};
+        work          <= work + (work_rows[0] ? work_step : 24'd0) - (issue ? 24'd36 : 24'd0);
+        work_step     <= {work_step[22:0], 1'b0};
+        work_rows     <= {1'b0, work_rows[6:1]};
         if (settle != 4'd0)
-          settle <= settle - 4'd1;
+          settle      <= settle - 4'd1;
       end
 
-      bound     <= bound_full[24] ? 24'd0 : bound_full[23:0];
-      bound_on  <= limit_on;
-      bound_gen <= limit_gen;
+      bound          <= bound_full[24] ? 24'd0 : bound_full[23:0];
+      bound_on       <= limit_on;
+      bound_gen      <= limit_gen;
 
       if (state == S_CHANGE)
-        age <= now[23:0] - stamp0;
+        age           <= now[23:0] - stamp0;
       else if (age != 24'hFFFFFF)
-        age <= age + 24'd1;
+        age           <= age + 24'd1;
 
       // A field in S_VERDICT has every row out and waits only for its field
       // end, which a raster violation or clock loss can hold back for any
       // time. That wait is reported by its own event, so it is not a stall.
-      overdue       <= field_open && state != S_VERDICT && armed && age >= bound;
+      overdue        <= field_open && state != S_VERDICT && armed && age >= bound;
 `ifdef ME_KNOB_NO_WATCHDOG
-      watchdog_fire <= 1'b0;
+      watchdog_fire  <= 1'b0;
 `else
-      watchdog_fire <= overdue && field_open && state != S_VERDICT && !abandon && !watchdog_fire && !verdict_push;
+      watchdog_fire  <= overdue && field_open && state != S_VERDICT && !abandon && !watchdog_fire && !verdict_push;
 `endif
       if (watchdog_fire && firings != 16'hFFFF)
-        firings <= firings + 16'd1;
+        firings       <= firings + 16'd1;
     end
 
   assign watchdog_count = firings;

@@ -132,6 +132,57 @@ raster never brings, and the verdict is BROKEN either way. Since bf7489b
 the watchdog stays silent while a field waits only for its field end, and
 both expect none.
 
+## Bound from the distance to field n+2 and the work left
+
+The bound 2P - P/4 - F assumed that a field ends about one field period
+after its start. A field of one long block row issues its row only after
+its last line is in, so on 960 of 1,000 samples, 8 active lines and
+fields of 12 and 13 lines the core gave up every field at 10,843 cycles
+(WATCHDOG_BOUND 0x2A5B) while its row ran, 13 firings in 14 fields.
+
+The bound is now D - D/256 - (10 W/8 + 1,024) - K, where D is the sum of
+the last clean length of each parity and K is 36 cycles for every block
+not yet issued (the specification's watchdog bound). A field is given up
+only when, issued at the full rate from then on, it could not leave the
+core the guard ahead of field n+2. The hardware is adders only: one
+stage each for D, the guard and D less the guard, and a seven-step shift
+and add for 36 (W/8) R after the field change, with the watchdog held
+for 12 cycles meanwhile.
+
+The fault raster still fails, for another reason. With the watchdog
+built out, the core falls behind on it by about 80 us a field (margins
+-5 to -578 us over 12 fields), because a field of so few lines needs a
+full window of reference lines for every row, so no bound can give every
+field out in time there. The same shape with 1,300 samples a line also
+falls behind; with 1,400 it keeps up, and there the old bound did not
+fire either. We found no raster that both keeps up and trips the old
+bound. On the fault raster the new bound fires only at fields that can
+no longer make it.
+
+| Run (scratch scenarios, not committed) | Before (e22b785) | After (ff24372 and the rename after it) |
+|---|---|---|
+| 1,000 samples, 960 active, 8 lines, 12 and 13 lines a field | 13 firings, every verdict BROKEN, no valid word | 4 firings, 480 valid words; fields late without the watchdog too |
+| the same with 1,400 samples a line | PASS, 0 firings, WATCHDOG_BOUND 16,970 | PASS, 0 firings, least margin 24.8 us |
+| `watchdog_withhold_commit` (r64, stall at row 1) | PASS | PASS, field 6 verdict 18.8 us before field 8 |
+
+```
+  WATCHDOG_BOUND = 0x00003A7F
+  WATCHDOG_COUNT = 0x00000001
+  note: source field 6: verdict last byte at 1748.236 us, field 8 starts at 1767.057 us, margin 18.820 us
+PASS watchdog_withhold_commit
+```
+
+`make -C sim/tb watchdog` passes (both knobs, the cut case, and the
+build without the watchdog fails). `make -C sim/core test` passes 44 of
+44 and `make -C sim/core xcheck` passes, its field 3 still given up within
+the wait. The 115 scenarios of the CI set passed on the new RTL with the
+testbench's old hold rule, and were run again with the new one.
+
+Not run: `make -C sim/tb watchdog-full` on the new bound, the core out of
+context, and `make knobs`. ME_KNOB_STALE_BOUND now leaves out the restart
+of K and the 12-cycle hold at the field change, and whether
+tb_soak_80236 still catches it was not checked.
+
 ## Core out of context
 
 `make -C sim/core ooc SEED=1` (67 MHz target, a third above 50 MHz) on the
