@@ -176,7 +176,7 @@ PASS watchdog_withhold_commit
 build without the watchdog fails). `make -C sim/core test` passes 44 of
 44 and `make -C sim/core xcheck` passes, its field 3 still given up within
 the wait. The 115 scenarios of the CI set passed on the new RTL with the
-testbench's old hold rule, and were run again with the new one.
+testbench's old hold rule, and all 115 passed again with the new one on 35be91f.
 
 Not run: `make -C sim/tb watchdog-full` on the new bound, the core out of
 context, and `make knobs`. ME_KNOB_STALE_BOUND now leaves out the restart
