@@ -151,9 +151,9 @@ for 12 cycles meanwhile.
 
 The fault raster still fails, for another reason. With the watchdog
 built out, the core falls behind on it by about 80 us a field (margins
--5 to -578 us over 12 fields), because a field of so few lines needs a
-full window of reference lines for every row, so no bound can give every
-field out in time there. The same shape with 1,300 samples a line also
+-5 to -578 us over 12 fields), so no bound can give every field out in
+time there. We take the cause to be the refill of a full window of
+reference lines for a field of so few lines, but did not measure it. The same shape with 1,300 samples a line also
 falls behind; with 1,400 it keeps up, and there the old bound did not
 fire either. We found no raster that both keeps up and trips the old
 bound. On the fault raster the new bound fires only at fields that can
