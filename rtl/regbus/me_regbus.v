@@ -1,7 +1,8 @@
 // Register bus and core register file on the divided core clock.
 module me_regbus (
-  // DIVIDED CLOCK (me_clock_div2: clk_core and its phase enable)
+  // CLOCKS (me_clock_div2 gives clk_regbus and its phase enable)
   input  wire         clk_core,
+  input  wire         clk_regbus,
   input  wire         regbus_ce,
   input  wire         rst_core_n,
 
@@ -10,12 +11,12 @@ module me_regbus (
   input  wire [48:0]  reg_req,         // 48 write, 47:32 byte address, 31:0 data
 
   // REGISTER RESPONSES (me_handshake source side, clk_core)
-  output reg          reg_rsp_valid,
+  output wire         reg_rsp_valid,
   output reg  [33:0]  reg_rsp,         // 33:32 status, 31:0 data
   input  wire         reg_rsp_ready,
 
   // SETTINGS TO CAPTURE (me_handshake source side, clk_core)
-  output reg          settings_valid,
+  output wire         settings_valid,
   output wire [95:0]  settings,
   input  wire         settings_ready,
 
@@ -33,10 +34,10 @@ module me_regbus (
   output wire         ring_freeze,
   output wire [63:0]  penalties,
   output wire [31:0]  cut_ctrl,
-  output wire         coef_wr_en,      // one clk_core cycle
+  output reg          coef_wr_en,      // one clk_core cycle
   output reg  [6:0]   coef_wr_addr,
   output reg  [9:0]   coef_wr_data,
-  output wire         coef_commit,     // one clk_core cycle
+  output reg          coef_commit,     // one clk_core cycle
   input  wire         coef_commit_pending,
 
   // STATUS FROM THE CORE
@@ -54,14 +55,14 @@ module me_regbus (
   input  wire [31:0]  cut_base,
 
   // TRACE REGISTERS (me_trace, clk_core)
-  output wire         trace_access,    // one clk_core cycle
+  output reg          trace_access,    // one clk_core cycle
   output reg          trace_write,
   output reg  [5:0]   trace_register,  // (address - 0x1080) / 4
   output reg  [31:0]  trace_wdata,
   input  wire [31:0]  trace_rdata,     // registered by me_trace on trace_access
 
   // FIELD MEMORY ACCESS (me_handshake source and destination sides, clk_core)
-  output reg          mem_req_valid,
+  output wire         mem_req_valid,
   output reg  [60:0]  mem_req,         // 60 RING_STATUS (with 55 a drain), 59:56 tag, 55 write, 54:32 word address, 31:0 data
   input  wire         mem_req_ready,
   input  wire         mem_rsp_valid,
@@ -79,11 +80,88 @@ module me_regbus (
 
   wire ce = regbus_ce;
 
-  // REQUEST CAPTURE
-  // The handshake runs on the undivided clock, so its one-cycle pulse is
-  // caught on any clk_core edge and held for the next enabled edge.
-  reg        request_pending;
-  reg [48:0] request;
+  // CROSSINGS WITH CLK_CORE
+  // The handshakes, the trace unit and the core run on clk_core. With the
+  // ASIC divider clk_regbus is a clock of its own, on which a one-cycle
+  // clk_core pulse can be missed and a level lasts two clk_core cycles.
+  // Every event between the two clocks is therefore a toggle with a held
+  // word, taken where the toggle differs from the receiver's copy, so each
+  // is seen once with either view of the divider.
+  reg        request_toggle;              // clk_core
+  reg [48:0] request;                     // clk_core, held for clk_regbus
+  reg        request_taken;
+  wire       request_pending = request_toggle != request_taken;
+
+  reg        mem_rsp_toggle;              // clk_core
+  reg [35:0] mem_rsp_word;                // clk_core, held for clk_regbus
+  reg        mem_rsp_seen;
+  wire       mem_rsp_new = mem_rsp_toggle != mem_rsp_seen;
+
+  reg        response_toggle;
+  reg        response_sent;               // clk_core
+  wire       response_open = response_toggle != response_sent;
+
+  reg        mem_req_toggle;
+  reg        mem_req_sent;                // clk_core
+  wire       mem_req_open = mem_req_toggle != mem_req_sent;
+
+  reg        settings_toggle;
+  reg        settings_sent;               // clk_core
+  wire       settings_open = settings_toggle != settings_sent;
+
+  reg        coef_wr_toggle;
+  reg        coef_commit_toggle;
+  reg        trace_toggle;
+  reg        coef_wr_seen;                // clk_core
+  reg        coef_commit_seen;            // clk_core
+  reg        trace_seen;                  // clk_core
+
+  // A USB reset takes no request and withdraws a response not yet sent. An
+  // SDRAM reset withdraws a memory request not yet accepted.
+  assign reg_rsp_valid  = response_open && !usb_in_reset;
+  assign mem_req_valid  = mem_req_open && !sdram_in_reset;
+  assign settings_valid = settings_open;
+
+  // The handshake gives at most one word in four clk_core cycles, so
+  // clk_regbus sees every toggle of mem_rsp_toggle.
+  always @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      request_toggle   <= 1'b0;
+      request          <= 49'd0;
+      mem_rsp_toggle   <= 1'b0;
+      mem_rsp_word     <= 36'd0;
+      response_sent    <= 1'b0;
+      mem_req_sent     <= 1'b0;
+      settings_sent    <= 1'b0;
+      coef_wr_seen     <= 1'b0;
+      coef_commit_seen <= 1'b0;
+      trace_seen       <= 1'b0;
+      coef_wr_en       <= 1'b0;
+      coef_commit      <= 1'b0;
+      trace_access     <= 1'b0;
+    end else begin
+      if (reg_req_valid && !usb_in_reset) begin
+        request_toggle <= !request_toggle;
+        request        <= reg_req;
+      end
+      if (mem_rsp_valid) begin
+        mem_rsp_toggle <= !mem_rsp_toggle;
+        mem_rsp_word   <= mem_rsp;
+      end
+      if ((reg_rsp_valid && reg_rsp_ready) || usb_in_reset)
+        response_sent <= response_toggle;
+      if ((mem_req_valid && mem_req_ready) || sdram_in_reset)
+        mem_req_sent <= mem_req_toggle;
+      if (settings_valid && settings_ready)
+        settings_sent <= settings_toggle;
+
+      coef_wr_seen     <= coef_wr_toggle;
+      coef_commit_seen <= coef_commit_toggle;
+      trace_seen       <= trace_toggle;
+      coef_wr_en       <= coef_wr_toggle != coef_wr_seen;
+      coef_commit      <= coef_commit_toggle != coef_commit_seen;
+      trace_access     <= trace_toggle != trace_seen;
+    end
 
   localparam IDLE        = 3'd0;
   localparam TRACE_ISSUE = 3'd1;
@@ -104,22 +182,16 @@ module me_regbus (
   reg        mem_rsp_pending;
   reg [31:0] mem_rsp_data;
 
-  wire        start      = ce && (state == IDLE) && request_pending && !reg_rsp_valid && !usb_in_reset;
+  wire        start      = ce && (state == IDLE) && request_pending && !response_open && !usb_in_reset;
 
   // A USB reset ends the host's session. A request taken before it is
   // dropped, and an access in progress when it comes gives no response, so
   // nothing from the old session reaches the next one.
-  always @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
-      request_pending <= 1'b0;
-      request         <= 49'd0;
-    end else if (usb_in_reset)
-      request_pending <= 1'b0;
-    else if (reg_req_valid) begin
-      request_pending <= 1'b1;
-      request         <= reg_req;
-    end else if (start)
-      request_pending <= 1'b0;
+  always @(posedge clk_regbus or negedge rst_core_n)
+    if (!rst_core_n)
+      request_taken <= 1'b0;
+    else if (start || (ce && usb_in_reset))
+      request_taken <= request_toggle;
 
   // REGISTERS
   reg [2:0]  core_ctrl;
@@ -203,17 +275,6 @@ module me_regbus (
     endcase
   end
 
-  // PULSES TO CLK_CORE UNITS
-  // Each is set on an enabled edge and passed for the one clk_core cycle that
-  // ends at the next enabled edge, so a unit on the undivided clock sees it once.
-  reg coef_wr_pulse;
-  reg coef_commit_pulse;
-  reg trace_pulse;
-
-  assign coef_wr_en       = coef_wr_pulse && ce;
-  assign coef_commit      = coef_commit_pulse && ce;
-  assign trace_access     = trace_pulse && ce;
-
   // MEMORY TAG
   // Host accesses carry tags 1 to 15. After a core reset the first access
   // is preceded by a drain request with tag 0, and the access goes out only
@@ -227,7 +288,7 @@ module me_regbus (
 
   wire mem_issue = start && !sdram_in_reset && (address == 16'h2004 || (address == 16'h2008 && !write));
 
-  always @(posedge clk_core or negedge rst_core_n)
+  always @(posedge clk_regbus or negedge rst_core_n)
     if (!rst_core_n)
       mem_tag <= 4'd1;
     else if (mem_issue)
@@ -241,22 +302,26 @@ module me_regbus (
       mem_req[60:55] = {1'b1, 4'd0, 1'b1};
   end
 
-  wire mem_expected = (state == MEM_WAIT) || ((state == MEM_ISSUE) && !mem_req_valid);
+  wire mem_expected = (state == MEM_WAIT) || ((state == MEM_ISSUE) && !mem_req_open);
 `ifdef ME_KNOB_NO_MEM_TAG
   wire mem_match    = 1'b1;
 `else
-  wire mem_match    = mem_rsp[35:32] == mem_req[59:56];
+  wire mem_match    = mem_rsp_word[35:32] == mem_req[59:56];
 `endif
 
-  always @(posedge clk_core or negedge rst_core_n)
+  always @(posedge clk_regbus or negedge rst_core_n)
     if (!rst_core_n) begin
+      mem_rsp_seen    <= 1'b0;
       mem_rsp_pending <= 1'b0;
       mem_rsp_data    <= 32'd0;
-    end else if (mem_rsp_valid && mem_expected && mem_match) begin
-      mem_rsp_pending <= 1'b1;
-      mem_rsp_data    <= mem_rsp[31:0];
-    end else if (ce && (!mem_expected || (state == MEM_WAIT)))
-      mem_rsp_pending <= 1'b0;
+    end else if (ce) begin
+      mem_rsp_seen <= mem_rsp_toggle;
+      if (mem_rsp_new && mem_expected && mem_match) begin
+        mem_rsp_pending <= 1'b1;
+        mem_rsp_data    <= mem_rsp_word[31:0];
+      end else if (!mem_expected || (state == MEM_WAIT))
+        mem_rsp_pending <= 1'b0;
+    end
 
   // SETTINGS
   // The applied word is sent after every SETTINGS_APPLY, after the core
@@ -264,25 +329,21 @@ module me_regbus (
   reg apply;
   reg send_pending;
 
-  always @(posedge clk_core or negedge rst_core_n)
+  always @(posedge clk_regbus or negedge rst_core_n)
     if (!rst_core_n) begin
-      applied        <= {4'd0, 11'd20, 11'd562, 11'd20, 11'd563, 10'd540, 12'd1920, 12'd2200};
-      send_pending   <= 1'b1;
-      settings_valid <= 1'b0;
-    end else begin
-      if (settings_valid && settings_ready)
-        settings_valid <= 1'b0;
-      if (ce) begin
-        if (apply) begin
-          applied      <= {applied[81:78] + 4'd1, field1_blank, field1_lines, field0_blank,
-                           field0_lines, raster_lines, raster_active_samples, raster_line_samples};
-          send_pending <= 1'b1;
-        end else if (video_in_reset)
-          send_pending <= 1'b1;
-        else if (send_pending && !settings_valid) begin
-          settings_valid <= 1'b1;
-          send_pending   <= 1'b0;
-        end
+      applied         <= {4'd0, 11'd20, 11'd562, 11'd20, 11'd563, 10'd540, 12'd1920, 12'd2200};
+      send_pending    <= 1'b1;
+      settings_toggle <= 1'b0;
+    end else if (ce) begin
+      if (apply) begin
+        applied      <= {applied[81:78] + 4'd1, field1_blank, field1_lines, field0_blank,
+                         field0_lines, raster_lines, raster_active_samples, raster_line_samples};
+        send_pending <= 1'b1;
+      end else if (video_in_reset)
+        send_pending <= 1'b1;
+      else if (send_pending && !settings_open) begin
+        settings_toggle <= !settings_toggle;
+        send_pending    <= 1'b0;
       end
     end
 
@@ -291,19 +352,26 @@ module me_regbus (
   // response is withheld when it ends, as is any response still waiting.
   reg orphan;
 
-  always @(posedge clk_core or negedge rst_core_n)
+  always @(posedge clk_regbus or negedge rst_core_n)
     if (!rst_core_n)
       orphan <= 1'b0;
-    else if (usb_in_reset && state != IDLE)
-      orphan <= 1'b1;
-    else if (state == IDLE)
-      orphan <= 1'b0;
+    else if (ce) begin
+      if (usb_in_reset && state != IDLE)
+        orphan <= 1'b1;
+      else if (state == IDLE)
+        orphan <= 1'b0;
+    end
 
   wire withhold = usb_in_reset || (orphan && state != IDLE);
 
   // ACCESS SEQUENCER
+  // An answer of an access that the USB reset ended is withheld.
+  wire answer = (start && space != SPACE_TRACE && !mem_issue) ||
+                (ce && state == TRACE_TAKE) ||
+                (ce && state == MEM_ISSUE && sdram_in_reset) ||
+                (ce && state == MEM_WAIT && (mem_rsp_pending ? !draining : sdram_in_reset));
 
-  always @(posedge clk_core or negedge rst_core_n)
+  always @(posedge clk_regbus or negedge rst_core_n)
     if (!rst_core_n) begin
       state                 <= IDLE;
       core_ctrl             <= 3'b001;
@@ -321,13 +389,13 @@ module me_regbus (
       coef_wr_addr          <= 7'd0;
       coef_wr_data          <= 10'd0;
       mem_addr              <= 23'd0;
-      coef_wr_pulse         <= 1'b0;
-      coef_commit_pulse     <= 1'b0;
-      trace_pulse           <= 1'b0;
+      coef_wr_toggle        <= 1'b0;
+      coef_commit_toggle    <= 1'b0;
+      trace_toggle          <= 1'b0;
       trace_write           <= 1'b0;
       trace_register        <= 6'd0;
       trace_wdata           <= 32'd0;
-      mem_req_valid         <= 1'b0;
+      mem_req_toggle        <= 1'b0;
       mem_access            <= 61'd0;
 `ifdef ME_KNOB_NO_MEM_DRAIN
       drained               <= 1'b1;
@@ -335,128 +403,111 @@ module me_regbus (
       drained               <= 1'b0;
 `endif
       draining              <= 1'b0;
-      reg_rsp_valid         <= 1'b0;
+      response_toggle       <= 1'b0;
       reg_rsp               <= 34'd0;
       apply                 <= 1'b0;
-    end else begin
-      // handshake acceptance on any clk_core edge
-      if (reg_rsp_valid && reg_rsp_ready)
-        reg_rsp_valid <= 1'b0;
-      if (mem_req_valid && mem_req_ready)
-        mem_req_valid <= 1'b0;
+    end else if (ce) begin
+      apply <= 1'b0;
 
-      if (ce) begin
-        coef_wr_pulse     <= 1'b0;
-        coef_commit_pulse <= 1'b0;
-        trace_pulse       <= 1'b0;
-        apply             <= 1'b0;
-
-        case (state)
-          IDLE:
-            if (start) begin
-              if (space == SPACE_TRACE) begin
-                trace_pulse    <= 1'b1;
-                trace_write    <= write;
-                trace_register <= {1'b0, address[6:2]};
-                trace_wdata    <= data;
-                state          <= TRACE_ISSUE;
-              end else if (space == SPACE_MEM && sdram_in_reset) begin
-                reg_rsp_valid <= 1'b1;
-                reg_rsp       <= {IN_RESET, 32'd0};
-              end else if (address == 16'h2004) begin
-                mem_req_valid <= 1'b1;
-                mem_access    <= {1'b0, mem_tag, write, mem_addr, data};
-                draining      <= !drained;
-                state         <= MEM_ISSUE;
-              end else if (address == 16'h2008 && !write) begin
-                mem_req_valid <= 1'b1;
-                mem_access    <= {1'b1, mem_tag, 1'b0, 23'd0, 32'd0};
-                draining      <= !drained;
-                state         <= MEM_ISSUE;
-              end else begin
-                reg_rsp_valid <= 1'b1;
-                reg_rsp       <= {(known ? DONE : NO_REG), write ? 32'd0 : read_data};
-                if (!known && write && address == FENCE)
-                  reg_rsp <= {NO_REG, data};
-                if (write)
-                  case (address)
-                    16'h1000: core_ctrl <= data[2:0];
-                    16'h1010: begin
-                              raster_line_samples   <= data[11:0];
-                              raster_active_samples <= data[27:16];
-                              end
-                    16'h1014: raster_lines <= data[9:0];
-                    16'h1018: begin
-                              field0_lines <= data[10:0];
-                              field0_blank <= data[26:16];
-                              end
-                    16'h101C: begin
-                              field1_lines <= data[10:0];
-                              field1_blank <= data[26:16];
-                              end
-                    16'h1020: apply <= data[0];
-                    16'h1030: penalty_lo <= data;
-                    16'h1034: penalty_hi <= data;
-                    16'h1040: coef_addr <= data[6:0];
-                    16'h1044: begin
-                              coef_wr_pulse <= 1'b1;
-                              coef_wr_addr  <= coef_addr;
-                              coef_wr_data  <= data[9:0];
-                              coef_addr     <= coef_addr + 7'd1;
-                              end
-                    16'h1048: coef_commit_pulse <= data[0];
-                    16'h1050: cut_settings <= {data[31:8], data[0]};
-                    16'h2000: mem_addr <= data[22:0];
-                    default: ;
-                  endcase
-              end
+      case (state)
+        IDLE:
+          if (start) begin
+            if (space == SPACE_TRACE) begin
+              trace_toggle   <= !trace_toggle;
+              trace_write    <= write;
+              trace_register <= {1'b0, address[6:2]};
+              trace_wdata    <= data;
+              state          <= TRACE_ISSUE;
+            end else if (space == SPACE_MEM && sdram_in_reset)
+              reg_rsp <= {IN_RESET, 32'd0};
+            else if (address == 16'h2004) begin
+              mem_req_toggle <= !mem_req_toggle;
+              mem_access     <= {1'b0, mem_tag, write, mem_addr, data};
+              draining       <= !drained;
+              state          <= MEM_ISSUE;
+            end else if (address == 16'h2008 && !write) begin
+              mem_req_toggle <= !mem_req_toggle;
+              mem_access     <= {1'b1, mem_tag, 1'b0, 23'd0, 32'd0};
+              draining       <= !drained;
+              state          <= MEM_ISSUE;
+            end else begin
+              reg_rsp <= {(known ? DONE : NO_REG), write ? 32'd0 : read_data};
+              if (!known && write && address == FENCE)
+                reg_rsp <= {NO_REG, data};
+              if (write)
+                case (address)
+                  16'h1000: core_ctrl <= data[2:0];
+                  16'h1010: begin
+                            raster_line_samples   <= data[11:0];
+                            raster_active_samples <= data[27:16];
+                            end
+                  16'h1014: raster_lines <= data[9:0];
+                  16'h1018: begin
+                            field0_lines <= data[10:0];
+                            field0_blank <= data[26:16];
+                            end
+                  16'h101C: begin
+                            field1_lines <= data[10:0];
+                            field1_blank <= data[26:16];
+                            end
+                  16'h1020: apply <= data[0];
+                  16'h1030: penalty_lo <= data;
+                  16'h1034: penalty_hi <= data;
+                  16'h1040: coef_addr <= data[6:0];
+                  16'h1044: begin
+                            coef_wr_toggle <= !coef_wr_toggle;
+                            coef_wr_addr  <= coef_addr;
+                            coef_wr_data  <= data[9:0];
+                            coef_addr     <= coef_addr + 7'd1;
+                            end
+                  16'h1048: if (data[0])
+                              coef_commit_toggle <= !coef_commit_toggle;
+                  16'h1050: cut_settings <= {data[31:8], data[0]};
+                  16'h2000: mem_addr <= data[22:0];
+                  default: ;
+                endcase
             end
+          end
 
-          TRACE_ISSUE:
-            state <= TRACE_TAKE;
+        TRACE_ISSUE:
+          state <= TRACE_TAKE;
 
-          TRACE_TAKE: begin
-            reg_rsp_valid <= 1'b1;
-            reg_rsp       <= {DONE, trace_write ? 32'd0 : trace_rdata};
+        TRACE_TAKE: begin
+          reg_rsp <= {DONE, trace_write ? 32'd0 : trace_rdata};
+          state   <= IDLE;
+        end
+
+        MEM_ISSUE:
+          if (sdram_in_reset) begin
+            draining      <= 1'b0;
+            reg_rsp       <= {ABORTED, 32'd0};
+            state         <= IDLE;
+          end else if (!mem_req_open)
+            state <= MEM_WAIT;
+
+        MEM_WAIT:
+          if (mem_rsp_pending && draining) begin
+            drained        <= 1'b1;
+            draining       <= 1'b0;
+            mem_req_toggle <= !mem_req_toggle;
+            state          <= MEM_ISSUE;
+          end else if (mem_rsp_pending) begin
+            reg_rsp       <= {DONE, mem_access[55] ? 32'd0 : mem_rsp_data};
+            if (!mem_access[60])
+              mem_addr <= mem_addr + 23'd1;
+            state         <= IDLE;
+          end else if (sdram_in_reset) begin
+            draining      <= 1'b0;
+            reg_rsp       <= {ABORTED, 32'd0};
             state         <= IDLE;
           end
 
-          MEM_ISSUE:
-            if (sdram_in_reset) begin
-              mem_req_valid <= 1'b0;
-              draining      <= 1'b0;
-              reg_rsp_valid <= 1'b1;
-              reg_rsp       <= {ABORTED, 32'd0};
-              state         <= IDLE;
-            end else if (!mem_req_valid)
-              state <= MEM_WAIT;
+        default:
+          state <= IDLE;
+      endcase
 
-          MEM_WAIT:
-            if (mem_rsp_pending && draining) begin
-              drained       <= 1'b1;
-              draining      <= 1'b0;
-              mem_req_valid <= 1'b1;
-              state         <= MEM_ISSUE;
-            end else if (mem_rsp_pending) begin
-              reg_rsp_valid <= 1'b1;
-              reg_rsp       <= {DONE, mem_access[55] ? 32'd0 : mem_rsp_data};
-              if (!mem_access[60])
-                mem_addr <= mem_addr + 23'd1;
-              state         <= IDLE;
-            end else if (sdram_in_reset) begin
-              draining      <= 1'b0;
-              reg_rsp_valid <= 1'b1;
-              reg_rsp       <= {ABORTED, 32'd0};
-              state         <= IDLE;
-            end
-
-          default:
-            state <= IDLE;
-        endcase
-      end
-
-      if (withhold)
-        reg_rsp_valid <= 1'b0;
+      if (answer && !withhold)
+        response_toggle <= !response_toggle;
     end
 
 endmodule

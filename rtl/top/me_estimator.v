@@ -612,7 +612,8 @@ module me_estimator #(
   wire        trace_triggered;
 
   me_regbus u_regbus (
-    .clk_core           (clk_regbus),
+    .clk_core           (clk_core),
+    .clk_regbus         (clk_regbus),
     .regbus_ce          (regbus_ce),
     .rst_core_n         (rst_core_n),
     .reg_req_valid      (reg_req_core_valid),

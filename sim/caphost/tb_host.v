@@ -168,7 +168,7 @@ module tb_host;
   me_clock_div2 u_div (.clk(clk_core), .rst_n(rst_core_n), .dclk(dclk), .dce(ce));
 
   me_regbus u_regbus (
-    .clk_core(dclk), .regbus_ce(ce), .rst_core_n(rst_core_n),
+    .clk_core(clk_core), .clk_regbus(dclk), .regbus_ce(ce), .rst_core_n(rst_core_n),
     .reg_req_valid(core_req_valid), .reg_req(core_req),
     .reg_rsp_valid(core_rsp_valid), .reg_rsp(core_rsp), .reg_rsp_ready(core_rsp_ready),
     .settings_valid(), .settings(), .settings_ready(1'b1),

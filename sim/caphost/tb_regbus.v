@@ -51,7 +51,8 @@ module tb_regbus;
 
 
   me_regbus dut (
-    .clk_core           (dclk),
+    .clk_core           (clk),
+    .clk_regbus         (dclk),
     .regbus_ce          (ce),
     .rst_core_n         (rst_n),
     .reg_req_valid      (req_valid),

@@ -29,7 +29,8 @@ module tb_regbus_memtag;
   reg  [35:0] mem_rsp = 36'd0;
 
   me_regbus dut (
-    .clk_core           (dclk),
+    .clk_core           (clk),
+    .clk_regbus         (dclk),
     .regbus_ce          (ce),
     .rst_core_n         (rst_n),
     .reg_req_valid      (req_valid),
