@@ -19,6 +19,7 @@ module me_fieldmem #(
 ) (
   input  wire         clk_sdram,
   input  wire [6:0]   rst_unit_n,      // SDRAM reset per unit, each from its own release flop
+  input  wire         rst_por_n,       // power-on reset, asynchronous
 
   // SDRAM PINS THROUGH I/O-CELL REGISTERS
   output wire         sd_cke,
@@ -160,6 +161,7 @@ module me_fieldmem #(
   ) u_ctrl (
     .clk         (clk_sdram),
     .rst_n       (rst_ctrl_n),
+    .rst_por_n   (rst_por_n),
     .req         (req),
     .req_write   (req_write),
     .req_bank    (req_bank),

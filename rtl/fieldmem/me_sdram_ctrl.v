@@ -17,6 +17,7 @@ module me_sdram_ctrl #(
 ) (
   input  wire                  clk,
   input  wire                  rst_n,
+  input  wire                  rst_por_n,  // power-on only, released while rst_n is asserted
 
   // BURST REQUESTS, CLIENT 0 FIRST
   input  wire [CLIENTS-1:0]    req,
@@ -192,17 +193,19 @@ module me_sdram_ctrl #(
   end
 
   // POWER-UP STATE
-  // Set by the first LOAD MODE REGISTER and cleared only by configuration,
-  // so a later reset of the domain skips the 100 us power-up wait. The
-  // PRECHARGE ALL then comes 16 cycles after the reset and closes a bank
-  // that the reset left open, which would otherwise exceed tRAS max.
+  // Set by the first LOAD MODE REGISTER and cleared only by the power-on
+  // reset, so a later reset of the domain skips the 100 us power-up wait.
+  // The PRECHARGE ALL then comes 16 cycles after the reset and closes a
+  // bank that the reset left open, which would otherwise exceed tRAS max.
+  // rst_por_n is asynchronous and has no synchronizer, because it is
+  // released while rst_n holds the sequencer in S_INIT_WAIT, where D
+  // equals Q.
   reg powered_up;
 
-  initial
-    powered_up = 1'b0;
-
-  always @(posedge clk)
-    if (phase[S_INIT_MODE] && wait_zero)
+  always @(posedge clk or negedge rst_por_n)
+    if (!rst_por_n)
+      powered_up <= 1'b0;
+    else if (phase[S_INIT_MODE] && wait_zero)
       powered_up <= 1'b1;
 
   // COMMAND DECISIONS

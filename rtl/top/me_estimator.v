@@ -4,6 +4,7 @@ module me_estimator #(
   parameter M = 34
 ) (
   // CLOCKS AND RESETS (each reset asserted asynchronously, released on its own clock)
+  input  wire         rst_por_n,       // power-on only, asynchronous, released before every other reset
   input  wire         clk_core,
   input  wire         rst_core_n,
   input  wire         clk_sdram,
@@ -134,11 +135,16 @@ module me_estimator #(
   me_sync u_usb_locked  (.clk(clk_usb), .rst_n(rst_usb_n), .d(usb_pll_locked),      .q(usb_pll_locked_usb));
   me_sync u_present_usb (.clk(clk_usb), .rst_n(rst_usb_n), .d(video_clock_present), .q(video_clock_present_usb));
 
-  // REGISTER BUS PHASE
+  // REGISTER BUS CLOCK
+  // The divider is reset at power-on alone, so clk_regbus runs through a
+  // core reset and the register bus sees it on its own clock.
+  wire rst_divider_n;
   wire clk_regbus;
   wire regbus_ce;
 
-  me_clock_div2 u_regbus_div (.clk(clk_core), .rst_n(rst_core_n), .dclk(clk_regbus), .dce(regbus_ce));
+  me_reset_sync u_por_core (.clk(clk_core), .arst_n(rst_por_n), .rst_n(rst_divider_n));
+
+  me_clock_div2 u_regbus_div (.clk(clk_core), .rst_n(rst_divider_n), .dclk(clk_regbus), .dce(regbus_ce));
 
   // CAPTURE
   wire        settings_core_valid;
@@ -474,6 +480,7 @@ module me_estimator #(
   me_fieldmem #(.V(V), .M(M)) u_fieldmem (
     .clk_sdram         (clk_sdram),
     .rst_unit_n        (rst_fieldmem_n),
+    .rst_por_n         (rst_por_n),
     .sd_cke            (sd_cke),
     .sd_cs_n           (sd_cs_n),
     .sd_ras_n          (sd_ras_n),

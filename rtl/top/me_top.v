@@ -290,6 +290,7 @@ module me_top #(
     .V(V),
     .M(M)
   ) u_estimator (
+    .rst_por_n          (rst_ref_n),
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_n),
     .clk_sdram          (clk_sdram),

@@ -19,13 +19,16 @@ module tb_estsdram;
 
   // RESETS
   // Each reset is asserted and released just after an edge of its own clock,
-  // held at least 67 cycles as by the clock and reset unit.
+  // held at least 67 cycles as by the clock and reset unit. The power-on
+  // reset is released eight clk_core cycles before the first of them.
+  reg rst_por_n = 1'b1;
   reg rst_core_n = 1'b1;
   reg rst_sdram_n = 1'b1;
   reg rst_usb_n = 1'b1;
 
   initial begin
     #1;
+    rst_por_n = 1'b0;
     rst_core_n = 1'b0;
     rst_sdram_n = 1'b0;
     rst_usb_n = 1'b0;
@@ -89,6 +92,7 @@ module tb_estsdram;
   end
 
   me_estimator dut (
+    .rst_por_n          (rst_por_n),
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_n),
     .clk_sdram          (clk_sdram),
@@ -344,6 +348,9 @@ module tb_estsdram;
       sdram.mem[model_index(word_x)] = 32'h5A5A0001;
       sdram.mem[model_index(word_y)] = 32'hA5A50002;
       repeat (4) @(posedge clk_sdram);
+      rst_por_n = 1'b1;
+      repeat (8) @(posedge clk_core);
+      @(posedge clk_sdram);
       #0.5 rst_sdram_n = 1'b1;
       @(posedge clk_core);
       #0.5 rst_core_n = 1'b1;

@@ -24,6 +24,7 @@ module tb_fieldmem;
   // CLOCK AND RESET
   reg clk = 1'b0;
   reg rst_n = 1'b1;   // falls at 1 ns, so every simulator sees the reset edge
+  reg rst_por_n = 1'b1;
   always #3.75 clk = ~clk;
 
   always @(posedge clk)
@@ -80,7 +81,7 @@ module tb_fieldmem;
     .V(V), .M(DUT_M), .INIT_CYCLES(INIT_CYCLES), .T_RCD(T_RCD),
     .REFRESH_REQUEST(REFRESH_REQUEST), .READ_LATENCY(DUT_READ_LATENCY)
   ) dut (
-    .clk_sdram(clk), .rst_unit_n({7{rst_n}}),
+    .clk_sdram(clk), .rst_unit_n({7{rst_n}}), .rst_por_n(rst_por_n),
     .sd_cke(sd_cke), .sd_cs_n(sd_cs_n), .sd_ras_n(sd_ras_n), .sd_cas_n(sd_cas_n),
     .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_a(sd_a), .sd_dqm(sd_dqm),
     .sd_dq_out(sd_dq_out), .sd_dq_oe(sd_dq_oe), .sd_dq_in(sd_dq_in),
@@ -844,12 +845,15 @@ module tb_fieldmem;
       last_count[s] = 11'd0;
     end
     #1 rst_n = 1'b0;
+    rst_por_n = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "capture";
     if (!$value$plusargs("fault=%d", fault))
       fault = 0;
 
-    repeat (5) @(posedge clk);
+    repeat (3) @(posedge clk);
+    rst_por_n <= 1'b1;
+    repeat (2) @(posedge clk);
     rst_n <= 1'b1;
 
     run_test;

@@ -144,9 +144,17 @@ module tb_window_top #(
   wire [35:0] mem_rsp;
   wire [31:0] ring_status;
 
+  // Power-on reset, released on the first edge of the first SDRAM reset
+  reg rst_por_n = 1'b0;
+
+  always @(posedge clk_sdram)
+    if (!rst_sdram_n)
+      rst_por_n <= 1'b1;
+
   me_fieldmem #(.V(V), .M(M)) u_dut (
     .clk_sdram          (clk_sdram),
     .rst_unit_n         ({7{rst_sdram_n}}),
+    .rst_por_n          (rst_por_n),
     .sd_cke             (sd_cke),
     .sd_cs_n            (sd_cs_n),
     .sd_ras_n           (sd_ras_n),
