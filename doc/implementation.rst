@@ -307,6 +307,21 @@ through a button press or a PLL unlock. The dividers start from their
 configuration value. Note that the monitors stop with the oscillator, and
 then both clock reports keep their last value.
 
+The output of the power-on chain, rst_ref_n, is also the SoC block's
+rst_por_n. It is released at the fourth clk_ref edge after configuration,
+at most 4 x 40 ns = 0.16 us, and is never asserted again. Every domain
+reset is released later in every case. rst_core_n and rst_sdram_n count
+their synchronizer and hold cycles only once the PLL has locked, which is
+never before configuration ends, so rst_sdram_n comes at least
+66 x 7.5 ns = 0.49 us and rst_core_n at least 1.32 us after it.
+rst_video_n and rst_usb_n wait for their clock monitors, which the
+power-on chain holds in reset. The smallest margin, 0.33 us to
+rst_sdram_n, is 16 clk_core periods, twice the eight that the SoC block
+needs. Both crossings of rst_por_n are rows of flow/crossings.tsv: the
+register bus divider's synchronizer, and the SDRAM controller's power-up
+flag, whose bound of eight clk_sdram periods (60 ns) lies well inside the
+0.33 us before rst_sdram_n releases the controller.
+
 A button press resets the USB bridge through usb_reset_n. The bridge then
 stops usb_clk, and rst_usb_n follows from the clock loss about 2 us later.
 

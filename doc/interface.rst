@@ -137,6 +137,29 @@ implementation note and in the constraint file.
    * - 7
      - heartbeat, toggles every 64 estimator fields
 
+The SoC block (me_estimator) takes the clocks and resets below. Its other
+ports are the pin signals above, through their I/O registers. In the FPGA
+image me_top drives rst_por_n from the power-on chain of me_clock_reset.
+
+.. list-table:: SoC block clocks and resets
+   :header-rows: 1
+
+   * - Port
+     - Function
+   * - rst_por_n
+     - power-on reset, low active, asynchronous. Low from power-up until after the clocks run, released at least eight clk_core cycles before any domain reset, never asserted again
+   * - clk_core, rst_core_n
+     - 50 MHz core clock and its reset
+   * - clk_sdram, rst_sdram_n
+     - 133.33 MHz SDRAM clock and its reset
+   * - clk_video, rst_video_n
+     - video clock and its reset
+   * - clk_usb, rst_usb_n
+     - 60 MHz USB clock and its reset
+
+Each domain reset is low active, asserted asynchronously and released on
+its own clock (specification, Resets).
+
 Video input
 -----------
 

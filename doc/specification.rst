@@ -971,10 +971,22 @@ The matcher engines, the line-window fetch and the trace unit each sit
 behind an ASIC clock gate. The FPGA view of the gate passes the parent
 clock through and returns the enable, which every register behind the
 gate uses, so the gated logic stays in the parent domain and is timed
-there. The register bus runs at clk_core / 2 through a divider cell whose
-FPGA view gives clk_core and a phase enable. Every register-bus port takes
-both, and register paths are timed at the full 50 MHz, which needs no
-multicycle exception.
+there. The register bus runs on clk_regbus, clk_core / 2 from a divider
+cell. The ASIC view of the cell makes clk_regbus a clock of its own, and
+the FPGA view gives clk_core and a phase enable, which every register-bus
+flop uses. The divider is reset by rst_por alone, so clk_regbus runs
+through a core reset. The register bus meets clk_core at its handshakes
+and at the core and trace unit. Every event between the two clocks (a
+register request, a memory response, the acceptance of a register
+response, memory request or settings word, a coefficient write or commit
+and a trace register access) is a toggle with a word held until the
+other side has taken it, and the receiver takes it when the toggle
+differs from its own copy, so it is seen exactly once with either view.
+The coefficient and trace pulses are formed on clk_core and last one
+clk_core cycle. The two clocks come from one source, so these paths are
+ordinary single-cycle paths of clk_core in the FPGA view and of a
+generated clock in the SoC, and need no synchronizer or multicycle
+exception.
 
 Resets
 ------
@@ -984,6 +996,8 @@ Resets
 
    * - Reset
      - Asserted by
+   * - rst_por
+     - power-up only
    * - rst_core
      - PLL unlock, reset button, SOFT_RESET bit 0
    * - rst_sdram
@@ -993,13 +1007,22 @@ Resets
    * - rst_usb
      - loss of clk_usb
 
-Each reset is asserted asynchronously, released on its own clock, and
+Each domain reset is asserted asynchronously, released on its own clock, and
 lasts at least 16 cycles of the slowest clock, so every crossing cell
 sees it. The SOFT_RESET and RESET_STATUS registers sit in the host
 bridge, so the host reaches them while the other domains are in reset.
 The core watches a toggle of clk_video / 32. When no edge arrives for
 2 us the clock is lost, and rst_video is held until the clock has run
 steadily for 1,024 toggles. The USB clock is watched the same way.
+
+The power-on reset rst_por is asserted from power-up until after the
+clocks run, released asynchronously at least eight clk_core cycles before
+any other reset, and never asserted again. It clears the SDRAM
+controller's power-up flag, which has no other reset, and resets the
+register bus divider through a three-flop synchronizer on clk_core. The
+flag takes rst_por without a synchronizer, because rst_sdram still holds
+the controller in its first state when rst_por is released, and there
+the flag's next value equals its present one.
 
 No port accepts a transfer while the logic behind it is in reset. A
 register access to a domain in reset is answered at once with status 1,
@@ -1054,7 +1077,7 @@ clk_sdram.
      - clk_core
      - line window with its RAMs, fetch, candidate generator, vector store, four matcher engines, selection, field control
    * - me_regbus
-     - clk_core / 2
+     - clk_core / 2 (clk_regbus), its crossing flops on clk_core
      - register bus and register file, settings and memory-access forwarding
    * - me_trace
      - clk_core
@@ -1184,6 +1207,18 @@ other side has taken it.
      - core
      - clock monitor toggles (clock / 32)
      - me_sync
+   * - core
+     - core / 2 (register bus)
+     - register requests and memory responses, and back register responses, memory requests, settings words, coefficient writes and commits, trace register accesses
+     - toggle and held word in me_regbus, no synchronizer (one source clock)
+   * - power-on reset
+     - core
+     - register bus divider reset
+     - me_reset_sync, released through three flops
+   * - power-on reset
+     - sdram
+     - SDRAM controller power-up flag
+     - asynchronous clear, released while rst_sdram holds the controller
    * - reset pin, PLL lock, lost clock
      - core, sdram, video, usb
      - reset assertion (in me_top)

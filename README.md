@@ -306,7 +306,7 @@ Other checks
 - The LC-3 case at the top level (a held reset copy in the clk_sdram part of me_estimator while video is captured) is not driven: the estimator bench resets the SDRAM domain in a chosen cycle with the video domain in reset.
 - The pruned line rotator is proved equal to the unpruned one for every legal shift. That me_core and me_blockpipe give only legal indexes rests on simulation checks in me_window, not on a proof.
 - The full-size edge run counts vector words at vy = +32 and -32 on the first and last block rows; it does not show that each block read an edge line with a nonzero weight. Parity 0 rests on one field.
-- The four-state run excludes the SRAM cell's row-select registers (unknown until the first read) as data by name, and registers with an initial value in me_clock_reset, me_top and me_sdram_ctrl cannot show a missing reset there. The PLL model drives LOCK low from time 0, so the four-state and smoke benches hold the main PLL's LOCK unknown for the first nanosecond; the USB PLL's lock is not forced.
+- The four-state run excludes the SRAM cell's row-select registers (unknown until the first read) as data by name, and registers with an initial value in me_clock_reset and me_top cannot show a missing reset there. The PLL model drives LOCK low from time 0, so the four-state and smoke benches hold the main PLL's LOCK unknown for the first nanosecond; the USB PLL's lock is not forced.
 - The V = 7 subset holds seven scenarios; the trace, raster, drift, USB, watchdog, host and soak checks run at V = 8 only.
 - Trace: the snapshot groups (capture, field memory, host bridge) are sampled every 6 to 10 clk_core cycles, not every cycle. Group 10 has no parser, framer or FIFO-level fields, and group 8 no queue count. The costs and candidates of unmatched blocks in groups 0 and 1 are not defined and not checked. The time stamp wraps after 85.9 s.
 - Planted fault M10 was drawn from a chosen line range of me_clock_reset.v (`--lines 114-150`). M07 is the only row in the flow scripts.
