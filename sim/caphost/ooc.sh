@@ -12,7 +12,7 @@ cells="$root/rtl/cells/fpga/me_clock_div2.v $root/rtl/cells/fpga/me_clock_gate.v
 unit() {
   local top=$1 freq=$2
   shift 2
-  yosys -q -l "$top.yosys.log" -p "read_verilog $* $cells; synth_ecp5 -top $top -json $top.json" &&
+  yosys -q -l "$top.yosys.log" -p "read_verilog $* $cells; ${PREPARE:-} synth_ecp5 -top $top -json $top.json" &&
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
     --json "$top.json" --freq "$freq" --seed "$seed" --report "$top.report.json" \
     -l "$top.nextpnr.log" >/dev/null 2>&1
@@ -22,7 +22,10 @@ unit() {
 # CLOCK TARGETS
 unit me_capture 99 "$root/rtl/capture/me_capture.v" &
 unit me_host 80 "$root/rtl/host/me_host.v" &
-unit me_regbus 67 "$root/rtl/regbus/me_regbus.v" &
+# The FPGA view runs the register bus on clk_core with its phase enable,
+# so the divided clock port is tied to clk_core and every path is timed.
+PREPARE="hierarchy -top me_regbus; proc; delete -port me_regbus/clk_regbus; cd me_regbus;
+         connect -set clk_regbus clk_core; cd;" unit me_regbus 67 "$root/rtl/regbus/me_regbus.v" &
 wait
 unit me_trace 67 "$root/rtl/trace/me_trace.v"
 
