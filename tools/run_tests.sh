@@ -40,6 +40,7 @@ declare -A command=(
   [trace-self]="make -C sim/trace selftest"
   [fieldmem]="make -C sim/fieldmem test"
   [estsdram]="make -C sim/estsdram test selftest"
+  [soc]="make -C sim/soc test selftest"
   [lib]="make -C sim/lib test"
   [lib-self]="make -C sim/lib selftest"
   [window]="make -C sim/window test"
@@ -70,7 +71,7 @@ lanes=(
   "tb-v7 tb-cosim caphost-self"
   "soak"
   "lint lint-self model-test model-self prims flow-self pinplan caphost trace trace-self lib lib-self window window-self rotate core sw host-spec"
-  "fieldmem gate gate-self estsdram tb-watchdog"
+  "fieldmem gate gate-self estsdram soc tb-watchdog"
   "synth-pack mutants"
 )
 

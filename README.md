@@ -22,7 +22,7 @@ make test
 ```
 
 It runs every CI check (tools/run_tests.sh): the model library and the
-top-level testbench are built first, then 32 stages run in six lanes side
+top-level testbench are built first, then 33 stages run in six lanes side
 by side, and the run ends with a line `N passed, N failed`; a stage that
 leaves no result counts as failed. `.ci/run` installs the Debian packages
 it needs (libftdi1-dev and pkg-config among them, for the host software),
@@ -38,7 +38,7 @@ The CI stages are:
 - the model checks (the edge sequence must reach vy = +32 and -32 on the first and last block rows), the model unit tests and their self-test
 - the primitive and cell model tests (PLL, DELAYG, block RAM, multiplier, I/O registers, the clock and reset cell and the phase stepper)
 - the flow checkers' self-test: timing report, pack report, routed crossing check, LUT levels, critical path split, the reset release flop check and the pin plan cases; and the pin plan check
-- the unit benches of capture, host bridge and register bus, and their self-test (planted faults, and the register bus's memory tag and drain knobs); the trace unit bench and its self-test; the field memory bench with its reset edge tests; the estimator bench of host memory access across SDRAM, core and USB resets with its reset sweep and self-test; the async FIFO and held synchronizer benches; the window refill bench at both window depths; the proof of the pruned line rotator; the core bench; each with its self-test where it has one
+- the unit benches of capture, host bridge and register bus, and their self-test (planted faults, and the register bus's memory tag and drain knobs); the trace unit bench and its self-test; the field memory bench with its reset edge tests; the estimator bench of host memory access across SDRAM, core and USB resets with its reset sweep and self-test; the SoC block bench on the ASIC cell views, from 16 random start states, of the register bus and the SDRAM initialization, with its self-test; the async FIFO and held synchronizer benches; the window refill bench at both window depths; the proof of the pruned line rotator; the core bench; each with its self-test where it has one
 - the top-level testbench: 111 reduced-raster scenarios at V = 8, 15 of them scene cuts, with no listed miss (tools/expect_misses.sh), the scene-cut checks' self-test, its self-test, seven scenarios at V = 7, the co-simulation transport's test, and the two watchdog stall knobs with the build without the watchdog that must fail
 - the constrained-random soak, seeds 1 to 48 on four jobs with the watchdog count required to be zero
 - the netlist cell models, the netlist probe, the four-state run and their self-test
