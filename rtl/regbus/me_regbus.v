@@ -163,6 +163,21 @@ module me_regbus (
       trace_access     <= trace_toggle != trace_seen;
     end
 
+  // TOGGLE SPACING
+  // A second event before clk_regbus has taken the first would undo its
+  // toggle, so the request and response handshakes must leave that time.
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk_core)
+    if (rst_core_n) begin
+      if (mem_rsp_valid && mem_rsp_new)
+        $fatal(1, "me_regbus: memory response before clk_regbus took the last one");
+      if (reg_req_valid && !usb_in_reset && request_pending)
+        $fatal(1, "me_regbus: register request before clk_regbus took the last one");
+    end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
   localparam IDLE        = 3'd0;
   localparam TRACE_ISSUE = 3'd1;
   localparam TRACE_TAKE  = 3'd2;

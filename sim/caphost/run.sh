@@ -151,6 +151,13 @@ case $mode in
         result "selftest-$name" fail
       fi
     done < <(mutants)
+    # two memory responses on consecutive clk_core edges must stop the run
+    outcome=$(run_icarus selftest-double-response regbus "$root/rtl" +double_response)
+    if [ "$outcome" = fail ] && grep -q "me_regbus: memory response before" "$out/selftest-double-response.log"; then
+      result selftest-double-response pass
+    else
+      result selftest-double-response fail
+    fi
     # memory tag check or drain removed by its knob: a stale response must be taken
     for knob in ME_KNOB_NO_MEM_TAG ME_KNOB_NO_MEM_DRAIN; do
       name=selftest-$(echo "$knob" | tr 'A-Z_' 'a-z-' | sed 's/^me-knob-//')

@@ -473,6 +473,8 @@ module tb_regbus;
     mem_rsp       = 36'hDEAD0000;
     mem_rsp_valid = 1'b1;
     @(negedge clk);
+    mem_rsp_valid = $test$plusargs("double_response");
+    @(negedge clk);
     mem_rsp_valid = 1'b0;
     expect_write("MEM_ADDR write", 16'h2000, 32'h00000011, 2'd0);
     expect_read("MEM_DATA after abort", 16'h2004, 2'd0, 32'hCAFE0002);
