@@ -248,6 +248,14 @@ its valid bit. A block that is not matched writes the zero vector with
 the valid bit clear. The slots of this field read the bank being written
 and the temporal slots read the bank of the estimator field before.
 
+A block reads this field's bank only after every block named by its
+slots 3 to 7 has written its winner. A winner is written 58 clk_core
+cycles after its block is issued and blocks are issued at least 36
+cycles apart, so with four or more block columns those blocks are always
+written in time. With fewer, the block waits, so every block row after
+the first takes 65 cycles at one block column and 101 at two once its
+lines are in. Three columns lose no cycle.
+
 Validity and flags
 ~~~~~~~~~~~~~~~~~~
 
@@ -597,8 +605,10 @@ at the block period of 36 cycles, and then at one word per cycle R row
 packets of W/8 + 1 words and the verdict packet. The verdict packet holds
 a header and four words, so the flush takes at most
 36 W/8 + R(W/8 + 1) + 5 cycles. We bound it by (R + 36)(W/8 + 1) cycles,
-the flush time F, which keeps 36 - 5 = 31 cycles in hand on every raster
-(35 with the header-only verdict of release 1.2.1). A guard of P/4 covers the jitter
+the flush time F, which keeps 36 - 5 = 31 cycles in hand on rasters of
+three or more block columns (35 with the header-only verdict of release
+1.2.1). One and two block columns keep 2, because their rows take 65 and
+101 cycles (see Vector store). A guard of P/4 covers the jitter
 of the field starts at the core, the two field lengths of an interlaced
 raster, the pipeline drain and the USB readout of the words written by
 the flush. The bound in clk_core cycles after the field start is

@@ -18,6 +18,7 @@ module me_candgen #(
   input  wire [6:0]  by,
   input  wire [13:0] address,          // 240 by + bx
   input  wire [3:0]  update_count,
+  input  wire        hold,             // a block read by the spatial slots is not stored yet
   output reg         ready,
   output reg  [95:0] candidates,       // slots 0-5, vx in 15:8 and vy in 7:0
   output reg  [15:0] base6,            // this field's vector at (bx, by-1)
@@ -73,6 +74,8 @@ module me_candgen #(
   end
 
   // SEQUENCE
+  // Step 1 repeats while hold is high, so no spatial read is taken before
+  // the winner it needs is stored.
   reg [2:0]  step;
   reg [7:0]  bx_q;
   reg [6:0]  by_q;
@@ -87,7 +90,7 @@ module me_candgen #(
     end else if (prep_go) begin
       step  <= 3'd1;
       ready <= 1'b0;
-    end else if (step != 3'd0) begin
+    end else if (step != 3'd0 && !(step == 3'd1 && hold)) begin
       step  <= (step == 3'd6) ? 3'd0 : step + 3'd1;
       ready <= step == 3'd6;
     end

@@ -861,6 +861,16 @@ module me_core #(
       end
     end
 
+  // SPATIAL READ HAZARD
+  // After an issue, bx and by name the next block, whose slots 3 to 7 read
+  // the winners of W/8 - 1 to W/8 + 1 blocks back. A winner is stored 58
+  // cycles after its issue, so with fewer than four block columns the
+  // candidate generator holds its reads while a block they need is still in
+  // flight. The slack is how many of the last blocks issued they do not need.
+  wire [7:0] read_slack  = !last_column ? columns - 8'd2 :
+                           (bx == 8'd0) ? columns - 8'd1 : columns;
+  wire       spatial_hold = by != 7'd0 && {6'd0, inflight} > read_slack;
+
   // Tag carried through the block pipeline
   wire [39:0] tag = {bx, by, row_address + {6'd0, bx}, update_count,
                      bx == 8'd0, last_column, last_column && last_row, matched_now,
@@ -908,6 +918,7 @@ module me_core #(
     .by           (by),
     .address      (row_address + {6'd0, bx}),
     .update_count (update_count),
+    .hold         (spatial_hold),
     .ready        (cand_ready),
     .candidates   (candidates),
     .base6        (base6),

@@ -48,6 +48,9 @@ case $mode in
     run vertical     $m32 --scenario vertical --fields 5
     run stall        $m32 --scenario stall --stall 40 --refill-every 3 --seed 7
     run single       $m32 --scenario single --fields 4
+    run narrow-8     $m32 --scenario small --width 8 --height 24 --fields 5
+    run narrow-16    $m32 --scenario small --width 16 --height 24 --fields 5
+    run narrow-24    $m32 --scenario small --width 24 --height 24 --fields 5
     run broken       $m32 --scenario broken
     run video-reset  $m32 --scenario video-reset --fields 6
     run sdram-idle   $m32 --scenario sdram-idle --fields 6

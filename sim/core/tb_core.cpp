@@ -1389,7 +1389,8 @@ int main(int argc, char** argv) {
   std::printf("%s: %d fields of %dx%d, M=%d V=%d, %llu clk_core cycles, block %d cycles, row %d cycles\n",
               name.c_str(), options.fields, options.width, options.height, CORE_M, CORE_V,
               static_cast<unsigned long long>(bench.core_cycles()), per_block, per_row);
-  bool budget_ok = per_block > 0 && per_block <= options.budget;
+  // One block column gives no block period within a row.
+  bool budget_ok = options.width == 8 ? per_block == 0 : per_block > 0 && per_block <= options.budget;
   if (!budget_ok)
     std::printf("  block period %d cycles outside the budget of %d\n", per_block, options.budget);
   std::printf("%s %s\n", (ok && budget_ok) ? "PASS" : "FAIL", name.c_str());

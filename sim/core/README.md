@@ -34,6 +34,7 @@ The build folder is `build/core`. The model library is built by `make -C model` 
 | small, vertical | clean 64 x 24 fields, horizontal and mostly vertical motion, no references, single reference, then two |
 | stall | vector_full 40% of the time and a refill three times slower |
 | single | force single reference |
+| narrow-8, narrow-16, narrow-24 | one to three block columns, whose spatial candidates read blocks still in the block pipeline at the preparation |
 | broken | raster violation at line 9 of field 2, a violation after the last active line in field 4 |
 | video-reset | video reset between fields, the next field with the same parity |
 | video-loss | clock loss at line 10 of field 3, no field end, recovery over the next two fields |
