@@ -625,8 +625,10 @@ module me_core #(
     else if (sdram_loss && field_open)
       writer_lost <= 1'b1;
 
+  // Field n-2 is filled whenever it is a valid reference, also when CORE_CTRL
+  // bit 1 matches with field n-1 alone, because bank 1 has its own taps on it.
   wire filled1 = ref1_ok;
-  wire filled2 = use_ref2;
+  wire filled2 = ref1_ok && ref2_ok;
 
   // The empty command is sent from S_IDLE, which never overlaps S_COMMAND.
   // Valid stays low while the reset is asserted, so the empty command goes
@@ -760,7 +762,7 @@ module me_core #(
 
   wire row_hit     = cur_broken && cur_hit_line <= row_end;
   wire lines_in    = written0 >= need_cur &&
-                     (!ref1_ok || (written1 >= need_ref && (!use_ref2 || written2 >= need_ref)));
+                     (!filled1 || (written1 >= need_ref && (!filled2 || written2 >= need_ref)));
   wire row_ready   = window_lost || field_lost || row_hit || lines_in;
   wire room        = {1'b0, queue_count} + {2'b00, inflight, 1'b0} + {4'd0, word_pending} <= QUEUE - 2;
   wire issue       = state == S_ROWS && !all_issued_q && cand_ready && can_issue && room &&

@@ -48,6 +48,7 @@ case $mode in
     run vertical     $m32 --scenario vertical --fields 5
     run stall        $m32 --scenario stall --stall 40 --refill-every 3 --seed 7
     run single       $m32 --scenario single --fields 4
+    run single-taps  $m32 --scenario single-taps --fields 5
     run narrow-8     $m32 --scenario small --width 8 --height 24 --fields 5
     run narrow-16    $m32 --scenario small --width 16 --height 24 --fields 5
     run narrow-24    $m32 --scenario small --width 24 --height 24 --fields 5

@@ -556,10 +556,11 @@ void Bench::check_core_reset(bool command, uint64_t command_word) {
   constexpr int kChange = 1, kDone = 4, kRows = 5;   // S_CHANGE, S_DONE, S_ROWS of me_core
   auto* root = dut_->rootp;
   const int state = root->me_core__DOT__state;
-  // A field matched against two references must name two ring slots.
-  if (last_state_ == kChange && state != kChange && root->me_core__DOT__use_ref2 &&
+  // A field that reads two references must name two ring slots, also when
+  // CORE_CTRL bit 1 matches it with one.
+  if (last_state_ == kChange && state != kChange && root->me_core__DOT__ref1_ok && root->me_core__DOT__ref2_ok &&
       root->me_core__DOT__ref1_slot == root->me_core__DOT__ref2_slot)
-    fail("field %u matched with ring slot %d as both references", root->me_core__DOT__seq,
+    fail("field %u reads ring slot %d as both references", root->me_core__DOT__seq,
          static_cast<int>(root->me_core__DOT__ref1_slot));
   // A field changed into while the SDRAM reset is seen writes every row
   // invalid and reads no lines, so it need not wait for its done report.
@@ -1239,6 +1240,11 @@ int main(int argc, char** argv) {
     plan = clean_plan(options, -1, 3);
   } else if (name == "single") {
     config.force_single = true;
+  } else if (name == "single-taps") {
+    // Bank 1 taps on field n-2, which the generated table leaves at zero
+    config.force_single = true;
+    for (int phase = 0; phase < 8; ++phase)
+      for (int tap = 3; tap < 6; ++tap) config.coef[1][phase][tap] = 20 + 5 * phase + 9 * (tap - 3);
   } else if (name == "broken") {
     plan[2].field.first_bad_line = 9;
     plan[2].field.raster_valid = false;

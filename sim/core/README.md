@@ -34,6 +34,7 @@ The build folder is `build/core`. The model library is built by `make -C model` 
 | small, vertical | clean 64 x 24 fields, horizontal and mostly vertical motion, no references, single reference, then two |
 | stall | vector_full 40% of the time and a refill three times slower |
 | single | force single reference |
+| single-taps | force single reference with bank 1 taps of 20 to 73 on field n-2, so field n-2 must be filled and read |
 | narrow-8, narrow-16, narrow-24 | one to three block columns, whose spatial candidates read blocks still in the block pipeline at the preparation |
 | broken | raster violation at line 9 of field 2, a violation after the last active line in field 4 |
 | video-reset | video reset between fields, the next field with the same parity |
@@ -72,7 +73,7 @@ Three ordering checks read me_core's bx, by, fetch_go, row_matched, row_broken, 
 
 The window command checks read me_core's state through the root as well. The core must leave S_DONE only in the cycle after the done report of its own command, not on a report of an earlier command or one from before a core reset. A field changed into while the SDRAM reset is seen (``window_lost``) is exempt from this and from the row 0 check, because it writes every row invalid, as the specification has it for the field being estimated or queued at that reset. Each command must carry the opposite tag of the command before it, and window command valid must be low in every cycle with the core reset asserted. After every core reset, power-up included, the first command must fill no slot, and the core must not take a field start (S_CHANGE) before a done report with the tag of that empty command. The core reset scenarios also check that the stale done report arrived at the point asked for and that the refill served words of the old command after the reset. The selftest plants a repeated tag, a stale report delivered late, a stale report never delivered, a refill stopped at the reset and a stale point with no command outstanding.
 
-The field start queue checks read queued, queue0, state, use_ref2, ref1_slot, ref2_slot and seq through the root. A field matched with both references must name two ring slots. The selftest plants an SDRAM reset before the start of sdram-queued is queued (early-reset) and a start of sdram-event sent before the reset (early-start).
+The field start queue checks read queued, queue0, state, ref1_ok, ref2_ok, ref1_slot, ref2_slot and seq through the root. A field that reads both references must name two ring slots, also when CORE_CTRL bit 1 matches it with field n-1 alone. The selftest plants an SDRAM reset before the start of sdram-queued is queued (early-reset) and a start of sdram-event sent before the reset (early-start).
 
 `make knobs` builds me_core at M = 32 with ME_KNOB_NO_DONE_WAIT, ME_KNOB_NO_LOWEST_HOLD, ME_KNOB_EARLY_RELEASE, ME_KNOB_NO_COMMAND_TAG, ME_KNOB_NO_FLUSH_COMMAND, ME_KNOB_NO_QUEUE_LOST, ME_KNOB_NO_RESET_EVENT_DROP, ME_KNOB_NO_SCENE_MARK and ME_KNOB_SCENE_TEMPORAL, and each must fail its scenarios. ME_KNOB_NO_COMMAND_TAG fails reset-after-empty, reset-duplicate and reset-after-command. It passes reset-before-empty and reset-after-empty-done, where the stale report reaches a core that waits for no done report. ME_KNOB_NO_FLUSH_COMMAND fails reset-flush and reset-flush-held, and every other scenario at power-up. ME_KNOB_NO_QUEUE_LOST fails sdram-queued, whose field 3 then waits for the lines of field 4 and takes its verdict from field 4's entry. ME_KNOB_NO_RESET_EVENT_DROP fails sdram-event, whose dropped start is then estimated and whose field 5 is matched with ring slot 0 as both references. ME_KNOB_NO_SCENE_MARK fails scene-cut, whose field 5 is then matched with both references, one of them from the scene before. ME_KNOB_SCENE_TEMPORAL fails scene-cut through the vectors of field 5.
 
