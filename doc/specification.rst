@@ -317,8 +317,9 @@ report.
 
 CORE_CTRL bit 1 forces bank 1 and the SINGLE flag while field n-1 is
 valid. A valid field n-2 is still read then, through bank 1's own field
-n-2 taps, which are zero in the generated table. The vector word of a matched block carries the VALID and SINGLE
-flags of its row, and the vector word of any other block is zero.
+n-2 taps, which are zero in the generated table. The vector word of a
+matched block carries the VALID and SINGLE flags of its row, and the
+vector word of any other block is zero.
 
 After every block row of field n, the verdict packet follows with ROW
 127. Its VALID bit is set when the whole raster of field n was valid and
@@ -1335,9 +1336,9 @@ The refill writes line L into slot s only when L + 16 < lowest needed
 when the current field's slot has lines written of at least 8k + 24 and
 each filled reference slot at least 8k + 25 + V. The slot of field n-1 is
 filled when field n-1 is a valid reference, and that of field n-2 when
-both are, whatever CORE_CTRL bit 1. Until the last line read
-of row k, lowest needed never exceeds 8k + 16 for the current field and
-8k + 15 - V for the references. It steps to these values one line per
+both are, whatever CORE_CTRL bit 1. Until the last line read of row k,
+lowest needed never exceeds 8k + 16 for the current field and 8k + 15 - V
+for the references. It steps to these values one line per
 clk_core cycle from the first block of row k.
 
 Both counters move by one line at a time in Gray code, except when a
