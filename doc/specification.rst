@@ -248,6 +248,14 @@ its valid bit. A block that is not matched writes the zero vector with
 the valid bit clear. The slots of this field read the bank being written
 and the temporal slots read the bank of the estimator field before.
 
+A block reads this field's bank only after every block named by its
+slots 3 to 7 has written its winner. A winner is written 58 clk_core
+cycles after its block is issued and blocks are issued at least 36
+cycles apart, so with four or more block columns those blocks are always
+written in time. With fewer, the block waits, so every block row after
+the first takes 65 cycles at one block column and 101 at two once its
+lines are in. Three columns lose no cycle.
+
 Validity and flags
 ~~~~~~~~~~~~~~~~~~
 
@@ -308,8 +316,10 @@ report.
      - not matched, NOREF set, and BROKEN if hit
 
 CORE_CTRL bit 1 forces bank 1 and the SINGLE flag while field n-1 is
-valid. The vector word of a matched block carries the VALID and SINGLE
-flags of its row, and the vector word of any other block is zero.
+valid. A valid field n-2 is still read then, through bank 1's own field
+n-2 taps, which are zero in the generated table. The vector word of a
+matched block carries the VALID and SINGLE flags of its row, and the
+vector word of any other block is zero.
 
 After every block row of field n, the verdict packet follows with ROW
 127. Its VALID bit is set when the whole raster of field n was valid and
@@ -636,7 +646,8 @@ The guard G covers what follows the last block:
   packets and the vector ring (a few microseconds).
 
 When the watchdog fires at B, the row in progress finishes within the
-36 cycles a block that K holds for it, and every row not started is
+36 cycles a block that K holds for it (one and two block columns take
+65 and 101 cycles a row, see Vector store, up to 29 more, within G), and every row not started is
 written at one word per cycle, W/8 + 1 cycles against the 36 W/8 that K
 holds. On the link a row takes 10 W/8 + 20 cycles, within its 36 W/8 for
 every raster, and the last row and the verdict are covered by G. The
@@ -1385,9 +1396,11 @@ of 16:
 The refill writes line L into slot s only when L + 16 < lowest needed
 + M, so it never overwrites a line that is still read. Block row k starts
 when the current field's slot has lines written of at least 8k + 24 and
-each filled reference slot at least 8k + 25 + V. Until the last line read
-of row k, lowest needed never exceeds 8k + 16 for the current field and
-8k + 15 - V for the references. It steps to these values one line per
+each filled reference slot at least 8k + 25 + V. The slot of field n-1 is
+filled when field n-1 is a valid reference, and that of field n-2 when
+both are, whatever CORE_CTRL bit 1. Until the last line read of row k,
+lowest needed never exceeds 8k + 16 for the current field and 8k + 15 - V
+for the references. It steps to these values one line per
 clk_core cycle from the first block of row k.
 
 Both counters move by one line at a time in Gray code, except when a

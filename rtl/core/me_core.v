@@ -625,8 +625,10 @@ module me_core #(
     else if (sdram_loss && field_open)
       writer_lost <= 1'b1;
 
+  // Field n-2 is filled whenever it is a valid reference, also when CORE_CTRL
+  // bit 1 matches with field n-1 alone, because bank 1 has its own taps on it.
   wire filled1 = ref1_ok;
-  wire filled2 = use_ref2;
+  wire filled2 = ref1_ok && ref2_ok;
 
   // The empty command is sent from S_IDLE, which never overlaps S_COMMAND.
   // Valid stays low while the reset is asserted, so the empty command goes
@@ -760,7 +762,7 @@ module me_core #(
 
   wire row_hit     = cur_broken && cur_hit_line <= row_end;
   wire lines_in    = written0 >= need_cur &&
-                     (!ref1_ok || (written1 >= need_ref && (!use_ref2 || written2 >= need_ref)));
+                     (!filled1 || (written1 >= need_ref && (!filled2 || written2 >= need_ref)));
   wire row_ready   = window_lost || field_lost || row_hit || lines_in;
   wire room        = {1'b0, queue_count} + {2'b00, inflight, 1'b0} + {4'd0, word_pending} <= QUEUE - 2;
   wire issue       = state == S_ROWS && !all_issued_q && cand_ready && can_issue && room &&
@@ -861,6 +863,16 @@ module me_core #(
       end
     end
 
+  // SPATIAL READ HAZARD
+  // After an issue, bx and by name the next block, whose slots 3 to 7 read
+  // the winners of W/8 - 1 to W/8 + 1 blocks back. A winner is stored 58
+  // cycles after its issue, so with fewer than four block columns the
+  // candidate generator holds its reads while a block they need is still in
+  // flight. The slack is how many of the last blocks issued they do not need.
+  wire [7:0] read_slack  = !last_column ? columns - 8'd2 :
+                           (bx == 8'd0) ? columns - 8'd1 : columns;
+  wire       spatial_hold = by != 7'd0 && {6'd0, inflight} > read_slack;
+
   // Tag carried through the block pipeline
   wire [39:0] tag = {bx, by, row_address + {6'd0, bx}, update_count,
                      bx == 8'd0, last_column, last_column && last_row, matched_now,
@@ -908,6 +920,7 @@ module me_core #(
     .by           (by),
     .address      (row_address + {6'd0, bx}),
     .update_count (update_count),
+    .hold         (spatial_hold),
     .ready        (cand_ready),
     .candidates   (candidates),
     .base6        (base6),
