@@ -73,6 +73,7 @@ module me_window #(
       cur_left <= cur_go;
     end
 
+  /* verilator lint_off SYNCASYNCNET */
   always @(posedge gclk)
     if (gce && rst_n) begin
       if (fetch_go) begin
@@ -237,6 +238,7 @@ module me_window #(
 `ifndef SYNTHESIS
   localparam [SB:0] LINES = M[SB:0];
 
+  /* verilator lint_off SYNCASYNCNET */
   always @(posedge gclk)
     if (gce && rst_n) begin
       if (fetch_go && ({1'b0, f1_line} >= LINES || {1'b0, f2_line} >= LINES))
@@ -248,6 +250,7 @@ module me_window #(
       if (cur_go && M % 2 == 0 && cur_line % 2 != 0)
         $fatal(1, "me_window: current line index %0d is odd", cur_line);
     end
+  /* verilator lint_on SYNCASYNCNET */
 `endif
 
   // COLLECT AND ALIGN

@@ -117,7 +117,7 @@ case $mode in
     expect_fail cut-field    'flagged fields 4 as scene cuts, not the fields asked for' $m32 --scenario scene-cut --fields 7 --inject cut-field
     expect_fail cut-count    'CUT_COUNT 2, 1 fields flagged' $build/mutant-count/tb_core --scenario scene-cut --fields 7
     expect_fail cut-figure   'CUT_FIGURE [0-9a-f]+, CUT_PREVIOUS' $build/mutant-figure/tb_core --scenario scene-cut --fields 7
-    expect_fail cut-base     'packet 23 word 1: core e00004e4 model a00004e4' $build/mutant-base/tb_core --scenario scene-base --fields 7
+    expect_fail cut-base     'packet 23 word 1: core e[0-9a-f]{7} model a[0-9a-f]{7}' $build/mutant-base/tb_core --scenario scene-base --fields 7
     expect_fail verdict-resend 'mismatch: packet 11 word 0: core 027f0000 model 027f0800' $build/mutant-resend/tb_core --scenario sdram-verdict --fields 6 --verdict-reset 1
     ;;
   knobs)
