@@ -275,7 +275,7 @@ v7:
 # the watchdog to give one field up. The first scenario must also fail on a
 # build whose watchdog never fires.
 WATCHDOG_RUNS := ME_KNOB_WITHHOLD_COMMIT:watchdog_withhold_commit ME_KNOB_DROP_DONE:watchdog_drop_done \
-  ME_KNOB_WITHHOLD_COMMIT:watchdog_cut
+  ME_KNOB_WITHHOLD_COMMIT:watchdog_cut ME_KNOB_DROP_DONE:watchdog_drop_done_short_field
 
 watchdog:
 	@mkdir -p $(BUILD)/runs-watchdog; failed=0; \

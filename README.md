@@ -39,7 +39,7 @@ The CI stages are:
 - the primitive and cell model tests (PLL, DELAYG, block RAM, multiplier, I/O registers, the clock and reset cell and the phase stepper)
 - the flow checkers' self-test: timing report, pack report, routed crossing check, LUT levels, critical path split, the reset release flop check and the pin plan cases; and the pin plan check
 - the unit benches of capture, host bridge and register bus, and their self-test (planted faults, and the register bus's memory tag and drain knobs); the trace unit bench and its self-test; the field memory bench with its reset edge tests; the estimator bench of host memory access across SDRAM, core and USB resets with its reset sweep and self-test; the async FIFO and held synchronizer benches; the window refill bench at both window depths; the proof of the pruned line rotator; the core bench; each with its self-test where it has one
-- the top-level testbench: 111 reduced-raster scenarios at V = 8, 15 of them scene cuts, with no listed miss (tools/expect_misses.sh), the scene-cut checks' self-test, its self-test, seven scenarios at V = 7, the co-simulation transport's test, and the two watchdog stall knobs with the build without the watchdog that must fail
+- the top-level testbench: 122 reduced-raster scenarios at V = 8, 15 of them scene cuts and five listed misses (tools/expect_misses.sh), the scene-cut checks' self-test, its self-test, seven scenarios at V = 7, the co-simulation transport's test, and the two watchdog stall knobs on five scenarios with the build without the watchdog that must fail
 - the constrained-random soak, seeds 1 to 48 on four jobs with the watchdog count required to be zero
 - the netlist cell models, the netlist probe, the four-state run and their self-test
 - whole-design synthesis (with the reset release flop check) and a nextpnr pack check
@@ -282,7 +282,7 @@ Soak and recovery
 Estimator, listed top-level misses
 - With fewer than four block columns (8, 16 and 24 active samples) a block's spatial candidates are read before the block above it has written its winner, and the vector words differ from the model from the first field matched (tb_narrow_one_column, tb_narrow_two_columns, tb_narrow_three_columns).
 - With CORE_CTRL bit 1 set the field n-2 lines are neither waited for nor read, so a table with nonzero field n-2 taps in bank 1 gives other costs than the model (tb_force_single_field2_taps). The generated table has zeros there.
-- On a raster of one 960-sample block row in fields of 12 and 13 lines of 1,000 samples, the watchdog gives up every field once its bound is armed (tb_watchdog_long_row). A build without the watchdog (ME_KNOB_NO_WATCHDOG) fails the case too, because the refill does not keep up and the verdicts fall further behind field n+2 with every field. With the same active size and lines of 1,100 to 1,300 samples the watchdog-free build also fails, and from 1,400 samples the RTL of e22b785 passes, so no line length was found at this size on which only the bound fails.
+- On a raster of one 960-sample block row in fields of 12 and 13 lines of 1,000 samples the core does not keep up (tb_watchdog_long_row). The watchdog gives up four of its fields, and a build without the watchdog (ME_KNOB_NO_WATCHDOG) fails the case too, its verdicts falling further behind field n+2 with every field (578 us behind after nine fields). We take the cause to be the refill of the whole window of each one-row field, but did not measure it. The bound of e22b785 gave up every armed field there. tb_watchdog_short_field and tb_watchdog_short_field_wide, one-row fields of 10 and 18 lines, keep up and fail on that bound alone (runs/watchdog.md).
 
 Memory access across resets
 - The cases of a late MEM_DATA response across core, SDRAM and USB resets cannot be reached from the pins and are run in the estimator bench and the register bus benches. The two-USB-reset case runs at one timing only, the sweep's edge cases rest on one and two of 40 resets, the drain after a core reset waits for ever if the field memory never answers, and the host bridge has no time-out. host_mem_usb_reset has not been seen to fail without the drain. The host memory path is not in the Murphi models, and rule 28 of the ordering note has no knob.

@@ -179,9 +179,71 @@ the wait. The 115 scenarios of the CI set passed on the new RTL with the
 testbench's old hold rule, and all 115 passed again with the new one on 35be91f.
 
 Not run: `make -C sim/tb watchdog-full` on the new bound, the core out of
-context, and `make knobs`. ME_KNOB_STALE_BOUND now leaves out the restart
-of K and the 12-cycle hold at the field change, and whether
-tb_soak_80236 still catches it was not checked.
+context, and `make knobs`. whether ME_KNOB_STALE_BOUND, which now leaves out the
+restart of K and the 12-cycle hold at the field change, still fails
+tb_soak_80236 was not checked.
+
+## Rasters that keep up and that the old bound gave up
+
+We looked for rasters on which the core keeps up and the bound of
+e22b785 (1.75P - F, P the last interval between two field starts) gives
+healthy fields up. The old RTL was built with the testbench of 2f63565,
+and a local copy of each RTL printed the age and bound at every field
+change, firing and verdict (not committed).
+
+Fields of equal length do not get there. A one-row field ends about
+4,500 cycles (W = 960) after its last line, and the old bound fires only
+when that exceeds 0.75P - F plus a line. A shorter field leaves too
+little time for the refill of its whole window, which for one row reads
+all 26 lines of each slot. With 1,400 samples, 960 active, 8 lines and 12
+and 13 lines a field, the rows one line before the F edge, the 12-line
+field ended 44 cycles short of the old bound, and the build without the
+watchdog already missed field n+2 at the port by 12.9 us. At 1,700
+samples the old bound kept about 3,300 cycles in hand.
+
+Fields of different length do. The old bound of the short field is 1.75
+times its own length, while field n+2 starts after the long one, and a
+long field that ends before the next start arrives gets the short
+field's interval. Both new CI scenarios put one block row after one
+blanking line in each field.
+
+| Scenario | Raster | e22b785 | 2f63565 | 2f63565, ME_KNOB_NO_WATCHDOG | Least margin to field n+2 |
+|---|---|---|---|---|---|
+| `tb_watchdog_short_field` | 1,400 samples, 960 active, 8 lines, fields of 10 and 18 lines with 1 blanking line | FAIL, 13 firings, at age 12,021 against a healthy end of 13,011, 120 valid words | PASS, 0 firings, 1,560 valid words | PASS | 103.95 us |
+| `tb_watchdog_short_field_wide` | 2,800 samples, 1,920 active, 8 lines, fields of 18 and 10 lines with 1 blanking line | FAIL, 12 firings, at age 24,082 against 25,996, no valid word | PASS, 0 firings, 2,640 valid words | PASS | 219.19 us |
+
+```
+e22b785, tb_watchdog_short_field:
+    received packet 3 at t=1399.4530 us, source field 2 (started t=1105.5105 us, parity 0) row 127: word 0 (header) got 017F1200 expected 017F1800
+    t=4565.2100 us the watchdog fired 13 times, the scenario expects 0
+FAIL tb_watchdog_short_field (32 errors)
+e22b785, tb_watchdog_short_field_wide:
+    received packet 1 at t=1762.6530 us, source field 1 (started t=1180.9314 us, parity 1) row 127: word 0 (header) got 00FF1300 expected 00FF1900
+FAIL tb_watchdog_short_field_wide (31 errors)
+```
+
+On 2f63565 the least distance from a field's age to its bound while it
+was open was 8,234 cycles (tb_watchdog_short_field) and 17,889 cycles
+(the wide case). Each run takes 8 to 14 s. Both scenarios turn off the
+scene-cut decision. These unequal fields flag cuts, as the model does,
+and the field after a cut is matched single, so the wide case failed its
+full-field checks on fields 7 and 9 with the decision on.
+
+With ME_KNOB_DROP_DONE on the first raster (`watchdog_drop_done_short_field`)
+source field 6 is given up before its row at age 19,752 and its verdict
+leaves 75.0 us before field 8 starts. `make -C sim/tb watchdog` passes on
+2f63565 with this scenario added:
+
+```
+ok   watchdog_withhold_commit on the ME_KNOB_WITHHOLD_COMMIT build
+ok   watchdog_drop_done on the ME_KNOB_DROP_DONE build
+ok   watchdog_cut on the ME_KNOB_WITHHOLD_COMMIT build
+ok   watchdog_drop_done_short_field on the ME_KNOB_DROP_DONE build
+ok   watchdog_withhold_commit fails on the ME_KNOB_WITHHOLD_COMMIT+ME_KNOB_NO_WATCHDOG build
+```
+
+The stalled r64 field of `watchdog_withhold_commit` left 18.8 us before
+field n+2, and that of `watchdog_drop_done` 20.6 us.
 
 ## Core out of context
 

@@ -317,6 +317,7 @@ ten fields runs in a few seconds.
 | `tb_force_single_field2_taps` | CORE_CTRL bit 1 with a table whose bank 1 field n-2 taps are 20 to 79 at every phase, on a 32 x 16 raster, so that the field n-2 lines must be read while field n-2 is a valid reference |
 | `tb_narrow_one_column`, `tb_narrow_two_columns`, `tb_narrow_three_columns` | 8, 16 and 24 active samples under a pan of 2 pixels and 3 frame lines a field, so that slots 3, 4 and 6 read winners of the row above written one or two blocks before |
 | `tb_watchdog_long_row` | one block row of 960 samples in fields of 12 and 13 lines of 1,000 samples: no watchdog firing (`watchdog_quiet`), fields 6 to 10 full and every verdict out before field n+2 starts |
+| `tb_watchdog_short_field`, `tb_watchdog_short_field_wide` | one block row of 960 samples in fields of 10 and 18 lines of 1,400 samples, and of 1,920 samples in fields of 18 and 10 lines of 2,800 samples, each row after one blanking line: every row ends 1.38 short field lengths after its field start and well before field n+2, so no watchdog firing (`watchdog_quiet`), fields 6 to 10 (6 to 9 on the wide case) full and every verdict out before field n+2 starts. The bound of e22b785, 1.75 times one field length less the flush, gives up every armed field of both (13 and 12 firings). The scene-cut decision is off, because these unequal fields flag cuts that the model also flags |
 | `tb_reduced_full_lines` | a 64 x 24 field on 1080i line timing, and the top-level self-test |
 | `tb_line_rate_1920` | 1,920-sample active lines on 1080i line timing, 24 lines a field, so capture, refill and matching run at the full-size rate during active lines |
 | `tb_sdram_read_early`, `tb_sdram_read_late` | read data round trips of 2.9 and 5.9 ns, the ends of the SDRAM budget |
@@ -425,6 +426,11 @@ ME_KNOB_NO_WATCHDOG, whose watchdog never fires. `watchdog_full1080i` is
 the same stall on a 1080i field, run outside CI. `watchdog_cut` runs on the
 ME_KNOB_WITHHOLD_COMMIT build with a cut into the field given up, which
 must not be decided, and a second cut three fields later that must be.
+
+`watchdog_drop_done_short_field` runs on the ME_KNOB_DROP_DONE build. The
+dropped report stalls source field 6 on the raster of
+`tb_watchdog_short_field`, and the field given up must still leave before
+field 8 starts.
 
 `tb_sdram_phase_step` steps clk_sdram_out by 20 x 0.156 ns (one eighth of
 the 1.25 ns VCO period) later. That moves the read window of 2.6 ns before to
