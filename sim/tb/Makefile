@@ -275,7 +275,8 @@ v7:
 # the watchdog to give one field up. The first scenario must also fail on a
 # build whose watchdog never fires.
 WATCHDOG_RUNS := ME_KNOB_WITHHOLD_COMMIT:watchdog_withhold_commit ME_KNOB_DROP_DONE:watchdog_drop_done \
-  ME_KNOB_WITHHOLD_COMMIT:watchdog_cut ME_KNOB_DROP_DONE:watchdog_drop_done_short_field
+  ME_KNOB_WITHHOLD_COMMIT:watchdog_cut ME_KNOB_DROP_DONE:watchdog_drop_done_short_field \
+  ME_KNOB_DROP_DONE:watchdog_stale_bound
 
 watchdog:
 	@mkdir -p $(BUILD)/runs-watchdog; failed=0; \
@@ -311,7 +312,8 @@ watchdog-full:
 # Each knob builds the design with one ordering rule broken and runs the
 # scenario that should catch it. A knob marked finding is known to pass its
 # scenario (see Known weaknesses in the README) and must go on passing until
-# the list is changed.
+# the list is changed. KNOB+STALL builds a knob together with the stall knob
+# that its scenario needs.
 KNOBS := ME_KNOB_RESET_FIELD_INVALID:tb_clock_loss_vblank \
   ME_KNOB_RESET_FIELD_INVALID:tb_reset_sdram_midtraffic:finding \
   ME_KNOB_NO_COMMAND_TAG:tb_ordering_core_reset_stale_done:finding \
@@ -335,7 +337,7 @@ KNOBS := ME_KNOB_RESET_FIELD_INVALID:tb_clock_loss_vblank \
   ME_KNOB_KEEP_OLDEST_START:tb_soak_90339 \
   ME_KNOB_NO_KEPT_FLAGS:tb_soak_80151 \
   ME_KNOB_NO_KEPT_FLAGS:tb_soak_80236 \
-  ME_KNOB_STALE_BOUND:tb_soak_80236 \
+  ME_KNOB_DROP_DONE+ME_KNOB_STALE_BOUND:watchdog_stale_bound \
   ME_KNOB_NO_SCENE_MARK:tb_cut_late_start \
   ME_KNOB_NO_SCENE_MARK:tb_cut_parity1 \
   ME_KNOB_SCENE_TEMPORAL:tb_cut_busier \
@@ -346,14 +348,16 @@ knobs:
 	@mkdir -p $(BUILD)/runs; caught=0; known=0; missed=0; \
 	for entry in $(KNOBS); do \
 	  IFS=: read -r knob scenario expect <<< "$$entry"; \
-	  if ! grep -rq "$$knob" $(ROOT)/rtl $(ROOT)/sim/prims; then \
-	    echo "FAIL $$knob: the RTL has no such knob"; missed=$$((missed + 1)); continue; \
+	  variant=$$(echo $$knob | tr + _); unknown=""; \
+	  for part in $${knob//+/ }; do grep -rq "$$part" $(ROOT)/rtl $(ROOT)/sim/prims || unknown=$$part; done; \
+	  if [ -n "$$unknown" ]; then \
+	    echo "FAIL $$unknown: the RTL has no such knob"; missed=$$((missed + 1)); continue; \
 	  fi; \
-	  if ! $(MAKE) --no-print-directory DEFINES=$$knob tb > $(BUILD)/runs/knob_$$knob.build.log 2>&1; then \
+	  if ! $(MAKE) --no-print-directory DEFINES=$$knob tb > $(BUILD)/runs/knob_$$variant.build.log 2>&1; then \
 	    echo "FAIL $$knob: variant did not build"; missed=$$((missed + 1)); continue; \
 	  fi; \
-	  log=$(BUILD)/runs/knob_$$knob.$$scenario.log; \
-	  $(OBJ)_$$knob/tb $(CASES)/$$scenario.txt $(TB_FLAGS) > $$log 2>&1; \
+	  log=$(BUILD)/runs/knob_$$variant.$$scenario.log; \
+	  $(OBJ)_$$variant/tb $(CASES)/$$scenario.txt $(TB_FLAGS) > $$log 2>&1; \
 	  if grep -q "^FAIL $$scenario (" $$log; then \
 	    if [ "$$expect" = finding ]; then echo "FAIL $$knob now fails $$scenario, update the list"; missed=$$((missed + 1)); \
 	    else echo "ok   $$knob fails $$scenario"; caught=$$((caught + 1)); fi; \

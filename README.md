@@ -39,7 +39,7 @@ The CI stages are:
 - the primitive and cell model tests (PLL, DELAYG, block RAM, multiplier, I/O registers, the clock and reset cell and the phase stepper)
 - the flow checkers' self-test: timing report, pack report, routed crossing check, LUT levels, critical path split, the reset release flop check and the pin plan cases; and the pin plan check
 - the unit benches of capture, host bridge and register bus, and their self-test (planted faults, and the register bus's memory tag and drain knobs); the trace unit bench and its self-test; the field memory bench with its reset edge tests; the estimator bench of host memory access across SDRAM, core and USB resets with its reset sweep and self-test; the async FIFO and held synchronizer benches; the window refill bench at both window depths; the proof of the pruned line rotator; the core bench; each with its self-test where it has one
-- the top-level testbench: 122 reduced-raster scenarios at V = 8, 15 of them scene cuts and five listed misses (tools/expect_misses.sh), the scene-cut checks' self-test, its self-test, seven scenarios at V = 7, the co-simulation transport's test, and the two watchdog stall knobs on five scenarios with the build without the watchdog that must fail
+- the top-level testbench: 122 reduced-raster scenarios at V = 8, 15 of them scene cuts and five listed misses (tools/expect_misses.sh), the scene-cut checks' self-test, its self-test, seven scenarios at V = 7, the co-simulation transport's test, and the two watchdog stall knobs on six scenarios with the build without the watchdog that must fail
 - the constrained-random soak, seeds 1 to 48 on four jobs with the watchdog count required to be zero
 - the netlist cell models, the netlist probe, the four-state run and their self-test
 - whole-design synthesis (with the reset release flop check) and a nextpnr pack check

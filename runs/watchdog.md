@@ -179,9 +179,8 @@ the wait. The 115 scenarios of the CI set passed on the new RTL with the
 testbench's old hold rule, and all 115 passed again with the new one on 35be91f.
 
 Not run: `make -C sim/tb watchdog-full` on the new bound, the core out of
-context, and `make knobs`. whether ME_KNOB_STALE_BOUND, which now leaves out the
-restart of K and the 12-cycle hold at the field change, still fails
-tb_soak_80236 was not checked.
+context, and `make knobs`. ME_KNOB_STALE_BOUND is taken up in a section
+below.
 
 ## Rasters that keep up and that the old bound gave up
 
@@ -232,18 +231,48 @@ full-field checks on fields 7 and 9 with the decision on.
 With ME_KNOB_DROP_DONE on the first raster (`watchdog_drop_done_short_field`)
 source field 6 is given up before its row at age 19,752 and its verdict
 leaves 75.0 us before field 8 starts. `make -C sim/tb watchdog` passes on
-2f63565 with this scenario added:
+2f63565 with this scenario and `watchdog_stale_bound` added:
 
 ```
 ok   watchdog_withhold_commit on the ME_KNOB_WITHHOLD_COMMIT build
 ok   watchdog_drop_done on the ME_KNOB_DROP_DONE build
 ok   watchdog_cut on the ME_KNOB_WITHHOLD_COMMIT build
 ok   watchdog_drop_done_short_field on the ME_KNOB_DROP_DONE build
+ok   watchdog_stale_bound on the ME_KNOB_DROP_DONE build
 ok   watchdog_withhold_commit fails on the ME_KNOB_WITHHOLD_COMMIT+ME_KNOB_NO_WATCHDOG build
 ```
 
 The stalled r64 field of `watchdog_withhold_commit` left 18.8 us before
 field n+2, and that of `watchdog_drop_done` 20.6 us.
+
+## ME_KNOB_STALE_BOUND
+
+With the new bound the knob keeps the work term across the field change
+and leaves out the 12-cycle settle wait. Its listed case `tb_soak_80236`
+passes on it (0 firings). The work falls to zero at every field whose
+blocks all issue, which includes a field cut by an SDRAM reset and the
+field held on the 1080i reset values, so only a field given up by the
+watchdog leaves work behind. The settle wait alone changes nothing seen
+at the ports, because the bound is higher while the work builds up.
+
+`watchdog_stale_bound` gives up a field before row 0 with 12,960 cycles
+of work (three rows of 960 samples) on a raster where a long field ends
+11,414 cycles before its bound. On ME_KNOB_DROP_DONE it passes with one
+firing. With ME_KNOB_STALE_BOUND added, every later bound is 12,960
+cycles low and the run fails:
+
+```
+    t=8059.0500 us source field 8: 0 of 3 block rows equal to the model with VALID and without SINGLE
+    t=8059.0500 us the watchdog fired 7 times, the scenario expects 1
+FAIL watchdog_stale_bound (31 errors)
+```
+
+A carried work term cannot fail the field right after the one given up,
+because the core issues a row faster than its lines arrive. It fails the
+later fields whose own margin is below the work left behind, which needs
+a raster this dense. The knob list now holds
+`ME_KNOB_DROP_DONE+ME_KNOB_STALE_BOUND:watchdog_stale_bound` in place of
+`tb_soak_80236`. The other entries of `make knobs` were not run.
 
 ## Core out of context
 
