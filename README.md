@@ -279,10 +279,19 @@ Soak and recovery
 - With the generator's SDRAM reset bursts moved clear of row packets, no soak case has a SOFT_RESET answer waiting behind a cut packet any more.
 - The soak leaves out what the testbench does not model: soft resets while answers are held, USB clock stops shorter than 3 us, and MEM_DATA traffic within 400 us of a core or SDRAM reset. Directed scenarios keep F edges 12 us clear of the capture restart window, and the soak relies on the window's bounds instead.
 
-Estimator, listed top-level misses
-- With fewer than four block columns (8, 16 and 24 active samples) a block's spatial candidates are read before the block above it has written its winner, and the vector words differ from the model from the first field matched (tb_narrow_one_column, tb_narrow_two_columns, tb_narrow_three_columns).
-- With CORE_CTRL bit 1 set the field n-2 lines are neither waited for nor read, so a table with nonzero field n-2 taps in bank 1 gives other costs than the model (tb_force_single_field2_taps). The generated table has zeros there.
+Estimator and its rasters
 - On a raster of one 960-sample block row in fields of 12 and 13 lines of 1,000 samples the core does not keep up (tb_watchdog_long_row). The watchdog gives up four of its fields, and a build without the watchdog (ME_KNOB_NO_WATCHDOG) fails the case too, its verdicts falling further behind field n+2 with every field (578 us behind after nine fields). We take the cause to be the refill of the whole window of each one-row field, but did not measure it. The bound of e22b785 gave up every armed field there. tb_watchdog_short_field and tb_watchdog_short_field_wide, one-row fields of 10 and 18 lines, keep up and fail on that bound alone (runs/watchdog.md).
+- On rasters whose block rows lie at the end of fields of unequal length, the last row and the verdict of a field can reach the USB port after field n+2 starts with no watchdog firing: 82.5 us late with 2,800 samples, 1,920 active and fields of 10 and 18 lines, 28.9 us late with 1,100 samples, 960 active, 16 lines and fields of 18 and 40 lines (scratch runs on 2f63565, no CI case). They seem to wait behind the refill of the next field's window in SDRAM, which was not confirmed. The 1080i rasters are not affected (16.2 ms of margin).
+- On a steady pan with fields of unequal length, or of one long block row, the model and the RTL flag scene cuts (source fields 4 and 10 on the raster of tb_watchdog_long_row at the default CUT_CTRL). The watchdog cases on such rasters turn the decision off.
+- With one and two block columns a block row takes 65 and 101 cycles, because each block waits for the winners it reads. BLOCK_CYCLES times blocks within a row, so it does not show that wait, and it reads 0 blocks with one column.
+- PENALTY_LO and PENALTY_HI apply from the next block that starts matching, so a host that writes both in mid-field gets the blocks between the two writes with one new and one old. The model takes its settings once per field, so no test covers a mid-field penalty write.
+- The watchdog bound takes K = 36 cycles for every block not issued, 29 cycles a row less than one and two block columns take, so there a field that can no longer keep up is given up later than it could be; its flush still leaves in time, because the rows not started are written at one word a cycle and G covers the row in progress. With a trace dump running and fewer than five columns, a flushed stalled field can leave the USB port up to 130 - 26 W/8 cycles a row late (specification, Watchdog bound). The bound arms only once a length of each parity is measured, from the third field after a reset or SETTINGS_APPLY. ME_KNOB_STALE_BOUND is caught only with the stall knob ME_KNOB_DROP_DONE beside it (watchdog_stale_bound); tb_soak_80236 no longer fails on it.
+
+SoC block and its cell views
+- The register bus passes with the ASIC divider in Verilator (sim/soc), but the unit bench tb_regbus built in Icarus with the ASIC divider view fails 20 checks, because Icarus orders the divided clock's edge and the clk_core updates of the same time step at will. The CI benches of the register bus use the FPGA view in Icarus. On silicon the divided clock must be timed as a generated clock of clk_core with hold met.
+- rst_por_n is released before rst_sdram_n because the main PLL cannot lock before configuration ends, which the FPGA image takes as given. Its two routed crossing rows take any clk_ref source, since synthesis merges the power-on chain with its twin in me_ref_link.
+- The SoC block bench builds against RTL without rst_por_n only through its NO_POR_PORT define, because Verilator stops with an internal fault on -Wno-PINNOTFOUND. With random start states the SDRAM model saw DQ driven at the first cycle on 3 of 16 seeds in a scratch bench, from output flops before their reset acted.
+- RASTER_ERRORS counts a field once for its raster violations and once more if a video reset then cuts it (interface note, RASTER_ERRORS).
 
 Memory access across resets
 - The cases of a late MEM_DATA response across core, SDRAM and USB resets cannot be reached from the pins and are run in the estimator bench and the register bus benches. The two-USB-reset case runs at one timing only, the sweep's edge cases rest on one and two of 40 resets, the drain after a core reset waits for ever if the field memory never answers, and the host bridge has no time-out. host_mem_usb_reset has not been seen to fail without the drain. The host memory path is not in the Murphi models, and rule 28 of the ordering note has no knob.
