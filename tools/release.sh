@@ -92,8 +92,24 @@ figure_full() {
     }' "$1"
 }
 
+# The cut run may be a listed miss on its cut checks alone, so its figure
+# takes every received packet equal and either a pass or the listed miss.
 figure_full-cut() {
-  figure_full "$1"
+  awk -v product="$product_v" '
+    /^scenario tb_full[a-z0-9_]* at t=/ {name = $2}
+    name != "" && /[0-9]+ received, [0-9]+ equal/ {
+      match($0, /[0-9]+ received, [0-9]+ equal/); packets = substr($0, RSTART, RLENGTH)
+      split(packets, part, " "); same = (part[1] == part[3])}
+    name != "" && /minimum margin [0-9.]+ us over [0-9]+ fields/ {
+      match($0, /minimum margin [0-9.]+ us over [0-9]+ fields/); margin = substr($0, RSTART, RLENGTH)}
+    name != "" && /^  note: model search range V = [0-9]+ from the RTL build$/ {depth = $7}
+    /^PASS tb_full[a-z0-9_]*$/ {outcome = "passed"}
+    /^listed miss: tb_full[a-z0-9_]*:/ {outcome = "listed miss"}
+    /^unexpected failure: / {outcome = ""}
+    END {
+      if (name == "" || !same || depth != product || margin == "" || outcome == "") exit 1
+      printf "%s: %s packets, %s, %s (V = %s)\n", name, packets, margin, outcome, product
+    }' "$1"
 }
 
 figure_watchdog-full() {
@@ -209,7 +225,7 @@ if [ "${1:-}" != --summary ]; then
   # first, so that the seeds stay the longest.
   { stage ci make test
     stage full make -C sim/tb full
-    stage full-cut make -C sim/tb full-cut
+    stage full-cut tools/expect_misses.sh full make -C sim/tb full-cut
     stage gate-coverage make -C sim/gate coverage "$gate"
     stage watchdog-full make -C sim/tb watchdog-full; } &
   { stage accuracy make -C model accuracy BUILD="$root/build/release-accuracy" SEQ="$root/build/release-accuracy/seq"

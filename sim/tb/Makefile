@@ -392,11 +392,13 @@ full: $(TB) $(if $(filter tb_full1080i_edges,$(FULL_CASES)),$(BUILD)/edge.seq)
 FULL_CUT_CASES := tb_full1080i_cut
 
 full-cut: $(TB)
-	@mkdir -p $(BUILD)/runs; failed=0; \
+	@mkdir -p $(BUILD)/runs; failed=0; count=0; \
 	for name in $(FULL_CUT_CASES); do \
+	  count=$$((count + 1)); \
 	  set -o pipefail; $(TB) $(CASES)/$$name.txt $(TB_FLAGS) --report $(BUILD)/runs/$$name.report --verbose \
 	    | tee $(BUILD)/runs/$$name.log || failed=$$((failed + 1)); \
 	done; \
+	echo "$$((count - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 clean:
