@@ -313,3 +313,31 @@ Info:     183000 |    29142     153857 |  224   776 |    110570|       3.05    1
 ```
 
 Not run in this round: seed 2 to its end, seeds 1 and 3 on the merged core, lut_levels.py on the core, hold, and place and route of the whole design.
+
+## Release 1.4 RTL
+
+The core alone on 93f163f, the RTL of release 1.4 (narrow-raster hold in
+the candidate generator, field n-2 filled under CORE_CTRL bit 1, the
+watchdog bound from the field lengths of both parities and the work
+left), three seeds side by side beside the release run:
+
+| Seed | clk_core (67 MHz) | clk_sdram (178 MHz) | Routing |
+|---|---|---|---|
+| 1 | 76.39 | 252.14 | 1,244 s |
+| 2 | 73.80 | 221.98 | 1,247 s |
+| 3 | 76.96 | 240.38 | 2,706 s |
+
+Every seed keeps at least 6.8 MHz above 67 MHz, against 80.91 to 81.47
+MHz on the release 1.3.1 RTL. The worst path of seed 1 runs from the
+block pipeline's timeline through the scene-cut figure's valid term into
+the pipeline's go7 decision, and that of seed 3 from the trace enable
+into the pipeline's parity select. Neither passes the watchdog or the
+narrow-raster hold. The core packs into 30,135 TRELLIS_COMB cells and 25,830 flip-flops.
+
+```
+Info: Max frequency for clock  'clk_core': 76.39 MHz (PASS at 67.00 MHz)
+Info: Max frequency for clock  'clk_core': 73.80 MHz (PASS at 67.00 MHz)
+Info: Max frequency for clock  'clk_core': 76.96 MHz (PASS at 67.00 MHz)
+```
+
+Not run: hold and lut_levels.py on the core alone.
