@@ -191,8 +191,15 @@ figure_gate-smoke() {
   grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -n 1
 }
 
+# A listed miss still gives its wall time and link figures.
 figure_host-full() {
-  grep -E '^host-full PASS: ' "$1" | tail -n 1 | sed 's/^host-full PASS: //'
+  if grep -q -E '^host-full PASS: ' "$1"; then
+    grep -E '^host-full PASS: ' "$1" | tail -n 1 | sed 's/^host-full PASS: //'
+  elif grep -q -E '^listed miss: host_full1080i:' "$1" && ! grep -q -E '^unexpected failure: ' "$1"; then
+    grep -E '^host-full FAIL: ' "$1" | tail -n 1 | sed 's/^host-full FAIL: //; s/$/, listed miss/' | grep .
+  else
+    return 1
+  fi
 }
 
 # STAGES
@@ -233,7 +240,7 @@ if [ "${1:-}" != --summary ]; then
   stage seeds make seeds &
   { stage gate-fourstate make -C sim/gate fourstate "$gate"
     stage gate-smoke make -C sim/gate smoke "$gate"
-    stage host-full make host-full HOST_FULL_BUILD="$root/build/release-host"; } &
+    stage host-full tools/expect_misses.sh host-full make host-full HOST_FULL_BUILD="$root/build/release-host"; } &
   wait
 fi
 

@@ -347,9 +347,10 @@ class FieldCollector {
     if (meproto::cut_decided(cut) != decided)
       violation(packet, words + " settings word " + hex(settings) + " has DECIDED " +
                             (decided ? "clear" : "set") + " against its figures and enable");
-    if (meproto::cut_flagged(cut) != (decided && cut_rule(cut, previous, base, settings)))
-      violation(packet, words + " settings word " + hex(settings) + " has CUT " +
-                            (meproto::cut_flagged(cut) ? "set" : "clear") + " against the decision rule");
+    // The floor test takes E, which no verdict word carries, so a decided
+    // field that passes the ratio tests may have CUT either way.
+    if (meproto::cut_flagged(cut) && !(decided && ratio_rule(cut, previous, base, settings)))
+      violation(packet, words + " settings word " + hex(settings) + " has CUT set against the decision rule");
 
     // CARRIED STATE
     if (have_last_ && previous != meproto::carried_word(last_cut_word_))
@@ -365,17 +366,15 @@ class FieldCollector {
   }
 
   // 16 S against RATIO times P or, after a flagged field, against FALLBACK
-  // times P and RATIO times the base Q, and S against FLOOR per block
-  bool cut_rule(uint32_t cut, uint32_t previous, uint32_t base, uint32_t settings) const {
+  // times P and RATIO times the base Q
+  bool ratio_rule(uint32_t cut, uint32_t previous, uint32_t base, uint32_t settings) const {
     const uint64_t figure = meproto::cut_figure(cut);
     const uint64_t carried = meproto::cut_figure(previous);
     const uint64_t ratio = meproto::cut_ratio(settings);
-    const uint64_t blocks = static_cast<uint64_t>(geometry_.blocks()) * geometry_.rows();
-    const bool above_floor = figure > static_cast<uint64_t>(meproto::cut_floor(settings)) * blocks;
     if (!meproto::cut_flagged(previous))
-      return 16 * figure > ratio * carried && above_floor;
+      return 16 * figure > ratio * carried;
     return 16 * figure > static_cast<uint64_t>(meproto::cut_fallback(settings)) * carried &&
-           16 * figure > ratio * meproto::cut_figure(base) && above_floor;
+           16 * figure > ratio * meproto::cut_figure(base);
   }
 
   Geometry geometry_;

@@ -69,8 +69,8 @@ std::vector<std::vector<uint32_t>> packets_of(const FieldPlan& field) {
   return packets;
 }
 
-// S of each field against the rule with RATIO 3, FALLBACK 1/2, B = 24 and
-// a floor of 96: field 3 is a cut (9,000 x 16 > 2,400 x 48), and field 4
+// S of each field against the rule with RATIO 3 and FALLBACK 1/2: field 3
+// is a cut (9,000 x 16 > 2,400 x 48), and field 4
 // passes the fall-back test (5,000 x 16 > 9,000 x 8) but not the base test
 // (5,000 x 16 < 2,400 x 48), so it is not flagged and its base is 2,400
 std::vector<FieldPlan> clean_plan() {
@@ -296,7 +296,7 @@ void malformed() {
       {"verdict of the old length, header only", 3, [](FieldPlan& field) { field.verdict_words = 1; }},
       {"verdict of two words", 3, [](FieldPlan& field) { field.verdict_words = 2; }},
       {"previous word not the cut word before", 3, [](FieldPlan& field) { field.previous = 0x20000961u; }},
-      {"CUT clear where the rule holds", 3, [](FieldPlan& field) { field.cut = 0xA0002328u; }},
+      {"CUT set where the ratio test fails", 3, [](FieldPlan& field) { field.cut = 0xE0000960u; }},
       {"DECIDED clear with two figures and the enable", 3, [](FieldPlan& field) { field.cut = 0x20002328u; }},
       {"bit 28 of the cut word set", 3, [](FieldPlan& field) { field.cut = 0xF0002328u; }},
       {"base word kept after an unflagged field", 3, [](FieldPlan& field) { field.base = 0x200007D0u; }},

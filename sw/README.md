@@ -108,9 +108,10 @@ byte offset:
   figure only with FIGURE and CUT only with FIGURE, FIGURE in the cut word
   exactly when the header has VALID and not NOREF, DECIDED exactly when
   the cut and previous words have FIGURE and the settings word has the
-  enable, and CUT exactly when the field is decided and the decision rule
-  of the specification holds for S, P, Q, the previous CUT and the
-  settings word,
+  enable, and CUT only when the field is decided and the ratio tests of
+  the specification's decision rule hold for S, P, Q, the previous CUT and
+  the settings word (the floor test takes E, which the verdict does not
+  carry, so a field that passes the ratio tests may have CUT clear),
 - for every field after the first, the previous word equal to the cut word
   of the field before with bit 31 clear, and the base word equal to the
   base word of the field before if that field was flagged, else to its cut
