@@ -64,21 +64,33 @@ Outside CI:
 | `make -C sim/tb cosim` | builds mectl-cosim for running a host script by hand against the top level |
 | `make -C sim/tb knobs`, `make -C sim/core knobs`, `make -C sim/fieldmem knobs`, `make -C sim/window knobs` | each RTL test knob (a define that removes one ordering or reset mechanism) against the test that must fail on it |
 
-## After release 1.3.1
+## Release 1.4
 
-Commit b0dc890 replaces the scene-cut figure with the offset cost of each
-block per unit of the field's horizontal activity (specification, Scene
-cut). Each engine forms the sum of |cur - pred - D/64| in a second pass
-while it matches the next candidate, the block pipeline keeps the lowest
-of the eight candidates, and the core divides 4096 E by A + N before the
-verdict. Every scene-cut bar of the accuracy runs and every
-reduced-raster cut scenario then passes at the unchanged defaults, and
-the listed misses cuts_cut_noise, cuts_cut_calm_busy, cuts_flash_strong
-and tb_cut_flash are gone (runs/accuracy.md). One accuracy check at
-RATIO = 1.0, zoom_ratio_one_no_run, is a listed miss. Its runs beyond CI
-are in runs/release-1.3.1.md, section After the release. Release 1.3.1
-is the last released commit, and the status table below is of it except
-where a row names b0dc890.
+Release 1.4 adds to release 1.3.1 the offset-cost scene-cut figure
+(each block's lowest sum of |cur - pred - D/64| per unit of the field's
+horizontal activity, specification, Scene cut) and mends five faults
+shown from the ports:
+
+- the register bus works on either view of me_clock_div2, since every
+  event between clk_core and the divided clock is a toggle with a held word
+- a block on a raster of one to three block columns waits for the winners
+  that its spatial candidates read
+- field n-2 is filled and read whenever it is a valid reference, CORE_CTRL
+  bit 1 included
+- the watchdog bound is the distance to field n+2, one field length of each
+  parity, less a guard and 36 cycles for every block not yet issued
+- the SoC block takes a power-on reset, rst_por_n, so the SDRAM power-up
+  wait does not rely on an initial value
+
+Release 1.4 is commit 93f163f. `make release` on a clean clone of it (run
+12) passed 9 of 11 stages (runs/release-1.4.md). The full-size cut run and
+the full-size host run failed on the offset-cost figure, which flags the
+first two-reference field after a SINGLE field at about three times that
+field's figure (known issues). Both are now listed misses. Every vector
+word of those runs was bit-exact with the model, and the on-board check
+passed. The layout is a new place and route of the mended RTL; no ECO
+was used. Every figure below comes from run 12 unless another run is
+named.
 
 ## Release 1.3.1
 
@@ -159,26 +171,26 @@ their records in runs/release-1.1.md and runs/release-1.0.md.
 
 ## Status
 
-REL below is release 1.3.1, commit ba3b2f0, and its record runs/release-1.3.1.md (run 10). R13 is release 1.3, commit 6b8bc19, and runs/release-1.3.md (run 9). R121 is release 1.2.1, commit b9907b5, and runs/release-1.2.1.md. R12 is release 1.2, commit a5e2a87, and runs/release-1.2.md.
+REL below is release 1.4, commit 93f163f, and its record runs/release-1.4.md (run 12). R131 is release 1.3.1, commit ba3b2f0, and runs/release-1.3.1.md (run 10). R13 is release 1.3, commit 6b8bc19, and runs/release-1.3.md (run 9). R121 is release 1.2.1, commit b9907b5, and runs/release-1.2.1.md. R12 is release 1.2, commit a5e2a87, and runs/release-1.2.md.
 
 | Target | Figure | Met | Commit, record |
 |---|---|---|---|
-| One vector per 8x8 block of every 1080i field at V = 8 | 16,320 blocks per field; 427 of 427 packets (pan, 7 fields), 496 of 496 (edge sequence, 8 fields) and 841 of 841 (two scene cuts, 11 fields) bit-exact with the model | yes | REL |
+| One vector per 8x8 block of every 1080i field at V = 8 | 16,320 blocks per field; 427 of 427 packets (pan, 7 fields), 496 of 496 (edge sequence, 8 fields) and 841 of 841 (two scene cuts, 11 fields, whose cut checks are a listed miss) bit-exact with the model | yes | REL |
 | Vectors reach vy = +32 and -32 on the first and last block rows, both parities (edge copies lines -9 to 552) | release 1.1 full edge run: 145 to 438 words at each limit, row and parity; the CI scenarios tb_edge_rows_down and tb_edge_rows_up pass on every CI run | yes | 7483d4b, runs/tb-full1080i-v8.md; R121 |
 | At most 44 clk_core cycles per block (aim 40) | 36 cycles per block (BLOCK_CYCLES 0x21D60024), checked against 44 by the release script | yes | REL |
-| Vectors of field n out before field n+2 starts | last verdict byte at the USB port 16.20 ms (16,201.587 us, least of the 4, 5 and 10 fields of the three full runs) before field n+2 starts; a field given up by the watchdog 1.41 ms before | yes | REL |
+| Vectors of field n out before field n+2 starts | last verdict byte at the USB port 16.25 ms (16,248.037 us, least of the 4, 5 and 10 fields of the three full runs) before field n+2 starts; a field given up by the watchdog 8.50 ms before; on rasters whose rows lie at the end of unequal fields a verdict can leave after field n+2 starts (known issues) | yes on 1080i | REL |
 | Resume within two fields after a clock loss or raster change, invalid vectors flagged | field g invalid, g+1 single reference, g+2 full, either parity; every top-level run checks that the third field after each disturbance's end has full vectors, and the soak checked 13,487 such fields over 8,689 seeds on release 1.2 and 4,044 over 2,600 seeds on release 1.2.1 | yes | R121, R12, scenarios tb_clock_loss_vblank and tb_clock_loss_same_parity; runs/soak.md |
-| Top-level testbench bit-exact against the model (CI set) | 111 reduced-raster scenarios at V = 8: on release 1.3.1 110 passing and 1 listed miss (tb_cut_flash); on b0dc890, with the offset-cost figure, all 111 passing; the scene-cut checks' self-test; 7 of 7 at V = 7 | yes on b0dc890 | REL (ci stage), b0dc890 (runs/accuracy.md), sim/tb/README.md, runs/tb-scene-cut.md |
+| Top-level testbench bit-exact against the model (CI set) | 122 reduced-raster scenarios at V = 8, 121 passing and 1 listed miss (tb_watchdog_long_row, a one-row raster on which the core does not keep up); the scene-cut checks' self-test; 7 of 7 at V = 7 | yes, 1 listed miss | REL (ci stage), sim/tb/README.md |
 | Every clock meets on the committed seed and one other, hold too, no allow-fail option | seeds 3 (committed), 1, 2 and 4 meet every clock, clk_ref and the USB clock included (table below); least clk_sdram slack 0.516 ns; clk_video 135.57 to 179.95 MHz, above the 90 MHz aimed for | yes, 4 of 4 | REL |
 | Hold | no violation reported on any routed seed | yes, with the caveat in the known issues | REL |
 | clk_sdram decision paths at most about four LUT levels | 58 clk_sdram cones above four levels, 6 above five, the deepest seven in the ring reader's state, none above four in the SDRAM sequencer (86, 14 and nine on release 1.2; 77, 13 and eight on release 1.1) | no | R121, runs/sdram-cones.md |
 | Every clock crossing listed, synchronized and bounded in the routed delays | every routed crossing matched to a row of flow/crossings.tsv and within its bound on every routed seed; largest routed delay between domains 5.63 ns (the reset assertion from the PLL lock, 24 ns bound) | yes | REL |
 | Each clk_sdram unit takes the SDRAM reset through its own release flop | 26 flops for 26 copies after synthesis, checked after every synthesis (tools/release_flops.py; 1 flop for 26 on ff70335); the worst clk_sdram path of the committed seed is the release of the synchronized SDRAM reset into these flops (one level, 5.48 ns of routing, +1.158 ns), on release 1.2 the SDRAM sequencer | yes | R121, R12 |
-| Each unit alone 4/3 faster than its clock | core 80.91 to 81.47 MHz (67) on three seeds of ba3b2f0; capture 250.82 to 276.78 MHz (99) on three seeds; field memory 216.40 to 226.24 MHz (178) on three seeds of the third clk_sdram round; host bridge 161.19 and 167.56 MHz (80); me_phase_step 184.77 MHz and me_clock_reset 298.33 MHz on clk_ref (33.3); register bus and trace as in release 1.0; the line window at M = 34 as in release 1.1 and not again since its release flops | yes for the units run | runs/ooc-core.md, runs/ooc-caphost.md, runs/sdram-cones.md, runs/rb3-memdata.md, runs/usb-pll.md, runs/window-m34.md |
+| Each unit alone 4/3 faster than its clock | core 73.80 to 76.96 MHz (67) on three seeds of 93f163f (80.91 to 81.47 on ba3b2f0); register bus 142.31 MHz (67) on seed 1 of 84e6b1b, with the toggle crossings; capture 250.82 to 276.78 MHz (99) on three seeds; field memory 216.40 to 226.24 MHz (178) on three seeds of the third clk_sdram round; host bridge 161.19 and 167.56 MHz (80); me_phase_step 184.77 MHz and me_clock_reset 298.33 MHz on clk_ref (33.3); trace as in release 1.0; the line window at M = 34 as in release 1.1 and not again since its release flops | yes for the units run | runs/ooc-core.md, runs/ooc-caphost.md, runs/release-1.4.md, runs/sdram-cones.md, runs/rb3-memdata.md, runs/usb-pll.md, runs/window-m34.md |
 | Every port has its pin and I/O standard | 105 pins, LVCMOS33, banks as planned, usb_clk on the USB PLL's input A2 (the pin plan check fails on the old D13), 98 I/O registers in I/O logic on every seed | yes | R121, runs/usb-pll.md |
 | External interfaces have timing budgets, assumed figures marked | USB through its PLL and DELAYG: every path at least 1.06 ns (write setup 0.27 ns before); SDRAM with run-time phase stepping (SDRAM_PHASE, absolute, 156.25 ps per step); video | yes, on assumed figures | implementation note, runs/usb-pll.md |
-| Line coverage of the RTL at least 90%, no file below 90% without a reason | 96.5% (3,743 of 3,877 points) at V = 8 | yes | REL, runs/coverage.md |
-| No unknown control output after reset (Icarus) | 0 of 1,974 watched signals unknown; the memory tag and the window command valid known from the core reset release | yes | REL |
+| Line coverage of the RTL at least 90%, no file below 90% without a reason | 96.7% (3,852 of 3,985 points) at V = 8 | yes | REL, runs/coverage.md |
+| No unknown control output after reset (Icarus) | 0 of 1,983 watched signals unknown; the memory tag and the window command valid known from the core reset release | yes | REL |
 | Netlist smoke test (Icarus) | 8 of 8 checks on the synthesized netlist | yes | REL |
 | Bitstream packs | seeds 3, 1, 2 and 4 packed with ecppack | yes | REL |
 | Planted faults caught by CI | 10 of 10 (M02 to M11; M11 in the scene-cut floor of the core), M01 shown equivalent | yes | REL, runs/mutants.md |
@@ -186,13 +198,16 @@ REL below is release 1.3.1, commit ba3b2f0, and its record runs/release-1.3.1.md
 | Ordering rules in the RTL | every rule of the ordering note met, each with its test; rules 26 to 28 (host memory access across resets) in the estimator and register bus benches | yes | doc/ordering.rst |
 | Vector accuracy from the model, 1080i, V = 8 | 96.8% (pan), 100% (vertical), 99.6% (vertical with noise), 92.1% (zoom and cut, 83.8% with the cut decision disabled), 99.7% and 99.2% (vertical 7 to 8 frame lines per field, without and with noise; 62.2% and 62.0% at V = 7) of blocks within 0.5 pixel and 0.5 frame line; every row without a flagged field unchanged | recorded | REL, runs/accuracy.md |
 | Host program with board and co-simulation transports | mectl and the host library build with both transports in CI; 21 of 21 host cases pass in co-simulation on the reduced raster (the ci stage), among them host_check_resume, with no false cut after the on-board check's freeze, among them the check of a field after a scene cut with the cut state rebuilt from the stream and five flipped verdict bits that must fail; the board transport has not run on a board | yes, in co-simulation | REL, runs/host-cosim.md |
-| On-board check | full 1080i session: 16,393 of 16,393 words of field n equal, the four cut words of the verdict included, after the read-back of fields n, n-1 and n-2 (777,600 words); the 12 verdicts of the session checked against the cut rule, none flagged (one false cut after the check's freeze on release 1.3); fails on the RTL knob that corrupts one vector word and on one flipped luma byte (CI cases host_check_knob and host_check_flip) | yes | REL, runs/host-full1080i.md |
-| Full 1080i host run, wall time and link bytes | 760.5 ms simulated in 22 min 35 s of wall time; 6,234,200 bytes to the device and 6,631,248 from it, 435.5 ms at the pins at 60 MB/s in and 20 MB/s out | recorded | REL |
-| Progress watchdog | fires on a withheld line commit and on a dropped done report on the reduced raster (CI) and on a 1080i field: source field 5 given up at block row 1, its verdict 1.41 ms (1,414.787 us) before field n+2 starts, field 8 (n+3) with full vectors, WATCHDOG_COUNT 1; zero firings in every CI scenario and the full 1080i runs; one firing in some failing seeds of the release soak (runs/soak.md) | yes | REL, runs/watchdog.md |
+| On-board check | full 1080i session: 16,393 of 16,393 words of field n equal, the four cut words of the verdict included, after the read-back of fields n, n-1 and n-2 (777,600 words); the session is a listed miss, because SEQ 2 is flagged as a cut (a false cut of the offset-cost figure) and the script expects field n-2 valid after the capture; release 1.3.1 flagged none of its 12 verdicts; fails on the RTL knob that corrupts one vector word and on one flipped luma byte (CI cases host_check_knob and host_check_flip) | yes for the check, the session a listed miss | REL, R131, runs/host-full1080i.md |
+| Full 1080i host run, wall time and link bytes | 760.5 ms simulated in 27 min 26 s of wall time; 6,234,200 bytes to the device and 6,499,552 from it, 428.9 ms at the pins at 60 MB/s in and 20 MB/s out | recorded | REL |
+| Progress watchdog | bound from the distance to field n+2 and the blocks not yet issued; fires on a withheld line commit and on a dropped done report on the reduced raster and on one-row short fields (CI) and on a 1080i field: source field 5 given up at block row 1, its verdict 8.50 ms (8,497.037 us) before field n+2 starts, field 8 (n+3) with full vectors, WATCHDOG_COUNT 1; zero firings in every other CI scenario, in tb_watchdog_short_field and tb_watchdog_short_field_wide (healthy one-row fields that the bound of release 1.3.1 gave up) and in the full 1080i runs | yes | REL, runs/watchdog.md |
 | USB clock loss, USB PLL unlock, main PLL held unlocked, input delay at both ends | top-level scenarios, each failing on the release 1.1 RTL; the applied SDRAM phase survives USB resets and clock loss (host cases host_phase_usb_restart and host_phase_usb_pll) | yes | runs/usb-pll.md, runs/host-cosim.md |
 | Late MEM_DATA response never answers a newer access across core, SDRAM and USB resets | estimator bench with two core resets, two USB resets, a USB reset during a stalled read and an SDRAM reset sweep; each case failed on the old design | yes, below the pins | runs/rb3-memdata.md |
 | Random soak | CI: seeds 1 to 48 with the watchdog count, all passing; release 1.3.1 soak on ba3b2f0, 4 jobs for 78 minutes beside the release run: 1,996 of 2,000 seeds passed, with cuts, fades and flashes drawn (2,379 flagged of 31,043 decided verdicts), the 4 failures traced to the testbench and kept as directed cases that pass; release 1.3: 1,983 of 2,000, the 17 failures traced and kept as directed cases; release 1.2.1: 2,600 of 2,600 | yes, on the fixed testbench for the 4 kept seeds; the other 1,996 not run again on it | ba3b2f0, runs/soak.md |
-| Scene-cut decision per field | on b0dc890, the figure (offset cost per unit of activity), the decision with its fall-back and base tests, the mark and the zeroed temporal candidates bit-exact with the model at the top level; every cut of the committed 1080i cut sequences and of the reduced-raster cut scenarios flagged on its own field; no field flagged on pan, vertical, edge, zoom, both fades at 4 codes per field and the flashes of 40 and 60 codes at 1080i, nor on the fades and the flash of 40 codes on the reduced raster; at RATIO = 16 the zoom flags two consecutive fields (zoom_ratio_one_no_run, a listed miss); the full-size top-level cut run, the soak and the host runs were not repeated after the figure changed | no, 1 accuracy listed miss; release 1.3.1 has the figure of release 1.3 with its 3 accuracy and 1 top-level listed misses | b0dc890, runs/accuracy.md, runs/tb-scene-cut.md; REL |
+| Scene-cut decision per field | the figure (offset cost per unit of activity), the decision with its fall-back and base tests, the mark and the zeroed temporal candidates bit-exact with the model at the top level and at full size; every cut of the committed 1080i cut sequences and of the reduced-raster cut scenarios flagged on its own field; no field flagged on pan, vertical, edge, zoom, both fades at 4 codes per field and the flashes of 40 and 60 codes in the model's 1080i accuracy runs; at full size the first two-reference field after a SINGLE field is flagged at 3.05 to 3.25 times its figure (source fields 2 and 8 of the cut run, SEQ 2 of the host run, field 8 after the watchdog firing), so the full-size cut and host runs are listed misses; at RATIO = 16 the zoom flags two consecutive fields (zoom_ratio_one_no_run, a listed miss) | no, 2 false cuts at full size and 3 listed misses | REL, b0dc890 (runs/accuracy.md), runs/tb-scene-cut.md |
+| SoC block on the ASIC cell views | me_estimator with rtl/cells/asic from 16 random start states: every register request answered once, in order, with status 0 and its value, and the 100 us SDRAM power-up wait after every power-on, with the short initialization after a later SDRAM reset (sim/soc, a CI stage, failing on release 1.3.1's RTL); the same bench with the FPGA divider view passes too | yes | REL (ci stage), runs/release-1.4.md |
+| Rasters of one to three block columns | every vector word bit-exact with the model at 8, 16 and 24 active samples (tb_narrow_one_column, tb_narrow_two_columns, tb_narrow_three_columns, failing on release 1.3.1's RTL); 65 and 101 cycles a block row at one and two columns | yes | REL (ci stage), runs/release-1.4.md |
+| CORE_CTRL bit 1 with a valid field n-2 | field n-2 read under bank 1's own taps, bit-exact with the model with taps 3 to 5 of bank 1 at 20 to 79 (tb_force_single_field2_taps, failing on release 1.3.1's RTL) | yes | REL (ci stage), runs/release-1.4.md |
 | No clk_video cone above four LUT levels | synthesis fails on a deeper clk_video cone, and none is above four on the release netlist (13 levels and 448 cones above four before) | yes | REL (ci stage), runs/release-1.3.md |
 | Host link bounds from the bridge's 20 MB/s | a read during a trace dump answered within 206 usb_clk cycles (3,433 ns) on r64, tb_trace_dump_concurrency at 2,533 ns; a field given up by the watchdog at the link end 3.62 ms after the firing on 1080i; the stream 19.7% of the link | yes, on the derived bounds | REL, runs/host-link-bounds.md |
 
@@ -304,7 +319,7 @@ Timing closure
 - The worst clk_sdram path of the committed seed is the release of the synchronized SDRAM reset into the LSR pins of the thirteen unit release flops, which are placed by their units: one LUT level and 5.48 ns of routing, +1.158 ns.
 - Hold has no slack figure, because nextpnr reports hold only as violations.
 - The routed crossing check uses fixed cell delays and no setup or recovery, and does not trace the PLL's dynamic phase inputs, which are driven from clk_ref.
-- Units alone: the line window at M = 34 had 0.545 ns of clk_sdram slack on one seed of the pruned form (runs/window-m34.md), and the window and the register bus were not timed alone after their release 1.2 changes. The core alone gave 80.91 to 81.47 MHz on three seeds of release 1.3.1 and 77.79 to 81.89 MHz after the scene-cut change (runs/ooc-core.md), and before that 73.00 MHz on one seed of the watchdog's first version and 80.11 to 85.27 MHz on three seeds of 08cd024 (67 MHz target). me_phase_step and me_clock_reset were timed on one seed.
+- Units alone: the line window at M = 34 had 0.545 ns of clk_sdram slack on one seed of the pruned form (runs/window-m34.md), and the window was not timed alone after its release 1.2 changes. The register bus with its toggle crossings gave 142.31 MHz on one seed of 84e6b1b (153.99 MHz before), with clk_regbus tied to clk_core as the FPGA view runs it, so the ASIC view's divided clock was not timed. The core alone gave 73.80 to 76.96 MHz on three seeds of release 1.4 (runs/ooc-core.md), 80.91 to 81.47 MHz on three seeds of release 1.3.1, and 73.00 MHz on one seed of the watchdog's first version (67 MHz target). me_phase_step and me_clock_reset were timed on one seed.
 - The pace of the lines-written counter leaves 22.5 ns against the 20 ns clk_core period.
 - The field writer's control words (field start, line end, broken line, field end) act one clk_sdram cycle later than its pixel words.
 
