@@ -115,3 +115,98 @@ tb_watchdog_short_field_wide fail on the old bound and pass now;
 tb_watchdog_long_row, the raster of one 960-sample row in fields of 12
 and 13 lines, stays a listed miss because the core does not keep up
 there even without a watchdog.
+
+## Run 12
+
+Run 11 was `make release` on a clean clone of b0dc890, the offset-cost
+figure before the mends. It stopped with its machine before the seeds had
+routed, after its ci, accuracy and four-state stages had passed, and gave
+no record beyond those three.
+
+Run 12 is `make release` on a clean clone of 93f163f, with the core alone
+on three seeds (runs/ooc-core.md) and a soak of 2,000 seeds beside it.
+Nine of the 11 stages passed in 70 min 42 s.
+
+| Stage | Result | Wall time | Figure |
+|---|---|---|---|
+| ci | PASS | 20 min 19 s | 35 passed, 0 failed (top level 122 scenarios, 121 passed, 1 listed miss tb_watchdog_long_row; the SoC block bench 2 of 2 and its self-test 6 of 6) |
+| full | PASS | 7 min 48 s | tb_full1080i 427 of 427 packets equal, tb_full1080i_edges 496 of 496, 36 cycles per block, minimum margin 16,248.037 us |
+| full-cut | FAIL | 7 min 43 s | 841 of 841 packets equal, minimum margin 16,248.037 us over 10 fields; 3 errors on the cut checks (below) |
+| gate-coverage | PASS | 22 min 38 s | 3,852 of 3,985 points, 96.7% |
+| watchdog-full | PASS | 6 min 34 s | source field 5 given up at block row 1, its verdict 8,497.037 us before field n+2, full vectors on field 8, WATCHDOG_COUNT 1 |
+| accuracy | PASS | 2 min 10 s | 23 passed, 1 listed miss (zoom_ratio_one_no_run); pan 96.8%, zoom_cut 92.1% (83.8% with the decision disabled) |
+| model | PASS | 22 min 33 s | 41 of 41 runs as expected |
+| seeds | PASS | 70 min 42 s | every clock met on seeds 3, 1, 2 and 4 |
+| gate-fourstate | PASS | 1 min 01 s | 1,983 signals watched, 0 unknown |
+| gate-smoke | PASS | 22 min 58 s | 8 passed, 0 failed |
+| host-full | FAIL | 28 min 28 s | on-board check 16,393 of 16,393 words equal; capture and one register value failed (below) |
+
+### Seeds
+
+| Seed | clk_core | clk_sdram | clk_video | clk_usb | clk_ref | Routing |
+|---|---|---|---|---|---|---|
+| 3 (committed) | 73.05 | 140.00, +0.357 | 140.86 | 104.82 | 154.44 | 3,195 s |
+| 1 | 71.44 | 151.77, +0.911 | 157.26 | 91.74 | 143.64 | 1,225 s |
+| 2 | 75.00 | 155.33, +1.062 | 137.14 | 98.53 | 139.49 | 2,738 s |
+| 4 | 74.27 | 157.46, +1.149 | 153.66 | 94.63 | 145.67 | |
+
+No hold violation on any seed. Every routed crossing matched its row of
+flow/crossings.tsv within its bound, the two power-on rows included
+(2.02 and 2.08 ns on seed 1); the largest is 4.85 ns, the reset assertion
+from the PLL lock on seed 4 (1T). Seed 3 places 37,952 TRELLIS_COMB cells
+(45.4%), 32,604 flip-flops, 156 DP16KD and 96 MULT18X18D.
+
+The worst clk_sdram path of seed 3 is again the release of the
+synchronized SDRAM reset into a unit release flop, now with 6.28 ns of
+routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_estimator.u_sdram_rst_core.d_TRELLIS_FF_Q.Q
+Info:    routing  2.93  3.33 Net rst_sdram_n (89,5) -> (89,64)
+Info: 0.86 ns logic, 6.28 ns routing
+  clk_sdram    133.33 MHz  Fmax   140.00 MHz  setup slack   0.357 ns  PASS
+```
+
+The placement of seed 3 by unit is runs/pnr-release14-seed3-units.png
+(line window red, engines blue, candidates and vector store green, core
+control and selection purple, field memory orange, capture cyan, host
+bridge magenta, register bus and trace olive, crossings and top level
+grey).
+
+### The two failed stages
+
+Both fail on decisions of the offset-cost figure that the model makes
+too; no vector word differs. The first field matched with two references
+after a field matched with SINGLE costs about three times as much per unit
+of activity, and 16 S passes RATIO x P:
+
+```
+note: scene cut: source field 2 (parity 0) flagged with S = 168 against P = 55
+note: scene cut: source field 8 (parity 0) flagged with S = 156 against P = 48
+t=52479.6697 us line 15 expect_no_cut 0: source field 2 flagged as a cut, cut word 0xE00000A8
+t=152479.6697 us line 17 expect_no_cut 7: source field 8 flagged as a cut, cut word 0xE000009C
+t=172772.6530 us CUT_COUNT reads 4, the scenario expects 2
+```
+
+Field 1 of every run and the field after each real cut are matched with
+SINGLE, so the cut run flags both real cuts and two false ones, and the
+host run flags SEQ 2. The watchdog run flags its source field 8, which
+follows the SINGLE field after the firing, but checks no cut. In the
+host run the false cut makes SEQ 3 single-reference, so FIELD_SLOTS after
+the capture reads field n-2 not valid (0x05030123 where the script
+expects bits 26 to 24 set). mectl's capture also refused SEQ 2's verdict,
+because it tested the floor on S, where the specification tests E, which
+no verdict word carries. That check now takes CUT set only against the
+ratio tests (ee7169c), and its spec test plants CUT set where the ratio
+test fails.
+
+```
+capture FAIL vector stream byte offset 67992: SEQ 2 row 127 cut word 0xE00000A8 previous word 0x20000037 base word 0x20000037 settings word 0x040D3001 has CUT set against the decision rule
+check ok SEQ 5 slots 5/4/3, 16393 words equal, coefficients assumed generated
+host-full FAIL: wall 27 min 26 s, simulated 760.528 ms, 6234200 bytes to the device and 6499552 from it, 428.9 ms at the pins (60 MB/s in, 20 MB/s out)
+```
+
+The full-size runs of release 1.3.1 had the figure of release 1.3, and
+neither was repeated after b0dc890 until this run. tb_full1080i_cut and
+host_full1080i are listed misses, and the release runs both stages
+through the listed misses. The decision rule is unchanged.
