@@ -181,11 +181,11 @@ REL below is release 1.4, commit 93f163f, and its record runs/release-1.4.md (ru
 | Vectors of field n out before field n+2 starts | last verdict byte at the USB port 16.25 ms (16,248.037 us, least of the 4, 5 and 10 fields of the three full runs) before field n+2 starts; a field given up by the watchdog 8.50 ms before; on rasters whose rows lie at the end of unequal fields a verdict can leave after field n+2 starts (known issues) | yes on 1080i | REL |
 | Resume within two fields after a clock loss or raster change, invalid vectors flagged | field g invalid, g+1 single reference, g+2 full, either parity; every top-level run checks that the third field after each disturbance's end has full vectors, and the soak checked 13,487 such fields over 8,689 seeds on release 1.2 and 4,044 over 2,600 seeds on release 1.2.1 | yes | R121, R12, scenarios tb_clock_loss_vblank and tb_clock_loss_same_parity; runs/soak.md |
 | Top-level testbench bit-exact against the model (CI set) | 122 reduced-raster scenarios at V = 8, 121 passing and 1 listed miss (tb_watchdog_long_row, a one-row raster on which the core does not keep up); the scene-cut checks' self-test; 7 of 7 at V = 7 | yes, 1 listed miss | REL (ci stage), sim/tb/README.md |
-| Every clock meets on the committed seed and one other, hold too, no allow-fail option | seeds 3 (committed), 1, 2 and 4 meet every clock, clk_ref and the USB clock included (table below); least clk_sdram slack 0.516 ns; clk_video 135.57 to 179.95 MHz, above the 90 MHz aimed for | yes, 4 of 4 | REL |
+| Every clock meets on the committed seed and one other, hold too, no allow-fail option | seeds 3 (committed), 1, 2 and 4 meet every clock, clk_ref and the USB clock included (table below); least clk_sdram slack 0.357 ns (committed seed); clk_video 137.14 to 157.26 MHz, above the 90 MHz aimed for | yes, 4 of 4 | REL |
 | Hold | no violation reported on any routed seed | yes, with the caveat in the known issues | REL |
 | clk_sdram decision paths at most about four LUT levels | 58 clk_sdram cones above four levels, 6 above five, the deepest seven in the ring reader's state, none above four in the SDRAM sequencer (86, 14 and nine on release 1.2; 77, 13 and eight on release 1.1) | no | R121, runs/sdram-cones.md |
-| Every clock crossing listed, synchronized and bounded in the routed delays | every routed crossing matched to a row of flow/crossings.tsv and within its bound on every routed seed; largest routed delay between domains 5.63 ns (the reset assertion from the PLL lock, 24 ns bound) | yes | REL |
-| Each clk_sdram unit takes the SDRAM reset through its own release flop | 26 flops for 26 copies after synthesis, checked after every synthesis (tools/release_flops.py; 1 flop for 26 on ff70335); the worst clk_sdram path of the committed seed is the release of the synchronized SDRAM reset into these flops (one level, 5.48 ns of routing, +1.158 ns), on release 1.2 the SDRAM sequencer | yes | R121, R12 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | every routed crossing matched to a row of flow/crossings.tsv and within its bound on every routed seed; largest routed delay between domains 4.85 ns (the reset assertion from the PLL lock, 1T bound), the power-on reset rows at 1.64 to 2.08 ns | yes | REL |
+| Each clk_sdram unit takes the SDRAM reset through its own release flop | 26 flops for 26 copies after synthesis, checked after every synthesis (tools/release_flops.py; 1 flop for 26 on ff70335); the worst clk_sdram path of the committed seed is the release of the synchronized SDRAM reset into these flops (6.28 ns of routing, +0.357 ns), on release 1.2 the SDRAM sequencer | yes | REL, R121, R12 |
 | Each unit alone 4/3 faster than its clock | core 73.80 to 76.96 MHz (67) on three seeds of 93f163f (80.91 to 81.47 on ba3b2f0); register bus 142.31 MHz (67) on seed 1 of 84e6b1b, with the toggle crossings; capture 250.82 to 276.78 MHz (99) on three seeds; field memory 216.40 to 226.24 MHz (178) on three seeds of the third clk_sdram round; host bridge 161.19 and 167.56 MHz (80); me_phase_step 184.77 MHz and me_clock_reset 298.33 MHz on clk_ref (33.3); trace as in release 1.0; the line window at M = 34 as in release 1.1 and not again since its release flops | yes for the units run | runs/ooc-core.md, runs/ooc-caphost.md, runs/release-1.4.md, runs/sdram-cones.md, runs/rb3-memdata.md, runs/usb-pll.md, runs/window-m34.md |
 | Every port has its pin and I/O standard | 105 pins, LVCMOS33, banks as planned, usb_clk on the USB PLL's input A2 (the pin plan check fails on the old D13), 98 I/O registers in I/O logic on every seed | yes | R121, runs/usb-pll.md |
 | External interfaces have timing budgets, assumed figures marked | USB through its PLL and DELAYG: every path at least 1.06 ns (write setup 0.27 ns before); SDRAM with run-time phase stepping (SDRAM_PHASE, absolute, 156.25 ps per step); video | yes, on assumed figures | implementation note, runs/usb-pll.md |
@@ -193,7 +193,7 @@ REL below is release 1.4, commit 93f163f, and its record runs/release-1.4.md (ru
 | No unknown control output after reset (Icarus) | 0 of 1,983 watched signals unknown; the memory tag and the window command valid known from the core reset release | yes | REL |
 | Netlist smoke test (Icarus) | 8 of 8 checks on the synthesized netlist | yes | REL |
 | Bitstream packs | seeds 3, 1, 2 and 4 packed with ecppack | yes | REL |
-| Planted faults caught by CI | 10 of 10 (M02 to M11; M11 in the scene-cut floor of the core), M01 shown equivalent | yes | REL, runs/mutants.md |
+| Planted faults caught by CI | 10 of 10 (M02 to M11; M11 in the scene-cut floor of the core), M01 shown equivalent | yes | REL (ci stage), runs/mutants.md |
 | Ordering models at M = 32 and M = 34 | 41 of 41 runs as expected (13 pass, 28 broken variants give their counterexample) | yes | REL, runs/ordering-model.md |
 | Ordering rules in the RTL | every rule of the ordering note met, each with its test; rules 26 to 28 (host memory access across resets) in the estimator and register bus benches | yes | doc/ordering.rst |
 | Vector accuracy from the model, 1080i, V = 8 | 96.8% (pan), 100% (vertical), 99.6% (vertical with noise), 92.1% (zoom and cut, 83.8% with the cut decision disabled), 99.7% and 99.2% (vertical 7 to 8 frame lines per field, without and with noise; 62.2% and 62.0% at V = 7) of blocks within 0.5 pixel and 0.5 frame line; every row without a flagged field unchanged | recorded | REL, runs/accuracy.md |
@@ -211,17 +211,19 @@ REL below is release 1.4, commit 93f163f, and its record runs/release-1.4.md (ru
 | No clk_video cone above four LUT levels | synthesis fails on a deeper clk_video cone, and none is above four on the release netlist (13 levels and 448 cones above four before) | yes | REL (ci stage), runs/release-1.3.md |
 | Host link bounds from the bridge's 20 MB/s | a read during a trace dump answered within 206 usb_clk cycles (3,433 ns) on r64, tb_trace_dump_concurrency at 2,533 ns; a field given up by the watchdog at the link end 3.62 ms after the firing on 1080i; the stream 19.7% of the link | yes, on the derived bounds | REL, runs/host-link-bounds.md |
 
-Place and route of release 1.3.1 (clk_core 50, clk_sdram 133.33,
+Place and route of release 1.4 (clk_core 50, clk_sdram 133.33,
 clk_video 74.25, clk_usb 60, clk_ref 25 MHz; Fmax in MHz, clk_sdram slack
-in ns), ba3b2f0, V = 8, run 10:
+in ns), 93f163f, V = 8, run 12:
 
 | Seed | clk_core | clk_sdram | clk_video | clk_usb | clk_ref | Logic cells | Block RAMs |
 |---|---|---|---|---|---|---|---|
-| 3 (committed) | 76.28 | 159.69, +1.238 | 147.47 | 93.14 | 132.49 | 36,221 (43.3%) | 156 |
-| 1 | 74.78 | 151.91, +0.917 | 143.72 | 86.48 | 155.52 | | |
-| 2 | 77.08 | 154.80, +1.040 | 179.95 | 82.07 | 142.65 | | |
-| 4 | 78.51 | 143.18, +0.516 | 135.57 | 94.05 | 154.27 | | |
+| 3 (committed) | 73.05 | 140.00, +0.357 | 140.86 | 104.82 | 154.44 | 37,952 (45.4%) | 156 |
+| 1 | 71.44 | 151.77, +0.911 | 157.26 | 91.74 | 143.64 | | |
+| 2 | 75.00 | 155.33, +1.062 | 137.14 | 98.53 | 139.49 | | |
+| 4 | 74.27 | 157.46, +1.149 | 153.66 | 94.63 | 145.67 | | |
 
+Release 1.3.1's place and route (ba3b2f0, run 10, clk_sdram slack +0.516
+to +1.238 ns, 36,221 logic cells) is in runs/release-1.3.1.md.
 Release 1.3's place and route (6b8bc19, seeds 3, 1 and 2 in run 9 and
 seed 4 on its own, clk_video 140.59 to 152.11 MHz) is in
 runs/release-1.3.md.
@@ -235,16 +237,16 @@ runs/release-1.1.md.
 ## Resources
 
 Against the customer's table, from the per-unit synthesis of
-tools/unit_resources.py on cc9db21 (the RTL of release 1.2 less the ring
-reader's length check, V = 8, M = 34) and the full device of release 1.3.1 (run 10, seed 3):
+tools/unit_resources.py on 93f163f (V = 8, M = 34) and the full device of
+release 1.4 (run 12, seed 3):
 
 | | Customer | This design | Difference |
 |---|---|---|---|
-| LUTs | 48,500 | 32,491 by unit (before the scene cut and the capture stages), 36,221 placed | 32,491 - 48,500 = -16,009 (-33.0%); placed 36,221 - 48,500 = -12,279 (-25.3%) |
-| Line window LUTs | 3,000 | 12,702 | +9,702, the line rotators and the aligner (the design review estimated 8,400 at V = 7); the pruned rotators saved about 2,800 at M = 34 (runs/window-m34.md) |
-| Engine LUTs | 4 x 8,000 | 4 x 2,582 | -21,672, the products sit in the multipliers and the patch is a shift register |
-| Trace LUTs | 2,500 | 2,407 | -93 |
-| Clocks, resets, gate wrappers, register bus LUTs | 1,200 | 1,034 | -166, with the phase stepper, the reference link and the memory drain |
+| LUTs | 48,500 | 34,465 by unit on 93f163f, 37,952 placed | 34,465 - 48,500 = -14,035 (-28.9%); placed 37,952 - 48,500 = -10,548 (-21.7%) |
+| Line window LUTs | 3,000 | 12,725 | +9,725, the line rotators and the aligner (the design review estimated 8,400 at V = 7); the pruned rotators saved about 2,800 at M = 34 (runs/window-m34.md) |
+| Engine LUTs | 4 x 8,000 | 4 x 3,063 | -19,748, the products sit in the multipliers and the patch is a shift register; 481 more each than on release 1.2, from the scene-cut sums |
+| Trace LUTs | 2,500 | 2,378 | -122 |
+| Clocks, resets, gate wrappers, register bus LUTs | 1,200 | 1,084 | -116, with the phase stepper, the reference link, the memory drain and the register bus toggle crossings |
 | Block RAMs | 150 | 156 of 208 | +6, the six line RAMs of M = 34 (3 x 34 - 96); the requirements' later change adds about six |
 | Multipliers | 96 | 96 of 156 | 0 |
 | PLLs | | 2 of 4 | the main PLL and the USB PLL |
@@ -254,6 +256,8 @@ Nothing was added or removed to reach the customer's figures.
 ## Known issues
 
 Scene cut
+- At full size the first field matched with two references after a field matched with SINGLE gives about three times that field's figure, and the model and the device flag it: source fields 2 and 8 of tb_full1080i_cut (S = 168 against 55 and 156 against 48, 3.05 and 3.25 times), SEQ 2 of host_full1080i and source field 8 of the 1080i watchdog run (run 12, runs/release-1.4.md). Field 1 of every run and the field after every flagged or given-up field are matched with SINGLE, so each real cut is followed by a false one two fields later when the scene is calm. tb_full1080i_cut and host_full1080i are listed misses. The reduced-raster scenarios and the model's accuracy runs do not show it, and the decision rule has not been changed for it.
+- mectl checks a verdict's CUT only against the ratio tests, because the floor test takes E, which no verdict word carries; a verdict with CUT clear where the ratio tests pass is accepted.
 - The figure of a field is its blocks' offset cost per unit of horizontal activity, 4096 E / (A + B), where each block gives the lowest sum of |cur - pred - D/64| of its candidates (specification, Scene cut). At the defaults RATIO = 48, FALLBACK = 13 and FLOOR = 4 every scene-cut bar of the accuracy runs and every reduced-raster cut scenario passes. The cuts give 4.01 to 67.9 times the field before them at 1080i and 5.26 to 19.96 on the reduced raster, and the largest ratio within a scene is 1.56 at 1080i (the additive fade) and 2.31 on the reduced raster (the first field of the fade to black of tb_cut_fade), so the margins are 1.30 below RATIO and 1.34 above it (runs/accuracy.md).
 - The second of two consecutive cuts gives 0.87 of the first, 7% above FALLBACK = 13. On four other seeds of seq_cut_double.txt it gave 1.05 to 1.54.
 - A flagged field no longer starts a run of flags at the defaults, since the field after it must also be RATIO above the base, the figure of the last unflagged field. At RATIO = 16 (1.0) the base test cannot end a run, because the field after a flag sits at 0.98 to 1.02 of the base, and the zoom is flagged on fields 2, 4, 6, 7 and 8 (zoom_ratio_one_no_run, a listed miss). The field after a flag gives 0.86 to 0.87 of it there, the same as the second of two consecutive cuts, so no FALLBACK separates the two.
@@ -313,10 +317,10 @@ Memory access across resets
 - The host bridge's status 3 (a reset during an access in flight) cannot be produced from the pins. The priority of a waiting response over the next trace packet is not checked directly. A few dump words written in the first cycles of a USB reset are dropped by the host bridge's rule, which is argued, not proved.
 
 Timing closure
-- All four seeds of release 1.3.1 meet every clock, with 0.516 ns of clk_sdram slack at the least (seed 4). Seeds 3 and 2 routed in 3,890 s and 5,125 s, most of it in a tail of overused line window wires, against 905 s to 1,793 s for the seeds of release 1.3 that routed, so the place and route bound is 7,200 s and a release run takes about 100 minutes (runs/release-1.3.1.md, runs/release-1.3.md). router2 did not converge on the same netlist. Run 8 (bb5966c) placed the capture decisions in a pre-place region, and three of four seeds found no legal placement, so the region is not used. Release run 3 of release 1.2 (cc9db21) missed clk_sdram on seed 1 by 0.023 ns. The clk_sdram slack still differs between seeds and runs by up to 0.6 ns, so a seed may miss after a later change.
-- The capture logic is cut into register stages of at most four LUT levels with plain carry stages to the write side by the capture FIFO, and synthesis fails on a deeper clk_video cone. clk_video then closes at 135.57 to 179.95 MHz on four seeds of run 10 and 140.59 to 152.11 MHz on three seeds of run 9 (81.70 to 87.60 on release 1.2.1, and 62.04 to 69.99 on three seeds of run 6). The placer does not keep the capture decisions by the video pins; a region that did gave about 240 MHz on the capture branch but cost legal placement on the full design, and a region for the write side was not tried on the release RTL. Capture alone gave 250.82 to 276.78 MHz against 99 on three seeds (runs/ooc-caphost.md).
+- All four seeds of release 1.4 meet every clock, with 0.357 ns of clk_sdram slack at the least (committed seed 3, the release of the synchronized SDRAM reset into a unit release flop with 6.28 ns of routing), against 0.516 ns on release 1.3.1. Seeds 3 and 2 routed in 3,195 s and 2,738 s (runs/release-1.4.md); seed 2 of release 1.3.1 needed 5,125 s, so the place and route bound is 7,200 s. router2 did not converge on the release 1.3.1 netlist. Run 8 (bb5966c) placed the capture decisions in a pre-place region, and three of four seeds found no legal placement, so the region is not used. Release run 3 of release 1.2 (cc9db21) missed clk_sdram on seed 1 by 0.023 ns. The clk_sdram slack differs between seeds and runs by up to 0.8 ns, so a seed may miss after a later change.
+- The capture logic is cut into register stages of at most four LUT levels with plain carry stages to the write side by the capture FIFO, and synthesis fails on a deeper clk_video cone. clk_video then closes at 137.14 to 157.26 MHz on four seeds of run 12, 135.57 to 179.95 MHz on four seeds of run 10 and 140.59 to 152.11 MHz on three seeds of run 9 (81.70 to 87.60 on release 1.2.1, and 62.04 to 69.99 on three seeds of run 6). The placer does not keep the capture decisions by the video pins; a region that did gave about 240 MHz on the capture branch but cost legal placement on the full design, and a region for the write side was not tried on the release RTL. Capture alone gave 250.82 to 276.78 MHz against 99 on three seeds (runs/ooc-caphost.md).
 - The third clk_sdram design rule (a decision path at most about four LUT levels in synthesis) is not met after three rounds of restructuring. On the release netlist 58 clk_sdram cones are deeper than four levels and 6 deeper than five, the deepest seven in the ring reader's state, and the rest in the field writer's take, the refill and the FIFO look-ahead (86, 14 and nine on release 1.2, 77, 13 and eight on release 1.1; runs/sdram-cones.md, runs/release-1.2.1.md). The SDRAM sequencer keeps none above four. The counts move by tens of cones between synthesis runs of the same RTL.
-- The worst clk_sdram path of the committed seed is the release of the synchronized SDRAM reset into the LSR pins of the thirteen unit release flops, which are placed by their units: one LUT level and 5.48 ns of routing, +1.158 ns.
+- The worst clk_sdram path of the committed seed is the release of the synchronized SDRAM reset into the LSR pins of the unit release flops, which are placed by their units: 0.86 ns of logic and 6.28 ns of routing, +0.357 ns on run 12 (+1.158 ns on release 1.2.1).
 - Hold has no slack figure, because nextpnr reports hold only as violations.
 - The routed crossing check uses fixed cell delays and no setup or recovery, and does not trace the PLL's dynamic phase inputs, which are driven from clk_ref.
 - Units alone: the line window at M = 34 had 0.545 ns of clk_sdram slack on one seed of the pruned form (runs/window-m34.md), and the window was not timed alone after its release 1.2 changes. The register bus with its toggle crossings gave 142.31 MHz on one seed of 84e6b1b (153.99 MHz before), with clk_regbus tied to clk_core as the FPGA view runs it, so the ASIC view's divided clock was not timed. The core alone gave 73.80 to 76.96 MHz on three seeds of release 1.4 (runs/ooc-core.md), 80.91 to 81.47 MHz on three seeds of release 1.3.1, and 73.00 MHz on one seed of the watchdog's first version (67 MHz target). me_phase_step and me_clock_reset were timed on one seed.
