@@ -27,10 +27,10 @@ by side, and the run ends with a line `N passed, N failed`; a stage that
 leaves no result counts as failed. `.ci/run` installs the Debian packages
 it needs (libftdi1-dev and pkg-config among them, for the host software),
 checks that the machine's yosys, nextpnr-ecp5, ecppack, Verilator and
-Icarus are present, and calls it. `make test` passed 34 of 34 stages in
-15 min 53 s as the ci stage of release run 10 on ba3b2f0, beside the other
-release stages (runs/release-1.3.1.md), and in 11 min 35 s in run 8 on
-bb5966c on a quieter machine (runs/release-1.3.md).
+Icarus are present, and calls it. `make test` passed 35 of 35 stages in
+20 min 19 s as the ci stage of release run 12 on 93f163f, beside the other
+release stages and three place and route runs of the core
+(runs/release-1.4.md).
 
 The CI stages are:
 
