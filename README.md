@@ -30,7 +30,9 @@ checks that the machine's yosys, nextpnr-ecp5, ecppack, Verilator and
 Icarus are present, and calls it. `make test` passed 35 of 35 stages in
 20 min 19 s as the ci stage of release run 12 on 93f163f, beside the other
 release stages and three place and route runs of the core
-(runs/release-1.4.md).
+(runs/release-1.4.md). `.ci/run` on a clean clone of 6830b23 with an
+empty HOME passed 35 of 35 stages in 15 min 31 s, beside release run 13
+and the soak.
 
 The CI stages are:
 
@@ -203,7 +205,7 @@ REL below is release 1.4, commit 93f163f, and its record runs/release-1.4.md (ru
 | Progress watchdog | bound from the distance to field n+2 and the blocks not yet issued; fires on a withheld line commit and on a dropped done report on the reduced raster and on one-row short fields (CI) and on a 1080i field: source field 5 given up at block row 1, its verdict 8.50 ms (8,497.037 us) before field n+2 starts, field 8 (n+3) with full vectors, WATCHDOG_COUNT 1; zero firings in every other CI scenario, in tb_watchdog_short_field and tb_watchdog_short_field_wide (healthy one-row fields that the bound of release 1.3.1 gave up) and in the full 1080i runs | yes | REL, runs/watchdog.md |
 | USB clock loss, USB PLL unlock, main PLL held unlocked, input delay at both ends | top-level scenarios, each failing on the release 1.1 RTL; the applied SDRAM phase survives USB resets and clock loss (host cases host_phase_usb_restart and host_phase_usb_pll) | yes | runs/usb-pll.md, runs/host-cosim.md |
 | Late MEM_DATA response never answers a newer access across core, SDRAM and USB resets | estimator bench with two core resets, two USB resets, a USB reset during a stalled read and an SDRAM reset sweep; each case failed on the old design | yes, below the pins | runs/rb3-memdata.md |
-| Random soak | CI: seeds 1 to 48 with the watchdog count, all passing; release 1.3.1 soak on ba3b2f0, 4 jobs for 78 minutes beside the release run: 1,996 of 2,000 seeds passed, with cuts, fades and flashes drawn (2,379 flagged of 31,043 decided verdicts), the 4 failures traced to the testbench and kept as directed cases that pass; release 1.3: 1,983 of 2,000, the 17 failures traced and kept as directed cases; release 1.2.1: 2,600 of 2,600 | yes, on the fixed testbench for the 4 kept seeds; the other 1,996 not run again on it | ba3b2f0, runs/soak.md |
+| Random soak | CI: seeds 1 to 48 with the watchdog count, all passing; release 1.4 soak on 93f163f, 4 jobs for 96 minutes beside release runs 12 and 13: 2,000 of 2,000 seeds passed, with cuts, fades and flashes drawn (2,645 flagged of 30,897 decided verdicts) and 3,113 recovery fields full; release 1.3.1: 1,996 of 2,000, the 4 failures traced to the testbench and kept as directed cases; release 1.3: 1,983 of 2,000, the 17 failures traced and kept as directed cases; release 1.2.1: 2,600 of 2,600 | yes | 93f163f, runs/soak.md |
 | Scene-cut decision per field | the figure (offset cost per unit of activity), the decision with its fall-back and base tests, the mark and the zeroed temporal candidates bit-exact with the model at the top level and at full size; every cut of the committed 1080i cut sequences and of the reduced-raster cut scenarios flagged on its own field; no field flagged on pan, vertical, edge, zoom, both fades at 4 codes per field and the flashes of 40 and 60 codes in the model's 1080i accuracy runs; at full size the first two-reference field after a SINGLE field is flagged at 3.05 to 3.25 times its figure (source fields 2 and 8 of the cut run, SEQ 2 of the host run, field 8 after the watchdog firing), so the full-size cut and host runs are listed misses; at RATIO = 16 the zoom flags two consecutive fields (zoom_ratio_one_no_run, a listed miss) | no, 2 false cuts at full size and 3 listed misses | REL, b0dc890 (runs/accuracy.md), runs/tb-scene-cut.md |
 | SoC block on the ASIC cell views | me_estimator with rtl/cells/asic from 16 random start states: every register request answered once, in order, with status 0 and its value, and the 100 us SDRAM power-up wait after every power-on, with the short initialization after a later SDRAM reset (sim/soc, a CI stage, failing on release 1.3.1's RTL); the same bench with the FPGA divider view passes too | yes | REL (ci stage), runs/release-1.4.md |
 | Rasters of one to three block columns | every vector word bit-exact with the model at 8, 16 and 24 active samples (tb_narrow_one_column, tb_narrow_two_columns, tb_narrow_three_columns, failing on release 1.3.1's RTL); 65 and 101 cycles a block row at one and two columns | yes | REL (ci stage), runs/release-1.4.md |
@@ -289,7 +291,7 @@ Watchdog and recovery
 Soak and recovery
 - The release soak of 2,000 seeds (90000 to 91999) on the release RTL failed 17 (runs/soak.md). Fifteen have a field captured on the 1080i reset values after a core reset, and each was traced to the testbench, whose model of that field had three gaps. Its window for a core soft reset ends 2 us after the reset's estimated release, and a field whose F edge fell in that margin was taken as dropped, though rst_core is released about 2.4 us after the bridge starts it and capture had the reset values 0.5 us before the edge (90258, 90374, 90534, 90711, 90780, 90989, 91052, 91628, 91973, and tb_soak_55362 and tb_trace_dump_resets of the CI set). The hold was ended at the verdict's arrival, about 60 us after the core's field change, so a start in between was counted as queued (90339, 91020). Trace dumps during a hold were checked against the r64 limits of the line window and ring writer (90422, 90633, 90675, 91590). The field on the reset values is what the specification gives in every one. Timing the hold from the field change showed one RTL fault, now fixed: the watchdog compared the first field behind a hold with the bound of zero that the held field's flush time left, so that field was given up at once whatever its age (tb_soak_80236, ME_KNOB_STALE_BOUND). All fifteen pass and are kept as directed cases, and a fresh soak of seeds 92000 to 92299 is in runs/soak.md.
 - Soak seeds 91352 and 91693 of that run, and tb_sdram_reset_mid_packet, failed on checker bounds tighter than the specification and pass since e39f91a (runs/soak.md). They are kept as tb_soak_91352 and tb_soak_91693. The checker now leaves the reference status of a field open for an SDRAM reset up to one block row period plus 10 us after its F edge, and BROKEN of a field taken by an SDRAM reset open for a video loss that begins after the next F edge while that start waits behind the reset, up to 2 us past the reset window. Both bounds are the testbench's own, so a core that changed field later than a block row after the F edge, or broke the field on a loss after its start had reached the core, could pass inside them.
-- The soak of seeds 94000 to 95999 on e787e3c failed 4 of 2,000 seeds (94105, 94716, 95126 and 95349), each on the testbench (runs/soak.md). The checker took a line-length fault at the line's start, where capture finds it at the EAV that ends the line, and so required BROKEN after an SDRAM reset that came before the fault was found (94716, 95349). The trace check held the ring writer to r64 packets after a core reset had cut a row of a field on the 1080i reset values, whose words stay until the next header (95126). With more than 4,096 combinations of open outcomes the vector check gave up (94105), and it now searches runs of neighbouring fields there, so a failure above that size may miss a combination that passes. The four seeds pass and are kept as directed cases. The rest of that soak has not been run on the fixed testbench.
+- The soak of seeds 94000 to 95999 on e787e3c failed 4 of 2,000 seeds (94105, 94716, 95126 and 95349), each on the testbench (runs/soak.md). The checker took a line-length fault at the line's start, where capture finds it at the EAV that ends the line, and so required BROKEN after an SDRAM reset that came before the fault was found (94716, 95349). The trace check held the ring writer to r64 packets after a core reset had cut a row of a field on the 1080i reset values, whose words stay until the next header (95126). With more than 4,096 combinations of open outcomes the vector check gave up (94105), and it now searches runs of neighbouring fields there, so a failure above that size may miss a combination that passes. The four seeds pass and are kept as directed cases, and the release 1.4 soak of 2,000 seeds passed on the fixed testbench.
 - `make -C sim/core xcheck` is not a CI stage. It failed from 3d8485e on, when the watchdog's P/4 guard brought the firing on its unanswered fourth field inside the bench's wait (12 packets where it expected 9), and it now expects that field given up (runs/core-xcheck.md).
 - A bad EAV that is also the F edge of a field is counted by the testbench on line 0 of the new field, which capture never starts there, and no case puts one there. A bad EAV elsewhere hits the line that it ends, in the specification, capture and the testbench alike (tb_protection_row_start, runs/trs-protection-line.md).
 - The soak draws core resets at any line again. A field captured on the 1080i reset values after a core reset is modelled in the testbench and the model (1,920 x 540, GEN 0, broken at line 0, holding the estimator for its 68 rows), and a third queued field start now drops the older one, as the specification gives it, so tb_soak_55362 and tb_soak_56470 passed on that change alone. The field change that ends such a hold is bounded by 36 cycles a block and by the first byte of the last row, and a start between the bounds is checked both queued and not. The row being written when an SDRAM reset comes keeps the row outcome, so a row hit by a violation reported before the reset keeps BROKEN and the reset never sets it; the checker requires this through the model, and ME_KNOB_RESET_ROWS_UNBROKEN fails tb_sdram_reset_broken_rows. ME_KNOB_NO_WRITER_LOST_CLOSE removes the verdict close at a video loss for a field that an SDRAM reset took, and fails tb_soak_55243, tb_soak_56561 and tb_soak_57410. The soak draws an SDRAM reset in the last 5 us of a field (sdram_reset_verdict), which met a field waiting for its verdict in 20 of 23 draws probed on the waveform build. A field whose broken line and raster status an SDRAM reset would have lost keeps them to its verdict (ME_KNOB_NO_KEPT_FLAGS fails tb_soak_80151 and tb_soak_80236).

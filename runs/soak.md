@@ -907,3 +907,27 @@ the watchdog runs, co-simulation, the host cases and the full-size runs.
 The model and the RTL were not changed. The neighbouring-field search has
 only been met by seed 94105, whose full product is 4,800, so a failure it
 reports on a larger draw may still be a checker limit rather than a fault.
+
+## Release 1.4 soak
+
+2,000 seeds (96000 to 97999) ran with `--watchdog` on a clean clone of
+93f163f, the release 1.4 RTL, on 4 jobs beside release runs 12 and 13.
+All 2,000 passed in 5,766 s of wall time. The checker is the fixed one of
+the previous section, so the whole soak now runs on it.
+
+```
+2000 seeds, 2000 passed, 0 failed, 5766 s wall time on 4 jobs
+Verdicts with cut words checked against the rule: 45795, decided 30897, flagged 2645.
+```
+
+| Drawn | Count |
+|---|---|
+| video loss, raster change, core reset, SDRAM reset, SDRAM reset in the last 5 us of a field, video reset, USB clock stop, host pause | 939, 1,006, 1,066, 943, 1,034, 1,019, 1,007, 992 |
+| register, memory and trace traffic | 2,261, 1,055, 1,679 |
+| cuts, cuts at a disturbance, flashes, fades, fades to black | 2,020, 3,902, 589, 578, 400 |
+| recovery fields checked for full vectors | 3,113, none short |
+
+The soak checks the scene-cut words against the decision rule but, as in
+the earlier soaks, not against a list of true cuts, so it does not see the
+false cuts of the first two-reference field after a SINGLE field
+(runs/release-1.4.md).
