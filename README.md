@@ -170,6 +170,7 @@ their records in runs/release-1.1.md and runs/release-1.0.md.
 - doc/bringup.rst: board bring-up with mectl, the FT232H EEPROM, loading, status bits and LEDs, SDRAM phase, check and trace
 - sw/README.md: the host library, mectl and its transports
 - sim/tb/README.md: the top-level testbench, its scenarios, the soak and the co-simulation transport
+- sim/soc/README.md: the SoC block bench on the ASIC cell views
 
 ## Status
 
