@@ -88,9 +88,12 @@ Release 1.4 is commit 93f163f. `make release` on a clean clone of it (run
 12) passed 9 of 11 stages (runs/release-1.4.md). The full-size cut run and
 the full-size host run failed on the offset-cost figure, which flags the
 first two-reference field after a SINGLE field at about three times that
-field's figure (known issues). Both are now listed misses. Every vector
-word of those runs was bit-exact with the model, and the on-board check
-passed. The layout is a new place and route of the mended RTL; no ECO
+field's figure (known issues), and the host run also on mectl's check of
+the floor, which the verdict cannot show. Every vector word of those runs
+was bit-exact with the model, and the on-board check passed. Run 13 on
+36009ac, the same RTL with mectl's check mended and the cut run a listed
+miss, passed 10 of 11 stages; the host session passed there, and its
+stage failed only because it was still listed. The layout is a new place and route of the mended RTL; no ECO
 was used. Every figure below comes from run 12 unless another run is
 named.
 
@@ -201,13 +204,13 @@ REL below is release 1.4, commit 93f163f, and its record runs/release-1.4.md (ru
 | Ordering rules in the RTL | every rule of the ordering note met, each with its test; rules 26 to 28 (host memory access across resets) in the estimator and register bus benches | yes | doc/ordering.rst |
 | Vector accuracy from the model, 1080i, V = 8 | 96.8% (pan), 100% (vertical), 99.6% (vertical with noise), 92.1% (zoom and cut, 83.8% with the cut decision disabled), 99.7% and 99.2% (vertical 7 to 8 frame lines per field, without and with noise; 62.2% and 62.0% at V = 7) of blocks within 0.5 pixel and 0.5 frame line; every row without a flagged field unchanged | recorded | REL, runs/accuracy.md |
 | Host program with board and co-simulation transports | mectl and the host library build with both transports in CI; 21 of 21 host cases pass in co-simulation on the reduced raster (the ci stage), among them host_check_resume, with no false cut after the on-board check's freeze, among them the check of a field after a scene cut with the cut state rebuilt from the stream and five flipped verdict bits that must fail; the board transport has not run on a board | yes, in co-simulation | REL, runs/host-cosim.md |
-| On-board check | full 1080i session: 16,393 of 16,393 words of field n equal, the four cut words of the verdict included, after the read-back of fields n, n-1 and n-2 (777,600 words); the session is a listed miss, because SEQ 2 is flagged as a cut (a false cut of the offset-cost figure) and the script expects field n-2 valid after the capture; release 1.3.1 flagged none of its 12 verdicts; fails on the RTL knob that corrupts one vector word and on one flipped luma byte (CI cases host_check_knob and host_check_flip) | yes for the check, the session a listed miss | REL, R131, runs/host-full1080i.md |
-| Full 1080i host run, wall time and link bytes | 760.5 ms simulated in 27 min 26 s of wall time; 6,234,200 bytes to the device and 6,499,552 from it, 428.9 ms at the pins at 60 MB/s in and 20 MB/s out | recorded | REL |
+| On-board check | full 1080i session on run 13: 16,393 of 16,393 words of field n equal, the four cut words of the verdict included, after the read-back of fields n, n-1 and n-2 (777,600 words); SEQ 2 is flagged as a cut, a false cut of the offset-cost figure (release 1.3.1 flagged none of its 12 verdicts); fails on the RTL knob that corrupts one vector word and on one flipped luma byte (CI cases host_check_knob and host_check_flip) | yes, with one false cut | 36009ac (run 13), R131, runs/host-full1080i.md |
+| Full 1080i host run, wall time and link bytes | 793.9 ms simulated in 32 min 11 s of wall time; 6,234,200 bytes to the device and 6,631,248 from it, 435.5 ms at the pins at 60 MB/s in and 20 MB/s out | recorded | 36009ac (run 13) |
 | Progress watchdog | bound from the distance to field n+2 and the blocks not yet issued; fires on a withheld line commit and on a dropped done report on the reduced raster and on one-row short fields (CI) and on a 1080i field: source field 5 given up at block row 1, its verdict 8.50 ms (8,497.037 us) before field n+2 starts, field 8 (n+3) with full vectors, WATCHDOG_COUNT 1; zero firings in every other CI scenario, in tb_watchdog_short_field and tb_watchdog_short_field_wide (healthy one-row fields that the bound of release 1.3.1 gave up) and in the full 1080i runs | yes | REL, runs/watchdog.md |
 | USB clock loss, USB PLL unlock, main PLL held unlocked, input delay at both ends | top-level scenarios, each failing on the release 1.1 RTL; the applied SDRAM phase survives USB resets and clock loss (host cases host_phase_usb_restart and host_phase_usb_pll) | yes | runs/usb-pll.md, runs/host-cosim.md |
 | Late MEM_DATA response never answers a newer access across core, SDRAM and USB resets | estimator bench with two core resets, two USB resets, a USB reset during a stalled read and an SDRAM reset sweep; each case failed on the old design | yes, below the pins | runs/rb3-memdata.md |
 | Random soak | CI: seeds 1 to 48 with the watchdog count, all passing; release 1.4 soak on 93f163f, 4 jobs for 96 minutes beside release runs 12 and 13: 2,000 of 2,000 seeds passed, with cuts, fades and flashes drawn (2,645 flagged of 30,897 decided verdicts) and 3,113 recovery fields full; release 1.3.1: 1,996 of 2,000, the 4 failures traced to the testbench and kept as directed cases; release 1.3: 1,983 of 2,000, the 17 failures traced and kept as directed cases; release 1.2.1: 2,600 of 2,600 | yes | 93f163f, runs/soak.md |
-| Scene-cut decision per field | the figure (offset cost per unit of activity), the decision with its fall-back and base tests, the mark and the zeroed temporal candidates bit-exact with the model at the top level and at full size; every cut of the committed 1080i cut sequences and of the reduced-raster cut scenarios flagged on its own field; no field flagged on pan, vertical, edge, zoom, both fades at 4 codes per field and the flashes of 40 and 60 codes in the model's 1080i accuracy runs; at full size the first two-reference field after a SINGLE field is flagged at 3.05 to 3.25 times its figure (source fields 2 and 8 of the cut run, SEQ 2 of the host run, field 8 after the watchdog firing), so the full-size cut and host runs are listed misses; at RATIO = 16 the zoom flags two consecutive fields (zoom_ratio_one_no_run, a listed miss) | no, 2 false cuts at full size and 3 listed misses | REL, b0dc890 (runs/accuracy.md), runs/tb-scene-cut.md |
+| Scene-cut decision per field | the figure (offset cost per unit of activity), the decision with its fall-back and base tests, the mark and the zeroed temporal candidates bit-exact with the model at the top level and at full size; every cut of the committed 1080i cut sequences and of the reduced-raster cut scenarios flagged on its own field; no field flagged on pan, vertical, edge, zoom, both fades at 4 codes per field and the flashes of 40 and 60 codes in the model's 1080i accuracy runs; at full size the first two-reference field after a SINGLE field is flagged at 3.05 to 3.25 times its figure (source fields 2 and 8 of the cut run, SEQ 2 of the host run, field 8 after the watchdog firing), so the full-size cut run is a listed miss; at RATIO = 16 the zoom flags two consecutive fields (zoom_ratio_one_no_run, a listed miss) | no, false cuts at full size and 2 listed misses | REL, b0dc890 (runs/accuracy.md), runs/tb-scene-cut.md |
 | SoC block on the ASIC cell views | me_estimator with rtl/cells/asic from 16 random start states: every register request answered once, in order, with status 0 and its value, and the 100 us SDRAM power-up wait after every power-on, with the short initialization after a later SDRAM reset (sim/soc, a CI stage, failing on release 1.3.1's RTL); the same bench with the FPGA divider view passes too | yes | REL (ci stage), runs/release-1.4.md |
 | Rasters of one to three block columns | every vector word bit-exact with the model at 8, 16 and 24 active samples (tb_narrow_one_column, tb_narrow_two_columns, tb_narrow_three_columns, failing on release 1.3.1's RTL); 65 and 101 cycles a block row at one and two columns | yes | REL (ci stage), runs/release-1.4.md |
 | CORE_CTRL bit 1 with a valid field n-2 | field n-2 read under bank 1's own taps, bit-exact with the model with taps 3 to 5 of bank 1 at 20 to 79 (tb_force_single_field2_taps, failing on release 1.3.1's RTL) | yes | REL (ci stage), runs/release-1.4.md |
@@ -259,7 +262,7 @@ Nothing was added or removed to reach the customer's figures.
 ## Known issues
 
 Scene cut
-- At full size the first field matched with two references after a field matched with SINGLE gives about three times that field's figure, and the model and the device flag it: source fields 2 and 8 of tb_full1080i_cut (S = 168 against 55 and 156 against 48, 3.05 and 3.25 times), SEQ 2 of host_full1080i and source field 8 of the 1080i watchdog run (run 12, runs/release-1.4.md). Field 1 of every run and the field after every flagged or given-up field are matched with SINGLE, so each real cut is followed by a false one two fields later when the scene is calm. tb_full1080i_cut and host_full1080i are listed misses. The reduced-raster scenarios and the model's accuracy runs do not show it, and the decision rule has not been changed for it.
+- At full size the first field matched with two references after a field matched with SINGLE gives about three times that field's figure, and the model and the device flag it: source fields 2 and 8 of tb_full1080i_cut (S = 168 against 55 and 156 against 48, 3.05 and 3.25 times), SEQ 2 of host_full1080i and source field 8 of the 1080i watchdog run (run 12, runs/release-1.4.md). Field 1 of every run and the field after every flagged or given-up field are matched with SINGLE, so each real cut is followed by a false one two fields later when the scene is calm. tb_full1080i_cut is a listed miss, and host_full1080i passes with SEQ 2 flagged. The reduced-raster scenarios and the model's accuracy runs do not show it, and the decision rule has not been changed for it.
 - mectl checks a verdict's CUT only against the ratio tests, because the floor test takes E, which no verdict word carries; a verdict with CUT clear where the ratio tests pass is accepted.
 - The figure of a field is its blocks' offset cost per unit of horizontal activity, 4096 E / (A + B), where each block gives the lowest sum of |cur - pred - D/64| of its candidates (specification, Scene cut). At the defaults RATIO = 48, FALLBACK = 13 and FLOOR = 4 every scene-cut bar of the accuracy runs and every reduced-raster cut scenario passes. The cuts give 4.01 to 67.9 times the field before them at 1080i and 5.26 to 19.96 on the reduced raster, and the largest ratio within a scene is 1.56 at 1080i (the additive fade) and 2.31 on the reduced raster (the first field of the fade to black of tb_cut_fade), so the margins are 1.30 below RATIO and 1.34 above it (runs/accuracy.md).
 - The second of two consecutive cuts gives 0.87 of the first, 7% above FALLBACK = 13. On four other seeds of seq_cut_double.txt it gave 1.05 to 1.54.

@@ -210,3 +210,40 @@ The full-size runs of release 1.3.1 had the figure of release 1.3, and
 neither was repeated after b0dc890 until this run. tb_full1080i_cut and
 host_full1080i are listed misses, and the release runs both stages
 through the listed misses. The decision rule is unchanged.
+
+## Run 13
+
+Run 13 is `make release` on a clean clone of 36009ac: the RTL of 93f163f
+with mectl's verdict check on the ratio tests and the two full-size runs
+taken through the listed misses. Ten of the 11 stages passed in 73 min
+12 s, every figure of run 12 repeated, and the four seeds gave the same
+clocks, as the same netlist and seeds should.
+
+| Stage | Result | Wall time | Figure |
+|---|---|---|---|
+| ci | PASS | 21 min 58 s | 35 passed, 0 failed |
+| full | PASS | 12 min 34 s | 427 of 427 and 496 of 496 packets equal, 36 cycles per block, minimum margin 16,248.037 us |
+| full-cut | PASS | 7 min 32 s | 841 of 841 packets equal, minimum margin 16,248.037 us over 10 fields, listed miss |
+| gate-coverage | PASS | 20 min 22 s | 3,852 of 3,985 points, 96.7% |
+| watchdog-full | PASS | 5 min 53 s | field 5 given up at block row 1, its verdict 8,497.037 us before field n+2, full vectors on field 8 |
+| accuracy | PASS | 2 min 00 s | as run 12 |
+| model | PASS | 23 min 18 s | 41 of 41 runs as expected |
+| seeds | PASS | 73 min 12 s | clk_sdram 140.00 (seed 3), 151.77, 155.33 and 157.46 MHz; clk_video 140.86, 157.26, 137.14 and 153.66 MHz |
+| gate-fourstate | PASS | 1 min 02 s | 1,983 signals watched, 0 unknown |
+| gate-smoke | PASS | 24 min 06 s | 8 passed, 0 failed |
+| host-full | FAIL | 33 min 15 s | the session passed, so its listed miss failed the stage |
+
+With the floor check on the ratio tests mectl took the verdict of SEQ 2,
+and the capture no longer stopped at it. The session captured SEQ 2 to 4
+with SEQ 2 flagged (the false cut), read FIELD_SLOTS with field n-2 valid
+and checked SEQ 7 against the model:
+
+```
+capture ok 3 fields SEQ 2..4 to full.pkt, 0 with an invalid verdict, 1 flagged as a cut, 3 earlier packets dropped
+check ok SEQ 7 slots 7/6/5, 16393 words equal, coefficients assumed generated
+host-full FAIL: wall 32 min 11 s, simulated 793.861 ms, 6234200 bytes to the device and 6631248 from it, 435.5 ms at the pins (60 MB/s in, 20 MB/s out)
+listed miss now passes, remove it from tests/known_misses.txt: host_full1080i
+```
+
+The entry was removed (db46153), and the same log then passes the
+listed-miss check. The stage itself was not run again within run 13.
