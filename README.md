@@ -30,9 +30,9 @@ checks that the machine's yosys, nextpnr-ecp5, ecppack, Verilator and
 Icarus are present, and calls it. `make test` passed 35 of 35 stages in
 20 min 19 s as the ci stage of release run 12 on 93f163f, beside the other
 release stages and three place and route runs of the core
-(runs/release-1.4.md). `.ci/run` on a clean clone of 6830b23 with an
-empty HOME passed 35 of 35 stages in 15 min 31 s, beside release run 13
-and the soak.
+(runs/release-1.4.md). `.ci/run` on a clean clone of c83b003 with an
+empty HOME passed 35 of 35 stages in 16 min 53 s, beside the full-size
+host run (15 min 31 s on 6830b23 beside release run 13 and the soak).
 
 The CI stages are:
 
@@ -93,7 +93,8 @@ the floor, which the verdict cannot show. Every vector word of those runs
 was bit-exact with the model, and the on-board check passed. Run 13 on
 36009ac, the same RTL with mectl's check mended and the cut run a listed
 miss, passed 10 of 11 stages; the host session passed there, and its
-stage failed only because it was still listed. The layout is a new place and route of the mended RTL; no ECO
+stage failed only because it was still listed. The stage alone passed
+on db46153. The layout is a new place and route of the mended RTL; no ECO
 was used. Every figure below comes from run 12 unless another run is
 named.
 

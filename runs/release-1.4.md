@@ -246,4 +246,12 @@ listed miss now passes, remove it from tests/known_misses.txt: host_full1080i
 ```
 
 The entry was removed (db46153), and the same log then passes the
-listed-miss check. The stage itself was not run again within run 13.
+listed-miss check. The stage alone, run again on a clean clone of
+db46153 as the release runs it, passed:
+
+```
+host-full PASS: wall 31 min 31 s, simulated 793.861 ms, 6234200 bytes to the device and 6631248 from it, 435.5 ms at the pins (60 MB/s in, 20 MB/s out)
+```
+
+`.ci/run` on a clean clone of c83b003 with an empty HOME passed 35 of 35
+stages in 16 min 53 s.
