@@ -595,6 +595,59 @@ V = 7, and the last verdict byte of a field left the USB port at least
 16.22 ms before field n+2 started, 15 us less than at V = 7
 (runs/tb-full1080i-v8.md).
 
+That derivation rests on rows whose lines arrive one row period apart.
+In a field of few block rows the refill of row 0's lines, 10 + 2V of
+each of the three slots, no longer hides behind the arrival of the
+field's lines. On any raster the latency to field n+2 holds when every
+field lasts at least
+
+  L = max(F + R C + E, X + F' + G),
+
+where k = 1 / (1 - (W/4 + 7)/P - 0.023), P the line period in clk_sdram
+cycles, stretches a run of bursts by one capture burst a line and by
+refresh, and
+
+- F = (3 (10 + 2V)(W/4 + 6) + W/4 + 7) k clk_sdram cycles is the refill
+  of row 0's lines, and F' the same for the longest refill run at a field
+  change, 3 (8R + 2V + 2) lines and at most 3M + V + 1 = 111 in place of
+  3 (10 + 2V),
+- C is a block row, 36 W/8 + 22 clk_core cycles (65 and 101 with one and
+  two block columns), or 24 (W/4 + 6) k clk_sdram cycles for the next
+  row's lines where that is longer,
+- E = 512 clk_core cycles covers the field change, the window command,
+  the pipeline drain, the figure division and the verdict,
+- X = 10 (W/4 + 7) k clk_sdram cycles + C + E is the most that a field
+  runs on after its last active line: the commit of that line, its
+  refill and that of up to seven copies that fill its row, behind at most
+  one other burst, then the last row,
+- G is the guard of the Watchdog bound section.
+
+A field whose lines are all in when it starts takes at most F + R C + E,
+so the first term keeps the core from falling behind. A field then ends
+at most X after its last active line, its last packets can wait in the
+vector ring behind the refill run of field n+1, at most F', and they
+then leave the USB port within G, the margin at which the watchdog gives
+a field up. The second term therefore keeps every verdict in time and
+every healthy field from being given up. On 1080i the terms are 12.1 ms
+and 0.90 ms against fields of 16.65 and 16.68 ms, and on the raster of
+400 samples, 64 active samples, three block rows and fields of 30 and
+31 lines that most testbench scenarios use, 43 and 61 us against 162
+and 167 us.
+
+The raster of the Watchdog bound example lies outside the condition:
+one row of 960 samples in lines of 1,000 samples needs fields of 339 us
+(25.1 lines), and its fields of 12 and 13 lines last 162 and 175 us. On
+a raster outside the condition, verdicts can leave the USB port after
+field n+2 starts, also of fields that the watchdog does not give up,
+and the watchdog can give fields up. The condition is sufficient, not
+necessary. tb_watchdog_short_field and tb_watchdog_short_field_wide
+lie outside it, with fields of 10 lines where it asks for 17.5 and 16.6
+lines, and keep every verdict in time. In 46 scratch rasters of one to five
+block rows, every one inside the condition kept every verdict in time.
+One row of 960 samples in lines of 1,000 samples, after two blanking
+lines, kept up with fields of 17 and 18 lines but not of 17 and 17
+(runs/latency-rasters.md).
+
 Watchdog bound
 ~~~~~~~~~~~~~~
 
