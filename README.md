@@ -307,7 +307,7 @@ Soak and recovery
 
 Estimator and its rasters
 - The latency to field n+2 holds on rasters whose fields last at least the least field length of the specification (Latency). The raster of tb_watchdog_long_row, one 960-sample block row in fields of 12 and 13 lines of 1,000 samples, lies below it (fields of 162 and 175 us against 339 us), so the case stays a listed miss: the watchdog gives up four of its fields, and a build without the watchdog (ME_KNOB_NO_WATCHDOG) falls further behind field n+2 with every field. Below that length verdicts can also leave late with no watchdog firing, the last packets of a field waiting in the vector ring behind the refill run of the next field: 120.2 us late with 2,800 samples, 1,920 active and fields of 10 and 18 lines, whose field 9 verdict the core wrote at 6,265.95 us and which left the port at 6,580.59 us, after the 78 refill bursts of field 10 granted from 6,268.21 to 6,573.58 us (scratch runs on c42a9ff, runs/latency-rasters.md, no CI case). The condition is sufficient, not necessary: tb_watchdog_short_field and tb_watchdog_short_field_wide lie below it and keep up. The 1080i rasters are well inside it (16.2 ms of margin).
-- Found by reasoning, not run: the guard G of the specification's Watchdog bound does not count the refill run of field n+1 that the last packets of a field given up can wait behind in the vector ring (the current slot only, up to 43 lines, because field n+1 is matched with NOREF). After a firing in the last block row the verdict can then leave after field n+2 starts. On 1080i that run takes up to about 180 us against the 68 us of G beside its drift share D/256 (130 us), so the verdict keeps only part of the drift share; on a small raster inside the least field length, such as three rows of 960 samples in fields of 34 lines of 1,000 samples, the run of 42 lines takes about 92 us against about 45 us of G beside a drift share of 4 us. The specification's statement that the flushed words leave the USB port before field n+2 starts leaves this run out.
+- Found by reasoning, not run: the guard G of the specification's Watchdog bound does not count the refill run of field n+1 that the last packets of a field given up can wait behind in the vector ring (the current slot only, up to 43 lines, because field n+1 is matched with NOREF). A firing late in the last block row, after a stall at the row's start that ends just short of the bound, leaves little of K, and the verdict can then leave after field n+2 starts; a firing at a row's start leaves the 36 cycles a block that K holds for that row, which cover the run. On 1080i that run takes up to about 180 us against the 68 us of G beside its drift share D/256 (130 us), so the verdict keeps only part of the drift share; on a small raster inside the least field length, such as three rows of 960 samples in fields of 34 lines of 1,000 samples, the run of 42 lines takes about 92 us against about 45 us of G beside a drift share of 4 us. The specification's statement that the flushed words leave the USB port before field n+2 starts leaves this run out.
 - On a steady pan with fields of unequal length, or of one long block row, the model and the RTL flag scene cuts (source fields 4 and 10 on the raster of tb_watchdog_long_row at the default CUT_CTRL). The watchdog cases on such rasters turn the decision off.
 - With one and two block columns a block row takes 65 and 101 cycles, because each block waits for the winners it reads. BLOCK_CYCLES times blocks within a row, so it does not show that wait, and it reads 0 blocks with one column.
 - PENALTY_LO and PENALTY_HI apply from the next block that starts matching, so a host that writes both in mid-field gets the blocks between the two writes with one new and one old. The model takes its settings once per field, so no test covers a mid-field penalty write.
