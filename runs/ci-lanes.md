@@ -28,3 +28,17 @@ laid machine, and gave the figures of runs/release-1.1.md unchanged:
 
 The release script installed rumur and librsvg2-bin on the new machine
 before its stages, as it does when a tool is missing.
+
+## cb05cac (the least field length in the specification)
+
+`.ci/run` on a clean clone of cb05cac with an empty HOME, alone on the
+machine, passed 35 of 35 stages in 13 min 0 s (`real 13m0.004s`). The tb
+stage left the listed miss tb_watchdog_long_row with its new reason. The
+commit after it, a2bca0f, changes README.md only.
+
+```
+PASS tb (442 s)
+PASS mutants (271 s)
+PASS caphost-self (261 s)
+35 passed, 0 failed
+```
