@@ -703,8 +703,17 @@ When the watchdog fires at B, the row in progress finishes within the
 65 and 101 cycles a row, see Vector store, up to 29 more, within G), and every row not started is
 written at one word per cycle, W/8 + 1 cycles against the 36 W/8 that K
 holds. On the link a row takes 10 W/8 + 20 cycles, within its 36 W/8 for
-every raster, and the last row and the verdict are covered by G. The
-flushed words therefore leave the USB port before field n+2 starts.
+every raster. G covers the last row and the verdict, but not the refill
+run at the change to field n+1 that they can wait behind in the vector
+ring: the current slot alone, because field n+1 is matched with NOREF,
+min(8R + 2V + 2, M + V + 1) lines, 184 us on 1080i. The flushed words
+therefore leave the USB port before field n+2 starts when the rows not
+started leave that run over in K, at least 25 W/8 - 131 cycles a row
+(36 W/8 held against W/8 + 1 in the core and 10 W/8 + 130 on the link
+with a trace packet), as two rows do on 1080i. After a firing during the
+last block row nothing is left over, and the verdict can leave up to the
+whole run later than G provides for: on 1080i up to 53 us after field
+n+2 starts with no drift (184 us against the 130 us of D/256).
 
 The two aims meet in G. A field whose last block would issue within G
 of field n+2, and which could still leave the core in time, is given

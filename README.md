@@ -186,7 +186,7 @@ REL below is release 1.4, commit 93f163f, and its record runs/release-1.4.md (ru
 | One vector per 8x8 block of every 1080i field at V = 8 | 16,320 blocks per field; 427 of 427 packets (pan, 7 fields), 496 of 496 (edge sequence, 8 fields) and 841 of 841 (two scene cuts, 11 fields, whose cut checks are a listed miss) bit-exact with the model | yes | REL |
 | Vectors reach vy = +32 and -32 on the first and last block rows, both parities (edge copies lines -9 to 552) | release 1.1 full edge run: 145 to 438 words at each limit, row and parity; the CI scenarios tb_edge_rows_down and tb_edge_rows_up pass on every CI run | yes | 7483d4b, runs/tb-full1080i-v8.md; R121 |
 | At most 44 clk_core cycles per block (aim 40) | 36 cycles per block (BLOCK_CYCLES 0x21D60024), checked against 44 by the release script | yes | REL |
-| Vectors of field n out before field n+2 starts | last verdict byte at the USB port 16.25 ms (16,248.037 us, least of the 4, 5 and 10 fields of the three full runs) before field n+2 starts; a field given up by the watchdog 8.50 ms before; on rasters whose fields are shorter than the least field length of the specification (Latency) a verdict can leave after field n+2 starts (known issues) | yes on 1080i | REL |
+| Vectors of field n out before field n+2 starts | last verdict byte at the USB port 16.25 ms (16,248.037 us, least of the 4, 5 and 10 fields of the three full runs) before field n+2 starts; a field given up by the watchdog 8.50 ms before; on rasters whose fields are shorter than the least field length of the specification (Latency) a verdict can leave after field n+2 starts, and so can one after a stall that no event reports and that ends just short of the watchdog bound (known issues) | yes on 1080i | REL |
 | Resume within two fields after a clock loss or raster change, invalid vectors flagged | field g invalid, g+1 single reference, g+2 full, either parity; every top-level run checks that the third field after each disturbance's end has full vectors, and the soak checked 13,487 such fields over 8,689 seeds on release 1.2 and 4,044 over 2,600 seeds on release 1.2.1 | yes | R121, R12, scenarios tb_clock_loss_vblank and tb_clock_loss_same_parity; runs/soak.md |
 | Top-level testbench bit-exact against the model (CI set) | 122 reduced-raster scenarios at V = 8, 121 passing and 1 listed miss (tb_watchdog_long_row, a one-row raster on which the core does not keep up); the scene-cut checks' self-test; 7 of 7 at V = 7 | yes, 1 listed miss | REL (ci stage), sim/tb/README.md |
 | Every clock meets on the committed seed and one other, hold too, no allow-fail option | seeds 3 (committed), 1, 2 and 4 meet every clock, clk_ref and the USB clock included (table below); least clk_sdram slack 0.357 ns (committed seed); clk_video 137.14 to 157.26 MHz, above the 90 MHz aimed for | yes, 4 of 4 | REL |
@@ -308,7 +308,7 @@ Soak and recovery
 
 Estimator and its rasters
 - The latency to field n+2 holds on rasters whose fields last at least the least field length of the specification (Latency). The raster of tb_watchdog_long_row, one 960-sample block row in fields of 12 and 13 lines of 1,000 samples, lies below it (fields of 162 and 175 us against 339 us), so the case stays a listed miss: the watchdog gives up four of its fields, and a build without the watchdog (ME_KNOB_NO_WATCHDOG) falls further behind field n+2 with every field. Below that length verdicts can also leave late with no watchdog firing, the last packets of a field waiting in the vector ring behind the refill run of the next field: 120.2 us late with 2,800 samples, 1,920 active and fields of 10 and 18 lines, whose field 9 verdict the core wrote at 6,265.95 us and which left the port at 6,580.59 us, after the 78 refill bursts of field 10 granted from 6,268.21 to 6,573.58 us (scratch runs on c42a9ff, runs/latency-rasters.md, no CI case). The condition is sufficient, not necessary: tb_watchdog_short_field and tb_watchdog_short_field_wide lie below it and keep up. The 1080i rasters are well inside it (16.2 ms of margin).
-- Found by reasoning, not run: the guard G of the specification's Watchdog bound does not count the refill run of field n+1 that the last packets of a field given up can wait behind in the vector ring (the current slot only, up to 43 lines, because field n+1 is matched with NOREF). A firing late in the last block row, after a stall at the row's start that ends just short of the bound, leaves little of K, and the verdict can then leave after field n+2 starts; a firing at a row's start leaves the 36 cycles a block that K holds for that row, which cover the run. On 1080i that run takes up to about 180 us against the 68 us of G beside its drift share D/256 (130 us), so the verdict keeps only part of the drift share; on a small raster inside the least field length, such as three rows of 960 samples in fields of 34 lines of 1,000 samples, the run of 42 lines takes about 92 us against about 45 us of G beside a drift share of 4 us. The specification's statement that the flushed words leave the USB port before field n+2 starts leaves this run out.
+- Found by reasoning, not run, because the case needs a stall that no event reports: the watchdog's guard G does not count the refill run at the change to field n+1 that the last packets of field n can wait behind in the vector ring. After a firing the specification (Watchdog bound) states when the flushed words still leave the USB port before field n+2 starts and how late the verdict can leave otherwise, after a firing during the last block row. A field that a stall holds until just short of the bound, so that its last block issues just over G before field n+2 starts, is not given up, and its last packets wait in the same way behind the full run F' of the specification's Latency section, with both references: 474 us on 1080i against the 130 us of D/256, so its verdict can leave up to 344 us after field n+2 starts.
 - On a steady pan with fields of unequal length, or of one long block row, the model and the RTL flag scene cuts (source fields 4 and 10 on the raster of tb_watchdog_long_row at the default CUT_CTRL). The watchdog cases on such rasters turn the decision off.
 - With one and two block columns a block row takes 65 and 101 cycles, because each block waits for the winners it reads. BLOCK_CYCLES times blocks within a row, so it does not show that wait, and it reads 0 blocks with one column.
 - PENALTY_LO and PENALTY_HI apply from the next block that starts matching, so a host that writes both in mid-field gets the blocks between the two writes with one new and one old. The model takes its settings once per field, so no test covers a mid-field penalty write.
