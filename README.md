@@ -30,8 +30,8 @@ checks that the machine's yosys, nextpnr-ecp5, ecppack, Verilator and
 Icarus are present, and calls it. `make test` passed 35 of 35 stages in
 20 min 19 s as the ci stage of release run 12 on 93f163f, beside the other
 release stages and three place and route runs of the core
-(runs/release-1.4.md). `.ci/run` on a clean clone of cb05cac with an
-empty HOME passed 35 of 35 stages in 13 min 0 s alone on the machine
+(runs/release-1.4.md). `.ci/run` on a clean clone of 29adbe7 with an
+empty HOME passed 35 of 35 stages in 14 min 9 s alone on the machine
 (runs/ci-lanes.md), and 16 min 53 s on c83b003 beside the full-size host
 run.
 

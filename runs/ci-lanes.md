@@ -42,3 +42,17 @@ PASS mutants (271 s)
 PASS caphost-self (261 s)
 35 passed, 0 failed
 ```
+
+## 29adbe7 (the Watchdog bound's account of the refill run after a firing)
+
+`.ci/run` on a clean clone of 29adbe7 with an empty HOME, alone on the
+machine, passed 35 of 35 stages in 14 min 9 s (849 s by the shell's
+clock). The commit changes doc/specification.rst and README.md only; the
+tb stage left the listed miss tb_watchdog_long_row as before.
+
+```
+PASS tb (494 s)
+PASS mutants (273 s)
+PASS caphost-self (292 s)
+35 passed, 0 failed
+```
